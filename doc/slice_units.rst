@@ -1,0 +1,168 @@
+==========================================
+duboisia-arc accumulator and blend units
+==========================================
+
+Two units of arc_slice turn the search results into result words. acc_update keeps the
+backward accumulators of a tile, and blend_out computes each reconstructed point's color
+from its forward neighbours and its accumulator entry and sends the point result words and
+the tile status word. Both run on the slice's gated clock. Their ports are fixed here so
+that arc_slice can instantiate them, and a port is added or a field widened only by changing
+this document first.
+
+Reset is rst_n, active low and synchronous, a buffered copy of the slice's port register.
+It clears the control registers of both units. Datapath registers carry no reset.
+
+1 Accumulator update
+====================
+
+1.1 Function
+------------
+
+acc_update holds n_i and S_i,c of the interface specification (section 6.2) for the 512
+reconstructed points of a tile. Each accepted update adds one to n_i and the color to S_i,c
+of the point it names, with the clamps of that section. The entries are held in four banks
+of rf_2p_128x64, with both clocks on the slice clock. The bank is index[1:0] and the
+address is index[8:2]. An entry is laid out below.
+
+=========  ======  ===========================================
+Bits       Field   Meaning
+=========  ======  ===========================================
+[9:0]      count   n_i, clamped at 1023
+[27:10]    sum_r   S_i,r, clamped at 262143
+[45:28]    sum_g   S_i,g, clamped at 262143
+[63:46]    sum_b   S_i,b, clamped at 262143
+=========  ======  ===========================================
+
+1.2 Ports
+---------
+
+The ports of acc_update are listed below. All are synchronous to clk.
+
+===============  =====  =====  =================================================================
+Port             Dir    Width  Function
+===============  =====  =====  =================================================================
+clk              in     1      slice gated clock
+rst_n            in     1      synchronous reset, active low
+clear            in     1      one-cycle pulse at a tile's start
+clear_busy       out    1      entries are being cleared
+upd_valid        in     1      one backward hit
+upd_index        in     9      reconstructed point index of the hit
+upd_color        in     24     color of the original point, [7:0] r, [15:8] g, [23:16] b
+upd_ready        out    1      the update is taken when upd_valid and upd_ready are high
+upd_idle         out    1      every accepted update is written and no clear is running
+rd_valid         in     1      read of one entry, only while upd_idle is high
+rd_index         in     9      reconstructed point index to read
+rd_data_valid    out    1      read data present, exactly 3 cycles after rd_valid
+rd_count         out    10     n_i
+rd_sum_r         out    18     S_i,r
+rd_sum_g         out    18     S_i,g
+rd_sum_b         out    18     S_i,b
+saturated        out    1      some clamp acted since the last clear
+===============  =====  =====  =================================================================
+
+1.3 Operation
+-------------
+
+An update accepted in cycle t is read from its bank in cycle t+1, added in cycle t+2 and
+written in cycle t+3. One update is taken in every cycle, on any mix of entries. When an
+update meets an earlier update of the same entry that is not yet written, or that is written
+on the edge of its own read, the adder takes the earlier update's sum instead of the read
+data, so updates in consecutive cycles give the same entry as updates one at a time.
+
+A sum or count is clamped when the addition would pass its bound, and saturated is then set.
+saturated stays set until the next clear or reset. Because every step clamps and the values
+only grow, both the entries and saturated are independent of the order of the updates.
+
+A read presented with rd_valid in cycle t returns the entry on rd_count and the sums in cycle
+t+3, with rd_data_valid high for that one cycle. Reads use the banks' read port, so they
+are only allowed while upd_idle is high and upd_valid is low.
+
+1.4 Clear
+---------
+
+A clear pulse in cycle t writes zero to all 128 addresses of the four banks in cycles t+1 to
+t+128, with clear_busy high in those cycles and saturated cleared. upd_ready is low exactly
+while clear_busy is high. Updates still in flight when the pulse comes, and an update taken
+in the cycle of the pulse, are discarded. A tile's first update can therefore follow the
+pulse by 129 cycles, which the 256 cycles of the reconstructed-point load cover.
+
+2 Blend and output
+==================
+
+2.1 Function
+------------
+
+blend_out takes the forward result of each reconstructed point in index order, reads the
+point's accumulator entry, and computes the forward color of the interface specification
+(section 6.3) and the blend of section 6.4. It sends the point result word of section 5.2
+for each forward result in order, and after the last one it passes the tile status word on
+with out_last.
+
+2.2 Ports
+---------
+
+The ports of blend_out are listed below. All are synchronous to clk.
+
+==================  =====  =====  ==============================================================
+Port                Dir    Width  Function
+==================  =====  =====  ==============================================================
+clk                 in     1      slice gated clock
+rst_n               in     1      synchronous reset, active low
+weight_mode         in     1      tile configuration
+forward_weight      in     8      tile configuration
+backward_weight     in     8      tile configuration
+fwd_valid           in     1      a forward result is present, in index order
+fwd_ready           out    1      the result is taken when fwd_valid and fwd_ready are high
+fwd_coords          in     30     the reconstructed point's x, y and z, as in a point word
+fwd_index           in     9      the reconstructed point's index
+fwd_count           in     2      K = min(3, O)
+fwd_dist            in     66     {d_3, d_2, d_1}, 22 bits each, d_1 the smallest
+fwd_color           in     72     {c_3, c_2, c_1}, 24 bits each, [7:0] r, [15:8] g, [23:16] b
+acc_rd_valid        out    1      read of the accumulator entry, to acc_update
+acc_rd_index        out    9      index of that entry
+acc_rd_data_valid   in     1      from acc_update, 3 cycles after acc_rd_valid
+acc_rd_count        in     10     n_i
+acc_rd_sum_r        in     18     S_i,r
+acc_rd_sum_g        in     18     S_i,g
+acc_rd_sum_b        in     18     S_i,b
+status_valid        in     1      the tile status word, after the last forward result
+status_ready        out    1      the status word is taken when both are high
+status_word         in     64     the tile status word of section 5.2
+out_valid           out    1      a result word or the status word is present
+out_last            out    1      the word is the status word
+out_data            out    64     result word
+out_ready           in     1      the word is taken when out_valid and out_ready are high
+==================  =====  =====  ==============================================================
+
+2.3 Operation
+-------------
+
+blend_out is a pipeline in which every stage holds a result for two cycles. fwd_ready is
+high in every second cycle while the output is not blocked, so the unit takes one forward
+result every two cycles. Neighbours with index k of K or more are ignored, whatever their
+distance and color.
+
+The divisions are restoring divisions of one quotient bit a cycle. Each weight takes 16
+steps, after d = 0 (weight 65536) and d of 65536 or more (weight 0) are decoded apart. The
+forward color takes 8 steps, because its quotient is below 256. The blend takes 10 steps and
+its quotient is then limited to 255. With the accumulator values that acc_update can hold,
+the blend's quotient never exceeds 256. blend_out relies on this and expects every sum to be
+at most 255 times the count unless the count is 1023.
+
+The accumulator entry is read when the result is nine stages from the end, and the data are
+held in a two-entry buffer until the blend needs them. arc_slice wires acc_rd_valid and
+acc_rd_index straight to rd_valid and rd_index of acc_update, and must not send a forward
+result before upd_idle is high for the tile.
+
+2.4 Output and stalls
+---------------------
+
+Finished words enter a two-entry output buffer that drives out_valid, out_last and out_data.
+When the buffer is full the whole pipeline holds, and it moves again in the cycle after a
+word leaves, so no word is lost or sent twice. A result taken in cycle t is offered on
+out_valid from cycle t+51 when the output is not blocked.
+
+status_ready is high only when no result is left in the pipeline and the output buffer has
+room, so the status word always follows the tile's last point result word. weight_mode,
+forward_weight and backward_weight must hold from the tile's first forward result until its
+status word is taken.

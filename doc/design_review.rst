@@ -2,18 +2,18 @@
 duboisia-arc design review
 ============================
 
-duboisia-arc, the attribute recoloring engine of four slices around a shared top, was
-reviewed before design work by working concrete cases through its plan: area and pins
-against the floorplan, timing budgets across boundaries and corners, the clock and power
-plans, and the design's own hazards. Every finding below comes with the case that fails, and
-the specification carries the fix of each. High severity marks a wrong result, lost data, a
-hang or a missed target, and medium a narrower case or a lost margin. A test marked
-"planned:" is not written yet or has not run yet.
+duboisia-arc, the attribute recoloring engine of four slices around a shared top, had its
+specification reviewed before design work by working concrete cases through it: area and
+pins against the floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards. Every finding below comes with the case that
+fails, and the specification carries the fix of each. High severity marks a wrong result,
+lost data, a hang or a missed target, and medium a narrower case or a lost margin. A test
+marked "planned:" is not written yet or has not run yet.
 
 1 First review
 ==============
 
-The findings of the first review of the plan are listed below.
+The findings of the first review are listed below.
 
 =====  ==================================  ========  ==================================  ==========================
 ID     Failing case                        Severity  Fix                                 Covered by
@@ -109,7 +109,7 @@ DR-11  The timing budget counted 60 ps     medium    The budgets are rebased on 
 2 Second review
 ===============
 
-A second review of the revised plan gave the findings listed below. The interface
+A second review of the revised specification gave the findings listed below. The interface
 specification states the rules that settle DR-13 to DR-16, in sections 4.3, 7.2 and 8.
 
 =====  ==================================  ========  ==================================  ==========================

@@ -62,8 +62,8 @@ rst_n                        slice reset, active low, synchronous to core_clk, d
                              register
 ===========================  ==================================================================
 
-Setup is timed at SS (0.63 V, 100 C), and hold at both SS and FF. Setup uncertainty is 20 ps on
-core_clk and 25 ps on fabric_clk, and hold uncertainty is 8 ps in every mode. Cells and nets
+Setup is timed at SS (0.63 V, 100 C), and hold at both SS and FF (0.77 V, 0 C). Setup
+uncertainty is 20 ps on core_clk and 25 ps on fabric_clk, and hold uncertainty is 8 ps in every mode. Cells and nets
 are derated by 5% early and late. The macros, whose Liberty is a typical view only, are
 derated by 10%.
 
@@ -294,8 +294,9 @@ trial on the first netlist. The top's boundary registers are then clocked late b
 hold buffers in the spine cover what is left at FF, and the root gate's enable path is
 budgeted from the same measurement. The project's flat timing run checks every boundary path
 at SS and FF. For the slice's own timing each boundary port takes 60% of the core period
-(414 ps) as external delay. Inside the slice this leaves 228 ps for 20 um of wire and a
-flop's setup at an input, and 161 ps for a flop's clock to QN and 20 um of wire at an output.
+(414 ps) as external delay. Inside the slice this leaves 228 ps for the wire from an input
+pin to its flop after the flop's setup, and 161 ps for the wire from a flop to its output pin
+after the flop's clock to QN.
 
 Crossings between core_clk and fabric_clk are Gray-coded pointers and synchronized flags
 only. Each is bounded by a maximum delay of one core period without clock latency and has no
@@ -477,9 +478,9 @@ fakeregfile_64x64          1.5  1                    1.5
 Total                           62                 135.5
 ==================  ==========  ============  ==========
 
-The counts are those of the slices plus those of the top. The macros alone draw about
-0.8 W/mm2 over the die and about 1.0 W/mm2 in a slice (28 mW in 28,568 um2), which is why the
-top takes the larger share. Power enters on M9 from a bump array, and each bump feeds the M9
+The counts are those of the slices plus those of the top, 28 mW in each slice and 23.5 mW at
+the top. The macros alone draw about 0.8 W/mm2 over the die, and the top's grid carries the
+whole die's current from the bumps, so the top takes the larger share. Power enters on M9 from a bump array, and each bump feeds the M9
 straps as points spread across its pad. The bump pitch and positions are set from a first
 top IR run at the measured full-load power, starting from 50 um per rail. No pitch is fixed
 before that run, and standard-cell power at full load is not known until the workload run's
@@ -488,8 +489,7 @@ activity is measured.
 10 Targets
 ==========
 
-The targets of the requirements are the specification's limits. They are listed below with
-their values, and none is relaxed.
+The specification's limits are listed below with their values. None of them is relaxed.
 
 ==========================  ============================================================
 Target                      Value

@@ -228,7 +228,7 @@ phase, the batch sizes and the widened searches for LANES from 1 to 4, on the re
 workload and on planes of points normal to each axis at two cell edges. It must show at most
 6,000 cycles with three lanes, and its one-lane figure is set beside the expected figure of
 about 15,000 cycles. If it misses, the micro-architecture changes and the workload stays.
-The testbench's workload run measures the RTL's figure as FIGURE tile_cycles.
+The testbench's workload run measures the RTL's figure at the ports as FIGURE tile_cycles.
 
 A full tile is 1,281 input beats, which take 1,067.5 ns at 1.2 GHz, or about 1,548 core
 cycles. Four slices at 6,000 cycles each take a tile every 1,500 cycles on average, so the

@@ -85,7 +85,7 @@ DR-9   A slice clock pin at the inner      high      The clock pin and root gate
        delay. The top's boundary                     SS and FF from a clock-tree trial   boundary path at SS and
        registers must match it, which                on the first netlist, and the       FF.
        costs hold buffers at FF on 524               crossing, its hold buffers and the
-       boundary bits and delays the gate             enable path are budgeted from it.
+       load-bus bits and delays the gate             enable path are budgeted from it.
        enable, and the timing budget had
        no line for it.
 

@@ -281,8 +281,8 @@ Core stages, the distance units and the best-three merge included, are pipelined
 corner. At FF a flop's clock to QN covers most of it, and hold buffers give the rest and any
 skew to the macro's clock pin. Room is kept for up to about five of them (110 to 150 ps at
 SS), which lie on the setup path too, so a stage into a macro is planned for about 365 ps of
-logic (an estimate). The macro's output slew grows from 9 ps unloaded to 227 ps at its
-0.5 pF limit, so the first cell after a macro output is placed in the macro's pin channel.
+logic (an estimate). In the macro model the output slew grows from 9 ps unloaded to 227 ps
+at the 0.5 pF limit, so the first cell after a macro output is placed in the macro's pin channel.
 The first flop of the input stream lies within 30 um of its pin, and the output stream is
 launched by flops next to the east pins.
 

@@ -1,0 +1,227 @@
+// ----------------------------------------------------------------------
+// acc_update.sv          Backward accumulators with read-add-write
+// ----------------------------------------------------------------------
+module acc_update (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           clear,
+  output logic           clear_busy,
+  input  logic           upd_valid,
+  input  logic [8:0]     upd_index,
+  input  logic [23:0]    upd_color,
+  output logic           upd_ready,
+  output logic           upd_idle,
+  input  logic           rd_valid,
+  input  logic [8:0]     rd_index,
+  output logic           rd_data_valid,
+  output logic [9:0]     rd_count,
+  output logic [17:0]    rd_sum_r,
+  output logic [17:0]    rd_sum_g,
+  output logic [17:0]    rd_sum_b,
+  output logic           saturated
+);
+
+  localparam logic [9:0]  COUNT_MAX = 10'd1023;
+  localparam logic [17:0] SUM_MAX   = 18'd262143;
+
+  // ----------------------------------------------------------------------
+  // Clear sweep
+  // ----------------------------------------------------------------------
+
+  logic [6:0] clear_address;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_busy    <= 1'b0;
+      clear_address <= '0;
+    end else if (clear) begin
+      clear_busy    <= 1'b1;
+      clear_address <= '0;
+    end else if (clear_busy) begin
+      clear_busy    <= (clear_address != 7'd127);
+      clear_address <= clear_address + 7'd1;
+    end
+  end
+
+  assign upd_ready = rst_n && !clear_busy;
+
+  // ----------------------------------------------------------------------
+  // Read stage
+  // ----------------------------------------------------------------------
+
+  logic       read_update;
+  logic       read_request;
+  logic [8:0] read_index;
+  logic [23:0] read_color;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_update  <= 1'b0;
+      read_request <= 1'b0;
+    end else begin
+      read_update  <= upd_valid && upd_ready && !clear;
+      read_request <= rd_valid && !upd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (upd_valid) begin
+      read_index <= upd_index;
+      read_color <= upd_color;
+    end else if (rd_valid) begin
+      read_index <= rd_index;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Banks
+  // ----------------------------------------------------------------------
+
+  logic [3:0]  bank_read_en;
+  logic [3:0]  bank_write_en;
+  logic [6:0]  bank_write_address;
+  logic [63:0] bank_write_data;
+  logic [63:0] bank_read_data [4];
+
+  logic        write_update;
+  logic [8:0]  write_index;
+  logic [63:0] write_entry;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_read_en[b]  = (read_update || read_request) && (read_index[1:0] == 2'(b));
+      bank_write_en[b] = clear_busy || (write_update && (write_index[1:0] == 2'(b)));
+    end
+  end
+
+  // Clearing takes the write port, and no update is in flight while it runs
+  assign bank_write_address = clear_busy ? clear_address : write_index[8:2];
+  assign bank_write_data    = clear_busy ? 64'd0 : write_entry;
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    rf_2p_128x64 u_bank (
+      .write_clk  (clk),
+      .write_en   (bank_write_en[b]),
+      .write_addr (bank_write_address),
+      .write_data (bank_write_data),
+      .read_clk   (clk),
+      .read_en    (bank_read_en[b]),
+      .read_addr  (read_index[8:2]),
+      .read_data  (bank_read_data[b])
+    );
+  end
+
+  // ----------------------------------------------------------------------
+  // Add stage
+  // ----------------------------------------------------------------------
+
+  logic        add_update;
+  logic        add_request;
+  logic [8:0]  add_index;
+  logic [23:0] add_color;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      add_update  <= 1'b0;
+      add_request <= 1'b0;
+    end else begin
+      add_update  <= read_update && !clear;
+      add_request <= read_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    add_index <= read_index;
+    add_color <= read_color;
+  end
+
+  // Entries written on this edge or the last one are not yet in the read data
+  logic        written_valid;
+  logic [8:0]  written_index;
+  logic [63:0] written_entry;
+  logic [63:0] bank_entry;
+  logic [63:0] old_entry;
+
+  assign bank_entry = bank_read_data[add_index[1:0]];
+
+  always_comb begin
+    if (write_update && (write_index == add_index)) begin
+      old_entry = write_entry;
+    end else if (written_valid && (written_index == add_index)) begin
+      old_entry = written_entry;
+    end else begin
+      old_entry = bank_entry;
+    end
+  end
+
+  // Clamped sums
+  logic [9:0]  new_count;
+  logic [18:0] total_sum [3];
+  logic [17:0] new_sum [3];
+  logic [3:0]  clamp;
+
+  always_comb begin
+    clamp[0]  = (old_entry[9:0] == COUNT_MAX);
+    new_count = clamp[0] ? COUNT_MAX : old_entry[9:0] + 10'd1;
+    for (int c = 0; c < 3; c++) begin
+      total_sum[c] = {1'b0, old_entry[10 + 18*c +: 18]} + {11'd0, add_color[8*c +: 8]};
+      clamp[c + 1] = total_sum[c][18];
+      new_sum[c]   = total_sum[c][18] ? SUM_MAX : total_sum[c][17:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      saturated <= 1'b0;
+    end else if (clear) begin
+      saturated <= 1'b0;
+    end else if (add_update && (clamp != 4'd0)) begin
+      saturated <= 1'b1;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Write stage
+  // ----------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_update  <= 1'b0;
+      written_valid <= 1'b0;
+    end else begin
+      write_update  <= add_update && !clear;
+      written_valid <= write_update && !clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_index   <= add_index;
+    write_entry   <= {new_sum[2], new_sum[1], new_sum[0], new_count};
+    written_index <= write_index;
+    written_entry <= write_entry;
+  end
+
+  assign upd_idle = !(read_update || add_update || write_update || clear_busy);
+
+  // ----------------------------------------------------------------------
+  // Read data
+  // ----------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_data_valid <= 1'b0;
+    end else begin
+      rd_data_valid <= add_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (add_request) begin
+      rd_count <= bank_entry[9:0];
+      rd_sum_r <= bank_entry[27:10];
+      rd_sum_g <= bank_entry[45:28];
+      rd_sum_b <= bank_entry[63:46];
+    end
+  end
+
+endmodule

@@ -81,8 +81,8 @@ are only allowed while upd_idle is high and upd_valid is low.
 ---------
 
 A clear pulse in cycle t writes zero to all 128 addresses of the four banks in cycles t+1 to
-t+128, with clear_busy high in those cycles and saturated cleared. upd_ready is low exactly
-while clear_busy is high. Updates still in flight when the pulse comes, and an update taken
+t+128, with clear_busy high in those cycles and saturated cleared. upd_ready is low while
+clear_busy is high and while rst_n is low, and at no other time. Updates still in flight when the pulse comes, and an update taken
 in the cycle of the pulse, are discarded. A tile's first update can therefore follow the
 pulse by 129 cycles, which the 256 cycles of the reconstructed-point load cover.
 
@@ -142,15 +142,16 @@ high in every second cycle while the output is not blocked, so the unit takes on
 result every two cycles. Neighbours with index k of K or more are ignored, whatever their
 distance and color.
 
-The divisions are restoring divisions of one quotient bit a cycle. Each weight takes 16
-steps, after d = 0 (weight 65536) and d of 65536 or more (weight 0) are decoded apart. The
-forward color takes 8 steps, because its quotient is below 256. The blend takes 10 steps and
-its quotient is then limited to 255. With the accumulator values that acc_update can hold,
+The divisions are restoring divisions of two quotient bits a cycle, so each stage of a
+divider makes four. Each weight takes 16 steps, after d = 0 (weight 65536) and d of 65536 or
+more (weight 0) are decoded apart. The forward color takes 8 steps, because its quotient is
+below 256. The blend takes 12 steps and its quotient is then limited to 255. With the accumulator values that acc_update can hold,
 the blend's quotient never exceeds 256. blend_out relies on this and expects every sum to be
 at most 255 times the count unless the count is 1023.
 
-The accumulator entry is read when the result is nine stages from the end, and the data are
-held in a two-entry buffer until the blend needs them. arc_slice wires acc_rd_valid and
+The accumulator entry is read as the result enters the last stage of the forward color
+division, and the data are held in a two-entry buffer until the blend needs them two stages
+later. arc_slice wires acc_rd_valid and
 acc_rd_index straight to rd_valid and rd_index of acc_update, and must not send a forward
 result before upd_idle is high for the tile.
 
@@ -160,9 +161,9 @@ result before upd_idle is high for the tile.
 Finished words enter a two-entry output buffer that drives out_valid, out_last and out_data.
 When the buffer is full the whole pipeline holds, and it moves again in the cycle after a
 word leaves, so no word is lost or sent twice. A result taken in cycle t is offered on
-out_valid from cycle t+51 when the output is not blocked.
+out_valid from cycle t+33 when the output is not blocked.
 
-status_ready is high only when no result is left in the pipeline and the output buffer has
-room, so the status word always follows the tile's last point result word. weight_mode,
+status_ready is high only when rst_n is high, no result is left in the pipeline and the
+output buffer has room, so the status word always follows the tile's last point result word. weight_mode,
 forward_weight and backward_weight must hold from the tile's first forward result until its
 status word is taken.

@@ -36,20 +36,18 @@ module blend_out (
   localparam logic [1:0] WEIGHT_QUOTIENT = 2'd3;
 
   // Stage numbers in the valid chain
-  localparam int CAPTURE         = 0;
-  localparam int WEIGHT_FIRST    = 1;
-  localparam int WEIGHT_STAGES   = 8;
-  localparam int WEIGHTS         = 9;
-  localparam int PRODUCTS        = 10;
-  localparam int SUMS            = 11;
-  localparam int COLOR_FIRST     = 12;
-  localparam int COLOR_STAGES    = 4;
-  localparam int FORWARD         = 16;
-  localparam int BLEND_PRODUCTS  = 17;
-  localparam int BLEND_SUMS      = 18;
-  localparam int BLEND_FIRST     = 19;
-  localparam int BLEND_STAGES    = 5;
-  localparam int RESULT          = 24;
+  localparam int WEIGHT_STAGES   = 4;
+  localparam int WEIGHTS         = 4;
+  localparam int PRODUCTS        = 5;
+  localparam int SUMS            = 6;
+  localparam int COLOR_FIRST     = 7;
+  localparam int COLOR_STAGES    = 2;
+  localparam int FORWARD         = 9;
+  localparam int BLEND_PRODUCTS  = 10;
+  localparam int BLEND_SUMS      = 11;
+  localparam int BLEND_FIRST     = 12;
+  localparam int BLEND_STAGES    = 3;
+  localparam int RESULT          = 15;
   localparam int LAST_STAGE      = RESULT;
 
   // ----------------------------------------------------------------------
@@ -81,41 +79,22 @@ module blend_out (
   assign fwd_ready = step;
 
   // ----------------------------------------------------------------------
-  // Capture
+  // Weight decode
   // ----------------------------------------------------------------------
 
-  logic [29:0] capture_coords;
-  logic [8:0]  capture_index;
-  logic [1:0]  capture_count;
-  logic [65:0] capture_dist;
-  logic [71:0] capture_color;
-
-  always_ff @(posedge clk) begin
-    if (step && fwd_valid) begin
-      capture_coords <= fwd_coords;
-      capture_index  <= fwd_index;
-      capture_count  <= fwd_count;
-      capture_dist   <= fwd_dist;
-      capture_color  <= fwd_color;
-    end
-  end
-
-  // Weight decode
   logic [2:0]  in_use;
   logic [2:0]  far;
   logic [2:0]  exact;
   logic        all_far;
   logic [5:0]  weight_select;
-  logic [50:0] divisor_in;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      in_use[k] = (2'(k) < capture_count);
-      far[k]    = (capture_dist[22*k + 16 +: 6] != 6'd0);
-      exact[k]  = (capture_dist[22*k +: 16] == 16'd0);
-      divisor_in[17*k +: 17] = {1'b0, capture_dist[22*k +: 16]} + 17'd1;
+      in_use[k] = (2'(k) < fwd_count);
+      far[k]    = (fwd_dist[22*k + 16 +: 6] != 6'd0);
+      exact[k]  = (fwd_dist[22*k +: 16] == 16'd0);
     end
-    all_far = (capture_count != 2'd0) && ((far | ~in_use) == 3'b111);
+    all_far = (fwd_count != 2'd0) && ((far | ~in_use) == 3'b111);
     for (int k = 0; k < 3; k++) begin
       if (!in_use[k]) begin
         weight_select[2*k +: 2] = WEIGHT_ZERO;
@@ -135,15 +114,15 @@ module blend_out (
   // Weight division
   // ----------------------------------------------------------------------
 
-  localparam int WEIGHT_SIDE = 30 + 9 + 1 + 72 + 6 + 51;
+  localparam int WEIGHT_SIDE = 30 + 9 + 1 + 72 + 6 + 48;
 
   logic [WEIGHT_SIDE-1:0]                     weight_side_in;
   logic [WEIGHT_STAGES-1:0][WEIGHT_SIDE-1:0]  weight_side;
   logic [WEIGHT_SIDE-1:0]                     weight_side_out;
   logic [2:0][15:0]                           weight_quotient;
 
-  assign weight_side_in = {capture_coords, capture_index, (capture_count != 2'd0),
-                           capture_color, weight_select, divisor_in};
+  assign weight_side_in = {fwd_coords, fwd_index, (fwd_count != 2'd0), fwd_color, weight_select,
+                           fwd_dist[59:44], fwd_dist[37:22], fwd_dist[15:0]};
 
   stage_delay #(
     .WIDTH  (WEIGHT_SIDE),
@@ -151,34 +130,27 @@ module blend_out (
   ) u_weight_side (
     .clk         (clk),
     .step        (step),
-    .stage_valid (valid[WEIGHT_FIRST+WEIGHT_STAGES-2:CAPTURE]),
+    .stage_valid ({valid[WEIGHT_STAGES-2:0], fwd_valid}),
     .data_in     (weight_side_in),
     .taps        (weight_side)
   );
 
   assign weight_side_out = weight_side[WEIGHT_STAGES-1];
 
-  // The remainder starts at 1 and the 16 dividend bits are zero, so 65536 / (d + 1) has
-  // 16 quotient bits for every d from 1 to 65535
   for (genvar k = 0; k < 3; k++) begin : g_weight
-    logic [WEIGHT_STAGES-1:0][16:0] divisor;
+    logic [WEIGHT_STAGES-1:0][15:0] distance;
 
-    for (genvar s = 0; s < WEIGHT_STAGES; s++) begin : g_divisor
-      assign divisor[s] = weight_side[s][17*k +: 17];
+    for (genvar s = 0; s < WEIGHT_STAGES; s++) begin : g_distance
+      assign distance[s] = weight_side[s][16*k +: 16];
     end
 
-    divider_pipe #(
-      .WIDTH (17),
-      .STEPS (16)
-    ) u_divider (
-      .clk            (clk),
-      .advance        (advance),
-      .phase          (phase),
-      .stage_valid    (valid[WEIGHT_FIRST+WEIGHT_STAGES-1:CAPTURE]),
-      .load_remainder (17'd1),
-      .load_dividend  (16'd0),
-      .divisor        (divisor),
-      .quotient       (weight_quotient[k])
+    reciprocal_pipe u_divider (
+      .clk         (clk),
+      .advance     (advance),
+      .phase       (phase),
+      .stage_valid ({valid[WEIGHT_STAGES-1:0], fwd_valid}),
+      .distance    (distance),
+      .quotient    (weight_quotient[k])
     );
   end
 
@@ -195,9 +167,9 @@ module blend_out (
   always_ff @(posedge clk) begin
     if (step && valid[WEIGHTS-1]) begin
       {weights_coords, weights_index, weights_has_neighbours, weights_color} <=
-        weight_side_out[WEIGHT_SIDE-1:57];
+        weight_side_out[WEIGHT_SIDE-1:54];
       for (int k = 0; k < 3; k++) begin
-        case (weight_side_out[51 + 2*k +: 2])
+        case (weight_side_out[48 + 2*k +: 2])
           WEIGHT_ZERO:     weight[k] <= 17'd0;
           WEIGHT_ONE:      weight[k] <= 17'd1;
           WEIGHT_FULL:     weight[k] <= 17'd65536;
@@ -414,7 +386,7 @@ module blend_out (
   logic [BLEND_STAGES-1:0][BLEND_SIDE-1:0] blend_side;
   logic [BLEND_STAGES-1:0][17:0]           blend_stage_divisor;
   logic [BLEND_SIDE-1:0]                   blend_side_out;
-  logic [2:0][9:0]                         blend_quotient;
+  logic [2:0][11:0]                        blend_quotient;
 
   stage_delay #(
     .WIDTH  (BLEND_SIDE),
@@ -433,19 +405,19 @@ module blend_out (
 
   assign blend_side_out = blend_side[BLEND_STAGES-1];
 
-  // Ten steps leave room for a quotient up to 1023, and accumulator values that
+  // Twelve steps leave room for a quotient up to 4095, and accumulator values that
   // acc_update can hold give at most 256
   for (genvar c = 0; c < 3; c++) begin : g_blend
     divider_pipe #(
       .WIDTH (18),
-      .STEPS (10)
+      .STEPS (12)
     ) u_divider (
       .clk            (clk),
       .advance        (advance),
       .phase          (phase),
       .stage_valid    (valid[BLEND_FIRST+BLEND_STAGES-1:BLEND_SUMS]),
-      .load_remainder ({2'd0, blend_dividend[c][25:10]}),
-      .load_dividend  (blend_dividend[c][9:0]),
+      .load_remainder ({4'd0, blend_dividend[c][25:12]}),
+      .load_dividend  (blend_dividend[c][11:0]),
       .divisor        (blend_stage_divisor),
       .quotient       (blend_quotient[c])
     );
@@ -467,7 +439,7 @@ module blend_out (
       for (int c = 0; c < 3; c++) begin
         if (result_no_share) begin
           result_color[c] <= blend_side_out[18 + 8*c +: 8];
-        end else if (blend_quotient[c][9:8] != 2'd0) begin
+        end else if (blend_quotient[c][11:8] != 4'd0) begin
           result_color[c] <= 8'd255;
         end else begin
           result_color[c] <= blend_quotient[c][7:0];

@@ -1,10 +1,10 @@
 // ----------------------------------------------------------------------
-// divider_pipe.sv        Restoring divider, two steps per stage
+// divider_pipe.sv        Restoring divider, four steps per stage
 // ----------------------------------------------------------------------
 module divider_pipe #(
   parameter int WIDTH  = 18,
   parameter int STEPS  = 8,
-  parameter int STAGES = STEPS / 2
+  parameter int STAGES = STEPS / 4
 ) (
   input  logic                           clk,
   input  logic                           advance,
@@ -17,28 +17,39 @@ module divider_pipe #(
 );
 
   // Each stage register holds the remainder and one word whose upper bits are the
-  // dividend bits still to enter and whose lower bits are the quotient so far.
+  // dividend bits still to enter and whose lower bits are the quotient so far
   logic [STAGES-1:0][WIDTH-1:0] remainder;
   logic [STAGES-1:0][STEPS-1:0] bits;
   logic [STAGES-1:0][WIDTH-1:0] next_remainder;
   logic [STAGES-1:0][STEPS-1:0] next_bits;
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
-    logic quotient_bit;
+    logic [WIDTH-1:0] middle_remainder;
+    logic [1:0]       quotient_bits;
 
     restoring_step #(
       .WIDTH (WIDTH)
-    ) u_step (
+    ) u_first (
       .remainder_in  (remainder[s]),
       .dividend_bit  (bits[s][STEPS-1]),
       .divisor       (divisor[s]),
-      .remainder_out (next_remainder[s]),
-      .quotient_bit  (quotient_bit)
+      .remainder_out (middle_remainder),
+      .quotient_bit  (quotient_bits[1])
     );
 
-    assign next_bits[s] = {bits[s][STEPS-2:0], quotient_bit};
+    restoring_step #(
+      .WIDTH (WIDTH)
+    ) u_second (
+      .remainder_in  (middle_remainder),
+      .dividend_bit  (bits[s][STEPS-2]),
+      .divisor       (divisor[s]),
+      .remainder_out (next_remainder[s]),
+      .quotient_bit  (quotient_bits[0])
+    );
 
-    // First step in place, second step into the next stage
+    assign next_bits[s] = {bits[s][STEPS-3:0], quotient_bits};
+
+    // Two steps in place, then two more on the way into the next stage
     if (s == 0) begin : g_first
       always_ff @(posedge clk) begin
         if (advance && phase && stage_valid[0]) begin

@@ -2,7 +2,8 @@
 // restoring_step.sv      One quotient bit of a restoring division
 // ----------------------------------------------------------------------
 module restoring_step #(
-  parameter int WIDTH = 18
+  parameter int WIDTH  = 18,
+  parameter int OFFSET = 0
 ) (
   input  logic [WIDTH-1:0]  remainder_in,
   input  logic              dividend_bit,
@@ -14,9 +15,10 @@ module restoring_step #(
   logic [WIDTH:0] shifted;
   logic [WIDTH:0] trial;
 
-  // remainder_in is below the divisor, so neither result needs the top bit
+  // The divisor is divisor + OFFSET, at most 2^WIDTH, and remainder_in is below it,
+  // so the top bit of trial is the borrow and neither result needs it
   assign shifted       = {remainder_in, dividend_bit};
-  assign trial         = shifted - {1'b0, divisor};
+  assign trial         = shifted - {1'b0, divisor} - (WIDTH + 1)'(OFFSET);
   assign quotient_bit  = !trial[WIDTH];
   assign remainder_out = quotient_bit ? trial[WIDTH-1:0] : shifted[WIDTH-1:0];
 

@@ -139,7 +139,8 @@ out_ready           in     1      the word is taken when out_valid and out_ready
 
 blend_out is a pipeline in which every stage holds a result for two cycles. fwd_ready is
 high in every second cycle while the output is not blocked, so the unit takes one forward
-result every two cycles. Neighbours with index k of K or more are ignored, whatever their
+result every two cycles. The forward result ports reach the first weight stage through the
+weight decode alone, so arc_slice drives them from registers. Neighbours with index k of K or more are ignored, whatever their
 distance and color.
 
 The divisions are restoring divisions of two quotient bits a cycle, so each stage of a

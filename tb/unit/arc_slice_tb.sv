@@ -1,0 +1,205 @@
+// ----------------------------------------------------------------------
+// arc_slice_tb.sv        Unit testbench of arc_slice against the model
+// ----------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module arc_slice_tb #(
+  parameter int LANES = 3
+);
+
+  localparam int  MAX_LOADS   = 8192;
+  localparam int  MAX_RESULTS = 8192;
+  localparam int  MAX_TILES   = 64;
+  localparam real PERIOD      = 0.689655;
+
+  // ----------------------------------------------------------------------
+  // Vectors and options
+  // ----------------------------------------------------------------------
+
+  logic [128:0] loads  [MAX_LOADS];
+  logic [64:0]  results[MAX_RESULTS];
+  string        case_name;
+  int           gap_percent;
+  int           stall_percent;
+  int           seed;
+  logic [31:0]  sizes[2];
+  int           load_total;
+  int           result_total;
+  longint       watchdog_cycles;
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "small";
+    end
+    if (!$value$plusargs("gap=%d", gap_percent)) begin
+      gap_percent = 0;
+    end
+    if (!$value$plusargs("stall=%d", stall_percent)) begin
+      stall_percent = 0;
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) begin
+      watchdog_cycles = 2000000;
+    end
+    $readmemh({"tests/cases/unit_slice_", case_name, "/load.hex"}, loads);
+    $readmemh({"tests/cases/unit_slice_", case_name, "/result.hex"}, results);
+    $readmemh({"tests/cases/unit_slice_", case_name, "/size.hex"}, sizes);
+    load_total   = sizes[0];
+    result_total = sizes[1];
+    void'($urandom(seed));
+  end
+
+  // ----------------------------------------------------------------------
+  // Slice
+  // ----------------------------------------------------------------------
+
+  logic         core_clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         ld_valid = 1'b0;
+  logic         ld_last = 1'b0;
+  logic [127:0] ld_data = '0;
+  logic         ld_ready;
+  logic         res_valid;
+  logic         res_last;
+  logic [63:0]  res_data;
+  logic         res_ready = 1'b0;
+  logic         st_idle;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  always #(PERIOD / 2) core_clk = !core_clk;
+
+  arc_slice #(
+    .LANES (LANES)
+  ) dut (.*);
+
+  // ----------------------------------------------------------------------
+  // Dispatcher: a tile only to an idle slice, words only while ready allows
+  // ----------------------------------------------------------------------
+
+  longint cycle = 0;
+  int     sent = 0;
+  int     received = 0;
+  int     errors = 0;
+  int     tiles_started = 0;
+  int     tiles_done = 0;
+  logic   ready_history[3] = '{1'b0, 1'b0, 1'b0};
+  logic   holding = 1'b0;
+  logic   seen_busy = 1'b0;
+  logic   in_tile = 1'b0;
+  longint tile_first_cycle[MAX_TILES];
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge core_clk) begin
+    logic allowed;
+    ready_history[2] = ready_history[1];
+    ready_history[1] = ready_history[0];
+    ready_history[0] = ld_ready;
+    allowed = ready_history[0] || ready_history[1] || ready_history[2];
+
+    ld_valid <= 1'b0;
+    if (rst_n && sent < load_total) begin
+      if (!in_tile && !holding && st_idle) begin
+        in_tile = 1'b1;
+        tile_first_cycle[tiles_started] = cycle;
+        tiles_started++;
+      end
+      if (in_tile && allowed && ($urandom_range(99) >= gap_percent)) begin
+        ld_valid <= 1'b1;
+        ld_last  <= loads[sent][128];
+        ld_data  <= loads[sent][127:0];
+        if (loads[sent][128]) begin
+          in_tile = 1'b0;
+          holding = 1'b1;
+          seen_busy = 1'b0;
+        end
+        sent++;
+      end
+    end
+
+    // The slice is busy until st_idle has fallen and risen again
+    if (holding) begin
+      if (!st_idle) begin
+        seen_busy = 1'b1;
+      end else if (seen_busy) begin
+        holding = 1'b0;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Result checker
+  // ----------------------------------------------------------------------
+
+  logic result_history[3] = '{1'b0, 1'b0, 1'b0};
+
+  always @(posedge core_clk) begin
+    if (rst_n && res_valid) begin
+      if (!(result_history[0] || result_history[1] || result_history[2])) begin
+        $display("BENCH FAIL result word %0d without res_ready in the three cycles before", received);
+        errors++;
+      end
+      if (received >= result_total) begin
+        $display("BENCH FAIL unexpected result word %h", res_data);
+        errors++;
+      end else if ({res_last, res_data} !== results[received]) begin
+        $display("BENCH FAIL word %0d got %b %h expected %b %h", received, res_last, res_data,
+                 results[received][64], results[received][63:0]);
+        errors++;
+      end
+      if (res_last) begin
+        $display("tile %0d cycles %0d", tiles_done, cycle - tile_first_cycle[tiles_done]);
+        tiles_done++;
+      end
+      received++;
+    end
+    result_history[2] = result_history[1];
+    result_history[1] = result_history[0];
+    result_history[0] = res_ready;
+    res_ready <= ($urandom_range(99) >= stall_percent);
+  end
+
+  // Search results inside the slice, printed for debugging with +trace
+  logic trace;
+
+  initial begin
+    trace = $test$plusargs("trace");
+  end
+
+  always @(posedge core_clk) begin
+    if (trace && dut.upd_valid && dut.upd_ready) begin
+      $display("update %0d %h", dut.upd_index, dut.upd_color);
+    end
+    if (trace && dut.fwd_valid && dut.fwd_ready) begin
+      $display("forward %0d %h %h", dut.fwd_index, dut.fwd_dist, dut.fwd_color);
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Sequence
+  // ----------------------------------------------------------------------
+
+  initial begin
+    repeat (20) @(posedge core_clk);
+    rst_n = 1'b1;
+    while (received < result_total && cycle < watchdog_cycles && errors < 10) begin
+      @(posedge core_clk);
+    end
+    repeat (20) @(posedge core_clk);
+    $display("checked %0d result words of %0d tiles in %0d cycles", received, tiles_done, cycle);
+    if (received != result_total || errors != 0) begin
+      $display("BENCH FAIL %0d errors, %0d of %0d words", errors, received, result_total);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule

@@ -347,7 +347,7 @@ module arc_top (
   logic [63:0]    out_write_word;
   logic           out_write_space;
 
-  result_collect u_result_collect (
+  order_collect u_order_collect (
     .core_clk        (core_clk),
     .core_run        (core_run),
     .order_valid     (order_valid),

@@ -1,7 +1,7 @@
 // ----------------------------------------------------------------------
-// result_collect.sv      Output packets taken in sequence order
+// order_collect.sv       Output packets taken in sequence order
 // ----------------------------------------------------------------------
-module result_collect (
+module order_collect (
   input  logic           core_clk,
   input  logic           core_run,
 

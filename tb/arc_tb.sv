@@ -126,6 +126,7 @@ module arc_tb;
   int    error_total   = 0;
   bit    checking      = 1'b0;
   real   deadline_ns   = 100000.0;
+  real   watchdog_ns   = 0.0;
 
   function automatic void fail(string message);
     error_total++;
@@ -148,8 +149,8 @@ module arc_tb;
   initial begin
     forever begin
       #1000;
-      if ($realtime > deadline_ns) begin
-        fail($sformatf("watchdog: run %s not done at %0.0f ns", test_name, deadline_ns));
+      if ($realtime > (watchdog_ns > 0.0 ? watchdog_ns : deadline_ns)) begin
+        fail($sformatf("watchdog: run %s not done at %0.0f ns", test_name, $realtime));
         report_progress();
         finish_run();
       end
@@ -293,15 +294,14 @@ module arc_tb;
     if (ready_wait && core_rst_n && fabric_rst_n) begin
       ready_wait_edges++;
       if (s_axis_tready) begin
-        ready_wait = 1'b0;
-        if (first_cycle_watch) begin
-          if (!s_axis_tvalid)
-            fail("bench offered no beat in the first cycle of s_axis_tready");
-          first_cycle_watch = 1'b0;
-        end
-      end else if (ready_wait_edges > 64) begin
+        if (ready_wait_edges > 64)
+          $display("arc_tb: %0.3f ns: s_axis_tready high %0d fabric cycles after the reset's end", $realtime, ready_wait_edges);
+        if (first_cycle_watch && !s_axis_tvalid)
+          fail("bench offered no beat in the first cycle of s_axis_tready");
+        ready_wait        = 1'b0;
+        first_cycle_watch = 1'b0;
+      end else if (ready_wait_edges == 65) begin
         fail("s_axis_tready not high within 64 fabric cycles of the reset's end");
-        ready_wait = 1'b0;
       end
     end
 
@@ -421,6 +421,9 @@ module arc_tb;
   endtask
 
   task automatic release_resets();
+    string which = !core_rst_n && !fabric_rst_n ? "both resets" : !core_rst_n ? "core reset" : "fabric reset";
+    if (checking)
+      $display("arc_tb: %0.3f ns: %s released", $realtime, which);
     core_rst_n        = 1'b1;
     fabric_rst_n      = 1'b1;
     ready_wait        = 1'b1;
@@ -449,10 +452,12 @@ module arc_tb;
     else
       next_segment();
     core_rst_n = 1'b0;
+    $display("arc_tb: %0.3f ns: core reset asserted", $realtime);
   endtask
 
   task automatic assert_fabric_reset();
     fabric_rst_n = 1'b0;
+    $display("arc_tb: %0.3f ns: fabric reset asserted", $realtime);
     drive_enable = 1'b0;
     offering     = 1'b0;
     gap_count    = 0;
@@ -474,13 +479,17 @@ module arc_tb;
     longint longest = 0;
     real    idle_start;
 
+    // The watchdog leaves room for a slice far over its budget, so that the
+    // run still judges every word and the figure shows the miss.
     ready_mode  = READY_ALWAYS;
-    deadline_ns = 60000.0;
+    deadline_ns = 800000.0;
     run_plain();
 
-    // Per-slice time seen at the ports, from the later of the tile's tlast
-    // and the status word of the tile four earlier, to the tile's own status
-    // word. It also holds dispatch and result transfer, so it is conservative.
+    // Per-slice time seen at the ports, conservative because it adds the
+    // dispatch and the result path to the slice's own time. A tile counts
+    // from the later of its tlast and the status word of the tile four
+    // earlier, whose slice it waits for when all four are busy, to its own
+    // status word.
     for (int i = 0; i < tiles_in && i < statuses_out; i++) begin
       longint start = tile_last_cycle[i];
       if (i >= 4 && status_cycle[i - 4] > start)
@@ -699,6 +708,10 @@ module arc_tb;
     endcase
 
     load_segments();
+
+    // A longer watchdog for runs on a design that is still slow
+    if ($value$plusargs("watchdog_ns=%f", watchdog_ns))
+      $display("arc_tb: watchdog at %0.0f ns", watchdog_ns);
     drive_pointer  = segment_stim_first[0];
     drive_limit    = segment_stim_first[0];
     expect_pointer = segment_expect_first[0];
@@ -711,6 +724,11 @@ module arc_tb;
       "core_reset":    run_core_reset();
       "fabric_reset":  run_fabric_reset();
       "random":        run_random();
+      "planes": begin
+        ready_mode  = READY_ALWAYS;
+        deadline_ns = 800000.0;
+        run_plain();
+      end
       default: begin
         ready_mode  = READY_ALWAYS;
         deadline_ns = 60000.0;

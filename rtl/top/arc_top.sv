@@ -24,22 +24,12 @@ module arc_top (
   localparam int SLICE_LANES = 3;
 
   // ======================================================================
-  // Resets and the flush handshake
+  // Resets and the flush handshakes
   // ======================================================================
 
   logic           core_reset_n;
   logic           fabric_reset_n;
   logic           fabric_reset_seen_n;
-  logic           flush_request;
-  logic           request_seen;
-  logic           flush_acknowledge;
-  logic           acknowledge_seen;
-  logic           core_clear;
-  logic           core_run;
-  logic           fabric_clear;
-  logic           fabric_run;
-  logic           fabric_run_next;
-  logic           output_quiet;
 
   reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -61,37 +51,91 @@ module arc_top (
     .data_out (fabric_reset_seen_n)
   );
 
-  sync_bit u_request_sync (
+  // Input side. The stream path runs once the input FIFO is cleared on both sides.
+  logic           input_request;
+  logic           input_request_seen;
+  logic           input_acknowledge;
+  logic           input_acknowledge_seen;
+  logic           input_core_clear;
+  logic           core_run;
+  logic           input_fabric_clear;
+  logic           input_fabric_run;
+
+  sync_bit u_input_request_sync (
     .clk      (fabric_clk),
-    .data_in  (flush_request),
-    .data_out (request_seen)
+    .data_in  (input_request),
+    .data_out (input_request_seen)
   );
 
-  sync_bit u_acknowledge_sync (
+  sync_bit u_input_acknowledge_sync (
     .clk      (core_clk),
-    .data_in  (flush_acknowledge),
-    .data_out (acknowledge_seen)
+    .data_in  (input_acknowledge),
+    .data_out (input_acknowledge_seen)
   );
 
-  core_reset_ctrl u_core_reset_ctrl (
+  core_reset_ctrl u_input_core_ctrl (
     .core_clk            (core_clk),
     .core_reset_n        (core_reset_n),
     .fabric_reset_seen_n (fabric_reset_seen_n),
-    .acknowledge_seen    (acknowledge_seen),
-    .flush_request       (flush_request),
-    .pointer_clear       (core_clear),
+    .acknowledge_seen    (input_acknowledge_seen),
+    .flush_request       (input_request),
+    .pointer_clear       (input_core_clear),
     .stream_run          (core_run)
   );
 
-  fabric_reset_ctrl u_fabric_reset_ctrl (
+  fabric_reset_ctrl u_input_fabric_ctrl (
     .fabric_clk        (fabric_clk),
     .fabric_reset_n    (fabric_reset_n),
-    .request_seen      (request_seen),
-    .output_quiet      (output_quiet),
-    .flush_acknowledge (flush_acknowledge),
-    .fabric_clear      (fabric_clear),
-    .fabric_run        (fabric_run),
-    .fabric_run_next   (fabric_run_next)
+    .request_seen      (input_request_seen),
+    .side_quiet        (1'b1),
+    .flush_acknowledge (input_acknowledge),
+    .fabric_clear      (input_fabric_clear),
+    .fabric_run        (input_fabric_run)
+  );
+
+  // Output side. The output FIFO's write side stays in reset until the fabric side has
+  // sent the word on offer and any cut word, however long m_axis_tready stays low, while
+  // results wait in the reorder buffer.
+  logic           output_request;
+  logic           output_request_seen;
+  logic           output_acknowledge;
+  logic           output_acknowledge_seen;
+  logic           output_core_clear;
+  logic           output_core_run;
+  logic           output_fabric_clear;
+  logic           output_fabric_run;
+  logic           output_quiet;
+
+  sync_bit u_output_request_sync (
+    .clk      (fabric_clk),
+    .data_in  (output_request),
+    .data_out (output_request_seen)
+  );
+
+  sync_bit u_output_acknowledge_sync (
+    .clk      (core_clk),
+    .data_in  (output_acknowledge),
+    .data_out (output_acknowledge_seen)
+  );
+
+  core_reset_ctrl u_output_core_ctrl (
+    .core_clk            (core_clk),
+    .core_reset_n        (core_reset_n),
+    .fabric_reset_seen_n (fabric_reset_seen_n),
+    .acknowledge_seen    (output_acknowledge_seen),
+    .flush_request       (output_request),
+    .pointer_clear       (output_core_clear),
+    .stream_run          (output_core_run)
+  );
+
+  fabric_reset_ctrl u_output_fabric_ctrl (
+    .fabric_clk        (fabric_clk),
+    .fabric_reset_n    (fabric_reset_n),
+    .request_seen      (output_request_seen),
+    .side_quiet        (output_quiet),
+    .flush_acknowledge (output_acknowledge),
+    .fabric_clear      (output_fabric_clear),
+    .fabric_run        (output_fabric_run)
   );
 
   // ======================================================================
@@ -118,16 +162,16 @@ module arc_top (
   stream_in_fifo u_stream_in_fifo (
     .fabric_clk      (fabric_clk),
     .fabric_reset_n  (fabric_reset_n),
-    .fabric_run      (fabric_run),
-    .fabric_run_next (fabric_run_next),
-    .fabric_clear    (fabric_clear),
+    .fabric_run      (input_fabric_run),
+    .request_seen    (input_request_seen),
+    .fabric_clear    (input_fabric_clear),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tlast    (s_axis_tlast),
     .s_axis_tready   (s_axis_tready),
     .core_clk        (core_clk),
     .core_run        (core_run),
-    .core_clear      (core_clear),
+    .core_clear      (input_core_clear),
     .beat_valid      (beat_valid),
     .beat_data       (beat_data),
     .beat_last       (beat_last),
@@ -380,15 +424,15 @@ module arc_top (
 
   stream_out_fifo u_stream_out_fifo (
     .core_clk       (core_clk),
-    .core_run       (core_run),
-    .core_clear     (core_clear),
+    .core_run       (output_core_run),
+    .core_clear     (output_core_clear),
     .write_valid    (out_write_valid),
     .write_word     (out_write_word),
     .write_space    (out_write_space),
     .fabric_clk     (fabric_clk),
     .fabric_reset_n (fabric_reset_n),
-    .fabric_run     (fabric_run),
-    .fabric_clear   (fabric_clear),
+    .fabric_run     (output_fabric_run),
+    .fabric_clear   (output_fabric_clear),
     .output_quiet   (output_quiet),
     .m_axis_tdata   (m_axis_tdata),
     .m_axis_tvalid  (m_axis_tvalid),

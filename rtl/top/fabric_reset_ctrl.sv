@@ -5,11 +5,10 @@ module fabric_reset_ctrl (
   input  logic           fabric_clk,
   input  logic           fabric_reset_n,
   input  logic           request_seen,
-  input  logic           output_quiet,
+  input  logic           side_quiet,
   output logic           flush_acknowledge,
   output logic           fabric_clear,
-  output logic           fabric_run,
-  output logic           fabric_run_next
+  output logic           fabric_run
 );
 
   typedef enum logic [1:0] {
@@ -33,7 +32,7 @@ module fabric_reset_ctrl (
         end
       end
       FLUSH: begin
-        if (output_quiet) begin
+        if (side_quiet) begin
           state_next = ACKNOWLEDGE;
         end
       end
@@ -64,6 +63,5 @@ module fabric_reset_ctrl (
   assign flush_acknowledge = acknowledge_q;
   assign fabric_clear      = (state_q == FLUSH);
   assign fabric_run        = (state_q == RUN);
-  assign fabric_run_next   = (state_next == RUN) & fabric_reset_n;
 
 endmodule

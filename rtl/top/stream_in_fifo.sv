@@ -5,7 +5,7 @@ module stream_in_fifo (
   input  logic           fabric_clk,
   input  logic           fabric_reset_n,
   input  logic           fabric_run,
-  input  logic           fabric_run_next,
+  input  logic           request_seen,
   input  logic           fabric_clear,
   input  logic [127:0]   s_axis_tdata,
   input  logic           s_axis_tvalid,
@@ -131,7 +131,7 @@ module stream_in_fifo (
     if (!fabric_reset_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= fabric_run_next & (fabric_used < 8'd126);
+      ready_q <= fabric_run & !request_seen & (fabric_used < 8'd126);
     end
   end
 

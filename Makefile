@@ -1,0 +1,43 @@
+# ----------------------------------------------------------------------
+# Makefile               Build, test and flow entry points
+# ----------------------------------------------------------------------
+SHELL       := /bin/bash
+THREADS     ?= 8
+BUILD       ?= build
+PYTHON      ?= python3
+
+-include tools/tools.mk
+-include flow/arc_slice.mk
+-include flow/arc_top.mk
+
+.PHONY: help cases cases-check bench-slice bench-top bench ci
+
+help:
+	@echo "make ci           what CI runs on every landing"
+	@echo "make cases        regenerate tests/cases from the reference model"
+	@echo "make bench        lock, design, bench and mutants at both levels"
+
+# ----------------------------------------------------------------------
+# Reference model and cases
+# ----------------------------------------------------------------------
+cases:
+	$(PYTHON) model/make_cases.py
+
+cases-check:
+	rm -rf $(BUILD)/cases-check && mkdir -p $(BUILD)/cases-check
+	git archive HEAD tests/cases | tar -x -C $(BUILD)/cases-check
+	$(PYTHON) model/make_cases.py
+	diff -r $(BUILD)/cases-check/tests/cases tests/cases
+
+# ----------------------------------------------------------------------
+# Function checks of the sign-off
+# ----------------------------------------------------------------------
+FUNCTION_CHECKS ?= lock,design,bench
+
+bench-slice:
+	signoff run signoff/arc_slice.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/arc_slice.function
+
+bench-top:
+	signoff run signoff/arc_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/arc_top.function
+
+bench: bench-slice bench-top

@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------
+# arc_slice.toml        Sign-off configuration of one slice
+# ----------------------------------------------------------------------
+include = "signoff/arc_slice.limits.toml"
+design  = "designs/arc_slice.json"
+
+[files]
+synth = "build/arc_slice/synth/arc_slice.v"
+def   = "build/arc_slice/final/arc_slice.def"
+gds   = "build/arc_slice/final/arc_slice.gds"
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/arc_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/arc_slice.shift.sdc"]

@@ -112,40 +112,70 @@ module arc_slice #(
   logic        tile_end;
   logic [9:0]  tile_reconstructed;
   logic [11:0] tile_originals;
+  logic [2:0]  tile_cell_shift;
   logic        tile_weight_mode;
   logic [7:0]  tile_forward_weight;
   logic [7:0]  tile_backward_weight;
   logic [15:0] tile_sequence;
   logic        tile_unsorted;
 
+  logic        run_room;
+  logic [1:0]  run_valid;
+  logic        run_original;
+  logic        run_end  [2];
+  logic [23:0] run_cell [2];
+  logic [11:0] run_start[2];
+
   logic        cmd_fetch;
-  logic        cmd_stream;
   logic        cmd_forward;
   logic        cmd_step;
-  logic [8:0]  cmd_group;
-  logic [3:0]  cmd_mask;
-  logic        cmd_first;
-  logic        cmd_last;
+  logic [2:0]  cmd_slot;
   logic [10:0] cmd_base;
   logic [2:0]  cmd_count;
+  logic [1:0]  cmd_level;
+  logic        cmd_epoch;
+
+  logic [2:0]  issue_slot;
+  logic [29:0] issue_coords[4];
+  logic [2:0]  issue_count;
+  logic [1:0]  issue_level;
+  logic [2:0]  collect_slot;
+  logic [29:0] collect_coords[4];
+  logic [23:0] collect_color [4];
+  logic [10:0] collect_base;
+  logic [2:0]  collect_count;
+  logic [1:0]  collect_level;
+  logic        collect_epoch;
+  logic        collect_forward;
+
+  logic        range_valid;
+  logic        range_end;
+  logic [10:0] range_start;
+  logic [11:0] range_count;
+  logic [2:0]  range_slot;
+  logic        range_forward;
+  logic        range_ready;
 
   logic        cast_valid;
   logic        cast_first;
   logic        cast_last;
-  logic        cast_forward;
   logic [3:0]  cast_mask;
-  logic [10:0] cast_base;
-  logic [2:0]  cast_count;
   logic [29:0] cast_coords[4];
   logic [10:0] cast_index [4];
   logic [23:0] cast_color [4];
-  logic [29:0] cast_query_coords[4];
-  logic [23:0] cast_query_color [4];
+  logic [29:0] cast_query [4];
 
   logic        clear_busy;
   logic        upd_idle;
   logic        retire;
+  logic        rewind;
+  logic        retry;
+  logic        retry_room;
+  logic [2:0]  rewind_count;
+  logic [10:0] rewind_base;
+  logic [1:0]  rewind_level;
   logic        collect_idle;
+  logic        epoch;
   logic        status_valid;
   logic        status_ready;
 
@@ -161,33 +191,53 @@ module arc_slice #(
     .tile_end             (tile_end),
     .tile_reconstructed   (tile_reconstructed),
     .tile_originals       (tile_originals),
+    .tile_cell_shift      (tile_cell_shift),
     .tile_weight_mode     (tile_weight_mode),
     .tile_forward_weight  (tile_forward_weight),
     .tile_backward_weight (tile_backward_weight),
     .tile_sequence        (tile_sequence),
     .tile_unsorted        (tile_unsorted),
+    .run_room             (run_room),
+    .run_valid            (run_valid),
+    .run_original         (run_original),
+    .run_end              (run_end),
+    .run_cell             (run_cell),
+    .run_start            (run_start),
     .cmd_fetch            (cmd_fetch),
-    .cmd_stream           (cmd_stream),
     .cmd_forward          (cmd_forward),
     .cmd_step             (cmd_step),
-    .cmd_group            (cmd_group),
-    .cmd_mask             (cmd_mask),
-    .cmd_first            (cmd_first),
-    .cmd_last             (cmd_last),
+    .cmd_slot             (cmd_slot),
     .cmd_base             (cmd_base),
     .cmd_count            (cmd_count),
+    .cmd_level            (cmd_level),
+    .cmd_epoch            (cmd_epoch),
+    .issue_slot           (issue_slot),
+    .issue_coords         (issue_coords),
+    .issue_count          (issue_count),
+    .issue_level          (issue_level),
+    .collect_slot         (collect_slot),
+    .collect_coords       (collect_coords),
+    .collect_color        (collect_color),
+    .collect_base         (collect_base),
+    .collect_count        (collect_count),
+    .collect_level        (collect_level),
+    .collect_epoch        (collect_epoch),
+    .collect_forward      (collect_forward),
+    .range_valid          (range_valid),
+    .range_end            (range_end),
+    .range_start          (range_start),
+    .range_count          (range_count),
+    .range_slot           (range_slot),
+    .range_forward        (range_forward),
+    .range_ready          (range_ready),
     .cast_valid           (cast_valid),
     .cast_first           (cast_first),
     .cast_last            (cast_last),
-    .cast_forward         (cast_forward),
     .cast_mask            (cast_mask),
-    .cast_base            (cast_base),
-    .cast_count           (cast_count),
     .cast_coords          (cast_coords),
     .cast_index           (cast_index),
     .cast_color           (cast_color),
-    .cast_query_coords    (cast_query_coords),
-    .cast_query_color     (cast_query_color)
+    .cast_query           (cast_query)
   );
 
   bucket_sched #(
@@ -199,23 +249,47 @@ module arc_slice #(
     .load_done          (load_done),
     .tile_reconstructed (tile_reconstructed),
     .tile_originals     (tile_originals),
+    .tile_cell_shift    (tile_cell_shift),
+    .tile_unsorted      (tile_unsorted),
     .tile_end           (tile_end),
+    .run_room           (run_room),
+    .run_valid          (run_valid),
+    .run_original       (run_original),
+    .run_end            (run_end),
+    .run_cell           (run_cell),
+    .run_start          (run_start),
+    .cmd_fetch          (cmd_fetch),
+    .cmd_forward        (cmd_forward),
+    .cmd_step           (cmd_step),
+    .cmd_slot           (cmd_slot),
+    .cmd_base           (cmd_base),
+    .cmd_count          (cmd_count),
+    .cmd_level          (cmd_level),
+    .cmd_epoch          (cmd_epoch),
+    .issue_slot         (issue_slot),
+    .issue_coords       (issue_coords),
+    .issue_count        (issue_count),
+    .issue_level        (issue_level),
+    .range_valid        (range_valid),
+    .range_end          (range_end),
+    .range_start        (range_start),
+    .range_count        (range_count),
+    .range_slot         (range_slot),
+    .range_forward      (range_forward),
+    .range_ready        (range_ready),
     .clear_busy         (clear_busy),
     .upd_idle           (upd_idle),
     .retire             (retire),
+    .rewind             (rewind),
+    .retry              (retry),
+    .retry_room         (retry_room),
+    .rewind_base        (rewind_base),
+    .rewind_count       (rewind_count),
+    .rewind_level       (rewind_level),
     .collect_idle       (collect_idle),
+    .epoch              (epoch),
     .status_valid       (status_valid),
-    .status_ready       (status_ready),
-    .cmd_fetch          (cmd_fetch),
-    .cmd_stream         (cmd_stream),
-    .cmd_forward        (cmd_forward),
-    .cmd_step           (cmd_step),
-    .cmd_group          (cmd_group),
-    .cmd_mask           (cmd_mask),
-    .cmd_first          (cmd_first),
-    .cmd_last           (cmd_last),
-    .cmd_base           (cmd_base),
-    .cmd_count          (cmd_count)
+    .status_ready       (status_ready)
   );
 
   // ----------------------------------------------------------------------
@@ -234,7 +308,7 @@ module arc_slice #(
       .in_first     (cast_first),
       .in_last      (cast_last),
       .in_mask      (cast_mask),
-      .in_query     (cast_query_coords[i]),
+      .in_query     (cast_query[i]),
       .in_coords    (cast_coords),
       .in_index     (cast_index),
       .in_color     (cast_color),
@@ -263,32 +337,42 @@ module arc_slice #(
   result_collect #(
     .LANES (LANES)
   ) u_collect (
-    .clk               (slice_clk),
-    .rst_n             (slice_rst_n),
-    .tile_originals    (tile_originals),
-    .cast_valid        (cast_valid),
-    .cast_first        (cast_first),
-    .cast_forward      (cast_forward),
-    .cast_base         (cast_base),
-    .cast_count        (cast_count),
-    .cast_query_coords (cast_query_coords),
-    .cast_query_color  (cast_query_color),
-    .lane_valid        (lane_valid[0]),
-    .lane_key          (lane_key),
-    .lane_color        (lane_color),
-    .upd_valid         (upd_valid),
-    .upd_index         (upd_index),
-    .upd_color         (upd_color),
-    .upd_ready         (upd_ready),
-    .fwd_valid         (fwd_valid),
-    .fwd_coords        (fwd_coords),
-    .fwd_index         (fwd_index),
-    .fwd_count         (fwd_count),
-    .fwd_dist          (fwd_dist),
-    .fwd_color         (fwd_color),
-    .fwd_ready         (fwd_ready),
-    .retire            (retire),
-    .idle              (collect_idle)
+    .clk             (slice_clk),
+    .rst_n           (slice_rst_n),
+    .clear           (tile_start),
+    .tile_originals  (tile_originals),
+    .tile_cell_shift (tile_cell_shift),
+    .epoch           (epoch),
+    .collect_slot    (collect_slot),
+    .collect_coords  (collect_coords),
+    .collect_color   (collect_color),
+    .collect_base    (collect_base),
+    .collect_count   (collect_count),
+    .collect_level   (collect_level),
+    .collect_epoch   (collect_epoch),
+    .collect_forward (collect_forward),
+    .lane_valid      (lane_valid[0]),
+    .lane_key        (lane_key),
+    .lane_color      (lane_color),
+    .upd_valid       (upd_valid),
+    .upd_index       (upd_index),
+    .upd_color       (upd_color),
+    .upd_ready       (upd_ready),
+    .fwd_valid       (fwd_valid),
+    .fwd_coords      (fwd_coords),
+    .fwd_index       (fwd_index),
+    .fwd_count       (fwd_count),
+    .fwd_dist        (fwd_dist),
+    .fwd_color       (fwd_color),
+    .fwd_ready       (fwd_ready),
+    .retire          (retire),
+    .rewind          (rewind),
+    .retry           (retry),
+    .retry_room      (retry_room),
+    .rewind_base     (rewind_base),
+    .rewind_count    (rewind_count),
+    .rewind_level    (rewind_level),
+    .idle            (collect_idle)
   );
 
   logic        acc_rd_valid;

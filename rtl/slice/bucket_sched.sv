@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// bucket_sched.sv        Tile phases and query batches of one slice
+// bucket_sched.sv        Bucket table, tile phases and query batches
 // ----------------------------------------------------------------------
 module bucket_sched #(
   parameter int LANES = 3
@@ -12,89 +12,100 @@ module bucket_sched #(
   input  logic           load_done,
   input  logic [9:0]     tile_reconstructed,
   input  logic [11:0]    tile_originals,
+  input  logic [2:0]     tile_cell_shift,
+  input  logic           tile_unsorted,
   output logic           tile_end,
 
-  // Accumulators and results
+  // Cell runs
+  output logic           run_room,
+  input  logic [1:0]     run_valid,
+  input  logic           run_original,
+  input  logic           run_end   [2],
+  input  logic [23:0]    run_cell  [2],
+  input  logic [11:0]    run_start [2],
+
+  // Query fetch
+  output logic           cmd_fetch,
+  output logic           cmd_forward,
+  output logic           cmd_step,
+  output logic [2:0]     cmd_slot,
+  output logic [10:0]    cmd_base,
+  output logic [2:0]     cmd_count,
+  output logic [1:0]     cmd_level,
+  output logic           cmd_epoch,
+
+  // Batch queries for lookups
+  output logic [2:0]     issue_slot,
+  input  logic [29:0]    issue_coords[4],
+  input  logic [2:0]     issue_count,
+  input  logic [1:0]     issue_level,
+
+  // Candidate ranges
+  output logic           range_valid,
+  output logic           range_end,
+  output logic [10:0]    range_start,
+  output logic [11:0]    range_count,
+  output logic [2:0]     range_slot,
+  output logic           range_forward,
+  input  logic           range_ready,
+
+  // Results
   input  logic           clear_busy,
   input  logic           upd_idle,
   input  logic           retire,
+  input  logic           rewind,
+  input  logic           retry,
+  output logic           retry_room,
+  input  logic [10:0]    rewind_base,
+  input  logic [2:0]     rewind_count,
+  input  logic [1:0]     rewind_level,
   input  logic           collect_idle,
+  output logic           epoch,
   output logic           status_valid,
-  input  logic           status_ready,
-
-  // Commands to the candidate store
-  output logic           cmd_fetch,
-  output logic           cmd_stream,
-  output logic           cmd_forward,
-  output logic           cmd_step,
-  output logic [8:0]     cmd_group,
-  output logic [3:0]     cmd_mask,
-  output logic           cmd_first,
-  output logic           cmd_last,
-  output logic [10:0]    cmd_base,
-  output logic [2:0]     cmd_count
+  input  logic           status_ready
 );
 
-  localparam int OUTSTANDING_LIMIT = 4;
+  localparam int          SLOTS       = 8;
+  localparam logic [1:0]  LEVEL_BLOCK = 2'd0;
+  localparam logic [1:0]  LEVEL_RING  = 2'd1;
+  localparam logic [1:0]  LEVEL_SCAN  = 2'd2;
 
-  typedef enum logic [2:0] {
-    PHASE_IDLE,
-    PHASE_LOAD,
-    PHASE_BACKWARD,
-    PHASE_BACKWARD_DRAIN,
-    PHASE_FORWARD,
-    PHASE_FORWARD_DRAIN,
-    PHASE_STATUS
-  } phase_t;
-
-  typedef enum logic [1:0] {
-    BATCH_FETCH,
-    BATCH_FETCH_UPPER,
-    BATCH_STREAM
-  } batch_t;
-
-  phase_t      phase;
-  batch_t      batch;
-  logic [11:0] query_next;
-  logic [11:0] query_total;
-  logic [9:0]  group_next;
-  logic [9:0]  group_total;
-  logic [1:0]  group_tail;
-  logic [2:0]  batch_count;
-  logic [2:0]  outstanding;
-  logic        searching;
-  logic        batch_ready;
-  logic        final_group;
-
-  // ----------------------------------------------------------------------
-  // Batch sizes
-  // ----------------------------------------------------------------------
-
-  logic [11:0] queries_left;
-
-  assign queries_left = query_total - query_next;
-  assign searching    = (phase == PHASE_BACKWARD) || (phase == PHASE_FORWARD);
-  assign batch_ready  = searching && (batch == BATCH_FETCH) && (query_next < query_total)
-                        && (outstanding < 3'(OUTSTANDING_LIMIT));
-  assign final_group  = (group_next == group_total - 10'd1);
-
-  // Candidate groups of four cover the whole list; a tile without originals streams one empty group
-  logic [9:0] backward_groups;
-  logic [9:0] forward_groups;
-
-  assign backward_groups = 10'((11'(tile_reconstructed) + 11'd3) >> 2);
-  assign forward_groups  = (tile_originals == 12'd0) ? 10'd1 : 10'((13'(tile_originals) + 13'd3) >> 2);
+  localparam logic [2:0]  KIND_CELL   = 3'd0;
+  localparam logic [2:0]  KIND_END    = 3'd1;
+  localparam logic [2:0]  KIND_RANGE  = 3'd2;
+  localparam logic [2:0]  KIND_INSERT = 3'd3;
+  localparam logic [2:0]  KIND_MERGE  = 3'd4;
 
   // ----------------------------------------------------------------------
   // Phases
   // ----------------------------------------------------------------------
 
-  logic phase_search_end;
-  logic drained;
+  typedef enum logic [2:0] {
+    PHASE_IDLE,
+    PHASE_LOAD,
+    PHASE_BACKWARD,
+    PHASE_FORWARD,
+    PHASE_STATUS
+  } phase_t;
 
-  assign drained = (outstanding == 3'd0) && collect_idle;
+  phase_t      phase;
+  logic        searching;
+  logic        forward;
+  logic [11:0] query_next;
+  logic [11:0] query_total;
+  logic [3:0]  outstanding;
+  logic        drained;
+  logic        issued;
+  logic        table_failed;
+  logic        build_idle;
+  logic        bank_idle[4];
+  logic        bank_full[4];
+  logic        count_overflow;
 
-  assign phase_search_end = searching && (batch == BATCH_FETCH) && (query_next >= query_total);
+  assign searching = (phase == PHASE_BACKWARD) || (phase == PHASE_FORWARD);
+  assign forward   = (phase == PHASE_FORWARD);
+  assign drained   = (outstanding == 4'd0) && collect_idle;
+  assign issued    = (query_next >= query_total);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -107,27 +118,17 @@ module bucket_sched #(
           end
         end
         PHASE_LOAD: begin
-          if (load_done && !clear_busy) begin
+          if (load_done && build_idle && !clear_busy) begin
             phase <= PHASE_BACKWARD;
           end
         end
         PHASE_BACKWARD: begin
-          if (phase_search_end) begin
-            phase <= PHASE_BACKWARD_DRAIN;
-          end
-        end
-        PHASE_BACKWARD_DRAIN: begin
-          if (drained && upd_idle) begin
+          if (issued && drained && upd_idle && !again_valid[0]) begin
             phase <= PHASE_FORWARD;
           end
         end
         PHASE_FORWARD: begin
-          if (phase_search_end) begin
-            phase <= PHASE_FORWARD_DRAIN;
-          end
-        end
-        PHASE_FORWARD_DRAIN: begin
-          if (drained) begin
+          if (issued && drained) begin
             phase <= PHASE_STATUS;
           end
         end
@@ -143,96 +144,564 @@ module bucket_sched #(
   assign status_valid = (phase == PHASE_STATUS);
   assign tile_end     = status_valid && status_ready;
 
-  // Query list and candidate groups of the phase; the backward search needs R of at least 1
+  // The table is used only if every cell found room and the lists were in Morton order
   always_ff @(posedge clk) begin
-    if ((phase == PHASE_LOAD) && load_done) begin
-      query_next  <= '0;
-      query_total <= (tile_reconstructed == 10'd0) ? 12'd0 : tile_originals;
-      group_total <= backward_groups;
-      group_tail  <= tile_reconstructed[1:0];
-    end else if ((phase == PHASE_BACKWARD_DRAIN) && drained && upd_idle) begin
-      query_next  <= '0;
-      query_total <= 12'(tile_reconstructed);
-      group_total <= forward_groups;
-      group_tail  <= tile_originals[1:0];
-    end else if ((batch == BATCH_STREAM) && final_group) begin
-      query_next  <= query_next + 12'(batch_count);
+    if (!rst_n || tile_start) begin
+      count_overflow <= 1'b0;
+    end else if (job_valid[0] && job_overflow[0]) begin
+      count_overflow <= 1'b1;
+    end else if (job_valid[1] && job_overflow[1]) begin
+      count_overflow <= 1'b1;
     end
   end
 
+  assign table_failed = count_overflow || tile_unsorted
+                        || bank_full[0] || bank_full[1] || bank_full[2] || bank_full[3];
+
   // ----------------------------------------------------------------------
-  // Batches
+  // Table build from cell runs
   // ----------------------------------------------------------------------
+
+  // A run is complete when the next record of its list comes; its count is the difference of starts
+  logic        pending_valid;
+  logic        pending_original;
+  logic [23:0] pending_cell;
+  logic [10:0] pending_start;
+  logic        job_valid   [2];
+  logic        job_original[2];
+  logic [23:0] job_cell    [2];
+  logic [10:0] job_start   [2];
+  logic [11:0] job_count   [2];
+  logic        job_overflow[2];
+
+  always_comb begin
+    job_valid[0]    = run_valid[0] && pending_valid;
+    job_original[0] = pending_original;
+    job_cell[0]     = pending_cell;
+    job_start[0]    = pending_start;
+    job_count[0]    = run_start[0] - 12'(pending_start);
+    job_valid[1]    = run_valid[1] && !run_end[0];
+    job_original[1] = run_original;
+    job_cell[1]     = run_cell[0];
+    job_start[1]    = 11'(run_start[0]);
+    job_count[1]    = run_start[1] - run_start[0];
+    for (int j = 0; j < 2; j++) begin
+      job_overflow[j] = job_original[j] ? job_count[j][11] : (job_count[j] > 12'd511);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || tile_start) begin
+      pending_valid <= 1'b0;
+    end else if (run_valid[1]) begin
+      pending_valid <= !run_end[1];
+    end else if (run_valid[0]) begin
+      pending_valid <= !run_end[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run_valid[1]) begin
+      pending_original <= run_original;
+      pending_cell     <= run_cell[1];
+      pending_start    <= 11'(run_start[1]);
+    end else if (run_valid[0]) begin
+      pending_original <= run_original;
+      pending_cell     <= run_cell[0];
+      pending_start    <= 11'(run_start[0]);
+    end
+  end
+
+  logic [1:0]  job_bank[2];
+  logic [7:0]  job_home[2];
+  logic [23:0] job_tag [2];
+
+  for (genvar j = 0; j < 2; j++) begin : g_job_hash
+    cell_hash u_hash (
+      .cell_x (job_cell[j][7:0]),
+      .cell_y (job_cell[j][15:8]),
+      .cell_z (job_cell[j][23:16]),
+      .bank   (job_bank[j]),
+      .home   (job_home[j]),
+      .tag    (job_tag[j])
+    );
+  end
+
+  // ----------------------------------------------------------------------
+  // Query fetch
+  // ----------------------------------------------------------------------
+
+  typedef enum logic [1:0] {
+    FETCH_IDLE,
+    FETCH_UPPER,
+    FETCH_WAIT
+  } fetch_t;
+
+  fetch_t      fetch_state;
+  logic        fetch_start;
+  logic [2:0]  fetch_slot;
+  logic [2:0]  fetch_count;
+  logic [1:0]  fetch_level;
+  logic [11:0] queries_left;
+  logic        retry_pending;
+  logic [10:0] retry_base;
+  logic [1:0]  retry_level;
+  logic [3:0]  slot_ready;
+  logic        issue_done;
+
+  // Backward batches that failed their bound, fetched again ahead of new ones
+  logic        again_valid[2];
+  logic [10:0] again_base [2];
+  logic [2:0]  again_count[2];
+  logic [1:0]  again_level[2];
+  logic        fetch_again;
+
+  assign retry_room  = !again_valid[1];
+  assign fetch_again = again_valid[0];
+
+  assign queries_left = query_total - query_next;
+  assign fetch_start  = searching && !rewind && (fetch_state == FETCH_IDLE)
+                        && (!issued || fetch_again) && (outstanding < 4'(SLOTS));
+  assign fetch_count  = (queries_left < 12'(LANES)) ? 3'(queries_left) : 3'(LANES);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || tile_start) begin
+      again_valid[0] <= 1'b0;
+      again_valid[1] <= 1'b0;
+    end else begin
+      if (fetch_start && fetch_again) begin
+        again_valid[0] <= again_valid[1] || retry;
+        again_valid[1] <= again_valid[1] && retry;
+        again_base[0]  <= again_valid[1] ? again_base[1] : rewind_base;
+        again_count[0] <= again_valid[1] ? again_count[1] : rewind_count;
+        again_level[0] <= again_valid[1] ? again_level[1] : rewind_level;
+        again_base[1]  <= rewind_base;
+        again_count[1] <= rewind_count;
+        again_level[1] <= rewind_level;
+      end else if (retry) begin
+        again_valid[0] <= 1'b1;
+        again_valid[1] <= again_valid[0];
+        if (again_valid[0]) begin
+          again_base[1]  <= rewind_base;
+          again_count[1] <= rewind_count;
+          again_level[1] <= rewind_level;
+        end else begin
+          again_base[0]  <= rewind_base;
+          again_count[0] <= rewind_count;
+          again_level[0] <= rewind_level;
+        end
+      end
+    end
+  end
+
+  // A failed batch runs again at the next ring, or as a scan once the ring has failed
+  always_comb begin
+    fetch_level = table_failed ? LEVEL_SCAN : (forward ? LEVEL_RING : LEVEL_BLOCK);
+    if (retry_pending && (11'(query_next) == retry_base)) begin
+      fetch_level = retry_level;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      batch <= BATCH_FETCH;
+      fetch_state <= FETCH_IDLE;
     end else begin
-      case (batch)
-        BATCH_FETCH: begin
-          if (batch_ready) begin
-            batch <= (phase == PHASE_FORWARD) ? BATCH_FETCH_UPPER : BATCH_STREAM;
+      case (fetch_state)
+        FETCH_IDLE: begin
+          if (fetch_start) begin
+            fetch_state <= forward ? FETCH_UPPER : FETCH_WAIT;
           end
         end
-        BATCH_FETCH_UPPER: begin
-          batch <= BATCH_STREAM;
+        FETCH_UPPER: begin
+          fetch_state <= FETCH_WAIT;
         end
         default: begin
-          if (final_group) begin
-            batch <= BATCH_FETCH;
-          end
+          fetch_state <= FETCH_IDLE;
         end
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (batch_ready) begin
-      batch_count <= (queries_left < 12'(LANES)) ? 3'(queries_left) : 3'(LANES);
-      group_next  <= '0;
-    end else if (batch == BATCH_STREAM) begin
-      group_next  <= group_next + 10'd1;
+    if (!rst_n || tile_start) begin
+      query_next    <= '0;
+      query_total   <= '0;
+      retry_pending <= 1'b0;
+      epoch         <= 1'b0;
+      fetch_slot    <= '0;
+    end else if ((phase == PHASE_LOAD) && load_done && build_idle && !clear_busy) begin
+      query_next    <= '0;
+      query_total   <= (tile_reconstructed == 10'd0) ? 12'd0 : tile_originals;
+    end else if ((phase == PHASE_BACKWARD) && issued && drained && upd_idle && !again_valid[0]) begin
+      query_next    <= '0;
+      query_total   <= 12'(tile_reconstructed);
+    end else if (rewind) begin
+      query_next    <= 12'(rewind_base);
+      retry_pending <= 1'b1;
+      retry_base    <= rewind_base;
+      retry_level   <= rewind_level;
+      epoch         <= !epoch;
+    end else if (fetch_start && fetch_again) begin
+      fetch_slot    <= fetch_slot + 3'd1;
+    end else if (fetch_start) begin
+      query_next    <= query_next + 12'(fetch_count);
+      fetch_slot    <= fetch_slot + 3'd1;
+      if (retry_pending && (11'(query_next) == retry_base)) begin
+        retry_pending <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      outstanding <= '0;
-    end else if (batch_ready && !retire) begin
-      outstanding <= outstanding + 3'd1;
-    end else if (retire && !batch_ready) begin
-      outstanding <= outstanding - 3'd1;
-    end
-  end
-
-  // ----------------------------------------------------------------------
-  // Commands
-  // ----------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cmd_fetch  <= 1'b0;
-      cmd_stream <= 1'b0;
+      cmd_fetch <= 1'b0;
     end else begin
-      cmd_fetch  <= batch_ready || (batch == BATCH_FETCH_UPPER);
-      cmd_stream <= (batch == BATCH_STREAM);
+      cmd_fetch <= fetch_start || (fetch_state == FETCH_UPPER);
     end
   end
 
   always_ff @(posedge clk) begin
-    cmd_forward <= (phase == PHASE_FORWARD);
-    cmd_step    <= (batch == BATCH_FETCH_UPPER);
-    cmd_group   <= group_next[8:0];
-    cmd_first   <= (group_next == 10'd0);
-    cmd_last    <= final_group;
-    cmd_base    <= query_next[10:0];
-    cmd_count   <= batch_count;
-    cmd_mask    <= 4'b1111;
-    if (final_group && (group_tail != 2'd0)) begin
-      cmd_mask  <= 4'((5'd1 << group_tail) - 5'd1);
+    if (fetch_start) begin
+      cmd_forward <= forward;
+      cmd_step    <= 1'b0;
+      cmd_slot    <= fetch_slot;
+      cmd_base    <= fetch_again ? again_base[0] : query_next[10:0];
+      cmd_count   <= fetch_again ? again_count[0] : fetch_count;
+      cmd_level   <= fetch_again ? again_level[0] : fetch_level;
+      cmd_epoch   <= epoch;
+    end else if (fetch_state == FETCH_UPPER) begin
+      cmd_step    <= 1'b1;
     end
-    if (phase == PHASE_FORWARD && tile_originals == 12'd0) begin
-      cmd_mask  <= 4'd0;
+  end
+
+  // Batches in flight, from fetch to retire
+  always_ff @(posedge clk) begin
+    if (!rst_n || tile_start) begin
+      outstanding <= '0;
+    end else if (fetch_start && !retire) begin
+      outstanding <= outstanding + 4'd1;
+    end else if (retire && !fetch_start) begin
+      outstanding <= outstanding - 4'd1;
+    end
+  end
+
+  // A fetched batch can be issued once its queries are in the batch queue
+  logic fetch_landed;
+  logic landed_delay;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || tile_start) begin
+      landed_delay <= 1'b0;
+      fetch_landed <= 1'b0;
+    end else begin
+      landed_delay <= (fetch_state == FETCH_WAIT);
+      fetch_landed <= landed_delay;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || tile_start) begin
+      slot_ready <= '0;
+    end else if (fetch_landed && !issue_done) begin
+      slot_ready <= slot_ready + 4'd1;
+    end else if (issue_done && !fetch_landed) begin
+      slot_ready <= slot_ready - 4'd1;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Lookup issue: one 2x2x2 group of a query's block a cycle
+  // ----------------------------------------------------------------------
+
+  typedef enum logic [1:0] {
+    ISSUE_IDLE,
+    ISSUE_CELLS,
+    ISSUE_END
+  } issue_t;
+
+  issue_t     issue_state;
+  logic [1:0] issue_lane;
+  logic [2:0] issue_group;
+  logic       banks_room;
+  logic       bank_room[4];
+  logic [7:0] block_low [4][3];
+  logic [7:0] block_high[4][3];
+  logic       last_group;
+
+  assign banks_room = bank_room[0] && bank_room[1] && bank_room[2] && bank_room[3];
+
+  for (genvar i = 0; i < 4; i++) begin : g_block
+    query_block u_block (
+      .coords     (issue_coords[i]),
+      .cell_shift (tile_cell_shift),
+      .centred    (issue_level == LEVEL_RING),
+      .low        (block_low[i]),
+      .high       (block_high[i])
+    );
+  end
+
+  // A ring level block spans three cells an axis, so it takes eight groups
+  assign last_group = (issue_level != LEVEL_RING) || (issue_group == 3'd7);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || tile_start) begin
+      issue_state <= ISSUE_IDLE;
+      issue_slot  <= '0;
+      issue_lane  <= '0;
+      issue_group <= '0;
+    end else begin
+      case (issue_state)
+        ISSUE_IDLE: begin
+          issue_lane  <= '0;
+          issue_group <= '0;
+          if (slot_ready != 4'd0) begin
+            issue_state <= (issue_level == LEVEL_SCAN) ? ISSUE_END : ISSUE_CELLS;
+          end
+        end
+        ISSUE_CELLS: begin
+          if (banks_room) begin
+            issue_group <= issue_group + 3'd1;
+            if (last_group) begin
+              issue_group <= '0;
+              issue_lane  <= issue_lane + 2'd1;
+              if (3'(issue_lane) + 3'd1 >= issue_count) begin
+                issue_state <= ISSUE_END;
+              end
+            end
+          end
+        end
+        default: begin
+          if (banks_room) begin
+            issue_state <= ISSUE_IDLE;
+            issue_slot  <= issue_slot + 3'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign issue_done = (issue_state == ISSUE_END) && banks_room;
+
+  // Cells of the group, each in the block and in no earlier lane's block
+  logic [7:0]  group_cell [8][3];
+  logic        group_valid[8];
+  logic [1:0]  group_bank [8];
+  logic [7:0]  group_home [8];
+  logic [23:0] group_tag  [8];
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      group_valid[c] = (issue_state == ISSUE_CELLS);
+      for (int axis = 0; axis < 3; axis++) begin
+        group_cell[c][axis] = block_low[issue_lane][axis]
+                              + 8'({issue_group[axis], 1'b0}) + 8'((c >> axis) & 1);
+        if (group_cell[c][axis] > block_high[issue_lane][axis]) begin
+          group_valid[c] = 1'b0;
+        end
+      end
+      for (int j = 0; j < 4; j++) begin
+        if ((2'(j) < issue_lane)
+            && (group_cell[c][0] >= block_low[j][0]) && (group_cell[c][0] <= block_high[j][0])
+            && (group_cell[c][1] >= block_low[j][1]) && (group_cell[c][1] <= block_high[j][1])
+            && (group_cell[c][2] >= block_low[j][2]) && (group_cell[c][2] <= block_high[j][2])) begin
+          group_valid[c] = 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : g_group_hash
+    cell_hash u_hash (
+      .cell_x (group_cell[c][0]),
+      .cell_y (group_cell[c][1]),
+      .cell_z (group_cell[c][2]),
+      .bank   (group_bank[c]),
+      .home   (group_home[c]),
+      .tag    (group_tag[c])
+    );
+  end
+
+  // ----------------------------------------------------------------------
+  // Banks
+  // ----------------------------------------------------------------------
+
+  logic [1:0]  push_valid[4];
+  logic [2:0]  push_kind [4][2];
+  logic [23:0] push_tag  [4][2];
+  logic [7:0]  push_home [4][2];
+  logic [10:0] push_start[4][2];
+  logic [11:0] push_count[4][2];
+
+  logic        bank_range_valid[4];
+  logic        bank_range_end  [4];
+  logic [10:0] bank_range_start[4];
+  logic [11:0] bank_range_count[4];
+  logic        bank_range_pop  [4];
+
+  // Two pushes a bank a cycle: build jobs, the cells of a group, or a scan range and the end marker
+  logic second;
+
+  always_comb begin
+    second = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      push_valid[b] = '0;
+      for (int p = 0; p < 2; p++) begin
+        push_kind[b][p]  = KIND_CELL;
+        push_tag[b][p]   = '0;
+        push_home[b][p]  = '0;
+        push_start[b][p] = '0;
+        push_count[b][p] = '0;
+      end
+    end
+
+    for (int j = 0; j < 2; j++) begin
+      if (job_valid[j]) begin
+        for (int b = 0; b < 4; b++) begin
+          if (job_bank[j] == 2'(b)) begin
+            second                = push_valid[b][0];
+            push_valid[b][second] = 1'b1;
+            push_kind[b][second]  = job_original[j] ? KIND_MERGE : KIND_INSERT;
+            push_tag[b][second]   = job_tag[j];
+            push_home[b][second]  = job_home[j];
+            push_start[b][second] = job_start[j];
+            push_count[b][second] = job_count[j];
+          end
+        end
+      end
+    end
+
+    if (banks_room) begin
+      for (int c = 0; c < 8; c++) begin
+        if (group_valid[c]) begin
+          for (int b = 0; b < 4; b++) begin
+            if (group_bank[c] == 2'(b)) begin
+              second                = push_valid[b][0];
+              push_valid[b][second] = 1'b1;
+              push_kind[b][second]  = KIND_CELL;
+              push_tag[b][second]   = group_tag[c];
+              push_home[b][second]  = group_home[c];
+            end
+          end
+        end
+      end
+      if (issue_state == ISSUE_END) begin
+        for (int b = 0; b < 4; b++) begin
+          push_valid[b][0] = 1'b1;
+          push_kind[b][0]  = KIND_END;
+        end
+        if (issue_level == LEVEL_SCAN) begin
+          push_valid[0]    = 2'b11;
+          push_kind[0][0]  = KIND_RANGE;
+          push_start[0][0] = '0;
+          push_count[0][0] = forward ? tile_originals : 12'(tile_reconstructed);
+          push_kind[0][1]  = KIND_END;
+        end
+        if ((issue_level == LEVEL_SCAN) && (forward ? (tile_originals == 12'd0)
+                                                    : (tile_reconstructed == 10'd0))) begin
+          push_valid[0]    = 2'b01;
+          push_kind[0][0]  = KIND_END;
+        end
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    bucket_bank u_bank (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .clear          (tile_start),
+      .search_forward (forward),
+      .push_valid     (push_valid[b]),
+      .push_kind      (push_kind[b]),
+      .push_tag       (push_tag[b]),
+      .push_home      (push_home[b]),
+      .push_start     (push_start[b]),
+      .push_count     (push_count[b]),
+      .push_room      (bank_room[b]),
+      .range_valid    (bank_range_valid[b]),
+      .range_end      (bank_range_end[b]),
+      .range_start    (bank_range_start[b]),
+      .range_count    (bank_range_count[b]),
+      .range_pop      (bank_range_pop[b]),
+      .idle           (bank_idle[b]),
+      .full           (bank_full[b])
+    );
+  end
+
+  assign run_room   = bank_room[0] && bank_room[1] && bank_room[2] && bank_room[3];
+  assign build_idle = bank_idle[0] && bank_idle[1] && bank_idle[2] && bank_idle[3]
+                      && (run_valid == 2'b00) && !pending_valid;
+
+  // ----------------------------------------------------------------------
+  // Range merge: every bank's ranges of a batch, then one end marker
+  // ----------------------------------------------------------------------
+
+  logic [3:0] bank_done;
+  logic       all_done;
+  logic       out_free;
+  logic [2:0] merge_slot;
+  logic       pick_valid;
+  logic [1:0] pick_bank;
+
+  assign out_free = !range_valid || range_ready;
+
+  always_comb begin
+    all_done = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      if (!bank_done[b] && !(bank_range_valid[b] && bank_range_end[b])) begin
+        all_done = 1'b0;
+      end
+    end
+    pick_valid = 1'b0;
+    pick_bank  = '0;
+    for (int b = 3; b >= 0; b--) begin
+      if (!bank_done[b] && bank_range_valid[b] && !bank_range_end[b]) begin
+        pick_valid = 1'b1;
+        pick_bank  = 2'(b);
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      bank_range_pop[b] = 1'b0;
+      if (bank_range_valid[b] && bank_range_end[b] && !bank_done[b]) begin
+        bank_range_pop[b] = 1'b1;
+      end
+      if (out_free && pick_valid && (pick_bank == 2'(b))) begin
+        bank_range_pop[b] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || tile_start) begin
+      bank_done  <= '0;
+      merge_slot <= '0;
+    end else if (out_free && all_done && !pick_valid) begin
+      bank_done  <= '0;
+      merge_slot <= merge_slot + 3'd1;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (bank_range_valid[b] && bank_range_end[b] && !bank_done[b]) begin
+          bank_done[b] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || tile_start) begin
+      range_valid <= 1'b0;
+    end else if (out_free) begin
+      range_valid <= pick_valid || all_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      range_end     <= !pick_valid;
+      range_start   <= bank_range_start[pick_bank];
+      range_count   <= bank_range_count[pick_bank];
+      range_slot    <= merge_slot;
+      range_forward <= forward;
     end
   end
 

@@ -17,47 +17,75 @@ module cand_store (
   input  logic           tile_end,
   output logic [9:0]     tile_reconstructed,
   output logic [11:0]    tile_originals,
+  output logic [2:0]     tile_cell_shift,
   output logic           tile_weight_mode,
   output logic [7:0]     tile_forward_weight,
   output logic [7:0]     tile_backward_weight,
   output logic [15:0]    tile_sequence,
   output logic           tile_unsorted,
 
-  // Commands from the scheduler
+  // Cell runs for the bucket table, in list order
+  input  logic           run_room,
+  output logic [1:0]     run_valid,
+  output logic           run_original,
+  output logic           run_end   [2],
+  output logic [23:0]    run_cell  [2],
+  output logic [11:0]    run_start [2],
+
+  // Query fetch into the batch queue
   input  logic           cmd_fetch,
-  input  logic           cmd_stream,
   input  logic           cmd_forward,
   input  logic           cmd_step,
-  input  logic [8:0]     cmd_group,
-  input  logic [3:0]     cmd_mask,
-  input  logic           cmd_first,
-  input  logic           cmd_last,
+  input  logic [2:0]     cmd_slot,
   input  logic [10:0]    cmd_base,
   input  logic [2:0]     cmd_count,
+  input  logic [1:0]     cmd_level,
+  input  logic           cmd_epoch,
+
+  // Batch queue reads
+  input  logic [2:0]     issue_slot,
+  output logic [29:0]    issue_coords[4],
+  output logic [2:0]     issue_count,
+  output logic [1:0]     issue_level,
+  input  logic [2:0]     collect_slot,
+  output logic [29:0]    collect_coords[4],
+  output logic [23:0]    collect_color [4],
+  output logic [10:0]    collect_base,
+  output logic [2:0]     collect_count,
+  output logic [1:0]     collect_level,
+  output logic           collect_epoch,
+  output logic           collect_forward,
+
+  // Candidate ranges of each batch, closed by an end marker
+  input  logic           range_valid,
+  input  logic           range_end,
+  input  logic [10:0]    range_start,
+  input  logic [11:0]    range_count,
+  input  logic [2:0]     range_slot,
+  input  logic           range_forward,
+  output logic           range_ready,
 
   // Broadcast to the lanes
   output logic           cast_valid,
   output logic           cast_first,
   output logic           cast_last,
-  output logic           cast_forward,
   output logic [3:0]     cast_mask,
-  output logic [10:0]    cast_base,
-  output logic [2:0]     cast_count,
   output logic [29:0]    cast_coords[4],
   output logic [10:0]    cast_index [4],
   output logic [23:0]    cast_color [4],
-  output logic [29:0]    cast_query_coords[4],
-  output logic [23:0]    cast_query_color [4]
+  output logic [29:0]    cast_query [4]
 );
 
   // ----------------------------------------------------------------------
   // Load sequence
   // ----------------------------------------------------------------------
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     LOAD_HEADER,
     LOAD_RECONSTRUCTED,
+    LOAD_RECONSTRUCTED_END,
     LOAD_ORIGINALS,
+    LOAD_ORIGINALS_END,
     LOAD_DONE
   } load_state_t;
 
@@ -70,13 +98,18 @@ module cand_store (
   logic        header_pop;
   logic        recon_pop;
   logic        orig_pop;
+  logic        list_end;
 
-  assign load_pop   = load_valid && (load_state != LOAD_DONE);
+  assign load_pop   = load_valid && run_room
+                      && ((load_state == LOAD_HEADER) || (load_state == LOAD_RECONSTRUCTED)
+                          || (load_state == LOAD_ORIGINALS));
   assign header_pop = load_pop && (load_state == LOAD_HEADER);
   assign recon_pop  = load_pop && (load_state == LOAD_RECONSTRUCTED);
   assign orig_pop   = load_pop && (load_state == LOAD_ORIGINALS);
   assign tile_start = header_pop;
   assign load_done  = (load_state == LOAD_DONE);
+  assign list_end   = run_room && ((load_state == LOAD_RECONSTRUCTED_END)
+                                   || (load_state == LOAD_ORIGINALS_END));
 
   assign recon_beats     = (load_data[9:0] + 10'd1) >> 1;
   assign orig_beats      = 11'((13'(load_data[21:10]) + 13'd1) >> 1);
@@ -88,6 +121,7 @@ module cand_store (
     if (header_pop) begin
       tile_reconstructed   <= load_data[9:0];
       tile_originals       <= load_data[21:10];
+      tile_cell_shift      <= load_data[24:22];
       tile_weight_mode     <= load_data[26];
       tile_forward_weight  <= load_data[35:28];
       tile_backward_weight <= load_data[43:36];
@@ -117,17 +151,27 @@ module cand_store (
           if (recon_pop) begin
             beat_count <= beat_count + 10'd1;
             if (last_recon_beat) begin
-              beat_count <= '0;
-              load_state <= (tile_originals != 12'd0) ? LOAD_ORIGINALS : LOAD_DONE;
+              load_state <= LOAD_RECONSTRUCTED_END;
             end
+          end
+        end
+        LOAD_RECONSTRUCTED_END: begin
+          beat_count <= '0;
+          if (list_end) begin
+            load_state <= (tile_originals != 12'd0) ? LOAD_ORIGINALS : LOAD_DONE;
           end
         end
         LOAD_ORIGINALS: begin
           if (orig_pop) begin
             beat_count <= beat_count + 10'd1;
             if (last_orig_beat) begin
-              load_state <= LOAD_DONE;
+              load_state <= LOAD_ORIGINALS_END;
             end
+          end
+        end
+        LOAD_ORIGINALS_END: begin
+          if (list_end) begin
+            load_state <= LOAD_DONE;
           end
         end
         default: begin
@@ -153,14 +197,19 @@ module cand_store (
   end
 
   // ----------------------------------------------------------------------
-  // Morton order check
+  // Morton order and cell runs
   // ----------------------------------------------------------------------
 
+  logic        point_pop;
   logic        upper_valid;
   logic        list_first;
   logic [29:0] lower_code;
   logic [29:0] upper_code;
   logic [29:0] previous_code;
+  logic [23:0] lower_cell;
+  logic [23:0] upper_cell;
+  logic [23:0] previous_cell;
+  logic [10:0] lower_index;
 
   function automatic logic [29:0] morton(input logic [29:0] coords);
     for (int i = 0; i < 10; i++) begin
@@ -170,18 +219,28 @@ module cand_store (
     end
   endfunction
 
+  function automatic logic [23:0] cell_of(input logic [29:0] coords, input logic [2:0] shift);
+    cell_of[7:0]   = 8'(coords[9:0] >> shift);
+    cell_of[15:8]  = 8'(coords[19:10] >> shift);
+    cell_of[23:16] = 8'(coords[29:20] >> shift);
+  endfunction
+
+  assign point_pop   = recon_pop || orig_pop;
   assign lower_code  = morton(load_data[29:0]);
   assign upper_code  = morton(load_data[93:64]);
+  assign lower_cell  = cell_of(load_data[29:0], tile_cell_shift);
+  assign upper_cell  = cell_of(load_data[93:64], tile_cell_shift);
   assign upper_valid = recon_pop ? !(last_recon_beat && tile_reconstructed[0])
                                  : !(last_orig_beat && tile_originals[0]);
   assign list_first  = (beat_count == 10'd0);
+  assign lower_index = {beat_count, 1'b0};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tile_unsorted <= 1'b0;
     end else if (header_pop) begin
       tile_unsorted <= 1'b0;
-    end else if (recon_pop || orig_pop) begin
+    end else if (point_pop) begin
       if (!list_first && (lower_code < previous_code)) begin
         tile_unsorted <= 1'b1;
       end
@@ -192,8 +251,42 @@ module cand_store (
   end
 
   always_ff @(posedge clk) begin
-    if (recon_pop || orig_pop) begin
+    if (point_pop) begin
       previous_code <= upper_valid ? upper_code : lower_code;
+      previous_cell <= upper_valid ? upper_cell : lower_cell;
+    end
+  end
+
+  // A record for each point that starts a cell, and one that ends each list
+  logic lower_starts;
+  logic upper_starts;
+
+  assign lower_starts = list_first || (lower_cell != previous_cell);
+  assign upper_starts = upper_valid && (upper_cell != lower_cell);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_valid <= '0;
+    end else if (list_end) begin
+      run_valid <= 2'b01;
+    end else if (point_pop) begin
+      run_valid <= {lower_starts && upper_starts, lower_starts || upper_starts};
+    end else begin
+      run_valid <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    run_original <= orig_pop || (load_state == LOAD_ORIGINALS_END);
+    run_end[0]   <= list_end;
+    run_end[1]   <= 1'b0;
+    run_cell[0]  <= lower_starts ? lower_cell : upper_cell;
+    run_start[0] <= lower_starts ? 12'(lower_index) : 12'(lower_index) + 12'd1;
+    run_cell[1]  <= upper_cell;
+    run_start[1] <= 12'(lower_index) + 12'd1;
+    if (list_end) begin
+      run_start[0] <= (load_state == LOAD_ORIGINALS_END) ? tile_originals
+                                                          : 12'(tile_reconstructed);
     end
   end
 
@@ -235,24 +328,91 @@ module cand_store (
   end
 
   // ----------------------------------------------------------------------
+  // Streamer
+  // ----------------------------------------------------------------------
+
+  logic [11:0] stream_offset;
+  logic [10:0] stream_position;
+  logic [11:0] stream_left;
+  logic [2:0]  stream_step;
+  logic [3:0]  word_room;
+  logic        stream_first_pending;
+  logic        stream_go;
+  logic        stream_done;
+
+  logic        group_valid;
+  logic        group_forward;
+  logic [10:0] group_position;
+  logic [3:0]  group_mask;
+  logic        group_first;
+  logic        group_last;
+  logic [2:0]  group_slot;
+
+  assign stream_position = range_start + 11'(stream_offset);
+  assign stream_left     = range_count - stream_offset;
+  assign word_room       = 4'd8 - 4'(stream_position[2:0]);
+
+  // Four points a cycle; a reconstructed word ends a group early
+  always_comb begin
+    stream_step = (stream_left > 12'd4) ? 3'd4 : 3'(stream_left);
+    if (!range_forward && (4'(stream_step) > word_room)) begin
+      stream_step = 3'(word_room);
+    end
+  end
+
+  assign stream_go   = range_valid;
+  assign stream_done = range_end || (12'(stream_step) == stream_left);
+  assign range_ready = stream_go && stream_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_offset        <= '0;
+      stream_first_pending <= 1'b1;
+    end else if (stream_go) begin
+      stream_offset        <= stream_done ? 12'd0 : stream_offset + 12'(stream_step);
+      stream_first_pending <= range_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_valid <= 1'b0;
+    end else begin
+      group_valid <= stream_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    group_forward  <= range_forward;
+    group_position <= stream_position;
+    group_mask     <= range_end ? 4'd0 : 4'((5'd1 << stream_step) - 5'd1);
+    group_first    <= stream_first_pending;
+    group_last     <= range_end;
+    group_slot     <= range_slot;
+  end
+
+  // ----------------------------------------------------------------------
   // Original point stores
   // ----------------------------------------------------------------------
 
   // Word w holds points 2w and 2w+1 and lives in bank w[1:0] at address w[9:2]
-  logic         orig_ce   [4];
-  logic         orig_we   [4];
+  logic         orig_ce     [4];
+  logic         orig_we     [4];
   logic [7:0]   orig_address[4];
-  logic [127:0] orig_rdata[4];
+  logic [127:0] orig_rdata  [4];
   logic [9:0]   fetch_word;
-
+  logic [9:0]   group_word;
   logic [1:0]   fetch_offset[4];
+  logic [1:0]   group_offset[4];
 
   assign fetch_word = cmd_base[10:1];
+  assign group_word = group_position[10:1];
 
-  // Bank b holds the batch's word that lies b - fetch_word mod 4 words on
+  // Bank b holds the word that lies b - first word mod 4 words on
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       fetch_offset[b] = 2'(b) - fetch_word[1:0];
+      group_offset[b] = 2'(b) - group_word[1:0];
     end
   end
 
@@ -267,9 +427,9 @@ module cand_store (
       end else if (cmd_fetch && !cmd_forward) begin
         orig_ce[b]      = 1'b1;
         orig_address[b] = 8'((fetch_word + 10'(fetch_offset[b])) >> 2);
-      end else if (cmd_stream && cmd_forward) begin
-        orig_ce[b]      = (b[1] == cmd_group[0]);
-        orig_address[b] = cmd_group[8:1];
+      end else if (group_valid && group_forward) begin
+        orig_ce[b]      = (group_offset[b] != 2'd3);
+        orig_address[b] = 8'((group_word + 10'(group_offset[b])) >> 2);
       end
     end
   end
@@ -294,9 +454,9 @@ module cand_store (
     end else if (cmd_fetch && cmd_forward) begin
       recon_ce      = 1'b1;
       recon_address = 6'(cmd_base[10:3] + 8'(cmd_step));
-    end else if (cmd_stream && !cmd_forward) begin
+    end else if (group_valid && !group_forward) begin
       recon_ce      = 1'b1;
-      recon_address = cmd_group[6:1];
+      recon_address = group_position[8:3];
     end
   end
 
@@ -310,104 +470,154 @@ module cand_store (
   );
 
   // ----------------------------------------------------------------------
-  // Read stage
+  // Batch queue, filled by query fetches
   // ----------------------------------------------------------------------
 
+  logic [29:0] batch_coords[8][4];
+  logic [23:0] batch_color [8][4];
+  logic [10:0] batch_base  [8];
+  logic [2:0]  batch_count [8];
+  logic [1:0]  batch_level [8];
+  logic        batch_epoch [8];
+  logic        batch_forward[8];
+
   logic        read_fetch;
-  logic        read_stream;
   logic        read_forward;
   logic        read_step;
-  logic [8:0]  read_group;
-  logic [3:0]  read_mask;
-  logic        read_first;
-  logic        read_last;
+  logic [2:0]  read_slot;
   logic [10:0] read_base;
   logic [2:0]  read_count;
+  logic [1:0]  read_level;
+  logic        read_epoch;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_fetch  <= 1'b0;
-      read_stream <= 1'b0;
+      read_fetch <= 1'b0;
     end else begin
-      read_fetch  <= cmd_fetch;
-      read_stream <= cmd_stream;
+      read_fetch <= cmd_fetch;
     end
   end
 
   always_ff @(posedge clk) begin
     read_forward <= cmd_forward;
     read_step    <= cmd_step;
-    read_group   <= cmd_group;
-    read_mask    <= cmd_mask;
-    read_first   <= cmd_first;
-    read_last    <= cmd_last;
+    read_slot    <= cmd_slot;
     read_base    <= cmd_base;
     read_count   <= cmd_count;
+    read_level   <= cmd_level;
+    read_epoch   <= cmd_epoch;
   end
 
-  // ----------------------------------------------------------------------
-  // Query window
-  // ----------------------------------------------------------------------
+  // Query i of a batch is point base + i
+  logic [11:0] query_point[4];
+  logic [1:0]  query_bank [4];
 
-  // Originals: four words from the batch's first word on; reconstructed: two words
-  logic [63:0]  window_point[8];
-  logic [29:0]  window_coords[16];
-  logic [2:0]   window_base;
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      query_point[i] = 12'(read_base) + 12'(i);
+      query_bank[i]  = 2'(query_point[i][11:1]);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (read_fetch && !read_forward) begin
-      for (int i = 0; i < 4; i++) begin
-        window_point[2*i]   <= orig_rdata[2'(read_base[2:1] + 2'(i))][63:0];
-        window_point[2*i+1] <= orig_rdata[2'(read_base[2:1] + 2'(i))][127:64];
-      end
+    if (read_fetch && !read_step) begin
+      batch_base[read_slot]    <= read_base;
+      batch_count[read_slot]   <= read_count;
+      batch_level[read_slot]   <= read_level;
+      batch_epoch[read_slot]   <= read_epoch;
+      batch_forward[read_slot] <= read_forward;
     end
-    if (read_fetch && read_forward) begin
-      for (int i = 0; i < 8; i++) begin
-        window_coords[{read_step, 3'(i)}] <= recon_rdata[30*i +: 30];
+    for (int i = 0; i < 4; i++) begin
+      if (read_fetch && !read_forward) begin
+        batch_coords[read_slot][i] <= orig_rdata[query_bank[i]][64*query_point[i][0] +: 30];
+        batch_color[read_slot][i]  <= orig_rdata[query_bank[i]][64*query_point[i][0] + 30 +: 24];
       end
-    end
-    if (read_fetch) begin
-      window_base <= read_base[2:0];
+      if (read_fetch && read_forward && (query_point[i][3] == (read_base[3] ^ read_step))) begin
+        batch_coords[read_slot][i] <= recon_rdata[30*query_point[i][2:0] +: 30];
+        batch_color[read_slot][i]  <= 24'd0;
+      end
     end
   end
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      cast_query_coords[i] = window_coords[4'(window_base[2:0]) + 4'(i)];
-      cast_query_color[i]  = 24'd0;
-      if (!cast_forward) begin
-        cast_query_coords[i] = window_point[3'(window_base[0]) + 3'(i)][29:0];
-        cast_query_color[i]  = window_point[3'(window_base[0]) + 3'(i)][53:30];
-      end
+      issue_coords[i]   = batch_coords[issue_slot][i];
+      collect_coords[i] = batch_coords[collect_slot][i];
+      collect_color[i]  = batch_color[collect_slot][i];
     end
+  end
+
+  assign issue_count     = batch_count[issue_slot];
+  assign issue_level     = batch_level[issue_slot];
+  assign collect_base    = batch_base[collect_slot];
+  assign collect_count   = batch_count[collect_slot];
+  assign collect_level   = batch_level[collect_slot];
+  assign collect_epoch   = batch_epoch[collect_slot];
+  assign collect_forward = batch_forward[collect_slot];
+
+  // ----------------------------------------------------------------------
+  // Read stage of the stream
+  // ----------------------------------------------------------------------
+
+  logic        fetch_valid;
+  logic        fetch_forward;
+  logic [10:0] fetch_position;
+  logic [3:0]  fetch_mask;
+  logic        fetch_first;
+  logic        fetch_last;
+  logic [2:0]  fetch_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_valid <= group_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_forward  <= group_forward;
+    fetch_position <= group_position;
+    fetch_mask     <= group_mask;
+    fetch_first    <= group_first;
+    fetch_last     <= group_last;
+    fetch_slot     <= group_slot;
   end
 
   // ----------------------------------------------------------------------
   // Candidate alignment and broadcast
   // ----------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cast_valid <= 1'b0;
-    end else begin
-      cast_valid <= read_stream;
+  logic [11:0] candidate_point[4];
+  logic [1:0]  candidate_bank [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      candidate_point[k] = 12'(fetch_position) + 12'(k);
+      candidate_bank[k]  = 2'(candidate_point[k][11:1]);
     end
   end
 
   always_ff @(posedge clk) begin
-    cast_first   <= read_first;
-    cast_last    <= read_last;
-    cast_forward <= read_forward;
-    cast_mask    <= read_mask;
-    cast_base    <= read_base;
-    cast_count   <= read_count;
+    if (!rst_n) begin
+      cast_valid <= 1'b0;
+    end else begin
+      cast_valid <= fetch_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cast_first <= fetch_first;
+    cast_last  <= fetch_last;
+    cast_mask  <= fetch_mask;
     for (int k = 0; k < 4; k++) begin
-      cast_index[k] <= {read_group, 2'(k)};
-      if (read_forward) begin
-        cast_coords[k] <= orig_rdata[{read_group[0], 1'(k >> 1)}][64*(k%2) +: 30];
-        cast_color[k]  <= orig_rdata[{read_group[0], 1'(k >> 1)}][64*(k%2)+30 +: 24];
+      cast_index[k] <= 11'(candidate_point[k]);
+      cast_query[k] <= batch_coords[fetch_slot][k];
+      if (fetch_forward) begin
+        cast_coords[k] <= orig_rdata[candidate_bank[k]][64*candidate_point[k][0] +: 30];
+        cast_color[k]  <= orig_rdata[candidate_bank[k]][64*candidate_point[k][0] + 30 +: 24];
       end else begin
-        cast_coords[k] <= recon_rdata[30*(4*read_group[0]+k) +: 30];
+        cast_coords[k] <= recon_rdata[30*candidate_point[k][2:0] +: 30];
         cast_color[k]  <= 24'd0;
       end
     end

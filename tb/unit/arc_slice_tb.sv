@@ -168,12 +168,49 @@ module arc_slice_tb #(
 
   // Search results inside the slice, printed for debugging with +trace
   logic trace;
+  int   phase_seen = 0;
+  int   profile[8];
 
   initial begin
     trace = $test$plusargs("trace");
   end
 
   always @(posedge core_clk) begin
+    if (trace && dut.u_sched.phase == 1 && dut.u_sched.load_done && dut.u_sched.build_idle) begin
+      $display("build done %0d failed %0d overflow %0d unsorted %0d full %0d%0d%0d%0d", cycle,
+               dut.u_sched.table_failed, dut.u_sched.count_overflow, dut.u_sched.tile_unsorted,
+               dut.u_sched.bank_full[0], dut.u_sched.bank_full[1], dut.u_sched.bank_full[2],
+               dut.u_sched.bank_full[3]);
+    end
+    if (trace && ((dut.u_sched.job_valid[0] && dut.u_sched.job_overflow[0])
+                  || (dut.u_sched.job_valid[1] && dut.u_sched.job_overflow[1]))) begin
+      $display("overflow %0d: %0d %0d %0d %0d / %0d %0d %0d %0d rec %b %0d %0d", cycle,
+               dut.u_sched.job_valid[0], dut.u_sched.job_original[0], dut.u_sched.job_start[0],
+               dut.u_sched.job_count[0], dut.u_sched.job_valid[1], dut.u_sched.job_original[1],
+               dut.u_sched.job_start[1], dut.u_sched.job_count[1], dut.run_valid,
+               dut.run_start[0], dut.run_start[1]);
+    end
+    if (trace && (dut.u_sched.phase != phase_seen)) begin
+      $display("phase %0d at %0d", dut.u_sched.phase, cycle);
+    end
+    if (trace && dut.u_sched.phase == 2) begin
+      profile[0]++;
+      if (dut.cast_valid) profile[1]++;
+      if (dut.u_sched.issue_state != 0) profile[2]++;
+      if (dut.u_sched.outstanding == 8) profile[3]++;
+      if (dut.u_sched.range_valid) profile[4]++;
+      if (dut.u_sched.slot_ready != 0) profile[5]++;
+      if (dut.u_sched.issue_state != 0 && !dut.u_sched.banks_room) profile[6]++;
+      if (dut.u_collect.head_valid) profile[7]++;
+    end
+    if (trace && dut.u_sched.phase == 3 && dut.u_sched.phase != phase_seen) begin
+      $display("profile cycles %0d cast %0d issuing %0d full %0d range %0d ready %0d blocked %0d head %0d",
+               profile[0], profile[1], profile[2], profile[3], profile[4], profile[5], profile[6], profile[7]);
+    end
+    phase_seen = dut.u_sched.phase;
+    if (trace && (dut.rewind || dut.retry)) begin
+      $display("rewind %0d base %0d level %0d", cycle, dut.rewind_base, dut.rewind_level);
+    end
     if (trace && dut.upd_valid && dut.upd_ready) begin
       $display("update %0d %h", dut.upd_index, dut.upd_color);
     end

@@ -1,0 +1,323 @@
+// ----------------------------------------------------------------------
+// bucket_bank.sv         One bucket table bank with its engine
+// ----------------------------------------------------------------------
+module bucket_bank (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           clear,
+  input  logic           search_forward,
+
+  // Work, two pushes a cycle
+  input  logic [1:0]     push_valid,
+  input  logic [2:0]     push_kind [2],
+  input  logic [23:0]    push_tag  [2],
+  input  logic [7:0]     push_home [2],
+  input  logic [10:0]    push_start[2],
+  input  logic [11:0]    push_count[2],
+  output logic           push_room,
+
+  // Ranges found and passed tokens, in push order
+  output logic           range_valid,
+  output logic           range_end,
+  output logic [10:0]    range_start,
+  output logic [11:0]    range_count,
+  input  logic           range_pop,
+
+  output logic           idle,
+  output logic           full
+);
+
+  localparam int          QUEUE_DEPTH   = 8;
+  localparam int          RANGE_DEPTH   = 4;
+  localparam int          NEIGHBOURHOOD = 8;
+
+  // Work kinds
+  localparam logic [2:0]  KIND_CELL   = 3'd0;
+  localparam logic [2:0]  KIND_END    = 3'd1;
+  localparam logic [2:0]  KIND_RANGE  = 3'd2;
+  localparam logic [2:0]  KIND_INSERT = 3'd3;
+  localparam logic [2:0]  KIND_MERGE  = 3'd4;
+
+  // ----------------------------------------------------------------------
+  // Work queue
+  // ----------------------------------------------------------------------
+
+  logic [2:0]  queue_kind [QUEUE_DEPTH];
+  logic [23:0] queue_tag  [QUEUE_DEPTH];
+  logic [7:0]  queue_home [QUEUE_DEPTH];
+  logic [10:0] queue_start[QUEUE_DEPTH];
+  logic [11:0] queue_count[QUEUE_DEPTH];
+  logic [2:0]  queue_write;
+  logic [2:0]  queue_read;
+  logic [3:0]  queue_level;
+  logic        queue_pop;
+  logic [2:0]  second_write;
+
+  assign push_room    = (queue_level <= 4'(QUEUE_DEPTH - 2));
+  assign second_write = push_valid[0] ? queue_write + 3'd1 : queue_write;
+
+  always_ff @(posedge clk) begin
+    if (push_valid[0]) begin
+      queue_kind[queue_write]  <= push_kind[0];
+      queue_tag[queue_write]   <= push_tag[0];
+      queue_home[queue_write]  <= push_home[0];
+      queue_start[queue_write] <= push_start[0];
+      queue_count[queue_write] <= push_count[0];
+    end
+    if (push_valid[1]) begin
+      queue_kind[second_write]  <= push_kind[1];
+      queue_tag[second_write]   <= push_tag[1];
+      queue_home[second_write]  <= push_home[1];
+      queue_start[second_write] <= push_start[1];
+      queue_count[second_write] <= push_count[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+      queue_level <= '0;
+    end else begin
+      queue_write <= queue_write + 3'(push_valid[0]) + 3'(push_valid[1]);
+      queue_read  <= queue_read + 3'(queue_pop);
+      queue_level <= queue_level + 4'(push_valid[0]) + 4'(push_valid[1]) - 4'(queue_pop);
+    end
+  end
+
+  logic        head_valid;
+  logic [2:0]  head_kind;
+  logic [23:0] head_tag;
+  logic [7:0]  head_home;
+  logic [10:0] head_start;
+  logic [11:0] head_count;
+
+  assign head_valid = (queue_level != 4'd0);
+  assign head_kind  = queue_kind[queue_read];
+  assign head_tag   = queue_tag[queue_read];
+  assign head_home  = queue_home[queue_read];
+  assign head_start = queue_start[queue_read];
+  assign head_count = queue_count[queue_read];
+
+  // ----------------------------------------------------------------------
+  // Taken slots
+  // ----------------------------------------------------------------------
+
+  logic [255:0] taken;
+  logic [7:0]   window;
+  logic [3:0]   run_length;
+  logic         mark;
+  logic [7:0]   write_address;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      taken <= '0;
+    end else if (mark) begin
+      taken[write_address] <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < NEIGHBOURHOOD; k++) begin
+      window[k] = taken[8'(head_home + 8'(k))];
+    end
+  end
+
+  // Taken slots from the home slot up to the first free one
+  always_comb begin
+    run_length = 4'(NEIGHBOURHOOD);
+    for (int k = NEIGHBOURHOOD - 1; k >= 0; k--) begin
+      if (!window[k]) begin
+        run_length = 4'(k);
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Engine
+  // ----------------------------------------------------------------------
+
+  logic       range_room;
+  logic       engine_go;
+  logic       probing;
+  logic       probe_read;
+  logic       last_probe;
+  logic [2:0] probe;
+  logic       merge_wait;
+  logic       merge_write;
+  logic       insert_write;
+  logic       passing;
+
+  assign engine_go    = head_valid && range_room && !merge_wait && !merge_write;
+  assign probing      = (head_kind == KIND_CELL) || (head_kind == KIND_MERGE);
+  assign probe_read   = engine_go && probing && (4'(probe) < run_length);
+  assign last_probe   = (4'(probe) + 4'd1 >= run_length);
+  assign insert_write = engine_go && (head_kind == KIND_INSERT) && (run_length != 4'(NEIGHBOURHOOD));
+  assign passing      = engine_go && ((head_kind == KIND_END) || (head_kind == KIND_RANGE));
+
+  // A merge writes two cycles after its last read, once the compare has seen every slot
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      merge_wait  <= 1'b0;
+      merge_write <= 1'b0;
+    end else begin
+      merge_wait  <= engine_go && (head_kind == KIND_MERGE) && last_probe && (run_length != 4'd0);
+      merge_write <= merge_wait || (engine_go && (head_kind == KIND_MERGE) && (run_length == 4'd0));
+    end
+  end
+
+  assign queue_pop = merge_write
+                     || (engine_go && (head_kind == KIND_CELL) && last_probe)
+                     || (engine_go && (head_kind == KIND_INSERT))
+                     || passing;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      probe <= '0;
+    end else if (queue_pop || (probe_read && last_probe)) begin
+      probe <= '0;
+    end else if (probe_read) begin
+      probe <= probe + 3'd1;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Table bank
+  // ----------------------------------------------------------------------
+
+  logic        bank_ce;
+  logic        bank_we;
+  logic [7:0]  bank_address;
+  logic [63:0] bank_wdata;
+  logic [63:0] bank_rdata;
+  logic        merge_found;
+  logic [7:0]  merge_slot;
+  logic [17:0] merge_recon;
+
+  // Entry: [23:0] tag, [32:24] and [41:33] reconstructed start and count,
+  // [52:42] and [63:53] original start and count
+  always_comb begin
+    write_address = head_home + 8'(run_length);
+    bank_wdata    = {11'd0, 11'd0, head_count[8:0], head_start[8:0], head_tag};
+    if (merge_write) begin
+      write_address = merge_found ? merge_slot : head_home + 8'(run_length);
+      bank_wdata    = {head_count[10:0], head_start, merge_recon, head_tag};
+    end
+  end
+
+  assign mark         = insert_write || (merge_write && !merge_found && (run_length != 4'(NEIGHBOURHOOD)));
+  assign bank_ce      = probe_read || insert_write || mark || (merge_write && merge_found);
+  assign bank_we      = insert_write || merge_write;
+  assign bank_address = (probe_read) ? 8'(head_home + 8'(probe)) : write_address;
+
+  sram_sp_256x64 u_table (
+    .clk   (clk),
+    .ce    (bank_ce),
+    .we    (bank_we),
+    .addr  (bank_address),
+    .wdata (bank_wdata),
+    .rdata (bank_rdata)
+  );
+
+  // A full neighbourhood leaves the table unusable for the tile
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      full <= 1'b0;
+    end else if ((engine_go && (head_kind == KIND_INSERT) && (run_length == 4'(NEIGHBOURHOOD)))
+                 || (merge_write && !merge_found && (run_length == 4'(NEIGHBOURHOOD)))) begin
+      full <= 1'b1;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Compare stage
+  // ----------------------------------------------------------------------
+
+  logic        compare_valid;
+  logic [2:0]  compare_kind;
+  logic        compare_read;
+  logic [7:0]  compare_slot;
+  logic [23:0] compare_tag;
+  logic [10:0] compare_start;
+  logic [11:0] compare_count;
+  logic        hit;
+  logic        found;
+  logic [10:0] found_start;
+  logic [11:0] found_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      compare_valid <= 1'b0;
+    end else begin
+      compare_valid <= probe_read || passing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compare_kind  <= head_kind;
+    compare_read  <= probe_read;
+    compare_slot  <= 8'(head_home + 8'(probe));
+    compare_tag   <= head_tag;
+    compare_start <= head_start;
+    compare_count <= head_count;
+  end
+
+  assign hit         = compare_read && (bank_rdata[23:0] == compare_tag);
+  assign found_start = search_forward ? bank_rdata[52:42] : 11'(bank_rdata[32:24]);
+  assign found_count = search_forward ? 12'(bank_rdata[63:53]) : 12'(bank_rdata[41:33]);
+  assign found       = hit && (compare_kind == KIND_CELL) && (found_count != 12'd0);
+
+  // Slot and reconstructed fields of the cell that a merge found
+  always_ff @(posedge clk) begin
+    if (engine_go && (head_kind == KIND_MERGE) && (probe == 3'd0)) begin
+      merge_found <= 1'b0;
+    end
+    if (compare_valid && hit && (compare_kind == KIND_MERGE)) begin
+      merge_found <= 1'b1;
+      merge_slot  <= compare_slot;
+      merge_recon <= bank_rdata[41:24];
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Range queue
+  // ----------------------------------------------------------------------
+
+  logic        ranges_end  [RANGE_DEPTH];
+  logic [10:0] ranges_start[RANGE_DEPTH];
+  logic [11:0] ranges_count[RANGE_DEPTH];
+  logic [1:0]  ranges_write;
+  logic [1:0]  ranges_read;
+  logic [2:0]  ranges_level;
+  logic        ranges_push;
+
+  assign ranges_push = compare_valid && (found || (compare_kind == KIND_END) || (compare_kind == KIND_RANGE));
+  assign range_room  = (ranges_level <= 3'(RANGE_DEPTH - 2));
+
+  always_ff @(posedge clk) begin
+    if (ranges_push) begin
+      ranges_end[ranges_write]   <= (compare_kind == KIND_END);
+      ranges_start[ranges_write] <= found ? found_start : compare_start;
+      ranges_count[ranges_write] <= found ? found_count : compare_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      ranges_write <= '0;
+      ranges_read  <= '0;
+      ranges_level <= '0;
+    end else begin
+      ranges_write <= ranges_write + 2'(ranges_push);
+      ranges_read  <= ranges_read + 2'(range_pop);
+      ranges_level <= ranges_level + 3'(ranges_push) - 3'(range_pop);
+    end
+  end
+
+  assign range_valid = (ranges_level != 3'd0);
+  assign range_end   = ranges_end[ranges_read];
+  assign range_start = ranges_start[ranges_read];
+  assign range_count = ranges_count[ranges_read];
+  assign idle        = !head_valid && !compare_valid && !range_valid && !merge_wait && !merge_write;
+
+endmodule

@@ -170,7 +170,7 @@ module result_collect #(
   assign head_drop    = head_valid && (head_stale || (!head_exact && (collect_forward || retry_room)));
   assign out_taken    = out_forward ? fwd_ready : upd_ready;
   assign out_free     = !out_valid || out_taken;
-  assign take         = head_valid && !head_drop && out_free;
+  assign take         = head_valid && !head_stale && head_exact && out_free;
   assign head_done    = head_drop || (take && (3'(lane) == collect_count - 3'd1));
   assign retire       = head_done;
   assign idle         = !out_valid;

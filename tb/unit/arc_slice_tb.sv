@@ -211,6 +211,10 @@ module arc_slice_tb #(
     if (trace && (dut.rewind || dut.retry)) begin
       $display("rewind %0d base %0d level %0d", cycle, dut.rewind_base, dut.rewind_level);
     end
+    if (trace && dut.u_collect.take && !dut.collect_forward && dut.u_collect.result_key[dut.u_collect.read_pointer][dut.u_collect.lane][0][33]) begin
+      $display("empty result %0d base %0d level %0d epoch %0d/%0d count %0d", cycle, dut.collect_base,
+               dut.collect_level, dut.collect_epoch, dut.epoch, dut.collect_count);
+    end
     if (trace && dut.upd_valid && dut.upd_ready) begin
       $display("update %0d %h", dut.upd_index, dut.upd_color);
     end

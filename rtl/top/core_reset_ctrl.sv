@@ -43,8 +43,11 @@ module core_reset_ctrl (
           state_next = RUN;
         end
       end
-      default: begin
+      RUN: begin
         state_next = RUN;
+      end
+      default: begin
+        state_next = REQUEST;
       end
     endcase
     if (!fabric_reset_seen_n) begin

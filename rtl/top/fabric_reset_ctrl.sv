@@ -41,10 +41,13 @@ module fabric_reset_ctrl (
           state_next = RUN;
         end
       end
-      default: begin
+      RUN: begin
         if (request_seen) begin
           state_next = FLUSH;
         end
+      end
+      default: begin
+        state_next = WAIT;
       end
     endcase
   end

@@ -410,7 +410,7 @@ module bucket_sched #(
   end
 
   // ----------------------------------------------------------------------
-  // Lookup issue: one 2x2x2 group of a query's block a cycle
+  // Lookup issue: one 2x2x2 group of cells a cycle
   // ----------------------------------------------------------------------
 
   typedef enum logic [1:0] {
@@ -420,13 +420,22 @@ module bucket_sched #(
   } issue_t;
 
   issue_t     issue_state;
+  logic       issue_box;
   logic [1:0] issue_lane;
-  logic [2:0] issue_group;
+  logic [1:0] group_step[3];
   logic       banks_room;
   logic       bank_room[4];
   logic [7:0] block_low [4][3];
   logic [7:0] block_high[4][3];
-  logic       last_group;
+  logic       lane_used [4];
+  logic [7:0] box_low   [3];
+  logic [7:0] box_high  [3];
+  logic [2:0] box_groups[3];
+  logic       box_cheaper;
+  logic [7:0] region_low [3];
+  logic [7:0] region_high[3];
+  logic [1:0] region_last[3];
+  logic       last_lane;
 
   assign banks_room = bank_room[0] && bank_room[1] && bank_room[2] && bank_room[3];
 
@@ -440,31 +449,87 @@ module bucket_sched #(
     );
   end
 
-  // A ring level block spans three cells an axis, so it takes eight groups
-  assign last_group = (issue_level != LEVEL_RING) || (issue_group == 3'd7);
+  // Bounding box of the batch's blocks, and its groups of two cells an axis
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      lane_used[i] = (3'(i) < issue_count);
+    end
+    for (int axis = 0; axis < 3; axis++) begin
+      box_low[axis]  = block_low[0][axis];
+      box_high[axis] = block_high[0][axis];
+      for (int i = 1; i < 4; i++) begin
+        if (lane_used[i] && (block_low[i][axis] < box_low[axis])) begin
+          box_low[axis] = block_low[i][axis];
+        end
+        if (lane_used[i] && (block_high[i][axis] > box_high[axis])) begin
+          box_high[axis] = block_high[i][axis];
+        end
+      end
+      box_groups[axis] = 3'(((box_high[axis] - box_low[axis]) >> 1) + 8'd1);
+      if ((box_high[axis] - box_low[axis]) > 8'd7) begin
+        box_groups[axis] = 3'd7;
+      end
+    end
+  end
+
+  // The box is walked once when that takes fewer groups than the blocks one by one
+  always_comb begin
+    logic [8:0] box_size;
+    logic [5:0] lanes_size;
+    box_size    = 9'(box_groups[0]) * 9'(box_groups[1]) * 9'(box_groups[2]);
+    lanes_size  = 6'(issue_count) * ((issue_level == LEVEL_RING) ? 6'd8 : 6'd1);
+    box_cheaper = (box_groups[0] <= 3'd4) && (box_groups[1] <= 3'd4) && (box_groups[2] <= 3'd4)
+                  && (box_size <= 9'(lanes_size));
+  end
+
+  always_comb begin
+    for (int axis = 0; axis < 3; axis++) begin
+      region_low[axis]  = issue_box ? box_low[axis] : block_low[issue_lane][axis];
+      region_high[axis] = issue_box ? box_high[axis] : block_high[issue_lane][axis];
+      region_last[axis] = 2'((region_high[axis] - region_low[axis]) >> 1);
+    end
+  end
+
+  assign last_lane  = issue_box || (3'(issue_lane) + 3'd1 >= issue_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n || tile_start) begin
       issue_state <= ISSUE_IDLE;
       issue_slot  <= '0;
       issue_lane  <= '0;
-      issue_group <= '0;
+      issue_box   <= 1'b0;
+      for (int axis = 0; axis < 3; axis++) begin
+        group_step[axis] <= '0;
+      end
     end else begin
       case (issue_state)
         ISSUE_IDLE: begin
-          issue_lane  <= '0;
-          issue_group <= '0;
+          issue_lane <= '0;
+          issue_box  <= box_cheaper;
+          for (int axis = 0; axis < 3; axis++) begin
+            group_step[axis] <= '0;
+          end
           if (slot_ready != 4'd0) begin
             issue_state <= (issue_level == LEVEL_SCAN) ? ISSUE_END : ISSUE_CELLS;
           end
         end
         ISSUE_CELLS: begin
           if (banks_room) begin
-            issue_group <= issue_group + 3'd1;
-            if (last_group) begin
-              issue_group <= '0;
-              issue_lane  <= issue_lane + 2'd1;
-              if (3'(issue_lane) + 3'd1 >= issue_count) begin
+            if (group_step[0] != region_last[0]) begin
+              group_step[0] <= group_step[0] + 2'd1;
+            end else if (group_step[1] != region_last[1]) begin
+              group_step[0] <= '0;
+              group_step[1] <= group_step[1] + 2'd1;
+            end else if (group_step[2] != region_last[2]) begin
+              group_step[0] <= '0;
+              group_step[1] <= '0;
+              group_step[2] <= group_step[2] + 2'd1;
+            end else begin
+              for (int axis = 0; axis < 3; axis++) begin
+                group_step[axis] <= '0;
+              end
+              issue_lane <= issue_lane + 2'd1;
+              if (last_lane) begin
                 issue_state <= ISSUE_END;
               end
             end
@@ -482,29 +547,38 @@ module bucket_sched #(
 
   assign issue_done = (issue_state == ISSUE_END) && banks_room;
 
-  // Cells of the group, each in the block and in no earlier lane's block
+  // Cells of the group that some query searches, each cell once a batch
   logic [7:0]  group_cell [8][3];
   logic        group_valid[8];
   logic [1:0]  group_bank [8];
   logic [7:0]  group_home [8];
   logic [23:0] group_tag  [8];
+  logic        in_block   [8][4];
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       group_valid[c] = (issue_state == ISSUE_CELLS);
       for (int axis = 0; axis < 3; axis++) begin
-        group_cell[c][axis] = block_low[issue_lane][axis]
-                              + 8'({issue_group[axis], 1'b0}) + 8'((c >> axis) & 1);
-        if (group_cell[c][axis] > block_high[issue_lane][axis]) begin
+        group_cell[c][axis] = region_low[axis] + 8'({group_step[axis], 1'b0}) + 8'((c >> axis) & 1);
+        if (group_cell[c][axis] > region_high[axis]) begin
           group_valid[c] = 1'b0;
         end
       end
       for (int j = 0; j < 4; j++) begin
-        if ((2'(j) < issue_lane)
-            && (group_cell[c][0] >= block_low[j][0]) && (group_cell[c][0] <= block_high[j][0])
-            && (group_cell[c][1] >= block_low[j][1]) && (group_cell[c][1] <= block_high[j][1])
-            && (group_cell[c][2] >= block_low[j][2]) && (group_cell[c][2] <= block_high[j][2])) begin
+        in_block[c][j] = lane_used[j]
+                         && (group_cell[c][0] >= block_low[j][0]) && (group_cell[c][0] <= block_high[j][0])
+                         && (group_cell[c][1] >= block_low[j][1]) && (group_cell[c][1] <= block_high[j][1])
+                         && (group_cell[c][2] >= block_low[j][2]) && (group_cell[c][2] <= block_high[j][2]);
+      end
+      if (issue_box) begin
+        if (!(in_block[c][0] || in_block[c][1] || in_block[c][2] || in_block[c][3])) begin
           group_valid[c] = 1'b0;
+        end
+      end else begin
+        for (int j = 0; j < 4; j++) begin
+          if ((2'(j) < issue_lane) && in_block[c][j]) begin
+            group_valid[c] = 1'b0;
+          end
         end
       end
     end

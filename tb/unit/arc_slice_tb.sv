@@ -193,7 +193,12 @@ module arc_slice_tb #(
     if (trace && (dut.u_sched.phase != phase_seen)) begin
       $display("phase %0d at %0d", dut.u_sched.phase, cycle);
     end
-    if (trace && dut.u_sched.phase == 2) begin
+    if (trace && (dut.u_sched.phase != phase_seen) && (phase_seen == 2 || phase_seen == 3)) begin
+      $display("profile cycles %0d cast %0d issuing %0d full %0d range %0d ready %0d blocked %0d head %0d",
+               profile[0], profile[1], profile[2], profile[3], profile[4], profile[5], profile[6], profile[7]);
+      for (int i = 0; i < 8; i++) profile[i] = 0;
+    end
+    if (trace && (dut.u_sched.phase == 2 || dut.u_sched.phase == 3)) begin
       profile[0]++;
       if (dut.cast_valid) profile[1]++;
       if (dut.u_sched.issue_state != 0) profile[2]++;
@@ -202,10 +207,6 @@ module arc_slice_tb #(
       if (dut.u_sched.slot_ready != 0) profile[5]++;
       if (dut.u_sched.issue_state != 0 && !dut.u_sched.banks_room) profile[6]++;
       if (dut.u_collect.head_valid) profile[7]++;
-    end
-    if (trace && dut.u_sched.phase == 3 && dut.u_sched.phase != phase_seen) begin
-      $display("profile cycles %0d cast %0d issuing %0d full %0d range %0d ready %0d blocked %0d head %0d",
-               profile[0], profile[1], profile[2], profile[3], profile[4], profile[5], profile[6], profile[7]);
     end
     phase_seen = dut.u_sched.phase;
     if (trace && (dut.rewind || dut.retry)) begin

@@ -77,21 +77,23 @@ Data enters at the west edge, runs along the spine to its centre, goes up and do
 slices, returns to the centre and leaves at the east edge. The top's units are listed below
 in that order. The top micro-architecture gives their details.
 
-=================  ========================  ============  ============================================
-Unit               Module                    Clock         Function
-=================  ========================  ============  ============================================
-Input FIFO         stream_in_fifo            fabric, core  128 entries of 128 bits, Gray-coded pointers
-Stream parser      stream_parser             core          decodes packets, holds the configuration
-                                                           registers and counters, gives sequence
-                                                           numbers
-Tile staging       tile_stage                core          1,280 words used as a ring
-Tile dispatcher    tile_dispatch             core          sends each committed tile to an idle slice
-                                                           with its configuration and sequence number
-Result reorder     result_reorder            core          returns output packets in sequence order
-Output FIFO        stream_out_fifo           core, fabric  64 entries of 64 bits, Gray-coded pointers
-Library wrappers   reset_sync, clock_gate,   both          reset synchronizer, clock gate and
-                   sync_bit                                two-flop synchronizer
-=================  ========================  ============  ============================================
+================  ====================  ============  ==============================================
+Unit              Module                Clock         Function
+================  ====================  ============  ==============================================
+Input FIFO        stream_in_fifo        fabric, core  128 entries of 128 bits, Gray-coded pointers
+Stream parser     stream_parser         core          decodes packets, holds the configuration and
+                                                      counters, gives sequence numbers
+Tile staging      tile_stage            core          1,280-word ring, a tile committed at its tlast
+Tile dispatcher   tile_dispatch         core          sends committed tiles in order to idle slices
+Spine registers   slice_port            core          one register stage at each slice pin group
+Order collection  order_collect         core          takes output packets in sequence order
+Reorder buffer    result_reorder        core          512-word elastic buffer
+Output FIFO       stream_out_fifo       core, fabric  64 entries of 64 bits, Gray-coded pointers
+Flush control     core_reset_ctrl,      core, fabric  flush handshakes of the input and output
+                  fabric_reset_ctrl                   sides
+Library wrappers  reset_sync,           both          reset synchronizer, clock gate and two-flop
+                  clock_gate, sync_bit                synchronizer
+================  ====================  ============  ==============================================
 
 A tile's configuration snapshot is the configuration in force when its header is accepted.
 Its sequence number comes from the counter that register reads share, and is taken only when
@@ -99,7 +101,7 @@ the tile's tlast confirms the length that the header gave. No tile is dispatched
 so staging holds a whole tile and the header is kept in registers beside it. A truncated tile
 is discarded without a number, and the output never waits for it. Output packets leave in
 sequence-number order (interface specification, section 4.3). The 128-bit load bus fans out
-from the spine's centre through one register stage next to each slice's pin group.
+from the spine's centre through the spine registers, placed across from each slice's pins.
 
 3.2 Slice
 ---------
@@ -129,20 +131,24 @@ have ended. It reads each point's accumulator entry, blends, and emits the resul
 order. The slice micro-architecture gives the details, and the accumulator and blend units
 document covers acc_update and blend_out.
 
-A search first reads the 2x2x2 block of cells nearest to the query, which covers every point
-within half a cell edge of it. Where the result is not closer than any point outside the
-cells read could be, the search widens by a ring of cells. LANES consecutive queries form a
-batch over the union of their blocks. The batch's candidates stream once to every lane, four
-a cycle, and bucket entries that the next batch needs are kept rather than read again.
+The backward search first reads the 2x2x2 block of cells nearest to its query, which covers
+every point within half a cell edge of it. The forward search first reads the 3x3x3 cells
+around its query's cell, which cover every point within one cell edge, because its results
+leave in index order and a batch that had to widen would hold up every later batch. Where the
+result is not closer than any point outside the cells read could be, the search widens by a
+ring of cells. LANES consecutive queries form a batch over the union of their blocks. The
+batch reads each of its cells once, and its candidates stream once to every lane, four a
+cycle.
 
-The search reads the whole point store instead of the next ring when that ring would take
-longer than a scan, and when a cell in its range has no complete table entry because the
-table is full or a field of the entry overflowed. A scan takes 512 cycles over the original
-points and 128 cycles over the reconstructed points, so a batch takes at most about 512
-cycles however full the table or sparse the tile. Without this rule a full table would lose
-points, and a sparse tile at a cell edge of 8 could widen over all 2,097,152 cells of the
-tile, which is 524,288 cycles at four cells a cycle. A list out of Morton order is also
-searched by scan, and its tile's status word carries the unsorted flag.
+The search reads the whole point store instead of the next ring at the latest when that ring
+would take longer than a scan. The whole tile is searched by scan when some cell has no
+complete table entry because the table is full or a field of the entry overflowed. The slice
+micro-architecture gives the rule as built. A scan takes 512 cycles over the original points
+and 128 cycles over the reconstructed points, so a batch takes at most about 512 cycles
+however full the table or sparse the tile. Without this rule a full table would lose points,
+and a sparse tile at a cell edge of 8 could widen over all 2,097,152 cells of the tile, which
+is 524,288 cycles at four cells a cycle. A list out of Morton order is also searched by scan,
+and its tile's status word carries the unsorted flag.
 
 The path from a hashed cell address to the distance units takes six cycles without bank
 conflicts: hash into the bucket address register, bucket read, tag compare into the point
@@ -330,25 +336,27 @@ an idle window.
 ----------
 
 Each reset acts on its own domain through a reset synchronizer, which asserts asynchronously
-and releases on its clock. It reaches the other domain only through a two-flop synchronizer
-of both edges, so a reset of one domain never acts asynchronously on the running logic of
-the other or on s_axis_tready. Datapath registers carry no reset. What each reset alone does
-at the ports is stated in the interface specification, section 8, and the slice reset in
-section 7.3 there. No port accepts a transfer while the logic behind it is in reset.
+and releases on its clock. The other domain sees it only through two-flop synchronizers on
+both edges. A fabric reset reaches the core that way, and a core reset reaches the fabric
+side as the requests of two four-phase flush handshakes, one for the input side and one for
+the output side. A reset of one domain therefore never acts asynchronously on the running
+logic of the other or on s_axis_tready. Datapath registers carry no reset. What each reset
+alone does at the ports is stated in the interface specification, section 8, and the slice
+reset in section 7.3 there. No port accepts a transfer while the logic behind it is in reset.
 
-On a core reset alone the core domain is cleared, configuration included. A fabric_clk flop
-lowers s_axis_tready within four fabric_clk cycles and holds it low until the core has left
-reset. The input side keeps its packet-boundary state in a fabric-domain flag that only a
-fabric reset clears, and drops the rest of a packet that the reset cut. The output side
-completes the word on offer, closes an open packet with a cut word, and clears its read
-pointer. The output FIFO's write side stays in reset until the fabric side has acknowledged
-this over a four-phase handshake. A core reset shorter than an output stall therefore loses
-no word written after it.
+On a core reset alone the core domain is cleared, configuration included. When the input
+request arrives, a fabric_clk flop lowers s_axis_tready, within four fabric_clk cycles of the
+reset, and the input handshake holds it low until the core has left reset. The input side
+keeps its packet-boundary state in a fabric-domain flag that only a fabric reset clears, and
+drops the rest of a packet that the reset cut. The output side completes the word on offer,
+closes an open packet with a cut word, and clears its read pointer. The output FIFO's write
+side stays in reset until the fabric side has acknowledged this over the output handshake. A
+core reset shorter than an output stall therefore loses no word written after it.
 
 On a fabric reset alone s_axis_tready and m_axis_tvalid fall at once. The core side sees the
 reset through its synchronizer and flushes the stream path (both FIFOs' core sides, parser
 state, staging, dispatcher, slices and reorder buffer), and keeps the configuration.
-s_axis_tready stays low until the core side has acknowledged the flush.
+s_axis_tready stays low until the input handshake has completed.
 
 Slices reset synchronously through rst_n, which a top register drives low on a core reset or
 a flush. rst_n is registered at the slice's entry and buffered as a tree, and the root gate
@@ -434,10 +442,10 @@ corner. Every macro has a 2 um halo and room for about five hold buffers on each
 ---------
 
 From west to east the spine holds the input FIFO macros with their pins facing east, the
-parser, the five staging macros in facing pairs, the dispatcher and result collection at the
-centre under the slice pin groups, the two reorder macros, and the output FIFO with its pins
-facing west. The stream inputs are on the west edge and the stream outputs on the east edge.
-The root of the core clock is at the spine's centre.
+parser, the five staging macros in facing pairs, the dispatcher, spine registers and order
+collection at the centre under the slice pin groups, the two reorder macros, and the output
+FIFO with its pins facing west. The stream inputs are on the west edge and the stream outputs
+on the east edge. The root of the core clock is at the spine's centre.
 
 The spine's height is set by its macros, so its standard-cell density is low. About 3,300 um2
 of cells (27,000 instances) lie in about 39,700 um2 that the macros and halos leave free,

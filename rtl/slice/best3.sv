@@ -29,7 +29,7 @@ module best3 #(
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       held_key[i]  = in_first ? EMPTY_KEY : best_key[i];
-      held_data[i] = best_data[i];
+      held_data[i] = in_first ? '0 : best_data[i];
     end
   end
 

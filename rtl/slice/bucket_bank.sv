@@ -201,7 +201,7 @@ module bucket_bank (
     bank_wdata    = {11'd0, 11'd0, head_count[8:0], head_start[8:0], head_tag};
     if (merge_write) begin
       write_address = merge_found ? merge_slot : head_home + 8'(run_length);
-      bank_wdata    = {head_count[10:0], head_start, merge_recon, head_tag};
+      bank_wdata    = {head_count[10:0], head_start, merge_found ? merge_recon : 18'd0, head_tag};
     end
   end
 

@@ -224,6 +224,20 @@ module arc_slice_tb #(
     end
   end
 
+  // Control outputs are never unknown once reset has been applied
+  logic reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && $isunknown({ld_ready, res_valid, res_last, st_idle})) begin
+      $display("BENCH FAIL control output unknown at cycle %0d: ld_ready %b res_valid %b res_last %b st_idle %b",
+               cycle, ld_ready, res_valid, res_last, st_idle);
+      errors++;
+    end
+  end
+
   // ----------------------------------------------------------------------
   // Sequence
   // ----------------------------------------------------------------------

@@ -8,7 +8,8 @@ pins against the floorplan, timing budgets across boundaries and corners, the cl
 power plans, and the design's own hazards. Every finding below comes with the case that
 fails, and the specification carries the fix of each. High severity marks a wrong result,
 lost data, a hang or a missed target, and medium a narrower case or a lost margin. A test
-marked "planned:" is not written yet or has not run yet.
+marked "planned:" is not written yet or has not run yet. Section 3 gives the verdicts of the
+tests that have run.
 
 1 First review
 ==============
@@ -18,58 +19,58 @@ The findings of the first review are listed below.
 =====  ==================================  ========  ==================================  ==========================
 ID     Failing case                        Severity  Fix                                 Covered by
 =====  ==================================  ========  ==================================  ==========================
-DR-1   Batches that take only queries      high      A batch takes LANES consecutive     planned: cycle-level model
-       sharing one 2x2x2 block average 1             queries over the union of their     for LANES 1 to 4 on the
-       to 1.4 queries. Originals on a                blocks, and bucket entries that     workload and the planes.
-       2-unit grid in the plane z = 65,              the next batch needs are kept. The  planned: testbench
-       with reconstructed points on a                cycle-level model sets the phase    workload run, FIGURE
-       4-unit grid, then need at least               budget before the RTL.              tile_cycles at most 6,000.
+DR-1   Batches that take only queries      high      A batch takes LANES consecutive     Testbench run workload,
+       sharing one 2x2x2 block average 1             queries over the union of their     FIGURE tile_cycles.
+       to 1.4 queries. Originals on a                blocks, and each cell is read once  planned: cycle-level model
+       2-unit grid in the plane z = 65,              a batch. The cycle-level model      for LANES 1 to 4 on the
+       with reconstructed points on a                sets the phase budget before the    workload and the planes.
+       4-unit grid, then need at least               RTL.
        6,450 cycles at a cell edge of 4.
 
-DR-2   The 2x2x2 block covers only half a  high      Both searches are exact over the    planned: testbench limits
-       cell edge around the query. At a              whole tile, with ties to the lower  run, a nearer point just
-       cell edge of 8 the query (11, 13,             index. The hardware widens by       outside the block for each
-       98), with originals at squared                rings until the bound proves the    search.
+DR-2   The 2x2x2 block covers only half a  high      Both searches are exact over the    Testbench run limits, a
+       cell edge around the query. At a              whole tile, with ties to the lower  nearer point just outside
+       cell edge of 8 the query (11, 13,             index. The hardware widens by       the block for each search.
+       98), with originals at squared                rings until the bound proves the
        distances 1, 16, 37 (just outside             result, and the model searches by
        the block) and 50, gets 50 in                 brute force.
        place of 37, and a model that
        copied the rule would agree.
 
-DR-3   The root gate closes when no tile   high      The root gate is held open while    planned: four-state reset
-       is held, so the gated registers               rst_n is low and for 16 cycles      simulation with no control
-       get no edge during a synchronous              after. The handshake and status     output unknown. planned:
-       reset. At power-up res_valid can              registers are clocked ahead of the  testbench reset runs, a
-       stay high and pass a false word,              gate, and ld_ready rises only once  load in the first cycle
-       and a gated ld_valid flop can lose            the gated clock runs.               after reset.
-       the first tile.
+DR-3   The root gate closes when no tile   high      The root gate is held open while    Testbench runs core_reset
+       is held, so the gated registers               rst_n is low and for 16 cycles      and fabric_reset, a
+       get no edge during a synchronous              after. The handshake and status     transfer in the first
+       reset. At power-up res_valid can              registers are clocked ahead of the  cycle after reset.
+       stay high and pass a false word,              gate, and ld_ready rises only once  planned: four-state reset
+       and a gated ld_valid flop can lose            the gated clock runs.               simulation with no control
+       the first tile.                                                                   output unknown.
 
-DR-4   A tile waits in staging with every  high      The configuration snapshot is       planned: testbench
-       slice busy, and a configuration               taken at the tile's header and the  configuration run, a
-       packet and a register read follow             sequence number in stream order,    change and a read queued
-       it. The tile was dispatched with              at the tile's tlast (DR-15). The    behind a tile that waits
-       the later configuration and the               header is kept in registers beside  in staging.
+DR-4   A tile waits in staging with every  high      The configuration snapshot is       Testbench run
+       slice busy, and a configuration               taken at the tile's header and the  configuration. Top unit
+       packet and a register read follow             sequence number in stream order,    testbench run full.
+       it. The tile was dispatched with              at the tile's tlast (DR-15). The
+       the later configuration and the               header is kept in registers beside
        read was answered first. A full               staging.
        tile of 1,281 beats also overran
        the 1,280 staging words.
 
-DR-5   Banking by x and y parity puts a    medium    Banks are selected by the parities  planned: cycle-level model
-       wall at x = 65 at a cell edge of 4            of (x xor z) and (y xor z). A       on the planes. planned:
-       (512 cells) into two banks of 256             block still reads each bank twice,  testbench planes run.
+DR-5   Banking by x and y parity puts a    medium    Banks are selected by the parities  Testbench run planes.
+       wall at x = 65 at a cell edge of 4            of (x xor z) and (y xor z). A       planned: cycle-level model
+       (512 cells) into two banks of 256             block still reads each bank twice,  on the planes.
        entries, with no room left for a              and a plane normal to any axis
        collision.                                    spreads over all four banks.
 
-DR-6   A tile with original points and no  high      Every tile's output packet ends     planned: testbench limits
-       reconstructed points gives no                 with a status word that carries     run, an empty
-       result word and no res_last. The              tlast, so such a tile gives a       reconstructed list
-       reorder buffer waits for it                   packet of one word.                 followed by tiles and a
-       forever and holds every later tile                                                read.
+DR-6   A tile with original points and no  high      Every tile's output packet ends     Testbench run limits. Top
+       reconstructed points gives no                 with a status word that carries     unit testbench runs
+       result word and no res_last. The              tlast, so such a tile gives a       traffic and full.
+       reorder buffer waits for it                   packet of one word.
+       forever and holds every later tile
        and read.
 
-DR-7   A core reset alone, while           medium    The output side completes the word  planned: testbench core
-       m_axis_tvalid is high and                     on offer and closes an open packet  reset run, m_axis_tready
-       m_axis_tready low, drops tvalid               with a cut word that carries        low across the reset and a
-       without a transfer and leaves the             tlast. The input side keeps its     reset inside an input
-       packet without tlast, so the                  packet-boundary state and drops     packet.
+DR-7   A core reset alone, while           medium    The output side completes the word  Testbench run core_reset,
+       m_axis_tvalid is high and                     on offer and closes an open packet  cases a to c. Top unit
+       m_axis_tready low, drops tvalid               with a cut word that carries        testbench run core_reset.
+       without a transfer and leaves the             tlast. The input side keeps its
+       packet without tlast, so the                  packet-boundary state and drops
        receiver merges it with the next.             the rest of a cut packet.
 
 DR-8   Slices of 240 x 104 um left out     high      Starting utilization is counted     planned: floorplan check
@@ -105,7 +106,6 @@ DR-11  The timing budget counted 60 ps     medium    The budgets are rebased on 
                                                      SLVT cap.
 =====  ==================================  ========  ==================================  ==========================
 
-
 2 Second review
 ===============
 
@@ -115,38 +115,65 @@ specification states the rules that settle DR-13 to DR-16, in sections 4.3, 7.2 
 =====  ==================================  ========  ==================================  ==========================
 ID     Failing case                        Severity  Fix                                 Covered by
 =====  ==================================  ========  ==================================  ==========================
-DR-12  A full hash table loses the points  high      The search reads the whole point    planned: testbench limits
-       of cells without an entry. A                  store instead when the next ring    run with a full table.
-       sparse tile widens its rings over             would take longer than a scan, or   planned: testbench planes
-       the whole tile, 2,097,152 cells at            when a cell lacks a complete table  run.
-       a cell edge of 8, or 524,288                  entry. A batch then takes at most
-       cycles at four cells a cycle.                 about 512 cycles.
+DR-12  A full hash table loses the points  high      The search reads the whole point    Testbench run limits, a
+       of cells without an entry. A                  store instead of the next ring      full table. Testbench run
+       sparse tile widens its rings over             when that ring would take longer    planes.
+       the whole tile, 2,097,152 cells at            than a scan, and the whole tile is
+       a cell edge of 8, or 524,288                  searched by scan when some cell
+       cycles at four cells a cycle.                 lacks a complete table entry. A
+                                                     batch then takes at most about 512
+                                                     cycles.
 
-DR-13  A reset of one domain was asserted  high      Each reset reaches its own domain   planned: testbench core
-       asynchronously into the other                 through a reset synchronizer and    reset and fabric reset
-       domain's running logic and into               the other only through a two-flop   runs. planned: sign-off
-       s_axis_tready, which could then               synchronizer of both edges. On a    crossings check.
+DR-13  A reset of one domain was asserted  high      Each reset reaches its own domain   Testbench runs core_reset
+       asynchronously into the other                 through a reset synchronizer and    and fabric_reset. planned:
+       domain's running logic and into               the other only through a two-flop   sign-off crossings check.
+       s_axis_tready, which could then               synchronizer of both edges. On a
        change at any point of a                      core reset a fabric_clk flop
        fabric_clk cycle.                             lowers s_axis_tready.
 
-DR-14  A core reset shorter than an        medium    The write side stays in reset       planned: testbench core
-       output stall clears the output                until the fabric side               reset run, a short core
-       FIFO's write side while the fabric            acknowledges, over a four-phase     reset during a long output
-       side still holds its read pointer,            handshake, that it has closed the   stall.
+DR-14  A core reset shorter than an        medium    The write side stays in reset       Testbench run core_reset,
+       output stall clears the output                until the fabric side               cases e and f.
+       FIFO's write side while the fabric            acknowledges, over a four-phase
+       side still holds its read pointer,            handshake, that it has closed the
        so words written after the reset              packet and cleared its read
        are lost.                                     pointer.
 
-DR-15  A truncated tile takes a sequence   high      A tile takes its sequence number    planned: testbench limits
-       number at its header that is never            when its tlast confirms the         run, a truncated tile
-       returned, so the output waits for             length, and no tile is dispatched   followed by tiles and a
-       it and hangs.                                 before that. Staging holds a whole  read.
+DR-15  A truncated tile takes a sequence   high      A tile takes its sequence number    Testbench run limits. Top
+       number at its header that is never            when its tlast confirms the         unit testbench run full, a
+       returned, so the output waits for             length, and no tile is dispatched   tile with an early tlast.
+       it and hangs.                                 before that. Staging holds a whole
                                                      tile.
 
-DR-16  Both sides of each slice handshake  high      Ready is a permission to send. A    planned: testbench back-
-       are registered, with no rule for              word may arrive only if ready was   pressure run and workload
-       the words in flight when ready                high in one of the three cycles     run.
-       falls, so a receiver can be                   before, and the receiver lowers
-       overrun.                                      ready while it can still take
+DR-16  Both sides of each slice handshake  high      Ready is a permission to send. A    Testbench runs
+       are registered, with no rule for              word may arrive only if ready was   backpressure and workload.
+       the words in flight when ready                high in one of the three cycles     Top unit testbench, whose
+       falls, so a receiver can be                   before, and the receiver lowers     stand-in slice checks the
+       overrun.                                      ready while it can still take       load rule.
                                                      three words.
 =====  ==================================  ========  ==================================  ==========================
 
+3 Test verdicts
+===============
+
+The tests named above were run on the RTL of commit 78290c1 in Verilator 5.046, with the
+core clock at 0.68966 ns. The top unit testbench replaces the slices by behavioural stand-ins.
+The verdicts are listed below. A finding whose test fails stays open until it passes.
+
+=======================================  ==================================================
+Test                                     Verdict
+=======================================  ==================================================
+Testbench run workload                   every word matched, FIGURE tile_cycles of 177,336
+                                         against at most 6,000, a miss
+Testbench run configuration              failed, watchdog at 41,000 ns with 2,077 of
+                                         2,990 words taken
+Testbench run backpressure               passed
+Testbench run limits                     failed, load FIFO assertion in u_slice3 at
+                                         3,618 ns
+Testbench run planes                     passed
+Testbench run core_reset                 passed
+Testbench run fabric_reset               passed
+Testbench run random                     failed, load FIFO assertion in u_slice2 at
+                                         8,362 ns
+Top unit testbench, seven runs           passed (traffic twice, full, core_reset twice,
+                                         fabric_reset twice)
+=======================================  ==================================================

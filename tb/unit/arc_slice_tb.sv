@@ -22,6 +22,9 @@ module arc_slice_tb #(
   int           gap_percent;
   int           stall_percent;
   int           seed;
+  longint       reset_at;
+  int           tile_load_start  [MAX_TILES + 1];
+  int           tile_result_start[MAX_TILES + 1];
   logic [31:0]  sizes[2];
   int           load_total;
   int           result_total;
@@ -43,12 +46,36 @@ module arc_slice_tb #(
     if (!$value$plusargs("watchdog=%d", watchdog_cycles)) begin
       watchdog_cycles = 2000000;
     end
+    if (!$value$plusargs("reset_at=%d", reset_at)) begin
+      reset_at = 0;
+    end
     $readmemh({"tests/cases/unit_slice_", case_name, "/load.hex"}, loads);
     $readmemh({"tests/cases/unit_slice_", case_name, "/result.hex"}, results);
     $readmemh({"tests/cases/unit_slice_", case_name, "/size.hex"}, sizes);
     load_total   = sizes[0];
     result_total = sizes[1];
     void'($urandom(seed));
+
+    // First load word and first result word of each tile
+    tile_load_start[0]   = 0;
+    tile_result_start[0] = 0;
+    begin
+      int tile;
+      tile = 0;
+      for (int i = 0; i < load_total; i++) begin
+        if (loads[i][128]) begin
+          tile++;
+          tile_load_start[tile] = i + 1;
+        end
+      end
+      tile = 0;
+      for (int i = 0; i < result_total; i++) begin
+        if (results[i][64]) begin
+          tile++;
+          tile_result_start[tile] = i + 1;
+        end
+      end
+    end
   end
 
   // ----------------------------------------------------------------------
@@ -226,10 +253,18 @@ module arc_slice_tb #(
 
   // Control outputs are never unknown once reset has been applied
   logic reset_seen = 1'b0;
+  logic reset_before = 1'b0;
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+    end
+    reset_before <= !rst_n;
+
+    // The port registers take rst_n on the edge after it falls
+    if (!rst_n && reset_before && (ld_ready || res_valid || st_idle)) begin
+      $display("BENCH FAIL ld_ready, res_valid or st_idle high in reset at cycle %0d", cycle);
+      errors++;
     end
     if (reset_seen && $isunknown({ld_ready, res_valid, res_last, st_idle})) begin
       $display("BENCH FAIL control output unknown at cycle %0d: ld_ready %b res_valid %b res_last %b st_idle %b",
@@ -245,6 +280,28 @@ module arc_slice_tb #(
   initial begin
     repeat (20) @(posedge core_clk);
     rst_n = 1'b1;
+
+    // A reset in mid-traffic drops the tile in the slice; sending resumes with the next tile
+    if (reset_at != 0) begin
+      while (cycle < reset_at) begin
+        @(posedge core_clk);
+      end
+      rst_n = 1'b0;
+      repeat (20) @(posedge core_clk);
+      begin
+        int resume;
+        resume = (tiles_started > tiles_done) ? tiles_done + 1 : tiles_done;
+        $display("reset at cycle %0d drops tile %0d, resumes with tile %0d", reset_at, tiles_done, resume);
+        sent          = tile_load_start[resume];
+        received      = tile_result_start[resume];
+        tiles_started = resume;
+        tiles_done    = resume;
+        in_tile       = 1'b0;
+        holding       = 1'b0;
+      end
+      rst_n = 1'b1;
+    end
+
     while (received < result_total && cycle < watchdog_cycles && errors < 10) begin
       @(posedge core_clk);
     end

@@ -227,6 +227,15 @@ def backpressure_case(rng):
             case.add(am.read_packet(am.REGISTER_TILE_COUNT))
         if number == 6:
             case.add(am.configuration_packet(2, 1, 90, 30))
+
+    # full result lists that back up into the slices, then short tiles
+    # back to back
+    for _ in range(2):
+        case.add(cluster_tile(rng, 512, 256, box=64))
+    for number in range(32):
+        case.add(cluster_tile(rng, int(rng.integers(0, 4)), int(rng.integers(0, 5)), box=8))
+        if number % 8 == 7:
+            case.add(am.read_packet(am.REGISTER_TILE_COUNT))
     case.add(am.read_packet(am.REGISTER_ERROR_COUNT))
     return [case]
 
@@ -432,7 +441,7 @@ def core_reset_cases(rng):
     # output stalled across a reset, with an output packet open
     case = Case("core_reset_a")
     case.add(am.configuration_packet(6, 1, 77, 5))
-    for _ in range(3):
+    for _ in range(5):
         case.add(cluster_tile(rng, 64, 256, box=40))
     case.mark(word_index_inside_packet(case.words, 1, 20))
     cases.append(case)
@@ -492,8 +501,8 @@ def fabric_reset_cases(rng):
     case = Case("fabric_reset_a")
     case.add(am.configuration_packet(4, 1, 100, 7))
     case.add(with_last([0x07, 0x0]))
-    for _ in range(2):
-        case.add(cluster_tile(rng, 32, 128, box=32))
+    for _ in range(5):
+        case.add(cluster_tile(rng, 48, 192, box=32))
     case.add(surface_part(rng, 512, 2048))
     case.mark(word_index_inside_packet(case.words, 1, 12))
     cases.append(case)

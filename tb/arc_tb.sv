@@ -540,9 +540,9 @@ module arc_tb;
     long_gap_percent  = 2;
     long_gap_cycles   = 400;
     ready_mode        = READY_RANDOM;
-    ready_low_percent = 40;
-    stall_percent     = 1;
-    stall_cycles      = 1500;
+    ready_low_percent = 50;
+    stall_percent     = 2;
+    stall_cycles      = 3000;
     deadline_ns       = 60000.0;
     run_plain();
   endtask

@@ -29,7 +29,7 @@ module bucket_bank (
 
   localparam int          QUEUE_DEPTH   = 8;
   localparam int          RANGE_DEPTH   = 4;
-  localparam int          NEIGHBOURHOOD = 8;
+  localparam int          NEIGHBOURHOOD = 16;
 
   // Work kinds
   localparam logic [2:0]  KIND_CELL   = 3'd0;
@@ -53,7 +53,9 @@ module bucket_bank (
   logic        queue_pop;
   logic [2:0]  second_write;
 
-  assign push_room    = (queue_level <= 4'(QUEUE_DEPTH - 2));
+  // Room for the two pushes of this cycle and two of the next, because a build record is
+  // pushed one cycle after the load word that made it was taken
+  assign push_room    = (queue_level <= 4'(QUEUE_DEPTH - 4));
   assign second_write = push_valid[0] ? queue_write + 3'd1 : queue_write;
 
   always_ff @(posedge clk) begin
@@ -85,6 +87,12 @@ module bucket_bank (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst_n && !clear) begin
+      assert (5'(queue_level) + 5'(push_valid[0]) + 5'(push_valid[1]) <= 5'(QUEUE_DEPTH) + 5'(queue_pop));
+    end
+  end
+
   logic        head_valid;
   logic [2:0]  head_kind;
   logic [23:0] head_tag;
@@ -104,8 +112,8 @@ module bucket_bank (
   // ----------------------------------------------------------------------
 
   logic [255:0] taken;
-  logic [7:0]   window;
-  logic [3:0]   run_length;
+  logic [15:0]  window;
+  logic [4:0]   run_length;
   logic         mark;
   logic [7:0]   write_address;
 
@@ -125,10 +133,10 @@ module bucket_bank (
 
   // Taken slots from the home slot up to the first free one
   always_comb begin
-    run_length = 4'(NEIGHBOURHOOD);
+    run_length = 5'(NEIGHBOURHOOD);
     for (int k = NEIGHBOURHOOD - 1; k >= 0; k--) begin
       if (!window[k]) begin
-        run_length = 4'(k);
+        run_length = 5'(k);
       end
     end
   end
@@ -142,7 +150,7 @@ module bucket_bank (
   logic       probing;
   logic       probe_read;
   logic       last_probe;
-  logic [2:0] probe;
+  logic [3:0] probe;
   logic       merge_wait;
   logic       merge_write;
   logic       insert_write;
@@ -150,9 +158,9 @@ module bucket_bank (
 
   assign engine_go    = head_valid && range_room && !merge_wait && !merge_write;
   assign probing      = (head_kind == KIND_CELL) || (head_kind == KIND_MERGE);
-  assign probe_read   = engine_go && probing && (4'(probe) < run_length);
-  assign last_probe   = (4'(probe) + 4'd1 >= run_length);
-  assign insert_write = engine_go && (head_kind == KIND_INSERT) && (run_length != 4'(NEIGHBOURHOOD));
+  assign probe_read   = engine_go && probing && (5'(probe) < run_length);
+  assign last_probe   = (5'(probe) + 5'd1 >= run_length);
+  assign insert_write = engine_go && (head_kind == KIND_INSERT) && (run_length != 5'(NEIGHBOURHOOD));
   assign passing      = engine_go && ((head_kind == KIND_END) || (head_kind == KIND_RANGE));
 
   // A merge writes two cycles after its last read, once the compare has seen every slot
@@ -161,8 +169,8 @@ module bucket_bank (
       merge_wait  <= 1'b0;
       merge_write <= 1'b0;
     end else begin
-      merge_wait  <= engine_go && (head_kind == KIND_MERGE) && last_probe && (run_length != 4'd0);
-      merge_write <= merge_wait || (engine_go && (head_kind == KIND_MERGE) && (run_length == 4'd0));
+      merge_wait  <= engine_go && (head_kind == KIND_MERGE) && last_probe && (run_length != 5'd0);
+      merge_write <= merge_wait || (engine_go && (head_kind == KIND_MERGE) && (run_length == 5'd0));
     end
   end
 
@@ -177,7 +185,7 @@ module bucket_bank (
     end else if (queue_pop || (probe_read && last_probe)) begin
       probe <= '0;
     end else if (probe_read) begin
-      probe <= probe + 3'd1;
+      probe <= probe + 4'd1;
     end
   end
 
@@ -205,7 +213,7 @@ module bucket_bank (
     end
   end
 
-  assign mark         = insert_write || (merge_write && !merge_found && (run_length != 4'(NEIGHBOURHOOD)));
+  assign mark         = insert_write || (merge_write && !merge_found && (run_length != 5'(NEIGHBOURHOOD)));
   assign bank_ce      = probe_read || insert_write || mark || (merge_write && merge_found);
   assign bank_we      = insert_write || merge_write;
   assign bank_address = (probe_read) ? 8'(head_home + 8'(probe)) : write_address;
@@ -223,8 +231,8 @@ module bucket_bank (
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       full <= 1'b0;
-    end else if ((engine_go && (head_kind == KIND_INSERT) && (run_length == 4'(NEIGHBOURHOOD)))
-                 || (merge_write && !merge_found && (run_length == 4'(NEIGHBOURHOOD)))) begin
+    end else if ((engine_go && (head_kind == KIND_INSERT) && (run_length == 5'(NEIGHBOURHOOD)))
+                 || (merge_write && !merge_found && (run_length == 5'(NEIGHBOURHOOD)))) begin
       full <= 1'b1;
     end
   end
@@ -269,7 +277,7 @@ module bucket_bank (
 
   // Slot and reconstructed fields of the cell that a merge found
   always_ff @(posedge clk) begin
-    if (engine_go && (head_kind == KIND_MERGE) && (probe == 3'd0)) begin
+    if (engine_go && (head_kind == KIND_MERGE) && (probe == 4'd0)) begin
       merge_found <= 1'b0;
     end
     if (compare_valid && hit && (compare_kind == KIND_MERGE)) begin

@@ -101,6 +101,11 @@ module bucket_sched #(
   logic        bank_idle[4];
   logic        bank_full[4];
   logic        count_overflow;
+  logic        again_valid[2];
+  logic [10:0] again_base [2];
+  logic [2:0]  again_count[2];
+  logic [1:0]  again_level[2];
+  logic        fetch_again;
 
   assign searching = (phase == PHASE_BACKWARD) || (phase == PHASE_FORWARD);
   assign forward   = (phase == PHASE_FORWARD);
@@ -143,20 +148,6 @@ module bucket_sched #(
 
   assign status_valid = (phase == PHASE_STATUS);
   assign tile_end     = status_valid && status_ready;
-
-  // The table is used only if every cell found room and the lists were in Morton order
-  always_ff @(posedge clk) begin
-    if (!rst_n || tile_start) begin
-      count_overflow <= 1'b0;
-    end else if (job_valid[0] && job_overflow[0]) begin
-      count_overflow <= 1'b1;
-    end else if (job_valid[1] && job_overflow[1]) begin
-      count_overflow <= 1'b1;
-    end
-  end
-
-  assign table_failed = count_overflow || tile_unsorted
-                        || bank_full[0] || bank_full[1] || bank_full[2] || bank_full[3];
 
   // ----------------------------------------------------------------------
   // Table build from cell runs
@@ -212,6 +203,20 @@ module bucket_sched #(
     end
   end
 
+  // The table is used only if every cell found room and the lists were in Morton order
+  always_ff @(posedge clk) begin
+    if (!rst_n || tile_start) begin
+      count_overflow <= 1'b0;
+    end else if (job_valid[0] && job_overflow[0]) begin
+      count_overflow <= 1'b1;
+    end else if (job_valid[1] && job_overflow[1]) begin
+      count_overflow <= 1'b1;
+    end
+  end
+
+  assign table_failed = count_overflow || tile_unsorted
+                        || bank_full[0] || bank_full[1] || bank_full[2] || bank_full[3];
+
   logic [1:0]  job_bank[2];
   logic [7:0]  job_home[2];
   logic [23:0] job_tag [2];
@@ -250,11 +255,6 @@ module bucket_sched #(
   logic        issue_done;
 
   // Backward batches that failed their bound, fetched again ahead of new ones
-  logic        again_valid[2];
-  logic [10:0] again_base [2];
-  logic [2:0]  again_count[2];
-  logic [1:0]  again_level[2];
-  logic        fetch_again;
 
   assign retry_room  = !again_valid[1];
   assign fetch_again = again_valid[0];

@@ -12,13 +12,15 @@ module query_block (
   logic [7:0] query_cell[3];
   logic       near_low [3];
   logic [7:0] cell_last;
+  logic       half_bit;
 
   assign cell_last = 8'(10'h3FF >> cell_shift);
 
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
       query_cell[axis]     = 8'(coords[10*axis +: 10] >> cell_shift);
-      near_low[axis] = !coords[10*axis + 32'(cell_shift) - 1];
+      half_bit       = 1'(coords[10*axis +: 10] >> (cell_shift - 3'd1));
+      near_low[axis] = !half_bit;
 
       // Nearest block: the query's cell and its neighbour on the nearer side; centred: both neighbours
       if (centred || near_low[axis]) begin

@@ -57,8 +57,9 @@ module slice_ctrl #(
 
   assign gate_enable = !rst_n || !slice_rst_n || opening || busy || load_word;
 
-  // Room for the word at the pin and three more, as the handshake allows after ready falls
-  assign load_room  = (5'(load_level) + 5'(load_word) + 5'd4) <= 5'(LOAD_DEPTH);
+  // Room for the word now at the pin, the one in the cycle this ready is seen, and three
+  // more that the handshake allows after ready falls
+  assign load_room  = (5'(load_level) + 5'(load_word) + 5'd5) <= 5'(LOAD_DEPTH);
   assign port_reset = !rst_n || !slice_rst_n;
 
   always_ff @(posedge clk) begin

@@ -146,6 +146,16 @@ def saturation_case(rng):
     return case
 
 
+def sparse_case(rng):
+    """Points spread over the whole tile in small cells, more cells than
+    the bucket table holds, so every batch falls back to a full scan."""
+    case = SliceCase("sparse")
+    recon = sorted_points(random_points(rng, 300))
+    orig, colors = sorted_points(random_points(rng, 1200), random_colors(rng, 1200))
+    case.tile(recon, orig, colors, cell_shift=2)
+    return case
+
+
 def workload_case():
     """One full tile of the reference workload."""
     case = SliceCase("workload")
@@ -157,7 +167,8 @@ def workload_case():
 
 def main():
     rng = np.random.default_rng(11)
-    for case in (small_case(rng), exact_case(rng), saturation_case(rng), workload_case()):
+    for case in (small_case(rng), exact_case(rng), saturation_case(rng), sparse_case(rng),
+                 workload_case()):
         case.write()
 
 

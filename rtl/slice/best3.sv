@@ -17,29 +17,25 @@ module best3 #(
   output logic [DATA_WIDTH-1:0]   best_data[3]
 );
 
-  localparam logic [KEY_WIDTH-1:0] EMPTY_KEY = '1;
+  logic       new_before[3][3];
+  logic [1:0] held_rank [3];
+  logic [1:0] new_rank  [3];
 
-  logic [KEY_WIDTH-1:0]  held_key [3];
-  logic [DATA_WIDTH-1:0] held_data[3];
-  logic [1:0]            held_rank[3];
-  logic [1:0]            new_rank [3];
-  logic                  new_before[3][3];
-
-  // A new batch starts from an empty list
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      held_key[i]  = in_first ? EMPTY_KEY : best_key[i];
-      held_data[i] = in_first ? '0 : best_data[i];
+  // Every new key against every held key
+  for (genvar i = 0; i < 3; i++) begin : g_held
+    for (genvar j = 0; j < 3; j++) begin : g_new
+      key_less #(
+        .WIDTH (KEY_WIDTH)
+      ) u_less (
+        .a    (in_key[j]),
+        .b    (best_key[i]),
+        .less (new_before[i][j])
+      );
     end
   end
 
   // Ranks in the merged list; the held entry wins a tie
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      for (int j = 0; j < 3; j++) begin
-        new_before[i][j] = in_key[j] < held_key[i];
-      end
-    end
     for (int i = 0; i < 3; i++) begin
       held_rank[i] = 2'(i);
       new_rank[i]  = 2'(i);
@@ -54,18 +50,23 @@ module best3 #(
     end
   end
 
-  // Merge loop
+  // Merge loop; the first group of a batch replaces the list, so its mux sits after the compares
   always_ff @(posedge clk) begin
     if (in_valid) begin
       for (int k = 0; k < 3; k++) begin
-        for (int i = 0; i < 3; i++) begin
-          if (held_rank[i] == 2'(k)) begin
-            best_key[k]  <= held_key[i];
-            best_data[k] <= held_data[i];
-          end
-          if (new_rank[i] == 2'(k)) begin
-            best_key[k]  <= in_key[i];
-            best_data[k] <= in_data[i];
+        if (in_first) begin
+          best_key[k]  <= in_key[k];
+          best_data[k] <= in_data[k];
+        end else begin
+          for (int i = 0; i < 3; i++) begin
+            if (held_rank[i] == 2'(k)) begin
+              best_key[k]  <= best_key[i];
+              best_data[k] <= best_data[i];
+            end
+            if (new_rank[i] == 2'(k)) begin
+              best_key[k]  <= in_key[i];
+              best_data[k] <= in_data[i];
+            end
           end
         end
       end

@@ -413,9 +413,14 @@ module bucket_sched #(
   // Lookup issue: one 2x2x2 group of cells a cycle
   // ----------------------------------------------------------------------
 
-  typedef enum logic [1:0] {
+  // Blocks, then the box and its walk, then each group's cells are registered before the
+  // cells are hashed and pushed, so that no step of the issue takes more than one cycle
+  typedef enum logic [2:0] {
     ISSUE_IDLE,
+    ISSUE_BLOCKS,
+    ISSUE_PLAN,
     ISSUE_CELLS,
+    ISSUE_DRAIN,
     ISSUE_END
   } issue_t;
 
@@ -425,16 +430,20 @@ module bucket_sched #(
   logic [1:0] group_step[3];
   logic       banks_room;
   logic       bank_room[4];
-  logic [7:0] block_low [4][3];
-  logic [7:0] block_high[4][3];
-  logic       lane_used [4];
-  logic [7:0] box_low   [3];
-  logic [7:0] box_high  [3];
-  logic [2:0] box_groups[3];
+  logic [7:0] block_low   [4][3];
+  logic [7:0] block_high  [4][3];
+  logic [7:0] block_low_q [4][3];
+  logic [7:0] block_high_q[4][3];
+  logic       lane_used   [4];
+  logic [7:0] box_low     [3];
+  logic [7:0] box_high    [3];
+  logic [7:0] box_low_q   [3];
+  logic [7:0] box_high_q  [3];
+  logic [2:0] box_groups  [3];
   logic       box_cheaper;
-  logic [7:0] region_low [3];
-  logic [7:0] region_high[3];
-  logic [1:0] region_last[3];
+  logic [7:0] region_low  [3];
+  logic [7:0] region_high [3];
+  logic [1:0] region_last [3];
   logic       last_lane;
 
   assign banks_room = bank_room[0] && bank_room[1] && bank_room[2] && bank_room[3];
@@ -449,20 +458,27 @@ module bucket_sched #(
     );
   end
 
+  always_ff @(posedge clk) begin
+    if (issue_state == ISSUE_BLOCKS) begin
+      block_low_q  <= block_low;
+      block_high_q <= block_high;
+    end
+  end
+
   // Bounding box of the batch's blocks, and its groups of two cells an axis
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       lane_used[i] = (3'(i) < issue_count);
     end
     for (int axis = 0; axis < 3; axis++) begin
-      box_low[axis]  = block_low[0][axis];
-      box_high[axis] = block_high[0][axis];
+      box_low[axis]  = block_low_q[0][axis];
+      box_high[axis] = block_high_q[0][axis];
       for (int i = 1; i < 4; i++) begin
-        if (lane_used[i] && (block_low[i][axis] < box_low[axis])) begin
-          box_low[axis] = block_low[i][axis];
+        if (lane_used[i] && (block_low_q[i][axis] < box_low[axis])) begin
+          box_low[axis] = block_low_q[i][axis];
         end
-        if (lane_used[i] && (block_high[i][axis] > box_high[axis])) begin
-          box_high[axis] = block_high[i][axis];
+        if (lane_used[i] && (block_high_q[i][axis] > box_high[axis])) begin
+          box_high[axis] = block_high_q[i][axis];
         end
       end
       box_groups[axis] = 3'(((box_high[axis] - box_low[axis]) >> 1) + 8'd1);
@@ -482,22 +498,29 @@ module bucket_sched #(
                   && (box_size <= 9'(lanes_size));
   end
 
+  always_ff @(posedge clk) begin
+    if (issue_state == ISSUE_PLAN) begin
+      box_low_q  <= box_low;
+      box_high_q <= box_high;
+      issue_box  <= box_cheaper;
+    end
+  end
+
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
-      region_low[axis]  = issue_box ? box_low[axis] : block_low[issue_lane][axis];
-      region_high[axis] = issue_box ? box_high[axis] : block_high[issue_lane][axis];
+      region_low[axis]  = issue_box ? box_low_q[axis] : block_low_q[issue_lane][axis];
+      region_high[axis] = issue_box ? box_high_q[axis] : block_high_q[issue_lane][axis];
       region_last[axis] = 2'((region_high[axis] - region_low[axis]) >> 1);
     end
   end
 
-  assign last_lane  = issue_box || (3'(issue_lane) + 3'd1 >= issue_count);
+  assign last_lane = issue_box || (3'(issue_lane) + 3'd1 >= issue_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n || tile_start) begin
       issue_state <= ISSUE_IDLE;
       issue_slot  <= '0;
       issue_lane  <= '0;
-      issue_box   <= 1'b0;
       for (int axis = 0; axis < 3; axis++) begin
         group_step[axis] <= '0;
       end
@@ -505,13 +528,18 @@ module bucket_sched #(
       case (issue_state)
         ISSUE_IDLE: begin
           issue_lane <= '0;
-          issue_box  <= box_cheaper;
           for (int axis = 0; axis < 3; axis++) begin
             group_step[axis] <= '0;
           end
           if (slot_ready != 4'd0) begin
-            issue_state <= (issue_level == LEVEL_SCAN) ? ISSUE_END : ISSUE_CELLS;
+            issue_state <= (issue_level == LEVEL_SCAN) ? ISSUE_END : ISSUE_BLOCKS;
           end
+        end
+        ISSUE_BLOCKS: begin
+          issue_state <= ISSUE_PLAN;
+        end
+        ISSUE_PLAN: begin
+          issue_state <= ISSUE_CELLS;
         end
         ISSUE_CELLS: begin
           if (banks_room) begin
@@ -530,10 +558,13 @@ module bucket_sched #(
               end
               issue_lane <= issue_lane + 2'd1;
               if (last_lane) begin
-                issue_state <= ISSUE_END;
+                issue_state <= ISSUE_DRAIN;
               end
             end
           end
+        end
+        ISSUE_DRAIN: begin
+          issue_state <= ISSUE_END;
         end
         default: begin
           if (banks_room) begin
@@ -548,40 +579,56 @@ module bucket_sched #(
   assign issue_done = (issue_state == ISSUE_END) && banks_room;
 
   // Cells of the group that some query searches, each cell once a batch
+  logic [7:0]  next_cell  [8][3];
+  logic        next_valid [8];
+  logic        in_block   [8][4];
   logic [7:0]  group_cell [8][3];
   logic        group_valid[8];
   logic [1:0]  group_bank [8];
   logic [7:0]  group_home [8];
   logic [23:0] group_tag  [8];
-  logic        in_block   [8][4];
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      group_valid[c] = (issue_state == ISSUE_CELLS);
+      next_valid[c] = (issue_state == ISSUE_CELLS) && banks_room;
       for (int axis = 0; axis < 3; axis++) begin
-        group_cell[c][axis] = region_low[axis] + 8'({group_step[axis], 1'b0}) + 8'((c >> axis) & 1);
-        if (group_cell[c][axis] > region_high[axis]) begin
-          group_valid[c] = 1'b0;
+        next_cell[c][axis] = region_low[axis] + 8'({group_step[axis], 1'b0}) + 8'((c >> axis) & 1);
+        if (next_cell[c][axis] > region_high[axis]) begin
+          next_valid[c] = 1'b0;
         end
       end
       for (int j = 0; j < 4; j++) begin
         in_block[c][j] = lane_used[j]
-                         && (group_cell[c][0] >= block_low[j][0]) && (group_cell[c][0] <= block_high[j][0])
-                         && (group_cell[c][1] >= block_low[j][1]) && (group_cell[c][1] <= block_high[j][1])
-                         && (group_cell[c][2] >= block_low[j][2]) && (group_cell[c][2] <= block_high[j][2]);
+                         && (next_cell[c][0] >= block_low_q[j][0]) && (next_cell[c][0] <= block_high_q[j][0])
+                         && (next_cell[c][1] >= block_low_q[j][1]) && (next_cell[c][1] <= block_high_q[j][1])
+                         && (next_cell[c][2] >= block_low_q[j][2]) && (next_cell[c][2] <= block_high_q[j][2]);
       end
       if (issue_box) begin
         if (!(in_block[c][0] || in_block[c][1] || in_block[c][2] || in_block[c][3])) begin
-          group_valid[c] = 1'b0;
+          next_valid[c] = 1'b0;
         end
       end else begin
         for (int j = 0; j < 4; j++) begin
           if ((2'(j) < issue_lane) && in_block[c][j]) begin
-            group_valid[c] = 1'b0;
+            next_valid[c] = 1'b0;
           end
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || tile_start) begin
+      for (int c = 0; c < 8; c++) begin
+        group_valid[c] <= 1'b0;
+      end
+    end else begin
+      group_valid <= next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    group_cell <= next_cell;
   end
 
   for (genvar c = 0; c < 8; c++) begin : g_group_hash
@@ -644,37 +691,36 @@ module bucket_sched #(
       end
     end
 
-    if (banks_room) begin
-      for (int c = 0; c < 8; c++) begin
-        if (group_valid[c]) begin
-          for (int b = 0; b < 4; b++) begin
-            if (group_bank[c] == 2'(b)) begin
-              second                = push_valid[b][0];
-              push_valid[b][second] = 1'b1;
-              push_kind[b][second]  = KIND_CELL;
-              push_tag[b][second]   = group_tag[c];
-              push_home[b][second]  = group_home[c];
-            end
+    for (int c = 0; c < 8; c++) begin
+      if (group_valid[c]) begin
+        for (int b = 0; b < 4; b++) begin
+          if (group_bank[c] == 2'(b)) begin
+            second                = push_valid[b][0];
+            push_valid[b][second] = 1'b1;
+            push_kind[b][second]  = KIND_CELL;
+            push_tag[b][second]   = group_tag[c];
+            push_home[b][second]  = group_home[c];
           end
         end
       end
-      if (issue_state == ISSUE_END) begin
-        for (int b = 0; b < 4; b++) begin
-          push_valid[b][0] = 1'b1;
-          push_kind[b][0]  = KIND_END;
-        end
-        if (issue_level == LEVEL_SCAN) begin
-          push_valid[0]    = 2'b11;
-          push_kind[0][0]  = KIND_RANGE;
-          push_start[0][0] = '0;
-          push_count[0][0] = forward ? tile_originals : 12'(tile_reconstructed);
-          push_kind[0][1]  = KIND_END;
-        end
-        if ((issue_level == LEVEL_SCAN) && (forward ? (tile_originals == 12'd0)
-                                                    : (tile_reconstructed == 10'd0))) begin
-          push_valid[0]    = 2'b01;
-          push_kind[0][0]  = KIND_END;
-        end
+    end
+
+    if ((issue_state == ISSUE_END) && banks_room) begin
+      for (int b = 0; b < 4; b++) begin
+        push_valid[b][0] = 1'b1;
+        push_kind[b][0]  = KIND_END;
+      end
+      if (issue_level == LEVEL_SCAN) begin
+        push_valid[0]    = 2'b11;
+        push_kind[0][0]  = KIND_RANGE;
+        push_start[0][0] = '0;
+        push_count[0][0] = forward ? tile_originals : 12'(tile_reconstructed);
+        push_kind[0][1]  = KIND_END;
+      end
+      if ((issue_level == LEVEL_SCAN) && (forward ? (tile_originals == 12'd0)
+                                                  : (tile_reconstructed == 10'd0))) begin
+        push_valid[0]    = 2'b01;
+        push_kind[0][0]  = KIND_END;
       end
     end
   end

@@ -114,11 +114,21 @@ module query_lane (
   end
 
   // Pairs (0, 1) and (2, 3) in order
+  logic pair_swap[2];
+
+  for (genvar p = 0; p < 2; p++) begin : g_pair
+    key_less u_less (
+      .a    (key[2*p+1]),
+      .b    (key[2*p]),
+      .less (pair_swap[p])
+    );
+  end
+
   always_ff @(posedge clk) begin
     pair_first <= stage_first[DIST_STAGES-1];
     pair_last  <= stage_last[DIST_STAGES-1];
     for (int p = 0; p < 2; p++) begin
-      if (key[2*p+1] < key[2*p]) begin
+      if (pair_swap[p]) begin
         pair_key[2*p]     <= key[2*p+1];
         pair_key[2*p+1]   <= key[2*p];
         pair_color[2*p]   <= stage_color[DIST_STAGES-1][2*p+1];
@@ -140,6 +150,18 @@ module query_lane (
   logic [23:0] top_color[3];
   logic [1:0]  rank[4];
 
+  logic second_before[2][2];
+
+  for (genvar a = 0; a < 2; a++) begin : g_first_pair
+    for (genvar b = 0; b < 2; b++) begin : g_second_pair
+      key_less u_less (
+        .a    (pair_key[b+2]),
+        .b    (pair_key[a]),
+        .less (second_before[a][b])
+      );
+    end
+  end
+
   always_comb begin
     rank[0] = 2'd0;
     rank[1] = 2'd1;
@@ -147,7 +169,7 @@ module query_lane (
     rank[3] = 2'd1;
     for (int a = 0; a < 2; a++) begin
       for (int b = 2; b < 4; b++) begin
-        if (pair_key[b] < pair_key[a]) begin
+        if (second_before[a][b-2]) begin
           rank[a] = rank[a] + 2'd1;
         end else begin
           rank[b] = rank[b] + 2'd1;

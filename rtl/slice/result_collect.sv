@@ -81,17 +81,26 @@ module result_collect #(
   // ----------------------------------------------------------------------
 
   // A result is exact when the K-th distance is below the square of the distance from the
-  // query to the nearest block side that does not meet the tile's edge
+  // query to the nearest block side that does not meet the tile's edge. The test takes four
+  // registered steps once a batch reaches the head: blocks, margins, squares, the compare.
   logic [1:0]  needed;
   logic [7:0]  block_low [4][3];
   logic [7:0]  block_high[4][3];
+  logic [7:0]  block_low_q [4][3];
+  logic [7:0]  block_high_q[4][3];
   logic [7:0]  cell_last;
   logic [10:0] margin    [4];
   logic        bounded   [4];
-  logic [21:0] bound     [4];
-  logic        lane_exact[4];
-  logic        head_exact;
   logic [33:0] kth_key   [4];
+  logic [2:0]  check_age;
+  logic        head_valid;
+  logic        head_done;
+  logic [10:0] margin_q  [4];
+  logic        bounded_q [4];
+  logic [22:0] kth_q     [4];
+  logic [21:0] bound_q   [4];
+  logic        head_exact;
+  logic        checked;
 
   assign needed = collect_forward ? ((tile_originals > 12'd3) ? 2'd3 : tile_originals[1:0]) : 2'd1;
 
@@ -105,11 +114,14 @@ module result_collect #(
     );
   end
 
-  // No point lies beyond a block side that meets the tile's edge
   assign cell_last = 8'(10'h3FF >> tile_cell_shift);
 
+  always_ff @(posedge clk) begin
+    block_low_q  <= block_low;
+    block_high_q <= block_high;
+  end
+
   always_comb begin
-    head_exact = 1'b1;
     for (int i = 0; i < 4; i++) begin
       margin[i]  = 11'd1023;
       bounded[i] = 1'b0;
@@ -118,22 +130,21 @@ module result_collect #(
         logic [10:0] side_low;
         logic [10:0] side_high;
         point     = 11'(collect_coords[i][10*axis +: 10]);
-        side_low  = point - (11'(block_low[i][axis]) << tile_cell_shift);
-        side_high = ((11'(block_high[i][axis]) + 11'd1) << tile_cell_shift) - 11'd1 - point;
-        if (block_low[i][axis] != 8'd0) begin
+        side_low  = point - (11'(block_low_q[i][axis]) << tile_cell_shift);
+        side_high = ((11'(block_high_q[i][axis]) + 11'd1) << tile_cell_shift) - 11'd1 - point;
+        if (block_low_q[i][axis] != 8'd0) begin
           bounded[i] = 1'b1;
           if (side_low < margin[i]) begin
             margin[i] = side_low;
           end
         end
-        if (block_high[i][axis] != cell_last) begin
+        if (block_high_q[i][axis] != cell_last) begin
           bounded[i] = 1'b1;
           if (side_high < margin[i]) begin
             margin[i] = side_high;
           end
         end
       end
-      bound[i]   = (22'(margin[i]) + 22'd1) * (22'(margin[i]) + 22'd1);
       kth_key[i] = result_key[read_pointer][i][0];
       if (needed == 2'd2) begin
         kth_key[i] = result_key[read_pointer][i][1];
@@ -141,23 +152,46 @@ module result_collect #(
       if (needed == 2'd3) begin
         kth_key[i] = result_key[read_pointer][i][2];
       end
-      lane_exact[i] = (collect_level == LEVEL_SCAN) || (needed == 2'd0) || !bounded[i]
-                      || (!kth_key[i][33] && (kth_key[i][32:11] < bound[i]));
-      if ((3'(i) < collect_count) && !lane_exact[i]) begin
-        head_exact = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      margin_q[i]  <= margin[i];
+      bounded_q[i] <= bounded[i] && (collect_level != LEVEL_SCAN) && (needed != 2'd0)
+                      && (3'(i) < collect_count);
+      kth_q[i]     <= kth_key[i][33:11];
+      bound_q[i]   <= (22'(margin_q[i]) + 22'd1) * (22'(margin_q[i]) + 22'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_exact <= 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      if (bounded_q[i] && (kth_q[i][22] || (kth_q[i][21:0] >= bound_q[i]))) begin
+        head_exact <= 1'b0;
       end
     end
   end
+
+  // Age of the head batch, so that its test has run through all four steps
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear || head_done || !head_valid) begin
+      check_age <= '0;
+    end else if (!checked) begin
+      check_age <= check_age + 3'd1;
+    end
+  end
+
+  assign checked = (check_age == 3'd4);
 
   // ----------------------------------------------------------------------
   // One result a cycle, lanes in order
   // ----------------------------------------------------------------------
 
   logic [1:0] lane;
-  logic       head_valid;
   logic       head_stale;
   logic       head_drop;
-  logic       head_done;
   logic       out_valid;
   logic       out_forward;
   logic       out_taken;
@@ -167,10 +201,10 @@ module result_collect #(
   assign collect_slot = read_pointer;
   assign head_valid   = (result_level != 4'd0);
   assign head_stale   = (collect_epoch != epoch);
-  assign head_drop    = head_valid && (head_stale || (!head_exact && (collect_forward || retry_room)));
+  assign head_drop    = head_valid && (head_stale || (checked && !head_exact && (collect_forward || retry_room)));
   assign out_taken    = out_forward ? fwd_ready : upd_ready;
   assign out_free     = !out_valid || out_taken;
-  assign take         = head_valid && !head_stale && head_exact && out_free;
+  assign take         = head_valid && !head_stale && checked && head_exact && out_free;
   assign head_done    = head_drop || (take && (3'(lane) == collect_count - 3'd1));
   assign retire       = head_done;
   assign idle         = !out_valid;
@@ -178,8 +212,8 @@ module result_collect #(
   // A batch that fails its bound runs again one level wider. Forward results must stay in
   // index order, so every later forward batch is dropped and fetched again; a backward batch
   // is only fetched again, because accumulation does not depend on order.
-  assign rewind       = head_valid && !head_stale && !head_exact && collect_forward;
-  assign retry        = head_valid && !head_stale && !head_exact && !collect_forward && retry_room;
+  assign rewind       = head_valid && !head_stale && checked && !head_exact && collect_forward;
+  assign retry        = head_valid && !head_stale && checked && !head_exact && !collect_forward && retry_room;
   assign rewind_base  = collect_base;
   assign rewind_count = collect_count;
   assign rewind_level = collect_level + 2'd1;

@@ -1,0 +1,22 @@
+# ----------------------------------------------------------------------
+# tools.mk              Tool names, options and calls
+# ----------------------------------------------------------------------
+
+ifndef TOOLS_MK_INCLUDED
+TOOLS_MK_INCLUDED := 1
+
+GATESYN         ?= gatesyn
+LAYPNR          ?= laypnr
+POPPY           ?= poppy
+EQCHECK         ?= eqcheck
+THREADS         ?= 8
+
+LAYPNR_FLAGS    := -threads $(THREADS) -no_splash -exit
+
+# Synthesis of a level: $(call synthesize,LEVEL,TECH_TCL,OUT_DIR[,SLICE_LIB])
+synthesize = $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(THREADS) $(4) > $(3)/synth.log 2>&1
+
+# A layout stage script: $(call layout,SCRIPT,LOG)
+layout = $(LAYPNR) $(LAYPNR_FLAGS) -log $(2) $(1) > /dev/null
+
+endif

@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------
+# cts_trial.tcl         Slice clock-tree trial and insertion delay
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_libraries {ss ff}
+read_db $::env(PLACED_DB)
+read_sdc $::env(SDC_FILE)
+source $tech(rc_script)
+set_dont_use $tech(dont_use)
+set_routing_layers -signal $tech(signal_min)-$tech(signal_max) -clock $tech(clock_min)-$tech(clock_max)
+
+# ----------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------
+# Clock wires are estimated on M5, which the router gives the trunks,
+# instead of the platform's mean of all layers.
+
+set_wire_rc -clock -layer $cts(wire_layer)
+clock_tree_synthesis -buf_list $tech(cts_cells) -root_buf $tech(cts_root) \
+    -sink_clustering_enable -sink_clustering_size $cts(sink_cluster)
+detailed_placement
+
+# Port budgets follow the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Insertion delay per corner
+# ----------------------------------------------------------------------
+
+set reports [file join $build_dir reports]
+file mkdir $reports
+set summary [open [file join $build_dir cts_trial.txt] w]
+foreach corner {ss ff} {
+    report_clock_skew -corner $corner > [file join $reports skew_$corner.txt]
+    puts $summary [format "%s_mean_latency_ps  %.1f" $corner [mean_clock_arrival core_clk $corner]]
+}
+report_clock_latency > [file join $reports latency.txt]
+report_checks -path_delay max -corner ss > [file join $reports setup_ss.txt]
+report_checks -path_delay min -corner ff > [file join $reports hold_ff.txt]
+puts $summary [format "ss_setup_wns_ps        %.1f" [worst_slack -max -corner ss]]
+puts $summary [format "ff_hold_wns_ps         %.1f" [worst_slack -min -corner ff]]
+close $summary
+
+save_stage cts_trial

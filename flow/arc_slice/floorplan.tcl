@@ -1,0 +1,306 @@
+# ----------------------------------------------------------------------
+# floorplan.tcl         Slice outline, macros, pins, taps and grid
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_physical
+read_libraries ss
+read_verilog $::env(NETLIST)
+link_design arc_slice
+read_sdc $::env(SDC_FILE)
+source $tech(rc_script)
+set_dont_use $tech(dont_use)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# ----------------------------------------------------------------------
+# Scan flop swap
+# ----------------------------------------------------------------------
+# Each DFFHQN becomes the SDFH of the same drive. SE goes to the scan
+# enable now, and SI is tied to the flop's own output until the chains
+# are stitched by location after the first global placement.
+
+set scan_enable [$block findNet $scan(enable_port)]
+set swapped 0
+foreach {flop_name scan_name} $tech(scan_pairs) {
+    set scan_master [$db findMaster $scan_name]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $flop_name} {
+            continue
+        }
+        set name [$inst getName]
+        set nets {}
+        foreach term {D CLK QN} {
+            dict set nets $term [[$inst findITerm $term] getNet]
+        }
+        odb::dbInst_destroy $inst
+        set scan_inst [odb::dbInst_create $block $scan_master $name]
+        dict for {term net} $nets {
+            [$scan_inst findITerm $term] connect $net
+        }
+        [$scan_inst findITerm SE] connect $scan_enable
+        [$scan_inst findITerm SI] connect [dict get $nets QN]
+        incr swapped
+    }
+}
+puts "scan: $swapped flops swapped to scan flops"
+
+# ----------------------------------------------------------------------
+# Clock gate test enables
+# ----------------------------------------------------------------------
+# Synthesis ties the test enable of the gates that it infers low. They
+# take the root gate's test enable instead, so that shift and capture
+# reach every register.
+
+set root_gate [$block findInst u_root_gate.u_cell]
+set test_enable [[$root_gate findITerm SE] getNet]
+set rewired 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]] || $inst eq $root_gate} {
+        continue
+    }
+    set term [$inst findITerm SE]
+    $term disconnect
+    $term connect $test_enable
+    incr rewired
+}
+puts "clock gates: $rewired test enables joined to [$test_enable getName]"
+
+# Remove tie cells left without loads
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set out [lindex [$inst getITerms] 0]
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+            set out $term
+        }
+    }
+    set net [$out getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+# The core holds the macros, their halos and the standard cells at the
+# starting utilization. Its aspect comes from the die (see settings).
+
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set halo_area 0.0
+set halo $floorplan(halo)
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set width  [expr {double([$master getWidth]) / $dbu}]
+    set height [expr {double([$master getHeight]) / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $width * $height}]
+        set halo_area  [expr {$halo_area + ($width + 2 * $halo) * ($height + 2 * $halo) - $width * $height}]
+    } else {
+        set cell_area [expr {$cell_area + $width * $height}]
+    }
+}
+set core_area [expr {$macro_area + $halo_area + $cell_area / $floorplan(utilization)}]
+
+# Die width 2W + channel = ratio * (2H + spine), with W = core_area / H
+set ratio   $floorplan(die_ratio)
+set offset  [expr {($ratio * $floorplan(spine_height) - $floorplan(slice_channel)) / 2.0}]
+set core_height [expr {(-$offset + sqrt($offset * $offset + 4.0 * $ratio * $core_area)) / (2.0 * $ratio)}]
+set core_width  [expr {$core_area / $core_height}]
+
+set row  $floorplan(row_height)
+set site $floorplan(site_width)
+set core_height [expr {ceil($core_height / $row) * $row}]
+set core_width  [expr {ceil($core_width / $site) * $site}]
+set margin $floorplan(core_margin)
+set die_width  [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+puts [format "outline: cells %.1f um2, macros %.1f um2, halos %.1f um2" $cell_area $macro_area $halo_area]
+puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+
+initialize_floorplan \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
+    -site $tech(site)
+source $tech(tracks_script)
+
+# ----------------------------------------------------------------------
+# Macro placement
+# ----------------------------------------------------------------------
+# The bucket and point banks form one row of facing pairs across the
+# middle of the top edge: bucket pair, two point pairs, bucket pair. Each
+# pair's pin channel lies between its MY and its R0 macro (fakeram pins
+# are on the left edge at R0), and neighbouring pairs stand back to back.
+# The accumulator pairs stand at the right edge just above the port
+# registers, and the reconstructed store between them and the cluster.
+
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [$inst getName]
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+proc macro_size {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+proc snap {value pitch} {
+    expr {round($value / $pitch) * $pitch}
+}
+
+proc snap_down {value pitch} {
+    expr {floor($value / $pitch + 1e-6) * $pitch}
+}
+
+set buckets [macros_of fakeram_256x64]
+set points  [macros_of fakeram_256x128]
+set recon   [lindex [macros_of fakeram7_64x256] 0]
+set accums  [macros_of fakeregfile_128x64]
+lassign [macro_size fakeram_256x64]     bucket_width bucket_height
+lassign [macro_size fakeram_256x128]    point_width  point_height
+lassign [macro_size fakeram7_64x256]    recon_width  recon_height
+lassign [macro_size fakeregfile_128x64] accum_width  accum_height
+
+set channel     $floorplan(pin_channel)
+set core_left   $margin
+set core_bottom $margin
+set core_right  [expr {$margin + $core_width}]
+set core_top    [expr {$margin + $core_height}]
+
+# Cluster
+set cluster [list {*}[lrange $buckets 0 1] {*}$points {*}[lrange $buckets 2 3]]
+set cluster_width [expr {4 * $bucket_width + 4 * $point_width + 4 * $channel}]
+set x [snap [expr {$core_left + ($core_width - $cluster_width) / 2.0}] $site]
+set index 0
+foreach name $cluster {
+    lassign [macro_size [[[$block findInst $name] getMaster] getName]] width height
+    set orient [expr {$index % 2 == 0 ? "MY" : "R0"}]
+    place_macro -macro_name $name -location [list $x [snap_down [expr {$core_top - $height}] $row]] -orientation $orient
+    set x [snap [expr {$x + $width + ($index % 2 == 0 ? $channel : 0)}] $site]
+    incr index
+}
+
+# Accumulator pairs
+set accum_left [snap_down [expr {$core_right - 4 * $accum_width - 2 * $channel}] $site]
+set accum_bottom [snap [expr {$core_bottom + $floorplan(port_rows)}] $row]
+set x $accum_left
+set index 0
+foreach name $accums {
+    set orient [expr {$index % 2 == 0 ? "MY" : "R0"}]
+    place_macro -macro_name $name -location [list $x $accum_bottom] -orientation $orient
+    set x [snap [expr {$x + $accum_width + ($index % 2 == 0 ? $channel : 0)}] $site]
+    incr index
+}
+
+# Reconstructed store, under the right bucket pair
+set last_point [$block findInst [lindex $points end]]
+set recon_x [snap [expr {double([[$last_point getBBox] xMax]) / $dbu + 2 * $halo}] $site]
+set recon_top [expr {$core_top - $bucket_height - 2 * $halo}]
+set recon_y [snap_down [expr {$recon_top - $recon_height}] $row]
+if {$recon_x + $recon_width + 2 * $halo > $accum_left} {
+    error "floorplan: no room for the reconstructed store between the point banks and the accumulators"
+}
+place_macro -macro_name $recon -location [list $recon_x $recon_y] -orientation R0
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+# Every pin faces the spine on the bottom edge. Signal pins share the
+# span next to the inner corner, and the clock enters at the middle.
+
+set die_right [expr {$die_width}]
+place_pin -pin_name $pins(clock_port) -layer $pins(layer) \
+    -location [list [snap [expr {$die_width / 2.0}] 0.048] 0] -force_to_die_boundary
+
+set signal_pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getName] ne $pins(clock_port) && [$bterm getSigType] eq "SIGNAL"} {
+        lappend signal_pins [$bterm getName]
+    }
+}
+set span_left [expr {$die_width - $pins(span)}]
+set_io_pin_constraint -pin_names $signal_pins -region [format "bottom:%.3f-%.3f" $span_left $die_width]
+place_pins -hor_layers M4 -ver_layers $pins(layer) -min_distance 2 -min_distance_in_tracks
+
+# ----------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------
+
+cut_rows -halo_width_x $halo -halo_width_y $halo
+tapcell -distance $grid(tap_distance) -tapcell_master $tech(tap_cell) -endcap_master $tech(tap_cell) \
+    -halo_width_x $halo -halo_width_y $halo
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+# Rails on M1 and M2, straps on M5 and M6, pins on M6 for the top. The
+# macros' M4 rails join the M5 straps above them.
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name slice_grid -voltage_domains CORE -pins M6
+add_pdn_stripe -grid slice_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid slice_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid slice_grid -layer M5 -width $grid(m5_width) -spacing $grid(m5_spacing) \
+    -pitch $grid(m5_pitch) -offset $grid(m5_offset)
+add_pdn_stripe -grid slice_grid -layer M6 -width $grid(m6_width) -spacing $grid(m6_spacing) \
+    -pitch $grid(m6_pitch) -offset $grid(m6_offset)
+add_pdn_connect -grid slice_grid -layers {M1 M2}
+add_pdn_connect -grid slice_grid -layers {M2 M5}
+add_pdn_connect -grid slice_grid -layers {M5 M6}
+
+define_pdn_grid -name macro_grid -voltage_domains CORE -macro -default \
+    -orient {R0 R180 MX MY} -halo [list $halo $halo $halo $halo]
+add_pdn_connect -grid macro_grid -layers {M4 M5}
+
+pdngen
+
+# ----------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------
+
+set rows_area 0.0
+foreach row_obj [$block getRows] {
+    set box [$row_obj getBBox]
+    set rows_area [expr {$rows_area + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+}
+set report [open [file join $build_dir floorplan.txt] w]
+puts $report [format "core          %.3f x %.3f um" $core_width $core_height]
+puts $report [format "die           %.3f x %.3f um" $die_width $die_height]
+puts $report [format "cells         %.1f um2" $cell_area]
+puts $report [format "macros        %.1f um2" $macro_area]
+puts $report [format "halos         %.1f um2" $halo_area]
+puts $report [format "utilization   %.4f of the core less macros and halos" [expr {$cell_area / ($core_width * $core_height - $macro_area - $halo_area)}]]
+puts $report [format "rows          %.1f um2" $rows_area]
+puts $report "scan flops    $swapped"
+puts $report "clock gates   $rewired"
+close $report
+
+save_stage floorplan

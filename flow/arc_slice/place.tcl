@@ -1,0 +1,152 @@
+# ----------------------------------------------------------------------
+# place.tcl             Slice placement, scan stitching and repair
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_libraries ss
+read_db $::env(FLOORPLAN_DB)
+read_sdc $::env(SDC_FILE)
+source $tech(rc_script)
+set_wire_rc -clock -layer $cts(wire_layer)
+set_dont_use $tech(dont_use)
+set_routing_layers -signal $tech(signal_min)-$tech(signal_max) -clock $tech(clock_min)-$tech(clock_max)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# First global placement
+# ----------------------------------------------------------------------
+
+global_placement -timing_driven -density $place(density)
+
+# ----------------------------------------------------------------------
+# Scan chain stitching
+# ----------------------------------------------------------------------
+# The flops are cut into one vertical strip per chain with equal counts.
+# Each chain climbs the left half of its strip and comes down the right
+# half, so that both of its ends lie near the spine edge. SDFH has only
+# QN, so every chain inverts at each flop.
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        lappend flops [list $inst $x $y]
+    }
+}
+set flops [lsort -integer -index 1 $flops]
+set count [llength $flops]
+set chain_lengths {}
+
+for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+    set first [expr {$chain * $count / $scan(chains)}]
+    set last  [expr {($chain + 1) * $count / $scan(chains) - 1}]
+    set strip [lrange $flops $first $last]
+    set middle [expr {[llength $strip] / 2}]
+    set order [concat \
+        [lsort -integer -index 2 [lrange $strip 0 [expr {$middle - 1}]]] \
+        [lsort -integer -decreasing -index 2 [lrange $strip $middle end]]]
+
+    set previous [[$block findBTerm "$scan(in_port)\[$chain\]"] getNet]
+    foreach entry $order {
+        set inst [lindex $entry 0]
+        set scan_input [$inst findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+
+    # The output port leaves its tie cell for the last flop
+    set port [$block findBTerm "$scan(out_port)\[$chain\]"]
+    set tie_net [$port getNet]
+    $port disconnect
+    $port connect $previous
+    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
+        odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+        odb::dbNet_destroy $tie_net
+    }
+    lappend chain_lengths [llength $order]
+}
+
+set report [open [file join $build_dir scan_chains.txt] w]
+puts $report "chain  flops"
+for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+    puts $report [format "%-5d  %d" $chain [lindex $chain_lengths $chain]]
+}
+close $report
+puts "scan: $count flops in $scan(chains) chains of [lsort -integer -unique $chain_lengths]"
+
+# ----------------------------------------------------------------------
+# Placement after stitching
+# ----------------------------------------------------------------------
+
+global_placement -timing_driven -density $place(density) -incremental
+estimate_parasitics -placement
+
+buffer_ports -inputs -outputs
+repair_design
+detailed_placement
+save_stage placed_initial
+
+# ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place(setup_margin) -max_passes $place(repair_passes)
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------
+# Placed timing
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+set reports [file join $build_dir reports]
+file mkdir $reports
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > [file join $reports setup_paths.txt]
+report_checks -path_delay min -group_path_count 10 > [file join $reports hold_paths.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports electrical.txt]
+
+set wns   [worst_slack -max]
+set tns   [total_negative_slack -max]
+set hold  [worst_slack -min]
+
+set cells 0
+set logic 0
+set slvt 0
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set name [$master getName]
+    if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
+        continue
+    }
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {![string match SDFH* $name] && ![string match ICG* $name]} {
+        incr logic
+    }
+    if {[string match *_ASAP7_75t_SL $name]} {
+        incr slvt
+    }
+}
+
+set summary [open [file join $build_dir placed.txt] w]
+puts $summary [format "wns_ps        %.1f" $wns]
+puts $summary [format "tns_ps        %.1f" $tns]
+puts $summary [format "hold_ps       %.1f" $hold]
+puts $summary [format "cells         %d" $cells]
+puts $summary [format "logic_cells   %d" $logic]
+puts $summary [format "area_um2      %.1f" $area]
+puts $summary [format "slvt_cells    %d" $slvt]
+puts $summary [format "slvt_pct      %.2f" [expr {100.0 * $slvt / $cells}]]
+puts $summary [format "scan_chains   %s" $chain_lengths]
+close $summary
+
+save_stage placed

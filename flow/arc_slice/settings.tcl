@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------
+# settings.tcl          Slice layout settings by stage
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# The slice's aspect follows from the die: two slices side by side with a
+# channel between them, two rows of slices around the spine, and the
+# die's width-to-height ratio.
+set floorplan(utilization)    0.62
+set floorplan(halo)           2.0
+set floorplan(die_ratio)      1.6
+set floorplan(spine_height)   100.0
+set floorplan(slice_channel)  12.0
+set floorplan(core_margin)    1.08
+set floorplan(pin_channel)    10.0
+set floorplan(port_rows)      16.0
+set floorplan(row_height)     0.270
+set floorplan(site_width)     0.054
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+set pins(span)                60.0
+set pins(layer)               M5
+set pins(clock_port)          core_clk
+
+# ----------------------------------------------------------------------
+# Taps and power grid
+# ----------------------------------------------------------------------
+
+set grid(tap_distance)        25
+set grid(m5_width)            0.120
+set grid(m5_spacing)          0.072
+set grid(m5_pitch)            5.4
+set grid(m5_offset)           0.300
+set grid(m6_width)            0.288
+set grid(m6_spacing)          0.096
+set grid(m6_pitch)            5.4
+set grid(m6_offset)           0.513
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set place(density)            0.70
+set place(slvt_cap_pct)       32
+set place(setup_margin)       0.0
+set place(hold_margin)        0.0
+set place(repair_passes)      4
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+set scan(chains)              8
+set scan(enable_port)         scan_en
+set scan(test_port)           test_mode
+set scan(in_port)             scan_in
+set scan(out_port)            scan_out
+
+# ----------------------------------------------------------------------
+# Clock tree trial
+# ----------------------------------------------------------------------
+
+set cts(wire_layer)           M5
+set cts(sink_cluster)         20

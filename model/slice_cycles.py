@@ -44,8 +44,10 @@ LEVEL_BLOCK      = 0
 LEVEL_RING       = 1
 LEVEL_SCAN       = 2
 
-# Pipeline latencies, in cycles, measured on the RTL
-SEARCH_LATENCY   = 24
+# Pipeline steps and latencies, in cycles, as in the RTL
+ISSUE_STEPS      = 4
+CHECK_STEPS      = 4
+SEARCH_LATENCY   = 30
 REWIND_CYCLES    = 30
 BLEND_INTERVAL   = 2
 BLEND_LATENCY    = 33
@@ -217,7 +219,7 @@ class SearchPhase:
         count = len(queries)
         if level == LEVEL_SCAN:
             stream = self.stream_groups(0, len(self.candidates)) + 1
-            serial = count * (BLEND_INTERVAL if self.forward else 1)
+            serial = CHECK_STEPS + count * (BLEND_INTERVAL if self.forward else 1)
             return max(stream, serial, 2), True
 
         blocks = [query_block(q, self.shift, level) for q in queries]
@@ -272,8 +274,8 @@ class SearchPhase:
                 exact = False
                 break
 
-        serial = count * (BLEND_INTERVAL if self.forward else 1)
-        return max(issue + 1, int(reads.max()), stream, serial), exact
+        serial = CHECK_STEPS + count * (BLEND_INTERVAL if self.forward else 1)
+        return max(issue + ISSUE_STEPS, int(reads.max()), stream, serial), exact
 
     def run(self):
         first = 0

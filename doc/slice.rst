@@ -1,0 +1,242 @@
+=======================================
+duboisia-arc slice micro-architecture
+=======================================
+
+A slice (arc_slice) takes one tile at a time from the top, runs the backward and forward
+searches exactly over the whole tile, accumulates and blends, and returns the tile's output
+packet. Its ports, words, handshake and reset are those of the interface specification,
+sections 1.2 and 7. The accumulator and blend units are described in the accumulator and
+blend units document. This document describes the rest of the slice as built in rtl/slice.
+
+1 Units
+=======
+
+The slice's modules are listed below. Every module except slice_ctrl, the load port
+registers and the result port registers runs on the slice's gated clock.
+
+==============  ==================================================================
+Module          Function
+==============  ==================================================================
+arc_slice       port registers, root clock gate, wiring, tile status word
+slice_ctrl      reset register, root gate enable, ld_ready and st_idle
+load_fifo       eight load words between the port register and the stores
+cand_store      tile load, point stores, batch queue, range streamer, broadcast
+bucket_sched    tile phases, query fetch, lookup issue, range merge, four banks
+bucket_bank     one bucket table bank with its taken flags and engine
+cell_hash       bank, home slot and tag of a cell
+query_block     cells that a query searches at a block or ring level
+query_lane      four distance units, sort of the four new keys, best-three loop
+dist_unit       three-stage squared distance
+key_less        tree comparator of two 34-bit keys
+best3           running best three of one lane
+result_collect  bound test, retry and rewind, accumulator updates, blend input
+result_port     two-word result buffer and the registered result handshake
+==============  ==================================================================
+
+2 Phases
+========
+
+2.1 Load
+--------
+
+The header word sets R, O, the cell shift, the weights and the sequence number, and starts
+the accumulator clear. The reconstructed points follow, eight coordinates to a word of the
+reconstructed store, then the original points, one load word to a word of the original
+store. Original word w holds points 2w and 2w + 1 and lives in bank w mod 4 at address
+w / 4. While the points load, each list is checked for Morton order, and a record is made for
+every point that starts a cell and for the end of each list. The records build the bucket
+table (section 3) as the tile loads. The load takes one cycle a word, plus one cycle at the
+end of each list, and holds ld_ready low only when the bank queues are full.
+
+2.2 Backward search
+-------------------
+
+The backward search starts when the load and the table build are done and the accumulator
+clear has finished. Each original point finds its nearest reconstructed point, and its color
+is sent to acc_update with that point's index. The updates may come in any order, because the
+accumulation clamps rather than wraps. The phase ends when every batch has retired and
+acc_update reports upd_idle.
+
+2.3 Forward search and blend
+----------------------------
+
+Each reconstructed point finds its K = min(3, O) nearest original points. The results go to
+blend_out in index order from a register, and blend_out reads the point's accumulator entry,
+blends and sends the point result word. After the last forward result has been taken, the
+tile status word is passed to blend_out, which sends it with res_last behind the last result.
+
+3 Bucket table
+==============
+
+The bucket table holds the cells of both lists of a tile, one entry a cell, in four banks of
+sram_sp_256x64. A cell has the edge 2^cell_shift, and its coordinates are the point's
+coordinates shifted right by cell_shift. Its bank is given by the parities of (x xor z) and
+(y xor z), so that the eight cells of any 2x2x2 group fall two to a bank. Its home slot is
+an XOR matrix over u[7:1], v[7:1] and z of the cell, with u = x xor z and v = y xor z. The
+rows of the matrix are listed below, bit 0 first.
+
+=====  ========
+Bit    Row
+=====  ========
+0      0x038DD4
+1      0x1335EC
+2      0x123E89
+3      0x37E84C
+4      0x3A686B
+5      0x005644
+6      0x1FFC81
+7      0x348F01
+=====  ========
+
+A row's bits select key bits, key = {z[7:0], v[7:1], u[7:1]}, and the home bit is their
+parity. A cell lives in the first free slot at or after its home, within 16 slots, and flops
+mark the taken slots of each bank. The entry is laid out below.
+
+=========  ==============  =====================================
+Bits       Field           Meaning
+=========  ==============  =====================================
+[23:0]     tag             cell z, y and x, eight bits each
+[32:24]    recon_start     first reconstructed point of the cell
+[41:33]    recon_count     reconstructed points in the cell
+[52:42]    orig_start      first original point of the cell
+[63:53]    orig_count      original points in the cell
+=========  ==============  =====================================
+
+Because each list is in Morton order and a cell's edge is a power of two, the points of a
+cell are contiguous in each list. A reconstructed run takes a free slot. An original run
+reads every taken slot from its home and either completes the entry of its cell, keeping the
+reconstructed fields, or takes a free slot with the reconstructed fields zero. Each bank's
+engine does this work from a queue, so the four banks build in parallel.
+
+The table is unusable for the tile, and every batch of both searches is a full scan, when one
+of the following holds: a cell finds no free slot within 16 slots of its home, a run holds
+more than 511 reconstructed or 2,047 original points, or a list is not in Morton order. The
+last case also sets the unsorted flag of the status word.
+
+4 Search
+========
+
+4.1 Batches and levels
+----------------------
+
+A batch is LANES consecutive queries, one to a lane. All lanes see the same candidates, four
+a cycle, and each keeps its own best three. A batch searches one of three levels, listed
+below.
+
+=====  ========  =============================================================
+Level  Name      Cells searched for each query
+=====  ========  =============================================================
+0      block     the query's cell and its neighbour on the nearer side of each axis
+1      ring      the 3 x 3 x 3 cells around the query's cell
+2      scan      the whole candidate list
+=====  ========  =============================================================
+
+A backward batch starts at the block level and a forward batch at the ring level. Cells
+beyond the tile's edge are cut off. The cells of a batch are the union of its queries'
+blocks, each looked up once. They are walked in 2x2x2 groups, one group a cycle, either over
+the bounding box of the batch's blocks or block by block, whichever takes fewer groups.
+
+4.2 Exact bound
+---------------
+
+A result is exact when the K-th nearest candidate found lies closer than any point outside
+the query's block can. For each side of the block that does not meet the tile's edge, the
+margin is the distance in tile units from the query to the first coordinate beyond that side.
+With m the least margin, the result is exact when d_K < (m + 1)^2, or when every side meets
+the tile's edge. Fewer than K candidates is not exact. A scan is always exact. Ties and order
+follow the keys of section 5, so an exact result equals the reference model's.
+
+4.3 Widening
+------------
+
+A batch that fails the bound runs again one level wider. A backward batch is fetched again
+ahead of new batches, and later batches go on, because the accumulation does not depend on
+order. A forward batch must keep its results in index order, so a failed forward batch
+rewinds the query pointer to itself, and every later forward batch in flight is dropped and
+fetched again. An epoch bit in each batch tells the collector which batches a rewind has
+dropped.
+
+4.4 Candidate path
+------------------
+
+Without queueing, a cell reaches the distance units' input registers in seven cycles: hash
+and push into the bank queue, bank read, tag compare into the range queue, range merge,
+stream group, point read, and alignment into the broadcast registers. Each bank engine reads
+every taken slot from the cell's home up to the first free one, one a cycle, and passes a
+range for the slot whose tag matches. The merge passes one range a cycle from the four banks
+and closes each batch with an end marker once every bank has sent its own. The streamer reads
+four consecutive points of a range a cycle. An original range may start at any point,
+because four points always lie in three consecutive words, which are in three different
+banks. A reconstructed range also ends a group at the end of an eight-point word. The end
+marker becomes one empty group that closes the batch in every lane.
+
+Up to eight batches are in flight from fetch to retire. Their queries wait in the batch
+queue of cand_store, which the lanes, the lookup issue and the collector read by slot.
+
+5 Query lanes
+=============
+
+A candidate's key is {invalid, d, index}: one bit that is set for a masked slot, the 22-bit
+squared distance and the 11-bit point index. Comparing keys as unsigned numbers gives the
+order of the interface specification, section 6.1, and masked slots lose to every point.
+
+Each lane has four dist_unit instances of three stages: absolute differences, squares, sum.
+The four new keys are sorted into two ordered pairs in the next stage, and the best three of
+the two pairs are taken in the stage after. The best-three update is a one-cycle loop that
+compares each of the three new keys with each of the three held keys in key_less trees and
+places each key by its rank; a held key wins a tie. The first group of a batch replaces the
+held list, and that choice is made after the compares. After the batch's end marker the lane
+presents its best three for one cycle.
+
+6 Results
+=========
+
+result_collect keeps the lane results of up to eight batches and handles them in batch order.
+The bound test of the head batch takes four registered steps: blocks, margins, squares and
+the compare. An exact batch gives one result a cycle, lanes in order, through an output
+register: a backward batch an update of acc_update with the nearest index and the query's
+color, a forward batch a forward result with the query's coordinates and index and the three
+distances and colors. A batch that fails is dropped and retried or rewound (section 4.3). A
+batch of an old epoch is dropped without a test.
+
+7 Handshake, clock and reset
+============================
+
+The load port registers, the result port registers and slice_ctrl run on core_clk ahead of
+the root gate. A load word is captured on the free clock and written into load_fifo on the
+next gated edge. ld_ready is high when load_fifo holds at most three words besides the word
+in the port register, because the word at the pin, the word of the cycle in which ld_ready is
+seen, and three more after ready falls can all arrive. result_port keeps two words and sends
+one only if res_ready was high two or three cycles earlier, as its registered copies show,
+which meets the rule of the interface specification, section 7.2.
+
+The root gate (clock_gate) is enabled while rst_n is low, for 16 cycles after the slice's
+reset register rises, while a tile is held and while a load word is in the port register. A
+tile is held from its first load word until its status word leaves the slice. The gate's
+test enable is test_mode or scan_en. st_idle is high when no tile is held, ld_ready is high
+and the result buffer is empty. scan_out is tied to zero, because the chains are stitched in
+the layout.
+
+8 Throughput
+============
+
+The cycles of one reference tile (the first of the reference workload, cell shift 2) are
+listed below for each value of LANES. They come from the slice's unit testbench, built by
+tb/unit/run_slice.sh and run with +case=workload +trace, from the first load word to
+res_last with no gaps or stalls. The record of the cycle model gives the model's figures for
+every workload tile.
+
+=====  ======  ========  =======  ======
+LANES  Load    Backward  Forward  Total
+=====  ======  ========  =======  ======
+1      1,289   19,302    11,758   32,387
+2      1,289   13,519    8,445    23,291
+3      1,289   11,296    6,878    19,501
+4      1,289   10,185    5,915    17,427
+=====  ======  ========  =======  ======
+
+With three lanes a tile takes about 19,500 cycles against the specification's 6,000, so the
+throughput target is not met. Both searches are limited by the candidate stream. A backward
+batch streams about nine reconstructed ranges of one point each, one group a range, and about
+one batch in eight fails its bound and runs again at the ring level. A forward batch at the
+ring level streams about 33 groups for three queries.

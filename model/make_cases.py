@@ -203,7 +203,7 @@ def configuration_case(rng):
     case.mark(len(case.words))
     case.add(am.configuration_packet(3, 0, 40, 10))
     for _ in range(5):
-        case.add(cluster_tile(rng, 512, 16, box=96))
+        case.add(cluster_tile(rng, 512, 16, box=16))
     case.add(surface_part(rng, 20, 80))
     case.add(am.configuration_packet(5, 1, 7, 90))
     case.add(am.read_packet(am.REGISTER_CONFIG))

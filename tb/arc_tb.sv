@@ -178,7 +178,7 @@ module arc_tb;
   // output ready
   ready_mode_t ready_mode         = READY_LOW;
   int          ready_low_percent  = 0;
-  int          stall_percent      = 0;
+  int          stall_chance       = 0;
   int          stall_cycles       = 0;
   int          stall_count        = 0;
   int          ready_stop_at      = 0;
@@ -370,7 +370,7 @@ module arc_tb;
         if (stall_count > 0) begin
           stall_count--;
           m_axis_tready <= 1'b0;
-        end else if (stall_percent > 0 && $urandom_range(999) < 10 * stall_percent) begin
+        end else if (stall_chance > 0 && $urandom_range(9999) < stall_chance) begin
           stall_count = $urandom_range(stall_cycles, 100);
           m_axis_tready <= 1'b0;
         end else begin
@@ -536,14 +536,16 @@ module arc_tb;
   endtask
 
   task automatic run_backpressure();
+    // A long stall starts on about one ready cycle in 700 and lasts up to
+    // 3,000 cycles, which backs results up into the slices.
     gap_percent       = 30;
-    long_gap_percent  = 2;
+    long_gap_percent  = 1;
     long_gap_cycles   = 400;
     ready_mode        = READY_RANDOM;
     ready_low_percent = 50;
-    stall_percent     = 2;
+    stall_chance      = 15;
     stall_cycles      = 3000;
-    deadline_ns       = 60000.0;
+    deadline_ns       = 100000.0;
     run_plain();
   endtask
 

@@ -193,7 +193,8 @@ module arc_slice_tb #(
     res_ready <= ($urandom_range(99) >= stall_percent);
   end
 
-  // Search results inside the slice, printed for debugging with +trace
+  // Phases, build outcome, stream activity and search results inside the slice, printed
+  // with +trace
   logic trace;
   int   phase_seen = 0;
   int   profile[8];
@@ -208,14 +209,6 @@ module arc_slice_tb #(
                dut.u_sched.table_failed, dut.u_sched.count_overflow, dut.u_sched.tile_unsorted,
                dut.u_sched.bank_full[0], dut.u_sched.bank_full[1], dut.u_sched.bank_full[2],
                dut.u_sched.bank_full[3]);
-    end
-    if (trace && ((dut.u_sched.job_valid[0] && dut.u_sched.job_overflow[0])
-                  || (dut.u_sched.job_valid[1] && dut.u_sched.job_overflow[1]))) begin
-      $display("overflow %0d: %0d %0d %0d %0d / %0d %0d %0d %0d rec %b %0d %0d", cycle,
-               dut.u_sched.job_valid[0], dut.u_sched.job_original[0], dut.u_sched.job_start[0],
-               dut.u_sched.job_count[0], dut.u_sched.job_valid[1], dut.u_sched.job_original[1],
-               dut.u_sched.job_start[1], dut.u_sched.job_count[1], dut.run_valid,
-               dut.run_start[0], dut.run_start[1]);
     end
     if (trace && (dut.u_sched.phase != phase_seen)) begin
       $display("phase %0d at %0d", dut.u_sched.phase, cycle);
@@ -238,10 +231,6 @@ module arc_slice_tb #(
     phase_seen = dut.u_sched.phase;
     if (trace && (dut.rewind || dut.retry)) begin
       $display("rewind %0d base %0d level %0d", cycle, dut.rewind_base, dut.rewind_level);
-    end
-    if (trace && dut.u_collect.take && !dut.collect_forward && dut.u_collect.result_key[dut.u_collect.read_pointer][dut.u_collect.lane][0][33]) begin
-      $display("empty result %0d base %0d level %0d epoch %0d/%0d count %0d", cycle, dut.collect_base,
-               dut.collect_level, dut.collect_epoch, dut.epoch, dut.collect_count);
     end
     if (trace && dut.upd_valid && dut.upd_ready) begin
       $display("update %0d %h", dut.upd_index, dut.upd_color);

@@ -124,10 +124,9 @@ Blend and output               blend_out     forward color, blend by count, resu
 =============================  ============  =================================================
 
 A tile passes through three phases. The reconstructed points load first and then the
-original points, and the hash entries are written as the sorted points stream in. The
-backward search starts once the first original points are stored and overlaps the rest of
-the load. The forward search starts when the backward search and every accumulator update
-have ended. It reads each point's accumulator entry, blends, and emits the results in index
+original points, and the bucket table is built as the sorted points stream in. The backward
+search needs the complete table, so it starts when the load has ended. The forward search
+starts when the backward search and every accumulator update have ended. It reads each point's accumulator entry, blends, and emits the results in index
 order. The slice micro-architecture gives the details, and the accumulator and blend units
 document covers acc_update and blend_out.
 
@@ -150,12 +149,12 @@ and a sparse tile at a cell edge of 8 could widen over all 2,097,152 cells of th
 is 524,288 cycles at four cells a cycle. A list out of Morton order is also searched by scan,
 and its tile's status word carries the unsorted flag.
 
-The path from a hashed cell address to the distance units takes six cycles without bank
-conflicts: hash into the bucket address register, bucket read, tag compare into the point
-address register, point read, candidate alignment, and broadcast into the distance units'
-input registers. Bucket banks are selected by the parities of (x xor z) and (y xor z) of the
-cell coordinates. The eight cells of a block then hit each bank exactly twice and are read in
-two pipelined cycles, and a plane of cells normal to any axis spreads over all four banks.
+The path from a hashed cell address through the bucket read and tag compare to the point read
+and the broadcast into every distance unit takes at most six cycles without bank conflicts.
+The slice micro-architecture, section 4.4, gives its stages as built. Bucket banks are
+selected by the parities of (x xor z) and (y xor z) of the cell coordinates. The eight cells
+of a block then hit each bank exactly twice and are read in two pipelined cycles, and a plane
+of cells normal to any axis spreads over all four banks.
 
 Each lane's best-three update is a one-cycle loop that merges four distances, sorted in the
 stage before it, into the sorted three. An accumulator update reads in one cycle, adds in the
@@ -216,7 +215,8 @@ cycles, from its first load word to its last result word. The reference workload
 full tiles (2,048 original and 512 reconstructed points) sampled from smooth surfaces at the
 cell size a host would choose for about five original points a cell, and is made by the
 reference model's generator. The first estimate for three lanes is listed below. It assumes
-batches over the union of three blocks and few widened searches.
+batches over the union of three blocks, few widened searches and a backward search that
+overlaps the load.
 
 =====================================================================  ===========
 Phase                                                                  Core cycles
@@ -229,12 +229,15 @@ Widened searches and drain                                                     4
 Total                                                                        4,956
 =====================================================================  ===========
 
-The cycle-level model of the slice decides this budget before the RTL. It reports each
-phase, the batch sizes and the widened searches for LANES from 1 to 4, on the reference
-workload and on planes of points normal to each axis at two cell edges. It must show at most
-6,000 cycles with three lanes, and its one-lane figure is set beside the expected figure of
-about 15,000 cycles. If it misses, the micro-architecture changes and the workload stays.
-The testbench's workload run measures the RTL's figure at the ports as FIGURE tile_cycles.
+The cycle-level model of the slice decides this budget before the RTL. It reports each phase,
+the batch sizes and the widened searches for LANES from 1 to 4, on the reference workload and
+on planes of points normal to each axis at two cell edges. It must show at most 6,000 cycles
+with three lanes, and its one-lane figure is set beside the expected figure of about 15,000
+cycles. If it misses, the micro-architecture changes and the workload stays. On the slice as
+built the model gives 17,039 to 23,162 cycles a reference tile with three lanes and 34,105 on
+average with one (Slice cycle model on the reference tiles, section 3). The limit is
+therefore missed by a factor of about 3.3, and the micro-architecture has to change. The
+testbench's workload run measures the RTL's figure at the ports as FIGURE tile_cycles.
 
 A full tile is 1,281 input beats, which take 1,067.5 ns at 1.2 GHz, or about 1,548 core
 cycles. Four slices at 6,000 cycles each take a tile every 1,500 cycles on average, so the

@@ -41,3 +41,9 @@ bench-top:
 	signoff run signoff/arc_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/arc_top.function
 
 bench: bench-slice bench-top
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+ci:
+	bash scripts/ci.sh

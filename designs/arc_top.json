@@ -19,6 +19,7 @@
     "rtl/slice/cell_hash.sv",
     "rtl/slice/dist_unit.sv",
     "rtl/slice/divider_pipe.sv",
+    "rtl/slice/key_less.sv",
     "rtl/slice/load_fifo.sv",
     "rtl/slice/query_block.sv",
     "rtl/slice/query_lane.sv",

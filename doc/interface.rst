@@ -62,7 +62,7 @@ res_valid          out    1      a result word is present
 res_last           out    1      the result word ends a tile (the status word)
 res_data           out    64     result word (section 7.1)
 res_ready          in     1      permission to send result words (section 7.2)
-st_idle            out    1      the slice holds no tile and its ld_ready is high
+st_idle            out    1      the slice holds no tile and is ready for one (section 7.2)
 scan_en            in     1      scan shift enable
 test_mode          in     1      test mode
 scan_in            in     8      scan chain inputs
@@ -296,7 +296,7 @@ clamp sets the saturated flag of the tile's status word.
 -----------------
 
 The weight of the k-th forward neighbour is w_k = floor(65536 / (d_k + 1)) in weight mode 0,
-and w_k = 1 in weight mode 1. If every w_k is 0 (all neighbours further than 255 units), all
+and w_k = 1 in weight mode 1. If every w_k is 0 (every squared distance at least 65,536), all
 are set to 1. With W the sum of the K weights, the forward color on channel c is
 
   F_c = floor((sum over k of w_k * c_k + floor(W / 2)) / W)
@@ -384,10 +384,11 @@ the first cycle in which s_axis_tready is high.
 While fabric_clk and the stream partners keep running, a low core_rst_n has these effects:
 
 - s_axis_tready falls within 4 cycles of fabric_clk and stays low until the core has left
-  reset. Beats accepted before it falls may be lost with the rest of the core's state.
+  reset. Beats accepted before it falls are lost with the rest of the core's state, and the
+  packet they belong to counts as open.
 - If an input packet was open (some beats accepted, no tlast yet), the rest of it, up to
-  and including its tlast beat, is accepted and dropped after the reset, and the next packet
-  is parsed normally.
+  and including its tlast beat, is accepted and dropped after the reset without counting as
+  an error, and the next packet is parsed normally.
 - The output side completes the word on offer, even if m_axis_tready stays low across the
   reset. If that word or an earlier one had opened an output packet without closing it, a
   cut word with tlast follows. No other word of the old output stream is sent.

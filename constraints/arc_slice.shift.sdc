@@ -33,11 +33,12 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM macros have a typical view only, so they take 10% both ways
+# The SRAM macros have a typical view only, so their delays take 10% both
+# ways and their setup 10% more. Their hold is left as the view gives it,
+# because an early derate of a check would shorten it.
 set macro_cells [get_lib_cells {*/fakeram* */fakeregfile*}]
 set_timing_derate -early 0.90 -cell_delay $macro_cells
 set_timing_derate -late  1.10 -cell_delay $macro_cells
-set_timing_derate -early 0.90 -cell_check $macro_cells
 set_timing_derate -late  1.10 -cell_check $macro_cells
 
 # ----------------------------------------------------------------------

@@ -9,6 +9,9 @@
 
 include tools/tools.mk
 
+# Included ahead of the main Makefile's own targets, so keep its default goal
+slice_default_goal := $(.DEFAULT_GOAL)
+
 SLICE_BUILD     := build/arc_slice
 SLICE_RTL        = $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv))
 SLICE_SDC       := constraints/arc_slice.func.sdc
@@ -60,7 +63,7 @@ $(SLICE_BUILD)/signatures/views.sha: slice-signature | $(SLICE_CTS)
 	$(call write_signature,$(SLICE_CTS) $(SLICE_SDC) $(SLICE_TECH) $(SLICE_SCRIPTS) flow/arc_slice/views.tcl)
 
 $(SLICE_BUILD)/signatures/picture.sha: slice-signature | $(SLICE_PLACED)
-	$(call write_signature,$(SLICE_PLACED) flow/arc_slice/picture.tcl)
+	$(call write_signature,$(SLICE_PLACED) flow/arc_slice/picture.tcl flow/common/shrink_png.py)
 
 # ----------------------------------------------------------------------
 # Technology set-up, either level
@@ -102,7 +105,12 @@ $(SLICE_VIEWS) &: $(SLICE_BUILD)/signatures/views.sha
 	  $(call layout,flow/arc_slice/views.tcl,$(SLICE_BUILD)/views/views_$$corner.log) || exit 1; \
 	done
 
+# The viewer leaves out cells under a pixel, so the picture is drawn at
+# twice its size and then scaled down
 $(SLICE_PICTURE): $(SLICE_BUILD)/signatures/picture.sha
 	@mkdir -p $(@D)
-	TECH_TCL=$(SLICE_TECH) DEF_FILE=$(SLICE_PLACED) IMAGE_FILE=$@ IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	TECH_TCL=$(SLICE_TECH) DEF_FILE=$(SLICE_PLACED) IMAGE_FILE=$(@D)/full.png IMAGE_WIDTH=1400 QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit flow/arc_slice/picture.tcl > $(@D)/picture.log 2>&1
+	python3 flow/common/shrink_png.py $(@D)/full.png $@ 2
+
+.DEFAULT_GOAL := $(slice_default_goal)

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------
 # picture.tcl           Layout picture of a slice DEF
 # ----------------------------------------------------------------------
-# openroad -gui, with QT_QPA_PLATFORM=offscreen
+# openroad without the GUI, with QT_QPA_PLATFORM=offscreen
 
 source $::env(TECH_TCL)
 
@@ -11,13 +11,10 @@ foreach lef [concat $tech(cell_lefs) $tech(macro_lefs)] {
 }
 read_def $::env(DEF_FILE)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M6" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::fit
-save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
-exit
+# Cells by their M1 shapes, macros by outline; no grid, taps or wires
+save_image -width $::env(IMAGE_WIDTH) \
+    -display_option {Layers/* false} \
+    -display_option {Nets/* false} \
+    -display_option {Layers/M1 true} \
+    -display_option {Instances/Physical/* false} \
+    $::env(IMAGE_FILE)

@@ -247,6 +247,72 @@ set_io_pin_constraint -pin_names $signal_pins -region [format "bottom:%.3f-%.3f"
 place_pins -hor_layers M4 -ver_layers $pins(layer) -min_distance 2 -min_distance_in_tracks
 
 # ----------------------------------------------------------------------
+# Port registers and root clock gate
+# ----------------------------------------------------------------------
+# Every functional port is registered within 20 um of its pin, so the
+# registers that a port reaches through buffers and inverters alone go
+# into a region in the rows below the accumulators, across the signal pin
+# span. The root clock gate stands at the clock pin.
+
+proc through_buffers {term} {
+    set master [[$term getInst] getMaster]
+    expr {[string match BUF* [$master getName]] || [string match INV* [$master getName]]}
+}
+
+proc port_registers {bterm} {
+    set found {}
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach term [$net getITerms] {
+                set inst [$term getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDFH* $master] && ([$term getMTerm] eq [[$inst getMaster] findMTerm D] || [$term isOutputSignal])} {
+                    lappend found $inst
+                } elseif {[through_buffers $term]} {
+                    foreach other [$inst getITerms] {
+                        if {$other ne $term && [$other isOutputSignal] != [$term isOutputSignal] && [$other getNet] ne "NULL"} {
+                            lappend next [$other getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+set skip_ports [list $pins(clock_port) $scan(enable_port) $scan(test_port)]
+set registers {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || $name in $skip_ports || [string match "$scan(in_port)*" $name] || [string match "$scan(out_port)*" $name]} {
+        continue
+    }
+    foreach inst [port_registers $bterm] {
+        dict set registers [$inst getName] $inst
+    }
+}
+
+set region_left   [expr {int(($core_right - $pins(span)) * $dbu)}]
+set region_right  [expr {int($core_right * $dbu)}]
+set region_bottom [expr {int($core_bottom * $dbu)}]
+set region_top    [expr {int(($accum_bottom - $halo) * $dbu)}]
+set region [odb::dbRegion_create $block port_registers]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $region_left $region_bottom $region_right $region_top
+set group [odb::dbGroup_create $region port_registers]
+foreach inst [dict values $registers] {
+    $group addInst $inst
+}
+puts "port registers: [dict size $registers] in the region by the signal pins"
+
+set clock_x [snap [expr {$die_width / 2.0}] $site]
+place_inst -name u_root_gate.u_cell -location [list $clock_x $core_bottom] -status FIRM
+
+# ----------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------
 
@@ -301,6 +367,7 @@ puts $report [format "utilization   %.4f of the core less macros and halos" [exp
 puts $report [format "rows          %.1f um2" $rows_area]
 puts $report "scan flops    $swapped"
 puts $report "clock gates   $rewired"
+puts $report "port regs     [dict size $registers]"
 close $report
 
 save_stage floorplan

@@ -1,0 +1,30 @@
+# ----------------------------------------------------------------------
+# read.tcl                Kit, views and netlist of arc_top
+# ----------------------------------------------------------------------
+
+source $::env(TECH_TCL)
+source [file dirname [file normalize [info script]]]/settings.tcl
+
+read_lef $tech(tech_lef)
+foreach lef $tech(cell_lefs) {
+  read_lef $lef
+}
+foreach lef [concat $tech(macro_lefs) $::env(SLICE_LEF)] {
+  read_lef $lef
+}
+
+# Slow corner only: placement timing is judged at SS
+foreach lib [concat $tech(libs_ss) $tech(macro_libs) $::env(SLICE_LIB)] {
+  read_liberty $lib
+}
+
+if {[info exists ::env(STAGE_DB)]} {
+  read_db $::env(STAGE_DB)
+} else {
+  read_verilog $::env(NETLIST)
+  link_design arc_top
+}
+
+read_sdc $::env(SDC_FILE)
+source $tech(rc_script)
+set_dont_use $tech(dont_use)

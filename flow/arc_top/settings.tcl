@@ -1,0 +1,44 @@
+# ----------------------------------------------------------------------
+# settings.tcl            Top layout settings by stage
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# The spine's height is the staging macros' plus rows above and below for the bus
+# registers and hold buffers; the outline follows from the slice's size.
+set floorplan(halo)            2.0
+set floorplan(spine_margin)    8.0
+set floorplan(slice_channel)   12.0
+set floorplan(edge_room)       24.0
+set floorplan(parser_room)     28.0
+set floorplan(pin_channel)     16.0
+set floorplan(pin_group_reach) 60.0
+set floorplan(tap_distance)    25
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+set pins(length)               0.480
+set pins(track_pitch)          0.048
+set pins(track_offset)         0.012
+set pins(edge_clearance)       4.0
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set place(density)             0.60
+set place(padding)             1
+set place(setup_margin)        0.0
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+set scan(chains_per_clock)     {core_clk 3 fabric_clk 1}
+set scan(chain_limit)          2000
+set scan(column_width)         10.0
+set scan(out_buffer)           BUFx2_ASAP7_75t_L

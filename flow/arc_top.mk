@@ -102,8 +102,10 @@ $(TOP_TIMING): $(TOP_BUILD)/signatures/timing.sha
 
 $(TOP_PICTURE): $(TOP_BUILD)/signatures/picture.sha
 	@mkdir -p $(@D)
-	TECH_TCL=$(TOP_TECH) SLICE_LEF=$(TOP_SLICE_LEF) PICTURE_DEF=$(TOP_PLACED) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	TECH_TCL=$(TOP_TECH) SLICE_LEF=$(TOP_SLICE_LEF) PICTURE_DEF=$(TOP_PLACED) PICTURE_PNG=$(@D)/full.png PICTURE_WIDTH=2700 \
+	QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit -threads 4 flow/arc_top/picture.tcl > $(@D)/picture.log 2>&1
+	python3 flow/common/shrink_png.py $(@D)/full.png $@ 3
 
 # ----------------------------------------------------------------------
 # Floorplan and scan check

@@ -10,15 +10,11 @@ foreach lef [concat $tech(cell_lefs) $tech(macro_lefs) $::env(SLICE_LEF)] {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
-foreach layer {M1 M2 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
-  gui::set_display_controls "Layers/$layer" visible false
-}
-
-save_image -resolution 1.0 $::env(PICTURE_PNG)
+# Cells by their M1 shapes, macros and slices by outline; no grid or taps
+save_image -width $::env(PICTURE_WIDTH) \
+  -display_option {Layers/* false} \
+  -display_option {Nets/* false} \
+  -display_option {Layers/M1 true} \
+  -display_option {Instances/StdCells/* true} \
+  -display_option {Instances/Physical/* false} \
+  $::env(PICTURE_PNG)

@@ -138,6 +138,12 @@ def workload_tile(tile):
                           workload.to_words(originals, colors))
 
 
+def four_times(case, packet):
+    """The same tile four times back to back, so that every slice gets one."""
+    for _ in range(4):
+        case.add(packet)
+
+
 def with_last(beats):
     """Mark the final beat of a list of raw beats with tlast."""
     return [(data, int(i == len(beats) - 1)) for i, data in enumerate(beats)]
@@ -321,12 +327,12 @@ def limits_case(rng):
     centre = (500, 500, 500)
     ring = [(501, 500, 500), (499, 500, 500), (500, 501, 500),
             (500, 499, 500), (500, 500, 501), (500, 500, 499)]
-    case.add(explicit_tile(
+    four_times(case, explicit_tile(
         [centre, centre, (503, 500, 500)],
         [centre] * 5 + ring,
         [(10 * k, 255 - 10 * k, 7 * k) for k in range(11)]))
-    case.add(explicit_tile([centre, (502, 500, 500)], ring,
-                           [(40 * k, 30, 200 - 20 * k) for k in range(6)]))
+    four_times(case, explicit_tile([centre, (502, 500, 500)], ring,
+                                   [(40 * k, 30, 200 - 20 * k) for k in range(6)]))
 
     # all neighbours beyond 255 units, and a mix of near and far
     case.add(explicit_tile([(0, 0, 0)], [(300, 0, 0), (0, 300, 0), (0, 0, 300)],
@@ -335,56 +341,59 @@ def limits_case(rng):
                            [(255, 0, 0), (0, 255, 0), (0, 0, 255)]))
 
     # counts and sums clamp; 1,023 hits exactly, 1,024 hits
-    for original_count, color in ((1100, 255), (1023, 255), (1024, 200)):
+    for original_count, color, copies in ((1100, 255, 4), (1023, 255, 1), (1024, 200, 1)):
         cluster = 100 + rng.integers(0, 40, size=(original_count, 3))
         colors = np.full((original_count, 3), color, dtype=np.int64)
         colors[:, 1] = rng.integers(color - 5, color + 1, size=original_count)
         cluster, colors = workload.morton_sort(cluster, colors)
-        case.add(tile_from_arrays(rng, points([(120, 120, 120), (1000, 990, 1010)]),
-                                  cluster, colors))
+        packet = tile_from_arrays(rng, points([(120, 120, 120), (1000, 990, 1010)]),
+                                  cluster, colors)
+        for _ in range(copies):
+            case.add(packet)
 
     # more than 1,024 occupied cells
     case.add(am.configuration_packet(2, 0, 16, 16))
     grid = np.stack(np.meshgrid(np.arange(12), np.arange(10), np.arange(10),
                                 indexing="ij"), axis=-1).reshape(-1, 3)
+    grid = grid[np.sort(rng.choice(len(grid), 1040, replace=False))]
     originals = 300 + 4 * grid + rng.integers(0, 4, size=grid.shape)
     colors = workload.smooth_colors(rng, originals)
-    reconstructed = 300 + 4 * grid[rng.choice(len(grid), 300, replace=False)] \
-        + rng.integers(0, 4, size=(300, 3))
+    reconstructed = 300 + 4 * grid[rng.choice(len(grid), 64, replace=False)] \
+        + rng.integers(0, 4, size=(64, 3))
     reconstructed = workload.morton_sort(reconstructed)
     originals, colors = workload.morton_sort(originals, colors)
-    case.add(tile_from_arrays(rng, reconstructed, originals, colors))
+    four_times(case, tile_from_arrays(rng, reconstructed, originals, colors))
     case.add(am.read_packet(am.REGISTER_TILE_COUNT))
 
     # lists out of Morton order
     case.add(am.configuration_packet(3, 0, 16, 16))
-    case.add(cluster_tile(rng, 40, 160, box=40, sort=False))
+    four_times(case, cluster_tile(rng, 40, 160, box=40, sort=False))
     reconstructed = workload.morton_sort(700 + rng.integers(0, 40, size=(40, 3)))
     originals = 700 + rng.integers(0, 40, size=(160, 3))
     colors = workload.smooth_colors(rng, originals)
     originals, colors = workload.morton_sort(originals, colors)
-    case.add(tile_from_arrays(rng, reconstructed[::-1], originals, colors))
-    case.add(tile_from_arrays(rng, reconstructed, originals[::-1], colors[::-1]))
+    four_times(case, tile_from_arrays(rng, reconstructed[::-1], originals, colors))
+    four_times(case, tile_from_arrays(rng, reconstructed, originals[::-1], colors[::-1]))
 
     # A nearer point just outside the first 2x2x2 block, cell edge 8. In the
     # backward tiles a second original keeps the inside point busy, and the
     # backward weight dominates, so that a wrong nearest point shows.
     case.add(am.configuration_packet(3, 0, 64, 1))
-    case.add(explicit_tile([(11, 13, 98)],
-                           [(11, 13, 99), (11, 13, 94), (17, 13, 99), (11, 18, 93)],
-                           [(10, 10, 10), (20, 20, 20), (200, 30, 90), (90, 90, 250)]))
+    four_times(case, explicit_tile([(11, 13, 98)],
+                                     [(11, 13, 99), (11, 13, 94), (17, 13, 99), (11, 18, 93)],
+                                     [(10, 10, 10), (20, 20, 20), (200, 30, 90), (90, 90, 250)]))
     case.add(am.configuration_packet(3, 0, 1, 64))
-    case.add(explicit_tile([(17, 13, 99), (11, 18, 93)], [(11, 13, 98), (11, 19, 91)],
-                           [(123, 45, 67), (0, 200, 0)]))
+    four_times(case, explicit_tile([(17, 13, 99), (11, 18, 93)], [(11, 13, 98), (11, 19, 91)],
+                                     [(123, 45, 67), (0, 200, 0)]))
 
     # and at cell edge 16
     case.add(am.configuration_packet(4, 0, 64, 1))
-    case.add(explicit_tile([(37, 27, 196)],
-                           [(37, 27, 198), (37, 27, 186), (48, 27, 196), (37, 16, 186)],
-                           [(10, 10, 10), (20, 20, 20), (200, 30, 90), (90, 90, 250)]))
+    four_times(case, explicit_tile([(37, 27, 196)],
+                                     [(37, 27, 198), (37, 27, 186), (48, 27, 196), (37, 16, 186)],
+                                     [(10, 10, 10), (20, 20, 20), (200, 30, 90), (90, 90, 250)]))
     case.add(am.configuration_packet(4, 0, 1, 64))
-    case.add(explicit_tile([(48, 27, 196), (37, 16, 186)], [(37, 27, 196), (37, 15, 184)],
-                           [(123, 45, 67), (0, 200, 0)]))
+    four_times(case, explicit_tile([(48, 27, 196), (37, 16, 186)], [(37, 27, 196), (37, 15, 184)],
+                                     [(123, 45, 67), (0, 200, 0)]))
     case.add(am.read_packet(am.REGISTER_TILE_COUNT))
     case.add(am.read_packet(am.REGISTER_ERROR_COUNT))
     return [case]

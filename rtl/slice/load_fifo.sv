@@ -16,39 +16,41 @@ module load_fifo #(
   output logic [3:0]     level
 );
 
-  localparam int POINTER_WIDTH = $clog2(DEPTH);
+  // Only the header's bits [59:0] and the point fields of each half are kept. The reserved
+  // bits of a point word are ignored on input, so the stores see them as zero.
+  localparam int WORD = 60 + 54;
 
-  logic [127:0]             data [DEPTH];
-  logic                     last [DEPTH];
-  logic [POINTER_WIDTH-1:0] write_pointer;
-  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [WORD-1:0] data [DEPTH];
+  logic            last [DEPTH];
+  logic [3:0]      write_place;
+
+  // Words move one place towards the head on every read, so the head is always place 0 and
+  // the read data come from a register rather than through a select
+  assign write_place = level - 4'(read);
 
   always_ff @(posedge clk) begin
-    if (write) begin
-      data[write_pointer] <= write_data;
-      last[write_pointer] <= write_last;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (write && (write_place == 4'(i))) begin
+        data[i] <= {write_data[117:64], write_data[59:0]};
+        last[i] <= write_last;
+      end else if (read && (i < DEPTH - 1)) begin
+        data[i] <= data[(i < DEPTH - 1) ? i + 1 : i];
+        last[i] <= last[(i < DEPTH - 1) ? i + 1 : i];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      level         <= '0;
+      level <= '0;
     end else begin
-      if (write) begin
-        write_pointer <= write_pointer + 1'b1;
-      end
-      if (read) begin
-        read_pointer <= read_pointer + 1'b1;
-      end
       level <= level + 4'(write) - 4'(read);
     end
   end
 
   assign read_valid = (level != 4'd0);
-  assign read_last  = last[read_pointer];
-  assign read_data  = data[read_pointer];
+  assign read_last  = last[0];
+  assign read_data  = {10'd0, data[0][113:60], 4'd0, data[0][59:0]};
 
   // The handshake rule bounds the words in flight to the room that ld_ready promised
   always_ff @(posedge clk) begin

@@ -51,28 +51,53 @@ module result_collect #(
   output logic           idle
 );
 
-  localparam int         DEPTH      = 8;
+  localparam int         BATCHES    = 8;
+  localparam int         ENTRIES    = 2;
+  localparam int         ENTRY_BITS = $clog2(ENTRIES);
   localparam logic [1:0] LEVEL_RING = 2'd1;
   localparam logic [1:0] LEVEL_SCAN = 2'd2;
 
   // ----------------------------------------------------------------------
-  // Lane results
+  // Batch order and result entries
   // ----------------------------------------------------------------------
 
-  logic [33:0] result_key  [DEPTH][4][3];
-  logic [23:0] result_color[DEPTH][4][3];
-  logic [2:0]  result_write;
-  logic [3:0]  result_level;
-  logic [2:0]  read_pointer;
+  // Every batch in flight has a place in batch order, but only ENTRIES of them keep their
+  // lane results. A batch that finds every entry taken is marked lost and, at the head,
+  // runs again at its own level like a batch that failed its bound. The stream leaves
+  // more than two results waiting only in rare bursts, so this costs little time.
+  logic [2:0]            batch_write;
+  logic [2:0]            batch_read;
+  logic [3:0]            batch_level;
+  logic                  batch_lost[BATCHES];
+  logic [ENTRY_BITS-1:0] entry_write;
+  logic [ENTRY_BITS-1:0] entry_read;
+  logic [ENTRY_BITS:0]   entry_level;
+  logic                  entry_room;
+
+  // A distance is kept as far (65536 or more, or a masked slot) and its low 16 bits
+  logic [8:0]            entry_index   [ENTRIES][LANES];
+  logic                  entry_far     [ENTRIES][LANES][3];
+  logic [15:0]           entry_distance[ENTRIES][LANES][3];
+  logic [23:0]           entry_color   [ENTRIES][LANES][3];
+
+  assign entry_room = (entry_level != (ENTRY_BITS + 1)'(ENTRIES));
+
+  always_ff @(posedge clk) begin
+    if (lane_valid && entry_room) begin
+      for (int i = 0; i < LANES; i++) begin
+        entry_index[entry_write][i] <= lane_key[i][0][8:0];
+        for (int k = 0; k < 3; k++) begin
+          entry_far[entry_write][i][k]      <= lane_key[i][k][33] || (lane_key[i][k][32:27] != 6'd0);
+          entry_distance[entry_write][i][k] <= lane_key[i][k][26:11];
+          entry_color[entry_write][i][k]    <= lane_color[i][k];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (lane_valid) begin
-      for (int i = 0; i < LANES; i++) begin
-        for (int k = 0; k < 3; k++) begin
-          result_key[result_write][i][k]   <= lane_key[i][k];
-          result_color[result_write][i][k] <= lane_color[i][k];
-        end
-      end
+      batch_lost[batch_write] <= !entry_room;
     end
   end
 
@@ -81,76 +106,101 @@ module result_collect #(
   // ----------------------------------------------------------------------
 
   // A result is exact when the K-th distance is below the square of the distance from the
-  // query to the nearest block side that does not meet the tile's edge. The test takes four
-  // registered steps once a batch reaches the head: blocks, margins, squares, the compare.
+  // query to the nearest block side that does not meet the tile's edge. A block reaches at
+  // most one cell beyond the query's own, so that distance is below 2^(cell_shift+1), at
+  // most 255, and the test needs only distances below 65536. It takes four registered
+  // steps once a batch reaches the head: axes, queries, squares, the compare.
   logic [1:0]  needed;
-  logic [7:0]  block_low [4][3];
-  logic [7:0]  block_high[4][3];
-  logic [7:0]  block_low_q [4][3];
-  logic [7:0]  block_high_q[4][3];
-  logic [7:0]  cell_last;
-  logic [10:0] margin    [4];
-  logic        bounded   [4];
-  logic [33:0] kth_key   [4];
+  logic        centred;
+  logic [7:0]  axis_margin   [4][3];
+  logic        axis_bounded  [4][3];
+  logic [7:0]  axis_margin_q [4][3];
+  logic        axis_bounded_q[4][3];
+  logic [7:0]  margin        [4];
+  logic        bounded       [4];
+  logic [7:0]  margin_q      [4];
+  logic        bounded_q     [4];
+  logic [16:0] bound_q       [4];
+  logic        test_q        [4];
+  logic        fail          [4];
   logic [2:0]  check_age;
   logic        head_valid;
   logic        head_done;
-  logic [10:0] margin_q  [4];
-  logic        bounded_q [4];
-  logic [22:0] kth_q     [4];
-  logic [21:0] bound_q   [4];
   logic        head_exact;
   logic        checked;
 
-  assign needed = collect_forward ? ((tile_originals > 12'd3) ? 2'd3 : tile_originals[1:0]) : 2'd1;
+  assign needed  = collect_forward ? fwd_count : 2'd1;
+  assign centred = (collect_level == LEVEL_RING);
 
-  for (genvar i = 0; i < 4; i++) begin : g_block
-    query_block u_block (
-      .coords     (collect_coords[i]),
-      .cell_shift (tile_cell_shift),
-      .centred    (collect_level == LEVEL_RING),
-      .low        (block_low[i]),
-      .high       (block_high[i])
-    );
-  end
-
-  assign cell_last = 8'(10'h3FF >> tile_cell_shift);
+  // Cell mask, registered apart because it fans out to every axis of every query
+  logic [9:0] cell_mask;
+  logic [9:0] pair_mask;
+  logic [7:0] cell_edge;
+  logic [7:0] half_edge;
 
   always_ff @(posedge clk) begin
-    block_low_q  <= block_low;
-    block_high_q <= block_high;
+    cell_mask <= 10'((11'd1 << tile_cell_shift) - 11'd1);
+  end
+
+  assign pair_mask = {cell_mask[8:0], 1'b1};
+  assign cell_edge = 8'(pair_mask & ~cell_mask);
+  assign half_edge = 8'(cell_mask & ~{1'b0, cell_mask[9:1]});
+
+  // The block holds the query's cell and reaches one cell further on the nearer side of each
+  // axis, or on both sides at the ring level. A side that meets the tile's edge bounds nothing.
+  // The nearer side is the low one exactly when the block reaches further on the other side,
+  // or, at the ring level, when the query lies in the lower half of its cell.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int axis = 0; axis < 3; axis++) begin
+        logic [9:0]  point;
+        logic [7:0]  offset;
+        logic        upper_half;
+        logic        reach_low;
+        logic        reach_high;
+        logic        low_bounded;
+        logic        high_bounded;
+        logic [7:0]  low_side;
+        logic [7:0]  high_side;
+        logic        prefer_low;
+
+        point        = collect_coords[i][10*axis +: 10];
+        offset       = point[7:0] & cell_mask[7:0];
+        upper_half   = ((point[7:0] & half_edge) != 8'd0);
+        reach_low    = centred || !upper_half;
+        reach_high   = centred || upper_half;
+        low_bounded  = reach_low ? ((point & ~pair_mask) != 10'd0) : ((point & ~cell_mask) != 10'd0);
+        high_bounded = reach_high ? ((point | pair_mask) != 10'h3FF) : ((point | cell_mask) != 10'h3FF);
+        low_side     = offset | (reach_low ? cell_edge : 8'd0);
+        high_side    = (cell_mask[7:0] & ~offset) | (reach_high ? cell_edge : 8'd0);
+        prefer_low   = centred ? !upper_half : upper_half;
+
+        axis_bounded[i][axis] = low_bounded || high_bounded;
+        if (low_bounded && (!high_bounded || prefer_low)) begin
+          axis_margin[i][axis] = low_side;
+        end else begin
+          axis_margin[i][axis] = high_side;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    axis_margin_q  <= axis_margin;
+    axis_bounded_q <= axis_bounded;
   end
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      margin[i]  = 11'd1023;
+      margin[i]  = 8'd255;
       bounded[i] = 1'b0;
       for (int axis = 0; axis < 3; axis++) begin
-        logic [10:0] point;
-        logic [10:0] side_low;
-        logic [10:0] side_high;
-        point     = 11'(collect_coords[i][10*axis +: 10]);
-        side_low  = point - (11'(block_low_q[i][axis]) << tile_cell_shift);
-        side_high = ((11'(block_high_q[i][axis]) + 11'd1) << tile_cell_shift) - 11'd1 - point;
-        if (block_low_q[i][axis] != 8'd0) begin
+        if (axis_bounded_q[i][axis]) begin
           bounded[i] = 1'b1;
-          if (side_low < margin[i]) begin
-            margin[i] = side_low;
+          if (axis_margin_q[i][axis] < margin[i]) begin
+            margin[i] = axis_margin_q[i][axis];
           end
         end
-        if (block_high_q[i][axis] != cell_last) begin
-          bounded[i] = 1'b1;
-          if (side_high < margin[i]) begin
-            margin[i] = side_high;
-          end
-        end
-      end
-      kth_key[i] = result_key[read_pointer][i][0];
-      if (needed == 2'd2) begin
-        kth_key[i] = result_key[read_pointer][i][1];
-      end
-      if (needed == 2'd3) begin
-        kth_key[i] = result_key[read_pointer][i][2];
       end
     end
   end
@@ -160,18 +210,34 @@ module result_collect #(
       margin_q[i]  <= margin[i];
       bounded_q[i] <= bounded[i] && (collect_level != LEVEL_SCAN) && (needed != 2'd0)
                       && (3'(i) < collect_count);
-      kth_q[i]     <= kth_key[i][33:11];
-      bound_q[i]   <= (22'(margin_q[i]) + 22'd1) * (22'(margin_q[i]) + 22'd1);
+      bound_q[i]   <= (17'(margin_q[i]) + 17'd1) * (17'(margin_q[i]) + 17'd1);
+      test_q[i]    <= bounded_q[i];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      fail[i] = 1'b0;
+    end
+    for (int i = 0; i < LANES; i++) begin
+      logic        kth_far;
+      logic [15:0] kth_distance;
+      kth_far      = entry_far[entry_read][i][0];
+      kth_distance = entry_distance[entry_read][i][0];
+      if (needed == 2'd2) begin
+        kth_far      = entry_far[entry_read][i][1];
+        kth_distance = entry_distance[entry_read][i][1];
+      end
+      if (needed == 2'd3) begin
+        kth_far      = entry_far[entry_read][i][2];
+        kth_distance = entry_distance[entry_read][i][2];
+      end
+      fail[i] = test_q[i] && (kth_far || ({1'b0, kth_distance} >= bound_q[i]));
     end
   end
 
   always_ff @(posedge clk) begin
-    head_exact <= 1'b1;
-    for (int i = 0; i < 4; i++) begin
-      if (bounded_q[i] && (kth_q[i][22] || (kth_q[i][21:0] >= bound_q[i]))) begin
-        head_exact <= 1'b0;
-      end
-    end
+    head_exact <= !(fail[0] || fail[1] || fail[2] || fail[3]);
   end
 
   // Age of the head batch, so that its test has run through all four steps
@@ -191,83 +257,91 @@ module result_collect #(
 
   logic [1:0] lane;
   logic       head_stale;
+  logic       head_lost;
+  logic       head_stored;
+  logic       head_again;
   logic       head_drop;
-  logic       out_valid;
-  logic       out_forward;
-  logic       out_taken;
-  logic       out_free;
+  logic       present;
   logic       take;
 
-  assign collect_slot = read_pointer;
-  assign head_valid   = (result_level != 4'd0);
+  assign collect_slot = batch_read;
+  assign head_valid   = (batch_level != 4'd0);
   assign head_stale   = (collect_epoch != epoch);
-  assign head_drop    = head_valid && (head_stale || (checked && !head_exact && (collect_forward || retry_room)));
-  assign out_taken    = out_forward ? fwd_ready : upd_ready;
-  assign out_free     = !out_valid || out_taken;
-  assign take         = head_valid && !head_stale && checked && head_exact && out_free;
+  assign head_lost    = batch_lost[batch_read];
+  assign head_stored  = head_valid && !head_lost;
+  assign head_again   = head_valid && !head_stale && (head_lost || (checked && !head_exact));
+  assign head_drop    = head_valid && (head_stale || (head_again && (collect_forward || retry_room)));
+  assign present      = head_valid && !head_stale && !head_lost && checked && head_exact;
+  assign take         = present && (collect_forward ? fwd_ready : upd_ready);
   assign head_done    = head_drop || (take && (3'(lane) == collect_count - 3'd1));
   assign retire       = head_done;
-  assign idle         = !out_valid;
+  assign idle         = !head_valid;
 
-  // A batch that fails its bound runs again one level wider. Forward results must stay in
-  // index order, so every later forward batch is dropped and fetched again; a backward batch
-  // is only fetched again, because accumulation does not depend on order.
-  assign rewind       = head_valid && !head_stale && checked && !head_exact && collect_forward;
-  assign retry        = head_valid && !head_stale && checked && !head_exact && !collect_forward && retry_room;
+  // A batch that fails its bound runs again one level wider, and a lost batch at its own
+  // level. Forward results must stay in index order, so every later forward batch is dropped
+  // and fetched again; a backward batch is only fetched again, because accumulation does not
+  // depend on order.
+  assign rewind       = head_again && collect_forward;
+  assign retry        = head_again && !collect_forward && retry_room;
   assign rewind_base  = collect_base;
   assign rewind_count = collect_count;
-  assign rewind_level = collect_level + 2'd1;
+  assign rewind_level = head_lost ? collect_level : collect_level + 2'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      result_write <= '0;
-      read_pointer <= '0;
-      result_level <= '0;
-      lane         <= '0;
+      batch_write <= '0;
+      batch_read  <= '0;
+      batch_level <= '0;
+      entry_write <= '0;
+      entry_read  <= '0;
+      entry_level <= '0;
+      lane        <= '0;
     end else begin
       if (lane_valid) begin
-        result_write <= result_write + 3'd1;
+        batch_write <= batch_write + 3'd1;
       end
       if (lane_valid && !head_done) begin
-        result_level <= result_level + 4'd1;
+        batch_level <= batch_level + 4'd1;
       end else if (head_done && !lane_valid) begin
-        result_level <= result_level - 4'd1;
+        batch_level <= batch_level - 4'd1;
       end
+
+      if (lane_valid && entry_room) begin
+        entry_write <= (entry_write == ENTRY_BITS'(ENTRIES - 1)) ? '0 : entry_write + 1'b1;
+      end
+      if (head_done && head_stored) begin
+        entry_read <= (entry_read == ENTRY_BITS'(ENTRIES - 1)) ? '0 : entry_read + 1'b1;
+      end
+      entry_level <= entry_level + (ENTRY_BITS + 1)'(lane_valid && entry_room)
+                                 - (ENTRY_BITS + 1)'(head_done && head_stored);
+
       if (head_done) begin
-        read_pointer <= read_pointer + 3'd1;
-        lane         <= '0;
+        batch_read <= batch_read + 3'd1;
+        lane       <= '0;
       end else if (take) begin
-        lane         <= lane + 2'd1;
+        lane       <= lane + 2'd1;
       end
     end
   end
 
-  // Output register, which the blend unit needs ahead of its weight decode
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else if (out_free) begin
-      out_valid <= take;
+  // ----------------------------------------------------------------------
+  // Result ports, straight from the head entry
+  // ----------------------------------------------------------------------
+
+  assign upd_valid  = present && !collect_forward;
+  assign upd_index  = entry_index[entry_read][lane];
+  assign upd_color  = collect_color[lane];
+
+  assign fwd_valid  = present && collect_forward;
+  assign fwd_coords = collect_coords[lane];
+  assign fwd_index  = 9'(collect_base + 11'(lane));
+  assign fwd_count  = (tile_originals > 12'd3) ? 2'd3 : tile_originals[1:0];
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      fwd_dist[22*k +: 22]  = {5'd0, entry_far[entry_read][lane][k], entry_distance[entry_read][lane][k]};
+      fwd_color[24*k +: 24] = entry_color[entry_read][lane][k];
     end
   end
-
-  assign upd_valid = out_valid && !out_forward;
-  assign fwd_valid = out_valid && out_forward;
-
-  always_ff @(posedge clk) begin
-    if (take) begin
-      out_forward <= collect_forward;
-      upd_index   <= result_key[read_pointer][lane][0][8:0];
-      upd_color   <= collect_color[lane];
-      fwd_coords  <= collect_coords[lane];
-      fwd_index   <= 9'(collect_base + 11'(lane));
-      for (int k = 0; k < 3; k++) begin
-        fwd_dist[22*k +: 22]  <= result_key[read_pointer][lane][k][32:11];
-        fwd_color[24*k +: 24] <= result_color[read_pointer][lane][k];
-      end
-    end
-  end
-
-  assign fwd_count = (tile_originals > 12'd3) ? 2'd3 : tile_originals[1:0];
 
 endmodule

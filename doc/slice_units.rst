@@ -5,7 +5,8 @@ duboisia-arc accumulator and blend units
 Two units of arc_slice turn the search results into result words. acc_update keeps the
 backward accumulators of a tile, and blend_out computes each reconstructed point's color
 from its forward neighbours and its accumulator entry and sends the point result words and
-the tile status word. Both run on the slice's gated clock. Their ports are fixed here so
+the tile status word. Both run on the slice's gated clock. Section 3 describes how
+result_collect keeps the lane results that feed both units, and section 4 the load FIFO. Their ports are fixed here so
 that arc_slice can instantiate them, and a port is added or a field widened only by changing
 this document first.
 
@@ -116,7 +117,7 @@ fwd_ready           out    1      the result is taken when fwd_valid and fwd_rea
 fwd_coords          in     30     the reconstructed point's x, y and z, as in a point word
 fwd_index           in     9      the reconstructed point's index
 fwd_count           in     2      K = min(3, O)
-fwd_dist            in     66     {d_3, d_2, d_1}, 22 bits each, d_1 the smallest
+fwd_dist            in     66     {d_3, d_2, d_1}, 22 bits each, d_1 the smallest (note 1)
 fwd_color           in     72     {c_3, c_2, c_1}, 24 bits each, [7:0] r, [15:8] g, [23:16] b
 acc_rd_valid        out    1      read of the accumulator entry, to acc_update
 acc_rd_index        out    9      index of that entry
@@ -134,21 +135,27 @@ out_data            out    64     result word
 out_ready           in     1      the word is taken when out_valid and out_ready are high
 ==================  =====  =====  ==============================================================
 
+Note 1: a distance below 65,536 is given exactly. A larger one may be given as any value of
+65,536 or more, because it only makes the neighbour's weight zero.
+
 2.3 Operation
 -------------
 
 blend_out is a pipeline in which every stage holds a result for two cycles. fwd_ready is
 high in every second cycle while the output is not blocked, so the unit takes one forward
-result every two cycles. The forward result ports reach the first weight stage through the
-weight decode alone, so arc_slice drives them from registers. Neighbours with index k of K or more are ignored, whatever their
-distance and color.
+result every two cycles. The forward result ports come from the collector's head entry
+through its read selects and reach the first weight stage through the weight decode alone.
+Neighbours with index k of K or more are ignored, whatever their distance and color.
 
 The divisions are restoring divisions of two quotient bits a cycle, so each stage of a
 divider makes four. Each weight takes 16 steps, after d = 0 (weight 65536) and d of 65536 or
-more (weight 0) are decoded apart. The forward color takes 8 steps, because its quotient is
-below 256. The blend takes 12 steps and its quotient is then limited to 255. With the accumulator values that acc_update can hold,
-the blend's quotient never exceeds 256. blend_out relies on this and expects every sum to be
-at most 255 times the count unless the count is 1023.
+more (weight 0) are decoded apart. The first four steps come from a table of 16 / (d + 1) at
+the input, and three divider stages make the other twelve. The forward color takes 8 steps,
+because its quotient is below 256. The blend takes 12 steps and its quotient is then limited
+to 255. With the accumulator values that acc_update can hold, the blend's quotient never
+exceeds 256. blend_out relies on this and expects every sum to be at most 255 times the count
+unless the count is 1023, and every sum to be zero when the count is zero. When D = 0 the
+blend divides F_c by one, which gives F_c.
 
 The accumulator entry is read as the result enters the last stage of the forward color
 division, and the data are held in a two-entry buffer until the blend needs them two stages
@@ -159,12 +166,44 @@ result before upd_idle is high for the tile.
 2.4 Output and stalls
 ---------------------
 
-Finished words enter a two-entry output buffer that drives out_valid, out_last and out_data.
-When the buffer is full the whole pipeline holds, and it moves again in the cycle after a
-word leaves, so no word is lost or sent twice. A result taken in cycle t is offered on
-out_valid from cycle t+33 when the output is not blocked.
+The last stage offers its word on out_valid in the cycle that would move it out, and the
+pipeline moves only while out_ready is high, so no word is lost or sent twice. out_ready
+comes from the result port's two-word buffer. A result taken in cycle t is offered on
+out_valid from cycle t+30 when the output is not blocked.
 
-status_ready is high only when rst_n is high, no result is left in the pipeline and the
-output buffer has room, so the status word always follows the tile's last point result word. weight_mode,
+status_valid and status_ready pass the status word straight to out_data, with out_last,
+once no result is left in the pipeline, so it always follows the tile's last point result
+word. status_ready is high only when rst_n and out_ready are high and no result is left. weight_mode,
 forward_weight and backward_weight must hold from the tile's first forward result until its
 status word is taken.
+
+3 Result collection
+===================
+
+result_collect keeps the lane results of the batches in flight in batch order and hands
+them to acc_update and blend_out (the slice micro-architecture, section 6). Up to eight
+batches are in flight, but the collector keeps the results of only two. Each of the two
+entries holds, for every lane, the nearest point's index and the three neighbours' colors
+and distances. A distance is kept as a far flag (65,536 or more, or a masked slot) and its
+low 16 bits, which is all that the bound test and the weights use.
+
+A batch whose results arrive while both entries are taken is marked lost. When it reaches
+the head it runs again at its own level, through the same rewind and retry ports as a batch
+that failed its bound, which run again one level wider. The results are therefore the same
+as with an entry for every batch, and only the time differs. More than two results wait
+only in short bursts of small batches.
+
+The bound test of the head batch takes four registered steps: the margin of each axis, the
+least margin of each query, its square and the compare. The block reaches at most one cell
+beyond the query's own on each side, so a margin is below 2^(cell_shift+1), at most 255, and
+its square at most 65,536. The result ports are driven from the head entry and the batch
+queue through read selects, without an output register.
+
+4 Load FIFO
+===========
+
+load_fifo holds eight load words between the load port register and cand_store, as the load
+handshake needs (the slice micro-architecture, section 7). It keeps bits [59:0] and
+[117:64] of a word, which hold the header and both points' fields. The reserved bits of a
+point word are read as zero. Words move one place towards the head on each read, so the read
+data come straight from a register.

@@ -36,18 +36,18 @@ module blend_out (
   localparam logic [1:0] WEIGHT_QUOTIENT = 2'd3;
 
   // Stage numbers in the valid chain
-  localparam int WEIGHT_STAGES   = 4;
-  localparam int WEIGHTS         = 4;
-  localparam int PRODUCTS        = 5;
-  localparam int SUMS            = 6;
-  localparam int COLOR_FIRST     = 7;
+  localparam int WEIGHT_STAGES   = 3;
+  localparam int WEIGHTS         = 3;
+  localparam int PRODUCTS        = 4;
+  localparam int SUMS            = 5;
+  localparam int COLOR_FIRST     = 6;
   localparam int COLOR_STAGES    = 2;
-  localparam int FORWARD         = 9;
-  localparam int BLEND_PRODUCTS  = 10;
-  localparam int BLEND_SUMS      = 11;
-  localparam int BLEND_FIRST     = 12;
+  localparam int FORWARD         = 8;
+  localparam int BLEND_PRODUCTS  = 9;
+  localparam int BLEND_SUMS      = 10;
+  localparam int BLEND_FIRST     = 11;
   localparam int BLEND_STAGES    = 3;
-  localparam int RESULT          = 15;
+  localparam int RESULT          = 14;
   localparam int LAST_STAGE      = RESULT;
 
   // ----------------------------------------------------------------------
@@ -58,10 +58,11 @@ module blend_out (
   logic                  phase;
   logic                  step;
   logic [LAST_STAGE:0]   valid;
-  logic                  output_full;
 
-  // Every stage holds a result for two cycles and moves on the second one
-  assign advance = !output_full;
+  // Every stage holds a result for two cycles and moves on the second one. The last stage
+  // hands its word straight to the result buffer, so the whole pipeline holds while that
+  // buffer is full.
+  assign advance = out_ready;
   assign step    = advance && phase;
 
   always_ff @(posedge clk) begin
@@ -120,6 +121,31 @@ module blend_out (
   logic [WEIGHT_STAGES-1:0][WEIGHT_SIDE-1:0]  weight_side;
   logic [WEIGHT_SIDE-1:0]                     weight_side_out;
   logic [2:0][15:0]                           weight_quotient;
+  logic [2:0][15:0]                           head_remainder;
+  logic [2:0][3:0]                            head_bits;
+
+  // First four steps of each weight, 16 / (d + 1) and its remainder, for d from 1 to 15
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      logic [15:0] distance;
+      distance          = fwd_dist[22*k +: 16];
+      head_remainder[k] = 16'd16;
+      head_bits[k]      = 4'd0;
+      if (distance[15:4] == 12'd0) begin
+        case (distance[3:0])
+          4'd1:    {head_bits[k], head_remainder[k]} = {4'd8, 16'd0};
+          4'd2:    {head_bits[k], head_remainder[k]} = {4'd5, 16'd1};
+          4'd3:    {head_bits[k], head_remainder[k]} = {4'd4, 16'd0};
+          4'd4:    {head_bits[k], head_remainder[k]} = {4'd3, 16'd1};
+          4'd5:    {head_bits[k], head_remainder[k]} = {4'd2, 16'd4};
+          4'd6:    {head_bits[k], head_remainder[k]} = {4'd2, 16'd2};
+          4'd7:    {head_bits[k], head_remainder[k]} = {4'd2, 16'd0};
+          4'd0:    {head_bits[k], head_remainder[k]} = {4'd0, 16'd16};
+          default: {head_bits[k], head_remainder[k]} = {4'd1, 16'd15 - 16'(distance[3:0])};
+        endcase
+      end
+    end
+  end
 
   assign weight_side_in = {fwd_coords, fwd_index, (fwd_count != 2'd0), fwd_color, weight_select,
                            fwd_dist[59:44], fwd_dist[37:22], fwd_dist[15:0]};
@@ -144,13 +170,17 @@ module blend_out (
       assign distance[s] = weight_side[s][16*k +: 16];
     end
 
-    reciprocal_pipe u_divider (
-      .clk         (clk),
-      .advance     (advance),
-      .phase       (phase),
-      .stage_valid ({valid[WEIGHT_STAGES-1:0], fwd_valid}),
-      .distance    (distance),
-      .quotient    (weight_quotient[k])
+    reciprocal_pipe #(
+      .STAGES (WEIGHT_STAGES)
+    ) u_divider (
+      .clk            (clk),
+      .advance        (advance),
+      .phase          (phase),
+      .stage_valid    ({valid[WEIGHT_STAGES-1:0], fwd_valid}),
+      .distance       (distance),
+      .load_remainder (head_remainder[k]),
+      .load_bits      (head_bits[k]),
+      .quotient       (weight_quotient[k])
     );
   end
 
@@ -336,21 +366,26 @@ module blend_out (
   // ----------------------------------------------------------------------
 
   logic [7:0]       forward_share;
+  logic             no_share;
   logic [29:0]      blend_products_coords;
-  logic [2:0][7:0]  blend_products_forward;
   logic [17:0]      blend_divisor;
   logic [2:0][15:0] forward_product;
   logic [2:0][25:0] backward_product;
 
   assign forward_share = forward_has_neighbours ? forward_weight : 8'd0;
 
+  // With D = 0 the result is the forward color, which a division by one of F gives. A count
+  // of zero always comes with zero sums, so the backward products are then zero too.
+  assign no_share = (forward_share == 8'd0) && ((backward_weight == 8'd0) || (acc_count == 10'd0));
+
   always_ff @(posedge clk) begin
     if (step && valid[BLEND_PRODUCTS-1]) begin
-      blend_products_coords  <= forward_coords;
-      blend_products_forward <= forward_color;
-      blend_divisor          <= {10'd0, backward_weight} * {8'd0, acc_count} + {10'd0, forward_share};
+      blend_products_coords <= forward_coords;
+      blend_divisor         <= no_share ? 18'd1
+                               : {10'd0, backward_weight} * {8'd0, acc_count} + {10'd0, forward_share};
       for (int c = 0; c < 3; c++) begin
-        forward_product[c]  <= {8'd0, forward_share} * {8'd0, forward_color[c]};
+        forward_product[c]  <= no_share ? {8'd0, forward_color[c]}
+                               : {8'd0, forward_share} * {8'd0, forward_color[c]};
         backward_product[c] <= {18'd0, backward_weight} * {8'd0, acc_sum[c]};
       end
     end
@@ -360,17 +395,15 @@ module blend_out (
   // Blend sums
   // ----------------------------------------------------------------------
 
-  localparam int BLEND_SIDE = 30 + 24 + 18;
+  localparam int BLEND_SIDE = 30 + 18;
 
   logic [29:0]      blend_sums_coords;
-  logic [2:0][7:0]  blend_sums_forward;
   logic [17:0]      blend_sums_divisor;
   logic [2:0][25:0] blend_dividend;
 
   always_ff @(posedge clk) begin
     if (step && valid[BLEND_SUMS-1]) begin
       blend_sums_coords  <= blend_products_coords;
-      blend_sums_forward <= blend_products_forward;
       blend_sums_divisor <= blend_divisor;
       for (int c = 0; c < 3; c++) begin
         blend_dividend[c] <= {10'd0, forward_product[c]} + backward_product[c]
@@ -395,7 +428,7 @@ module blend_out (
     .clk         (clk),
     .step        (step),
     .stage_valid (valid[BLEND_FIRST+BLEND_STAGES-2:BLEND_SUMS]),
-    .data_in     ({blend_sums_coords, blend_sums_forward, blend_sums_divisor}),
+    .data_in     ({blend_sums_coords, blend_sums_divisor}),
     .taps        (blend_side)
   );
 
@@ -427,71 +460,30 @@ module blend_out (
   // Result word
   // ----------------------------------------------------------------------
 
-  logic            result_no_share;
   logic [2:0][7:0] result_color;
   logic [29:0]     result_coords;
-  logic [63:0]     result_word;
-
-  assign result_no_share = (blend_side_out[17:0] == 18'd0);
+  logic            busy;
 
   always_ff @(posedge clk) begin
     if (step && valid[RESULT-1]) begin
       for (int c = 0; c < 3; c++) begin
-        if (result_no_share) begin
-          result_color[c] <= blend_side_out[18 + 8*c +: 8];
-        end else if (blend_quotient[c][11:8] != 4'd0) begin
+        if (blend_quotient[c][11:8] != 4'd0) begin
           result_color[c] <= 8'd255;
         end else begin
           result_color[c] <= blend_quotient[c][7:0];
         end
       end
-      result_coords <= blend_side_out[BLEND_SIDE-1:42];
+      result_coords <= blend_side_out[BLEND_SIDE-1:18];
     end
   end
 
-  assign result_word = {10'd0, result_color[2], result_color[1], result_color[0], result_coords};
-
-  // ----------------------------------------------------------------------
-  // Output buffer
-  // ----------------------------------------------------------------------
-
-  logic [1:0][64:0] output_entry;
-  logic             output_write_pointer;
-  logic             output_read_pointer;
-  logic [1:0]       output_count;
-  logic             output_push;
-  logic             output_pop;
-  logic             busy;
-
+  // A word leaves in the cycle that moves it out of the last stage, and the status word
+  // only once no result is left in the pipeline
   assign busy         = (valid != '0);
-  assign status_ready = rst_n && !busy && !output_full;
-  assign output_push  = (step && valid[RESULT]) || (status_valid && status_ready);
-  assign output_pop   = out_valid && out_ready;
-  assign output_full  = (output_count == 2'd2);
-
-  always_ff @(posedge clk) begin
-    if (output_push) begin
-      output_entry[output_write_pointer] <= busy ? {1'b0, result_word} : {1'b1, status_word};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      output_write_pointer <= 1'b0;
-      output_read_pointer  <= 1'b0;
-      output_count         <= 2'd0;
-    end else begin
-      if (output_push) begin
-        output_write_pointer <= !output_write_pointer;
-      end
-      if (output_pop) begin
-        output_read_pointer <= !output_read_pointer;
-      end
-      output_count <= output_count + {1'b0, output_push} - {1'b0, output_pop};
-    end
-  end
-
-  assign out_valid = (output_count != 2'd0);
-  assign {out_last, out_data} = output_entry[output_read_pointer];
+  assign status_ready = rst_n && !busy && out_ready;
+  assign out_valid    = (phase && valid[RESULT]) || (rst_n && !busy && status_valid);
+  assign out_last     = !busy;
+  assign out_data     = busy ? {10'd0, result_color[2], result_color[1], result_color[0], result_coords}
+                             : status_word;
 
 endmodule

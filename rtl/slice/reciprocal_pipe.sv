@@ -1,26 +1,31 @@
 // ----------------------------------------------------------------------
 // reciprocal_pipe.sv     Inverse-distance weight 65536 / (d + 1)
 // ----------------------------------------------------------------------
-module reciprocal_pipe (
-  input  logic              clk,
-  input  logic              advance,
-  input  logic              phase,
-  input  logic [4:0]        stage_valid,
-  input  logic [3:0][15:0]  distance,
-  output logic [15:0]       quotient
+module reciprocal_pipe #(
+  parameter int STAGES = 3
+) (
+  input  logic                        clk,
+  input  logic                        advance,
+  input  logic                        phase,
+  input  logic [STAGES:0]             stage_valid,
+  input  logic [STAGES-1:0][15:0]     distance,
+  input  logic [15:0]                 load_remainder,
+  input  logic [3:0]                  load_bits,
+  output logic [4*STAGES+3:0]         quotient
 );
 
-  // The dividend is 1 followed by 16 zero bits and the divisor is distance + 1, so for
-  // every distance from 1 to 65535 the remainder fits 16 bits and the quotient 16 bits.
-  // Registers hold only the quotient bits found so far.
-  logic [3:0][15:0] remainder;
-  logic [3:0][15:0] next_remainder;
-  logic [3:0][1:0]  step_bits;
-  logic [3:0][1:0]  held_bits;
+  // The dividend is 1 followed by 16 zero bits and the divisor is distance + 1. The first
+  // four quotient bits and their remainder come with the load, so for every distance from 1
+  // to 65535 the remainder fits 16 bits. Registers hold only the quotient bits found so far.
+  logic [STAGES-1:0][15:0] remainder;
+  logic [STAGES-1:0][15:0] next_remainder;
+  logic [STAGES-1:0][1:0]  step_bits;
+  logic [STAGES-1:0][1:0]  held_bits;
 
-  for (genvar s = 0; s < 4; s++) begin : g_stage
-    logic [15:0]      middle_remainder;
-    logic [4*s+3:0]   leaving_bits;
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    logic [15:0]    middle_remainder;
+    logic [4*s+3:0] entry_bits;
+    logic [4*s+7:0] leaving_bits;
 
     restoring_step #(
       .WIDTH  (16),
@@ -44,6 +49,8 @@ module reciprocal_pipe (
       .quotient_bit  (step_bits[s][0])
     );
 
+    assign leaving_bits = {entry_bits, held_bits[s], step_bits[s]};
+
     always_ff @(posedge clk) begin
       if (advance && !phase && stage_valid[s+1]) begin
         held_bits[s] <= step_bits[s];
@@ -51,20 +58,15 @@ module reciprocal_pipe (
     end
 
     if (s == 0) begin : g_first
-      assign leaving_bits = {held_bits[0], step_bits[0]};
-
       always_ff @(posedge clk) begin
         if (advance && phase && stage_valid[0]) begin
-          remainder[0] <= 16'd1;
+          remainder[0] <= load_remainder;
+          entry_bits   <= load_bits;
         end else if (advance && !phase && stage_valid[1]) begin
           remainder[0] <= next_remainder[0];
         end
       end
     end else begin : g_next
-      logic [4*s-1:0] entry_bits;
-
-      assign leaving_bits = {entry_bits, held_bits[s], step_bits[s]};
-
       always_ff @(posedge clk) begin
         if (advance && phase && stage_valid[s]) begin
           remainder[s] <= next_remainder[s-1];
@@ -76,6 +78,6 @@ module reciprocal_pipe (
     end
   end
 
-  assign quotient = g_stage[3].leaving_bits;
+  assign quotient = g_stage[STAGES-1].leaving_bits;
 
 endmodule

@@ -7,7 +7,7 @@ module blend_out_tb;
 
   localparam int  MAX_POINTS = 4096;
   localparam int  MAX_TILES  = 256;
-  localparam int  LATENCY    = 33;
+  localparam int  LATENCY    = 30;
   localparam real PERIOD     = 0.689655;
 
   // ----------------------------------------------------------------------

@@ -28,7 +28,7 @@ foreach lef [concat [lrange $tech(cell_lefs) 0 1] $tech(macro_lefs)] {
     read_lef -library $lef
 }
 
-set_dont_use $tech(synthesis_dont_use)
+set_dont_use -quiet $tech(synthesis_dont_use)
 set_tie_cells -high [list $tech(tie_high) H] -low [list $tech(tie_low) L]
 
 # ----------------------------------------------------------------------
@@ -66,7 +66,7 @@ read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
 # Synthesis and results
 # ----------------------------------------------------------------------
 
-synthesize -effort medium -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 report_results                 > $out_dir/results.txt
 report_cell_usage              > $out_dir/cell_usage.txt

@@ -56,6 +56,29 @@ OUTPUT_LATENCY   = 3
 HASH_ROWS = (0x038DD4, 0x1335EC, 0x123E89, 0x37E84C,
              0x3A686B, 0x005644, 0x1FFC81, 0x348F01)
 
+# Micro-architecture options measured against each other; BUILT is the RTL
+BASELINE = {
+    "forward_first": LEVEL_RING,
+    "pack":          False,
+    "end_in_group":  False,
+    "end_with_cell": False,
+    "signature":     0,
+    "issue_steps":   ISSUE_STEPS,
+    "overlap_load":  False,
+    "check_steps":   CHECK_STEPS,
+}
+
+BUILT = {
+    "forward_first": LEVEL_RING,   # first level of a forward batch
+    "pack":          "backward",   # small ranges share one group: False, "backward" or True
+    "end_in_group":  True,         # the last group closes the batch, no empty group
+    "end_with_cell": False,        # a bank passes its end marker with its last lookup
+    "signature":     1,            # tag bits a slot keeps in flops, so lookups skip slots
+    "issue_steps":   ISSUE_STEPS,  # issue cycles a batch beyond its groups
+    "overlap_load":  False,        # backward search starts behind the original load
+    "check_steps":   CHECK_STEPS,  # collector cycles a batch beyond its results
+}
+
 
 # ----------------------------------------------------------------------
 # Bucket table
@@ -77,8 +100,10 @@ class BucketTable:
     """Cells in four banks of 256 slots, each cell within sixteen slots of
     its home, taken slots marked in flops."""
 
-    def __init__(self):
+    def __init__(self, signature=0):
         self.taken = np.zeros((BANKS, BANK_ENTRIES), dtype=bool)
+        self.marks = np.zeros((BANKS, BANK_ENTRIES), dtype=np.int64)
+        self.signature = signature
         self.entries = {}
         self.failed = False
         self.build_cycles = np.zeros(BANKS, dtype=np.int64)
@@ -89,30 +114,50 @@ class BucketTable:
             run += 1
         return run
 
+    def mark(self, cell):
+        return cell_signature(cell) & ((1 << self.signature) - 1)
+
     def insert(self, cell, kind, start, count):
         """A reconstructed run takes a free slot; an original run joins its
         cell's entry or takes a free slot."""
         bank, home = cell_hash(cell)
         run = self.run_length(bank, home)
         entry = self.entries.get(cell)
+        # A slot that is taken holds the next entry back one cycle
         if kind == 0:
-            self.build_cycles[bank] += 1
+            self.build_cycles[bank] += 2
         else:
-            self.build_cycles[bank] += run + 2
+            self.build_cycles[bank] += self.probes(bank, home, cell) + 2 + int(entry is None)
         if entry is None:
             if run == NEIGHBOURHOOD:
                 self.failed = True
                 return
             self.taken[bank, (home + run) % BANK_ENTRIES] = True
+            self.marks[bank, (home + run) % BANK_ENTRIES] = self.mark(cell)
             entry = [(0, 0), (0, 0)]
             self.entries[cell] = entry
         entry[kind] = (start, count)
 
+    def probes(self, bank, home, cell):
+        """Slots that a lookup reads: every taken slot of the run from the
+        home slot, or only those whose signature matches the cell's."""
+        run = self.run_length(bank, home)
+        if not self.signature:
+            return run
+        slots = [(home + k) % BANK_ENTRIES for k in range(run)]
+        return sum(1 for slot in slots if self.marks[bank, slot] == self.mark(cell))
+
     def lookup_cycles(self, cell):
-        """A lookup reads every taken slot of the run from the home slot,
-        and takes one cycle when there is none."""
+        """A lookup takes one cycle a slot read, and one cycle when it reads
+        none."""
         bank, home = cell_hash(cell)
-        return bank, max(1, self.run_length(bank, home))
+        return bank, max(1, self.probes(bank, home, cell))
+
+
+def cell_signature(cell):
+    """Two tag bits that cells sharing a neighbourhood seldom share."""
+    cx, cy, cz = cell
+    return ((cx ^ (cy >> 1) ^ (cz >> 2)) & 1) | (((cy ^ (cz >> 1) ^ (cx >> 2)) & 1) << 1)
 
 
 def cell_runs(points, shift):
@@ -185,7 +230,7 @@ class SearchPhase:
     """Batches of one search: queries against one candidate list."""
 
     def __init__(self, kind, queries, candidates, table, shift, lanes,
-                 neighbours, first_level):
+                 neighbours, first_level, options):
         self.kind = kind
         self.forward = kind == 1
         self.queries = queries
@@ -194,6 +239,7 @@ class SearchPhase:
         self.shift = shift
         self.lanes = lanes
         self.neighbours = neighbours
+        self.options = options
         self.first_level = LEVEL_SCAN if table.failed else first_level
         self.batches = 0
         self.widened = 0
@@ -214,12 +260,56 @@ class SearchPhase:
             groups += 1
         return groups
 
+    def small(self, start, count):
+        """A range that one group can carry beside others."""
+        if count > CANDIDATES:
+            return False
+        if self.forward:
+            return True
+        return start // RECON_WORD == (start + count - 1) // RECON_WORD
+
+    def words(self, start, count):
+        """Store words of a small range: the reconstructed word, or the
+        original words by bank."""
+        if not self.forward:
+            return {0: start // RECON_WORD}
+        return {word % BANKS: word // BANKS
+                for word in range(start // 2, (start + count - 1) // 2 + 1)}
+
+    def packed_groups(self, queues):
+        """Groups of the range merge when small ranges at the heads of the
+        bank queues share a group whose store words do not clash."""
+        groups = 0
+        while any(queues):
+            leader = next(b for b in range(BANKS) if queues[b])
+            start, count = queues[leader].pop(0)
+            if not self.small(start, count):
+                groups += self.stream_groups(start, count)
+                continue
+            total = count
+            words = self.words(start, count)
+            for bank in range(leader + 1, BANKS):
+                if not queues[bank]:
+                    continue
+                start, count = queues[bank][0]
+                if not self.small(start, count) or total + count > CANDIDATES:
+                    continue
+                more = self.words(start, count)
+                if any(words.get(b, a) != a for b, a in more.items()):
+                    continue
+                words.update(more)
+                total += count
+                queues[bank].pop(0)
+            groups += 1
+        return groups
+
     def batch_cost(self, queries, level):
         """Cycles of one batch at one level and whether every result is exact."""
         count = len(queries)
+        serial = (self.options["check_steps"]
+                  + count * (BLEND_INTERVAL if self.forward else 1))
         if level == LEVEL_SCAN:
             stream = self.stream_groups(0, len(self.candidates)) + 1
-            serial = CHECK_STEPS + count * (BLEND_INTERVAL if self.forward else 1)
             return max(stream, serial, 2), True
 
         blocks = [query_block(q, self.shift, level) for q in queries]
@@ -248,8 +338,9 @@ class SearchPhase:
                             if not any(inside(cell, b) for b in blocks[:lane]):
                                 cells.append(cell)
 
-        reads = np.ones(BANKS, dtype=np.int64)
-        stream = 1
+        end_reads = 0 if self.options["end_with_cell"] else 1
+        reads = np.full(BANKS, end_reads, dtype=np.int64)
+        queues = [[] for _ in range(BANKS)]
         found = []
         for cell in cells:
             bank, cycles = self.table.lookup_cycles(cell)
@@ -257,8 +348,16 @@ class SearchPhase:
             entry = self.table.entries.get(cell)
             if entry is not None and entry[self.kind][1]:
                 start, number = entry[self.kind]
-                stream += self.stream_groups(start, number)
+                queues[bank].append((start, number))
                 found.extend(range(start, start + number))
+
+        if self.options["pack"] == "backward" and self.forward:
+            groups = sum(self.stream_groups(*r) for queue in queues for r in queue)
+        elif self.options["pack"]:
+            groups = self.packed_groups(queues)
+        else:
+            groups = sum(self.stream_groups(*r) for queue in queues for r in queue)
+        stream = max(1, groups) if self.options["end_in_group"] else groups + 1
 
         exact = True
         for query, block in zip(queries, blocks):
@@ -274,8 +373,8 @@ class SearchPhase:
                 exact = False
                 break
 
-        serial = CHECK_STEPS + count * (BLEND_INTERVAL if self.forward else 1)
-        return max(issue + ISSUE_STEPS, int(reads.max()), stream, serial), exact
+        return max(issue + self.options["issue_steps"], int(reads.max()), stream,
+                   serial), exact
 
     def run(self):
         first = 0
@@ -299,16 +398,38 @@ class SearchPhase:
         return self.cycles + SEARCH_LATENCY
 
 
+# Options against the second attempt's slice, one at a time and together
+STUDY = (
+    ("second attempt",                  {}),
+    ("forward from the block level",    {"forward_first": LEVEL_BLOCK}),
+    ("backward behind the load",        {"overlap_load": True}),
+    ("one issue step",                  {"issue_steps": 1}),
+    ("end marker in the last group",    {"end_in_group": True}),
+    ("end marker with the last lookup", {"end_with_cell": True}),
+    ("packed reconstructed ranges",     {"pack": "backward"}),
+    ("packed ranges, both searches",    {"pack": True}),
+    ("one signature bit",               {"signature": 1}),
+    ("two signature bits",              {"signature": 2}),
+    ("built",                           BUILT),
+    ("built, collector without steps",  dict(BUILT, check_steps=0)),
+    ("built, all of the above",         dict(BUILT, check_steps=0, end_with_cell=True,
+                                             pack=True, overlap_load=True, issue_steps=1)),
+)
+
+
 # ----------------------------------------------------------------------
 # Tile
 # ----------------------------------------------------------------------
-def tile_cycles(reconstructed, originals, shift, lanes):
+def tile_cycles(reconstructed, originals, shift, lanes, options=None):
     """Cycles of each phase of one tile and the search figures."""
+    options = BUILT if options is None else options
     recon_count = len(reconstructed)
     orig_count = len(originals)
-    table = BucketTable()
+    table = BucketTable(options["signature"])
     for kind, points, limit in ((0, reconstructed, RECON_COUNT_MAX),
                                 (1, originals, ORIG_COUNT_MAX)):
+        if kind == 1:
+            recon_build = table.build_cycles.copy()
         for cell, start, count in cell_runs(points, shift):
             if count > limit:
                 table.failed = True
@@ -317,16 +438,24 @@ def tile_cycles(reconstructed, originals, shift, lanes):
         table.failed = True
 
     result = {"cells": len(table.entries), "failed": table.failed}
-    load_words = (1 + (recon_count + 1) // 2 + (orig_count + 1) // 2
-                  + int(recon_count > 0) + int(orig_count > 0))
-    result["load"] = max(load_words, int(table.build_cycles.max()))
+    recon_words = 1 + (recon_count + 1) // 2 + int(recon_count > 0)
+    orig_words = (orig_count + 1) // 2 + int(orig_count > 0)
+    result["load"] = max(recon_words + orig_words, int(table.build_cycles.max()))
 
     backward = SearchPhase(0, originals, reconstructed, table, shift, lanes,
-                           1, LEVEL_BLOCK)
+                           1, LEVEL_BLOCK, options)
     result["backward"] = backward.run() if recon_count and orig_count else 0
 
+    # Behind the load, the original list's table build shares the banks
+    if options["overlap_load"] and result["backward"]:
+        orig_build = int((table.build_cycles - recon_build).max())
+        overlapped = max(recon_words, int(recon_build.max()))
+        result["backward"] = max(result["load"] - overlapped,
+                                 result["backward"] + orig_build)
+        result["load"] = overlapped
+
     forward = SearchPhase(1, reconstructed, originals, table, shift, lanes,
-                          min(3, orig_count), LEVEL_RING)
+                          min(3, orig_count), options["forward_first"], options)
     result["forward"] = forward.run() if recon_count else 0
     result["drain"] = BLEND_LATENCY + OUTPUT_LATENCY
     result["total"] = (result["load"] + result["backward"] + result["forward"]
@@ -350,12 +479,31 @@ def workloads():
         yield "plane %s, cell %d" % ("xyz"[axis], 1 << shift), recon, orig, shift
 
 
+def study(lanes):
+    tiles, shift, _ = workload.reference_workload()
+    print("%-34s %s" % ("option", " ".join("%8s" % ("lanes %d" % n) for n in lanes)))
+    for name, overrides in STUDY:
+        options = dict(BASELINE, **overrides)
+        totals = []
+        for number in lanes:
+            runs = [tile_cycles(r, o, shift, number, options)["total"] for r, o, _ in tiles]
+            totals.append(sum(runs) / len(runs))
+        print("%-34s %s" % (name, " ".join("%8.0f" % t for t in totals)))
+        sys.stdout.flush()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--lanes", type=int, nargs="*", default=[1, 2, 3, 4])
     parser.add_argument("--tiles", type=int, default=None,
                         help="only the first N workloads")
+    parser.add_argument("--study", action="store_true",
+                        help="mean totals of the reference tiles for each option")
     arguments = parser.parse_args()
+
+    if arguments.study:
+        study(arguments.lanes)
+        return
 
     columns = ("%-18s %5s %5s %5s %6s %6s %6s %6s %6s %6s %6s %6s"
                % ("workload", "lanes", "cells", "load", "bwd", "fwd", "total",

@@ -150,8 +150,12 @@ module arc_slice #(
 
   logic        range_valid;
   logic        range_end;
+  logic        range_last;
+  logic        range_packed;
   logic [10:0] range_start;
   logic [11:0] range_count;
+  logic [8:0]  range_index[4];
+  logic [3:0]  range_mask;
   logic [2:0]  range_slot;
   logic        range_forward;
   logic        range_ready;
@@ -163,7 +167,13 @@ module arc_slice #(
   logic [29:0] cast_coords[4];
   logic [10:0] cast_index [4];
   logic [23:0] cast_color [4];
-  logic [29:0] cast_query [4];
+  logic [29:0] cast_query [LANES];
+  logic        late_valid;
+  logic        late_first;
+  logic        late_last;
+  logic [3:0]  late_mask;
+  logic [10:0] late_index[4];
+  logic [23:0] late_color[4];
 
   logic        clear_busy;
   logic        upd_idle;
@@ -179,7 +189,9 @@ module arc_slice #(
   logic        status_valid;
   logic        status_ready;
 
-  cand_store u_store (
+  cand_store #(
+    .LANES (LANES)
+  ) u_store (
     .clk                  (slice_clk),
     .rst_n                (slice_rst_n),
     .load_valid           (load_valid),
@@ -225,8 +237,12 @@ module arc_slice #(
     .collect_forward      (collect_forward),
     .range_valid          (range_valid),
     .range_end            (range_end),
+    .range_last           (range_last),
+    .range_packed         (range_packed),
     .range_start          (range_start),
     .range_count          (range_count),
+    .range_index          (range_index),
+    .range_mask           (range_mask),
     .range_slot           (range_slot),
     .range_forward        (range_forward),
     .range_ready          (range_ready),
@@ -237,7 +253,13 @@ module arc_slice #(
     .cast_coords          (cast_coords),
     .cast_index           (cast_index),
     .cast_color           (cast_color),
-    .cast_query           (cast_query)
+    .cast_query           (cast_query),
+    .late_valid           (late_valid),
+    .late_first           (late_first),
+    .late_last            (late_last),
+    .late_mask            (late_mask),
+    .late_index           (late_index),
+    .late_color           (late_color)
   );
 
   bucket_sched #(
@@ -272,8 +294,12 @@ module arc_slice #(
     .issue_level        (issue_level),
     .range_valid        (range_valid),
     .range_end          (range_end),
+    .range_last         (range_last),
+    .range_packed       (range_packed),
     .range_start        (range_start),
     .range_count        (range_count),
+    .range_index        (range_index),
+    .range_mask         (range_mask),
     .range_slot         (range_slot),
     .range_forward      (range_forward),
     .range_ready        (range_ready),
@@ -306,12 +332,14 @@ module arc_slice #(
       .rst_n        (slice_rst_n),
       .in_valid     (cast_valid),
       .in_first     (cast_first),
-      .in_last      (cast_last),
-      .in_mask      (cast_mask),
       .in_query     (cast_query[i]),
       .in_coords    (cast_coords),
-      .in_index     (cast_index),
-      .in_color     (cast_color),
+      .late_valid   (late_valid),
+      .late_first   (late_first),
+      .late_last    (late_last),
+      .late_mask    (late_mask),
+      .late_index   (late_index),
+      .late_color   (late_color),
       .result_valid (lane_valid[i]),
       .result_key   (lane_key[i]),
       .result_color (lane_color[i])

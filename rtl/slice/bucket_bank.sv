@@ -21,6 +21,7 @@ module bucket_bank (
   output logic           range_end,
   output logic [10:0]    range_start,
   output logic [11:0]    range_count,
+  output logic           range_next_end,
   input  logic           range_pop,
 
   output logic           idle,
@@ -93,29 +94,57 @@ module bucket_bank (
     end
   end
 
+  // Head register, so that the window below starts from flops
   logic        head_valid;
   logic [2:0]  head_kind;
   logic [23:0] head_tag;
   logic [7:0]  head_home;
   logic [10:0] head_start;
   logic [11:0] head_count;
+  logic        head_take;
+  logic        head_fill;
 
-  assign head_valid = (queue_level != 4'd0);
-  assign head_kind  = queue_kind[queue_read];
-  assign head_tag   = queue_tag[queue_read];
-  assign head_home  = queue_home[queue_read];
-  assign head_start = queue_start[queue_read];
-  assign head_count = queue_count[queue_read];
+  assign head_fill = (queue_level != 4'd0) && (!head_valid || head_take);
+  assign queue_pop = head_fill;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      head_valid <= 1'b0;
+    end else if (head_fill) begin
+      head_valid <= 1'b1;
+    end else if (head_take) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_fill) begin
+      head_kind  <= queue_kind[queue_read];
+      head_tag   <= queue_tag[queue_read];
+      head_home  <= queue_home[queue_read];
+      head_start <= queue_start[queue_read];
+      head_count <= queue_count[queue_read];
+    end
+  end
 
   // ----------------------------------------------------------------------
-  // Taken slots
+  // Taken slots and their signatures
   // ----------------------------------------------------------------------
 
+  // A slot keeps one tag bit besides its taken flag, so that a lookup reads only the slots
+  // whose bit matches the cell's
   logic [255:0] taken;
-  logic [15:0]  window;
-  logic [4:0]   run_length;
+  logic [255:0] marks;
   logic         mark;
+  logic         mark_bit;
   logic [7:0]   write_address;
+  logic         head_bit;
+  logic [15:0]  window_taken;
+  logic [15:0]  window_marks;
+  logic [15:0]  window_free;
+  logic [15:0]  window_match;
+
+  assign head_bit = head_tag[0] ^ head_tag[9] ^ head_tag[18];
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -125,19 +154,26 @@ module bucket_bank (
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < NEIGHBOURHOOD; k++) begin
-      window[k] = taken[8'(head_home + 8'(k))];
+  always_ff @(posedge clk) begin
+    if (mark) begin
+      marks[write_address] <= mark_bit;
     end
   end
 
-  // Taken slots from the home slot up to the first free one
+  // Window of the head's neighbourhood. The head enters the engine only in a cycle without a
+  // mark, so the window never misses a slot that the engine is taking.
   always_comb begin
-    run_length = 5'(NEIGHBOURHOOD);
-    for (int k = NEIGHBOURHOOD - 1; k >= 0; k--) begin
-      if (!window[k]) begin
-        run_length = 5'(k);
-      end
+    for (int k = 0; k < NEIGHBOURHOOD; k++) begin
+      window_taken[k] = taken[8'(head_home + 8'(k))];
+      window_marks[k] = marks[8'(head_home + 8'(k))];
+    end
+  end
+
+  // Slots at and after the first free one, and the taken slots before it whose bit matches
+  always_comb begin
+    for (int k = 0; k < NEIGHBOURHOOD; k++) begin
+      window_free[k]  = ((~window_taken) & 16'((17'd1 << (k + 1)) - 17'd1)) != 16'd0;
+      window_match[k] = !window_free[k] && (window_marks[k] == head_bit);
     end
   end
 
@@ -145,23 +181,62 @@ module bucket_bank (
   // Engine
   // ----------------------------------------------------------------------
 
-  logic       range_room;
-  logic       engine_go;
-  logic       probing;
-  logic       probe_read;
-  logic       last_probe;
-  logic [3:0] probe;
-  logic       merge_wait;
-  logic       merge_write;
-  logic       insert_write;
-  logic       passing;
+  // The head moves into the engine's registers with its window, so that the engine's
+  // address comes from registers alone
+  logic        stage_valid;
+  logic [2:0]  stage_kind;
+  logic [23:0] stage_tag;
+  logic [7:0]  stage_home;
+  logic [10:0] stage_start;
+  logic [11:0] stage_count;
+  logic [15:0] stage_pending;
+  logic [15:0] stage_free;
+  logic        stage_bit;
+  logic        stage_load;
+  logic        stage_release;
 
-  assign engine_go    = head_valid && range_room && !merge_wait && !merge_write;
-  assign probing      = (head_kind == KIND_CELL) || (head_kind == KIND_MERGE);
-  assign probe_read   = engine_go && probing && (5'(probe) < run_length);
-  assign last_probe   = (5'(probe) + 5'd1 >= run_length);
-  assign insert_write = engine_go && (head_kind == KIND_INSERT) && (run_length != 5'(NEIGHBOURHOOD));
-  assign passing      = engine_go && ((head_kind == KIND_END) || (head_kind == KIND_RANGE));
+  logic        range_room;
+  logic        engine_go;
+  logic        probing;
+  logic        probe_read;
+  logic        last_probe;
+  logic [3:0]  probe;
+  logic [15:0] probe_rest;
+  logic [7:0]  free_slot;
+  logic        neighbourhood_full;
+  logic        merge_wait;
+  logic        merge_write;
+  logic        insert_write;
+  logic        passing;
+
+  assign engine_go    = stage_valid && range_room && !merge_wait && !merge_write;
+  assign probing      = (stage_kind == KIND_CELL) || (stage_kind == KIND_MERGE);
+  assign probe_read   = engine_go && probing && (stage_pending != 16'd0);
+  assign insert_write = engine_go && (stage_kind == KIND_INSERT) && !neighbourhood_full;
+  assign passing      = engine_go && ((stage_kind == KIND_END) || (stage_kind == KIND_RANGE));
+
+  // Lowest pending slot
+  always_comb begin
+    probe = '0;
+    for (int k = NEIGHBOURHOOD - 1; k >= 0; k--) begin
+      if (stage_pending[k]) begin
+        probe = 4'(k);
+      end
+    end
+    probe_rest = stage_pending & ~(16'd1 << probe);
+    last_probe = (probe_rest == 16'd0);
+  end
+
+  // First free slot after the run, none when the neighbourhood is full
+  always_comb begin
+    free_slot = '0;
+    for (int k = NEIGHBOURHOOD - 1; k >= 0; k--) begin
+      if (stage_free[k]) begin
+        free_slot = 8'(k);
+      end
+    end
+    neighbourhood_full = (stage_free == 16'd0);
+  end
 
   // A merge writes two cycles after its last read, once the compare has seen every slot
   always_ff @(posedge clk) begin
@@ -169,23 +244,40 @@ module bucket_bank (
       merge_wait  <= 1'b0;
       merge_write <= 1'b0;
     end else begin
-      merge_wait  <= engine_go && (head_kind == KIND_MERGE) && last_probe && (run_length != 5'd0);
-      merge_write <= merge_wait || (engine_go && (head_kind == KIND_MERGE) && (run_length == 5'd0));
+      merge_wait  <= probe_read && (stage_kind == KIND_MERGE) && last_probe;
+      merge_write <= merge_wait || (engine_go && (stage_kind == KIND_MERGE) && (stage_pending == 16'd0));
     end
   end
 
-  assign queue_pop = merge_write
-                     || (engine_go && (head_kind == KIND_CELL) && last_probe)
-                     || (engine_go && (head_kind == KIND_INSERT))
-                     || passing;
+  assign stage_release = merge_write
+                         || (engine_go && (stage_kind == KIND_CELL) && (last_probe || (stage_pending == 16'd0)))
+                         || (engine_go && (stage_kind == KIND_INSERT))
+                         || passing;
+  assign stage_load    = head_valid && (!stage_valid || stage_release) && !mark;
+  assign head_take     = stage_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      probe <= '0;
-    end else if (queue_pop || (probe_read && last_probe)) begin
-      probe <= '0;
+      stage_valid <= 1'b0;
+    end else if (stage_load) begin
+      stage_valid <= 1'b1;
+    end else if (stage_release) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_load) begin
+      stage_kind    <= head_kind;
+      stage_tag     <= head_tag;
+      stage_home    <= head_home;
+      stage_start   <= head_start;
+      stage_count   <= head_count;
+      stage_bit     <= head_bit;
+      stage_free    <= window_free;
+      stage_pending <= ((head_kind == KIND_CELL) || (head_kind == KIND_MERGE)) ? window_match : 16'd0;
     end else if (probe_read) begin
-      probe <= probe + 4'd1;
+      stage_pending <= probe_rest;
     end
   end
 
@@ -205,18 +297,19 @@ module bucket_bank (
   // Entry: [23:0] tag, [32:24] and [41:33] reconstructed start and count,
   // [52:42] and [63:53] original start and count
   always_comb begin
-    write_address = head_home + 8'(run_length);
-    bank_wdata    = {11'd0, 11'd0, head_count[8:0], head_start[8:0], head_tag};
+    write_address = stage_home + free_slot;
+    bank_wdata    = {11'd0, 11'd0, stage_count[8:0], stage_start[8:0], stage_tag};
     if (merge_write) begin
-      write_address = merge_found ? merge_slot : head_home + 8'(run_length);
-      bank_wdata    = {head_count[10:0], head_start, merge_found ? merge_recon : 18'd0, head_tag};
+      write_address = merge_found ? merge_slot : stage_home + free_slot;
+      bank_wdata    = {stage_count[10:0], stage_start, merge_found ? merge_recon : 18'd0, stage_tag};
     end
   end
 
-  assign mark         = insert_write || (merge_write && !merge_found && (run_length != 5'(NEIGHBOURHOOD)));
+  assign mark         = insert_write || (merge_write && !merge_found && !neighbourhood_full);
+  assign mark_bit     = stage_bit;
   assign bank_ce      = probe_read || insert_write || mark || (merge_write && merge_found);
   assign bank_we      = insert_write || merge_write;
-  assign bank_address = (probe_read) ? 8'(head_home + 8'(probe)) : write_address;
+  assign bank_address = probe_read ? 8'(stage_home + 8'(probe)) : write_address;
 
   sram_sp_256x64 u_table (
     .clk   (clk),
@@ -231,8 +324,8 @@ module bucket_bank (
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       full <= 1'b0;
-    end else if ((engine_go && (head_kind == KIND_INSERT) && (run_length == 5'(NEIGHBOURHOOD)))
-                 || (merge_write && !merge_found && (run_length == 5'(NEIGHBOURHOOD)))) begin
+    end else if ((engine_go && (stage_kind == KIND_INSERT) && neighbourhood_full)
+                 || (merge_write && !merge_found && neighbourhood_full)) begin
       full <= 1'b1;
     end
   end
@@ -262,12 +355,12 @@ module bucket_bank (
   end
 
   always_ff @(posedge clk) begin
-    compare_kind  <= head_kind;
+    compare_kind  <= stage_kind;
     compare_read  <= probe_read;
-    compare_slot  <= 8'(head_home + 8'(probe));
-    compare_tag   <= head_tag;
-    compare_start <= head_start;
-    compare_count <= head_count;
+    compare_slot  <= 8'(stage_home + 8'(probe));
+    compare_tag   <= stage_tag;
+    compare_start <= stage_start;
+    compare_count <= stage_count;
   end
 
   assign hit         = compare_read && (bank_rdata[23:0] == compare_tag);
@@ -277,7 +370,7 @@ module bucket_bank (
 
   // Slot and reconstructed fields of the cell that a merge found
   always_ff @(posedge clk) begin
-    if (engine_go && (head_kind == KIND_MERGE) && (probe == 4'd0)) begin
+    if (stage_load) begin
       merge_found <= 1'b0;
     end
     if (compare_valid && hit && (compare_kind == KIND_MERGE)) begin
@@ -326,6 +419,10 @@ module bucket_bank (
   assign range_end   = ranges_end[ranges_read];
   assign range_start = ranges_start[ranges_read];
   assign range_count = ranges_count[ranges_read];
-  assign idle        = !head_valid && !compare_valid && !range_valid && !merge_wait && !merge_write;
+
+  // The entry behind the head is an end marker, so the merge can close a batch with its last range
+  assign range_next_end = (ranges_level >= 3'd2) && ranges_end[2'(ranges_read + 2'd1)];
+  assign idle        = (queue_level == 4'd0) && !head_valid && !stage_valid && !compare_valid
+                       && !range_valid && !merge_wait && !merge_write;
 
 endmodule

@@ -43,8 +43,12 @@ module bucket_sched #(
   // Candidate ranges
   output logic           range_valid,
   output logic           range_end,
+  output logic           range_last,
+  output logic           range_packed,
   output logic [10:0]    range_start,
   output logic [11:0]    range_count,
+  output logic [8:0]     range_index[4],
+  output logic [3:0]     range_mask,
   output logic [2:0]     range_slot,
   output logic           range_forward,
   input  logic           range_ready,
@@ -413,12 +417,14 @@ module bucket_sched #(
   // Lookup issue: one 2x2x2 group of cells a cycle
   // ----------------------------------------------------------------------
 
-  // Blocks, then the box and its walk, then each group's cells are registered before the
-  // cells are hashed and pushed, so that no step of the issue takes more than one cycle
+  // Blocks, then the box, then its size against the blocks one by one, then each group's cells
+  // are registered before the cells are hashed and pushed, so that no step of the issue takes
+  // more than one cycle
   typedef enum logic [2:0] {
     ISSUE_IDLE,
     ISSUE_BLOCKS,
     ISSUE_PLAN,
+    ISSUE_SIZE,
     ISSUE_CELLS,
     ISSUE_DRAIN,
     ISSUE_END
@@ -481,8 +487,10 @@ module bucket_sched #(
           box_high[axis] = block_high_q[i][axis];
         end
       end
-      box_groups[axis] = 3'(((box_high[axis] - box_low[axis]) >> 1) + 8'd1);
-      if ((box_high[axis] - box_low[axis]) > 8'd7) begin
+    end
+    for (int axis = 0; axis < 3; axis++) begin
+      box_groups[axis] = 3'(((box_high_q[axis] - box_low_q[axis]) >> 1) + 8'd1);
+      if ((box_high_q[axis] - box_low_q[axis]) > 8'd7) begin
         box_groups[axis] = 3'd7;
       end
     end
@@ -502,6 +510,8 @@ module bucket_sched #(
     if (issue_state == ISSUE_PLAN) begin
       box_low_q  <= box_low;
       box_high_q <= box_high;
+    end
+    if (issue_state == ISSUE_SIZE) begin
       issue_box  <= box_cheaper;
     end
   end
@@ -532,13 +542,16 @@ module bucket_sched #(
             group_step[axis] <= '0;
           end
           if (slot_ready != 4'd0) begin
-            issue_state <= (issue_level == LEVEL_SCAN) ? ISSUE_END : ISSUE_BLOCKS;
+            issue_state <= ISSUE_BLOCKS;
           end
         end
         ISSUE_BLOCKS: begin
-          issue_state <= ISSUE_PLAN;
+          issue_state <= (issue_level == LEVEL_SCAN) ? ISSUE_END : ISSUE_PLAN;
         end
         ISSUE_PLAN: begin
+          issue_state <= ISSUE_SIZE;
+        end
+        ISSUE_SIZE: begin
           issue_state <= ISSUE_CELLS;
         end
         ISSUE_CELLS: begin
@@ -567,9 +580,14 @@ module bucket_sched #(
           issue_state <= ISSUE_END;
         end
         default: begin
+          // The next batch's blocks follow at once when its queries are in
           if (banks_room) begin
-            issue_state <= ISSUE_IDLE;
+            issue_state <= (slot_ready > 4'd1) ? ISSUE_BLOCKS : ISSUE_IDLE;
             issue_slot  <= issue_slot + 3'd1;
+            issue_lane  <= '0;
+            for (int axis = 0; axis < 3; axis++) begin
+              group_step[axis] <= '0;
+            end
           end
         end
       endcase
@@ -657,6 +675,7 @@ module bucket_sched #(
   logic        bank_range_end  [4];
   logic [10:0] bank_range_start[4];
   logic [11:0] bank_range_count[4];
+  logic        bank_range_next [4];
   logic        bank_range_pop  [4];
 
   // Two pushes a bank a cycle: build jobs, the cells of a group, or a scan range and the end marker
@@ -742,6 +761,7 @@ module bucket_sched #(
       .range_end      (bank_range_end[b]),
       .range_start    (bank_range_start[b]),
       .range_count    (bank_range_count[b]),
+      .range_next_end (bank_range_next[b]),
       .range_pop      (bank_range_pop[b]),
       .idle           (bank_idle[b]),
       .full           (bank_full[b])
@@ -753,39 +773,94 @@ module bucket_sched #(
                       && (run_valid == 2'b00) && !pending_valid;
 
   // ----------------------------------------------------------------------
-  // Range merge: every bank's ranges of a batch, then one end marker
+  // Range merge: every bank's ranges of a batch, then the batch's close
   // ----------------------------------------------------------------------
 
-  logic [3:0] bank_done;
-  logic       all_done;
-  logic       out_free;
-  logic [2:0] merge_slot;
-  logic       pick_valid;
-  logic [1:0] pick_bank;
+  // Small reconstructed ranges at the bank heads that lie in one store word share a group.
+  // A batch closes with its last range when every bank's end marker is in view, and the end
+  // markers still queued behind the taken ranges are dropped later.
+  logic [3:0]  bank_done;
+  logic [3:0]  bank_skip;
+  logic        active    [4];
+  logic        compact     [4];
+  logic [8:0]  range_tail[4];
+  logic        take      [4];
+  logic        bank_over [4];
+  logic        all_done;
+  logic        close_with;
+  logic        out_free;
+  logic [2:0]  merge_slot;
+  logic        pick_valid;
+  logic [1:0]  pick_bank;
+  logic        pick_compact;
+  logic [2:0]  pack_total;
+  logic [8:0]  pack_index[4];
+  logic [3:0]  pack_mask;
 
   assign out_free = !range_valid || range_ready;
 
   always_comb begin
-    all_done = 1'b1;
     for (int b = 0; b < 4; b++) begin
-      if (!bank_done[b] && !(bank_range_valid[b] && bank_range_end[b])) begin
-        all_done = 1'b0;
-      end
+      active[b]     = bank_range_valid[b] && !bank_range_end[b] && !bank_done[b] && !bank_skip[b];
+      range_tail[b] = 9'(bank_range_start[b]) + 9'(bank_range_count[b]) - 9'd1;
+      compact[b]      = !forward && (bank_range_count[b] <= 12'd4)
+                      && (bank_range_start[b][8:3] == range_tail[b][8:3]);
+      bank_over[b]  = bank_done[b] || (bank_range_valid[b] && bank_range_end[b] && !bank_skip[b]);
     end
+
+    all_done = bank_over[0] && bank_over[1] && bank_over[2] && bank_over[3];
+
     pick_valid = 1'b0;
     pick_bank  = '0;
     for (int b = 3; b >= 0; b--) begin
-      if (!bank_done[b] && bank_range_valid[b] && !bank_range_end[b]) begin
+      if (active[b]) begin
         pick_valid = 1'b1;
         pick_bank  = 2'(b);
       end
     end
+    pick_compact = compact[pick_bank];
+
+    // Ranges of later banks join the picked one while the group has room
+    pack_total = 3'(bank_range_count[pick_bank]);
+    pack_mask  = '0;
+    for (int k = 0; k < 4; k++) begin
+      pack_index[k] = 9'(bank_range_start[pick_bank]) + 9'(k);
+      if (3'(k) < pack_total) begin
+        pack_mask[k] = 1'b1;
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      take[b] = pick_valid && (pick_bank == 2'(b));
+    end
+    for (int b = 1; b < 4; b++) begin
+      if (pick_valid && pick_compact && (2'(b) > pick_bank) && active[b] && compact[b]
+          && (bank_range_start[b][8:3] == bank_range_start[pick_bank][8:3])
+          && (4'(pack_total) + 4'(bank_range_count[b]) <= 4'd4)) begin
+        take[b] = 1'b1;
+        for (int k = 0; k < 4; k++) begin
+          if ((3'(k) >= pack_total) && (4'(k) < 4'(pack_total) + 4'(bank_range_count[b]))) begin
+            pack_index[k] = 9'(bank_range_start[b]) + 9'(k) - 9'(pack_total);
+            pack_mask[k]  = 1'b1;
+          end
+        end
+        pack_total = pack_total + 3'(bank_range_count[b]);
+      end
+    end
+
+    // Every bank has either taken its last range of the batch or shown its end marker
+    close_with = pick_valid;
+    for (int b = 0; b < 4; b++) begin
+      if (take[b] ? !bank_range_next[b] : !bank_over[b]) begin
+        close_with = 1'b0;
+      end
+    end
+
     for (int b = 0; b < 4; b++) begin
       bank_range_pop[b] = 1'b0;
-      if (bank_range_valid[b] && bank_range_end[b] && !bank_done[b]) begin
+      if (bank_range_valid[b] && bank_range_end[b] && (bank_skip[b] || !bank_done[b])) begin
         bank_range_pop[b] = 1'b1;
       end
-      if (out_free && pick_valid && (pick_bank == 2'(b))) begin
+      if (out_free && take[b]) begin
         bank_range_pop[b] = 1'b1;
       end
     end
@@ -794,14 +869,21 @@ module bucket_sched #(
   always_ff @(posedge clk) begin
     if (!rst_n || tile_start) begin
       bank_done  <= '0;
+      bank_skip  <= '0;
       merge_slot <= '0;
-    end else if (out_free && all_done && !pick_valid) begin
+    end else if (out_free && ((all_done && !pick_valid) || close_with)) begin
       bank_done  <= '0;
       merge_slot <= merge_slot + 3'd1;
+      for (int b = 0; b < 4; b++) begin
+        bank_skip[b] <= take[b] || (bank_skip[b] && !(bank_range_valid[b] && bank_range_end[b]));
+      end
     end else begin
       for (int b = 0; b < 4; b++) begin
-        if (bank_range_valid[b] && bank_range_end[b] && !bank_done[b]) begin
+        if (bank_range_valid[b] && bank_range_end[b] && !bank_skip[b] && !bank_done[b]) begin
           bank_done[b] <= 1'b1;
+        end
+        if (bank_range_valid[b] && bank_range_end[b] && bank_skip[b]) begin
+          bank_skip[b] <= 1'b0;
         end
       end
     end
@@ -818,8 +900,12 @@ module bucket_sched #(
   always_ff @(posedge clk) begin
     if (out_free) begin
       range_end     <= !pick_valid;
+      range_last    <= close_with;
+      range_packed  <= pick_compact;
       range_start   <= bank_range_start[pick_bank];
       range_count   <= bank_range_count[pick_bank];
+      range_index   <= pack_index;
+      range_mask    <= pack_mask;
       range_slot    <= merge_slot;
       range_forward <= forward;
     end

@@ -1,7 +1,9 @@
 // ----------------------------------------------------------------------
 // cand_store.sv          Point stores, tile load and candidate broadcast
 // ----------------------------------------------------------------------
-module cand_store (
+module cand_store #(
+  parameter int LANES = 3
+) (
   input  logic           clk,
   input  logic           rst_n,
 
@@ -59,8 +61,12 @@ module cand_store (
   // Candidate ranges of each batch, closed by an end marker
   input  logic           range_valid,
   input  logic           range_end,
+  input  logic           range_last,
+  input  logic           range_packed,
   input  logic [10:0]    range_start,
   input  logic [11:0]    range_count,
+  input  logic [8:0]     range_index[4],
+  input  logic [3:0]     range_mask,
   input  logic [2:0]     range_slot,
   input  logic           range_forward,
   output logic           range_ready,
@@ -73,7 +79,15 @@ module cand_store (
   output logic [29:0]    cast_coords[4],
   output logic [10:0]    cast_index [4],
   output logic [23:0]    cast_color [4],
-  output logic [29:0]    cast_query [4]
+  output logic [29:0]    cast_query [LANES],
+
+  // Candidate flags, indexes and colors, three cycles behind the broadcast
+  output logic           late_valid,
+  output logic           late_first,
+  output logic           late_last,
+  output logic [3:0]     late_mask,
+  output logic [10:0]    late_index[4],
+  output logic [23:0]    late_color[4]
 );
 
   // ----------------------------------------------------------------------
@@ -235,24 +249,71 @@ module cand_store (
   assign list_first  = (beat_count == 10'd0);
   assign lower_index = {beat_count, 1'b0};
 
+  // The order check runs one cycle behind the load on registered codes
+  logic        check_valid;
+  logic        check_first;
+  logic        check_upper;
+  logic [29:0] check_lower;
+  logic [29:0] check_higher;
+  logic        lower_before;
+  logic        upper_before;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || header_pop) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= point_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (point_pop) begin
+      check_first  <= list_first;
+      check_upper  <= upper_valid;
+      check_lower  <= lower_code;
+      check_higher <= upper_code;
+    end
+  end
+
+  key_less #(
+    .WIDTH (30)
+  ) u_lower_order (
+    .a    (check_lower),
+    .b    (previous_code),
+    .less (lower_before)
+  );
+
+  key_less #(
+    .WIDTH (30)
+  ) u_upper_order (
+    .a    (check_higher),
+    .b    (check_lower),
+    .less (upper_before)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tile_unsorted <= 1'b0;
     end else if (header_pop) begin
       tile_unsorted <= 1'b0;
-    end else if (point_pop) begin
-      if (!list_first && (lower_code < previous_code)) begin
+    end else if (check_valid) begin
+      if (!check_first && lower_before) begin
         tile_unsorted <= 1'b1;
       end
-      if (upper_valid && (upper_code < lower_code)) begin
+      if (check_upper && upper_before) begin
         tile_unsorted <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (check_valid) begin
+      previous_code <= check_upper ? check_higher : check_lower;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (point_pop) begin
-      previous_code <= upper_valid ? upper_code : lower_code;
       previous_cell <= upper_valid ? upper_cell : lower_cell;
     end
   end
@@ -342,7 +403,7 @@ module cand_store (
 
   logic        group_valid;
   logic        group_forward;
-  logic [10:0] group_position;
+  logic [10:0] group_index[4];
   logic [3:0]  group_mask;
   logic        group_first;
   logic        group_last;
@@ -360,8 +421,9 @@ module cand_store (
     end
   end
 
+  // A packed group or an end marker takes one cycle
   assign stream_go   = range_valid;
-  assign stream_done = range_end || (12'(stream_step) == stream_left);
+  assign stream_done = range_end || range_packed || (12'(stream_step) == stream_left);
   assign range_ready = stream_go && stream_done;
 
   always_ff @(posedge clk) begin
@@ -370,7 +432,7 @@ module cand_store (
       stream_first_pending <= 1'b1;
     end else if (stream_go) begin
       stream_offset        <= stream_done ? 12'd0 : stream_offset + 12'(stream_step);
-      stream_first_pending <= range_end;
+      stream_first_pending <= range_end || (range_last && stream_done);
     end
   end
 
@@ -383,12 +445,20 @@ module cand_store (
   end
 
   always_ff @(posedge clk) begin
-    group_forward  <= range_forward;
-    group_position <= stream_position;
-    group_mask     <= range_end ? 4'd0 : 4'((5'd1 << stream_step) - 5'd1);
-    group_first    <= stream_first_pending;
-    group_last     <= range_end;
-    group_slot     <= range_slot;
+    group_forward <= range_forward;
+    group_first   <= stream_first_pending;
+    group_last    <= range_end || (range_last && stream_done);
+    group_slot    <= range_slot;
+    for (int k = 0; k < 4; k++) begin
+      group_index[k] <= range_packed ? 11'(range_index[k]) : stream_position + 11'(k);
+    end
+    if (range_end) begin
+      group_mask <= 4'd0;
+    end else if (range_packed) begin
+      group_mask <= range_mask;
+    end else begin
+      group_mask <= 4'((5'd1 << stream_step) - 5'd1);
+    end
   end
 
   // ----------------------------------------------------------------------
@@ -406,7 +476,7 @@ module cand_store (
   logic [1:0]   group_offset[4];
 
   assign fetch_word = cmd_base[10:1];
-  assign group_word = group_position[10:1];
+  assign group_word = group_index[0][10:1];
 
   // Bank b holds the word that lies b - first word mod 4 words on
   always_comb begin
@@ -456,7 +526,7 @@ module cand_store (
       recon_address = 6'(cmd_base[10:3] + 8'(cmd_step));
     end else if (group_valid && !group_forward) begin
       recon_ce      = 1'b1;
-      recon_address = group_position[8:3];
+      recon_address = group_index[0][8:3];
     end
   end
 
@@ -473,8 +543,8 @@ module cand_store (
   // Batch queue, filled by query fetches
   // ----------------------------------------------------------------------
 
-  logic [29:0] batch_coords[8][4];
-  logic [23:0] batch_color [8][4];
+  logic [29:0] batch_coords[8][LANES];
+  logic [23:0] batch_color [8][LANES];
   logic [10:0] batch_base  [8];
   logic [2:0]  batch_count [8];
   logic [1:0]  batch_level [8];
@@ -527,7 +597,7 @@ module cand_store (
       batch_epoch[read_slot]   <= read_epoch;
       batch_forward[read_slot] <= read_forward;
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < LANES; i++) begin
       if (read_fetch && !read_forward) begin
         batch_coords[read_slot][i] <= orig_rdata[query_bank[i]][64*query_point[i][0] +: 30];
         batch_color[read_slot][i]  <= orig_rdata[query_bank[i]][64*query_point[i][0] + 30 +: 24];
@@ -539,8 +609,14 @@ module cand_store (
     end
   end
 
+  // A batch holds at most LANES queries
   always_comb begin
     for (int i = 0; i < 4; i++) begin
+      issue_coords[i]   = '0;
+      collect_coords[i] = '0;
+      collect_color[i]  = '0;
+    end
+    for (int i = 0; i < LANES; i++) begin
       issue_coords[i]   = batch_coords[issue_slot][i];
       collect_coords[i] = batch_coords[collect_slot][i];
       collect_color[i]  = batch_color[collect_slot][i];
@@ -561,7 +637,7 @@ module cand_store (
 
   logic        fetch_valid;
   logic        fetch_forward;
-  logic [10:0] fetch_position;
+  logic [10:0] fetch_index[4];
   logic [3:0]  fetch_mask;
   logic        fetch_first;
   logic        fetch_last;
@@ -577,7 +653,7 @@ module cand_store (
 
   always_ff @(posedge clk) begin
     fetch_forward  <= group_forward;
-    fetch_position <= group_position;
+    fetch_index    <= group_index;
     fetch_mask     <= group_mask;
     fetch_first    <= group_first;
     fetch_last     <= group_last;
@@ -593,7 +669,7 @@ module cand_store (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      candidate_point[k] = 12'(fetch_position) + 12'(k);
+      candidate_point[k] = 12'(fetch_index[k]);
       candidate_bank[k]  = 2'(candidate_point[k][11:1]);
     end
   end
@@ -610,9 +686,11 @@ module cand_store (
     cast_first <= fetch_first;
     cast_last  <= fetch_last;
     cast_mask  <= fetch_mask;
+    for (int i = 0; i < LANES; i++) begin
+      cast_query[i] <= batch_coords[fetch_slot][i];
+    end
     for (int k = 0; k < 4; k++) begin
       cast_index[k] <= 11'(candidate_point[k]);
-      cast_query[k] <= batch_coords[fetch_slot][k];
       if (fetch_forward) begin
         cast_coords[k] <= orig_rdata[candidate_bank[k]][64*candidate_point[k][0] +: 30];
         cast_color[k]  <= orig_rdata[candidate_bank[k]][64*candidate_point[k][0] + 30 +: 24];
@@ -622,5 +700,55 @@ module cand_store (
       end
     end
   end
+
+  // ----------------------------------------------------------------------
+  // Flags and data beside the distance units, shared by every lane
+  // ----------------------------------------------------------------------
+
+  localparam int LATE_STAGES = 3;
+
+  logic        delay_valid[LATE_STAGES];
+  logic        delay_first[LATE_STAGES];
+  logic        delay_last [LATE_STAGES];
+  logic [3:0]  delay_mask [LATE_STAGES];
+  logic [10:0] delay_index[LATE_STAGES][4];
+  logic [23:0] delay_color[LATE_STAGES][4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < LATE_STAGES; s++) begin
+        delay_valid[s] <= 1'b0;
+      end
+    end else begin
+      delay_valid[0] <= cast_valid;
+      for (int s = 1; s < LATE_STAGES; s++) begin
+        delay_valid[s] <= delay_valid[s-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delay_first[0] <= cast_first;
+    delay_last[0]  <= cast_last;
+    delay_mask[0]  <= cast_mask;
+    for (int k = 0; k < 4; k++) begin
+      delay_index[0][k] <= cast_index[k];
+      delay_color[0][k] <= cast_mask[k] ? cast_color[k] : 24'd0;
+    end
+    for (int s = 1; s < LATE_STAGES; s++) begin
+      delay_first[s] <= delay_first[s-1];
+      delay_last[s]  <= delay_last[s-1];
+      delay_mask[s]  <= delay_mask[s-1];
+      delay_index[s] <= delay_index[s-1];
+      delay_color[s] <= delay_color[s-1];
+    end
+  end
+
+  assign late_valid = delay_valid[LATE_STAGES-1];
+  assign late_first = delay_first[LATE_STAGES-1];
+  assign late_last  = delay_last[LATE_STAGES-1];
+  assign late_mask  = delay_mask[LATE_STAGES-1];
+  assign late_index = delay_index[LATE_STAGES-1];
+  assign late_color = delay_color[LATE_STAGES-1];
 
 endmodule

@@ -6,18 +6,19 @@ module query_lane (
   input  logic           rst_n,
   input  logic           in_valid,
   input  logic           in_first,
-  input  logic           in_last,
-  input  logic [3:0]     in_mask,
   input  logic [29:0]    in_query,
   input  logic [29:0]    in_coords [4],
-  input  logic [10:0]    in_index  [4],
-  input  logic [23:0]    in_color  [4],
+  input  logic           late_valid,
+  input  logic           late_first,
+  input  logic           late_last,
+  input  logic [3:0]     late_mask,
+  input  logic [10:0]    late_index[4],
+  input  logic [23:0]    late_color[4],
   output logic           result_valid,
   output logic [33:0]    result_key  [3],
   output logic [23:0]    result_color[3]
 );
 
-  localparam int DIST_STAGES = 3;
   localparam logic [33:0] EMPTY_KEY = '1;
 
   // ----------------------------------------------------------------------
@@ -45,53 +46,13 @@ module query_lane (
     );
   end
 
-  // Flags, indexes and colors beside the distance units
-  logic        stage_valid[DIST_STAGES];
-  logic        stage_first[DIST_STAGES];
-  logic        stage_last [DIST_STAGES];
-  logic [3:0]  stage_mask [DIST_STAGES];
-  logic [10:0] stage_index[DIST_STAGES][4];
-  logic [23:0] stage_color[DIST_STAGES][4];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int s = 0; s < DIST_STAGES; s++) begin
-        stage_valid[s] <= 1'b0;
-      end
-    end else begin
-      stage_valid[0] <= in_valid;
-      for (int s = 1; s < DIST_STAGES; s++) begin
-        stage_valid[s] <= stage_valid[s-1];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    stage_first[0] <= in_first;
-    stage_last[0]  <= in_last;
-    stage_mask[0]  <= in_mask;
-    for (int k = 0; k < 4; k++) begin
-      stage_index[0][k] <= in_index[k];
-      stage_color[0][k] <= in_mask[k] ? in_color[k] : 24'd0;
-    end
-    for (int s = 1; s < DIST_STAGES; s++) begin
-      stage_first[s] <= stage_first[s-1];
-      stage_last[s]  <= stage_last[s-1];
-      stage_mask[s]  <= stage_mask[s-1];
-      for (int k = 0; k < 4; k++) begin
-        stage_index[s][k] <= stage_index[s-1][k];
-        stage_color[s][k] <= stage_color[s-1][k];
-      end
-    end
-  end
-
-  // Keys order by distance, then index; a masked slot never wins
+  // Keys order by distance, then index; a masked slot never wins. The flags, indexes and
+  // colors arrive from the broadcast's shared delay in step with the distances.
   logic [33:0] key[4];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      key[k] = stage_mask[DIST_STAGES-1][k] ? {1'b0, distance[k], stage_index[DIST_STAGES-1][k]}
-                                            : EMPTY_KEY;
+      key[k] = late_mask[k] ? {1'b0, distance[k], late_index[k]} : EMPTY_KEY;
     end
   end
 
@@ -109,7 +70,7 @@ module query_lane (
     if (!rst_n) begin
       pair_valid <= 1'b0;
     end else begin
-      pair_valid <= stage_valid[DIST_STAGES-1];
+      pair_valid <= late_valid;
     end
   end
 
@@ -125,19 +86,19 @@ module query_lane (
   end
 
   always_ff @(posedge clk) begin
-    pair_first <= stage_first[DIST_STAGES-1];
-    pair_last  <= stage_last[DIST_STAGES-1];
+    pair_first <= late_first;
+    pair_last  <= late_last;
     for (int p = 0; p < 2; p++) begin
       if (pair_swap[p]) begin
         pair_key[2*p]     <= key[2*p+1];
         pair_key[2*p+1]   <= key[2*p];
-        pair_color[2*p]   <= stage_color[DIST_STAGES-1][2*p+1];
-        pair_color[2*p+1] <= stage_color[DIST_STAGES-1][2*p];
+        pair_color[2*p]   <= late_color[2*p+1];
+        pair_color[2*p+1] <= late_color[2*p];
       end else begin
         pair_key[2*p]     <= key[2*p];
         pair_key[2*p+1]   <= key[2*p+1];
-        pair_color[2*p]   <= stage_color[DIST_STAGES-1][2*p];
-        pair_color[2*p+1] <= stage_color[DIST_STAGES-1][2*p+1];
+        pair_color[2*p]   <= late_color[2*p];
+        pair_color[2*p+1] <= late_color[2*p+1];
       end
     end
   end

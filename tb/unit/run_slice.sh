@@ -2,10 +2,10 @@
 # ----------------------------------------------------------------------
 # run_slice.sh           Build and run the arc_slice unit testbench
 # ----------------------------------------------------------------------
-# Runs from the repository root. Build folders go to build/slice_search.
+# Runs from the repository root. Build folders go to build/slice_throughput.
 set -e
 
-out=build/slice_search
+out=build/slice_throughput
 lanes=${LANES:-3}
 mkdir -p "$out"
 

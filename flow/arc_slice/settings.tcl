@@ -50,7 +50,7 @@ set place(density)            0.70
 set place(slvt_cap_pct)       32
 set place(setup_margin)       0.0
 set place(hold_margin)        0.0
-set place(repair_passes)      4
+set place(repair_passes)      30
 
 # ----------------------------------------------------------------------
 # Scan

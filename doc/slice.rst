@@ -89,8 +89,9 @@ Bit    Row
 =====  ========
 
 A row's bits select key bits, key = {z[7:0], v[7:1], u[7:1]}, and the home bit is their
-parity. A cell lives in the first free slot at or after its home, within 16 slots, and flops
-mark the taken slots of each bank. The entry is laid out below.
+parity. A cell lives in the first free slot at or after its home, within 16 slots. Flops
+mark the taken slots of each bank and keep one signature bit for each taken slot, the
+parity of the cell's x[0], y[1] and z[2]. The entry is laid out below.
 
 =========  ==============  =====================================
 Bits       Field           Meaning
@@ -106,7 +107,9 @@ Because each list is in Morton order and a cell's edge is a power of two, the po
 cell are contiguous in each list. A reconstructed run takes a free slot. An original run
 reads every taken slot from its home and either completes the entry of its cell, keeping the
 reconstructed fields, or takes a free slot with the reconstructed fields zero. Each bank's
-engine does this work from a queue, so the four banks build in parallel.
+engine does this work from a queue, so the four banks build in parallel. An entry that takes
+a slot holds the next queue entry back for one cycle, so that the next entry's window sees
+the new slot.
 
 The table is unusable for the tile, and every batch of both searches is a full scan, when one
 of the following holds: a cell finds no free slot within 16 slots of its home, a run holds
@@ -159,16 +162,25 @@ dropped.
 4.4 Candidate path
 ------------------
 
-Without queueing, a cell reaches the distance units' input registers in seven cycles: hash
-and push into the bank queue, bank read, tag compare into the range queue, range merge,
-stream group, point read, and alignment into the broadcast registers. Each bank engine reads
-every taken slot from the cell's home up to the first free one, one a cycle, and passes a
-range for the slot whose tag matches. The merge passes one range a cycle from the four banks
-and closes each batch with an end marker once every bank has sent its own. The streamer reads
-four consecutive points of a range a cycle. An original range may start at any point,
-because four points always lie in three consecutive words, which are in three different
-banks. A reconstructed range also ends a group at the end of an eight-point word. The end
-marker becomes one empty group that closes the batch in every lane.
+Without queueing, a cell reaches the distance units' input registers in nine cycles: hash
+and push into the bank queue, head register with the cell's window, engine register, bank
+read, tag compare into the range queue, range merge, stream group, point read, and alignment
+into the broadcast registers. Each bank engine reads only those taken slots between the
+cell's home and the first free slot whose signature bit equals the cell's, one a cycle, and
+passes a range for the slot whose tag matches. A lookup that matches no slot takes one cycle
+and reads nothing.
+
+The merge passes one item a cycle from the heads of the four banks' range queues. When the
+first bank's range is a reconstructed range of at most four points inside one eight-point
+word, the ranges of later banks that lie in the same word join it while the four slots
+allow, and the item carries one point index for each slot. Other ranges pass alone. The
+streamer reads four consecutive points of a range a cycle. An original range may start at
+any point, because four points always lie in three consecutive words, which are in three
+different banks. A reconstructed range also ends a group at the end of an eight-point word.
+An item closes its batch when every bank has either shown its end marker or has its end
+marker right behind the range taken, and the last group then carries the batch's end in every
+lane. The end markers that were still queued are dropped when they reach the head. A batch
+whose last range left before every end marker was in view closes with one empty group.
 
 Up to eight batches are in flight from fetch to retire. Their queries wait in the batch
 queue of cand_store, which the lanes, the lookup issue and the collector read by slot.
@@ -181,7 +193,9 @@ squared distance and the 11-bit point index. Comparing keys as unsigned numbers 
 order of the interface specification, section 6.1, and masked slots lose to every point.
 
 Each lane has four dist_unit instances of three stages: absolute differences, squares, sum.
-The four new keys are sorted into two ordered pairs in the next stage, and the best three of
+The candidates' flags, indexes and colors wait beside the distance units in one delay of
+cand_store that all lanes share. The four new keys are sorted into two ordered pairs in the
+next stage, and the best three of
 the two pairs are taken in the stage after. The best-three update is a one-cycle loop that
 compares each of the three new keys with each of the three held keys in key_less trees and
 places each key by its rank; a held key wins a tie. The first group of a batch replaces the
@@ -224,19 +238,19 @@ The cycles of one reference tile (the first of the reference workload, cell shif
 listed below for each value of LANES. They come from the slice's unit testbench, built by
 tb/unit/run_slice.sh and run with +case=workload +trace, from the first load word to
 res_last with no gaps or stalls. The record of the cycle model gives the model's figures for
-every workload tile.
+every workload tile and for each option that was measured.
 
 =====  ======  ========  =======  ======
 LANES  Load    Backward  Forward  Total
 =====  ======  ========  =======  ======
-1      1,289   19,302    11,758   32,387
-2      1,289   13,519    8,445    23,291
-3      1,289   11,296    6,878    19,501
-4      1,289   10,185    5,915    17,427
+1      1,294   14,429    10,116   25,874
+2      1,294   9,325     7,440    18,094
+3      1,294   7,669     6,058    15,056
+4      1,294   6,945     5,242    13,516
 =====  ======  ========  =======  ======
 
-With three lanes a tile takes about 19,500 cycles against the specification's 6,000, so the
-throughput target is not met. Both searches are limited by the candidate stream. A backward
-batch streams about nine reconstructed ranges of one point each, one group a range, and about
-one batch in eight fails its bound and runs again at the ring level. A forward batch at the
-ring level streams about 33 groups for three queries.
+With three lanes a tile takes about 15,100 cycles against the specification's 6,000, so the
+throughput target is not met. A backward batch now costs about nine cycles, set in turn by
+the stream, the bank reads and the collector's bound test of four steps a batch. A forward
+batch at the ring level streams about 93 original points for three queries, which takes at
+least 24 cycles at four candidates a cycle.

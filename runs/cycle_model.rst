@@ -2,8 +2,9 @@
 Slice cycle model on the reference tiles
 ========================================
 
-The cycle model counts the cycles of one tile in arc_slice as built, phase by phase, for
-LANES from 1 to 4. It was run from the repository root with
+The cycle model counts the cycles of one tile in arc_slice, phase by phase, for LANES from 1
+to 4. Sections 1 to 3 record the slice of the second attempt, whose options the model keeps
+as its baseline, and section 4 the third attempt, which the model now follows by default. It was run from the repository root with
 
     python3 model/slice_cycles.py
 
@@ -78,3 +79,110 @@ The miss is not met by tuning. It needs either more candidates a cycle to each l
 that do not share one candidate stream, or a backward search that takes several queries a
 lane against one candidate a cycle. That is a change of the micro-architecture and goes back
 through design review before the RTL follows it.
+
+4 Third attempt
+===============
+
+4.1 Options measured
+--------------------
+
+Each option was added to the cycle model and measured alone against the second attempt's
+slice, on the eight reference tiles. The mean totals below were printed by
+
+    python3 model/slice_cycles.py --study
+
+and the model's sources hold every option. A signature bit is a tag bit kept in flops for
+each taken bucket slot, so that a lookup reads only the slots whose bit matches the cell's.
+The last two rows add, to the slice as built, a collector whose bound test overlaps the
+previous batch, and then every option together.
+
+==================================  =======  =======  =======  =======
+Option                              LANES 1  LANES 2  LANES 3  LANES 4
+==================================  =======  =======  =======  =======
+second attempt                      34,105   23,830   19,820   17,445
+forward from the block level        33,266   25,691   22,504   20,548
+backward behind the load            33,702   23,427   19,416   17,042
+one issue step                      34,105   23,830   19,820   17,444
+end marker in the last group        33,385   23,463   19,585   17,261
+end marker with the last lookup     32,543   22,988   19,212   16,965
+packed reconstructed ranges         33,261   23,347   19,455   17,142
+packed ranges, both searches        33,134   23,271   19,404   17,104
+one signature bit                   27,717   19,512   16,239   14,325
+two signature bits                  26,670   18,896   15,756   13,932
+built                               25,069   17,707   14,758   13,040
+built, collector without steps      25,069   17,494   14,584   12,916
+built, all of the above             21,581   15,583   13,143   11,668
+==================================  =======  =======  =======  =======
+
+The bank reads limited most batches, so the signature bit gave the largest gain for its
+risk. It changes one unit, costs 256 flops a bank, and leaves the table, the search and the
+bound as they were. Packing small reconstructed ranges and closing a batch with its last
+range then shortened the stream, which the signature had made the limit. Starting the
+forward search at the block level loses, because about half of its batches fail the bound
+and rewind. Overlapping the load gains about 400 cycles only, because the original list's
+table build then shares the banks with the lookups. Two signature bits would gain another
+500 cycles for another 1,024 flops, which the register share does not allow.
+
+4.2 Result
+----------
+
+The slice as built takes the signature bit, packed reconstructed ranges and the batch's end
+in its last group. The slice's unit testbench was run on the first reference tile for each
+LANES, as in section 2. Its totals and the model's lie within 4% of each other.
+
+=====  ======  ======  ===========
+LANES  Model   RTL     RTL before
+=====  ======  ======  ===========
+1      24,970  25,874  32,387
+2      17,832  18,094  23,291
+3      14,724  15,056  19,501
+4      13,126  13,516  17,427
+=====  ======  ======  ===========
+
+The plane tiles with three lanes are listed below, from the model's default run
+(python3 model/slice_cycles.py), against section 1.
+
+===============  =======  ======
+Tile             Before   After
+===============  =======  ======
+plane x, cell 4  16,573   10,972
+plane y, cell 4  17,312   11,878
+plane z, cell 4  13,342   9,924
+plane x, cell 8  13,874   13,309
+plane y, cell 8  13,805   13,309
+plane z, cell 8  13,805   13,313
+===============  =======  ======
+
+With three lanes the slice still takes about 15,000 cycles against the specification's
+6,000, and with one lane about 25,000 against the requirements' figure of about 15,000. Even
+with every measured option the model gives 13,143 cycles. A backward batch streams about
+nine reconstructed points for three queries and about one in eight runs again over 27 cells,
+and a forward batch at the ring level streams about 93 original points for three queries.
+Both searches are therefore limited by the one candidate stream that every lane shares, and
+meeting the limit needs lanes that do not share one stream or more candidates a cycle, which
+is a change of the micro-architecture for design review.
+
+4.3 Registers and timing
+------------------------
+
+The slice was synthesized with the synthesis script of tools/ at the default LANES of 3,
+before and after this attempt, with ideal clocks. The search units are bucket_sched with its
+banks, cand_store, the lanes and arc_slice's own registers. The other units changed between
+the two runs, so only the search units' figures compare.
+
+==========================  ========  =======
+Figure                      Before    After
+==========================  ========  =======
+Cells of the slice          85,053    84,324
+Registers of the slice      21,742    17,158
+Registers of search units   11,754    12,219
+Worst slack of the slice    -554 ps   -469 ps
+==========================  ========  =======
+
+Sharing the candidate delay among the lanes and sizing the batch queue by LANES removed
+about 1,300 registers, and the signature bits, the head and engine registers of the banks
+and the packed indexes added about 1,800. The search units therefore stay about 1,200
+registers over their share of 11,000. The bank engine's window, the order check of the load
+and the issue's box plan no longer lead the list. The worst search paths left are the
+lanes' best three of two pairs (-469 ps), the range merge's packing (-407 ps) and the bank
+range queue's pop from the merge (-406 ps), so the timing is not met.

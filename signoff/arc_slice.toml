@@ -38,3 +38,18 @@ sdc  = ["constraints/arc_slice.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/arc_slice.shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Port budgets of the slice boundary
+# ----------------------------------------------------------------------
+[[timing.port]]
+name   = "core_clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+# The spine takes 400 ps of each flop-to-flop crossing, the slice the rest
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 3

@@ -42,3 +42,38 @@ sdc  = ["constraints/arc_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/arc_top.shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Port environment beyond the locked stream budgets
+# ----------------------------------------------------------------------
+[[timing.port]]
+name   = "core_clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "fabric_clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+# Scan ports take 40% of the core period outside, as the slice boundary does
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.28]
+output_ns = [0.0, 0.28]
+
+# The streams idle in shift mode but keep their functional budgets
+[[timing.port]]
+name      = "s_axis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name      = "m_axis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5

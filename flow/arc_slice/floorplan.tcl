@@ -93,7 +93,9 @@ foreach inst [$block getInsts] {
 # Outline
 # ----------------------------------------------------------------------
 # The core holds the macros, their halos and the standard cells at the
-# starting utilization. Its aspect comes from the die (see settings).
+# starting utilization. The cell area counts the scan flops that the swap
+# above put in, so the utilization holds for the netlist that is placed.
+# The aspect comes from the die (see settings).
 
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0

@@ -8,7 +8,8 @@
 
 # The slice's aspect follows from the die: two slices side by side with a
 # channel between them, two rows of slices around the spine, and the
-# die's width-to-height ratio.
+# die's width-to-height ratio. The core stands four rows inside the die,
+# so that the M5 straps end short of the pins on the die's edge.
 set floorplan(utilization)    0.62
 set floorplan(halo)           2.0
 set floorplan(die_ratio)      1.6

@@ -13,6 +13,9 @@ THREADS         ?= 8
 
 LAYPNR_FLAGS    := -threads $(THREADS) -no_splash -exit
 
+# Settings of the layout tool's own for setup repair
+LAYOUT_REPAIR_SETTINGS := tools/layout_repair.tcl
+
 # Synthesis of a level: $(call synthesize,LEVEL,TECH_TCL,OUT_DIR[,SLICE_LIB])
 synthesize = $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(THREADS) $(4) > $(3)/synth.log 2>&1
 

@@ -54,7 +54,7 @@ $(SLICE_BUILD)/signatures/floorplan.sha: slice-signature | $(SLICE_NETLIST)
 	$(call write_signature,$(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_TECH) $(SLICE_SCRIPTS) flow/arc_slice/floorplan.tcl)
 
 $(SLICE_BUILD)/signatures/place.sha: slice-signature | $(SLICE_FLOORPLAN)
-	$(call write_signature,$(SLICE_FLOORPLAN) $(SLICE_SDC) $(SLICE_TECH) $(SLICE_SCRIPTS) flow/arc_slice/place.tcl)
+	$(call write_signature,$(SLICE_FLOORPLAN) $(SLICE_SDC) $(SLICE_TECH) $(SLICE_SCRIPTS) flow/arc_slice/place.tcl $(LAYOUT_REPAIR_SETTINGS))
 
 $(SLICE_BUILD)/signatures/cts_trial.sha: slice-signature | $(SLICE_PLACED)
 	$(call write_signature,$(SLICE_PLACED) $(SLICE_SDC) $(SLICE_TECH) $(SLICE_SCRIPTS) flow/arc_slice/cts_trial.tcl)
@@ -88,6 +88,7 @@ $(SLICE_FLOORPLAN): $(SLICE_BUILD)/signatures/floorplan.sha
 $(SLICE_PLACED): $(SLICE_BUILD)/signatures/place.sha
 	@mkdir -p $(@D)
 	TECH_TCL=$(SLICE_TECH) BUILD_DIR=$(@D) FLOORPLAN_DB=$(SLICE_BUILD)/floorplan/floorplan.odb SDC_FILE=$(SLICE_SDC) \
+	REPAIR_SETTINGS=$(LAYOUT_REPAIR_SETTINGS) \
 	$(call layout,flow/arc_slice/place.tcl,$(@D)/place.log)
 
 $(SLICE_CTS): $(SLICE_BUILD)/signatures/cts_trial.sha

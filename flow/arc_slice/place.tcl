@@ -95,7 +95,64 @@ save_stage placed_initial
 # ----------------------------------------------------------------------
 
 estimate_parasitics -placement
+if {[info exists ::env(REPAIR_SETTINGS)] && $::env(REPAIR_SETTINGS) ne ""} {
+    source $::env(REPAIR_SETTINGS)
+}
 repair_timing -setup -setup_margin $place(setup_margin) -max_passes $place(repair_passes)
+detailed_placement
+
+# ----------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------
+# Repair may take SLVT cells beyond the specification's share of cells.
+# The SLVT cells with the most setup slack then go back to their LVT twin
+# of the same size, until the share is two points under the cap.
+
+estimate_parasitics -placement
+set standard_cells {}
+set slvt_cells {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+        continue
+    }
+    lappend standard_cells $inst
+    if {[string match *_ASAP7_75t_SL $name]} {
+        lappend slvt_cells $inst
+    }
+}
+set allowed [expr {int(($place(slvt_cap_pct) - 2) / 100.0 * [llength $standard_cells])}]
+set excess [expr {[llength $slvt_cells] - $allowed}]
+set returned 0
+if {$excess > 0} {
+    set ranked {}
+    foreach inst $slvt_cells {
+        set slack -1e9
+        set cell [get_cells -quiet [$inst getName]]
+        if {[llength $cell] == 1} {
+            set slack 1e9
+            foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+                set pin_slack [get_property $pin slack_max]
+                if {$pin_slack ne "" && $pin_slack < $slack} {
+                    set slack $pin_slack
+                }
+            }
+        }
+        lappend ranked [list $inst $slack]
+    }
+    foreach entry [lsort -real -decreasing -index 1 $ranked] {
+        lassign $entry inst slack
+        if {$returned >= $excess || $slack < $place(slvt_return_slack)} {
+            break
+        }
+        set twin [[ord::get_db] findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]]
+        if {$twin ne "NULL"} {
+            $inst swapMaster $twin
+            incr returned
+        }
+    }
+}
+puts "slvt: $returned cells returned to LVT, [expr {[llength $slvt_cells] - $returned}] of [llength $standard_cells] left"
 detailed_placement
 check_placement
 
@@ -150,3 +207,12 @@ puts $summary [format "scan_chains   %s" $chain_lengths]
 close $summary
 
 save_stage placed
+
+# ----------------------------------------------------------------------
+# Routability
+# ----------------------------------------------------------------------
+# A global route of the placed database shows whether the pin channels
+# and the port region can be wired. It is not saved with the placement.
+
+set_global_routing_layer_adjustment $tech(signal_min)-$tech(signal_max) 0.25
+global_route -allow_congestion -congestion_report_file [file join $reports congestion.rpt]

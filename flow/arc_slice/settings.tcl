@@ -49,6 +49,7 @@ set grid(m6_offset)           0.513
 
 set place(density)            0.70
 set place(slvt_cap_pct)       32
+set place(slvt_return_slack)  20.0
 set place(setup_margin)       0.0
 set place(hold_margin)        0.0
 set place(repair_passes)      30

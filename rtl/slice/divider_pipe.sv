@@ -24,27 +24,16 @@ module divider_pipe #(
   logic [STAGES-1:0][STEPS-1:0] next_bits;
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
-    logic [WIDTH-1:0] middle_remainder;
-    logic [1:0]       quotient_bits;
+    logic [1:0] quotient_bits;
 
-    restoring_step #(
+    restoring_pair #(
       .WIDTH (WIDTH)
-    ) u_first (
+    ) u_pair (
       .remainder_in  (remainder[s]),
-      .dividend_bit  (bits[s][STEPS-1]),
-      .divisor       (divisor[s]),
-      .remainder_out (middle_remainder),
-      .quotient_bit  (quotient_bits[1])
-    );
-
-    restoring_step #(
-      .WIDTH (WIDTH)
-    ) u_second (
-      .remainder_in  (middle_remainder),
-      .dividend_bit  (bits[s][STEPS-2]),
+      .dividend_bits (bits[s][STEPS-1:STEPS-2]),
       .divisor       (divisor[s]),
       .remainder_out (next_remainder[s]),
-      .quotient_bit  (quotient_bits[0])
+      .quotient_bits (quotient_bits)
     );
 
     assign next_bits[s] = {bits[s][STEPS-3:0], quotient_bits};

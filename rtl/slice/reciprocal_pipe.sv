@@ -23,30 +23,18 @@ module reciprocal_pipe #(
   logic [STAGES-1:0][1:0]  held_bits;
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
-    logic [15:0]    middle_remainder;
     logic [4*s+3:0] entry_bits;
     logic [4*s+7:0] leaving_bits;
 
-    restoring_step #(
+    restoring_pair #(
       .WIDTH  (16),
       .OFFSET (1)
-    ) u_first (
+    ) u_pair (
       .remainder_in  (remainder[s]),
-      .dividend_bit  (1'b0),
-      .divisor       (distance[s]),
-      .remainder_out (middle_remainder),
-      .quotient_bit  (step_bits[s][1])
-    );
-
-    restoring_step #(
-      .WIDTH  (16),
-      .OFFSET (1)
-    ) u_second (
-      .remainder_in  (middle_remainder),
-      .dividend_bit  (1'b0),
+      .dividend_bits (2'b00),
       .divisor       (distance[s]),
       .remainder_out (next_remainder[s]),
-      .quotient_bit  (step_bits[s][0])
+      .quotient_bits (step_bits[s])
     );
 
     assign leaving_bits = {entry_bits, held_bits[s], step_bits[s]};

@@ -17,7 +17,7 @@ verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module acc
 
 verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module blend_out_tb \
   -Mdir "$out/blend_out_tb" -o blend_out_tb \
-  rtl/slice/restoring_step.sv rtl/slice/divider_pipe.sv rtl/slice/reciprocal_pipe.sv \
+  rtl/slice/restoring_pair.sv rtl/slice/divider_pipe.sv rtl/slice/reciprocal_pipe.sv \
   rtl/slice/stage_delay.sv \
   rtl/slice/blend_out.sv tb/unit/blend_out_tb.sv > "$out/blend_out_tb.build.log"
 

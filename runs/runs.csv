@@ -5,3 +5,9 @@ arc_slice-2,2026-12-22,arc_slice,synth,-553.8,-2272565.7,,,,13265.3,85053,85794a
 arc_slice-2,2026-12-22,arc_slice,floorplan,,,,,,14850.3,,85794aa,core 288.954 x 134.460 um at 61.9% starting utilization after the scan swap
 arc_slice-2,2026-12-22,arc_slice,place,-388.4,-1639704.9,22.7,,,15618.3,96363,85794aa,SS with scan flops and clock gates and ideal clocks; SLVT 14.7% of cells; worst paths in result_collect and bucket_sched
 arc_slice-2,2026-12-22,arc_slice,cts_trial,-432.9,,-29.6,,,,,85794aa,insertion delay 325.3 ps at SS and 199.1 ps at FF; hold at FF before any hold repair
+arc_top-1,2026-12-22,arc_top,synth,-266.3,-49083.3,,,,118160.0,10601,85794aa,slice as a hardened block from its SS view; ideal clocks and fan-out wires
+arc_top-1,2026-12-22,arc_top,place,-543.8,-211491.4,18.7,0.098,,,,85794aa,SS with scan flops and clock gates and ideal clocks; worst paths from scan_en into the slices and to the spine's scan enables
+arc_top-2,2026-12-22,arc_top,place,-482.7,-51934.0,15.6,0.098,,,,cd9b77e,test nets on M6 and M7; scan_en to spine registers -96.0 ps on 934 endpoints; register paths all met
+arc_top-3,2026-12-22,arc_top,synth,-338.6,-59043.2,,,,111910.3,10585,46400eb,clean export; slice as a hardened block from its SS view; ideal clocks and fan-out wires
+arc_top-3,2026-12-22,arc_top,floorplan,,,,,,,,46400eb,die 579.960 x 364.230 um (1.592:1) from a slice abstract of 283.986 x 132.030 um; 4394 flops swapped to scan
+arc_top-3,2026-12-22,arc_top,place,-495.1,-5332.4,18.5,0.100,,2478.6,12635,46400eb,SS with scan and clock gates and ideal clocks; SLVT 13.8%; misses only on scan and reset paths across the die; register paths all met

@@ -435,5 +435,12 @@ back-to-back hits on one entry give the same sums as one-at-a-time updates.
 
 On the reference workload (tests/cases, made by the model's generator) a slice with three
 query lanes must finish a tile within 6,000 core cycles, from its first load word to its last
-result word. The testbench's workload run measures this as FIGURE tile_cycles, the longest
-such time of any slice.
+result word. The testbench sees only the ports, so its workload run reports a bound from above
+instead, as FIGURE tile_cycles: for each tile, the core cycles from the later of its tlast
+acceptance and the departure of the status word of the tile four earlier, to the departure of
+its own status word, and the largest of these over the run.
+
+The four slices work at once. When four tiles have been accepted while every slice was idle
+and no output is held back, each of the four is served by its own slice. The last of their
+status words then leaves less than one slice tile time after the first, and never a whole
+slice tile time later.

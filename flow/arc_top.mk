@@ -16,6 +16,7 @@ TOP_RTL          = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) rtl/slice/ar
 TOP_SDC         := constraints/arc_top.func.sdc
 TOP_TECH        := build/tech/arc_top/tech.tcl
 TOP_SCRIPTS     := flow/arc_top/read.tcl flow/arc_top/settings.tcl
+TOP_PLACE_HOOK  := tools/arc_top_place.tcl
 
 TOP_SLICE_VIEWS ?= slice
 ifeq ($(TOP_SLICE_VIEWS),interim)
@@ -63,7 +64,7 @@ $(TOP_BUILD)/signatures/floorplan.sha: top-signature | $(TOP_NETLIST)
 	  flow/arc_top/floorplan.tcl flow/arc_top/pdn.tcl flow/arc_top/pins.tcl flow/arc_top/scan.tcl)
 
 $(TOP_BUILD)/signatures/place.sha: top-signature | $(TOP_FLOORPLAN)
-	$(call top_signature,$(TOP_FLOORPLAN) $(TOP_SDC) $(TOP_SCRIPTS) flow/arc_top/place.tcl flow/arc_top/scan.tcl)
+	$(call top_signature,$(TOP_FLOORPLAN) $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_PLACE_HOOK) flow/arc_top/place.tcl flow/arc_top/scan.tcl)
 
 $(TOP_BUILD)/signatures/timing.sha: top-signature | $(TOP_PLACED)
 	$(call top_signature,$(TOP_PLACED) $(TOP_SDC) $(TOP_SCRIPTS) flow/arc_top/timing.tcl)
@@ -93,7 +94,7 @@ $(TOP_FLOORPLAN): $(TOP_BUILD)/signatures/floorplan.sha
 	$(call layout,flow/arc_top/floorplan.tcl,$(TOP_REPORTS)/2_floorplan.log)
 
 $(TOP_PLACED): $(TOP_BUILD)/signatures/place.sha
-	$(TOP_ENV) \
+	$(TOP_ENV) TOP_PLACE_HOOK=$(TOP_PLACE_HOOK) \
 	$(call layout,flow/arc_top/place.tcl,$(TOP_REPORTS)/3_place.log)
 
 $(TOP_TIMING): $(TOP_BUILD)/signatures/timing.sha

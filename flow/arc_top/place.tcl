@@ -13,10 +13,10 @@ set results_dir $::env(RESULTS_DIR)
 # Global placement
 # ----------------------------------------------------------------------
 
-# The test nets run from the edge ports across half the die to the slices' pins and the
-# spine's registers, so they take the two upper signal layers
-set test_ports [get_ports {scan_en test_mode scan_in* scan_out*}]
-set_net_routing -layers $place(test_layers) [get_nets -of_objects $test_ports]
+# The router's own settings for the long test nets come from the tool hook
+if {$::env(TOP_PLACE_HOOK) ne ""} {
+  source $::env(TOP_PLACE_HOOK)
+}
 
 # The spine is sparse by design; a moderate target keeps related logic together
 global_placement -timing_driven -density $place(density) -pad_left $place(padding) -pad_right $place(padding)

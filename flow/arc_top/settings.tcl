@@ -33,7 +33,6 @@ set pins(edge_clearance)       4.0
 set place(density)             0.60
 set place(padding)             1
 set place(setup_margin)        0.0
-set place(test_layers)         M6-M7
 
 # ----------------------------------------------------------------------
 # Scan

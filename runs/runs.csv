@@ -11,3 +11,7 @@ arc_top-2,2026-12-22,arc_top,place,-482.7,-51934.0,15.6,0.098,,,,cd9b77e,test ne
 arc_top-3,2026-12-22,arc_top,synth,-338.6,-59043.2,,,,111910.3,10585,46400eb,clean export; slice as a hardened block from its SS view; ideal clocks and fan-out wires
 arc_top-3,2026-12-22,arc_top,floorplan,,,,,,,,46400eb,die 579.960 x 364.230 um (1.592:1) from a slice abstract of 283.986 x 132.030 um; 4394 flops swapped to scan
 arc_top-3,2026-12-22,arc_top,place,-495.1,-5332.4,18.5,0.100,,2478.6,12635,46400eb,SS with scan and clock gates and ideal clocks; SLVT 13.8%; misses only on scan and reset paths across the die; register paths all met
+arc_slice-3,2026-12-22,arc_slice,synth,-447.3,-1112655.4,,,,12225.6,82337,f1cba3d,RTL of 7e29fc7; high effort; 17158 flops and 411 clock gates; 64755 logic cells
+arc_slice-3,2026-12-22,arc_slice,floorplan,,,,,,13476.4,,f1cba3d,core 281.826 x 129.870 um at 62.0% starting utilization after the scan swap; 184 port registers in the pin region
+arc_slice-3,2026-12-22,arc_slice,place,-228.7,-822977.9,22.8,0,,14087.4,90942,f1cba3d,repair priced for period; SLVT 15.2% of cells; worst paths in bucket_sched; global route leaves free tracks on every edge
+arc_slice-3,2026-12-22,arc_slice,cts_trial,-321.2,,-25.6,,,,,f1cba3d,insertion delay 334.9 ps at SS and 206.9 ps at FF; hold at FF before any hold repair

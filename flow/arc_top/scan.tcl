@@ -128,7 +128,7 @@ proc scan_output_net {inst} {
   return $net
 }
 
-# Port that feeds a net, back through buffers
+# Port that feeds a net, back through buffers and inverter pairs
 proc port_behind {net} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     set port [lindex [$net getBTerms] 0]
@@ -140,7 +140,7 @@ proc port_behind {net} {
       return ""
     }
     set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    if {$input eq "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
       return ""
     }
     set net [$input getNet]

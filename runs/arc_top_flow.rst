@@ -126,6 +126,14 @@ a micron at SS in these runs, and each of them needs more of the period than the
 across the die leaves. The negative clock latency that the slice's view brings at its pins
 should be compared with the slice's own timing before the boundary budget is settled.
 
+Run arc_top-3i placed the same checkout with the top's flow of commit 3a2ee56 and
+``TOP_SLICE_VIEWS=interim``, which draws a LEF-only abstract of the slice from its floorplan
+and so leaves the slices' pins untimed. Every core path then met (core WNS +6.9 ps, TNS
+-400.7 ps), scan_en reached every spine register in time, and only the four reset paths to
+m_axis_tvalid and m_axis_tlast failed (-200.5 ps, and -110.6 ps on fabric_clk). The scan_en
+misses of arc_top-3 therefore follow from repair spending its effort on the slices' scan
+pins, which it cannot meet, rather than from the spine's placement.
+
 A trunk of BUFx24 buffers every 120 um along the spine with one branch buffer each, in
 place of the placer's buffer chain on scan_en, was tried on the working tree of commit
 c1e8941 and not kept: on the same netlist and slice views, the worst scan_en path to a spine

@@ -15,3 +15,4 @@ arc_slice-3,2026-12-22,arc_slice,synth,-447.3,-1112655.4,,,,12225.6,82337,f1cba3
 arc_slice-3,2026-12-22,arc_slice,floorplan,,,,,,13476.4,,f1cba3d,core 281.826 x 129.870 um at 62.0% starting utilization after the scan swap; 184 port registers in the pin region
 arc_slice-3,2026-12-22,arc_slice,place,-228.7,-822977.9,22.8,0,,14087.4,90942,f1cba3d,repair priced for period; SLVT 15.2% of cells; worst paths in bucket_sched; global route leaves free tracks on every edge
 arc_slice-3,2026-12-22,arc_slice,cts_trial,-321.2,,-25.6,,,,,f1cba3d,insertion delay 334.9 ps at SS and 206.9 ps at FF; hold at FF before any hold repair
+arc_top-3i,2026-12-22,arc_top,place,6.9,-400.7,13.7,,,2537.1,13270,3a2ee56,top flow of 3a2ee56 on the checkout of 46400eb with the interim LEF-only slice abstract; slice pins untimed; misses only on the four reset paths to m_axis

@@ -18,8 +18,7 @@ set_routing_layers -signal $tech(signal_min)-$tech(signal_max) -clock $tech(cloc
 # instead of the platform's mean of all layers.
 
 set_wire_rc -clock -layer $cts(wire_layer)
-clock_tree_synthesis -buf_list $tech(cts_cells) -root_buf $tech(cts_root) \
-    -sink_clustering_enable -sink_clustering_size $cts(sink_cluster)
+clock_tree_synthesis -buf_list $tech(cts_cells) -root_buf $tech(cts_root)
 detailed_placement
 
 # Port budgets follow the built tree

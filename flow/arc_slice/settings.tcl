@@ -69,4 +69,3 @@ set scan(out_port)            scan_out
 # ----------------------------------------------------------------------
 
 set cts(wire_layer)           M5
-set cts(sink_cluster)         20

@@ -47,3 +47,11 @@ bench: bench-slice bench-top
 # ----------------------------------------------------------------------
 ci:
 	bash scripts/ci.sh
+
+# ----------------------------------------------------------------------
+# Early sign-off on the placed databases
+# ----------------------------------------------------------------------
+.PHONY: early-slice early-top
+
+early-slice: slice-place
+	signoff run signoff/arc_slice.toml -j $(THREADS) --early build/arc_slice/place/placed.def --out $(BUILD)/ci/arc_slice.early

@@ -89,7 +89,7 @@ proc master_of {inst} {
 }
 
 proc is_flop {master} {
-  return [regexp {^(SDF|DFF|DHL|SDFH|DFFH|DFFL|ASYNC_DFF)} $master]
+  return [regexp {^(SDF|DFF|ASYNC_DFF)} $master]
 }
 
 proc is_scan_flop {master} {
@@ -579,28 +579,30 @@ proc chain_next {net} {
   return $found
 }
 
-# Follow one chain from a net; returns {flops domains end slice_pin}
+# Follow one chain from a net; returns {flops domains end slice_pin last_flop}
 proc trace_chain {net} {
   set flops 0
   set domains {}
+  set last ""
   for {set step 0} {$step < 100000} {incr step} {
     set found [chain_next $net]
     if {[llength $found] == 0} {
-      return [list $flops $domains "open" ""]
+      return [list $flops $domains "open" "" $last]
     }
     if {[llength $found] > 1} {
-      return [list $flops $domains "fork" ""]
+      return [list $flops $domains "fork" "" $last]
     }
     lassign [lindex $found 0] kind object
     switch $kind {
       port {
-        return [list $flops $domains [$object getName] ""]
+        return [list $flops $domains [$object getName] "" $last]
       }
       block {
-        return [list $flops $domains "block" $object]
+        return [list $flops $domains "block" $object $last]
       }
       flop {
         incr flops
+        set last [$object getName]
         set domain [clock_root [$object findITerm CLK]]
         if {[lsearch -exact $domains $domain] < 0} {
           lappend domains $domain
@@ -609,7 +611,7 @@ proc trace_chain {net} {
       }
     }
   }
-  return [list $flops $domains "loop" ""]
+  return [list $flops $domains "loop" "" $last]
 }
 
 set chain_count   0
@@ -621,7 +623,7 @@ foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]]} {
     continue
   }
-  lassign [trace_chain [$bterm getNet]] flops domains end slice_pin
+  lassign [trace_chain [$bterm getNet]] flops domains end slice_pin last
   if {$end eq "block"} {
     # A slice chain: its own length is checked on the slice; go on from its scan_out
     set inst [$slice_pin getInst]
@@ -642,11 +644,16 @@ foreach bterm [$block getBTerms] {
     lappend chain_misses "[$bterm getName] holds $flops flops"
   } elseif {[llength $domains] != 1} {
     lappend chain_misses "[$bterm getName] mixes $domains"
+  } elseif {[regexp {\.stage1(\$|$)} $last]} {
+    # A chain that ends on a synchronizer's first stage fails the crossing check
+    lappend chain_misses "[$bterm getName] ends on the synchronizer stage $last"
   } else {
     lappend own_domains [lindex $domains 0]
   }
 }
 
+# Only flops with an asynchronous set or clear may stay off the chains, since the kit
+# has no scan flop with one
 set scan_flops 0
 set plain_flops 0
 foreach inst $cells {
@@ -655,6 +662,9 @@ foreach inst $cells {
     incr scan_flops
   } elseif {[is_flop $master]} {
     incr plain_flops
+    if {![regexp {^(DFFASR|ASYNC_)} $master]} {
+      lappend chain_misses "[$inst getName] ($master) has no scan input"
+    }
   }
 }
 if {$chained_flops != $scan_flops} {

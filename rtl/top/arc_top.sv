@@ -45,6 +45,17 @@ module arc_top (
     .rst_out_n (fabric_reset_n)
   );
 
+  // The output side takes the fabric reset through a synchronizer of its own at the east
+  // edge, so that m_axis_tvalid and m_axis_tlast fall at once without a path across the die.
+  logic           output_reset_n;
+
+  reset_sync u_output_reset_sync (
+    .clk       (fabric_clk),
+    .rst_in_n  (fabric_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (output_reset_n)
+  );
+
   sync_bit u_fabric_reset_seen (
     .clk      (core_clk),
     .data_in  (fabric_reset_n),
@@ -130,7 +141,7 @@ module arc_top (
 
   fabric_reset_ctrl u_output_fabric_ctrl (
     .fabric_clk        (fabric_clk),
-    .fabric_reset_n    (fabric_reset_n),
+    .fabric_reset_n    (output_reset_n),
     .request_seen      (output_request_seen),
     .side_quiet        (output_quiet),
     .flush_acknowledge (output_acknowledge),
@@ -430,7 +441,7 @@ module arc_top (
     .write_word     (out_write_word),
     .write_space    (out_write_space),
     .fabric_clk     (fabric_clk),
-    .fabric_reset_n (fabric_reset_n),
+    .fabric_reset_n (output_reset_n),
     .fabric_run     (output_fabric_run),
     .fabric_clear   (output_fabric_clear),
     .output_quiet   (output_quiet),

@@ -119,11 +119,25 @@ The plan's range of 200 to 300 ps for the slice's insertion delay is exceeded at
 -25.6 ps, before any hold repair. The views in build/arc_slice/views/ are written from this
 trial's database, one corner a session.
 
-6 Not run or not met
+6 Early sign-off and floorplan check
+====================================
+
+``signoff run signoff/arc_slice.toml --early`` on the placed DEF of arc_slice-3 ended in
+SIGNOFF PARTIAL with every judged check passed: lock, placement (taps of all 90,942 cells),
+exceptions, constrained and sdc (20 of 20 items, both modes). An earlier run on arc_slice-2
+had failed sdc because the macros' early check derate shortened their hold, which the
+constraints no longer do.
+
+The project's floorplan check, run on the same DEF, passed utilization (64.4% of the free
+core after repair, against a starting 62%), keep-outs, pin sides, the inner-corner pin span,
+the clock pin, the facing macro pairs and the routing layers. It failed scan_chains on the
+chain length of section 4.
+
+7 Not run or not met
 ====================
 
 - Placed WNS of -34 ps is not met (-228.7 ps), see section 3.
 - Hold repair, routing and extraction were not run. Hold figures rest on estimated
   parasitics.
-- Chains exceed 2,000 flops, see section 4.
+- Chains exceed 2,000 flops, see section 4, and the floorplan check fails on it.
 - The slice's insertion delay at SS exceeds the plan's range, see section 5.

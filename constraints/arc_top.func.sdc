@@ -57,7 +57,10 @@ set_load 5 [all_outputs]
 # synchronizers within one period of each other. The hold check is dropped
 # because the synchronizer resolves any arrival.
 
+# Bound on crossings from core_clk, see above
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+
+# Bound on crossings from fabric_clk, see above
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
 # No hold check on a crossing from core_clk, see above
@@ -69,10 +72,10 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # ----------------------------------------------------------------------
 # Resets and test mode
 # ----------------------------------------------------------------------
+
 # The resets are asynchronous to both clocks and are released through
 # reset synchronizers. test_mode is static in operation. Each is bounded
 # to one core period from its port and carries no clock.
-
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n test_mode}]
 
 # ----------------------------------------------------------------------

@@ -160,13 +160,7 @@ module arc_slice #(
   logic        range_forward;
   logic        range_ready;
 
-  logic        cast_valid;
-  logic        cast_first;
-  logic        cast_last;
-  logic [3:0]  cast_mask;
   logic [29:0] cast_coords[4];
-  logic [10:0] cast_index [4];
-  logic [23:0] cast_color [4];
   logic [29:0] cast_query [LANES];
   logic        late_valid;
   logic        late_first;
@@ -246,13 +240,7 @@ module arc_slice #(
     .range_slot           (range_slot),
     .range_forward        (range_forward),
     .range_ready          (range_ready),
-    .cast_valid           (cast_valid),
-    .cast_first           (cast_first),
-    .cast_last            (cast_last),
-    .cast_mask            (cast_mask),
     .cast_coords          (cast_coords),
-    .cast_index           (cast_index),
-    .cast_color           (cast_color),
     .cast_query           (cast_query),
     .late_valid           (late_valid),
     .late_first           (late_first),
@@ -330,8 +318,6 @@ module arc_slice #(
     query_lane u_lane (
       .clk          (slice_clk),
       .rst_n        (slice_rst_n),
-      .in_valid     (cast_valid),
-      .in_first     (cast_first),
       .in_query     (cast_query[i]),
       .in_coords    (cast_coords),
       .late_valid   (late_valid),

@@ -17,13 +17,12 @@ module best3 #(
   output logic [DATA_WIDTH-1:0]   best_data[3]
 );
 
-  logic       new_before[3][3];
-  logic [1:0] held_rank [3];
-  logic [1:0] new_rank  [3];
+  // Both lists are sorted, so the merged first three need only six compares: new key j
+  // against held key i where i + j < 3. A held key wins a tie.
+  logic new_before[3][3];
 
-  // Every new key against every held key
   for (genvar i = 0; i < 3; i++) begin : g_held
-    for (genvar j = 0; j < 3; j++) begin : g_new
+    for (genvar j = 0; j < 3 - i; j++) begin : g_new
       key_less #(
         .WIDTH (KEY_WIDTH)
       ) u_less (
@@ -34,18 +33,60 @@ module best3 #(
     end
   end
 
-  // Ranks in the merged list; the held entry wins a tie
+  // Merged first three
+  logic [KEY_WIDTH-1:0]  merge_key [3];
+  logic [DATA_WIDTH-1:0] merge_data[3];
+
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      held_rank[i] = 2'(i);
-      new_rank[i]  = 2'(i);
-      for (int j = 0; j < 3; j++) begin
-        if (new_before[i][j]) begin
-          held_rank[i] = (held_rank[i] == 2'd3) ? 2'd3 : held_rank[i] + 2'd1;
-        end
-        if (!new_before[j][i]) begin
-          new_rank[i] = (new_rank[i] == 2'd3) ? 2'd3 : new_rank[i] + 2'd1;
-        end
+    if (new_before[0][0]) begin
+      merge_key[0]  = in_key[0];
+      merge_data[0] = in_data[0];
+    end else begin
+      merge_key[0]  = best_key[0];
+      merge_data[0] = best_data[0];
+    end
+
+    if (new_before[0][0]) begin
+      if (new_before[0][1]) begin
+        merge_key[1]  = in_key[1];
+        merge_data[1] = in_data[1];
+      end else begin
+        merge_key[1]  = best_key[0];
+        merge_data[1] = best_data[0];
+      end
+    end else begin
+      if (new_before[1][0]) begin
+        merge_key[1]  = in_key[0];
+        merge_data[1] = in_data[0];
+      end else begin
+        merge_key[1]  = best_key[1];
+        merge_data[1] = best_data[1];
+      end
+    end
+
+    if (new_before[0][0] && new_before[0][1]) begin
+      if (new_before[0][2]) begin
+        merge_key[2]  = in_key[2];
+        merge_data[2] = in_data[2];
+      end else begin
+        merge_key[2]  = best_key[0];
+        merge_data[2] = best_data[0];
+      end
+    end else if (!new_before[0][0] && !new_before[1][0]) begin
+      if (new_before[2][0]) begin
+        merge_key[2]  = in_key[0];
+        merge_data[2] = in_data[0];
+      end else begin
+        merge_key[2]  = best_key[2];
+        merge_data[2] = best_data[2];
+      end
+    end else begin
+      if (new_before[1][1]) begin
+        merge_key[2]  = in_key[1];
+        merge_data[2] = in_data[1];
+      end else begin
+        merge_key[2]  = best_key[1];
+        merge_data[2] = best_data[1];
       end
     end
   end
@@ -53,22 +94,12 @@ module best3 #(
   // Merge loop; the first group of a batch replaces the list, so its mux sits after the compares
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      for (int k = 0; k < 3; k++) begin
-        if (in_first) begin
-          best_key[k]  <= in_key[k];
-          best_data[k] <= in_data[k];
-        end else begin
-          for (int i = 0; i < 3; i++) begin
-            if (held_rank[i] == 2'(k)) begin
-              best_key[k]  <= best_key[i];
-              best_data[k] <= best_data[i];
-            end
-            if (new_rank[i] == 2'(k)) begin
-              best_key[k]  <= in_key[i];
-              best_data[k] <= in_data[i];
-            end
-          end
-        end
+      if (in_first) begin
+        best_key  <= in_key;
+        best_data <= in_data;
+      end else begin
+        best_key  <= merge_key;
+        best_data <= merge_data;
       end
     end
   end

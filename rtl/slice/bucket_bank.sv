@@ -21,6 +21,7 @@ module bucket_bank (
   output logic           range_end,
   output logic [10:0]    range_start,
   output logic [11:0]    range_count,
+  output logic           range_small,
   output logic           range_next_end,
   input  logic           range_pop,
 
@@ -29,7 +30,7 @@ module bucket_bank (
 );
 
   localparam int          QUEUE_DEPTH   = 8;
-  localparam int          RANGE_DEPTH   = 4;
+  localparam int          RANGE_DEPTH   = 3;
   localparam int          NEIGHBOURHOOD = 16;
 
   // Work kinds
@@ -384,22 +385,45 @@ module bucket_bank (
   // Range queue
   // ----------------------------------------------------------------------
 
+  // The head of the queue is a register of its own, so that the merge reads flops. A range
+  // is small when it holds at most four points of one eight-point word, which is settled
+  // here rather than in the merge.
   logic        ranges_end  [RANGE_DEPTH];
   logic [10:0] ranges_start[RANGE_DEPTH];
   logic [11:0] ranges_count[RANGE_DEPTH];
+  logic        ranges_small[RANGE_DEPTH];
   logic [1:0]  ranges_write;
   logic [1:0]  ranges_read;
-  logic [2:0]  ranges_level;
+  logic [1:0]  ranges_level;
   logic        ranges_push;
+  logic        entry_end;
+  logic [10:0] entry_start;
+  logic [11:0] entry_count;
+  logic        entry_small;
+  logic        head_free;
+  logic        head_from_queue;
+  logic        head_from_push;
+  logic        ranges_store;
 
   assign ranges_push = compare_valid && (found || (compare_kind == KIND_END) || (compare_kind == KIND_RANGE));
-  assign range_room  = (ranges_level <= 3'(RANGE_DEPTH - 2));
+  assign range_room  = (3'(ranges_level) + 3'(range_valid) <= 3'd2);
+
+  assign entry_end   = (compare_kind == KIND_END);
+  assign entry_start = found ? found_start : compare_start;
+  assign entry_count = found ? found_count : compare_count;
+  assign entry_small = (entry_count <= 12'd4) && (4'(entry_start[2:0]) + 4'(entry_count[2:0]) <= 4'd8);
+
+  assign head_free       = !range_valid || range_pop;
+  assign head_from_queue = head_free && (ranges_level != 2'd0);
+  assign head_from_push  = head_free && (ranges_level == 2'd0) && ranges_push;
+  assign ranges_store     = ranges_push && !head_from_push;
 
   always_ff @(posedge clk) begin
-    if (ranges_push) begin
-      ranges_end[ranges_write]   <= (compare_kind == KIND_END);
-      ranges_start[ranges_write] <= found ? found_start : compare_start;
-      ranges_count[ranges_write] <= found ? found_count : compare_count;
+    if (ranges_store) begin
+      ranges_end[ranges_write]   <= entry_end;
+      ranges_start[ranges_write] <= entry_start;
+      ranges_count[ranges_write] <= entry_count;
+      ranges_small[ranges_write] <= entry_small;
     end
   end
 
@@ -409,19 +433,40 @@ module bucket_bank (
       ranges_read  <= '0;
       ranges_level <= '0;
     end else begin
-      ranges_write <= ranges_write + 2'(ranges_push);
-      ranges_read  <= ranges_read + 2'(range_pop);
-      ranges_level <= ranges_level + 3'(ranges_push) - 3'(range_pop);
+      if (ranges_store) begin
+        ranges_write <= (ranges_write == 2'(RANGE_DEPTH - 1)) ? 2'd0 : ranges_write + 2'd1;
+      end
+      if (head_from_queue) begin
+        ranges_read <= (ranges_read == 2'(RANGE_DEPTH - 1)) ? 2'd0 : ranges_read + 2'd1;
+      end
+      ranges_level <= ranges_level + 2'(ranges_store) - 2'(head_from_queue);
     end
   end
 
-  assign range_valid = (ranges_level != 3'd0);
-  assign range_end   = ranges_end[ranges_read];
-  assign range_start = ranges_start[ranges_read];
-  assign range_count = ranges_count[ranges_read];
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      range_valid <= 1'b0;
+    end else if (head_free) begin
+      range_valid <= (ranges_level != 2'd0) || ranges_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_from_queue) begin
+      range_end   <= ranges_end[ranges_read];
+      range_start <= ranges_start[ranges_read];
+      range_count <= ranges_count[ranges_read];
+      range_small <= ranges_small[ranges_read];
+    end else if (head_from_push) begin
+      range_end   <= entry_end;
+      range_start <= entry_start;
+      range_count <= entry_count;
+      range_small <= entry_small;
+    end
+  end
 
   // The entry behind the head is an end marker, so the merge can close a batch with its last range
-  assign range_next_end = (ranges_level >= 3'd2) && ranges_end[2'(ranges_read + 2'd1)];
+  assign range_next_end = (ranges_level != 2'd0) && ranges_end[ranges_read];
   assign idle        = (queue_level == 4'd0) && !head_valid && !stage_valid && !compare_valid
                        && !range_valid && !merge_wait && !merge_write;
 

@@ -675,6 +675,7 @@ module bucket_sched #(
   logic        bank_range_end  [4];
   logic [10:0] bank_range_start[4];
   logic [11:0] bank_range_count[4];
+  logic        bank_range_small[4];
   logic        bank_range_next [4];
   logic        bank_range_pop  [4];
 
@@ -761,6 +762,7 @@ module bucket_sched #(
       .range_end      (bank_range_end[b]),
       .range_start    (bank_range_start[b]),
       .range_count    (bank_range_count[b]),
+      .range_small    (bank_range_small[b]),
       .range_next_end (bank_range_next[b]),
       .range_pop      (bank_range_pop[b]),
       .idle           (bank_idle[b]),
@@ -782,8 +784,11 @@ module bucket_sched #(
   logic [3:0]  bank_done;
   logic [3:0]  bank_skip;
   logic        active    [4];
-  logic        compact     [4];
-  logic [8:0]  range_tail[4];
+  logic        compact   [4];
+  logic [2:0]  small_count[4];
+  logic        same_word [4][4];
+  logic        joins     [4][4];
+  logic [3:0]  first_slot[4][4];
   logic        take      [4];
   logic        bank_over [4];
   logic        all_done;
@@ -791,9 +796,9 @@ module bucket_sched #(
   logic        out_free;
   logic [2:0]  merge_slot;
   logic        pick_valid;
+  logic [3:0]  pick;
   logic [1:0]  pick_bank;
   logic        pick_compact;
-  logic [2:0]  pack_total;
   logic [8:0]  pack_index[4];
   logic [3:0]  pack_mask;
 
@@ -801,49 +806,72 @@ module bucket_sched #(
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      active[b]     = bank_range_valid[b] && !bank_range_end[b] && !bank_done[b] && !bank_skip[b];
-      range_tail[b] = 9'(bank_range_start[b]) + 9'(bank_range_count[b]) - 9'd1;
-      compact[b]      = !forward && (bank_range_count[b] <= 12'd4)
-                      && (bank_range_start[b][8:3] == range_tail[b][8:3]);
-      bank_over[b]  = bank_done[b] || (bank_range_valid[b] && bank_range_end[b] && !bank_skip[b]);
+      active[b]      = bank_range_valid[b] && !bank_range_end[b] && !bank_done[b] && !bank_skip[b];
+      compact[b]     = !forward && bank_range_small[b];
+      small_count[b] = bank_range_count[b][2:0];
+      bank_over[b]   = bank_done[b] || (bank_range_valid[b] && bank_range_end[b] && !bank_skip[b]);
+      for (int a = 0; a < 4; a++) begin
+        same_word[a][b] = (bank_range_start[a][8:3] == bank_range_start[b][8:3]);
+      end
     end
 
     all_done = bank_over[0] && bank_over[1] && bank_over[2] && bank_over[3];
 
+    // First active bank, one-hot
+    pick       = '0;
     pick_valid = 1'b0;
-    pick_bank  = '0;
-    for (int b = 3; b >= 0; b--) begin
-      if (active[b]) begin
+    for (int b = 0; b < 4; b++) begin
+      if (active[b] && !pick_valid) begin
+        pick[b]    = 1'b1;
         pick_valid = 1'b1;
-        pick_bank  = 2'(b);
       end
     end
+    pick_bank    = {pick[3] || pick[2], pick[3] || pick[1]};
     pick_compact = compact[pick_bank];
 
-    // Ranges of later banks join the picked one while the group has room
-    pack_total = 3'(bank_range_count[pick_bank]);
-    pack_mask  = '0;
+    // For every bank that might be picked, the later banks whose ranges join it while the
+    // group's four slots allow, and the first slot that each taken range fills
+    for (int p = 0; p < 4; p++) begin
+      logic [3:0] filled;
+      filled = 4'(small_count[p]);
+      for (int b = 0; b < 4; b++) begin
+        joins[p][b]      = (b == p);
+        first_slot[p][b] = '0;
+      end
+      for (int b = p + 1; b < 4; b++) begin
+        if (compact[p] && active[b] && compact[b] && same_word[p][b]
+            && (filled + 4'(small_count[b]) <= 4'd4)) begin
+          joins[p][b]      = 1'b1;
+          first_slot[p][b] = filled;
+          filled           = filled + 4'(small_count[b]);
+        end
+      end
+    end
+
+    for (int b = 0; b < 4; b++) begin
+      take[b] = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        if (pick[p] && joins[p][b]) begin
+          take[b] = 1'b1;
+        end
+      end
+    end
+
+    // Slots of a packed group hold points of one word, so only the low three bits are added
+    pack_mask = '0;
     for (int k = 0; k < 4; k++) begin
       pack_index[k] = 9'(bank_range_start[pick_bank]) + 9'(k);
-      if (3'(k) < pack_total) begin
+      if (3'(k) < small_count[pick_bank]) begin
         pack_mask[k] = 1'b1;
       end
     end
-    for (int b = 0; b < 4; b++) begin
-      take[b] = pick_valid && (pick_bank == 2'(b));
-    end
     for (int b = 1; b < 4; b++) begin
-      if (pick_valid && pick_compact && (2'(b) > pick_bank) && active[b] && compact[b]
-          && (bank_range_start[b][8:3] == bank_range_start[pick_bank][8:3])
-          && (4'(pack_total) + 4'(bank_range_count[b]) <= 4'd4)) begin
-        take[b] = 1'b1;
-        for (int k = 0; k < 4; k++) begin
-          if ((3'(k) >= pack_total) && (4'(k) < 4'(pack_total) + 4'(bank_range_count[b]))) begin
-            pack_index[k] = 9'(bank_range_start[b]) + 9'(k) - 9'(pack_total);
-            pack_mask[k]  = 1'b1;
-          end
+      for (int k = 0; k < 4; k++) begin
+        if (take[b] && (b != int'(pick_bank)) && (4'(k) >= first_slot[pick_bank][b])
+            && (4'(k) < first_slot[pick_bank][b] + 4'(small_count[b]))) begin
+          pack_index[k] = {bank_range_start[b][8:3], 3'(bank_range_start[b][2:0] + 3'(4'(k) - first_slot[pick_bank][b]))};
+          pack_mask[k]  = 1'b1;
         end
-        pack_total = pack_total + 3'(bank_range_count[b]);
       end
     end
 

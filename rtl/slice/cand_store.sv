@@ -72,13 +72,7 @@ module cand_store #(
   output logic           range_ready,
 
   // Broadcast to the lanes
-  output logic           cast_valid,
-  output logic           cast_first,
-  output logic           cast_last,
-  output logic [3:0]     cast_mask,
   output logic [29:0]    cast_coords[4],
-  output logic [10:0]    cast_index [4],
-  output logic [23:0]    cast_color [4],
   output logic [29:0]    cast_query [LANES],
 
   // Candidate flags, indexes and colors, three cycles behind the broadcast
@@ -663,6 +657,13 @@ module cand_store #(
   // ----------------------------------------------------------------------
   // Candidate alignment and broadcast
   // ----------------------------------------------------------------------
+
+  logic        cast_valid;
+  logic        cast_first;
+  logic        cast_last;
+  logic [3:0]  cast_mask;
+  logic [10:0] cast_index[4];
+  logic [23:0] cast_color[4];
 
   logic [11:0] candidate_point[4];
   logic [1:0]  candidate_bank [4];

@@ -4,8 +4,6 @@
 module query_lane (
   input  logic           clk,
   input  logic           rst_n,
-  input  logic           in_valid,
-  input  logic           in_first,
   input  logic [29:0]    in_query,
   input  logic [29:0]    in_coords [4],
   input  logic           late_valid,
@@ -25,22 +23,13 @@ module query_lane (
   // Distance units
   // ----------------------------------------------------------------------
 
-  logic [29:0] query_held;
-  logic [29:0] query_used;
+  // The broadcast registers the batch's query beside every group, so no copy is held here
   logic [21:0] distance[4];
-
-  assign query_used = in_first ? in_query : query_held;
-
-  always_ff @(posedge clk) begin
-    if (in_valid && in_first) begin
-      query_held <= in_query;
-    end
-  end
 
   for (genvar k = 0; k < 4; k++) begin : g_dist
     dist_unit u_dist (
       .clk       (clk),
-      .query     (query_used),
+      .query     (in_query),
       .candidate (in_coords[k]),
       .distance  (distance[k])
     );
@@ -57,53 +46,50 @@ module query_lane (
   end
 
   // ----------------------------------------------------------------------
-  // Sort of the four new keys
+  // Order of the four new keys
   // ----------------------------------------------------------------------
 
-  logic        pair_valid;
-  logic        pair_first;
-  logic        pair_last;
-  logic [33:0] pair_key  [4];
-  logic [23:0] pair_color[4];
+  // Every pair is compared before the register, and the register holds the keys unsorted
+  // with the six outcomes. A key goes ahead of a later one unless strictly greater.
+  logic        sort_valid;
+  logic        sort_first;
+  logic        sort_last;
+  logic [33:0] sort_key  [4];
+  logic [23:0] sort_color[4];
+  logic        later_less[4][4];
+  logic        sort_later[4][4];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pair_valid <= 1'b0;
-    end else begin
-      pair_valid <= late_valid;
+  for (genvar e = 0; e < 4; e++) begin : g_earlier
+    for (genvar f = e + 1; f < 4; f++) begin : g_later
+      key_less u_less (
+        .a    (key[f]),
+        .b    (key[e]),
+        .less (later_less[e][f])
+      );
     end
   end
 
-  // Pairs (0, 1) and (2, 3) in order
-  logic pair_swap[2];
-
-  for (genvar p = 0; p < 2; p++) begin : g_pair
-    key_less u_less (
-      .a    (key[2*p+1]),
-      .b    (key[2*p]),
-      .less (pair_swap[p])
-    );
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sort_valid <= 1'b0;
+    end else begin
+      sort_valid <= late_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
-    pair_first <= late_first;
-    pair_last  <= late_last;
-    for (int p = 0; p < 2; p++) begin
-      if (pair_swap[p]) begin
-        pair_key[2*p]     <= key[2*p+1];
-        pair_key[2*p+1]   <= key[2*p];
-        pair_color[2*p]   <= late_color[2*p+1];
-        pair_color[2*p+1] <= late_color[2*p];
-      end else begin
-        pair_key[2*p]     <= key[2*p];
-        pair_key[2*p+1]   <= key[2*p+1];
-        pair_color[2*p]   <= late_color[2*p];
-        pair_color[2*p+1] <= late_color[2*p+1];
+    sort_first <= late_first;
+    sort_last  <= late_last;
+    sort_key   <= key;
+    sort_color <= late_color;
+    for (int e = 0; e < 4; e++) begin
+      for (int f = e + 1; f < 4; f++) begin
+        sort_later[e][f] <= later_less[e][f];
       end
     end
   end
 
-  // Best three of the two pairs; the first pair wins a tie
+  // Rank of each key: the number of keys ahead of it
   logic        top_valid;
   logic        top_first;
   logic        top_last;
@@ -111,29 +97,15 @@ module query_lane (
   logic [23:0] top_color[3];
   logic [1:0]  rank[4];
 
-  logic second_before[2][2];
-
-  for (genvar a = 0; a < 2; a++) begin : g_first_pair
-    for (genvar b = 0; b < 2; b++) begin : g_second_pair
-      key_less u_less (
-        .a    (pair_key[b+2]),
-        .b    (pair_key[a]),
-        .less (second_before[a][b])
-      );
-    end
-  end
-
   always_comb begin
-    rank[0] = 2'd0;
-    rank[1] = 2'd1;
-    rank[2] = 2'd0;
-    rank[3] = 2'd1;
-    for (int a = 0; a < 2; a++) begin
-      for (int b = 2; b < 4; b++) begin
-        if (second_before[a][b-2]) begin
-          rank[a] = rank[a] + 2'd1;
-        end else begin
-          rank[b] = rank[b] + 2'd1;
+    for (int e = 0; e < 4; e++) begin
+      rank[e] = 2'd0;
+      for (int f = 0; f < 4; f++) begin
+        if ((f < e) && !sort_later[f][e]) begin
+          rank[e] = rank[e] + 2'd1;
+        end
+        if ((f > e) && sort_later[e][f]) begin
+          rank[e] = rank[e] + 2'd1;
         end
       end
     end
@@ -143,18 +115,18 @@ module query_lane (
     if (!rst_n) begin
       top_valid <= 1'b0;
     end else begin
-      top_valid <= pair_valid;
+      top_valid <= sort_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    top_first <= pair_first;
-    top_last  <= pair_last;
+    top_first <= sort_first;
+    top_last  <= sort_last;
     for (int r = 0; r < 3; r++) begin
       for (int e = 0; e < 4; e++) begin
         if (rank[e] == 2'(r)) begin
-          top_key[r]   <= pair_key[e];
-          top_color[r] <= pair_color[e];
+          top_key[r]   <= sort_key[e];
+          top_color[r] <= sort_color[e];
         end
       end
     end

@@ -220,7 +220,7 @@ module arc_slice_tb #(
     end
     if (trace && (dut.u_sched.phase == 2 || dut.u_sched.phase == 3)) begin
       profile[0]++;
-      if (dut.cast_valid) profile[1]++;
+      if (dut.u_store.cast_valid) profile[1]++;
       if (dut.u_sched.issue_state != 0) profile[2]++;
       if (dut.u_sched.outstanding == 8) profile[3]++;
       if (dut.u_sched.range_valid) profile[4]++;

@@ -11,7 +11,6 @@ module bucket_bank (
   input  logic [1:0]     push_valid,
   input  logic [2:0]     push_kind [2],
   input  logic [23:0]    push_tag  [2],
-  input  logic [7:0]     push_home [2],
   input  logic [10:0]    push_start[2],
   input  logic [11:0]    push_count[2],
   output logic           push_room,
@@ -29,7 +28,7 @@ module bucket_bank (
   output logic           full
 );
 
-  localparam int          QUEUE_DEPTH   = 8;
+  localparam int          QUEUE_DEPTH   = 7;
   localparam int          RANGE_DEPTH   = 3;
   localparam int          NEIGHBOURHOOD = 16;
 
@@ -46,7 +45,6 @@ module bucket_bank (
 
   logic [2:0]  queue_kind [QUEUE_DEPTH];
   logic [23:0] queue_tag  [QUEUE_DEPTH];
-  logic [7:0]  queue_home [QUEUE_DEPTH];
   logic [10:0] queue_start[QUEUE_DEPTH];
   logic [11:0] queue_count[QUEUE_DEPTH];
   logic [2:0]  queue_write;
@@ -58,20 +56,24 @@ module bucket_bank (
   // Room for the two pushes of this cycle and two of the next, because a build record is
   // pushed one cycle after the load word that made it was taken
   assign push_room    = (queue_level <= 4'(QUEUE_DEPTH - 4));
-  assign second_write = push_valid[0] ? queue_write + 3'd1 : queue_write;
+  assign second_write = push_valid[0] ? queue_step(queue_write, 2'd1) : queue_write;
+
+  function automatic logic [2:0] queue_step(input logic [2:0] slot, input logic [1:0] count);
+    logic [3:0] sum;
+    sum = 4'(slot) + 4'(count);
+    return (sum >= 4'(QUEUE_DEPTH)) ? 3'(sum - 4'(QUEUE_DEPTH)) : 3'(sum);
+  endfunction
 
   always_ff @(posedge clk) begin
     if (push_valid[0]) begin
       queue_kind[queue_write]  <= push_kind[0];
       queue_tag[queue_write]   <= push_tag[0];
-      queue_home[queue_write]  <= push_home[0];
       queue_start[queue_write] <= push_start[0];
       queue_count[queue_write] <= push_count[0];
     end
     if (push_valid[1]) begin
       queue_kind[second_write]  <= push_kind[1];
       queue_tag[second_write]   <= push_tag[1];
-      queue_home[second_write]  <= push_home[1];
       queue_start[second_write] <= push_start[1];
       queue_count[second_write] <= push_count[1];
     end
@@ -83,8 +85,8 @@ module bucket_bank (
       queue_read  <= '0;
       queue_level <= '0;
     end else begin
-      queue_write <= queue_write + 3'(push_valid[0]) + 3'(push_valid[1]);
-      queue_read  <= queue_read + 3'(queue_pop);
+      queue_write <= queue_step(queue_write, 2'(push_valid[0]) + 2'(push_valid[1]));
+      queue_read  <= queue_step(queue_read, 2'(queue_pop));
       queue_level <= queue_level + 4'(push_valid[0]) + 4'(push_valid[1]) - 4'(queue_pop);
     end
   end
@@ -106,6 +108,18 @@ module bucket_bank (
   logic        head_fill;
 
   assign head_fill = (queue_level != 4'd0) && (!head_valid || head_take);
+
+  // The home slot is hashed again from the tag as the head fills, rather than queued
+  logic [7:0] queue_home;
+
+  cell_hash u_hash (
+    .cell_x (queue_tag[queue_read][7:0]),
+    .cell_y (queue_tag[queue_read][15:8]),
+    .cell_z (queue_tag[queue_read][23:16]),
+    .bank   (),
+    .home   (queue_home),
+    .tag    ()
+  );
   assign queue_pop = head_fill;
 
   always_ff @(posedge clk) begin
@@ -122,7 +136,7 @@ module bucket_bank (
     if (head_fill) begin
       head_kind  <= queue_kind[queue_read];
       head_tag   <= queue_tag[queue_read];
-      head_home  <= queue_home[queue_read];
+      head_home  <= queue_home;
       head_start <= queue_start[queue_read];
       head_count <= queue_count[queue_read];
     end
@@ -411,7 +425,11 @@ module bucket_bank (
   assign entry_end   = (compare_kind == KIND_END);
   assign entry_start = found ? found_start : compare_start;
   assign entry_count = found ? found_count : compare_count;
-  assign entry_small = (entry_count <= 12'd4) && (4'(entry_start[2:0]) + 4'(entry_count[2:0]) <= 4'd8);
+  assign entry_small = found ? small_range(found_start, found_count) : small_range(compare_start, compare_count);
+
+  function automatic logic small_range(input logic [10:0] start, input logic [11:0] count);
+    return (count <= 12'd4) && (4'(start[2:0]) + 4'(count[2:0]) <= 4'd8);
+  endfunction
 
   assign head_free       = !range_valid || range_pop;
   assign head_from_queue = head_free && (ranges_level != 2'd0);

@@ -222,7 +222,6 @@ module bucket_sched #(
                         || bank_full[0] || bank_full[1] || bank_full[2] || bank_full[3];
 
   logic [1:0]  job_bank[2];
-  logic [7:0]  job_home[2];
   logic [23:0] job_tag [2];
 
   for (genvar j = 0; j < 2; j++) begin : g_job_hash
@@ -231,7 +230,7 @@ module bucket_sched #(
       .cell_y (job_cell[j][15:8]),
       .cell_z (job_cell[j][23:16]),
       .bank   (job_bank[j]),
-      .home   (job_home[j]),
+      .home   (),
       .tag    (job_tag[j])
     );
   end
@@ -440,12 +439,13 @@ module bucket_sched #(
   logic [7:0] block_high  [4][3];
   logic [7:0] block_low_q [4][3];
   logic [7:0] block_high_q[4][3];
+  logic [7:0] lane_low_q  [LANES][3];
+  logic [7:0] lane_high_q [LANES][3];
   logic       lane_used   [4];
   logic [7:0] box_low     [3];
   logic [7:0] box_high    [3];
   logic [7:0] box_low_q   [3];
   logic [7:0] box_high_q  [3];
-  logic [2:0] box_groups  [3];
   logic       box_cheaper;
   logic [7:0] region_low  [3];
   logic [7:0] region_high [3];
@@ -454,56 +454,76 @@ module bucket_sched #(
 
   assign banks_room = bank_room[0] && bank_room[1] && bank_room[2] && bank_room[3];
 
+  // Blocks are registered for the lanes that exist; the others read as unused
   for (genvar i = 0; i < 4; i++) begin : g_block
-    query_block u_block (
-      .coords     (issue_coords[i]),
-      .cell_shift (tile_cell_shift),
-      .centred    (issue_level == LEVEL_RING),
-      .low        (block_low[i]),
-      .high       (block_high[i])
-    );
-  end
+    if (i < LANES) begin : g_lane
+      query_block u_block (
+        .coords     (issue_coords[i]),
+        .cell_shift (tile_cell_shift),
+        .centred    (issue_level == LEVEL_RING),
+        .low        (block_low[i]),
+        .high       (block_high[i])
+      );
 
-  always_ff @(posedge clk) begin
-    if (issue_state == ISSUE_BLOCKS) begin
-      block_low_q  <= block_low;
-      block_high_q <= block_high;
+      always_ff @(posedge clk) begin
+        if (issue_state == ISSUE_BLOCKS) begin
+          lane_low_q[i]  <= block_low[i];
+          lane_high_q[i] <= block_high[i];
+        end
+      end
+
+      assign block_low_q[i]  = lane_low_q[i];
+      assign block_high_q[i] = lane_high_q[i];
+    end else begin : g_absent
+      assign block_low[i]    = '{default: '0};
+      assign block_high[i]   = '{default: '0};
+      assign block_low_q[i]  = '{default: '0};
+      assign block_high_q[i] = '{default: '0};
     end
   end
 
-  // Bounding box of the batch's blocks, and its groups of two cells an axis
+  // Bounding box of the batch's blocks as a tree of pairs, and its groups of two cells an axis
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      lane_used[i] = (3'(i) < issue_count);
+      lane_used[i] = (i < LANES) && (3'(i) < issue_count);
     end
     for (int axis = 0; axis < 3; axis++) begin
-      box_low[axis]  = block_low_q[0][axis];
-      box_high[axis] = block_high_q[0][axis];
-      for (int i = 1; i < 4; i++) begin
-        if (lane_used[i] && (block_low_q[i][axis] < box_low[axis])) begin
-          box_low[axis] = block_low_q[i][axis];
+      logic [7:0] low_pair [2];
+      logic [7:0] high_pair[2];
+      for (int pair = 0; pair < 2; pair++) begin
+        low_pair[pair]  = block_low_q[2*pair][axis];
+        high_pair[pair] = block_high_q[2*pair][axis];
+        if (lane_used[2*pair+1] && (block_low_q[2*pair+1][axis] < block_low_q[2*pair][axis])) begin
+          low_pair[pair] = block_low_q[2*pair+1][axis];
         end
-        if (lane_used[i] && (block_high_q[i][axis] > box_high[axis])) begin
-          box_high[axis] = block_high_q[i][axis];
+        if (lane_used[2*pair+1] && (block_high_q[2*pair+1][axis] > block_high_q[2*pair][axis])) begin
+          high_pair[pair] = block_high_q[2*pair+1][axis];
         end
       end
-    end
-    for (int axis = 0; axis < 3; axis++) begin
-      box_groups[axis] = 3'(((box_high_q[axis] - box_low_q[axis]) >> 1) + 8'd1);
-      if ((box_high_q[axis] - box_low_q[axis]) > 8'd7) begin
-        box_groups[axis] = 3'd7;
-      end
+      box_low[axis]  = (lane_used[2] && (low_pair[1] < low_pair[0])) ? low_pair[1] : low_pair[0];
+      box_high[axis] = (lane_used[2] && (high_pair[1] > high_pair[0])) ? high_pair[1] : high_pair[0];
     end
   end
 
-  // The box is walked once when that takes fewer groups than the blocks one by one
+  // The box is walked once when that takes fewer groups than the blocks one by one. Each
+  // axis has at most four groups, so the product is taken over two-bit counts less one.
   always_comb begin
-    logic [8:0] box_size;
+    logic [7:0] box_span  [3];
+    logic [1:0] box_extra [3];
+    logic       box_narrow;
+    logic [6:0] box_size;
     logic [5:0] lanes_size;
-    box_size    = 9'(box_groups[0]) * 9'(box_groups[1]) * 9'(box_groups[2]);
+    box_narrow = 1'b1;
+    for (int axis = 0; axis < 3; axis++) begin
+      box_span[axis]  = box_high_q[axis] - box_low_q[axis];
+      box_extra[axis] = box_span[axis][2:1];
+      if (box_span[axis] > 8'd7) begin
+        box_narrow = 1'b0;
+      end
+    end
+    box_size    = (7'(box_extra[0]) + 7'd1) * (7'(box_extra[1]) + 7'd1) * (7'(box_extra[2]) + 7'd1);
     lanes_size  = 6'(issue_count) * ((issue_level == LEVEL_RING) ? 6'd8 : 6'd1);
-    box_cheaper = (box_groups[0] <= 3'd4) && (box_groups[1] <= 3'd4) && (box_groups[2] <= 3'd4)
-                  && (box_size <= 9'(lanes_size));
+    box_cheaper = box_narrow && (box_size <= 7'(lanes_size));
   end
 
   always_ff @(posedge clk) begin
@@ -596,30 +616,47 @@ module bucket_sched #(
 
   assign issue_done = (issue_state == ISSUE_END) && banks_room;
 
-  // Cells of the group that some query searches, each cell once a batch
-  logic [7:0]  next_cell  [8][3];
+  // Cells of the group that some query searches, each cell once a batch. The group's lowest
+  // cell is kept in walk_cell, so that the tests below compare registers with the blocks
+  // and need no sum. A region's first group takes its low corner instead.
+  logic        walk_first;
+  logic [7:0]  walk_cell  [3];
+  logic [7:0]  walk_base  [3];
+  logic        odd_inside [3];
+  logic        even_in    [4][3];
+  logic        odd_in     [4][3];
   logic        next_valid [8];
   logic        in_block   [8][4];
   logic [7:0]  group_cell [8][3];
   logic        group_valid[8];
   logic [1:0]  group_bank [8];
-  logic [7:0]  group_home [8];
   logic [23:0] group_tag  [8];
 
   always_comb begin
+    for (int axis = 0; axis < 3; axis++) begin
+      walk_base[axis]  = walk_first ? region_low[axis] : walk_cell[axis];
+      odd_inside[axis] = (walk_base[axis] != region_high[axis]);
+      for (int j = 0; j < 4; j++) begin
+        even_in[j][axis] = (walk_base[axis] >= block_low_q[j][axis]) && (walk_base[axis] <= block_high_q[j][axis]);
+        odd_in[j][axis]  = (9'(walk_base[axis]) + 9'd1 >= 9'(block_low_q[j][axis]))
+                           && (walk_base[axis] < block_high_q[j][axis]);
+      end
+    end
+
     for (int c = 0; c < 8; c++) begin
       next_valid[c] = (issue_state == ISSUE_CELLS) && banks_room;
       for (int axis = 0; axis < 3; axis++) begin
-        next_cell[c][axis] = region_low[axis] + 8'({group_step[axis], 1'b0}) + 8'((c >> axis) & 1);
-        if (next_cell[c][axis] > region_high[axis]) begin
+        if (((c >> axis) & 1) == 1 && !odd_inside[axis]) begin
           next_valid[c] = 1'b0;
         end
       end
       for (int j = 0; j < 4; j++) begin
-        in_block[c][j] = lane_used[j]
-                         && (next_cell[c][0] >= block_low_q[j][0]) && (next_cell[c][0] <= block_high_q[j][0])
-                         && (next_cell[c][1] >= block_low_q[j][1]) && (next_cell[c][1] <= block_high_q[j][1])
-                         && (next_cell[c][2] >= block_low_q[j][2]) && (next_cell[c][2] <= block_high_q[j][2]);
+        in_block[c][j] = lane_used[j];
+        for (int axis = 0; axis < 3; axis++) begin
+          if (((c >> axis) & 1) == 1 ? !odd_in[j][axis] : !even_in[j][axis]) begin
+            in_block[c][j] = 1'b0;
+          end
+        end
       end
       if (issue_box) begin
         if (!(in_block[c][0] || in_block[c][1] || in_block[c][2] || in_block[c][3])) begin
@@ -635,6 +672,32 @@ module bucket_sched #(
     end
   end
 
+  // The walk follows the group steps above: axis 0 fastest, and a new region starts afresh
+  always_ff @(posedge clk) begin
+    if (issue_state != ISSUE_CELLS) begin
+      walk_first <= 1'b1;
+    end else begin
+      walk_first <= banks_room && (group_step[0] == region_last[0]) && (group_step[1] == region_last[1])
+                    && (group_step[2] == region_last[2]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_cell <= walk_base;
+    if ((issue_state == ISSUE_CELLS) && banks_room) begin
+      if (group_step[0] != region_last[0]) begin
+        walk_cell[0] <= walk_base[0] + 8'd2;
+      end else if (group_step[1] != region_last[1]) begin
+        walk_cell[0] <= region_low[0];
+        walk_cell[1] <= walk_base[1] + 8'd2;
+      end else if (group_step[2] != region_last[2]) begin
+        walk_cell[0] <= region_low[0];
+        walk_cell[1] <= region_low[1];
+        walk_cell[2] <= walk_base[2] + 8'd2;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || tile_start) begin
       for (int c = 0; c < 8; c++) begin
@@ -645,8 +708,19 @@ module bucket_sched #(
     end
   end
 
+  // Only the group's lowest cell is registered; its neighbours are one more on each axis
+  logic [7:0] group_base[3];
+
   always_ff @(posedge clk) begin
-    group_cell <= next_cell;
+    group_base <= walk_base;
+  end
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      for (int axis = 0; axis < 3; axis++) begin
+        group_cell[c][axis] = group_base[axis] + 8'((c >> axis) & 1);
+      end
+    end
   end
 
   for (genvar c = 0; c < 8; c++) begin : g_group_hash
@@ -655,7 +729,7 @@ module bucket_sched #(
       .cell_y (group_cell[c][1]),
       .cell_z (group_cell[c][2]),
       .bank   (group_bank[c]),
-      .home   (group_home[c]),
+      .home   (),
       .tag    (group_tag[c])
     );
   end
@@ -667,7 +741,6 @@ module bucket_sched #(
   logic [1:0]  push_valid[4];
   logic [2:0]  push_kind [4][2];
   logic [23:0] push_tag  [4][2];
-  logic [7:0]  push_home [4][2];
   logic [10:0] push_start[4][2];
   logic [11:0] push_count[4][2];
 
@@ -689,7 +762,6 @@ module bucket_sched #(
       for (int p = 0; p < 2; p++) begin
         push_kind[b][p]  = KIND_CELL;
         push_tag[b][p]   = '0;
-        push_home[b][p]  = '0;
         push_start[b][p] = '0;
         push_count[b][p] = '0;
       end
@@ -703,7 +775,6 @@ module bucket_sched #(
             push_valid[b][second] = 1'b1;
             push_kind[b][second]  = job_original[j] ? KIND_MERGE : KIND_INSERT;
             push_tag[b][second]   = job_tag[j];
-            push_home[b][second]  = job_home[j];
             push_start[b][second] = job_start[j];
             push_count[b][second] = job_count[j];
           end
@@ -719,7 +790,6 @@ module bucket_sched #(
             push_valid[b][second] = 1'b1;
             push_kind[b][second]  = KIND_CELL;
             push_tag[b][second]   = group_tag[c];
-            push_home[b][second]  = group_home[c];
           end
         end
       end
@@ -754,7 +824,6 @@ module bucket_sched #(
       .push_valid     (push_valid[b]),
       .push_kind      (push_kind[b]),
       .push_tag       (push_tag[b]),
-      .push_home      (push_home[b]),
       .push_start     (push_start[b]),
       .push_count     (push_count[b]),
       .push_room      (bank_room[b]),
@@ -787,6 +856,7 @@ module bucket_sched #(
   logic        compact   [4];
   logic [2:0]  small_count[4];
   logic        same_word [4][4];
+  logic        fits      [16];
   logic        joins     [4][4];
   logic [3:0]  first_slot[4][4];
   logic        take      [4];
@@ -829,20 +899,35 @@ module bucket_sched #(
     pick_bank    = {pick[3] || pick[2], pick[3] || pick[1]};
     pick_compact = compact[pick_bank];
 
-    // For every bank that might be picked, the later banks whose ranges join it while the
-    // group's four slots allow, and the first slot that each taken range fills
+    // Whether the ranges of each set of banks fit the group's four slots, from the head
+    // registers alone, so that the joins below only choose among ready answers
+    for (int subset = 0; subset < 16; subset++) begin
+      logic [4:0] points;
+      points = '0;
+      for (int b = 0; b < 4; b++) begin
+        if (subset[b]) begin
+          points = points + 5'(small_count[b]);
+        end
+      end
+      fits[subset] = (points <= 5'd4);
+    end
+
+    // For every bank that might be picked, the later banks whose ranges join it, and the
+    // first slot that each taken range fills
     for (int p = 0; p < 4; p++) begin
+      logic [3:0] members;
       logic [3:0] filled;
-      filled = 4'(small_count[p]);
+      members = 4'(1 << p);
+      filled  = 4'(small_count[p]);
       for (int b = 0; b < 4; b++) begin
         joins[p][b]      = (b == p);
         first_slot[p][b] = '0;
       end
       for (int b = p + 1; b < 4; b++) begin
-        if (compact[p] && active[b] && compact[b] && same_word[p][b]
-            && (filled + 4'(small_count[b]) <= 4'd4)) begin
+        if (compact[p] && active[b] && compact[b] && same_word[p][b] && fits[members | 4'(1 << b)]) begin
           joins[p][b]      = 1'b1;
           first_slot[p][b] = filled;
+          members          = members | 4'(1 << b);
           filled           = filled + 4'(small_count[b]);
         end
       end

@@ -216,7 +216,8 @@ module cand_store #(
   logic [29:0] previous_code;
   logic [23:0] lower_cell;
   logic [23:0] upper_cell;
-  logic [23:0] previous_cell;
+  logic [29:0] previous_point;
+  logic [29:0] cell_mask;
   logic [10:0] lower_index;
 
   function automatic logic [29:0] morton(input logic [29:0] coords);
@@ -308,7 +309,7 @@ module cand_store #(
 
   always_ff @(posedge clk) begin
     if (point_pop) begin
-      previous_cell <= upper_valid ? upper_cell : lower_cell;
+      previous_point <= upper_valid ? load_data[93:64] : load_data[29:0];
     end
   end
 
@@ -316,8 +317,11 @@ module cand_store #(
   logic lower_starts;
   logic upper_starts;
 
-  assign lower_starts = list_first || (lower_cell != previous_cell);
-  assign upper_starts = upper_valid && (upper_cell != lower_cell);
+  // Two points share a cell when the coordinate bits that form the cell agree, which is
+  // tested on the points themselves rather than on shifted copies
+  assign cell_mask    = {3{10'(10'hFF << tile_cell_shift)}};
+  assign lower_starts = list_first || (((load_data[29:0] ^ previous_point) & cell_mask) != 30'd0);
+  assign upper_starts = upper_valid && (((load_data[93:64] ^ load_data[29:0]) & cell_mask) != 30'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -386,7 +390,9 @@ module cand_store #(
   // Streamer
   // ----------------------------------------------------------------------
 
-  logic [11:0] stream_offset;
+  logic        stream_fresh;
+  logic [10:0] stream_next;
+  logic [11:0] stream_rest;
   logic [10:0] stream_position;
   logic [11:0] stream_left;
   logic [2:0]  stream_step;
@@ -403,8 +409,10 @@ module cand_store #(
   logic        group_last;
   logic [2:0]  group_slot;
 
-  assign stream_position = range_start + 11'(stream_offset);
-  assign stream_left     = range_count - stream_offset;
+  // A range's first group takes its start and count straight from the merge's registers, and
+  // later groups take the position and the points left from registers of their own
+  assign stream_position = stream_fresh ? range_start : stream_next;
+  assign stream_left     = stream_fresh ? range_count : stream_rest;
   assign word_room       = 4'd8 - 4'(stream_position[2:0]);
 
   // Four points a cycle; a reconstructed word ends a group early
@@ -417,16 +425,25 @@ module cand_store #(
 
   // A packed group or an end marker takes one cycle
   assign stream_go   = range_valid;
-  assign stream_done = range_end || range_packed || (12'(stream_step) == stream_left);
+  assign stream_done = range_end || range_packed
+                       || ((stream_left <= 12'd4)
+                           && (range_forward || (4'(stream_position[2:0]) + 4'(stream_left[2:0]) <= 4'd8)));
   assign range_ready = stream_go && stream_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stream_offset        <= '0;
+      stream_fresh         <= 1'b1;
       stream_first_pending <= 1'b1;
     end else if (stream_go) begin
-      stream_offset        <= stream_done ? 12'd0 : stream_offset + 12'(stream_step);
+      stream_fresh         <= stream_done;
       stream_first_pending <= range_end || (range_last && stream_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_go) begin
+      stream_next <= stream_position + 11'(stream_step);
+      stream_rest <= stream_left - 12'(stream_step);
     end
   end
 

@@ -53,7 +53,7 @@ upd_ready        out    1      the update is taken when upd_valid and upd_ready 
 upd_idle         out    1      every accepted update is written and no clear is running
 rd_valid         in     1      read of one entry, only while upd_idle is high
 rd_index         in     9      reconstructed point index to read
-rd_data_valid    out    1      read data present, exactly 3 cycles after rd_valid
+rd_data_valid    out    1      read data present, exactly 2 cycles after rd_valid
 rd_count         out    10     n_i
 rd_sum_r         out    18     S_i,r
 rd_sum_g         out    18     S_i,g
@@ -64,18 +64,21 @@ saturated        out    1      some clamp acted since the last clear
 1.3 Operation
 -------------
 
-An update accepted in cycle t is read from its bank in cycle t+1, added in cycle t+2 and
-written in cycle t+3. One update is taken in every cycle, on any mix of entries. When an
-update meets an earlier update of the same entry that is not yet written, or that is written
-on the edge of its own read, the adder takes the earlier update's sum instead of the read
-data, so updates in consecutive cycles give the same entry as updates one at a time.
+An update accepted in cycle t is read from its bank in cycle t+1, has its read data
+registered in cycle t+2, is added in cycle t+3 and is written in cycle t+4. One update is
+taken in every cycle, on any mix of entries. The read data of an entry that an earlier
+update writes on the edge of the read or on the edge after it are replaced, as they are
+registered, by that update's sum. The update just ahead, still in the add stage at that
+time, passes its sum straight to the adder. Updates in consecutive cycles therefore give
+the same entry as updates one at a time.
 
 A sum or count is clamped when the addition would pass its bound, and saturated is then set.
 saturated stays set until the next clear or reset. Because every step clamps and the values
 only grow, both the entries and saturated are independent of the order of the updates.
 
-A read presented with rd_valid in cycle t returns the entry on rd_count and the sums in cycle
-t+3, with rd_data_valid high for that one cycle. Reads use the banks' read port, so they
+A read presented with rd_valid in cycle t goes to its bank in that cycle and returns the
+entry on rd_count and the sums in cycle t+2, with rd_data_valid high for that one cycle.
+These outputs come from the register of the read data, so they change in other cycles. Reads use the banks' read port, so they
 are only allowed while upd_idle is high and upd_valid is low.
 
 1.4 Clear
@@ -121,7 +124,7 @@ fwd_dist            in     66     {d_3, d_2, d_1}, 22 bits each, d_1 the smalles
 fwd_color           in     72     {c_3, c_2, c_1}, 24 bits each, [7:0] r, [15:8] g, [23:16] b
 acc_rd_valid        out    1      read of the accumulator entry, to acc_update
 acc_rd_index        out    9      index of that entry
-acc_rd_data_valid   in     1      from acc_update, 3 cycles after acc_rd_valid
+acc_rd_data_valid   in     1      from acc_update, 2 cycles after acc_rd_valid
 acc_rd_count        in     10     n_i
 acc_rd_sum_r        in     18     S_i,r
 acc_rd_sum_g        in     18     S_i,g
@@ -150,16 +153,33 @@ Neighbours with index k of K or more are ignored, whatever their distance and co
 The divisions are restoring divisions of two quotient bits a cycle, so each stage of a
 divider makes four. Each weight takes 16 steps, after d = 0 (weight 65536) and d of 65536 or
 more (weight 0) are decoded apart. The first four steps come from a table of 16 / (d + 1) at
-the input, and three divider stages make the other twelve. The forward color takes 8 steps,
-because its quotient is below 256. The blend takes 12 steps and its quotient is then limited
-to 255. With the accumulator values that acc_update can hold, the blend's quotient never
-exceeds 256. blend_out relies on this and expects every sum to be at most 255 times the count
-unless the count is 1023, and every sum to be zero when the count is zero. When D = 0 the
-blend divides F_c by one, which gives F_c.
+the input, and three divider stages make the other twelve.
+
+The rounded quotients of the interface specification (sections 6.3 and 6.4) are formed
+without a rounding term. The forward color is the sum of w_k (2c_k + 1) divided by 2W,
+and the blend is f (2F_c + 1) + b (2S_c + n) divided by 2D, where f and b are the forward
+and backward weights. Both give exactly the quotients of the specification, for odd and
+even W and D alike.
+
+A weight product takes both cycles of its stage. The first cycle multiplies by the low five
+bits of 2c + 1 and the second adds the product of the upper four, and the three products of
+a color are summed in the first cycle of the next stage. The forward color takes 8 steps,
+because its quotient is below 256. The blend's quotient is checked for 256 or more as it
+enters its division, which then takes 8 steps, and a flagged quotient gives 255. With the
+accumulator values that acc_update can hold, the blend's quotient never exceeds 256.
+blend_out relies on this and expects every sum to be at most 255 times the count unless the
+count is 1023, and every sum to be zero when the count is zero. When D = 0 the blend takes
+f as one, which gives F_c. The blend products also take both cycles of their stage, and
+the blend's dividend is summed in the first cycle of the next stage.
+
+A division step subtracts the divisor and three times the divisor side by side. The forward
+color and blend divisions take three times their divisor from a register that moves with
+the divisor, and the weight divisions form it from the distance.
 
 The accumulator entry is read as the result enters the last stage of the forward color
 division, and the data are held in a two-entry buffer until the blend needs them two stages
-later. arc_slice wires acc_rd_valid and
+later. The buffer keeps the count and 2S_c + n of each color, and its entries move towards
+the head, so the blend products read a register. arc_slice wires acc_rd_valid and
 acc_rd_index straight to rd_valid and rd_index of acc_update, and must not send a forward
 result before upd_idle is high for the tile.
 
@@ -169,7 +189,7 @@ result before upd_idle is high for the tile.
 The last stage offers its word on out_valid in the cycle that would move it out, and the
 pipeline moves only while out_ready is high, so no word is lost or sent twice. out_ready
 comes from the result port's two-word buffer. A result taken in cycle t is offered on
-out_valid from cycle t+30 when the output is not blocked.
+out_valid from cycle t+24 when the output is not blocked.
 
 status_valid and status_ready pass the status word straight to out_data, with out_last,
 once no result is left in the pipeline, so it always follows the tile's last point result
@@ -194,9 +214,9 @@ as with an entry for every batch, and only the time differs. More than two resul
 only in short bursts of small batches.
 
 The bound test of the head batch takes four registered steps: the margin of each axis, the
-least margin of each query, its square and the compare. The block reaches at most one cell
-beyond the query's own on each side, so a margin is below 2^(cell_shift+1), at most 255, and
-its square at most 65,536. The result ports are driven from the head entry and the batch
+least margin of each query, the terms of its square beside the K-th distance of each lane,
+and the compare. The block reaches at most one cell beyond the query's own on each side, so
+a margin is below 2^(cell_shift+1), at most 255, and its square at most 65,536. The result ports are driven from the head entry and the batch
 queue through read selects, without an output register.
 
 4 Load FIFO

@@ -49,18 +49,27 @@ module acc_update (
   // Read stage
   // ----------------------------------------------------------------------
 
-  logic       read_update;
-  logic       read_request;
-  logic [8:0] read_index;
+  logic        read_update;
+  logic        direct_read;
+  logic [8:0]  read_index;
   logic [23:0] read_color;
 
+  // A read request goes to the banks in its own cycle, ahead of the read stage, and its
+  // data are registered in the next cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_update  <= 1'b0;
-      read_request <= 1'b0;
+      read_update <= 1'b0;
+      direct_read <= 1'b0;
     end else begin
-      read_update  <= upd_valid && upd_ready && !clear;
-      read_request <= rd_valid && !upd_valid;
+      read_update <= upd_valid && upd_ready && !clear;
+      direct_read <= rd_valid;
+    end
+  end
+
+  // Reads come only while no update is presented or in flight, so the banks' read port is free
+  always_ff @(posedge clk) begin
+    if (rst_n && rd_valid) begin
+      assert (!upd_valid && upd_idle);
     end
   end
 
@@ -78,6 +87,7 @@ module acc_update (
   // ----------------------------------------------------------------------
 
   logic [3:0]  bank_read_en;
+  logic [6:0]  bank_read_address;
   logic [3:0]  bank_write_en;
   logic [6:0]  bank_write_address;
   logic [63:0] bank_write_data;
@@ -89,12 +99,13 @@ module acc_update (
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_read_en[b]  = (read_update || read_request) && (read_index[1:0] == 2'(b));
+      bank_read_en[b]  = (read_update && (read_index[1:0] == 2'(b))) || (rd_valid && (rd_index[1:0] == 2'(b)));
       bank_write_en[b] = clear_busy || (write_update && (write_index[1:0] == 2'(b)));
     end
   end
 
   // Clearing takes the write port, and no update is in flight while it runs
+  assign bank_read_address  = rd_valid ? rd_index[8:2] : read_index[8:2];
   assign bank_write_address = clear_busy ? clear_address : write_index[8:2];
   assign bank_write_data    = clear_busy ? 64'd0 : write_entry;
 
@@ -106,9 +117,46 @@ module acc_update (
       .write_data (bank_write_data),
       .read_clk   (clk),
       .read_en    (bank_read_en[b]),
-      .read_addr  (read_index[8:2]),
+      .read_addr  (bank_read_address),
       .read_data  (bank_read_data[b])
     );
+  end
+
+  // ----------------------------------------------------------------------
+  // Data stage
+  // ----------------------------------------------------------------------
+
+  // The bank's read data are registered before the add, with the entries that were written
+  // on this edge or the last one, which the read did not see, taken in their place
+  logic        data_update;
+  logic [8:0]  data_index;
+  logic [23:0] data_color;
+  logic [63:0] data_entry;
+  logic        written_valid;
+  logic [8:0]  written_index;
+  logic [63:0] written_entry;
+  logic [63:0] bank_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_update <= 1'b0;
+    end else begin
+      data_update <= read_update && !clear;
+    end
+  end
+
+  assign bank_entry = bank_read_data[direct_read ? read_index[1:0] : data_index[1:0]];
+
+  always_ff @(posedge clk) begin
+    data_index <= read_index;
+    data_color <= read_color;
+    if (write_update && (write_index == data_index)) begin
+      data_entry <= write_entry;
+    end else if (written_valid && (written_index == data_index)) begin
+      data_entry <= written_entry;
+    end else begin
+      data_entry <= bank_entry;
+    end
   end
 
   // ----------------------------------------------------------------------
@@ -116,43 +164,25 @@ module acc_update (
   // ----------------------------------------------------------------------
 
   logic        add_update;
-  logic        add_request;
   logic [8:0]  add_index;
   logic [23:0] add_color;
+  logic [63:0] old_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      add_update  <= 1'b0;
-      add_request <= 1'b0;
+      add_update <= 1'b0;
     end else begin
-      add_update  <= read_update && !clear;
-      add_request <= read_request;
+      add_update <= data_update && !clear;
     end
   end
 
   always_ff @(posedge clk) begin
-    add_index <= read_index;
-    add_color <= read_color;
+    add_index <= data_index;
+    add_color <= data_color;
   end
 
-  // Entries written on this edge or the last one are not yet in the read data
-  logic        written_valid;
-  logic [8:0]  written_index;
-  logic [63:0] written_entry;
-  logic [63:0] bank_entry;
-  logic [63:0] old_entry;
-
-  assign bank_entry = bank_read_data[add_index[1:0]];
-
-  always_comb begin
-    if (write_update && (write_index == add_index)) begin
-      old_entry = write_entry;
-    end else if (written_valid && (written_index == add_index)) begin
-      old_entry = written_entry;
-    end else begin
-      old_entry = bank_entry;
-    end
-  end
+  // The update just ahead is the only one not yet in the data stage's entry
+  assign old_entry = (write_update && (write_index == add_index)) ? write_entry : data_entry;
 
   // Clamped sums
   logic [9:0]  new_count;
@@ -201,7 +231,7 @@ module acc_update (
     written_entry <= write_entry;
   end
 
-  assign upd_idle = !(read_update || add_update || write_update || clear_busy);
+  assign upd_idle = !(read_update || data_update || add_update || write_update || clear_busy);
 
   // ----------------------------------------------------------------------
   // Read data
@@ -211,17 +241,13 @@ module acc_update (
     if (!rst_n) begin
       rd_data_valid <= 1'b0;
     end else begin
-      rd_data_valid <= add_request;
+      rd_data_valid <= direct_read;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (add_request) begin
-      rd_count <= bank_entry[9:0];
-      rd_sum_r <= bank_entry[27:10];
-      rd_sum_g <= bank_entry[45:28];
-      rd_sum_b <= bank_entry[63:46];
-    end
-  end
+  assign rd_count = data_entry[9:0];
+  assign rd_sum_r = data_entry[27:10];
+  assign rd_sum_g = data_entry[45:28];
+  assign rd_sum_b = data_entry[63:46];
 
 endmodule

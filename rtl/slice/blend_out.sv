@@ -39,15 +39,13 @@ module blend_out (
   localparam int WEIGHT_STAGES   = 3;
   localparam int WEIGHTS         = 3;
   localparam int PRODUCTS        = 4;
-  localparam int SUMS            = 5;
-  localparam int COLOR_FIRST     = 6;
+  localparam int COLOR_FIRST     = 5;
   localparam int COLOR_STAGES    = 2;
-  localparam int FORWARD         = 8;
-  localparam int BLEND_PRODUCTS  = 9;
-  localparam int BLEND_SUMS      = 10;
-  localparam int BLEND_FIRST     = 11;
-  localparam int BLEND_STAGES    = 3;
-  localparam int RESULT          = 14;
+  localparam int FORWARD         = 7;
+  localparam int BLEND_PRODUCTS  = 8;
+  localparam int BLEND_FIRST     = 9;
+  localparam int BLEND_STAGES    = 2;
+  localparam int RESULT          = 11;
   localparam int LAST_STAGE      = RESULT;
 
   // ----------------------------------------------------------------------
@@ -214,21 +212,43 @@ module blend_out (
   // Products
   // ----------------------------------------------------------------------
 
+  // The forward color is (sum of w * (2c + 1)) / 2W, which equals the rounded
+  // (sum of w * c + W / 2) / W and needs no rounding term. Each product takes both cycles
+  // of its stage: the low five bits of 2c + 1 in the first, the upper four in the second.
+  // The weight sum is likewise built in two adds.
   logic [29:0]           products_coords;
   logic [8:0]            products_index;
   logic                  products_has_neighbours;
+  logic [17:0]           pair_weight_sum;
   logic [17:0]           products_weight_sum;
-  logic [2:0][2:0][23:0] product;
+  logic [2:0][2:0][24:0] product;
+  logic                  first_half;
+  logic                  second_half;
+
+  assign first_half  = advance && !phase && valid[PRODUCTS-1];
+  assign second_half = step && valid[PRODUCTS-1];
 
   always_ff @(posedge clk) begin
-    if (step && valid[PRODUCTS-1]) begin
+    if (second_half) begin
       products_coords         <= weights_coords;
       products_index          <= weights_index;
       products_has_neighbours <= weights_has_neighbours;
-      products_weight_sum     <= {1'b0, weight[0]} + {1'b0, weight[1]} + {1'b0, weight[2]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_half) begin
+      pair_weight_sum <= {1'b0, weight[0]} + {1'b0, weight[1]};
       for (int k = 0; k < 3; k++) begin
         for (int c = 0; c < 3; c++) begin
-          product[k][c] <= {7'd0, weight[k]} * {16'd0, weights_color[24*k + 8*c +: 8]};
+          product[k][c] <= {8'd0, weight[k]} * {20'd0, weights_color[24*k + 8*c +: 4], 1'b1};
+        end
+      end
+    end else if (second_half) begin
+      products_weight_sum <= pair_weight_sum + {1'b0, weight[2]};
+      for (int k = 0; k < 3; k++) begin
+        for (int c = 0; c < 3; c++) begin
+          product[k][c] <= product[k][c] + {{4'd0, weight[k]} * {17'd0, weights_color[24*k + 8*c + 4 +: 4]}, 5'd0};
         end
       end
     end
@@ -238,21 +258,14 @@ module blend_out (
   // Sums
   // ----------------------------------------------------------------------
 
-  logic [29:0]      sums_coords;
-  logic [8:0]       sums_index;
-  logic             sums_has_neighbours;
-  logic [17:0]      sums_weight_sum;
-  logic [2:0][25:0] color_dividend;
+  // Loaded in the first cycle of the products' stage, once the products are whole, and
+  // taken by the color division at the end of that stage
+  logic [2:0][26:0] color_dividend;
 
   always_ff @(posedge clk) begin
-    if (step && valid[SUMS-1]) begin
-      sums_coords         <= products_coords;
-      sums_index          <= products_index;
-      sums_has_neighbours <= products_has_neighbours;
-      sums_weight_sum     <= products_weight_sum;
+    if (advance && !phase && valid[PRODUCTS]) begin
       for (int c = 0; c < 3; c++) begin
-        color_dividend[c] <= {2'd0, product[0][c]} + {2'd0, product[1][c]} + {2'd0, product[2][c]}
-                             + {9'd0, products_weight_sum[17:1]};
+        color_dividend[c] <= {2'd0, product[0][c]} + {2'd0, product[1][c]} + {2'd0, product[2][c]};
       end
     end
   end
@@ -261,13 +274,18 @@ module blend_out (
   // Forward color division
   // ----------------------------------------------------------------------
 
-  localparam int COLOR_SIDE = 30 + 9 + 1 + 18;
+  localparam int COLOR_SIDE = 30 + 9 + 1 + 18 + 20;
 
+  logic [19:0]                             triple_weight_sum;
   logic [COLOR_STAGES-1:0][COLOR_SIDE-1:0] color_side;
-  logic [COLOR_STAGES-1:0][17:0]           color_divisor;
+  logic [COLOR_STAGES-1:0][18:0]           color_divisor;
+  logic [COLOR_STAGES-1:0][20:0]           color_triple_divisor;
   logic [29:0]                             color_side_coords;
   logic                                    color_side_has_neighbours;
   logic [2:0][7:0]                         color_quotient;
+
+  // Three times the divisor rides beside it, so that each division step subtracts it whole
+  assign triple_weight_sum = {2'd0, products_weight_sum} + {1'b0, products_weight_sum, 1'b0};
 
   stage_delay #(
     .WIDTH  (COLOR_SIDE),
@@ -275,38 +293,41 @@ module blend_out (
   ) u_color_side (
     .clk         (clk),
     .step        (step),
-    .stage_valid (valid[COLOR_FIRST+COLOR_STAGES-2:SUMS]),
-    .data_in     ({sums_coords, sums_index, sums_has_neighbours, sums_weight_sum}),
+    .stage_valid (valid[COLOR_FIRST+COLOR_STAGES-2:PRODUCTS]),
+    .data_in     ({products_coords, products_index, products_has_neighbours, products_weight_sum,
+                   triple_weight_sum}),
     .taps        (color_side)
   );
 
   for (genvar s = 0; s < COLOR_STAGES; s++) begin : g_color_divisor
-    assign color_divisor[s] = color_side[s][17:0];
+    assign color_divisor[s]        = {color_side[s][37:20], 1'b0};
+    assign color_triple_divisor[s] = {color_side[s][19:0], 1'b0};
   end
 
-  assign color_side_coords         = color_side[COLOR_STAGES-1][57:28];
-  assign color_side_has_neighbours = color_side[COLOR_STAGES-1][18];
+  assign color_side_coords         = color_side[COLOR_STAGES-1][77:48];
+  assign color_side_has_neighbours = color_side[COLOR_STAGES-1][38];
 
   // The quotient is below 256, so the remainder starts from the dividend's upper bits
   for (genvar c = 0; c < 3; c++) begin : g_color
     divider_pipe #(
-      .WIDTH (18),
+      .WIDTH (19),
       .STEPS (8)
     ) u_divider (
       .clk            (clk),
       .advance        (advance),
       .phase          (phase),
-      .stage_valid    (valid[COLOR_FIRST+COLOR_STAGES-1:SUMS]),
-      .load_remainder (color_dividend[c][25:8]),
+      .stage_valid    (valid[COLOR_FIRST+COLOR_STAGES-1:PRODUCTS]),
+      .load_remainder (color_dividend[c][26:8]),
       .load_dividend  (color_dividend[c][7:0]),
       .divisor        (color_divisor),
+      .triple_divisor (color_triple_divisor),
       .quotient       (color_quotient[c])
     );
   end
 
   // Accumulator read, timed so that its data are buffered before the blend needs them
   assign acc_rd_valid = step && valid[FORWARD-2];
-  assign acc_rd_index = color_side[COLOR_STAGES-2][27:19];
+  assign acc_rd_index = color_side[COLOR_STAGES-2][47:39];
 
   // ----------------------------------------------------------------------
   // Forward color
@@ -330,63 +351,103 @@ module blend_out (
   // Accumulator buffer
   // ----------------------------------------------------------------------
 
-  logic [1:0][63:0] acc_entry;
-  logic             acc_write_pointer;
-  logic             acc_read_pointer;
-  logic             acc_pop;
-  logic [9:0]       acc_count;
-  logic [2:0][17:0] acc_sum;
+  // Two entries that move towards the head, so that the blend products read a register.
+  // An entry keeps the count and 2S + n of each color, the backward share of the blend's
+  // dividend before the weight.
+  localparam int ACC_ENTRY = 1 + 10 + 3 * 20;
 
-  always_ff @(posedge clk) begin
-    if (acc_rd_data_valid) begin
-      acc_entry[acc_write_pointer] <= {acc_rd_sum_b, acc_rd_sum_g, acc_rd_sum_r, acc_rd_count};
-    end
+  logic [ACC_ENTRY-1:0] acc_incoming;
+  logic [ACC_ENTRY-1:0] acc_head;
+  logic [ACC_ENTRY-1:0] acc_next;
+  logic [1:0]           acc_level;
+  logic                 acc_pop;
+  logic                 acc_count_zero;
+  logic [9:0]           acc_count;
+  logic [2:0][19:0]     acc_share;
+
+  always_comb begin
+    acc_incoming[70]    = (acc_rd_count == 10'd0);
+    acc_incoming[69:60] = acc_rd_count;
+    acc_incoming[59:40] = {1'b0, acc_rd_sum_b, 1'b0} + {10'd0, acc_rd_count};
+    acc_incoming[39:20] = {1'b0, acc_rd_sum_g, 1'b0} + {10'd0, acc_rd_count};
+    acc_incoming[19:0]  = {1'b0, acc_rd_sum_r, 1'b0} + {10'd0, acc_rd_count};
   end
 
   assign acc_pop = step && valid[BLEND_PRODUCTS-1];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      acc_write_pointer <= 1'b0;
-      acc_read_pointer  <= 1'b0;
-    end else begin
-      if (acc_rd_data_valid) begin
-        acc_write_pointer <= !acc_write_pointer;
-      end
-      if (acc_pop) begin
-        acc_read_pointer <= !acc_read_pointer;
-      end
+    if (acc_rd_data_valid && (acc_level == 2'd0 || (acc_level == 2'd1 && acc_pop))) begin
+      acc_head <= acc_incoming;
+    end else if (acc_pop && acc_level == 2'd2) begin
+      acc_head <= acc_next;
+    end
+    if (acc_rd_data_valid && ((acc_level == 2'd1 && !acc_pop) || (acc_level == 2'd2 && acc_pop))) begin
+      acc_next <= acc_incoming;
     end
   end
 
-  assign {acc_sum[2], acc_sum[1], acc_sum[0], acc_count} = acc_entry[acc_read_pointer];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acc_level <= '0;
+    end else begin
+      acc_level <= acc_level + 2'(acc_rd_data_valid) - 2'(acc_pop);
+    end
+  end
+
+  assign {acc_count_zero, acc_count, acc_share[2], acc_share[1], acc_share[0]} = acc_head;
 
   // ----------------------------------------------------------------------
   // Blend products
   // ----------------------------------------------------------------------
 
+  // The blend is (f(2F + 1) + b(2S + n)) / 2D with D = bn + f, the rounded (fF + bS + D/2) / D.
+  // With D = 0 the result is the forward color, which f = 1 gives. A count of zero always
+  // comes with zero sums, so the backward share is then zero whatever b is. Like the weight
+  // products, each product takes both cycles of its stage.
   logic [7:0]       forward_share;
-  logic             no_share;
   logic [29:0]      blend_products_coords;
+  logic [17:0]      count_product;
   logic [17:0]      blend_divisor;
-  logic [2:0][15:0] forward_product;
-  logic [2:0][25:0] backward_product;
+  logic [2:0][16:0] forward_product;
+  logic [2:0][27:0] backward_product;
+  logic             blend_first_half;
+  logic             blend_second_half;
 
-  assign forward_share = forward_has_neighbours ? forward_weight : 8'd0;
+  always_comb begin
+    forward_share = forward_has_neighbours ? forward_weight : 8'd0;
+    if (forward_share == 8'd0 && (backward_weight == 8'd0 || acc_count_zero)) begin
+      forward_share = 8'd1;
+    end
+  end
 
-  // With D = 0 the result is the forward color, which a division by one of F gives. A count
-  // of zero always comes with zero sums, so the backward products are then zero too.
-  assign no_share = (forward_share == 8'd0) && ((backward_weight == 8'd0) || (acc_count == 10'd0));
+  assign blend_first_half  = advance && !phase && valid[BLEND_PRODUCTS-1];
+  assign blend_second_half = step && valid[BLEND_PRODUCTS-1];
 
   always_ff @(posedge clk) begin
-    if (step && valid[BLEND_PRODUCTS-1]) begin
+    if (blend_first_half) begin
+      count_product <= {10'd0, backward_weight} * {8'd0, acc_count};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (blend_second_half) begin
       blend_products_coords <= forward_coords;
-      blend_divisor         <= no_share ? 18'd1
-                               : {10'd0, backward_weight} * {8'd0, acc_count} + {10'd0, forward_share};
+      blend_divisor         <= count_product + {10'd0, forward_share};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (blend_first_half) begin
       for (int c = 0; c < 3; c++) begin
-        forward_product[c]  <= no_share ? {8'd0, forward_color[c]}
-                               : {8'd0, forward_share} * {8'd0, forward_color[c]};
-        backward_product[c] <= {18'd0, backward_weight} * {8'd0, acc_sum[c]};
+        forward_product[c]  <= {9'd0, forward_share} * {12'd0, forward_color[c][3:0], 1'b1};
+        backward_product[c] <= {24'd0, backward_weight[3:0]} * {8'd0, acc_share[c]};
+      end
+    end else if (blend_second_half) begin
+      for (int c = 0; c < 3; c++) begin
+        forward_product[c]  <= forward_product[c]
+                               + {{4'd0, forward_share} * {8'd0, forward_color[c][7:4]}, 5'd0};
+        backward_product[c] <= backward_product[c]
+                               + {{4'd0, backward_weight[7:4]} * {4'd0, acc_share[c]}, 4'd0};
       end
     end
   end
@@ -395,31 +456,39 @@ module blend_out (
   // Blend sums
   // ----------------------------------------------------------------------
 
-  localparam int BLEND_SIDE = 30 + 18;
+  // Loaded in the first cycle of the products' stage and taken by the division at its end
+  localparam int BLEND_SIDE = 30 + 18 + 20 + 3;
 
-  logic [29:0]      blend_sums_coords;
-  logic [17:0]      blend_sums_divisor;
-  logic [2:0][25:0] blend_dividend;
+  logic [2:0][27:0] blend_dividend;
+  logic [2:0]       blend_over;
+  logic [19:0]      triple_blend_divisor;
 
   always_ff @(posedge clk) begin
-    if (step && valid[BLEND_SUMS-1]) begin
-      blend_sums_coords  <= blend_products_coords;
-      blend_sums_divisor <= blend_divisor;
+    if (advance && !phase && valid[BLEND_PRODUCTS]) begin
       for (int c = 0; c < 3; c++) begin
-        blend_dividend[c] <= {10'd0, forward_product[c]} + backward_product[c]
-                             + {9'd0, blend_divisor[17:1]};
+        blend_dividend[c] <= {11'd0, forward_product[c]} + backward_product[c];
       end
     end
   end
+
+  // A quotient of 256 or more is limited to 255, so eight steps do once it is flagged here
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      blend_over[c] = (blend_dividend[c][27:8] >= {1'b0, blend_divisor, 1'b0});
+    end
+  end
+
+  assign triple_blend_divisor = {2'd0, blend_divisor} + {1'b0, blend_divisor, 1'b0};
 
   // ----------------------------------------------------------------------
   // Blend division
   // ----------------------------------------------------------------------
 
   logic [BLEND_STAGES-1:0][BLEND_SIDE-1:0] blend_side;
-  logic [BLEND_STAGES-1:0][17:0]           blend_stage_divisor;
+  logic [BLEND_STAGES-1:0][18:0]           blend_stage_divisor;
+  logic [BLEND_STAGES-1:0][20:0]           blend_triple_divisor;
   logic [BLEND_SIDE-1:0]                   blend_side_out;
-  logic [2:0][11:0]                        blend_quotient;
+  logic [2:0][7:0]                         blend_quotient;
 
   stage_delay #(
     .WIDTH  (BLEND_SIDE),
@@ -427,31 +496,31 @@ module blend_out (
   ) u_blend_side (
     .clk         (clk),
     .step        (step),
-    .stage_valid (valid[BLEND_FIRST+BLEND_STAGES-2:BLEND_SUMS]),
-    .data_in     ({blend_sums_coords, blend_sums_divisor}),
+    .stage_valid (valid[BLEND_FIRST+BLEND_STAGES-2:BLEND_PRODUCTS]),
+    .data_in     ({blend_products_coords, blend_divisor, triple_blend_divisor, blend_over}),
     .taps        (blend_side)
   );
 
   for (genvar s = 0; s < BLEND_STAGES; s++) begin : g_blend_divisor
-    assign blend_stage_divisor[s] = blend_side[s][17:0];
+    assign blend_stage_divisor[s]  = {blend_side[s][40:23], 1'b0};
+    assign blend_triple_divisor[s] = {blend_side[s][22:3], 1'b0};
   end
 
   assign blend_side_out = blend_side[BLEND_STAGES-1];
 
-  // Twelve steps leave room for a quotient up to 4095, and accumulator values that
-  // acc_update can hold give at most 256
   for (genvar c = 0; c < 3; c++) begin : g_blend
     divider_pipe #(
-      .WIDTH (18),
-      .STEPS (12)
+      .WIDTH (19),
+      .STEPS (8)
     ) u_divider (
       .clk            (clk),
       .advance        (advance),
       .phase          (phase),
-      .stage_valid    (valid[BLEND_FIRST+BLEND_STAGES-1:BLEND_SUMS]),
-      .load_remainder ({4'd0, blend_dividend[c][25:12]}),
-      .load_dividend  (blend_dividend[c][11:0]),
+      .stage_valid    (valid[BLEND_FIRST+BLEND_STAGES-1:BLEND_PRODUCTS]),
+      .load_remainder (blend_dividend[c][26:8]),
+      .load_dividend  (blend_dividend[c][7:0]),
       .divisor        (blend_stage_divisor),
+      .triple_divisor (blend_triple_divisor),
       .quotient       (blend_quotient[c])
     );
   end
@@ -467,13 +536,9 @@ module blend_out (
   always_ff @(posedge clk) begin
     if (step && valid[RESULT-1]) begin
       for (int c = 0; c < 3; c++) begin
-        if (blend_quotient[c][11:8] != 4'd0) begin
-          result_color[c] <= 8'd255;
-        end else begin
-          result_color[c] <= blend_quotient[c][7:0];
-        end
+        result_color[c] <= blend_side_out[c] ? 8'd255 : blend_quotient[c];
       end
-      result_coords <= blend_side_out[BLEND_SIDE-1:18];
+      result_coords <= blend_side_out[BLEND_SIDE-1:41];
     end
   end
 

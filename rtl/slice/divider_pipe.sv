@@ -13,6 +13,7 @@ module divider_pipe #(
   input  logic [WIDTH-1:0]               load_remainder,
   input  logic [STEPS-1:0]               load_dividend,
   input  logic [STAGES-1:0][WIDTH-1:0]   divisor,
+  input  logic [STAGES-1:0][WIDTH+1:0]   triple_divisor,
   output logic [STEPS-1:0]               quotient
 );
 
@@ -29,11 +30,12 @@ module divider_pipe #(
     restoring_pair #(
       .WIDTH (WIDTH)
     ) u_pair (
-      .remainder_in  (remainder[s]),
-      .dividend_bits (bits[s][STEPS-1:STEPS-2]),
-      .divisor       (divisor[s]),
-      .remainder_out (next_remainder[s]),
-      .quotient_bits (quotient_bits)
+      .remainder_in   (remainder[s]),
+      .dividend_bits  (bits[s][STEPS-1:STEPS-2]),
+      .divisor        (divisor[s]),
+      .triple_divisor (triple_divisor[s]),
+      .remainder_out  (next_remainder[s]),
+      .quotient_bits  (quotient_bits)
     );
 
     assign next_bits[s] = {bits[s][STEPS-3:0], quotient_bits};

@@ -30,11 +30,12 @@ module reciprocal_pipe #(
       .WIDTH  (16),
       .OFFSET (1)
     ) u_pair (
-      .remainder_in  (remainder[s]),
-      .dividend_bits (2'b00),
-      .divisor       (distance[s]),
-      .remainder_out (next_remainder[s]),
-      .quotient_bits (step_bits[s])
+      .remainder_in   (remainder[s]),
+      .dividend_bits  (2'b00),
+      .divisor        (distance[s]),
+      .triple_divisor (18'd3 * ({2'd0, distance[s]} + 18'd1)),
+      .remainder_out  (next_remainder[s]),
+      .quotient_bits  (step_bits[s])
     );
 
     assign leaving_bits = {entry_bits, held_bits[s], step_bits[s]};

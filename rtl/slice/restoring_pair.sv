@@ -8,13 +8,15 @@ module restoring_pair #(
   input  logic [WIDTH-1:0]  remainder_in,
   input  logic [1:0]        dividend_bits,
   input  logic [WIDTH-1:0]  divisor,
+  input  logic [WIDTH+1:0]  triple_divisor,
   output logic [WIDTH-1:0]  remainder_out,
   output logic [1:0]        quotient_bits
 );
 
-  // The divisor is divisor + OFFSET, at most 2^WIDTH, and remainder_in is below it. The
-  // second step's trial is taken against one and three divisors at once, beside the first
-  // step's, so that the two steps cost one subtraction in depth rather than two.
+  // The divisor is divisor + OFFSET, at most 2^WIDTH, and remainder_in is below it.
+  // triple_divisor is three times that divisor. The second step's trial is taken against
+  // one and three divisors at once, beside the first step's, so that the two steps cost one
+  // subtraction in depth rather than two.
   logic [WIDTH:0]   shifted_once;
   logic [WIDTH+1:0] shifted_twice;
   logic [WIDTH+1:0] first_trial;
@@ -26,8 +28,7 @@ module restoring_pair #(
 
   assign first_trial   = {1'b0, shifted_once} - {2'b0, divisor} - (WIDTH + 2)'(OFFSET);
   assign single_trial  = {1'b0, shifted_twice} - {3'b0, divisor} - (WIDTH + 3)'(OFFSET);
-  assign triple_trial  = {1'b0, shifted_twice} - {3'b0, divisor} - {2'b0, divisor, 1'b0}
-                         - (WIDTH + 3)'(3 * OFFSET);
+  assign triple_trial  = {1'b0, shifted_twice} - {1'b0, triple_divisor};
 
   assign quotient_bits[1] = !first_trial[WIDTH+1];
   assign quotient_bits[0] = quotient_bits[1] ? !triple_trial[WIDTH+2] : !single_trial[WIDTH+2];

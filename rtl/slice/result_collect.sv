@@ -109,7 +109,8 @@ module result_collect #(
   // query to the nearest block side that does not meet the tile's edge. A block reaches at
   // most one cell beyond the query's own, so that distance is below 2^(cell_shift+1), at
   // most 255, and the test needs only distances below 65536. It takes four registered
-  // steps once a batch reaches the head: axes, queries, squares, the compare.
+  // steps once a batch reaches the head: axes, queries, square terms with the K-th
+  // distance, the compare.
   logic [1:0]  needed;
   logic        centred;
   logic [7:0]  axis_margin   [4][3];
@@ -120,8 +121,11 @@ module result_collect #(
   logic        bounded       [4];
   logic [7:0]  margin_q      [4];
   logic        bounded_q     [4];
-  logic [16:0] bound_q       [4];
+  logic [15:0] square_outer_q[4];
+  logic [12:0] square_cross_q[4];
   logic        test_q        [4];
+  logic        kth_far_q     [LANES];
+  logic [15:0] kth_distance_q[LANES];
   logic        fail          [4];
   logic [2:0]  check_age;
   logic        head_valid;
@@ -190,17 +194,26 @@ module result_collect #(
     axis_bounded_q <= axis_bounded;
   end
 
+  // Least margin of the bounded axes, by three compares side by side
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      margin[i]  = 8'd255;
-      bounded[i] = 1'b0;
+      logic [7:0] side[3];
+      logic       below_01;
+      logic       below_02;
+      logic       below_12;
       for (int axis = 0; axis < 3; axis++) begin
-        if (axis_bounded_q[i][axis]) begin
-          bounded[i] = 1'b1;
-          if (axis_margin_q[i][axis] < margin[i]) begin
-            margin[i] = axis_margin_q[i][axis];
-          end
-        end
+        side[axis] = axis_margin_q[i][axis] | {8{!axis_bounded_q[i][axis]}};
+      end
+      below_01   = (side[0] < side[1]);
+      below_02   = (side[0] < side[2]);
+      below_12   = (side[1] < side[2]);
+      bounded[i] = axis_bounded_q[i][0] || axis_bounded_q[i][1] || axis_bounded_q[i][2];
+      if (below_01 && below_02) begin
+        margin[i] = side[0];
+      end else if (below_12) begin
+        margin[i] = side[1];
+      end else begin
+        margin[i] = side[2];
       end
     end
   end
@@ -210,8 +223,36 @@ module result_collect #(
       margin_q[i]  <= margin[i];
       bounded_q[i] <= bounded[i] && (collect_level != LEVEL_SCAN) && (needed != 2'd0)
                       && (3'(i) < collect_count);
-      bound_q[i]   <= (17'(margin_q[i]) + 17'd1) * (17'(margin_q[i]) + 17'd1);
       test_q[i]    <= bounded_q[i];
+    end
+  end
+
+  // (m + 1)^2 with m = 16a + b is 256a^2 + b^2 + 32ab + 2m + 1. The first two terms do not
+  // overlap and are kept side by side, the rest as a second term.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      logic [3:0] upper;
+      logic [3:0] lower;
+      upper = margin_q[i][7:4];
+      lower = margin_q[i][3:0];
+      square_outer_q[i] <= {{4'd0, upper} * {4'd0, upper}, {4'd0, lower} * {4'd0, lower}};
+      square_cross_q[i] <= {{4'd0, upper} * {4'd0, lower}, 5'd0} + {4'd0, margin_q[i], 1'b1};
+    end
+  end
+
+  // K-th distance of each lane, taken a step ahead of the compare
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      kth_far_q[i]      <= entry_far[entry_read][i][0];
+      kth_distance_q[i] <= entry_distance[entry_read][i][0];
+      if (needed == 2'd2) begin
+        kth_far_q[i]      <= entry_far[entry_read][i][1];
+        kth_distance_q[i] <= entry_distance[entry_read][i][1];
+      end
+      if (needed == 2'd3) begin
+        kth_far_q[i]      <= entry_far[entry_read][i][2];
+        kth_distance_q[i] <= entry_distance[entry_read][i][2];
+      end
     end
   end
 
@@ -220,19 +261,9 @@ module result_collect #(
       fail[i] = 1'b0;
     end
     for (int i = 0; i < LANES; i++) begin
-      logic        kth_far;
-      logic [15:0] kth_distance;
-      kth_far      = entry_far[entry_read][i][0];
-      kth_distance = entry_distance[entry_read][i][0];
-      if (needed == 2'd2) begin
-        kth_far      = entry_far[entry_read][i][1];
-        kth_distance = entry_distance[entry_read][i][1];
-      end
-      if (needed == 2'd3) begin
-        kth_far      = entry_far[entry_read][i][2];
-        kth_distance = entry_distance[entry_read][i][2];
-      end
-      fail[i] = test_q[i] && (kth_far || ({1'b0, kth_distance} >= bound_q[i]));
+      logic [17:0] excess;
+      excess  = {2'd0, kth_distance_q[i]} - {2'd0, square_outer_q[i]} - {5'd0, square_cross_q[i]};
+      fail[i] = test_q[i] && (kth_far_q[i] || !excess[17]);
     end
   end
 

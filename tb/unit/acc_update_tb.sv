@@ -53,24 +53,23 @@ module acc_update_tb;
   int          errors = 0;
   int          entries_checked = 0;
   int          expected_base;
-  logic [2:0]  read_pipe_valid = '0;
-  logic [8:0]  read_pipe_index [3];
+  logic [1:0]  read_pipe_valid = '0;
+  logic [8:0]  read_pipe_index [2];
 
   always @(posedge clk) begin
-    read_pipe_valid    <= {read_pipe_valid[1:0], rst_n && rd_valid};
+    read_pipe_valid    <= {read_pipe_valid[0], rst_n && rd_valid};
     read_pipe_index[0] <= rd_index;
     read_pipe_index[1] <= read_pipe_index[0];
-    read_pipe_index[2] <= read_pipe_index[1];
-    if (rst_n && (rd_data_valid != read_pipe_valid[2])) begin
-      $display("BENCH FAIL: rd_data_valid is not 3 cycles after rd_valid");
+    if (rst_n && (rd_data_valid != read_pipe_valid[1])) begin
+      $display("BENCH FAIL: rd_data_valid is not 2 cycles after rd_valid");
       errors++;
     end
     if (rst_n && rd_data_valid) begin
       logic [63:0] want;
-      want = expected[expected_base + int'(read_pipe_index[2])];
+      want = expected[expected_base + int'(read_pipe_index[1])];
       if ({rd_sum_b, rd_sum_g, rd_sum_r, rd_count} !== want) begin
         $display("BENCH FAIL: entry %0d is count %0d sums %0d %0d %0d, expected %0d %0d %0d %0d",
-                 read_pipe_index[2], rd_count, rd_sum_r, rd_sum_g, rd_sum_b,
+                 read_pipe_index[1], rd_count, rd_sum_r, rd_sum_g, rd_sum_b,
                  want[9:0], want[27:10], want[45:28], want[63:46]);
         errors++;
       end

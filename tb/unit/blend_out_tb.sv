@@ -7,7 +7,7 @@ module blend_out_tb;
 
   localparam int  MAX_POINTS = 4096;
   localparam int  MAX_TILES  = 256;
-  localparam int  LATENCY    = 30;
+  localparam int  LATENCY    = 24;
   localparam real PERIOD     = 0.689655;
 
   // ----------------------------------------------------------------------
@@ -62,25 +62,24 @@ module blend_out_tb;
   // ----------------------------------------------------------------------
 
   logic [63:0] acc_table [512];
-  logic [2:0]  read_pipe_valid;
-  logic [8:0]  read_pipe_index [3];
+  logic [1:0]  read_pipe_valid;
+  logic [8:0]  read_pipe_index [2];
 
   always @(posedge clk) begin
     if (!rst_n) begin
       read_pipe_valid <= '0;
     end else begin
-      read_pipe_valid <= {read_pipe_valid[1:0], acc_rd_valid};
+      read_pipe_valid <= {read_pipe_valid[0], acc_rd_valid};
     end
     read_pipe_index[0] <= acc_rd_index;
     read_pipe_index[1] <= read_pipe_index[0];
-    read_pipe_index[2] <= read_pipe_index[1];
   end
 
   // Junk on the data lines outside the valid cycle
   always_comb begin
-    acc_rd_data_valid = read_pipe_valid[2];
-    if (read_pipe_valid[2]) begin
-      {acc_rd_count, acc_rd_sum_r, acc_rd_sum_g, acc_rd_sum_b} = acc_table[read_pipe_index[2]];
+    acc_rd_data_valid = read_pipe_valid[1];
+    if (read_pipe_valid[1]) begin
+      {acc_rd_count, acc_rd_sum_r, acc_rd_sum_g, acc_rd_sum_b} = acc_table[read_pipe_index[1]];
     end else begin
       {acc_rd_count, acc_rd_sum_r, acc_rd_sum_g, acc_rd_sum_b} = {10'h2a5, 54'h15a5a5a5a5a5a5};
     end

@@ -167,7 +167,7 @@ module arc_slice #(
   logic        late_last;
   logic [3:0]  late_mask;
   logic [10:0] late_index[4];
-  logic [23:0] late_color[4];
+  logic [23:0] pick_color[4];
 
   logic        clear_busy;
   logic        upd_idle;
@@ -247,7 +247,7 @@ module arc_slice #(
     .late_last            (late_last),
     .late_mask            (late_mask),
     .late_index           (late_index),
-    .late_color           (late_color)
+    .pick_color           (pick_color)
   );
 
   bucket_sched #(
@@ -325,7 +325,7 @@ module arc_slice #(
       .late_last    (late_last),
       .late_mask    (late_mask),
       .late_index   (late_index),
-      .late_color   (late_color),
+      .pick_color   (pick_color),
       .result_valid (lane_valid[i]),
       .result_key   (lane_key[i]),
       .result_color (lane_color[i])

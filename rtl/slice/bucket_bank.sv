@@ -6,13 +6,14 @@ module bucket_bank (
   input  logic           rst_n,
   input  logic           clear,
   input  logic           search_forward,
+  input  logic [11:0]    scan_count,
 
   // Work, two pushes a cycle
   input  logic [1:0]     push_valid,
   input  logic [2:0]     push_kind [2],
   input  logic [23:0]    push_tag  [2],
   input  logic [10:0]    push_start[2],
-  input  logic [11:0]    push_count[2],
+  input  logic [10:0]    push_count[2],
   output logic           push_room,
 
   // Ranges found and passed tokens, in push order
@@ -46,7 +47,7 @@ module bucket_bank (
   logic [2:0]  queue_kind [QUEUE_DEPTH];
   logic [23:0] queue_tag  [QUEUE_DEPTH];
   logic [10:0] queue_start[QUEUE_DEPTH];
-  logic [11:0] queue_count[QUEUE_DEPTH];
+  logic [10:0] queue_count[QUEUE_DEPTH];
   logic [2:0]  queue_write;
   logic [2:0]  queue_read;
   logic [3:0]  queue_level;
@@ -103,7 +104,7 @@ module bucket_bank (
   logic [23:0] head_tag;
   logic [7:0]  head_home;
   logic [10:0] head_start;
-  logic [11:0] head_count;
+  logic [10:0] head_count;
   logic        head_take;
   logic        head_fill;
 
@@ -203,7 +204,7 @@ module bucket_bank (
   logic [23:0] stage_tag;
   logic [7:0]  stage_home;
   logic [10:0] stage_start;
-  logic [11:0] stage_count;
+  logic [10:0] stage_count;
   logic [15:0] stage_pending;
   logic [15:0] stage_free;
   logic        stage_bit;
@@ -354,8 +355,6 @@ module bucket_bank (
   logic        compare_read;
   logic [7:0]  compare_slot;
   logic [23:0] compare_tag;
-  logic [10:0] compare_start;
-  logic [11:0] compare_count;
   logic        hit;
   logic        found;
   logic [10:0] found_start;
@@ -374,8 +373,6 @@ module bucket_bank (
     compare_read  <= probe_read;
     compare_slot  <= 8'(stage_home + 8'(probe));
     compare_tag   <= stage_tag;
-    compare_start <= stage_start;
-    compare_count <= stage_count;
   end
 
   assign hit         = compare_read && (bank_rdata[23:0] == compare_tag);
@@ -423,9 +420,10 @@ module bucket_bank (
   assign range_room  = (3'(ranges_level) + 3'(range_valid) <= 3'd2);
 
   assign entry_end   = (compare_kind == KIND_END);
-  assign entry_start = found ? found_start : compare_start;
-  assign entry_count = found ? found_count : compare_count;
-  assign entry_small = found ? small_range(found_start, found_count) : small_range(compare_start, compare_count);
+  // Besides found ranges, only the scan range carries points: the whole list, from point 0
+  assign entry_start = found ? found_start : 11'd0;
+  assign entry_count = found ? found_count : scan_count;
+  assign entry_small = found ? small_range(found_start, found_count) : small_range(11'd0, scan_count);
 
   function automatic logic small_range(input logic [10:0] start, input logic [11:0] count);
     return (count <= 12'd4) && (4'(start[2:0]) + 4'(count[2:0]) <= 4'd8);

@@ -742,7 +742,7 @@ module bucket_sched #(
   logic [2:0]  push_kind [4][2];
   logic [23:0] push_tag  [4][2];
   logic [10:0] push_start[4][2];
-  logic [11:0] push_count[4][2];
+  logic [10:0] push_count[4][2];
 
   logic        bank_range_valid[4];
   logic        bank_range_end  [4];
@@ -751,6 +751,10 @@ module bucket_sched #(
   logic        bank_range_small[4];
   logic        bank_range_next [4];
   logic        bank_range_pop  [4];
+
+  logic [11:0] scan_count;
+
+  assign scan_count = forward ? tile_originals : 12'(tile_reconstructed);
 
   // Two pushes a bank a cycle: build jobs, the cells of a group, or a scan range and the end marker
   logic second;
@@ -776,7 +780,7 @@ module bucket_sched #(
             push_kind[b][second]  = job_original[j] ? KIND_MERGE : KIND_INSERT;
             push_tag[b][second]   = job_tag[j];
             push_start[b][second] = job_start[j];
-            push_count[b][second] = job_count[j];
+            push_count[b][second] = job_count[j][10:0];
           end
         end
       end
@@ -804,7 +808,6 @@ module bucket_sched #(
         push_valid[0]    = 2'b11;
         push_kind[0][0]  = KIND_RANGE;
         push_start[0][0] = '0;
-        push_count[0][0] = forward ? tile_originals : 12'(tile_reconstructed);
         push_kind[0][1]  = KIND_END;
       end
       if ((issue_level == LEVEL_SCAN) && (forward ? (tile_originals == 12'd0)
@@ -821,6 +824,7 @@ module bucket_sched #(
       .rst_n          (rst_n),
       .clear          (tile_start),
       .search_forward (forward),
+      .scan_count     (scan_count),
       .push_valid     (push_valid[b]),
       .push_kind      (push_kind[b]),
       .push_tag       (push_tag[b]),

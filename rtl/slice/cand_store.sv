@@ -75,13 +75,13 @@ module cand_store #(
   output logic [29:0]    cast_coords[4],
   output logic [29:0]    cast_query [LANES],
 
-  // Candidate flags, indexes and colors, three cycles behind the broadcast
+  // Candidate flags and indexes three cycles behind the broadcast, and colors five
   output logic           late_valid,
   output logic           late_first,
   output logic           late_last,
   output logic [3:0]     late_mask,
   output logic [10:0]    late_index[4],
-  output logic [23:0]    late_color[4]
+  output logic [23:0]    pick_color[4]
 );
 
   // ----------------------------------------------------------------------
@@ -723,14 +723,15 @@ module cand_store #(
   // Flags and data beside the distance units, shared by every lane
   // ----------------------------------------------------------------------
 
-  localparam int LATE_STAGES = 3;
+  localparam int LATE_STAGES  = 3;
+  localparam int COLOR_STAGES = 5;
 
   logic        delay_valid[LATE_STAGES];
   logic        delay_first[LATE_STAGES];
   logic        delay_last [LATE_STAGES];
   logic [3:0]  delay_mask [LATE_STAGES];
   logic [10:0] delay_index[LATE_STAGES][4];
-  logic [23:0] delay_color[LATE_STAGES][4];
+  logic [23:0] delay_color[COLOR_STAGES][4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -758,6 +759,8 @@ module cand_store #(
       delay_last[s]  <= delay_last[s-1];
       delay_mask[s]  <= delay_mask[s-1];
       delay_index[s] <= delay_index[s-1];
+    end
+    for (int s = 1; s < COLOR_STAGES; s++) begin
       delay_color[s] <= delay_color[s-1];
     end
   end
@@ -767,6 +770,6 @@ module cand_store #(
   assign late_last  = delay_last[LATE_STAGES-1];
   assign late_mask  = delay_mask[LATE_STAGES-1];
   assign late_index = delay_index[LATE_STAGES-1];
-  assign late_color = delay_color[LATE_STAGES-1];
+  assign pick_color = delay_color[COLOR_STAGES-1];
 
 endmodule

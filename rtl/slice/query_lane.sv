@@ -11,7 +11,7 @@ module query_lane (
   input  logic           late_last,
   input  logic [3:0]     late_mask,
   input  logic [10:0]    late_index[4],
-  input  logic [23:0]    late_color[4],
+  input  logic [23:0]    pick_color[4],
   output logic           result_valid,
   output logic [33:0]    result_key  [3],
   output logic [23:0]    result_color[3]
@@ -35,8 +35,8 @@ module query_lane (
     );
   end
 
-  // Keys order by distance, then index; a masked slot never wins. The flags, indexes and
-  // colors arrive from the broadcast's shared delay in step with the distances.
+  // Keys order by distance, then index; a masked slot never wins. The flags and indexes
+  // arrive from the broadcast's shared delay in step with the distances.
   logic [33:0] key[4];
 
   always_comb begin
@@ -55,7 +55,6 @@ module query_lane (
   logic        sort_first;
   logic        sort_last;
   logic [33:0] sort_key  [4];
-  logic [23:0] sort_color[4];
   logic        later_less[4][4];
   logic        sort_later[4][4];
 
@@ -81,7 +80,6 @@ module query_lane (
     sort_first <= late_first;
     sort_last  <= late_last;
     sort_key   <= key;
-    sort_color <= late_color;
     for (int e = 0; e < 4; e++) begin
       for (int f = e + 1; f < 4; f++) begin
         sort_later[e][f] <= later_less[e][f];
@@ -89,11 +87,13 @@ module query_lane (
     end
   end
 
-  // Rank of each key: the number of keys ahead of it
+  // Rank of each key: the number of keys ahead of it. Only the slot of each of the first
+  // three is kept, and its color is taken from the shared delay when the merge needs it.
   logic        top_valid;
   logic        top_first;
   logic        top_last;
-  logic [33:0] top_key  [3];
+  logic [33:0] top_key [3];
+  logic [1:0]  top_slot[3];
   logic [23:0] top_color[3];
   logic [1:0]  rank[4];
 
@@ -125,8 +125,8 @@ module query_lane (
     for (int r = 0; r < 3; r++) begin
       for (int e = 0; e < 4; e++) begin
         if (rank[e] == 2'(r)) begin
-          top_key[r]   <= sort_key[e];
-          top_color[r] <= sort_color[e];
+          top_key[r]  <= sort_key[e];
+          top_slot[r] <= 2'(e);
         end
       end
     end
@@ -135,6 +135,12 @@ module query_lane (
   // ----------------------------------------------------------------------
   // Running best three
   // ----------------------------------------------------------------------
+
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      top_color[r] = pick_color[top_slot[r]];
+    end
+  end
 
   best3 u_best3 (
     .clk          (clk),

@@ -3,17 +3,17 @@ arc_top floorplan, placement and checks
 ==========================================
 
 The runs below took the top from RTL to a placed DEF with the four slices as hardened blocks,
-read from the slice's abstract views (LEF and SS Liberty). Run arc_top-3 was made from a
-clean export of commit 46400eb with ``make top-place top-picture check-floorplan-bad`` and
-then ``make check-floorplan``, on eight threads. It built the slice's views first and took
-3 minutes 9 seconds in all. The macros' Liberty is a typical view only and the slices are
+read from the slice's abstract views (LEF and SS Liberty). Runs arc_top-3 and arc_top-4
+were made from clean exports of commits 46400eb and 71f919c with ``make top-place
+top-picture check-floorplan-bad`` and then ``make check-floorplan``, on eight threads. Each
+built the slice's views first; arc_top-4 took 3 minutes 56 seconds in all. The macros' Liberty is a typical view only and the slices are
 timed by their own abstract, so every timing figure here is an estimate.
 
 1 Synthesis
 ===========
 
-The top is synthesized with the slice's SS view as a hardened block. Run arc_top-3 gave
-10,585 cells, of which 4,398 are registers and 10 are SRAM macros, and 111,910 um2 of area
+The top is synthesized with the slice's SS view as a hardened block. Run arc_top-4 gave
+10,708 cells, of which 4,398 are registers and 10 are SRAM macros, and 112,983 um2 of area
 with the macros and slices counted. The plan's estimate of 27,000 instances at the top is
 not reached by a wide margin, because the spine's logic is mostly registers and muxes.
 
@@ -22,16 +22,16 @@ not reached by a wide margin, because the spine's logic is mostly registers and 
 
 The outline follows from the slice's abstract. The spine's height is the staging macros'
 84 um plus 8 um of rows above and below, rounded up to whole rows. The dimensions of run
-arc_top-3 are listed below.
+arc_top-4 are listed below.
 
 =============================  ======================
 Item                           Value
 =============================  ======================
-Slice abstract                 283.986 x 132.030 um
+Slice abstract                 284.580 x 132.570 um
 Spine height                   100.170 um
 Channel between slices         11.988 um
-Die and core                   579.960 x 364.230 um
-Aspect                         1.592 : 1
+Die and core                   581.148 x 365.310 um
+Aspect                         1.591 : 1
 =============================  ======================
 
 The slices stand at the four corners of the die: u_slice0 R0, u_slice1 MY, u_slice2 MX and
@@ -59,7 +59,7 @@ reset-synchronizer flops have an asynchronous clear and stay off the chains. Aft
 global placement each slice's chain was joined to the scan output numbered like its input,
 and the top's own flops were stitched by location into bands along the spine, so that each
 chain starts near the west edge and ends near the east edge. No chain ends on a
-synchronizer's first stage. The chains of run arc_top-3 are listed below.
+synchronizer's first stage. The chains of run arc_top-4 are listed below.
 
 ==========  ==========  ======
 Chain       Clock       Flops
@@ -79,51 +79,53 @@ Placement is timing driven at the slow corner with scan flops, clock gates, 5% d
 followed by repair of slew, load and setup and by legalization. The failing endpoints are
 sorted by kind in build/arc_top/reports/3_place_summary.txt. The figures of the three runs
 are compared below. Runs arc_top-1 and arc_top-2 used the slice abstract of that time
-(291.114 x 136.620 um).
+(291.114 x 136.620 um), arc_top-3 one of 283.986 x 132.030 um.
 
-====================================  ===========  ===========  ===========
-Figure                                arc_top-1    arc_top-2    arc_top-3
-====================================  ===========  ===========  ===========
-core_clk WNS (ps)                     -543.8       -482.7       -495.1
-fabric_clk WNS (ps)                   -92.5        -93.6        -109.3
-TNS (ps)                              -211,491     -51,934      -5,332
-Hold WNS, ideal clocks (ps)           18.7         15.6         18.5
-Register to register, failing         2            0            0
-scan_en to spine registers (ps)       -204.1       -96.0        -44.7
-scan_en to spine registers, failing   3,044        934          107
-Cells                                 n/a          n/a          12,635
-SLVT share of cells                   n/a          n/a          13.8%
-====================================  ===========  ===========  ===========
+====================================  =========  =========  =========  =========
+Figure                                arc_top-1  arc_top-2  arc_top-3  arc_top-4
+====================================  =========  =========  =========  =========
+core_clk WNS (ps)                     -543.8     -482.7     -495.1     -604.1
+fabric_clk WNS (ps)                   -92.5      -93.6      -109.3     7.9
+TNS (ps)                              -211,491   -51,934    -5,332     -8,092
+Hold WNS, ideal clocks (ps)           18.7       15.6       18.5       16.2
+Register to register, failing         2          0          0          0
+scan_en to spine registers (ps)       -204.1     -96.0      -44.7      -57.0
+scan_en to spine registers, failing   3,044      934        107        389
+Reset paths to the outputs (ps)       n/a        -196.0     -238.5     -96.0
+Cells                                 n/a        n/a        12,635     12,409
+SLVT share of cells                   n/a        n/a        13.8%      13.0%
+====================================  =========  =========  =========  =========
 
 Between arc_top-1 and arc_top-2 the nets of scan_en, test_mode and the scan ports were put
 on M6 and M7, since they cross half the die from the edge ports. Between arc_top-2 and
-arc_top-3 only the slice's RTL, flow and abstract changed.
+arc_top-3 only the slice's RTL, flow and abstract changed. For arc_top-4 the nets of the
+paths from core_rst_n, fabric_rst_n and test_mode to the output ports went on M6 and M7 as
+well, and the slice changed again.
 
 Every register-to-register path of the top, and every path into and out of the slices but
 those of scan_en, scan_in and scan_out, meets timing at placement. The misses of run
-arc_top-3 all run across the die from or to a port, as listed below.
+arc_top-4 all run across the die from or to a port, as listed below.
 
 =====================================  ========  =========  ==========================================
 Kind                                   Worst     Endpoints  Cause
 =====================================  ========  =========  ==========================================
-scan_en and scan_in into the slices    -495.1    17         the slice's SS view asks 366 ps of setup
+scan_en and scan_in into the slices    -604.1    25         the slice's SS view asks 482 ps of setup
                                                             at scan_en against a capture clock that
-                                                            its clock-tree arcs put 293 ps early, so
-                                                            the pin's required time falls 10.5 ps
-                                                            after the launching edge; scan_in alike
-slice scan_out to scan_out ports       -141.9    19         scan_out leaves the slice's view at
-                                                            307 ps and must cross 290 um to the east
-                                                            edge by 390 ps
-fabric_rst_n and the fabric reset      -238.5    4          a combinational path from the west edge
-synchronizer to m_axis_tvalid, tlast                        to the east edge, 580 um, within 270 ps
-                                                            from the port (set_max_delay less 420 ps
-                                                            outside) or 388 ps from the synchronizer
-scan_en to the spine's registers       -44.7     107        580 um from the west edge within 330 ps
+                                                            its clock-tree arcs put 291 ps early, so
+                                                            the pin's required time falls 103 ps
+                                                            before the launching edge; scan_in alike
+slice scan_out to scan_out ports       -50.6     15         scan_out leaves the slice's view at
+                                                            209 ps and takes 232 ps to cross 290 um
+                                                            to the east edge, due by 390 ps
+test_mode to m_axis_tlast and          -96.0     2          a combinational path from the west edge
+m_axis_tvalid                                               to the east edge, 580 um, within 270 ps
+                                                            (set_max_delay less 420 ps outside)
+scan_en to the spine's registers       -57.0     389        580 um from the west edge within 330 ps
 =====================================  ========  =========  ==========================================
 
-The first three kinds cannot be met by placement: buffered M6 and M7 wire took 0.4 to 0.8 ps
-a micron at SS in these runs, and each of them needs more of the period than the distance
-across the die leaves. The negative clock latency that the slice's view brings at its pins
+The first kind cannot be met at the top at all, and the next two only with wire faster
+than these runs reached: buffered M6 and M7 wire took 0.4 to 0.8 ps a micron at SS, and
+each of these paths needs more of the period than the distance across the die leaves. The negative clock latency that the slice's view brings at its pins
 should be compared with the slice's own timing before the boundary budget is settled.
 
 Run arc_top-3i placed the same checkout with the top's flow of commit 3a2ee56 and
@@ -143,28 +145,28 @@ stage took 50 to 74 ps.
 5 Early sign-off and floorplan check
 ====================================
 
-``signoff run --early`` on the placed DEF of run arc_top-3 passed the tap rule
-(placement, 13,035 cells on rows) and the constrained check, and failed sdc and exceptions.
+``signoff run --early`` on the placed DEF of run arc_top-4 passed the tap rule
+(placement, 12,810 cells on rows) and the constrained check, and failed sdc and exceptions.
 sdc failed on the derates of the slices, which it takes for instances with a typical view
 only, and exceptions on six set_max_delay lines without a comment. The configuration of the
 top names no view of arc_slice, so the run used a local copy of it that adds the slice as a
 hardened block with its LEF and its SS and FF views; the SS view stood in for the typical
 corner as well.
 
-``make check-floorplan`` on the placed DEFs of both levels of run arc_top-3 passed every
+``make check-floorplan`` on the placed DEFs of both levels of run arc_top-4 passed every
 item of the top and failed one item of the slice, as listed below.
 
 ============================  ==========================================  ========
 Item                          Figure                                      Result
 ============================  ==========================================  ========
-Slice utilization             64.3% on the placed DEF (target 62%)        pass
+Slice utilization             64.8% on the placed DEF (target 62%)        pass
 Keep-outs                     14 macros at the top, 13 in the slice       pass
 Slice pins                    all on the spine edge, within 60 um of the  pass
                               inner corner, core_clk in the middle
 Top ports                     276 on the planned edges                    pass
 Slice orientation             R0, MY, MX, R180 from upper left            pass
 Channels                      11.99 um                                    pass
-Outline                       1.592 : 1                                   pass
+Outline                       1.591 : 1                                   pass
 Facing pairs                  staging 2 pairs and 1 alone; slice 4 pairs  pass
 FIFO pins                     input east, output west                     pass
 Scan chains, top              36 in all, at most 1,283 flops              pass
@@ -176,7 +178,7 @@ Routing layers                slice M1 to M6, top M1 to M7                pass
 into tests/cases/floorplan. The check failed on slice_orientation, as it must, and also on
 the items that a bare component list cannot satisfy.
 
-The picture arc_top_placed.png beside this record shows the placed run arc_top-3 and was
+The picture arc_top_placed.png beside this record shows the placed run arc_top-4 and was
 made by ``make top-picture``.
 
 6 Not run or not met

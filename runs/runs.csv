@@ -16,3 +16,6 @@ arc_slice-3,2026-12-22,arc_slice,floorplan,,,,,,13476.4,,f1cba3d,core 281.826 x 
 arc_slice-3,2026-12-22,arc_slice,place,-228.7,-822977.9,22.8,0,,14087.4,90942,f1cba3d,repair priced for period; SLVT 15.2% of cells; worst paths in bucket_sched; global route leaves free tracks on every edge
 arc_slice-3,2026-12-22,arc_slice,cts_trial,-321.2,,-25.6,,,,,f1cba3d,insertion delay 334.9 ps at SS and 206.9 ps at FF; hold at FF before any hold repair
 arc_top-3i,2026-12-22,arc_top,place,6.9,-400.7,13.7,,,2537.1,13270,3a2ee56,top flow of 3a2ee56 on the checkout of 46400eb with the interim LEF-only slice abstract; slice pins untimed; misses only on the four reset paths to m_axis
+arc_top-4,2026-12-22,arc_top,synth,-442.2,,,,,112983.0,10708,71f919c,clean export; slice as a hardened block from its SS view; ideal clocks and fan-out wires
+arc_top-4,2026-12-22,arc_top,floorplan,,,,,,,,71f919c,die 581.148 x 365.310 um (1.591:1) from a slice abstract of 284.580 x 132.570 um; 4394 flops swapped to scan
+arc_top-4,2026-12-22,arc_top,place,-604.1,-8092.2,16.2,0.099,,2413.7,12409,71f919c,reset paths to the outputs on M6 and M7; fabric_clk met; core misses from scan_en into the slices (their view) and scan_en to spine registers

@@ -114,12 +114,13 @@ $(TOP_PICTURE): $(TOP_BUILD)/signatures/picture.sha
 
 FLOORPLAN_CHECK = openroad -no_splash -no_init -exit -threads 4 flow/checks/floorplan_check.tcl 2>&1 | grep -E '^(PASS|FAIL|INFO|arc_)'; exit $${PIPESTATUS[0]}
 
-check-floorplan: $(TOP_PLACED) build/arc_slice/place/placed.def build/tech/arc_slice/tech.tcl
+check-floorplan: $(TOP_PLACED) build/arc_slice/place/placed.def build/arc_slice/floorplan/floorplan.def build/tech/arc_slice/tech.tcl
 	@status=0; \
-	( CHECK_LEVEL=arc_slice CHECK_DEF=build/arc_slice/place/placed.def CHECK_TECH=build/tech/arc_slice/tech.tcl \
-	  CHECK_EXTRA_LEFS= ; export CHECK_LEVEL CHECK_DEF CHECK_TECH CHECK_EXTRA_LEFS; $(FLOORPLAN_CHECK) ) || status=1; \
-	( CHECK_LEVEL=arc_top CHECK_DEF=$(TOP_PLACED) CHECK_TECH=$(TOP_TECH) \
-	  CHECK_EXTRA_LEFS=$(TOP_SLICE_LEF); export CHECK_LEVEL CHECK_DEF CHECK_TECH CHECK_EXTRA_LEFS; $(FLOORPLAN_CHECK) ) || status=1; \
+	( CHECK_LEVEL=arc_slice CHECK_DEF=build/arc_slice/place/placed.def CHECK_START_DEF=build/arc_slice/floorplan/floorplan.def \
+	  CHECK_TECH=build/tech/arc_slice/tech.tcl CHECK_EXTRA_LEFS= ; \
+	  export CHECK_LEVEL CHECK_DEF CHECK_START_DEF CHECK_TECH CHECK_EXTRA_LEFS; $(FLOORPLAN_CHECK) ) || status=1; \
+	( CHECK_LEVEL=arc_top CHECK_DEF=$(TOP_PLACED) CHECK_START_DEF=$(TOP_RESULTS)/2_floorplan.def CHECK_TECH=$(TOP_TECH) \
+	  CHECK_EXTRA_LEFS=$(TOP_SLICE_LEF); export CHECK_LEVEL CHECK_DEF CHECK_START_DEF CHECK_TECH CHECK_EXTRA_LEFS; $(FLOORPLAN_CHECK) ) || status=1; \
 	exit $$status
 
 # The bad case turns u_slice1 to R0; the check must fail, and on that item

@@ -79,7 +79,7 @@ foreach inst [$block getInsts] {
     if {[$master getName] ne "arc_slice"} {
       lappend memories $inst
     }
-  } elseif {[$master isCore] && ![$inst isPhysicalOnly]} {
+  } elseif {[$master isCore] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
     lappend cells $inst
   }
 }
@@ -167,10 +167,44 @@ set core_x1   [$core xMax]
 set core_y1   [$core yMax]
 set halo      [expr {round($halo_um * $dbu_per_um)}]
 
-set cell_area 0.0
+# Starting utilization counts the cells of the floorplan's DEF where one is given, since
+# placement adds buffers; the outline and halos are the placed DEF's, which keeps them.
+proc cell_area_of {masters} {
+  set area 0.0
+  foreach master $masters {
+    if {[$master isCore] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  return $area
+}
+
+set masters {}
 foreach inst $cells {
-  set master [$inst getMaster]
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  lappend masters [$inst getMaster]
+}
+set placed_area [cell_area_of $masters]
+set cell_area $placed_area
+set area_source "placed"
+if {[info exists ::env(CHECK_START_DEF)] && $::env(CHECK_START_DEF) ne ""} {
+  set handle [open $::env(CHECK_START_DEF)]
+  set in_components 0
+  set masters {}
+  while {[gets $handle line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} {
+      set in_components 1
+    } elseif {[string match "END COMPONENTS*" $line]} {
+      break
+    } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> name]} {
+      set master [$db findMaster $name]
+      if {$master ne "NULL"} {
+        lappend masters $master
+      }
+    }
+  }
+  close $handle
+  set cell_area [cell_area_of $masters]
+  set area_source "floorplan"
 }
 
 set free_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
@@ -183,9 +217,10 @@ foreach inst $blocks {
 }
 
 set utilization [expr {$cell_area / $free_area}]
-set detail [format "%.1f%% of %.0f um2 free core (%.0f um2 of cells), target %.0f%%" \
-  [expr {100 * $utilization}] [expr {$free_area / $dbu_per_um / $dbu_per_um}] \
-  [expr {$cell_area / $dbu_per_um / $dbu_per_um}] [expr {100 * $target_utilization}]]
+set detail [format "%.1f%% at the %s of %.0f um2 free core (%.0f um2 of cells), %.1f%% placed, target %.0f%%" \
+  [expr {100 * $utilization}] $area_source [expr {$free_area / $dbu_per_um / $dbu_per_um}] \
+  [expr {$cell_area / $dbu_per_um / $dbu_per_um}] [expr {100 * $placed_area / $free_area}] \
+  [expr {100 * $target_utilization}]]
 if {$level eq "arc_slice"} {
   report_item [expr {abs($utilization - $target_utilization) <= $utilization_window}] utilization $detail
 } else {

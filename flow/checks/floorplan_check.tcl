@@ -207,14 +207,40 @@ if {[info exists ::env(CHECK_START_DEF)] && $::env(CHECK_START_DEF) ne ""} {
   set area_source "floorplan"
 }
 
-set free_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+# Macros with their halos, clipped to the core and taken as a union, so that a halo
+# over a neighbouring macro is not taken off twice
+set keep_boxes {}
+set xs [list $core_x0 $core_x1]
+set ys [list $core_y0 $core_y1]
 foreach inst $blocks {
   set bbox [$inst getBBox]
-  set free_area [expr {$free_area - [overlap_area \
-    [expr {[$bbox xMin] - $halo}] [expr {[$bbox yMin] - $halo}] \
-    [expr {[$bbox xMax] + $halo}] [expr {[$bbox yMax] + $halo}] \
-    $core_x0 $core_y0 $core_x1 $core_y1]}]
+  set box [list [expr {max($core_x0, [$bbox xMin] - $halo)}] [expr {max($core_y0, [$bbox yMin] - $halo)}] \
+                [expr {min($core_x1, [$bbox xMax] + $halo)}] [expr {min($core_y1, [$bbox yMax] + $halo)}]]
+  lassign $box x0 y0 x1 y1
+  if {$x1 > $x0 && $y1 > $y0} {
+    lappend keep_boxes $box
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
 }
+set xs [lsort -integer -unique $xs]
+set ys [lsort -integer -unique $ys]
+set kept_area 0.0
+for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+  set cx [expr {([lindex $xs $i] + [lindex $xs [expr {$i + 1}]]) / 2.0}]
+  for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+    set cy [expr {([lindex $ys $j] + [lindex $ys [expr {$j + 1}]]) / 2.0}]
+    foreach box $keep_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$cx > $x0 && $cx < $x1 && $cy > $y0 && $cy < $y1} {
+        set kept_area [expr {$kept_area + double([lindex $xs [expr {$i + 1}]] - [lindex $xs $i]) \
+                                        * ([lindex $ys [expr {$j + 1}]] - [lindex $ys $j])}]
+        break
+      }
+    }
+  }
+}
+set free_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $kept_area}]
 
 set utilization [expr {$cell_area / $free_area}]
 set detail [format "%.1f%% at the %s of %.0f um2 free core (%.0f um2 of cells), %.1f%% placed, target %.0f%%" \

@@ -166,6 +166,7 @@ module acc_update (
   logic        add_update;
   logic [8:0]  add_index;
   logic [23:0] add_color;
+  logic        same_as_ahead;
   logic [63:0] old_entry;
 
   always_ff @(posedge clk) begin
@@ -177,12 +178,14 @@ module acc_update (
   end
 
   always_ff @(posedge clk) begin
-    add_index <= data_index;
-    add_color <= data_color;
+    add_index     <= data_index;
+    same_as_ahead <= (data_index == add_index);
+    add_color     <= data_color;
   end
 
-  // The update just ahead is the only one not yet in the data stage's entry
-  assign old_entry = (write_update && (write_index == add_index)) ? write_entry : data_entry;
+  // The update just ahead is the only one not yet in the data stage's entry. Whether it has
+  // the same index is found a cycle early, when both are one stage back.
+  assign old_entry = (write_update && same_as_ahead) ? write_entry : data_entry;
 
   // Clamped sums
   logic [9:0]  new_count;

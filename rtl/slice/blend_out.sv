@@ -404,6 +404,8 @@ module blend_out (
   // With D = 0 the result is the forward color, which f = 1 gives. A count of zero always
   // comes with zero sums, so the backward share is then zero whatever b is. Like the weight
   // products, each product takes both cycles of its stage.
+  logic [7:0]       forward_weight_q;
+  logic [7:0]       backward_weight_q;
   logic [7:0]       forward_share;
   logic [29:0]      blend_products_coords;
   logic [17:0]      count_product;
@@ -413,9 +415,16 @@ module blend_out (
   logic             blend_first_half;
   logic             blend_second_half;
 
+  // The tile's weights hold from its first forward result on, long before the first blend,
+  // so the products take them from copies beside them
+  always_ff @(posedge clk) begin
+    forward_weight_q  <= forward_weight;
+    backward_weight_q <= backward_weight;
+  end
+
   always_comb begin
-    forward_share = forward_has_neighbours ? forward_weight : 8'd0;
-    if (forward_share == 8'd0 && (backward_weight == 8'd0 || acc_count_zero)) begin
+    forward_share = forward_has_neighbours ? forward_weight_q : 8'd0;
+    if (forward_share == 8'd0 && (backward_weight_q == 8'd0 || acc_count_zero)) begin
       forward_share = 8'd1;
     end
   end
@@ -425,7 +434,7 @@ module blend_out (
 
   always_ff @(posedge clk) begin
     if (blend_first_half) begin
-      count_product <= {10'd0, backward_weight} * {8'd0, acc_count};
+      count_product <= {10'd0, backward_weight_q} * {8'd0, acc_count};
     end
   end
 
@@ -440,14 +449,14 @@ module blend_out (
     if (blend_first_half) begin
       for (int c = 0; c < 3; c++) begin
         forward_product[c]  <= {9'd0, forward_share} * {12'd0, forward_color[c][3:0], 1'b1};
-        backward_product[c] <= {24'd0, backward_weight[3:0]} * {8'd0, acc_share[c]};
+        backward_product[c] <= {24'd0, backward_weight_q[3:0]} * {8'd0, acc_share[c]};
       end
     end else if (blend_second_half) begin
       for (int c = 0; c < 3; c++) begin
         forward_product[c]  <= forward_product[c]
                                + {{4'd0, forward_share} * {8'd0, forward_color[c][7:4]}, 5'd0};
         backward_product[c] <= backward_product[c]
-                               + {{4'd0, backward_weight[7:4]} * {4'd0, acc_share[c]}, 4'd0};
+                               + {{4'd0, backward_weight_q[7:4]} * {4'd0, acc_share[c]}, 4'd0};
       end
     end
   end

@@ -121,11 +121,10 @@ module result_collect #(
   logic        bounded       [4];
   logic [7:0]  margin_q      [4];
   logic        bounded_q     [4];
-  logic [15:0] square_outer_q[4];
   logic [12:0] square_cross_q[4];
   logic        test_q        [4];
   logic        kth_far_q     [LANES];
-  logic [15:0] kth_distance_q[LANES];
+  logic [17:0] kth_excess_q  [LANES];
   logic        fail          [4];
   logic [2:0]  check_age;
   logic        head_valid;
@@ -228,31 +227,43 @@ module result_collect #(
   end
 
   // (m + 1)^2 with m = 16a + b is 256a^2 + b^2 + 32ab + 2m + 1. The first two terms do not
-  // overlap and are kept side by side, the rest as a second term.
-  always_ff @(posedge clk) begin
+  // overlap, and the K-th distance of the lane less them is taken in this step. The rest
+  // is kept as a second term for the compare.
+  logic [15:0] square_outer[4];
+
+  always_comb begin
     for (int i = 0; i < 4; i++) begin
       logic [3:0] upper;
       logic [3:0] lower;
-      upper = margin_q[i][7:4];
-      lower = margin_q[i][3:0];
-      square_outer_q[i] <= {{4'd0, upper} * {4'd0, upper}, {4'd0, lower} * {4'd0, lower}};
-      square_cross_q[i] <= {{4'd0, upper} * {4'd0, lower}, 5'd0} + {4'd0, margin_q[i], 1'b1};
+      upper           = margin_q[i][7:4];
+      lower           = margin_q[i][3:0];
+      square_outer[i] = {{4'd0, upper} * {4'd0, upper}, {4'd0, lower} * {4'd0, lower}};
     end
   end
 
-  // K-th distance of each lane, taken a step ahead of the compare
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      square_cross_q[i] <= {{4'd0, margin_q[i][7:4]} * {4'd0, margin_q[i][3:0]}, 5'd0}
+                           + {4'd0, margin_q[i], 1'b1};
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      kth_far_q[i]      <= entry_far[entry_read][i][0];
-      kth_distance_q[i] <= entry_distance[entry_read][i][0];
+      logic        kth_far;
+      logic [15:0] kth_distance;
+      kth_far      = entry_far[entry_read][i][0];
+      kth_distance = entry_distance[entry_read][i][0];
       if (needed == 2'd2) begin
-        kth_far_q[i]      <= entry_far[entry_read][i][1];
-        kth_distance_q[i] <= entry_distance[entry_read][i][1];
+        kth_far      = entry_far[entry_read][i][1];
+        kth_distance = entry_distance[entry_read][i][1];
       end
       if (needed == 2'd3) begin
-        kth_far_q[i]      <= entry_far[entry_read][i][2];
-        kth_distance_q[i] <= entry_distance[entry_read][i][2];
+        kth_far      = entry_far[entry_read][i][2];
+        kth_distance = entry_distance[entry_read][i][2];
       end
+      kth_far_q[i]    <= kth_far;
+      kth_excess_q[i] <= {2'd0, kth_distance} - {2'd0, square_outer[i]};
     end
   end
 
@@ -262,7 +273,7 @@ module result_collect #(
     end
     for (int i = 0; i < LANES; i++) begin
       logic [17:0] excess;
-      excess  = {2'd0, kth_distance_q[i]} - {2'd0, square_outer_q[i]} - {5'd0, square_cross_q[i]};
+      excess  = kth_excess_q[i] - {5'd0, square_cross_q[i]};
       fail[i] = test_q[i] && (kth_far_q[i] || !excess[17]);
     end
   end

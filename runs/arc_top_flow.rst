@@ -153,19 +153,24 @@ top names no view of arc_slice, so the run used a local copy of it that adds the
 hardened block with its LEF and its SS and FF views; the SS view stood in for the typical
 corner as well.
 
-``make check-floorplan`` on the placed DEFs of both levels of run arc_top-4 passed every
-item of the top and failed one item of the slice, as listed below.
+``make check-floorplan`` on the DEFs of both levels of run arc_top-4, with the check of
+commit 2be8ee4, passed every item of the top and failed two items of the slice, as listed
+below. The slice's starting utilization is counted on its floorplan DEF, with the macros
+and their halos taken off the core as a union, so that a halo over a neighbouring macro or
+outside the core is not taken off. The slice flow's own report adds the full halos
+(3,751 um2) and so reads 61.9%.
 
 ============================  ==========================================  ========
 Item                          Figure                                      Result
 ============================  ==========================================  ========
-Slice utilization             64.8% on the placed DEF (target 62%)        pass
+Slice utilization             58.6% at the floorplan, 61.7% placed        fail
+                              (target 62%, within 3 points)
 Keep-outs                     14 macros at the top, 13 in the slice       pass
 Slice pins                    all on the spine edge, within 60 um of the  pass
                               inner corner, core_clk in the middle
 Top ports                     276 on the planned edges                    pass
 Slice orientation             R0, MY, MX, R180 from upper left            pass
-Channels                      11.99 um                                    pass
+Channels                      11.95 um                                    pass
 Outline                       1.591 : 1                                   pass
 Facing pairs                  staging 2 pairs and 1 alone; slice 4 pairs  pass
 FIFO pins                     input east, output west                     pass
@@ -187,7 +192,8 @@ made by ``make top-picture``.
 - Placed WNS of -34 ps (core) and -42 ps (fabric) is not met, see section 4. The spine's own
   logic meets it; the misses are the port and slice-boundary paths of the test and reset
   signals.
-- The slice's chains hold over 2,000 flops, see section 5.
+- The slice's chains hold over 2,000 flops, and its starting utilization reads 58.6%,
+  see section 5.
 - Clock-tree synthesis, hold repair, routing and extraction were not run at the top. Hold
   figures are from ideal clocks.
 - The early sign-off used a local configuration, see section 5.

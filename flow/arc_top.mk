@@ -1,11 +1,6 @@
 # ----------------------------------------------------------------------
 # arc_top.mk            Top flow to placed DEF and the floorplan check
 # ----------------------------------------------------------------------
-# Targets: top-synth, top-floorplan, top-place, top-timing, top-picture,
-# check-floorplan, check-floorplan-bad. top-place ends in
-# build/arc_top/results/3_place.def. The slices are hardened blocks read
-# from the slice's views; TOP_SLICE_VIEWS=interim takes a LEF-only
-# abstract drawn from the slice's floorplan instead, with no timing.
 
 include tools/tools.mk
 
@@ -18,6 +13,9 @@ TOP_TECH        := build/tech/arc_top/tech.tcl
 TOP_SCRIPTS     := flow/arc_top/read.tcl flow/arc_top/settings.tcl
 TOP_PLACE_HOOK  := tools/arc_top_place.tcl
 
+# The slices are hardened blocks read from the slice's views. With
+# TOP_SLICE_VIEWS=interim a LEF-only abstract drawn from the slice's
+# floorplan stands in, and paths across the slices' pins go untimed.
 TOP_SLICE_VIEWS ?= slice
 ifeq ($(TOP_SLICE_VIEWS),interim)
 TOP_SLICE_LEF   := $(TOP_BUILD)/slice_abstract/arc_slice.lef

@@ -125,8 +125,11 @@ scan_en to the spine's registers       -57.0     389        580 um from the west
 
 The first kind cannot be met at the top at all, and the next two only with wire faster
 than these runs reached: buffered M6 and M7 wire took 0.4 to 0.8 ps a micron at SS, and
-each of these paths needs more of the period than the distance across the die leaves. The negative clock latency that the slice's view brings at its pins
-should be compared with the slice's own timing before the boundary budget is settled.
+each of these paths needs more of the period than the distance across the die leaves. Under ideal clocks the slice's view times its pins against its own
+registers' clock, 291 to 341 ps after the pin's, which matches a top whose boundary
+registers are clocked late by that insertion delay. The functional boundary meets on those
+terms (res_data 517 ps of slack, ld_data 394 ps), while scan_en, timed from the port with
+280 ps outside, arrives after the slice's registers already need it.
 
 Run arc_top-3i placed the same checkout with the top's flow of commit 3a2ee56 and
 ``TOP_SLICE_VIEWS=interim``, which draws a LEF-only abstract of the slice from its floorplan

@@ -164,14 +164,11 @@ set synthesis_dont_use [concat $dont_use \
     [cells_of SLVT {*}$groups] \
     [cells_of RVT SEQ]]
 
-# Hold fixing takes delay cells, which the general list bars as fractional
+# Hold fixing takes the delay cells, which stay barred everywhere else
+# because setup repair would take them as weak buffers
 set hold_cells [concat \
     [matching [cells_of RVT INVBUF] {^HB[1-4]xp67_}] \
     [matching [cells_of RVT INVBUF] {^BUFx2_}]]
-set dont_use [lsearch -all -inline -not -exact $dont_use {}]
-foreach cell $hold_cells {
-    set dont_use [lsearch -all -inline -not -exact $dont_use $cell]
-}
 
 # Clock tree: LVT buffers from x4 up, the largest at the root
 set cts_cells [lsort -dictionary [matching [cells_of LVT INVBUF] {^BUFx(4|6f|8|12|16f|24)_}]]

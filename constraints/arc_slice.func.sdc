@@ -15,6 +15,17 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 set_clock_transition 20 [get_clocks core_clk]
 
 # ----------------------------------------------------------------------
+# Test control
+# ----------------------------------------------------------------------
+
+# Functional operation holds the scan enable low, so the scan inputs of
+# the registers and the clock gates' test enables carry no timed path
+set_case_analysis 0 [get_ports scan_en]
+
+# Functional operation holds test mode low
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------
 

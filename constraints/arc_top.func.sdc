@@ -25,6 +25,18 @@ set_clock_uncertainty -setup 25 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
 # ----------------------------------------------------------------------
+# Test control
+# ----------------------------------------------------------------------
+
+# Functional operation holds the scan enable low, so the scan inputs of
+# the registers and the clock gates' test enables carry no timed path
+set_case_analysis 0 [get_ports scan_en]
+
+# Functional operation holds test mode low, so the resets pass their
+# synchronizers
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------
 
@@ -70,13 +82,13 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
 # ----------------------------------------------------------------------
-# Resets and test mode
+# Resets
 # ----------------------------------------------------------------------
 
 # The resets are asynchronous to both clocks and are released through
-# reset synchronizers. test_mode is static in operation. Each is bounded
-# to one core period from its port and carries no clock.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n test_mode}]
+# reset synchronizers. Each is bounded to one core period from its port
+# and carries no clock.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 
 # ----------------------------------------------------------------------
 # Input stream, west edge

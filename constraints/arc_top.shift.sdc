@@ -80,7 +80,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
 # ----------------------------------------------------------------------
-# Resets and test mode
+# Resets
 # ----------------------------------------------------------------------
 
 # The resets are asynchronous to both clocks and are released through

@@ -214,10 +214,11 @@ as with an entry for every batch, and only the time differs. More than two resul
 only in short bursts of small batches.
 
 The bound test of the head batch takes four registered steps: the margin of each axis, the
-least margin of each query, the terms of its square beside the K-th distance of each lane,
-and the compare. The block reaches at most one cell beyond the query's own on each side, so
-a margin is below 2^(cell_shift+1), at most 255, and its square at most 65,536. The result ports are driven from the head entry and the batch
-queue through read selects, without an output register.
+least margin of each query, the K-th distance of each lane less part of the margin's
+square, and the compare with the rest of the square. The block reaches at most one cell
+beyond the query's own on each side, so a margin is below 2^(cell_shift+1), at most 255,
+and its square at most 65,536. The result ports are driven from the head entry and the
+batch queue through read selects, without an output register.
 
 4 Load FIFO
 ===========

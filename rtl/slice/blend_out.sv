@@ -190,21 +190,29 @@ module blend_out (
   logic [8:0]       weights_index;
   logic             weights_has_neighbours;
   logic [71:0]      weights_color;
+  logic [2:0][16:0] decoded_weight;
   logic [2:0][16:0] weight;
+  logic [2:0][16:0] summed_weight;
 
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      case (weight_side_out[48 + 2*k +: 2])
+        WEIGHT_ZERO:     decoded_weight[k] = 17'd0;
+        WEIGHT_ONE:      decoded_weight[k] = 17'd1;
+        WEIGHT_FULL:     decoded_weight[k] = 17'd65536;
+        WEIGHT_QUOTIENT: decoded_weight[k] = {1'b0, weight_quotient[k]};
+        default:         decoded_weight[k] = 17'd0;
+      endcase
+    end
+  end
+
+  // The weights' sum reads a copy of its own, away from the fan-out of the products
   always_ff @(posedge clk) begin
     if (step && valid[WEIGHTS-1]) begin
       {weights_coords, weights_index, weights_has_neighbours, weights_color} <=
         weight_side_out[WEIGHT_SIDE-1:54];
-      for (int k = 0; k < 3; k++) begin
-        case (weight_side_out[48 + 2*k +: 2])
-          WEIGHT_ZERO:     weight[k] <= 17'd0;
-          WEIGHT_ONE:      weight[k] <= 17'd1;
-          WEIGHT_FULL:     weight[k] <= 17'd65536;
-          WEIGHT_QUOTIENT: weight[k] <= {1'b0, weight_quotient[k]};
-          default:         weight[k] <= 17'd0;
-        endcase
-      end
+      weight        <= decoded_weight;
+      summed_weight <= decoded_weight;
     end
   end
 
@@ -238,14 +246,14 @@ module blend_out (
 
   always_ff @(posedge clk) begin
     if (first_half) begin
-      pair_weight_sum <= {1'b0, weight[0]} + {1'b0, weight[1]};
+      pair_weight_sum <= {1'b0, summed_weight[0]} + {1'b0, summed_weight[1]};
       for (int k = 0; k < 3; k++) begin
         for (int c = 0; c < 3; c++) begin
           product[k][c] <= {8'd0, weight[k]} * {20'd0, weights_color[24*k + 8*c +: 4], 1'b1};
         end
       end
     end else if (second_half) begin
-      products_weight_sum <= pair_weight_sum + {1'b0, weight[2]};
+      products_weight_sum <= pair_weight_sum + {1'b0, summed_weight[2]};
       for (int k = 0; k < 3; k++) begin
         for (int c = 0; c < 3; c++) begin
           product[k][c] <= product[k][c] + {{4'd0, weight[k]} * {17'd0, weights_color[24*k + 8*c + 4 +: 4]}, 5'd0};

@@ -152,38 +152,56 @@ module result_collect #(
   // The block holds the query's cell and reaches one cell further on the nearer side of each
   // axis, or on both sides at the ring level. A side that meets the tile's edge bounds nothing.
   // The nearer side is the low one exactly when the block reaches further on the other side,
-  // or, at the ring level, when the query lies in the lower half of its cell.
+  // or, at the ring level, when the query lies in the lower half of its cell. Both halves are
+  // worked out side by side and the half the query lies in picks one at the end.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       for (int axis = 0; axis < 3; axis++) begin
-        logic [9:0]  point;
-        logic [7:0]  offset;
-        logic        upper_half;
-        logic        reach_low;
-        logic        reach_high;
-        logic        low_bounded;
-        logic        high_bounded;
-        logic [7:0]  low_side;
-        logic [7:0]  high_side;
-        logic        prefer_low;
+        logic [9:0] point;
+        logic [7:0] offset;
+        logic       upper_half;
+        logic       low_reaches_out;
+        logic       low_stays_in;
+        logic       high_reaches_out;
+        logic       high_stays_in;
+        logic [7:0] margin_by_half [2];
+        logic       bounded_by_half[2];
 
-        point        = collect_coords[i][10*axis +: 10];
-        offset       = point[7:0] & cell_mask[7:0];
-        upper_half   = ((point[7:0] & half_edge) != 8'd0);
-        reach_low    = centred || !upper_half;
-        reach_high   = centred || upper_half;
-        low_bounded  = reach_low ? ((point & ~pair_mask) != 10'd0) : ((point & ~cell_mask) != 10'd0);
-        high_bounded = reach_high ? ((point | pair_mask) != 10'h3FF) : ((point | cell_mask) != 10'h3FF);
-        low_side     = offset | (reach_low ? cell_edge : 8'd0);
-        high_side    = (cell_mask[7:0] & ~offset) | (reach_high ? cell_edge : 8'd0);
-        prefer_low   = centred ? !upper_half : upper_half;
+        point            = collect_coords[i][10*axis +: 10];
+        offset           = point[7:0] & cell_mask[7:0];
+        upper_half       = ((point[7:0] & half_edge) != 8'd0);
+        low_reaches_out  = ((point & ~pair_mask) != 10'd0);
+        low_stays_in     = ((point & ~cell_mask) != 10'd0);
+        high_reaches_out = ((point | pair_mask) != 10'h3FF);
+        high_stays_in    = ((point | cell_mask) != 10'h3FF);
 
-        axis_bounded[i][axis] = low_bounded || high_bounded;
-        if (low_bounded && (!high_bounded || prefer_low)) begin
-          axis_margin[i][axis] = low_side;
-        end else begin
-          axis_margin[i][axis] = high_side;
+        for (int half = 0; half < 2; half++) begin
+          logic       reach_low;
+          logic       reach_high;
+          logic       prefer_low;
+          logic       low_bounded;
+          logic       high_bounded;
+          logic [7:0] low_side;
+          logic [7:0] high_side;
+
+          reach_low    = centred || (half == 0);
+          reach_high   = centred || (half == 1);
+          prefer_low   = centred ? (half == 0) : (half == 1);
+          low_bounded  = reach_low ? low_reaches_out : low_stays_in;
+          high_bounded = reach_high ? high_reaches_out : high_stays_in;
+          low_side     = offset | (reach_low ? cell_edge : 8'd0);
+          high_side    = (cell_mask[7:0] & ~offset) | (reach_high ? cell_edge : 8'd0);
+
+          bounded_by_half[half] = low_bounded || high_bounded;
+          if (low_bounded && (!high_bounded || prefer_low)) begin
+            margin_by_half[half] = low_side;
+          end else begin
+            margin_by_half[half] = high_side;
+          end
         end
+
+        axis_bounded[i][axis] = bounded_by_half[upper_half];
+        axis_margin[i][axis]  = margin_by_half[upper_half];
       end
     end
   end

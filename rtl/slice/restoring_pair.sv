@@ -30,16 +30,18 @@ module restoring_pair #(
   assign single_trial  = {1'b0, shifted_twice} - {3'b0, divisor} - (WIDTH + 3)'(OFFSET);
   assign triple_trial  = {1'b0, shifted_twice} - {1'b0, triple_divisor};
 
+  // The remainder is picked by the trials' signs themselves, so that the quotient bits,
+  // which leave the stage, do not wait behind the select of every remainder bit
   assign quotient_bits[1] = !first_trial[WIDTH+1];
   assign quotient_bits[0] = quotient_bits[1] ? !triple_trial[WIDTH+2] : !single_trial[WIDTH+2];
 
   always_comb begin
-    case (quotient_bits)
-      2'b11:   remainder_out = triple_trial[WIDTH-1:0];
-      2'b10:   remainder_out = {first_trial[WIDTH-2:0], dividend_bits[0]};
-      2'b01:   remainder_out = single_trial[WIDTH-1:0];
-      default: remainder_out = shifted_twice[WIDTH-1:0];
-    endcase
+    if (!first_trial[WIDTH+1]) begin
+      remainder_out = triple_trial[WIDTH+2] ? {first_trial[WIDTH-2:0], dividend_bits[0]}
+                                            : triple_trial[WIDTH-1:0];
+    end else begin
+      remainder_out = single_trial[WIDTH+2] ? shifted_twice[WIDTH-1:0] : single_trial[WIDTH-1:0];
+    end
   end
 
 endmodule

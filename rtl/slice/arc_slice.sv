@@ -154,7 +154,7 @@ module arc_slice #(
   logic        range_packed;
   logic [10:0] range_start;
   logic [11:0] range_count;
-  logic [8:0]  range_index[4];
+  logic [2:0]  range_low  [4];
   logic [3:0]  range_mask;
   logic [2:0]  range_slot;
   logic        range_forward;
@@ -167,6 +167,7 @@ module arc_slice #(
   logic        late_last;
   logic [3:0]  late_mask;
   logic [10:0] late_index[4];
+  logic [10:0] sort_index[4];
   logic [23:0] pick_color[4];
 
   logic        clear_busy;
@@ -235,7 +236,7 @@ module arc_slice #(
     .range_packed         (range_packed),
     .range_start          (range_start),
     .range_count          (range_count),
-    .range_index          (range_index),
+    .range_low            (range_low),
     .range_mask           (range_mask),
     .range_slot           (range_slot),
     .range_forward        (range_forward),
@@ -247,6 +248,7 @@ module arc_slice #(
     .late_last            (late_last),
     .late_mask            (late_mask),
     .late_index           (late_index),
+    .sort_index           (sort_index),
     .pick_color           (pick_color)
   );
 
@@ -286,7 +288,7 @@ module arc_slice #(
     .range_packed       (range_packed),
     .range_start        (range_start),
     .range_count        (range_count),
-    .range_index        (range_index),
+    .range_low          (range_low),
     .range_mask         (range_mask),
     .range_slot         (range_slot),
     .range_forward      (range_forward),
@@ -325,6 +327,7 @@ module arc_slice #(
       .late_last    (late_last),
       .late_mask    (late_mask),
       .late_index   (late_index),
+      .sort_index   (sort_index),
       .pick_color   (pick_color),
       .result_valid (lane_valid[i]),
       .result_key   (lane_key[i]),

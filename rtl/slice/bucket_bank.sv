@@ -49,7 +49,7 @@ module bucket_bank (
   logic [10:0] queue_start[QUEUE_DEPTH];
   logic [10:0] queue_count[QUEUE_DEPTH];
   logic [2:0]  queue_write;
-  logic [2:0]  queue_read;
+  logic [QUEUE_DEPTH-1:0] queue_read;
   logic [3:0]  queue_level;
   logic        queue_pop;
   logic [2:0]  second_write;
@@ -83,11 +83,13 @@ module bucket_bank (
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       queue_write <= '0;
-      queue_read  <= '0;
+      queue_read  <= QUEUE_DEPTH'(1);
       queue_level <= '0;
     end else begin
       queue_write <= queue_step(queue_write, 2'(push_valid[0]) + 2'(push_valid[1]));
-      queue_read  <= queue_step(queue_read, 2'(queue_pop));
+      if (queue_pop) begin
+        queue_read <= {queue_read[QUEUE_DEPTH-2:0], queue_read[QUEUE_DEPTH-1]};
+      end
       queue_level <= queue_level + 4'(push_valid[0]) + 4'(push_valid[1]) - 4'(queue_pop);
     end
   end
@@ -109,19 +111,39 @@ module bucket_bank (
   logic        head_fill;
 
   assign head_fill = (queue_level != 4'd0) && (!head_valid || head_take);
+  assign queue_pop = head_fill;
 
-  // The home slot is hashed again from the tag as the head fills, rather than queued
-  logic [7:0] queue_home;
+  // The head reads the queue through a one-hot pointer, and its home slot is hashed again
+  // from the tag as it fills, rather than queued
+  logic [2:0]  read_kind;
+  logic [23:0] read_tag;
+  logic [10:0] read_start;
+  logic [10:0] read_count;
+  logic [7:0]  queue_home;
+
+  always_comb begin
+    read_kind  = '0;
+    read_tag   = '0;
+    read_start = '0;
+    read_count = '0;
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (queue_read[e]) begin
+        read_kind  = read_kind | queue_kind[e];
+        read_tag   = read_tag | queue_tag[e];
+        read_start = read_start | queue_start[e];
+        read_count = read_count | queue_count[e];
+      end
+    end
+  end
 
   cell_hash u_hash (
-    .cell_x (queue_tag[queue_read][7:0]),
-    .cell_y (queue_tag[queue_read][15:8]),
-    .cell_z (queue_tag[queue_read][23:16]),
+    .cell_x (read_tag[7:0]),
+    .cell_y (read_tag[15:8]),
+    .cell_z (read_tag[23:16]),
     .bank   (),
     .home   (queue_home),
     .tag    ()
   );
-  assign queue_pop = head_fill;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -135,11 +157,11 @@ module bucket_bank (
 
   always_ff @(posedge clk) begin
     if (head_fill) begin
-      head_kind  <= queue_kind[queue_read];
-      head_tag   <= queue_tag[queue_read];
+      head_kind  <= read_kind;
+      head_tag   <= read_tag;
       head_home  <= queue_home;
-      head_start <= queue_start[queue_read];
-      head_count <= queue_count[queue_read];
+      head_start <= read_start;
+      head_count <= read_count;
     end
   end
 
@@ -423,10 +445,10 @@ module bucket_bank (
   // Besides found ranges, only the scan range carries points: the whole list, from point 0
   assign entry_start = found ? found_start : 11'd0;
   assign entry_count = found ? found_count : scan_count;
-  assign entry_small = found ? small_range(found_start, found_count) : small_range(11'd0, scan_count);
+  assign entry_small = found ? small_range(found_start[2:0], found_count) : small_range(3'd0, scan_count);
 
-  function automatic logic small_range(input logic [10:0] start, input logic [11:0] count);
-    return (count <= 12'd4) && (4'(start[2:0]) + 4'(count[2:0]) <= 4'd8);
+  function automatic logic small_range(input logic [2:0] low, input logic [11:0] count);
+    return (count <= 12'd4) && (4'(low) + 4'(count[2:0]) <= 4'd8);
   endfunction
 
   assign head_free       = !range_valid || range_pop;

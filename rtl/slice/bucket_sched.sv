@@ -47,7 +47,7 @@ module bucket_sched #(
   output logic           range_packed,
   output logic [10:0]    range_start,
   output logic [11:0]    range_count,
-  output logic [8:0]     range_index[4],
+  output logic [2:0]     range_low  [4],
   output logic [3:0]     range_mask,
   output logic [2:0]     range_slot,
   output logic           range_forward,
@@ -79,6 +79,18 @@ module bucket_sched #(
   localparam logic [2:0]  KIND_RANGE  = 3'd2;
   localparam logic [2:0]  KIND_INSERT = 3'd3;
   localparam logic [2:0]  KIND_MERGE  = 3'd4;
+
+  // Groups of a box with one to four groups an axis, by the three counts less one
+  localparam logic [6:0]  BOX_GROUPS [64] = '{
+    7'd1,  7'd2,  7'd3,  7'd4,  7'd2,  7'd4,  7'd6,  7'd8,
+    7'd3,  7'd6,  7'd9,  7'd12, 7'd4,  7'd8,  7'd12, 7'd16,
+    7'd2,  7'd4,  7'd6,  7'd8,  7'd4,  7'd8,  7'd12, 7'd16,
+    7'd6,  7'd12, 7'd18, 7'd24, 7'd8,  7'd16, 7'd24, 7'd32,
+    7'd3,  7'd6,  7'd9,  7'd12, 7'd6,  7'd12, 7'd18, 7'd24,
+    7'd9,  7'd18, 7'd27, 7'd36, 7'd12, 7'd24, 7'd36, 7'd48,
+    7'd4,  7'd8,  7'd12, 7'd16, 7'd8,  7'd16, 7'd24, 7'd32,
+    7'd12, 7'd24, 7'd36, 7'd48, 7'd16, 7'd32, 7'd48, 7'd64
+  };
 
   // ----------------------------------------------------------------------
   // Phases
@@ -505,25 +517,28 @@ module bucket_sched #(
     end
   end
 
-  // The box is walked once when that takes fewer groups than the blocks one by one. Each
-  // axis has at most four groups, so the product is taken over two-bit counts less one.
+  // The box is walked once when that takes fewer groups than the blocks one by one. An axis
+  // spans at most seven cells when the upper five bits of its ends agree, or differ by one
+  // with a borrow from the lower three, and those three give its count of groups less one.
+  // The size test is then a table of the three counts and the lanes' total.
   always_comb begin
-    logic [7:0] box_span  [3];
-    logic [1:0] box_extra [3];
+    logic [3:0] low_part  [3];
+    logic [2:0] span_part [3];
     logic       box_narrow;
-    logic [6:0] box_size;
+    logic [1:0] box_extra [3];
     logic [5:0] lanes_size;
     box_narrow = 1'b1;
     for (int axis = 0; axis < 3; axis++) begin
-      box_span[axis]  = box_high_q[axis] - box_low_q[axis];
-      box_extra[axis] = box_span[axis][2:1];
-      if (box_span[axis] > 8'd7) begin
+      low_part[axis]  = {1'b0, box_high_q[axis][2:0]} - {1'b0, box_low_q[axis][2:0]};
+      span_part[axis] = box_high_q[axis][2:0] - box_low_q[axis][2:0];
+      box_extra[axis] = span_part[axis][2:1];
+      if (!((box_high_q[axis][7:3] == box_low_q[axis][7:3])
+            || (low_part[axis][3] && (box_high_q[axis][7:3] == box_low_q[axis][7:3] + 5'd1)))) begin
         box_narrow = 1'b0;
       end
     end
-    box_size    = (7'(box_extra[0]) + 7'd1) * (7'(box_extra[1]) + 7'd1) * (7'(box_extra[2]) + 7'd1);
     lanes_size  = 6'(issue_count) * ((issue_level == LEVEL_RING) ? 6'd8 : 6'd1);
-    box_cheaper = box_narrow && (box_size <= 7'(lanes_size));
+    box_cheaper = box_narrow && (BOX_GROUPS[{box_extra[2], box_extra[1], box_extra[0]}] <= 7'(lanes_size));
   end
 
   always_ff @(posedge clk) begin
@@ -617,11 +632,15 @@ module bucket_sched #(
   assign issue_done = (issue_state == ISSUE_END) && banks_room;
 
   // Cells of the group that some query searches, each cell once a batch. The group's lowest
-  // cell is kept in walk_cell, so that the tests below compare registers with the blocks
-  // and need no sum. A region's first group takes its low corner instead.
-  logic        walk_first;
+  // cell and its region's high corner are kept in registers, so that the tests below compare
+  // registers with the blocks and need no sum. The first block is loaded while the box plan
+  // is made, a box walk's first group takes the box instead, and the next lane's block is
+  // loaded as a lane ends.
+  logic        walk_box;
   logic [7:0]  walk_cell  [3];
+  logic [7:0]  walk_high  [3];
   logic [7:0]  walk_base  [3];
+  logic [7:0]  walk_limit [3];
   logic        odd_inside [3];
   logic        even_in    [4][3];
   logic        odd_in     [4][3];
@@ -634,8 +653,14 @@ module bucket_sched #(
 
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
-      walk_base[axis]  = walk_first ? region_low[axis] : walk_cell[axis];
-      odd_inside[axis] = (walk_base[axis] != region_high[axis]);
+      if (walk_box) begin
+        walk_base[axis]  = box_low_q[axis];
+        walk_limit[axis] = box_high_q[axis];
+      end else begin
+        walk_base[axis]  = walk_cell[axis];
+        walk_limit[axis] = walk_high[axis];
+      end
+      odd_inside[axis] = (walk_base[axis] != walk_limit[axis]);
       for (int j = 0; j < 4; j++) begin
         even_in[j][axis] = (walk_base[axis] >= block_low_q[j][axis]) && (walk_base[axis] <= block_high_q[j][axis]);
         odd_in[j][axis]  = (9'(walk_base[axis]) + 9'd1 >= 9'(block_low_q[j][axis]))
@@ -672,19 +697,20 @@ module bucket_sched #(
     end
   end
 
-  // The walk follows the group steps above: axis 0 fastest, and a new region starts afresh
+  // The walk follows the group steps above, axis 0 fastest
   always_ff @(posedge clk) begin
-    if (issue_state != ISSUE_CELLS) begin
-      walk_first <= 1'b1;
-    end else begin
-      walk_first <= banks_room && (group_step[0] == region_last[0]) && (group_step[1] == region_last[1])
-                    && (group_step[2] == region_last[2]);
-    end
+    walk_box <= (issue_state == ISSUE_SIZE) ? box_cheaper : (walk_box && !banks_room);
   end
 
   always_ff @(posedge clk) begin
     walk_cell <= walk_base;
-    if ((issue_state == ISSUE_CELLS) && banks_room) begin
+    walk_high <= walk_limit;
+    if (issue_state == ISSUE_SIZE) begin
+      for (int axis = 0; axis < 3; axis++) begin
+        walk_cell[axis] <= block_low_q[0][axis];
+        walk_high[axis] <= block_high_q[0][axis];
+      end
+    end else if ((issue_state == ISSUE_CELLS) && banks_room) begin
       if (group_step[0] != region_last[0]) begin
         walk_cell[0] <= walk_base[0] + 8'd2;
       end else if (group_step[1] != region_last[1]) begin
@@ -694,6 +720,11 @@ module bucket_sched #(
         walk_cell[0] <= region_low[0];
         walk_cell[1] <= region_low[1];
         walk_cell[2] <= walk_base[2] + 8'd2;
+      end else begin
+        for (int axis = 0; axis < 3; axis++) begin
+          walk_cell[axis] <= block_low_q[2'(issue_lane + 2'd1)][axis];
+          walk_high[axis] <= block_high_q[2'(issue_lane + 2'd1)][axis];
+        end
       end
     end
   end
@@ -862,7 +893,10 @@ module bucket_sched #(
   logic        same_word [4][4];
   logic        fits      [16];
   logic        joins     [4][4];
-  logic [3:0]  first_slot[4][4];
+  logic [4:0]  subset_points[16];
+  logic        one_point [4];
+  logic        two_points[4];
+  logic [1:0]  first_slot[4][4];
   logic        take      [4];
   logic        bank_over [4];
   logic        all_done;
@@ -873,7 +907,7 @@ module bucket_sched #(
   logic [3:0]  pick;
   logic [1:0]  pick_bank;
   logic        pick_compact;
-  logic [8:0]  pack_index[4];
+  logic [2:0]  pack_low  [4];
   logic [3:0]  pack_mask;
 
   assign out_free = !range_valid || range_ready;
@@ -903,26 +937,64 @@ module bucket_sched #(
     pick_bank    = {pick[3] || pick[2], pick[3] || pick[1]};
     pick_compact = compact[pick_bank];
 
-    // Whether the ranges of each set of banks fit the group's four slots, from the head
-    // registers alone, so that the joins below only choose among ready answers
+    // Points and fit of the ranges of each set of banks, from the head registers alone, so
+    // that the joins below only choose among ready answers. A small range holds one to four
+    // points, so a set fits the group's four slots as the cases below show.
     for (int subset = 0; subset < 16; subset++) begin
-      logic [4:0] points;
-      points = '0;
+      subset_points[subset] = '0;
       for (int b = 0; b < 4; b++) begin
         if (subset[b]) begin
-          points = points + 5'(small_count[b]);
+          subset_points[subset] = subset_points[subset] + 5'(small_count[b]);
         end
       end
-      fits[subset] = (points <= 5'd4);
+    end
+    for (int b = 0; b < 4; b++) begin
+      one_point[b]  = (small_count[b] == 3'd1);
+      two_points[b] = (small_count[b] <= 3'd2);
+    end
+    for (int subset = 0; subset < 16; subset++) begin
+      case ($countones(4'(subset)))
+        0, 1: begin
+          fits[subset] = 1'b1;
+        end
+        2: begin
+          fits[subset] = 1'b0;
+          for (int a = 0; a < 4; a++) begin
+            for (int b = a + 1; b < 4; b++) begin
+              if (subset[a] && subset[b]) begin
+                fits[subset] = (one_point[a] && (small_count[b] != 3'd4))
+                               || ((small_count[a] == 3'd2) && two_points[b])
+                               || ((small_count[a] == 3'd3) && one_point[b]);
+              end
+            end
+          end
+        end
+        3: begin
+          fits[subset] = 1'b1;
+          for (int b = 0; b < 4; b++) begin
+            if (subset[b] && !two_points[b]) begin
+              fits[subset] = 1'b0;
+            end
+          end
+          for (int a = 0; a < 4; a++) begin
+            for (int b = a + 1; b < 4; b++) begin
+              if (subset[a] && subset[b] && !one_point[a] && !one_point[b]) begin
+                fits[subset] = 1'b0;
+              end
+            end
+          end
+        end
+        default: begin
+          fits[subset] = one_point[0] && one_point[1] && one_point[2] && one_point[3];
+        end
+      endcase
     end
 
     // For every bank that might be picked, the later banks whose ranges join it, and the
     // first slot that each taken range fills
     for (int p = 0; p < 4; p++) begin
       logic [3:0] members;
-      logic [3:0] filled;
       members = 4'(1 << p);
-      filled  = 4'(small_count[p]);
       for (int b = 0; b < 4; b++) begin
         joins[p][b]      = (b == p);
         first_slot[p][b] = '0;
@@ -930,9 +1002,8 @@ module bucket_sched #(
       for (int b = p + 1; b < 4; b++) begin
         if (compact[p] && active[b] && compact[b] && same_word[p][b] && fits[members | 4'(1 << b)]) begin
           joins[p][b]      = 1'b1;
-          first_slot[p][b] = filled;
+          first_slot[p][b] = 2'(subset_points[members]);
           members          = members | 4'(1 << b);
-          filled           = filled + 4'(small_count[b]);
         end
       end
     end
@@ -946,20 +1017,23 @@ module bucket_sched #(
       end
     end
 
-    // Slots of a packed group hold points of one word, so only the low three bits are added
+    // Slots of a packed group hold points of the picked range's word, so only their low three
+    // bits are passed, formed for each first slot that a range could fill
     pack_mask = '0;
     for (int k = 0; k < 4; k++) begin
-      pack_index[k] = 9'(bank_range_start[pick_bank]) + 9'(k);
+      pack_low[k] = bank_range_start[pick_bank][2:0] + 3'(k);
       if (3'(k) < small_count[pick_bank]) begin
         pack_mask[k] = 1'b1;
       end
     end
     for (int b = 1; b < 4; b++) begin
-      for (int k = 0; k < 4; k++) begin
-        if (take[b] && (b != int'(pick_bank)) && (4'(k) >= first_slot[pick_bank][b])
-            && (4'(k) < first_slot[pick_bank][b] + 4'(small_count[b]))) begin
-          pack_index[k] = {bank_range_start[b][8:3], 3'(bank_range_start[b][2:0] + 3'(4'(k) - first_slot[pick_bank][b]))};
-          pack_mask[k]  = 1'b1;
+      for (int first = 1; first < 4; first++) begin
+        for (int k = first; k < 4; k++) begin
+          if (take[b] && !pick[b] && (first_slot[pick_bank][b] == 2'(first))
+              && (3'(k - first) < small_count[b])) begin
+            pack_low[k]  = bank_range_start[b][2:0] + 3'(k - first);
+            pack_mask[k]  = 1'b1;
+          end
         end
       end
     end
@@ -1021,7 +1095,7 @@ module bucket_sched #(
       range_packed  <= pick_compact;
       range_start   <= bank_range_start[pick_bank];
       range_count   <= bank_range_count[pick_bank];
-      range_index   <= pack_index;
+      range_low     <= pack_low;
       range_mask    <= pack_mask;
       range_slot    <= merge_slot;
       range_forward <= forward;

@@ -65,7 +65,7 @@ module cand_store #(
   input  logic           range_packed,
   input  logic [10:0]    range_start,
   input  logic [11:0]    range_count,
-  input  logic [8:0]     range_index[4],
+  input  logic [2:0]     range_low  [4],
   input  logic [3:0]     range_mask,
   input  logic [2:0]     range_slot,
   input  logic           range_forward,
@@ -75,12 +75,14 @@ module cand_store #(
   output logic [29:0]    cast_coords[4],
   output logic [29:0]    cast_query [LANES],
 
-  // Candidate flags and indexes three cycles behind the broadcast, and colors five
+  // Candidate flags and indexes three cycles behind the broadcast, indexes again four
+  // cycles behind, and colors five
   output logic           late_valid,
   output logic           late_first,
   output logic           late_last,
   output logic [3:0]     late_mask,
   output logic [10:0]    late_index[4],
+  output logic [10:0]    sort_index[4],
   output logic [23:0]    pick_color[4]
 );
 
@@ -403,7 +405,9 @@ module cand_store #(
 
   logic        group_valid;
   logic        group_forward;
-  logic [10:0] group_index[4];
+  logic [10:0] group_base;
+  logic [2:0]  group_low[4];
+  logic        group_packed;
   logic [3:0]  group_mask;
   logic        group_first;
   logic        group_last;
@@ -460,8 +464,10 @@ module cand_store #(
     group_first   <= stream_first_pending;
     group_last    <= range_end || (range_last && stream_done);
     group_slot    <= range_slot;
+    group_base    <= stream_position;
+    group_packed  <= range_packed;
     for (int k = 0; k < 4; k++) begin
-      group_index[k] <= range_packed ? 11'(range_index[k]) : stream_position + 11'(k);
+      group_low[k] <= range_packed ? range_low[k] : 3'(k);
     end
     if (range_end) begin
       group_mask <= 4'd0;
@@ -487,7 +493,7 @@ module cand_store #(
   logic [1:0]   group_offset[4];
 
   assign fetch_word = cmd_base[10:1];
-  assign group_word = group_index[0][10:1];
+  assign group_word = group_base[10:1];
 
   // Bank b holds the word that lies b - first word mod 4 words on
   always_comb begin
@@ -537,7 +543,7 @@ module cand_store #(
       recon_address = 6'(cmd_base[10:3] + 8'(cmd_step));
     end else if (group_valid && !group_forward) begin
       recon_ce      = 1'b1;
-      recon_address = group_index[0][8:3];
+      recon_address = group_base[8:3];
     end
   end
 
@@ -648,7 +654,9 @@ module cand_store #(
 
   logic        fetch_valid;
   logic        fetch_forward;
-  logic [10:0] fetch_index[4];
+  logic [10:0] fetch_base;
+  logic [2:0]  fetch_low[4];
+  logic        fetch_packed;
   logic [3:0]  fetch_mask;
   logic        fetch_first;
   logic        fetch_last;
@@ -664,7 +672,9 @@ module cand_store #(
 
   always_ff @(posedge clk) begin
     fetch_forward  <= group_forward;
-    fetch_index    <= group_index;
+    fetch_base     <= group_base;
+    fetch_low      <= group_low;
+    fetch_packed   <= group_packed;
     fetch_mask     <= group_mask;
     fetch_first    <= group_first;
     fetch_last     <= group_last;
@@ -679,16 +689,21 @@ module cand_store #(
   logic        cast_first;
   logic        cast_last;
   logic [3:0]  cast_mask;
-  logic [10:0] cast_index[4];
+  logic [10:0] cast_base;
+  logic [2:0]  cast_low[4];
+  logic        cast_packed;
   logic [23:0] cast_color[4];
 
-  logic [11:0] candidate_point[4];
+  // A group's points are its first point and three more in a row, or points of the first
+  // point's word. Only the low three bits pick a point from the words read, and the whole
+  // index is formed just before the lanes need it.
+  logic [2:0]  candidate_point[4];
   logic [1:0]  candidate_bank [4];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      candidate_point[k] = 12'(fetch_index[k]);
-      candidate_bank[k]  = 2'(candidate_point[k][11:1]);
+      candidate_point[k] = fetch_packed ? fetch_low[k] : fetch_base[2:0] + fetch_low[k];
+      candidate_bank[k]  = candidate_point[k][2:1];
     end
   end
 
@@ -701,14 +716,16 @@ module cand_store #(
   end
 
   always_ff @(posedge clk) begin
-    cast_first <= fetch_first;
-    cast_last  <= fetch_last;
-    cast_mask  <= fetch_mask;
+    cast_first  <= fetch_first;
+    cast_last   <= fetch_last;
+    cast_mask   <= fetch_mask;
+    cast_base   <= fetch_base;
+    cast_low    <= fetch_low;
+    cast_packed <= fetch_packed;
     for (int i = 0; i < LANES; i++) begin
       cast_query[i] <= batch_coords[fetch_slot][i];
     end
     for (int k = 0; k < 4; k++) begin
-      cast_index[k] <= 11'(candidate_point[k]);
       if (fetch_forward) begin
         cast_coords[k] <= orig_rdata[candidate_bank[k]][64*candidate_point[k][0] +: 30];
         cast_color[k]  <= orig_rdata[candidate_bank[k]][64*candidate_point[k][0] + 30 +: 24];
@@ -730,7 +747,10 @@ module cand_store #(
   logic        delay_first[LATE_STAGES];
   logic        delay_last [LATE_STAGES];
   logic [3:0]  delay_mask [LATE_STAGES];
-  logic [10:0] delay_index[LATE_STAGES][4];
+  logic [10:0] delay_base  [LATE_STAGES-1];
+  logic [2:0]  delay_low   [LATE_STAGES-1][4];
+  logic        delay_packed[LATE_STAGES-1];
+  logic [10:0] delay_index [4];
   logic [23:0] delay_color[COLOR_STAGES][4];
 
   always_ff @(posedge clk) begin
@@ -750,15 +770,28 @@ module cand_store #(
     delay_first[0] <= cast_first;
     delay_last[0]  <= cast_last;
     delay_mask[0]  <= cast_mask;
+    delay_base[0]   <= cast_base;
+    delay_low[0]    <= cast_low;
+    delay_packed[0] <= cast_packed;
     for (int k = 0; k < 4; k++) begin
-      delay_index[0][k] <= cast_index[k];
       delay_color[0][k] <= cast_mask[k] ? cast_color[k] : 24'd0;
     end
     for (int s = 1; s < LATE_STAGES; s++) begin
       delay_first[s] <= delay_first[s-1];
       delay_last[s]  <= delay_last[s-1];
       delay_mask[s]  <= delay_mask[s-1];
-      delay_index[s] <= delay_index[s-1];
+    end
+    for (int s = 1; s < LATE_STAGES - 1; s++) begin
+      delay_base[s]   <= delay_base[s-1];
+      delay_low[s]    <= delay_low[s-1];
+      delay_packed[s] <= delay_packed[s-1];
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (delay_packed[LATE_STAGES-2]) begin
+        delay_index[k] <= {delay_base[LATE_STAGES-2][10:3], delay_low[LATE_STAGES-2][k]};
+      end else begin
+        delay_index[k] <= delay_base[LATE_STAGES-2] + 11'(delay_low[LATE_STAGES-2][k]);
+      end
     end
     for (int s = 1; s < COLOR_STAGES; s++) begin
       delay_color[s] <= delay_color[s-1];
@@ -769,7 +802,11 @@ module cand_store #(
   assign late_first = delay_first[LATE_STAGES-1];
   assign late_last  = delay_last[LATE_STAGES-1];
   assign late_mask  = delay_mask[LATE_STAGES-1];
-  assign late_index = delay_index[LATE_STAGES-1];
+  assign late_index = delay_index;
+
+  always_ff @(posedge clk) begin
+    sort_index <= delay_index;
+  end
   assign pick_color = delay_color[COLOR_STAGES-1];
 
 endmodule

@@ -11,6 +11,7 @@ module query_lane (
   input  logic           late_last,
   input  logic [3:0]     late_mask,
   input  logic [10:0]    late_index[4],
+  input  logic [10:0]    sort_index[4],
   input  logic [23:0]    pick_color[4],
   output logic           result_valid,
   output logic [33:0]    result_key  [3],
@@ -50,11 +51,12 @@ module query_lane (
   // ----------------------------------------------------------------------
 
   // Every pair is compared before the register, and the register holds the keys unsorted
-  // with the six outcomes. A key goes ahead of a later one unless strictly greater.
+  // with the six outcomes. A key goes ahead of a later one unless strictly greater. The
+  // indexes are not held here but taken from the shared delay.
   logic        sort_valid;
   logic        sort_first;
   logic        sort_last;
-  logic [33:0] sort_key  [4];
+  logic [22:0] sort_key  [4];
   logic        later_less[4][4];
   logic        sort_later[4][4];
 
@@ -79,7 +81,9 @@ module query_lane (
   always_ff @(posedge clk) begin
     sort_first <= late_first;
     sort_last  <= late_last;
-    sort_key   <= key;
+    for (int e = 0; e < 4; e++) begin
+      sort_key[e] <= key[e][33:11];
+    end
     for (int e = 0; e < 4; e++) begin
       for (int f = e + 1; f < 4; f++) begin
         sort_later[e][f] <= later_less[e][f];
@@ -125,7 +129,7 @@ module query_lane (
     for (int r = 0; r < 3; r++) begin
       for (int e = 0; e < 4; e++) begin
         if (rank[e] == 2'(r)) begin
-          top_key[r]  <= sort_key[e];
+          top_key[r]  <= {sort_key[e], sort_index[e]};
           top_slot[r] <= 2'(e);
         end
       end

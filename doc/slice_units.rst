@@ -188,7 +188,9 @@ result before upd_idle is high for the tile.
 
 The last stage offers its word on out_valid in the cycle that would move it out, and the
 pipeline moves only while out_ready is high, so no word is lost or sent twice. out_ready
-comes from the result port's two-word buffer. A result taken in cycle t is offered on
+comes from the result port's two-word buffer. The port drives it from a register set from
+the buffer's next level, so it is high exactly when the buffer has room, and it reaches
+every stage of blend_out straight from that register. A result taken in cycle t is offered on
 out_valid from cycle t+24 when the output is not blocked.
 
 status_valid and status_ready pass the status word straight to out_data, with out_last,

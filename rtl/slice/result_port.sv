@@ -28,6 +28,7 @@ module result_port (
   logic        write_pointer;
   logic        read_pointer;
   logic [1:0]  level;
+  logic [1:0]  next_level;
   logic        push;
   logic        pop;
   logic        ready_seen;
@@ -37,8 +38,8 @@ module result_port (
   // Buffer on the gated clock
   // ----------------------------------------------------------------------
 
-  assign out_ready   = (level != 2'd2);
   assign push        = out_valid && out_ready;
+  assign next_level  = level + 2'(push) - 2'(pop);
   assign result_held = (level != 2'd0);
 
   always_ff @(posedge gated_clk) begin
@@ -48,11 +49,14 @@ module result_port (
     end
   end
 
+  // out_ready comes from a register of its own, set from the next level, because it enables
+  // every stage of the blend unit. It is high exactly when the level is below two.
   always_ff @(posedge gated_clk) begin
     if (!slice_rst_n) begin
       write_pointer <= 1'b0;
       read_pointer  <= 1'b0;
       level         <= '0;
+      out_ready     <= 1'b1;
     end else begin
       if (push) begin
         write_pointer <= !write_pointer;
@@ -60,7 +64,14 @@ module result_port (
       if (pop) begin
         read_pointer <= !read_pointer;
       end
-      level <= level + 2'(push) - 2'(pop);
+      level     <= next_level;
+      out_ready <= (next_level != 2'd2);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (slice_rst_n) begin
+      assert (out_ready == (level != 2'd2));
     end
   end
 

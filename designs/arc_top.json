@@ -24,7 +24,7 @@
     "rtl/slice/query_block.sv",
     "rtl/slice/query_lane.sv",
     "rtl/slice/reciprocal_pipe.sv",
-    "rtl/slice/restoring_step.sv",
+    "rtl/slice/restoring_pair.sv",
     "rtl/slice/result_collect.sv",
     "rtl/slice/result_port.sv",
     "rtl/slice/slice_ctrl.sv",

@@ -107,9 +107,9 @@ Because each list is in Morton order and a cell's edge is a power of two, the po
 cell are contiguous in each list. A reconstructed run takes a free slot. An original run
 reads every taken slot from its home and either completes the entry of its cell, keeping the
 reconstructed fields, or takes a free slot with the reconstructed fields zero. Each bank's
-engine does this work from a queue, so the four banks build in parallel. An entry that takes
-a slot holds the next queue entry back for one cycle, so that the next entry's window sees
-the new slot.
+engine does this work from a work queue of seven entries, so the four banks build in
+parallel. An entry that takes a slot holds the next queue entry back for one cycle, so that
+the next entry's window sees the new slot.
 
 The table is unusable for the tile, and every batch of both searches is a full scan, when one
 of the following holds: a cell finds no free slot within 16 slots of its home, a run holds
@@ -162,18 +162,23 @@ dropped.
 4.4 Candidate path
 ------------------
 
-Without queueing, a cell reaches the distance units' input registers in nine cycles: hash
-and push into the bank queue, head register with the cell's window, engine register, bank
-read, tag compare into the range queue, range merge, stream group, point read, and alignment
-into the broadcast registers. Each bank engine reads only those taken slots between the
-cell's home and the first free slot whose signature bit equals the cell's, one a cycle, and
-passes a range for the slot whose tag matches. A lookup that matches no slot takes one cycle
-and reads nothing.
+Without queueing, a cell reaches the distance units' input registers in nine cycles: bank
+choice and push into the bank's work queue, head register with the cell's home slot, engine
+register with the cell's window, bank read, tag compare into the head of the range queue,
+range merge, stream group, point read, and alignment into the broadcast registers. The
+queue holds tags only, and the home slot is hashed again from the tag as the head fills.
+Each bank engine reads only those taken slots between the cell's home and the first free
+slot whose signature bit equals the cell's, one a cycle, and passes a range for the slot
+whose tag matches. A lookup that matches no slot takes one cycle and reads nothing. A bank
+takes new work while its work queue holds at most three entries, and its engine runs while
+its range queue, head included, holds at most two ranges.
 
-The merge passes one item a cycle from the heads of the four banks' range queues. When the
-first bank's range is a reconstructed range of at most four points inside one eight-point
-word, the ranges of later banks that lie in the same word join it while the four slots
-allow, and the item carries one point index for each slot. Other ranges pass alone. The
+The merge passes one item a cycle from the heads of the four banks' range queues, which are
+registers. Each head carries a flag, set as the range enters the queue, that the range holds
+at most four points of one eight-point word. When the first bank's range is such a
+reconstructed range, the ranges of later banks that lie in the same word join it while the
+four slots allow, and the item carries the low three bits of each slot's point. Other ranges
+pass alone. The
 streamer reads four consecutive points of a range a cycle. An original range may start at
 any point, because four points always lie in three consecutive words, which are in three
 different banks. A reconstructed range also ends a group at the end of an eight-point word.
@@ -193,14 +198,21 @@ squared distance and the 11-bit point index. Comparing keys as unsigned numbers 
 order of the interface specification, section 6.1, and masked slots lose to every point.
 
 Each lane has four dist_unit instances of three stages: absolute differences, squares, sum.
-The candidates' flags, indexes and colors wait beside the distance units in one delay of
-cand_store that all lanes share. The four new keys are sorted into two ordered pairs in the
-next stage, and the best three of
-the two pairs are taken in the stage after. The best-three update is a one-cycle loop that
-compares each of the three new keys with each of the three held keys in key_less trees and
-places each key by its rank; a held key wins a tie. The first group of a batch replaces the
-held list, and that choice is made after the compares. After the batch's end marker the lane
-presents its best three for one cycle.
+The candidates' flags and indexes wait beside the distance units in one delay of cand_store
+that all lanes share. As the four new keys form, all six pairs are compared, and the next
+register holds the keys with the six outcomes. The stage after ranks each key by the keys
+ahead of it and keeps the first three in order. The best-three update is a one-cycle loop.
+Because both the held list and the new list are sorted, it compares new key j with held key
+i only where i + j is less than three, six compares in key_less trees, and takes each merged
+entry from at most four candidates; a held key wins a tie. The first group of a batch
+replaces the held list, and that choice is made after the compares. After the batch's end
+marker the lane presents its best three for one cycle.
+
+The lanes keep no candidate colors or indexes in their sort register. The shared delay holds
+the indexes one stage longer and the colors two stages longer, the top register keeps the
+slot of each of its three keys, and the lane takes the index and the color of that slot from
+the delay. The indexes travel from the streamer as a first point and three low bits a slot
+and are formed whole one stage before the lanes compare them.
 
 6 Results
 =========
@@ -235,21 +247,21 @@ the layout.
 ============
 
 The cycles of one reference tile (the first of the reference workload, cell shift 2) are
-listed below for each value of LANES. They come from the slice's unit testbench, built by
-tb/unit/run_slice.sh and run with +case=workload +trace, from the first load word to
-res_last with no gaps or stalls. The record of the cycle model gives the model's figures for
+listed below for each value of LANES. They come from the slice's unit testbench at commit
+38d77ba, built by tb/unit/run_slice.sh and run with +case=workload +trace, from the first
+load word to res_last with no gaps or stalls. The record of the cycle model gives the model's figures for
 every workload tile and for each option that was measured.
 
 =====  ======  ========  =======  ======
 LANES  Load    Backward  Forward  Total
 =====  ======  ========  =======  ======
-1      1,294   14,429    10,116   25,874
-2      1,294   9,325     7,440    18,094
-3      1,294   7,669     6,058    15,056
-4      1,294   6,945     5,242    13,516
+1      1,297   14,533    10,199   26,058
+2      1,297   9,479     7,457    18,262
+3      1,297   7,823     6,087    15,236
+4      1,297   7,088     5,236    13,650
 =====  ======  ========  =======  ======
 
-With three lanes a tile takes about 15,100 cycles against the specification's 6,000, so the
+With three lanes a tile takes about 15,200 cycles against the specification's 6,000, so the
 throughput target is not met. A backward batch now costs about nine cycles, set in turn by
 the stream, the bank reads and the collector's bound test of four steps a batch. A forward
 batch at the ring level streams about 93 original points for three queries, which takes at

@@ -4,7 +4,9 @@ Slice cycle model on the reference tiles
 
 The cycle model counts the cycles of one tile in arc_slice, phase by phase, for LANES from 1
 to 4. Sections 1 to 3 record the slice of the second attempt, whose options the model keeps
-as its baseline, and section 4 the third attempt, which the model now follows by default. It was run from the repository root with
+as its baseline, section 4 the third attempt, which the model now follows by default, and
+section 5 the changes made for placed timing and the register share. It was run from the
+repository root with
 
     python3 model/slice_cycles.py
 
@@ -186,3 +188,83 @@ registers over their share of 11,000. The bank engine's window, the order check 
 and the issue's box plan no longer lead the list. The worst search paths left are the
 lanes' best three of two pairs (-469 ps), the range merge's packing (-407 ps) and the bank
 range queue's pop from the merge (-406 ps), so the timing is not met.
+
+5 Placed timing and registers
+=============================
+
+5.1 Cycles
+----------
+
+The search units were restructured so that they meet the core clock at placement and keep
+within their share of the scan plan's registers. One of these changes moves cycles: each
+bank's work queue holds seven entries instead of eight, and takes new work while it holds at
+most three. The slice's unit testbench was run on the first reference tile for each LANES, as
+in section 2, at commit 38d77ba. Its totals are listed below against section 4.2.
+
+=====  ======  ======  ======
+LANES  Before  After   Change
+=====  ======  ======  ======
+1      25,874  26,058  +0.7%
+2      18,094  18,262  +0.9%
+3      15,056  15,236  +1.2%
+4      13,516  13,650  +1.0%
+=====  ======  ======  ======
+
+The top-level testbench's workload run gives FIGURE tile_cycles 29,688 at commit 38d77ba,
+against 29,444 before. A work queue of six entries was also measured and gave 15,648 cycles
+with three lanes, 3.9% more than before, so seven entries were kept. The model costs a batch
+by its issue, bank reads, stream and results and does not follow the depth of the bank
+queues, so its figures stay as in section 4.2. With three lanes it gives 14,724 cycles
+against the RTL's 15,236, 3.4% fewer.
+
+5.2 Registers and timing
+------------------------
+
+Two runs of make slice-place on eight threads are compared below. The run before takes the
+search units of commit 46400eb into the tree of commit 38d77ba, so that both runs share the
+other units, the constraints and the flow. The run after is commit 38d77ba. Slack is setup
+slack at SS with ideal clocks after the placement's timing repair, from the placed report.
+
+===============================  =========  =========
+Figure                           Before     After
+===============================  =========  =========
+Registers of the slice           17,208     15,929
+Registers of search units        12,219     10,940
+Cells after placement            91,888     87,876
+SLVT share after placement       15.1%      18.8%
+Worst slack after placement      -33.9 ps   +16.1 ps
+Total negative slack             -813.6 ps  0 ps
+Worst slack of synthesis         -242.1 ps  -188.8 ps
+===============================  =========  =========
+
+Before, 73 of the 93 failing endpoints lay in the search units. The worst were the bank
+range queue's read pointer through the merge (-33.9 ps), the issue's box plan (-29.7 ps), the
+distance units' squares (-25.6 ps), the merge's packed indexes (-19.5 ps), the issue's group
+cells (-17.9 ps) and the best-three loop (-15.4 ps). After, the least slack in the search
+units is +16.1 ps on the distance units' squares, +22.2 ps on the bank window and +26.0 ps
+on the issue's group cells.
+
+The paths were shortened as follows:
+
+- The lanes compare all six pairs of their new keys before the sort register, and best3
+  merges its two sorted lists with six compares.
+- Each bank's range queue has a head register with a flag for small ranges, and the merge
+  decides its joins for every possible pick at once, from the heads' counts.
+- The box plan tests each span on its upper and lower bits and reads the box's size from a
+  table, and the issue walk keeps the group's lowest cell and its region's corner in
+  registers.
+- The streamer keeps its position and the points left in registers, and the load finds cell
+  runs by masking coordinates rather than shifting them.
+
+The registers were removed as follows: the bank's home slot is hashed again as its head fills
+instead of being queued (256), the work queues hold seven entries (about 200), the lanes take
+their candidates' colors and their sort stage's indexes from the shared delay (about 380),
+the streamer passes a first point and three low bits a slot (about 120), the bank's compare
+stage takes the scan range from the tile's counts (92), the issue registers only a group's
+lowest cell (168) and the blocks of the lanes that exist (48), and the lanes read the query
+from the broadcast register (90).
+
+Both runs are single placements, and a change elsewhere in the slice moves every path by
+some tens of picoseconds, so the margin of 16 ps is small. The synthesis figures are
+estimates with ideal clocks and wires by fan-out.
+

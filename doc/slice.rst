@@ -178,10 +178,9 @@ registers. Each head carries a flag, set as the range enters the queue, that the
 at most four points of one eight-point word. When the first bank's range is such a
 reconstructed range, the ranges of later banks that lie in the same word join it while the
 four slots allow, and the item carries the low three bits of each slot's point. Other ranges
-pass alone. The
-streamer reads four consecutive points of a range a cycle. An original range may start at
-any point, because four points always lie in three consecutive words, which are in three
-different banks. A reconstructed range also ends a group at the end of an eight-point word.
+pass alone. The streamer reads four consecutive points of a range a cycle. An original range
+may start at any point, because four points always lie in three consecutive words, which are
+in three different banks. A reconstructed range also ends a group at the end of an eight-point word.
 An item closes its batch when every bank has either shown its end marker or has its end
 marker right behind the range taken, and the last group then carries the batch's end in every
 lane. The end markers that were still queued are dropped when they reach the head. A batch
@@ -209,10 +208,12 @@ replaces the held list, and that choice is made after the compares. After the ba
 marker the lane presents its best three for one cycle.
 
 The lanes keep no candidate colors or indexes in their sort register. The shared delay holds
-the indexes one stage longer and the colors two stages longer, the top register keeps the
-slot of each of its three keys, and the lane takes the index and the color of that slot from
-the delay. The indexes travel from the streamer as a first point and three low bits a slot
-and are formed whole one stage before the lanes compare them.
+the indexes one stage longer and the colors two stages longer. The top register takes each
+key's index from the delay as it loads and keeps the key's slot, by which best3 takes the
+color. A masked slot's key in the top register therefore carries the slot's index rather
+than ones, which changes no order among points, and no later step reads it. The indexes
+travel from the streamer as a first point and three low bits a slot and are formed whole one
+stage before the lanes compare them.
 
 6 Results
 =========

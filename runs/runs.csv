@@ -19,3 +19,13 @@ arc_top-3i,2026-12-22,arc_top,place,6.9,-400.7,13.7,,,2537.1,13270,3a2ee56,top f
 arc_top-4,2026-12-22,arc_top,synth,-442.2,,,,,112983.0,10708,71f919c,clean export; slice as a hardened block from its SS view; ideal clocks and fan-out wires
 arc_top-4,2026-12-22,arc_top,floorplan,,,,,,,,71f919c,die 581.148 x 365.310 um (1.591:1) from a slice abstract of 284.580 x 132.570 um; 4394 flops swapped to scan
 arc_top-4,2026-12-22,arc_top,place,-604.1,-8092.2,16.2,0.099,,2413.7,12409,71f919c,reset paths to the outputs on M6 and M7; fabric_clk met; core misses from scan_en into the slices (their view) and scan_en to spine registers
+arc_slice-3a,2026-12-22,arc_slice,place,-200.5,-844572.9,21.4,,,14311.9,92562,184caeb,clean export; worst paths from scan_en into the test enables of the clock gates; delay cells in setup repair
+arc_slice-3a,2026-12-22,arc_slice,cts_trial,-564.2,,-33.3,,,,,184caeb,insertion delay 320.9 ps at SS and 198.9 ps at FF; scan_en to a clock gate's test enable through two HB1xp67
+arc_slice-3b,2026-12-22,arc_slice,place,14.0,0.0,18.1,,,14231.8,91565,184caeb,RTL and flow of 184caeb with the set-up and constraints of a388288 (scan_en and test_mode low in func; delay cells barred)
+arc_slice-4,2026-12-22,arc_slice,synth,-188.8,,,,,11973.9,83768,38d77ba,clean export; 15929 flops and 407 clock gates; 67419 logic cells; estimate misses by 23 ps
+arc_slice-4,2026-12-22,arc_slice,floorplan,,,,,,13135.2,,38d77ba,core 279.990 x 128.790 um at 62.0% starting utilization after the scan swap; 184 port registers in the pin region
+arc_slice-4,2026-12-22,arc_slice,place,16.1,0.0,15.3,0,,13522.9,87876,38d77ba,SS with scan flops and clock gates and ideal clocks; SLVT 18.8% of cells; chains of 1991 and 1992 flops; floorplan check passes
+arc_slice-4,2026-12-22,arc_slice,cts_trial,-174.2,,-26.3,,,,,38d77ba,insertion delay 312.7 ps at SS and 194.2 ps at FF; worst setup path rst_n to the root clock gate's enable
+arc_top-5,2026-12-22,arc_top,synth,-256.2,-69700.2,,,,109140.4,10543,dfb4019,clean export; slice as a hardened block from its SS view; ideal clocks and fan-out wires
+arc_top-5,2026-12-22,arc_top,floorplan,,,,,,,,dfb4019,die 576.288 x 362.070 um (1.592:1) from a slice abstract of 282.150 x 130.950 um; 4394 flops swapped to scan
+arc_top-5,2026-12-22,arc_top,place,-69.1,-1025.9,15.0,0.099,,2384.3,12369,dfb4019,scan_en and test_mode held by case analysis; fabric_clk met; misses only on scan port paths across the die and fabric_rst_n to m_axis_tvalid

@@ -95,7 +95,8 @@
     "fakeram_256x128",
     "fakeram7_64x256",
     "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "arc_slice"
   ],
   "platform": "asap7",
   "flow": {

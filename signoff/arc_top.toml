@@ -32,6 +32,12 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name  = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# The slice, hardened once and placed four times
+[[macro]]
+name = "arc_slice"
+lef  = "build/arc_slice/views/arc_slice.lef"
+lib  = { SS = "build/arc_slice/views/arc_slice_SS.lib", TT = "build/arc_slice/views/arc_slice_TT.lib", FF = "build/arc_slice/views/arc_slice_FF.lib" }
+
 # ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------

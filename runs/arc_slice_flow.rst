@@ -4,98 +4,99 @@ arc_slice synthesis, placement and clock trial
 
 These runs took the slice from RTL to a placed DEF, a clock-tree trial and per-corner views,
 with ``make slice-place slice-cts-trial slice-views slice-picture`` on eight threads. Runs
-arc_slice-2 and arc_slice-3 were made from clean exports of the repository; arc_slice-3 took
-2 minutes 44 seconds. The macros' Liberty is a typical view only, so every timing figure here
-is an estimate. The run table runs.csv holds the figures of each stage.
+arc_slice-2 to arc_slice-4 were made from clean exports of the repository; arc_slice-4, at
+commit 38d77ba, took 1 minute 41 seconds. The macros' Liberty is a typical view only, so
+every timing figure here is an estimate. The run table runs.csv holds the figures of each
+stage.
 
 1 Synthesis
 ===========
 
 Synthesis reads the slow-corner LVT and RVT libraries, maps registers to LVT flops only and
 infers ICGx2 clock gates. It keeps every register of the RTL by name. The counts of run
-arc_slice-3 (flow f1cba3d, RTL of 7e29fc7) are listed below, from the synthesis report.
+arc_slice-4 are listed below, from the synthesis report.
 
 ================================  ==========
 Item                              Count
 ================================  ==========
-All cells, macros included        82,337
+All cells, macros included        83,768
 Macros                            13
-Flip-flops                        17,158
-Clock gates (one from the RTL)    411
-Logic cells                       64,755
-Standard-cell area                12,226 um2
+Flip-flops                        15,929
+Clock gates (one from the RTL)    407
+Logic cells                       67,419
+Standard-cell area                11,974 um2
 ================================  ==========
 
-The synthesis estimate missed the clock by 204 ps, on the distance units
-(``g_lane[*].u_lane.g_dist[*].u_dist``). High effort took 45 s more than medium and cut the
-estimated miss of arc_slice-2's netlist from 378 to 271 ps. The plan's estimate of 8,500 um2
-of cells for 70,000 instances is exceeded by 44% in area and by 18% in cells.
+The synthesis estimate missed the clock by 23 ps. High effort took 45 s more than medium
+and cut the estimated miss of arc_slice-2's netlist from 378 to 271 ps. The plan's estimate
+of 8,500 um2 of cells for 70,000 instances is exceeded by 41% in area and by 20% in cells.
 
 2 Floorplan
 ===========
 
-The outline follows from the netlist after the scan swap: 13,476 um2 of cells at 62% of the
+The outline follows from the netlist after the scan swap: 13,135 um2 of cells at 62% of the
 core less the macros (11,107 um2) and their 2 um halos (3,751 um2), with the aspect that
-puts two slices and the spine into a die of 1.6 to 1. In arc_slice-3 the core is
-281.826 x 129.870 um and the starting utilization 62.0%. The plan's first estimate was
+puts two slices and the spine into a die of 1.6 to 1. In arc_slice-4 the core is
+279.990 x 128.790 um and the starting utilization 62.0%. The plan's first estimate was
 254 x 112 um.
 
 The bucket and point banks stand in one row of facing pairs along the top edge, the
 reconstructed store below the right bucket pair and the accumulator pairs at the right edge
-above the port rows. The port registers (184 in arc_slice-3) are held in a region across the
-60 um signal pin span, which took their mean distance to the pin from 84 um to under 20 um.
-The root clock gate stands at the clock pin in the middle of the bottom edge. The picture
-arc_slice_placed.png beside this record shows the placed run arc_slice-3 and was made by
+above the port rows. The port registers (184) are held in a region across the 60 um signal
+pin span, which took their mean distance to the pin from 84 um to under 20 um. The root
+clock gate stands at the clock pin in the middle of the bottom edge. The picture
+arc_slice_placed.png beside this record shows the placed run arc_slice-4 and was made by
 ``make slice-picture``.
 
-A trial with the bucket pairs in the middle and the point pairs at the ends gave -305 ps of
-WNS and -1.08 ns of TNS against -229 ps and -0.82 ns, so the first order stays.
+A trial on arc_slice-3's netlist with the bucket pairs in the middle and the point pairs at
+the ends gave -305 ps of WNS and -1.08 us of TNS against -229 ps and -0.82 us, so the first
+order stays.
 
 3 Placement
 ===========
 
 Placement is timing driven at the slow corner with scan flops, clock gates, 5% derates
 (10% on the macros) and the setup uncertainty of 20 ps, under ideal clocks. The results of
-the three runs are compared below.
+the runs are compared below.
 
-============================  ============  ============  ============
-Figure                        arc_slice-1   arc_slice-2   arc_slice-3
-============================  ============  ============  ============
-WNS (ps)                      -820.5        -388.4        -228.7
-TNS (ns)                      -3,777        -1,640        -823
-Hold WNS, ideal clocks (ps)   15.8          22.7          22.8
-Cells                         94,884        96,363        90,942
-Standard-cell area (um2)      15,215        15,618        14,087
-SLVT share of cells           27.0%         14.7%         15.2%
-============================  ============  ============  ============
+==============  =========  ==========  ==========  =========  ==========  =====
+Run             Commit     WNS (ps)    TNS (ns)    Hold (ps)  Cells       SLVT
+==============  =========  ==========  ==========  =========  ==========  =====
+arc_slice-1     087fdcb    -820.5      -3,777      15.8       94,884      27.0%
+arc_slice-2     85794aa    -388.4      -1,640      22.7       96,363      14.7%
+arc_slice-3     f1cba3d    -228.7      -823        22.8       90,942      15.2%
+arc_slice-3a    184caeb    -200.5      -845        21.4       92,562      23.6%
+arc_slice-3b    184caeb*   14.0        0           18.1       91,565      16.4%
+arc_slice-4     38d77ba    16.1        0           15.3       87,876      18.8%
+==============  =========  ==========  ==========  =========  ==========  =====
 
-Run arc_slice-1 used the working tree of commit 087fdcb, and its worst paths, 41 to 57 gates
-deep, ran from ``u_collect.read_pointer`` and ``u_store.batch_coords`` into
-``u_sched.again_*`` and ``u_sched.issue_box``. Between the runs the RTL was pipelined
-further, the port register region was added, synthesis went to high effort, and repair was
-given a higher price of period against area (tools/layout_repair.tcl), which alone took the
-same netlist from -355 to -244 ps.
+Run arc_slice-3b took the RTL and flow of 184caeb with the technology set-up and constraints
+of a388288, marked with a star. Between runs 1 and 3 the RTL was pipelined further, the port
+register region was added, synthesis went to high effort, and repair was given a higher
+price of period against area (tools/layout_repair.tcl), which alone took arc_slice-2's
+netlist from -355 to -244 ps. That price let repair take SLVT cells up to 34% of all cells,
+over the specification's 32%, so the place stage returns the SLVT cells with the most slack
+to their LVT twins until the share is 30%. It returned none in arc_slice-4.
 
-That price let repair take SLVT cells up to 34% of all cells, over the specification's 32%.
-The place stage now returns the SLVT cells with the most slack to their LVT twins until the
-share is 30%, which cost 3 ps of WNS there. In arc_slice-3 the share stayed at 15.2%.
+Runs 3a and 3b differ in two changes only. Functional mode now holds scan_en and test_mode
+low by case analysis, as functional operation does, so the scan enable is no longer timed
+at speed into the test enables of the clock gates, which had set the aim of synthesis and
+repair. The delay cells (HB1xp67 and up), which setup repair had taken as buffers with
+288 ps on one scan enable net, are now barred outside hold repair. Together they took the
+same RTL from -200.5 to +14.0 ps.
 
-In arc_slice-3 the worst paths all lie in bucket_sched: from
-``u_sched.g_bank[*].u_bank.ranges_read`` to ``u_sched.range_index``, ``u_sched.merge_slot``
-and ``u_sched.g_bank[*].u_bank.ranges_read`` (-216 to -229 ps), and from
-``u_sched.box_high_q`` to ``u_sched.issue_box`` (-224 ps). These are logic depth of the RTL:
-the target of -34 ps is out of reach until those stages are cut.
-
-A global route of the placed database left every gcell edge with free tracks (68 edges over
-the capacity after the 25% layer adjustment).
+In arc_slice-4 the worst setup paths run inside the distance units
+(``g_lane[0].u_lane.g_dist[3].u_dist.difference_z`` to ``square_z``, +16.1 ps) and the blend
+dividers (+19 ps). A global route of the placed database left every gcell edge with free
+tracks (68 edges over the capacity after the 25% layer adjustment).
 
 4 Scan
 ======
 
 Every flop was swapped to the SDFH of the same drive after the floorplan, and eight chains
 were stitched by location after the first global placement, each climbing one vertical strip
-and coming down again. In arc_slice-3 the chains hold 2,144 or 2,145 flops, over the plan's
-limit of 2,000 a chain, because the slice has 17,158 flops for its 8 chains.
+and coming down again. In arc_slice-4 the chains hold 1,991 or 1,992 flops, under the plan's
+limit of 2,000. Runs 1 to 3 had 2,145 to 2,718 flops a chain, over it.
 
 5 Clock-tree trial
 ==================
@@ -112,32 +113,37 @@ arc_slice-2     SS        325.3                  354.2
 arc_slice-2     FF        199.1                  203.1
 arc_slice-3     SS        334.9                  370.4
 arc_slice-3     FF        206.9                  212.7
+arc_slice-4     SS        312.7                  337.6
+arc_slice-4     FF        194.2                  195.8
 ==============  ========  =====================  ======================
 
-The plan's range of 200 to 300 ps for the slice's insertion delay is exceeded at SS by about
-35 ps. After the tree of arc_slice-3, setup WNS at SS was -321.2 ps and hold WNS at FF
--25.6 ps, before any hold repair. The views in build/arc_slice/views/ are written from this
-trial's database, one corner a session.
+The plan's range of 200 to 300 ps for the slice's insertion delay is exceeded at SS by 13 to
+38 ps. After the tree of arc_slice-4 the worst setup path runs from the port rst_n to the
+enable of the root clock gate (-174.2 ps at SS), and hold WNS at FF is -26.3 ps before any
+hold repair. The RTL forms the enable from rst_n without a register (``slice_ctrl``:
+``gate_enable = !rst_n || ...``), while the port's budget counts from the mean arrival of the
+tree and the root gate is clocked at about 27 ps. That is the root gate's enable path, which
+the plan's boundary budget leaves open. The views in build/arc_slice/views/ are written from
+this trial's database, one corner a session.
 
 6 Early sign-off and floorplan check
 ====================================
 
-``signoff run signoff/arc_slice.toml --early`` on the placed DEF of arc_slice-3 ended in
-SIGNOFF PARTIAL with every judged check passed: lock, placement (taps of all 90,942 cells),
-exceptions, constrained and sdc (20 of 20 items, both modes). An earlier run on arc_slice-2
-had failed sdc because the macros' early check derate shortened their hold, which the
+``signoff run signoff/arc_slice.toml --early`` on the placed DEF of arc_slice-4 ended in
+SIGNOFF PARTIAL with every judged check passed: lock, placement (taps of all 87,876 cells),
+exceptions (3 of 3), constrained (19 of 19) and sdc (20 of 20 items, both modes), with
+67,276 timed endpoints. The same held on arc_slice-3. An earlier run on arc_slice-2 had
+failed sdc because the macros' early check derate shortened their hold, which the
 constraints no longer do.
 
-The project's floorplan check, run on the same DEF, passed utilization (64.4% of the free
-core after repair, against a starting 62%), keep-outs, pin sides, the inner-corner pin span,
-the clock pin, the facing macro pairs and the routing layers. It failed scan_chains on the
-chain length of section 4.
+The project's floorplan check on the placed DEF of arc_slice-4 passed every item:
+utilization, keep-outs, pin sides, the inner-corner pin span, the clock pin, the facing
+macro pairs, the scan chains and the routing layers.
 
 7 Not run or not met
 ====================
 
-- Placed WNS of -34 ps is not met (-228.7 ps), see section 3.
 - Hold repair, routing and extraction were not run. Hold figures rest on estimated
-  parasitics.
-- Chains exceed 2,000 flops, see section 4, and the floorplan check fails on it.
+  parasitics, and the placed WNS of arc_slice-4 holds under ideal clocks only.
+- The root gate's enable from rst_n fails by 174 ps after the trial tree, see section 5.
 - The slice's insertion delay at SS exceeds the plan's range, see section 5.

@@ -32,7 +32,7 @@ cases-check:
 # ----------------------------------------------------------------------
 # Function checks of the sign-off
 # ----------------------------------------------------------------------
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench-slice:
 	signoff run signoff/arc_slice.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/arc_slice.function
@@ -55,3 +55,6 @@ ci:
 
 early-slice: slice-place
 	signoff run signoff/arc_slice.toml -j $(THREADS) --early build/arc_slice/place/placed.def --out $(BUILD)/ci/arc_slice.early
+
+early-top: top-place
+	signoff run signoff/arc_top.toml -j $(THREADS) --early build/arc_top/results/3_place.def --out $(BUILD)/ci/arc_top.early

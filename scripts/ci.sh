@@ -27,7 +27,7 @@ run_step() {
   tail -n 15 "$BUILD/ci/$step.log"
 }
 
-for step in ${CI_STEPS:-cases-check bench-slice bench-top}; do
+for step in ${CI_STEPS:-cases-check bench-slice bench-top slice-place early-slice top-place early-top check-floorplan check-floorplan-bad}; do
   run_step "$step"
 done
 

@@ -96,10 +96,13 @@ $(SLICE_CTS): $(SLICE_BUILD)/signatures/cts_trial.sha
 	TECH_TCL=$(SLICE_TECH) BUILD_DIR=$(@D) PLACED_DB=$(SLICE_BUILD)/place/placed.odb SDC_FILE=$(SLICE_SDC) \
 	$(call layout,flow/arc_slice/cts_trial.tcl,$(@D)/cts_trial.log)
 
-# The views' constraints drop set_driving_cell, one corner a session
+# The views' constraints drop set_driving_cell, which would count the
+# port's driver into every arc, and the test control's case analysis, so
+# that the model keeps the scan arcs for the top's shift mode. One corner
+# a session.
 $(SLICE_VIEWS) &: $(SLICE_BUILD)/signatures/views.sha
 	@mkdir -p $(SLICE_BUILD)/views
-	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_BUILD)/views/arc_slice.views.sdc
+	grep -v -e set_driving_cell -e set_case_analysis $(SLICE_SDC) > $(SLICE_BUILD)/views/arc_slice.views.sdc
 	for corner in ss ff; do \
 	  TECH_TCL=$(SLICE_TECH) BUILD_DIR=$(SLICE_BUILD)/views CORNER=$$corner CTS_DB=$(SLICE_BUILD)/cts_trial/cts_trial.odb \
 	  VIEWS_SDC=$(SLICE_BUILD)/views/arc_slice.views.sdc VIEWS_DIR=$(SLICE_BUILD)/views \

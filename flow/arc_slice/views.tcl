@@ -13,7 +13,8 @@ source $tech(rc_script)
 set_wire_rc -clock -layer $cts(wire_layer)
 
 # The views' constraints carry no set_driving_cell, which would count
-# the clock port's driver into every arc of the model
+# the clock port's driver into every arc of the model, and no case
+# analysis on the test ports, so that the scan arcs stay in the model
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]

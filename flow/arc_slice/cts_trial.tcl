@@ -34,6 +34,8 @@ estimate_parasitics -placement
 set reports [file join $build_dir reports]
 file mkdir $reports
 set summary [open [file join $build_dir cts_trial.txt] w]
+puts $summary [format "ss_setup_wns_ps        %.1f" [worst_slack -max -corner ss]]
+puts $summary [format "ff_hold_wns_ps         %.1f" [worst_slack -min -corner ff]]
 foreach corner {ss ff} {
     report_clock_skew -corner $corner > [file join $reports skew_$corner.txt]
     puts $summary [format "%s_mean_latency_ps  %.1f" $corner [mean_clock_arrival core_clk $corner]]
@@ -41,8 +43,24 @@ foreach corner {ss ff} {
 report_clock_latency > [file join $reports latency.txt]
 report_checks -path_delay max -corner ss > [file join $reports setup_ss.txt]
 report_checks -path_delay min -corner ff > [file join $reports hold_ff.txt]
-puts $summary [format "ss_setup_wns_ps        %.1f" [worst_slack -max -corner ss]]
-puts $summary [format "ff_hold_wns_ps         %.1f" [worst_slack -min -corner ff]]
+
+# ----------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------
+# The delay cells are freed for this last step. The count of hold
+# buffers shows what the boundary and the macros' inputs cost at FF.
+
+unset_dont_use $tech(hold_cells)
+set before [llength [get_cells *]]
+repair_timing -hold -hold_margin $place(hold_margin)
+detailed_placement
+estimate_parasitics -placement
+
+puts $summary [format "hold_buffers           %d" [expr {[llength [get_cells *]] - $before}]]
+puts $summary [format "ss_setup_wns_repaired  %.1f" [worst_slack -max -corner ss]]
+puts $summary [format "ff_hold_wns_repaired   %.1f" [worst_slack -min -corner ff]]
+puts $summary [format "ss_hold_wns_repaired   %.1f" [worst_slack -min -corner ss]]
+report_checks -path_delay min -corner ff > [file join $reports hold_ff_repaired.txt]
 close $summary
 
 save_stage cts_trial

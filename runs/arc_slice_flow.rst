@@ -123,8 +123,14 @@ enable of the root clock gate (-174.2 ps at SS), and hold WNS at FF is -26.3 ps 
 hold repair. The RTL forms the enable from rst_n without a register (``slice_ctrl``:
 ``gate_enable = !rst_n || ...``), while the port's budget counts from the mean arrival of the
 tree and the root gate is clocked at about 27 ps. That is the root gate's enable path, which
-the plan's boundary budget leaves open. The views in build/arc_slice/views/ are written from
-this trial's database, one corner a session.
+the plan's boundary budget leaves open.
+
+The trial now ends with hold repair at FF, with the delay cells freed for that step only.
+On the placement of arc_slice-4 it found 1,153 endpoints failing hold and inserted 2,544
+hold buffers, after which hold WNS was +2.2 ps at FF and +4.8 ps at SS, and setup at SS was
+unchanged (-174.1 ps). The views in build/arc_slice/views/ are written from the repaired
+database, one corner a session, from constraints without set_driving_cell and without the
+functional case analysis on scan_en and test_mode, so that the scan arcs stay in the model.
 
 6 Early sign-off and floorplan check
 ====================================
@@ -143,7 +149,7 @@ macro pairs, the scan chains and the routing layers.
 7 Not run or not met
 ====================
 
-- Hold repair, routing and extraction were not run. Hold figures rest on estimated
-  parasitics, and the placed WNS of arc_slice-4 holds under ideal clocks only.
+- Routing and extraction were not run. Hold figures rest on estimated parasitics, and the
+  placed WNS of arc_slice-4 holds under ideal clocks only.
 - The root gate's enable from rst_n fails by 174 ps after the trial tree, see section 5.
 - The slice's insertion delay at SS exceeds the plan's range, see section 5.

@@ -47,13 +47,19 @@ report_checks -path_delay min -corner ff > [file join $reports hold_ff.txt]
 # ----------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------
-# The delay cells are freed for this last step. The count of hold
-# buffers shows what the boundary and the macros' inputs cost at FF.
+# The delay cells are freed for this last step. The test ports lose their
+# functional case analysis, so that the scan paths, which shift times at
+# the same edge, are repaired too. The count of hold buffers shows what
+# the boundary, the macros' inputs and the chains cost at FF.
 
 unset_dont_use $tech(hold_cells)
+unset_case_analysis [get_ports $scan(enable_port)]
+unset_case_analysis [get_ports $scan(test_port)]
 set before [llength [get_cells *]]
 repair_timing -hold -hold_margin $place(hold_margin)
 detailed_placement
+set_case_analysis 0 [get_ports $scan(enable_port)]
+set_case_analysis 0 [get_ports $scan(test_port)]
 estimate_parasitics -placement
 
 puts $summary [format "hold_buffers           %d" [expr {[llength [get_cells *]] - $before}]]

@@ -125,10 +125,13 @@ hold repair. The RTL forms the enable from rst_n without a register (``slice_ctr
 tree and the root gate is clocked at about 27 ps. That is the root gate's enable path, which
 the plan's boundary budget leaves open.
 
-The trial now ends with hold repair at FF, with the delay cells freed for that step only.
-On the placement of arc_slice-4 it found 1,153 endpoints failing hold and inserted 2,544
-hold buffers, after which hold WNS was +2.2 ps at FF and +4.8 ps at SS, and setup at SS was
-unchanged (-174.1 ps). The views in build/arc_slice/views/ are written from the repaired
+The trial now ends with hold repair at FF, with the delay cells freed for that step only
+and the functional case analysis on scan_en and test_mode lifted, so that the chain paths
+are repaired too. On the placement of arc_slice-4 it found 1,199 endpoints failing hold
+(1,153 of them functional) and inserted 2,547 hold buffers, after which hold WNS was
++3.2 ps at FF and +4.8 ps at SS, and setup at SS was unchanged (-174.2 ps). The first
+cts_hold row of arc_slice-4 in runs.csv, with commit 93c8e1d, was made with the hold repair
+of c578ee7 on functional paths alone. The views in build/arc_slice/views/ are written from the repaired
 database, one corner a session, from constraints without set_driving_cell and without the
 functional case analysis on scan_en and test_mode, so that the scan arcs stay in the model.
 

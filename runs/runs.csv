@@ -30,3 +30,4 @@ arc_top-5,2026-12-22,arc_top,synth,-256.2,-69700.2,,,,109140.4,10543,dfb4019,cle
 arc_top-5,2026-12-22,arc_top,floorplan,,,,,,,,dfb4019,die 576.288 x 362.070 um (1.592:1) from a slice abstract of 282.150 x 130.950 um; 4394 flops swapped to scan
 arc_top-5,2026-12-22,arc_top,place,-69.1,-1025.9,15.0,0.099,,2384.3,12369,dfb4019,scan_en and test_mode held by case analysis; fabric_clk met; misses only on scan port paths across the die and fabric_rst_n to m_axis_tvalid
 arc_slice-4,2026-12-22,arc_slice,cts_hold,-174.1,,2.2,,,,,93c8e1d,trial tree of arc_slice-4 with hold repair at FF: 2544 hold buffers for 1153 endpoints; hold at SS +4.8 ps
+arc_slice-4,2026-12-22,arc_slice,cts_hold,-174.2,,3.2,,,,,49bf23f,trial tree of arc_slice-4 (RTL of 38d77ba) with hold repair at FF on functional and scan paths: 2547 hold buffers for 1199 endpoints; hold at SS +4.8 ps

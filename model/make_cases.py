@@ -442,6 +442,190 @@ def random_bad_packet(rng):
 
 
 # ----------------------------------------------------------------------
+# Slices at once, output stalls and search corners
+# ----------------------------------------------------------------------
+def parallel_case(rng):
+    """Four copies of one dense full tile straight after a reset, whose
+    search takes several times as long as its input."""
+    case = Case("parallel")
+    case.add(am.configuration_packet(3, 0, 16, 16))
+    four_times(case, cluster_tile(rng, 512, 2048, box=40))
+    case.add(am.read_packet(am.REGISTER_TILE_COUNT))
+    return [case]
+
+
+def stalls_case(rng):
+    """Two long result lists, then many short tiles, so that the output
+    side fills while every slice returns its next tile."""
+    case = Case("stalls")
+    case.add(am.configuration_packet(3, 0, 40, 20))
+    case.add(cluster_tile(rng, 512, 16, box=16))
+    case.add(cluster_tile(rng, 96, 64, box=16))
+    for number in range(160):
+        if rng.random() < 0.7:
+            reconstructed_count = int(rng.integers(0, 4))
+        else:
+            reconstructed_count = int(rng.integers(8, 41))
+        case.add(cluster_tile(rng, reconstructed_count, int(rng.integers(0, 9)), box=12))
+        if number % 16 == 15:
+            case.add(am.read_packet(am.REGISTER_TILE_COUNT))
+    case.add(am.read_packet(am.REGISTER_ERROR_COUNT))
+    return [case]
+
+
+def offset_in_octave(rng, octave):
+    """An integer offset whose squared length lies in [2^octave, 2^(octave+1))."""
+    low, high = 1 << octave, 1 << (octave + 1)
+    while True:
+        direction = rng.normal(size=3)
+        direction /= np.linalg.norm(direction)
+        length = np.sqrt(rng.uniform(low, high))
+        offset = np.rint(direction * length).astype(np.int64)
+        if low <= int((offset * offset).sum()) < high:
+            return offset
+
+
+def octave_tile(rng):
+    """Each reconstructed point has three originals at squared distances in
+    one octave, octaves 0 to 15 in turn, so that every bit of a distance
+    and of its inverse weight takes both values at every neighbour rank."""
+    grid = np.stack(np.meshgrid(*[np.arange(4)] * 3, indexing="ij"), axis=-1).reshape(-1, 3)
+    reconstructed = 128 + 256 * grid
+    originals = []
+    for number, centre in enumerate(reconstructed):
+        for _ in range(3):
+            while True:
+                point = centre + offset_in_octave(rng, number % 16)
+                if ((point >= 0) & (point <= 1023)).all():
+                    break
+            originals.append(point)
+    originals = np.array(originals, dtype=np.int64)
+    colors = rng.integers(0, 256, size=(len(originals), 3))
+    reconstructed = workload.morton_sort(reconstructed)
+    originals, colors = workload.morton_sort(originals, colors)
+    return tile_from_arrays(rng, reconstructed, originals, colors)
+
+
+def offset_in_band(rng, low, high):
+    """An integer offset whose squared length lies in [low, high)."""
+    while True:
+        direction = rng.normal(size=3)
+        direction /= np.linalg.norm(direction)
+        offset = np.rint(direction * np.sqrt(rng.uniform(low, high))).astype(np.int64)
+        if low <= int((offset * offset).sum()) < high:
+            return offset
+
+
+def shell_tile(rng):
+    """Each reconstructed point has twelve originals at squared distances
+    within a quarter of a power of two, 16 to 32,768 in turn, so that
+    the keys that a search compares differ first on either side of every
+    bit of the distance."""
+    grid = np.stack(np.meshgrid(*[np.arange(4)] * 3, indexing="ij"), axis=-1).reshape(-1, 3)
+    reconstructed = 128 + 256 * grid
+    originals = []
+    for number, centre in enumerate(reconstructed):
+        middle = 1 << (4 + number % 12)
+        for _ in range(12):
+            while True:
+                point = centre + offset_in_band(rng, 3 * middle // 4, 5 * middle // 4)
+                if ((point >= 0) & (point <= 1023)).all():
+                    break
+            originals.append(point)
+    originals = np.array(originals, dtype=np.int64)
+    colors = rng.integers(0, 256, size=(len(originals), 3))
+    reconstructed = workload.morton_sort(reconstructed)
+    originals, colors = workload.morton_sort(originals, colors)
+    return tile_from_arrays(rng, reconstructed, originals, colors)
+
+
+def border_tile(rng, cell_shift, reconstructed_count, original_count):
+    """Points on cell borders and one unit either side of them."""
+    edge = 1 << cell_shift
+
+    def on_borders(count):
+        return 320 + edge * rng.integers(1, 7, size=(count, 3)) \
+            + rng.integers(-1, 2, size=(count, 3))
+
+    reconstructed = on_borders(reconstructed_count)
+    originals = on_borders(original_count)
+    colors = rng.integers(0, 256, size=(original_count, 3))
+    reconstructed = workload.morton_sort(reconstructed)
+    originals, colors = workload.morton_sort(originals, colors)
+    return tile_from_arrays(rng, reconstructed, originals, colors)
+
+
+def tie_tile(rng):
+    """Reconstructed points on a 4-unit lattice and originals at the
+    midpoints of its edges, faces and cubes, so that most distances of
+    both searches tie and the lower index decides."""
+    lattice = np.stack(np.meshgrid(*[np.arange(6)] * 3, indexing="ij"), axis=-1).reshape(-1, 3)
+    lattice = lattice[rng.random(len(lattice)) < 0.7]
+    reconstructed = 600 + 4 * lattice
+    steps = np.array([(2, 0, 0), (0, 2, 0), (0, 0, 2), (2, 2, 0), (2, 0, 2), (0, 2, 2),
+                      (2, 2, 2), (0, 0, 0)], dtype=np.int64)
+    originals = (reconstructed[:, None, :] + steps[None, :, :]).reshape(-1, 3)
+    originals = originals[rng.random(len(originals)) < 0.45]
+    colors = rng.integers(0, 256, size=(len(originals), 3))
+    reconstructed = workload.morton_sort(reconstructed)
+    originals, colors = workload.morton_sort(originals, colors)
+    return tile_from_arrays(rng, reconstructed, originals, colors)
+
+
+# Rows of the bucket hash as built, one per home slot bit. The crowded
+# tiles choose cells whose home slots fall in a narrow band of every bank,
+# so that probes run deep into the neighbourhood of each slot.
+HASH_ROWS = (0x038DD4, 0x1335EC, 0x123E89, 0x37E84C, 0x3A686B, 0x005644, 0x1FFC81, 0x348F01)
+
+
+def home_slot(cell):
+    x, y, z = (int(value) for value in cell)
+    key = (z << 14) | (((y ^ z) >> 1) << 7) | ((x ^ z) >> 1)
+    return sum((bin(key & row).count("1") & 1) << bit for bit, row in enumerate(HASH_ROWS))
+
+
+def crowded_tile(rng, cell_count, home_band, reconstructed_count):
+    """One original in each of cell_count cells of edge 4 near each other,
+    all with home slots below home_band."""
+    region = np.stack(np.meshgrid(*[np.arange(20)] * 3, indexing="ij"), axis=-1).reshape(-1, 3) + 60
+    crowded = np.array([cell for cell in region if home_slot(cell) < home_band])
+    cells = crowded[np.sort(rng.choice(len(crowded), cell_count, replace=False))]
+    originals = 4 * cells + rng.integers(0, 4, size=cells.shape)
+    colors = workload.smooth_colors(rng, originals)
+    reconstructed = 4 * cells[rng.choice(len(cells), reconstructed_count, replace=False)] \
+        + rng.integers(0, 4, size=(reconstructed_count, 3))
+    reconstructed = workload.morton_sort(reconstructed)
+    originals, colors = workload.morton_sort(originals, colors)
+    return tile_from_arrays(rng, reconstructed, originals, colors)
+
+
+def search_case(rng):
+    """Search corners, every tile four times so that every slice meets it."""
+    case = Case("search")
+    octaves = octave_tile(rng)
+    case.add(am.configuration_packet(7, 0, 255, 0))
+    four_times(case, octaves)
+    case.add(am.configuration_packet(6, 0, 100, 7))
+    four_times(case, octaves)
+
+    case.add(am.configuration_packet(3, 0, 16, 16))
+    four_times(case, border_tile(rng, 3, 96, 384))
+    case.add(am.configuration_packet(4, 0, 30, 9))
+    four_times(case, border_tile(rng, 4, 64, 256))
+
+    case.add(am.configuration_packet(2, 0, 16, 16))
+    four_times(case, tie_tile(rng))
+    four_times(case, crowded_tile(rng, 300, 128, 96))
+    four_times(case, crowded_tile(rng, 400, 96, 96))
+
+    case.add(am.configuration_packet(6, 0, 16, 16))
+    four_times(case, shell_tile(rng))
+    case.add(am.read_packet(am.REGISTER_TILE_COUNT))
+    case.add(am.read_packet(am.REGISTER_ERROR_COUNT))
+    return [case]
+
+
+# ----------------------------------------------------------------------
 # Reset runs
 # ----------------------------------------------------------------------
 def core_reset_cases(rng):
@@ -563,6 +747,9 @@ def all_cases():
     cases += limits_case(rng)
     cases += planes_case()
     cases += random_case(rng)
+    cases += parallel_case(np.random.default_rng(CASES_SEED + 1))
+    cases += stalls_case(np.random.default_rng(CASES_SEED + 2))
+    cases += search_case(np.random.default_rng(CASES_SEED + 3))
     return cases
 
 

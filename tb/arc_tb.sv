@@ -18,7 +18,7 @@ module arc_tb;
   localparam logic [63:0] CUT_WORD        = 64'h3000_0000_0000_0001;
   localparam real         FABRIC_PERIOD   = 0.83333;
 
-  typedef enum int {READY_ALWAYS, READY_LOW, READY_RANDOM, READY_STOP_AT} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_LOW, READY_RANDOM, READY_STOP_AT, READY_TRICKLE} ready_mode_t;
   typedef enum int {CHECK_NORMAL, CHECK_OFFER, CHECK_CUT} check_mode_t;
 
   // ----------------------------------------------------------------------
@@ -182,6 +182,7 @@ module arc_tb;
   int          stall_cycles       = 0;
   int          stall_count        = 0;
   int          ready_stop_at      = 0;
+  int          burst_left         = 0;
 
   // output checker
   check_mode_t check_mode         = CHECK_NORMAL;
@@ -312,6 +313,8 @@ module arc_tb;
       if (output_transfer) begin
         take_word(output_word);
         words_total++;
+        if (burst_left > 0)
+          burst_left--;
         last_word_ns = $realtime;
         if (output_word[63:60] == 4'h1 && output_word[64] && statuses_out < TILES) begin
           status_cycle[statuses_out] = core_cycle;
@@ -366,6 +369,18 @@ module arc_tb;
       READY_ALWAYS:  m_axis_tready <= 1'b1;
       READY_LOW:     m_axis_tready <= 1'b0;
       READY_STOP_AT: m_axis_tready <= (expect_pointer - segment_expect_first[check_segment]) < ready_stop_at;
+      READY_TRICKLE: begin
+        if (stall_count > 0) begin
+          stall_count--;
+          m_axis_tready <= 1'b0;
+        end else if (burst_left == 0) begin
+          stall_count = $urandom_range(stall_cycles, 8);
+          burst_left  = $urandom_range(6, 1);
+          m_axis_tready <= 1'b0;
+        end else begin
+          m_axis_tready <= 1'b1;
+        end
+      end
       default: begin
         if (stall_count > 0) begin
           stall_count--;
@@ -557,6 +572,42 @@ module arc_tb;
     run_plain();
   endtask
 
+  // The first four tiles arrive while every slice is idle and the output
+  // is always ready, so each has a slice of its own and the fourth status
+  // word leaves less than the first tile's own time after the first. A
+  // slice that never serves makes the fourth tile wait a whole tile time.
+  task automatic run_parallel();
+    longint first_time;
+    longint spread;
+
+    ready_mode  = READY_ALWAYS;
+    deadline_ns = 400000.0;
+    run_plain();
+
+    if (tiles_in != 4 || statuses_out != 4) begin
+      fail($sformatf("parallel: %0d tiles in, %0d status words out", tiles_in, statuses_out));
+    end else begin
+      first_time = status_cycle[0] - tile_last_cycle[0];
+      spread     = status_cycle[3] - status_cycle[0];
+      $display("FIGURE parallel_first_cycles %0d", first_time);
+      $display("FIGURE parallel_spread_cycles %0d", spread);
+      if (spread >= first_time)
+        fail($sformatf("parallel: fourth status word %0d core cycles after the first, first tile's own time %0d",
+                       spread, first_time));
+    end
+  endtask
+
+  // The output takes bursts of one to six words between stalls, so that it
+  // stays full and stalls at every word position of the short packets
+  // while the slices return their next tiles.
+  task automatic run_stalls();
+    gap_percent  = 10;
+    ready_mode   = READY_TRICKLE;
+    stall_cycles = 300;
+    deadline_ns  = 200000.0;
+    run_plain();
+  endtask
+
   task automatic run_core_reset();
     deadline_ns = 60000.0;
     ready_mode  = READY_ALWAYS;
@@ -687,6 +738,9 @@ module arc_tb;
       "limits":        begin segment_name[0] = "limits";        segment_count = 1; end
       "planes":        begin segment_name[0] = "planes";        segment_count = 1; end
       "random":        begin segment_name[0] = "random";        segment_count = 1; end
+      "parallel":      begin segment_name[0] = "parallel";      segment_count = 1; end
+      "stalls":        begin segment_name[0] = "stalls";        segment_count = 1; end
+      "search":        begin segment_name[0] = "search";        segment_count = 1; end
       "core_reset": begin
         segment_name[0] = "core_reset_a";
         segment_name[1] = "core_reset_b";
@@ -726,7 +780,9 @@ module arc_tb;
       "core_reset":    run_core_reset();
       "fabric_reset":  run_fabric_reset();
       "random":        run_random();
-      "planes": begin
+      "parallel":      run_parallel();
+      "stalls":        run_stalls();
+      "planes", "search": begin
         ready_mode  = READY_ALWAYS;
         deadline_ns = 800000.0;
         run_plain();

@@ -4,8 +4,9 @@ arc_slice synthesis, placement and clock trial
 
 These runs took the slice from RTL to a placed DEF, a clock-tree trial and per-corner views,
 with ``make slice-place slice-cts-trial slice-views slice-picture`` on eight threads. Runs
-arc_slice-2 to arc_slice-4 were made from clean exports of the repository; arc_slice-4, at
-commit 38d77ba, took 1 minute 41 seconds. The macros' Liberty is a typical view only, so
+arc_slice-2 to arc_slice-5 were made from clean exports of the repository; arc_slice-4, at
+commit 38d77ba, took 1 minute 41 seconds, and arc_slice-5, at 2125042 with hold repair in
+the trial, 2 minutes 17 seconds. A second make in the same checkout redid nothing. The macros' Liberty is a typical view only, so
 every timing figure here is an estimate. The run table runs.csv holds the figures of each
 stage.
 
@@ -45,7 +46,7 @@ reconstructed store below the right bucket pair and the accumulator pairs at the
 above the port rows. The port registers (184) are held in a region across the 60 um signal
 pin span, which took their mean distance to the pin from 84 um to under 20 um. The root
 clock gate stands at the clock pin in the middle of the bottom edge. The picture
-arc_slice_placed.png beside this record shows the placed run arc_slice-4 and was made by
+arc_slice_placed.png beside this record shows the placed run arc_slice-5 and was made by
 ``make slice-picture``.
 
 A trial on arc_slice-3's netlist with the bucket pairs in the middle and the point pairs at
@@ -68,6 +69,7 @@ arc_slice-3     f1cba3d    -228.7      -823        22.8       90,942      15.2%
 arc_slice-3a    184caeb    -200.5      -845        21.4       92,562      23.6%
 arc_slice-3b    184caeb*   14.0        0           18.1       91,565      16.4%
 arc_slice-4     38d77ba    16.1        0           15.3       87,876      18.8%
+arc_slice-5     2125042    12.4        0           20.3       89,087      15.2%
 ==============  =========  ==========  ==========  =========  ==========  =====
 
 Run arc_slice-3b took the RTL and flow of 184caeb with the technology set-up and constraints
@@ -115,15 +117,21 @@ arc_slice-3     SS        334.9                  370.4
 arc_slice-3     FF        206.9                  212.7
 arc_slice-4     SS        312.7                  337.6
 arc_slice-4     FF        194.2                  195.8
+arc_slice-5     SS        324.2                  352.4
+arc_slice-5     FF        201.2                  202.4
 ==============  ========  =====================  ======================
 
 The plan's range of 200 to 300 ps for the slice's insertion delay is exceeded at SS by 13 to
-38 ps. After the tree of arc_slice-4 the worst setup path runs from the port rst_n to the
+35 ps. After the tree of arc_slice-4 the worst setup path runs from the port rst_n to the
 enable of the root clock gate (-174.2 ps at SS), and hold WNS at FF is -26.3 ps before any
 hold repair. The RTL forms the enable from rst_n without a register (``slice_ctrl``:
 ``gate_enable = !rst_n || ...``), while the port's budget counts from the mean arrival of the
 tree and the root gate is clocked at about 27 ps. That is the root gate's enable path, which
 the plan's boundary budget leaves open.
+
+In arc_slice-5, with later RTL, the mean insertion was 324.2 ps at SS and 201.2 ps at FF,
+setup after the tree -180.5 ps on the same rst_n path, and 2,270 hold buffers took hold WNS
+at FF from -38.6 to +0.3 ps.
 
 The trial now ends with hold repair at FF, with the delay cells freed for that step only
 and the functional case analysis on scan_en and test_mode lifted, so that the chain paths
@@ -131,9 +139,11 @@ are repaired too. On the placement of arc_slice-4 it found 1,199 endpoints faili
 (1,153 of them functional) and inserted 2,547 hold buffers, after which hold WNS was
 +3.2 ps at FF and +4.8 ps at SS, and setup at SS was unchanged (-174.2 ps). The first
 cts_hold row of arc_slice-4 in runs.csv, with commit 93c8e1d, was made with the hold repair
-of c578ee7 on functional paths alone. The views in build/arc_slice/views/ are written from the repaired
-database, one corner a session, from constraints without set_driving_cell and without the
-functional case analysis on scan_en and test_mode, so that the scan arcs stay in the model.
+of c578ee7 on functional paths alone.
+
+The views in build/arc_slice/views/ are written from the repaired database, one corner a
+session, from constraints without set_driving_cell and without the functional case analysis
+on scan_en and test_mode, so that the scan arcs stay in the model.
 
 6 Early sign-off and floorplan check
 ====================================

@@ -31,3 +31,7 @@ arc_top-5,2026-12-22,arc_top,floorplan,,,,,,,,dfb4019,die 576.288 x 362.070 um (
 arc_top-5,2026-12-22,arc_top,place,-69.1,-1025.9,15.0,0.099,,2384.3,12369,dfb4019,scan_en and test_mode held by case analysis; fabric_clk met; misses only on scan port paths across the die and fabric_rst_n to m_axis_tvalid
 arc_slice-4,2026-12-22,arc_slice,cts_hold,-174.1,,2.2,,,,,93c8e1d,trial tree of arc_slice-4 with hold repair at FF: 2544 hold buffers for 1153 endpoints; hold at SS +4.8 ps
 arc_slice-4,2026-12-22,arc_slice,cts_hold,-174.2,,3.2,,,,,49bf23f,trial tree of arc_slice-4 (RTL of 38d77ba) with hold repair at FF on functional and scan paths: 2547 hold buffers for 1199 endpoints; hold at SS +4.8 ps
+arc_slice-5,2026-12-22,arc_slice,synth,-153.6,,,,,12069.5,84726,2125042,clean export; 15930 flops and 407 clock gates; 68376 logic cells; estimate misses by 20 ps
+arc_slice-5,2026-12-22,arc_slice,floorplan,,,,,,13230.8,,2125042,core 280.530 x 129.060 um at 62.0% starting utilization after the scan swap
+arc_slice-5,2026-12-22,arc_slice,place,12.4,0.0,20.3,0,,13548.0,89087,2125042,SS with scan flops and clock gates and ideal clocks; SLVT 15.2% of cells; chains of 1991 and 1992 flops
+arc_slice-5,2026-12-22,arc_slice,cts_hold,-180.5,,0.3,,,,,2125042,insertion delay 324.2 ps at SS and 201.2 ps at FF; 2270 hold buffers; worst setup path rst_n to the root clock gate's enable

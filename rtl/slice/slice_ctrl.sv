@@ -55,7 +55,9 @@ module slice_ctrl #(
     end
   end
 
-  assign gate_enable = !rst_n || !slice_rst_n || opening || busy || load_word;
+  // Registers alone drive the enable, because the root gate is clocked ahead of the tree
+  // that the port budget counts from; the gate opens one cycle into a reset.
+  assign gate_enable = !slice_rst_n || opening || busy || load_word;
 
   // Room for the word now at the pin, the one in the cycle this ready is seen, and three
   // more that the handshake allows after ready falls

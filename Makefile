@@ -35,9 +35,11 @@ cases-check:
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench-slice:
+	rm -rf $(BUILD)/ci/arc_slice.function
 	signoff run signoff/arc_slice.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/arc_slice.function
 
 bench-top:
+	rm -rf $(BUILD)/ci/arc_top.function
 	signoff run signoff/arc_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/arc_top.function
 
 bench: bench-slice bench-top
@@ -54,7 +56,9 @@ ci:
 .PHONY: early-slice early-top
 
 early-slice: slice-place
+	rm -rf $(BUILD)/ci/arc_slice.early
 	signoff run signoff/arc_slice.toml -j $(THREADS) --early build/arc_slice/place/placed.def --out $(BUILD)/ci/arc_slice.early
 
 early-top: top-place
+	rm -rf $(BUILD)/ci/arc_top.early
 	signoff run signoff/arc_top.toml -j $(THREADS) --early build/arc_top/results/3_place.def --out $(BUILD)/ci/arc_top.early

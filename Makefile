@@ -9,6 +9,8 @@ PYTHON      ?= python3
 -include tools/tools.mk
 -include flow/arc_slice.mk
 -include flow/arc_top.mk
+-include flow/verify.mk
+-include flow/measure.mk
 
 .PHONY: help cases cases-check bench-slice bench-top bench ci
 

@@ -113,114 +113,179 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $width * $height}]
     }
 }
-set core_area [expr {$macro_area + $halo_area + $cell_area / $floorplan(utilization)}]
 
-# Die width 2W + channel = ratio * (2H + spine), with W = core_area / H
-set ratio   $floorplan(die_ratio)
-set offset  [expr {($ratio * $floorplan(spine_height) - $floorplan(slice_channel)) / 2.0}]
-set core_height [expr {(-$offset + sqrt($offset * $offset + 4.0 * $ratio * $core_area)) / (2.0 * $ratio)}]
-set core_width  [expr {$core_area / $core_height}]
+# A halo that lies outside the core or over a neighbouring macro's halo
+# leaves no room to lose, so the first pass takes every halo whole and the
+# second takes the union that the first pass placed, clipped to the core.
 
-set row  $floorplan(row_height)
-set site $floorplan(site_width)
-set core_height [expr {ceil($core_height / $row) * $row}]
-set core_width  [expr {ceil($core_width / $site) * $site}]
-set margin $floorplan(core_margin)
-set die_width  [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-
-puts [format "outline: cells %.1f um2, macros %.1f um2, halos %.1f um2" $cell_area $macro_area $halo_area]
-puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
-
-initialize_floorplan \
-    -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
-    -site $tech(site)
-source $tech(tracks_script)
-
-# ----------------------------------------------------------------------
-# Macro placement
-# ----------------------------------------------------------------------
-# The bucket and point banks form one row of facing pairs across the
-# middle of the top edge: bucket pair, two point pairs, bucket pair. Each
-# pair's pin channel lies between its MY and its R0 macro (fakeram pins
-# are on the left edge at R0), and neighbouring pairs stand back to back.
-# The accumulator pairs stand at the right edge just above the port
-# registers, and the reconstructed store between them and the cluster.
-
-proc macros_of {master_name} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master_name} {
-            lappend found [$inst getName]
+proc kept_macro_area {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set halo [expr {round($::floorplan(halo) * [$block getDbUnitsPerMicron])}]
+    set boxes {}
+    set xs [list [$core xMin] [$core xMax]]
+    set ys [list [$core yMin] [$core yMax]]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set bbox [$inst getBBox]
+        set x0 [expr {max([$core xMin], [$bbox xMin] - $halo)}]
+        set y0 [expr {max([$core yMin], [$bbox yMin] - $halo)}]
+        set x1 [expr {min([$core xMax], [$bbox xMax] + $halo)}]
+        set y1 [expr {min([$core yMax], [$bbox yMax] + $halo)}]
+        lappend boxes [list $x0 $y0 $x1 $y1]
+        lappend xs $x0 $x1
+        lappend ys $y0 $y1
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    set area 0.0
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+        set xa [lindex $xs $i]
+        set xb [lindex $xs [expr {$i + 1}]]
+        for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+            set ya [lindex $ys $j]
+            set yb [lindex $ys [expr {$j + 1}]]
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {$xa >= $x0 && $xb <= $x1 && $ya >= $y0 && $yb <= $y1} {
+                    set area [expr {$area + double($xb - $xa) * ($yb - $ya)}]
+                    break
+                }
+            }
         }
     }
-    return [lsort -dictionary $found]
+    set dbu [$block getDbUnitsPerMicron]
+    return [expr {$area / $dbu / $dbu}]
 }
 
-proc macro_size {master_name} {
-    set master [[ord::get_db] findMaster $master_name]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+foreach pass {whole union} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus NONE
+        }
+    }
+
+    set core_area [expr {$macro_area + $halo_area + $cell_area / $floorplan(utilization)}]
+
+    # Die width 2W + channel = ratio * (2H + spine), with W = core_area / H
+    set ratio   $floorplan(die_ratio)
+    set offset  [expr {($ratio * $floorplan(spine_height) - $floorplan(slice_channel)) / 2.0}]
+    set core_height [expr {(-$offset + sqrt($offset * $offset + 4.0 * $ratio * $core_area)) / (2.0 * $ratio)}]
+    set core_width  [expr {$core_area / $core_height}]
+
+    set row  $floorplan(row_height)
+    set site $floorplan(site_width)
+    set core_height [expr {ceil($core_height / $row) * $row}]
+    set core_width  [expr {ceil($core_width / $site) * $site}]
+    set margin $floorplan(core_margin)
+    set die_width  [expr {$core_width + 2 * $margin}]
+    set die_height [expr {$core_height + 2 * $margin}]
+
+    puts [format "outline: cells %.1f um2, macros %.1f um2, halos %.1f um2" $cell_area $macro_area $halo_area]
+    puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+
+    initialize_floorplan \
+        -die_area  [list 0 0 $die_width $die_height] \
+        -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
+        -site $tech(site)
+    source $tech(tracks_script)
+
+    # ----------------------------------------------------------------------
+    # Macro placement
+    # ----------------------------------------------------------------------
+    # The bucket and point banks form one row of facing pairs across the
+    # middle of the top edge: bucket pair, two point pairs, bucket pair. Each
+    # pair's pin channel lies between its MY and its R0 macro (fakeram pins
+    # are on the left edge at R0), and neighbouring pairs stand back to back.
+    # The accumulator pairs stand at the right edge just above the port
+    # registers, and the reconstructed store between them and the cluster.
+
+    proc macros_of {master_name} {
+        set found {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] eq $master_name} {
+                lappend found [$inst getName]
+            }
+        }
+        return [lsort -dictionary $found]
+    }
+
+    proc macro_size {master_name} {
+        set master [[ord::get_db] findMaster $master_name]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+    }
+
+    proc snap {value pitch} {
+        expr {round($value / $pitch) * $pitch}
+    }
+
+    proc snap_down {value pitch} {
+        expr {floor($value / $pitch + 1e-6) * $pitch}
+    }
+
+    set buckets [macros_of fakeram_256x64]
+    set points  [macros_of fakeram_256x128]
+    set recon   [lindex [macros_of fakeram7_64x256] 0]
+    set accums  [macros_of fakeregfile_128x64]
+    lassign [macro_size fakeram_256x64]     bucket_width bucket_height
+    lassign [macro_size fakeram_256x128]    point_width  point_height
+    lassign [macro_size fakeram7_64x256]    recon_width  recon_height
+    lassign [macro_size fakeregfile_128x64] accum_width  accum_height
+
+    set channel     $floorplan(pin_channel)
+    set core_left   $margin
+    set core_bottom $margin
+    set core_right  [expr {$margin + $core_width}]
+    set core_top    [expr {$margin + $core_height}]
+
+    # Cluster
+    # It stands in the middle unless the reconstructed store, under its
+    # right bucket pair, would then reach the accumulators' halos.
+    set accum_left [snap_down [expr {$core_right - 4 * $accum_width - 2 * $channel}] $site]
+    set point_reach [expr {2 * $bucket_width + 4 * $point_width + 3 * $channel}]
+    set cluster [list {*}[lrange $buckets 0 1] {*}$points {*}[lrange $buckets 2 3]]
+    set cluster_width [expr {4 * $bucket_width + 4 * $point_width + 4 * $channel}]
+    set cluster_middle [expr {$core_left + ($core_width - $cluster_width) / 2.0}]
+    set cluster_limit [expr {$accum_left - 4 * $halo - $recon_width - $point_reach - $site}]
+    set x [snap_down [expr {min($cluster_middle, $cluster_limit)}] $site]
+    set index 0
+    foreach name $cluster {
+        lassign [macro_size [[[$block findInst $name] getMaster] getName]] width height
+        set orient [expr {$index % 2 == 0 ? "MY" : "R0"}]
+        place_macro -macro_name $name -location [list $x [snap_down [expr {$core_top - $height}] $row]] -orientation $orient
+        set x [snap [expr {$x + $width + ($index % 2 == 0 ? $channel : 0)}] $site]
+        incr index
+    }
+
+    # Accumulator pairs
+    set accum_bottom [snap [expr {$core_bottom + $floorplan(port_rows)}] $row]
+    set x $accum_left
+    set index 0
+    foreach name $accums {
+        set orient [expr {$index % 2 == 0 ? "MY" : "R0"}]
+        place_macro -macro_name $name -location [list $x $accum_bottom] -orientation $orient
+        set x [snap [expr {$x + $accum_width + ($index % 2 == 0 ? $channel : 0)}] $site]
+        incr index
+    }
+
+    # Reconstructed store, under the right bucket pair
+    set last_point [$block findInst [lindex $points end]]
+    set recon_x [snap [expr {double([[$last_point getBBox] xMax]) / $dbu + 2 * $halo}] $site]
+    set recon_top [expr {$core_top - $bucket_height - 2 * $halo}]
+    set recon_y [snap_down [expr {$recon_top - $recon_height}] $row]
+    if {$recon_x + $recon_width + 2 * $halo > $accum_left} {
+        error "floorplan: no room for the reconstructed store between the point banks and the accumulators"
+    }
+    place_macro -macro_name $recon -location [list $recon_x $recon_y] -orientation R0
+
+
+    set kept_area [kept_macro_area]
+    set halo_area [expr {$kept_area - $macro_area}]
+    puts [format "outline %s: halos %.1f um2 inside the core as a union" $pass $halo_area]
 }
-
-proc snap {value pitch} {
-    expr {round($value / $pitch) * $pitch}
-}
-
-proc snap_down {value pitch} {
-    expr {floor($value / $pitch + 1e-6) * $pitch}
-}
-
-set buckets [macros_of fakeram_256x64]
-set points  [macros_of fakeram_256x128]
-set recon   [lindex [macros_of fakeram7_64x256] 0]
-set accums  [macros_of fakeregfile_128x64]
-lassign [macro_size fakeram_256x64]     bucket_width bucket_height
-lassign [macro_size fakeram_256x128]    point_width  point_height
-lassign [macro_size fakeram7_64x256]    recon_width  recon_height
-lassign [macro_size fakeregfile_128x64] accum_width  accum_height
-
-set channel     $floorplan(pin_channel)
-set core_left   $margin
-set core_bottom $margin
-set core_right  [expr {$margin + $core_width}]
-set core_top    [expr {$margin + $core_height}]
-
-# Cluster
-set cluster [list {*}[lrange $buckets 0 1] {*}$points {*}[lrange $buckets 2 3]]
-set cluster_width [expr {4 * $bucket_width + 4 * $point_width + 4 * $channel}]
-set x [snap [expr {$core_left + ($core_width - $cluster_width) / 2.0}] $site]
-set index 0
-foreach name $cluster {
-    lassign [macro_size [[[$block findInst $name] getMaster] getName]] width height
-    set orient [expr {$index % 2 == 0 ? "MY" : "R0"}]
-    place_macro -macro_name $name -location [list $x [snap_down [expr {$core_top - $height}] $row]] -orientation $orient
-    set x [snap [expr {$x + $width + ($index % 2 == 0 ? $channel : 0)}] $site]
-    incr index
-}
-
-# Accumulator pairs
-set accum_left [snap_down [expr {$core_right - 4 * $accum_width - 2 * $channel}] $site]
-set accum_bottom [snap [expr {$core_bottom + $floorplan(port_rows)}] $row]
-set x $accum_left
-set index 0
-foreach name $accums {
-    set orient [expr {$index % 2 == 0 ? "MY" : "R0"}]
-    place_macro -macro_name $name -location [list $x $accum_bottom] -orientation $orient
-    set x [snap [expr {$x + $accum_width + ($index % 2 == 0 ? $channel : 0)}] $site]
-    incr index
-}
-
-# Reconstructed store, under the right bucket pair
-set last_point [$block findInst [lindex $points end]]
-set recon_x [snap [expr {double([[$last_point getBBox] xMax]) / $dbu + 2 * $halo}] $site]
-set recon_top [expr {$core_top - $bucket_height - 2 * $halo}]
-set recon_y [snap_down [expr {$recon_top - $recon_height}] $row]
-if {$recon_x + $recon_width + 2 * $halo > $accum_left} {
-    error "floorplan: no room for the reconstructed store between the point banks and the accumulators"
-}
-place_macro -macro_name $recon -location [list $recon_x $recon_y] -orientation R0
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

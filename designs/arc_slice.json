@@ -4,7 +4,6 @@
     "rtl/common/clock_gate.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/rf_2p_128x64.sv",
-    "rtl/common/rf_2p_64x64.sv",
     "rtl/common/sram_sp_256x128.sv",
     "rtl/common/sram_sp_256x64.sv",
     "rtl/common/sram_sp_64x256.sv",

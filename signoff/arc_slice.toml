@@ -28,6 +28,11 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 name  = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# The slice's bench runs inside the top, whose output FIFO is this macro
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
 # ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------

@@ -388,8 +388,10 @@ gate takes test_mode or scan_en on its test enable, so all gates are open in shi
 -----------
 
 Starting utilization is the standard-cell area of the netlist at the floorplan over the core
-area less the macro footprints and their 2 um halos. A slice's area is therefore its macro
-area, plus the halos, plus its standard-cell area divided by 0.62. The first estimate is
+area less the macro footprints and their 2 um halos. The footprints and halos are taken as
+one union inside the core, because a halo outside the core or over a neighbouring halo takes
+no room from the cells. A slice's area is therefore its macro area, plus the halos, plus its
+standard-cell area divided by 0.62. The first estimate, with every halo counted whole, is
 listed below.
 
 ==========================================  ===========

@@ -90,6 +90,16 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # and carries no clock.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 
+# No hold check from an asynchronous reset port, see above
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+
+# A fabric reset drops m_axis_tvalid and m_axis_tlast at once through the
+# output synchronizer's clear, from the west edge to the east edge. The
+# receiver must see them low within one fabric period of the reset, its
+# output delay included.
+set_max_delay $fabric_period -ignore_clock_latency -from [get_ports fabric_rst_n] \
+  -to [get_ports {m_axis_tvalid m_axis_tlast}]
+
 # ----------------------------------------------------------------------
 # Input stream, west edge
 # ----------------------------------------------------------------------
@@ -115,12 +125,14 @@ set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 # ----------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------
-# Chains 0 to 34 run on core_clk and chain 35 on fabric_clk. The scan
-# ports and scan_en take 40% of the core period outside, as the slice
-# boundary does.
+# Chains 0 to 34 run on core_clk and chain 35 on fabric_clk. The slices
+# give their scan pins 40% of the core period outside, and half the die
+# lies between a scan port and a slice's scan pin, which takes about
+# 190 ps at SS. The scan ports and scan_en therefore take 20% of the core
+# period outside. In this mode scan_en is held low and they carry no data.
 
 set core_outside [at_mean_arrival core_clk]
-set test_budget 280
+set test_budget 138
 
 set core_scan_inputs [get_ports scan_en]
 set core_scan_outputs {}

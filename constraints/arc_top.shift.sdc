@@ -88,6 +88,9 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # core period from its port and carries no clock.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 
+# No hold check from an asynchronous reset port, see above
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+
 # ----------------------------------------------------------------------
 # Input stream, west edge
 # ----------------------------------------------------------------------

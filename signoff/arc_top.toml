@@ -60,9 +60,18 @@ driver = "BUFx4_ASAP7_75t_L"
 name   = "fabric_clk"
 driver = "BUFx4_ASAP7_75t_L"
 
-# Scan ports take 40% of the core period outside, as the slice boundary does
+# In functional mode the scan ports take 20% of the core period outside. The slices give
+# their scan pins 40%, and half the die lies between a port of the top and a slice's pin.
 [[timing.port]]
 name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.138]
+output_ns = [0.0, 0.138]
+
+# Shift keeps 280 ps outside at its 10 ns period
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
 input_ns  = [0.0, 0.28]
 output_ns = [0.0, 0.28]
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# arc_top.mk            Top flow to placed DEF and the floorplan check
+# arc_top.mk            Top flow from RTL to routed GDS
 # ----------------------------------------------------------------------
 
 include tools/tools.mk
@@ -12,6 +12,8 @@ TOP_SDC         := constraints/arc_top.func.sdc
 TOP_TECH        := build/tech/arc_top/tech.tcl
 TOP_SCRIPTS     := flow/arc_top/read.tcl flow/arc_top/settings.tcl
 TOP_PLACE_HOOK  := tools/arc_top_place.tcl
+TOP_CTS_HOOK    := tools/arc_top_cts.tcl
+TOP_ECO_HOOK    := tools/arc_top_eco.tcl
 
 # The slices are hardened blocks read from the slice's views. With
 # TOP_SLICE_VIEWS=interim a LEF-only abstract drawn from the slice's
@@ -23,6 +25,7 @@ TOP_SLICE_LIB   :=
 else
 TOP_SLICE_LEF   := build/arc_slice/views/arc_slice.lef
 TOP_SLICE_LIB   := build/arc_slice/views/arc_slice_SS.lib
+TOP_SLICE_LIB_FF := build/arc_slice/views/arc_slice_FF.lib
 endif
 
 TOP_NETLIST     := $(TOP_BUILD)/synth/arc_top.v
@@ -30,11 +33,23 @@ TOP_FLOORPLAN   := $(TOP_RESULTS)/2_floorplan.odb
 TOP_PLACED      := $(TOP_RESULTS)/3_place.def
 TOP_TIMING      := $(TOP_REPORTS)/3_place_timing.rpt
 TOP_PICTURE     := $(TOP_BUILD)/picture/arc_top_placed.png
+TOP_CTS         := $(TOP_RESULTS)/4_cts.def
+TOP_ROUTED      := $(TOP_RESULTS)/5_2_route.def
+TOP_ECO         := $(TOP_RESULTS)/5_3_eco.def
+TOP_FINAL       := $(TOP_BUILD)/final
+TOP_FINAL_DEF   := $(TOP_FINAL)/arc_top.def
+TOP_GDS         := $(TOP_FINAL)/arc_top.gds
+
+# Cell layouts for the GDS. The kit's fake SRAMs have none and stay empty cells; the
+# slice's GDS joins once the slice flow writes it.
+TOP_PLATFORM    := $(FLOW_HOME)/platforms/asap7
+TOP_PYTHON      ?= $(or $(PYTHON_EXE),python3)
+TOP_CELL_GDS     = $(wildcard $(TOP_PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds) $(wildcard build/arc_slice/final/arc_slice.gds)
 
 TOP_ENV          = TECH_TCL=$(TOP_TECH) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB="$(TOP_SLICE_LIB)" \
                    SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS)
 
-.PHONY: top-synth top-floorplan top-place top-timing top-picture top-signature
+.PHONY: top-synth top-floorplan top-place top-timing top-picture top-cts top-route top-eco top-final top-signature
 .PHONY: check-floorplan check-floorplan-bad
 
 top-synth:     $(TOP_NETLIST)
@@ -42,6 +57,10 @@ top-floorplan: $(TOP_FLOORPLAN)
 top-place:     $(TOP_PLACED) $(TOP_TIMING)
 top-timing:    $(TOP_TIMING)
 top-picture:   $(TOP_PICTURE)
+top-cts:       $(TOP_CTS)
+top-route:     $(TOP_ROUTED)
+top-eco:       $(TOP_ECO)
+top-final:     $(TOP_FINAL_DEF) $(TOP_GDS)
 
 # ----------------------------------------------------------------------
 # Content signatures
@@ -66,6 +85,21 @@ $(TOP_BUILD)/signatures/place.sha: top-signature | $(TOP_FLOORPLAN)
 
 $(TOP_BUILD)/signatures/timing.sha: top-signature | $(TOP_PLACED)
 	$(call top_signature,$(TOP_PLACED) $(TOP_SDC) $(TOP_SCRIPTS) flow/arc_top/timing.tcl)
+
+$(TOP_BUILD)/signatures/cts.sha: top-signature | $(TOP_PLACED)
+	$(call top_signature,$(TOP_PLACED) $(TOP_SDC) $(TOP_SLICE_LIB_FF) $(TOP_SCRIPTS) $(TOP_CTS_HOOK) flow/arc_top/cts.tcl)
+
+$(TOP_BUILD)/signatures/route.sha: top-signature | $(TOP_CTS)
+	$(call top_signature,$(TOP_CTS) $(TOP_SDC) $(TOP_SLICE_LIB_FF) $(TOP_SCRIPTS) flow/arc_top/route.tcl)
+
+$(TOP_BUILD)/signatures/eco.sha: top-signature | $(TOP_ROUTED)
+	$(call top_signature,$(TOP_ROUTED) $(TOP_SDC) $(TOP_SLICE_LIB_FF) $(TOP_SCRIPTS) $(TOP_ECO_HOOK) flow/arc_top/eco.tcl)
+
+$(TOP_BUILD)/signatures/final.sha: top-signature | $(TOP_ECO)
+	$(call top_signature,$(TOP_ECO) $(TOP_SCRIPTS) flow/arc_top/final.tcl)
+
+$(TOP_BUILD)/signatures/gds.sha: top-signature | $(TOP_FINAL_DEF)
+	$(call top_signature,$(TOP_FINAL_DEF) $(TOP_SLICE_LEF) $(TOP_CELL_GDS) flow/arc_top/gds_merge.py)
 
 $(TOP_BUILD)/signatures/picture.sha: top-signature | $(TOP_PLACED)
 	$(call top_signature,$(TOP_PLACED) flow/arc_top/picture.tcl)
@@ -98,6 +132,32 @@ $(TOP_PLACED): $(TOP_BUILD)/signatures/place.sha
 $(TOP_TIMING): $(TOP_BUILD)/signatures/timing.sha
 	$(TOP_ENV) \
 	$(call layout,flow/arc_top/timing.tcl,$(TOP_REPORTS)/3_place_timing.log)
+
+$(TOP_CTS): $(TOP_BUILD)/signatures/cts.sha
+	$(TOP_ENV) SLICE_LIB_FF=$(TOP_SLICE_LIB_FF) TOP_CTS_HOOK=$(TOP_CTS_HOOK) \
+	$(call layout,flow/arc_top/cts.tcl,$(TOP_REPORTS)/4_cts.log)
+
+# The route fails on router violations, unrouted nets, overflow, or negative slack that
+# signoff/pending does not list
+$(TOP_ROUTED): $(TOP_BUILD)/signatures/route.sha
+	$(TOP_ENV) SLICE_LIB_FF=$(TOP_SLICE_LIB_FF) \
+	$(call layout,flow/arc_top/route.tcl,$(TOP_REPORTS)/5_route.log)
+	tclsh flow/arc_top/route_check.tcl $(TOP_REPORTS)/5_2_route_summary.txt $(TOP_REPORTS)/5_route.log signoff/pending \
+	  || { rm -f $@; exit 1; }
+
+$(TOP_ECO): $(TOP_BUILD)/signatures/eco.sha
+	$(TOP_ENV) SLICE_LIB_FF=$(TOP_SLICE_LIB_FF) TOP_ECO_HOOK=$(TOP_ECO_HOOK) \
+	$(call layout,flow/arc_top/eco.tcl,$(TOP_REPORTS)/5_3_eco.log)
+
+$(TOP_FINAL_DEF): $(TOP_BUILD)/signatures/final.sha
+	@mkdir -p $(@D)
+	$(TOP_ENV) SLICE_LIB_FF=$(TOP_SLICE_LIB_FF) FINAL_DIR=$(@D) \
+	$(call layout,flow/arc_top/final.tcl,$(TOP_REPORTS)/6_final.log)
+
+$(TOP_GDS): $(TOP_BUILD)/signatures/gds.sha
+	$(TOP_PYTHON) flow/arc_top/gds_merge.py $(TOP_FINAL_DEF) $@ --lyt $(TOP_PLATFORM)/KLayout/asap7.lyt \
+	  --lef $$(echo 'source $(TOP_TECH); puts [concat $$tech(tech_lef) $$tech(cell_lefs) $$tech(macro_lefs)]' | tclsh) $(TOP_SLICE_LEF) \
+	  --cells $(TOP_CELL_GDS) > $(TOP_REPORTS)/6_gds.log 2>&1 || { cat $(TOP_REPORTS)/6_gds.log; exit 1; }
 
 $(TOP_PICTURE): $(TOP_BUILD)/signatures/picture.sha
 	@mkdir -p $(@D)

@@ -97,13 +97,16 @@ set edge_room     $floorplan(edge_room)
 set parser_room   $floorplan(parser_room)
 set pin_channel   $floorplan(pin_channel)
 
-# Input FIFO with pins east, the two macros stacked
+# Input FIFO with pins east, the two macros stacked. A stacked macro's lowest pin lies
+# 48 nm above its edge, so a router wire into it breaks the M4 spacing to the macro below
+# unless the two stand a gap apart.
 set in_fifo [insts_of_master fakeregfile_128x64]
 set in_fifo_x $edge_room
-set y [expr {$spine_middle - [llength $in_fifo] * $in_fifo_height / 2.0}]
+set stack_gap $floorplan(stack_gap)
+set y [expr {$spine_middle - ([llength $in_fifo] * $in_fifo_height + ([llength $in_fifo] - 1) * $stack_gap) / 2.0}]
 foreach name $in_fifo {
   place_macro -macro_name $name -location [list $in_fifo_x $y] -orientation MY
-  set y [expr {$y + $in_fifo_height}]
+  set y [expr {$y + $in_fifo_height + $stack_gap}]
 }
 
 # Staging in facing pairs, one MY and the next R0 across a pin channel, the pairs back
@@ -127,10 +130,10 @@ foreach name $staging {
 set pin_group_reach $floorplan(pin_group_reach)
 set reorder [insts_of_master fakeram_256x64]
 set x [expr {$die_middle + $channel / 2.0 + $pin_group_reach + $pin_channel}]
-set y [expr {$spine_middle - [llength $reorder] * $reorder_height / 2.0}]
+set y [expr {$spine_middle - ([llength $reorder] * $reorder_height + ([llength $reorder] - 1) * $stack_gap) / 2.0}]
 foreach name $reorder {
   place_macro -macro_name $name -location [list $x $y] -orientation R0
-  set y [expr {$y + $reorder_height}]
+  set y [expr {$y + $reorder_height + $stack_gap}]
 }
 
 # Output FIFO at the east edge, pins west

@@ -29,6 +29,37 @@ scan_stitch
 global_placement -incremental -density $place(density) -pad_left $place(padding) -pad_right $place(padding)
 
 # ----------------------------------------------------------------------
+# Output reset synchronizer
+# ----------------------------------------------------------------------
+
+# The placer draws the output side's reset synchronizer, and the gate that merges its
+# test bypass into m_axis_tvalid and m_axis_tlast, toward fabric_rst_n on the west edge,
+# although all that they drive stands at the east edge. The handshake outputs then came
+# from across the die. The cells on the paths from the synchronizer to those ports are
+# moved beside them, and the reset crosses the die under its own bound instead.
+set block [ord::get_db_block]
+set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set port_box [[$block findBTerm m_axis_tvalid] getBBox]
+set sync_x [expr {[$port_box xMin] - round($place(sync_inset) * $dbu)}]
+set sync_y [$port_box yMin]
+
+set moved {}
+foreach path [find_timing_paths -from [get_cells u_output_reset_sync.*] -to [get_ports {m_axis_tvalid m_axis_tlast}] \
+                -group_path_count 8 -endpoint_path_count 4] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    lappend moved [get_full_name [get_property $pin instance]]
+  }
+}
+foreach name [lsort -unique [concat $moved [lmap cell [get_cells u_output_reset_sync.*] {get_full_name $cell}]]] {
+  [$block findInst $name] setLocation $sync_x $sync_y
+  puts "$name moved beside m_axis_tvalid"
+}
+
+# ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
 

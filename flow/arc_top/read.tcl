@@ -13,9 +13,20 @@ foreach lef [concat $tech(macro_lefs) $::env(SLICE_LEF)] {
   read_lef $lef
 }
 
-# Slow corner only: placement timing is judged at SS
-foreach lib [concat $tech(libs_ss) $tech(macro_libs) $::env(SLICE_LIB)] {
-  read_liberty $lib
+# Placement is judged at SS alone. From the clock tree on, hold is repaired at FF as well,
+# and the SRAMs' typical view serves both corners.
+if {[info exists ::env(SLICE_LIB_FF)] && $::env(SLICE_LIB_FF) ne ""} {
+  define_corners ss ff
+  foreach lib [concat $tech(libs_ss) $tech(macro_libs) $::env(SLICE_LIB)] {
+    read_liberty -corner ss $lib
+  }
+  foreach lib [concat $tech(libs_ff) $tech(macro_libs) $::env(SLICE_LIB_FF)] {
+    read_liberty -corner ff $lib
+  }
+} else {
+  foreach lib [concat $tech(libs_ss) $tech(macro_libs) $::env(SLICE_LIB)] {
+    read_liberty $lib
+  }
 }
 
 if {[info exists ::env(STAGE_DB)]} {

@@ -15,6 +15,7 @@ set floorplan(edge_room)       24.0
 set floorplan(parser_room)     28.0
 set floorplan(pin_channel)     16.0
 set floorplan(pin_group_reach) 60.0
+set floorplan(stack_gap)       0.540
 set floorplan(tap_distance)    25
 
 # ----------------------------------------------------------------------
@@ -33,6 +34,7 @@ set pins(edge_clearance)       4.0
 set place(density)             0.60
 set place(padding)             1
 set place(setup_margin)        0.0
+set place(sync_inset)          8.0
 
 # ----------------------------------------------------------------------
 # Scan
@@ -42,3 +44,32 @@ set scan(chains_per_clock)     {core_clk 3 fabric_clk 1}
 set scan(chain_limit)          2000
 set scan(column_width)         10.0
 set scan(out_buffer)           BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+set cts(root_cell)             BUFx24_ASAP7_75t_L
+set cts(branch_cell)           BUFx16f_ASAP7_75t_L
+set cts(wire_layer)            M5
+set cts(trunk_layers)          M7-M7
+set cts(repeat_distance)       130.0
+set cts(max_skew)              20
+set cts(setup_margin)          0.0
+set cts(hold_margin)           5.0
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+set route(setup_margin)        0.0
+set route(hold_margin)         2.0
+set route(end_iteration)       64
+
+# ----------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------
+
+set eco(rounds)                3
+set eco(setup_margin)          5.0
+set eco(hold_margin)           5.0

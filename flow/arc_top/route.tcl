@@ -1,0 +1,100 @@
+# ----------------------------------------------------------------------
+# route.tcl               Global and detailed routing of the top
+# ----------------------------------------------------------------------
+
+set flow_dir [file dirname [file normalize [info script]]]
+set ::env(STAGE_DB) $::env(RESULTS_DIR)/4_cts.odb
+set ::clock_tree_built 1
+source $flow_dir/read.tcl
+
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $tech(signal_min)-$tech(signal_max) -clock $tech(clock_min)-$tech(clock_max)
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+
+global_route -congestion_report_file $reports_dir/5_1_congestion.rpt -verbose
+write_guides $results_dir/5_1_route.guide
+
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $route(setup_margin)
+
+# Delay cells serve hold repair alone
+unset_dont_use $tech(hold_cells)
+repair_timing -hold -hold_margin $route(hold_margin)
+set_dont_use $tech(hold_cells)
+
+# New and resized cells are legalized and their nets routed again
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/5_1_congestion_incremental.rpt
+
+write_db $results_dir/5_1_global_route.odb
+
+# ----------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------
+
+# Fill goes in ahead of detailed routing, so the router sees the decap cells' shapes.
+# A gap between cells of one threshold voltage takes fill of that implant, so the set-up's
+# fill cells come in all three flavours.
+set fill_cells {}
+foreach cell $tech(fill_cells) {
+  foreach flavour {R L SL} {
+    lappend fill_cells [regsub {_R$} $cell _$flavour]
+  }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------
+
+detailed_route \
+  -output_drc      $reports_dir/5_2_route_drc.rpt \
+  -output_maze     $reports_dir/5_2_maze.log \
+  -droute_end_iter $route(end_iteration) \
+  -verbose         1
+
+write_db  $results_dir/5_2_route.odb
+write_def $results_dir/5_2_route.def
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+# Extraction comes after the database is written, because it drops the router's patches
+extract_parasitics -ext_model_file $tech(rcx_rules)
+
+# Signal nets with pins on two or more instances or ports but no wire
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+
+set summary [open $reports_dir/5_2_route_summary.txt w]
+foreach corner {ss ff} {
+  puts $summary [format "%-28s %.1f" ${corner}_setup_wns_ps [worst_slack -max -corner $corner]]
+  puts $summary [format "%-28s %.1f" ${corner}_hold_wns_ps [worst_slack -min -corner $corner]]
+}
+puts $summary [format "%-28s %.1f" tns_ps [total_negative_slack -max]]
+puts $summary [format "%-28s %d" router_violations [detailed_route_num_drvs]]
+puts $summary [format "%-28s %d" unrouted_nets $unrouted]
+close $summary
+
+report_checks -path_delay max -corner ss -group_path_count 5 -digits 1 > $reports_dir/5_2_route_timing.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 >> $reports_dir/5_2_route_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports_dir/5_2_route_timing.rpt
+report_wire_length -net * -summary >> $reports_dir/5_2_route_timing.rpt

@@ -1,0 +1,30 @@
+# ----------------------------------------------------------------------
+# eqcheck.mk            Equivalence targets of both levels
+# ----------------------------------------------------------------------
+# The netlist of each level is that of the flow's last stage so far. A
+# routed netlist or DEF is named on the command line, for example
+#   make eqcheck-slice EQ_SLICE_NETLIST=build/arc_slice/final/arc_slice.def
+
+EQ_BUILD          ?= build/h3/eqcheck
+EQ_SLICE_NETLIST  ?= build/arc_slice/synth/arc_slice.v
+EQ_TOP_NETLIST    ?= build/arc_top/synth/arc_top.v
+EQ_SLICE_VIEW     ?= build/arc_slice/views/arc_slice_SS.lib
+EQ_THREADS        ?= 4
+EQ_BUDGET_S       ?= 3600
+
+EQ_ENV = THREADS=$(EQ_THREADS) EQCHECK_BUDGET_S=$(EQ_BUDGET_S) SLICE_LIB=$(EQ_SLICE_VIEW)
+
+.PHONY: eqcheck eqcheck-slice eqcheck-top eqcheck-bad
+
+eqcheck: eqcheck-slice eqcheck-top
+
+eqcheck-slice: $(EQ_SLICE_NETLIST) build/tech/arc_slice/tech.tcl
+	$(EQ_ENV) bash tools/eqcheck.sh arc_slice $(EQ_SLICE_NETLIST) $(EQ_BUILD)/arc_slice
+
+eqcheck-top: $(EQ_TOP_NETLIST) build/tech/arc_top/tech.tcl $(EQ_SLICE_VIEW)
+	$(EQ_ENV) bash tools/eqcheck.sh arc_top $(EQ_TOP_NETLIST) $(EQ_BUILD)/arc_top
+
+# One gate of each netlist changed: both checks must report a difference
+eqcheck-bad: $(EQ_SLICE_NETLIST) $(EQ_TOP_NETLIST) build/tech/arc_slice/tech.tcl build/tech/arc_top/tech.tcl
+	$(EQ_ENV) bash tools/eqcheck.sh arc_slice $(EQ_SLICE_NETLIST) $(EQ_BUILD)/arc_slice_bad bad
+	$(EQ_ENV) bash tools/eqcheck.sh arc_top $(EQ_TOP_NETLIST) $(EQ_BUILD)/arc_top_bad bad

@@ -16,5 +16,14 @@ foreach lef [split [string trim $::env(EXTRA_LEFS)]] {
 
 read_def $::env(DEF_FILE)
 
-# Taps, decaps and fillers carry no logic and stay out of the netlist
-write_verilog -remove_cells [concat $tech(tap_cell) $tech(fill_cells)] $::env(VERILOG_FILE)
+# Taps, decaps and fillers of every threshold voltage carry no logic and
+# stay out of the netlist
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $::env(VERILOG_FILE)

@@ -1,7 +1,11 @@
 # ----------------------------------------------------------------------
-# xcheck.mk             Four-state reset simulation target
+# xcheck.mk             Four-state reset simulation targets
 # ----------------------------------------------------------------------
-.PHONY: xcheck
+.PHONY: xcheck xcheck-bad
 
 xcheck:
 	bash tools/xcheck.sh $(BUILD)/xcheck
+
+# The output slot valid bits without reset: the run must fail
+xcheck-bad:
+	bash tools/xcheck.sh $(BUILD)/xcheck_bad bad

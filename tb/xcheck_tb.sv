@@ -111,6 +111,19 @@ module xcheck_tb;
   end
 
   // ----------------------------------------------------------------------
+  // Bad case
+  // ----------------------------------------------------------------------
+  // With XCHECK_BAD the output slot valid bits miss their reset. They are
+  // held unknown until the output FIFO's own reset ends, as a register
+  // without a reset would stay, so the run must fail.
+`ifdef XCHECK_BAD
+  initial force dut.u_stream_out_fifo.slot_valid_q = 'x;
+
+  always @(posedge dut.u_stream_out_fifo.fabric_reset_n)
+    release dut.u_stream_out_fifo.slot_valid_q;
+`endif
+
+  // ----------------------------------------------------------------------
   // Unknown outputs
   // ----------------------------------------------------------------------
   // Sampled on both edges of both clocks, so that a value that is unknown

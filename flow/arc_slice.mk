@@ -1,11 +1,13 @@
 # ----------------------------------------------------------------------
-# arc_slice.mk          Slice flow from RTL to placed DEF and views
+# arc_slice.mk          Slice flow from RTL to routed GDS and views
 # ----------------------------------------------------------------------
-# Targets: slice-synth, slice-floorplan, slice-place, slice-cts-trial,
-# slice-views, slice-picture. slice-place ends in
-# build/arc_slice/place/placed.def. The top reads the slice's abstract
-# views from build/arc_slice/views/ (arc_slice.lef, arc_slice_SS.lib,
-# arc_slice_FF.lib). LANES keeps the RTL's default.
+# Targets: slice-synth, slice-floorplan, slice-place, slice-cts,
+# slice-route, slice-final, slice-views, slice-picture. The top reads the
+# slice's views from build/arc_slice/views/ (arc_slice.lef and
+# arc_slice_SS, _TT and _FF.lib). slice-cts writes them first from the
+# clock-tree database, so that the top can start before the slice is
+# routed, and slice-views writes them again from the final database.
+# LANES keeps the RTL's default.
 
 include tools/tools.mk
 
@@ -21,18 +23,28 @@ SLICE_SCRIPTS   := flow/arc_slice/load.tcl flow/arc_slice/settings.tcl
 SLICE_NETLIST   := $(SLICE_BUILD)/synth/arc_slice.v
 SLICE_FLOORPLAN := $(SLICE_BUILD)/floorplan/floorplan.def
 SLICE_PLACED    := $(SLICE_BUILD)/place/placed.def
-SLICE_CTS       := $(SLICE_BUILD)/cts_trial/cts_trial.def
-SLICE_VIEWS     := $(SLICE_BUILD)/views/arc_slice.lef $(SLICE_BUILD)/views/arc_slice_SS.lib $(SLICE_BUILD)/views/arc_slice_FF.lib
+SLICE_CTS       := $(SLICE_BUILD)/cts/cts.def
+SLICE_ROUTED    := $(SLICE_BUILD)/route/routed.def
+SLICE_ECO       := $(SLICE_BUILD)/eco/eco.def
+SLICE_FINAL     := $(SLICE_BUILD)/final/arc_slice.def $(SLICE_BUILD)/final/arc_slice.v $(SLICE_BUILD)/final/arc_slice.spef
+SLICE_GDS       := $(SLICE_BUILD)/final/arc_slice.gds
+SLICE_VIEW_FILES := $(SLICE_BUILD)/views/arc_slice.lef $(SLICE_BUILD)/views/arc_slice_SS.lib \
+                   $(SLICE_BUILD)/views/arc_slice_TT.lib $(SLICE_BUILD)/views/arc_slice_FF.lib
+SLICE_VIEWS     := $(SLICE_VIEW_FILES) $(SLICE_BUILD)/views/final.txt
 SLICE_PICTURE   := $(SLICE_BUILD)/picture/arc_slice_placed.png
+SLICE_ROUTED_PICTURE := $(SLICE_BUILD)/picture/arc_slice_routed.png
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts-trial slice-views slice-picture slice-signature
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-route-check-bad
+.PHONY: slice-final slice-views slice-picture slice-routed-picture slice-signature
 
 slice-synth:     $(SLICE_NETLIST)
 slice-floorplan: $(SLICE_FLOORPLAN)
 slice-place:     $(SLICE_PLACED)
-slice-cts-trial: $(SLICE_CTS)
+slice-cts:       $(SLICE_CTS)
+slice-final:     $(SLICE_FINAL) $(SLICE_GDS)
 slice-views:     $(SLICE_VIEWS)
 slice-picture:   $(SLICE_PICTURE)
+slice-routed-picture: $(SLICE_ROUTED_PICTURE)
 
 # ----------------------------------------------------------------------
 # Content signatures
@@ -56,11 +68,26 @@ $(SLICE_BUILD)/signatures/floorplan.sha: slice-signature | $(SLICE_NETLIST)
 $(SLICE_BUILD)/signatures/place.sha: slice-signature | $(SLICE_FLOORPLAN)
 	$(call write_signature,$(SLICE_FLOORPLAN) $(SLICE_SDC) $(SLICE_TECH) $(SLICE_SCRIPTS) flow/arc_slice/place.tcl $(LAYOUT_REPAIR_SETTINGS))
 
-$(SLICE_BUILD)/signatures/cts_trial.sha: slice-signature | $(SLICE_PLACED)
-	$(call write_signature,$(SLICE_PLACED) $(SLICE_SDC) $(SLICE_TECH) $(SLICE_SCRIPTS) flow/arc_slice/cts_trial.tcl)
+$(SLICE_BUILD)/signatures/cts.sha: slice-signature | $(SLICE_PLACED)
+	$(call write_signature,$(SLICE_PLACED) $(SLICE_SDC) $(SLICE_TECH) $(SLICE_SCRIPTS) flow/arc_slice/cts.tcl flow/arc_slice/views.tcl $(LAYOUT_REPAIR_SETTINGS))
 
-$(SLICE_BUILD)/signatures/views.sha: slice-signature | $(SLICE_CTS)
-	$(call write_signature,$(SLICE_CTS) $(SLICE_SDC) $(SLICE_TECH) $(SLICE_SCRIPTS) flow/arc_slice/views.tcl)
+$(SLICE_BUILD)/signatures/route.sha: slice-signature | $(SLICE_CTS)
+	$(call write_signature,$(SLICE_CTS) $(SLICE_SDC) $(SLICE_TECH) $(SLICE_SCRIPTS) flow/arc_slice/route.tcl $(LAYOUT_REPAIR_SETTINGS))
+
+$(SLICE_BUILD)/signatures/eco.sha: slice-signature | $(SLICE_ROUTED)
+	$(call write_signature,$(SLICE_ROUTED) $(SLICE_SDC) $(SLICE_TECH) $(SLICE_SCRIPTS) flow/arc_slice/eco.tcl $(LAYOUT_REPAIR_SETTINGS))
+
+$(SLICE_BUILD)/signatures/final.sha: slice-signature | $(SLICE_ECO)
+	$(call write_signature,$(SLICE_ECO) $(SLICE_TECH) $(SLICE_SCRIPTS) flow/arc_slice/final.tcl)
+
+$(SLICE_BUILD)/signatures/gds.sha: slice-signature | $(SLICE_FINAL)
+	$(call write_signature,$(SLICE_BUILD)/final/arc_slice.def $(SLICE_TECH) flow/arc_slice/gds_merge.tcl flow/arc_slice/gds_merge.py)
+
+$(SLICE_BUILD)/signatures/views.sha: slice-signature | $(SLICE_FINAL)
+	$(call write_signature,$(SLICE_FINAL) $(SLICE_SDC) $(SLICE_TECH) $(SLICE_SCRIPTS) flow/arc_slice/views.tcl)
+
+$(SLICE_BUILD)/signatures/routed_picture.sha: slice-signature | $(SLICE_FINAL)
+	$(call write_signature,$(SLICE_BUILD)/final/arc_slice.def flow/arc_slice/picture.tcl flow/common/shrink_png.py)
 
 $(SLICE_BUILD)/signatures/picture.sha: slice-signature | $(SLICE_PLACED)
 	$(call write_signature,$(SLICE_PLACED) flow/arc_slice/picture.tcl flow/common/shrink_png.py)
@@ -91,23 +118,69 @@ $(SLICE_PLACED): $(SLICE_BUILD)/signatures/place.sha
 	REPAIR_SETTINGS=$(LAYOUT_REPAIR_SETTINGS) \
 	$(call layout,flow/arc_slice/place.tcl,$(@D)/place.log)
 
-$(SLICE_CTS): $(SLICE_BUILD)/signatures/cts_trial.sha
-	@mkdir -p $(@D)
-	TECH_TCL=$(SLICE_TECH) BUILD_DIR=$(@D) PLACED_DB=$(SLICE_BUILD)/place/placed.odb SDC_FILE=$(SLICE_SDC) \
-	$(call layout,flow/arc_slice/cts_trial.tcl,$(@D)/cts_trial.log)
-
-# The views' constraints drop set_driving_cell, which would count the
-# port's driver into every arc, and the test control's case analysis, so
-# that the model keeps the scan arcs for the top's shift mode. One corner
-# a session.
-$(SLICE_VIEWS) &: $(SLICE_BUILD)/signatures/views.sha
+# Views of one corner a session, from constraints without
+# set_driving_cell, which would count the port's driver into every arc,
+# and without the test control's case analysis, so that the model keeps
+# the scan arcs for the top's shift mode: $(call slice_views,DB,SPEF)
+define slice_views
 	@mkdir -p $(SLICE_BUILD)/views
 	grep -v -e set_driving_cell -e set_case_analysis $(SLICE_SDC) > $(SLICE_BUILD)/views/arc_slice.views.sdc
-	for corner in ss ff; do \
-	  TECH_TCL=$(SLICE_TECH) BUILD_DIR=$(SLICE_BUILD)/views CORNER=$$corner CTS_DB=$(SLICE_BUILD)/cts_trial/cts_trial.odb \
+	for corner in ss tt ff; do \
+	  TECH_TCL=$(SLICE_TECH) BUILD_DIR=$(SLICE_BUILD)/views CORNER=$$corner VIEWS_DB=$(1) VIEWS_SPEF=$(2) \
 	  VIEWS_SDC=$(SLICE_BUILD)/views/arc_slice.views.sdc VIEWS_DIR=$(SLICE_BUILD)/views \
 	  $(call layout,flow/arc_slice/views.tcl,$(SLICE_BUILD)/views/views_$$corner.log) || exit 1; \
 	done
+endef
+
+# The clock-tree stage also writes the views of its database, and
+# removes the mark of the final views, which are then redone
+$(SLICE_CTS): $(SLICE_BUILD)/signatures/cts.sha
+	@mkdir -p $(@D)
+	TECH_TCL=$(SLICE_TECH) BUILD_DIR=$(@D) PLACED_DB=$(SLICE_BUILD)/place/placed.odb SDC_FILE=$(SLICE_SDC) \
+	REPAIR_SETTINGS=$(LAYOUT_REPAIR_SETTINGS) \
+	$(call layout,flow/arc_slice/cts.tcl,$(@D)/cts.log)
+	rm -f $(SLICE_BUILD)/views/final.txt
+	$(call slice_views,$(SLICE_BUILD)/cts/cts.odb,)
+
+$(SLICE_ROUTED): $(SLICE_BUILD)/signatures/route.sha
+	@mkdir -p $(@D)
+	TECH_TCL=$(SLICE_TECH) BUILD_DIR=$(@D) CTS_DB=$(SLICE_BUILD)/cts/cts.odb SDC_FILE=$(SLICE_SDC) \
+	REPAIR_SETTINGS=$(LAYOUT_REPAIR_SETTINGS) \
+	$(call layout,flow/arc_slice/route.tcl,$(@D)/route.log)
+
+$(SLICE_ECO): $(SLICE_BUILD)/signatures/eco.sha
+	@mkdir -p $(@D)
+	TECH_TCL=$(SLICE_TECH) BUILD_DIR=$(@D) ROUTED_DB=$(SLICE_BUILD)/route/routed.odb SDC_FILE=$(SLICE_SDC) \
+	REPAIR_SETTINGS=$(LAYOUT_REPAIR_SETTINGS) \
+	$(call layout,flow/arc_slice/eco.tcl,$(@D)/eco.log)
+
+# The end of the route fails on router DRC, unrouted nets and negative
+# slack, unless signoff/pending lists the miss under its key
+slice-route: $(SLICE_ECO)
+	bash flow/arc_slice/route_check.sh $(SLICE_BUILD)/eco/eco.txt signoff/pending
+
+# The gate must fail on a summary with a setup miss that nothing lists
+slice-route-check-bad: $(SLICE_ECO)
+	sed 's/^setup_wns_ps .*/setup_wns_ps -1.0/' $(SLICE_BUILD)/eco/eco.txt > $(SLICE_BUILD)/eco/eco_bad.txt
+	@if bash flow/arc_slice/route_check.sh $(SLICE_BUILD)/eco/eco_bad.txt /dev/null; then \
+	  echo "FAIL  the route gate passed a setup miss"; exit 1; \
+	else \
+	  echo "PASS  the route gate failed the setup miss"; \
+	fi
+
+$(SLICE_FINAL) &: $(SLICE_BUILD)/signatures/final.sha
+	@mkdir -p $(SLICE_BUILD)/final
+	TECH_TCL=$(SLICE_TECH) BUILD_DIR=$(SLICE_BUILD)/final ECO_DB=$(SLICE_BUILD)/eco/eco.odb \
+	$(call layout,flow/arc_slice/final.tcl,$(SLICE_BUILD)/final/final.log)
+
+# The macros are fakeram abstracts without a layout, left as empty cells
+$(SLICE_GDS): $(SLICE_BUILD)/signatures/gds.sha
+	TECH_TCL=$(SLICE_TECH) tclsh flow/arc_slice/gds_merge.tcl $(SLICE_BUILD)/final/arc_slice.def $@ \
+	  > $(SLICE_BUILD)/final/gds_merge.log 2>&1 || { tail -5 $(SLICE_BUILD)/final/gds_merge.log; exit 1; }
+
+$(SLICE_VIEWS) &: $(SLICE_BUILD)/signatures/views.sha
+	$(call slice_views,$(SLICE_BUILD)/final/arc_slice.odb,$(SLICE_BUILD)/final/arc_slice.spef)
+	echo "views of $(SLICE_BUILD)/final/arc_slice.odb" > $(SLICE_BUILD)/views/final.txt
 
 # The viewer leaves out cells under a pixel, so the picture is drawn at
 # twice its size and then scaled down
@@ -116,5 +189,12 @@ $(SLICE_PICTURE): $(SLICE_BUILD)/signatures/picture.sha
 	TECH_TCL=$(SLICE_TECH) DEF_FILE=$(SLICE_PLACED) IMAGE_FILE=$(@D)/full.png IMAGE_WIDTH=1400 QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit flow/arc_slice/picture.tcl > $(@D)/picture.log 2>&1
 	python3 flow/common/shrink_png.py $(@D)/full.png $@ 2
+
+$(SLICE_ROUTED_PICTURE): $(SLICE_BUILD)/signatures/routed_picture.sha
+	@mkdir -p $(@D)
+	TECH_TCL=$(SLICE_TECH) DEF_FILE=$(SLICE_BUILD)/final/arc_slice.def IMAGE_FILE=$(@D)/routed_full.png IMAGE_WIDTH=1400 \
+	PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit flow/arc_slice/picture.tcl > $(@D)/routed_picture.log 2>&1
+	python3 flow/common/shrink_png.py $(@D)/routed_full.png $@ 2
 
 .DEFAULT_GOAL := $(slice_default_goal)

@@ -199,8 +199,13 @@ foreach pass {whole union} {
     # middle of the top edge: bucket pair, two point pairs, bucket pair. Each
     # pair's pin channel lies between its MY and its R0 macro (fakeram pins
     # are on the left edge at R0), and neighbouring pairs stand back to back.
+    # A small gap parts the backs, because the supply pins of one macro run
+    # to its edge and break M4 spacing to the obstruction of the next.
     # The accumulator pairs stand at the right edge just above the port
     # registers, and the reconstructed store between them and the cluster.
+    # Their pin channels are wider than the cluster's, because the
+    # accumulators have more pins for their height and their update logic
+    # is placed in the channels.
 
     proc macros_of {master_name} {
         set found {}
@@ -226,6 +231,29 @@ foreach pass {whole union} {
         expr {floor($value / $pitch + 1e-6) * $pitch}
     }
 
+    # Moves a macro by whole sites, in the given direction, until an M5
+    # track runs just outside its pin edge (the left edge at R0, the right
+    # at MY). With the nearest track half a pitch out, the router stacked
+    # the pins' vias on it and left spacing violations at the accumulator.
+    proc pin_edge_x {x width orient step} {
+        global site
+        set tracks [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set grid [$tracks getGridX]
+        set offset [expr {double([lindex $grid 0]) / $dbu}]
+        set pitch [expr {double([lindex $grid 1] - [lindex $grid 0]) / $dbu}]
+        for {set moves 0} {$moves < 16} {incr moves} {
+            set edge [expr {$orient eq "MY" ? $x + $width : $x}]
+            set phase [expr {fmod($edge - $offset + 100 * $pitch, $pitch)}]
+            set outside [expr {$orient eq "MY" ? fmod($pitch - $phase, $pitch) : $phase}]
+            if {$outside < 0.0085 || $outside > $pitch - 1e-4} {
+                return $x
+            }
+            set x [expr {$x + $step * $site}]
+        }
+        error "floorplan: no M5 track at the pin edge of a macro"
+    }
+
     set buckets [macros_of fakeram_256x64]
     set points  [macros_of fakeram_256x128]
     set recon   [lindex [macros_of fakeram7_64x256] 0]
@@ -243,20 +271,25 @@ foreach pass {whole union} {
 
     # Cluster
     # It stands in the middle unless the reconstructed store, under its
-    # right bucket pair, would then reach the accumulators' halos.
-    set accum_left [snap_down [expr {$core_right - 4 * $accum_width - 2 * $channel}] $site]
-    set point_reach [expr {2 * $bucket_width + 4 * $point_width + 3 * $channel}]
+    # right bucket pair, would then reach the accumulators' halos. The
+    # limit keeps 57 sites for the pin-edge moves of the six macros up to
+    # the last point bank and of the store, seven sites at most each.
+    set gap $floorplan(macro_gap)
+    set accum_channel $floorplan(accum_channel)
+    set accum_left [snap_down [expr {$core_right - 4 * $accum_width - 2 * $accum_channel - $gap}] $site]
+    set point_reach [expr {2 * $bucket_width + 4 * $point_width + 3 * $channel + 2 * $gap}]
     set cluster [list {*}[lrange $buckets 0 1] {*}$points {*}[lrange $buckets 2 3]]
-    set cluster_width [expr {4 * $bucket_width + 4 * $point_width + 4 * $channel}]
+    set cluster_width [expr {4 * $bucket_width + 4 * $point_width + 4 * $channel + 3 * $gap}]
     set cluster_middle [expr {$core_left + ($core_width - $cluster_width) / 2.0}]
-    set cluster_limit [expr {$accum_left - 4 * $halo - $recon_width - $point_reach - $site}]
+    set cluster_limit [expr {$accum_left - 4 * $halo - $recon_width - $point_reach - 57 * $site}]
     set x [snap_down [expr {min($cluster_middle, $cluster_limit)}] $site]
     set index 0
     foreach name $cluster {
         lassign [macro_size [[[$block findInst $name] getMaster] getName]] width height
         set orient [expr {$index % 2 == 0 ? "MY" : "R0"}]
+        set x [pin_edge_x $x $width $orient 1]
         place_macro -macro_name $name -location [list $x [snap_down [expr {$core_top - $height}] $row]] -orientation $orient
-        set x [snap [expr {$x + $width + ($index % 2 == 0 ? $channel : 0)}] $site]
+        set x [snap [expr {$x + $width + ($index % 2 == 0 ? $channel : $gap)}] $site]
         incr index
     }
 
@@ -266,8 +299,9 @@ foreach pass {whole union} {
     set index 0
     foreach name $accums {
         set orient [expr {$index % 2 == 0 ? "MY" : "R0"}]
+        set x [pin_edge_x $x $accum_width $orient -1]
         place_macro -macro_name $name -location [list $x $accum_bottom] -orientation $orient
-        set x [snap [expr {$x + $accum_width + ($index % 2 == 0 ? $channel : 0)}] $site]
+        set x [snap [expr {$x + $accum_width + ($index % 2 == 0 ? $accum_channel : $gap)}] $site]
         incr index
     }
 
@@ -276,6 +310,7 @@ foreach pass {whole union} {
     set recon_x [snap [expr {double([[$last_point getBBox] xMax]) / $dbu + 2 * $halo}] $site]
     set recon_top [expr {$core_top - $bucket_height - 2 * $halo}]
     set recon_y [snap_down [expr {$recon_top - $recon_height}] $row]
+    set recon_x [pin_edge_x $recon_x $recon_width R0 1]
     if {$recon_x + $recon_width + 2 * $halo > $accum_left} {
         error "floorplan: no room for the reconstructed store between the point banks and the accumulators"
     }

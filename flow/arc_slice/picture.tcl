@@ -11,10 +11,17 @@ foreach lef [concat $tech(cell_lefs) $tech(macro_lefs)] {
 }
 read_def $::env(DEF_FILE)
 
-# Cells by their M1 shapes, macros by outline; no grid, taps or wires
-save_image -width $::env(IMAGE_WIDTH) \
+# Placed: cells by their M1 shapes, macros by outline, no grid, taps or
+# wires. Routed: the signal wires on M2 to M6 as well.
+set options [list \
     -display_option {Layers/* false} \
     -display_option {Nets/* false} \
     -display_option {Layers/M1 true} \
-    -display_option {Instances/Physical/* false} \
-    $::env(IMAGE_FILE)
+    -display_option {Instances/Physical/* false}]
+if {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)} {
+    lappend options -display_option {Nets/Signal true} -display_option {Nets/Clock true}
+    foreach layer {M2 M3 M4 M5 M6} {
+        lappend options -display_option [list Layers/$layer true]
+    }
+}
+save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE_FILE)

@@ -17,6 +17,8 @@ set floorplan(spine_height)   100.0
 set floorplan(slice_channel)  12.0
 set floorplan(core_margin)    1.08
 set floorplan(pin_channel)    10.0
+set floorplan(macro_gap)      0.540
+set floorplan(accum_channel)  14.0
 set floorplan(port_rows)      16.0
 set floorplan(row_height)     0.270
 set floorplan(site_width)     0.054
@@ -65,7 +67,30 @@ set scan(in_port)             scan_in
 set scan(out_port)            scan_out
 
 # ----------------------------------------------------------------------
-# Clock tree trial
+# Clock tree
 # ----------------------------------------------------------------------
 
 set cts(wire_layer)           M5
+set cts(max_skew)             25.0
+set cts(setup_margin)         15.0
+set cts(hold_margin)          5.0
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+set route(layer_adjustment)   0.25
+set route(setup_margin)       10.0
+set route(hold_margin)        5.0
+set route(detail_route_floor) -30.0
+set route(threads)            8
+
+# ----------------------------------------------------------------------
+# Repair on the routed database
+# ----------------------------------------------------------------------
+
+set eco(rounds)               2
+set eco(setup_goal)           0.0
+set eco(hold_goal)            0.0
+set eco(setup_margin)         5.0
+set eco(hold_margin)          3.0

@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] load.tcl]
 
 set corner $::env(CORNER)
 read_libraries $corner
-read_db $::env(CTS_DB)
+read_db $::env(VIEWS_DB)
 source $tech(rc_script)
 set_wire_rc -clock -layer $cts(wire_layer)
 
@@ -18,7 +18,14 @@ set_wire_rc -clock -layer $cts(wire_layer)
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# A routed database brings its extracted parasitics, a placed one is
+# estimated
+if {[info exists ::env(VIEWS_SPEF)] && $::env(VIEWS_SPEF) ne ""} {
+    read_spef $::env(VIEWS_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir

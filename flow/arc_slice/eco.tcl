@@ -1,0 +1,159 @@
+# ----------------------------------------------------------------------
+# eco.tcl               Slice repair on the routed database
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_libraries {ss ff}
+read_db $::env(ROUTED_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $tech(rc_script)
+set_wire_rc -clock -layer $cts(wire_layer)
+set_dont_use $tech(dont_use)
+set_routing_layers -signal $tech(signal_min)-$tech(signal_max) -clock $tech(clock_min)-$tech(clock_max)
+
+set block [ord::get_db_block]
+set reports [file join $build_dir reports]
+file mkdir $reports
+
+# The rules file has one process corner, so one extraction serves both
+proc extract_routed {name} {
+    global tech build_dir
+    set spef [file join $build_dir $name.spef]
+    extract_parasitics -ext_model_file $tech(rcx_rules)
+    write_spef $spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc timing_figures {} {
+    list [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] \
+        [worst_slack -min -corner ff] [worst_slack -min -corner ss]
+}
+
+set fill_cells {}
+foreach cell $tech(fill_cells) {
+    foreach flavour {L R SL} {
+        lappend fill_cells [regsub {_R$} $cell _$flavour]
+    }
+}
+
+# ----------------------------------------------------------------------
+# Extracted timing of the route
+# ----------------------------------------------------------------------
+
+extract_routed routed
+set figures [timing_figures]
+set summary [open [file join $build_dir eco.txt] w]
+puts $summary [format "routed_setup_wns_ps     %.1f" [lindex $figures 0]]
+puts $summary [format "routed_setup_tns_ps     %.1f" [lindex $figures 1]]
+puts $summary [format "routed_hold_ff_ps       %.1f" [lindex $figures 2]]
+puts $summary [format "routed_hold_ss_ps       %.1f" [lindex $figures 3]]
+report_checks -path_delay max -corner ss -group_path_count 20 > [file join $reports setup_ss_routed.txt]
+report_checks -path_delay min -corner ff -group_path_count 10 > [file join $reports hold_ff_routed.txt]
+flush $summary
+
+# ----------------------------------------------------------------------
+# Repair rounds
+# ----------------------------------------------------------------------
+# Each round repairs on extracted parasitics, places the new cells,
+# routes the changed nets and extracts again. Fillers make way for the
+# new cells and are put back before the route.
+
+if {[info exists ::env(REPAIR_SETTINGS)] && $::env(REPAIR_SETTINGS) ne ""} {
+    source $::env(REPAIR_SETTINGS)
+}
+set rounds 0
+while {$rounds < $eco(rounds)} {
+    lassign $figures setup_wns setup_tns hold_ff hold_ss
+    if {$setup_wns >= $eco(setup_goal) && min($hold_ff, $hold_ss) >= $eco(hold_goal)} {
+        break
+    }
+    incr rounds
+
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco(setup_margin) -max_passes $place(repair_passes)
+
+    unset_dont_use $tech(hold_cells)
+    unset_case_analysis [get_ports $scan(enable_port)]
+    unset_case_analysis [get_ports $scan(test_port)]
+    repair_timing -hold -hold_margin $eco(hold_margin)
+    set_dont_use $tech(hold_cells)
+    set_case_analysis 0 [get_ports $scan(enable_port)]
+    set_case_analysis 0 [get_ports $scan(test_port)]
+
+    detailed_placement
+    global_route -end_incremental
+    filler_placement $fill_cells
+    set_thread_count $route(threads)
+    detailed_route -output_drc [file join $reports eco_drc_$rounds.rpt] -verbose 1
+
+    extract_routed eco_$rounds
+    set figures [timing_figures]
+    puts $summary [format "round_%d_setup_wns_ps    %.1f" $rounds [lindex $figures 0]]
+    puts $summary [format "round_%d_hold_ff_ps      %.1f" $rounds [lindex $figures 2]]
+    flush $summary
+}
+
+# ----------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------
+
+global_connect
+check_placement
+
+set drc_file [file join $reports drc.rpt]
+drt::check_drc -output_file $drc_file
+set handle [open $drc_file]
+set drc_count [regexp -all -line {^violation type} [read $handle]]
+close $handle
+
+# A signal net with two or more pins and no wire is unrouted
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+
+report_checks -path_delay max -corner ss -group_path_count 20 -fields {slew cap fanout} > [file join $reports setup_ss.txt]
+report_checks -path_delay min -corner ff -group_path_count 20 > [file join $reports hold_ff.txt]
+report_checks -path_delay min -corner ss -group_path_count 10 > [file join $reports hold_ss.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports electrical.txt]
+
+set cells 0
+set area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        continue
+    }
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+lassign $figures setup_wns setup_tns hold_ff hold_ss
+puts $summary [format "eco_rounds              %d" $rounds]
+puts $summary [format "setup_wns_ps            %.1f" $setup_wns]
+puts $summary [format "setup_tns_ps            %.1f" $setup_tns]
+puts $summary [format "hold_wns_ps             %.1f" [expr {min($hold_ff, $hold_ss)}]]
+puts $summary [format "hold_ff_ps              %.1f" $hold_ff]
+puts $summary [format "hold_ss_ps              %.1f" $hold_ss]
+puts $summary [format "drc_violations          %d" $drc_count]
+puts $summary [format "unrouted_nets           %d" $unrouted]
+puts $summary [format "cells                   %d" $cells]
+puts $summary [format "area_um2                %.1f" $area]
+close $summary
+
+save_stage eco

@@ -1,11 +1,13 @@
 # ----------------------------------------------------------------------
 # xcheck.mk             Four-state reset simulation targets
 # ----------------------------------------------------------------------
+XCHECK_BUILD ?= build/h3
+
 .PHONY: xcheck xcheck-bad
 
 xcheck:
-	bash tools/xcheck.sh $(BUILD)/xcheck
+	bash tools/xcheck.sh $(XCHECK_BUILD)/xcheck
 
 # The output slot valid bits without reset: the run must fail
 xcheck-bad:
-	bash tools/xcheck.sh $(BUILD)/xcheck_bad bad
+	bash tools/xcheck.sh $(XCHECK_BUILD)/xcheck_bad bad

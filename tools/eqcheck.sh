@@ -150,7 +150,7 @@ set +e
 status=$?
 set -e
 
-verdict=$(grep -h -o 'Verdict: .*' "$out/eqcheck.log" "$out/eqcheck.out" 2>/dev/null | tail -n 1 | cut -c1-400)
+verdict=$( (grep -h -o 'Verdict: .*' "$out/eqcheck.log" "$out/eqcheck.out" 2>/dev/null || true) | tail -n 1 | cut -c1-400)
 echo "eqcheck $level: ${verdict:-no verdict} "
 if [ "$mode" = bad ]; then
     if [ $status -eq 1 ]; then

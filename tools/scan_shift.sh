@@ -102,12 +102,13 @@ verdict=${PIPESTATUS[0]}
 set -e
 rm -rf "$out/cache"
 
+# A bad run counts only if the simulation ran and a chain failed
 if [ "$mode" = bad ]; then
-    if [ "$verdict" -ne 0 ]; then
+    if [ "$status" -eq 0 ] && [ "$verdict" -ne 0 ] && grep -q '^SCAN FAIL' "$out/scan_check.txt"; then
         echo "scan_shift $level: the cut chain was found, as it must be"
         exit 0
     fi
-    echo "scan_shift $level: the cut chain went unnoticed"
+    echo "scan_shift $level: the bad run showed no failing chain (simulator exit $status)"
     exit 1
 fi
 if [ "$status" -ne 0 ] || [ "$verdict" -ne 0 ]; then

@@ -34,7 +34,7 @@ timeout 900 poppy sim -f "$out/files.f" --top xcheck_tb --seed 1 "${defines[@]}"
 status=${PIPESTATUS[0]}
 set -e
 
-grep '^xcheck_tb:' "$out/xcheck.log" | head -20
+(grep '^xcheck_tb:' "$out/xcheck.log" || true) | head -20
 last=$(tail -n 1 "$out/xcheck.log")
 if [ "$mode" = bad ]; then
     if [ $status -ne 0 ] && grep -q '^XCHECK FAIL' "$out/xcheck.log" && grep -q 'unknown at' "$out/xcheck.log"; then
@@ -45,7 +45,7 @@ if [ "$mode" = bad ]; then
     exit 1
 fi
 if [ $status -ne 0 ] || [ "$last" != "XCHECK PASS" ]; then
-    grep -v '^xcheck_tb:' "$out/xcheck.log" | tail -n 3
+    (grep -v '^xcheck_tb:' "$out/xcheck.log" || true) | tail -n 3
     echo "xcheck failed (simulator exit $status), log in $out/xcheck.log"
     exit 1
 fi

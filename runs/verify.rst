@@ -6,8 +6,9 @@ The three checks below stand beside the sign-off command. Equivalence proves eac
 netlist equal to its RTL, the scan shift simulation passes data through every scan chain of
 the placed or routed netlists, and the four-state simulation shows that no stream control
 output of arc_top is unknown after reset. The runs of this record (verify-1) were made on
-2026-12-22 on the RTL of commit b499eac, with the scripts of commit da006e0. The flows'
-outputs were those in the build folder at the time, and are named in each table.
+2026-12-22 on the RTL of commit b499eac, with the scripts of commits da006e0 and ac86240,
+which differ only in the messages of a run that ends without a verdict. The flows' outputs
+were those in the build folder at the time, and are named in each table.
 
 1 Equivalence
 =============
@@ -43,12 +44,10 @@ Level      Netlist                                       Verdict      Time
 =========  ============================================  ===========  ======
 arc_slice  synthesized, 82,746 cells, 15,930 registers   EQUIVALENT   50 s
 arc_slice  routed (route/routed.def)                     EQUIVALENT   58 s
+arc_slice  final (final/arc_slice.v)                     EQUIVALENT   43 s
 arc_top    synthesized, 10,672 cells, 4,400 registers    EQUIVALENT   7 s
-arc_top    routed (final/arc_top.def)                    EQUIVALENT   12 s
+arc_top    final (final/arc_top.def)                     EQUIVALENT   10 s
 =========  ============================================  ===========  ======
-
-The slice's final netlist did not exist yet, so the routed slice is the DEF of its routing
-stage.
 
 2 Scan shift
 ============
@@ -84,8 +83,9 @@ Level      Netlist                                 Chains  Lengths              
 =========  ======================================  ======  =============================  ======
 arc_slice  placed (place/placed.def)               8       1,991 (6), 1,992 (2)           pass
 arc_slice  routed (route/routed.def)               8       1,991 (6), 1,992 (2)           pass
-arc_top    placed (results/3_place.def)            36      slice chains as above          fail
-arc_top    routed (final/arc_top.def)              36      slice chains as above          fail
+arc_slice  final (final/arc_slice.def)             8       1,991 (6), 1,992 (2)           pass
+arc_top    placed, with the placed slice           36      slice chains as above          fail
+arc_top    final, with the final slice             36      slice chains as above          fail
 =========  ======================================  ======  =============================  ======
 
 In both top runs the 32 slice chains pass and the top's own chains 32 to 35 stay unknown for
@@ -155,4 +155,3 @@ The following is not covered by these runs:
 - The shift runs without delays, so hold on the scan paths is left to the timing sign-off.
 - The six reset synchronizer flops of the top are not scan flops and are on no chain.
 - The four-state run is on the RTL only, with one seed.
-- The slice's final netlist was not yet built, so neither check has run on it.

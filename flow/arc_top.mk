@@ -23,10 +23,11 @@ ifeq ($(TOP_SLICE_VIEWS),interim)
 TOP_SLICE_LEF   := $(TOP_BUILD)/slice_abstract/arc_slice.lef
 TOP_SLICE_LIB   :=
 else
-TOP_SLICE_LEF   := build/arc_slice/views/arc_slice.lef
-TOP_SLICE_LIB   := build/arc_slice/views/arc_slice_SS.lib
-TOP_SLICE_LIB_FF := build/arc_slice/views/arc_slice_FF.lib
+TOP_SLICE_LEF   := $(TOP_BUILD)/slice_views/arc_slice.lef
+TOP_SLICE_LIB   := $(TOP_BUILD)/slice_views/arc_slice_SS.lib
+TOP_SLICE_LIB_FF := $(TOP_BUILD)/slice_views/arc_slice_FF.lib
 endif
+TOP_SLICE_SOURCE := build/arc_slice/views
 
 TOP_NETLIST     := $(TOP_BUILD)/synth/arc_top.v
 TOP_FLOORPLAN   := $(TOP_RESULTS)/2_floorplan.odb
@@ -73,6 +74,9 @@ define top_signature
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+$(TOP_BUILD)/signatures/slice_views.sha: top-signature | $(TOP_SLICE_SOURCE)/arc_slice.lef
+	$(call top_signature,$(sort $(wildcard $(TOP_SLICE_SOURCE)/arc_slice.lef $(TOP_SLICE_SOURCE)/arc_slice_*.lib)))
+
 $(TOP_BUILD)/signatures/synth.sha: top-signature | $(TOP_TECH) $(TOP_SLICE_LEF)
 	$(call top_signature,$(TOP_RTL) $(TOP_SDC) $(TOP_TECH) $(TOP_SLICE_LIB) tools/synth.tcl)
 
@@ -103,6 +107,19 @@ $(TOP_BUILD)/signatures/gds.sha: top-signature | $(TOP_FINAL_DEF)
 
 $(TOP_BUILD)/signatures/picture.sha: top-signature | $(TOP_PLACED)
 	$(call top_signature,$(TOP_PLACED) flow/arc_top/picture.tcl)
+
+# ----------------------------------------------------------------------
+# Slice views
+# ----------------------------------------------------------------------
+
+# The top reads a copy of the slice's views taken at once, so that a slice run writing new
+# views meanwhile cannot mix two of them in one top run. A copy that no longer matches the
+# signature was taken while the slice wrote, and fails.
+$(TOP_BUILD)/slice_views/arc_slice.lef: $(TOP_BUILD)/signatures/slice_views.sha
+	@rm -rf $(@D) && mkdir -p $(@D)
+	cp $$(awk '{print $$2}' $<) $(@D)/
+	@cd $(@D) && awk '{n = split($$2, part, "/"); print $$1 "  " part[n]}' ../signatures/slice_views.sha | sha256sum --quiet -c - \
+	  || { echo "slice views changed while they were copied; run make again"; rm -rf $(@D); exit 1; }
 
 # ----------------------------------------------------------------------
 # Interim slice abstract

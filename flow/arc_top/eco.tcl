@@ -29,7 +29,7 @@ write_def $results_dir/5_3_eco.def
 # Reports
 # ----------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $tech(rcx_rules)
+extract_parasitics -for_timing -ext_model_file $tech(rcx_rules)
 
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {

@@ -29,6 +29,13 @@ scan_stitch
 global_placement -incremental -density $place(density) -pad_left $place(padding) -pad_right $place(padding)
 
 # ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+
+# Every switching port gets a buffer of its own beside it, which repair leaves in place
+buffer_ports -inputs -outputs
+
+# ----------------------------------------------------------------------
 # Output reset synchronizer
 # ----------------------------------------------------------------------
 

@@ -71,7 +71,7 @@ write_def $results_dir/5_2_route.def
 # ----------------------------------------------------------------------
 
 # Extraction comes after the database is written, because it drops the router's patches
-extract_parasitics -ext_model_file $tech(rcx_rules)
+extract_parasitics -for_timing -ext_model_file $tech(rcx_rules)
 
 # Signal nets with pins on two or more instances or ports but no wire
 set unrouted 0

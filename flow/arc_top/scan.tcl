@@ -271,9 +271,12 @@ proc scan_stitch {} {
 
       set input  [lindex $own_inputs $port_index]
       set output [string map {scan_in scan_out} $input]
+
+      # Names of new objects keep no brackets, which parasitics files read as bus bits
+      set stem   [string map {[ _ ] {}} $output]
       set net    [[$block findBTerm $input] getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "${input}__net"]
+        set net [odb::dbNet_create $block "[string map {[ _ ] {}} $input]_net"]
         [$block findBTerm $input] connect $net
       }
       foreach inst $members {
@@ -282,7 +285,7 @@ proc scan_stitch {} {
       }
 
       set out_net [scan_free_output [$block findBTerm $output]]
-      set buffer [odb::dbInst_create $block [$db findMaster $scan(out_buffer)] "${output}__buffer"]
+      set buffer [odb::dbInst_create $block [$db findMaster $scan(out_buffer)] "${stem}_buffer"]
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $out_net
       lassign [[lindex $members end] getLocation] x y

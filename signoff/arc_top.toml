@@ -32,11 +32,12 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name  = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
-# The slice, hardened once and placed four times
+# The slice, hardened once and placed four times, by the copy of its views that the top's
+# layout was made with
 [[macro]]
 name = "arc_slice"
-lef  = "build/arc_slice/views/arc_slice.lef"
-lib  = { SS = "build/arc_slice/views/arc_slice_SS.lib", TT = "build/arc_slice/views/arc_slice_TT.lib", FF = "build/arc_slice/views/arc_slice_FF.lib" }
+lef  = "build/arc_top/slice_views/arc_slice.lef"
+lib  = { SS = "build/arc_top/slice_views/arc_slice_SS.lib", TT = "build/arc_top/slice_views/arc_slice_TT.lib", FF = "build/arc_top/slice_views/arc_slice_FF.lib" }
 
 # ----------------------------------------------------------------------
 # Modes

@@ -8,11 +8,14 @@
 EQ_BUILD          ?= build/h3/eqcheck
 EQ_SLICE_NETLIST  ?= build/arc_slice/synth/arc_slice.v
 EQ_TOP_NETLIST    ?= build/arc_top/synth/arc_top.v
-EQ_SLICE_VIEW     ?= build/arc_slice/views/arc_slice_SS.lib
 EQ_THREADS        ?= 4
 EQ_BUDGET_S       ?= 3600
 
-EQ_ENV = THREADS=$(EQ_THREADS) EQCHECK_BUDGET_S=$(EQ_BUDGET_S) SLICE_LIB=$(EQ_SLICE_VIEW)
+# The slice's views as the top's flow reads them
+EQ_SLICE_VIEW     ?= $(or $(TOP_SLICE_LIB),build/arc_slice/views/arc_slice_SS.lib)
+EQ_SLICE_LEF      ?= $(or $(TOP_SLICE_LEF),build/arc_slice/views/arc_slice.lef)
+
+EQ_ENV = THREADS=$(EQ_THREADS) EQCHECK_BUDGET_S=$(EQ_BUDGET_S) SLICE_LIB=$(EQ_SLICE_VIEW) SLICE_LEF=$(EQ_SLICE_LEF)
 
 .PHONY: eqcheck eqcheck-slice eqcheck-top eqcheck-bad
 

@@ -17,7 +17,8 @@ VERIFY_THREADS      ?= 4
 
 SCAN_SLICE_NETLIST  ?= build/arc_slice/place/placed.def
 SCAN_TOP_NETLIST    ?= build/arc_top/results/3_place.def
-SCAN_ENV             = THREADS=$(VERIFY_THREADS) SLICE_NETLIST=$(SCAN_SLICE_NETLIST)
+SCAN_SLICE_LEF      ?= $(or $(TOP_SLICE_LEF),build/arc_slice/views/arc_slice.lef)
+SCAN_ENV             = THREADS=$(VERIFY_THREADS) SLICE_NETLIST=$(SCAN_SLICE_NETLIST) SLICE_LEF=$(SCAN_SLICE_LEF)
 
 .PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-bad verify verify-bad
 

@@ -2,14 +2,7 @@
 # ----------------------------------------------------------------------
 # scan_check.py         Chain lengths and data from a scan shift log
 # ----------------------------------------------------------------------
-"""scan_check.py LOG --flops N --limit L [--chains C]
-
-Reads the SCAN lines of scan_shift_tb. A chain passes when exactly one
-length d fits every known output bit, out[t] = in[t - d] inverted when d
-is odd (each SDFH passes QN on), when the output is unknown before the
-first known bit arrives, and when d is at most the chain limit. The
-lengths must add up to the netlist's scan flop count.
-"""
+"""scan_check.py LOG --flops N --limit L [--chains C]"""
 
 import argparse
 import re
@@ -53,6 +46,7 @@ def bits(column):
     return numpy.array([value.get(bit, -1) for bit in column], dtype=numpy.int8)
 
 
+# Every SDFH passes QN on, so a chain of odd length inverts
 def fit_length(stimulus, response, limit):
     cycles = len(stimulus)
     if (stimulus < 0).any():

@@ -35,8 +35,21 @@ proc scan_swap {} {
     $scan rename $name
     incr swapped
   }
+
+  # Synthesis ties the test enable of the clock gates that it infers low, which would
+  # stop the clock of their registers in shift. They follow scan_en instead.
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set term [$inst findITerm SE]
+    $term disconnect
+    $term connect $scan_en
+    incr gates
+  }
   global_connect
-  puts "scan swap: $swapped flops replaced by scan flops"
+  puts "scan swap: $swapped flops replaced by scan flops, $gates clock gates enabled by scan_en"
 }
 
 # ----------------------------------------------------------------------

@@ -44,8 +44,16 @@ proc scan_swap {} {
       continue
     }
     set term [$inst findITerm SE]
+    set tie [$term getNet]
     $term disconnect
     $term connect $scan_en
+    if {$tie ne "NULL" && [llength [$tie getITerms]] == 1} {
+      set driver [driver_of $tie]
+      if {$driver ne "NULL"} {
+        remove_dead [$driver getInst]
+      }
+      odb::dbNet_destroy $tie
+    }
     incr gates
   }
   global_connect

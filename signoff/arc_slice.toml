@@ -10,6 +10,17 @@ def   = "build/arc_slice/final/arc_slice.def"
 gds   = "build/arc_slice/final/arc_slice.gds"
 
 # ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+# The layout swaps every flop for a scan flop and stitches the chains
+# from scan_in to scan_out, which the RTL leaves unread and tied low.
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are put in by the layout; functional mode holds scan_en and test_mode low"
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 [[macro]]

@@ -61,7 +61,10 @@ flush $summary
 # ----------------------------------------------------------------------
 # Each round repairs on extracted parasitics, places the new cells,
 # routes the changed nets and extracts again. Fillers make way for the
-# new cells and are put back before the route.
+# new cells and are put back before the route. The first round always
+# runs, because slew limits are repaired with a margin that the timer's
+# own check does not show: sign-off's extraction read a few slews 1% over
+# the limit where this one read them just under.
 
 if {[info exists ::env(REPAIR_SETTINGS)] && $::env(REPAIR_SETTINGS) ne ""} {
     source $::env(REPAIR_SETTINGS)
@@ -69,13 +72,14 @@ if {[info exists ::env(REPAIR_SETTINGS)] && $::env(REPAIR_SETTINGS) ne ""} {
 set rounds 0
 while {$rounds < $eco(rounds)} {
     lassign $figures setup_wns setup_tns hold_ff hold_ss
-    if {$setup_wns >= $eco(setup_goal) && min($hold_ff, $hold_ss) >= $eco(hold_goal)} {
+    if {$rounds >= $eco(min_rounds) && $setup_wns >= $eco(setup_goal) && min($hold_ff, $hold_ss) >= $eco(hold_goal)} {
         break
     }
     incr rounds
 
     remove_fillers
     global_route -start_incremental
+    repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
     repair_timing -setup -setup_margin $eco(setup_margin) -max_passes $place(repair_passes)
 
     unset_dont_use $tech(hold_cells)

@@ -39,7 +39,7 @@ if {[info exists ::env(REPAIR_SETTINGS)] && $::env(REPAIR_SETTINGS) ne ""} {
     source $::env(REPAIR_SETTINGS)
 }
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
 repair_timing -setup -setup_margin $route(setup_margin) -max_passes $place(repair_passes)
 
 # Hold as in the clock-tree stage: delay cells and scan paths for this step only

@@ -82,6 +82,8 @@ set cts(hold_margin)          5.0
 set route(layer_adjustment)   0.25
 set route(setup_margin)       10.0
 set route(hold_margin)        5.0
+set route(slew_margin)        10
+set route(cap_margin)         10
 set route(detail_route_floor) -30.0
 set route(threads)            8
 
@@ -90,6 +92,9 @@ set route(threads)            8
 # ----------------------------------------------------------------------
 
 set eco(rounds)               2
+set eco(min_rounds)           1
+set eco(slew_margin)          10
+set eco(cap_margin)           10
 set eco(setup_goal)           0.0
 set eco(hold_goal)            0.0
 set eco(setup_margin)         5.0

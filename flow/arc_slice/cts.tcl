@@ -63,14 +63,12 @@ estimate_parasitics -placement
 # that fail at SS are repaired along with those at FF.
 
 unset_dont_use $tech(hold_cells)
-unset_case_analysis [get_ports $scan(enable_port)]
-unset_case_analysis [get_ports $scan(test_port)]
+release_test_ports
 set before [llength [get_cells *]]
 repair_timing -hold -hold_margin $cts(hold_margin)
 set hold_buffers [expr {[llength [get_cells *]] - $before}]
 set_dont_use $tech(hold_cells)
-set_case_analysis 0 [get_ports $scan(enable_port)]
-set_case_analysis 0 [get_ports $scan(test_port)]
+hold_test_ports
 detailed_placement
 check_placement
 

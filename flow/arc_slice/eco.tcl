@@ -79,16 +79,16 @@ while {$rounds < $eco(rounds)} {
 
     remove_fillers
     global_route -start_incremental
+    release_test_ports
     repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
+    hold_test_ports
     repair_timing -setup -setup_margin $eco(setup_margin) -max_passes $place(repair_passes)
 
     unset_dont_use $tech(hold_cells)
-    unset_case_analysis [get_ports $scan(enable_port)]
-    unset_case_analysis [get_ports $scan(test_port)]
+    release_test_ports
     repair_timing -hold -hold_margin $eco(hold_margin)
     set_dont_use $tech(hold_cells)
-    set_case_analysis 0 [get_ports $scan(enable_port)]
-    set_case_analysis 0 [get_ports $scan(test_port)]
+    hold_test_ports
 
     detailed_placement
     global_route -end_incremental
@@ -133,7 +133,11 @@ foreach net [$block getNets] {
 report_checks -path_delay max -corner ss -group_path_count 20 -fields {slew cap fanout} > [file join $reports setup_ss.txt]
 report_checks -path_delay min -corner ff -group_path_count 20 > [file join $reports hold_ff.txt]
 report_checks -path_delay min -corner ss -group_path_count 10 > [file join $reports hold_ss.txt]
+release_test_ports
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports electrical.txt]
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+hold_test_ports
 
 set cells 0
 set area 0.0
@@ -156,6 +160,8 @@ puts $summary [format "hold_ff_ps              %.1f" $hold_ff]
 puts $summary [format "hold_ss_ps              %.1f" $hold_ss]
 puts $summary [format "drc_violations          %d" $drc_count]
 puts $summary [format "unrouted_nets           %d" $unrouted]
+puts $summary [format "slew_violations         %d" $slew_violations]
+puts $summary [format "cap_violations          %d" $cap_violations]
 puts $summary [format "cells                   %d" $cells]
 puts $summary [format "area_um2                %.1f" $area]
 close $summary

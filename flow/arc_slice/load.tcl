@@ -38,3 +38,18 @@ proc save_stage {name} {
     write_db  [file join $build_dir $name.odb]
     write_def [file join $build_dir $name.def]
 }
+
+# Functional mode holds the test ports low, which leaves the scan paths
+# and the test enable nets out of repair. They are released around hold
+# and slew repair, because shift mode uses them at the same edges.
+proc release_test_ports {} {
+    global scan
+    unset_case_analysis [get_ports $scan(enable_port)]
+    unset_case_analysis [get_ports $scan(test_port)]
+}
+
+proc hold_test_ports {} {
+    global scan
+    set_case_analysis 0 [get_ports $scan(enable_port)]
+    set_case_analysis 0 [get_ports $scan(test_port)]
+}

@@ -39,17 +39,17 @@ if {[info exists ::env(REPAIR_SETTINGS)] && $::env(REPAIR_SETTINGS) ne ""} {
     source $::env(REPAIR_SETTINGS)
 }
 global_route -start_incremental
+release_test_ports
 repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
+hold_test_ports
 repair_timing -setup -setup_margin $route(setup_margin) -max_passes $place(repair_passes)
 
 # Hold as in the clock-tree stage: delay cells and scan paths for this step only
 unset_dont_use $tech(hold_cells)
-unset_case_analysis [get_ports $scan(enable_port)]
-unset_case_analysis [get_ports $scan(test_port)]
+release_test_ports
 repair_timing -hold -hold_margin $route(hold_margin)
 set_dont_use $tech(hold_cells)
-set_case_analysis 0 [get_ports $scan(enable_port)]
-set_case_analysis 0 [get_ports $scan(test_port)]
+hold_test_ports
 
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports congestion_repaired.rpt]

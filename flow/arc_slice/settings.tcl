@@ -95,7 +95,7 @@ set eco(rounds)               2
 set eco(min_rounds)           1
 set eco(slew_margin)          10
 set eco(cap_margin)           10
-set eco(setup_goal)           0.0
-set eco(hold_goal)            0.0
-set eco(setup_margin)         5.0
-set eco(hold_margin)          3.0
+set eco(setup_goal)           10.0
+set eco(hold_goal)            5.0
+set eco(setup_margin)         15.0
+set eco(hold_margin)          8.0

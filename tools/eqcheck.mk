@@ -5,7 +5,7 @@
 # routed netlist or DEF is named on the command line, for example
 #   make eqcheck-slice EQ_SLICE_NETLIST=build/arc_slice/final/arc_slice.def
 
-EQ_BUILD          ?= build/h3/eqcheck
+EQ_BUILD          ?= build/verify/eqcheck
 EQ_SLICE_NETLIST  ?= build/arc_slice/synth/arc_slice.v
 EQ_TOP_NETLIST    ?= build/arc_top/synth/arc_top.v
 EQ_THREADS        ?= 4

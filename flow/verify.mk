@@ -8,7 +8,7 @@
 -include tools/eqcheck.mk
 -include tb/xcheck.mk
 
-VERIFY_BUILD        ?= build/h3
+VERIFY_BUILD        ?= build/verify
 VERIFY_THREADS      ?= 4
 
 # ----------------------------------------------------------------------

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------
 # xcheck.mk             Four-state reset simulation targets
 # ----------------------------------------------------------------------
-XCHECK_BUILD ?= build/h3
+XCHECK_BUILD ?= build/verify
 
 .PHONY: xcheck xcheck-bad
 

@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------------
+# window_power.tcl      Standard-cell power of one level in one window
+# ----------------------------------------------------------------------
+
+source $::env(TECH_TCL)
+
+read_lef $tech(tech_lef)
+foreach lef [concat $tech(cell_lefs) $tech(macro_lefs) $::env(EXTRA_LEFS)] {
+    read_lef $lef
+}
+
+# Power is taken at the typical corner; the macros have a typical view only
+foreach lib [concat $tech(libs_tt) $tech(macro_libs)] {
+    read_liberty $lib
+}
+
+# The netlist that was simulated, with its own parasitics: the placement
+# estimate of a placed level or the extraction of a routed one
+read_verilog $::env(NETLIST_FILE)
+link_design $::env(DESIGN)
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF_FILE)
+
+read_saif -scope $::env(SAIF_SCOPE) $::env(SAIF_FILE)
+
+# ----------------------------------------------------------------------
+# Annotation
+# ----------------------------------------------------------------------
+# The simulator keeps the pins of every flop, latch and clock gate, and
+# only some nets between combinational cells, whose activity the power
+# tool then propagates from the flops' outputs. The pins of sequential
+# cells must therefore come from the SAIF; a scope or name that misses
+# leaves them at the default, which would make the figure a guess.
+
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+set sequential_pins 0
+set sequential_read 0
+foreach cell [get_cells -filter "ref_name =~ SDF* || ref_name =~ DFF* || ref_name =~ ASYNC* || ref_name =~ ICG* || ref_name =~ DHL* || ref_name =~ DLL*" *] {
+    foreach pin [get_pins -of_objects $cell] {
+        incr sequential_pins
+        incr sequential_read [expr {[lindex [get_property $pin activity] 2] eq "saif"}]
+    }
+}
+
+report_activity_annotation > $report_dir/annotation.txt
+set handle [open $report_dir/annotation.txt]
+set annotation [read $handle]
+close $handle
+set all_pins 0
+set all_read 0
+foreach line [split $annotation \n] {
+    if {[regexp {^\s*(\S+)\s+(\d+)\s*$} $line -> origin count]} {
+        incr all_pins $count
+        if {$origin eq "saif"} {
+            incr all_read $count
+        }
+    }
+}
+
+# ----------------------------------------------------------------------
+# Power by group
+# ----------------------------------------------------------------------
+
+report_power -digits 6 > $report_dir/power.txt
+set handle [open $report_dir/power.txt]
+set text [read $handle]
+close $handle
+array set group {}
+foreach line [split $text \n] {
+    if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line \
+            -> name internal switching leakage total]} {
+        set group($name) $total
+    }
+}
+
+set summary [open $report_dir/summary.txt w]
+if {![info exists group(Total)]} {
+    puts $summary "error no Total row in the power report"
+    close $summary
+    puts "FAIL  window_power  no Total row in $report_dir/power.txt"
+    exit 1
+}
+set standard [expr {$group(Total) - [expr {[info exists group(Macro)] ? $group(Macro) : 0}] \
+                                  - [expr {[info exists group(Pad)] ? $group(Pad) : 0}]}]
+foreach name {Sequential Combinational Clock Macro Pad Total} {
+    if {[info exists group($name)]} {
+        puts $summary [format "%-20s %.6f" [string tolower $name]_mw [expr {1000.0 * $group($name)}]]
+    }
+}
+puts $summary [format "%-20s %.6f" standard_cell_mw [expr {1000.0 * $standard}]]
+puts $summary [format "%-20s %d" sequential_pins $sequential_pins]
+puts $summary [format "%-20s %d" sequential_pins_read $sequential_read]
+puts $summary [format "%-20s %d" pins $all_pins]
+puts $summary [format "%-20s %d" pins_read $all_read]
+close $summary
+puts [format "window_power: %.4f mW of standard cells, %d of %d sequential pins and %d of %d pins from the SAIF" \
+    [expr {1000.0 * $standard}] $sequential_read $sequential_pins $all_read $all_pins]

@@ -50,7 +50,7 @@ TOP_CELL_GDS     = $(wildcard $(TOP_PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds) 
 TOP_ENV          = TECH_TCL=$(TOP_TECH) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB="$(TOP_SLICE_LIB)" \
                    SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS)
 
-.PHONY: top-synth top-floorplan top-place top-timing top-picture top-cts top-route top-eco top-final top-signature
+.PHONY: top-synth top-floorplan top-place top-timing top-picture top-cts top-route top-eco top-final top-bumps top-signature
 .PHONY: check-floorplan check-floorplan-bad
 
 top-synth:     $(TOP_NETLIST)
@@ -175,6 +175,18 @@ $(TOP_GDS): $(TOP_BUILD)/signatures/gds.sha
 	$(TOP_PYTHON) flow/arc_top/gds_merge.py $(TOP_FINAL_DEF) $@ --lyt $(TOP_PLATFORM)/KLayout/asap7.lyt \
 	  --lef $$(echo 'source $(TOP_TECH); puts [concat $$tech(tech_lef) $$tech(cell_lefs) $$tech(macro_lefs)]' | tclsh) $(TOP_SLICE_LEF) \
 	  --cells $(TOP_CELL_GDS) > $(TOP_REPORTS)/6_gds.log 2>&1 || { cat $(TOP_REPORTS)/6_gds.log; exit 1; }
+
+# The sign-off's bump map on M9, a checkerboard of both rails at 50 um each, with points
+# along the straps under 16 um pads. It is committed, because the sign-off reads it before
+# any layout exists, and made again from the final DEF when the outline or the grid moves.
+TOP_BUMPS       := signoff/arc_top.bumps.toml
+TOP_BUMP_PITCH  := 50
+TOP_BUMP_PAD    := 16
+TOP_BUMP_POINTS := 4
+
+top-bumps: $(TOP_FINAL_DEF)
+	python3 flow/arc_top/bump_map.py $(TOP_FINAL_DEF) $(TOP_BUMPS) \
+	  --pitch $(TOP_BUMP_PITCH) --pad $(TOP_BUMP_PAD) --points $(TOP_BUMP_POINTS)
 
 $(TOP_PICTURE): $(TOP_BUILD)/signatures/picture.sha
 	@mkdir -p $(@D)

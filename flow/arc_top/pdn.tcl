@@ -12,13 +12,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------
 
-# Rails on M1 and M2 join the M7 straps by stacked vias, so M3 to M6 stay free for signals
+# Rails on M1 and M2 join the M7 straps by stacked vias, so M3 to M6 stay free for signals.
+# M7 straps every 5.4 um give every register file, 8.4 um wide, a strap of each supply.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.800 -offset 2.700 -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch 21.600 -offset 5.400 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.600 -pitch 21.600 -offset 5.400 -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.400 -offset 2.700 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch 10.800 -offset 5.400 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.600 -pitch 10.800 -offset 5.400 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7}
@@ -32,10 +33,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------
 
 # The macros have their supply rails on M4. M5 and M6 straps over each macro carry them
-# up to the M7 straps; the M6 straps reach into the halo, so every M7 strap that passes
-# near a narrow register file still lands on them.
+# up to the M7 straps, and the M6 straps reach into the halo, so every M7 strap that
+# passes near a narrow register file still lands on them.
 define_pdn_grid -name memories -macro -voltage_domains CORE -halo 2.0 \
-  -cells {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+  -cells {fakeram_256x128 fakeram_256x64}
 add_pdn_stripe -grid memories -layer M5 -width 0.120 -pitch 2.160 -offset 0.540
 add_pdn_stripe -grid memories -layer M6 -width 0.288 -pitch 4.320 -offset 1.080
 add_pdn_connect -grid memories -layers {M4 M5}
@@ -43,6 +44,16 @@ add_pdn_connect -grid memories -layers {M5 M6}
 
 # V6 cuts stand 34 nm apart by default, under the 45 nm that the rules ask for
 add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.340 0.080}
+
+# The register files draw 1.5 mW and more on under 300 um2, so their straps stand twice
+# as dense. At the single pitch the output FIFO's rails lost 17 mV, near the top's share.
+define_pdn_grid -name register_files -macro -voltage_domains CORE -halo 2.0 \
+  -cells {fakeregfile_128x64 fakeregfile_64x64}
+add_pdn_stripe -grid register_files -layer M5 -width 0.120 -pitch 1.080 -offset 0.270
+add_pdn_stripe -grid register_files -layer M6 -width 0.288 -pitch 2.160 -offset 0.540
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch {0.340 0.080}
 
 # ----------------------------------------------------------------------
 # Slices

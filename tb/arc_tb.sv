@@ -608,6 +608,36 @@ module arc_tb;
     run_plain();
   endtask
 
+  // The first four tiles reach an idle engine, as in the parallel run, but
+  // search far longer than they take to arrive and return few words. The
+  // fourth is a fifth longer than the first, so that it still ends within
+  // the first tile's time when it has a slice of its own, and a whole
+  // first tile's time late when it waits for one.
+  task automatic run_corners();
+    longint first_time;
+    longint spread;
+
+    ready_mode  = READY_ALWAYS;
+    deadline_ns = 100000.0;
+    drive(segment_stim_end[0]);
+    power_on_reset();
+    while (statuses_out < 4) @(negedge fabric_clk);
+    first_time = status_cycle[0] - tile_last_cycle[0];
+    spread     = status_cycle[3] - status_cycle[0];
+    $display("arc_tb: corners: first tile %0d core cycles, fourth status word %0d after the first",
+             first_time, spread);
+    if (spread >= first_time)
+      fail($sformatf("corners: fourth status word %0d core cycles after the first, first tile's own time %0d",
+                     spread, first_time));
+
+    // The output then takes bursts of one to six words between stalls of
+    // up to 40 cycles, so that the last tiles' results back up into the
+    // slices.
+    ready_mode   = READY_TRICKLE;
+    stall_cycles = 40;
+    wait_segment(0);
+  endtask
+
   task automatic run_core_reset();
     deadline_ns = 60000.0;
     ready_mode  = READY_ALWAYS;
@@ -741,6 +771,7 @@ module arc_tb;
       "parallel":      begin segment_name[0] = "parallel";      segment_count = 1; end
       "stalls":        begin segment_name[0] = "stalls";        segment_count = 1; end
       "search":        begin segment_name[0] = "search";        segment_count = 1; end
+      "corners":       begin segment_name[0] = "bench/corners"; segment_count = 1; end
       "core_reset": begin
         segment_name[0] = "core_reset_a";
         segment_name[1] = "core_reset_b";
@@ -782,6 +813,7 @@ module arc_tb;
       "random":        run_random();
       "parallel":      run_parallel();
       "stalls":        run_stalls();
+      "corners":       run_corners();
       "planes", "search": begin
         ready_mode  = READY_ALWAYS;
         deadline_ns = 800000.0;

@@ -64,3 +64,26 @@ early-slice: slice-place
 early-top: top-place
 	rm -rf $(BUILD)/ci/arc_top.early
 	signoff run signoff/arc_top.toml -j $(THREADS) --early build/arc_top/results/3_place.def --out $(BUILD)/ci/arc_top.early
+
+# ----------------------------------------------------------------------
+# Routed layouts
+# ----------------------------------------------------------------------
+# The sign-off's layout and timing checks on each level's final DEF, with
+# its own extraction. A miss fails unless signoff/pending lists it.
+LAYOUT_CHECKS ?= placement,macros,grid,routing,slack,electrical
+.PHONY: layout-slice layout-top eqcheck-final scan-shift-final
+
+layout-slice: slice-final
+	rm -rf $(BUILD)/ci/arc_slice.layout
+	signoff run signoff/arc_slice.toml -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(BUILD)/ci/arc_slice.layout
+
+layout-top: top-final
+	rm -rf $(BUILD)/ci/arc_top.layout
+	signoff run signoff/arc_top.toml -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(BUILD)/ci/arc_top.layout
+
+# Equivalence and scan shift on the last netlist of each level's flow
+eqcheck-final: slice-final top-final
+	$(MAKE) --no-print-directory eqcheck EQ_SLICE_NETLIST=build/arc_slice/final/arc_slice.v EQ_TOP_NETLIST=build/arc_top/final/arc_top.v
+
+scan-shift-final: slice-final top-final
+	$(MAKE) --no-print-directory scan-shift SCAN_SLICE_NETLIST=build/arc_slice/final/arc_slice.def SCAN_TOP_NETLIST=build/arc_top/final/arc_top.def

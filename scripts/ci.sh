@@ -27,7 +27,8 @@ run_step() {
   tail -n 15 "$BUILD/ci/$step.log"
 }
 
-for step in ${CI_STEPS:-cases-check bench-slice bench-top slice-place early-slice top-place early-top check-floorplan check-floorplan-bad}; do
+for step in ${CI_STEPS:-cases-check bench-slice bench-top slice-place early-slice top-place early-top check-floorplan check-floorplan-bad \
+  slice-route slice-final slice-views top-route top-final layout-slice layout-top eqcheck-final scan-shift-final xcheck}; do
   run_step "$step"
 done
 

@@ -13,8 +13,16 @@ foreach lib [concat $tech(libs_ss) $tech(macro_libs) $::env(EXTRA_LIBS)] {
 }
 read_def $::env(DEF_FILE)
 
-# Taps, fill and decap carry no logic
-write_verilog -remove_cells [concat $tech(tap_cell) $tech(fill_cells)] $::env(NETLIST_FILE)
+# Taps, fill and decap carry no logic; the flow places them in every flavour
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $::env(NETLIST_FILE)
 
 # ----------------------------------------------------------------------
 # Estimated parasitics

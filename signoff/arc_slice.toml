@@ -21,6 +21,18 @@ stage  = "layout"
 reason = "scan flops and chains are put in by the layout; functional mode holds scan_en and test_mode low"
 
 # ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+# Bits [63:54] of each point in a beat are reserved and the header word
+# leaves [127:60] at 0, so no field lands in these bits. The slice ends a
+# tile by the header's point counts, not by ld_last.
+[[allow]]
+what   = "unread_input"
+names  = ["ld_data[60]", "ld_data[61]", "ld_data[62]", "ld_data[63]", "ld_data[118]", "ld_data[119]", "ld_data[120]", "ld_data[121]", "ld_data[122]", "ld_data[123]", "ld_data[124]", "ld_data[125]", "ld_data[126]", "ld_data[127]",
+          "ld_last"]
+reason = "reserved load-word bits and ld_last carry nothing that the slice uses (interface, section 7.1)"
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 [[macro]]

@@ -117,8 +117,8 @@ started there on the 8f5711f build. It printed
 
 and the same run on the committed case printed BENCH PASS.
 
-5 Sign-off checks and mutants
-=============================
+5 Earlier sign-off checks
+=========================
 
 The sign-off's design and bench checks were run on 8f5711f and on 065c230, with a design
 description in a build folder that lists the committed RTL. On 8f5711f the bench check
@@ -155,11 +155,144 @@ The bar over all modules is 85%, so the draw over all modules fails. The survivo
 - The write of the output FIFO's prefetch slot forced on, which appears to change only a
   slot that holds no word.
 
-6 Not run
+6 Runs on the current RTL
+=========================
+
+The bench of commit ae34b4f has twelve runs. The four added to the eight above are listed
+below with the simulated and wall-clock time that Verilator reported in the sign-off's bench
+check of run folder build/h4/top2 (RTL of commit b499eac).
+
+==============  ===========================================================  =========  ==========
+Run             Content                                                      Simulated  Wall clock
+==============  ===========================================================  =========  ==========
+stalls          two long result lists and 160 short tiles, output taken in   74 us      6.3 s
+                bursts of one to six words
+search          distance octaves, cell borders, ties, crowded home slots     57 us      4.7 s
+corners         four long backward searches at an idle engine, exact-bound   21 us      1.9 s
+                corners, a cell of five points, far weights under a
+                trickling output (tests/cases/bench)
+parallel        four copies of one dense full tile at an idle engine         56 us      2.3 s
+==============  ===========================================================  =========  ==========
+
+The eleven runs other than parallel took 30.8 s together in that check, which reports it as
+rtl_simulation_s, and all eleven passed. The parallel run was timed on its own. The corners
+run also passes in the four-state simulator (tools/ names it) with the same figures.
+
+The corners run first sends four tiles of 16 reconstructed and 1,000 original points, the
+fourth with 1,200, to an idle engine with the output always ready. It then checks the rule of
+section 10 of the interface specification: the fourth status word must leave less than the
+first tile's own time after the first. On b499eac it printed
+
+.. code-block:: text
+
+   arc_tb: corners: first tile 10513 core cycles, fourth status word 4286 after the first
+
+and a slice that never takes a tile moves the fourth status word to 12,808 core cycles. The
+output is then taken in bursts of one to six words between stalls of 8 to 40 cycles, so that
+the results of the last tiles back up into the slices while their blend pipelines are full.
+
+7 Sign-off checks and mutants
+=============================
+
+The sign-off's lock, design, bench, coverage and mutant checks were run on b499eac with the
+bench of ae34b4f, at -j 4, with copies of the design descriptions in build/h4/cfg whose run
+lists add stalls, search and corners to the eight of designs/. The figures are listed below.
+
+=========  ===================  ==============  ==============  ================  ===============
+Level      Run folder           Lines           Branches        All modules       Control logic
+=========  ===================  ==============  ==============  ================  ===============
+arc_top    build/h4/top         99.58 %         99.48 %         20 of 30          18 of 20
+arc_top    build/h4/top2        99.58 %         99.48 %         26 of 30          20 of 20
+arc_slice  build/h4/slice       99.44 %         99.28 %         27 of 30          16 of 20
+arc_slice  build/h4/slice2      99.44 %         99.28 %         27 of 30          17 of 20
+=========  ===================  ==============  ==============  ================  ===============
+
+build/h4/top ran the eight runs of designs/ and build/h4/slice the eight with stalls and
+search. The bars are 90% of lines and branches, 26 of 30 over all modules and 14 of 20 in
+control logic. On build/h4/top2 the mutant check failed only because the pending row of
+arc_top's mutants no longer covers a miss. The runs that first caught each former survivor
+are listed below.
+
+=====  ======  =========================================================  ============
+Level  Number  Mutant                                                     Caught by
+=====  ======  =========================================================  ============
+top    3       margin side choice inverted, slice 0 (result_collect)      corners
+top    5       block's upper end on y eight cells high, slice 2, lane 1   corners
+top    18      landed flag of a tile inverted (order_collect)             stalls
+top    20      one bit of the blend's side delay inverted, slice 3        stalls
+top    25      load flag of slice 1 set in reset (arc_slice)              corners
+top    26      ld_valid of slice port 0 stuck at 1                        corners
+top    99      one key bit inverted in a comparator of slice 2, lane 0    search
+top    105     fill limit of slice 0's landing buffer stuck (order)       stalls
+slice  107     last weight divider stage stepping while the blend holds   corners
+=====  ======  =========================================================  ============
+
+The survivors of the last runs are listed below, each with the reason found when the bench
+was tried against it. None was seen to change a port of arc_top, and none was proved
+equivalent by the check. For slice mutant 105, the same inversion in the found-range term of
+every bank was tried in a patched copy of the RTL outside the repository, and the corners and
+random runs fail on it.
+
+=====  ======  ===========================================  ======================================
+Level  Number  Mutant                                       Why the bench cannot see it
+=====  ======  ===========================================  ======================================
+top    2       head_tag[2] stuck at 0 in bank 1 of slice 2  the cell that it aliases differs in
+                                                            tag bit x[2] only, and its home slot
+                                                            lies exactly 16 slots away (only row 4
+                                                            of the hash takes that key bit), beyond
+                                                            the 16-slot window of every probe
+top    4       read_fetch stuck at 1 in the batch queue     the slot is written again with the
+               write of slice 2                             command registers of its own fetch,
+                                                            which change only at the next fetch
+top    12      top_valid of slice 1, lane 2, held high      idle cycles carry masked keys, which
+                                                            lose to every point, and no first or
+                                                            last flag
+top    15      st_idle of slice 3 high in reset             the dispatcher still waits for ld_ready,
+                                                            which rises only 16 cycles after the
+                                                            reset, and no tile commits before that
+slice  8       place bit 2 stuck at 1 in the write select   the word also lands four places above
+               of one upper place of load_fifo              its own, which lies above the level
+                                                            and is written again before it is read
+slice  12      bit 4 of the room sum of slice_ctrl stuck    the sum reaches 16 only at a level of
+               at 0                                         10, and the FIFO holds at most 8
+slice  15      chip enable of original bank 1 stuck at 1    the extra reads fall in cycles whose
+                                                            data no stage takes (the unused bank of
+                                                            a group, load cycles of other banks)
+slice  90      idle of bucket bank 2 stuck at 1             the search may start while bank 2
+                                                            builds, but its lookups queue behind
+                                                            the build work in the same work queue
+slice  96      a fit of two small ranges refused            the ranges pass in separate groups,
+                                                            which costs a cycle and no result
+slice  105     the count bound of bank 3's small flag       the term is the scan range's, and
+               inverted                                     scan ranges enter bank 0 only
+=====  ======  ===========================================  ======================================
+
+8 Misses
+========
+
+The parallel run fails on b499eac and is not in the sign-off's run lists, since the mutant
+check needs every run to pass without a mutant. The four status words of its dense full tiles
+leave far apart:
+
+.. code-block:: text
+
+   FIGURE parallel_first_cycles 29933
+   FIGURE parallel_spread_cycles 49689
+   arc_tb: 56040.630 ns: parallel: fourth status word 49689 core cycles after the first, first tile's own time 29933
+
+A probe of st_idle in a build outside the bench showed the four slices taking their tiles
+within 4,700 core cycles of each other and becoming idle again 16,563 core cycles apart. A
+slice whose tile is not next in order has its res_ready low and holds its forward search
+behind two result words, so the forward phases run one after the other. Section 10 of the interface
+specification requires the fourth status word less than one slice tile time after the first.
+The corners run checks the same rule on tiles with few results, which the RTL meets.
+
+9 Not run
 =========
 
-Gate-level simulation and coverage were not run, because no netlist had been made and
-coverage starts at RTL freeze. Before the RTL landed, the reset rules were tried once against
-deliberately wrong behaviour (a cut packet not dropped, no cut word, the configuration cleared
-by a fabric reset, s_axis_tready late, the saturated flag set at 1,023 hits), each of which the
-bench failed. That used a behavioural stand-in of arc_top outside the repository.
+Gate-level simulation was not run, because the check needs the final netlists. The mutant
+draws above use the sign-off's default seed only. Before the RTL landed, the reset rules were
+tried once against deliberately wrong behaviour (a cut packet not dropped, no cut word, the
+configuration cleared by a fabric reset, s_axis_tready late, the saturated flag set at 1,023
+hits), each of which the bench failed. That used a behavioural stand-in of arc_top outside
+the repository.

@@ -24,11 +24,13 @@ help:
 # ----------------------------------------------------------------------
 cases:
 	$(PYTHON) model/make_cases.py
+	$(PYTHON) tests/cases/bench/make_bench_cases.py
 
 cases-check:
 	rm -rf $(BUILD)/cases-check && mkdir -p $(BUILD)/cases-check
 	git archive HEAD tests/cases | tar -x -C $(BUILD)/cases-check
 	$(PYTHON) model/make_cases.py
+	$(PYTHON) tests/cases/bench/make_bench_cases.py
 	diff -r $(BUILD)/cases-check/tests/cases tests/cases
 
 # ----------------------------------------------------------------------

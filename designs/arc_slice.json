@@ -80,7 +80,10 @@
       "+test=fabric_reset",
       "+test=limits",
       "+test=planes",
-      "+test=random"
+      "+test=random",
+      "+test=stalls",
+      "+test=search",
+      "+test=corners"
     ],
     "instance": "dut.u_slice0"
   },

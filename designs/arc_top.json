@@ -85,7 +85,10 @@
       "+test=fabric_reset",
       "+test=limits",
       "+test=planes",
-      "+test=random"
+      "+test=random",
+      "+test=stalls",
+      "+test=search",
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",

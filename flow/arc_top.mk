@@ -34,6 +34,7 @@ TOP_FLOORPLAN   := $(TOP_RESULTS)/2_floorplan.odb
 TOP_PLACED      := $(TOP_RESULTS)/3_place.def
 TOP_TIMING      := $(TOP_REPORTS)/3_place_timing.rpt
 TOP_PICTURE     := $(TOP_BUILD)/picture/arc_top_placed.png
+TOP_ROUTED_PICTURE := $(TOP_BUILD)/picture/arc_top_routed.png
 TOP_CTS         := $(TOP_RESULTS)/4_cts.def
 TOP_ROUTED      := $(TOP_RESULTS)/5_2_route.def
 TOP_ECO         := $(TOP_RESULTS)/5_3_eco.def
@@ -57,7 +58,7 @@ top-synth:     $(TOP_NETLIST)
 top-floorplan: $(TOP_FLOORPLAN)
 top-place:     $(TOP_PLACED) $(TOP_TIMING)
 top-timing:    $(TOP_TIMING)
-top-picture:   $(TOP_PICTURE)
+top-picture:   $(TOP_PICTURE) $(TOP_ROUTED_PICTURE)
 top-cts:       $(TOP_CTS)
 top-route:     $(TOP_ROUTED)
 top-eco:       $(TOP_ECO)
@@ -107,6 +108,9 @@ $(TOP_BUILD)/signatures/gds.sha: top-signature | $(TOP_FINAL_DEF)
 
 $(TOP_BUILD)/signatures/picture.sha: top-signature | $(TOP_PLACED)
 	$(call top_signature,$(TOP_PLACED) flow/arc_top/picture.tcl)
+
+$(TOP_BUILD)/signatures/routed_picture.sha: top-signature | $(TOP_FINAL_DEF)
+	$(call top_signature,$(TOP_FINAL_DEF) flow/arc_top/picture.tcl)
 
 # ----------------------------------------------------------------------
 # Slice views
@@ -194,6 +198,13 @@ $(TOP_PICTURE): $(TOP_BUILD)/signatures/picture.sha
 	QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit -threads 4 flow/arc_top/picture.tcl > $(@D)/picture.log 2>&1
 	python3 flow/common/shrink_png.py $(@D)/full.png $@ 3
+
+$(TOP_ROUTED_PICTURE): $(TOP_BUILD)/signatures/routed_picture.sha
+	@mkdir -p $(@D)
+	TECH_TCL=$(TOP_TECH) SLICE_LEF=$(TOP_SLICE_LEF) PICTURE_DEF=$(TOP_FINAL_DEF) PICTURE_PNG=$(@D)/routed_full.png PICTURE_WIDTH=2700 \
+	PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit -threads 4 flow/arc_top/picture.tcl > $(@D)/routed_picture.log 2>&1
+	python3 flow/common/shrink_png.py $(@D)/routed_full.png $@ 3
 
 # ----------------------------------------------------------------------
 # Floorplan and scan check

@@ -22,8 +22,10 @@ add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch 10.800 -offset 5.400 -ex
 add_pdn_stripe -grid core -layer M9 -width 1.600 -pitch 10.800 -offset 5.400 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}
+
+# The stacked vias' V6 cuts would stand 20 nm apart, under the 45 nm of the via spacing rule
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.340 0.080}
 
 # Cuts on a 114 nm pitch keep the M8 to M9 vias within the via spacing rule
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
@@ -47,7 +49,9 @@ add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.340 0.080}
 
 # The register files draw 1.5 mW and more on under 300 um2, so their straps stand twice
 # as dense. At the single pitch the output FIFO's rails lost 17 mV, near the top's share.
-define_pdn_grid -name register_files -macro -voltage_domains CORE -halo 2.0 \
+# The straps keep out of the halo, where the router reaches the pins on M5, and the M7
+# straps every 5.4 um land on them over the macro itself.
+define_pdn_grid -name register_files -macro -voltage_domains CORE -halo 0.0 \
   -cells {fakeregfile_128x64 fakeregfile_64x64}
 add_pdn_stripe -grid register_files -layer M5 -width 0.120 -pitch 1.080 -offset 0.270
 add_pdn_stripe -grid register_files -layer M6 -width 0.288 -pitch 2.160 -offset 0.540

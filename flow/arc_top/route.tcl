@@ -63,6 +63,14 @@ detailed_route \
   -droute_end_iter $route(end_iteration) \
   -verbose         1
 
+# A second call goes on from the first one's wires where violations are left
+if {[detailed_route_num_drvs] > 0} {
+  detailed_route \
+    -output_drc      $reports_dir/5_2_route_drc.rpt \
+    -droute_end_iter $route(end_iteration) \
+    -verbose         1
+}
+
 write_db  $results_dir/5_2_route.odb
 write_def $results_dir/5_2_route.def
 

@@ -38,7 +38,7 @@ set pins(clock_port)          core_clk
 set grid(tap_distance)        25
 set grid(m5_width)            0.120
 set grid(m5_spacing)          0.072
-set grid(m5_pitch)            5.4
+set grid(m5_pitch)            2.7
 set grid(m5_offset)           0.300
 set grid(m6_width)            0.288
 set grid(m6_spacing)          0.096

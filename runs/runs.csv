@@ -35,3 +35,20 @@ arc_slice-5,2026-12-22,arc_slice,synth,-153.6,,,,,12069.5,84726,2125042,clean ex
 arc_slice-5,2026-12-22,arc_slice,floorplan,,,,,,13230.8,,2125042,core 280.530 x 129.060 um at 62.0% starting utilization after the scan swap
 arc_slice-5,2026-12-22,arc_slice,place,12.4,0.0,20.3,0,,13548.0,89087,2125042,SS with scan flops and clock gates and ideal clocks; SLVT 15.2% of cells; chains of 1991 and 1992 flops
 arc_slice-5,2026-12-22,arc_slice,cts_hold,-180.5,,0.3,,,,,2125042,insertion delay 324.2 ps at SS and 201.2 ps at FF; 2270 hold buffers; worst setup path rst_n to the root clock gate's enable
+arc_slice-6a,2026-12-22,arc_slice,route,,,,0,866,,,4d156f2+,floorplan of 4d156f2 with 0.54 um between macro backs; detailed route left 866 violations at the accumulator pin channels (10 um) and extraction refused 20 shorts
+arc_slice-6b,2026-12-22,arc_slice,route,,,,0,90,,,4d156f2+,accumulator pin channels 14 um; 90 violations left at the pin edge of u_acc.g_bank[3] with the nearest M5 track 0.024 um out
+arc_slice-6c,2026-12-22,arc_slice,signoff-slack,3.3,,7.9,0,0,,,61fffe2,first clean route; slack passes; electrical fails on 13 slews up to 2.7 ps over 320 ps at SS
+arc_slice-6d,2026-12-22,arc_slice,signoff-slack,-3.4,,7.7,0,0,,,5120e4f,slew repaired with a 10% margin; setup misses on scan_in[3] to a chain's first SI; two slews 77 ps over on the clock gates' test-enable net
+arc_slice-6e,2026-12-22,arc_slice,floorplan,,,,,,13053.0,,81dcc24,core 276.048 x 126.360 um at 61.9% starting utilization; macros moved by whole sites until an M5 track runs at most 0.006 um outside each pin edge
+arc_slice-6e,2026-12-22,arc_slice,place,14.1,0.0,20.3,,,13428.6,87649,81dcc24,SS with scan flops and clock gates and ideal clocks; SLVT 9.5% of cells
+arc_slice-6e,2026-12-22,arc_slice,cts,7.6,0.0,5.4,,,,91110,81dcc24,tree of 1231 cells with -max_skew 25 ps: latency 312.1 to 331.3 ps at SS; -88.3 ps setup before repair; 2331 hold buffers; hold at FF
+arc_slice-6e,2026-12-22,arc_slice,groute,-0.4,-0.4,7.5,0,,,,81dcc24,-81.6 ps on global routes before repair; 184 gcell edges over the 25% adjusted capacity and none over the real one
+arc_slice-6e,2026-12-22,arc_slice,droute,10.2,0.0,-6.2,0,0,,,81dcc24,extracted with the platform's rules; hold at FF before the routed rounds
+arc_slice-6e,2026-12-22,arc_slice,eco,15.0,0.0,9.4,0,0,14341.9,96844,81dcc24,two routed repair rounds; no unrouted net and no slew or capacitance miss; SLVT 19.5% of cells; 712911 um of wire
+arc_slice-6e,2026-12-22,arc_slice,signoff-slack,1.5,,9.3,,,,,81dcc24,signoff --only slack electrical: both pass; the later --only run on layout and logic failed ir at 0.76% and rtl on 683 registers
+arc_slice-6,2026-12-22,arc_slice,place,14.4,0.0,5.7,,,13384.0,87616,97ba337,M5 straps at 2.7 um; SS with scan flops and clock gates and ideal clocks; SLVT 9.0% of cells
+arc_slice-6,2026-12-22,arc_slice,cts,9.4,0.0,5.7,,,,91108,97ba337,tree of 1367 cells: latency 353.4 to 368.7 ps at SS; -74.1 ps setup before repair; 2079 hold buffers; hold at FF
+arc_slice-6,2026-12-22,arc_slice,groute,0.0,0.0,6.6,0,,,,97ba337,-36.1 ps on global routes before repair; 262 gcell edges over the 25% adjusted capacity and none over the real one
+arc_slice-6,2026-12-22,arc_slice,droute,-0.2,-0.2,2.1,0,0,,,97ba337,extracted with the platform's rules; hold at SS before the routed rounds
+arc_slice-6,2026-12-22,arc_slice,eco,3.1,0.0,8.9,0,0,14527.8,96929,97ba337,two routed repair rounds; no unrouted net and no slew or capacitance miss; SLVT 23.9% of cells; 711576 um of wire
+arc_slice-6,2026-12-22,arc_slice,signoff-slack,15.8,,8.7,,,,,97ba337,signoff --only slack electrical ir: all pass; static drop 0.34% (2.39 mV)

@@ -42,11 +42,11 @@ TOP_FINAL       := $(TOP_BUILD)/final
 TOP_FINAL_DEF   := $(TOP_FINAL)/arc_top.def
 TOP_GDS         := $(TOP_FINAL)/arc_top.gds
 
-# Cell layouts for the GDS. The kit's fake SRAMs have none and stay empty cells; the
-# slice's GDS joins once the slice flow writes it.
+# Cell layouts for the GDS. The kit's fake SRAMs have none and stay empty cells. The
+# slice's GDS joins once the slice flow writes it, from the copy taken with the views.
 TOP_PLATFORM    := $(FLOW_HOME)/platforms/asap7
 TOP_PYTHON      ?= $(or $(PYTHON_EXE),python3)
-TOP_CELL_GDS     = $(wildcard $(TOP_PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds) $(wildcard build/arc_slice/final/arc_slice.gds)
+TOP_CELL_GDS     = $(wildcard $(TOP_PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds) $(wildcard $(TOP_BUILD)/slice_views/arc_slice.gds)
 
 TOP_ENV          = TECH_TCL=$(TOP_TECH) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB="$(TOP_SLICE_LIB)" \
                    SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS)
@@ -76,7 +76,8 @@ define top_signature
 endef
 
 $(TOP_BUILD)/signatures/slice_views.sha: top-signature | $(TOP_SLICE_SOURCE)/arc_slice.lef
-	$(call top_signature,$(sort $(wildcard $(TOP_SLICE_SOURCE)/arc_slice.lef $(TOP_SLICE_SOURCE)/arc_slice_*.lib)))
+	$(call top_signature,$(sort $(wildcard $(TOP_SLICE_SOURCE)/arc_slice.lef $(TOP_SLICE_SOURCE)/arc_slice_*.lib)) \
+	  $(wildcard build/arc_slice/final/arc_slice.gds))
 
 $(TOP_BUILD)/signatures/synth.sha: top-signature | $(TOP_TECH) $(TOP_SLICE_LEF)
 	$(call top_signature,$(TOP_RTL) $(TOP_SDC) $(TOP_TECH) $(TOP_SLICE_LIB) tools/synth.tcl)
@@ -116,9 +117,9 @@ $(TOP_BUILD)/signatures/routed_picture.sha: top-signature | $(TOP_FINAL_DEF)
 # Slice views
 # ----------------------------------------------------------------------
 
-# The top reads a copy of the slice's views taken at once, so that a slice run writing new
-# views meanwhile cannot mix two of them in one top run. A copy that no longer matches the
-# signature was taken while the slice wrote, and fails.
+# The top reads a copy of the slice's views and GDS taken at once, so that a slice run
+# writing new ones meanwhile cannot mix two of them in one top run. A copy that no longer
+# matches the signature was taken while the slice wrote, and fails.
 $(TOP_BUILD)/slice_views/arc_slice.lef: $(TOP_BUILD)/signatures/slice_views.sha
 	@rm -rf $(@D) && mkdir -p $(@D)
 	cp $$(awk '{print $$2}' $<) $(@D)/

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -24,8 +25,9 @@ technology.load(arguments.lyt)
 options = technology.load_layout_options
 config = options.lefdef_config
 
-config.lef_files = arguments.lef
-config.macro_layout_files = arguments.cells
+# The reader takes relative paths from the DEF's folder, so every path is made absolute
+config.lef_files = [os.path.abspath(path) for path in arguments.lef]
+config.macro_layout_files = [os.path.abspath(path) for path in arguments.cells]
 
 # Cells take their layout from the GDS files, never from LEF shapes. A macro with no
 # layout of its own (the kit's fake SRAMs) stays an empty cell, as in the stock flow.

@@ -41,11 +41,12 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name  = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
-# The slice, hardened once and placed four times, by the copy of its views that the top's
-# layout was made with
+# The slice, hardened once and placed four times, by the copy of its views and GDS that
+# the top's layout was made with
 [[macro]]
 name = "arc_slice"
 lef  = "build/arc_top/slice_views/arc_slice.lef"
+gds  = "build/arc_top/slice_views/arc_slice.gds"
 lib  = { SS = "build/arc_top/slice_views/arc_slice_SS.lib", TT = "build/arc_top/slice_views/arc_slice_TT.lib", FF = "build/arc_top/slice_views/arc_slice_FF.lib" }
 
 # ----------------------------------------------------------------------

@@ -52,3 +52,9 @@ arc_slice-6,2026-12-22,arc_slice,groute,0.0,0.0,6.6,0,,,,97ba337,-36.1 ps on glo
 arc_slice-6,2026-12-22,arc_slice,droute,-0.2,-0.2,2.1,0,0,,,97ba337,extracted with the platform's rules; hold at SS before the routed rounds
 arc_slice-6,2026-12-22,arc_slice,eco,3.1,0.0,8.9,0,0,14527.8,96929,97ba337,two routed repair rounds; no unrouted net and no slew or capacitance miss; SLVT 23.9% of cells; 711576 um of wire
 arc_slice-6,2026-12-22,arc_slice,signoff-slack,15.8,,8.7,,,,,97ba337,signoff --only slack electrical ir: all pass; static drop 0.34% (2.39 mV)
+arc_top-6,2026-12-22,arc_top,synth,-302.4,-64453.7,,,,112525.3,10557,61928bd,slice as a hardened block from its SS view of 05:05; ideal clocks and fan-out wires; a clean export rebuilt the same final DEF
+arc_top-6,2026-12-22,arc_top,floorplan,,,,,,,,61928bd,die 568.404 x 357.210 um (1.591:1) from a slice of 278.208 x 128.520 um; M7 straps every 5.4 um and M8 and M9 every 10.8 um
+arc_top-6,2026-12-22,arc_top,place,79.6,0.0,26.2,0.099,,2403.6,12723,61928bd,scan ports at 20% of the core period in func; output reset synchronizer beside its ports; 239 port buffers; fabric_clk +79.7 ps; SLVT 12.8%
+arc_top-6,2026-12-22,arc_top,cts,0.9,0.0,7.6,,,,,61928bd,H to the slices; top registers at 609.6 ps against the slices' 609.0 ps at SS; 603 hold cells; hold at FF
+arc_top-6,2026-12-22,arc_top,route,14.6,0.0,7.6,0,0,2846.8,17420,61928bd,extracted with the platform's rules; hold at FF; a second detailed route closed 2 M5 spacing violations; the ECO round repaired nothing; SLVT 11.3%
+arc_top-6,2026-12-22,arc_top,signoff,14.8,,6.7,,0,2846.8,,61928bd,signoff --only timing layout drc lvs crossings power ir: 17 of 17 pass; static drop 1.65% on VDD without the slices' power

@@ -52,8 +52,6 @@ set scan(out_buffer)           BUFx2_ASAP7_75t_L
 set cts(root_cell)             BUFx24_ASAP7_75t_L
 set cts(branch_cell)           BUFx16f_ASAP7_75t_L
 set cts(wire_layer)            M5
-set cts(trunk_layers)          M7-M7
-set cts(repeat_distance)       130.0
 set cts(max_skew)              20
 set cts(setup_margin)          0.0
 set cts(hold_margin)           5.0

@@ -145,16 +145,17 @@ measure-flat: $(MEASURE_SLICE_NETLIST) $(MEASURE_TOP_NETLIST)
 MEASURE_POWER      := $(MEASURE_DIR)/power
 MEASURE_BENCH      := $(MEASURE_POWER)/obj/arc_tb_power
 MEASURE_CELL_MODEL := $(MEASURE_POWER)/cells.v
-MEASURE_MACROS      = $(sort $(wildcard rtl/macros/*.sv)) tb/cells/ICGx2_ASAP7_75t_L.sv
+MEASURE_MACROS      = $(sort $(wildcard rtl/macros/*.sv))
+MEASURE_GATE_MODEL := $(MEASURE_POWER)/clock_gates.v
 
 $(MEASURE_POWER)/signatures/cells.sha: measure-signature
 	$(call measure_signature,$(MEASURE_SLICE_TECH))
 
 $(MEASURE_POWER)/signatures/bench.sha: measure-signature | $(MEASURE_SLICE_NETLIST) $(MEASURE_TOP_NETLIST) $(MEASURE_CELL_MODEL)
-	$(call measure_signature,$(MEASURE_SLICE_NETLIST) $(MEASURE_TOP_NETLIST) $(MEASURE_CELL_MODEL) $(MEASURE_MACROS) tb/arc_tb.sv scripts/checks/power_window.cpp scripts/checks/power_trace.vlt)
+	$(call measure_signature,$(MEASURE_SLICE_NETLIST) $(MEASURE_TOP_NETLIST) $(MEASURE_CELL_MODEL) $(MEASURE_MACROS) scripts/checks/icg_models.py tb/arc_tb.sv scripts/checks/power_window.cpp scripts/checks/power_trace.vlt)
 
-# Liberty functions give every cell but the clock gate, whose model the
-# bench's own cell folder holds
+# Liberty functions give every cell but the clock gates, which get a
+# model of their own for each size that the netlists use
 $(MEASURE_CELL_MODEL): $(MEASURE_POWER)/signatures/cells.sha
 	@mkdir -p $(@D)
 	yosys -q -p "$$(sed -n 's/^set tech(libs_ss) *{\(.*\)}/\1/p' $(MEASURE_SLICE_TECH) | tr ' ' '\n' \
@@ -163,47 +164,84 @@ $(MEASURE_CELL_MODEL): $(MEASURE_POWER)/signatures/cells.sha
 
 $(MEASURE_BENCH): $(MEASURE_POWER)/signatures/bench.sha
 	@mkdir -p $(MEASURE_POWER)
+	$(MEASURE_PYTHON) scripts/checks/icg_models.py $(MEASURE_GATE_MODEL) $(MEASURE_SLICE_NETLIST) $(MEASURE_TOP_NETLIST)
 	verilator --cc --exe --build --timing --trace-saif -fno-dfg -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
 	  --top-module arc_tb -Mdir $(MEASURE_POWER)/obj -o arc_tb_power scripts/checks/power_trace.vlt \
-	  $(MEASURE_CELL_MODEL) $(MEASURE_MACROS) $(MEASURE_SLICE_NETLIST) $(MEASURE_TOP_NETLIST) tb/arc_tb.sv \
+	  $(MEASURE_CELL_MODEL) $(MEASURE_GATE_MODEL) $(MEASURE_MACROS) $(MEASURE_SLICE_NETLIST) $(MEASURE_TOP_NETLIST) tb/arc_tb.sv \
 	  $(CURDIR)/scripts/checks/power_window.cpp > $(MEASURE_POWER)/bench_build.log 2>&1
 
 $(MEASURE_POWER)/figures.txt: $(MEASURE_BENCH)
 	$(MEASURE_BENCH) +test=workload > $(MEASURE_POWER)/figures.log 2>&1
-	tail -n 1 $(MEASURE_POWER)/figures.log | grep -q 'BENCH PASS'
+	grep -q '^BENCH PASS' $(MEASURE_POWER)/figures.log && ! grep -q 'BENCH FAIL' $(MEASURE_POWER)/figures.log
 	grep '^FIGURE' $(MEASURE_POWER)/figures.log > $@
 
 # Windows as the bench prints them: busy from the first input beat to the
 # last output word, idle over its quiet window after the traffic
 figure = $$(awk '$$2 == "$(1)" { print $$3 }' $(MEASURE_POWER)/figures.txt)
 
-$(MEASURE_POWER)/busy.saif: $(MEASURE_POWER)/figures.txt
-	WINDOW_FROM_NS=$(call figure,load_start_ns) WINDOW_TO_NS=$(call figure,load_end_ns) WINDOW_SAIF=$@.raw \
-	  $(MEASURE_BENCH) +test=workload > $(MEASURE_POWER)/busy.log 2>&1
-	$(MEASURE_PYTHON) scripts/checks/saif_window.py $@.raw $@ $(call figure,load_start_ns) $(call figure,load_end_ns)
-	rm -f $@.raw
+# The top's own flops are left out of the netlist trace with the bench
+# (see scripts/checks/power_trace.vlt), so they take the activity of
+# their RTL registers from an RTL run of the same windows
+MEASURE_RTL_BENCH := $(MEASURE_POWER)/rtl_obj/arc_tb_power
+MEASURE_RTL_FILES  = $(shell $(MEASURE_PYTHON) -c "import json; print(' '.join(json.load(open('designs/arc_top.json'))['files']))")
 
-$(MEASURE_POWER)/idle.saif: $(MEASURE_POWER)/figures.txt
-	WINDOW_FROM_NS=$(call figure,idle_start_ns) WINDOW_TO_NS=$(call figure,idle_end_ns) WINDOW_SAIF=$@.raw \
-	  $(MEASURE_BENCH) +test=workload > $(MEASURE_POWER)/idle.log 2>&1
-	$(MEASURE_PYTHON) scripts/checks/saif_window.py $@.raw $@ $(call figure,idle_start_ns) $(call figure,idle_end_ns)
-	rm -f $@.raw
+$(MEASURE_POWER)/signatures/rtl_bench.sha: measure-signature
+	$(call measure_signature,$(MEASURE_RTL_FILES) $(MEASURE_MACROS) tb/cells/ICGx2_ASAP7_75t_L.sv tb/arc_tb.sv scripts/checks/power_window.cpp)
+
+$(MEASURE_RTL_BENCH): $(MEASURE_POWER)/signatures/rtl_bench.sha
+	@mkdir -p $(MEASURE_POWER)
+	verilator --cc --exe --build --timing --trace-saif -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	  --top-module arc_tb -Mdir $(MEASURE_POWER)/rtl_obj -o arc_tb_power \
+	  $(MEASURE_MACROS) tb/cells/ICGx2_ASAP7_75t_L.sv $(MEASURE_RTL_FILES) tb/arc_tb.sv \
+	  $(CURDIR)/scripts/checks/power_window.cpp > $(MEASURE_POWER)/rtl_bench_build.log 2>&1
+
+# Windows as the bench prints them: busy from the first input beat to the
+# last output word, idle over its quiet window after the traffic. Each
+# window's SAIF comes from the netlists and, for the top's flops, from RTL.
+define window_rule
+$(MEASURE_POWER)/$(1).saif $(MEASURE_POWER)/$(1)_top.saif &: $(MEASURE_POWER)/figures.txt $(MEASURE_RTL_BENCH)
+	WINDOW_FROM_NS=$$(call figure,$(2)) WINDOW_TO_NS=$$(call figure,$(3)) WINDOW_SAIF=$(MEASURE_POWER)/$(1).saif.raw \
+	  $(MEASURE_BENCH) +test=workload > $(MEASURE_POWER)/$(1).log 2>&1
+	$(MEASURE_PYTHON) scripts/checks/saif_window.py $(MEASURE_POWER)/$(1).saif.raw $(MEASURE_POWER)/$(1).saif \
+	  $$(call figure,$(2)) $$(call figure,$(3))
+	WINDOW_FROM_NS=$$(call figure,$(2)) WINDOW_TO_NS=$$(call figure,$(3)) WINDOW_SAIF=$(MEASURE_POWER)/$(1)_rtl.saif.raw \
+	  $(MEASURE_RTL_BENCH) +test=workload > $(MEASURE_POWER)/$(1)_rtl.log 2>&1
+	grep '^FIGURE' $(MEASURE_POWER)/$(1)_rtl.log | cmp -s - $(MEASURE_POWER)/figures.txt || \
+	  { echo "the RTL and the netlists print different windows"; exit 1; }
+	$(MEASURE_PYTHON) scripts/checks/saif_window.py $(MEASURE_POWER)/$(1)_rtl.saif.raw $(MEASURE_POWER)/$(1)_rtl.saif \
+	  $$(call figure,$(2)) $$(call figure,$(3))
+	$(MEASURE_PYTHON) scripts/checks/rtl_activity.py $(MEASURE_POWER)/$(1)_rtl.saif arc_tb/arc_tb/dut \
+	  $(MEASURE_TOP_NETLIST) $(MEASURE_POWER)/$(1)_top.saif --skip u_slice0 u_slice1 u_slice2 u_slice3
+	rm -f $(MEASURE_POWER)/$(1).saif.raw $(MEASURE_POWER)/$(1)_rtl.saif.raw
+endef
+
+$(eval $(call window_rule,busy,load_start_ns,load_end_ns))
+$(eval $(call window_rule,idle,idle_start_ns,idle_end_ns))
 
 define power_session
 	TECH_TCL=$(2) EXTRA_LEFS="$(3)" NETLIST_FILE=$(4) DESIGN=$(5) SDC_FILE=$(6) SPEF_FILE=$(7) \
-	SAIF_SCOPE=$(8) SAIF_FILE=$(MEASURE_POWER)/$(1).saif REPORT_DIR=$(MEASURE_POWER)/$(1)_$(9) \
+	SAIF_SCOPE=$(8) SAIF_FILE=$(MEASURE_POWER)/$(10).saif REPORT_DIR=$(MEASURE_POWER)/$(1)_$(9) \
 	openroad -no_splash -exit -threads $(THREADS) scripts/checks/window_power.tcl > $(MEASURE_POWER)/$(1)_$(9).log 2>&1
 endef
 
 MEASURE_PARTS := arc_top u_slice0 u_slice1 u_slice2 u_slice3
 
-measure-power: $(MEASURE_POWER)/busy.saif $(MEASURE_POWER)/idle.saif
-	@for window in idle busy; do \
-	  $(call power_session,$${window},$(MEASURE_TOP_TECH),$(MEASURE_SLICE_LEF),$(MEASURE_TOP_NETLIST),arc_top,constraints/arc_top.func.sdc,$(MEASURE_TOP_SPEF),arc_tb/arc_tb/dut,arc_top) || exit 1; \
-	  for copy in 0 1 2 3; do \
-	    $(call power_session,$${window},$(MEASURE_SLICE_TECH),,$(MEASURE_SLICE_NETLIST),arc_slice,constraints/arc_slice.func.sdc,$(MEASURE_SLICE_SPEF),arc_tb/arc_tb/dut/u_slice$${copy},u_slice$${copy}) || exit 1; \
-	  done; \
-	done
+# One session for each window and part: the top, with its flops' RTL
+# activity, and each slice copy under its own scope of the netlist trace
+define part_power
+$(MEASURE_POWER)/$(1)_arc_top/summary.txt: $(MEASURE_POWER)/$(1)_top.saif
+	$$(call power_session,$(1),$(MEASURE_TOP_TECH),$(MEASURE_SLICE_LEF),$(MEASURE_TOP_NETLIST),arc_top,constraints/arc_top.func.sdc,$(MEASURE_TOP_SPEF),arc_tb/arc_tb/dut,arc_top,$(1)_top)
+
+$(foreach copy,0 1 2 3,
+$(MEASURE_POWER)/$(1)_u_slice$(copy)/summary.txt: $(MEASURE_POWER)/$(1).saif
+	$$(call power_session,$(1),$(MEASURE_SLICE_TECH),,$(MEASURE_SLICE_NETLIST),arc_slice,constraints/arc_slice.func.sdc,$(MEASURE_SLICE_SPEF),arc_tb/arc_tb/dut/u_slice$(copy),u_slice$(copy),$(1))
+)
+endef
+
+$(eval $(call part_power,idle))
+$(eval $(call part_power,busy))
+
+measure-power: $(foreach window,idle busy,$(foreach part,$(MEASURE_PARTS),$(MEASURE_POWER)/$(window)_$(part)/summary.txt))
 	$(MEASURE_PYTHON) scripts/checks/idle_power.py \
 	  $(foreach part,$(MEASURE_PARTS),$(part)=$(MEASURE_POWER)/idle_$(part)/summary.txt$(comma)$(MEASURE_POWER)/busy_$(part)/summary.txt) \
 	  | tee $(MEASURE_POWER)/idle_power.txt; exit $${PIPESTATUS[0]}

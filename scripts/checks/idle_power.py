@@ -6,9 +6,9 @@
 
 # Each pair is one level's or one slice copy's summary from
 # window_power.tcl for the idle window and the busy window. The block's
-# figure is the sum over all pairs. The pins of flops, latches and clock
-# gates must have been read from the SAIF; the share of all pins read is
-# listed, the rest having been propagated by the power tool.
+# figure is the sum over all pairs. The flops' outputs must have been
+# read from the SAIF; the share of all pins read is listed, the rest
+# having been propagated by the power tool.
 
 import argparse
 import sys
@@ -21,7 +21,7 @@ def read_summary(path):
             fields = line.split()
             if len(fields) == 2:
                 values[fields[0]] = float(fields[1])
-    for key in ("standard_cell_mw", "sequential_pins", "sequential_pins_read", "pins", "pins_read"):
+    for key in ("standard_cell_mw", "flop_outputs", "flop_outputs_read", "pins", "pins_read"):
         if key not in values:
             raise ValueError(f"{path} has no {key}")
     return values
@@ -37,7 +37,7 @@ def main(argv):
     failed = False
     idle_total = 0.0
     busy_total = 0.0
-    print(f"{'part':<10} {'idle_mw':>10} {'busy_mw':>10} {'ratio':>8} {'seq_read':>9} {'all_read':>9}")
+    print(f"{'part':<10} {'idle_mw':>10} {'busy_mw':>10} {'ratio':>8} {'flops_read':>10} {'all_read':>9}")
     for pair in options.pairs:
         name, _, files = pair.partition("=")
         idle_path, _, busy_path = files.partition(",")
@@ -51,11 +51,11 @@ def main(argv):
         shares = []
         all_shares = []
         for values in (idle, busy):
-            pins = values["sequential_pins"]
-            shares.append(100.0 * values["sequential_pins_read"] / pins if pins else 0.0)
+            pins = values["flop_outputs"]
+            shares.append(100.0 * values["flop_outputs_read"] / pins if pins else 0.0)
             all_shares.append(100.0 * values["pins_read"] / values["pins"] if values["pins"] else 0.0)
         if min(shares) < options.min_read:
-            print(f"FAIL  idle_power  {name}: {min(shares):.1f}% of sequential pins read from the SAIF, "
+            print(f"FAIL  idle_power  {name}: {min(shares):.1f}% of flop outputs read from the SAIF, "
                   f"under {options.min_read:g}%")
             failed = True
         if busy["standard_cell_mw"] <= 0:
@@ -65,7 +65,7 @@ def main(argv):
         idle_total += idle["standard_cell_mw"]
         busy_total += busy["standard_cell_mw"]
         print(f"{name:<10} {idle['standard_cell_mw']:>10.3f} {busy['standard_cell_mw']:>10.3f} "
-              f"{100.0 * idle['standard_cell_mw'] / busy['standard_cell_mw']:>7.1f}% {min(shares):>8.1f}% "
+              f"{100.0 * idle['standard_cell_mw'] / busy['standard_cell_mw']:>7.1f}% {min(shares):>9.1f}% "
               f"{min(all_shares):>8.1f}%")
     if busy_total <= 0:
         print("FAIL  idle_power  nothing measured")

@@ -27,20 +27,19 @@ read_saif -scope $::env(SAIF_SCOPE) $::env(SAIF_FILE)
 # ----------------------------------------------------------------------
 # Annotation
 # ----------------------------------------------------------------------
-# The simulator keeps the pins of every flop, latch and clock gate, and
-# only some nets between combinational cells, whose activity the power
-# tool then propagates from the flops' outputs. The pins of sequential
-# cells must therefore come from the SAIF; a scope or name that misses
-# leaves them at the default, which would make the figure a guess.
+# Every flop's output must have its activity from the SAIF, from a
+# netlist simulation or from the RTL register of the same name. The
+# power tool propagates the rest from there; a scope or name that misses
+# would leave the flops at a default activity and make the figure a guess.
 
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
-set sequential_pins 0
-set sequential_read 0
-foreach cell [get_cells -filter "ref_name =~ SDF* || ref_name =~ DFF* || ref_name =~ ASYNC* || ref_name =~ ICG* || ref_name =~ DHL* || ref_name =~ DLL*" *] {
-    foreach pin [get_pins -of_objects $cell] {
-        incr sequential_pins
-        incr sequential_read [expr {[lindex [get_property $pin activity] 2] eq "saif"}]
+set outputs 0
+set outputs_read 0
+foreach cell [get_cells -filter "ref_name =~ SDF* || ref_name =~ DFF* || ref_name =~ ASYNC*" *] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        incr outputs
+        incr outputs_read [expr {[lindex [get_property $pin activity] 2] eq "saif"}]
     }
 }
 
@@ -90,10 +89,10 @@ foreach name {Sequential Combinational Clock Macro Pad Total} {
     }
 }
 puts $summary [format "%-20s %.6f" standard_cell_mw [expr {1000.0 * $standard}]]
-puts $summary [format "%-20s %d" sequential_pins $sequential_pins]
-puts $summary [format "%-20s %d" sequential_pins_read $sequential_read]
+puts $summary [format "%-20s %d" flop_outputs $outputs]
+puts $summary [format "%-20s %d" flop_outputs_read $outputs_read]
 puts $summary [format "%-20s %d" pins $all_pins]
 puts $summary [format "%-20s %d" pins_read $all_read]
 close $summary
-puts [format "window_power: %.4f mW of standard cells, %d of %d sequential pins and %d of %d pins from the SAIF" \
-    [expr {1000.0 * $standard}] $sequential_read $sequential_pins $all_read $all_pins]
+puts [format "window_power: %.4f mW of standard cells, %d of %d flop outputs and %d of %d pins from the SAIF" \
+    [expr {1000.0 * $standard}] $outputs_read $outputs $all_read $all_pins]

@@ -88,7 +88,7 @@ def short_spef():
 def power_summaries():
     for name, power in (("idle", 3.0), ("busy", 10.0)):
         write(f"power_{name}_summary.txt",
-              f"standard_cell_mw     {power:.6f}\nsequential_pins      99000\nsequential_pins_read 99000\n"
+              f"standard_cell_mw     {power:.6f}\nflop_outputs         16000\nflop_outputs_read    16000\n"
               "pins                 400000\npins_read            110000\n")
 
 

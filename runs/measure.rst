@@ -1,0 +1,224 @@
+==========================================
+Measurements across levels and stages
+==========================================
+
+These runs measure the targets that the sign-off does not: timing of the top flat with its
+four slices, the SLVT share, the slices' starting utilization and channels, standard-cell idle
+power, the layer RC table with its slack correlation, and the stage margins. They use the
+targets of flow/measure.mk with ``MEASURE_STAGE=placed`` and ``MEASURE_STAGE=routed``, on the
+layouts that the slice and top flows of the same working tree had built. That tree held flow
+changes not yet committed, so the layouts are named by their content below. Run measure-1 is
+an earlier pair of layouts, kept for the stage margins and for comparison. Every other figure
+comes from measure-2, with the scripts as they stand at commit d63b934.
+
+=========  ==========================================  ============
+Run        Input                                       sha256
+=========  ==========================================  ============
+measure-1  slice floorplan DEF                         d416316c5d99
+measure-1  slice placed DEF                            98891d3eefcd
+measure-1  slice final DEF                             a99e050824f3
+measure-1  top placed DEF                              50d270090fa7
+measure-1  top final DEF                               3402250ee35b
+measure-2  slice floorplan DEF                         e0070934cb20
+measure-2  slice placed DEF                            d566627ee9dd
+measure-2  slice final DEF                             9089e3f1a6ec
+measure-2  top placed DEF                              ac151d2890be
+measure-2  top final DEF                               f2cb9eaf8a87
+=========  ==========================================  ============
+
+The macros' Liberty is a typical view only, so every timing figure is an estimate in that
+respect, as in the flows' own records. ``make measure-bad`` ran each script on its bad input
+in tests/cases/measure in both runs, and each failed on the expected item.
+
+1 Flat timing
+=============
+
+The top's netlist and the slice's netlist are linked with their hierarchy in one session of the
+layout tool for each mode and corner, with each slice copy's parasitics read under its
+instance. A boundary path is one whose start and end lie on different sides of a slice's edge,
+and the worst such path into each endpoint is listed. 844 endpoints have one. On the routed
+layouts the parasitics are OpenRCX extractions with the platform's rules and the clocks are
+propagated. The results of measure-2 are listed below.
+
+============  ===========  ==========  ================  ===============  ========
+Mode, corner  Setup WNS    Hold WNS    Boundary setup    Boundary hold    Verdict
+              (ps)         (ps)        worst (ps)        worst (ps)
+============  ===========  ==========  ================  ===============  ========
+func SS       +23.4        +21.1       +59.0             +133.7           pass
+func FF       +179.1       +8.5        +268.1            +51.9            pass
+shift SS      +9,055.7     +21.1       +9,227.3          +133.7           pass
+shift FF      +9,293.0     +8.5        +9,436.4          +51.9            pass
+============  ===========  ==========  ================  ===============  ========
+
+The worst boundary setup path runs from u_slice3's load_word_data[71] register to
+scan_out[30], and the worst boundary hold path from the spine register
+g_port[3].u_port.ld_data_q[111] into u_slice3's load_word_data[111]. The worst hold path of
+the whole design, +8.5 ps at FF, lies inside u_slice1 (u_result.res_data[20] to res_data[14]),
+where the slice's own extracted report read +8.9 ps. Measure-1 read +20.3 ps of setup and
++8.7 ps of hold, with all boundary paths met as well.
+
+On the placed layouts, with the placement estimate and ideal clocks, func SS reads -76.6 ps of
+setup with 9 boundary endpoints failing, the worst -56.6 ps from scan_in[18] into u_slice2, and
+func FF reads -7.9 ps of hold. These are estimates before any tree and are not judged.
+
+2 SLVT share
+============
+
+The share is counted on the final DEFs, with taps, fillers and decaps left out and each slice
+copy counted in full at the top.
+
+==========  ===========  ==============  =======  ======
+Level       SLVT cells   Standard cells  Share    Limit
+==========  ===========  ==============  =======  ======
+arc_slice   23,124       96,929          23.86%   32%
+arc_top     1,962        17,420          11.26%   32%
+All levels  94,458       405,136         23.32%   32%
+==========  ===========  ==============  =======  ======
+
+Measure-1 read 19.08% over all levels.
+
+3 Utilization and channels
+==========================
+
+The slice's starting utilization is its floorplan DEF's standard-cell area, 13,053.0 um2 of
+82,733 cells, over its core of 34,881.4 um2 less the union of its 13 macros and their 2 um
+halos inside the core (13,798.3 um2): 61.91%, against 62% within 3 points, as the floorplan
+check counts it. Both channels between side-by-side slices on the final top measure
+11.976 um, against at most 12 um.
+
+4 Idle power
+============
+
+The workload's run of the top bench is simulated on the final netlists of both levels, with
+cell models from the kit's Liberty functions, a model for each clock-gate size and the SRAM
+models of rtl/macros. It writes SAIF for the two windows that the bench prints: busy from the
+first input beat to the last output word (31 to 41,482 ns) and idle over the quiet window after
+the traffic, with both clocks running (41,582 to 43,582 ns). The netlist run passes the bench
+and prints the same windows as the RTL. Power is read by OpenROAD at the typical corner with
+the OpenRCX SPEF, and the standard-cell power is the total less the macros.
+
+Every flop output of the slices, and 29.7% of all their pins, come from the netlist trace. The
+top's own cells are left out of that trace, which otherwise stops the simulator's build, so
+its flops take the activity of their RTL registers of the same name from an RTL run of the same
+windows: 4,272 of 4,400 flops, 97.1%. The power tool propagates the rest from the flops'
+outputs. The figures are listed below.
+
+==========  ===========  ===========  ========
+Part        Idle (mW)    Busy (mW)    Ratio
+==========  ===========  ===========  ========
+arc_top     4.132        5.689        72.6%
+u_slice0    0.649        24.911       2.6%
+u_slice1    0.649        26.283       2.5%
+u_slice2    0.649        27.783       2.3%
+u_slice3    0.649        29.269       2.2%
+Block       6.729        113.935      5.9%
+==========  ===========  ===========  ========
+
+The block's idle power is 5.9% of full load, against at most 15%. The slices idle at 0.65 mW,
+of which 0.45 mW is leakage and 0.18 mW the clock cells that still switch. The top idles at
+72.6% of its own busy power: its clock pins and clock gates are propagated from the clock,
+which credits no clock gating at the top, so its idle share is overstated.
+
+On one slice's busy window, the layout tool's report_power gave 332 mW of sequential power
+where OpenROAD gave 23.4 mW from the same netlist, SPEF and SAIF, about 25 fJ a clock on a
+single SDFHx1, so the layout tool is not used for power.
+
+5 Layer RC and slack correlation
+================================
+
+The layer RC table compares the per-um values that the flow's estimates use, the set_layer_rc
+lines of the platform's RC script that every stage sources, with values fitted to OpenRCX
+extraction of the final slice. The fit takes the 99,353 routed signal nets, leaves out the
+1,775 clock and non-default-rule nets, and fits each net's extracted capacitance and summed
+resistance as per-um values times its length on each layer, with a resistance per via. It
+explains the resistance fully (R2 1.000) and the capacitance to R2 0.971. The table is listed
+below, with the flow against extraction in the last columns.
+
+=====  ==========  =========  =========  ======  =========  =========  ======
+Layer  Wire (um)   Flow R     OpenRCX R  R       Flow C     OpenRCX C  C
+                   (ohm/um)   (ohm/um)   (%)     (fF/um)    (fF/um)    (%)
+=====  ==========  =========  =========  ======  =========  =========  ======
+M2     110,981     46.23      29.72      +55.5   0.1845     0.1856     -0.6
+M3     167,707     36.33      31.29      +16.1   0.1540     0.1663     -7.4
+M4     141,038     20.31      18.02      +12.7   0.1894     0.2018     -6.1
+M5     108,144     19.30      18.99      +1.6    0.1716     0.1564     +9.7
+M6     133,507     11.86      11.88      -0.2    0.1761     0.1899     -7.2
+=====  ==========  =========  =========  ======  =========  =========  ======
+
+Only the resistance of M5 and M6 and the capacitance of M2 lie within 5%, so every layer
+misses the target on one value or both. Measure-1 gave the same resistances, and
+capacitances within 5 points of these. M1 and M7 carry no slice wiring to fit, since M1
+holds under 0.2% of the wire and the slice routes no signal on M7. The fitted vias read 0.87 to
+1.08 ohm a cut, where the RC script sets 11.8 to 17.2 ohm (in its kilohm units, 0.0118 to
+0.0172), which the table does not judge.
+
+For the slack correlation, the final slice's wires are taken off in a session of the layout
+tool, the same placement is routed globally under the flow's layers and 25% adjustment, and the
+500 worst setup endpoints at SS are listed with their global-route slack and their slack once
+the OpenRCX SPEF is read on the same netlist. The global-route WNS is -17.3 ps, where the slice
+flow's own extraction read +3.1 ps after its routed repair rounds.
+
+The pairs of both runs are compared below.
+
+==================================================  =================  =================
+Item                                                measure-1          measure-2
+==================================================  =================  =================
+Pairs more than 15 ps apart                         325 of 500         330 of 500
+Mean of extracted less global-route slack           +30.3 ps           +22.4 ps
+Range                                               +0.2 to +222.2 ps  -13.9 to +106.1 ps
+==================================================  =================  =================
+
+The estimate is pessimistic on 450 of measure-2's pairs. Its widest pair ends at
+u_store.g_orig[1].u_orig.u_macro/ce_in (+5.1 ps on global routes, +111.2 ps extracted).
+Measure-1's widest pair ended at u_sched.g_bank[3].u_bank.u_table.u_macro/wd_in[0], and its
+path passes four INVx1 repair cells, whose loads read 22.5 fF on global routes against 10.5 fF
+extracted, and the path's arrival was 255 ps later on global routes. The excess resistance of
+M2 to M4 and global routes longer than the detailed ones are the causes that the reports show,
+and their shares were not separated.
+
+6 Stage margins
+===============
+
+The margin table and its derivation are in duboisia-arc stage margins, section 2. On measure-2
+the flow's margins cover the measured loss for routing setup and hold. Placement setup (88.5 ps
+lost against 0 ps), clock-tree setup (45.5 against 15) and clock-tree hold (17.8 against 5) are
+missed. Measure-1 missed routing hold as well (13.7 against 5).
+
+7 Targets
+=========
+
+The targets that these scripts measure are listed below with their figures from run
+measure-2. Each miss belongs in signoff/pending under the key in the last column.
+
+============================  ====================================  =======  ==================
+Target                        Figure (measure-2)                    Verdict  Key
+============================  ====================================  =======  ==================
+Flat timing, all modes and    setup +23.4 ps, hold +8.5 ps,         pass
+corners                       boundary paths all met
+SLVT at most 32% of cells     23.32% over all levels                pass
+Starting utilization 62%      61.91%                                pass
+Channels at most 12 um        11.976 um                             pass
+Idle at most 15% of full      5.9%, estimated                       pass
+load
+Layer RC within 5%            M2 R +55.5%, M5 C +9.7%, no layer     miss     rc_table
+                              within on both
+Slack correlation 15 ps       330 of 500 pairs apart, up to         miss     slack_correlation
+                              106.1 ps
+Stage margins cover losses    3 of 5 judged margins short, 4 of 5   miss     stage_margins
+                              on measure-1
+============================  ====================================  =======  ==================
+
+8 Not run or estimated
+======================
+
+- The layer RC table and the correlation cover the slice only, as the specification asks, so
+  the top's M7 is not fitted.
+- Flat timing uses the kit's SS and FF Liberty and a typical-only view of the macros. It reads
+  the OpenRCX SPEFs that these runs extracted, not the flows' own.
+- The margins are differences of worst slacks from the slice's stage summaries. The top's
+  summaries hold no slack before each stage's repair, so the top is not measured.
+- Idle power is an estimate. Combinational activity is propagated from the flops without
+  glitches, the top's flops take RTL activity and its clock gating is not credited, the
+  corner is typical, and a bit that is high when a window opens and then toggles keeps one
+  extra toggle from the simulator's count.
+- No power figure was taken on the placed layouts, which have no clock tree.

@@ -10,7 +10,7 @@ measure_default_goal := $(.DEFAULT_GOAL)
 # Inputs by stage
 # ----------------------------------------------------------------------
 # MEASURE_STAGE=placed reads the placed databases with estimated wires
-# and ideal clocks; MEASURE_STAGE=routed reads the final databases,
+# and ideal clocks. MEASURE_STAGE=routed reads the final databases,
 # extracts them with OpenRCX and propagates the clocks.
 
 MEASURE_STAGE       ?= placed
@@ -70,7 +70,7 @@ $(MEASURE_DIR)/signatures/top_views.sha: measure-signature
 # ----------------------------------------------------------------------
 # Netlists and parasitics of each level
 # ----------------------------------------------------------------------
-# A placed level gets the placement estimate from the same session; a
+# A placed level gets the placement estimate from the same session, and a
 # routed one is extracted by OpenRCX, as the sign-off extracts it.
 
 define level_views

@@ -13,7 +13,7 @@ foreach lib [concat $tech(libs_ss) $tech(macro_libs) $::env(EXTRA_LIBS)] {
 }
 read_def $::env(DEF_FILE)
 
-# Taps, fill and decap carry no logic; the flow places them in every flavour
+# Taps, fill and decap of every flavour carry no logic
 set physical {}
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {

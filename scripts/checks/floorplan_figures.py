@@ -143,7 +143,7 @@ def utilization(def_path, lef_paths, target, window, halo_um):
     if not rows:
         raise ValueError(f"{def_path}: no rows, so no core")
 
-    # The core is the rows' extent; the top row is as high as the row pitch
+    # Core from the rows' extent, the top row as high as the row pitch
     heights = sorted({row[1] for row in rows})
     pitch = min((b - a for a, b in zip(heights, heights[1:])), default=0)
     if pitch <= 0:
@@ -206,7 +206,7 @@ def channels(def_path, lef_paths, block, limit):
     if len(boxes) < 2:
         raise ValueError(f"{def_path}: {len(boxes)} instances of {block}, no channel to measure")
 
-    # Side-by-side neighbours overlap in height; each channel is the gap to the next one east
+    # Channel to the next slice east that overlaps in height
     passed = True
     found = 0
     for name, box in sorted(boxes, key=lambda entry: entry[1][0]):

@@ -7,7 +7,7 @@
 # Each pair is one level's or one slice copy's summary from
 # window_power.tcl for the idle window and the busy window. The block's
 # figure is the sum over all pairs. The flops' outputs must have been
-# read from the SAIF; the share of all pins read is listed, the rest
+# read from the SAIF. The share of all pins read is listed, the rest
 # having been propagated by the power tool.
 
 import argparse

@@ -10,7 +10,7 @@
 # high throughout, the longest of all. The duration becomes that length
 # and each low time what is left of it. The opening also counts one
 # toggle on every bit that is high then. That toggle is taken off the
-# bits that stay high; on a bit that also toggles in the window it
+# bits that stay high. On a bit that also toggles in the window it
 # stays, which overstates idle activity slightly.
 
 import re

@@ -9,7 +9,7 @@ foreach lef [concat $tech(cell_lefs) $tech(macro_lefs) $::env(EXTRA_LEFS)] {
     read_lef $lef
 }
 
-# Power is taken at the typical corner; the macros have a typical view only
+# Typical corner, since the macros have a typical view only
 foreach lib [concat $tech(libs_tt) $tech(macro_libs)] {
     read_liberty $lib
 }
@@ -29,7 +29,7 @@ read_saif -scope $::env(SAIF_SCOPE) $::env(SAIF_FILE)
 # ----------------------------------------------------------------------
 # Every flop's output must have its activity from the SAIF, from a
 # netlist simulation or from the RTL register of the same name. The
-# power tool propagates the rest from there; a scope or name that misses
+# power tool propagates the rest from there. A scope or name that misses
 # would leave the flops at a default activity and make the figure a guess.
 
 set report_dir $::env(REPORT_DIR)

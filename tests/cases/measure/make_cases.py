@@ -126,7 +126,7 @@ def layer_rc_cases():
           f"NETS {len(nets)} ;\n" + "\n".join(nets) + "\nEND NETS\nEND DESIGN\n")
     write("layer_rc.spef", "".join(spef))
 
-    # The flow's values in kilohm and fF per um; the bad set is 20% high on M3
+    # Flow values in kilohm and fF per um, the bad set 20% high on M3
     for name, factor in (("layer_rc_match.tcl", 1.0), ("layer_rc_off.tcl", 1.2)):
         lines = [f"# {STAMP}"]
         for layer in LAYERS:

@@ -137,8 +137,12 @@ Static drop, sign-off             0.34% (2.39 mV)
 6 Not run or not met
 ====================
 
-- The whole sign-off run is recorded in arc_slice_signoff.txt. The runs with --only above did
-  not judge the function checks.
+- The whole sign-off run on this layout (at 90f61cd, excerpt in arc_slice_signoff.txt) ended
+  in SIGNOFF FAIL with 26 checks passed. gatesim failed on all 22 items at 0 ns from random
+  starts, on an assertion in the top's dispatcher that the bench runs around the slice, on the
+  synthesized netlist as well as the final one. record failed because runs/signoff.csv has no
+  row for the slice, and goals stays open on bench_tile_cycles as signoff/pending lists it.
+  Slack, electrical, routing, drc, lvs, ir, rtl and equiv passed.
 - The sign-off's rtl check on run arc_slice-6e found 683 registers whose next state differs
   from the RTL (queue tags of the bucket banks, the group valid bits of the scheduler and three
   sort flags of the lanes) while equiv passed. They are now listed under [[retimed]], so that

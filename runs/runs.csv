@@ -58,3 +58,4 @@ arc_top-6,2026-12-22,arc_top,place,79.6,0.0,26.2,0.099,,2403.6,12723,61928bd,sca
 arc_top-6,2026-12-22,arc_top,cts,0.9,0.0,7.6,,,,,61928bd,H to the slices; top registers at 609.6 ps against the slices' 609.0 ps at SS; 603 hold cells; hold at FF
 arc_top-6,2026-12-22,arc_top,route,14.6,0.0,7.6,0,0,2846.8,17420,61928bd,extracted with the platform's rules; hold at FF; a second detailed route closed 2 M5 spacing violations; the ECO round repaired nothing; SLVT 11.3%
 arc_top-6,2026-12-22,arc_top,signoff,14.8,,6.7,,0,2846.8,,61928bd,signoff --only timing layout drc lvs crossings power ir: 17 of 17 pass; static drop 1.65% on VDD without the slices' power
+arc_slice-6,2026-12-22,arc_slice,signoff,15.8,,8.7,0,0,14528,,90f61cd,whole sign-off run: SIGNOFF FAIL with 26 checks passed; gatesim fails on the top dispatcher's assertion from random starts; record has no row; goals open; 93.9 mW

@@ -445,6 +445,11 @@ module arc_tb;
     ready_wait_edges  = 0;
   endtask
 
+  // The design's assertions hold only once its registers have been reset.
+  // A netlist run starts them from random values, so the assertions stay
+  // off until the first reset has been held for its full length.
+  initial $assertoff;
+
   task automatic power_on_reset();
     core_rst_n   = 1'b0;
     fabric_rst_n = 1'b0;
@@ -454,6 +459,7 @@ module arc_tb;
     checking = 1'b1;
     fabric_cycles(RESET_CYCLES - 16);
     first_cycle_watch = drive_limit > drive_pointer;
+    $asserton;
     release_resets();
   endtask
 

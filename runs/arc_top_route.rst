@@ -136,9 +136,23 @@ Dense core grid, bumps centred        2.45%       1.60%
 Dense register file straps            1.65%       1.22%
 ====================================  ==========  ==========
 
-The slices' Liberty views carry no power, and no run of the slice's own sign-off existed,
-so the slices drew no current in these runs. The drop with the slices' full-load power is
-not known yet, and the bump pitch stays at its starting value of 50 um until it is.
+The slices' Liberty views carry no power, so the slices drew no current in these runs.
+The slice's own sign-off run then measured 93.9 mW a slice at full load, and from commit
+ab2bee8 the top's configuration adds that to each slice. The total became 453.7 mW and the
+drop failed on the same layout, at the slices' centres, as listed below.
+
+====================================  ==========  ==========
+Bumps, with the slices' power         VDD drop    VSS drop
+====================================  ==========  ==========
+50 um on each rail                    4.22%       3.53%
+30 um on each rail (a trial only)     3.22%       2.65%
+====================================  ==========  ==========
+
+The ir check reads one voltage for each instance, on M1 at the instance's centre
+(ir/VDD.voltage.csv has one row for each slice, at 139.1, 64.4 um for u_slice2), while a
+slice takes its supply over 24 M6 straps of each rail across its whole area. Each slice's
+134 mA may therefore be drawn at one point, which would overstate the drop at the slice's
+centre. This was not settled, and the bump pitch stays at 50 um.
 
 6 Sign-off
 ==========
@@ -170,7 +184,9 @@ The top's GDS holds the slice's routed GDS from commit 8acb65f on.
 7 Not run or not met
 ====================
 
-- The slices' power is missing from the IR runs, see section 5.
+- With the slices' measured power, the static drop is 4.22% on VDD and 3.53% on VSS
+  against 2.5%, see section 5. Whether the ir check draws a slice's current at one point
+  was not settled.
 - drc and lvs ran on a GDS that held the slices as empty cells, and took them as black
   boxes by their LEF pins. The slice's GDS was merged afterwards, and neither check has run
   on that GDS. lvs then needs a passing drc and lvs run of the slice on the same GDS. The

@@ -59,3 +59,4 @@ arc_top-6,2026-12-22,arc_top,cts,0.9,0.0,7.6,,,,,61928bd,H to the slices; top re
 arc_top-6,2026-12-22,arc_top,route,14.6,0.0,7.6,0,0,2846.8,17420,61928bd,extracted with the platform's rules; hold at FF; a second detailed route closed 2 M5 spacing violations; the ECO round repaired nothing; SLVT 11.3%
 arc_top-6,2026-12-22,arc_top,signoff,14.8,,6.7,,0,2846.8,,61928bd,signoff --only timing layout drc lvs crossings power ir: 17 of 17 pass; static drop 1.65% on VDD without the slices' power
 arc_slice-6,2026-12-22,arc_slice,signoff,15.8,,8.7,0,0,14528,,90f61cd,whole sign-off run: SIGNOFF FAIL with 26 checks passed; gatesim fails on the top dispatcher's assertion from random starts; record has no row; goals open; 93.9 mW
+arc_top-6,2026-12-22,arc_top,signoff-ir,,,,,,,,ab2bee8,signoff --only power ir with each slice at its measured 93.9 mW: 453.7 mW; drop 4.22% on VDD and 3.53% on VSS at 50 um bumps; 3.22% and 2.65% at 30 um in a trial

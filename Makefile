@@ -12,12 +12,13 @@ PYTHON      ?= python3
 -include flow/verify.mk
 -include flow/measure.mk
 
-.PHONY: help cases cases-check bench-slice bench-top bench ci
+.PHONY: help cases cases-check bench-slice bench-top bench ci signoff
 
 help:
 	@echo "make ci           what CI runs on every landing"
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make bench        lock, design, bench and mutants at both levels"
+	@echo "make signoff      both levels to GDS, whole sign-off runs, own checks and measurements"
 
 # ----------------------------------------------------------------------
 # Reference model and cases
@@ -53,6 +54,10 @@ bench: bench-slice bench-top
 # ----------------------------------------------------------------------
 ci:
 	bash scripts/ci.sh
+
+# Outside CI: rebuilds both levels and runs the whole sign-off and the own checks
+signoff:
+	bash scripts/signoff.sh
 
 # ----------------------------------------------------------------------
 # Early sign-off on the placed databases

@@ -78,7 +78,7 @@ early-top: top-place
 # The sign-off's layout and timing checks on each level's final DEF, with
 # its own extraction. A miss fails unless signoff/pending lists it.
 LAYOUT_CHECKS ?= placement,macros,grid,routing,slack,electrical
-.PHONY: layout-slice layout-top eqcheck-final scan-shift-final
+.PHONY: layout-slice layout-top equivalence-final scan-shift-final
 
 layout-slice: slice-final
 	rm -rf $(BUILD)/ci/arc_slice.layout
@@ -89,8 +89,8 @@ layout-top: top-final
 	signoff run signoff/arc_top.toml -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(BUILD)/ci/arc_top.layout
 
 # Equivalence and scan shift on the last netlist of each level's flow
-eqcheck-final: slice-final top-final
-	$(MAKE) --no-print-directory eqcheck EQ_SLICE_NETLIST=build/arc_slice/final/arc_slice.v EQ_TOP_NETLIST=build/arc_top/final/arc_top.v
+equivalence-final: slice-final top-final
+	$(MAKE) --no-print-directory equivalence EQ_SLICE_NETLIST=build/arc_slice/final/arc_slice.v EQ_TOP_NETLIST=build/arc_top/final/arc_top.v
 
 scan-shift-final: slice-final top-final
 	$(MAKE) --no-print-directory scan-shift SCAN_SLICE_NETLIST=build/arc_slice/final/arc_slice.def SCAN_TOP_NETLIST=build/arc_top/final/arc_top.def

@@ -39,6 +39,6 @@ scan-shift-bad: $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST) build/tech/arc_slice/t
 # All checks
 # ----------------------------------------------------------------------
 
-verify: eqcheck scan-shift xcheck
+verify: equivalence scan-shift xcheck
 
-verify-bad: eqcheck-bad scan-shift-bad xcheck-bad
+verify-bad: equivalence-bad scan-shift-bad xcheck-bad

@@ -16,7 +16,7 @@ were those in the build folder at the time, and are named in each table.
 1.1 What is proved
 ------------------
 
-``make eqcheck-slice`` and ``make eqcheck-top`` write a word-level reference of the level's
+``make equivalence-slice`` and ``make equivalence-top`` write a word-level reference of the level's
 RTL and prove the netlist against it (tools/eqcheck.sh). The netlist is the synthesized one
 by default. A placed or routed DEF or netlist is named by ``EQ_SLICE_NETLIST`` and
 ``EQ_TOP_NETLIST``, and a DEF is first written out as Verilog without its tap and fill cells.
@@ -122,15 +122,15 @@ The run passed:
 4 Bad inputs
 ============
 
-Each check was run once on a bad input, with the targets ``eqcheck-bad``,
+Each check was run once on a bad input, with the targets ``equivalence-bad``,
 ``scan-shift-bad`` and ``xcheck-bad``, which pass only when the check fails. The results are
 listed below.
 
 ===============  ======================================================  =====================================
 Check            Bad input                                               Outcome
 ===============  ======================================================  =====================================
-eqcheck, slice   the inverter driving ld_ready made a buffer             NOT-EQUIVALENT (exit 1)
-eqcheck, top     the inverter driving m_axis_tdata[0] made a buffer      NOT-EQUIVALENT (exit 1)
+equiv., slice    the inverter driving ld_ready made a buffer             a difference reported (exit 1)
+equiv., top      the inverter driving m_axis_tdata[0] made a buffer      a difference reported (exit 1)
 scan, slice      one flop's scan input in chain 0 tied low               chain 0 fails, 13,939 flops seen
 scan, top        u_slice1's scan_in[7] pin tied low                      chain 15 fails as well
 xcheck           slot_valid_q of the output FIFO left without reset      m_axis_tvalid unknown, XCHECK FAIL

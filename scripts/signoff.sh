@@ -23,7 +23,7 @@ step make --no-print-directory slice-final slice-views top-final
 step signoff run signoff/arc_slice.toml -j "$THREADS" --out "$BUILD/signoff/arc_slice"
 step signoff run signoff/arc_top.toml -j "$THREADS" --out "$BUILD/signoff/arc_top"
 
-step make --no-print-directory eqcheck-final scan-shift-final xcheck
+step make --no-print-directory equivalence-final scan-shift-final xcheck
 step make --no-print-directory measure measure-rc measure-correlation MEASURE_STAGE=routed
 
 echo

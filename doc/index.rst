@@ -22,4 +22,6 @@ duboisia-arc top micro-architecture         top units, FIFOs, staging, dispatch,
                                             reset handshakes and clock-domain crossings
 duboisia-arc design review                  review findings with their fixes and the tests
                                             that cover them
+duboisia-arc stage margins                  setup and hold margins of placement, clock tree
+                                            and routing from the measured slack losses
 ==========================================  ==================================================

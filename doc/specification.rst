@@ -539,3 +539,10 @@ Stage margins               one table of setup and hold margins for placement, c
                             tree and routing, each covering the slack lost on this block
                             up to the next stage
 ==========================  ============================================================
+
+11 RTL freeze
+=============
+
+The RTL of this specification is frozen at commit b499eac, from which both levels were routed
+and taken through their first whole sign-off runs. A later change to the RTL needs a reason from a
+report, a review finding or a failing test.

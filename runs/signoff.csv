@@ -16,3 +16,21 @@ arc_slice,setup_slack_ns,0.015779
 arc_slice,synth_cells,82733
 arc_slice,timed_endpoints,67280
 arc_slice,wire_length_um,711576
+arc_top,bench_idle_end_ns,43582
+arc_top,bench_idle_start_ns,41582
+arc_top,bench_load_end_ns,41482
+arc_top,bench_load_start_ns,31
+arc_top,bench_tile_cycles,29688
+arc_top,cell_area_um2,2846.8
+arc_top,core_area_um2,54481.5
+arc_top,die_area_um2,203040
+arc_top,excepted_endpoints,842
+arc_top,exceptions,17
+arc_top,hold_slack_ns,0.006661
+arc_top,max_delays_ns,11.523
+arc_top,period_ns,0.689655
+arc_top,power_mw,453.714
+arc_top,setup_slack_ns,0.014778
+arc_top,synth_cells,10543
+arc_top,timed_endpoints,21148
+arc_top,wire_length_um,268770

@@ -18,6 +18,7 @@ which prints the table of runs/cycle_model.rst.
 """
 
 import argparse
+import functools
 import math
 import os
 import sys
@@ -398,6 +399,78 @@ class SearchPhase:
         return self.cycles + SEARCH_LATENCY
 
 
+# ----------------------------------------------------------------------
+# Stream bounds
+# ----------------------------------------------------------------------
+STORE_POINTS = 8
+
+
+def block_points(table, kind, block):
+    """Candidates of one kind in the cells of one block."""
+    total = 0
+    for cz in range(block[0][2], block[1][2] + 1):
+        for cy in range(block[0][1], block[1][1] + 1):
+            for cx in range(block[0][0], block[1][0] + 1):
+                entry = table.entries.get((cx, cy, cz))
+                if entry is not None:
+                    total += entry[kind][1]
+    return total
+
+
+class BoundPhase(SearchPhase):
+    """A search that pays only for its candidates, with the slice's batches,
+    levels and widening. In the shared stream every lane sees the union of
+    the batch's cells, four candidates a cycle. In the lane streams each lane
+    reads its own query's cells, four candidates a cycle, and the lanes
+    together take at most eight points a cycle from the store, which is the
+    most that the four original banks or the reconstructed store can give."""
+
+    def __init__(self, *arguments, stream):
+        super().__init__(*arguments)
+        self.stream = stream
+
+    def batch_cost(self, queries, level):
+        cost, exact = super().batch_cost(queries, level)
+        if level == LEVEL_SCAN:
+            return cost, exact
+        blocks = [query_block(q, self.shift, level) for q in queries]
+        if self.stream == "shared":
+            cells = set()
+            for block in blocks:
+                for cz in range(block[0][2], block[1][2] + 1):
+                    for cy in range(block[0][1], block[1][1] + 1):
+                        for cx in range(block[0][0], block[1][0] + 1):
+                            cells.add((cx, cy, cz))
+            union = sum(self.table.entries[c][self.kind][1]
+                        for c in cells if c in self.table.entries)
+            return max(1, math.ceil(union / CANDIDATES)), exact
+        own = [block_points(self.table, self.kind, block) for block in blocks]
+        lane = max(math.ceil(count / CANDIDATES) for count in own)
+        store = math.ceil(sum(own) / STORE_POINTS)
+        return max(1, lane, store), exact
+
+
+def bound_study(lanes):
+    """Mean phases of the reference tiles when only candidates cost cycles."""
+    tiles, shift, _ = workload.reference_workload()
+    print("%-14s %5s %6s %8s %7s %6s"
+          % ("stream", "lanes", "load", "backward", "forward", "total"))
+    for stream in ("shared", "lanes"):
+        phase = functools.partial(BoundPhase, stream=stream)
+        for number in lanes:
+            rows = []
+            for recon, orig, _ in tiles:
+                result = tile_cycles(recon, orig, shift, number, phase=phase)
+                latency = 2 * SEARCH_LATENCY + result["drain"]
+                rows.append((result["load"], result["backward"] - SEARCH_LATENCY,
+                             result["forward"] - SEARCH_LATENCY,
+                             result["total"] - latency))
+            load, backward, forward, total = np.mean(rows, axis=0)
+            print("%-14s %5d %6.0f %8.0f %7.0f %6.0f"
+                  % (stream, number, load, backward, forward, total))
+            sys.stdout.flush()
+
+
 # Options against the second attempt's slice, one at a time and together
 STUDY = (
     ("second attempt",                  {}),
@@ -420,9 +493,11 @@ STUDY = (
 # ----------------------------------------------------------------------
 # Tile
 # ----------------------------------------------------------------------
-def tile_cycles(reconstructed, originals, shift, lanes, options=None):
+def tile_cycles(reconstructed, originals, shift, lanes, options=None,
+                phase=None):
     """Cycles of each phase of one tile and the search figures."""
     options = BUILT if options is None else options
+    phase = SearchPhase if phase is None else phase
     recon_count = len(reconstructed)
     orig_count = len(originals)
     table = BucketTable(options["signature"])
@@ -442,7 +517,7 @@ def tile_cycles(reconstructed, originals, shift, lanes, options=None):
     orig_words = (orig_count + 1) // 2 + int(orig_count > 0)
     result["load"] = max(recon_words + orig_words, int(table.build_cycles.max()))
 
-    backward = SearchPhase(0, originals, reconstructed, table, shift, lanes,
+    backward = phase(0, originals, reconstructed, table, shift, lanes,
                            1, LEVEL_BLOCK, options)
     result["backward"] = backward.run() if recon_count and orig_count else 0
 
@@ -454,7 +529,7 @@ def tile_cycles(reconstructed, originals, shift, lanes, options=None):
                                  result["backward"] + orig_build)
         result["load"] = overlapped
 
-    forward = SearchPhase(1, reconstructed, originals, table, shift, lanes,
+    forward = phase(1, reconstructed, originals, table, shift, lanes,
                           min(3, orig_count), options["forward_first"], options)
     result["forward"] = forward.run() if recon_count else 0
     result["drain"] = BLEND_LATENCY + OUTPUT_LATENCY
@@ -497,12 +572,18 @@ def main():
     parser.add_argument("--lanes", type=int, nargs="*", default=[1, 2, 3, 4])
     parser.add_argument("--tiles", type=int, default=None,
                         help="only the first N workloads")
+    parser.add_argument("--bound", action="store_true",
+                        help="mean phases when only the candidate streams cost cycles")
     parser.add_argument("--study", action="store_true",
                         help="mean totals of the reference tiles for each option")
     arguments = parser.parse_args()
 
     if arguments.study:
         study(arguments.lanes)
+        return
+
+    if arguments.bound:
+        bound_study(arguments.lanes)
         return
 
     columns = ("%-18s %5s %5s %5s %6s %6s %6s %6s %6s %6s %6s %6s"

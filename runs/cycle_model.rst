@@ -268,3 +268,39 @@ Both runs are single placements, and a change elsewhere in the slice moves every
 some tens of picoseconds, so the margin of 16 ps is small. The synthesis figures are
 estimates with ideal clocks and wires by fan-out.
 
+
+6 Stream bounds
+===============
+
+To see whether any change to the overheads could meet the limit, the model was run with a
+search whose batches cost only their candidates. The batches, levels, exact bound and
+widening stay as built, and every issue, bank read, packing, result and latency cycle is left
+out. Two streams were taken. In the shared stream, as built, every lane of a batch sees the
+union of the batch's cells, four candidates a cycle. In the lane streams each lane reads only
+its own query's cells, four candidates a cycle, and the lanes together take at most eight
+points a cycle, the most that the four original banks (two points a word) or the
+reconstructed store (eight points a word) can give. The means over the eight reference tiles
+below were printed by
+
+    python3 model/slice_cycles.py --bound --lanes 1 3 4
+
+on the model of commit 34bf557 with the bound study added.
+
+=============  =====  =====  ========  =======  ======
+Stream         LANES  Load   Backward  Forward  Total
+=============  =====  =====  ========  =======  ======
+shared         1      1,283  4,065     7,026    12,374
+shared         3      1,283  2,262     3,980    7,525
+shared         4      1,283  1,987     3,386    6,656
+lanes          1      1,283  4,065     7,026    12,374
+lanes          3      1,283  2,281     3,493    7,057
+lanes          4      1,283  2,261     3,473    7,017
+=============  =====  =====  ========  =======  ======
+
+With three lanes, neither stream comes within 6,000 cycles even with no overhead at all, and
+the lane streams are held by the stores' eight points a cycle. The one-lane bound of 12,374
+cycles lies close to the requirements' figure of about 15,000. The limit therefore needs a
+search that reads fewer candidates than the block and ring levels at the reference cell size,
+or more store bandwidth than the specification's memories give, and neither can be reached by
+tuning the slice as built. The load was not overlapped in this study, and the section 4.1
+study measured about 400 cycles for that overlap.

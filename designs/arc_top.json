@@ -26,6 +26,7 @@
     "rtl/slice/reciprocal_pipe.sv",
     "rtl/slice/restoring_pair.sv",
     "rtl/slice/result_collect.sv",
+    "rtl/slice/result_drain.sv",
     "rtl/slice/result_port.sv",
     "rtl/slice/slice_ctrl.sv",
     "rtl/slice/stage_delay.sv",

@@ -18,6 +18,13 @@ module acc_update (
   output logic [17:0]    rd_sum_r,
   output logic [17:0]    rd_sum_g,
   output logic [17:0]    rd_sum_b,
+  input  logic           park_valid,
+  input  logic [8:0]     park_index,
+  input  logic [63:0]    park_word,
+  input  logic           drain_valid,
+  input  logic [8:0]     drain_index,
+  output logic           drain_data_valid,
+  output logic [63:0]    drain_word,
   output logic           saturated
 );
 
@@ -51,6 +58,7 @@ module acc_update (
 
   logic        read_update;
   logic        direct_read;
+  logic        drain_read;
   logic [8:0]  read_index;
   logic [23:0] read_color;
 
@@ -60,16 +68,22 @@ module acc_update (
     if (!rst_n) begin
       read_update <= 1'b0;
       direct_read <= 1'b0;
+      drain_read  <= 1'b0;
     end else begin
       read_update <= upd_valid && upd_ready && !clear;
       direct_read <= rd_valid;
+      drain_read  <= drain_valid;
     end
   end
 
-  // Reads come only while no update is presented or in flight, so the banks' read port is free
+  // Both kinds of read come only while no update is presented or in flight, so the banks'
+  // read port is free, and the blend unit's read goes first
   always_ff @(posedge clk) begin
     if (rst_n && rd_valid) begin
       assert (!upd_valid && upd_idle);
+    end
+    if (rst_n && drain_valid) begin
+      assert (!upd_valid && upd_idle && !rd_valid);
     end
   end
 
@@ -79,6 +93,8 @@ module acc_update (
       read_color <= upd_color;
     end else if (rd_valid) begin
       read_index <= rd_index;
+    end else if (drain_valid) begin
+      read_index <= drain_index;
     end
   end
 
@@ -99,15 +115,35 @@ module acc_update (
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_read_en[b]  = (read_update && (read_index[1:0] == 2'(b))) || (rd_valid && (rd_index[1:0] == 2'(b)));
-      bank_write_en[b] = clear_busy || (write_update && (write_index[1:0] == 2'(b)));
+      bank_read_en[b]  = (read_update && (read_index[1:0] == 2'(b)))
+                         || (rd_valid && (rd_index[1:0] == 2'(b)))
+                         || (drain_valid && (drain_index[1:0] == 2'(b)));
+      bank_write_en[b] = clear_busy
+                         || (write_update && (write_index[1:0] == 2'(b)))
+                         || (park_valid && (park_index[1:0] == 2'(b)));
     end
   end
 
   // Clearing takes the write port, and no update is in flight while it runs
-  assign bank_read_address  = rd_valid ? rd_index[8:2] : read_index[8:2];
-  assign bank_write_address = clear_busy ? clear_address : write_index[8:2];
-  assign bank_write_data    = clear_busy ? 64'd0 : write_entry;
+  always_comb begin
+    if (rd_valid) begin
+      bank_read_address = rd_index[8:2];
+    end else if (drain_valid) begin
+      bank_read_address = drain_index[8:2];
+    end else begin
+      bank_read_address = read_index[8:2];
+    end
+    if (clear_busy) begin
+      bank_write_address = clear_address;
+      bank_write_data    = 64'd0;
+    end else if (park_valid) begin
+      bank_write_address = park_index[8:2];
+      bank_write_data    = park_word;
+    end else begin
+      bank_write_address = write_index[8:2];
+      bank_write_data    = write_entry;
+    end
+  end
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     rf_2p_128x64 u_bank (
@@ -120,6 +156,28 @@ module acc_update (
       .read_addr  (bank_read_address),
       .read_data  (bank_read_data[b])
     );
+  end
+
+  // ----------------------------------------------------------------------
+  // Parked result words
+  // ----------------------------------------------------------------------
+
+  // A point's result word takes its entry once the blend unit has read the entry, which is
+  // never needed again in the tile. Forward results start only after the clear sweep and the
+  // last update have finished, and the next tile's clear comes only after the status word,
+  // so the write port is free. A blend read must name an entry that no parked word has
+  // reached, and a drain read must not meet the write of its own word on one edge, where
+  // the bank returns the old contents.
+  always_ff @(posedge clk) begin
+    if (rst_n && park_valid) begin
+      assert (!clear && !upd_valid && upd_idle);
+    end
+    if (rst_n && rd_valid) begin
+      assert (rd_index >= park_index);
+    end
+    if (rst_n && drain_valid && park_valid) begin
+      assert (drain_index != park_index);
+    end
   end
 
   // ----------------------------------------------------------------------
@@ -145,7 +203,7 @@ module acc_update (
     end
   end
 
-  assign bank_entry = bank_read_data[direct_read ? read_index[1:0] : data_index[1:0]];
+  assign bank_entry = bank_read_data[(direct_read || drain_read) ? read_index[1:0] : data_index[1:0]];
 
   always_ff @(posedge clk) begin
     data_index <= read_index;
@@ -242,15 +300,18 @@ module acc_update (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rd_data_valid <= 1'b0;
+      rd_data_valid    <= 1'b0;
+      drain_data_valid <= 1'b0;
     end else begin
-      rd_data_valid <= direct_read;
+      rd_data_valid    <= direct_read;
+      drain_data_valid <= drain_read;
     end
   end
 
-  assign rd_count = data_entry[9:0];
-  assign rd_sum_r = data_entry[27:10];
-  assign rd_sum_g = data_entry[45:28];
-  assign rd_sum_b = data_entry[63:46];
+  assign rd_count   = data_entry[9:0];
+  assign rd_sum_r   = data_entry[27:10];
+  assign rd_sum_g   = data_entry[45:28];
+  assign rd_sum_b   = data_entry[63:46];
+  assign drain_word = data_entry;
 
 endmodule

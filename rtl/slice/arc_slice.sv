@@ -399,26 +399,40 @@ module arc_slice #(
   logic [17:0] acc_rd_sum_r;
   logic [17:0] acc_rd_sum_g;
   logic [17:0] acc_rd_sum_b;
+  logic        park_valid;
+  logic [8:0]  park_index;
+  logic [63:0] park_word;
+  logic        drain_valid;
+  logic [8:0]  drain_index;
+  logic        drain_data_valid;
+  logic [63:0] drain_word;
   logic        saturated;
 
   acc_update u_acc (
-    .clk           (slice_clk),
-    .rst_n         (slice_rst_n),
-    .clear         (tile_start),
-    .clear_busy    (clear_busy),
-    .upd_valid     (upd_valid),
-    .upd_index     (upd_index),
-    .upd_color     (upd_color),
-    .upd_ready     (upd_ready),
-    .upd_idle      (upd_idle),
-    .rd_valid      (acc_rd_valid),
-    .rd_index      (acc_rd_index),
-    .rd_data_valid (acc_rd_data_valid),
-    .rd_count      (acc_rd_count),
-    .rd_sum_r      (acc_rd_sum_r),
-    .rd_sum_g      (acc_rd_sum_g),
-    .rd_sum_b      (acc_rd_sum_b),
-    .saturated     (saturated)
+    .clk              (slice_clk),
+    .rst_n            (slice_rst_n),
+    .clear            (tile_start),
+    .clear_busy       (clear_busy),
+    .upd_valid        (upd_valid),
+    .upd_index        (upd_index),
+    .upd_color        (upd_color),
+    .upd_ready        (upd_ready),
+    .upd_idle         (upd_idle),
+    .rd_valid         (acc_rd_valid),
+    .rd_index         (acc_rd_index),
+    .rd_data_valid    (acc_rd_data_valid),
+    .rd_count         (acc_rd_count),
+    .rd_sum_r         (acc_rd_sum_r),
+    .rd_sum_g         (acc_rd_sum_g),
+    .rd_sum_b         (acc_rd_sum_b),
+    .park_valid       (park_valid),
+    .park_index       (park_index),
+    .park_word        (park_word),
+    .drain_valid      (drain_valid),
+    .drain_index      (drain_index),
+    .drain_data_valid (drain_data_valid),
+    .drain_word       (drain_word),
+    .saturated        (saturated)
   );
 
   // Tile status word
@@ -427,10 +441,7 @@ module arc_slice #(
   assign status_word = {4'h1, 9'd0, (tile_originals == 12'd0), tile_unsorted, saturated,
                         10'd0, tile_originals, tile_reconstructed, tile_sequence};
 
-  logic        out_valid;
-  logic        out_last;
-  logic [63:0] out_data;
-  logic        out_ready;
+  logic        blend_busy;
 
   blend_out u_blend (
     .clk               (slice_clk),
@@ -452,13 +463,38 @@ module arc_slice #(
     .acc_rd_sum_r      (acc_rd_sum_r),
     .acc_rd_sum_g      (acc_rd_sum_g),
     .acc_rd_sum_b      (acc_rd_sum_b),
-    .status_valid      (status_valid),
-    .status_ready      (status_ready),
-    .status_word       (status_word),
-    .out_valid         (out_valid),
-    .out_last          (out_last),
-    .out_data          (out_data),
-    .out_ready         (out_ready)
+    .park_valid        (park_valid),
+    .park_word         (park_word),
+    .busy              (blend_busy)
+  );
+
+  // ----------------------------------------------------------------------
+  // Drain of parked words
+  // ----------------------------------------------------------------------
+
+  logic        out_valid;
+  logic        out_last;
+  logic [63:0] out_data;
+  logic        out_taken;
+
+  result_drain u_drain (
+    .clk              (slice_clk),
+    .rst_n            (slice_rst_n),
+    .park_valid       (park_valid),
+    .park_index       (park_index),
+    .blend_read       (acc_rd_valid),
+    .blend_busy       (blend_busy),
+    .drain_valid      (drain_valid),
+    .drain_index      (drain_index),
+    .drain_data_valid (drain_data_valid),
+    .drain_word       (drain_word),
+    .status_valid     (status_valid),
+    .status_ready     (status_ready),
+    .status_word      (status_word),
+    .out_valid        (out_valid),
+    .out_last         (out_last),
+    .out_data         (out_data),
+    .out_taken        (out_taken)
   );
 
   // ----------------------------------------------------------------------
@@ -473,7 +509,7 @@ module arc_slice #(
     .out_valid   (out_valid),
     .out_last    (out_last),
     .out_data    (out_data),
-    .out_ready   (out_ready),
+    .out_taken   (out_taken),
     .res_valid   (res_valid),
     .res_last    (res_last),
     .res_data    (res_data),

@@ -21,13 +21,9 @@ module blend_out (
   input  logic [17:0]    acc_rd_sum_r,
   input  logic [17:0]    acc_rd_sum_g,
   input  logic [17:0]    acc_rd_sum_b,
-  input  logic           status_valid,
-  output logic           status_ready,
-  input  logic [63:0]    status_word,
-  output logic           out_valid,
-  output logic           out_last,
-  output logic [63:0]    out_data,
-  input  logic           out_ready
+  output logic           park_valid,
+  output logic [63:0]    park_word,
+  output logic           busy
 );
 
   localparam logic [1:0] WEIGHT_ZERO     = 2'd0;
@@ -52,22 +48,20 @@ module blend_out (
   // Stage control
   // ----------------------------------------------------------------------
 
-  logic                  advance;
   logic                  phase;
   logic                  step;
   logic [LAST_STAGE:0]   valid;
 
   // Every stage holds a result for two cycles and moves on the second one. The last stage
-  // hands its word straight to the result buffer, so the whole pipeline holds while that
-  // buffer is full.
-  assign advance = out_ready;
-  assign step    = advance && phase;
+  // parks its word in the accumulator entry, which never refuses it, so nothing holds the
+  // pipeline.
+  assign step = phase;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= 1'b0;
       valid <= '0;
-    end else if (advance) begin
+    end else begin
       phase <= !phase;
       if (phase) begin
         valid <= {valid[LAST_STAGE-1:0], fwd_valid};
@@ -172,7 +166,6 @@ module blend_out (
       .STAGES (WEIGHT_STAGES)
     ) u_divider (
       .clk            (clk),
-      .advance        (advance),
       .phase          (phase),
       .stage_valid    ({valid[WEIGHT_STAGES-1:0], fwd_valid}),
       .distance       (distance),
@@ -233,7 +226,7 @@ module blend_out (
   logic                  first_half;
   logic                  second_half;
 
-  assign first_half  = advance && !phase && valid[PRODUCTS-1];
+  assign first_half  = !phase && valid[PRODUCTS-1];
   assign second_half = step && valid[PRODUCTS-1];
 
   always_ff @(posedge clk) begin
@@ -271,7 +264,7 @@ module blend_out (
   logic [2:0][26:0] color_dividend;
 
   always_ff @(posedge clk) begin
-    if (advance && !phase && valid[PRODUCTS]) begin
+    if (!phase && valid[PRODUCTS]) begin
       for (int c = 0; c < 3; c++) begin
         color_dividend[c] <= {2'd0, product[0][c]} + {2'd0, product[1][c]} + {2'd0, product[2][c]};
       end
@@ -322,7 +315,6 @@ module blend_out (
       .STEPS (8)
     ) u_divider (
       .clk            (clk),
-      .advance        (advance),
       .phase          (phase),
       .stage_valid    (valid[COLOR_FIRST+COLOR_STAGES-1:PRODUCTS]),
       .load_remainder (color_dividend[c][26:8]),
@@ -437,7 +429,7 @@ module blend_out (
     end
   end
 
-  assign blend_first_half  = advance && !phase && valid[BLEND_PRODUCTS-1];
+  assign blend_first_half  = !phase && valid[BLEND_PRODUCTS-1];
   assign blend_second_half = step && valid[BLEND_PRODUCTS-1];
 
   always_ff @(posedge clk) begin
@@ -481,7 +473,7 @@ module blend_out (
   logic [19:0]      triple_blend_divisor;
 
   always_ff @(posedge clk) begin
-    if (advance && !phase && valid[BLEND_PRODUCTS]) begin
+    if (!phase && valid[BLEND_PRODUCTS]) begin
       for (int c = 0; c < 3; c++) begin
         blend_dividend[c] <= {11'd0, forward_product[c]} + backward_product[c];
       end
@@ -531,7 +523,6 @@ module blend_out (
       .STEPS (8)
     ) u_divider (
       .clk            (clk),
-      .advance        (advance),
       .phase          (phase),
       .stage_valid    (valid[BLEND_FIRST+BLEND_STAGES-1:BLEND_PRODUCTS]),
       .load_remainder (blend_dividend[c][26:8]),
@@ -548,7 +539,6 @@ module blend_out (
 
   logic [2:0][7:0] result_color;
   logic [29:0]     result_coords;
-  logic            busy;
 
   always_ff @(posedge clk) begin
     if (step && valid[RESULT-1]) begin
@@ -559,13 +549,9 @@ module blend_out (
     end
   end
 
-  // A word leaves in the cycle that moves it out of the last stage, and the status word
-  // only once no result is left in the pipeline
-  assign busy         = (valid != '0);
-  assign status_ready = rst_n && !busy && out_ready;
-  assign out_valid    = (phase && valid[RESULT]) || (rst_n && !busy && status_valid);
-  assign out_last     = !busy;
-  assign out_data     = busy ? {10'd0, result_color[2], result_color[1], result_color[0], result_coords}
-                             : status_word;
+  // The word is parked in the cycle that moves it out of the last stage
+  assign park_valid = step && valid[RESULT];
+  assign park_word  = {10'd0, result_color[2], result_color[1], result_color[0], result_coords};
+  assign busy       = (valid != '0);
 
 endmodule

@@ -7,7 +7,6 @@ module divider_pipe #(
   parameter int STAGES = STEPS / 4
 ) (
   input  logic                           clk,
-  input  logic                           advance,
   input  logic                           phase,
   input  logic [STAGES:0]                stage_valid,
   input  logic [WIDTH-1:0]               load_remainder,
@@ -43,20 +42,20 @@ module divider_pipe #(
     // Two steps in place, then two more on the way into the next stage
     if (s == 0) begin : g_first
       always_ff @(posedge clk) begin
-        if (advance && phase && stage_valid[0]) begin
+        if (phase && stage_valid[0]) begin
           remainder[0] <= load_remainder;
           bits[0]      <= load_dividend;
-        end else if (advance && !phase && stage_valid[1]) begin
+        end else if (!phase && stage_valid[1]) begin
           remainder[0] <= next_remainder[0];
           bits[0]      <= next_bits[0];
         end
       end
     end else begin : g_next
       always_ff @(posedge clk) begin
-        if (advance && phase && stage_valid[s]) begin
+        if (phase && stage_valid[s]) begin
           remainder[s] <= next_remainder[s-1];
           bits[s]      <= next_bits[s-1];
-        end else if (advance && !phase && stage_valid[s+1]) begin
+        end else if (!phase && stage_valid[s+1]) begin
           remainder[s] <= next_remainder[s];
           bits[s]      <= next_bits[s];
         end

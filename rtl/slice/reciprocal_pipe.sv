@@ -5,7 +5,6 @@ module reciprocal_pipe #(
   parameter int STAGES = 3
 ) (
   input  logic                        clk,
-  input  logic                        advance,
   input  logic                        phase,
   input  logic [STAGES:0]             stage_valid,
   input  logic [STAGES-1:0][15:0]     distance,
@@ -41,26 +40,26 @@ module reciprocal_pipe #(
     assign leaving_bits = {entry_bits, held_bits[s], step_bits[s]};
 
     always_ff @(posedge clk) begin
-      if (advance && !phase && stage_valid[s+1]) begin
+      if (!phase && stage_valid[s+1]) begin
         held_bits[s] <= step_bits[s];
       end
     end
 
     if (s == 0) begin : g_first
       always_ff @(posedge clk) begin
-        if (advance && phase && stage_valid[0]) begin
+        if (phase && stage_valid[0]) begin
           remainder[0] <= load_remainder;
           entry_bits   <= load_bits;
-        end else if (advance && !phase && stage_valid[1]) begin
+        end else if (!phase && stage_valid[1]) begin
           remainder[0] <= next_remainder[0];
         end
       end
     end else begin : g_next
       always_ff @(posedge clk) begin
-        if (advance && phase && stage_valid[s]) begin
+        if (phase && stage_valid[s]) begin
           remainder[s] <= next_remainder[s-1];
           entry_bits   <= g_stage[s-1].leaving_bits;
-        end else if (advance && !phase && stage_valid[s+1]) begin
+        end else if (!phase && stage_valid[s+1]) begin
           remainder[s] <= next_remainder[s];
         end
       end

@@ -7,11 +7,11 @@ module result_port (
   input  logic           rst_n,
   input  logic           slice_rst_n,
 
-  // From the blend unit
+  // From the drain
   input  logic           out_valid,
   input  logic           out_last,
   input  logic [63:0]    out_data,
-  output logic           out_ready,
+  output logic           out_taken,
 
   // Port
   output logic           res_valid,
@@ -38,9 +38,10 @@ module result_port (
   // Buffer on the gated clock
   // ----------------------------------------------------------------------
 
-  assign push        = out_valid && out_ready;
+  assign push        = out_valid;
   assign next_level  = level + 2'(push) - 2'(pop);
   assign result_held = (level != 2'd0);
+  assign out_taken   = pop;
 
   always_ff @(posedge gated_clk) begin
     if (push) begin
@@ -49,14 +50,11 @@ module result_port (
     end
   end
 
-  // out_ready comes from a register of its own, set from the next level, because it enables
-  // every stage of the blend unit. It is high exactly when the level is below two.
   always_ff @(posedge gated_clk) begin
     if (!slice_rst_n) begin
       write_pointer <= 1'b0;
       read_pointer  <= 1'b0;
       level         <= '0;
-      out_ready     <= 1'b1;
     end else begin
       if (push) begin
         write_pointer <= !write_pointer;
@@ -64,14 +62,15 @@ module result_port (
       if (pop) begin
         read_pointer <= !read_pointer;
       end
-      level     <= next_level;
-      out_ready <= (next_level != 2'd2);
+      level <= next_level;
     end
   end
 
+  // The drain counts every word from its read until it is taken here, so a word never
+  // meets a full buffer
   always_ff @(posedge gated_clk) begin
-    if (slice_rst_n) begin
-      assert (out_ready == (level != 2'd2));
+    if (slice_rst_n && push) begin
+      assert (level != 2'd2);
     end
   end
 

@@ -40,6 +40,13 @@ module acc_update_tb;
   logic [17:0] rd_sum_r;
   logic [17:0] rd_sum_g;
   logic [17:0] rd_sum_b;
+  logic        park_valid;
+  logic [8:0]  park_index;
+  logic [63:0] park_word;
+  logic        drain_valid;
+  logic [8:0]  drain_index;
+  logic        drain_data_valid;
+  logic [63:0] drain_word;
   logic        saturated;
 
   always #(PERIOD / 2) clk = !clk;
@@ -55,6 +62,10 @@ module acc_update_tb;
   int          expected_base;
   logic [1:0]  read_pipe_valid = '0;
   logic [8:0]  read_pipe_index [2];
+  logic [63:0] parked [512];
+  int          words_drained = 0;
+  logic [1:0]  drain_pipe_valid = '0;
+  logic [8:0]  drain_pipe_index [2];
 
   always @(posedge clk) begin
     read_pipe_valid    <= {read_pipe_valid[0], rst_n && rd_valid};
@@ -74,6 +85,21 @@ module acc_update_tb;
         errors++;
       end
       entries_checked++;
+    end
+    drain_pipe_valid    <= {drain_pipe_valid[0], rst_n && drain_valid};
+    drain_pipe_index[0] <= drain_index;
+    drain_pipe_index[1] <= drain_pipe_index[0];
+    if (rst_n && (drain_data_valid != drain_pipe_valid[1])) begin
+      $display("BENCH FAIL: drain_data_valid is not 2 cycles after drain_valid");
+      errors++;
+    end
+    if (rst_n && drain_data_valid) begin
+      if (drain_word !== parked[drain_pipe_index[1]]) begin
+        $display("BENCH FAIL: parked entry %0d reads %h, expected %h", drain_pipe_index[1],
+                 drain_word, parked[drain_pipe_index[1]]);
+        errors++;
+      end
+      words_drained++;
     end
     if (rst_n && (upd_ready == clear_busy)) begin
       $display("BENCH FAIL: upd_ready is not the inverse of clear_busy");
@@ -104,6 +130,11 @@ module acc_update_tb;
     upd_color     = '0;
     rd_valid      = 1'b0;
     rd_index      = '0;
+    park_valid    = 1'b0;
+    park_index    = '0;
+    park_word     = '0;
+    drain_valid   = 1'b0;
+    drain_index   = '0;
     expected_base = 0;
     checks        = 0;
     repeat (2) @(negedge clk);
@@ -169,6 +200,24 @@ module acc_update_tb;
           end
           expected_base += 513;
           checks++;
+
+          // Park a word in every entry and read it back one cycle later, so that each read
+          // meets the entry written on the edge before. The next clear must remove them all.
+          for (int i = 0; i <= 512; i++) begin
+            if (i < 512) begin
+              parked[i] = {$urandom, $urandom};
+            end
+            park_valid  = (i < 512);
+            park_index  = 9'(i);
+            park_word   = (i < 512) ? parked[i] : '1;
+            drain_valid = (i > 0);
+            drain_index = 9'(i - 1);
+            @(negedge clk);
+          end
+          park_valid  = 1'b0;
+          park_index  = '0;
+          drain_valid = 1'b0;
+          repeat (4) @(negedge clk);
         end
 
         default: begin
@@ -179,6 +228,11 @@ module acc_update_tb;
     $display("checked %0d entries in %0d checks, %0d errors", entries_checked, checks, errors);
     if (entries_checked != 512 * checks) begin
       $display("BENCH FAIL: %0d reads were never answered", 512 * checks - entries_checked);
+      errors++;
+    end
+    $display("checked %0d parked words", words_drained);
+    if (words_drained != 512 * checks) begin
+      $display("BENCH FAIL: %0d parked words were never read back", 512 * checks - words_drained);
       errors++;
     end
     if (errors == 0) begin

@@ -17,7 +17,6 @@ module blend_out_tb;
   logic [27:0]  tiles  [MAX_TILES];
   logic [307:0] points [MAX_POINTS];
 
-  int stall_percent;
   int gap_percent;
   int reset_tile;
   int seed;
@@ -45,13 +44,9 @@ module blend_out_tb;
   logic [17:0] acc_rd_sum_r;
   logic [17:0] acc_rd_sum_g;
   logic [17:0] acc_rd_sum_b;
-  logic        status_valid;
-  logic        status_ready;
-  logic [63:0] status_word;
-  logic        out_valid;
-  logic        out_last;
-  logic [63:0] out_data;
-  logic        out_ready;
+  logic        park_valid;
+  logic [63:0] park_word;
+  logic        busy;
 
   always #(PERIOD / 2) clk = !clk;
 
@@ -89,40 +84,27 @@ module blend_out_tb;
   // Checker
   // ----------------------------------------------------------------------
 
-  logic [64:0] expected [$];
+  logic [63:0] expected [$];
   int          words_checked;
   int          errors;
   int          cycle = 0;
-  logic        held_valid = 1'b0;
-  logic [64:0] held_word;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (rst_n && out_valid && out_ready) begin
+    if (rst_n && park_valid) begin
       if (expected.size() == 0) begin
-        $display("BENCH FAIL: unexpected word %h last %0d", out_data, out_last);
+        $display("BENCH FAIL: unexpected word %h", park_word);
         errors++;
       end else begin
-        logic [64:0] want;
+        logic [63:0] want;
         want = expected.pop_front();
-        if ({out_last, out_data} !== want) begin
-          $display("BENCH FAIL: word %0d is %h last %0d, expected %h last %0d",
-                   words_checked, out_data, out_last, want[63:0], want[64]);
+        if (park_word !== want) begin
+          $display("BENCH FAIL: word %0d is %h, expected %h", words_checked, park_word, want);
           errors++;
         end
         words_checked++;
       end
     end
-    if (rst_n && held_valid && !(out_valid && {out_last, out_data} == held_word)) begin
-      $display("BENCH FAIL: an offered word changed before it was taken");
-      errors++;
-    end
-    held_valid <= rst_n && out_valid && !out_ready;
-    held_word  <= {out_last, out_data};
-  end
-
-  always @(posedge clk) begin
-    out_ready <= ($urandom_range(99) >= stall_percent);
   end
 
   // ----------------------------------------------------------------------
@@ -142,7 +124,7 @@ module blend_out_tb;
       last_accept_cycle <= cycle;
       accepts <= accepts + 1;
     end
-    if (rst_n && out_valid && first_out_cycle < 0) begin
+    if (rst_n && park_valid && first_out_cycle < 0) begin
       first_out_cycle <= cycle;
     end
   end
@@ -155,7 +137,7 @@ module blend_out_tb;
   task automatic reset_unit(int cycles);
     rst_n = 1'b0;
     repeat (cycles) @(negedge clk);
-    if (out_valid || fwd_ready || status_ready || acc_rd_valid) begin
+    if (park_valid || fwd_ready || busy || acc_rd_valid) begin
       $display("BENCH FAIL: a handshake output is high in reset");
       errors++;
     end
@@ -163,7 +145,7 @@ module blend_out_tb;
   endtask
 
   task automatic check_full_rate(int tile_points, int start_cycle);
-    if (stall_percent == 0 && gap_percent == 0 && tile_points == 512) begin
+    if (gap_percent == 0 && tile_points == 512) begin
       $display("interval %0d cycles for %0d results", last_accept_cycle - start_cycle,
                tile_points - 1);
       if (last_accept_cycle - start_cycle != 2 * (tile_points - 1)) begin
@@ -180,7 +162,6 @@ module blend_out_tb;
     int  start_cycle;
     logic taken;
 
-    if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
     if (!$value$plusargs("gap=%d", gap_percent)) gap_percent = 0;
     if (!$value$plusargs("reset_tile=%d", reset_tile)) reset_tile = -1;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -191,7 +172,6 @@ module blend_out_tb;
     errors          = 0;
     words_checked   = 0;
     fwd_valid       = 1'b0;
-    status_valid    = 1'b0;
     weight_mode     = 1'b0;
     forward_weight  = 8'd0;
     backward_weight = 8'd0;
@@ -200,7 +180,6 @@ module blend_out_tb;
     fwd_count       = '0;
     fwd_dist        = '0;
     fwd_color       = '0;
-    status_word     = '0;
     @(negedge clk);
     reset_unit(8);
 
@@ -226,7 +205,7 @@ module blend_out_tb;
         fwd_count  = record[267:266];
         fwd_dist   = record[265:200];
         fwd_color  = record[199:128];
-        expected.push_back({1'b0, record[63:0]});
+        expected.push_back(record[63:0]);
         do begin
           taken = fwd_ready;
           @(negedge clk);
@@ -249,16 +228,8 @@ module blend_out_tb;
       end
       check_full_rate(tile_points, start_cycle);
 
-      // Status word
-      status_valid = 1'b1;
-      status_word  = {4'h1, 44'd0, 16'(tile_number)};
-      expected.push_back({1'b1, 4'h1, 44'd0, 16'(tile_number)});
-      do begin
-        taken = status_ready;
-        @(negedge clk);
-      end while (!taken);
-      status_valid = 1'b0;
-      status_word  = '1;
+      // The weights hold until the tile's last word is parked
+      while (busy) @(negedge clk);
       point_number += tile_points;
     end
 
@@ -268,7 +239,7 @@ module blend_out_tb;
       $display("BENCH FAIL: %0d words never came", expected.size());
       errors++;
     end
-    if (stall_percent == 0 && gap_percent == 0 && reset_tile < 0) begin
+    if (gap_percent == 0 && reset_tile < 0) begin
       $display("latency %0d cycles", first_out_cycle - first_accept_cycle);
       if (first_out_cycle - first_accept_cycle != LATENCY) begin
         $display("BENCH FAIL: latency is not %0d cycles", LATENCY);

@@ -39,8 +39,8 @@ run() {
 run acc_update_tb +seed=1
 run acc_update_tb +seed=2 +gap=30
 run blend_out_tb +seed=1
-run blend_out_tb +seed=2 +stall=30 +gap=20
-run blend_out_tb +seed=3 +stall=75 +gap=60
-run blend_out_tb +seed=4 +stall=20 +reset_tile=20
+run blend_out_tb +seed=2 +gap=20
+run blend_out_tb +seed=3 +gap=60
+run blend_out_tb +seed=4 +reset_tile=20
 
 exit $status

@@ -17,7 +17,8 @@ duboisia-arc interface specification        ports, packets, registers, output wo
                                             interface and resets
 duboisia-arc slice micro-architecture       phases, hash table, exact search and its
                                             widening, batching, critical paths
-duboisia-arc accumulator and blend units    ports and operation of acc_update and blend_out
+duboisia-arc accumulator and blend units    ports and operation of acc_update, blend_out
+                                            and result_drain
 duboisia-arc top micro-architecture         top units, FIFOs, staging, dispatch, reorder,
                                             reset handshakes and clock-domain crossings
 duboisia-arc design review                  review findings with their fixes and the tests

@@ -428,7 +428,9 @@ fakeregfile_64x64     output FIFO (two clocks)     undefined, prevented by the F
 A single-port macro's read data holds while its chip enable is low. Accumulator updates read
 an entry, add in the next cycle and write in the third. An update to an entry whose earlier
 update is still in flight takes the forwarded sum rather than the stale read, so
-back-to-back hits on one entry give the same sums as one-at-a-time updates.
+back-to-back hits on one entry give the same sums as one-at-a-time updates. In the forward
+phase each point's result word is written into its accumulator entry once the blend has read
+it, and is read back for the result port only in a cycle after the write.
 
 10 Throughput
 =============

@@ -30,6 +30,7 @@ dist_unit       three-stage squared distance
 key_less        tree comparator of two 34-bit keys
 best3           running best three of one lane
 result_collect  bound test, retry and rewind, accumulator updates, blend input
+result_drain    parked result words in index order, then the tile status word
 result_port     two-word result buffer and the registered result handshake
 ==============  ==================================================================
 
@@ -61,9 +62,12 @@ acc_update reports upd_idle.
 ----------------------------
 
 Each reconstructed point finds its K = min(3, O) nearest original points. The results go to
-blend_out in index order from a register, and blend_out reads the point's accumulator entry,
-blends and sends the point result word. After the last forward result has been taken, the
-tile status word is passed to blend_out, which sends it with res_last behind the last result.
+blend_out in index order from a register. blend_out reads the point's accumulator entry,
+blends, and writes the point result word back into that entry, which the tile never reads
+again. result_drain reads the written entries in index order and passes the words to
+result_port whenever its buffer has room, so results can leave while the forward search still
+runs and the search never waits for res_ready. The tile status word follows the last point
+result word with res_last, once blend_out is empty and every written entry has been read.
 
 3 Bucket table
 ==============
@@ -226,6 +230,18 @@ color, a forward batch a forward result with the query's coordinates and index a
 distances and colors. A batch that fails is dropped and retried or rewound (section 4.3). A
 batch of an old epoch is dropped without a test.
 
+The result words are parked in the accumulator banks. Point i's entry is read by blend_out for
+point i's blend and by nothing else in the tile, so blend_out writes point i's word into entry
+i through the banks' write port as the word leaves its last stage. The clear sweep and the
+backward updates have ended before the first forward result, and the next tile's clear comes
+only after the status word, so the write port is free. result_drain reads the parked entries
+through the banks' read port in the cycles that blend_out's reads leave free, and only entries
+written on an earlier edge, because a read on the edge of the write returns the old contents.
+Its read data are registered in acc_update before any logic, like every other accumulator
+read. acc_update asserts that no parked word meets a clear or an update, that blend_out never
+reads an entry that has been written with a word, and that no drain read meets the write of its
+own entry. The accumulator and blend units document gives the timing of both paths.
+
 7 Handshake, clock and reset
 ============================
 
@@ -235,11 +251,15 @@ next gated edge. ld_ready is high when load_fifo holds at most three words besid
 in the port register, because the word at the pin, the word of the cycle in which ld_ready is
 seen, and three more after ready falls can all arrive. result_port keeps two words and sends
 one only if res_ready was high two or three cycles earlier, as its registered copies show,
-which meets the rule of the interface specification, section 7.2.
+which meets the rule of the interface specification, section 7.2. result_drain counts each
+word from its read until result_port sends it, and reads only while fewer than two words are
+counted, so result_port never meets a third word and needs no ready.
 
 The root gate (clock_gate) is enabled while rst_n is low, for 16 cycles after the slice's
 reset register rises, while a tile is held and while a load word is in the port register. A
-tile is held from its first load word until its status word leaves the slice. The gate's
+tile is held from its first load word until its status word leaves the slice. The next tile's
+header, whose pulse starts the accumulator clear, is taken only after the status word has
+passed to result_port, which result_drain does after it has read every parked word. The gate's
 test enable is test_mode or scan_en. st_idle is high when no tile is held, ld_ready is high
 and the result buffer is empty. scan_out is tied to zero, because the chains are stitched in
 the layout.
@@ -261,6 +281,10 @@ LANES  Load    Backward  Forward  Total
 3      1,297   7,823     6,087    15,236
 4      1,297   7,088     5,236    13,650
 =====  ======  ========  =======  ======
+
+At commit bacad2d, where the result words are parked in the accumulators, the same runs give
+totals of 26,061, 18,265, 15,239 and 13,653 cycles for LANES 1 to 4. Each is three cycles
+longer, because the last word is read from its entry before it goes to result_port.
 
 With three lanes a tile takes about 15,200 cycles against the specification's 6,000, so the
 throughput target is not met. A backward batch now costs about nine cycles, set in turn by

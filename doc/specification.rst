@@ -121,14 +121,18 @@ Candidate store and broadcast  cand_store    point stores, range reads and align
 Query lane (LANES copies)      query_lane    four dist_unit and one best3
 Accumulator update             acc_update    four banks, read, add and write with forwarding
 Blend and output               blend_out     forward color, blend by count, result words
+                                             parked in the accumulator entries
+Result drain                   result_drain  parked result words and the tile status word
+                                             to the result port in index order
 =============================  ============  =================================================
 
 A tile passes through three phases. The reconstructed points load first and then the
 original points, and the bucket table is built as the sorted points stream in. The backward
 search needs the complete table, so it starts when the load has ended. The forward search
-starts when the backward search and every accumulator update have ended. It reads each point's accumulator entry, blends, and emits the results in index
-order. The slice micro-architecture gives the details, and the accumulator and blend units
-document covers acc_update and blend_out.
+starts when the backward search and every accumulator update have ended. It reads each point's accumulator entry, blends, and writes the result word back into that entry,
+from which the results leave in index order as the output allows, so the search never waits
+for the output. The slice micro-architecture gives the details, and the accumulator and blend units
+document covers acc_update, blend_out and result_drain.
 
 The backward search first reads the 2x2x2 block of cells nearest to its query, which covers
 every point within half a cell edge of it. The forward search first reads the 3x3x3 cells

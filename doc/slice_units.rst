@@ -193,12 +193,13 @@ color and blend divisions take three times their divisor from a register that mo
 the divisor, and the weight divisions form it from the distance.
 
 The accumulator entry is read as the result enters the last stage of the forward color
-division, and the data are held in a two-entry buffer until the blend needs them two stages
-later. The buffer keeps the count and 2S_c + n of each color, and its entries move towards
-the head, so the blend products read a register. arc_slice wires acc_rd_valid and
-acc_rd_index straight to rd_valid and rd_index of acc_update, and acc_rd_valid also to
-result_drain, which then leaves the read port to blend_out. arc_slice must not send a forward
-result before upd_idle is high for the tile.
+division. Its data arrive one stage later, in the cycle in which the result ahead finishes its
+blend products, and are held in one register until the blend products of their own result have
+used them. The register keeps the count and 2S_c + n of each color. Because the pipeline never
+holds, the data always come exactly one stage after the read, which the unit asserts.
+arc_slice wires acc_rd_valid and acc_rd_index straight to rd_valid and rd_index of acc_update,
+and acc_rd_valid also to result_drain, which then leaves the read port to blend_out. arc_slice
+must not send a forward result before upd_idle is high for the tile.
 
 2.4 Parked words
 ----------------

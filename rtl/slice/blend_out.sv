@@ -325,7 +325,7 @@ module blend_out (
     );
   end
 
-  // Accumulator read, timed so that its data are buffered before the blend needs them
+  // Accumulator read, timed so that its data are registered before the blend needs them
   assign acc_rd_valid = step && valid[FORWARD-2];
   assign acc_rd_index = color_side[COLOR_STAGES-2][47:39];
 
@@ -348,19 +348,17 @@ module blend_out (
   end
 
   // ----------------------------------------------------------------------
-  // Accumulator buffer
+  // Accumulator entry
   // ----------------------------------------------------------------------
 
-  // Two entries that move towards the head, so that the blend products read a register.
-  // An entry keeps the count and 2S + n of each color, the backward share of the blend's
-  // dividend before the weight.
+  // The register keeps the count and 2S + n of each color, the backward share of the blend's
+  // dividend before the weight. A read's data arrive as the result ahead finishes its blend
+  // products, so the next entry takes the register on that cycle's edge and one register is
+  // enough.
   localparam int ACC_ENTRY = 1 + 10 + 3 * 20;
 
   logic [ACC_ENTRY-1:0] acc_incoming;
   logic [ACC_ENTRY-1:0] acc_head;
-  logic [ACC_ENTRY-1:0] acc_next;
-  logic [1:0]           acc_level;
-  logic                 acc_pop;
   logic                 acc_count_zero;
   logic [9:0]           acc_count;
   logic [2:0][19:0]     acc_share;
@@ -373,24 +371,16 @@ module blend_out (
     acc_incoming[19:0]  = {1'b0, acc_rd_sum_r, 1'b0} + {10'd0, acc_rd_count};
   end
 
-  assign acc_pop = step && valid[BLEND_PRODUCTS-1];
-
   always_ff @(posedge clk) begin
-    if (acc_rd_data_valid && (acc_level == 2'd0 || (acc_level == 2'd1 && acc_pop))) begin
+    if (acc_rd_data_valid) begin
       acc_head <= acc_incoming;
-    end else if (acc_pop && acc_level == 2'd2) begin
-      acc_head <= acc_next;
-    end
-    if (acc_rd_data_valid && ((acc_level == 2'd1 && !acc_pop) || (acc_level == 2'd2 && acc_pop))) begin
-      acc_next <= acc_incoming;
     end
   end
 
+  // The data come exactly one step after the read
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      acc_level <= '0;
-    end else begin
-      acc_level <= acc_level + 2'(acc_rd_data_valid) - 2'(acc_pop);
+    if (rst_n) begin
+      assert (acc_rd_data_valid == (step && valid[FORWARD-1]));
     end
   end
 

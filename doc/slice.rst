@@ -237,10 +237,10 @@ backward updates have ended before the first forward result, and the next tile's
 only after the status word, so the write port is free. result_drain reads the parked entries
 through the banks' read port in the cycles that blend_out's reads leave free, and only entries
 written on an earlier edge, because a read on the edge of the write returns the old contents.
-Its read data are registered in acc_update before any logic, like every other accumulator
-read. acc_update asserts that no parked word meets a clear or an update, that blend_out never
-reads an entry that has been written with a word, and that no drain read meets the write of its
-own entry. The accumulator and blend units document gives the timing of both paths.
+Its read data pass through the register that takes every accumulator read before they reach
+result_port. acc_update asserts that no parked word meets a clear or an update, that blend_out
+never reads an entry that has been written with a word, and that no drain read meets the write
+of its own entry. The accumulator and blend units document gives the timing of both paths.
 
 7 Handshake, clock and reset
 ============================

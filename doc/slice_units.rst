@@ -92,24 +92,24 @@ are only allowed while upd_idle is high and upd_valid is low.
 
 A parked word presented with park_valid in cycle t is written on the edge that ends cycle t.
 It takes the banks' write port, which is free because forward results start only after the
-clear sweep and the last update, and the next clear comes only after the tile's status word.
-A drain read presented with drain_valid in cycle t goes to its bank in that cycle, like a
-read, and returns the entry on drain_word in cycle t+2 with drain_data_valid high for that one
-cycle. drain_word is the same register as the read data. A drain read never comes in the
-cycle of a read, and must name an entry written in an earlier cycle, because a read on the
-edge of the write returns the old contents (the interface specification, section 9). The
-unit asserts these rules, and also that a read names an entry at or above park_index, which no
+clear sweep and the last update, and the next clear comes only after the tile's status word. A
+drain read presented with drain_valid in cycle t goes to its bank in that cycle, like a read,
+and returns the entry on drain_word in cycle t+2 with drain_data_valid high for that one
+cycle. drain_word is the same register as the read data. A drain read never comes in the cycle
+of an rd_valid read, and must name an entry written in an earlier cycle, because a read on the
+edge of the write returns the old contents (the interface specification, section 9). The unit
+asserts these rules, and also that a read names an entry at or above park_index, which no
 parked word has reached.
 
 1.4 Clear
 ---------
 
 A clear pulse in cycle t writes zero to all 128 addresses of the four banks in cycles t+1 to
-t+128, with clear_busy high in those cycles and saturated cleared. It also removes the
-parked words of the tile before. upd_ready is low while
-clear_busy is high and while rst_n is low, and at no other time. Updates still in flight when the pulse comes, and an update taken
-in the cycle of the pulse, are discarded. A tile's first update can therefore follow the
-pulse by 129 cycles, which the 256 cycles of the reconstructed-point load cover.
+t+128, with clear_busy high in those cycles and saturated cleared. It also removes the parked
+words of the tile before. upd_ready is low while clear_busy is high and while rst_n is low,
+and at no other time. Updates still in flight when the pulse comes, and an update taken in the
+cycle of the pulse, are discarded. A tile's first update can therefore follow the pulse by 129
+cycles, which the 256 cycles of the reconstructed-point load cover.
 
 2 Blend and output
 ==================

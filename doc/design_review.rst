@@ -8,7 +8,7 @@ pins against the floorplan, timing budgets across boundaries and corners, the cl
 power plans, and the design's own hazards. Every finding below comes with the case that
 fails, and the specification carries the fix of each. High severity marks a wrong result,
 lost data, a hang or a missed target, and medium a narrower case or a lost margin. A test
-marked "planned:" is not written yet or has not run yet. Section 3 gives the verdicts of the
+marked "planned:" is not written yet or has not run yet. Section 4 gives the verdicts of the
 tests that have run.
 
 1 First review
@@ -152,7 +152,28 @@ DR-16  Both sides of each slice handshake  high      Ready is a permission to se
                                                      three words.
 =====  ==================================  ========  ==================================  ==========================
 
-3 Test verdicts
+3 Findings after the freeze
+===========================
+
+The finding below came from a testbench run that failed on the frozen RTL.
+
+=====  ==================================  ========  ==================================  ==========================
+ID     Failing case                        Severity  Fix                                 Covered by
+=====  ==================================  ========  ==================================  ==========================
+DR-17  Four dense full tiles reach an      high      Each point's result word is         Testbench run parallel,
+       idle engine. The top takes results            written into the point's own        fourth status word 4,385
+       in tile order, so a slice whose               accumulator entry once the blend    core cycles after the
+       tile is not next sees res_ready               has read it, and result_drain       first against 29,937.
+       low, and its forward search stalls            sends the entries in index order
+       behind the two-word result buffer.            as the output allows, so the
+       The forward phases then run one               search never waits for the
+       after another, and the fourth                 output. The slice stays held until
+       status word leaves 49,689 core                its status word has left, so the
+       cycles after the first, against the           next tile's clear cannot reach a
+       first tile's own 29,933.                      parked word.
+=====  ==================================  ========  ==================================  ==========================
+
+4 Test verdicts
 ===============
 
 The testbench runs named above were run on the RTL of commit eda2c7f in Verilator 5.046, with

@@ -39,7 +39,7 @@ MEASURE_SLICE_SPEF    := $(MEASURE_DIR)/views/arc_slice.spef
 MEASURE_TOP_SPEF      := $(MEASURE_DIR)/views/arc_top.spef
 
 .PHONY: measure measure-inputs measure-slvt measure-floorplan measure-flat measure-power measure-rc
-.PHONY: measure-correlation measure-margins measure-bad measure-signature
+.PHONY: measure-correlation measure-margins measure-bad measure-signature measure-ir measure-ir-whole
 
 measure: measure-inputs measure-slvt measure-floorplan measure-flat measure-power measure-margins
 
@@ -274,6 +274,35 @@ measure-margins:
 	$(MEASURE_PYTHON) scripts/checks/stage_margins.py scripts/checks/stage_margins.tsv --out $(MEASURE_BUILD)/stage_margins.txt
 
 # ----------------------------------------------------------------------
+# Static drop of the top, each slice's load spread over its straps
+# ----------------------------------------------------------------------
+# The top's cells draw the full-load power of the sign-off's power step,
+# from a run of the top with the power check (power/instances.tsv). Each
+# slice's supply pins are cut into segments of MEASURE_IR_SEGMENT um,
+# one M7 pitch. measure-ir-whole leaves them whole, as the sign-off does.
+
+MEASURE_IR_POWER   ?= build/signoff/arc_top/power/instances.tsv
+MEASURE_IR_DEF     ?= build/arc_top/final/arc_top.def
+MEASURE_IR_LEF     ?= build/arc_top/slice_views/arc_slice.lef
+MEASURE_IR_SEGMENT ?= 5.4
+MEASURE_IR_DIR     ?= $(MEASURE_BUILD)/top_ir
+MEASURE_IR_THREADS := 4
+
+# $(call top_ir,SEGMENT_UM,REPORT_DIR[,EXTRA_ENVIRONMENT])
+top_ir = mkdir -p $(2) && TECH_TCL=$(MEASURE_TOP_TECH) DEF_FILE=$(MEASURE_IR_DEF) SLICE_LEF=$(MEASURE_IR_LEF) \
+	SIGNOFF_CONFIG=signoff/arc_top.toml POWER_FILE=$(MEASURE_IR_POWER) SEGMENT_UM=$(1) REPORT_DIR=$(2) $(3) \
+	openroad -no_splash -exit -threads $(MEASURE_IR_THREADS) scripts/checks/top_ir.tcl 2>&1 \
+	| tee $(2)/top_ir.log | grep -E '^(PASS|FAIL|load|slice|Error)'; status=$${PIPESTATUS[0]}; \
+	if grep -E '^\[(WARNING PSM|ERROR)' $(2)/top_ir.log; then echo "FAIL  tool messages in $(2)/top_ir.log"; status=1; fi; \
+	exit $$status
+
+measure-ir:
+	@$(call top_ir,$(MEASURE_IR_SEGMENT),$(MEASURE_IR_DIR))
+
+measure-ir-whole:
+	@$(call top_ir,0,$(MEASURE_IR_DIR)_whole)
+
+# ----------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------
 # Each check must fail on its bad input, and on the item that the input
@@ -311,5 +340,7 @@ measure-bad: $(MEASURE_SLICE_NETLIST) $(MEASURE_TOP_NETLIST)
 	@echo "layer_rc: passed on the matching values"
 	$(call expect_failure,slack_correlation,$(MEASURE_PYTHON) scripts/checks/slack_compare.py $(MEASURE_CASES)/slack_pairs_apart.txt,^FAIL  slack_correlation  50 of 500)
 	$(call expect_failure,stage_margins,$(MEASURE_PYTHON) scripts/checks/stage_margins.py $(MEASURE_CASES)/margins_short.tsv,^FAIL  case +cts +setup)
+	$(call expect_failure,top_ir_input,$(call top_ir,$(MEASURE_IR_SEGMENT),$(MEASURE_BAD)/top_ir_input,POWER_FILE=$(MEASURE_BAD)/none.tsv),missing or empty input)
+	$(call expect_failure,top_ir,$(call top_ir,$(MEASURE_IR_SEGMENT),$(MEASURE_BAD)/top_ir,BUMPS_FILE=$(MEASURE_CASES)/bumps_sparse.toml),^FAIL  drop VDD .* 4 sources)
 
 .DEFAULT_GOAL := $(measure_default_goal)

@@ -39,7 +39,7 @@ MEASURE_SLICE_SPEF    := $(MEASURE_DIR)/views/arc_slice.spef
 MEASURE_TOP_SPEF      := $(MEASURE_DIR)/views/arc_top.spef
 
 .PHONY: measure measure-inputs measure-slvt measure-floorplan measure-flat measure-power measure-rc
-.PHONY: measure-correlation measure-margins measure-bad measure-signature measure-ir measure-ir-whole
+.PHONY: measure-correlation measure-margins measure-bad measure-signature measure-ir measure-ir-whole measure-bad-ir
 
 measure: measure-inputs measure-slvt measure-floorplan measure-flat measure-power measure-margins
 
@@ -320,7 +320,7 @@ define expect_failure
 	echo "$(1): failed on its bad input, as it must"
 endef
 
-measure-bad: $(MEASURE_SLICE_NETLIST) $(MEASURE_TOP_NETLIST)
+measure-bad: $(MEASURE_SLICE_NETLIST) $(MEASURE_TOP_NETLIST) measure-bad-ir
 	$(call expect_failure,slvt_share,$(MEASURE_PYTHON) scripts/checks/slvt_share.py case=$(MEASURE_CASES)/slvt_over.def,^FAIL  case .*share  40.00%)
 	$(call expect_failure,utilization,$(MEASURE_PYTHON) scripts/checks/floorplan_figures.py utilization \
 	  $(MEASURE_CASES)/utilization_low.def $(MEASURE_CASES)/measure_cells.lef,^FAIL  utilization  12.43%)
@@ -340,6 +340,10 @@ measure-bad: $(MEASURE_SLICE_NETLIST) $(MEASURE_TOP_NETLIST)
 	@echo "layer_rc: passed on the matching values"
 	$(call expect_failure,slack_correlation,$(MEASURE_PYTHON) scripts/checks/slack_compare.py $(MEASURE_CASES)/slack_pairs_apart.txt,^FAIL  slack_correlation  50 of 500)
 	$(call expect_failure,stage_margins,$(MEASURE_PYTHON) scripts/checks/stage_margins.py $(MEASURE_CASES)/margins_short.tsv,^FAIL  case +cts +setup)
+
+# The top's drop check on the routed top, with no power file and with the
+# bump map cut down to one bump of each rail
+measure-bad-ir:
 	$(call expect_failure,top_ir_input,$(call top_ir,$(MEASURE_IR_SEGMENT),$(MEASURE_BAD)/top_ir_input,POWER_FILE=$(MEASURE_BAD)/none.tsv),missing or empty input)
 	$(call expect_failure,top_ir,$(call top_ir,$(MEASURE_IR_SEGMENT),$(MEASURE_BAD)/top_ir,BUMPS_FILE=$(MEASURE_CASES)/bumps_sparse.toml),^FAIL  drop VDD .* 4 sources)
 

@@ -1,0 +1,166 @@
+===================================================
+Static drop of the top with the slices' load spread
+===================================================
+
+The sign-off's ir check on the top misses the top's 2.5% share of the specification's 3% per
+rail, because it draws each slice's whole current at one point of each of the slice's M6
+supply straps. These runs confirm that on the rebuilt layout, repeat the analysis with the
+project's own check (scripts/checks/top_ir.tcl, ``make measure-ir``), and show that the top's
+grid meets its share once each slice draws its current along its straps.
+
+Every run reads the same routed top and slice abstract, named by content below. The bump map is
+signoff/arc_top.bumps.toml as committed, and each of its 644 points per rail lies on an M9
+strap of its rail in this layout. The check's runs use the script as committed at 490d7dd,
+unchanged at 058bc23, with 4 threads.
+
+==========  ==================================  ============
+Run         Input                               sha256
+==========  ==================================  ============
+top-ir-1..  top final DEF                       aa2e0143596f
+top-ir-1..  slice abstract (LEF)                55c23b24ed6f
+top-ir-1..  top technology set-up               4da051339ceb
+==========  ==================================  ============
+
+1 Sign-off's check
+==================
+
+Run top-ir-1 is ``signoff run signoff/arc_top.toml -j 4 --only power,ir`` on that layout. Its
+lines are given below.
+
+::
+
+    PASS  power        4 of 4 items passed, 114 s
+    OPEN  ir           0 of 2 items passed, 420 s
+            fail drop/VDD: 4.2631 % (at most 2.5), 29.8 mV at u_slice2 (138.888, 64.173)
+            fail drop/VSS: 3.8826 % (at most 2.5), 27.2 mV at u_slice1 (428.64, 292.113)
+            note: static, with ideal supplies: VDD at the 644 points of power.sources; VSS at the 644 points of power.sources
+    figures: power_mw=453.64
+
+The rebuilt slice measures 277.776 x 128.25 um, against 278.208 x 128.52 um in the layout of
+the earlier record (runs/arc_top_signoff_ir.txt), so the figures moved from 4.22% and 3.53%.
+Its supply pins are 24 M6 straps of each rail, 0.288 um wide at 5.4 um, from 1.08 to 276.696 um
+in x.
+
+The check's current files (ir/VDD.current.csv, ir/VSS.current.csv) show where each slice's
+current enters. On each of the 96 straps of each rail, the largest M6 current runs in a
+segment that ends at the strap's midpoint (x = 138.888 um in the left slices, 428.640 um in the
+right ones), which lies between two M7 crossings. The currents into the midpoint nodes add up
+to 134.1 mA in each slice and rail, which is the slice's 93.9 mW at 0.7 V. The 24 midpoints of
+one slice and rail are joined into one terminal, whose place in the voltage file is the
+centroid of the pin's straps. The worst nodes are these terminals, as listed below.
+
+=====  ====================================  =============================================
+Rail   Worst slice terminal                  Worst other instance
+=====  ====================================  =============================================
+VDD    29.8 mV, u_slice2                     11.9 mV, output FIFO register file
+VSS    27.2 mV, u_slice1                     9.4 mV, fill cell at (428.382, 226.260)
+=====  ====================================  =============================================
+
+2 Own check
+===========
+
+The check repeats the sign-off's static analysis in OpenROAD's PSM on the routed top. It reads
+the limit, the macros' and slices' power and the bump points from signoff/arc_top.toml and the
+files that it includes. Each bump point feeds the highest layer of its rail through a 0.2 um
+square, at 0.7 V for VDD and at 0 V for VSS. Resistances are the platform's layer and via
+values with 0.01 kohm/um on M8 and M9, as the sign-off takes them. Loads are set for every
+instance, in the following way:
+
+- Every slice draws 93.9 mW ([power.macro_mw] of signoff/arc_top.toml).
+- Every SRAM and register file draws the specification's IR figure (3, 2 or 1.5 mW, from the
+  locked limits), 23.50 mW in all.
+- Every other cell draws the total power that the sign-off's power step wrote for it in
+  power/instances.tsv of run top-ir-1, 4.54 mW in all. Fill, decap and tap cells draw nothing.
+
+The check writes a copy of the slice abstract into its build folder, in which each supply strap
+is cut into 51 segments of 5.40 um, each a pin of its own. The analysis gives every pin of a net
+an equal share of the instance's current, so each segment draws 0.110 mA, about one M7 pitch of
+strap. The segments abut and still form continuous straps. With SEGMENT_UM of 0
+(``make measure-ir-whole``) the abstract is read as it is.
+
+The kit's cell libraries are not read, only their units and nominal voltage. With them loaded,
+a run on the earlier build read 202 mV at spine cells that draw under 1 uW, where the sign-off
+reads under 12 mV, and still 200 mV with every load but the slices' set to zero. The analysis
+had added a load of its own to the cells. Without the libraries the same run read 29.5 mV on VDD,
+against the sign-off's 29.6 mV on that build. The check fails on a missing or empty input, an
+unparsed line of the configuration, the abstract, the power file or the voltage file, a source
+off the rail's top layer, an instance with logic pins and no power figure, and a tool error. The
+make target also fails on any warning of the analysis in the log.
+
+3 Cross-check with whole pins
+=============================
+
+Run top-ir-2 is the check with the slice's pins left whole (``make measure-ir-whole``). It
+comes within 0.06 points of the sign-off on both rails, as the table below shows.
+
+=====  ======================  ======================  ==================================
+Rail   Sign-off (top-ir-1)     Own check, whole pins   Worst node in both
+                               (top-ir-2)
+=====  ======================  ======================  ==================================
+VDD    29.8 mV, 4.263%         29.80 mV, 4.257%        u_slice2 terminal (138.888, 64.173)
+VSS    27.2 mV, 3.883%         27.60 mV, 3.943%        u_slice1 terminal (428.640, 292.113)
+=====  ======================  ======================  ==================================
+
+The sign-off adds each SRAM's and register file's Liberty power (50.0 mW in all) to its
+figure from the limits, while the check takes the figure alone. On the earlier build, compared
+instance by instance, the slices' terminals lay within 1.5 mV of the sign-off's and the macros
+up to 9.4 mV higher, at the output FIFO register file.
+
+4 Spread load
+=============
+
+Run top-ir-3 is ``make measure-ir`` with segments of 5.4 um. Run top-ir-4 is the same with
+2.7 um (MEASURE_IR_SEGMENT=2.7, 102 segments a strap), as a check that the segment length no
+longer matters. The results of both are listed below.
+
+=====  ============  ==========================  =============================  =======
+Rail   Run           Worst drop                  Worst slice terminal           Verdict
+=====  ============  ==========================  =============================  =======
+VDD    top-ir-3      7.15 mV, 1.021%, at         4.73 mV, 0.675%, u_slice1      pass
+                     (139.698, 178.470)          top right corner
+VSS    top-ir-3      4.78 mV, 0.683%, at         4.64 mV, 0.663%, u_slice2      pass
+                     (79.380, 220.320)           bottom left corner
+VDD    top-ir-4      7.15 mV, 1.021%             4.73 mV, 0.675%                pass
+VSS    top-ir-4      4.78 mV, 0.683%             4.57 mV, 0.652%                pass
+=====  ============  ==========================  =============================  =======
+
+With the load spread, the worst point of each rail moves from the slices' centres to fill
+cells in the spine, which draw nothing and sit on rails between loaded cells. The slices' worst
+terminals lie at the die's corners, farthest from the bumps. Both rails meet the top's 2.5%
+share with more than half of it to spare. The sign-off's 4.26% and 3.88% come from its own
+model of the slice rather than from the top's grid. In top-ir-1 the M7 straps at x = 135.0 and
+140.4 um, on either side of the midpoints, carry 82.6 mA of u_slice2's 134.1 mA into the slice,
+and each strap's 5.6 mA runs through the 0.288 um M6 strap to its midpoint. With the load
+spread, the 51 M7 straps over u_slice2 share that current, from 2.0 to 4.4 mA each, in a run of
+top-ir-3's set-up that also wrote the current file (not kept as a run of its own).
+
+5 Bad inputs
+============
+
+Run top-ir-5 is ``make measure-bad-ir``, which runs the check on two bad inputs and passes only
+when it fails on the expected item. Both failed as they must, as the table below shows.
+
+======================================  ==============================================  ===========
+Input                                   Check's line                                    Result
+======================================  ==============================================  ===========
+no power file                           Error: missing or empty input                   fails, as
+                                        build/measure/bad/none.tsv                      it must
+tests/cases/measure/bumps_sparse.toml,  FAIL drop VDD 791.16 mV 113.023%, 4 sources;    fails, as
+one bump of each rail                   FAIL drop VSS 771.28 mV 110.183%                it must
+======================================  ==============================================  ===========
+
+6 Not run and estimated
+=======================
+
+- The drop is static, at the typical corner. Current density, dynamic drop and the other
+  corners are not analysed.
+- The spread load assumes that a slice draws its current evenly along all its straps. The
+  slice's own hot spots are not modelled at the top. The slice's own drop is covered by its
+  0.5% share, which its own run judges. Its 0.34% of run arc_slice-6 was not measured again on
+  this rebuilt slice.
+- The slices' 93.9 mW is the slice's measured full-load power, the SRAM figures are the
+  specification's, and the top cells' power comes from the workload without glitches. The SRAM
+  views are typical-only, so every figure here is an estimate in that respect.
+- The rest of measure-bad and the other measurements were not run, since they need the
+  placed and routed slice netlists, which this build folder does not hold.
+- The sign-off's ir check still fails on this layout with its joined pins (top-ir-1).

@@ -13,13 +13,13 @@ signoff/arc_top.bumps.toml as committed, and each of its 644 points per rail lie
 strap of its rail in this layout. The check's runs use the script as committed at 490d7dd,
 unchanged at 058bc23, with 4 threads.
 
-==========  ==================================  ============
-Run         Input                               sha256
-==========  ==================================  ============
-top-ir-1..  top final DEF                       aa2e0143596f
-top-ir-1..  slice abstract (LEF)                55c23b24ed6f
-top-ir-1..  top technology set-up               4da051339ceb
-==========  ==================================  ============
+=========  ==================================  ============
+Runs       Input                               sha256
+=========  ==================================  ============
+all        top final DEF                       aa2e0143596f
+all        slice abstract (LEF)                55c23b24ed6f
+all        top technology set-up               4da051339ceb
+=========  ==================================  ============
 
 1 Sign-off's check
 ==================

@@ -68,7 +68,7 @@ instance, in the following way:
 
 - Every slice draws 93.9 mW ([power.macro_mw] of signoff/arc_top.toml).
 - Every SRAM and register file draws the specification's IR figure (3, 2 or 1.5 mW, from the
-  locked limits), 23.50 mW in all.
+  locked limits), 23.50 mW in all. Section 6 adds their own power, as the sign-off does.
 - Every other cell draws the total power that the sign-off's power step wrote for it in
   power/instances.tsv of run top-ir-1, 4.54 mW in all. Fill, decap and tap cells draw nothing.
 
@@ -149,7 +149,34 @@ tests/cases/measure/bumps_sparse.toml,  FAIL drop VDD 791.16 mV 113.023%, 4 sour
 one bump of each rail                   FAIL drop VSS 771.28 mV 110.183%                it must
 ======================================  ==============================================  ===========
 
-6 Not run and estimated
+6 Macros at the sign-off's power
+================================
+
+The sign-off adds each SRAM's and register file's own power to the figure that the
+configuration gives it, where runs top-ir-2 to top-ir-4 took the figure alone. The check was
+changed to add the power that the power step wrote for the instance, so that it differs from
+the sign-off only in the slices' pins, and it was run again on the same inputs. Run top-ir-6 is
+``make measure-ir-whole`` and run top-ir-7 is ``make measure-ir``, both with the power file of
+top-ir-1. Their load line reads cells 4.54 mW, macros 73.50 mW and slices 375.60 mW. The
+figures are listed below.
+
+=====  ============  ===================================  =============================  =======
+Rail   Run           Worst drop                           Worst slice terminal           Verdict
+=====  ============  ===================================  =============================  =======
+VDD    top-ir-6      29.90 mV, 4.271%, u_slice2 terminal  29.90 mV, 4.271%               fail
+VSS    top-ir-6      27.60 mV, 3.943%, u_slice1 terminal  27.60 mV, 3.943%               fail
+VDD    top-ir-7      12.68 mV, 1.812%, output FIFO        4.75 mV, 0.679%, u_slice1      pass
+                     register file at (539.360, 178.272)
+VSS    top-ir-7      9.10 mV, 1.300%, input FIFO          4.64 mV, 0.663%, u_slice2      pass
+                     register file at (28.180, 161.040)
+=====  ============  ===================================  =============================  =======
+
+With the whole pins the check comes within 0.06 points of the sign-off's 4.263% and 3.883%.
+With the load spread, the top meets its 2.5% share on both rails, and the worst points are
+the spine's register files, each of whose current the analysis draws at its own pins. These
+two runs give the figures that signoff/pending and the README cite.
+
+7 Not run and estimated
 =======================
 
 - The drop is static, at the typical corner. Current density, dynamic drop and the other

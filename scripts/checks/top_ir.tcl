@@ -393,9 +393,9 @@ set_layer_rc -layer M9 -resistance 0.01
 # ----------------------------------------------------------------------
 # Load
 # ----------------------------------------------------------------------
-# Macros and slices draw their figures from the configuration. Every
-# other cell draws the full-load power that the sign-off's power step
-# gave it. Cells that the power step does not list must have no logic
+# Macros and slices draw their figures from the configuration on top of
+# what the sign-off's power step gave them, as the sign-off adds them.
+# Every other cell draws the full-load power that the power step gave it. Cells that the power step does not list must have no logic
 # pin, such as fill, decap and tap cells, and draw nothing.
 
 set lines [read_lines $::env(POWER_FILE)]
@@ -433,6 +433,9 @@ foreach inst [$block getInsts] {
     set listed($key) 1
     if {[info exists macro_mw($master)]} {
         set power_mw $macro_mw($master)
+        if {[info exists cell_mw($key)]} {
+            set power_mw [expr {$power_mw + $cell_mw($key)}]
+        }
         set kind [expr {$master eq $slice_master ? "slices" : "macros"}]
     } elseif {[info exists cell_mw($key)]} {
         set power_mw $cell_mw($key)

@@ -93,7 +93,6 @@ while {$rounds < $eco(rounds)} {
     detailed_placement
     global_route -end_incremental
     filler_placement $fill_cells
-    set_thread_count $route(threads)
     detailed_route -output_drc [file join $reports eco_drc_$rounds.rpt] -verbose 1
 
     extract_routed eco_$rounds

@@ -93,7 +93,6 @@ foreach cell $tech(fill_cells) {
 }
 filler_placement $fill_cells
 check_placement
-set_thread_count $route(threads)
 detailed_route -output_drc [file join $reports route_drc.rpt] -verbose 1
 check_antennas
 

@@ -85,7 +85,6 @@ set route(hold_margin)        5.0
 set route(slew_margin)        10
 set route(cap_margin)         10
 set route(detail_route_floor) -30.0
-set route(threads)            8
 
 # ----------------------------------------------------------------------
 # Repair on the routed database

@@ -20,6 +20,7 @@ MEASURE_SLICE_TECH  := build/tech/arc_slice/tech.tcl
 MEASURE_TOP_TECH    := build/tech/arc_top/tech.tcl
 MEASURE_SLICE_LEF   := build/arc_slice/views/arc_slice.lef
 MEASURE_SLICE_FLOOR := build/arc_slice/floorplan/floorplan.def
+MEASURE_LAYER_RC    := flow/common/layer_rc.tcl
 MEASURE_PYTHON      ?= python3
 comma               := ,
 
@@ -40,6 +41,7 @@ MEASURE_TOP_SPEF      := $(MEASURE_DIR)/views/arc_top.spef
 
 .PHONY: measure measure-inputs measure-slvt measure-floorplan measure-flat measure-power measure-rc
 .PHONY: measure-correlation measure-margins measure-bad measure-signature measure-ir measure-ir-whole measure-bad-ir
+.PHONY: layer-rc-fit
 
 measure: measure-inputs measure-slvt measure-floorplan measure-flat measure-power measure-margins
 
@@ -252,11 +254,32 @@ measure-power: $(foreach window,idle busy,$(foreach part,$(MEASURE_PARTS),$(MEAS
 
 MEASURE_RC_LAYERS ?= M2,M3,M4,M5,M6
 
-measure-rc: $(MEASURE_SLICE_SPEF)
+# The flow's values are the platform's RC script with the fitted file
+# read after it, as every stage sources them: $(call layer_rc_table,RC_FILES,OPTIONS)
+define layer_rc_table
 	$(MEASURE_PYTHON) scripts/checks/layer_rc.py --def $(MEASURE_SLICE_DEF) --spef $(MEASURE_SLICE_SPEF) \
-	  --rc $$(sed -n 's/^set tech(rc_script) *//p' $(MEASURE_SLICE_TECH)) \
+	  --rc $$(sed -n 's/^set tech(rc_script) *//p' $(MEASURE_SLICE_TECH)) $(foreach file,$(1),--rc $(file)) \
 	  --lef $$(sed -n 's/^set tech(tech_lef) *//p' $(MEASURE_SLICE_TECH)) \
-	  --layers $(MEASURE_RC_LAYERS) --table $(MEASURE_DIR)/layer_rc.txt
+	  --layers $(MEASURE_RC_LAYERS) $(2)
+endef
+
+measure-rc: $(MEASURE_SLICE_SPEF)
+	$(call layer_rc_table,$(MEASURE_LAYER_RC),--table $(MEASURE_DIR)/layer_rc.txt)
+
+# The fit of the routed slice becomes the flow's values. It is only
+# taken from a routed layout, so any other stage calls it again. Its
+# table judges the values in force before, which need no fitted file.
+layer_rc_origin = final DEF $(shell sha256sum $(MEASURE_SLICE_DEF) | cut -c1-12) and its OpenRCX SPEF, \
+  fitted at commit $(shell git rev-parse --short HEAD)
+
+ifeq ($(MEASURE_STAGE),routed)
+layer-rc-fit: $(MEASURE_SLICE_SPEF)
+	$(call layer_rc_table,$(wildcard $(MEASURE_LAYER_RC)),--table $(MEASURE_DIR)/layer_rc_fit.txt \
+	  --write-rc $(MEASURE_LAYER_RC) --origin "$(layer_rc_origin)")
+else
+layer-rc-fit:
+	$(MAKE) --no-print-directory layer-rc-fit MEASURE_STAGE=routed
+endif
 
 measure-correlation: $(MEASURE_SLICE_SPEF)
 	TECH_TCL=$(MEASURE_SLICE_TECH) LEVEL_SETTINGS=flow/arc_slice/settings.tcl DEF_FILE=$(MEASURE_SLICE_DEF) \
@@ -338,6 +361,10 @@ measure-bad: $(MEASURE_SLICE_NETLIST) $(MEASURE_TOP_NETLIST) measure-bad-ir
 	  --layers M2,M3,M4,M5,M6 > $(MEASURE_BAD)/layer_rc_match.txt || \
 	  { cat $(MEASURE_BAD)/layer_rc_match.txt; echo "layer_rc: the matching values failed"; exit 1; }
 	@echo "layer_rc: passed on the matching values"
+	$(call expect_failure,layer_rc_write,$(MEASURE_PYTHON) scripts/checks/layer_rc.py --def $(MEASURE_CASES)/layer_rc.def \
+	  --spef $(MEASURE_CASES)/layer_rc.spef --rc $(MEASURE_CASES)/layer_rc_match.tcl \
+	  --lef $$(sed -n 's/^set tech(tech_lef) *//p' $(MEASURE_SLICE_TECH)) --layers M2$(comma)M3$(comma)M4$(comma)M5$(comma)M6$(comma)M7 \
+	  --write-rc $(MEASURE_BAD)/layer_rc.tcl,^FAIL  layer_rc  no values written: layers without a fit M7)
 	$(call expect_failure,slack_correlation,$(MEASURE_PYTHON) scripts/checks/slack_compare.py $(MEASURE_CASES)/slack_pairs_apart.txt,^FAIL  slack_correlation  50 of 500)
 	$(call expect_failure,stage_margins,$(MEASURE_PYTHON) scripts/checks/stage_margins.py $(MEASURE_CASES)/margins_short.tsv,^FAIL  case +cts +setup)
 

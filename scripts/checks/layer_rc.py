@@ -2,8 +2,9 @@
 # ----------------------------------------------------------------------
 # layer_rc.py           Flow layer RC against extraction, per layer
 # ----------------------------------------------------------------------
-"""Usage: layer_rc.py --def ROUTED.def --spef EXTRACTED.spef --rc FLOW_RC.tcl
-                   --lef TECH.lef --layers M2,M3,... [--limit PCT] [--table OUT.txt]"""
+"""Usage: layer_rc.py --def ROUTED.def --spef EXTRACTED.spef --rc FLOW_RC.tcl [--rc MORE.tcl]
+                   --lef TECH.lef --layers M2,M3,... [--limit PCT] [--table OUT.txt]
+                   [--write-rc OUT.tcl --origin TEXT]"""
 
 # Each routed signal net's extracted capacitance and summed resistance
 # are fitted, by non-negative least squares over all nets, as per-um
@@ -13,15 +14,19 @@
 # would soak up the capacitance of the layers that the vias join. The fitted per-um values stand for what
 # extraction gives on this block's wiring and are set against the flow's
 # set_layer_rc values. Clock nets and nets under a non-default rule are
-# left out, since the flow estimates them apart.
+# left out, since the flow estimates them apart. With --write-rc the
+# fitted values are written as the flow's own layer RC file.
 
 import argparse
 import re
 import sys
+import textwrap
 
 import numpy
 
 MIN_SHARE = 0.002   # a layer with less of the wire length is listed, not fitted
+MIN_FIT = 0.9       # least R2 of either fit that the flow's values are written from
+MIN_VIAS = 1000     # a cut with fewer vias keeps the platform's value
 
 
 # ----------------------------------------------------------------------
@@ -265,6 +270,44 @@ def fit(nets, totals, units, layers, cuts, which):
 
 
 # ----------------------------------------------------------------------
+# Flow values
+# ----------------------------------------------------------------------
+# The fitted values go to the flow in the library's units, kilohm and fF
+# per um. The placement estimate takes one value for every signal wire,
+# so it gets the fitted values weighted by this block's wire on each
+# judged layer.
+
+def write_flow_rc(path, origin, judged, layers, cuts, resistance, capacitance, wire, via_counts):
+    note = ("Generated, do not edit. Written by make layer-rc-fit, which runs "
+            f"scripts/checks/layer_rc.py --write-rc on the routed slice ({origin}).")
+    lines = ["# " + "-" * 70,
+             f"# {'layer_rc.tcl':<21} Signal layer RC fitted to the slice's extraction",
+             "# " + "-" * 70]
+    lines += ["# " + line for line in textwrap.wrap(note, 70)]
+    lines += ["", "# Signal layers"]
+    total = 0.0
+    weighted_r = 0.0
+    weighted_c = 0.0
+    for layer in judged:
+        column = layers.index(layer)
+        r_kohm = resistance[column] / 1000.0
+        lines.append(f"set_layer_rc -layer {layer} -resistance {r_kohm:.5E} -capacitance {capacitance[column]:.5E}")
+        total += wire[layer]
+        weighted_r += wire[layer] * r_kohm
+        weighted_c += wire[layer] * capacitance[column]
+    written = [cut for cut in cuts if via_counts.get(cut, 0) >= MIN_VIAS and resistance[len(layers) + cuts.index(cut)] > 0]
+    if written:
+        lines += ["", "# Vias"]
+        for cut in written:
+            r_kohm = resistance[len(layers) + cuts.index(cut)] / 1000.0
+            lines.append(f"set_layer_rc -via {cut} -resistance {r_kohm:.5E}")
+    lines += ["", "# Placement estimate",
+              f"set_wire_rc -signal -resistance {weighted_r / total:.5E} -capacitance {weighted_c / total:.5E}"]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+# ----------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------
 
@@ -277,6 +320,8 @@ def main(argv):
     parser.add_argument("--layers", required=True)
     parser.add_argument("--limit", type=float, default=5.0)
     parser.add_argument("--table")
+    parser.add_argument("--write-rc")
+    parser.add_argument("--origin", default="inputs not named")
     options = parser.parse_args(argv)
     judged = options.layers.split(",")
 
@@ -341,14 +386,32 @@ def main(argv):
             verdict = "info"
         lines.append(f"{layer:<6} {length:>10.1f} {flow_r_ohm:>10.3f} {rcx_r:>10.3f} {r_pct:>+7.1f} "
                      f"{flow_c:>10.4f} {rcx_c:>10.4f} {c_pct:>+7.1f}  {verdict}")
+    via_counts = {}
+    for _, vias in nets.values():
+        for cut, number in vias.items():
+            via_counts[cut] = via_counts.get(cut, 0) + number
     for column, cut in enumerate(cuts):
-        lines.append(f"{cut:<6} via: {resistance[len(layers) + column]:.3f} ohm a cut (fitted, not judged)")
+        lines.append(f"{cut:<6} via: {resistance[len(layers) + column]:.3f} ohm a cut over {via_counts[cut]} vias "
+                     "(fitted, not judged)")
     lines.append(f"{'FAIL' if failed else 'PASS'}  layer_rc  layers {','.join(judged)} within {options.limit:g}%")
     text = "\n".join(lines)
     print(text)
     if options.table:
         with open(options.table, "w") as handle:
             handle.write(text + "\n")
+
+    # The verdict above judges the values in force before the fit, so a
+    # written file stands on the fit's own quality alone
+    if options.write_rc:
+        unfitted = [layer for layer in judged
+                    if layer not in layers or resistance[layers.index(layer)] <= 0 or capacitance[layers.index(layer)] <= 0]
+        if unfitted or min(c_fit, r_fit) < MIN_FIT:
+            print(f"FAIL  layer_rc  no values written: layers without a fit {','.join(unfitted) or 'none'}, "
+                  f"R2 {c_fit:.4f} and {r_fit:.4f} against at least {MIN_FIT}")
+            return 1
+        write_flow_rc(options.write_rc, options.origin, judged, layers, cuts, resistance, capacitance, wire, via_counts)
+        print(f"layer_rc: values of {','.join(judged)} written to {options.write_rc}")
+        return 0
     return 1 if failed else 0
 
 

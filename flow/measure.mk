@@ -269,12 +269,18 @@ measure-rc: $(MEASURE_SLICE_SPEF)
 # The fit of the routed slice becomes the flow's values. It is only
 # taken from a routed layout, so any other stage calls it again. Its
 # table judges the values in force before, which need no fitted file.
-layer_rc_origin = final DEF $(shell sha256sum $(MEASURE_SLICE_DEF) | cut -c1-12) and its OpenRCX SPEF, \
-  fitted at commit $(shell git rev-parse --short HEAD)
+# MEASURE_RC_FIT_ALSO names routed layouts of earlier runs as DEF:SPEF
+# pairs, which are fitted together with this one, so that the values
+# do not follow one layout's wiring density alone.
+MEASURE_RC_FIT_ALSO ?=
+layer_rc_layouts     = $(MEASURE_SLICE_DEF) $(foreach pair,$(MEASURE_RC_FIT_ALSO),$(word 1,$(subst :, ,$(pair))))
+layer_rc_origin      = final DEF $(foreach def,$(layer_rc_layouts),$(shell sha256sum $(def) | cut -c1-12)) \
+  with the OpenRCX SPEF of each, fitted at commit $(shell git rev-parse --short HEAD)
 
 ifeq ($(MEASURE_STAGE),routed)
 layer-rc-fit: $(MEASURE_SLICE_SPEF)
 	$(call layer_rc_table,$(wildcard $(MEASURE_LAYER_RC)),--table $(MEASURE_DIR)/layer_rc_fit.txt \
+	  $(foreach pair,$(MEASURE_RC_FIT_ALSO),--def $(word 1,$(subst :, ,$(pair))) --spef $(word 2,$(subst :, ,$(pair)))) \
 	  --write-rc $(MEASURE_LAYER_RC) --origin "$(layer_rc_origin)")
 else
 layer-rc-fit:

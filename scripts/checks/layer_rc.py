@@ -2,7 +2,8 @@
 # ----------------------------------------------------------------------
 # layer_rc.py           Flow layer RC against extraction, per layer
 # ----------------------------------------------------------------------
-"""Usage: layer_rc.py --def ROUTED.def --spef EXTRACTED.spef --rc FLOW_RC.tcl [--rc MORE.tcl]
+"""Usage: layer_rc.py --def ROUTED.def --spef EXTRACTED.spef [--def ... --spef ...]
+                   --rc FLOW_RC.tcl [--rc MORE.tcl]
                    --lef TECH.lef --layers M2,M3,... [--limit PCT] [--table OUT.txt]
                    [--write-rc OUT.tcl --origin TEXT]"""
 
@@ -313,8 +314,8 @@ def write_flow_rc(path, origin, judged, layers, cuts, resistance, capacitance, w
 
 def main(argv):
     parser = argparse.ArgumentParser(usage=__doc__)
-    parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--spef", required=True)
+    parser.add_argument("--def", dest="def_paths", required=True, action="append")
+    parser.add_argument("--spef", dest="spef_paths", required=True, action="append")
     parser.add_argument("--rc", required=True, action="append")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--layers", required=True)
@@ -325,19 +326,36 @@ def main(argv):
     options = parser.parse_args(argv)
     judged = options.layers.split(",")
 
+    if len(options.def_paths) != len(options.spef_paths):
+        print(f"FAIL  layer_rc  {len(options.def_paths)} DEFs against {len(options.spef_paths)} SPEFs")
+        return 1
+
+    # Several layouts are fitted together, each net a row of its own
+    nets = {}
+    totals = {}
+    skipped = 0
+    units = None
     try:
-        via_cuts = read_via_layers(options.lef, options.def_path)
-        units, nets, skipped = read_routes(options.def_path, via_cuts)
-        totals = read_spef(options.spef)
         flow = read_flow_rc(options.rc)
+        for index, (def_path, spef_path) in enumerate(zip(options.def_paths, options.spef_paths)):
+            via_cuts = read_via_layers(options.lef, def_path)
+            layout_units, layout_nets, layout_skipped = read_routes(def_path, via_cuts)
+            layout_totals = read_spef(spef_path)
+            if units is not None and layout_units != units:
+                raise ValueError(f"{def_path}: {layout_units} units a micron where the first DEF has {units}")
+            units = layout_units
+            skipped += layout_skipped
+            found = [name for name in layout_nets if name in layout_totals]
+            if len(found) < 0.95 * len(layout_nets) or not found:
+                print(f"FAIL  layer_rc  {len(found)} of {len(layout_nets)} routed nets of {def_path} found in {spef_path}")
+                return 1
+            for name in found:
+                nets[(index, name)] = layout_nets[name]
+                totals[(index, name)] = layout_totals[name]
     except (OSError, ValueError, KeyError, AttributeError) as error:
         print(f"FAIL  layer_rc  cannot read the inputs: {error}")
         return 1
-
-    matched = [name for name in nets if name in totals]
-    if len(matched) < 0.95 * len(nets) or not matched:
-        print(f"FAIL  layer_rc  {len(matched)} of {len(nets)} routed nets found in the SPEF")
-        return 1
+    matched = list(nets)
 
     wire = {}
     for lengths, _ in nets.values():
@@ -351,7 +369,8 @@ def main(argv):
     capacitance, c_fit, count = fit(nets, totals, units, layers, [], 0)
     resistance, r_fit, _ = fit(nets, totals, units, layers, cuts, 1)
 
-    lines = [f"{len(matched)} routed signal nets fitted ({skipped} clock or rule nets left out), "
+    lines = [f"{len(matched)} routed signal nets of {len(options.def_paths)} layout(s) fitted "
+             f"({skipped} clock or rule nets left out), "
              f"R2 {c_fit:.4f} for capacitance and {r_fit:.4f} for resistance",
              f"{'layer':<6} {'wire_um':>10} {'flow_r':>10} {'rcx_r':>10} {'r_pct':>7} "
              f"{'flow_c':>10} {'rcx_c':>10} {'c_pct':>7}  verdict",

@@ -274,7 +274,7 @@ measure-rc: $(MEASURE_SLICE_SPEF)
 # do not follow one layout's wiring density alone.
 MEASURE_RC_FIT_ALSO ?=
 layer_rc_layouts     = $(MEASURE_SLICE_DEF) $(foreach pair,$(MEASURE_RC_FIT_ALSO),$(word 1,$(subst :, ,$(pair))))
-layer_rc_origin      = final DEF $(foreach def,$(layer_rc_layouts),$(shell sha256sum $(def) | cut -c1-12)) \
+layer_rc_origin      = final DEFs $(foreach def,$(layer_rc_layouts),$(shell sha256sum $(def) | cut -c1-12)) \
   with the OpenRCX SPEF of each, fitted at commit $(shell git rev-parse --short HEAD)
 
 ifeq ($(MEASURE_STAGE),routed)

@@ -280,7 +280,7 @@ def fit(nets, totals, units, layers, cuts, which):
 
 def write_flow_rc(path, origin, judged, layers, cuts, resistance, capacitance, wire, via_counts):
     note = ("Generated, do not edit. Written by make layer-rc-fit, which runs "
-            f"scripts/checks/layer_rc.py --write-rc on the routed slice ({origin}).")
+            f"scripts/checks/layer_rc.py --write-rc on routed layouts of the slice ({origin}).")
     lines = ["# " + "-" * 70,
              f"# {'layer_rc.tcl':<21} Signal layer RC fitted to the slice's extraction",
              "# " + "-" * 70]

@@ -10,6 +10,7 @@
 # LANES keeps the RTL's default.
 
 include tools/tools.mk
+include flow/layer_rc.mk
 
 # Included ahead of the main Makefile's own targets, so keep its default goal
 slice_default_goal := $(.DEFAULT_GOAL)
@@ -18,7 +19,7 @@ SLICE_BUILD     := build/arc_slice
 SLICE_RTL        = $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv))
 SLICE_SDC       := constraints/arc_slice.func.sdc
 SLICE_TECH      := build/tech/arc_slice/tech.tcl
-SLICE_SCRIPTS   := flow/arc_slice/load.tcl flow/arc_slice/settings.tcl
+SLICE_SCRIPTS   := flow/arc_slice/load.tcl flow/arc_slice/settings.tcl $(LAYER_RC_INPUTS)
 
 SLICE_NETLIST   := $(SLICE_BUILD)/synth/arc_slice.v
 SLICE_FLOORPLAN := $(SLICE_BUILD)/floorplan/floorplan.def
@@ -58,6 +59,9 @@ define write_signature
 	@sha256sum $(1) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
+
+# The layer RC choice is written before any signature reads it
+slice-signature: $(LAYER_RC_CHOICE)
 
 $(SLICE_BUILD)/signatures/synth.sha: slice-signature | $(SLICE_TECH)
 	$(call write_signature,$(SLICE_RTL) $(SLICE_SDC) $(SLICE_TECH) tools/synth.tcl)

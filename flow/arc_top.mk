@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 include tools/tools.mk
+include flow/layer_rc.mk
 
 TOP_BUILD       := build/arc_top
 TOP_RESULTS     := $(TOP_BUILD)/results
@@ -10,7 +11,7 @@ TOP_REPORTS     := $(TOP_BUILD)/reports
 TOP_RTL          = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) rtl/slice/arc_slice.sv
 TOP_SDC         := constraints/arc_top.func.sdc
 TOP_TECH        := build/tech/arc_top/tech.tcl
-TOP_SCRIPTS     := flow/arc_top/read.tcl flow/arc_top/settings.tcl
+TOP_SCRIPTS     := flow/arc_top/read.tcl flow/arc_top/settings.tcl $(LAYER_RC_INPUTS)
 TOP_PLACE_HOOK  := tools/arc_top_place.tcl
 TOP_CTS_HOOK    := tools/arc_top_cts.tcl
 TOP_ECO_HOOK    := tools/arc_top_eco.tcl
@@ -74,6 +75,9 @@ define top_signature
 	@sha256sum $(1) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
+
+# The layer RC choice is written before any signature reads it
+top-signature: $(LAYER_RC_CHOICE)
 
 $(TOP_BUILD)/signatures/slice_views.sha: top-signature | $(TOP_SLICE_SOURCE)/arc_slice.lef
 	$(call top_signature,$(sort $(wildcard $(TOP_SLICE_SOURCE)/arc_slice.lef $(TOP_SLICE_SOURCE)/arc_slice_*.lib)) \

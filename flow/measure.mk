@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 include tools/tools.mk
+include flow/layer_rc.mk
 
 measure_default_goal := $(.DEFAULT_GOAL)
 
@@ -63,11 +64,14 @@ define measure_signature
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# The placement estimate follows the layout stages' layer RC
+measure-signature: $(LAYER_RC_CHOICE)
+
 $(MEASURE_DIR)/signatures/slice_views.sha: measure-signature
-	$(call measure_signature,$(MEASURE_SLICE_DEF) $(MEASURE_SLICE_TECH) scripts/checks/def_netlist.tcl scripts/checks/rcx_spef.tcl)
+	$(call measure_signature,$(MEASURE_SLICE_DEF) $(MEASURE_SLICE_TECH) $(LAYER_RC_INPUTS) scripts/checks/def_netlist.tcl scripts/checks/rcx_spef.tcl)
 
 $(MEASURE_DIR)/signatures/top_views.sha: measure-signature
-	$(call measure_signature,$(MEASURE_TOP_DEF) $(MEASURE_TOP_TECH) $(MEASURE_SLICE_LEF) scripts/checks/def_netlist.tcl scripts/checks/rcx_spef.tcl)
+	$(call measure_signature,$(MEASURE_TOP_DEF) $(MEASURE_TOP_TECH) $(MEASURE_SLICE_LEF) $(LAYER_RC_INPUTS) scripts/checks/def_netlist.tcl scripts/checks/rcx_spef.tcl)
 
 # ----------------------------------------------------------------------
 # Netlists and parasitics of each level
@@ -254,8 +258,9 @@ measure-power: $(foreach window,idle busy,$(foreach part,$(MEASURE_PARTS),$(MEAS
 
 MEASURE_RC_LAYERS ?= M2,M3,M4,M5,M6
 
-# The flow's values are the platform's RC script with the fitted file
-# read after it, as every stage sources them: $(call layer_rc_table,RC_FILES,OPTIONS)
+# The flow's values are the platform's RC script, with the fitted file
+# read after it under LAYER_RC=fitted, as the stages source them:
+# $(call layer_rc_table,RC_FILES,OPTIONS)
 define layer_rc_table
 	$(MEASURE_PYTHON) scripts/checks/layer_rc.py --def $(MEASURE_SLICE_DEF) --spef $(MEASURE_SLICE_SPEF) \
 	  --rc $$(sed -n 's/^set tech(rc_script) *//p' $(MEASURE_SLICE_TECH)) $(foreach file,$(1),--rc $(file)) \
@@ -264,11 +269,11 @@ define layer_rc_table
 endef
 
 measure-rc: $(MEASURE_SLICE_SPEF)
-	$(call layer_rc_table,$(MEASURE_LAYER_RC),--table $(MEASURE_DIR)/layer_rc.txt)
+	$(call layer_rc_table,$(LAYER_RC_FILES),--table $(MEASURE_DIR)/layer_rc.txt)
 
 # The fit of the routed slice becomes the flow's values. It is only
 # taken from a routed layout, so any other stage calls it again. Its
-# table judges the values in force before, which need no fitted file.
+# table judges the last fitted values, where a fitted file exists.
 # MEASURE_RC_FIT_ALSO names routed layouts of earlier runs as DEF:SPEF
 # pairs, which are fitted together with this one, so that the values
 # do not follow one layout's wiring density alone.

@@ -8,6 +8,7 @@ read_libraries {ss ff}
 read_db $::env(PLACED_DB)
 read_sdc $::env(SDC_FILE)
 source $tech(rc_script)
+source_layer_rc
 set_dont_use $tech(dont_use)
 set_routing_layers -signal $tech(signal_min)-$tech(signal_max) -clock $tech(clock_min)-$tech(clock_max)
 

@@ -10,6 +10,7 @@ read_verilog $::env(NETLIST)
 link_design arc_slice
 read_sdc $::env(SDC_FILE)
 source $tech(rc_script)
+source_layer_rc
 set_dont_use $tech(dont_use)
 
 set block [ord::get_db_block]

@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $tech(rc_script)
+source_layer_rc
 set_wire_rc -clock -layer $cts(wire_layer)
 set_dont_use $tech(dont_use)
 set_routing_layers -signal $tech(signal_min)-$tech(signal_max) -clock $tech(clock_min)-$tech(clock_max)

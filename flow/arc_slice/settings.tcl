@@ -98,3 +98,11 @@ set eco(setup_goal)           10.0
 set eco(hold_goal)            5.0
 set eco(setup_margin)         15.0
 set eco(hold_margin)          8.0
+
+# ----------------------------------------------------------------------
+# Layer RC
+# ----------------------------------------------------------------------
+# With LAYER_RC=fitted the stages read the layer RC fitted to extraction
+# after the platform's. The platform's values stay the default.
+
+source [file join [file dirname [file normalize [info script]]] .. common layer_rc_switch.tcl]

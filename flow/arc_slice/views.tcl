@@ -10,6 +10,7 @@ set corner $::env(CORNER)
 read_libraries $corner
 read_db $::env(VIEWS_DB)
 source $tech(rc_script)
+source_layer_rc
 set_wire_rc -clock -layer $cts(wire_layer)
 
 # The views' constraints carry no set_driving_cell, which would count

@@ -4,6 +4,7 @@
 
 source $::env(TECH_TCL)
 source [file dirname [file normalize [info script]]]/settings.tcl
+source [file join [file dirname [file normalize [info script]]] .. common layer_rc_switch.tcl]
 
 read_lef $tech(tech_lef)
 foreach lef $tech(cell_lefs) {
@@ -38,4 +39,5 @@ if {[info exists ::env(STAGE_DB)]} {
 
 read_sdc $::env(SDC_FILE)
 source $tech(rc_script)
+source_layer_rc
 set_dont_use $tech(dont_use)

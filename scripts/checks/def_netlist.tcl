@@ -28,10 +28,12 @@ write_verilog -remove_cells $physical $::env(NETLIST_FILE)
 # Estimated parasitics
 # ----------------------------------------------------------------------
 # A placed DEF has no wires, so its SPEF is the placement estimate with
-# the platform's wire values, as the flow's own placement reports use.
+# the flow's wire values, as its own placement reports use.
 
 if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+    source [file join [file dirname [file normalize [info script]]] .. .. flow common layer_rc_switch.tcl]
     source $tech(rc_script)
+    source_layer_rc
     estimate_parasitics -placement -spef_file $::env(SPEF_FILE)
     if {![file exists $::env(SPEF_FILE)] || [file size $::env(SPEF_FILE)] == 0} {
         puts "FAIL  def_netlist  no SPEF written to $::env(SPEF_FILE)"

@@ -26,7 +26,9 @@ set_propagated_clock [all_clocks]
 # the same placement is routed globally again under the flow's layers and
 # adjustment.
 
+source [file join [file dirname [file normalize [info script]]] .. .. flow common layer_rc_switch.tcl]
 source $tech(rc_script)
+source_layer_rc
 set_wire_rc -clock -layer $cts(wire_layer)
 set_routing_layers -signal $tech(signal_min)-$tech(signal_max) -clock $tech(clock_min)-$tech(clock_max)
 set_global_routing_layer_adjustment $tech(signal_min)-$tech(signal_max) $route(layer_adjustment)

@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------------
+# layer_rc.mk           Layer RC of the layout stages, by LAYER_RC
+# ----------------------------------------------------------------------
+# LAYER_RC=platform, the default, keeps the platform's layer RC and the
+# margins of settings.tcl. LAYER_RC=fitted also reads the values fitted
+# to extraction (flow/common/layer_rc.tcl) and the margins measured with
+# them. The stages see the choice as an environment variable.
+
+ifndef LAYER_RC_MK_INCLUDED
+LAYER_RC_MK_INCLUDED := 1
+
+LAYER_RC ?= platform
+ifeq ($(strip $(LAYER_RC)),)
+override LAYER_RC := platform
+endif
+ifneq ($(words $(filter platform fitted,$(LAYER_RC))) $(words $(LAYER_RC)),1 1)
+$(error LAYER_RC is '$(LAYER_RC)', not platform or fitted)
+endif
+export LAYER_RC
+
+# The choice is part of every layout stage's signature, and so is the
+# fitted file while it is in force
+LAYER_RC_CHOICE  := build/layer_rc/choice.txt
+LAYER_RC_FILES   := $(if $(filter fitted,$(LAYER_RC)),flow/common/layer_rc.tcl)
+LAYER_RC_INPUTS  := flow/common/layer_rc_switch.tcl $(LAYER_RC_CHOICE) $(LAYER_RC_FILES)
+
+.PHONY: layer-rc-choice
+
+$(LAYER_RC_CHOICE): layer-rc-choice
+	@mkdir -p $(@D)
+	@echo "LAYER_RC $(LAYER_RC)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+endif

@@ -8,23 +8,28 @@ power, the layer RC table with its slack correlation, and the stage margins. The
 targets of flow/measure.mk with ``MEASURE_STAGE=placed`` and ``MEASURE_STAGE=routed``, on the
 layouts that the slice and top flows of the same working tree had built. That tree held flow
 changes not yet committed, so the layouts are named by their content below. Run measure-1 is
-an earlier pair of layouts, kept for the stage margins and for comparison. Every other figure
-comes from measure-2, with the scripts as they stand at commit d63b934.
+an earlier pair of layouts, kept for the stage margins and for comparison. Sections 1 to 8
+give the figures of measure-2, with the scripts as they stand at commit d63b934. Run
+measure-3 (section 9) puts the fitted layer RC into the flow and measures the layer RC table,
+the slack correlation and the stage margins again on the slice alone.
 
-=========  ==========================================  ============
-Run        Input                                       sha256
-=========  ==========================================  ============
-measure-1  slice floorplan DEF                         d416316c5d99
-measure-1  slice placed DEF                            98891d3eefcd
-measure-1  slice final DEF                             a99e050824f3
-measure-1  top placed DEF                              50d270090fa7
-measure-1  top final DEF                               3402250ee35b
-measure-2  slice floorplan DEF                         e0070934cb20
-measure-2  slice placed DEF                            d566627ee9dd
-measure-2  slice final DEF                             9089e3f1a6ec
-measure-2  top placed DEF                              ac151d2890be
-measure-2  top final DEF                               f2cb9eaf8a87
-=========  ==========================================  ============
+==========  ==========================================  ============
+Run         Input                                       sha256
+==========  ==========================================  ============
+measure-1   slice floorplan DEF                         d416316c5d99
+measure-1   slice placed DEF                            98891d3eefcd
+measure-1   slice final DEF                             a99e050824f3
+measure-1   top placed DEF                              50d270090fa7
+measure-1   top final DEF                               3402250ee35b
+measure-2   slice floorplan DEF                         e0070934cb20
+measure-2   slice placed DEF                            d566627ee9dd
+measure-2   slice final DEF                             9089e3f1a6ec
+measure-2   top placed DEF                              ac151d2890be
+measure-2   top final DEF                               f2cb9eaf8a87
+measure-3a  slice final DEF, first fitted RC            9526f44124c4
+measure-3b  slice final DEF, RC fitted to two layouts   f9663feadd2d
+measure-3c  slice final DEF, margins of section 9.4     0427593cb2c7
+==========  ==========================================  ============
 
 The macros' Liberty is a typical view only, so every timing figure is an estimate in that
 respect, as in the flows' own records. ``make measure-bad`` ran each script on its bad input
@@ -222,3 +227,206 @@ Stage margins cover losses    3 of 5 judged margins short, 4 of 5   miss     sta
   corner is typical, and a bit that is high when a window opens and then toggles keeps one
   extra toggle from the simulator's count.
 - No power figure was taken on the placed layouts, which have no clock tree.
+
+9 Run measure-3: the flow's own layer RC
+========================================
+
+The fit of section 5 now writes the flow's values. ``make layer-rc-fit`` runs
+scripts/checks/layer_rc.py with ``--write-rc`` on the routed slice and its OpenRCX SPEF, and
+writes flow/common/layer_rc.tcl. It holds set_layer_rc with the fitted resistance and
+capacitance of M2 to M6, the fitted resistance of vias V1 to V5, and set_wire_rc -signal at
+the fitted values weighted by each layer's share of the wire, which the placement estimate
+uses. Every stage of both levels sources it right after the platform's RC script, and so do
+the measurement scripts that repeat the flow's estimates. M1, M7, the higher vias and the
+clock estimate keep the platform's values, except that the clock-tree stage's clock wires on
+M5 now take M5's fitted values. ``make measure-rc`` reads the platform's script and the
+fitted file in that order, the last value set winning.
+
+The slice was built to GDS with ``make slice-final THREADS=4`` four times in one working
+tree. Each build is listed below with the commit it ran at. Their stage figures are the rows
+arc_slice-7a to arc_slice-7c of runs.csv.
+
+==========  =======  ==========================================================
+Build       Commit   Flow
+==========  =======  ==========================================================
+measure-2   503cd13  platform RC, rebuilt as before
+measure-3a  4b9e0d7  RC fitted to the final slice of measure-2
+measure-3b  efecbd9  RC fitted to the final slices of measure-2 and measure-3a
+measure-3c  ac91a4d  as measure-3b, with the margins of section 9.4
+==========  =======  ==========================================================
+
+At commit 503cd13 the detailed router's thread count follows THREADS (4 here) instead of
+being 8 always. The slice built there gave measure-2's final DEF (9089e3f1a6ec) and every one
+of its stage figures, so measure-2 stands as the run before.
+
+9.1 Layer RC table
+------------------
+
+The first fit, on measure-2's slice alone, brought every resistance within 0.1% on the next
+layout, but M5 capacitance read +5.4% and M4 +3.9% against measure-3a's extraction, whose
+slice has 4% less M5 wire. Capacitance per um follows each layout's wiring density, so
+measure-3b fits the two layouts together (``MEASURE_RC_FIT_ALSO``), 198,210 nets with R2 of
+0.971 for capacitance and 1.000 for resistance. The flow's values at efecbd9 are listed below
+against the extraction of the two slices built with them, and measure-2's platform values
+against its own (section 5).
+
+=====  ========  ========  ======  ======  ======  ======  ==========  ==========
+Layer  Flow R    Flow C    3b R    3b C    3c R    3c C    measure-2   measure-2
+       (ohm/um)  (fF/um)   (%)     (%)     (%)     (%)     R (%)       C (%)
+=====  ========  ========  ======  ======  ======  ======  ==========  ==========
+M2     29.72     0.1853    0.0     -0.7    0.0     -1.9    +55.5       -0.6
+M3     31.28     0.1658    0.0     -0.2    0.0     +0.2    +16.1       -7.4
+M4     18.02     0.1983    0.0     +0.8    0.0     +2.0    +12.7       -6.1
+M5     18.99     0.1525    0.0     +4.9    0.0     +3.2    +1.6        +9.7
+M6     11.88     0.1885    0.0     +0.3    0.0     -2.8    -0.2        -7.2
+=====  ========  ========  ======  ======  ======  ======  ==========  ==========
+
+Resistance is within 0.05% on every layer. The fitted vias are 0.87 to 1.09 ohm a cut in every
+layout. The table passes on measure-3b and measure-3c, with M5 capacitance at +4.9% on 3b the
+narrowest. The fit is taken from the slice alone, so M7 at the top keeps the platform's value.
+
+9.2 Slack correlation
+---------------------
+
+The correlation of section 5 was taken again on each final slice, with the fitted values in
+both the global-route estimate and the flow that built the slice. The results are listed
+below.
+
+==================================  ============  ============  ============  ============
+Item                                measure-2     measure-3a    measure-3b    measure-3c
+==================================  ============  ============  ============  ============
+Pairs more than 15 ps apart         330 of 500    392 of 500    274 of 500    329 of 500
+Mean, extracted less global route   +22.4 ps      +27.5 ps      +19.5 ps      +22.9 ps
+Widest pair                         106.1 ps      141.3 ps      112.4 ps      149.0 ps
+WNS on global routes                -17.3 ps      -116.4 ps     -55.1 ps      -66.3 ps
+WNS extracted                       -2.0 ps       -2.9 ps       -11.3 ps      -2.2 ps
+==================================  ============  ============  ============  ============
+
+The estimate stays pessimistic on 499 or 500 of the pairs, so the layer values were not the
+main cause. To find it, the final DEF of measure-3b was given the same global route as in
+slack_pairs.tcl, its estimate written with ``estimate_parasitics -global_routing -spef_file``
+and its placement estimate with ``-placement -spef_file``, and each net's total capacitance
+and resistance compared with the OpenRCX SPEF. This was a one-off diagnosis in the build
+folder and is not a make target. The sums over the nets are listed below.
+
+===============================  ==============  ==============  ==============  ==============
+Estimate against extraction      All nets, C     All nets, R     Path nets, C    Path nets, R
+===============================  ==============  ==============  ==============  ==============
+Placement, fitted set_wire_rc    1.01            0.97            1.09            0.99
+Global route, flow's estimate    1.17            0.98            1.31            1.07
+Global route, gcell centres      1.21            1.18            1.35            1.30
+===============================  ==============  ==============  ==============  ==============
+
+The path nets are the 3,348 nets on the 500 worst global-route paths. The global-route
+estimate gives each net the length that detailed routing gives it, since its resistance sums
+within 2%, but 17% more capacitance, and 31% more on the nets of the worst paths. The line
+"gcell centres" is the layout tool's estimate from gcell centres, which prices capacitance and
+resistance alike but makes the wires 18% long. The estimate's capacitance is therefore not the
+per-um values of the layer table times the routed length. The first pair of measure-3a shows
+the effect: scan_in[3] to a chain's first SI passes one HB1xp67 delay cell whose load reads
+18.6 fF on global routes and 8.8 fF extracted, and its slack moves from -116.4 to +24.9 ps.
+With these weak drivers, 30% more load is 40 to 150 ps. The fitted values cannot close the
+gap, since the table's 5% and this estimate's capacitance do not agree.
+
+9.3 Stage results
+-----------------
+
+The stage summaries of each build are listed below. WNS and TNS are setup at SS, hold is
+the worst at FF (at placement, at SS with ideal clocks), and SLVT is the share of standard
+cells. Run time is from floorplan to GDS on four threads. Synthesis, which no change here
+touched, took 42 seconds more in measure-2.
+
+========================  ==============  ==============  ==============  ==============
+Item                      measure-2       measure-3a      measure-3b      measure-3c
+========================  ==============  ==============  ==============  ==============
+Placed WNS, TNS (ps)      +14.4, 0        +22.6, 0        +12.0, 0        +12.0, 0
+Placed hold (ps)          +5.7            +6.4            +7.5            +7.5
+Placed cells              87,616          87,377          87,019          87,019
+Placed SLVT share         9.01%           10.40%          9.01%           9.01%
+Tree WNS, TNS (ps)        +9.4, 0         +4.6, 0         +15.9, 0        +2.0, 0
+Tree hold (ps)            +5.7            +5.5            +5.4            +9.8
+Tree cells                91,108          90,947          91,254          92,295
+Tree SLVT share           10.54%          12.80%          9.94%           16.89%
+Hold buffers at the tree  2,079           2,375           2,829           3,345
+Routed WNS, TNS (ps)      +3.1, 0         +4.0, 0         +3.0, 0         +2.2, 0
+Routed hold (ps)          +8.9            +8.3            +10.2           +9.4
+Routed cells              96,929          96,244          96,922          97,804
+Routed cell area (um2)    14,527.8        14,248.5        14,241.0        14,296.7
+Routed SLVT share         23.86%          18.09%          14.43%          15.99%
+Router violations         0               0               0               0
+Run time                  3 min 58 s      3 min 55 s      4 min 11 s      3 min 59 s
+========================  ==============  ==============  ==============  ==============
+
+With the fitted values the routed slice meets timing as before with 1.6 to 2.0% less cell
+area and an SLVT share of 14 to 18% instead of 24%, because repair no longer works against resistance that
+the extracted layout does not have. The run time did not change.
+
+9.4 Stage margins
+-----------------
+
+The losses of each build, measured as in duboisia-arc stage margins, section 1, are listed
+below with the flow's margin of each build.
+
+==========  =====  ==========  ==========  ==========  ==========  ==================
+Stage       Check  measure-2   measure-3a  measure-3b  measure-3c  Margin, 2 to 3b
+                                                                   and 3c (ps)
+==========  =====  ==========  ==========  ==========  ==========  ==================
+Placement   setup  88.5        106.4       83.9        83.9        0, 0
+Clock tree  setup  45.5        42.0        76.2        51.6        15, 80
+Clock tree  hold   17.8        4.4         8.2         14.5        5, 10
+Routing     setup  0.2         -5.6        -9.5        -4.5        10, 10
+Routing     hold   0.3         2.5         9.2         2.1         5, 10
+==========  =====  ==========  ==========  ==========  ==========  ==================
+
+Measure-3c took the margins that cover measure-3a and 3b by the method of the margins
+document: 80 ps of clock-tree setup, 10 ps of clock-tree hold and 10 ps of routing hold. Its
+clock-tree repair reached +2.0 ps, not the 80 ps asked, and the global routes then read
+-49.6 ps, so the margin covers the loss of 51.6 ps only because the stage ended short of it.
+Clock-tree hold lost 14.5 ps against the new 10 ps. Routing setup and hold are covered. The
+margins cost 882 cells and 1.6 points of SLVT share against measure-3b, and the routed setup
+was 0.8 ps lower.
+
+The placement loss comes from the built tree. On measure-3b, the worst path after the tree
+runs from a bucket bank's stage_pending register to its queue_level register, whose clock
+arrives 48 ps before the launching register's, less 18 ps of common path. The next paths end
+on clock-gate enables, whose gate clock pin arrives 83 to 115 ps before the registers that
+launch the enable. Ideal clocks see neither. The tree stage's own repair recovered the loss in
+every build (+2.0 to +15.9 ps).
+
+The clock-tree loss comes from the global-route estimate's capacitance (section 9.2). On
+measure-3b, the worst end on global routes, u_sched.g_bank[3].u_bank.head_home[4], read
++49.5 ps on the placement estimate and -60.3 ps on global routes. Both clocks moved by about
+15 ps together, and its data path grew by 112 ps, mostly at an OA211x2 whose load read 19.5 fF
+on the placement estimate and 36.3 fF on global routes, and the INVx2 after it. The routed
+stage then reads setup 4.5 to 9.5 ps better than global routes, so part of the loss is the
+estimate's and not the layout's.
+
+9.5 Targets
+-----------
+
+The three targets of section 7 that this run measures are listed below with their figures.
+
+==========================  ==========================================  =======  ==================
+Target                      Figure (measure-3b, 3c)                     Verdict  Key
+==========================  ==========================================  =======  ==================
+Layer RC within 5%          every layer within 4.9% (3b) and 3.2% (3c)  pass     rc_table
+Slack correlation 15 ps     274 and 329 of 500 pairs apart, up to       miss     slack_correlation
+                            149.0 ps
+Stage margins cover losses  placement setup 83.9 ps against 0 ps and    miss     stage_margins
+                            clock-tree hold 14.5 against 10 ps (3c)
+==========================  ==========================================  =======  ==================
+
+9.6 Not run
+-----------
+
+- The top was not rebuilt with the fitted values, so flat timing, the SLVT share over all
+  levels, idle power and the top's flow figures stand as measured in measure-2. The top's
+  flow sources the fitted file, and its M7 keeps the platform's value.
+- ``make measure-bad`` needs the top's views and was not run whole. The writer's own bad
+  input, a layer without wire, was run by hand and failed on the expected item.
+- The placed-stage measurements (``MEASURE_STAGE=placed``) were not run with the fitted
+  values.
+- The margin of 15 ps of clock-tree hold that would cover measure-3c was not tried, and no
+  margin was measured twice.
+- The causes in sections 9.2 and 9.4 rest on one layout each (measure-3b) and on a diagnosis
+  that is not a make target.

@@ -60,3 +60,14 @@ arc_top-6,2026-12-22,arc_top,route,14.6,0.0,7.6,0,0,2846.8,17420,61928bd,extract
 arc_top-6,2026-12-22,arc_top,signoff,14.8,,6.7,,0,2846.8,,61928bd,signoff --only timing layout drc lvs crossings power ir: 17 of 17 pass; static drop 1.65% on VDD without the slices' power
 arc_slice-6,2026-12-22,arc_slice,signoff,15.8,,8.7,0,0,14528,,90f61cd,whole sign-off run: SIGNOFF FAIL with 26 checks passed; gatesim fails on the top dispatcher's assertion from random starts; record has no row; goals open; 93.9 mW
 arc_top-6,2026-12-22,arc_top,signoff-ir,,,,,,,,ab2bee8,signoff --only power ir with each slice at its measured 93.9 mW: 453.7 mW; drop 4.22% on VDD and 3.53% on VSS at 50 um bumps; 3.22% and 2.65% at 30 um in a trial
+arc_slice-7a,2026-12-22,arc_slice,place,22.6,0.0,6.4,,,13371.7,87377,4b9e0d7,build measure-3a: layer RC fitted to the routed slice of measure-2; SS with ideal clocks; SLVT 10.40% of cells
+arc_slice-7a,2026-12-22,arc_slice,cts,4.6,0.0,5.5,,,,90947,4b9e0d7,tree of 1186 cells; -83.8 ps setup before repair; 2375 hold buffers; hold at FF; SLVT 12.80%
+arc_slice-7a,2026-12-22,arc_slice,groute,0.3,0.0,7.8,0,,,,4b9e0d7,-37.4 ps on global routes before repair
+arc_slice-7a,2026-12-22,arc_slice,eco,4.0,0.0,8.3,0,0,14248.5,96244,4b9e0d7,two routed repair rounds; SLVT 18.09%; 3 min 55 s from floorplan to GDS on four threads
+arc_slice-7b,2026-12-22,arc_slice,place,12.0,0.0,7.5,,,13347.8,87019,efecbd9,build measure-3b: layer RC fitted to the routed slices of measure-2 and measure-3a together; SLVT 9.01%
+arc_slice-7b,2026-12-22,arc_slice,cts,15.9,0.0,5.4,,,,91254,efecbd9,tree of 1128 cells; -71.9 ps setup before repair; 2829 hold buffers; hold at FF; SLVT 9.94%
+arc_slice-7b,2026-12-22,arc_slice,groute,0.0,0.0,8.5,0,,,,efecbd9,-60.3 ps on global routes before repair
+arc_slice-7b,2026-12-22,arc_slice,eco,3.0,0.0,10.2,0,0,14241.0,96922,efecbd9,two routed repair rounds; SLVT 14.43%; 4 min 11 s from floorplan to GDS on four threads
+arc_slice-7c,2026-12-22,arc_slice,cts,2.0,0.0,9.8,,,,92295,ac91a4d,build measure-3c: clock-tree margins of 80 ps setup and 10 ps hold; placement as arc_slice-7b; 3345 hold buffers; SLVT 16.89%
+arc_slice-7c,2026-12-22,arc_slice,groute,1.0,0.0,10.0,0,,,,ac91a4d,-49.6 ps on global routes before repair; routing hold margin 10 ps
+arc_slice-7c,2026-12-22,arc_slice,eco,2.2,0.0,9.4,0,0,14296.7,97804,ac91a4d,two routed repair rounds; SLVT 15.99%; 3 min 59 s from floorplan to GDS on four threads

@@ -54,38 +54,73 @@ Routing     setup  -0.4 to +10.2, -10.6            0.0 to -0.2, 0.2             
 Routing     hold   +7.5 to -6.2, 13.7              +6.6 to +6.3, 0.3               15 ps
 ==========  =====  ==============================  ==============================  =========
 
-The margins that the flow sets today are compared with the covering margins below.
+These losses were measured with the platform's layer RC, which lies up to 56% above extraction
+on M2 to M4. The flow now sources values fitted to extraction (Measurements across levels and
+stages, section 9), which changes every estimate, so the losses were measured again in three
+slice builds with the fitted values. Measure-3a and measure-3b ran with the flow's earlier
+margins (0 ps of placement setup, 15 and 5 ps of clock-tree setup and hold, 10 and 5 ps of
+routing setup and hold), and measure-3c with the margins that cover those two builds. The
+losses are listed below.
 
-==========  ================  ================  ===================  ===================
-Stage       Setup, covering   Setup, flow       Hold, covering       Hold, flow
-==========  ================  ================  ===================  ===================
-Placement   105 ps            0 ps, short       none                 none
-Clock tree  90 ps             15 ps, short      20 ps                5 ps, short
-Routing     5 ps              10 ps, covers     15 ps                5 ps, short
-==========  ================  ================  ===================  ===================
+==========  =====  ==============  ==============  ==============  ==========  ==========
+Stage       Check  measure-3a      measure-3b      measure-3c      Covering,   Covering,
+                   loss (ps)       loss (ps)       loss (ps)       3a and 3b   all three
+==========  =====  ==============  ==============  ==============  ==========  ==========
+Placement   setup  106.4           83.9            83.9            110 ps      110 ps
+Placement   hold   36.9            34.3            34.3            none        none
+Clock tree  setup  42.0            76.2            51.6            80 ps       80 ps
+Clock tree  hold   4.4             8.2             14.5            10 ps       15 ps
+Routing     setup  -5.6            -9.5            -4.5            0 ps        0 ps
+Routing     hold   2.5             9.2             2.1             10 ps       10 ps
+==========  =====  ==============  ==============  ==============  ==========  ==========
+
+The flow's margins at commit ac91a4d are compared with the losses of measure-3c below.
+
+==========  ================  ==========================  ================  ======================
+Stage       Setup, flow       Setup loss, verdict         Hold, flow        Hold loss, verdict
+==========  ================  ==========================  ================  ======================
+Placement   0 ps              83.9 ps, short              none              34.3 ps, not judged
+Clock tree  80 ps             51.6 ps, covers             10 ps             14.5 ps, short
+Routing     10 ps             -4.5 ps, covers             10 ps             2.1 ps, covers
+==========  ================  ==========================  ================  ======================
+
+The clock-tree stage of measure-3c reached +2.0 ps of setup, not its margin of 80 ps, so the
+margin covers the loss only because the stage ended short of it. Against measure-3b the
+margins cost 882 cells and 1.6 points of SLVT share, and the routed setup slack was 0.8 ps
+lower.
 
 3 Causes
 ========
 
-The placement loss is the step from ideal clocks to the built tree, whose mean insertion at SS
-was 311 ps in measure-1 and 354 ps in measure-2. A margin of 105 ps is 15% of the core period,
-so a margin alone is not a practical cure, and in both runs the clock-tree stage's own repair
-recovered the loss (+7.6 and +9.4 ps after it). The paths that set the two worst slacks were
-not compared.
+The placement loss is the step from ideal clocks to the built tree. With the fitted values,
+the worst path after the tree in measure-3b runs from a bucket bank's stage_pending register
+to its queue_level register, whose clock arrives 48 ps before the launching register's, less
+18 ps of common path. The next paths end on clock-gate enables, whose gate clock pin arrives
+83 to 115 ps before the registers that launch the enable, because the gate stands above its
+leaf buffers. Ideal clocks see neither, and a placement margin would spread repair over every
+path to reach these few. The tree stage's own repair recovered the loss in every build, to
+between +2.0 and +15.9 ps. A margin of 110 ps is 16% of the core period, so a margin alone is
+not a practical cure.
 
-The clock-tree loss is the step from the placement estimate, with the platform's mean wire
-values, to global routes with its per-layer values. The flow's layer resistance is 13% to 56%
-above extraction on M2 to M4 (Measurements across levels and stages, section 5), so global
-routes read slower wires than the extracted design has.
+The clock-tree loss is the step from the placement estimate to global routes. With the fitted
+values the placement estimate's capacitance sums to 1.01 times the extracted one over all
+nets and 1.09 times on the nets of the 500 worst paths, but the global-route estimate's sums to
+1.17 and 1.31 times, while its resistance, and so its wire length, lies within 2% and 7%. On
+measure-3b the worst end on global routes read +49.5 ps on the placement estimate and -60.3 ps
+on global routes, with 112 ps more data delay and both clocks 15 ps later. The routed stage
+then reads setup 4.5 to 9.5 ps better than global routes, so part of this loss belongs to the
+estimate and not to the layout.
 
-The routing losses moved most between the runs: setup gained 10.6 ps and lost 0.2 ps, hold
-lost 13.7 ps and 0.3 ps. Two runs are too few to bound them, and the paths behind them were
-not analysed.
+With the platform's values the routing losses moved between 0.2 and 13.7 ps of hold, and with
+the fitted values between 2.1 and 9.2 ps. The clock-tree hold loss ranged from 4.4 to 14.5 ps
+over three builds with the fitted values, so three builds do not bound it.
 
 4 Open points
 =============
 
 The table covers arc_slice only. The top's stage summaries hold figures after each stage's
 repair but none before it, so its losses are not measured and its margins are not judged.
-The covering margins are not yet the flow's settings, and the requirement that each margin
-covers its loss is missed on placement setup, clock-tree setup and hold, and routing hold.
+With the fitted layer RC, the requirement that each margin covers its loss is missed on
+placement setup (0 against 83.9 ps) and on clock-tree hold (10 against 14.5 ps) in
+measure-3c. A clock-tree hold margin of 15 ps, which would cover all three builds, has not
+been measured.

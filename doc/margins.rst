@@ -105,7 +105,9 @@ not a practical cure.
 The clock-tree loss is the step from the placement estimate to global routes. With the fitted
 values the placement estimate's capacitance sums to 1.01 times the extracted one over all
 nets and 1.09 times on the nets of the 500 worst paths, but the global-route estimate's sums to
-1.17 and 1.31 times, while its resistance, and so its wire length, lies within 2% and 7%. On
+1.17 and 1.31 times, while its resistance lies within 2% and 7%. The excess lies in the global
+routes' lengths and layers, since the fitted values times the detailed wire give the
+extracted capacitance within 3%. On
 measure-3b the worst end on global routes read +49.5 ps on the placement estimate and -60.3 ps
 on global routes, with 112 ps more data delay and both clocks 15 ps later. The routed stage
 then reads setup 4.5 to 9.5 ps better than global routes, so part of this loss belongs to the

@@ -318,15 +318,17 @@ Global route, gcell centres      1.21            1.18            1.35           
 ===============================  ==============  ==============  ==============  ==============
 
 The path nets are the 3,348 nets on the 500 worst global-route paths. The global-route
-estimate gives each net the length that detailed routing gives it, since its resistance sums
-within 2%, but 17% more capacitance, and 31% more on the nets of the worst paths. The line
-"gcell centres" is the layout tool's estimate from gcell centres, which prices capacitance and
-resistance alike but makes the wires 18% long. The estimate's capacitance is therefore not the
-per-um values of the layer table times the routed length. The first pair of measure-3a shows
-the effect: scan_in[3] to a chain's first SI passes one HB1xp67 delay cell whose load reads
-18.6 fF on global routes and 8.8 fF extracted, and its slack moves from -116.4 to +24.9 ps.
-With these weak drivers, 30% more load is 40 to 150 ps. The fitted values cannot close the
-gap, since the table's 5% and this estimate's capacitance do not agree.
+estimate's resistance sums within 2% of extraction over all nets, but its capacitance is 17%
+above it, and 31% above on the path nets. The fitted per-um values times each net's detailed
+wire give the extracted capacitance within 3% over all nets, so the excess lies in the global
+routes, their lengths and layers, and not in the per-um values. On the path nets the
+estimate's capacitance is 17% above the fitted values times their detailed wire, and
+extraction gives these nets 11% less capacitance per um than the layer means, which together
+make the 31%. The line "gcell centres" is the layout tool's estimate from gcell centres, which
+makes the wires 18% long in resistance as well. The first pair of measure-3a shows the effect:
+scan_in[3] to a chain's first SI passes one HB1xp67 delay cell whose load reads 18.6 fF on
+global routes and 8.8 fF extracted, and its slack moves from -116.4 to +24.9 ps. With such weak
+drivers, 30% more load is 40 to 150 ps. Fitted layer values cannot close this gap.
 
 9.3 Stage results
 -----------------

@@ -403,7 +403,43 @@ on the placement estimate and 36.3 fF on global routes, and the INVx2 after it. 
 stage then reads setup 4.5 to 9.5 ps better than global routes, so part of the loss is the
 estimate's and not the layout's.
 
-9.5 Targets
+9.5 Sign-off slack
+------------------
+
+The sign-off's slack and electrical checks were run on the final slices of measure-3b and
+measure-3c (``signoff run signoff/arc_slice.toml --only slack,electrical``, and on 3c the
+layout checks of ``make layout-slice`` as well). The results are listed below with the flow's
+own figures. Measure-2's layout is the one that the same flow signed off at afe522b.
+
+============  ==================  =================  ================  ===============
+Build         Flow setup, hold    Sign-off setup     Sign-off hold     Other checks
+              (ps)                (ps)               (ps)
+============  ==================  =================  ================  ===============
+measure-2     +3.1, +8.9          +15.8              +8.7              pass
+measure-3b    +3.0, +10.2         -8.3, 2 ends       +8.6              electrical pass
+measure-3c    +2.2, +9.4          -4.3, 1 end        +8.4              5 of 5 pass
+============  ==================  =================  ================  ===============
+
+Both misses lie on scan input ports into a chain's first SI, as in run arc_slice-6d::
+
+    fail setup/func/SS: -0.008333 ns (at least 0), scan_in[4] to
+      g_lane[2].u_lane.u_best3.best_key[62]$_DFFE_PP_/SI
+    fail setup/func/SS: -0.004339 ns (at least 0), scan_in[3] to
+      g_lane[1].u_lane.u_best3.best_key[24]$_DFFE_PP_/SI
+
+The flow read +3.0 ps on the first, its worst end, and +12.6 ps on the second. Each path
+passes a buffer and an HB2xp67 delay cell from hold repair, and its capture register's clock
+arrives 48 and 47 ps before the mean arrival that the input delay counts from. Against the
+flow's own extraction, the sign-off's reads 10 and 14 ps more data delay on these paths, from
+about 10% more capacitance on the port net and the buffer's net (14.5 against 13.2 fF and
+15.1 against 13.7 fF). On the second path its mean arrival and capture clock lie 12 and 9 ps
+later than the flow's, which adds 3 ps more. With
+the platform's values the flow read its routed slack 12.7 ps below the sign-off's. The fitted
+values take that pessimism out of the flow, so the gap between the flow's extraction and the
+sign-off's, up to 17 ps on these paths, is no longer covered. Measure-3c's margins narrowed
+the miss but did not close it.
+
+9.6 Targets
 -----------
 
 The three targets of section 7 that this run measures are listed below with their figures.
@@ -418,12 +454,17 @@ Stage margins cover losses  placement setup 83.9 ps against 0 ps and    miss    
                             clock-tree hold 14.5 against 10 ps (3c)
 ==========================  ==========================================  =======  ==================
 
-9.6 Not run
------------
+9.7 Not run or not met
+----------------------
 
-- The top was not rebuilt with the fitted values, so flat timing, the SLVT share over all
-  levels, idle power and the top's flow figures stand as measured in measure-2. The top's
-  flow sources the fitted file, and its M7 keeps the platform's value.
+- The top was built once with the fitted values, on the views of measure-3c's slice, with
+  ``make top-final THREADS=4`` on the flow of ac91a4d. Its route gate failed on 2 router
+  violations (end-of-line keep-out on M5 at 32.35, 159.79 um), with setup at +26.6 ps and FF hold at
+  +6.9 ps. A control build with the platform's values in the top's stages (rows arc_top-7 and
+  arc_top-7x of runs.csv) left the same 2 violations at the same place, so the fitted file is
+  not their cause. The top was not built on eight threads or on measure-2's slice views, so the
+  violations are not traced further. Flat timing, the SLVT share over all levels and idle power
+  stand as measured in measure-2, and the top's M7 keeps the platform's value.
 - ``make measure-bad`` needs the top's views and was not run whole. The writer's own bad
   input, a layer without wire, was run by hand and failed on the expected item.
 - The placed-stage measurements (``MEASURE_STAGE=placed``) were not run with the fitted

@@ -71,3 +71,7 @@ arc_slice-7b,2026-12-22,arc_slice,eco,3.0,0.0,10.2,0,0,14241.0,96922,efecbd9,two
 arc_slice-7c,2026-12-22,arc_slice,cts,2.0,0.0,9.8,,,,92295,ac91a4d,build measure-3c: clock-tree margins of 80 ps setup and 10 ps hold; placement as arc_slice-7b; 3345 hold buffers; SLVT 16.89%
 arc_slice-7c,2026-12-22,arc_slice,groute,1.0,0.0,10.0,0,,,,ac91a4d,-49.6 ps on global routes before repair; routing hold margin 10 ps
 arc_slice-7c,2026-12-22,arc_slice,eco,2.2,0.0,9.4,0,0,14296.7,97804,ac91a4d,two routed repair rounds; SLVT 15.99%; 3 min 59 s from floorplan to GDS on four threads
+arc_top-7,2026-12-22,arc_top,route,26.6,0.0,6.9,0,2,,,ac91a4d,fitted layer RC on the views of the slice of measure-3c; four threads; route gate fails on 2 end-of-line keep-out violations on M5 at (32.35 159.79)
+arc_top-7x,2026-12-22,arc_top,route,34.5,0.0,7.3,0,2,,,ac91a4d+,control with the platform's layer RC in the top's stages only; the same 2 violations at the same place
+arc_slice-7b,2026-12-22,arc_slice,signoff-slack,-8.3,,8.6,,,,,efecbd9,signoff --only slack electrical: electrical passes; setup misses on scan_in[4] to a chain's first SI (2 ends) where the flow read +3.0 ps
+arc_slice-7c,2026-12-22,arc_slice,signoff-slack,-4.3,,8.4,0,0,14297,,ac91a4d,make layout-slice: placement macros grid routing electrical pass; setup misses on scan_in[3] to a chain's first SI (1 end) where the flow read +12.6 ps

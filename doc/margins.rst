@@ -126,3 +126,10 @@ With the fitted layer RC, the requirement that each margin covers its loss is mi
 placement setup (0 against 83.9 ps) and on clock-tree hold (10 against 14.5 ps) in
 measure-3c. A clock-tree hold margin of 15 ps, which would cover all three builds, has not
 been measured.
+
+The table ends at the flow's own extraction. The sign-off extracts again, and on measure-3b
+and measure-3c it read setup 11.3 and 16.9 ps worse than the flow on the scan input path that
+it failed, and the slice missed setup by 8.3 and 4.3 ps (Measurements across levels and
+stages, section 9.5). With the platform's values the sign-off had read the routed slice
+12.7 ps better than the flow. No margin covers the step from the flow's extraction to the
+sign-off's yet.

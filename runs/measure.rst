@@ -10,8 +10,11 @@ layouts that the slice and top flows of the same working tree had built. That tr
 changes not yet committed, so the layouts are named by their content below. Run measure-1 is
 an earlier pair of layouts, kept for the stage margins and for comparison. Sections 1 to 8
 give the figures of measure-2, with the scripts as they stand at commit d63b934. Run
-measure-3 (section 9) puts the fitted layer RC into the flow and measures the layer RC table,
-the slack correlation and the stage margins again on the slice alone.
+measure-3 (section 9) fits the layer RC to extraction, builds the slice with the fitted values
+in trial builds and measures the layer RC table, the slack correlation and the stage margins
+again on the slice alone. The flow as it stands reads the fitted values only when make is
+given ``LAYER_RC=fitted``, so the figures of sections 5 to 7 remain those of the default flow
+(section 9.9).
 
 ==========  ==========================================  ============
 Run         Input                                       sha256
@@ -231,19 +234,22 @@ Stage margins cover losses    3 of 5 judged margins short, 4 of 5   miss     sta
 9 Run measure-3: the flow's own layer RC
 ========================================
 
-The fit of section 5 now writes the flow's values. ``make layer-rc-fit`` runs
-scripts/checks/layer_rc.py with ``--write-rc`` on the routed slice and its OpenRCX SPEF, and
-writes flow/common/layer_rc.tcl. It holds set_layer_rc with the fitted resistance and
+The fit of section 5 now writes the values that ``LAYER_RC=fitted`` reads. ``make
+layer-rc-fit`` runs scripts/checks/layer_rc.py with ``--write-rc`` on the routed slice and its
+OpenRCX SPEF, and writes flow/common/layer_rc.tcl. It holds set_layer_rc with the fitted resistance and
 capacitance of M2 to M6, the fitted resistance of vias V1 to V5, and set_wire_rc -signal at
 the fitted values weighted by each layer's share of the wire, which the placement estimate
-uses. Every stage of both levels sources it right after the platform's RC script, and so do
-the measurement scripts that repeat the flow's estimates. M1, M7, the higher vias and the
-clock estimate keep the platform's values, except that the clock-tree stage's clock wires on
-M5 now take M5's fitted values. ``make measure-rc`` reads the platform's script and the
-fitted file in that order, the last value set winning.
+uses. With ``LAYER_RC=fitted``, every stage of both levels sources it right after the
+platform's RC script, and so do the measurement scripts that repeat the flow's estimates. M1,
+M7, the higher vias and the clock estimate keep the platform's values, except that the
+clock-tree stage's clock wires on M5 take M5's fitted values. ``make measure-rc`` then reads
+the platform's script and the fitted file in that order, the last value set winning.
 
 The slice was built to GDS with ``make slice-final THREADS=4`` four times in one working
-tree. Each build is listed below with the commit it ran at. Their stage figures are the rows
+tree, on the slice RTL of commit 34bf557, before the parked result words. At the commits of
+these builds the fitted file and the margins were read by every build, with no switch. Each
+build is listed below with the commit it ran at, and section 9.9 gives the commits under which
+the same files landed. Their stage figures are the rows
 arc_slice-7a to arc_slice-7c of runs.csv.
 
 ==========  =======  ==========================================================
@@ -439,10 +445,61 @@ values take that pessimism out of the flow, so the gap between the flow's extrac
 sign-off's, up to 17 ps on these paths, is no longer covered. Measure-3c's margins narrowed
 the miss but did not close it.
 
-9.6 Targets
+9.6 The scan input miss
+-----------------------
+
+The floorplan puts every signal pin in the 60 um span at the right end of the slice's bottom
+edge, and fences each functional port's register within 20 um of its pin, as the port budget
+of the slice's constraints assumes. The scan ports are left out of that fence, and the
+stitching starts each chain at the bottom of the left half of its own strip. On measure-3c's
+layout the eight scan_in pins lie together at x = 276.7 to 277.4 um, and the chains' first
+flops lie 35 to 260 um from them. Chain 3 starts at g_lane[1].u_lane.u_best3.best_key[24],
+at (107.4, 1.1) um, 170 um left of scan_in[3] at (277.0, 0.0) um. The path runs over 65 um of
+port net, 63 um of it on M6, to rebuffer6753 (BUFx2), and over 106 um of M6 from there to
+hold18012, which stands beside the flop's SI. The route stage's hold repair put hold18012 in
+as a BUFx2, and a routed repair round turned it into an HB2xp67 delay cell. Its delay holds
+the path's hold at FF, +35.4 ps in the sign-off, but at SS it is about half of the data path
+(89 of 193 ps in the flow, 99 of 207 ps in the sign-off) and grows with the slow slew that the
+106 um wire gives its input. The capture flop stands behind a clock gate, and its clock
+arrives 47 ps (flow) and 50 ps (sign-off) before the mean arrival from which the port's input
+delay counts. The flow's routed report read +12.6 ps on this path, the sign-off's -4.3 ps.
+The difference of 16.9 ps is split below, in ps at SS, as the sign-off's figure less the
+flow's. A later capture clock adds slack, and every other increase takes it away.
+
+===================================  ======  ========  ==========
+Item                                 Flow    Sign-off  Difference
+===================================  ======  ========  ==========
+Mean arrival, input delay reference  322.1   334.2     +12.1
+Capture clock                        275.1   284.3     +9.2
+Port net and port                    20.3    25.6      +5.3
+rebuffer6753 (BUFx2)                 83.2    81.9      -1.3
+hold18012 (HB2xp67)                  89.1    98.9      +9.8
+Wire to SI and setup time            17.6    17.7      +0.1
+Slack                                +12.6   -4.3      -16.9
+===================================  ======  ========  ==========
+
+The sign-off extracts the DEF again with OpenRCX and its own via resistance of 11.8 to 17.2
+ohm a cut, where the flow's extraction takes the rules file, whose vias fit to about 1 ohm
+(section 5). On the port net and the buffer's net it reads 8 and 11% more capacitance, most
+of it coupling (7.55 against 6.97 fF and 14.62 against 13.22 fF), and 11% more resistance
+(868 against 785 ohm and 1,425 against 1,279 ohm). The larger load slows the port's driver and
+the buffer, and the delay cell's input slew rises from 111 to 124 ps. The clock nets read
+later in the same way, on the launch reference more than on the capture flop. With the
+platform's values the flow's estimates overstated such long nets before extraction, so repair
+left slack that covered this gap, and the fitted values took that slack away. The landed
+layout has the same structure. On the default build of section 9.9 (final DEF 40754292ec64)
+scan_in[3]'s first flop lies 173 um from its pin behind a BUFx3, an HB2xp67 and an HB1xp67,
+and the sign-off's slack check on that DEF reads its worst setup, +13.6 ps, on scan_in[4]
+into its chain's first flop 118 um away, with scan_in[5] at +16.3 ps and scan_in[3] at
++25.0 ps. This is a diagnosis only. The pin order and the chain starts were not changed.
+
+9.7 Targets
 -----------
 
 The three targets of section 7 that this run measures are listed below with their figures.
+They are those of the trial builds. The flow as it stands does not read the fitted values by
+default, so rc_table, slack_correlation and stage_margins stay listed misses with measure-2's
+figures for the default flow.
 
 ==========================  ==========================================  =======  ==================
 Target                      Figure (measure-3b, 3c)                     Verdict  Key
@@ -454,7 +511,7 @@ Stage margins cover losses  placement setup 83.9 ps against 0 ps and    miss    
                             clock-tree hold 14.5 against 10 ps (3c)
 ==========================  ==========================================  =======  ==================
 
-9.7 Not run or not met
+9.8 Not run or not met
 ----------------------
 
 - The top was built once with the fitted values, on the views of measure-3c's slice, with
@@ -466,10 +523,54 @@ Stage margins cover losses  placement setup 83.9 ps against 0 ps and    miss    
   violations are not traced further. Flat timing, the SLVT share over all levels and idle power
   stand as measured in measure-2, and the top's M7 keeps the platform's value.
 - ``make measure-bad`` needs the top's views and was not run whole. The writer's own bad
-  input, a layer without wire, was run by hand and failed on the expected item.
+  input, a layer without wire, was run by hand, again at 391975b, and failed on the expected
+  item (``FAIL  layer_rc  no values written: layers without a fit M7``).
 - The placed-stage measurements (``MEASURE_STAGE=placed``) were not run with the fitted
   values.
 - The margin of 15 ps of clock-tree hold that would cover measure-3c was not tried, and no
   margin was measured twice.
 - The causes in sections 9.2 and 9.4 rest on one layout each (measure-3b) and on a diagnosis
-  that is not a make target.
+  that is not a make target. So do the figures of section 9.6, which were read from
+  measure-3c's reports and SPEFs.
+- With ``LAYER_RC=fitted`` the top was not built on today's RTL, and no whole sign-off run was
+  made on a fitted build.
+
+9.9 Landing behind LAYER_RC
+---------------------------
+
+The fitted values landed behind a make variable. ``LAYER_RC=platform``, the default, builds
+exactly as before. ``LAYER_RC=fitted`` sources flow/common/layer_rc.tcl after the platform's
+RC script in every layout stage of both levels and in the measurement scripts, and gives the
+slice the margins of section 9.4 (80 ps of clock-tree setup, 10 ps of clock-tree and routing
+hold). Make passes the value to the stages as an environment variable and writes it into
+every layout stage's signature, with the fitted file while it is in force, so a change of it
+redoes those stages. The commits of the builds above landed as listed below.
+
+==========================================  ===========  ===========
+Change                                      Built at     Landed as
+==========================================  ===========  ===========
+Router threads follow THREADS               503cd13      5140f88
+Fitted file, read by every stage            efecbd9      05fa762
+Measure-3c's margins                        ac91a4d      391975b
+==========================================  ===========  ===========
+
+To show that the default is unchanged, both levels were built from scratch with ``make
+slice-final top-final THREADS=8`` at commit 391975b (runs arc_slice-8 and arc_top-8) and their
+final DEFs compared with those built from commit 34f616a. The sums are listed
+below.
+
+=========  ================================================================  =========
+Level      sha256 of the final DEF, at 391975b and at 34f616a                Verdict
+=========  ================================================================  =========
+arc_slice  40754292ec640596728ad9a8048d244930c7dd4764361b23220d8984c1d90212  identical
+arc_top    aa2e0143596fabca8cecc52efb99facf0dd7d4a7f3eb59864c8391b82465a995  identical
+=========  ================================================================  =========
+
+The router's thread count therefore changes nothing at eight threads. The build took
+5 minutes 25 seconds for both levels. The slice was then built once with
+``LAYER_RC=fitted THREADS=4`` on the same commit (run arc_slice-8f), on today's slice RTL with
+the parked result words. Its flow read +11.8 ps of setup and +10.2 ps of hold after one routed
+round, and the sign-off's slack and electrical checks passed with setup +22.2 ps at SS and
+hold +8.9 ps at FF, against +13.6 and +7.7 ps on the default build. Its worst setup end is
+again a scan input, scan_in[5] into its chain's first flop. One passing build does not bound
+the gap of section 9.6, so the default stays with the platform's values.

@@ -75,3 +75,7 @@ arc_top-7,2026-12-22,arc_top,route,26.6,0.0,6.9,0,2,,,ac91a4d,fitted layer RC on
 arc_top-7x,2026-12-22,arc_top,route,34.5,0.0,7.3,0,2,,,ac91a4d+,control with the platform's layer RC in the top's stages only; the same 2 violations at the same place
 arc_slice-7b,2026-12-22,arc_slice,signoff-slack,-8.3,,8.6,,,,,efecbd9,signoff --only slack electrical: electrical passes; setup misses on scan_in[4] to a chain's first SI (2 ends) where the flow read +3.0 ps
 arc_slice-7c,2026-12-22,arc_slice,signoff-slack,-4.3,,8.4,0,0,14297,,ac91a4d,make layout-slice: placement macros grid routing electrical pass; setup misses on scan_in[3] to a chain's first SI (1 end) where the flow read +12.6 ps
+arc_slice-8,2026-12-22,arc_slice,eco,2.3,0.0,8.5,0,0,14401.2,98891,391975b,LAYER_RC left at platform; both levels rebuilt from scratch at THREADS=8; final DEF 40754292ec64 identical to the build of 34f616a
+arc_top-8,2026-12-22,arc_top,route,32.9,0.0,8.3,0,0,,,391975b,LAYER_RC left at platform on the views of arc_slice-8; THREADS=8; final DEF aa2e0143596f identical to the build of 34f616a
+arc_slice-8f,2026-12-22,arc_slice,eco,11.8,0.0,10.2,0,0,14280.2,96259,391975b,LAYER_RC=fitted at THREADS=4 on the slice RTL with parked result words; one routed round; final DEF d4ac23601a29
+arc_slice-8f,2026-12-22,arc_slice,signoff-slack,22.2,,8.9,,,,,391975b,signoff --only slack electrical: both pass; worst setup on scan_in[5] to its chain's first SI

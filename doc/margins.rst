@@ -6,7 +6,11 @@ Each stage of the flow repairs setup and hold with a margin, so that the slack l
 next stage brings its own clocks or wires still leaves the design met. The specification asks
 for one table of these margins for placement, clock tree and routing, each covering the loss
 measured on this block between that stage and the next. This document gives the measured
-losses on arc_slice, the margins that cover them, and the margins the flow sets today.
+losses on arc_slice, the margins that cover them, and the margins the flow sets today. The
+flow's default keeps the platform's layer RC and the margins that section 2 compares with
+measure-2.
+With ``LAYER_RC=fitted`` it reads the layer RC fitted to extraction and the margins measured
+with it.
 
 1 Method
 ========
@@ -55,9 +59,9 @@ Routing     hold   +7.5 to -6.2, 13.7              +6.6 to +6.3, 0.3            
 ==========  =====  ==============================  ==============================  =========
 
 These losses were measured with the platform's layer RC, which lies up to 56% above extraction
-on M2 to M4. The flow now sources values fitted to extraction (Measurements across levels and
-stages, section 9), which changes every estimate, so the losses were measured again in three
-slice builds with the fitted values. Measure-3a and measure-3b ran with the flow's earlier
+on M2 to M4. Values fitted to extraction (Measurements across levels and stages, section 9)
+change every estimate, so the losses were measured again in three trial builds of the slice
+with the fitted values. Measure-3a and measure-3b ran with the flow's default
 margins (0 ps of placement setup, 15 and 5 ps of clock-tree setup and hold, 10 and 5 ps of
 routing setup and hold), and measure-3c with the margins that cover those two builds. The
 losses are listed below.
@@ -74,7 +78,19 @@ Routing     setup  -5.6            -9.5            -4.5            0 ps        0
 Routing     hold   2.5             9.2             2.1             10 ps       10 ps
 ==========  =====  ==============  ==============  ==============  ==========  ==========
 
-The flow's margins at commit ac91a4d are compared with the losses of measure-3c below.
+The flow's default margins are compared with the losses of measure-2 below. They are the
+margins of every layout that the flow builds by default.
+
+==========  ================  ==========================  ================  ======================
+Stage       Setup, flow       Setup loss, verdict         Hold, flow        Hold loss, verdict
+==========  ================  ==========================  ================  ======================
+Placement   0 ps              88.5 ps, short              none              40.2 ps, not judged
+Clock tree  15 ps             45.5 ps, short              5 ps              17.8 ps, short
+Routing     10 ps             0.2 ps, covers              5 ps              0.3 ps, covers
+==========  ================  ==========================  ================  ======================
+
+The margins that ``LAYER_RC=fitted`` takes, first set at commit ac91a4d, are compared with the
+losses of measure-3c below.
 
 ==========  ================  ==========================  ================  ======================
 Stage       Setup, flow       Setup loss, verdict         Hold, flow        Hold loss, verdict
@@ -122,9 +138,10 @@ over three builds with the fitted values, so three builds do not bound it.
 
 The table covers arc_slice only. The top's stage summaries hold figures after each stage's
 repair but none before it, so its losses are not measured and its margins are not judged.
-With the fitted layer RC, the requirement that each margin covers its loss is missed on
-placement setup (0 against 83.9 ps) and on clock-tree hold (10 against 14.5 ps) in
-measure-3c. A clock-tree hold margin of 15 ps, which would cover all three builds, has not
+With the default flow, the requirement that each margin covers its loss is missed on
+placement setup, clock-tree setup and clock-tree hold in measure-2. With the fitted layer
+RC it is missed on placement setup (0 against 83.9 ps) and on clock-tree hold (10 against
+14.5 ps) in measure-3c. A clock-tree hold margin of 15 ps, which would cover all three builds, has not
 been measured.
 
 The table ends at the flow's own extraction. The sign-off extracts again, and on measure-3b
@@ -132,4 +149,6 @@ and measure-3c it read setup 11.3 and 16.9 ps worse than the flow on the scan in
 it failed, and the slice missed setup by 8.3 and 4.3 ps (Measurements across levels and
 stages, section 9.5). With the platform's values the sign-off had read the routed slice
 12.7 ps better than the flow. No margin covers the step from the flow's extraction to the
-sign-off's yet.
+sign-off's yet, and for that reason the fitted values and their margins are not the flow's
+default. The missed paths run from scan ports to chains' first flops up to 260 um away
+(Measurements across levels and stages, section 9.6).

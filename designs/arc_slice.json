@@ -84,7 +84,8 @@
       "+test=random",
       "+test=stalls",
       "+test=search",
-      "+test=corners"
+      "+test=corners",
+      "+test=parallel"
     ],
     "instance": "dut.u_slice0"
   },

@@ -89,7 +89,8 @@
       "+test=random",
       "+test=stalls",
       "+test=search",
-      "+test=corners"
+      "+test=corners",
+      "+test=parallel"
     ]
   },
   "spec": "doc/specification.rst",

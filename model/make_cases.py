@@ -734,6 +734,72 @@ def fabric_reset_cases(rng):
 
 
 # ----------------------------------------------------------------------
+# Resets and stalls with parked result words
+# ----------------------------------------------------------------------
+def sparse_tile(rng, reconstructed_count, original_count):
+    """Many results from few originals in a small box, so that the search
+    ends long before its results can leave through a stalled output."""
+    return cluster_tile(rng, reconstructed_count, original_count, box=16)
+
+
+def parked_core_reset_cases(previous, rng):
+    """Four tiles behind an output stalled inside the first, so that the
+    second slice holds its port full and the last two have searched their
+    tiles and wait with parked results when the core reset comes, then
+    traffic that meets every slice's accumulator entries again."""
+    cases = []
+
+    case = Case("core_reset_g", previous.model)
+    for reconstructed_count, original_count in ((512, 16), (512, 24), (512, 16), (300, 24)):
+        case.add(sparse_tile(rng, reconstructed_count, original_count))
+    case.mark(word_index_inside_packet(case.words, 0, 20))
+    cases.append(case)
+
+    case = Case("core_reset_h")
+    case.add(am.read_packet(am.REGISTER_CONFIG))
+    for reconstructed_count, original_count in ((256, 32), (96, 96), (256, 32), (96, 96)):
+        case.add(cluster_tile(rng, reconstructed_count, original_count, box=24))
+    case.add(am.read_packet(am.REGISTER_TILE_COUNT))
+    cases.append(case)
+    return cases
+
+
+def parked_fabric_reset_cases(previous, rng):
+    """A long output stall across finished tiles of 512, 300 and one
+    result, with a read, a configuration and a tile without results
+    behind them; then the same stall cut by a fabric reset, and traffic
+    after it."""
+    cases = []
+
+    case = Case("fabric_reset_e", previous.model)
+    case.add(sparse_tile(rng, 512, 16))
+    case.add(sparse_tile(rng, 300, 40))
+    case.add(sparse_tile(rng, 512, 32))
+    case.add(sparse_tile(rng, 1, 3))
+    case.add(am.read_packet(am.REGISTER_CONFIG))
+    case.add(am.configuration_packet(5, 1, 200, 3))
+    case.add(sparse_tile(rng, 0, 20))
+    case.add(cluster_tile(rng, 64, 64, box=24))
+    case.add(am.read_packet(am.REGISTER_TILE_COUNT))
+    cases.append(case)
+
+    case = Case("fabric_reset_f", case.model)
+    for reconstructed_count, original_count in ((512, 16), (512, 16), (400, 24), (512, 16)):
+        case.add(sparse_tile(rng, reconstructed_count, original_count))
+    case.mark(word_index_inside_packet(case.words, 0, 30))
+    cases.append(case)
+
+    case = Case("fabric_reset_g", am.ArcModel(configuration=case.model.configuration))
+    case.add(am.read_packet(am.REGISTER_CONFIG))
+    for reconstructed_count, original_count in ((200, 40), (512, 16), (120, 60), (200, 40)):
+        case.add(cluster_tile(rng, reconstructed_count, original_count, box=20))
+    case.add(am.read_packet(am.REGISTER_TILE_COUNT))
+    case.add(am.read_packet(am.REGISTER_ERROR_COUNT))
+    cases.append(case)
+    return cases
+
+
+# ----------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------
 def all_cases():
@@ -742,8 +808,12 @@ def all_cases():
     cases += workload_case()
     cases += configuration_case(rng)
     cases += backpressure_case(rng)
-    cases += core_reset_cases(rng)
-    cases += fabric_reset_cases(rng)
+    core_reset = core_reset_cases(rng)
+    cases += core_reset
+    cases += parked_core_reset_cases(core_reset[-1], np.random.default_rng(CASES_SEED + 4))
+    fabric_reset = fabric_reset_cases(rng)
+    cases += fabric_reset
+    cases += parked_fabric_reset_cases(fabric_reset[-1], np.random.default_rng(CASES_SEED + 5))
     cases += limits_case(rng)
     cases += planes_case()
     cases += random_case(rng)

@@ -14,6 +14,7 @@ module arc_tb;
   localparam int          MARKS           = 4;
   localparam int          TILES           = 64;
   localparam int          RESET_CYCLES    = 24;
+  localparam int          SEARCH_CYCLES   = 6000;
   localparam int          REPORT_LIMIT    = 10;
   localparam logic [63:0] CUT_WORD        = 64'h3000_0000_0000_0001;
   localparam real         FABRIC_PERIOD   = 0.83333;
@@ -697,6 +698,31 @@ module arc_tb;
     fabric_cycles(2500);
     ready_mode = READY_ALWAYS;
     wait_segment(5);
+
+    // g: a reset while the output stalls inside the first of four tiles,
+    // the second tile's slice holds its port full and the last two have
+    // finished their searches and hold all their results. The last of the
+    // four sparse tiles needs about 4,100 fabric cycles after its last
+    // beat, and SEARCH_CYCLES leaves half as much again.
+    next_segment();
+    ready_mode    = READY_STOP_AT;
+    ready_stop_at = segment_mark[6][0];
+    drive(segment_stim_end[6]);
+    wait_sent(segment_stim_end[6]);
+    fabric_cycles(SEARCH_CYCLES);
+    if (!m_axis_tvalid)
+      fail("core_reset_g: no output word on offer at the reset");
+    assert_core_reset();
+    wait_input_blocked();
+    drive(segment_stim_end[7]);
+    fabric_cycles(RESET_CYCLES);
+    first_cycle_watch = 1'b1;
+    release_resets();
+
+    // h: every slice's accumulator entries used again, output in bursts
+    ready_mode   = READY_TRICKLE;
+    stall_cycles = 40;
+    wait_segment(7);
   endtask
 
   task automatic run_core_reset_a();
@@ -748,6 +774,35 @@ module arc_tb;
     assert_fabric_reset();
     restart_after_fabric_reset(3, segment_stim_end[3]);
     wait_segment(3);
+
+    // e: the output held low until three slices have finished their tiles
+    // and hold their results, with a read, a configuration and two tiles
+    // staged behind them, then taken at random
+    next_segment();
+    ready_mode = READY_LOW;
+    drive(segment_stim_end[4]);
+    wait_sent(segment_stim_end[4]);
+    fabric_cycles(SEARCH_CYCLES);
+    ready_mode        = READY_RANDOM;
+    ready_low_percent = 50;
+    wait_segment(4);
+
+    // f: the same stall, now cut by a reset
+    next_segment();
+    ready_mode    = READY_STOP_AT;
+    ready_stop_at = segment_mark[5][0];
+    drive(segment_stim_end[5]);
+    wait_sent(segment_stim_end[5]);
+    fabric_cycles(SEARCH_CYCLES);
+    if (!m_axis_tvalid)
+      fail("fabric_reset_f: no output word on offer at the reset");
+    assert_fabric_reset();
+    restart_after_fabric_reset(6, segment_stim_end[6]);
+
+    // g: traffic after the reset, output in bursts
+    ready_mode   = READY_TRICKLE;
+    stall_cycles = 40;
+    wait_segment(6);
   endtask
 
   task automatic restart_after_fabric_reset(int k, int limit);
@@ -785,14 +840,19 @@ module arc_tb;
         segment_name[3] = "core_reset_d";
         segment_name[4] = "core_reset_e";
         segment_name[5] = "core_reset_f";
-        segment_count   = 6;
+        segment_name[6] = "core_reset_g";
+        segment_name[7] = "core_reset_h";
+        segment_count   = 8;
       end
       "fabric_reset": begin
         segment_name[0] = "fabric_reset_a";
         segment_name[1] = "fabric_reset_b";
         segment_name[2] = "fabric_reset_c";
         segment_name[3] = "fabric_reset_d";
-        segment_count   = 4;
+        segment_name[4] = "fabric_reset_e";
+        segment_name[5] = "fabric_reset_f";
+        segment_name[6] = "fabric_reset_g";
+        segment_count   = 7;
       end
       default: begin
         fail($sformatf("unknown run %s", test_name));

@@ -63,8 +63,9 @@ idle_start_ns      533,697    149,502    47,504
 idle_end_ns        535,697    151,502    49,504
 =================  =========  =========  =========
 
-On 065a302 the workload run gives tile_cycles 29,444. tile_cycles is over the
-specification's 6,000 core cycles on every version.
+On 065a302 the workload run gives tile_cycles 29,444, and on 86c7644, where each slice
+parks its result words in the accumulators and drains them to its result port, it gives
+16,797. tile_cycles is over the specification's 6,000 core cycles on every version.
 
 3 Faults found
 ==============
@@ -116,6 +117,21 @@ started there on the 8f5711f build. It printed
    BENCH FAIL
 
 and the same run on the committed case printed BENCH PASS.
+
+The reset segments added for the parked result words (section 6) were tried in the same way
+on a patched copy of the RTL of 86c7644 in a build folder, in which a reset no longer clears
+the drain's counts of parked and drained words. With 86c7644's bench the core_reset run
+passes on it, because no reset of that run meets a slice whose counts differ, and the
+fabric_reset run stops only at the accumulator unit's assertion that a blend read names no
+parked entry. With the bench of ca6cdd3 the core_reset run fails at the ports: the slices
+that held parked words at the reset of segment g start the next tiles from stale counts, and
+segment h hangs.
+
+.. code-block:: text
+
+   arc_tb: 61000.000 ns: watchdog: run core_reset not done at 61000 ns
+   arc_tb: case core_reset_h, 1 of 710 words taken, 4522 beats sent of 4522 in all cases
+   BENCH FAIL
 
 5 Earlier sign-off checks
 =========================
@@ -191,6 +207,72 @@ and a slice that never takes a tile moves the fourth status word to 12,808 core 
 output is then taken in bursts of one to six words between stalls of 8 to 40 cycles, so that
 the results of the last tiles back up into the slices while their blend pipelines are full.
 
+On 86c7644 each slice writes every point's result word into the point's accumulator entry
+once the blend has read it, and drains the entries to its result port in index order, so its
+forward search no longer waits on res_ready. The parallel run passes there and stands in both
+sign-off run lists from 8388810 on. Its figures, against 49,689 core cycles on b499eac
+(section 8), are
+
+.. code-block:: text
+
+   FIGURE parallel_first_cycles 29937
+   FIGURE parallel_spread_cycles 4385
+
+The bench of commit ca6cdd3 adds five segments to the reset runs, listed below, so that the
+ports see resets and long stalls while slices hold finished results behind an earlier tile.
+The tiles of 512 results from 16 to 32 originals in a 16-unit box search in far less time than
+their results need to leave a stalled output.
+
+==============  ===============================================================================
+Segment         Content
+==============  ===============================================================================
+core_reset_g    four tiles of 512, 512, 512 and 300 results, the output stopped after 20 words
+                of the first, then 6,000 fabric cycles after the last beat, and a core reset
+                with a word on offer and the output still stalled
+core_reset_h    a read and four tiles of 256 and 96 results after that reset, so that every
+                slice uses its entries again, output taken in bursts of one to six words
+fabric_reset_e  tiles of 512, 300, 512 and 1 results, a read, a configuration, a tile of no
+                results and one of 64 behind them, the output held low until 6,000 fabric
+                cycles after the last beat and then ready half of the time
+fabric_reset_f  the stall of core_reset_g on four tiles of 512, 512, 400 and 512 results, cut
+                by a fabric reset
+fabric_reset_g  a read and four tiles after that reset, under the carried configuration,
+                output taken in bursts
+==============  ===============================================================================
+
+The state inside the slices at these moments was read in a copy of the bench outside the
+repository, which printed each slice's counts of parked and drained words and its search
+phase. It is listed below. Slice 0 had passed its first tile to the output side in every
+case (at the release in fabric_reset_e it held the status word of the tile of no results),
+and the slice being collected held its two-word result buffer full.
+
+==============================  ==========================  ================  ================
+Moment                          Slice 1                     Slice 2           Slice 3
+==============================  ==========================  ================  ================
+core_reset_g, at the reset      512 parked, 88 drained,     512 parked, 2     300 parked, 2
+                                being collected             drained, done     drained, done
+fabric_reset_e, at the release  300 parked, 68 drained,     512 parked, 2     one result and
+                                being collected             drained, done     status in port
+fabric_reset_f, at the reset    512 parked, 97 drained,     400 parked, 2     512 parked, 2
+                                being collected             drained, done     drained, done
+==============================  ==========================  ================  ================
+
+With 4,000 fabric cycles in place of 6,000, the last of the four tiles was still in its
+forward phase at both resets (489 and 462 of its words parked), so the wait leaves about half
+as much again as the search needs.
+
+In the sign-off's bench check of ca6cdd3 (run folder build/fn_top) all twelve runs passed in
+22.5 s together (rtl_simulation_s), within the 40 s allowed. The reset runs took the times
+below.
+
+==============  =========  ==========
+Run             Simulated  Wall clock
+==============  =========  ==========
+core_reset      24 us      1.3 s
+fabric_reset    27 us      1.4 s
+parallel        25 us      2.0 s
+==============  =========  ==========
+
 7 Sign-off checks and mutants
 =============================
 
@@ -227,11 +309,33 @@ top    105     fill limit of slice 0's landing buffer stuck (order)       stalls
 slice  107     last weight divider stage stepping while the blend holds   corners
 =====  ======  =========================================================  ============
 
-The survivors of the last runs are listed below, each with the reason found when the bench
-was tried against it. None was seen to change a port of arc_top, and none was proved
-equivalent by the check. For slice mutant 105, the same inversion in the found-range term of
-every bank was tried in a patched copy of the RTL outside the repository, and the corners and
-random runs fail on it.
+On 86c7644 the checks were run again with the twelve runs of designs/, parallel included,
+first with the bench of 86c7644 (run folder build/fn_top0, -j 3, arc_top only) and then with
+the bench of ca6cdd3 at -j 4. The mutant draw depends on the RTL alone, so both benches met
+the same mutants. The figures are listed below.
+
+=========  ===================  ==============  ==============  ================  ===============
+Level      Run folder           Lines           Branches        All modules       Control logic
+=========  ===================  ==============  ==============  ================  ===============
+arc_top    build/fn_top0        99.59 %         99.49 %         25 of 30          20 of 20
+arc_top    build/fn_top         99.68 %         99.59 %         25 of 30          20 of 20
+arc_slice  build/fn_slice       99.58 %         99.44 %         25 of 30          17 of 20
+=========  ===================  ==============  ==============  ================  ===============
+
+Both levels miss the bar over all modules by one mutant, and both pass in control logic. The
+new segments of ca6cdd3 catch no survivor of build/fn_top0. Every mutant drawn in the drain,
+the result port and the accumulators' parked-word paths was caught. Three survivors are new
+on 86c7644. Top mutant 20, a bit of slice 3's blend side delay like the mutant 20 that the
+stalls run caught on b499eac, hides now because the blend pipeline never stalls. Slice mutants
+6 and 7 were drawn anew. The three were tried together in a patched copy of the RTL of 86c7644 outside the
+repository, each in all four slices, and all twelve runs passed on it with the same figures.
+
+The survivors of build/fn_top and build/fn_slice are listed below, each with the reason found
+when the bench was tried against it. None was seen to change a port of arc_top, and only top
+mutant 7 of the draw was proved equivalent by the check. For slice mutant 105, the same
+inversion in the found-range term of every bank was tried in a patched copy of the RTL outside
+the repository, and the corners and random runs fail on it. Mutants that survived on b499eac
+keep their reasons under their new numbers.
 
 =====  ======  ===========================================  ======================================
 Level  Number  Mutant                                       Why the bench cannot see it
@@ -244,16 +348,31 @@ top    2       head_tag[2] stuck at 0 in bank 1 of slice 2  the cell that it ali
 top    4       read_fetch stuck at 1 in the batch queue     the slot is written again with the
                write of slice 2                             command registers of its own fetch,
                                                             which change only at the next fetch
-top    12      top_valid of slice 1, lane 2, held high      idle cycles carry masked keys, which
+top    14      top_valid of slice 1, lane 2, held high      idle cycles carry masked keys, which
                                                             lose to every point, and no first or
                                                             last flag
-top    15      st_idle of slice 3 high in reset             the dispatcher still waits for ld_ready,
+top    16      st_idle of slice 3 high in reset             the dispatcher still waits for ld_ready,
                                                             which rises only 16 cycles after the
                                                             reset, and no tile commits before that
-slice  8       place bit 2 stuck at 1 in the write select   the word also lands four places above
+top    20      bit 57 (a y bit of the coordinates) of the   every stage now holds a result for
+               blend's side delay inverted in the hold      exactly two cycles, so the bit flips
+               path of its first stage, slice 3             once between its load and the step
+                                                            that passes it on, and the next stage
+                                                            takes the right value
+slice  6       the K-th distance of the bound test read     the read matters only with exactly two
+               from result entry 1 in tiles of two          originals. When the lanes found both,
+               originals                                    they are the result whatever the test
+                                                            says, and when they did not, the far
+                                                            flag fails the test. A wrong distance
+                                                            only makes a batch run again
+slice  7       bit 12 of the weights' colors inverted in    the bit lies in the upper half of a
+               its hold path                                color, which the products read in the
+                                                            second cycle of their stage, after the
+                                                            hold path has flipped it back
+slice  9       place bit 2 stuck at 1 in the write select   the word also lands four places above
                of one upper place of load_fifo              its own, which lies above the level
                                                             and is written again before it is read
-slice  12      bit 4 of the room sum of slice_ctrl stuck    the sum reaches 16 only at a level of
+slice  13      bit 4 of the room sum of slice_ctrl stuck    the sum reaches 16 only at a level of
                at 0                                         10, and the FIFO holds at most 8
 slice  15      chip enable of original bank 1 stuck at 1    the extra reads fall in cycles whose
                                                             data no stage takes (the unused bank of
@@ -261,7 +380,7 @@ slice  15      chip enable of original bank 1 stuck at 1    the extra reads fall
 slice  90      idle of bucket bank 2 stuck at 1             the search may start while bank 2
                                                             builds, but its lookups queue behind
                                                             the build work in the same work queue
-slice  96      a fit of two small ranges refused            the ranges pass in separate groups,
+slice  97      a fit of two small ranges refused            the ranges pass in separate groups,
                                                             which costs a cycle and no result
 slice  105     the count bound of bank 3's small flag       the term is the scan range's, and
                inverted                                     scan ranges enter bank 0 only
@@ -270,9 +389,23 @@ slice  105     the count bound of bank 3's small flag       the term is the scan
 8 Misses
 ========
 
-The parallel run fails on b499eac and is not in the sign-off's run lists, since the mutant
-check needs every run to pass without a mutant. The four status words of its dense full tiles
-leave far apart:
+The misses of the bench on 86c7644 are listed below. Each stands in signoff/pending.
+
+=========================  ======================================================================
+Miss                       Figure and cause
+=========================  ======================================================================
+Throughput goal            FIGURE tile_cycles 16,797 core cycles against 6,000 (section 2). The
+                           slice alone needs 15,236 cycles a reference tile with three lanes
+                           (Slice cycle model on the reference tiles)
+Mutants of arc_top         25 of 30 over all modules against 26 (build/fn_top). Top mutant 20
+                           hides since the blend pipeline no longer stalls
+Mutants of arc_slice       25 of 30 over all modules against 26 (build/fn_slice). Slice mutants 6
+                           and 7 are new in the draw
+=========================  ======================================================================
+
+The parallel run failed on b499eac and stayed out of the sign-off's run lists, since the
+mutant check needs every run to pass without a mutant. The four status words of its dense
+full tiles left far apart:
 
 .. code-block:: text
 
@@ -282,16 +415,21 @@ leave far apart:
 
 A probe of st_idle in a build outside the bench showed the four slices taking their tiles
 within 4,700 core cycles of each other and becoming idle again 16,563 core cycles apart. A
-slice whose tile is not next in order has its res_ready low and holds its forward search
-behind two result words, so the forward phases run one after the other. Section 10 of the interface
-specification requires the fourth status word less than one slice tile time after the first.
-The corners run checks the same rule on tiles with few results, which the RTL meets.
+slice whose tile was not next in order had its res_ready low and held its forward search
+behind two result words, so the forward phases ran one after the other. The run passes from
+86c7644 on, with the fourth status word 4,385 core cycles after the first (section 6), and
+it is in both run lists.
 
 9 Not run
 =========
 
 Gate-level simulation was not run, because the check needs the final netlists. The mutant
-draws above use the sign-off's default seed only. Before the RTL landed, the reset rules were
+draws above use the sign-off's default seed only. No run injects a skipped or repeated point
+index into the parked words, which the slice's assertions count rather than compare. A skip
+would show at the ports as a wrong word, since every word is compared. The accumulator unit
+test still reads parked words without blend reads between them. The top bench interleaves the
+two: a probe in a copy of the bench counted 906 of slice 0's 1,338 drain reads in the
+fabric_reset run in the cycle right after a blend read, and 462 of 967 in the core_reset run. Before the RTL landed, the reset rules were
 tried once against deliberately wrong behaviour (a cut packet not dropped, no cut word, the
 configuration cleared by a fabric reset, s_axis_tready late, the saturated flag set at 1,023
 hits), each of which the bench failed. That used a behavioural stand-in of arc_top outside

@@ -322,7 +322,10 @@ arc_top    build/fn_top         99.68 %         99.59 %         25 of 30        
 arc_slice  build/fn_slice       99.58 %         99.44 %         25 of 30          17 of 20
 =========  ===================  ==============  ==============  ================  ===============
 
-Both levels miss the bar over all modules by one mutant, and both pass in control logic. The
+Both levels miss the bar over all modules by one mutant, and both pass in control logic.
+With the rows of signoff/pending for these misses, the same checks (run folders
+build/fn_top_final and build/fn_slice_final) gave the same figures and ended SIGNOFF PARTIAL
+at both levels, with only the mutant check open. The
 new segments of ca6cdd3 catch no survivor of build/fn_top0. Every mutant drawn in the drain,
 the result port and the accumulators' parked-word paths was caught. Three survivors are new
 on 86c7644. Top mutant 20, a bit of slice 3's blend side delay like the mutant 20 that the

@@ -164,13 +164,13 @@ DR-17  Four dense full tiles reach an      high      Each point's result word is
        idle engine. The top takes results            written into the point's own        fourth status word 4,385
        in tile order, so a slice whose               accumulator entry once the blend    core cycles after the
        tile is not next sees res_ready               has read it, and result_drain       first against 29,937.
-       low, and its forward search stalls            sends the entries in index order
-       behind the two-word result buffer.            as the output allows, so the
-       The forward phases then run one               search never waits for the
-       after another, and the fourth                 output. The slice stays held until
-       status word leaves 49,689 core                its status word has left, so the
-       cycles after the first, against the           next tile's clear cannot reach a
-       first tile's own 29,933.                      parked word.
+       low, and its forward search stalls            sends the entries in index order    Testbench runs core_reset
+       behind the two-word result buffer.            as the output allows, so the        and fabric_reset, resets
+       The forward phases then run one               search never waits for the          and a long output stall
+       after another, and the fourth                 output. The slice stays held until  while slices hold parked
+       status word leaves 49,689 core                its status word has left, so the    words.
+       cycles after the first, against               next tile's clear cannot reach a
+       the first tile's own 29,933.                  parked word.
 =====  ==================================  ========  ==================================  ==========================
 
 4 Test verdicts

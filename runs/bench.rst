@@ -262,8 +262,8 @@ forward phase at both resets (489 and 462 of its words parked), so the wait leav
 as much again as the search needs.
 
 In the sign-off's bench check of ca6cdd3 (run folder build/fn_top) all twelve runs passed in
-22.5 s together (rtl_simulation_s), within the 40 s allowed. The reset runs took the times
-below.
+22.5 s together (rtl_simulation_s), within the 40 s allowed. The two reset runs and the
+parallel run took the times below.
 
 ==============  =========  ==========
 Run             Simulated  Wall clock

@@ -282,7 +282,7 @@ LANES  Load    Backward  Forward  Total
 4      1,297   7,088     5,236    13,650
 =====  ======  ========  =======  ======
 
-At commit bacad2d, where the result words are parked in the accumulators, the same runs give
+At commit 86c7644, where the result words are parked in the accumulators, the same runs give
 totals of 26,061, 18,265, 15,239 and 13,653 cycles for LANES 1 to 4. Each is three cycles
 longer, because the last word is read from its entry before it goes to result_port.
 

@@ -174,9 +174,38 @@ VSS    top-ir-7      9.10 mV, 1.300%, input FIFO          4.64 mV, 0.663%, u_sli
 With the whole pins the check comes within 0.06 points of the sign-off's 4.263% and 3.883%.
 With the load spread, the top meets its 2.5% share on both rails, and the worst points are
 the spine's register files, each of whose current the analysis draws at its own pins. These
-two runs give the figures that signoff/pending and the README cite.
+two runs gave the figures that signoff/pending and the README cited before section 7.
 
-7 Not run and estimated
+7 Slices at 109.9 mW
+====================
+
+The slice's sign-off run on the parked result words measured 109.9 mW, where its faster
+workload packs the same work into a shorter window, and signoff/arc_top.toml gives each slice
+that figure since commit 64e1256. The layout is the
+same build of 86c7644. Run top-ir-8 is ``signoff run signoff/arc_top.toml -j 2 --only
+power,ir``, and runs top-ir-9 and top-ir-10 are ``make measure-ir`` and ``make
+measure-ir-whole`` with top-ir-8's power file. The load line of the own check reads cells
+5.09 mW, macros 73.52 mW and slices 439.60 mW. The figures are listed below.
+
+=====  ===========  ===================================  =============================  =======
+Rail   Run          Worst drop                           Worst slice terminal           Verdict
+=====  ===========  ===================================  =============================  =======
+VDD    top-ir-8     34.9 mV, 4.986%, u_slice2 terminal   (sign-off)                     open
+VSS    top-ir-8     31.8 mV, 4.544%, u_slice1 terminal   (sign-off)                     open
+VDD    top-ir-10    34.96 mV, 4.995%, u_slice2 terminal  34.96 mV, 4.995%               fail
+VSS    top-ir-10    32.30 mV, 4.615%, u_slice1 terminal  32.30 mV, 4.615%               fail
+VDD    top-ir-9     12.73 mV, 1.819%, output FIFO        5.56 mV, 0.794%, u_slice1      pass
+                    register file at (539.360, 178.272)
+VSS    top-ir-9     9.16 mV, 1.309%, input FIFO          5.43 mV, 0.776%, u_slice2      pass
+                    register file at (28.180, 161.040)
+=====  ===========  ===================================  =============================  =======
+
+The sign-off's figure grows with the slices' current, since all of it meets at the straps'
+midpoints, while with the load spread the worst points stay at the spine's register files and
+the top keeps more than a quarter of its 2.5% share. These runs give the figures that
+signoff/pending and the README cite.
+
+8 Not run and estimated
 =======================
 
 - The drop is static, at the typical corner. Current density, dynamic drop and the other

@@ -547,6 +547,8 @@ Stage margins               one table of setup and hold margins for placement, c
 11 RTL freeze
 =============
 
-The RTL of this specification is frozen at commit b499eac, from which both levels were routed
-and taken through their first whole sign-off runs. A later change to the RTL needs a reason from a
-report, a review finding or a failing test.
+The RTL of this specification was frozen at commit b499eac, from which both levels were routed
+and taken through their first whole sign-off runs. The bench run parallel failed on that RTL,
+and the slice's result path was changed for it (DR-17 in the design review). The RTL is frozen
+again at commit 86c7644. A later change to the RTL needs a reason from a report, a review
+finding or a failing test.

@@ -14,12 +14,41 @@
 # listed and not judged.
 
 import re
+import subprocess
 import sys
 
 SETTING = re.compile(r"^\s*set\s+(\w+\(\w+\))\s+(\S+)")
 
 
+# A settings file is evaluated by Tcl, so that settings chosen by the
+# environment (LAYER_RC) read as the flow read them
+TCL_DUMP = """source [lindex $argv end]
+foreach name [info globals] {
+    if {[array exists ::$name]} {
+        foreach key [array names ::$name] {
+            puts "$name\\($key) [set ::${name}($key)]"
+        }
+    }
+}
+"""
+
+
+def read_settings(path):
+    result = subprocess.run(["tclsh", "-", path], input=TCL_DUMP, text=True,
+                            capture_output=True)
+    if result.returncode != 0:
+        raise RuntimeError(f"{path}: {result.stderr.strip()}")
+    values = {}
+    for line in result.stdout.splitlines():
+        fields = line.split(None, 1)
+        if len(fields) == 2:
+            values[fields[0]] = fields[1]
+    return values
+
+
 def read_values(path, cache):
+    if path not in cache and path.endswith(".tcl"):
+        cache[path] = read_settings(path)
     if path not in cache:
         values = {}
         with open(path) as handle:

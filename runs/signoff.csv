@@ -18,21 +18,23 @@ arc_slice,setup_slack_ns,0.013616
 arc_slice,synth_cells,81834
 arc_slice,timed_endpoints,67118
 arc_slice,wire_length_um,755230
-arc_top,bench_idle_end_ns,43582
-arc_top,bench_idle_start_ns,41582
-arc_top,bench_load_end_ns,41482
+arc_top,bench_idle_end_ns,28120
+arc_top,bench_idle_start_ns,26120
+arc_top,bench_load_end_ns,26020
 arc_top,bench_load_start_ns,31
-arc_top,bench_tile_cycles,29688
-arc_top,cell_area_um2,2846.8
-arc_top,core_area_um2,54481.5
-arc_top,die_area_um2,203040
+arc_top,bench_parallel_first_cycles,29937
+arc_top,bench_parallel_spread_cycles,4385
+arc_top,bench_tile_cycles,16797
+arc_top,cell_area_um2,2805.64
+arc_top,core_area_um2,54398.7
+arc_top,die_area_um2,202424
 arc_top,excepted_endpoints,842
 arc_top,exceptions,17
-arc_top,hold_slack_ns,0.006661
+arc_top,hold_slack_ns,0.00796
 arc_top,max_delays_ns,11.523
 arc_top,period_ns,0.689655
-arc_top,power_mw,453.714
-arc_top,setup_slack_ns,0.014778
-arc_top,synth_cells,10543
+arc_top,power_mw,518.212
+arc_top,setup_slack_ns,0.035839
+arc_top,synth_cells,10495
 arc_top,timed_endpoints,21148
-arc_top,wire_length_um,268770
+arc_top,wire_length_um,266956

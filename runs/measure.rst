@@ -574,3 +574,47 @@ round, and the sign-off's slack and electrical checks passed with setup +22.2 ps
 hold +8.9 ps at FF, against +13.6 and +7.7 ps on the default build. Its worst setup end is
 again a scan input, scan_in[5] into its chain's first flop. One passing build does not bound
 the gap of section 9.6, so the default stays with the platform's values.
+
+10 Run measure-4: the build with parked result words
+=====================================================
+
+Run measure-4 repeats the measurements on the layouts behind the whole sign-off runs of the
+slice and the top, the build of 86c7644 with the platform's layer RC, by ``make measure
+measure-rc measure-correlation MEASURE_STAGE=routed`` at commit ad2ab76, whose flow builds
+those layouts byte for byte (section 9.9). Its inputs are listed below.
+
+=========  ==========================================  ============
+Run        Input                                       sha256
+=========  ==========================================  ============
+measure-4  slice floorplan DEF                         b080d3734397
+measure-4  slice final DEF                             40754292ec64
+measure-4  top final DEF                               aa2e0143596f
+=========  ==========================================  ============
+
+The figures are listed below against measure-2.
+
+==================================  =====================================  =====================================  =======
+Target                              measure-2                              measure-4                              Verdict
+==================================  =====================================  =====================================  =======
+Flat timing, all modes and corners  func SS +23.4 ps, FF hold +8.5 ps      func SS +24.1 ps, FF hold +7.4 ps,     pass
+                                                                           844 boundary endpoints all met
+SLVT at most 32% of cells           23.32% (slice 23.86%, top 11.26%)      17.13% (slice 17.45%, top 9.99%) of    pass
+                                                                           412,944 cells
+Starting utilization 62%            61.91%                                 61.92% (81,834 cells)                  pass
+Channels at most 12 um              11.976 um                              11.976 um                              pass
+Idle at most 15% of full load       5.9%                                   4.5%, 6.095 mW against 136.160 mW      pass
+Layer RC within 5%                  M2 R +55.5%, M5 C +9.7%                M2 R +55.5%, M5 C +10.9%, M6 C -9.6%   miss
+Slack correlation 15 ps             330 of 500, up to 106.1 ps             332 of 500, up to 121.3 ps, mean       miss
+                                                                           +27.9 ps
+Stage margins cover losses          3 of 5 judged margins short            4 of 5 short: placement setup 136.1    miss
+                                                                           against 0, tree setup 57.1 against
+                                                                           15, tree hold 17.2 against 5, routing
+                                                                           hold 6.5 against 5 ps
+==================================  =====================================  =====================================  =======
+
+The idle figure fell because the faster workload gives the slices 32 to 33 mW each when busy,
+where measure-2 read 25 to 29 mW, while their idle power stayed about 0.5 mW. The stage-margin
+check first read the margins of ``LAYER_RC=fitted`` from the settings file, since it took the
+last assignment of each setting, and was changed to evaluate the settings in Tcl before the
+figures above were taken. Flat timing, the idle figure and every timing figure rest on the
+SRAMs' typical-only views and are estimates in that respect, as in measure-2.

@@ -79,3 +79,5 @@ arc_slice-8,2026-12-22,arc_slice,eco,2.3,0.0,8.5,0,0,14401.2,98891,391975b,LAYER
 arc_top-8,2026-12-22,arc_top,route,32.9,0.0,8.3,0,0,,,391975b,LAYER_RC left at platform on the views of arc_slice-8; THREADS=8; final DEF aa2e0143596f identical to the build of 34f616a
 arc_slice-8f,2026-12-22,arc_slice,eco,11.8,0.0,10.2,0,0,14280.2,96259,391975b,LAYER_RC=fitted at THREADS=4 on the slice RTL with parked result words; one routed round; final DEF d4ac23601a29
 arc_slice-8f,2026-12-22,arc_slice,signoff-slack,22.2,,8.9,,,,,391975b,signoff --only slack electrical: both pass; worst setup on scan_in[5] to its chain's first SI
+arc_slice-8,2026-12-22,arc_slice,signoff,13.6,,7.7,0,0,14401,,6d06467,whole sign-off run on the same final DEF (40754292ec64) built from 86c7644: SIGNOFF OPEN with 26 checks passed; mutants 25 of 30 and goals open and listed; 109.9 mW; ir 0.40%
+arc_top-8,2026-12-22,arc_top,signoff,35.8,,8.0,,0,2805.6,,6d06467,whole sign-off run on the same final DEF (aa2e0143596f) built from 86c7644: SIGNOFF OPEN with 25 checks passed; mutants, ir (tool row), levels and goals open and listed; 518.2 mW

@@ -205,7 +205,22 @@ midpoints, while with the load spread the worst points stay at the spine's regis
 the top keeps more than a quarter of its 2.5% share. These runs give the figures that
 signoff/pending and the README cite.
 
-8 Not run and estimated
+8 Sign-off check repeated
+=========================
+
+Run top-ir-11 repeated the sign-off's check on the same layout and power figures after the
+sign-off's notes on its tool rows changed, with ``signoff run signoff/arc_top.toml -j 4 --only
+ir`` (sign-off 1.6d, 2026-12-22, started at 76f5cf0). It gave the same figures as top-ir-8, so
+the check's model of the slice's pins has not changed and arc_top:ir stays a tool row. Its
+lines are given below.
+
+::
+
+    OPEN  ir           0 of 2 items passed, 437 s
+            fail drop/VDD: 4.9861 % (at most 2.5), 34.9 mV at u_slice2 (138.888, 64.173)
+            fail drop/VSS: 4.544 % (at most 2.5), 31.8 mV at u_slice1 (428.64, 292.113)
+
+9 Not run and estimated
 =======================
 
 - The drop is static, at the typical corner. Current density, dynamic drop and the other

@@ -25,10 +25,38 @@ global_placement -timing_driven -density $place(density)
 # ----------------------------------------------------------------------
 # Scan chain stitching
 # ----------------------------------------------------------------------
-# The flops are cut into one vertical strip per chain with equal counts.
-# Each chain climbs the left half of its strip and comes down the right
-# half, so that both of its ends lie near the spine edge. SDFH has only
-# QN, so every chain inverts at each flop.
+# Each chain starts and ends on the flops nearest its own scan ports,
+# which are the port registers by the signal pins. The other flops are
+# cut into one vertical strip per chain with equal counts, and each chain
+# climbs the left half of its strip and comes down the right half. The
+# long hops to and from a strip are then paths between flops, and the
+# ports' budgets see only a short wire. SDFH has only QN, so every chain
+# inverts at each flop.
+
+proc port_center {block name} {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc take_nearest {flops_name point} {
+    upvar $flops_name flops
+    lassign $point px py
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach entry $flops {
+        lassign $entry inst x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    set entry [lindex $flops $best]
+    set flops [lreplace $flops $best $best]
+    return $entry
+}
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -37,18 +65,30 @@ foreach inst [$block getInsts] {
         lappend flops [list $inst $x $y]
     }
 }
-set flops [lsort -integer -index 1 $flops]
 set count [llength $flops]
+
+set heads {}
+set tails {}
+for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+    lappend heads [take_nearest flops [port_center $block "$scan(in_port)\[$chain\]"]]
+    lappend tails [take_nearest flops [port_center $block "$scan(out_port)\[$chain\]"]]
+}
+
+set flops [lsort -integer -index 1 $flops]
+set body_count [llength $flops]
 set chain_lengths {}
+set end_distances {}
 
 for {set chain 0} {$chain < $scan(chains)} {incr chain} {
-    set first [expr {$chain * $count / $scan(chains)}]
-    set last  [expr {($chain + 1) * $count / $scan(chains) - 1}]
+    set first [expr {$chain * $body_count / $scan(chains)}]
+    set last  [expr {($chain + 1) * $body_count / $scan(chains) - 1}]
     set strip [lrange $flops $first $last]
     set middle [expr {[llength $strip] / 2}]
     set order [concat \
+        [list [lindex $heads $chain]] \
         [lsort -integer -index 2 [lrange $strip 0 [expr {$middle - 1}]]] \
-        [lsort -integer -decreasing -index 2 [lrange $strip $middle end]]]
+        [lsort -integer -decreasing -index 2 [lrange $strip $middle end]] \
+        [list [lindex $tails $chain]]]
 
     set previous [[$block findBTerm "$scan(in_port)\[$chain\]"] getNet]
     foreach entry $order {
@@ -69,12 +109,21 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
         odb::dbNet_destroy $tie_net
     }
     lappend chain_lengths [llength $order]
+
+    lassign [port_center $block "$scan(in_port)\[$chain\]"] in_x in_y
+    lassign [port_center $block "$scan(out_port)\[$chain\]"] out_x out_y
+    lassign [lindex $heads $chain] head head_x head_y
+    lassign [lindex $tails $chain] tail tail_x tail_y
+    lappend end_distances [list \
+        [expr {(abs($head_x - $in_x) + abs($head_y - $in_y)) / double($dbu)}] \
+        [expr {(abs($tail_x - $out_x) + abs($tail_y - $out_y)) / double($dbu)}]]
 }
 
 set report [open [file join $build_dir scan_chains.txt] w]
-puts $report "chain  flops"
+puts $report "chain  flops  first_um  last_um"
 for {set chain 0} {$chain < $scan(chains)} {incr chain} {
-    puts $report [format "%-5d  %d" $chain [lindex $chain_lengths $chain]]
+    lassign [lindex $end_distances $chain] head_um tail_um
+    puts $report [format "%-5d  %-5d  %-8.1f  %.1f" $chain [lindex $chain_lengths $chain] $head_um $tail_um]
 }
 close $report
 puts "scan: $count flops in $scan(chains) chains of [lsort -integer -unique $chain_lengths]"

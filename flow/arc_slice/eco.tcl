@@ -88,6 +88,11 @@ while {$rounds < $eco(rounds)} {
     unset_dont_use $tech(hold_cells)
     release_test_ports
     repair_timing -hold -hold_margin $eco(hold_margin)
+
+    # A weak delay cell from hold repair can drive a long net or macro
+    # pins beyond the slew limit, so slew is repaired again while the
+    # delay cells can still be sized
+    repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
     set_dont_use $tech(hold_cells)
     hold_test_ports
 

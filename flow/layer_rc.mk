@@ -1,17 +1,18 @@
 # ----------------------------------------------------------------------
 # layer_rc.mk           Layer RC of the layout stages, by LAYER_RC
 # ----------------------------------------------------------------------
-# LAYER_RC=platform, the default, keeps the platform's layer RC and the
-# margins of settings.tcl. LAYER_RC=fitted also reads the values fitted
-# to extraction (flow/common/layer_rc.tcl) and the margins measured with
-# them. The stages see the choice as an environment variable.
+# LAYER_RC=fitted, the default, reads the values fitted to extraction
+# (flow/common/layer_rc.tcl) after the platform's layer RC, and the
+# margins measured with them. LAYER_RC=platform keeps the platform's
+# values and the earlier margins. The stages see the choice as an
+# environment variable.
 
 ifndef LAYER_RC_MK_INCLUDED
 LAYER_RC_MK_INCLUDED := 1
 
-LAYER_RC ?= platform
+LAYER_RC ?= fitted
 ifeq ($(strip $(LAYER_RC)),)
-override LAYER_RC := platform
+override LAYER_RC := fitted
 endif
 ifneq ($(words $(filter platform fitted,$(LAYER_RC))) $(words $(LAYER_RC)),1 1)
 $(error LAYER_RC is '$(LAYER_RC)', not platform or fitted)

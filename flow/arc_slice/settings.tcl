@@ -102,15 +102,15 @@ set eco(hold_margin)          8.0
 # ----------------------------------------------------------------------
 # Layer RC
 # ----------------------------------------------------------------------
-# With LAYER_RC=fitted the stages read the layer RC fitted to extraction
-# and take the clock-tree and routing margins measured with it in run
-# measure-3. The platform's values and the margins above stay the
-# default, because a slice built with the fitted values missed the
-# sign-off's setup on a scan input path.
+# The stages read the layer RC fitted to extraction and take the margins
+# measured with it, which cover each stage's loss to the next. With
+# LAYER_RC=platform they keep the platform's values and the margins
+# above, as in the builds before the fit.
 
 source [file join [file dirname [file normalize [info script]]] .. common layer_rc_switch.tcl]
 if {$::layer_rc(choice) eq "fitted"} {
+    set place(setup_margin)   130.0
     set cts(setup_margin)     80.0
-    set cts(hold_margin)      10.0
+    set cts(hold_margin)      15.0
     set route(hold_margin)    10.0
 }

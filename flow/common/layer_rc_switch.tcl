@@ -2,8 +2,8 @@
 # layer_rc_switch.tcl   Platform or fitted layer RC, by LAYER_RC
 # ----------------------------------------------------------------------
 
-# The platform's values stand unless make is given LAYER_RC=fitted
-set ::layer_rc(choice) platform
+# The fitted values stand unless make is given LAYER_RC=platform
+set ::layer_rc(choice) fitted
 if {[info exists ::env(LAYER_RC)] && $::env(LAYER_RC) ne ""} {
     set ::layer_rc(choice) $::env(LAYER_RC)
 }

@@ -19,11 +19,19 @@ $(error LAYER_RC is '$(LAYER_RC)', not platform or fitted)
 endif
 export LAYER_RC
 
-# The choice is part of every layout stage's signature, and so is the
-# fitted file while it is in force
+# ESTIMATE_CROWDING=1 adds the router's own factors for its global-route
+# estimate (ESTIMATE_SETTINGS of tools/tools.mk) to the fitted values.
+# The stages read them by the environment variable LAYER_RC_ESTIMATE.
+# They serve trial builds, since the top did not route with them.
+ESTIMATE_CROWDING ?= 0
+LAYER_RC_ESTIMATE := $(if $(and $(filter fitted,$(LAYER_RC)),$(filter 1,$(ESTIMATE_CROWDING))),$(ESTIMATE_SETTINGS))
+export LAYER_RC_ESTIMATE
+
+# The choice is part of every layout stage's signature, and so are the
+# fitted files while they are in force
 LAYER_RC_CHOICE  := build/layer_rc/choice.txt
 LAYER_RC_FILES   := $(if $(filter fitted,$(LAYER_RC)),flow/common/layer_rc.tcl)
-LAYER_RC_INPUTS  := flow/common/layer_rc_switch.tcl $(LAYER_RC_CHOICE) $(LAYER_RC_FILES)
+LAYER_RC_INPUTS  := flow/common/layer_rc_switch.tcl $(LAYER_RC_CHOICE) $(LAYER_RC_FILES) $(LAYER_RC_ESTIMATE)
 
 .PHONY: layer-rc-choice
 

@@ -64,14 +64,17 @@ define measure_signature
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# The placement estimate follows the layout stages' layer RC
+# The placement estimate follows the layout stages' layer RC. The
+# global-route estimate's settings bear on no view, so they stay out.
 measure-signature: $(LAYER_RC_CHOICE)
 
+MEASURE_RC_INPUTS := $(filter-out $(LAYER_RC_ESTIMATE),$(LAYER_RC_INPUTS))
+
 $(MEASURE_DIR)/signatures/slice_views.sha: measure-signature
-	$(call measure_signature,$(MEASURE_SLICE_DEF) $(MEASURE_SLICE_TECH) $(LAYER_RC_INPUTS) scripts/checks/def_netlist.tcl scripts/checks/rcx_spef.tcl)
+	$(call measure_signature,$(MEASURE_SLICE_DEF) $(MEASURE_SLICE_TECH) $(MEASURE_RC_INPUTS) scripts/checks/def_netlist.tcl scripts/checks/rcx_spef.tcl)
 
 $(MEASURE_DIR)/signatures/top_views.sha: measure-signature
-	$(call measure_signature,$(MEASURE_TOP_DEF) $(MEASURE_TOP_TECH) $(MEASURE_SLICE_LEF) $(LAYER_RC_INPUTS) scripts/checks/def_netlist.tcl scripts/checks/rcx_spef.tcl)
+	$(call measure_signature,$(MEASURE_TOP_DEF) $(MEASURE_TOP_TECH) $(MEASURE_SLICE_LEF) $(MEASURE_RC_INPUTS) scripts/checks/def_netlist.tcl scripts/checks/rcx_spef.tcl)
 
 # ----------------------------------------------------------------------
 # Netlists and parasitics of each level
@@ -298,6 +301,8 @@ measure-correlation: $(MEASURE_SLICE_SPEF)
 	PAIRS_FILE=$(MEASURE_DIR)/slack_pairs.txt \
 	$(call layout,scripts/checks/slack_pairs.tcl,$(MEASURE_DIR)/slack_pairs.log)
 	$(MEASURE_PYTHON) scripts/checks/slack_compare.py $(MEASURE_DIR)/slack_pairs.txt --count 500 --limit 15
+
+include tools/estimate.mk
 
 # ----------------------------------------------------------------------
 # Stage margins

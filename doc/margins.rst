@@ -7,10 +7,9 @@ next stage brings its own clocks or wires still leaves the design met. The speci
 for one table of these margins for placement, clock tree and routing, each covering the loss
 measured on this block between that stage and the next. This document gives the measured
 losses on arc_slice, the margins that cover them, and the margins the flow sets today. The
-flow's default keeps the platform's layer RC and the margins that section 2 compares with
-measure-2.
-With ``LAYER_RC=fitted`` it reads the layer RC fitted to extraction and the margins measured
-with it.
+flow reads the layer RC fitted to extraction and the margins measured with it by default.
+``LAYER_RC=platform`` keeps the platform's layer RC and the earlier margins, which section 2
+compares with measure-2.
 
 1 Method
 ========
@@ -78,8 +77,7 @@ Routing     setup  -5.6            -9.5            -4.5            0 ps        0
 Routing     hold   2.5             9.2             2.1             10 ps       10 ps
 ==========  =====  ==============  ==============  ==============  ==========  ==========
 
-The flow's default margins are compared with the losses of measure-2 below. They are the
-margins of every layout that the flow builds by default.
+The margins of ``LAYER_RC=platform`` are compared with the losses of measure-2 below.
 
 ==========  ================  ==========================  ================  ======================
 Stage       Setup, flow       Setup loss, verdict         Hold, flow        Hold loss, verdict
@@ -89,21 +87,39 @@ Clock tree  15 ps             45.5 ps, short              5 ps              17.8
 Routing     10 ps             0.2 ps, covers              5 ps              0.3 ps, covers
 ==========  ================  ==========================  ================  ======================
 
-The margins that ``LAYER_RC=fitted`` takes, first set at commit ac91a4d, are compared with the
-losses of measure-3c below.
+The fitted margins were then tried on six trial slices of the current RTL, whose scan chains
+start and end at their ports (duboisia-arc scan chain ends and the fitted layer RC by
+default, sections 1 and 2). Their losses against each build's own margins are listed below
+in ps, with those of the default build arc_slice-10, which took the layer RC fitted again to
+the current RTL.
+
+==========  =====  ===========  ===========  ===========  ===========  ===========  ============
+Stage       Check  9b           9c           9d           9e           9f           10
+==========  =====  ===========  ===========  ===========  ===========  ===========  ============
+Placement   setup  123.1 / 0    114.8 / 110  108.2 / 130  108.2 / 130  108.2 / 130  65.4 / 130
+Clock tree  setup  32.0 / 80    24.5 / 80    26.7 / 80    26.2 / 80    56.7 / 80    48.7 / 80
+Clock tree  hold   9.7 / 10     17.1 / 15    15.6 / 25    13.2 / 15    18.5 / 20    16.3 / 15
+Routing     setup  7.5 / 10     -18.3 / 10   -24.5 / 10   -4.2 / 10    not routed   -12.5 / 10
+Routing     hold   6.1 / 10     -1.3 / 10    0.8 / 10     -0.6 / 10    not routed   4.1 / 10
+==========  =====  ===========  ===========  ===========  ===========  ===========  ============
+
+The flow's default margins are 130 ps of placement setup, 80 and 15 ps of clock-tree setup
+and hold, and 10 and 10 ps of routing setup and hold. They are compared with the losses of
+arc_slice-10 below.
 
 ==========  ================  ==========================  ================  ======================
 Stage       Setup, flow       Setup loss, verdict         Hold, flow        Hold loss, verdict
 ==========  ================  ==========================  ================  ======================
-Placement   0 ps              83.9 ps, short              none              34.3 ps, not judged
-Clock tree  80 ps             51.6 ps, covers             10 ps             14.5 ps, short
-Routing     10 ps             -4.5 ps, covers             10 ps             2.1 ps, covers
+Placement   130 ps            65.4 ps, covers             none              36.2 ps, not judged
+Clock tree  80 ps             48.7 ps, covers             15 ps             16.3 ps, short
+Routing     10 ps             -12.5 ps, covers            10 ps             4.1 ps, covers
 ==========  ================  ==========================  ================  ======================
 
-The clock-tree stage of measure-3c reached +2.0 ps of setup, not its margin of 80 ps, so the
-margin covers the loss only because the stage ended short of it. Against measure-3b the
-margins cost 882 cells and 1.6 points of SLVT share, and the routed setup slack was 0.8 ps
-lower.
+Four of the five judged margins cover their loss. Clock-tree hold is 1.3 ps short. With a
+15 ps margin the loss was 17.1, 13.2 and 16.3 ps on three builds, and a larger margin does
+not shrink it (section 3). A margin of 20 ps took 7,836 hold buffers on trial 9f, whose
+global routes then missed setup by 50.9 ps after repair, below the route stage's floor, and
+25 ps took 11,982 on trial 9d.
 
 3 Causes
 ========
@@ -113,10 +129,11 @@ the worst path after the tree in measure-3b runs from a bucket bank's stage_pend
 to its queue_level register, whose clock arrives 48 ps before the launching register's, less
 18 ps of common path. The next paths end on clock-gate enables, whose gate clock pin arrives
 83 to 115 ps before the registers that launch the enable, because the gate stands above its
-leaf buffers. Ideal clocks see neither, and a placement margin would spread repair over every
-path to reach these few. The tree stage's own repair recovered the loss in every build, to
-between +2.0 and +15.9 ps. A margin of 110 ps is 16% of the core period, so a margin alone is
-not a practical cure.
+leaf buffers. Ideal clocks see neither. The tree stage's own repair recovered the loss in
+every build. The placement margin of 130 ps, 19% of the core period, spreads repair over
+every path to cover these few. On arc_slice-10 it took the placed SLVT share from 10 to 12%
+in the earlier builds to 21.4%, and the final slice holds 26.1% SLVT cells, under the
+specification's 32%.
 
 The clock-tree loss is the step from the placement estimate to global routes. With the fitted
 values the placement estimate's capacitance sums to 1.01 times the extracted one over all
@@ -130,25 +147,33 @@ then reads setup 4.5 to 9.5 ps better than global routes, so part of this loss b
 estimate and not to the layout.
 
 With the platform's values the routing losses moved between 0.2 and 13.7 ps of hold, and with
-the fitted values between 2.1 and 9.2 ps. The clock-tree hold loss ranged from 4.4 to 14.5 ps
-over three builds with the fitted values, so three builds do not bound it.
+the fitted values between -1.3 and 9.2 ps. The clock-tree hold loss ranged from 4.4 to 18.5 ps
+over nine builds with the fitted values. It does not follow the margin. With margins of 10 to
+25 ps the worst hold on global routes stayed between -2.1 and +9.4 ps, because the paths that
+fail there are not those that the tree stage left at its margin. On arc_slice-10 they are
+shift paths from a flop's QN straight to the next flop's SI. Of its twelve worst ends on
+global routes, the placement estimate put each at +15.2 to +23.1 ps of hold, with capture and
+launch clocks within 8 ps of each other. The global routes added 15 to 31 ps to the capture
+clocks and 7 to 11 ps to the launch clocks, which left -1.3 to +3.7 ps. On trial 9e the worst
+ends were the original-point SRAMs' write data pins, clocked about 90 ps after the load FIFO
+registers that drive them. The loss is thus the clock nets' estimate, which changes from the
+placement estimate to global routes, and not the data paths that the margin repairs.
 
 4 Open points
 =============
 
 The table covers arc_slice only. The top's stage summaries hold figures after each stage's
 repair but none before it, so its losses are not measured and its margins are not judged.
-With the default flow, the requirement that each margin covers its loss is missed on
-placement setup, clock-tree setup and clock-tree hold in measure-2. With the fitted layer
-RC it is missed on placement setup (0 against 83.9 ps) and on clock-tree hold (10 against
-14.5 ps) in measure-3c. A clock-tree hold margin of 15 ps, which would cover all three builds, has not
-been measured.
+With the flow's default margins the requirement that each margin covers its loss is missed
+on clock-tree hold alone, by 1.3 ps on arc_slice-10 (15 against 16.3 ps). No margin that
+still lets the slice route has been seen to cover every build, since the loss comes from the
+clock nets' estimate and not from the paths that the margin repairs.
 
 The table ends at the flow's own extraction. The sign-off extracts again, and on measure-3b
-and measure-3c it read setup 11.3 and 16.9 ps worse than the flow on the scan input path that
-it failed, and the slice missed setup by 8.3 and 4.3 ps (Measurements across levels and
-stages, section 9.5). With the platform's values the sign-off had read the routed slice
-12.7 ps better than the flow. No margin covers the step from the flow's extraction to the
-sign-off's yet, and for that reason the fitted values and their margins are not the flow's
-default. The missed paths run from scan ports to chains' first flops up to 260 um away
-(Measurements across levels and stages, section 9.6).
+and measure-3c it read setup 11.3 and 16.9 ps worse than the flow on scan input paths whose
+chains started up to 260 um from their ports, so that the slice missed setup by 8.3 and
+4.3 ps (Measurements across levels and stages, sections 9.5 and 9.6). The chains now start
+and end at the flops nearest their ports, and on arc_slice-10 the sign-off read setup at
++19.4 ps and hold at +9.1 ps, against +13.6 and +12.0 ps in the flow. Over the trial
+builds arc_slice-9a to 9e and arc_slice-10 and 11, the sign-off's setup lay from 10.5 ps
+below to 5.8 ps above the flow's, and every build passed. No margin is set for that step.

@@ -618,3 +618,47 @@ check first read the margins of ``LAYER_RC=fitted`` from the settings file, sinc
 last assignment of each setting, and was changed to evaluate the settings in Tcl before the
 figures above were taken. Flat timing, the idle figure and every timing figure rest on the
 SRAMs' typical-only views and are estimates in that respect, as in measure-2.
+
+11 Run measure-5: the fitted layer RC by default
+================================================
+
+Run measure-5 repeats the measurements on the layouts of runs arc_slice-10 and arc_top-10,
+which the flow of fcdb6e1 builds with the fitted layer RC and its margins by default
+(duboisia-arc scan chain ends and the fitted layer RC by default, section 6), by ``make -k
+measure measure-rc measure-correlation MEASURE_STAGE=routed`` at commit fcdb6e1 on 4
+threads. Its inputs are listed below.
+
+=========  ==========================================  ============
+Run        Input                                       sha256
+=========  ==========================================  ============
+measure-5  slice floorplan DEF                         b080d3734397
+measure-5  slice final DEF                             cc6b09ff1195
+measure-5  top final DEF                               287918560607
+=========  ==========================================  ============
+
+The figures are listed below against measure-4.
+
+==================================  =====================================  =====================================  =======
+Target                              measure-4                              measure-5                              Verdict
+==================================  =====================================  =====================================  =======
+Flat timing, all modes and corners  func SS +24.1 ps, FF hold +7.4 ps,     func SS +11.2 ps, FF hold +7.6 ps,     pass
+                                    844 boundary endpoints all met         844 boundary endpoints all met
+SLVT at most 32% of cells           17.13% (slice 17.45%, top 9.99%) of    25.40% (slice 26.14%, top 8.73%) of    pass
+                                    412,944 cells                          418,618 cells
+Starting utilization 62%            61.92% (81,834 cells)                  61.92% (81,834 cells)                  pass
+Channels at most 12 um              11.976 um                              11.976 um                              pass
+Idle at most 15% of full load       4.5%, 6.095 mW against 136.160 mW      5.0%, 6.905 mW against 138.304 mW      pass
+Layer RC within 5%                  M2 R +55.5%, M5 C +10.9%, M6 C -9.6%   every layer within 1.7% on both        pass
+                                                                           values (M3 C +1.7%)
+Slack correlation 15 ps             332 of 500, up to 121.3 ps, mean       407 of 500, up to 109.4 ps, mean       miss
+                                    +27.9 ps                               +29.5 ps
+Stage margins cover losses          4 of 5 short                           1 of 5 short: clock-tree hold 16.3     miss
+                                                                           against 15 ps
+==================================  =====================================  =====================================  =======
+
+The placement margin of 130 ps raised the SLVT share of the slice from 17.5% to 26.1%, still
+under the specification's 32%. The floorplan stage did not change, so utilization and channels
+are those of measure-4. The correlation's causes and a setting that narrows it, which the
+default flow does not take, are in Tools of the flow, section 5. Flat timing, the idle figure
+and every timing figure rest on the SRAMs' typical-only views and are estimates in that
+respect, as in measure-4.

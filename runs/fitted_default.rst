@@ -228,7 +228,11 @@ runs/arc_slice_signoff.txt, runs/arc_top_signoff.txt and runs/signoff.csv. The s
 ``signoff run signoff/arc_slice.toml -j 4 --record`` started at fcdb6e1, ended SIGNOFF OPEN
 with 26 checks passed and only mutants and goals open, at +19.4 ps of setup and +9.1 ps of
 hold, and 110.42 mW at full load. The top's configuration then took that power for each slice
-(commit 3cfa906).
+(commit 3cfa906), and the top's run, started there, ended SIGNOFF OPEN with 25 checks passed
+and mutants, ir (a tool row), levels and goals open, at +4.2 ps of setup, +5.1 ps of hold and
+520.2 mW. Its drop reads 5.01% on VDD and 4.57% on VSS with the slice's current at its straps'
+midpoints, and the own check with the load spread 1.82% and 1.31% (runs/top_ir.rst,
+section 9).
 
 8 The global-route estimate's crowding
 ======================================

@@ -220,8 +220,34 @@ lines are given below.
             fail drop/VDD: 4.9861 % (at most 2.5), 34.9 mV at u_slice2 (138.888, 64.173)
             fail drop/VSS: 4.544 % (at most 2.5), 31.8 mV at u_slice1 (428.64, 292.113)
 
-9 Not run and estimated
-=======================
+9 The build with the fitted layer RC
+====================================
+
+The top of run arc_top-10 (final DEF 287918560607, the same slice abstract 55c23b24ed6f and
+technology set-up 4da051339ceb), built by the flow of fcdb6e1, was analysed with each slice at
+the 110.4 mW of its own whole sign-off run. The sign-off's figures come from the top's whole
+run on that layout. Runs top-ir-12 and top-ir-13 are ``make measure-ir`` and ``make
+measure-ir-whole`` with that run's power file, at 4 threads. The load line of the own check
+reads cells 5.07 mW, macros 73.52 mW and slices 441.60 mW. The figures are listed below.
+
+=====  ===========  ===================================  =============================  =======
+Rail   Run          Worst drop                           Worst slice terminal           Verdict
+=====  ===========  ===================================  =============================  =======
+VDD    whole run    35.1 mV, 5.008%, u_slice2 terminal   (sign-off)                     open
+VSS    whole run    32.0 mV, 4.565%, u_slice1 terminal   (sign-off)                     open
+VDD    top-ir-13    35.12 mV, 5.017%, u_slice2 terminal  35.12 mV, 5.017%               fail
+VSS    top-ir-13    32.45 mV, 4.636%, u_slice1 terminal  32.45 mV, 4.636%               fail
+VDD    top-ir-12    12.73 mV, 1.819%, output FIFO        5.58 mV, 0.798%, u_slice1      pass
+                    register file at (539.360, 178.272)
+VSS    top-ir-12    9.15 mV, 1.308%, input FIFO          5.46 mV, 0.779%, u_slice2      pass
+                    register file at (28.180, 161.040)
+=====  ===========  ===================================  =============================  =======
+
+The own check with whole pins comes within 0.08 points of the sign-off, and with the load
+spread the top keeps its 2.5% share on both rails, as on the build of 86c7644.
+
+10 Not run and estimated
+========================
 
 - The drop is static, at the typical corner. Current density, dynamic drop and the other
   corners are not analysed.

@@ -378,7 +378,8 @@ chain holds at most 2,000 flops and never mixes clock domains. Shift runs at 100
 clocks with scan_en and test_mode held at 1. Flops are swapped for scan flops after the
 floorplan, and the chains are stitched by location after a first global placement. scan_in
 is on the west edge and scan_out on the east edge, and a slice's scan pins are on its spine
-edge.
+edge. Each slice chain starts and ends at the flops nearest its own scan pins, so that the
+slice's port budget meets only a short wire on its scan ports.
 
 The kit has no scan flop with an asynchronous reset, so the reset synchronizers' flops are
 the only flops off the chains, and in test mode the resets come straight from the ports. No

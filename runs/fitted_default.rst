@@ -32,8 +32,8 @@ Run       Layer RC    Placement       Clock-tree        Routing           Final 
 9f        fitted      130             80, 20            10, 10            not routed
 ========  ==========  ==============  ================  ================  ==================
 
-Each chain's first flop lay 13 to 22 um from its scan_in pin and its last flop 3 to 5 um from
-its scan_out pin in every run.
+At stitching, each chain's first flop lay 13.4 to 27.1 um from its scan_in pin and its last
+flop 2.6 to 4.9 um from its scan_out pin in every run (scan_chains.txt of the place stage).
 
 The stage summaries are listed below, with setup at SS and hold at FF in ps.
 
@@ -171,7 +171,8 @@ Cell area, final (um2)     14,386.4        14,546.1
 =========================  ==============  ==============
 
 The final slice has no router, slew or capacitance violation, and 26.1% of its standard
-cells are SLVT. Its scan chains' first flops lie 16.7 to 25.0 um from their scan_in pins.
+cells are SLVT. At stitching its scan chains' first flops lay 16.7 to 25.0 um from their
+scan_in pins.
 
 The losses of arc_slice-10 against the default margins (``make measure-margins``) are listed
 below in ps.

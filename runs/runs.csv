@@ -100,3 +100,4 @@ arc_slice-11,2026-12-22,arc_slice,eco,1.2,0.0,13.3,0,0,14582.9,100291,fcdb6e1,ar
 arc_slice-11,2026-12-22,arc_slice,signoff-slack,1.6,,10.5,,,,,fcdb6e1,signoff --only slack electrical: both pass
 arc_top-11,2026-12-22,arc_top,route,35.0,0.0,7.4,0,5,,,fcdb6e1,the top on arc_slice-11's views with the same crowding factors: 5 router violations after detailed route; the flow stops
 arc_top-10,2026-12-22,arc_top,signoff,4.2,,5.1,,0,2842.2,,3cfa906,whole sign-off run on the final DEF 287918560607 with each slice at 110.4 mW: SIGNOFF OPEN with 25 checks passed; mutants, ir (tool row, 5.01% and 4.57%), levels and goals open and listed; 520.2 mW
+top-ir-14,2026-12-23,arc_top,signoff-ir,,,,,,,,3b035de,sign-off ir check tried again on the final DEF 287918560607 (signoff 1.6d): 5.0081% VDD and 4.5649% VSS as in the whole run; tool row kept

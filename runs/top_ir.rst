@@ -246,7 +246,22 @@ VSS    top-ir-12    9.15 mV, 1.308%, input FIFO          5.46 mV, 0.779%, u_slic
 The own check with whole pins comes within 0.08 points of the sign-off, and with the load
 spread the top keeps its 2.5% share on both rails, as on the build of 86c7644.
 
-10 Not run and estimated
+10 Sign-off check tried again on the default build
+=================================================
+
+Run top-ir-14 tried the sign-off's check again on the layout of section 9, with ``signoff run
+signoff/arc_top.toml -j 4 --only ir --out build/signoff-top-ir14`` (sign-off 1.6d,
+2026-12-23, at 3b035de), after the sign-off's notes asked for every tool row to be tried
+again. It gave the figures of the top's whole run, so the check still draws each slice's
+current at its straps' midpoints and arc_top:ir stays a tool row. Its lines are given below.
+
+::
+
+    OPEN  ir           0 of 2 items passed, 390 s
+            fail drop/VDD: 5.0081 % (at most 2.5), 35.1 mV at u_slice2 (138.888, 64.173)
+            fail drop/VSS: 4.5649 % (at most 2.5), 32 mV at u_slice1 (428.64, 292.113)
+
+11 Not run and estimated
 ========================
 
 - The drop is static, at the typical corner. Current density, dynamic drop and the other

@@ -11,7 +11,7 @@ TOP_REPORTS     := $(TOP_BUILD)/reports
 TOP_RTL          = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) rtl/slice/arc_slice.sv
 TOP_SDC         := constraints/arc_top.func.sdc
 TOP_TECH        := build/tech/arc_top/tech.tcl
-TOP_SCRIPTS     := flow/arc_top/read.tcl flow/arc_top/settings.tcl $(LAYER_RC_INPUTS)
+TOP_SCRIPTS     := flow/arc_top/read.tcl flow/arc_top/settings.tcl $(filter-out $(LAYER_RC_ESTIMATE),$(LAYER_RC_INPUTS))
 TOP_PLACE_HOOK  := tools/arc_top_place.tcl
 TOP_CTS_HOOK    := tools/arc_top_cts.tcl
 TOP_ECO_HOOK    := tools/arc_top_eco.tcl
@@ -49,7 +49,7 @@ TOP_PLATFORM    := $(FLOW_HOME)/platforms/asap7
 TOP_PYTHON      ?= $(or $(PYTHON_EXE),python3)
 TOP_CELL_GDS     = $(wildcard $(TOP_PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds) $(wildcard $(TOP_BUILD)/slice_views/arc_slice.gds)
 
-TOP_ENV          = TECH_TCL=$(TOP_TECH) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB="$(TOP_SLICE_LIB)" \
+TOP_ENV          = TECH_TCL=$(TOP_TECH) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB="$(TOP_SLICE_LIB)" LAYER_RC_ESTIMATE= \
                    SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS)
 
 .PHONY: top-synth top-floorplan top-place top-timing top-picture top-cts top-route top-eco top-final top-bumps top-signature

@@ -19,11 +19,12 @@ $(error LAYER_RC is '$(LAYER_RC)', not platform or fitted)
 endif
 export LAYER_RC
 
-# ESTIMATE_CROWDING=1 adds the router's own factors for its global-route
-# estimate (ESTIMATE_SETTINGS of tools/tools.mk) to the fitted values.
-# The stages read them by the environment variable LAYER_RC_ESTIMATE.
-# They serve trial builds, since the top did not route with them.
-ESTIMATE_CROWDING ?= 0
+# The slice's stages add the router's own factors for its global-route
+# estimate (ESTIMATE_SETTINGS of tools/tools.mk) to the fitted values,
+# by the environment variable LAYER_RC_ESTIMATE; ESTIMATE_CROWDING=0
+# leaves them out. The top's stages never read them, since the top did
+# not route with them (flow/arc_top.mk).
+ESTIMATE_CROWDING ?= 1
 LAYER_RC_ESTIMATE := $(if $(and $(filter fitted,$(LAYER_RC)),$(filter 1,$(ESTIMATE_CROWDING))),$(ESTIMATE_SETTINGS))
 export LAYER_RC_ESTIMATE
 

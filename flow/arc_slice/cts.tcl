@@ -61,12 +61,14 @@ estimate_parasitics -placement
 # The delay cells are freed for this step only. The test ports lose their
 # functional case analysis meanwhile, so that the scan paths, which shift
 # at the same edge, are repaired too. Both corners are loaded, so ends
-# that fail at SS are repaired along with those at FF.
+# that fail at SS are repaired along with those at FF. The repair keeps
+# the setup margin: without it, it spent setup slack from 88 to 23 ps,
+# which the step to global routes then took below zero.
 
 unset_dont_use $tech(hold_cells)
 release_test_ports
 set before [llength [get_cells *]]
-repair_timing -hold -hold_margin $cts(hold_margin)
+repair_timing -hold -hold_margin $cts(hold_margin) -setup_margin $cts(setup_margin)
 set hold_buffers [expr {[llength [get_cells *]] - $before}]
 set_dont_use $tech(hold_cells)
 hold_test_ports

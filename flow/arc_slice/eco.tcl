@@ -87,7 +87,7 @@ while {$rounds < $eco(rounds)} {
 
     unset_dont_use $tech(hold_cells)
     release_test_ports
-    repair_timing -hold -hold_margin $eco(hold_margin)
+    repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin $eco(setup_goal)
 
     # A weak delay cell from hold repair can drive a long net or macro
     # pins beyond the slew limit, so slew is repaired again while the

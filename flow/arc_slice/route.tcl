@@ -45,10 +45,11 @@ repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
 hold_test_ports
 repair_timing -setup -setup_margin $route(setup_margin) -max_passes $place(repair_passes)
 
-# Hold as in the clock-tree stage: delay cells and scan paths for this step only
+# Hold as in the clock-tree stage: delay cells and scan paths for this
+# step only, and the setup margin kept
 unset_dont_use $tech(hold_cells)
 release_test_ports
-repair_timing -hold -hold_margin $route(hold_margin)
+repair_timing -hold -hold_margin $route(hold_margin) -setup_margin $route(setup_margin)
 set_dont_use $tech(hold_cells)
 hold_test_ports
 

@@ -222,6 +222,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set tree_setup [worst_slack -max -corner ss]
+set tree_hold  [worst_slack -min -corner ff]
 
 repair_design
 repair_timing -setup -setup_margin $cts(setup_margin)
@@ -267,6 +269,8 @@ if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*value
 
 set summary [open $reports_dir/4_cts_summary.txt w]
 puts $summary [format "%-32s %.1f" ss_slice_view_insertion_ps $slice_insertion]
+puts $summary [format "%-32s %.1f" ss_setup_wns_tree_ps $tree_setup]
+puts $summary [format "%-32s %.1f" ff_hold_wns_tree_ps $tree_hold]
 foreach corner {ss ff} {
   puts $summary [format "%-32s %.1f" ${corner}_slice_pin_arrival_ps [slice_pin_arrival $corner]]
   puts $summary [format "%-32s %.1f" ${corner}_core_mean_latency_ps [mean_clock_arrival core_clk $corner]]

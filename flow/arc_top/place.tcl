@@ -85,4 +85,11 @@ check_placement -verbose
 
 write_db  $results_dir/3_place.odb
 write_def $results_dir/3_place.def
+
+# Slack at the end of the stage, on ideal clocks, for the stage margins
+estimate_parasitics -placement
+set summary [open $::env(REPORTS_DIR)/3_place_summary.txt w]
+puts $summary [format "%-28s %.1f" ss_setup_wns_ps [worst_slack -max]]
+puts $summary [format "%-28s %.1f" ss_hold_wns_ps [worst_slack -min]]
+close $summary
 report_design_area

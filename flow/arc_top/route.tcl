@@ -21,6 +21,8 @@ global_route -congestion_report_file $reports_dir/5_1_congestion.rpt -verbose
 write_guides $results_dir/5_1_route.guide
 
 estimate_parasitics -global_routing
+set gr_setup [worst_slack -max -corner ss]
+set gr_hold  [worst_slack -min -corner ff]
 repair_design
 repair_timing -setup -setup_margin $route(setup_margin)
 
@@ -28,6 +30,8 @@ repair_timing -setup -setup_margin $route(setup_margin)
 unset_dont_use $tech(hold_cells)
 repair_timing -hold -hold_margin $route(hold_margin)
 set_dont_use $tech(hold_cells)
+set gr_repaired_setup [worst_slack -max -corner ss]
+set gr_repaired_hold  [worst_slack -min -corner ff]
 
 # New and resized cells are legalized and their nets routed again
 global_route -start_incremental
@@ -93,6 +97,10 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 set summary [open $reports_dir/5_2_route_summary.txt w]
+puts $summary [format "%-28s %.1f" gr_setup_wns_ps $gr_setup]
+puts $summary [format "%-28s %.1f" gr_hold_wns_ps $gr_hold]
+puts $summary [format "%-28s %.1f" gr_repaired_setup_ps $gr_repaired_setup]
+puts $summary [format "%-28s %.1f" gr_repaired_hold_ff_ps $gr_repaired_hold]
 foreach corner {ss ff} {
   puts $summary [format "%-28s %.1f" ${corner}_setup_wns_ps [worst_slack -max -corner $corner]]
   puts $summary [format "%-28s %.1f" ${corner}_hold_wns_ps [worst_slack -min -corner $corner]]

@@ -104,8 +104,8 @@ Routing     hold   6.1 / 10     -1.3 / 10    0.8 / 10     -0.6 / 10    not route
 ==========  =====  ===========  ===========  ===========  ===========  ===========  ============
 
 The flow's default margins are 130 ps of placement setup, 80 and 15 ps of clock-tree setup
-and hold, and 10 and 10 ps of routing setup and hold. They are compared with the losses of
-arc_slice-10 below.
+and hold, and 10 and 10 ps of routing setup and hold. They were first compared with the losses
+of arc_slice-10, as listed below.
 
 ==========  ================  ==========================  ================  ======================
 Stage       Setup, flow       Setup loss, verdict         Hold, flow        Hold loss, verdict
@@ -115,11 +115,37 @@ Clock tree  80 ps             48.7 ps, covers             15 ps             16.3
 Routing     10 ps             -12.5 ps, covers            10 ps             4.1 ps, covers
 ==========  ================  ==========================  ================  ======================
 
-Four of the five judged margins cover their loss. Clock-tree hold is 1.3 ps short. With a
-15 ps margin the loss was 17.1, 13.2 and 16.3 ps on three builds, and a larger margin does
-not shrink it (section 3). A margin of 20 ps took 7,836 hold buffers on trial 9f, whose
+Four of the five judged margins covered their loss there. Clock-tree hold was 1.3 ps short.
+With a 15 ps margin the loss was 17.1, 13.2 and 16.3 ps on three builds, and a larger margin
+did not shrink it (section 3). A margin of 20 ps took 7,836 hold buffers on trial 9f, whose
 global routes then missed setup by 50.9 ps after repair, below the route stage's floor, and
 25 ps took 11,982 on trial 9d.
+
+Since commit 98460be every hold repair of the slice keeps its stage's setup margin, and the
+slice's global-route estimate reads the router's crowding factors fitted to extraction (Tools
+of the flow, section 5). The same margins are compared with the losses of the default build
+arc_slice-13 below, as measured on trial 12d, whose final DEF it equals.
+
+==========  ================  ==========================  ================  ======================
+Stage       Setup, flow       Setup loss, verdict         Hold, flow        Hold loss, verdict
+==========  ================  ==========================  ================  ======================
+Placement   130 ps            65.4 ps, covers             none              36.2 ps, not judged
+Clock tree  80 ps             40.7 ps, covers             15 ps             7.8 ps, covers
+Routing     10 ps             -3.2 ps, covers             10 ps             -1.9 ps, covers
+==========  ================  ==========================  ================  ======================
+
+Every judged margin covers its loss. The trial builds behind the change, arc_slice-12a to
+12d, are recorded in runs/setup_kept.rst, whose losses are listed below in ps.
+
+==========  =====  ======  ======  ======  ======
+Stage       Check  12a     12b     12c     12d
+==========  =====  ======  ======  ======  ======
+Placement   setup  65.4    65.4    65.4    65.4
+Clock tree  setup  16.7    48.7    64.4    40.7
+Clock tree  hold   16.9    16.3    10.7    7.8
+Routing     setup  3.1     -14.5   -10.9   -3.2
+Routing     hold   0.1     0.5     1.7     -1.9
+==========  =====  ======  ======  ======  ======
 
 3 Causes
 ========
@@ -159,15 +185,56 @@ ends were the original-point SRAMs' write data pins, clocked about 90 ps after t
 registers that drive them. The loss is thus the clock nets' estimate, which changes from the
 placement estimate to global routes, and not the data paths that the margin repairs.
 
-4 Open points
+The hold repair also spent setup slack. On arc_slice-10 the clock-tree stage's setup repair
+reached +88.2 ps against its 80 ps margin, and its hold repair then left +22.8 ps, of which
+the global routes took 48.7 ps. The routing stage's hold repair likewise left +0.3 ps after its
+setup repair. Kept above the setup margin, the clock-tree stage ends at +78.5 ps of setup and
++10.7 ps of hold, the global routes start at +37.8 and +2.9 ps, and the hold loss falls to
+7.8 ps. The ends that stay under the hold margin at the end of the stage are those whose
+setup slack the margin protects, and the routing stage's repair takes them to +10.2 ps.
+
+4 The top
+=========
+
+The top's stages repair with margins of their own: 0 ps of placement setup, 0 and 5 ps of
+clock-tree setup and hold, and 0 and 2 ps of routing setup and hold. Since commit e84e410 its
+stage summaries also hold the worst slack before each stage's repair, so ``make
+measure-margins`` measures its losses as it does the slice's. The top's routing figures after
+repair are taken before the changed nets are routed again, where the slice's are taken after.
+The losses of the default top arc_top-13, whose final DEF the added figures leave unchanged,
+are listed below against those margins and against the slice's table.
+
+==========  =====  ============  ===========  =========  ============
+Stage       Check  Loss (ps)     Top margin   Verdict    Table margin
+==========  =====  ============  ===========  =========  ============
+Placement   setup  87.1          0 ps         short      130 ps
+Placement   hold   62.2          none         not judged none
+Clock tree  setup  -4.6          0 ps         covers     80 ps
+Clock tree  hold   7.7           5 ps         short      15 ps
+Routing     setup  -11.3         0 ps         covers     10 ps
+Routing     hold   0.9           2 ps         covers     10 ps
+==========  =====  ============  ===========  =========  ============
+
+The top's own margins fall short at placement setup and clock-tree hold. Its placed setup
+slack of +61.2 ps on ideal clocks reads -25.9 ps with the built tree, and its tree stage's
+repair then recovers it. A trial top, arc_top-14a, took the table's margins, with its hold
+repairs kept above the setup margins as in the slice. Its losses were 15.4, 18.9 and 9.8 ps
+at placement setup, clock-tree setup and hold, and -20.0 and 0.6 ps at routing setup and hold,
+all covered, and its global routes read +82.6 ps of setup after extraction. Its detailed route
+ended with 2 router violations (an end-of-line keep-out on M5 at (32.35, 208.0) um between the
+tie-high nets of write-mask pins 52 and 54 of the input FIFO's low register file, which the
+router reported as more nets than tracks), and they stayed after the two nets were routed
+again and after the 93 nets of the cells within 10 um were routed again. The flow stops on a
+router violation, so the top keeps its own margins and misses the table at two stages.
+
+5 Open points
 =============
 
-The table covers arc_slice only. The top's stage summaries hold figures after each stage's
-repair but none before it, so its losses are not measured and its margins are not judged.
-With the flow's default margins the requirement that each margin covers its loss is missed
-on clock-tree hold alone, by 1.3 ps on arc_slice-10 (15 against 16.3 ps). No margin that
-still lets the slice route has been seen to cover every build, since the loss comes from the
-clock nets' estimate and not from the paths that the margin repairs.
+With the flow's default margins every judged loss of arc_slice-13 is covered. The clock-tree
+hold loss ranged from 4.4 to 18.5 ps over the builds before that change and measured 7.8 and
+10.7 ps on the two builds after it (12c and 12d), so two builds are all that back its margin.
+The top's own margins do not cover its losses at placement setup and clock-tree hold
+(section 4).
 
 The table ends at the flow's own extraction. The sign-off extracts again, and on measure-3b
 and measure-3c it read setup 11.3 and 16.9 ps worse than the flow on scan input paths whose

@@ -101,3 +101,13 @@ arc_slice-11,2026-12-22,arc_slice,signoff-slack,1.6,,10.5,,,,,fcdb6e1,signoff --
 arc_top-11,2026-12-22,arc_top,route,35.0,0.0,7.4,0,5,,,fcdb6e1,the top on arc_slice-11's views with the same crowding factors: 5 router violations after detailed route; the flow stops
 arc_top-10,2026-12-22,arc_top,signoff,4.2,,5.1,,0,2842.2,,3cfa906,whole sign-off run on the final DEF 287918560607 with each slice at 110.4 mW: SIGNOFF OPEN with 25 checks passed; mutants, ir (tool row, 5.01% and 4.57%), levels and goals open and listed; 520.2 mW
 top-ir-14,2026-12-23,arc_top,signoff-ir,,,,,,,,3b035de,sign-off ir check tried again on the final DEF 287918560607 (signoff 1.6d): 5.0081% VDD and 4.5649% VSS as in the whole run; tool row kept
+arc_slice-12a,2026-12-23,arc_slice,eco,10.1,0.0,13.0,0,0,14579.4,100234,7b4f0dd,trial at THREADS=4: hold repair of routing and routed repair kept above the setup margin; crowding factors read; clock-tree hold loss 16.9 against 15 ps; correlation 64 of 500 apart
+arc_slice-12b,2026-12-23,arc_slice,eco,14.2,0.0,11.6,0,0,14544.4,100174,7b4f0dd,trial at THREADS=4: as 12a without crowding factors; clock-tree hold loss 16.3 ps; correlation 374 of 500 apart
+arc_slice-12c,2026-12-23,arc_slice,eco,10.3,0.0,13.9,0,0,14538.7,100037,7b4f0dd,trial at THREADS=4: clock-tree hold repair kept above 80 ps of setup too; no crowding factors; every stage margin covers its loss; correlation 360 of 500 apart
+arc_slice-12d,2026-12-23,arc_slice,eco,15.0,0.0,13.7,0,0,14533.7,100015,7b4f0dd,trial at THREADS=4: as 12c with crowding factors; every stage margin covers its loss; correlation 95 of 500 apart; final DEF 5059ba67be11
+arc_slice-12e,2026-12-23,arc_slice,eco,10.2,0.0,13.8,0,0,14535.4,100018,98460be,trial at THREADS=4: 12d with routing layer adjustment 0.15; margins covered; correlation 106 of 500 apart; not adopted
+arc_slice-12f,2026-12-23,arc_slice,eco,15.5,0.0,14.2,0,0,14528.7,99906,98460be,trial at THREADS=4: 12d with routing layer adjustment 0.10; margins covered; correlation 52 of 500 apart; not adopted
+arc_slice-13,2026-12-23,arc_slice,eco,15.0,0.0,13.7,0,0,14533.7,100015,98460be,default flow at THREADS=8; equal to 12d; final DEF 5059ba67be11
+arc_slice-13,2026-12-23,arc_slice,signoff,17.2,,12.6,0,0,14534,,98460be,whole sign-off run: SIGNOFF OPEN with 27 checks passed; mutants 25 of 30 and goals open and listed; 110.67 mW; ir 0.40%
+arc_top-13,2026-12-23,arc_top,route,36.1,0.0,8.4,0,0,,,98460be,default top flow on the views of arc_slice-13 at THREADS=8; final DEF 063a05c741e1
+arc_top-14a,2026-12-23,arc_top,route,82.6,0.0,12.7,0,2,,,e84e410,trial at THREADS=8: the slice's stage margins at the top (130; 80 and 15; 10 and 10) with its hold repairs kept above the setup margins; every stage loss covered; 2 router violations (EOL keep-out on M5 between two tie-high nets of the input FIFO register file's write mask) stayed after those nets and then the 93 nets within 10 um were routed again; the flow stops; not adopted

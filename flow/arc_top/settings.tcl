@@ -33,7 +33,9 @@ set pins(edge_clearance)       4.0
 
 set place(density)             0.60
 set place(padding)             1
-set place(setup_margin)        0.0
+# Placement repairs on ideal clocks with the slice's margin, since the built tree
+# took 87.1 ps from the top's placed setup slack (duboisia-arc stage margins, section 4)
+set place(setup_margin)        130.0
 set place(sync_inset)          8.0
 
 # ----------------------------------------------------------------------
@@ -54,7 +56,9 @@ set cts(branch_cell)           BUFx16f_ASAP7_75t_L
 set cts(wire_layer)            M5
 set cts(max_skew)              20
 set cts(setup_margin)          0.0
-set cts(hold_margin)           5.0
+# The clock-tree stage's hold margin covers the step to global routes, which
+# took 7.7 ps of FF hold with a 5 ps margin (duboisia-arc stage margins, section 4)
+set cts(hold_margin)           15.0
 
 # ----------------------------------------------------------------------
 # Routing

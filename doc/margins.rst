@@ -6,7 +6,8 @@ Each stage of the flow repairs setup and hold with a margin, so that the slack l
 next stage brings its own clocks or wires still leaves the design met. The specification asks
 for one table of these margins for placement, clock tree and routing, each covering the loss
 measured on this block between that stage and the next. This document gives the measured
-losses on arc_slice, the margins that cover them, and the margins the flow sets today. The
+losses on arc_slice, the margins that cover them, and the margins the flow sets today; section
+4 does the same for arc_top. The
 flow reads the layer RC fitted to extraction and the margins measured with it by default.
 ``LAYER_RC=platform`` keeps the platform's layer RC and the earlier margins, which section 2
 compares with measure-2.
@@ -196,45 +197,71 @@ setup slack the margin protects, and the routing stage's repair takes them to +1
 4 The top
 =========
 
-The top's stages repair with margins of their own: 0 ps of placement setup, 0 and 5 ps of
-clock-tree setup and hold, and 0 and 2 ps of routing setup and hold. Since commit e84e410 its
-stage summaries also hold the worst slack before each stage's repair, so ``make
-measure-margins`` measures its losses as it does the slice's. The top's routing figures after
-repair are taken before the changed nets are routed again, where the slice's are taken after.
-The losses of the default top arc_top-13, whose final DEF the added figures leave unchanged,
-are listed below against those margins and against the slice's table.
+Until commit cc0767c the top's stages repaired with margins of their own: 0 ps of placement
+setup, 0 and 5 ps of clock-tree setup and hold, and 0 and 2 ps of routing setup and hold.
+Since commit e84e410 its stage summaries also hold the worst slack before each stage's
+repair, so ``make measure-margins`` measures its losses as it does the slice's. The top's
+routing figures after repair are taken before the changed nets are routed again, where the
+slice's are taken after. The losses of the top arc_top-13, built with those margins, are
+listed below.
 
-==========  =====  ============  ===========  =========  ============
-Stage       Check  Loss (ps)     Top margin   Verdict    Table margin
-==========  =====  ============  ===========  =========  ============
-Placement   setup  87.1          0 ps         short      130 ps
-Placement   hold   62.2          none         not judged none
-Clock tree  setup  -4.6          0 ps         covers     80 ps
-Clock tree  hold   7.7           5 ps         short      15 ps
-Routing     setup  -11.3         0 ps         covers     10 ps
-Routing     hold   0.9           2 ps         covers     10 ps
-==========  =====  ============  ===========  =========  ============
+==========  =====  ============  ===========  =========
+Stage       Check  Loss (ps)     Top margin   Verdict
+==========  =====  ============  ===========  =========
+Placement   setup  87.1          0 ps         short
+Placement   hold   62.2          none         not judged
+Clock tree  setup  -4.6          0 ps         covers
+Clock tree  hold   7.7           5 ps         short
+Routing     setup  -11.3         0 ps         covers
+Routing     hold   0.9           2 ps         covers
+==========  =====  ============  ===========  =========
 
-The top's own margins fall short at placement setup and clock-tree hold. Its placed setup
-slack of +61.2 ps on ideal clocks reads -25.9 ps with the built tree, and its tree stage's
-repair then recovers it. A trial top, arc_top-14a, took the table's margins, with its hold
-repairs kept above the setup margins as in the slice. Its losses were 15.4, 18.9 and 9.8 ps
-at placement setup, clock-tree setup and hold, and -20.0 and 0.6 ps at routing setup and hold,
-all covered, and its global routes read +82.6 ps of setup after extraction. Its detailed route
-ended with 2 router violations (an end-of-line keep-out on M5 at (32.35, 208.0) um between the
-tie-high nets of write-mask pins 52 and 54 of the input FIFO's low register file, which the
-router reported as more nets than tracks), and they stayed after the two nets were routed
-again and after the 93 nets of the cells within 10 um were routed again. The flow stops on a
-router violation, so the top keeps its own margins and misses the table at two stages.
+The margins fell short at placement setup and clock-tree hold. The top's placed setup slack
+of +61.2 ps on ideal clocks read -25.9 ps with the built tree, which its tree stage's repair
+then recovered, and its clock-tree stage ended at +6.1 ps of FF hold, which global routes
+read as -1.6 ps.
+
+A first trial top, arc_top-14a, took the slice's margins at every stage (130 ps of placement
+setup, 80 and 15 ps at the tree, 10 and 10 ps at routing) and kept its hold repairs above the
+setup margins as in the slice. Every loss was covered (15.4, 18.9, 9.8, -20.0 and 0.6 ps),
+but its detailed route ended with 2 router violations (an end-of-line keep-out on M5 at
+(32.35, 208.0) um between the tie-high nets of write-mask pins 52 and 54 of the input FIFO's
+low register file, which the router reported as more nets than tracks). They stayed after
+the two nets were routed again and after the 93 nets of the cells within 10 um were routed
+again, and the trial was not adopted.
+
+Two further trials changed only the two margins that fell short, at 4 threads: arc_top-14b
+took 130 ps of placement setup and 15 ps of clock-tree hold, and arc_top-14c 130 and 10 ps.
+Both routed without violations and covered every loss. Commit cc0767c takes the margins of
+14b, which are the slice's for these two stages and leave the larger hold headroom; the top
+built with it at 8 threads, arc_top-15, has the final DEF of 14b (11a6d09880eb). Its losses
+are listed below.
+
+==========  =====  ============  ===========  =========  ==============
+Stage       Check  Loss (ps)     Top margin   Verdict    14c (10 ps)
+==========  =====  ============  ===========  =========  ==============
+Placement   setup  15.4          130 ps       covers     15.4
+Placement   hold   59.6          none         not judged 59.6
+Clock tree  setup  -1.6          0 ps         covers     -2.3
+Clock tree  hold   9.5           15 ps        covers     6.1
+Routing     setup  -11.3         0 ps         covers     -10.6
+Routing     hold   0.2           2 ps         covers     0.1
+==========  =====  ============  ===========  =========  ==============
+
+The clock-tree stage's hold repair inserted 1,596 delay cells with the 15 ps margin and 971
+with 10 ps. Since the top's hold repairs do not keep a setup margin, the larger hold margin
+took the stage's setup from +27.7 to +10.6 ps, and arc_top-15 ends its routed stage at
++22.6 ps of setup and +8.3 ps of FF hold, where 14c ends at +38.9 and +8.3 ps and arc_top-13
+ended at +36.1 and +8.4 ps.
 
 5 Open points
 =============
 
-With the flow's default margins every judged loss of arc_slice-13 is covered. The clock-tree
-hold loss ranged from 4.4 to 18.5 ps over the builds before that change and measured 7.8 and
-10.7 ps on the two builds after it (12c and 12d), so two builds are all that back its margin.
-The top's own margins do not cover its losses at placement setup and clock-tree hold
-(section 4).
+With the flow's default margins every judged loss of arc_slice-13 and arc_top-15 is covered.
+The slice's clock-tree hold loss ranged from 4.4 to 18.5 ps over the builds before the hold
+repair kept its setup margin and measured 7.8 and 10.7 ps on the two builds after it (12c
+and 12d), so two builds are all that back its margin. The top's margins at placement setup
+and clock-tree hold rest on two trial builds and the default build (section 4).
 
 The table ends at the flow's own extraction. The sign-off extracts again, and on measure-3b
 and measure-3c it read setup 11.3 and 16.9 ps worse than the flow on scan input paths whose

@@ -111,3 +111,6 @@ arc_slice-13,2026-12-23,arc_slice,eco,15.0,0.0,13.7,0,0,14533.7,100015,98460be,d
 arc_slice-13,2026-12-23,arc_slice,signoff,17.2,,12.6,0,0,14534,,98460be,whole sign-off run: SIGNOFF OPEN with 27 checks passed; mutants 25 of 30 and goals open and listed; 110.67 mW; ir 0.40%
 arc_top-13,2026-12-23,arc_top,route,36.1,0.0,8.4,0,0,,,98460be,default top flow on the views of arc_slice-13 at THREADS=8; final DEF 063a05c741e1
 arc_top-14a,2026-12-23,arc_top,route,82.6,0.0,12.7,0,2,,,e84e410,trial at THREADS=8: the slice's stage margins at the top (130; 80 and 15; 10 and 10) with its hold repairs kept above the setup margins; every stage loss covered; 2 router violations (EOL keep-out on M5 between two tie-high nets of the input FIFO register file's write mask) stayed after those nets and then the 93 nets within 10 um were routed again; the flow stops; not adopted
+arc_top-14b,2026-12-23,arc_top,route,22.6,0.0,8.3,0,0,,,14737fa,trial at THREADS=4: placement setup margin 130 ps and clock-tree hold margin 15 ps at the top; every stage loss covered (15.4; -1.6 and 9.5; -11.3 and 0.2); 1596 hold buffers at the tree; final DEF 11a6d09880eb; adopted
+arc_top-14c,2026-12-23,arc_top,route,38.9,0.0,8.3,0,0,,,14737fa,trial at THREADS=4: placement setup margin 130 ps and clock-tree hold margin 10 ps at the top; every stage loss covered (clock-tree hold 6.1 ps); 971 hold buffers at the tree; not adopted
+arc_top-15,2026-12-23,arc_top,route,22.6,0.0,8.3,0,0,,,cc0767c,default top flow at THREADS=8 on the views of arc_slice-13; equal to 14b; final DEF 11a6d09880eb

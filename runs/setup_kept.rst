@@ -178,5 +178,29 @@ between net3160 and net3162, the tie-high nets of write-mask pins 52 and 54 of t
 FIFO's low register file, which the router reported as more nets than tracks. A third routing
 pass with those two nets' wires removed, and in a second try with the wires of the 93 nets of
 every cell within 10 um removed, ended with the same 2 violations. The flow stops on a router
-violation, so the top keeps its own margins, which miss placement setup and clock-tree hold.
-The trial's scripts were not kept.
+violation, so the trial was not adopted. Its scripts were not kept.
+
+Two more trial tops, built at 4 threads on the same slice views, changed only the two margins
+that fell short and kept the rest of the top's flow: arc_top-14b with 130 ps of placement
+setup and 15 ps of clock-tree hold, arc_top-14c with 130 and 10 ps. Their stage summaries
+are listed below in ps, setup at SS and hold at FF.
+
+==============================  ==============  ==============  ==============
+Item                            13              14b             14c
+==============================  ==============  ==============  ==============
+Placement, ideal clocks         +61.2           +71.9           +71.9
+Tree, before repair             -25.9, -34.7    +56.5, -33.4    +56.5, -33.4
+Tree, after repair              +11.7, +6.1     +10.6, +15.0    +27.7, +10.0
+Hold buffers at the tree        not kept        1,596           971
+Global routes, before repair    +16.3, -1.6     +12.2, +5.5     +30.0, +3.9
+Global routes, after repair     +24.8, +9.3     +11.3, +8.5     +28.3, +8.4
+Extracted route                 +36.1, +8.4     +22.6, +8.3     +38.9, +8.3
+Router violations               0               0               0
+==============================  ==============  ==============  ==============
+
+Both covered every loss, with clock-tree hold losses of 9.5 ps (14b) and 6.1 ps (14c).
+Commit cc0767c takes the margins of 14b, the slice's for these two stages, which leave 5.5 ps
+of headroom on the clock-tree hold loss against 3.9 ps. The top built with it at 8 threads,
+arc_top-15, has 14b's final DEF (11a6d09880eb). Its tree stage's hold repair, which keeps no
+setup margin at the top, took the stage's setup from the +27.7 ps of 14c to +10.6 ps, so
+the top ends at +22.6 ps of setup where 14c ends at +38.9 ps.

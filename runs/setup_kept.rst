@@ -147,6 +147,10 @@ Router violations     0               0
 ====================  ==============  ==============
 
 The sign-off reads setup 2.2 ps above the flow's +15.0 ps and hold 1.1 ps below its +13.7 ps.
+That run was made without ``--record``. On a new machine the slice was rebuilt from the
+committed files at 14737fa with the same final DEF, and its whole run with ``--record``
+(``--out build/signoff/arc_slice``) gave the same figures, SIGNOFF OPEN with 26 checks passed
+and record not applicable, and wrote them to runs/signoff.csv (runs/arc_slice_signoff.txt).
 The top's configuration takes the new power of each slice, 110.7 mW (commit 71b13e4).
 
 6 The top's margins

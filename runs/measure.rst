@@ -662,3 +662,52 @@ are those of measure-4. The correlation's causes and a setting that narrows it, 
 default flow does not take, are in Tools of the flow, section 5. Flat timing, the idle figure
 and every timing figure rest on the SRAMs' typical-only views and are estimates in that
 respect, as in measure-4.
+
+12 Run measure-6: setup kept in hold repair, and the top's margins
+==================================================================
+
+Run measure-6 repeats the measurements on the layouts of runs arc_slice-13 and arc_top-15: the
+slice keeps each stage's setup margin in its hold repairs and reads the router's crowding
+factors (commit 98460be, runs/setup_kept.rst), and the top takes the slice's placement setup
+and clock-tree hold margins (commit cc0767c). Both levels were built from the committed files
+on a new machine by ``make slice-final slice-views top-final`` at 8 threads, and measured by
+``make -k measure-inputs measure-slvt measure-floorplan measure-rc measure-correlation`` and
+``make -k measure``, both with ``MEASURE_STAGE=routed`` on 4 threads, at commit 56aaae6. Its
+inputs are listed below.
+
+=========  ==========================================  ============
+Run        Input                                       sha256
+=========  ==========================================  ============
+measure-6  slice floorplan DEF                         b080d3734397
+measure-6  slice final DEF                             5059ba67be11
+measure-6  top final DEF                               11a6d09880eb
+=========  ==========================================  ============
+
+The figures are listed below against measure-5.
+
+==================================  =====================================  =====================================  =======
+Target                              measure-5                              measure-6                              Verdict
+==================================  =====================================  =====================================  =======
+Flat timing, all modes and corners  func SS +11.2 ps, FF hold +7.6 ps,     func SS +24.9 ps, FF hold +7.6 ps,     pass
+                                    844 boundary endpoints all met         844 boundary endpoints all met
+SLVT at most 32% of cells           25.40% (slice 26.14%, top 8.73%) of    28.23% (slice 28.87%, top 13.81%) of   pass
+                                    418,618 cells                          417,941 cells
+Starting utilization 62%            61.92% (81,834 cells)                  61.92% (81,834 cells)                  pass
+Channels at most 12 um              11.976 um                              11.976 um                              pass
+Idle at most 15% of full load       5.0%, 6.905 mW against 138.304 mW      5.1%, 7.163 mW against 139.450 mW      pass
+Layer RC within 5%                  every layer within 1.7% on both        every layer within 2.5% on both        pass
+                                    values (M3 C +1.7%)                    values (M6 C -2.5%)
+Slack correlation 15 ps             407 of 500, up to 109.4 ps, mean       95 of 500, up to 81.8 ps, mean         miss
+                                    +29.5 ps                               +7.6 ps
+Stage margins cover losses          slice: 1 of 5 short (clock-tree hold   every judged margin covers its loss,   pass
+                                    16.3 against 15 ps); top not judged    5 at each level
+==================================  =====================================  =====================================  =======
+
+The SLVT share rose at both levels and stays under the specification's 32%. Which change
+raised it in the slice was not measured; at the top the placement stage now repairs setup
+with a 130 ps margin where it had none. The worst correlation pair is the one
+described in runs/setup_kept.rst, section 3, at a bucket bank's queue_start register (+73.5 ps
+on global routes, +155.3 ps extracted). The top's losses are in duboisia-arc stage margins,
+section 4. The floorplan stage did not change, so utilization and channels are those of
+measure-5. Flat timing, the idle figure and every timing figure rest on the SRAMs'
+typical-only views and are estimates in that respect, as in measure-5.

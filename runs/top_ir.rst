@@ -261,18 +261,56 @@ current at its straps' midpoints and arc_top:ir stays a tool row. Its lines are 
             fail drop/VDD: 5.0081 % (at most 2.5), 35.1 mV at u_slice2 (138.888, 64.173)
             fail drop/VSS: 4.5649 % (at most 2.5), 32 mV at u_slice1 (428.64, 292.113)
 
-11 Not run and estimated
+11 The build of cc0767c
+======================
+
+The top's whole sign-off run on arc_top-15 (final DEF 11a6d09880eb, built at cc0767c with each
+slice at 110.7 mW, signoff 1.6d, 2026-12-23) tried the sign-off's check once more. Its lines
+are given below; the figures rose by 0.01 points with the slices' new power.
+
+::
+
+    OPEN  ir           0 of 2 items passed, 996 s
+            fail drop/VDD: 5.0217 % (at most 2.5), 35.2 mV at u_slice2 (138.888, 64.173)
+            fail drop/VSS: 4.5773 % (at most 2.5), 32 mV at u_slice1 (428.64, 292.113)
+
+The own check was run on the same layout and on the power of that run
+(build/signoff/arc_top/power/instances.tsv) as run top-ir-15, by ``make measure-ir`` and
+``make measure-ir-whole``.
+
+=====  ===========  ===================================  =============================  =======
+Rail   Run          Worst drop                           Worst slice terminal           Verdict
+=====  ===========  ===================================  =============================  =======
+VDD    whole run    35.2 mV, 5.022%, u_slice2 terminal   (sign-off)                     open
+VSS    whole run    32.0 mV, 4.577%, u_slice1 terminal   (sign-off)                     open
+VDD    top-ir-15    35.21 mV, 5.030%, u_slice2 terminal  35.21 mV, 5.030%               fail
+       whole pins
+VSS    top-ir-15    32.54 mV, 4.648%, u_slice1 terminal  32.54 mV, 4.648%               fail
+       whole pins
+VDD    top-ir-15    12.74 mV, 1.819%, output FIFO        5.60 mV, 0.800%, u_slice1      pass
+                    register file at (539.360, 178.272)
+VSS    top-ir-15    9.18 mV, 1.311%, input FIFO          5.47 mV, 0.782%, u_slice2      pass
+                    register file at (28.180, 161.040)
+=====  ===========  ===================================  =============================  =======
+
+The load was 5.12 mW in the top's cells, 73.53 mW in its macros and 442.80 mW in the four
+slices. The own check with whole pins comes within 0.08 points of the sign-off, and with the
+load spread the top keeps its 2.5% share on both rails.
+
+12 Not run and estimated
 ========================
 
 - The drop is static, at the typical corner. Current density, dynamic drop and the other
   corners are not analysed.
 - The spread load assumes that a slice draws its current evenly along all its straps. The
   slice's own hot spots are not modelled at the top. The slice's own drop is covered by its
-  0.5% share, which its own run judges. Its 0.34% of run arc_slice-6 was not measured again on
-  this rebuilt slice.
-- The slices' 93.9 mW is the slice's measured full-load power, the SRAM figures are the
-  specification's, and the top cells' power comes from the workload without glitches. The SRAM
-  views are typical-only, so every figure here is an estimate in that respect.
+  0.5% share, which its own run judges: 0.40% in the whole run of arc_slice-13.
+- Until section 9 the slices drew their measured full-load power of that time (93.9 mW); from
+  section 9 on they draw the power of the slice's whole run (110.4 mW, then 110.7 mW). The
+  SRAM figures are the specification's, and the top cells' power comes from the workload
+  without glitches. The SRAM views are typical-only, so every figure here is an estimate in
+  that respect.
 - The rest of measure-bad and the other measurements were not run, since they need the
   placed and routed slice netlists, which this build folder does not hold.
-- The sign-off's ir check still fails on this layout with its joined pins (top-ir-1).
+- The sign-off's ir check still fails on every layout with its joined pins (top-ir-1 to the
+  run of section 11).

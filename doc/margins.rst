@@ -252,7 +252,8 @@ The clock-tree stage's hold repair inserted 1,596 delay cells with the 15 ps mar
 with 10 ps. Since the top's hold repairs do not keep a setup margin, the larger hold margin
 took the stage's setup from +27.7 to +10.6 ps, and arc_top-15 ends its routed stage at
 +22.6 ps of setup and +8.3 ps of FF hold, where 14c ends at +38.9 and +8.3 ps and arc_top-13
-ended at +36.1 and +8.4 ps.
+ended at +36.1 and +8.4 ps. The whole sign-off run on arc_top-15 read +14.0 ps of setup and
++5.5 ps of hold (runs/arc_top_signoff.txt).
 
 5 Open points
 =============

@@ -116,3 +116,4 @@ arc_top-14c,2026-12-23,arc_top,route,38.9,0.0,8.3,0,0,,,14737fa,trial at THREADS
 arc_top-15,2026-12-23,arc_top,route,22.6,0.0,8.3,0,0,,,cc0767c,default top flow at THREADS=8 on the views of arc_slice-13; equal to 14b; final DEF 11a6d09880eb
 arc_slice-13,2026-12-23,arc_slice,signoff,17.2,,12.6,0,0,14534,,14737fa,whole sign-off run with --record on the rebuilt final DEF 5059ba67be11: SIGNOFF OPEN with 26 checks passed; mutants 25 of 30 and goals open and listed; 110.67 mW; figures written to runs/signoff.csv
 top-ir-15,2026-12-23,arc_top,signoff-ir,,,,,,,,2d7da17,own check on the final DEF 11a6d09880eb with the power of the top's whole run: spread 1.819% VDD and 1.311% VSS (pass); whole pins 5.030% and 4.648%, within 0.08 points of the sign-off's 5.0217% and 4.5773%
+arc_top-15,2026-12-23,arc_top,signoff,14.0,,5.5,,0,2875.2,,56aaae6,whole sign-off run with --record on the final DEF 11a6d09880eb with each slice at 110.7 mW: SIGNOFF OPEN with 25 checks passed; mutants 25 of 30, ir (tool row, 5.02% and 4.58%), levels and goals open and listed; 521.4 mW

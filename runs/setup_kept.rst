@@ -208,3 +208,9 @@ of headroom on the clock-tree hold loss against 3.9 ps. The top built with it at
 arc_top-15, has 14b's final DEF (11a6d09880eb). Its tree stage's hold repair, which keeps no
 setup margin at the top, took the stage's setup from the +27.7 ps of 14c to +10.6 ps, so
 the top ends at +22.6 ps of setup where 14c ends at +38.9 ps.
+
+The top's whole sign-off run on arc_top-15 (``signoff run signoff/arc_top.toml -j 4 --record``,
+started at 56aaae6, each slice at 110.7 mW) ended SIGNOFF OPEN with 25 checks passed and
+mutants, ir (a tool row), levels and goals open, each listed in signoff/pending
+(runs/arc_top_signoff.txt). It read setup at +14.0 ps and hold at +5.5 ps, against +4.2 and
++5.1 ps on arc_top-10 and the flow's +22.6 and +8.3 ps, and 521.4 mW.

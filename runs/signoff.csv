@@ -25,16 +25,16 @@ arc_top,bench_load_start_ns,31
 arc_top,bench_parallel_first_cycles,29937
 arc_top,bench_parallel_spread_cycles,4385
 arc_top,bench_tile_cycles,16797
-arc_top,cell_area_um2,2842.24
+arc_top,cell_area_um2,2875.19
 arc_top,core_area_um2,54398.7
 arc_top,die_area_um2,202424
-arc_top,excepted_endpoints,842
+arc_top,excepted_endpoints,840
 arc_top,exceptions,17
-arc_top,hold_slack_ns,0.005119
+arc_top,hold_slack_ns,0.005545
 arc_top,max_delays_ns,11.523
 arc_top,period_ns,0.689655
-arc_top,power_mw,520.191
-arc_top,setup_slack_ns,0.00419
-arc_top,synth_cells,10524
-arc_top,timed_endpoints,21148
-arc_top,wire_length_um,272851
+arc_top,power_mw,521.444
+arc_top,setup_slack_ns,0.014022
+arc_top,synth_cells,10470
+arc_top,timed_endpoints,21147
+arc_top,wire_length_um,270194

@@ -188,8 +188,9 @@ Routing layers                slice M1 to M6, top M1 to M7                pass
 into tests/cases/floorplan. The check failed on slice_orientation, as it must, and also on
 the items that a bare component list cannot satisfy.
 
-The picture arc_top_placed.png beside this record shows the placed run arc_top-5 and was
-made by ``make top-picture``.
+The picture arc_top_placed.png beside this record first showed the placed run arc_top-5. It
+now shows the placed stage of run arc_top-15, and arc_top_routed.png its final DEF
+(11a6d09880eb), both made by ``make top-picture`` at 491bbba.
 
 6 Not run or not met
 ====================

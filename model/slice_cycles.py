@@ -471,6 +471,101 @@ def bound_study(lanes):
             sys.stdout.flush()
 
 
+# ----------------------------------------------------------------------
+# Ordered search bound
+# ----------------------------------------------------------------------
+def cell_distance(point, cell, shift):
+    """Squared distance from a point to the nearest point of a cell."""
+    total = 0
+    for axis in range(3):
+        low = cell[axis] << shift
+        high = low + (1 << shift) - 1
+        q = int(point[axis])
+        if q < low:
+            total += (low - q) ** 2
+        elif q > high:
+            total += (q - high) ** 2
+    return total
+
+
+def ordered_cells(point, candidates, neighbours, shift):
+    """Cells that an exact search must read when it takes cells in order of
+    distance and stops at the K-th distance: every cell, empty or not,
+    whose nearest point lies within it."""
+    difference = candidates - np.asarray(point)
+    limit = np.sort((difference * difference).sum(axis=1))[neighbours - 1]
+    reach = math.isqrt(int(limit)) + 1
+    last = 1023 >> shift
+    spans = [range(max(0, (int(c) - reach) >> shift),
+                   min(last, (int(c) + reach) >> shift) + 1) for c in point]
+    return [(cx, cy, cz) for cz in spans[2] for cy in spans[1] for cx in spans[0]
+            if cell_distance(point, (cx, cy, cz), shift) <= limit]
+
+
+def ordered_phase(queries, candidates, kind, neighbours, table, shift, lanes):
+    """Bounds of one search whose lanes read only their ordered cells: the
+    candidate streams in batches of LANES queries (four candidates a lane a
+    cycle, eight a cycle from the store), and the busiest bank's slot reads
+    over the phase, with a lookup for each query's cell or one for all the
+    queries in one cell."""
+    stream = 0
+    own_reads = np.zeros(BANKS, dtype=np.int64)
+    shared_reads = np.zeros(BANKS, dtype=np.int64)
+    shared = {}
+    lookups = 0
+    for first in range(0, len(queries), lanes):
+        own = []
+        for query in queries[first:first + lanes]:
+            cells = ordered_cells(query, candidates, neighbours, shift)
+            home = tuple(int(c) >> shift for c in query)
+            shared.setdefault(home, set()).update(cells)
+            count = 0
+            for cell in cells:
+                bank, reads = table.lookup_cycles(cell)
+                own_reads[bank] += reads
+                lookups += 1
+                entry = table.entries.get(cell)
+                if entry is not None:
+                    count += entry[kind][1]
+            own.append(count)
+        lane = max(math.ceil(count / CANDIDATES) for count in own)
+        stream += max(1, lane, math.ceil(sum(own) / STORE_POINTS))
+    for cells in shared.values():
+        for cell in cells:
+            bank, reads = table.lookup_cycles(cell)
+            shared_reads[bank] += reads
+    return (stream, int(own_reads.max()), int(shared_reads.max()),
+            lookups / len(queries))
+
+
+def ordered_study(lanes):
+    """Mean bounds of the reference tiles for a search that reads cells in
+    order of distance, with the bucket table and the load as built. A phase
+    is bounded by the larger of its streams and its busiest bank."""
+    tiles, shift, _ = workload.reference_workload()
+    print("%5s %5s %5s %6s %6s %6s %6s %6s %6s %6s %6s"
+          % ("lanes", "load", "b str", "b own", "b cell", "f str", "f own",
+             "f cell", "t own", "t cell", "cells"))
+    for number in lanes:
+        rows = []
+        for recon, orig, _ in tiles:
+            table = BucketTable(BUILT["signature"])
+            for kind, points in ((0, recon), (1, orig)):
+                for cell, start, count in cell_runs(points, shift):
+                    table.insert(cell, kind, start, count)
+            load = tile_cycles(recon, orig, shift, number)["load"]
+            b_stream, b_own, b_cell, b_cells = ordered_phase(
+                orig, recon, 0, 1, table, shift, number)
+            f_stream, f_own, f_cell, _ = ordered_phase(
+                recon, orig, 1, 3, table, shift, number)
+            rows.append((load, b_stream, b_own, b_cell, f_stream, f_own, f_cell,
+                         load + max(b_stream, b_own) + max(f_stream, f_own),
+                         load + max(b_stream, b_cell) + max(f_stream, f_cell),
+                         b_cells))
+        print("%5d %5.0f %5.0f %6.0f %6.0f %6.0f %6.0f %6.0f %6.0f %6.0f %6.2f"
+              % ((number,) + tuple(np.mean(rows, axis=0))))
+        sys.stdout.flush()
+
 # Options against the second attempt's slice, one at a time and together
 STUDY = (
     ("second attempt",                  {}),
@@ -574,6 +669,8 @@ def main():
                         help="only the first N workloads")
     parser.add_argument("--bound", action="store_true",
                         help="mean phases when only the candidate streams cost cycles")
+    parser.add_argument("--ordered", action="store_true",
+                        help="mean phases of a search that reads cells in order of distance")
     parser.add_argument("--study", action="store_true",
                         help="mean totals of the reference tiles for each option")
     arguments = parser.parse_args()
@@ -584,6 +681,10 @@ def main():
 
     if arguments.bound:
         bound_study(arguments.lanes)
+        return
+
+    if arguments.ordered:
+        ordered_study(arguments.lanes)
         return
 
     columns = ("%-18s %5s %5s %5s %6s %6s %6s %6s %6s %6s %6s %6s"

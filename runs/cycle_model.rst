@@ -304,3 +304,46 @@ search that reads fewer candidates than the block and ring levels at the referen
 or more store bandwidth than the specification's memories give, and neither can be reached by
 tuning the slice as built. The load was not overlapped in this study, and the section 4.1
 study measured about 400 cycles for that overlap.
+
+
+7 Ordered search bound
+======================
+
+Section 6 left open whether a search that reads fewer candidates could meet the limit with
+the specification's memories. The model was given a search that takes cells in order of
+distance and stops at each query's K-th distance, so that it reads exactly the cells, empty
+or not, whose nearest point lies within that distance. Its candidates stream as in the lane
+streams of section 6, four a lane a cycle and eight a cycle from the store, in batches of
+LANES queries. Its lookups cost the bucket table's slot reads as built (signature bit
+included), and a phase is bounded by the larger of its streams and its busiest bank over
+the whole phase, so that no batch waits for another. Two lookup schemes were taken: a
+lookup for each query, and one lookup of a cell for all the queries whose own cell is the
+same. The means over the eight reference tiles below were printed by
+
+    python3 model/slice_cycles.py --ordered --lanes 1 3 4
+
+on the model of commit 662a1cc with the study added.
+
+=====  =====  ==============  ==============  ==============  ==============  ==============
+LANES  Load   Backward        Backward        Forward         Total, lookup   Total, lookup
+              streams         busiest bank    streams         a query         a cell
+=====  =====  ==============  ==============  ==============  ==============  ==============
+1      1,283  2,929           4,969 / 2,370   1,894           8,145           6,119
+3      1,283  1,336           4,969 / 2,370   981             7,391           4,792
+4      1,283  1,232           4,969 / 2,370   917             7,390           4,792
+=====  =====  ==============  ==============  ==============  ==============  ==============
+
+The busiest bank is given for a lookup a query and a lookup a cell. The forward search's
+busiest bank takes 1,138 cycles in both schemes, since every cell holds about one
+reconstructed point, and it bounds the forward phase with three and four lanes. A backward
+query reads 5.1 cells in order, against 8 at the block level, and its candidates stream in
+1,336 cycles with three lanes, but its 10,500 lookups a tile take 4,969 cycles in the
+busiest bank. With a lookup a query the tile therefore needs at least 7,391 cycles, above the
+limit with no overhead at all. Only with the lookups shared among the originals of one cell
+does the bound fall to 4,792 cycles, which leaves 1,208 cycles, 25% of the bound, for every
+issue, pipeline, bound check and result cycle. The slice as built takes 2.16 times its own
+bound of section 6 (15,236 against 7,057 cycles). A fourth micro-architecture that could meet
+the limit would therefore need cell-ordered reads, lookups shared by the queries of a cell,
+enough queries in flight to hide each order step's round trip of about 30 cycles, and
+overheads several times smaller than the slice's. That is a new design of bucket_sched,
+cand_store and the lanes, for design review, and it was not attempted.

@@ -389,6 +389,18 @@ slice  105     the count bound of bank 3's small flag       the term is the scan
                inverted                                     scan ranges enter bank 0 only
 =====  ======  ===========================================  ======================================
 
+The three slice survivors that could only cost time (6, 90 and 97) were tried again at commit
+662a1cc in copies of the RTL outside the repository, each applied to all four slices, since
+the draw mutates slice 0 only. The twelve runs of designs/ were built as the sign-off builds
+them, with seed 1, and each run's printed lines were compared with those of the unchanged
+RTL. All twelve runs passed on each copy. Mutant 97 lengthened the parallel run's first tile
+from 29,937 to 30,026 core cycles (0.3%) and moved the points at which the reset runs assert
+their resets, which follow the traffic. Mutant 90 moved the core reset run's resets 4.17 ns
+earlier, since the search may start while bank 2 still builds. Mutant 6 changed no printed
+line of any run. FIGURE tile_cycles stayed at 16,797 on all three. A bench could catch 90
+and 97 only by holding a run to the exact cycle count of the current RTL, which the
+specification does not state, so no such check was added and the three stay survivors.
+
 8 Misses
 ========
 

@@ -322,7 +322,7 @@ same. The means over the eight reference tiles below were printed by
 
     python3 model/slice_cycles.py --ordered --lanes 1 3 4
 
-on the model of commit 662a1cc with the study added.
+on the model of commit 61dca1f, which added the study.
 
 =====  =====  ==============  ==============  ==============  ==============  ==============
 LANES  Load   Backward        Backward        Forward         Total, lookup   Total, lookup

@@ -25,4 +25,6 @@ duboisia-arc design review                  review findings with their fixes and
                                             that cover them
 duboisia-arc stage margins                  setup and hold margins of placement, clock tree
                                             and routing from the measured slack losses
+duboisia-arc integration notes              hand-off views, pins, port budgets, resets, test
+                                            and power of the routed top
 ==========================================  ==================================================

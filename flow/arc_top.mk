@@ -42,6 +42,10 @@ TOP_ECO         := $(TOP_RESULTS)/5_3_eco.def
 TOP_FINAL       := $(TOP_BUILD)/final
 TOP_FINAL_DEF   := $(TOP_FINAL)/arc_top.def
 TOP_GDS         := $(TOP_FINAL)/arc_top.gds
+TOP_SPEF        := $(TOP_FINAL)/arc_top.spef
+TOP_VIEWS_DIR   := $(TOP_BUILD)/views
+TOP_VIEWS       := $(TOP_SPEF) $(TOP_VIEWS_DIR)/arc_top.lef $(TOP_VIEWS_DIR)/arc_top_SS.lib \
+                   $(TOP_VIEWS_DIR)/arc_top_TT.lib $(TOP_VIEWS_DIR)/arc_top_FF.lib
 
 # Cell layouts for the GDS. The kit's fake SRAMs have none and stay empty cells. The
 # slice's GDS joins once the slice flow writes it, from the copy taken with the views.
@@ -52,7 +56,7 @@ TOP_CELL_GDS     = $(wildcard $(TOP_PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds) 
 TOP_ENV          = TECH_TCL=$(TOP_TECH) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB="$(TOP_SLICE_LIB)" LAYER_RC_ESTIMATE= \
                    SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS)
 
-.PHONY: top-synth top-floorplan top-place top-timing top-picture top-cts top-route top-eco top-final top-bumps top-signature
+.PHONY: top-synth top-floorplan top-place top-timing top-picture top-cts top-route top-eco top-final top-views top-bumps top-signature
 .PHONY: check-floorplan check-floorplan-bad
 
 top-synth:     $(TOP_NETLIST)
@@ -64,6 +68,7 @@ top-cts:       $(TOP_CTS)
 top-route:     $(TOP_ROUTED)
 top-eco:       $(TOP_ECO)
 top-final:     $(TOP_FINAL_DEF) $(TOP_GDS)
+top-views:     $(TOP_VIEWS)
 
 # ----------------------------------------------------------------------
 # Content signatures
@@ -110,6 +115,9 @@ $(TOP_BUILD)/signatures/final.sha: top-signature | $(TOP_ECO)
 
 $(TOP_BUILD)/signatures/gds.sha: top-signature | $(TOP_FINAL_DEF)
 	$(call top_signature,$(TOP_FINAL_DEF) $(TOP_SLICE_LEF) $(TOP_CELL_GDS) flow/arc_top/gds_merge.py)
+
+$(TOP_BUILD)/signatures/views.sha: top-signature | $(TOP_FINAL_DEF)
+	$(call top_signature,$(TOP_FINAL_DEF) $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SCRIPTS) flow/arc_top/views.tcl)
 
 $(TOP_BUILD)/signatures/picture.sha: top-signature | $(TOP_PLACED)
 	$(call top_signature,$(TOP_PLACED) flow/arc_top/picture.tcl)
@@ -184,6 +192,19 @@ $(TOP_GDS): $(TOP_BUILD)/signatures/gds.sha
 	$(TOP_PYTHON) flow/arc_top/gds_merge.py $(TOP_FINAL_DEF) $@ --lyt $(TOP_PLATFORM)/KLayout/asap7.lyt \
 	  --lef $$(echo 'source $(TOP_TECH); puts [concat $$tech(tech_lef) $$tech(cell_lefs) $$tech(macro_lefs)]' | tclsh) $(TOP_SLICE_LEF) \
 	  --cells $(TOP_CELL_GDS) > $(TOP_REPORTS)/6_gds.log 2>&1 || { cat $(TOP_REPORTS)/6_gds.log; exit 1; }
+
+# Hand-off views of the routed top, one corner a session. The slow corner's
+# session extracts the parasitics that the others read.
+$(TOP_VIEWS) &: $(TOP_BUILD)/signatures/views.sha
+	@mkdir -p $(TOP_VIEWS_DIR)
+	grep -v -e set_driving_cell -e set_case_analysis $(TOP_SDC) > $(TOP_VIEWS_DIR)/arc_top.views.sdc
+	for corner in ss tt ff; do \
+	  name=$$(echo $$corner | tr a-z A-Z); \
+	  TECH_TCL=$(TOP_TECH) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_BUILD)/slice_views/arc_slice_$$name.lib \
+	  CORNER=$$corner VIEWS_DB=$(TOP_RESULTS)/5_3_eco.odb VIEWS_SDC=$(TOP_VIEWS_DIR)/arc_top.views.sdc \
+	  VIEWS_SPEF=$(TOP_SPEF) VIEWS_DIR=$(TOP_VIEWS_DIR) \
+	  $(call layout,flow/arc_top/views.tcl,$(TOP_VIEWS_DIR)/views_$$corner.log) || exit 1; \
+	done
 
 # The sign-off's bump map on M9, a checkerboard of both rails at 50 um each, with points
 # along the straps under 16 um pads. It is committed, because the sign-off reads it before

@@ -28,7 +28,7 @@ run_step() {
 }
 
 for step in ${CI_STEPS:-cases-check bench-slice bench-top slice-place early-slice top-place early-top check-floorplan check-floorplan-bad \
-  slice-route slice-final slice-views top-route top-final layout-slice layout-top equivalence-final scan-shift-final xcheck}; do
+  slice-route slice-final slice-views top-route top-final top-views layout-slice layout-top equivalence-final scan-shift-final xcheck}; do
   run_step "$step"
 done
 

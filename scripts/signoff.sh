@@ -17,7 +17,7 @@ step() {
   fi
 }
 
-step make --no-print-directory slice-final slice-views top-final
+step make --no-print-directory slice-final slice-views top-final top-views
 
 # One whole run at a time: a slice run takes about 36 GB at four threads
 step signoff run signoff/arc_slice.toml -j "$THREADS" --out "$BUILD/signoff/arc_slice"

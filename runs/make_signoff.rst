@@ -1,0 +1,64 @@
+==================================
+make signoff from a clean checkout
+==================================
+
+``make signoff`` rebuilds both levels from the committed files, runs the whole sign-off at
+each level and then the own checks and the measurements. It was run once on a clean clone of
+commit 662a1cc, with an empty build folder and an empty HOME, as
+``make signoff THREADS=8`` (layout at 8 threads, each sign-off run at -j 4), on 15 cores on
+2026-12-23. The top's hand-off views (``make top-views``) joined the script at commit 8bd5ecc
+and were not part of this run.
+
+1 Steps
+=======
+
+The steps, their times and their results are listed below.
+
+==================================  ============  =====  ========================================
+Step                                Time          Min    Result
+==================================  ============  =====  ========================================
+slice-final slice-views top-final   12:10-12:21   11     slice final DEF 5059ba67be11, top final
+                                                         DEF 11a6d09880eb, both as in
+                                                         arc_slice-13 and arc_top-15
+Slice whole sign-off run            12:21-13:53   92     SIGNOFF OPEN, 27 passed; mutants and
+                                                         goals open, both listed
+Top whole sign-off run              13:53-15:42   109    SIGNOFF OPEN, 26 passed; mutants, ir,
+                                                         levels and goals open, each listed
+Equivalence, scan shift, xcheck     15:42-15:46   4      EQUIVALENT at both levels, 8 and 36
+                                                         chains shift, no unknown control
+                                                         output after reset
+Measurements                        from 15:46    -      see section 3
+==================================  ============  =====  ========================================
+
+The layout stages rebuilt the same final DEFs as the builds that the README's figures come
+from, so the flow repeats exactly at 8 threads on this machine.
+
+2 Sign-off
+==========
+
+Both whole runs ended SIGNOFF OPEN, with every failing check on signoff/pending, and gave
+the figures of the earlier runs with --record (runs/arc_slice_signoff.txt and
+runs/arc_top_signoff.txt) to the last digit. The main figures are listed below.
+
+===========  ===========  ==========  ==========  ========  ===============================
+Level        Setup (ps)   Hold (ps)   Power (mW)  Mutants   Open
+===========  ===========  ==========  ==========  ========  ===============================
+arc_slice    +17.2        +12.6       110.67      25 of 30  mutants, goals
+arc_top      +14.0        +5.5        521.44      25 of 30  mutants, ir, levels, goals
+===========  ===========  ==========  ==========  ========  ===============================
+
+The slice's run counts 27 passed where its --record run counted 26, because the record check
+passes here and was open there. The top's ir check, tried again, read 5.0217% on VDD and
+4.5773% on VSS against 2.5%, as in every run before, and stays a 'tool:' row. The top's
+mutant check proved one more mutant equivalent than the slice's, and both caught 25 of 30.
+Neither level is signed off.
+
+3 Measurements
+==============
+
+The measurements' first steps gave the figures of run measure-6 (runs/measure.rst, section
+12): flat timing func SS +24.9 ps of setup and FF +7.6 ps of hold with all 844 boundary
+endpoints met in both modes, SLVT 28.23% of 417,941 cells (slice 28.87%, top 13.81%),
+starting utilization 61.92% and channels of 11.976 um. The idle power, layer RC, slack
+correlation and the top's own ir check were still running when this record was written, so
+this run gives no figure for them, and the README keeps those of measure-6 and top-ir-15.

@@ -27,7 +27,8 @@ Top whole sign-off run              13:53-15:42   109    SIGNOFF OPEN, 26 passed
 Equivalence, scan shift, xcheck     15:42-15:46   4      EQUIVALENT at both levels, 8 and 36
                                                          chains shift, no unknown control
                                                          output after reset
-Measurements                        from 15:46    -      see section 3
+Measurements                        15:46-16:57   71     see section 3; stopped before the
+                                                         own ir check
 ==================================  ============  =====  ========================================
 
 The layout stages rebuilt the same final DEFs as the builds that the README's figures come
@@ -56,9 +57,16 @@ Neither level is signed off.
 3 Measurements
 ==============
 
-The measurements' first steps gave the figures of run measure-6 (runs/measure.rst, section
-12): flat timing func SS +24.9 ps of setup and FF +7.6 ps of hold with all 844 boundary
-endpoints met in both modes, SLVT 28.23% of 417,941 cells (slice 28.87%, top 13.81%),
-starting utilization 61.92% and channels of 11.976 um. The idle power, layer RC, slack
-correlation and the top's own ir check were still running when this record was written, so
-this run gives no figure for them, and the README keeps those of measure-6 and top-ir-15.
+The measurements ran from 15:46 to 16:57 and gave the figures of run measure-6
+(runs/measure.rst, section 12): flat timing func SS +24.9 ps of setup and FF +7.6 ps of hold
+with all 844 boundary endpoints met in both modes, SLVT 28.23% of 417,941 cells (slice
+28.87%, top 13.81%), starting utilization 61.92%, channels of 11.976 um, idle power 5.1%
+(7.163 mW against 139.450 mW), every judged stage margin covering its loss at both levels,
+and every layer's RC within 2.5% of extraction (M6 C -2.5%). The slack correlation missed
+as before, 95 of 500 pairs more than 15 ps apart, up to 81.8 ps, which is listed in
+signoff/pending.
+
+That miss stopped the measurements' make, so the top's own ir check (``make measure-ir``)
+did not run, and the script ended failed after 279 minutes. The script now runs the
+measurements with ``make -k``, so that a listed miss no longer keeps the later checks from
+running. The own ir check's figures stay those of run top-ir-15.

@@ -24,7 +24,7 @@ step signoff run signoff/arc_slice.toml -j "$THREADS" --out "$BUILD/signoff/arc_
 step signoff run signoff/arc_top.toml -j "$THREADS" --out "$BUILD/signoff/arc_top"
 
 step make --no-print-directory equivalence-final scan-shift-final xcheck
-step make --no-print-directory measure measure-rc measure-correlation measure-ir MEASURE_STAGE=routed
+step make -k --no-print-directory measure measure-rc measure-correlation measure-ir MEASURE_STAGE=routed
 
 echo
 if [ "${#failed[@]}" -gt 0 ]; then

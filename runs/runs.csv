@@ -80,7 +80,7 @@ arc_top-8,2026-12-22,arc_top,route,32.9,0.0,8.3,0,0,,,391975b,LAYER_RC left at p
 arc_slice-8f,2026-12-22,arc_slice,eco,11.8,0.0,10.2,0,0,14280.2,96259,391975b,LAYER_RC=fitted at THREADS=4 on the slice RTL with parked result words; one routed round; final DEF d4ac23601a29
 arc_slice-8f,2026-12-22,arc_slice,signoff-slack,22.2,,8.9,,,,,391975b,signoff --only slack electrical: both pass; worst setup on scan_in[5] to its chain's first SI
 arc_slice-8,2026-12-22,arc_slice,signoff,13.6,,7.7,0,0,14401,,6d06467,whole sign-off run on the same final DEF (40754292ec64) built from 86c7644: SIGNOFF OPEN with 26 checks passed; mutants 25 of 30 and goals open and listed; 109.9 mW; ir 0.40%
-arc_top-8,2026-12-22,arc_top,signoff,35.8,,8.0,,0,2805.6,,6d06467,whole sign-off run on the same final DEF (aa2e0143596f) built from 86c7644: SIGNOFF OPEN with 25 checks passed; mutants, ir (tool row), levels and goals open and listed; 518.2 mW
+arc_top-8,2026-12-22,arc_top,signoff,35.8,,8.0,,0,2805.6,,6d06467,"whole sign-off run on the same final DEF (aa2e0143596f) built from 86c7644: SIGNOFF OPEN with 25 checks passed; mutants, ir (tool row), levels and goals open and listed; 518.2 mW"
 arc_slice-9a,2026-12-22,arc_slice,eco,1.1,0.0,10.1,0,0,14231.2,96712,aba85cd,trial at THREADS=4 with LAYER_RC=platform and scan chains ending at the flops nearest their ports; final DEF 27a125e1fdc7; one slew violation at a delay cell
 arc_slice-9a,2026-12-22,arc_slice,signoff-slack,5.5,,9.7,,,,,aba85cd,signoff --only slack electrical: slack passes; electrical fails on one delay cell's slew in shift mode (0.373 ns against 0.32 ns)
 arc_slice-9b,2026-12-22,arc_slice,eco,15.6,0.0,9.7,0,0,14459.6,97624,aba85cd,trial at THREADS=4 with LAYER_RC=fitted (values of the earlier RTL) and scan chain ends at their ports; final DEF 8862f599ffa3
@@ -90,7 +90,7 @@ arc_slice-9c,2026-12-22,arc_slice,signoff-slack,3.9,,10.8,,,,,aba85cd,signoff --
 arc_slice-9d,2026-12-22,arc_slice,eco,6.2,0.0,17.3,0,0,14685.4,104351,aba85cd,as 9b with placement setup margin 130 ps and clock-tree hold margin 25 ps; 11982 hold buffers at the tree; global routes -24.9 ps after repair; final DEF 092d0655ad9a
 arc_slice-9e,2026-12-22,arc_slice,eco,14.3,0.0,14.2,0,0,14386.4,99630,3ee6f2a,as 9b with placement setup margin 130 ps and clock-tree hold margin 15 ps and slew repaired after hold repair; every judged margin covers its loss; final DEF 3536a7133e64
 arc_slice-9e,2026-12-22,arc_slice,signoff-slack,20.0,,11.9,,,,,3ee6f2a,signoff --only slack electrical: both pass; layer RC M2 C -5.0% and M6 C -6.0% against the values of the earlier RTL
-arc_slice-9f,2026-12-22,arc_slice,route,-50.9,-70.4,17.2,0,,,99183,3ee6f2a,as 9e with clock-tree hold margin 20 ps; 7836 hold buffers at the tree; global routes -50.9 ps after repair, below the route stage's floor of -30 ps; stopped
+arc_slice-9f,2026-12-22,arc_slice,route,-50.9,-70.4,17.2,0,,,99183,3ee6f2a,"as 9e with clock-tree hold margin 20 ps; 7836 hold buffers at the tree; global routes -50.9 ps after repair, below the route stage's floor of -30 ps; stopped"
 arc_slice-10,2026-12-22,arc_slice,eco,13.6,0.0,12.0,0,0,14546.1,100195,fcdb6e1,default flow with the fitted layer RC fitted again to three slices of the current RTL; THREADS=8; placed SLVT 21.4%; final SLVT 26.1%; clock-tree hold loss 16.3 ps against 15
 arc_top-10,2026-12-22,arc_top,route,6.3,0.0,7.7,0,0,,,fcdb6e1,default flow with the fitted layer RC on the views of arc_slice-10; THREADS=8
 arc_top-10,2026-12-22,arc_top,signoff-slack,4.2,,5.1,,,,,fcdb6e1,signoff --only slack electrical: both pass; worst setup from m_axis_tready to an output FIFO slot register
@@ -99,7 +99,7 @@ arc_slice-10,2026-12-22,arc_slice,signoff,19.4,,9.1,0,0,14546,,fcdb6e1,whole sig
 arc_slice-11,2026-12-22,arc_slice,eco,1.2,0.0,13.3,0,0,14582.9,100291,fcdb6e1,arc_slice-10's flow with ESTIMATE_CROWDING=1 (factors fitted on arc_slice-10) at THREADS=8; correlation 62 of 500 apart; final DEF faef8e616368
 arc_slice-11,2026-12-22,arc_slice,signoff-slack,1.6,,10.5,,,,,fcdb6e1,signoff --only slack electrical: both pass
 arc_top-11,2026-12-22,arc_top,route,35.0,0.0,7.4,0,5,,,fcdb6e1,the top on arc_slice-11's views with the same crowding factors: 5 router violations after detailed route; the flow stops
-arc_top-10,2026-12-22,arc_top,signoff,4.2,,5.1,,0,2842.2,,3cfa906,whole sign-off run on the final DEF 287918560607 with each slice at 110.4 mW: SIGNOFF OPEN with 25 checks passed; mutants, ir (tool row, 5.01% and 4.57%), levels and goals open and listed; 520.2 mW
+arc_top-10,2026-12-22,arc_top,signoff,4.2,,5.1,,0,2842.2,,3cfa906,"whole sign-off run on the final DEF 287918560607 with each slice at 110.4 mW: SIGNOFF OPEN with 25 checks passed; mutants, ir (tool row, 5.01% and 4.57%), levels and goals open and listed; 520.2 mW"
 top-ir-14,2026-12-23,arc_top,signoff-ir,,,,,,,,3b035de,sign-off ir check tried again on the final DEF 287918560607 (signoff 1.6d): 5.0081% VDD and 4.5649% VSS as in the whole run; tool row kept
 arc_slice-12a,2026-12-23,arc_slice,eco,10.1,0.0,13.0,0,0,14579.4,100234,7b4f0dd,trial at THREADS=4: hold repair of routing and routed repair kept above the setup margin; crowding factors read; clock-tree hold loss 16.9 against 15 ps; correlation 64 of 500 apart
 arc_slice-12b,2026-12-23,arc_slice,eco,14.2,0.0,11.6,0,0,14544.4,100174,7b4f0dd,trial at THREADS=4: as 12a without crowding factors; clock-tree hold loss 16.3 ps; correlation 374 of 500 apart
@@ -115,6 +115,6 @@ arc_top-14b,2026-12-23,arc_top,route,22.6,0.0,8.3,0,0,,,14737fa,trial at THREADS
 arc_top-14c,2026-12-23,arc_top,route,38.9,0.0,8.3,0,0,,,14737fa,trial at THREADS=4: placement setup margin 130 ps and clock-tree hold margin 10 ps at the top; every stage loss covered (clock-tree hold 6.1 ps); 971 hold buffers at the tree; not adopted
 arc_top-15,2026-12-23,arc_top,route,22.6,0.0,8.3,0,0,,,cc0767c,default top flow at THREADS=8 on the views of arc_slice-13; equal to 14b; final DEF 11a6d09880eb
 arc_slice-13,2026-12-23,arc_slice,signoff,17.2,,12.6,0,0,14534,,14737fa,whole sign-off run with --record on the rebuilt final DEF 5059ba67be11: SIGNOFF OPEN with 26 checks passed; mutants 25 of 30 and goals open and listed; 110.67 mW; figures written to runs/signoff.csv
-top-ir-15,2026-12-23,arc_top,signoff-ir,,,,,,,,2d7da17,own check on the final DEF 11a6d09880eb with the power of the top's whole run: spread 1.819% VDD and 1.311% VSS (pass); whole pins 5.030% and 4.648%, within 0.08 points of the sign-off's 5.0217% and 4.5773%
-arc_top-15,2026-12-23,arc_top,signoff,14.0,,5.5,,0,2875.2,,56aaae6,whole sign-off run with --record on the final DEF 11a6d09880eb with each slice at 110.7 mW: SIGNOFF OPEN with 25 checks passed; mutants 25 of 30, ir (tool row, 5.02% and 4.58%), levels and goals open and listed; 521.4 mW
+top-ir-15,2026-12-23,arc_top,signoff-ir,,,,,,,,2d7da17,"own check on the final DEF 11a6d09880eb with the power of the top's whole run: spread 1.819% VDD and 1.311% VSS (pass); whole pins 5.030% and 4.648%, within 0.08 points of the sign-off's 5.0217% and 4.5773%"
+arc_top-15,2026-12-23,arc_top,signoff,14.0,,5.5,,0,2875.2,,56aaae6,"whole sign-off run with --record on the final DEF 11a6d09880eb with each slice at 110.7 mW: SIGNOFF OPEN with 25 checks passed; mutants 25 of 30, ir (tool row, 5.02% and 4.58%), levels and goals open and listed; 521.4 mW"
 make-signoff-1,2026-12-23,both,signoff,14.0,,5.5,,0,,,662a1cc,make signoff on a clean clone with an empty build folder at THREADS=8: final DEFs 5059ba67be11 and 11a6d09880eb rebuilt; slice SIGNOFF OPEN 27 passed (+17.2 ps / +12.6 ps); top SIGNOFF OPEN 26 passed (mutants; ir tool row 5.0217% and 4.5773%; levels; goals); equivalence; scan shift and xcheck pass; measurements as measure-6 until the slack correlation miss stopped make before the own ir check; 279 minutes

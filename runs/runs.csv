@@ -118,3 +118,4 @@ arc_slice-13,2026-12-23,arc_slice,signoff,17.2,,12.6,0,0,14534,,14737fa,whole si
 top-ir-15,2026-12-23,arc_top,signoff-ir,,,,,,,,2d7da17,"own check on the final DEF 11a6d09880eb with the power of the top's whole run: spread 1.819% VDD and 1.311% VSS (pass); whole pins 5.030% and 4.648%, within 0.08 points of the sign-off's 5.0217% and 4.5773%"
 arc_top-15,2026-12-23,arc_top,signoff,14.0,,5.5,,0,2875.2,,56aaae6,"whole sign-off run with --record on the final DEF 11a6d09880eb with each slice at 110.7 mW: SIGNOFF OPEN with 25 checks passed; mutants 25 of 30, ir (tool row, 5.02% and 4.58%), levels and goals open and listed; 521.4 mW"
 make-signoff-1,2026-12-23,both,signoff,14.0,,5.5,,0,,,662a1cc,make signoff on a clean clone with an empty build folder at THREADS=8: final DEFs 5059ba67be11 and 11a6d09880eb rebuilt; slice SIGNOFF OPEN 27 passed (+17.2 ps / +12.6 ps); top SIGNOFF OPEN 26 passed (mutants; ir tool row 5.0217% and 4.5773%; levels; goals); equivalence; scan shift and xcheck pass; measurements as measure-6 until the slack correlation miss stopped make before the own ir check; 279 minutes
+top-ir-16,2026-12-23,arc_top,signoff-ir,,,,,,,,7cc6d6f,sign-off power and ir checks tried again on the final DEF 11a6d09880eb (signoff 1.6d): 5.0217% VDD and 4.5773% VSS as in the whole run; tool row kept

@@ -297,7 +297,25 @@ The load was 5.12 mW in the top's cells, 73.53 mW in its macros and 442.80 mW in
 slices. The own check with whole pins comes within 0.08 points of the sign-off, and with the
 load spread the top keeps its 2.5% share on both rails.
 
-12 Not run and estimated
+12 Sign-off check tried again at 7cc6d6f
+=======================================
+
+Run top-ir-16 tried the sign-off's check once more on the final DEF 11a6d09880eb, with
+``signoff run signoff/arc_top.toml -j 4 --only power,ir`` and its own output folder (sign-off
+1.6d, 2026-12-23, at 7cc6d6f), after the sign-off's notes again asked for every tool row to be
+tried. The check took 507 s and gave the figures of section 11, so it still draws each
+slice's current at its straps' midpoints and arc_top:ir stays a tool row.
+
+::
+
+    PASS  power        4 of 4 items passed, 136 s
+    OPEN  ir           0 of 2 items passed, 507 s
+            fail drop/VDD: 5.0217 % (at most 2.5), 35.2 mV at u_slice2 (138.888, 64.173)
+            fail drop/VSS: 4.5773 % (at most 2.5), 32 mV at u_slice1 (428.64, 292.113)
+
+The own check was not run again, since the layout and the power are those of top-ir-15.
+
+13 Not run and estimated
 ========================
 
 - The drop is static, at the typical corner. Current density, dynamic drop and the other
@@ -312,5 +330,5 @@ load spread the top keeps its 2.5% share on both rails.
   that respect.
 - The rest of measure-bad and the other measurements were not run, since they need the
   placed and routed slice netlists, which this build folder does not hold.
-- The sign-off's ir check still fails on every layout with its joined pins (top-ir-1 to the
-  run of section 11).
+- The sign-off's ir check still fails on every layout with its joined pins (top-ir-1 to
+  top-ir-16).

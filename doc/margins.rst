@@ -136,7 +136,7 @@ Routing     10 ps             -3.2 ps, covers             10 ps             -1.9
 ==========  ================  ==========================  ================  ======================
 
 Every judged margin covers its loss. The trial builds behind the change, arc_slice-12a to
-12d, are recorded in runs/setup_kept.rst, whose losses are listed below in ps.
+12d, are recorded in the run record 'Hold repair within the setup margin, crowding factors', whose losses are listed below in ps.
 
 ==========  =====  ======  ======  ======  ======
 Stage       Check  12a     12b     12c     12d

@@ -14,7 +14,7 @@ then as a full scan. Run from the repository root:
 
     python3 model/slice_cycles.py
 
-which prints the table of runs/cycle_model.rst.
+which prints the table of Slice cycle model on the reference tiles.
 """
 
 import argparse

@@ -232,7 +232,7 @@ hold, and 110.42 mW at full load. The top's configuration then took that power f
 (commit 3cfa906), and the top's run, started there, ended SIGNOFF OPEN with 25 checks passed
 and mutants, ir (a tool row), levels and goals open, at +4.2 ps of setup, +5.1 ps of hold and
 520.2 mW. Its drop reads 5.01% on VDD and 4.57% on VSS with the slice's current at its straps'
-midpoints, and the own check with the load spread 1.82% and 1.31% (runs/top_ir.rst,
+midpoints, and the own check with the load spread 1.82% and 1.31% (Static drop of the top with the slices' load spread,
 section 9).
 
 8 The global-route estimate's crowding

@@ -58,7 +58,7 @@ Neither level is signed off.
 ==============
 
 The measurements ran from 15:46 to 16:57 and gave the figures of run measure-6
-(runs/measure.rst, section 12): flat timing func SS +24.9 ps of setup and FF +7.6 ps of hold
+(Measurements across levels and stages, section 12): flat timing func SS +24.9 ps of setup and FF +7.6 ps of hold
 with all 844 boundary endpoints met in both modes, SLVT 28.23% of 417,941 cells (slice
 28.87%, top 13.81%), starting utilization 61.92%, channels of 11.976 um, idle power 5.1%
 (7.163 mW against 139.450 mW), every judged stage margin covering its loss at both levels,

@@ -668,7 +668,7 @@ respect, as in measure-4.
 
 Run measure-6 repeats the measurements on the layouts of runs arc_slice-13 and arc_top-15: the
 slice keeps each stage's setup margin in its hold repairs and reads the router's crowding
-factors (commit 98460be, runs/setup_kept.rst), and the top takes the slice's placement setup
+factors (commit 98460be, 'Hold repair within the setup margin, crowding factors'), and the top takes the slice's placement setup
 and clock-tree hold margins (commit cc0767c). Both levels were built from the committed files
 on a new machine by ``make slice-final slice-views top-final`` at 8 threads, and measured by
 ``make -k measure-inputs measure-slvt measure-floorplan measure-rc measure-correlation`` and
@@ -706,7 +706,7 @@ Stage margins cover losses          slice: 1 of 5 short (clock-tree hold   every
 The SLVT share rose at both levels and stays under the specification's 32%. Which change
 raised it in the slice was not measured; at the top the placement stage now repairs setup
 with a 130 ps margin where it had none. The worst correlation pair is the one
-described in runs/setup_kept.rst, section 3, at a bucket bank's queue_start register (+73.5 ps
+described in section 3 of 'Hold repair within the setup margin, crowding factors', at a bucket bank's queue_start register (+73.5 ps
 on global routes, +155.3 ps extracted). The top's losses are in duboisia-arc stage margins,
 section 4. The floorplan stage did not change, so utilization and channels are those of
 measure-5. Flat timing, the idle figure and every timing figure rest on the SRAMs'

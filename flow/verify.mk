@@ -5,7 +5,7 @@
 # databases are named on the command line once they exist, for example
 #   make scan-shift SCAN_SLICE_NETLIST=build/arc_slice/final/arc_slice.def
 
--include tools/eqcheck.mk
+-include tools/equivalence.mk
 -include tb/xcheck.mk
 
 VERIFY_BUILD        ?= build/verify

@@ -17,7 +17,7 @@ were those in the build folder at the time, and are named in each table.
 ------------------
 
 ``make equivalence-slice`` and ``make equivalence-top`` write a word-level reference of the level's
-RTL and prove the netlist against it (tools/eqcheck.sh). The netlist is the synthesized one
+RTL and prove the netlist against it (the equivalence script in tools/). The netlist is the synthesized one
 by default. A placed or routed DEF or netlist is named by ``EQ_SLICE_NETLIST`` and
 ``EQ_TOP_NETLIST``, and a DEF is first written out as Verilog without its tap and fill cells.
 The job is set up as follows:
@@ -136,7 +136,7 @@ scan, top        u_slice1's scan_in[7] pin tied low                      chain 1
 xcheck           slot_valid_q of the output FIFO left without reset      m_axis_tvalid unknown, XCHECK FAIL
 ===============  ======================================================  =====================================
 
-The gate and the chain are changed by tools/eqcheck_netlist.py and scripts/checks/scan_break.py
+The gate and the chain are changed by the netlist script of tools/ and scripts/checks/scan_break.py
 on a copy of the netlist. The missing reset is made in the bench under ``XCHECK_BAD``, which
 holds the register unknown until the output FIFO's own reset ends. The top's scan case was
 also a failing run before the cut, so it shows only that chain 15 is lost as well.

@@ -42,13 +42,19 @@ ENTRY_CACHE      = 64    # bucket entries kept, least recently used out
 WORD_CACHE       = 8     # reconstructed words kept, least recently used out
 WALK_RATE        = 2     # lookups a walker issues a cycle
 WALK_AHEAD       = 16    # cells a walker looks up ahead of its stream
+WALK_TAKE        = 2     # looked-up cells a stream takes from its walk queue a cycle
+JOBS_A_LANE      = 3     # jobs a lane holds, one streaming and two read or walking
 BUILD_QUEUE      = 3     # build entries a bank holds before the load waits
+LOOKUP_QUEUE     = 7     # misses a bank holds before the walkers wait
 HIT_LATENCY      = 2     # entry cache compare and register
-BANK_LATENCY     = 4     # queue, head, engine and tag compare, beside the reads
+BANK_LATENCY     = 5     # push, head, engine, tag compare and entry register, beside the reads
 STORE_LATENCY    = 2     # store read and alignment
-RESULT_LATENCY   = 10    # last candidate to the bound test's outcome
-UPDATE_LATENCY   = 3     # accumulator read, add and write
+RESULT_LATENCY   = 12    # last candidate to the bound test's outcome
+UPDATE_LATENCY   = 4     # accumulator update from its acceptance to its write
 FORWARD_WINDOW   = 24    # forward results held for index order
+ACCUMULATOR_CLEAR = 129  # clear sweep from the header, before the first update
+DRAIN_LATENCY    = BLEND_LATENCY + OUTPUT_LATENCY + 3   # blend, parked word, result port
+CYCLE_LIMIT      = 200000
 RECON_LIST       = 0
 ORIG_LIST        = 1
 
@@ -60,7 +66,11 @@ OPTIONS = {
     "overlap":     True,    # backward search beside the original load
     "retry_rest":  True,    # a retry keeps its result and walks only new cells
     "share":       True,    # a backward job of one or two queries takes more points a cycle
+    "jobs":        JOBS_A_LANE,
 }
+
+RECON_COUNT_MAX  = slice_cycles.RECON_COUNT_MAX
+ORIG_COUNT_MAX   = slice_cycles.ORIG_COUNT_MAX
 
 
 # ----------------------------------------------------------------------
@@ -89,6 +99,7 @@ class Job:
         self.cells = []
         self.seen = set()
         self.walked = False
+        self.walk_from = 0
 
 
 class Lookup:
@@ -121,6 +132,7 @@ class Engine:
         self.word_cache = collections.OrderedDict()
         self.word_pending = {}
         self.recon_free = 0
+        self.pushed = set()
 
         # Load words: header, reconstructed words, list end, original words, list end
         self.words = [("header",)]
@@ -158,6 +170,8 @@ class Engine:
         elif word[0] == "end":
             self.push_runs(word[1], lambda end: True)
             self.listed[word[1]] = True
+            if word[1] == RECON_LIST:
+                self.recon_failed = self.table.failed
             if word[1] == ORIG_LIST:
                 self.load_end = now + 1
 
@@ -199,10 +213,11 @@ class Engine:
     # Caches
     # ------------------------------------------------------------------
     def entry_lookup(self, cell, now):
-        """A hit is known after the cache compare. A miss queues for its
-        bank, and a second miss on a cell in flight waits for the first."""
+        """A hit is known after the cache compare. A miss takes a cache
+        slot, oldest first, and waits for its bank; a second miss on a cell
+        in flight waits for the first. None means that the walker waits: no
+        slot is free, or the bank's queue is full or took a miss this cycle."""
         if cell in self.entry_cache:
-            self.entry_cache.move_to_end(cell)
             self.figures["entry_hits"] += 1
             lookup = Lookup(cell, 0)
             lookup.ready = now + HIT_LATENCY
@@ -210,11 +225,22 @@ class Engine:
         if cell in self.entry_pending:
             self.figures["entry_merged"] += 1
             return self.entry_pending[cell]
-        self.figures["entry_misses"] += 1
         bank, reads = self.table.lookup_cycles(cell)
+        if len(self.lookup_queue[bank]) >= LOOKUP_QUEUE or bank in self.pushed:
+            self.figures["miss_waits"] += 1
+            return None
+        if len(self.entry_pending) >= self.options["entry_cache"]:
+            self.figures["miss_waits"] += 1
+            return None
+        if len(self.entry_cache) + len(self.entry_pending) >= self.options["entry_cache"]:
+            self.entry_cache.popitem(last=False)
+        self.figures["entry_misses"] += 1
+        self.pushed.add(bank)
         lookup = Lookup(cell, reads)
         self.lookup_queue[bank].append(lookup)
         self.entry_pending[cell] = lookup
+        self.figures["misses_in_flight"] = max(self.figures["misses_in_flight"],
+                                               len(self.entry_pending))
         return lookup
 
     def entry_arrived(self, now):
@@ -222,17 +248,21 @@ class Engine:
             if lookup.ready is not None and lookup.ready <= now:
                 del self.entry_pending[cell]
                 self.entry_cache[cell] = True
-                if len(self.entry_cache) > self.options["entry_cache"]:
-                    self.entry_cache.popitem(last=False)
 
     def recon_word(self, word, now):
-        """Cycle from which a reconstructed word can feed a lane; the store
-        gives one word a cycle."""
+        """Cycle from which a reconstructed word can feed a lane, or None
+        when every slot of the word cache waits for the store. The store
+        gives one word a cycle, and a miss takes a slot, least recently
+        used first."""
         if word in self.word_cache:
             self.word_cache.move_to_end(word)
             return now
         if word in self.word_pending:
             return self.word_pending[word]
+        if len(self.word_pending) >= self.options["word_cache"]:
+            return None
+        if len(self.word_cache) + len(self.word_pending) >= self.options["word_cache"]:
+            self.word_cache.popitem(last=False)
         self.figures["word_reads"] += 1
         start = max(now, self.recon_free)
         self.recon_free = start + 1
@@ -244,8 +274,6 @@ class Engine:
             if done <= now:
                 del self.word_pending[word]
                 self.word_cache[word] = True
-                if len(self.word_cache) > self.options["word_cache"]:
-                    self.word_cache.popitem(last=False)
 
     # ------------------------------------------------------------------
     # Job contents and outcome
@@ -325,44 +353,60 @@ class Engine:
     # Lanes
     # ------------------------------------------------------------------
     def walk(self, lane, now):
-        """One lookup of a lane's walker."""
+        """One lookup of a lane's walker, once its job's queries are read."""
         walking = [job for job in lane["jobs"] if not job.walked]
         if not walking or len(lane["pending"]) >= self.options["walk_ahead"]:
             return
         job = walking[0]
-        if job.level == LEVEL_SCAN:
+        if job.walk_from > now:
+            return
+        if job.level == LEVEL_SCAN or not job.cells:
             done = Lookup(None, 0)
             done.ready = now + 1
-            lane["pending"].append((done, self.scan_items(job), job, True))
+            items = self.scan_items(job) if job.level == LEVEL_SCAN else []
+            lane["pending"].append((done, items, job, True))
             job.walked = True
             return
         cell = job.cells[lane["walk"]]
+        lookup = self.entry_lookup(cell, now)
+        if lookup is None:
+            return
         lane["walk"] += 1
         last = lane["walk"] == len(job.cells)
         if last:
             job.walked = True
             lane["walk"] = 0
-        lane["pending"].append((self.entry_lookup(cell, now), self.stream_items(job, cell),
-                                job, last))
+        lane["pending"].append((lookup, self.stream_items(job, cell), job, last))
 
     def refill(self, lane, now, outcomes):
-        """Moves looked-up cells into the lane's stream. Cells with nothing
-        to stream pass without a cycle."""
+        """Moves looked-up cells of one job into the lane's stream, at most
+        WALK_TAKE a cycle. Cells with nothing to stream take no stream
+        cycle. A job that closes ends the lane's step."""
         while not lane["items"] and lane["pending"]:
+            if lane["taken"] >= WALK_TAKE:
+                self.figures["take_waits"] += 1
+                return False
             lookup, items, job, last = lane["pending"][0]
+            if lane["job"] is not None and job is not lane["job"]:
+                return False
             if lookup.ready is None or lookup.ready > now:
                 self.figures["lookup_waits"] += 1
                 return False
             lane["pending"].popleft()
+            lane["taken"] += 1
             lane["items"].extend(items)
             lane["job"] = job
             lane["closing"] = job if last else None
             if not items and last:
                 self.close(lane, job, now, outcomes)
+                return False
         return bool(lane["items"])
 
     def stream(self, lane, now, banks_taken, outcomes):
         """One stream step of a lane."""
+        lane["taken"] = 0
+        if lane["job"] is None and lane["pending"]:
+            lane["job"] = lane["pending"][0][2]
         if not self.refill(lane, now, outcomes):
             return
         if lane["job"].forward:
@@ -380,7 +424,8 @@ class Engine:
             # Reconstructed points of one word, one a cycle to each distance
             # unit, or two or four a cycle when the job holds fewer queries
             word = lane["items"][0]
-            if self.recon_word(word, now) > now:
+            ready = self.recon_word(word, now)
+            if ready is None or ready > now:
                 self.figures["word_waits"] += 1
                 return
             share = max(1, CANDIDATES // len(lane["job"].indexes)) if self.options["share"] else 1
@@ -397,42 +442,65 @@ class Engine:
     def close(self, lane, job, now, outcomes):
         """A job's last step has entered its lane."""
         lane["closing"] = None
+        lane["job"] = None
         lane["jobs"].remove(job)
         outcomes.append((now + RESULT_LATENCY, job, self.failing(job)))
 
     def take_job(self, lane, queue, now, banks_taken):
         """A backward job reads its queries from the original banks, which
-        the load may be writing."""
+        the load may be writing, and a forward job its point from the
+        reconstructed store. The walk starts once they are read."""
         job = queue[0]
-        if not job.forward:
+        if job.forward:
+            start = max(now, self.recon_free)
+            self.recon_free = start + 1
+            job.walk_from = start + STORE_LATENCY
+        else:
             banks = {(index // 2) % BANKS for index in job.indexes}
             if banks & banks_taken:
                 self.figures["query_waits"] += 1
                 return
             banks_taken |= banks
+            job.walk_from = now + STORE_LATENCY
         queue.popleft()
         job.cells = self.job_cells(job)
         lane["jobs"].append(job)
         self.figures["jobs"] += 1
 
+    def table_usable(self, kind):
+        """As in the slice as built, a table that overflowed, a run over a
+        count field or a list out of Morton order makes every search of that
+        list a full scan."""
+        lists = (self.recon,) if kind == RECON_LIST else (self.recon, self.orig)
+        limits = (RECON_COUNT_MAX, ORIG_COUNT_MAX)
+        failed = self.recon_failed if kind == RECON_LIST else self.table.failed
+        for number, points in enumerate(lists):
+            if not slice_cycles.in_morton_order(points):
+                return False
+            if any(count > limits[number] for _, _, count in runs_of(points, self.shift)):
+                return False
+        return not failed
+
     # ------------------------------------------------------------------
     # Tile
     # ------------------------------------------------------------------
     def run(self):
-        size = JOB_QUERIES
+        if not len(self.recon) or not len(self.orig):
+            raise ValueError("the cell-job model covers tiles with both lists non-empty")
         backward_jobs = collections.deque()
         for cell, first, count in runs_of(self.orig, self.shift):
-            for low in range(first, first + count, size):
-                backward_jobs.append(Job(False, range(low, min(low + size, first + count)),
+            for low in range(first, first + count, JOB_QUERIES):
+                backward_jobs.append(Job(False, range(low, min(low + JOB_QUERIES, first + count)),
                                          LEVEL_BLOCK))
         forward_jobs = collections.deque(Job(True, [index], LEVEL_BLOCK)
                                          for index in range(len(self.recon)))
 
-        lanes = [{"jobs": [], "walk": 0, "items": collections.deque(),
+        lanes = [{"jobs": [], "walk": 0, "items": collections.deque(), "taken": 0,
                   "pending": collections.deque(), "job": None, "closing": None}
                  for _ in range(self.lanes)]
         retries = collections.deque()
         outcomes = []
+        updates = collections.deque()
         resolved = {}
         phase = "load"
         result = {}
@@ -443,7 +511,10 @@ class Engine:
         now = 0
 
         while True:
+            if now > CYCLE_LIMIT:
+                raise RuntimeError("tile not finished after %d cycles" % CYCLE_LIMIT)
             banks_taken = set()
+            self.pushed = set()
             self.load_step(now, banks_taken)
             self.bank_step(now)
             self.entry_arrived(now)
@@ -452,16 +523,22 @@ class Engine:
             # Phase changes
             if phase == "load":
                 ready = self.recon_built() if self.options["overlap"] else self.build_done()
-                if ready:
+                if ready and now >= ACCUMULATOR_CLEAR:
                     phase = "backward"
                     result["backward_start"] = now
+                    if not self.table_usable(RECON_LIST):
+                        for job in backward_jobs:
+                            job.level = LEVEL_SCAN
             if phase == "backward" and not backward_jobs and not retries and not outcomes \
                     and all(not lane["jobs"] for lane in lanes) and self.build_done() \
-                    and now >= last_update + UPDATE_LATENCY:
+                    and not updates and now >= last_update + UPDATE_LATENCY:
                 phase = "forward"
                 result["backward_end"] = now
                 result["backward_jobs"] = self.figures["jobs"]
                 result["backward_retries"] = self.figures["retried_queries"]
+                if not self.table_usable(ORIG_LIST):
+                    for job in forward_jobs:
+                        job.level = LEVEL_SCAN
                 # Entries cached during the backward search lack the original ranges
                 self.entry_cache.clear()
 
@@ -470,16 +547,25 @@ class Engine:
                 outcomes.remove(outcome)
                 _, job, failed = outcome
                 for index in job.indexes:
-                    if index not in failed and job.forward:
+                    if index in failed:
+                        continue
+                    if job.forward:
                         resolved[index] = now
-                    if index not in failed:
-                        last_update = now
+                    else:
+                        updates.append(index)
                 if failed:
                     self.figures["retried_queries"] += len(failed)
                     retry = Job(job.forward, failed, job.level + 1)
-                    if self.options["retry_rest"]:
+                    # A scan starts from an empty result, so that no point counts twice
+                    if self.options["retry_rest"] and retry.level != LEVEL_SCAN:
                         retry.seen = set(job.cells) | job.seen
                     retries.append(retry)
+
+            # The accumulators take one backward update a cycle
+            if updates:
+                updates.popleft()
+                last_update = now
+            self.figures["update_queue"] = max(self.figures["update_queue"], len(updates))
 
             # Forward results enter the blend in index order
             if phase == "forward":
@@ -494,7 +580,7 @@ class Engine:
             if phase in ("backward", "forward"):
                 jobs = backward_jobs if phase == "backward" else forward_jobs
                 for lane in lanes:
-                    if len(lane["jobs"]) >= 2:
+                    if len(lane["jobs"]) >= self.options["jobs"]:
                         continue
                     queue = retries if retries else jobs
                     if not queue:
@@ -518,7 +604,7 @@ class Engine:
 
         result["load"] = self.load_end
         result["forward_start"] = result["backward_end"]
-        result["total"] = blend_ready - BLEND_INTERVAL + BLEND_LATENCY + OUTPUT_LATENCY
+        result["total"] = blend_ready - BLEND_INTERVAL + DRAIN_LATENCY
         result["forward_retries"] = self.figures["retried_queries"] - result["backward_retries"]
         result["figures"] = dict(self.figures)
         return result
@@ -537,6 +623,11 @@ STUDY = (
     ("backward behind the load",     {"overlap": False}),
     ("retries walk every cell",      {"retry_rest": False}),
     ("one point a cycle a lane",     {"share": False}),
+    ("two jobs a lane",              {"jobs": 2}),
+    ("one lookup a walker a cycle",  {"walk_rate": 1}),
+    ("32 cached entries",            {"entry_cache": 32}),
+    ("four cached words",            {"word_cache": 4}),
+    ("walkers eight cells ahead",    {"walk_ahead": 8}),
     ("lookups without limit",        {"entry_cache": 4096, "walk_rate": 8, "walk_ahead": 32}),
 )
 

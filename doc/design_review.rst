@@ -198,3 +198,88 @@ DR-1 stays open. Its fix is built, and every result is exact, but a reference ti
 three times the limit of 6,000 cycles. Meeting it needs a change of the slice's
 micro-architecture, which is reviewed in the same way before the RTL follows it. The other
 planned tests have not run yet.
+
+5 Review of the fourth micro-architecture
+=========================================
+
+A fourth micro-architecture of the slice's search units, in which every lane runs cell jobs
+of its own beside the load, was modelled before any RTL (Slice cycle model on the reference
+tiles, section 8) and reviewed in the same way against the requirements and the
+specification. Its findings are listed below. The micro-architecture was not built, so no
+testbench covers them, and the model's figures are those of commit 378a9c8.
+
+=====  ==================================  ========  ==================================  ==========================
+ID     Failing case                        Severity  Fix                                 Covered by
+=====  ==================================  ========  ==================================  ==========================
+DR-18  A job's queries are read from the   high      A lane holds three jobs, so that    Cell-job model, mean 6,241
+       original banks before its walker              the next job's read and walk        cycles with three lanes
+       can look up their blocks. The                 overlap the current stream.         and every correction,
+       model started the walk in the                                                     every tile over 6,000.
+       cycle of the read. With the read's
+       two cycles the mean is 6,098
+       cycles and 7 of 8 reference tiles
+       exceed 6,000.
+
+DR-19  Neither cache is emptied between    high      Both caches' valid bits are         None, not built. The model
+       tiles. After reference tile 0 the             cleared at each tile's header and   runs one tile from empty
+       entry cache holds cell (90, 117,              while rst_n is low, as control      caches.
+       133) with reconstructed range                 registers with a reset.
+       (508, 1). A next tile with one
+       reconstructed point at (361, 469,
+       533) and an original in that cell
+       streams the stale point 508,
+       updates an entry the tile does not
+       have, and gives (0, 0, 200) in
+       place of (100, 0, 100).
+
+DR-20  A failed table or an unsorted list  high      As in the slice as built, a failed  Cell-job model, which runs
+       has no fallback. Reconstructed                or unsorted reconstructed build     full scans then.
+       points (101, 101, 101), (200, 200,            makes every backward job a full
+       200), (102, 102, 102) at cell                 scan, known before the backward
+       shift 2: the second run of cell               search starts, and a failed or
+       (25, 25, 25) overwrites its range,            unsorted original build makes
+       and the original (100, 100, 100)              every forward job a full scan.
+       takes point 2 at distance 12 as
+       exact, where point 0 lies at 3.
+
+DR-21  A full-scan retry that keeps its    high      A full scan starts from an empty    Cell-job model; not built.
+       result counts points twice. One               result.
+       reconstructed point (500, 500,
+       500) and originals (501, 500,
+       500), (502, 500, 500), (900, 900,
+       900) at cell shift 2: block and
+       ring find points 0 and 1, the scan
+       starts from them and streams 0, 1
+       and 2, held keys win the ties, so
+       point 0 is weighted twice and
+       point 2 is lost.
+
+DR-22  acc_update takes one update a       medium    An update queue of 24 entries with  Cell-job model, one update
+       cycle in all, and results retire              back-pressure to the lanes,         a cycle; its queue has no
+       in bursts of up to four a job.                counted in the cost.                bound and peaks at 16 on
+       The model's queue peaks at 137                                                    the reference tiles with
+       on the plane normal to x at a                                                     three lanes.
+       cell edge of 4 with three lanes,
+       and at 149 on the reference tiles
+       and 404 on that plane with four.
+
+DR-23  Tiles without points. With no       medium    As in the slice as built, the       None, not built. The model
+       originals the model stopped, and              backward search is skipped when     refuses such tiles.
+       with no reconstructed points and              the tile has no reconstructed
+       299 originals it ran every level              points, and the forward search
+       of retry over an empty list.                  takes no candidates when it has no
+                                                     originals.
+
+DR-24  The cost. The six-port entry cache  medium    None within the fixed outline. The  Slice cycle model on the
+       with its table of misses in flight            micro-architecture is not built.    reference tiles, section
+       needs some 62,000 to 76,000                                                       8.3.
+       two-input gates and the added
+       registers about 9,500, which puts
+       the slice's starting utilization
+       above 90% and needs 13 scan chains
+       where the slice has 8.
+=====  ==================================  ========  ==================================  ==========================
+
+DR-1 stays open. With every fix above in the model, a reference tile takes 6,241 cycles on
+average with three lanes and every tile more than 6,000, and the micro-architecture fits
+neither the slice's outline nor its scan chains.

@@ -241,7 +241,11 @@ cycles. If it misses, the micro-architecture changes and the workload stays. On 
 built the model gives 17,039 to 23,162 cycles a reference tile with three lanes and 34,105 on
 average with one (Slice cycle model on the reference tiles, section 3). The limit is
 therefore missed by a factor of about 3.3, and the micro-architecture has to change. The
-testbench's workload run measures the RTL's figure at the ports as FIGURE tile_cycles.
+third micro-architecture, which was built, takes 15,239 cycles with three lanes (duboisia-arc
+slice micro-architecture, section 8). A fourth, whose lanes run cell jobs of their own beside
+the load, was modelled and reviewed but not built, and gives 6,241 cycles on average with
+three lanes (Slice cycle model on the reference tiles, section 8). The testbench's workload
+run measures the RTL's figure at the ports as FIGURE tile_cycles.
 
 A full tile is 1,281 input beats, which take 1,067.5 ns at 1.2 GHz, or about 1,548 core
 cycles. Four slices at 6,000 cycles each take a tile every 1,500 cycles on average, so the

@@ -5,7 +5,9 @@ Slice cycle model on the reference tiles
 The cycle model counts the cycles of one tile in arc_slice, phase by phase, for LANES from 1
 to 4. Sections 1 to 3 record the slice of the second attempt, whose options the model keeps
 as its baseline, section 4 the third attempt, which the model now follows by default, and
-section 5 the changes made for placed timing and the register share. It was run from the
+section 5 the changes made for placed timing and the register share. Sections 6 and 7 bound
+what any change of the overheads or the search order could reach, and section 8 models a
+fourth micro-architecture that was not built. The slice cycle model was run from the
 repository root with
 
     python3 model/slice_cycles.py
@@ -347,3 +349,188 @@ the limit would therefore need cell-ordered reads, lookups shared by the queries
 enough queries in flight to hide each order step's round trip of about 30 cycles, and
 overheads several times smaller than the slice's. That is a new design of bucket_sched,
 cand_store and the lanes, for design review, and it was not attempted.
+
+
+8 Fourth attempt, cell jobs
+===========================
+
+8.1 Micro-architecture
+----------------------
+
+Sections 6 and 7 showed that the slice as built cannot reach the limit, because every lane
+sees one shared stream and the backward search waits for the load. A fourth
+micro-architecture was therefore modelled, in which each lane runs jobs of its own. It was
+not built. Its model is model/cell_jobs.py, which reuses the bucket table, the blocks and the
+exact bound of the slice cycle model and arbitrates every shared memory cycle by cycle. The
+micro-architecture is as follows.
+
+- The backward search starts once the reconstructed list has loaded, its entries are built
+  and the accumulator clear has ended, about 270 cycles into a full tile, and runs beside the
+  original load. The build keeps priority on the bucket banks, and the load waits while a
+  bank holds more than three build entries.
+- A backward job holds up to four originals of one cell, one in each distance unit of a lane.
+  It reads its queries from the original banks, in a cycle in which the load writes none of
+  their banks. Two cycles later its walker starts to look up the union of the queries'
+  blocks. The reconstructed points of those cells enter the lane one a cycle, or two or four a
+  cycle from one word when the job holds two queries or one.
+- A forward job reads its point from the reconstructed store and looks up the point's block.
+  The originals enter the lane up to four a cycle, one word from each bank that no other lane
+  takes in that cycle, the lanes taking turns at priority.
+- A lane holds three jobs: one streaming and two being read or walked. A stream step never
+  mixes two jobs, and it takes at most two looked-up cells a cycle from the walk queue.
+- The lanes share a cache of 64 bucket entries, replaced oldest first, into which each walker
+  makes two lookups a cycle and looks up to 16 cells ahead of its stream. A miss takes a
+  cache slot and waits at its bank behind the build, each bank taking one new miss a cycle
+  and holding at most seven. A second miss on a cell in flight waits for the first.
+- The lanes share a cache of eight reconstructed words, filled from the store at one word a
+  cycle, in which a word in flight holds its slot.
+- Both caches are emptied at each tile's header and while rst_n is low, and the entry cache
+  again when the forward search starts, since entries taken during the load lack the original
+  ranges.
+- A query that fails the bound runs again at the ring level, ahead of new jobs, keeping its
+  result and walking only the cells it has not yet seen. A query that fails the ring runs a
+  full scan from an empty result, so that no point counts twice.
+- As in the slice as built, a table that overflows, a run over a count field or a list out of
+  Morton order makes every search that reads that list's entries a full scan. The backward
+  search knows this for the reconstructed list before it starts, and the forward search for
+  both lists.
+- The accumulators take one backward update a cycle, as built, and write it four cycles
+  later. Forward results wait in a window of 24 and enter the blend in index order, one every
+  two cycles.
+
+The latencies taken are 2 cycles for a cache hit, 5 cycles beside the slot reads for a bank
+lookup (push, head, engine, tag compare and entry register), 2 cycles for a store read and
+12 cycles from a job's last candidate to the bound test's outcome (alignment, three distance
+stages, pair compare, rank, best three, present and four bound steps). The model runs one
+tile at a time from empty caches, and it covers tiles with both lists non-empty.
+
+8.2 Results
+-----------
+
+The means over the eight reference tiles are listed below, from the model of this section
+at commit 378a9c8, which carries the corrections of section 8.5, printed by
+
+    python3 model/cell_jobs.py
+
+The forward column counts from the end of the backward search to the last result word.
+
+=====  =====  ==============  ============  ===========  ======  =============  ============
+LANES  Load   Backward start  Backward end  Forward and  Total   Total range    Tiles over
+                                            drain                               6,000
+=====  =====  ==============  ============  ===========  ======  =============  ============
+1      1,295  272             7,603         6,424        14,028  13,712-14,363  8
+2      1,295  272             4,158         3,917        8,076   7,859-8,298    8
+3      1,295  272             3,054         3,187        6,241   6,032-6,489    8
+4      1,295  272             2,646         2,920        5,566   5,417-5,815    0
+=====  =====  ==============  ============  ===========  ======  =============  ============
+
+With three lanes every reference tile takes more than 6,000 cycles, by 0.5% to 8.2%. With one
+lane the model gives 14,028 cycles against the requirements' figure of about 15,000. The
+model's accumulator queue has no bound. It holds at most 16 updates on the reference tiles
+with three lanes, but 149 with four, so the four-lane figures would grow behind a queue of 24
+with back-pressure. The
+plane tiles with three lanes take 3,641 to 3,917 cycles at a cell edge of 4 and 6,852 to
+7,253 at a cell edge of 8, where every forward block holds about 27 originals.
+
+Each setting below was changed alone, with three lanes, on the eight reference tiles, as
+printed by python3 model/cell_jobs.py --study --lanes 3.
+
+================================================  ======  =======
+Setting                                           Mean    Largest
+================================================  ======  =======
+As in section 8.1                                 6,241   6,489
+Backward search behind the load                   7,024   7,188
+Retries walk every cell of the ring               6,985   7,332
+One reconstructed point a cycle a lane            6,322   6,522
+Two jobs a lane                                   6,489   6,779
+One lookup a walker a cycle                       6,978   7,139
+32 cached entries                                 6,503   6,891
+Four cached reconstructed words                   6,770   6,931
+Walkers eight cells ahead                         7,009   7,404
+Lookups without limit                             5,975   6,154
+================================================  ======  =======
+
+Overlapping the load is worth about 780 cycles and keeping a retry's result about 740. Every
+cheaper size of the caches, walkers or job queues costs 80 to 770 cycles, and even lookups
+without any limit leave three tiles over 6,000. The forward search is held by the original
+banks. Its block words and the retries' new ring words total about 8,770 a tile, which the
+four banks give in at least 2,190 cycles, so the forward phase of about 3,190 cycles runs the
+banks about 69% of the time.
+
+8.3 Cost
+--------
+
+The registers that the micro-architecture adds to the search units are estimated below, with
+three lanes.
+
+================================================================  =========
+Structure                                                         Registers
+================================================================  =========
+Entry cache, 64 entries of tag, the phase's range and valid       3,010
+Misses in flight, up to 30 cells with their lookup state          780
+Word cache, eight words of 256 bits with tags and order           2,130
+Walk queues, 16 cells a lane                                      1,200
+Backward queries, three jobs of four a lane                       2,340
+Update queue, 24 entries (16 used on the reference tiles)         840
+Retry queue with the results kept                                 1,440
+Batch queue, range queues and issue of the slice as built         -2,240
+Total added                                                       9,500
+================================================================  =========
+
+The slice holds 15,929 flops at placement (section 5.2) in 8 scan chains of at most 2,000
+flops each (specification, section 7.3). With the added registers it would need 13 chains,
+and the search units would overrun their share of about 11,000 registers by more than 80%. The six lookup ports of the entry cache each compare 64 tags and
+the cells in flight and select a 47-bit entry, about 62,000 two-input gates by a plain count.
+With the flops, that is roughly 6,500 um2 of cells beyond the 13,135 um2 that fill the slice's
+core to 62% (run arc_slice-4), in an outline that was fixed at the RTL freeze, so the core
+would start above 90%.
+
+8.4 Outcome
+-----------
+
+The fourth micro-architecture cuts the slice's cycles to 6,241 in the model, against 14,724
+for the slice as built, but misses the limit on every reference tile with three lanes, and it
+reaches that figure only with caches and queues that fit neither the slice's scan chains nor
+its outline. It was therefore not built, and the limit stays missed after three built
+micro-architectures and this modelled one.
+
+Against the first estimate of the specification, section 5, the causes are the widening and
+the stream. The estimate gives a forward batch about 10.5 cycles, which matches the union of
+three blocks (41 originals a batch of three, four a cycle), but 21% of the forward queries
+fail the block's bound, so about half of the batches of three would run again. The slice as
+built therefore starts its forward batches at the ring level, with about 93 originals a
+batch. The estimate gives a backward batch about 3.7 cycles, while the union of three blocks
+holds 13.9 cells with 9.3 reconstructed points, which the stream passes about one cell a
+cycle because each cell's range holds one point. With lanes of their own, as in this section,
+the original banks bound the forward search at about 2,190 cycles and the lanes' stream
+steps bound the backward search at about 1,670, beside the 270 cycles of the reconstructed
+load. The limit therefore leaves about 1,870 cycles for every lookup, latency, conflict and
+idle lane of a tile, where the model of this section spends about 2,110.
+
+8.5 Review
+----------
+
+The micro-architecture was reviewed as the specification was, against the requirements and
+the specification only, and the model was checked against section 8.1 line by line. The
+review's findings are in the design review table, section 5. The check of the model found
+the following, and each was corrected in the model before the figures above were taken. The
+figures first recorded at commit 0da8d28 were a mean of 5,952 cycles with three lanes and
+6,243 at most, two tiles over 6,000.
+
+- A job's lookups started in the cycle in which its queries were read, and a forward job's
+  point was never read. The walk now starts two cycles after the read.
+- A bank lookup gave its entry one cycle sooner than the slice's own stages allow.
+- The stream took any number of looked-up cells a cycle from its walk queue, and one stream
+  step could carry the end of one job and the start of the next.
+- The result latency left out the alignment and the present stage.
+- The accumulators took the backward updates at no rate at all, where the slice as built takes
+  one a cycle.
+- The banks' miss queues had no bound, misses in flight held no cache slot, and the cache was
+  replaced by least recent use with up to six hits a cycle.
+- A failed table, an overflowing run and a list out of Morton order were not looked at, so
+  the model could take wrong results as exact.
+- A retry whose ring had no new cell stopped the model, and the drain left out the three
+  cycles of the parked result word.
+
+With three jobs a lane, which the review asked for to hide the query read, the corrections
+raised the mean from 5,952 to 6,241 cycles.

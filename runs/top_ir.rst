@@ -315,6 +315,18 @@ slice's current at its straps' midpoints and arc_top:ir stays a tool row.
 
 The own check was not run again, since the layout and the power are those of top-ir-15.
 
+Run top-ir-17 repeated it on 2026-12-24 on a replaced machine, whose empty build folder was
+rebuilt from commit 85adbd6 with ``make slice-final slice-views top-final top-views`` to the
+same final DEFs (5059ba67be11 and 11a6d09880eb). Sign-off 1.6d gave the same two figures in
+372 s.
+
+::
+
+    PASS  power        4 of 4 items passed, 107 s
+    OPEN  ir           0 of 2 items passed, 372 s
+            fail drop/VDD: 5.0217 % (at most 2.5), 35.2 mV at u_slice2 (138.888, 64.173)
+            fail drop/VSS: 4.5773 % (at most 2.5), 32 mV at u_slice1 (428.64, 292.113)
+
 13 Not run and estimated
 ========================
 
@@ -331,4 +343,4 @@ The own check was not run again, since the layout and the power are those of top
 - The rest of measure-bad and the other measurements were not run, since they need the
   placed and routed slice netlists, which this build folder does not hold.
 - The sign-off's ir check still fails on every layout with its joined pins (top-ir-1 to
-  top-ir-16).
+  top-ir-17).

@@ -426,11 +426,10 @@ LANES  Load   Backward start  Backward end  Forward and  Total   Total range    
 
 With three lanes every reference tile takes more than 6,000 cycles, by 0.5% to 8.2%. With one
 lane the model gives 14,028 cycles against the requirements' figure of about 15,000. The
-model's accumulator queue has no bound. It holds at most 16 updates on the reference tiles
-with three lanes, but 149 with four, so the four-lane figures would grow behind a queue of 24
-with back-pressure. The
-plane tiles with three lanes take 3,641 to 3,917 cycles at a cell edge of 4 and 6,852 to
-7,253 at a cell edge of 8, where every forward block holds about 27 originals.
+model's accumulator queue has no bound. It holds at most 16 updates on the reference tiles with
+three lanes, but 149 with four, so the four-lane figures would grow behind a queue of 24 with
+back-pressure. The plane tiles with three lanes take 3,641 to 3,917 cycles at a cell edge of 4
+and 6,852 to 7,253 at a cell edge of 8, where every forward block holds about 27 originals.
 
 Each setting below was changed alone, with three lanes, on the eight reference tiles, as
 printed by python3 model/cell_jobs.py --study --lanes 3.
@@ -477,13 +476,13 @@ Batch queue, range queues and issue of the slice as built         -2,240
 Total added                                                       9,500
 ================================================================  =========
 
-The slice holds 15,929 flops at placement (section 5.2) in 8 scan chains of at most 2,000
-flops each (specification, section 7.3). With the added registers it would need 13 chains,
-and the search units would overrun their share of about 11,000 registers by more than 80%. The six lookup ports of the entry cache each compare 64 tags and
-the cells in flight and select a 47-bit entry, about 62,000 two-input gates by a plain count.
-With the flops, that is roughly 6,500 um2 of cells beyond the 13,135 um2 that fill the slice's
-core to 62% (run arc_slice-4), in an outline that was fixed at the RTL freeze, so the core
-would start above 90%.
+The slice holds 15,929 flops at placement (section 5.2) in 8 scan chains of at most 2,000 flops
+each (specification, section 7.3). With the added registers it would need 13 chains, and the
+search units would overrun their share of about 11,000 registers by more than 80%. The six
+lookup ports of the entry cache each compare 64 tags and the cells in flight and select a
+47-bit entry, about 62,000 two-input gates by a plain count. With the flops, that is roughly
+6,500 um2 of cells beyond the 13,135 um2 that fill the slice's core to 62% (run arc_slice-4),
+in an outline that was fixed at the RTL freeze, so the core would start above 90%.
 
 8.4 Outcome
 -----------
@@ -510,8 +509,8 @@ idle lane of a tile, where the model of this section spends about 2,110.
 8.5 Review
 ----------
 
-The micro-architecture was reviewed as the specification was, against the requirements and
-the specification only, and the model was checked against section 8.1 line by line. The
+The micro-architecture was reviewed in the same way as the specification, against the
+requirements and the specification only, and the model was checked against section 8.1 line by line. The
 review's findings are in the design review table, section 5. The check of the model found
 the following, and each was corrected in the model before the figures above were taken. The
 figures first recorded at commit 0da8d28 were a mean of 5,952 cycles with three lanes and
@@ -523,8 +522,8 @@ figures first recorded at commit 0da8d28 were a mean of 5,952 cycles with three 
 - The stream took any number of looked-up cells a cycle from its walk queue, and one stream
   step could carry the end of one job and the start of the next.
 - The result latency left out the alignment and the present stage.
-- The accumulators took the backward updates at no rate at all, where the slice as built takes
-  one a cycle.
+- The accumulators took any number of backward updates a cycle, where the slice as built takes
+  one.
 - The banks' miss queues had no bound, misses in flight held no cache slot, and the cache was
   replaced by least recent use with up to six hits a cycle.
 - A failed table, an overflowing run and a list out of Morton order were not looked at, so

@@ -510,10 +510,10 @@ idle lane of a tile, where the model of this section spends about 2,110.
 ----------
 
 The micro-architecture was reviewed in the same way as the specification, against the
-requirements and the specification only, and the model was checked against section 8.1 line by line. The
-review's findings are in the design review table, section 5. The check of the model found
-the following, and each was corrected in the model before the figures above were taken. The
-figures first recorded at commit 0da8d28 were a mean of 5,952 cycles with three lanes and
+requirements and the specification only, and the model was checked against section 8.1 line by
+line. The review's findings are in the design review table, section 5. The check of the model
+found the following, and each was corrected in the model before the figures above were taken.
+The figures first recorded at commit 0da8d28 were a mean of 5,952 cycles with three lanes and
 6,243 at most, two tiles over 6,000.
 
 - A job's lookups started in the cycle in which its queries were read, and a forward job's

@@ -348,8 +348,8 @@ bound of section 6 (15,236 against 7,057 cycles). A fourth micro-architecture th
 the limit would therefore need cell-ordered reads, lookups shared by the queries of a cell,
 enough queries in flight to hide each order step's round trip of about 30 cycles, and
 overheads several times smaller than the slice's. That is a new design of bucket_sched,
-cand_store and the lanes, for design review. Section 8 models such a design with lanes of
-their own, which takes a different route to fewer candidates a lane.
+cand_store and the lanes, for design review. Section 8 models a new design whose lanes run
+jobs of their own over the block and ring levels, with shared caches in place of ordered reads.
 
 
 8 Fourth attempt, cell jobs

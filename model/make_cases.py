@@ -375,9 +375,11 @@ def limits_case(rng):
     four_times(case, tile_from_arrays(rng, reconstructed[::-1], originals, colors))
     four_times(case, tile_from_arrays(rng, reconstructed, originals[::-1], colors[::-1]))
 
-    # A nearer point just outside the first 2x2x2 block, cell edge 8. In the
-    # backward tiles a second original keeps the inside point busy, and the
-    # backward weight dominates, so that a wrong nearest point shows.
+    # A nearer point just outside the first 2x2x2 block, cell edge 8, which
+    # the backward search reads first. The forward search's first 3x3x3
+    # cells hold every point of the first tile. In the backward tiles a
+    # second original keeps the inside point busy, and the backward weight
+    # dominates, so that a wrong nearest point shows.
     case.add(am.configuration_packet(3, 0, 64, 1))
     four_times(case, explicit_tile([(11, 13, 98)],
                                      [(11, 13, 99), (11, 13, 94), (17, 13, 99), (11, 18, 93)],
@@ -385,6 +387,14 @@ def limits_case(rng):
     case.add(am.configuration_packet(3, 0, 1, 64))
     four_times(case, explicit_tile([(17, 13, 99), (11, 18, 93)], [(11, 13, 98), (11, 19, 91)],
                                      [(123, 45, 67), (0, 200, 0)]))
+
+    # A nearer original just outside the forward search's first 3x3x3 cells
+    # (z = 87 lies in cell 10, the query's cells are 11 to 13), with the
+    # three inside farther than that cell's bound of 11 units
+    case.add(am.configuration_packet(3, 0, 64, 1))
+    four_times(case, explicit_tile([(11, 13, 98)],
+                                     [(11, 13, 87), (11, 13, 110), (11, 1, 99), (23, 13, 100)],
+                                     [(250, 20, 20), (20, 250, 20), (20, 20, 250), (130, 130, 0)]))
 
     # and at cell edge 16
     case.add(am.configuration_packet(4, 0, 64, 1))

@@ -12,12 +12,13 @@ PYTHON      ?= python3
 -include flow/verify.mk
 -include flow/measure.mk
 
-.PHONY: help cases cases-check bench-slice bench-top bench ci signoff
+.PHONY: help cases cases-check bench-slice bench-top bench faults-source faults-slice faults-top faults ci signoff
 
 help:
 	@echo "make ci           what CI runs on every landing"
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make bench        lock, design, bench and mutants at both levels"
+	@echo "make faults       the planted faults of tests/cases/faults at both levels"
 	@echo "make signoff      both levels to GDS, whole sign-off runs, own checks and measurements"
 
 # ----------------------------------------------------------------------
@@ -48,6 +49,21 @@ bench-top:
 	signoff run signoff/arc_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/arc_top.function
 
 bench: bench-slice bench-top
+
+# Planted faults, each in a copy of the project that the check makes. The
+# check copies the build folder too, which the layout may be writing, so it
+# runs in a copy of the tracked and new source files alone.
+FAULTS_SOURCE := $(BUILD)/ci/faults.source
+
+faults-source:
+	rm -rf $(FAULTS_SOURCE) && mkdir -p $(FAULTS_SOURCE)
+	git ls-files -z --cached --others --exclude-standard | rsync -a --from0 --files-from=- --ignore-missing-args . $(FAULTS_SOURCE)
+
+faults-slice faults-top: faults-%: faults-source
+	rm -rf $(BUILD)/ci/arc_$*.faults
+	cd $(FAULTS_SOURCE) && signoff run signoff/arc_$*.toml -j $(THREADS) --only faults --out $(abspath $(BUILD))/ci/arc_$*.faults
+
+faults: faults-slice faults-top
 
 # ----------------------------------------------------------------------
 # Continuous integration

@@ -38,14 +38,15 @@ run_group() {
 
 # Steps
 prepare_steps=(cases-check)
-bench_steps=(bench-slice bench-top)
+bench_steps=(bench-slice faults-slice bench-top faults-top)
 flow_steps=(slice-place early-slice top-place early-top check-floorplan check-floorplan-bad
   slice-route slice-final slice-views top-route top-final top-views layout-slice layout-top
   equivalence-final scan-shift-final xcheck)
 
-# The bench and mutant steps need only the sources, so they run beside the
-# layout steps, on fewer threads so that the two together fit the machine.
-# The layouts keep the thread count of a plain make, so that they repeat.
+# The bench, mutant and planted-fault steps need only the sources, so they
+# run beside the layout steps, on fewer threads so that the two together fit
+# the machine. The layouts keep the thread count of a plain make, so that
+# they repeat.
 BENCH_THREADS="${BENCH_THREADS:-6}"
 
 if [ -n "${CI_STEPS:-}" ]; then

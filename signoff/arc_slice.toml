@@ -89,3 +89,59 @@ input_ns  = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 3
+
+# ----------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------
+# Each patch brings back the failing case of a design-review finding or
+# breaks one rule of the interface; the named run must fail on it.
+
+# The forward search widens until its bound proves the result (specification, section 3.2)
+[[fault]]
+patch = "tests/cases/faults/forward_bound_skipped.patch"
+fails = "bench:run/test=limits"
+
+# The backward search widens until its bound proves the result (specification, section 3.2)
+[[fault]]
+patch = "tests/cases/faults/backward_bound_skipped.patch"
+fails = "bench:run/test=limits"
+
+# A full hash table makes the whole tile a scan (specification, section 3.2)
+[[fault]]
+patch = "tests/cases/faults/full_table_ignored.patch"
+fails = "bench:run/test=limits"
+
+# Equal distances go to the lower index (interface, section 6.1)
+[[fault]]
+patch = "tests/cases/faults/tie_to_higher_index.patch"
+fails = "bench:run/test=limits"
+
+# Back-to-back hits on one accumulator entry are exact (interface, section 9)
+[[fault]]
+patch = "tests/cases/faults/back_to_back_hit_without_bypass.patch"
+fails = "bench:run/test=random"
+
+# Accumulator sums clamp at 262143 (interface, section 6.2)
+[[fault]]
+patch = "tests/cases/faults/accumulator_sum_wraps.patch"
+fails = "bench:run/test=limits"
+
+# A tile without reconstructed points still gives its status word (interface, section 5.1)
+[[fault]]
+patch = "tests/cases/faults/no_status_without_results.patch"
+fails = "bench:run/test=limits"
+
+# The slice lowers ld_ready while it can still take three words (interface, section 7.2)
+[[fault]]
+patch = "tests/cases/faults/load_ready_at_one_word.patch"
+fails = "bench:run/test=backpressure"
+
+# The slice's root gate stays open in reset and for 16 cycles after (interface, section 7.3)
+[[fault]]
+patch = "tests/cases/faults/root_gate_closed_in_reset.patch"
+fails = "bench:run/test=core_reset"
+
+# The search never waits for the output (specification, section 3.2)
+[[fault]]
+patch = "tests/cases/faults/search_waits_for_output.patch"
+fails = "bench:run/test=parallel"

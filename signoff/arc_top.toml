@@ -164,3 +164,34 @@ output_ns = [0.0, 0.420]
 name    = "*"
 driver  = "BUFx2_ASAP7_75t_L"
 load_ff = 5
+
+# ----------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------
+# Each patch brings back the failing case of a design-review finding or
+# breaks one rule of the interface; the named run must fail on it.
+
+# A tile keeps the configuration in force at its header (interface, section 4.1)
+[[fault]]
+patch = "tests/cases/faults/configuration_at_dispatch.patch"
+fails = "bench:run/test=configuration"
+
+# A tile takes its sequence number at its tlast, a truncated tile none (interface, section 4.3)
+[[fault]]
+patch = "tests/cases/faults/sequence_at_header.patch"
+fails = "bench:run/test=limits"
+
+# Unknown packets are discarded and counted in ERROR_COUNT (interface, section 3.3)
+[[fault]]
+patch = "tests/cases/faults/unknown_packet_not_counted.patch"
+fails = "bench:run/test=limits"
+
+# A core reset closes an open output packet with a cut word (interface, section 8.2)
+[[fault]]
+patch = "tests/cases/faults/cut_word_dropped.patch"
+fails = "bench:run/test=core_reset"
+
+# The output FIFO's write side waits for the fabric side's acknowledge (interface, section 8.2)
+[[fault]]
+patch = "tests/cases/faults/output_write_before_acknowledge.patch"
+fails = "bench:run/test=core_reset"

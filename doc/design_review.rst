@@ -7,9 +7,10 @@ specification reviewed before design work by working concrete cases through it: 
 pins against the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Every finding below comes with the case that
 fails, and the specification carries the fix of each. High severity marks a wrong result,
-lost data, a hang or a missed target, and medium a narrower case or a lost margin. A test
-marked "planned:" is not written yet or has not run yet. Section 4 gives the verdicts of the
-tests that have run.
+lost data, a hang or a missed target, and medium a narrower case or a lost margin. A planted
+fault is a patch in tests/cases/faults that brings back a finding's failing case in a copy of
+the RTL, and the sign-off's faults check requires the named testbench run to fail on it.
+Section 4 gives the verdicts of the tests.
 
 1 First review
 ==============
@@ -29,80 +30,86 @@ DR-1   Batches that take only queries      high      A batch takes LANES consecu
 
 DR-2   The 2x2x2 block covers only half a  high      Both searches are exact over the    Testbench run limits, a
        cell edge around the query. At a              whole tile, with ties to the lower  nearer point just outside
-       cell edge of 8 the query (11, 13,             index. The hardware widens by       the block for each search.
-       98), with originals at squared                rings until the bound proves the
-       distances 1, 16, 37 (just outside             result, and the model searches by
-       the block) and 50, gets 50 in                 brute force.
-       place of 37, and a model that
+       cell edge of 8 the query (11, 13,             index. The hardware widens by       the cells that each search
+       98), with originals at squared                rings until the bound proves the    reads first. Planted
+       distances 1, 16, 37 (just outside             result, and the model searches by   faults
+       the block) and 50, gets 50 in                 brute force.                        forward_bound_skipped and
+       place of 37, and a model that                                                     backward_bound_skipped.
        copied the rule would agree.
 
 DR-3   The root gate closes when no tile   high      The root gate is held open while    Testbench runs core_reset
        is held, so the gated registers               rst_n is low and for 16 cycles      and fabric_reset, a
        get no edge during a synchronous              after. The handshake and status     transfer in the first
        reset. At power-up res_valid can              registers are clocked ahead of the  cycle after reset.
-       stay high and pass a false word,              gate, and ld_ready rises only once  planned: four-state reset
-       and a gated ld_valid flop can lose            the gated clock runs.               simulation with no control
-       the first tile.                                                                   output unknown.
+       stay high and pass a false word,              gate, and ld_ready rises only once  Four-state reset
+       and a gated ld_valid flop can lose            the gated clock runs.               simulation, no control
+       the first tile.                                                                   output unknown. Planted
+                                                                                         fault
+                                                                                         root_gate_closed_in_reset.
 
 DR-4   A tile waits in staging with every  high      The configuration snapshot is       Testbench run
        slice busy, and a configuration               taken at the tile's header and the  configuration. Top unit
        packet and a register read follow             sequence number in stream order,    testbench run full.
-       it. The tile was dispatched with              at the tile's tlast (DR-15). The
-       the later configuration and the               header is kept in registers beside
+       it. The tile was dispatched with              at the tile's tlast (DR-15). The    Planted fault
+       the later configuration and the               header is kept in registers beside  configuration_at_dispatch.
        read was answered first. A full               staging.
        tile of 1,281 beats also overran
        the 1,280 staging words.
 
 DR-5   Banking by x and y parity puts a    medium    Banks are selected by the parities  Slice cycle model on the
        wall at x = 65 at a cell edge of 4            of (x xor z) and (y xor z). A       planes. Testbench run
-       (512 cells) into two banks of 256             block still reads each bank twice,  planes.
-       entries, with no room left for a              and a plane normal to any axis
-       collision.                                    spreads over all four banks.
+       (512 cells) into two banks of 256             block still reads each bank twice,  planes. No planted fault:
+       entries, with no room left for a              and a plane normal to any axis      banks chosen by x and y
+       collision.                                    spreads over all four banks.        parity fill the table on
+                                                                                         two planes, and the scan
+                                                                                         that follows is exact, so
+                                                                                         only time grows.
 
 DR-6   A tile with original points and no  high      Every tile's output packet ends     Testbench run limits. Top
        reconstructed points gives no                 with a status word that carries     unit testbench runs
-       result word and no res_last. The              tlast, so such a tile gives a       traffic and full.
-       reorder buffer waits for it                   packet of one word.
-       forever and holds every later tile
+       result word and no res_last. The              tlast, so such a tile gives a       traffic and full. Planted
+       reorder buffer waits for it                   packet of one word.                 fault
+       forever and holds every later tile                                                no_status_without_results.
        and read.
 
 DR-7   A core reset alone, while           medium    The output side completes the word  Testbench run core_reset,
        m_axis_tvalid is high and                     on offer and closes an open packet  cases a to c. Top unit
        m_axis_tready low, drops tvalid               with a cut word that carries        testbench run core_reset.
-       without a transfer and leaves the             tlast. The input side keeps its
-       packet without tlast, so the                  packet-boundary state and drops
+       without a transfer and leaves the             tlast. The input side keeps its     Planted fault
+       packet without tlast, so the                  packet-boundary state and drops     cut_word_dropped.
        receiver merges it with the next.             the rest of a cut packet.
 
-DR-8   Slices of 240 x 104 um left out     high      Starting utilization is counted     planned: floorplan check
-       the 2 um halos. After 3,751 um2 of            over the core less the macro        script in CI, utilization
-       halos, 10,102 um2 remain for 8,500            footprints and halos. The estimate  at the floorplan.
+DR-8   Slices of 240 x 104 um left out     high      Starting utilization is counted     Floorplan check in CI.
+       the 2 um halos. After 3,751 um2 of            over the core less the macro        Starting utilization
+       halos, 10,102 um2 remain for 8,500            footprints and halos. The estimate  61.92% (run measure-6).
        um2 of cells, 84% before hold                 becomes 254 x 112 um a slice and
        buffers.                                      520 x 325 um for the die, derived
                                                      again from the first synthesis.
 
-DR-9   A slice clock pin at the inner      high      The clock pin and root gate move    planned: slice clock-tree
-       corner reaches flops up to 344 um             to the middle of the spine edge.    trial. planned: flat
-       away, about 300 ps of insertion               The insertion delay is measured at  timing run of every
-       delay. The top's boundary                     SS and FF from a clock-tree trial   boundary path at SS and
-       registers must match it, which                on the first netlist, and the       FF.
-       costs hold buffers at FF on 524               crossing, its hold buffers and the
-       load-bus bits and delays the gate             enable path are budgeted from it.
+DR-9   A slice clock pin at the inner      high      The clock pin and root gate move    Slice clock-tree trial
+       corner reaches flops up to 344 um             to the middle of the spine edge.    (arc_slice synthesis,
+       away, about 300 ps of insertion               The insertion delay is measured at  placement and clock trial,
+       delay. The top's boundary                     SS and FF from a clock-tree trial   section 5). Flat timing of
+       registers must match it, which                on the first netlist, and the       every boundary path at SS
+       costs hold buffers at FF on 524               crossing, its hold buffers and the  and FF, 844 endpoints met
+       load-bus bits and delays the gate             enable path are budgeted from it.   (run measure-6).
        enable, and the timing budget had
        no line for it.
 
-DR-10  The 62 macros draw 135.5 mW at the  high      The split becomes 0.5% in a slice   planned: sign-off ir check
-       IR figures, about 0.8 W/mm2 over              and 2.5% at the top. Bumps feed     at both levels, with the
-       the die. A top share of 2.0% then             the M9 straps as points spread      bump map as sources.
-       left room for only about 45 mW of             across each pad, and the bump
-       standard-cell power.                          pitch is set from a first top IR
-                                                     run at the measured full-load
-                                                     power.
+DR-10  The 62 macros draw 135.5 mW at the  high      The split becomes 0.5% in a slice   Sign-off ir check at both
+       IR figures, about 0.8 W/mm2 over              and 2.5% at the top. Bumps feed     levels: slice 0.40%. The
+       the die. A top share of 2.0% then             the M9 straps as points spread      top's check draws each
+       left room for only about 45 mW of             across each pad, and the bump       slice's current at one
+       standard-cell power.                          pitch is set from a first top IR    point and stays a listed
+                                                     run at the measured full-load       tool row; the own check
+                                                     power.                              reads 1.82% and 1.31% (run
+                                                                                         top-ir-15).
 
-DR-11  The timing budget counted 60 ps     medium    The budgets are rebased on the      planned: placed timing at
-       for a flop's clock to Q and setup.            library, with a line for a flop     SS within 5% of the
-       SDFHx1 LVT at SS takes 70 to 90 ps            into a macro. Core stages are       period. planned: SLVT
-       and 22 to 26 ps, up to 122 ps                 pipelined for about 520 ps of       share script.
-       derated.                                      logic, and repair stays within the
+DR-11  The timing budget counted 60 ps     medium    The budgets are rebased on the      Routed sign-off setup
+       for a flop's clock to Q and setup.            library, with a line for a flop     slack at SS +17.2 ps in
+       SDFHx1 LVT at SS takes 70 to 90 ps            into a macro. Core stages are       the slice and +14.0 ps at
+       and 22 to 26 ps, up to 122 ps                 pipelined for about 520 ps of       the top. SLVT share 28.2%
+       derated.                                      logic, and repair stays within the  of cells (run measure-6).
                                                      SLVT cap.
 =====  ==================================  ========  ==================================  ==========================
 
@@ -117,39 +124,39 @@ ID     Failing case                        Severity  Fix                        
 =====  ==================================  ========  ==================================  ==========================
 DR-12  A full hash table loses the points  high      The search reads the whole point    Testbench run limits, a
        of cells without an entry. A                  store instead of the next ring      full table. Testbench run
-       sparse tile widens its rings over             when that ring would take longer    planes.
-       the whole tile, 2,097,152 cells at            than a scan, and the whole tile is
+       sparse tile widens its rings over             when that ring would take longer    planes. Planted fault
+       the whole tile, 2,097,152 cells at            than a scan, and the whole tile is  full_table_ignored.
        a cell edge of 8, or 524,288                  searched by scan when some cell
        cycles at four cells a cycle.                 lacks a complete table entry. A
                                                      batch then takes at most about 512
                                                      cycles.
 
 DR-13  A reset of one domain was asserted  high      Each reset reaches its own domain   Testbench runs core_reset
-       asynchronously into the other                 through a reset synchronizer and    and fabric_reset. planned:
-       domain's running logic and into               the other only through a two-flop   sign-off crossings check.
-       s_axis_tready, which could then               synchronizer of both edges. On a
+       asynchronously into the other                 through a reset synchronizer and    and fabric_reset. Sign-off
+       domain's running logic and into               the other only through a two-flop   crossings check, passed at
+       s_axis_tready, which could then               synchronizer of both edges. On a    the top.
        change at any point of a                      core reset a fabric_clk flop
        fabric_clk cycle.                             lowers s_axis_tready.
 
 DR-14  A core reset shorter than an        medium    The write side stays in reset       Testbench run core_reset,
-       output stall clears the output                until the fabric side               cases e and f.
-       FIFO's write side while the fabric            acknowledges, over a four-phase
-       side still holds its read pointer,            handshake, that it has closed the
-       so words written after the reset              packet and cleared its read
-       are lost.                                     pointer.
+       output stall clears the output                until the fabric side               cases e and f. Planted
+       FIFO's write side while the fabric            acknowledges, over a four-phase     fault
+       side still holds its read pointer,            handshake, that it has closed the   output_write_before_acknowledge,
+       so words written after the reset              packet and cleared its read         caught at the run's second
+       are lost.                                     pointer.                            reset.
 
 DR-15  A truncated tile takes a sequence   high      A tile takes its sequence number    Testbench run limits. Top
        number at its header that is never            when its tlast confirms the         unit testbench run full, a
        returned, so the output waits for             length, and no tile is dispatched   tile with an early tlast.
-       it and hangs.                                 before that. Staging holds a whole
-                                                     tile.
+       it and hangs.                                 before that. Staging holds a whole  Planted fault
+                                                     tile.                               sequence_at_header.
 
 DR-16  Both sides of each slice handshake  high      Ready is a permission to send. A    Testbench runs
        are registered, with no rule for              word may arrive only if ready was   backpressure and workload.
        the words in flight when ready                high in one of the three cycles     Top unit testbench, whose
        falls, so a receiver can be                   before, and the receiver lowers     stand-in slice checks the
-       overrun.                                      ready while it can still take       load rule.
-                                                     three words.
+       overrun.                                      ready while it can still take       load rule. Planted fault
+                                                     three words.                        load_ready_at_one_word.
 =====  ==================================  ========  ==================================  ==========================
 
 3 Findings after the freeze
@@ -168,36 +175,51 @@ DR-17  Four dense full tiles reach an      high      Each point's result word is
        behind the two-word result buffer.            as the output allows, so the        and fabric_reset, resets
        The forward phases then run one               search never waits for the          and a long output stall
        after another, and the fourth                 output. The slice stays held until  while slices hold parked
-       status word leaves 49,689 core                its status word has left, so the    words.
-       cycles after the first, against               next tile's clear cannot reach a
+       status word leaves 49,689 core                its status word has left, so the    words. Planted fault
+       cycles after the first, against               next tile's clear cannot reach a    search_waits_for_output.
        the first tile's own 29,933.                  parked word.
 =====  ==================================  ========  ==================================  ==========================
 
 4 Test verdicts
 ===============
 
-The testbench runs named above were run on the RTL of commit eda2c7f in Verilator 5.046, with
-the core clock at 0.68966 ns, and so was the top unit testbench, which replaces the slices by
-behavioural stand-ins. The verdicts are listed below, with the slice cycle model's figures as
-its record (Slice cycle model on the reference tiles) gives them.
+The tests named above were last run on the RTL of commit 86c7644, with the testbench of commit
+ca6cdd3 and the limits case extended as described below, in Verilator 5.046 with the core
+clock at 0.68966 ns.
+The verdicts are listed below, with the slice cycle model's figures as its record (Slice
+cycle model on the reference tiles, sections 4.2 and 5.1) gives them.
 
 =======================================  ==================================================
 Test                                     Verdict
 =======================================  ==================================================
-Testbench run workload                   passed, FIGURE tile_cycles 35,414 against at most
+Testbench, twelve runs                   passed, in the sign-off's bench check at both
+                                         levels. FIGURE tile_cycles 16,797 against at most
                                          6,000
-Testbench, seven other runs              passed (configuration, backpressure, limits,
-                                         planes, core_reset, fabric_reset, random)
 Top unit testbench, seven runs           passed (traffic twice, full, core_reset twice,
                                          fabric_reset twice)
-Slice cycle model, three lanes           17,039 to 23,162 cycles a reference tile, 13,342
-                                         to 17,312 on the planes, no full scan
+Slice unit testbenches, six runs         passed (acc_update twice, blend_out four times)
+Four-state reset simulation              passed, no control output unknown in 146,732
+                                         watched edges
+Planted faults, fifteen                  each failed its named run, in the sign-off's
+                                         faults check (5 of 5 at arc_top, 10 of 10 at
+                                         arc_slice)
+Slice cycle model, three lanes           14,724 cycles a reference tile, against 15,236 in
+                                         the slice's unit testbench
 =======================================  ==================================================
 
 DR-1 stays open. Its fix is built, and every result is exact, but a reference tile takes about
-three times the limit of 6,000 cycles. Meeting it needs a change of the slice's
-micro-architecture, which is reviewed in the same way before the RTL follows it. The other
-planned tests have not run yet.
+2.5 times the limit of 6,000 cycles after three built micro-architectures, and the fourth,
+modelled and reviewed in section 5, still misses it.
+
+The planted faults found one gap in the testbench, which was closed. The limits run's first
+tile for DR-2 was written when the forward search first read a 2x2x2 block, and its points
+all lie within the 3x3x3 cells that the search now reads first, so forward_bound_skipped
+failed the limits run only on a tile of random packets. A tile with a nearer original just
+outside those 3x3x3 cells was added, and the fault now fails it as well. DR-5 has no planted
+fault, because a wrong choice of banks only costs time. In a patched copy of the RTL with
+banks chosen by x and y parity, the table filled on two of the plane tiles, the search fell
+back to a scan, and every run still passed, the planes run taking 135 us of simulated time in
+place of 20 us.
 
 5 Review of the fourth micro-architecture
 =========================================

@@ -401,7 +401,87 @@ line of any run. FIGURE tile_cycles stayed at 16,797 on all three. A bench could
 and 97 only by holding a run to the exact cycle count of the current RTL, which the
 specification does not state, so no such check was added and the three stay survivors.
 
-8 Misses
+8 Planted faults
+================
+
+The fifteen patches of tests/cases/faults each bring back the failing case of a design-review
+finding or break one rule of the interface specification, with the smallest change to the
+RTL (Testbench cases of arc_top, section 4). The sign-off's faults check runs the bench on an
+unchanged copy of the repository, then applies each patch to a copy of its own and requires
+the named run to fail there. The check was run on the RTL of 86c7644 with the bench of
+ca6cdd3 and the limits case below, by ``make faults THREADS=6``, which runs it in a copy of the
+source files. It passed at both levels, 10 of 10 in the slice in 265 s and 5 of 5 at the top
+in 169 s, 7 minutes 17 seconds together beside another sign-off run on six threads. Every
+fault failed its run, as listed below with the first failing line.
+
+=================================  ==============  ============================================
+Patch                              Run             First failing line (shortened)
+=================================  ==============  ============================================
+configuration_at_dispatch          configuration   configuration word 60: expected
+                                                   00202658d724f4ce, got 002221141724f4ce
+sequence_at_header                 limits          limits word 18: expected 1000000050060006,
+                                                   got 1000000050060007
+unknown_packet_not_counted         limits          limits word 1: expected 2000010300000004,
+                                                   got 2000010300000000
+cut_word_dropped                   core_reset      core_reset_a: expected the cut word, got
+                                                   2000000100101003 tlast 1
+output_write_before_acknowledge    core_reset      core_reset_b word 0: expected
+                                                   2000000100101003 tlast 1, got
+                                                   001ed8ab46e69b9e tlast 0
+forward_bound_skipped              limits          limits word 6, and words 897 to 903 of the
+                                                   new tile
+backward_bound_skipped             limits          limits word 3: expected 0018a81f2874e0ac,
+                                                   got 001ae61fa874e0ac
+full_table_ignored                 limits          limits word 175, the tile of more than
+                                                   1,024 occupied cells
+tie_to_higher_index                limits          limits word 47: expected 001d1b55e9561a58,
+                                                   got 001d9c1569561a58
+back_to_back_hit_without_bypass    random          random word 0: expected 000f9a6304a1ac24,
+                                                   got 0010db6284a1ac24
+accumulator_sum_wraps              limits          limits word 106: expected 003fffffc781e078,
+                                                   got 000483c48781e078
+no_status_without_results          limits          watchdog: run limits not done
+load_ready_at_one_word             backpressure    load_fifo.sv:58: Assertion failed in
+                                                   arc_tb.dut.u_slice3.u_load_fifo
+root_gate_closed_in_reset          core_reset      core_reset_a word 0: expected
+                                                   00279e2625728e3f, got 00271d25e5728e3f
+search_waits_for_output            parallel        parallel: fourth status word 49699 core
+                                                   cycles after the first
+=================================  ==============  ============================================
+
+The check found one gap, which was closed. The limits run's first tile for DR-2 dates from
+the 2x2x2 first block of the forward search, and its points all lie within the 3x3x3 cells
+that the forward search now reads first. forward_bound_skipped therefore failed the limits
+run only on an early tile of random packets (word 6), and the search run with 56 wrong words.
+The limits case now adds four copies of a tile whose query (11, 13, 98) at a cell edge of 8 has
+three originals inside those cells at squared distances 144, 145 and 148 and one outside them
+at 121 (z = 87). The unchanged RTL passes it, and the fault fails its four result words. With
+the new tile the lock, design, bench, coverage and mutant checks at both levels (``make bench
+THREADS=6``) gave the figures of section 7 again: coverage above 99%, and 25 of 30 mutants
+caught at each level, with the same survivors.
+
+Some faults needed care, and some rules have no fault:
+
+- load_ready_at_one_word is first caught by the load FIFO's own overrun assertion. With that
+  assertion removed in a copy of the RTL, the bench reported wrong output words as well.
+- A first version of output_write_before_acknowledge only dropped the write side's wait for
+  the acknowledge, and the core_reset run passed on it: during the flush the fabric side
+  holds its read pointer at zero and reads nothing, so the early words wait in the FIFO and
+  nothing is lost. The patch kept lets the write side run as soon as the core leaves reset
+  while its pointer clear still follows the acknowledge, which drops the words written in
+  between, the failing case of DR-14.
+- The accumulator bypass for two updates of one entry three cycles apart (the path through
+  the entry written on the previous edge) is not exercised by any run with three lanes.
+  Updates of one entry come 1, 2, or 5 or more cycles apart, because a batch gives at most
+  three updates in a row and the next batch waits four cycles for its bound test. With that
+  path removed in a copy of the RTL, all twelve runs passed. The path matters only with four
+  lanes. The top-level bench builds three, and whether the slice's unit testbench with four
+  lanes reaches the path was not checked, so it is listed as not covered. The planted fault
+  removes the bypass of back-to-back hits one cycle apart instead.
+- DR-5 has no fault, because a wrong choice of banks only costs time (design review,
+  section 4).
+
+9 Misses
 ========
 
 The misses of the bench on 86c7644 are listed below. Each stands in signoff/pending.
@@ -435,11 +515,12 @@ behind two result words, so the forward phases ran one after the other. The run 
 86c7644 on, with the fourth status word 4,385 core cycles after the first (section 6), and
 it is in both run lists.
 
-9 Not run
-=========
+10 Not run
+==========
 
 Gate-level simulation was not run, because the check needs the final netlists. The mutant
-draws above use the sign-off's default seed only. No run injects a skipped or repeated point
+draws above use the sign-off's default seed only. No run reaches the accumulator's bypass for
+two updates of one entry three cycles apart, which only four lanes can give (section 8). No run injects a skipped or repeated point
 index into the parked words, which the slice's assertions count rather than compare. A skip
 would show at the ports as a wrong word, since every word is compared. The accumulator unit
 test still reads parked words without blend reads between them. The top bench interleaves the

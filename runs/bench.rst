@@ -475,9 +475,11 @@ Some faults needed care, and some rules have no fault:
   Updates of one entry come 1, 2, or 5 or more cycles apart, because a batch gives at most
   three updates in a row and the next batch waits four cycles for its bound test. With that
   path removed in a copy of the RTL, all twelve runs passed. The path matters only with four
-  lanes. The top-level bench builds three, and whether the slice's unit testbench with four
-  lanes reaches the path was not checked, so it is listed as not covered. The planted fault
-  removes the bypass of back-to-back hits one cycle apart instead.
+  lanes, which the top-level bench does not build. The slice's unit testbench with four lanes
+  (``LANES=4 sh tb/unit/run_slice.sh``) reaches it: on the same copy its sparse and workload
+  runs failed, and on the unchanged RTL all eight of its runs passed. The sign-off's bench and
+  mutant checks therefore do not see that path. The planted fault removes the bypass of
+  back-to-back hits one cycle apart instead.
 - DR-5 has no fault, because a wrong choice of banks only costs time (design review,
   section 4).
 
@@ -519,8 +521,9 @@ it is in both run lists.
 ==========
 
 Gate-level simulation was not run, because the check needs the final netlists. The mutant
-draws above use the sign-off's default seed only. No run reaches the accumulator's bypass for
-two updates of one entry three cycles apart, which only four lanes can give (section 8). No run injects a skipped or repeated point
+draws above use the sign-off's default seed only. No run of the top-level bench reaches the
+accumulator's bypass for two updates of one entry three cycles apart, which only four lanes
+can give; the slice's unit testbench with four lanes does (section 8). No run injects a skipped or repeated point
 index into the parked words, which the slice's assertions count rather than compare. A skip
 would show at the ports as a wrong word, since every word is compared. The accumulator unit
 test still reads parked words without blend reads between them. The top bench interleaves the

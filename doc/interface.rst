@@ -105,7 +105,8 @@ below. Bits of a header beat that the table does not name are ignored.
 =======  ===============  ======================================  ==========================
 Type     Packet           Header fields                           Length in beats
 =======  ===============  ======================================  ==========================
-0x01     configuration    [11:8] cell_shift, [13:12] weight_mode, 1
+0x01     configuration    [11:8] cell_shift,                      1
+                          [13:12] weight_mode,
                           [23:16] forward_weight,
                           [31:24] backward_weight
 0x02     register read    [15:8] register address                 1
@@ -347,8 +348,8 @@ unchanged.
 7.2 Handshake
 -------------
 
-Both slice interfaces use the same rule, with the slice as receiver on ld_ and the top as
-receiver on res_. Ready is a permission to send, and every word presented with valid high is
+Both slice interfaces use the same rule, with the slice as receiver on ``ld_*`` and the top as
+receiver on ``res_*``. Ready is a permission to send, and every word presented with valid high is
 taken. A word may be presented at the receiver's pin in cycle t only if ready was high at
 that pin in at least one of the cycles t-3, t-2 and t-1. The receiver therefore lowers ready
 while it can still take three more words. With this rule both sides may register the

@@ -237,16 +237,16 @@ Both routed without violations and covered every loss. Commit cc0767c takes the 
 built with it at 8 threads, arc_top-15, has the final DEF of 14b (11a6d09880eb). Its losses
 are listed below.
 
-==========  =====  ============  ===========  =========  ==============
-Stage       Check  Loss (ps)     Top margin   Verdict    14c (10 ps)
-==========  =====  ============  ===========  =========  ==============
-Placement   setup  15.4          130 ps       covers     15.4
-Placement   hold   59.6          none         not judged 59.6
-Clock tree  setup  -1.6          0 ps         covers     -2.3
-Clock tree  hold   9.5           15 ps        covers     6.1
-Routing     setup  -11.3         0 ps         covers     -10.6
-Routing     hold   0.2           2 ps         covers     0.1
-==========  =====  ============  ===========  =========  ==============
+==========  =====  ============  ===========  ==========  ==============
+Stage       Check  Loss (ps)     Top margin   Verdict     14c (10 ps)
+==========  =====  ============  ===========  ==========  ==============
+Placement   setup  15.4          130 ps       covers      15.4
+Placement   hold   59.6          none         not judged  59.6
+Clock tree  setup  -1.6          0 ps         covers      -2.3
+Clock tree  hold   9.5           15 ps        covers      6.1
+Routing     setup  -11.3         0 ps         covers      -10.6
+Routing     hold   0.2           2 ps         covers      0.1
+==========  =====  ============  ===========  ==========  ==============
 
 The clock-tree stage's hold repair inserted 1,596 delay cells with the 15 ps margin and 971
 with 10 ps. Since the top's hold repairs do not keep a setup margin, the larger hold margin

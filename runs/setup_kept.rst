@@ -1,6 +1,6 @@
-====================================================
+=====================================================
 Hold repair within the setup margin, crowding factors
-====================================================
+=====================================================
 
 On the default build of fcdb6e1 (arc_slice-10) the clock-tree stage's hold margin fell 1.3 ps
 short of its loss, and 407 of the 500 worst setup paths lay more than 15 ps apart between

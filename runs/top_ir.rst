@@ -247,7 +247,7 @@ The own check with whole pins comes within 0.08 points of the sign-off, and with
 spread the top keeps its 2.5% share on both rails, as on the build of 86c7644.
 
 10 Sign-off check tried again on the default build
-=================================================
+==================================================
 
 Run top-ir-14 tried the sign-off's check again on the layout of section 9, with ``signoff run
 signoff/arc_top.toml -j 4 --only ir --out build/signoff-top-ir14`` (sign-off 1.6d,
@@ -262,7 +262,7 @@ current at its straps' midpoints and arc_top:ir stays a tool row. Its lines are 
             fail drop/VSS: 4.5649 % (at most 2.5), 32 mV at u_slice1 (428.64, 292.113)
 
 11 The build of cc0767c
-======================
+=======================
 
 The top's whole sign-off run on arc_top-15 (final DEF 11a6d09880eb, built at cc0767c with each
 slice at 110.7 mW, signoff 1.6d, 2026-12-23) tried the sign-off's check once more. Its lines
@@ -298,7 +298,7 @@ slices. The own check with whole pins comes within 0.08 points of the sign-off, 
 load spread the top keeps its 2.5% share on both rails.
 
 12 Sign-off check tried again at 7cc6d6f
-=======================================
+========================================
 
 Run top-ir-16 tried the sign-off's check once more on the final DEF 11a6d09880eb, with
 ``signoff run signoff/arc_top.toml -j 4 --only power,ir`` and its own output folder (sign-off
@@ -326,6 +326,10 @@ same final DEFs (5059ba67be11 and 11a6d09880eb). Sign-off 1.6d gave the same two
     OPEN  ir           0 of 2 items passed, 372 s
             fail drop/VDD: 5.0217 % (at most 2.5), 35.2 mV at u_slice2 (138.888, 64.173)
             fail drop/VSS: 4.5773 % (at most 2.5), 32 mV at u_slice1 (428.64, 292.113)
+
+Run top-ir-18 is the top's whole sign-off run of 2026-12-24, started at commit bc4d772 on the
+same final DEF 11a6d09880eb (sign-off 1.6d). Its ir check gave the same two figures after
+856 s of the run.
 
 13 Not run and estimated
 ========================

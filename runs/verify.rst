@@ -1,6 +1,6 @@
-===========================================================
+============================================================
 Equivalence, scan shift and four-state reset runs (verify-1)
-===========================================================
+============================================================
 
 The three checks below stand beside the sign-off command. Equivalence proves each level's
 netlist equal to its RTL, the scan shift simulation passes data through every scan chain of

@@ -19,7 +19,7 @@ SLICE_BUILD     := build/arc_slice
 SLICE_RTL        = $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv))
 SLICE_SDC       := constraints/arc_slice.func.sdc
 SLICE_TECH      := build/tech/arc_slice/tech.tcl
-SLICE_SCRIPTS   := flow/arc_slice/load.tcl flow/arc_slice/settings.tcl $(LAYER_RC_INPUTS)
+SLICE_SCRIPTS   := flow/arc_slice/load.tcl flow/arc_slice/settings.tcl flow/common/stage.tcl $(LAYER_RC_INPUTS)
 
 SLICE_NETLIST   := $(SLICE_BUILD)/synth/arc_slice.v
 SLICE_FLOORPLAN := $(SLICE_BUILD)/floorplan/floorplan.def
@@ -73,7 +73,7 @@ $(SLICE_BUILD)/signatures/place.sha: slice-signature | $(SLICE_FLOORPLAN)
 	$(call write_signature,$(SLICE_FLOORPLAN) $(SLICE_SDC) $(SLICE_TECH) $(SLICE_SCRIPTS) flow/arc_slice/place.tcl $(LAYOUT_REPAIR_SETTINGS))
 
 $(SLICE_BUILD)/signatures/cts.sha: slice-signature | $(SLICE_PLACED)
-	$(call write_signature,$(SLICE_PLACED) $(SLICE_SDC) $(SLICE_TECH) $(SLICE_SCRIPTS) flow/arc_slice/cts.tcl flow/arc_slice/views.tcl $(LAYOUT_REPAIR_SETTINGS))
+	$(call write_signature,$(SLICE_PLACED) $(SLICE_SDC) $(SLICE_TECH) $(SLICE_SCRIPTS) flow/arc_slice/cts.tcl flow/common/views.tcl $(LAYOUT_REPAIR_SETTINGS))
 
 $(SLICE_BUILD)/signatures/route.sha: slice-signature | $(SLICE_CTS)
 	$(call write_signature,$(SLICE_CTS) $(SLICE_SDC) $(SLICE_TECH) $(SLICE_SCRIPTS) flow/arc_slice/route.tcl $(LAYOUT_REPAIR_SETTINGS))
@@ -85,16 +85,16 @@ $(SLICE_BUILD)/signatures/final.sha: slice-signature | $(SLICE_ECO)
 	$(call write_signature,$(SLICE_ECO) $(SLICE_TECH) $(SLICE_SCRIPTS) flow/arc_slice/final.tcl)
 
 $(SLICE_BUILD)/signatures/gds.sha: slice-signature | $(SLICE_FINAL)
-	$(call write_signature,$(SLICE_BUILD)/final/arc_slice.def $(SLICE_TECH) flow/arc_slice/gds_merge.tcl flow/arc_slice/gds_merge.py)
+	$(call write_signature,$(SLICE_BUILD)/final/arc_slice.def $(SLICE_TECH) flow/common/gds_merge.tcl flow/common/gds_merge.py)
 
 $(SLICE_BUILD)/signatures/views.sha: slice-signature | $(SLICE_FINAL)
-	$(call write_signature,$(SLICE_FINAL) $(SLICE_SDC) $(SLICE_TECH) $(SLICE_SCRIPTS) flow/arc_slice/views.tcl)
+	$(call write_signature,$(SLICE_FINAL) $(SLICE_SDC) $(SLICE_TECH) $(SLICE_SCRIPTS) flow/common/views.tcl)
 
 $(SLICE_BUILD)/signatures/routed_picture.sha: slice-signature | $(SLICE_FINAL)
-	$(call write_signature,$(SLICE_BUILD)/final/arc_slice.def flow/arc_slice/picture.tcl flow/common/shrink_png.py)
+	$(call write_signature,$(SLICE_BUILD)/final/arc_slice.def flow/common/picture.tcl flow/common/stage.tcl flow/common/shrink_png.py)
 
 $(SLICE_BUILD)/signatures/picture.sha: slice-signature | $(SLICE_PLACED)
-	$(call write_signature,$(SLICE_PLACED) flow/arc_slice/picture.tcl flow/common/shrink_png.py)
+	$(call write_signature,$(SLICE_PLACED) flow/common/picture.tcl flow/common/stage.tcl flow/common/shrink_png.py)
 
 # ----------------------------------------------------------------------
 # Technology set-up, either level
@@ -130,9 +130,9 @@ define slice_views
 	@mkdir -p $(SLICE_BUILD)/views
 	grep -v -e set_driving_cell -e set_case_analysis $(SLICE_SDC) > $(SLICE_BUILD)/views/arc_slice.views.sdc
 	for corner in ss tt ff; do \
-	  TECH_TCL=$(SLICE_TECH) BUILD_DIR=$(SLICE_BUILD)/views CORNER=$$corner VIEWS_DB=$(1) VIEWS_SPEF=$(2) \
+	  TECH_TCL=$(SLICE_TECH) VIEWS_LEVEL=arc_slice CORNER=$$corner VIEWS_DB=$(1) VIEWS_SPEF=$(2) \
 	  VIEWS_SDC=$(SLICE_BUILD)/views/arc_slice.views.sdc VIEWS_DIR=$(SLICE_BUILD)/views \
-	  $(call layout,flow/arc_slice/views.tcl,$(SLICE_BUILD)/views/views_$$corner.log) || exit 1; \
+	  $(call layout,flow/common/views.tcl,$(SLICE_BUILD)/views/views_$$corner.log) || exit 1; \
 	done
 endef
 
@@ -161,12 +161,12 @@ $(SLICE_ECO): $(SLICE_BUILD)/signatures/eco.sha
 # The end of the route fails on router DRC, unrouted nets and negative
 # slack, unless signoff/pending lists the miss under its key
 slice-route: $(SLICE_ECO)
-	bash flow/arc_slice/route_check.sh $(SLICE_BUILD)/eco/eco.txt signoff/pending
+	tclsh flow/common/route_check.tcl arc_slice $(SLICE_BUILD)/eco/eco.txt signoff/pending
 
 # The gate must fail on a summary with a setup miss that nothing lists
 slice-route-check-bad: $(SLICE_ECO)
-	sed 's/^setup_wns_ps .*/setup_wns_ps -1.0/' $(SLICE_BUILD)/eco/eco.txt > $(SLICE_BUILD)/eco/eco_bad.txt
-	@if bash flow/arc_slice/route_check.sh $(SLICE_BUILD)/eco/eco_bad.txt /dev/null; then \
+	sed 's/^ss_setup_wns_ps .*/ss_setup_wns_ps -1.0/' $(SLICE_BUILD)/eco/eco.txt > $(SLICE_BUILD)/eco/eco_bad.txt
+	@if tclsh flow/common/route_check.tcl arc_slice $(SLICE_BUILD)/eco/eco_bad.txt /dev/null; then \
 	  echo "FAIL  the route gate passed a setup miss"; exit 1; \
 	else \
 	  echo "PASS  the route gate failed the setup miss"; \
@@ -179,7 +179,7 @@ $(SLICE_FINAL) &: $(SLICE_BUILD)/signatures/final.sha
 
 # The macros are fakeram abstracts without a layout, left as empty cells
 $(SLICE_GDS): $(SLICE_BUILD)/signatures/gds.sha
-	TECH_TCL=$(SLICE_TECH) tclsh flow/arc_slice/gds_merge.tcl $(SLICE_BUILD)/final/arc_slice.def $@ \
+	TECH_TCL=$(SLICE_TECH) tclsh flow/common/gds_merge.tcl $(SLICE_BUILD)/final/arc_slice.def $@ \
 	  > $(SLICE_BUILD)/final/gds_merge.log 2>&1 || { tail -5 $(SLICE_BUILD)/final/gds_merge.log; exit 1; }
 
 $(SLICE_VIEWS) &: $(SLICE_BUILD)/signatures/views.sha
@@ -190,15 +190,15 @@ $(SLICE_VIEWS) &: $(SLICE_BUILD)/signatures/views.sha
 # twice its size and then scaled down
 $(SLICE_PICTURE): $(SLICE_BUILD)/signatures/picture.sha
 	@mkdir -p $(@D)
-	TECH_TCL=$(SLICE_TECH) DEF_FILE=$(SLICE_PLACED) IMAGE_FILE=$(@D)/full.png IMAGE_WIDTH=1400 QT_QPA_PLATFORM=offscreen \
-	openroad -no_splash -exit flow/arc_slice/picture.tcl > $(@D)/picture.log 2>&1
+	TECH_TCL=$(SLICE_TECH) PICTURE_DEF=$(SLICE_PLACED) PICTURE_PNG=$(@D)/full.png PICTURE_WIDTH=1400 QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit flow/common/picture.tcl > $(@D)/picture.log 2>&1
 	python3 flow/common/shrink_png.py $(@D)/full.png $@ 2
 
 $(SLICE_ROUTED_PICTURE): $(SLICE_BUILD)/signatures/routed_picture.sha
 	@mkdir -p $(@D)
-	TECH_TCL=$(SLICE_TECH) DEF_FILE=$(SLICE_BUILD)/final/arc_slice.def IMAGE_FILE=$(@D)/routed_full.png IMAGE_WIDTH=1400 \
-	PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
-	openroad -no_splash -exit flow/arc_slice/picture.tcl > $(@D)/routed_picture.log 2>&1
+	TECH_TCL=$(SLICE_TECH) PICTURE_DEF=$(SLICE_BUILD)/final/arc_slice.def PICTURE_PNG=$(@D)/routed_full.png PICTURE_WIDTH=1400 \
+	PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit flow/common/picture.tcl > $(@D)/routed_picture.log 2>&1
 	python3 flow/common/shrink_png.py $(@D)/routed_full.png $@ 2
 
 .DEFAULT_GOAL := $(slice_default_goal)

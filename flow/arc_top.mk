@@ -11,7 +11,7 @@ TOP_REPORTS     := $(TOP_BUILD)/reports
 TOP_RTL          = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) rtl/slice/arc_slice.sv
 TOP_SDC         := constraints/arc_top.func.sdc
 TOP_TECH        := build/tech/arc_top/tech.tcl
-TOP_SCRIPTS     := flow/arc_top/read.tcl flow/arc_top/settings.tcl $(filter-out $(LAYER_RC_ESTIMATE),$(LAYER_RC_INPUTS))
+TOP_SCRIPTS     := flow/arc_top/read.tcl flow/arc_top/settings.tcl flow/common/stage.tcl $(filter-out $(LAYER_RC_ESTIMATE),$(LAYER_RC_INPUTS))
 TOP_PLACE_HOOK  := tools/arc_top_place.tcl
 TOP_CTS_HOOK    := tools/arc_top_cts.tcl
 TOP_ECO_HOOK    := tools/arc_top_eco.tcl
@@ -47,11 +47,9 @@ TOP_VIEWS_DIR   := $(TOP_BUILD)/views
 TOP_VIEWS       := $(TOP_SPEF) $(TOP_VIEWS_DIR)/arc_top.lef $(TOP_VIEWS_DIR)/arc_top_SS.lib \
                    $(TOP_VIEWS_DIR)/arc_top_TT.lib $(TOP_VIEWS_DIR)/arc_top_FF.lib
 
-# Cell layouts for the GDS. The kit's fake SRAMs have none and stay empty cells. The
-# slice's GDS joins once the slice flow writes it, from the copy taken with the views.
-TOP_PLATFORM    := $(FLOW_HOME)/platforms/asap7
-TOP_PYTHON      ?= $(or $(PYTHON_EXE),python3)
-TOP_CELL_GDS     = $(wildcard $(TOP_PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds) $(wildcard $(TOP_BUILD)/slice_views/arc_slice.gds)
+# The slice's layout for the GDS, from the copy taken with the views. The merge fails
+# while the slice flow has not written it.
+TOP_SLICE_GDS    = $(wildcard $(TOP_BUILD)/slice_views/arc_slice.gds)
 
 TOP_ENV          = TECH_TCL=$(TOP_TECH) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB="$(TOP_SLICE_LIB)" LAYER_RC_ESTIMATE= \
                    SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS)
@@ -114,16 +112,16 @@ $(TOP_BUILD)/signatures/final.sha: top-signature | $(TOP_ECO)
 	$(call top_signature,$(TOP_ECO) $(TOP_SCRIPTS) flow/arc_top/final.tcl)
 
 $(TOP_BUILD)/signatures/gds.sha: top-signature | $(TOP_FINAL_DEF)
-	$(call top_signature,$(TOP_FINAL_DEF) $(TOP_SLICE_LEF) $(TOP_CELL_GDS) flow/arc_top/gds_merge.py)
+	$(call top_signature,$(TOP_FINAL_DEF) $(TOP_TECH) $(TOP_SLICE_LEF) $(TOP_SLICE_GDS) flow/common/gds_merge.tcl flow/common/gds_merge.py)
 
 $(TOP_BUILD)/signatures/views.sha: top-signature | $(TOP_FINAL_DEF)
-	$(call top_signature,$(TOP_FINAL_DEF) $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SCRIPTS) flow/arc_top/views.tcl)
+	$(call top_signature,$(TOP_FINAL_DEF) $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SCRIPTS) flow/common/views.tcl)
 
 $(TOP_BUILD)/signatures/picture.sha: top-signature | $(TOP_PLACED)
-	$(call top_signature,$(TOP_PLACED) flow/arc_top/picture.tcl)
+	$(call top_signature,$(TOP_PLACED) flow/common/picture.tcl flow/common/stage.tcl flow/common/shrink_png.py)
 
 $(TOP_BUILD)/signatures/routed_picture.sha: top-signature | $(TOP_FINAL_DEF)
-	$(call top_signature,$(TOP_FINAL_DEF) flow/arc_top/picture.tcl)
+	$(call top_signature,$(TOP_FINAL_DEF) flow/common/picture.tcl flow/common/stage.tcl flow/common/shrink_png.py)
 
 # ----------------------------------------------------------------------
 # Slice views
@@ -176,7 +174,7 @@ $(TOP_CTS): $(TOP_BUILD)/signatures/cts.sha
 $(TOP_ROUTED): $(TOP_BUILD)/signatures/route.sha
 	$(TOP_ENV) SLICE_LIB_FF=$(TOP_SLICE_LIB_FF) \
 	$(call layout,flow/arc_top/route.tcl,$(TOP_REPORTS)/5_route.log)
-	tclsh flow/arc_top/route_check.tcl $(TOP_REPORTS)/5_2_route_summary.txt $(TOP_REPORTS)/5_route.log signoff/pending \
+	tclsh flow/common/route_check.tcl arc_top $(TOP_REPORTS)/5_2_route_summary.txt signoff/pending $(TOP_REPORTS)/5_route.log \
 	  || { rm -f $@; exit 1; }
 
 $(TOP_ECO): $(TOP_BUILD)/signatures/eco.sha
@@ -189,9 +187,8 @@ $(TOP_FINAL_DEF): $(TOP_BUILD)/signatures/final.sha
 	$(call layout,flow/arc_top/final.tcl,$(TOP_REPORTS)/6_final.log)
 
 $(TOP_GDS): $(TOP_BUILD)/signatures/gds.sha
-	$(TOP_PYTHON) flow/arc_top/gds_merge.py $(TOP_FINAL_DEF) $@ --lyt $(TOP_PLATFORM)/KLayout/asap7.lyt \
-	  --lef $$(echo 'source $(TOP_TECH); puts [concat $$tech(tech_lef) $$tech(cell_lefs) $$tech(macro_lefs)]' | tclsh) $(TOP_SLICE_LEF) \
-	  --cells $(TOP_CELL_GDS) > $(TOP_REPORTS)/6_gds.log 2>&1 || { cat $(TOP_REPORTS)/6_gds.log; exit 1; }
+	TECH_TCL=$(TOP_TECH) tclsh flow/common/gds_merge.tcl $(TOP_FINAL_DEF) $@ $(TOP_SLICE_LEF) "$(TOP_SLICE_GDS)" \
+	  > $(TOP_REPORTS)/6_gds.log 2>&1 || { cat $(TOP_REPORTS)/6_gds.log; exit 1; }
 
 # Hand-off views of the routed top, one corner a session. The slow corner's
 # session extracts the parasitics that the others read.
@@ -200,10 +197,10 @@ $(TOP_VIEWS) &: $(TOP_BUILD)/signatures/views.sha
 	grep -v -e set_driving_cell -e set_case_analysis $(TOP_SDC) > $(TOP_VIEWS_DIR)/arc_top.views.sdc
 	for corner in ss tt ff; do \
 	  name=$$(echo $$corner | tr a-z A-Z); \
-	  TECH_TCL=$(TOP_TECH) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_BUILD)/slice_views/arc_slice_$$name.lib \
+	  TECH_TCL=$(TOP_TECH) VIEWS_LEVEL=arc_top VIEWS_BLOCK_LIB=$(TOP_BUILD)/slice_views/arc_slice_$$name.lib \
 	  CORNER=$$corner VIEWS_DB=$(TOP_RESULTS)/5_3_eco.odb VIEWS_SDC=$(TOP_VIEWS_DIR)/arc_top.views.sdc \
-	  VIEWS_SPEF=$(TOP_SPEF) VIEWS_DIR=$(TOP_VIEWS_DIR) \
-	  $(call layout,flow/arc_top/views.tcl,$(TOP_VIEWS_DIR)/views_$$corner.log) || exit 1; \
+	  VIEWS_SPEF=$(TOP_SPEF) VIEWS_EXTRACT=1 VIEWS_DIR=$(TOP_VIEWS_DIR) \
+	  $(call layout,flow/common/views.tcl,$(TOP_VIEWS_DIR)/views_$$corner.log) || exit 1; \
 	done
 
 # The sign-off's bump map on M9, a checkerboard of both rails at 50 um each, with points
@@ -220,16 +217,16 @@ top-bumps: $(TOP_FINAL_DEF)
 
 $(TOP_PICTURE): $(TOP_BUILD)/signatures/picture.sha
 	@mkdir -p $(@D)
-	TECH_TCL=$(TOP_TECH) SLICE_LEF=$(TOP_SLICE_LEF) PICTURE_DEF=$(TOP_PLACED) PICTURE_PNG=$(@D)/full.png PICTURE_WIDTH=2700 \
+	TECH_TCL=$(TOP_TECH) PICTURE_LEFS=$(TOP_SLICE_LEF) PICTURE_DEF=$(TOP_PLACED) PICTURE_PNG=$(@D)/full.png PICTURE_WIDTH=2700 \
 	QT_QPA_PLATFORM=offscreen \
-	openroad -no_splash -exit -threads 4 flow/arc_top/picture.tcl > $(@D)/picture.log 2>&1
+	openroad -no_splash -exit -threads 4 flow/common/picture.tcl > $(@D)/picture.log 2>&1
 	python3 flow/common/shrink_png.py $(@D)/full.png $@ 3
 
 $(TOP_ROUTED_PICTURE): $(TOP_BUILD)/signatures/routed_picture.sha
 	@mkdir -p $(@D)
-	TECH_TCL=$(TOP_TECH) SLICE_LEF=$(TOP_SLICE_LEF) PICTURE_DEF=$(TOP_FINAL_DEF) PICTURE_PNG=$(@D)/routed_full.png PICTURE_WIDTH=2700 \
+	TECH_TCL=$(TOP_TECH) PICTURE_LEFS=$(TOP_SLICE_LEF) PICTURE_DEF=$(TOP_FINAL_DEF) PICTURE_PNG=$(@D)/routed_full.png PICTURE_WIDTH=2700 \
 	PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
-	openroad -no_splash -exit -threads 4 flow/arc_top/picture.tcl > $(@D)/routed_picture.log 2>&1
+	openroad -no_splash -exit -threads 4 flow/common/picture.tcl > $(@D)/routed_picture.log 2>&1
 	python3 flow/common/shrink_png.py $(@D)/routed_full.png $@ 3
 
 # ----------------------------------------------------------------------

@@ -4,13 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-read_libraries {ss ff}
-read_db $::env(PLACED_DB)
-read_sdc $::env(SDC_FILE)
-source $tech(rc_script)
-source_layer_rc
-set_dont_use $tech(dont_use)
-set_routing_layers -signal $tech(signal_min)-$tech(signal_max) -clock $tech(clock_min)-$tech(clock_max)
+open_stage {ss ff} $::env(PLACED_DB) placed
 
 set block [ord::get_db_block]
 set reports [file join $build_dir reports]
@@ -19,11 +13,9 @@ file mkdir $reports
 # ----------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------
-# Clock wires are estimated on M5, which the router gives the trunks,
-# instead of the platform's mean of all layers. The skew bound keeps the
-# port registers near the mean arrival that the port budgets count from.
+# The skew bound keeps the port registers near the mean arrival that the
+# port budgets count from.
 
-set_wire_rc -clock -layer $cts(wire_layer)
 set before [llength [get_cells *]]
 clock_tree_synthesis -buf_list $tech(cts_cells) -root_buf $tech(cts_root) -max_skew $cts(max_skew)
 detailed_placement
@@ -107,4 +99,4 @@ puts $summary [format "cells                  %d" $cells]
 puts $summary [format "slvt_pct               %.2f" [expr {100.0 * $slvt / $cells}]]
 close $summary
 
-save_stage cts
+save_stage [file join $build_dir cts]

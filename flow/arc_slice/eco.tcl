@@ -4,16 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-read_libraries {ss ff}
-read_db $::env(ROUTED_DB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-source $tech(rc_script)
-source_layer_rc
-set_wire_rc -clock -layer $cts(wire_layer)
-set_dont_use $tech(dont_use)
-set_routing_layers -signal $tech(signal_min)-$tech(signal_max) -clock $tech(clock_min)-$tech(clock_max)
+open_stage {ss ff} $::env(ROUTED_DB) built
 
 set block [ord::get_db_block]
 set reports [file join $build_dir reports]
@@ -121,19 +112,7 @@ set handle [open $drc_file]
 set drc_count [regexp -all -line {^violation type} [read $handle]]
 close $handle
 
-# A signal net with two or more pins and no wire is unrouted
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-        continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-        continue
-    }
-    if {[$net getWire] eq "NULL"} {
-        incr unrouted
-    }
-}
+set unrouted [unrouted_net_count]
 
 report_checks -path_delay max -corner ss -group_path_count 20 -fields {slew cap fanout} > [file join $reports setup_ss.txt]
 report_checks -path_delay min -corner ff -group_path_count 20 > [file join $reports hold_ff.txt]
@@ -158,12 +137,11 @@ foreach inst [$block getInsts] {
 
 lassign $figures setup_wns setup_tns hold_ff hold_ss
 puts $summary [format "eco_rounds              %d" $rounds]
-puts $summary [format "setup_wns_ps            %.1f" $setup_wns]
-puts $summary [format "setup_tns_ps            %.1f" $setup_tns]
-puts $summary [format "hold_wns_ps             %.1f" [expr {min($hold_ff, $hold_ss)}]]
-puts $summary [format "hold_ff_ps              %.1f" $hold_ff]
-puts $summary [format "hold_ss_ps              %.1f" $hold_ss]
-puts $summary [format "drc_violations          %d" $drc_count]
+puts $summary [format "ss_setup_wns_ps         %.1f" $setup_wns]
+puts $summary [format "tns_ps                  %.1f" $setup_tns]
+puts $summary [format "ff_hold_wns_ps          %.1f" $hold_ff]
+puts $summary [format "ss_hold_wns_ps          %.1f" $hold_ss]
+puts $summary [format "router_violations       %d" $drc_count]
 puts $summary [format "unrouted_nets           %d" $unrouted]
 puts $summary [format "slew_violations         %d" $slew_violations]
 puts $summary [format "cap_violations          %d" $cap_violations]
@@ -171,4 +149,4 @@ puts $summary [format "cells                   %d" $cells]
 puts $summary [format "area_um2                %.1f" $area]
 close $summary
 
-save_stage eco
+save_stage [file join $build_dir eco]

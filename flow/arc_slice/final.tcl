@@ -15,8 +15,7 @@ foreach master [concat [list $tech(tap_cell)] $tech(fill_cells)] {
     }
 }
 
-write_db      [file join $build_dir arc_slice.odb]
-write_def     [file join $build_dir arc_slice.def]
+save_stage [file join $build_dir arc_slice]
 write_verilog -remove_cells $physical [file join $build_dir arc_slice.v]
 
 # Extraction drops the router's patches, so it comes after the database

@@ -473,4 +473,4 @@ puts $report "clock gates   $rewired"
 puts $report "port regs     [dict size $registers]"
 close $report
 
-save_stage floorplan
+save_stage [file join $build_dir floorplan]

@@ -4,39 +4,33 @@
 
 source $::env(TECH_TCL)
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common stage.tcl]
 
 set build_dir $::env(BUILD_DIR)
 file mkdir $build_dir
 
-proc read_physical {} {
-    global tech
-    read_lef $tech(tech_lef)
-    foreach lef [concat $tech(cell_lefs) $tech(macro_lefs)] {
-        read_lef $lef
+# Database, constraints and wire models of a stage. Once the tree is
+# built, the constraints are read with propagated clocks, because the
+# port budgets follow the tree's mean arrival.
+proc open_stage {corners db tree} {
+    global tech cts
+    read_libraries $corners
+    read_db $db
+    if {$tree eq "built"} {
+        set ::clock_tree_built 1
     }
-}
-
-# One corner is read plainly, several each under their own name
-proc read_libraries {corners} {
-    global tech
-    if {[llength $corners] > 1} {
-        define_corners {*}$corners
-        foreach corner $corners {
-            foreach lib [concat $tech(libs_$corner) $tech(macro_libs)] {
-                read_liberty -corner $corner $lib
-            }
-        }
-    } else {
-        foreach lib [concat $tech(libs_$corners) $tech(macro_libs)] {
-            read_liberty $lib
-        }
+    uplevel #0 [list read_sdc $::env(SDC_FILE)]
+    if {$tree eq "built"} {
+        set_propagated_clock [all_clocks]
     }
-}
+    uplevel #0 [list source $tech(rc_script)]
+    source_layer_rc
 
-proc save_stage {name} {
-    global build_dir
-    write_db  [file join $build_dir $name.odb]
-    write_def [file join $build_dir $name.def]
+    # Clock wires are estimated on M5, which the router gives the trunks,
+    # instead of the platform's mean of all layers
+    set_wire_rc -clock -layer $cts(wire_layer)
+    set_dont_use $tech(dont_use)
+    set_routing_layers -signal $tech(signal_min)-$tech(signal_max) -clock $tech(clock_min)-$tech(clock_max)
 }
 
 # Functional mode holds the test ports low, which leaves the scan paths

@@ -4,14 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-read_libraries ss
-read_db $::env(FLOORPLAN_DB)
-read_sdc $::env(SDC_FILE)
-source $tech(rc_script)
-source_layer_rc
-set_wire_rc -clock -layer $cts(wire_layer)
-set_dont_use $tech(dont_use)
-set_routing_layers -signal $tech(signal_min)-$tech(signal_max) -clock $tech(clock_min)-$tech(clock_max)
+open_stage ss $::env(FLOORPLAN_DB) placed
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -138,7 +131,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 detailed_placement
-save_stage placed_initial
+save_stage [file join $build_dir placed_initial]
 
 # ----------------------------------------------------------------------
 # Timing repair
@@ -256,7 +249,7 @@ puts $summary [format "slvt_pct      %.2f" [expr {100.0 * $slvt / $cells}]]
 puts $summary [format "scan_chains   %s" $chain_lengths]
 close $summary
 
-save_stage placed
+save_stage [file join $build_dir placed]
 
 # ----------------------------------------------------------------------
 # Routability

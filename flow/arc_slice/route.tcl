@@ -4,16 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-read_libraries {ss ff}
-read_db $::env(CTS_DB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-source $tech(rc_script)
-source_layer_rc
-set_wire_rc -clock -layer $cts(wire_layer)
-set_dont_use $tech(dont_use)
-set_routing_layers -signal $tech(signal_min)-$tech(signal_max) -clock $tech(clock_min)-$tech(clock_max)
+open_stage {ss ff} $::env(CTS_DB) built
 
 set reports [file join $build_dir reports]
 file mkdir $reports
@@ -98,5 +89,5 @@ check_placement
 detailed_route -output_drc [file join $reports route_drc.rpt] -verbose 1
 check_antennas
 
-save_stage routed
+save_stage [file join $build_dir routed]
 close $summary

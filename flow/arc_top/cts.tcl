@@ -236,8 +236,7 @@ set_dont_use $tech(hold_cells)
 detailed_placement
 check_placement -verbose
 
-write_db  $results_dir/4_cts.odb
-write_def $results_dir/4_cts.def
+save_stage $results_dir/4_cts
 
 # ----------------------------------------------------------------------
 # Reports

@@ -22,8 +22,7 @@ unset_dont_use $tech(hold_cells)
 source $::env(TOP_ECO_HOOK)
 set_dont_use $tech(hold_cells)
 
-write_db  $results_dir/5_3_eco.odb
-write_def $results_dir/5_3_eco.def
+save_stage $results_dir/5_3_eco
 
 # ----------------------------------------------------------------------
 # Reports
@@ -31,15 +30,7 @@ write_def $results_dir/5_3_eco.def
 
 extract_parasitics -for_timing -ext_model_file $tech(rcx_rules)
 
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
+set unrouted [unrouted_net_count]
 
 set summary [open $reports_dir/5_3_eco_summary.txt w]
 foreach corner {ss ff} {

@@ -182,7 +182,6 @@ source $flow_dir/pins.tcl
 source $flow_dir/scan.tcl
 scan_swap
 
-write_db  $results_dir/2_floorplan.odb
-write_def $results_dir/2_floorplan.def
+save_stage $results_dir/2_floorplan
 write_sdc $results_dir/2_floorplan.sdc
 report_design_area

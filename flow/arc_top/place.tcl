@@ -83,8 +83,7 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
-write_db  $results_dir/3_place.odb
-write_def $results_dir/3_place.def
+save_stage $results_dir/3_place
 
 # Slack at the end of the stage, on ideal clocks, for the stage margins
 estimate_parasitics -placement

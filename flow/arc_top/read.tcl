@@ -5,29 +5,16 @@
 source $::env(TECH_TCL)
 source [file dirname [file normalize [info script]]]/settings.tcl
 source [file join [file dirname [file normalize [info script]]] .. common layer_rc_switch.tcl]
+source [file join [file dirname [file normalize [info script]]] .. common stage.tcl]
 
-read_lef $tech(tech_lef)
-foreach lef $tech(cell_lefs) {
-  read_lef $lef
-}
-foreach lef [concat $tech(macro_lefs) $::env(SLICE_LEF)] {
-  read_lef $lef
-}
+read_physical $::env(SLICE_LEF)
 
 # Placement is judged at SS alone. From the clock tree on, hold is repaired at FF as well,
 # and the SRAMs' typical view serves both corners.
 if {[info exists ::env(SLICE_LIB_FF)] && $::env(SLICE_LIB_FF) ne ""} {
-  define_corners ss ff
-  foreach lib [concat $tech(libs_ss) $tech(macro_libs) $::env(SLICE_LIB)] {
-    read_liberty -corner ss $lib
-  }
-  foreach lib [concat $tech(libs_ff) $tech(macro_libs) $::env(SLICE_LIB_FF)] {
-    read_liberty -corner ff $lib
-  }
+  read_libraries {ss ff} [dict create ss $::env(SLICE_LIB) ff $::env(SLICE_LIB_FF)]
 } else {
-  foreach lib [concat $tech(libs_ss) $tech(macro_libs) $::env(SLICE_LIB)] {
-    read_liberty $lib
-  }
+  read_libraries ss [dict create ss $::env(SLICE_LIB)]
 }
 
 if {[info exists ::env(STAGE_DB)]} {

@@ -75,8 +75,7 @@ if {[detailed_route_num_drvs] > 0} {
     -verbose         1
 }
 
-write_db  $results_dir/5_2_route.odb
-write_def $results_dir/5_2_route.def
+save_stage $results_dir/5_2_route
 
 # ----------------------------------------------------------------------
 # Reports
@@ -85,16 +84,7 @@ write_def $results_dir/5_2_route.def
 # Extraction comes after the database is written, because it drops the router's patches
 extract_parasitics -for_timing -ext_model_file $tech(rcx_rules)
 
-# Signal nets with pins on two or more instances or ports but no wire
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
+set unrouted [unrouted_net_count]
 
 set summary [open $reports_dir/5_2_route_summary.txt w]
 puts $summary [format "%-28s %.1f" gr_setup_wns_ps $gr_setup]

@@ -331,6 +331,18 @@ Run top-ir-18 is the top's whole sign-off run of 2026-12-24, started at commit b
 same final DEF 11a6d09880eb (sign-off 1.6d). Its ir check gave the same two figures after
 856 s of the run.
 
+Run top-ir-19 tried the check once more on 2026-12-24 at commit c3e27e3, with ``signoff run
+signoff/arc_top.toml -j 4 --only power,ir`` and its own output folder, on the same final DEF
+(sign-off 1.6d). The power check passed at 521.44 mW, and the ir check gave the same two
+figures in 588 s.
+
+::
+
+    PASS  power        4 of 4 items passed, 148 s
+    OPEN  ir           0 of 2 items passed, 588 s
+            fail drop/VDD: 5.0217 % (at most 2.5), 35.2 mV at u_slice2 (138.888, 64.173)
+            fail drop/VSS: 4.5773 % (at most 2.5), 32 mV at u_slice1 (428.64, 292.113)
+
 13 Not run and estimated
 ========================
 
@@ -347,4 +359,4 @@ same final DEF 11a6d09880eb (sign-off 1.6d). Its ir check gave the same two figu
 - The rest of measure-bad and the other measurements were not run, since they need the
   placed and routed slice netlists, which this build folder does not hold.
 - The sign-off's ir check still fails on every layout with its joined pins (top-ir-1 to
-  top-ir-17).
+  top-ir-19).

@@ -46,8 +46,10 @@ reconstructed store below the right bucket pair and the accumulator pairs at the
 above the port rows. The port registers (184) are held in a region across the 60 um signal
 pin span, which took their mean distance to the pin from 84 um to under 20 um. The root
 clock gate stands at the clock pin in the middle of the bottom edge. The picture
-arc_slice_placed.png beside this record shows the placed run arc_slice-5 and was made by
-``make slice-picture``.
+arc_slice_placed.png beside this record first showed the placed run arc_slice-5. It now
+shows the placed stage of run arc_slice-13, and arc_slice_routed.png its final DEF
+(5059ba67be11), both made again by ``make slice-picture slice-routed-picture`` in run
+shared-1 at b6b8b58 (Shared scripts of both levels, rebuild).
 
 A trial on arc_slice-3's netlist with the bucket pairs in the middle and the point pairs at
 the ends gave -305 ps of WNS and -1.08 us of TNS against -229 ps and -0.82 us, so the first

@@ -61,3 +61,13 @@ The sign-off's drc and lvs checks were therefore run again on the new GDS files,
     PASS  drc          3 of 3 items passed, 1105 s
             note: the deck ran on 73 of the die's 364 windows; --seed draws others
             note: 50688 markers lie in 11 rules that stock blocks break too, and are not judged
+
+    arc_top
+    PASS  lvs          7 of 7 items passed, 563 s
+    PASS  drc          3 of 3 items passed, 4244 s
+            note: the deck ran on 411 of the die's 2052 windows; --seed draws others
+            note: 399945 markers lie in 17 rules that stock blocks break too, and are not judged
+
+Both levels pass, with the same windows and the same counts of unjudged stock markers as in
+their whole runs at bc4d772. The other checks of the whole runs read the DEF, netlist, SPEF
+and views, which are unchanged, and were not run again.

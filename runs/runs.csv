@@ -125,4 +125,5 @@ arc_slice-13,2026-12-24,arc_slice,signoff,17.2,,12.6,0,0,14534,,bc4d772,"whole s
 top-ir-18,2026-12-24,arc_top,signoff-ir,,,,,,,,bc4d772,"ir check of the top's whole sign-off run (signoff 1.6d) on the final DEF 11a6d09880eb: 5.0217% VDD and 4.5773% VSS, the same as top-ir-17; tool row kept"
 arc_top-15,2026-12-24,arc_top,signoff,14.0,,5.5,,0,2875.2,,bc4d772,"whole sign-off run on the final DEF 11a6d09880eb with the planted faults, each slice at 110.7 mW: SIGNOFF OPEN with 27 checks passed (faults 5 of 5, record 22 of 22); mutants 25 of 30, ir (tool row, 5.02% and 4.58%), levels and goals open and listed; 521.4 mW; 72 minutes at -j 4"
 top-ir-19,2026-12-24,arc_top,signoff-ir,,,,,,,,c3e27e3,"sign-off power and ir checks tried again (signoff 1.6d, 588 s) on the final DEF 11a6d09880eb: 5.0217% VDD and 4.5773% VSS; tool row kept"
+top-ir-20,2026-12-24,arc_top,signoff-ir,,,,,,,,6377178,"sign-off power and ir checks tried again (signoff 1.6d, 388 s) on the final DEF 11a6d09880eb: 5.0217% VDD and 4.5773% VSS; tool row kept"
 shared-1,2026-12-24,both,final,,,,,,,,b6b8b58,"rebuild from a clean clone with the shared scripts of flow/common, 9.2 minutes at THREADS=8: final DEFs 5059ba67be11 and 11a6d09880eb, netlists, SPEF and views unchanged; GDS without the slice's placement-blockage box; drc and lvs pass at both levels (50688 and 399945 stock markers as before)"

@@ -8,18 +8,22 @@ supply straps. These runs confirm that on the rebuilt layout, repeat the analysi
 project's own check (scripts/checks/top_ir.tcl, ``make measure-ir``), and show that the top's
 grid meets its share once each slice draws its current along its straps.
 
-Every run reads the same routed top and slice abstract, named by content below. The bump map is
-signoff/arc_top.bumps.toml as committed, and each of its 644 points per rail lies on an M9
-strap of its rail in this layout. The check's runs use the script as committed at 490d7dd,
-unchanged at 058bc23, with 4 threads.
+The runs read three builds of the routed top, named by content below, each with the same
+slice abstract and technology set-up. The bump map is signoff/arc_top.bumps.toml as committed,
+and each of its 644 points per rail lies on an M9 strap of its rail in the first and the last
+build, whose final DEFs were read for it. The middle build's was not. Runs
+top-ir-2 to top-ir-5 use scripts/checks/top_ir.tcl as added at ebe8ef0, and the later runs of
+the own check use it as changed at 34f616a (section 6), with 4 threads.
 
-=========  ==================================  ============
-Runs       Input                               sha256
-=========  ==================================  ============
-all        top final DEF                       aa2e0143596f
-all        slice abstract (LEF)                55c23b24ed6f
-all        top technology set-up               4da051339ceb
-=========  ==================================  ============
+=====================  ==================================  ============
+Runs                   Input                               sha256
+=====================  ==================================  ============
+top-ir-1 to top-ir-11  top final DEF (build of 86c7644)    aa2e0143596f
+top-ir-12 to 14        top final DEF (arc_top-10)          287918560607
+top-ir-15 to 20        top final DEF (arc_top-15)          11a6d09880eb
+all                    slice abstract (LEF)                55c23b24ed6f
+all                    top technology set-up               4da051339ceb
+=====================  ==================================  ============
 
 1 Sign-off's check
 ==================
@@ -343,6 +347,17 @@ figures in 588 s.
             fail drop/VDD: 5.0217 % (at most 2.5), 35.2 mV at u_slice2 (138.888, 64.173)
             fail drop/VSS: 4.5773 % (at most 2.5), 32 mV at u_slice1 (428.64, 292.113)
 
+Run top-ir-20 tried the check again on 2026-12-24 at commit 6377178, the same way, on the
+same final DEF (sign-off 1.6d). The power check passed at 521.44 mW, and the ir check gave the
+same two figures in 388 s.
+
+::
+
+    PASS  power        4 of 4 items passed, 119 s
+    OPEN  ir           0 of 2 items passed, 388 s
+            fail drop/VDD: 5.0217 % (at most 2.5), 35.2 mV at u_slice2 (138.888, 64.173)
+            fail drop/VSS: 4.5773 % (at most 2.5), 32 mV at u_slice1 (428.64, 292.113)
+
 13 Not run and estimated
 ========================
 
@@ -359,4 +374,4 @@ figures in 588 s.
 - The rest of measure-bad and the other measurements were not run, since they need the
   placed and routed slice netlists, which this build folder does not hold.
 - The sign-off's ir check still fails on every layout with its joined pins (top-ir-1 to
-  top-ir-19).
+  top-ir-20).

@@ -152,8 +152,9 @@ set -e
 
 verdict=$( (grep -h -o 'Verdict: .*' "$out/eqcheck.log" "$out/eqcheck.out" 2>/dev/null || true) | tail -n 1 | cut -c1-400)
 echo "eqcheck $level: ${verdict:-no verdict} "
+# Exit 1 alone could also be a crash, so the bad case needs a verdict too
 if [ "$mode" = bad ]; then
-    if [ $status -eq 1 ]; then
+    if [ $status -eq 1 ] && [ -n "$verdict" ] && [[ "$verdict" != "Verdict: EQUIVALENT"* ]]; then
         echo "eqcheck $level: the changed netlist was found different, as it must be"
         exit 0
     fi

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 # laypnr's global-route estimate scales each layer's capacitance between
 # a lone and a crowded factor by the use of the gcells that a wire
-# crosses. This session routes the final slice again as the correlation
+# crosses. This run routes the final slice again as the correlation
 # measurement does and writes one estimate for each layer's lone and
 # whole share, at one value per um on every layer, which
 # estimate_crowding_fit.py fits against extraction.

@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------
 # layout_repair.tcl     laypnr settings for setup repair
 # ----------------------------------------------------------------------
-# Sourced by the place stage before timing repair, through the variable
-# REPAIR_SETTINGS of tools.mk.
+# Sourced by the slice's stages before timing repair, through the
+# variable LAYOUT_REPAIR_SETTINGS of tools.mk.
 
 # Cell area counts for little in the slice, whose core has room, so 1% of
 # period is priced at 20% of area instead of the default 1.2%. On the slice

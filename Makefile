@@ -24,15 +24,16 @@ help:
 # ----------------------------------------------------------------------
 # Reference model and cases
 # ----------------------------------------------------------------------
+CASE_GENERATORS := model/make_cases.py tests/cases/bench/make_bench_cases.py tests/cases/measure/make_cases.py \
+                   tb/unit/unit_vectors.py tb/unit/slice_vectors.py
+
 cases:
-	$(PYTHON) model/make_cases.py
-	$(PYTHON) tests/cases/bench/make_bench_cases.py
+	for generator in $(CASE_GENERATORS); do $(PYTHON) $$generator || exit 1; done
 
 cases-check:
 	rm -rf $(BUILD)/cases-check && mkdir -p $(BUILD)/cases-check
 	git archive HEAD tests/cases | tar -x -C $(BUILD)/cases-check
-	$(PYTHON) model/make_cases.py
-	$(PYTHON) tests/cases/bench/make_bench_cases.py
+	for generator in $(CASE_GENERATORS); do $(PYTHON) $$generator || exit 1; done
 	diff -r $(BUILD)/cases-check/tests/cases tests/cases
 
 # ----------------------------------------------------------------------

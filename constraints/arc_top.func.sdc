@@ -126,9 +126,9 @@ set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 # Scan ports
 # ----------------------------------------------------------------------
 # Chains 0 to 34 run on core_clk and chain 35 on fabric_clk. The slices
-# give their scan pins 40% of the core period outside, and half the die
-# lies between a scan port and a slice's scan pin, which takes about
-# 190 ps at SS. The scan ports and scan_en therefore take 20% of the core
+# keep about 270 ps (40% of the core period) inside their scan pins and
+# leave 400 ps to the top, and half the die lies between a scan port and a
+# slice's scan pin, which takes about 190 ps at SS. The scan ports and scan_en therefore take 20% of the core
 # period outside. In this mode scan_en is held low and they carry no data.
 
 set core_outside [at_mean_arrival core_clk]

@@ -117,8 +117,9 @@ set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 # ----------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------
-# Chains 0 to 34 run on core_clk and chain 35 on fabric_clk. The scan
-# ports keep the functional mode's delays, because shift is bound by hold.
+# Chains 0 to 34 run on core_clk and chain 35 on fabric_clk. At the 10 ns
+# shift period the scan ports take 280 ps outside, since shift is bound by
+# hold rather than setup.
 
 set core_outside [at_mean_arrival core_clk]
 set test_budget 280

@@ -1,13 +1,9 @@
 # ----------------------------------------------------------------------
 # arc_slice.mk          Slice flow from RTL to routed GDS and views
 # ----------------------------------------------------------------------
-# Targets: slice-synth, slice-floorplan, slice-place, slice-cts,
-# slice-route, slice-final, slice-views, slice-picture. The top reads the
-# slice's views from build/arc_slice/views/ (arc_slice.lef and
-# arc_slice_SS, _TT and _FF.lib). slice-cts writes them first from the
-# clock-tree database, so that the top can start before the slice is
-# routed, and slice-views writes them again from the final database.
-# LANES keeps the RTL's default.
+# slice-cts writes the slice's views first from the clock-tree database,
+# so that the top can start before the slice is routed, and slice-views
+# writes them again from the final database.
 
 include tools/tools.mk
 include flow/layer_rc.mk
@@ -19,7 +15,7 @@ SLICE_BUILD     := build/arc_slice
 SLICE_RTL        = $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv))
 SLICE_SDC       := constraints/arc_slice.func.sdc
 SLICE_TECH      := build/tech/arc_slice/tech.tcl
-SLICE_SCRIPTS   := flow/arc_slice/load.tcl flow/arc_slice/settings.tcl flow/common/stage.tcl $(LAYER_RC_INPUTS)
+SLICE_SCRIPTS   := flow/arc_slice/load.tcl flow/arc_slice/settings.tcl flow/common/stage.tcl $(LAYOUT_OPTIONS) $(LAYER_RC_INPUTS)
 
 SLICE_NETLIST   := $(SLICE_BUILD)/synth/arc_slice.v
 SLICE_FLOORPLAN := $(SLICE_BUILD)/floorplan/floorplan.def
@@ -122,7 +118,7 @@ $(SLICE_PLACED): $(SLICE_BUILD)/signatures/place.sha
 	REPAIR_SETTINGS=$(LAYOUT_REPAIR_SETTINGS) \
 	$(call layout,flow/arc_slice/place.tcl,$(@D)/place.log)
 
-# Views of one corner a session, from constraints without
+# Views of one corner a run, from constraints without
 # set_driving_cell, which would count the port's driver into every arc,
 # and without the test control's case analysis, so that the model keeps
 # the scan arcs for the top's shift mode: $(call slice_views,DB,SPEF)

@@ -11,23 +11,15 @@ TOP_REPORTS     := $(TOP_BUILD)/reports
 TOP_RTL          = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) rtl/slice/arc_slice.sv
 TOP_SDC         := constraints/arc_top.func.sdc
 TOP_TECH        := build/tech/arc_top/tech.tcl
-TOP_SCRIPTS     := flow/arc_top/read.tcl flow/arc_top/settings.tcl flow/common/stage.tcl $(filter-out $(LAYER_RC_ESTIMATE),$(LAYER_RC_INPUTS))
+TOP_SCRIPTS     := flow/arc_top/read.tcl flow/arc_top/settings.tcl flow/common/stage.tcl $(LAYOUT_OPTIONS) $(filter-out $(LAYER_RC_ESTIMATE),$(LAYER_RC_INPUTS))
 TOP_PLACE_HOOK  := tools/arc_top_place.tcl
 TOP_CTS_HOOK    := tools/arc_top_cts.tcl
 TOP_ECO_HOOK    := tools/arc_top_eco.tcl
 
-# The slices are hardened blocks read from the slice's views. With
-# TOP_SLICE_VIEWS=interim a LEF-only abstract drawn from the slice's
-# floorplan stands in, and paths across the slices' pins go untimed.
-TOP_SLICE_VIEWS ?= slice
-ifeq ($(TOP_SLICE_VIEWS),interim)
-TOP_SLICE_LEF   := $(TOP_BUILD)/slice_abstract/arc_slice.lef
-TOP_SLICE_LIB   :=
-else
+# The slices are hardened blocks read from the slice's views
 TOP_SLICE_LEF   := $(TOP_BUILD)/slice_views/arc_slice.lef
 TOP_SLICE_LIB   := $(TOP_BUILD)/slice_views/arc_slice_SS.lib
 TOP_SLICE_LIB_FF := $(TOP_BUILD)/slice_views/arc_slice_FF.lib
-endif
 TOP_SLICE_SOURCE := build/arc_slice/views
 
 TOP_NETLIST     := $(TOP_BUILD)/synth/arc_top.v
@@ -137,14 +129,6 @@ $(TOP_BUILD)/slice_views/arc_slice.lef: $(TOP_BUILD)/signatures/slice_views.sha
 	  || { echo "slice views changed while they were copied; run make again"; rm -rf $(@D); exit 1; }
 
 # ----------------------------------------------------------------------
-# Interim slice abstract
-# ----------------------------------------------------------------------
-
-$(TOP_BUILD)/slice_abstract/arc_slice.lef: flow/arc_top/slice_abstract.tcl | $(SLICE_FLOORPLAN)
-	@mkdir -p $(@D)
-	tclsh flow/arc_top/slice_abstract.tcl $@ $(SLICE_FLOORPLAN)
-
-# ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
 
@@ -177,9 +161,12 @@ $(TOP_ROUTED): $(TOP_BUILD)/signatures/route.sha
 	tclsh flow/common/route_check.tcl arc_top $(TOP_REPORTS)/5_2_route_summary.txt signoff/pending $(TOP_REPORTS)/5_route.log \
 	  || { rm -f $@; exit 1; }
 
+# The repaired route is held to the same gate
 $(TOP_ECO): $(TOP_BUILD)/signatures/eco.sha
 	$(TOP_ENV) SLICE_LIB_FF=$(TOP_SLICE_LIB_FF) TOP_ECO_HOOK=$(TOP_ECO_HOOK) \
 	$(call layout,flow/arc_top/eco.tcl,$(TOP_REPORTS)/5_3_eco.log)
+	tclsh flow/common/route_check.tcl arc_top $(TOP_REPORTS)/5_3_eco_summary.txt signoff/pending \
+	  || { rm -f $@; exit 1; }
 
 $(TOP_FINAL_DEF): $(TOP_BUILD)/signatures/final.sha
 	@mkdir -p $(@D)
@@ -190,8 +177,8 @@ $(TOP_GDS): $(TOP_BUILD)/signatures/gds.sha
 	TECH_TCL=$(TOP_TECH) tclsh flow/common/gds_merge.tcl $(TOP_FINAL_DEF) $@ $(TOP_SLICE_LEF) "$(TOP_SLICE_GDS)" \
 	  > $(TOP_REPORTS)/6_gds.log 2>&1 || { cat $(TOP_REPORTS)/6_gds.log; exit 1; }
 
-# Hand-off views of the routed top, one corner a session. The slow corner's
-# session extracts the parasitics that the others read.
+# Hand-off views of the routed top, one corner a run. The slow corner's
+# run extracts the parasitics that the others read.
 $(TOP_VIEWS) &: $(TOP_BUILD)/signatures/views.sha
 	@mkdir -p $(TOP_VIEWS_DIR)
 	grep -v -e set_driving_cell -e set_case_analysis $(TOP_SDC) > $(TOP_VIEWS_DIR)/arc_top.views.sdc
@@ -244,10 +231,16 @@ check-floorplan: $(TOP_PLACED) build/arc_slice/place/placed.def build/arc_slice/
 	  CHECK_EXTRA_LEFS=$(TOP_SLICE_LEF); export CHECK_LEVEL CHECK_DEF CHECK_START_DEF CHECK_TECH CHECK_EXTRA_LEFS; $(FLOORPLAN_CHECK) ) || status=1; \
 	exit $$status
 
-# The bad case turns u_slice1 to R0; the check must fail, and on that item
-check-floorplan-bad: $(TOP_TECH) $(TOP_SLICE_LEF)
+# The bad case is the top's floorplan with u_slice1 turned from MY to R0;
+# the check must fail, and on that item
+TOP_BAD_FLOORPLAN := $(TOP_REPORTS)/check_floorplan_bad.def
+
+check-floorplan-bad: $(TOP_FLOORPLAN) $(TOP_TECH) $(TOP_SLICE_LEF)
 	@mkdir -p $(TOP_REPORTS)
-	@( CHECK_LEVEL=arc_top CHECK_DEF=tests/cases/floorplan/arc_top_slice_orientation.def CHECK_TECH=$(TOP_TECH) \
+	sed 's/^\(  *- u_slice1 arc_slice + FIXED ( [0-9]* [0-9]* )\) FN /\1 N /' $(TOP_RESULTS)/2_floorplan.def > $(TOP_BAD_FLOORPLAN)
+	@grep -q '^ *- u_slice1 arc_slice + FIXED ( [0-9]* [0-9]* ) N ' $(TOP_BAD_FLOORPLAN) || \
+	  { echo "check-floorplan-bad: u_slice1 could not be turned in the floorplan"; exit 1; }
+	@( CHECK_LEVEL=arc_top CHECK_DEF=$(TOP_BAD_FLOORPLAN) CHECK_TECH=$(TOP_TECH) \
 	  CHECK_EXTRA_LEFS=$(TOP_SLICE_LEF); export CHECK_LEVEL CHECK_DEF CHECK_TECH CHECK_EXTRA_LEFS; $(FLOORPLAN_CHECK) ) \
 	  > $(TOP_REPORTS)/check_floorplan_bad.txt; status=$$?; cat $(TOP_REPORTS)/check_floorplan_bad.txt; \
 	if [ $$status -eq 0 ]; then echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; fi; \

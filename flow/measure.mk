@@ -41,7 +41,7 @@ MEASURE_SLICE_SPEF    := $(MEASURE_DIR)/views/arc_slice.spef
 MEASURE_TOP_SPEF      := $(MEASURE_DIR)/views/arc_top.spef
 
 .PHONY: measure measure-inputs measure-slvt measure-floorplan measure-flat measure-power measure-rc
-.PHONY: measure-correlation measure-margins measure-bad measure-signature measure-ir measure-ir-whole measure-bad-ir
+.PHONY: measure-correlation measure-margins measure-bad measure-signature measure-ir measure-bad-ir
 .PHONY: layer-rc-fit
 
 measure: measure-inputs measure-slvt measure-floorplan measure-flat measure-power measure-margins
@@ -49,6 +49,8 @@ measure: measure-inputs measure-slvt measure-floorplan measure-flat measure-powe
 # The commit and the inputs' content, which name the run behind a figure
 measure-inputs:
 	@mkdir -p $(MEASURE_DIR)
+	@for file in $(MEASURE_SLICE_FLOOR) $(MEASURE_SLICE_DEF) $(MEASURE_TOP_DEF); do \
+	  test -f $$file || { echo "FAIL  measure-inputs: no $$file"; exit 1; }; done
 	@{ echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')"; \
 	  for file in $(MEASURE_SLICE_FLOOR) $(MEASURE_SLICE_DEF) $(MEASURE_TOP_DEF); do \
 	    echo "$$(sha256sum $$file | cut -c1-12) $$(date -u -r $$file '+%Y-%m-%d %H:%M') $$file"; done; } \
@@ -79,7 +81,7 @@ $(MEASURE_DIR)/signatures/top_views.sha: measure-signature
 # ----------------------------------------------------------------------
 # Netlists and parasitics of each level
 # ----------------------------------------------------------------------
-# A placed level gets the placement estimate from the same session, and a
+# A placed level gets the placement estimate from the same run, and a
 # routed one is extracted by OpenRCX, as the sign-off extracts it.
 
 define level_views
@@ -116,13 +118,13 @@ measure-floorplan:
 # ----------------------------------------------------------------------
 # Flat timing across the hierarchy
 # ----------------------------------------------------------------------
-# One session for each mode and corner, with each slice copy's
+# One run for each mode and corner, with each slice copy's
 # parasitics read under its instance.
 
 MEASURE_MODES   := func shift
 MEASURE_CORNERS := ss ff
 
-define flat_session
+define flat_run
 	SLICE_TECH=$(MEASURE_SLICE_TECH) TOP_TECH=$(MEASURE_TOP_TECH) CORNER=$(2) MODE=$(1) \
 	MODE_SDC=constraints/arc_top.$(1).sdc CLOCKS=$(MEASURE_CLOCKS) \
 	SLICE_NETLIST=$(MEASURE_SLICE_NETLIST) TOP_NETLIST=$(MEASURE_TOP_NETLIST) \
@@ -134,7 +136,7 @@ measure-flat: $(MEASURE_SLICE_NETLIST) $(MEASURE_TOP_NETLIST)
 	@mkdir -p $(MEASURE_DIR)/flat
 	@status=0; \
 	for mode in $(MEASURE_MODES); do for corner in $(MEASURE_CORNERS); do \
-	  ( $(call flat_session,$$mode,$$corner,$(MEASURE_SLICE_SPEF),$(MEASURE_DIR)/flat/$${mode}_$${corner}) ) || status=1; \
+	  ( $(call flat_run,$$mode,$$corner,$(MEASURE_SLICE_SPEF),$(MEASURE_DIR)/flat/$${mode}_$${corner}) ) || status=1; \
 	  grep -E '^(PASS|FAIL)' $(MEASURE_DIR)/flat/$${mode}_$${corner}.log | sed "s/^/$${mode} $${corner}  /"; \
 	done; done; \
 	exit $$status
@@ -188,9 +190,9 @@ $(MEASURE_POWER)/figures.txt: $(MEASURE_BENCH)
 # last output word, idle over its quiet window after the traffic
 figure = $$(awk '$$2 == "$(1)" { print $$3 }' $(MEASURE_POWER)/figures.txt)
 
-# The top's own flops are left out of the netlist trace with the bench
-# (see scripts/checks/power_trace.vlt), so they take the activity of
-# their RTL registers from an RTL run of the same windows
+# The netlist trace holds no activity for the top's own flops, so they
+# take the activity of their RTL registers from an RTL run of the same
+# windows
 MEASURE_RTL_BENCH := $(MEASURE_POWER)/rtl_obj/arc_tb_power
 MEASURE_RTL_FILES  = $(shell $(MEASURE_PYTHON) -c "import json; print(' '.join(json.load(open('designs/arc_top.json'))['files']))")
 
@@ -227,7 +229,7 @@ endef
 $(eval $(call window_rule,busy,load_start_ns,load_end_ns))
 $(eval $(call window_rule,idle,idle_start_ns,idle_end_ns))
 
-define power_session
+define power_run
 	TECH_TCL=$(2) EXTRA_LEFS="$(3)" NETLIST_FILE=$(4) DESIGN=$(5) SDC_FILE=$(6) SPEF_FILE=$(7) \
 	SAIF_SCOPE=$(8) SAIF_FILE=$(MEASURE_POWER)/$(10).saif REPORT_DIR=$(MEASURE_POWER)/$(1)_$(9) \
 	openroad -no_splash -exit -threads $(THREADS) scripts/checks/window_power.tcl > $(MEASURE_POWER)/$(1)_$(9).log 2>&1
@@ -235,15 +237,15 @@ endef
 
 MEASURE_PARTS := arc_top u_slice0 u_slice1 u_slice2 u_slice3
 
-# One session for each window and part: the top, with its flops' RTL
+# One run for each window and part: the top, with its flops' RTL
 # activity, and each slice copy under its own scope of the netlist trace
 define part_power
 $(MEASURE_POWER)/$(1)_arc_top/summary.txt: $(MEASURE_POWER)/$(1)_top.saif
-	$$(call power_session,$(1),$(MEASURE_TOP_TECH),$(MEASURE_SLICE_LEF),$(MEASURE_TOP_NETLIST),arc_top,constraints/arc_top.func.sdc,$(MEASURE_TOP_SPEF),arc_tb/arc_tb/dut,arc_top,$(1)_top)
+	$$(call power_run,$(1),$(MEASURE_TOP_TECH),$(MEASURE_SLICE_LEF),$(MEASURE_TOP_NETLIST),arc_top,constraints/arc_top.func.sdc,$(MEASURE_TOP_SPEF),arc_tb/arc_tb/dut,arc_top,$(1)_top)
 
 $(foreach copy,0 1 2 3,
 $(MEASURE_POWER)/$(1)_u_slice$(copy)/summary.txt: $(MEASURE_POWER)/$(1).saif
-	$$(call power_session,$(1),$(MEASURE_SLICE_TECH),,$(MEASURE_SLICE_NETLIST),arc_slice,constraints/arc_slice.func.sdc,$(MEASURE_SLICE_SPEF),arc_tb/arc_tb/dut/u_slice$(copy),u_slice$(copy),$(1))
+	$$(call power_run,$(1),$(MEASURE_SLICE_TECH),,$(MEASURE_SLICE_NETLIST),arc_slice,constraints/arc_slice.func.sdc,$(MEASURE_SLICE_SPEF),arc_tb/arc_tb/dut/u_slice$(copy),u_slice$(copy),$(1))
 )
 endef
 
@@ -318,7 +320,8 @@ measure-margins:
 # The top's cells draw the full-load power of the sign-off's power step,
 # from a run of the top with the power check (power/instances.tsv). Each
 # slice's supply pins are cut into segments of MEASURE_IR_SEGMENT um,
-# one M7 pitch. measure-ir-whole leaves them whole, as the sign-off does.
+# one M7 pitch. The check stands in for the sign-off's ir check at the
+# top, which draws each slice's current at its whole pins.
 
 MEASURE_IR_POWER   ?= build/signoff/arc_top/power/instances.tsv
 MEASURE_IR_DEF     ?= build/arc_top/final/arc_top.def
@@ -337,9 +340,6 @@ top_ir = mkdir -p $(2) && TECH_TCL=$(MEASURE_TOP_TECH) DEF_FILE=$(MEASURE_IR_DEF
 
 measure-ir:
 	@$(call top_ir,$(MEASURE_IR_SEGMENT),$(MEASURE_IR_DIR))
-
-measure-ir-whole:
-	@$(call top_ir,0,$(MEASURE_IR_DIR)_whole)
 
 # ----------------------------------------------------------------------
 # Bad inputs
@@ -365,7 +365,7 @@ measure-bad: $(MEASURE_SLICE_NETLIST) $(MEASURE_TOP_NETLIST) measure-bad-ir
 	  $(MEASURE_CASES)/utilization_low.def $(MEASURE_CASES)/measure_cells.lef,^FAIL  utilization  12.43%)
 	$(call expect_failure,channels,$(MEASURE_PYTHON) scripts/checks/floorplan_figures.py channels \
 	  $(MEASURE_CASES)/channel_wide.def $(MEASURE_CASES)/measure_cells.lef --block SLICE_TEST,^FAIL  channel  u_slice0-u_slice1  15.000 um)
-	$(call expect_failure,flat_timing,( $(call flat_session,func,ss,$(MEASURE_CASES)/slice_short.spef,$(MEASURE_BAD)/flat_timing_run) ); \
+	$(call expect_failure,flat_timing,( $(call flat_run,func,ss,$(MEASURE_CASES)/slice_short.spef,$(MEASURE_BAD)/flat_timing_run) ); \
 	  status=$$?; cat $(MEASURE_BAD)/flat_timing_run.log; exit $$status,^FAIL  annotation  +[1-9])
 	$(call expect_failure,idle_power,$(MEASURE_PYTHON) scripts/checks/idle_power.py \
 	  case=$(MEASURE_CASES)/power_idle_summary.txt$(comma)$(MEASURE_CASES)/power_busy_summary.txt,^FAIL  idle_power .* 30.0%)

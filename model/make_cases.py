@@ -286,7 +286,7 @@ def add_errors(case, rng):
     case.add(small())
     case.add(am.read_packet(am.REGISTER_ERROR_COUNT))
 
-    # last beat without tlast: the discard swallows what follows up to a tlast
+    # last beat without tlast: the discard drops what follows up to a tlast
     case.add(without_last(cluster_tile(rng, 4, 4, box=16))
              + am.read_packet(am.REGISTER_ID))
     case.add(am.read_packet(am.REGISTER_TILE_COUNT))

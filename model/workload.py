@@ -15,7 +15,7 @@ PLANE_CELL_SHIFTS  = (2, 3)
 
 
 # ----------------------------------------------------------------------
-# Helpers
+# Ordering, packing and colors
 # ----------------------------------------------------------------------
 def morton_codes(points):
     points = np.asarray(points, dtype=np.int64)

@@ -132,8 +132,9 @@ driver = "BUFx4_ASAP7_75t_L"
 name   = "fabric_clk"
 driver = "BUFx4_ASAP7_75t_L"
 
-# In functional mode the scan ports take 20% of the core period outside. The slices give
-# their scan pins 40%, and half the die lies between a port of the top and a slice's pin.
+# In functional mode the scan ports take 20% of the core period outside. The slices keep
+# 40% of it inside their scan pins, and half the die lies between a port of the top and a
+# slice's pin.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]

@@ -397,7 +397,7 @@ module arc_tb;
   end
 
   // ----------------------------------------------------------------------
-  // Sequencer helpers
+  // Sequencer tasks
   // ----------------------------------------------------------------------
   task automatic fabric_cycles(int count);
     repeat (count) @(negedge fabric_clk);

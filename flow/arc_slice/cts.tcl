@@ -17,7 +17,7 @@ file mkdir $reports
 # port budgets count from.
 
 set before [llength [get_cells *]]
-clock_tree_synthesis -buf_list $tech(cts_cells) -root_buf $tech(cts_root) -max_skew $cts(max_skew)
+clock_tree_synthesis -buf_list $tech(cts_cells) -root_buf $tech(cts_root) {*}[tree_skew_bound $cts(max_skew)]
 detailed_placement
 
 # Port budgets follow the built tree

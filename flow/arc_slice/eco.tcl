@@ -106,11 +106,7 @@ while {$rounds < $eco(rounds)} {
 global_connect
 check_placement
 
-set drc_file [file join $reports drc.rpt]
-drt::check_drc -output_file $drc_file
-set handle [open $drc_file]
-set drc_count [regexp -all -line {^violation type} [read $handle]]
-close $handle
+set drc_count [router_violation_count [file join $reports drc.rpt]]
 
 set unrouted [unrouted_net_count]
 

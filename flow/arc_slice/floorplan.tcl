@@ -335,7 +335,6 @@ foreach inst [$block getInsts] {
 # Every pin faces the spine on the bottom edge. Signal pins share the
 # span next to the inner corner, and the clock enters at the middle.
 
-set die_right [expr {$die_width}]
 place_pin -pin_name $pins(clock_port) -layer $pins(layer) \
     -location [list [snap [expr {$die_width / 2.0}] 0.048] 0] -force_to_die_boundary
 

@@ -53,7 +53,6 @@ set place(density)            0.70
 set place(slvt_cap_pct)       32
 set place(slvt_return_slack)  20.0
 set place(setup_margin)       0.0
-set place(hold_margin)        0.0
 set place(repair_passes)      30
 
 # ----------------------------------------------------------------------

@@ -140,7 +140,7 @@ if {$::env(TOP_CTS_HOOK) ne ""} {
 clock_tree_synthesis \
   -buf_list  $tech(cts_cells) \
   -root_buf  $tech(cts_root) \
-  -max_skew  $cts(max_skew)
+  {*}[tree_skew_bound $cts(max_skew)]
 
 # ----------------------------------------------------------------------
 # SRAM clock pins onto the register tree

@@ -28,7 +28,9 @@ save_stage $results_dir/5_3_eco
 # Reports
 # ----------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $tech(rcx_rules)
+set violations [router_violation_count $reports_dir/5_3_eco_drc.rpt]
+
+extract_parasitics {*}[timing_extraction] -ext_model_file $tech(rcx_rules)
 
 set unrouted [unrouted_net_count]
 
@@ -38,7 +40,7 @@ foreach corner {ss ff} {
   puts $summary [format "%-28s %.1f" ${corner}_hold_wns_ps [worst_slack -min -corner $corner]]
 }
 puts $summary [format "%-28s %.1f" tns_ps [total_negative_slack -max]]
-puts $summary [format "%-28s %d" router_violations [detailed_route_num_drvs]]
+puts $summary [format "%-28s %d" router_violations $violations]
 puts $summary [format "%-28s %d" unrouted_nets $unrouted]
 close $summary
 

@@ -82,7 +82,7 @@ save_stage $results_dir/5_2_route
 # ----------------------------------------------------------------------
 
 # Extraction comes after the database is written, because it drops the router's patches
-extract_parasitics -for_timing -ext_model_file $tech(rcx_rules)
+extract_parasitics {*}[timing_extraction] -ext_model_file $tech(rcx_rules)
 
 set unrouted [unrouted_net_count]
 

@@ -8,7 +8,7 @@ source $flow_dir/read.tcl
 
 estimate_parasitics -placement
 
-set summary [open $::env(REPORTS_DIR)/3_place_summary.txt w]
+set summary [open $::env(REPORTS_DIR)/3_place_timing_summary.txt w]
 
 # ----------------------------------------------------------------------
 # Slack by clock

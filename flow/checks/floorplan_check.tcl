@@ -59,7 +59,6 @@ read_def $def_file
 
 set db          [ord::get_db]
 set block       [[$db getChip] getBlock]
-set tech_db     [$db getTech]
 set dbu_per_um  [$block getDbUnitsPerMicron]
 set die         [$block getDieArea]
 set die_x0      [$die xMin]
@@ -190,6 +189,7 @@ if {[info exists ::env(CHECK_START_DEF)] && $::env(CHECK_START_DEF) ne ""} {
   set handle [open $::env(CHECK_START_DEF)]
   set in_components 0
   set masters {}
+  set unknown {}
   while {[gets $handle line] >= 0} {
     if {[string match "COMPONENTS *" $line]} {
       set in_components 1
@@ -199,12 +199,19 @@ if {[info exists ::env(CHECK_START_DEF)] && $::env(CHECK_START_DEF) ne ""} {
       set master [$db findMaster $name]
       if {$master ne "NULL"} {
         lappend masters $master
+      } else {
+        lappend unknown $name
       }
     }
   }
   close $handle
   set cell_area [cell_area_of $masters]
   set area_source "floorplan"
+
+  # A cell whose master the check does not know would be left out of the area
+  if {[llength $unknown] > 0} {
+    report_item 0 start_cells "[llength $unknown] cells of unknown masters in $::env(CHECK_START_DEF), first [lindex $unknown 0]"
+  }
 }
 
 # Macros with their halos, clipped to the core and taken as a union, so that a halo

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------
 # views.tcl             Abstract and timing view of one corner
 # ----------------------------------------------------------------------
-# One corner a session: with several loaded, every view would get the
+# One corner a run: with several loaded, every view would get the
 # slow corner's clock to output and hide hold misses at the level above.
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
@@ -33,7 +33,7 @@ read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
 # A routed database brings its extracted parasitics, which the slow
-# corner's session extracts where make asks for it. A placed database
+# corner's run extracts where make asks for it. A placed database
 # is estimated.
 set spef $::env(VIEWS_SPEF)
 if {[info exists ::env(VIEWS_EXTRACT)] && $::env(VIEWS_EXTRACT) && $corner eq "ss"} {
@@ -42,7 +42,10 @@ if {[info exists ::env(VIEWS_EXTRACT)] && $::env(VIEWS_EXTRACT) && $corner eq "s
 }
 if {$spef ne ""} {
     read_spef $spef
-    report_parasitic_annotation
+    set loaded [unannotated_drivers [file join $::env(VIEWS_DIR) annotation_$corner.txt]]
+    if {[llength $loaded] > 0} {
+        error "views: [llength $loaded] loaded drivers without parasitics, first [lindex $loaded 0]"
+    }
 } else {
     estimate_parasitics -placement
 }

@@ -53,7 +53,6 @@ proc liberty_cells {path} {
 
 set groups {AO INVBUF OA SIMPLE SEQ}
 set stamps {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
-set vt_tag {LVT L RVT R SLVT SL}
 
 proc library_file {group vt corner} {
     global lib_dir stamps
@@ -203,6 +202,17 @@ set fill_cells [concat \
     [matching $physical_cells {^DECAPx(1|2|4|6|10)_}] \
     [matching $physical_cells {^FILLER(xp5)?_}]]
 
+# A kit whose cell names differ leaves a pick empty, which stops the set-up
+foreach {name picked} [list dont_use $dont_use synthesis_dont_use $synthesis_dont_use \
+        hold_cells $hold_cells cts_cells $cts_cells cts_root $cts_root \
+        clock_gate_cell $clock_gate_cell slvt_cells $slvt_cells scan_pairs $scan_pairs \
+        tie_high $tie_high tie_low $tie_low tap_cell $tap_cell fill_cells $fill_cells] {
+    if {[llength $picked] == 0} {
+        puts stderr "no cell of the kit matches $name"
+        exit 1
+    }
+}
+
 # ----------------------------------------------------------------------
 # Outputs
 # ----------------------------------------------------------------------
@@ -263,7 +273,6 @@ puts $channel "set tech(cts_cells)          [list $cts_cells]"
 puts $channel "set tech(cts_root)           [list $cts_root]"
 puts $channel "set tech(hold_cells)         [list $hold_cells]"
 puts $channel "set tech(slvt_cells)         [list [lsort $slvt_cells]]"
-puts $channel "set tech(slvt_cap_pct)       32"
 puts $channel "set tech(clock_gate_cell)    [list $clock_gate_cell]"
 puts $channel "set tech(scan_pairs)         [list $scan_pairs]"
 puts $channel "set tech(tie_high)           [list $tie_high]"

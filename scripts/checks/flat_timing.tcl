@@ -67,10 +67,12 @@ set handle [open $report_dir/annotation.txt]
 set annotation_text [read $handle]
 close $handle
 set unannotated {}
+set listed 0
 foreach line [split $annotation_text \n] {
     if {![regexp {^\s+(\S+)\s*$} $line -> name]} {
         continue
     }
+    incr listed
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
         lappend unannotated $name
@@ -85,8 +87,16 @@ foreach line [split $annotation_text \n] {
     }
     lappend unannotated $name
 }
+# The report lists the unannotated and the partly annotated drivers, each
+# list under its count
+set found 0
+foreach {line count} [regexp -all -line -inline {^Found (\d+) (?:partially )?unannotated drivers} $annotation_text] {
+    incr found $count
+}
 if {![regexp {Found \d+ unannotated drivers} $annotation_text]} {
     report_item 0 annotation "no count of unannotated drivers in the report"
+} elseif {$found != $listed} {
+    report_item 0 annotation "the report counts $found unannotated drivers and lists $listed"
 } else {
     report_item [expr {[llength $unannotated] == 0}] annotation \
         "[llength $unannotated] loaded drivers without parasitics [lrange $unannotated 0 2]"

@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------
 # idle_power.py         Idle against full-load standard-cell power
 # ----------------------------------------------------------------------
-"""Usage: idle_power.py [--limit PCT] [--min-annotated PCT] NAME=IDLE_SUMMARY,BUSY_SUMMARY ..."""
+"""Usage: idle_power.py [--limit PCT] [--min-read PCT] NAME=IDLE_SUMMARY,BUSY_SUMMARY ..."""
 
 # Each pair is one level's or one slice copy's summary from
 # window_power.tcl for the idle window and the busy window. The block's

@@ -12,8 +12,8 @@
 # values of each metal layer times the net's length on it. Resistance
 # also takes a value per via of each cut layer. Capacitance takes none,
 # because the flow's estimate has no via capacitance and a via term
-# would soak up the capacitance of the layers that the vias join. The fitted per-um values stand for what
-# extraction gives on this block's wiring and are set against the flow's
+# would take up the capacitance of the layers that the vias join. The
+# fitted per-um values stand for what extraction gives on this block's wiring and are set against the flow's
 # set_layer_rc values. Clock nets and nets under a non-default rule are
 # left out, since the flow estimates them apart. With --write-rc the
 # fitted values are written as the flow's own layer RC file.
@@ -197,6 +197,8 @@ def read_spef(spef_path):
                 fields = line.split()
                 if len(fields) == 4:
                     totals[net][1] += float(fields[3]) * scale_r
+                elif fields:
+                    raise ValueError(f"{spef_path}: resistor line not understood: {line.strip()}")
     if scale_c is None or scale_r is None:
         raise ValueError(f"{spef_path}: no C_UNIT or R_UNIT")
     return totals

@@ -18,10 +18,13 @@ def main(argv):
     pairs = []
     try:
         with open(options.pairs) as handle:
-            header = handle.readline().split()
-            if header[:2] != ["global_route_ps", "extracted_ps"]:
-                raise ValueError("no header of global_route_ps and extracted_ps")
-            for number, line in enumerate(handle, 2):
+            lines = handle.read().split("\n")
+        while lines and lines[0].startswith("#"):
+            lines.pop(0)
+        if not lines or lines[0].split()[:2] != ["global_route_ps", "extracted_ps"]:
+            raise ValueError("no header of global_route_ps and extracted_ps")
+        for number, line in enumerate(lines[1:], 2):
+            if line.strip():
                 fields = line.split()
                 if len(fields) != 3:
                     raise ValueError(f"line {number} has {len(fields)} fields")

@@ -22,7 +22,7 @@ set_propagated_clock [all_clocks]
 # Global-route estimate, as the route stage makes it
 # ----------------------------------------------------------------------
 # The routed DEF keeps no guides, and the global router leaves nets that
-# have wires alone, so the signal wires are taken off in this session and
+# have wires alone, so the signal wires are taken off in this run and
 # the same placement is routed globally again under the flow's layers and
 # adjustment.
 
@@ -57,6 +57,12 @@ set estimated_wns [worst_slack -max]
 # ----------------------------------------------------------------------
 
 read_spef $::env(SPEF_FILE)
+source [file join [file dirname [file normalize [info script]]] .. .. flow common stage.tcl]
+set loaded [unannotated_drivers [file rootname $::env(PAIRS_FILE)]_annotation.txt]
+if {[llength $loaded] > 0} {
+    puts "FAIL  slack_pairs  [llength $loaded] loaded drivers without extracted parasitics, first [lindex $loaded 0]"
+    exit 1
+}
 set output [open $::env(PAIRS_FILE) w]
 puts $output [format "%-12s %-12s %s" global_route_ps extracted_ps endpoint]
 foreach entry $endpoints {

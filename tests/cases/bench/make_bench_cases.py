@@ -109,11 +109,11 @@ def near_ring_side_tile(rng):
     side. The other queries of each batch find three originals at
     distance 1 inside their rings, so that only the near side's margin
     (m = 8) sends the batch wider."""
-    helpers = [(60, 60, 60), (300, 300, 300), (420, 420, 420), (540, 540, 540)]
+    fillers = [(60, 60, 60), (300, 300, 300), (420, 420, 420), (540, 540, 540)]
     targets = [(163, 163, 167), (643, 643, 647)]
-    reconstructed = [helpers[0], targets[0], helpers[1], helpers[2], helpers[3], targets[1]]
+    reconstructed = [fillers[0], targets[0], fillers[1], fillers[2], fillers[3], targets[1]]
     originals = []
-    for x, y, z in helpers:
+    for x, y, z in fillers:
         originals += [(x + 1, y, z), (x, y + 1, z), (x, y, z + 1)]
     for x, y, z in targets:
         originals += [(x, y, z + 9), (x + 10, y, z), (x, y - 10, z), (x - 11, y, z)]

@@ -89,7 +89,7 @@ def short_spef():
 def power_summaries():
     for name, power in (("idle", 3.0), ("busy", 10.0)):
         write(f"power_{name}_summary.txt",
-              f"standard_cell_mw     {power:.6f}\nflop_outputs         16000\nflop_outputs_read    16000\n"
+              f"# {STAMP}\nstandard_cell_mw     {power:.6f}\nflop_outputs         16000\nflop_outputs_read    16000\n"
               "pins                 400000\npins_read            110000\n")
 
 
@@ -142,7 +142,7 @@ def layer_rc_cases():
 # ----------------------------------------------------------------------
 
 def slack_pairs():
-    lines = [f"{'global_route_ps':<12} {'extracted_ps':<12} endpoint"]
+    lines = [f"# {STAMP}", f"{'global_route_ps':<12} {'extracted_ps':<12} endpoint"]
     for index in range(500):
         estimated = -20.0 + index * 0.1
         extracted = estimated + (20.0 if index % 10 == 0 else 3.0)
@@ -155,8 +155,8 @@ def slack_pairs():
 # ----------------------------------------------------------------------
 
 def stage_margins():
-    write("margins_stage_end.txt", "setup_wns_ps 30.0\nhold_wns_ps 6.0\n")
-    write("margins_next_start.txt", "setup_wns_ps 5.0\nhold_wns_ps 4.0\n")
+    write("margins_stage_end.txt", f"# {STAMP}\nsetup_wns_ps 30.0\nhold_wns_ps 6.0\n")
+    write("margins_next_start.txt", f"# {STAMP}\nsetup_wns_ps 5.0\nhold_wns_ps 4.0\n")
     case = "tests/cases/measure"
     write("margins_short.tsv",
           f"# {STAMP}\n"

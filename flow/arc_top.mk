@@ -231,15 +231,15 @@ check-floorplan: $(TOP_PLACED) build/arc_slice/place/placed.def build/arc_slice/
 	  CHECK_EXTRA_LEFS=$(TOP_SLICE_LEF); export CHECK_LEVEL CHECK_DEF CHECK_START_DEF CHECK_TECH CHECK_EXTRA_LEFS; $(FLOORPLAN_CHECK) ) || status=1; \
 	exit $$status
 
-# The bad case is the top's floorplan with u_slice1 turned from MY to R0;
-# the check must fail, and on that item
+# The bad case is the placed top with u_slice1 turned from MY to R0; the
+# check must fail, and on that item
 TOP_BAD_FLOORPLAN := $(TOP_REPORTS)/check_floorplan_bad.def
 
-check-floorplan-bad: $(TOP_FLOORPLAN) $(TOP_TECH) $(TOP_SLICE_LEF)
+check-floorplan-bad: $(TOP_PLACED) $(TOP_TECH) $(TOP_SLICE_LEF)
 	@mkdir -p $(TOP_REPORTS)
-	sed 's/^\(  *- u_slice1 arc_slice + FIXED ( [0-9]* [0-9]* )\) FN /\1 N /' $(TOP_RESULTS)/2_floorplan.def > $(TOP_BAD_FLOORPLAN)
+	sed 's/^\(  *- u_slice1 arc_slice + FIXED ( [0-9]* [0-9]* )\) FN /\1 N /' $(TOP_PLACED) > $(TOP_BAD_FLOORPLAN)
 	@grep -q '^ *- u_slice1 arc_slice + FIXED ( [0-9]* [0-9]* ) N ' $(TOP_BAD_FLOORPLAN) || \
-	  { echo "check-floorplan-bad: u_slice1 could not be turned in the floorplan"; exit 1; }
+	  { echo "check-floorplan-bad: u_slice1 could not be turned in the placed top"; exit 1; }
 	@( CHECK_LEVEL=arc_top CHECK_DEF=$(TOP_BAD_FLOORPLAN) CHECK_TECH=$(TOP_TECH) \
 	  CHECK_EXTRA_LEFS=$(TOP_SLICE_LEF); export CHECK_LEVEL CHECK_DEF CHECK_TECH CHECK_EXTRA_LEFS; $(FLOORPLAN_CHECK) ) \
 	  > $(TOP_REPORTS)/check_floorplan_bad.txt; status=$$?; cat $(TOP_REPORTS)/check_floorplan_bad.txt; \

@@ -82,10 +82,12 @@ proc unannotated_drivers {report_file} {
         incr listed
         set pin [get_pins -quiet $name]
         if {$pin eq ""} {
-            lappend loaded $name
-            continue
-        }
-        if {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            set pin [get_ports -quiet $name]
+            if {$pin eq ""} {
+                lappend loaded $name
+                continue
+            }
+        } elseif {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
             continue
         }
         set net [get_nets -quiet -of_objects $pin]

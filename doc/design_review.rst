@@ -199,12 +199,13 @@ Top unit testbench, seven runs           passed (traffic twice, full, core_reset
                                          fabric_reset twice)
 Slice unit testbenches, six runs         passed (acc_update twice, blend_out four times)
 Four-state reset simulation              passed, no control output unknown in 146,732
-                                         watched edges
+                                         watched edges (run verify-2)
 Planted faults, fifteen                  each failed its named run, in the sign-off's
                                          faults check (5 of 5 at arc_top, 10 of 10 at
                                          arc_slice)
-Slice cycle model, three lanes           14,724 cycles a reference tile, against 15,236 in
-                                         the slice's unit testbench
+Slice cycle model, three lanes           14,724 cycles on the first reference tile, against
+                                         15,239 in the slice's unit testbench (run
+                                         slice-tb-1)
 =======================================  ==================================================
 
 DR-1 stays open. Its fix is built, and every result is exact, but a reference tile takes about
@@ -216,10 +217,11 @@ tile for DR-2 was written when the forward search first read a 2x2x2 block, and 
 all lie within the 3x3x3 cells that the search now reads first, so forward_bound_skipped
 failed the limits run only on a tile of random packets. A tile with a nearer original just
 outside those 3x3x3 cells was added, and the fault now fails it as well. DR-5 has no planted
-fault, because a wrong choice of banks only costs time. In a patched copy of the RTL with
-banks chosen by x and y parity, the table filled on two of the plane tiles, the search fell
-back to a scan, and every run still passed, the planes run taking 135 us of simulated time in
-place of 20 us.
+fault, because a wrong choice of banks only costs time. This was tried once, when the planted
+faults were added at commit d84d9cb, in a patched copy of the RTL with banks chosen by x and
+y parity. The table filled on two of the plane tiles, the search fell back to a scan, and
+every run still passed, the planes run taking 135 us of simulated time in place of 20 us.
+That run has no record of its own, and only these times were kept.
 
 5 Review of the fourth micro-architecture
 =========================================

@@ -42,7 +42,7 @@ fixed set of paths. It can understate the loss of a path that was not the worst 
 =============================
 
 The losses were measured in two runs of the slice flow, measure-1 and measure-2 (Measurements
-across levels and stages, section 1), each on the stage summaries of the run that built the
+across levels and stages, section 6), each on the stage summaries of the run that built the
 final slice it measured. The covering margin is the larger of the two losses, rounded up to
 a multiple of 5 ps. The losses are listed below.
 
@@ -89,10 +89,9 @@ Routing     10 ps             0.2 ps, covers              5 ps              0.3 
 ==========  ================  ==========================  ================  ======================
 
 The fitted margins were then tried on six trial slices of the current RTL, whose scan chains
-start and end at their ports (duboisia-arc scan chain ends and the fitted layer RC by
-default, sections 1 and 2). Their losses against each build's own margins are listed below
-in ps, with those of the default build arc_slice-10, which took the layer RC fitted again to
-the current RTL.
+start and end at their ports (Scan chain ends and the fitted layer RC by default, sections 1
+and 2). Their losses against each build's own margins are listed below in ps, with those of
+the default build arc_slice-10, which took the layer RC fitted again to the current RTL.
 
 ==========  =====  ===========  ===========  ===========  ===========  ===========  ============
 Stage       Check  9b           9c           9d           9e           9f           10
@@ -252,8 +251,8 @@ The clock-tree stage's hold repair inserted 1,596 delay cells with the 15 ps mar
 with 10 ps. Since the top's hold repairs do not keep a setup margin, the larger hold margin
 took the stage's setup from +27.7 to +10.6 ps, and arc_top-15 ends its routed stage at
 +22.6 ps of setup and +8.3 ps of FF hold, where 14c ends at +38.9 and +8.3 ps and arc_top-13
-ended at +36.1 and +8.4 ps. The whole sign-off run on arc_top-15 read +14.0 ps of setup and
-+5.5 ps of hold (runs/arc_top_signoff.txt).
+ended at +36.1 and +8.4 ps. The whole sign-off runs on arc_top-15, started at 56aaae6 and
+again at bc4d772, read +14.0 ps of setup and +5.5 ps of hold.
 
 5 Open points
 =============
@@ -269,6 +268,8 @@ and measure-3c it read setup 11.3 and 16.9 ps worse than the flow on scan input 
 chains started up to 260 um from their ports, so that the slice missed setup by 8.3 and
 4.3 ps (Measurements across levels and stages, sections 9.5 and 9.6). The chains now start
 and end at the flops nearest their ports, and on arc_slice-10 the sign-off read setup at
-+19.4 ps and hold at +9.1 ps, against +13.6 and +12.0 ps in the flow. Over the trial
-builds arc_slice-9a to 9e and arc_slice-10 and 11, the sign-off's setup lay from 10.5 ps
-below to 5.8 ps above the flow's, and every build passed. No margin is set for that step.
++19.4 ps and hold at +9.1 ps, against +13.6 and +12.0 ps in the flow. Over the trial builds
+arc_slice-9a, 9b, 9c and 9e and the builds arc_slice-10 and 11, the sign-off's setup lay
+from 10.5 ps below to 5.8 ps above the flow's, and every build passed the sign-off's slack
+check. Trials 9a and 9c failed its electrical check on one delay cell's slew, and trial 9d
+was not run through the sign-off. No margin is set for that step.

@@ -62,12 +62,13 @@ acc_update reports upd_idle.
 ----------------------------
 
 Each reconstructed point finds its K = min(3, O) nearest original points. The results go to
-blend_out in index order from a register. blend_out reads the point's accumulator entry,
-blends, and writes the point result word back into that entry, which the tile never reads
-again. result_drain reads the written entries in index order and passes the words to
-result_port whenever its buffer has room, so results can leave while the forward search still
-runs and the search never waits for res_ready. The tile status word follows the last point
-result word with res_last, once blend_out is empty and every written entry has been read.
+blend_out in index order, driven from the collector's head entry through read selects
+(section 6). blend_out reads the point's accumulator entry, blends, and writes the point
+result word back into that entry, which the tile never reads again. result_drain reads the
+written entries in index order and passes the words to result_port whenever its buffer has
+room, so results can leave while the forward search still runs and the search never waits
+for res_ready. The tile status word follows the last point result word with res_last, once
+blend_out is empty and every written entry has been read.
 
 3 Bucket table
 ==============
@@ -222,13 +223,19 @@ stage before the lanes compare them.
 6 Results
 =========
 
-result_collect keeps the lane results of up to eight batches and handles them in batch order.
-The bound test of the head batch takes four registered steps: blocks, margins, squares and
-the compare. An exact batch gives one result a cycle, lanes in order, through an output
-register: a backward batch an update of acc_update with the nearest index and the query's
-color, a forward batch a forward result with the query's coordinates and index and the three
-distances and colors. A batch that fails is dropped and retried or rewound (section 4.3). A
-batch of an old epoch is dropped without a test.
+result_collect handles the batches in flight in batch order, but keeps the lane results of
+only two of them, in two entries. A batch whose results arrive while both entries are taken
+is marked lost. When it reaches the head it runs again at its own level, through the same
+retry and rewind as a batch that failed its bound, so the results are those of a collector
+with an entry for every batch and only the time differs. The bound test of the head batch
+takes four registered steps: the margin of each axis, the least margin of each query, the
+K-th distance of each lane less part of the margin's square, and the compare with the rest
+of the square. An exact batch gives one result a cycle, lanes in order, driven from the head
+entry and the batch queue through read selects without an output register. A backward batch
+gives an update of acc_update with the nearest index and the query's color, and a forward
+batch a forward result with the query's coordinates and index and the three distances and
+colors. A batch that fails is dropped and retried or rewound (section 4.3). A batch of an old
+epoch is dropped without a test.
 
 The result words are parked in the accumulator banks. Point i's entry is read by blend_out for
 point i's blend and by nothing else in the tile, so blend_out writes point i's word into entry
@@ -282,9 +289,10 @@ LANES  Load    Backward  Forward  Total
 4      1,297   7,088     5,236    13,650
 =====  ======  ========  =======  ======
 
-At commit 86c7644, where the result words are parked in the accumulators, the same runs give
-totals of 26,061, 18,265, 15,239 and 13,653 cycles for LANES 1 to 4. Each is three cycles
-longer, because the last word is read from its entry before it goes to result_port.
+From commit 86c7644 on, the result words are parked in the accumulators. On that RTL the
+same runs (run slice-tb-1, at commit 6ed7f49) give totals of 26,061, 18,265, 15,239 and
+13,653 cycles for LANES 1 to 4. Each is three cycles longer, because the last word is read
+from its entry before it goes to result_port.
 
 With three lanes a tile takes about 15,200 cycles against the specification's 6,000, so the
 throughput target is not met. A backward batch now costs about nine cycles, set in turn by

@@ -63,9 +63,9 @@ rst_n                        slice reset, active low, synchronous to core_clk, d
 ===========================  ==================================================================
 
 Setup is timed at SS (0.63 V, 100 C), and hold at both SS and FF (0.77 V, 0 C). Setup
-uncertainty is 20 ps on core_clk and 25 ps on fabric_clk, and hold uncertainty is 8 ps in every mode. Cells and nets
-are derated by 5% early and late. The macros, whose Liberty is a typical view only, are
-derated by 10%.
+uncertainty is 20 ps on core_clk and 25 ps on fabric_clk, and hold uncertainty is 8 ps in
+every mode. Cells and nets are derated by 5% early and late. The macros, whose Liberty is a
+typical view only, are derated by 10%.
 
 3 Units and data flow
 =====================
@@ -129,10 +129,11 @@ Result drain                   result_drain  parked result words and the tile st
 A tile passes through three phases. The reconstructed points load first and then the
 original points, and the bucket table is built as the sorted points stream in. The backward
 search needs the complete table, so it starts when the load has ended. The forward search
-starts when the backward search and every accumulator update have ended. It reads each point's accumulator entry, blends, and writes the result word back into that entry,
-from which the results leave in index order as the output allows, so the search never waits
-for the output. The slice micro-architecture gives the details, and the accumulator and blend units
-document covers acc_update, blend_out and result_drain.
+starts when the backward search and every accumulator update have ended. It reads each
+point's accumulator entry, blends, and writes the result word back into that entry, from
+which the results leave in index order as the output allows, so the search never waits for
+the output. The slice micro-architecture gives the details, and the accumulator and blend
+units document covers acc_update, blend_out and result_drain.
 
 The backward search first reads the 2x2x2 block of cells nearest to its query, which covers
 every point within half a cell edge of it. The forward search first reads the 3x3x3 cells
@@ -237,15 +238,15 @@ The cycle-level model of the slice decides this budget before the RTL. It report
 the batch sizes and the widened searches for LANES from 1 to 4, on the reference workload and
 on planes of points normal to each axis at two cell edges. It must show at most 6,000 cycles
 with three lanes, and its one-lane figure is set beside the expected figure of about 15,000
-cycles. If it misses, the micro-architecture changes and the workload stays. On the slice as
-built the model gives 17,039 to 23,162 cycles a reference tile with three lanes and 34,105 on
-average with one (Slice cycle model on the reference tiles, section 3). The limit is
-therefore missed by a factor of about 3.3, and the micro-architecture has to change. The
-third micro-architecture, which was built, takes 15,239 cycles with three lanes (duboisia-arc
-slice micro-architecture, section 8). A fourth, whose lanes run cell jobs of their own beside
-the load, was modelled and reviewed but not built, and gives 6,241 cycles on average with
-three lanes (Slice cycle model on the reference tiles, section 8). The testbench's workload
-run measures the RTL's figure at the ports as FIGURE tile_cycles.
+cycles. If it misses, the micro-architecture changes and the workload stays. On the second
+micro-architecture the model gave 17,039 to 23,162 cycles a reference tile with three lanes
+and 34,105 on average with one (Slice cycle model on the reference tiles, section 3). The
+limit was therefore missed by a factor of about 3.3, and the micro-architecture had to
+change. The third micro-architecture, which was built, takes 15,239 cycles on the first
+reference tile with three lanes (duboisia-arc slice micro-architecture, section 8). A fourth, whose lanes run cell jobs
+of their own beside the load, was modelled and reviewed but not built, and gives 6,241
+cycles on average with three lanes (Slice cycle model on the reference tiles, section 8).
+The testbench's workload run measures the RTL's figure at the ports as FIGURE tile_cycles.
 
 A full tile is 1,281 input beats, which take 1,067.5 ns at 1.2 GHz, or about 1,548 core
 cycles. Four slices at 6,000 cycles each take a tile every 1,500 cycles on average, so the
@@ -299,9 +300,9 @@ corner. At FF a flop's clock to QN covers most of it, and hold buffers give the 
 skew to the macro's clock pin. Room is kept for up to about five of them (110 to 150 ps at
 SS), which lie on the setup path too, so a stage into a macro is planned for about 365 ps of
 logic (an estimate). In the macro model the output slew grows from 9 ps unloaded to 227 ps
-at the 0.5 pF limit, so the first cell after a macro output is placed in the macro's pin channel.
-The first flop of the input stream lies within 30 um of its pin, and the output stream is
-launched by flops next to the east pins.
+at the 0.5 pF limit, so the first cell after a macro output is placed in the macro's pin
+channel. The first flop of the input stream lies within 30 um of its pin, and the output
+stream is launched by flops next to the east pins.
 
 A slice boundary path runs between a register in the spine and a register within 20 um of
 the slice pin. Its wire is short, so its budget goes mostly to the skew between the two
@@ -501,8 +502,9 @@ Total                           62                 135.5
 ==================  ==========  ============  ==========
 
 The counts are those of the slices plus those of the top, 28 mW in each slice and 23.5 mW at
-the top. The macros alone draw about 0.8 W/mm2 over the die, and the top's grid carries the
-whole die's current from the bumps, so the top takes the larger share. Power enters on M9 from a bump array, and each bump feeds the M9
+the top. The macros alone draw about 0.8 W/mm2 over the estimated die of section 8.1
+(0.169 mm2), and the top's grid carries the whole die's current from the bumps, so the top
+takes the larger share. Power enters on M9 from a bump array, and each bump feeds the M9
 straps as points spread across its pad. The bump pitch and positions are set from a first
 top IR run at the measured full-load power, starting from 50 um per rail. No pitch is fixed
 before that run, and standard-cell power at full load is not known until the workload run's

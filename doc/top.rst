@@ -343,6 +343,8 @@ fabric_reset    a fabric reset in mid-traffic, then a CONFIG read in the first
 ==============  ==================================================================
 
 tb/unit/run_top.sh lints the RTL with Verilator's -Wall and runs seven cases of these four
-runs. In the run that accompanies this document all seven passed. The same four runs pass in
-the four-state simulator with no assertion failure (tools/ names the simulator). With the
-dispatcher ignoring ld_ready, or without the cut word, the runs fail.
+runs. When this section was written, at commit fc09f4d, all seven passed, the same four runs
+passed in the four-state simulator with no assertion failure (tools/ names the simulator),
+and with the dispatcher ignoring ld_ready, or without the cut word, the runs failed. These
+runs have no record of their own. The design review's test verdicts give the latest run of
+the seven cases (duboisia-arc design review, section 4).

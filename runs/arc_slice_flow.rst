@@ -5,10 +5,10 @@ arc_slice synthesis, placement and clock trial
 These runs took the slice from RTL to a placed DEF, a clock-tree trial and per-corner views,
 with ``make slice-place slice-cts-trial slice-views slice-picture`` on eight threads. Runs
 arc_slice-2 to arc_slice-5 were made from clean exports of the repository; arc_slice-4, at
-commit 38d77ba, took 1 minute 41 seconds, and arc_slice-5, at 2125042 with hold repair in
-the trial, 2 minutes 17 seconds. A second make in the same checkout redid nothing. The macros' Liberty is a typical view only, so
-every timing figure here is an estimate. The run table runs.csv holds the figures of each
-stage.
+commit 38d77ba, took 1 minute 41 seconds, and arc_slice-5, at 2125042 with hold repair in the
+trial, 2 minutes 17 seconds. A second make in the same checkout redid nothing. The macros'
+Liberty is a typical view only, so every timing figure here is an estimate. The run table
+holds the figures of each stage.
 
 1 Synthesis
 ===========
@@ -28,18 +28,19 @@ Logic cells                       67,419
 Standard-cell area                11,974 um2
 ================================  ==========
 
-The synthesis estimate missed the clock by 23 ps. High effort took 45 s more than medium
-and cut the estimated miss of arc_slice-2's netlist from 378 to 271 ps. The plan's estimate
-of 8,500 um2 of cells for 70,000 instances is exceeded by 41% in area and by 20% in cells.
+The synthesis estimate missed the clock by 23 ps. High effort took 45 s more than medium and
+cut the estimated miss of arc_slice-2's netlist from 378 to 271 ps. The specification's
+estimate of 8,500 um2 of cells for 70,000 instances is exceeded by 41% in area and by 20% in
+cells.
 
 2 Floorplan
 ===========
 
 The outline follows from the netlist after the scan swap: 13,135 um2 of cells at 62% of the
-core less the macros (11,107 um2) and their 2 um halos (3,751 um2), with the aspect that
-puts two slices and the spine into a die of 1.6 to 1. In arc_slice-4 the core is
-279.990 x 128.790 um and the starting utilization 62.0%. The plan's first estimate was
-254 x 112 um.
+core less the macros (11,107 um2) and their 2 um halos (3,751 um2), with the aspect that puts
+two slices and the spine into a die of 1.6 to 1. In arc_slice-4 the core is
+279.990 x 128.790 um and the starting utilization 62.0%. The specification's first estimate
+was 254 x 112 um.
 
 The bucket and point banks stand in one row of facing pairs along the top edge, the
 reconstructed store below the right bucket pair and the accumulator pairs at the right edge
@@ -99,8 +100,8 @@ tracks (68 edges over the capacity after the 25% layer adjustment).
 
 Every flop was swapped to the SDFH of the same drive after the floorplan, and eight chains
 were stitched by location after the first global placement, each climbing one vertical strip
-and coming down again. In arc_slice-4 the chains hold 1,991 or 1,992 flops, under the plan's
-limit of 2,000. Runs 1 to 3 had 2,145 to 2,718 flops a chain, over it.
+and coming down again. In arc_slice-4 the chains hold 1,991 or 1,992 flops, under the
+specification's limit of 2,000. Runs 1 to 3 had 2,145 to 2,718 flops a chain, over it.
 
 5 Clock-tree trial
 ==================
@@ -123,25 +124,26 @@ arc_slice-5     SS        324.2                  352.4
 arc_slice-5     FF        201.2                  202.4
 ==============  ========  =====================  ======================
 
-The plan's range of 200 to 300 ps for the slice's insertion delay is exceeded at SS by 13 to
-35 ps. After the tree of arc_slice-4 the worst setup path runs from the port rst_n to the
-enable of the root clock gate (-174.2 ps at SS), and hold WNS at FF is -26.3 ps before any
-hold repair. The RTL forms the enable from rst_n without a register (``slice_ctrl``:
-``gate_enable = !rst_n || ...``), while the port's budget counts from the mean arrival of the
-tree and the root gate is clocked at about 27 ps. That is the root gate's enable path, which
-the plan's boundary budget leaves open.
+The mean insertion delay lies between 313 and 335 ps at SS and between 194 and 207 ps at FF.
+The specification gives no range for it and takes the figure from this trial (duboisia-arc
+specification, section 6.2). After the tree of arc_slice-4 the worst setup path runs from the
+port rst_n to the enable of the root clock gate (-174.2 ps at SS), and hold WNS at FF is
+-26.3 ps before any hold repair. The RTL forms the enable from rst_n without a register
+(``slice_ctrl``: ``gate_enable = !rst_n || ...``), while the port's budget counts from the
+mean arrival of the tree and the root gate is clocked at about 27 ps. That is the root gate's
+enable path, whose budget the specification sets only from this trial.
 
 In arc_slice-5, with later RTL, the mean insertion was 324.2 ps at SS and 201.2 ps at FF,
 setup after the tree -180.5 ps on the same rst_n path, and 2,270 hold buffers took hold WNS
 at FF from -38.6 to +0.3 ps.
 
-The trial now ends with hold repair at FF, with the delay cells freed for that step only
-and the functional case analysis on scan_en and test_mode lifted, so that the chain paths
-are repaired too. On the placement of arc_slice-4 it found 1,199 endpoints failing hold
-(1,153 of them functional) and inserted 2,547 hold buffers, after which hold WNS was
-+3.2 ps at FF and +4.8 ps at SS, and setup at SS was unchanged (-174.2 ps). The first
-cts_hold row of arc_slice-4 in runs.csv, with commit 93c8e1d, was made with the hold repair
-of c578ee7 on functional paths alone.
+The trial now ends with hold repair at FF, with the delay cells freed for that step only and
+the functional case analysis on scan_en and test_mode lifted, so that the chain paths are
+repaired too. On the placement of arc_slice-4 it found 1,199 endpoints failing hold (1,153 of
+them functional) and inserted 2,547 hold buffers, after which hold WNS was +3.2 ps at FF and
++4.8 ps at SS, and setup at SS was unchanged (-174.2 ps). The first cts_hold row of
+arc_slice-4 in the run table, with commit 93c8e1d, was made with the hold repair of c578ee7
+on functional paths alone.
 
 The views in build/arc_slice/views/ are written from the repaired database, one corner a
 session, from constraints without set_driving_cell and without the functional case analysis
@@ -167,4 +169,5 @@ macro pairs, the scan chains and the routing layers.
 - Routing and extraction were not run. Hold figures rest on estimated parasitics, and the
   placed WNS of arc_slice-4 holds under ideal clocks only.
 - The root gate's enable from rst_n fails by 174 ps after the trial tree, see section 5.
-- The slice's insertion delay at SS exceeds the plan's range, see section 5.
+- The slice's insertion delay, 313 to 335 ps at SS, has no specified range and is not
+  judged, see section 5.

@@ -7,7 +7,7 @@ routing and repair rounds on the routed database to a GDS and the hand-off views
 ``make THREADS=8 slice-route slice-final slice-views``. The whole flow from RTL takes about
 eight minutes on eight threads, of which detailed routing and the routed rounds take three.
 The macros' Liberty is a typical view only, so every timing figure here is an estimate. The
-rows of runs.csv named arc_slice-6 hold the figures of each stage.
+rows of the run table named arc_slice-6 hold the figures of each stage.
 
 1 Flow
 ======
@@ -137,12 +137,13 @@ Static drop, sign-off             0.34% (2.39 mV)
 6 Not run or not met
 ====================
 
-- The whole sign-off run on this layout (at 90f61cd, excerpt in arc_slice_signoff.txt) ended
-  in SIGNOFF FAIL with 26 checks passed. gatesim failed on all 22 items at 0 ns from random
-  starts, on an assertion in the top's dispatcher that the bench runs around the slice, on the
-  synthesized netlist as well as the final one. record failed because runs/signoff.csv has no
-  row for the slice, and goals stays open on bench_tile_cycles as signoff/pending lists it.
-  Slack, electrical, routing, drc, lvs, ir, rtl and equiv passed.
+- The whole sign-off run on this layout, at 90f61cd, ended in SIGNOFF FAIL with 26 checks
+  passed. Its excerpt was committed at a7d8ddd and has since been replaced by that of the run
+  of bc4d772. gatesim failed on all 22 items at 0 ns from random starts, on an assertion in
+  the top's dispatcher that the bench runs around the slice, on the synthesized netlist as
+  well as the final one. record failed because runs/signoff.csv had no row for the slice
+  then, and goals stays open on bench_tile_cycles as signoff/pending lists it. Slack,
+  electrical, routing, drc, lvs, ir, rtl and equiv passed.
 - The sign-off's rtl check on run arc_slice-6e found 683 registers whose next state differs
   from the RTL (queue tags of the bucket banks, the group valid bits of the scheduler and three
   sort flags of the lanes) while equiv passed. They are now listed under [[retimed]], so that

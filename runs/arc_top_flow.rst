@@ -15,8 +15,8 @@ every timing figure here is an estimate.
 
 The top is synthesized with the slice's SS view as a hardened block. Run arc_top-5 gave
 10,543 cells, of which 4,400 are registers and 10 are SRAM macros, and 109,140 um2 of area
-with the macros and slices counted. The plan's estimate of 27,000 instances at the top is
-not reached by a wide margin, because the spine's logic is mostly registers and muxes.
+with the macros and slices counted. The specification's estimate of 27,000 instances at the
+top is not reached by a wide margin, because the spine's logic is mostly registers and muxes.
 
 2 Floorplan
 ===========
@@ -184,9 +184,10 @@ Scan chains, slice            8 of 2,012 or 2,013 flops, over 2,000       fail
 Routing layers                slice M1 to M6, top M1 to M7                pass
 ============================  ==========================================  ========
 
-``make check-floorplan-bad`` runs the check on a top DEF with u_slice1 in R0, written by hand
-into tests/cases/floorplan. The check failed on slice_orientation, as it must, and also on
-the items that a bare component list cannot satisfy.
+``make check-floorplan-bad`` runs the check on a short top DEF in tests/cases/floorplan that
+holds only the die and its 14 components, with u_slice1 in R0. The check failed on
+slice_orientation, as it must, and also on the items that a bare component list cannot
+satisfy.
 
 The picture arc_top_placed.png beside this record first showed the placed run arc_top-5. It
 now shows the placed stage of run arc_top-15, and arc_top_routed.png its final DEF

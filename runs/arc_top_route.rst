@@ -53,15 +53,16 @@ SLVT share of cells                 5.6%       12.8%
 3 Clock trees
 =============
 
-The core clock reaches the four slice clock pins over an H placed by hand: a BUFx24 at the
-centre of the four pins and a BUFx16f above each pair, with the H's nets on M6 and M7. The
-tree builder keeps these cells and counts the time behind the H root, the slices' insertion
-delay from their view included, when it balances the core tree. The top's registers so
-come out clocked as late as the slices' own registers. A tree built with ``-clk_nets`` on
-the ports' and clock gates' nets left the gated branches unbalanced: the registers'
-latency spread over 137 ps (572 to 709 ps at SS) against 44 ps without. The SRAM clock
-pins are held off the tree and hang on copies of the leaf buffer of the nearest
-free-running register afterwards. The fabric clock has a tree of its own from its port.
+The core clock reaches the four slice clock pins over an H that the top's clock-tree script
+places before the tree is built: a BUFx24 at the centre of the four pins and a BUFx16f above
+each pair, with the H's nets on M6 and M7. The tree builder keeps these cells and counts the
+time behind the H root, the slices' insertion delay from their view included, when it
+balances the core tree. The top's registers so come out clocked as late as the slices' own
+registers. A tree built with ``-clk_nets`` on the ports' and clock gates' nets left the gated
+branches unbalanced: the registers' latency spread over 137 ps (572 to 709 ps at SS) against
+44 ps without. The SRAM clock pins are held off the tree and hang on copies of the leaf
+buffer of the nearest free-running register afterwards. The fabric clock has a tree of its
+own from its port.
 
 The balance of the core tree against the slices is listed below, from
 build/arc_top/reports/4_cts_summary.txt.
@@ -159,8 +160,9 @@ centre. This was not settled, and the bump pitch stays at 50 um.
 
 ``signoff run signoff/arc_top.toml -j 4 --only timing,placement,macros,grid,routing,
 crossings,power,ir,drc,lvs`` on the final DEF and GDS of run arc_top-6 passed all 17
-checks that it ran, in 39 minutes. The verdict lines and notes stand in
-runs/arc_top_signoff.txt, and its main figures are listed below.
+checks that it ran, in 39 minutes. Its verdict lines and notes were committed at 8f59a10 as
+the top's sign-off excerpt, which has since been replaced by that of the run of bc4d772. Its
+main figures are listed below.
 
 ==================================  ==========================================
 Figure                              Value

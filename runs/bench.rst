@@ -492,8 +492,9 @@ The misses of the bench on 86c7644 are listed below. Each stands in signoff/pend
 Miss                       Figure and cause
 =========================  ======================================================================
 Throughput goal            FIGURE tile_cycles 16,797 core cycles against 6,000 (section 2). The
-                           slice alone needs 15,236 cycles a reference tile with three lanes
-                           (Slice cycle model on the reference tiles)
+                           slice alone needs 15,239 cycles on the first reference tile with
+                           three lanes (run slice-tb-1, duboisia-arc slice micro-architecture,
+                           section 8)
 Mutants of arc_top         25 of 30 over all modules against 26 (build/fn_top). Top mutant 20
                            hides since the blend pipeline no longer stalls
 Mutants of arc_slice       25 of 30 over all modules against 26 (build/fn_slice). Slice mutants 6
@@ -520,16 +521,18 @@ it is in both run lists.
 10 Not run
 ==========
 
-Gate-level simulation was not run, because the check needs the final netlists. The mutant
+Gate-level simulation was not run in these bench runs, because the check needs the final
+netlists. The whole sign-off runs ran it on the synthesized and final netlists, and those of
+bc4d772 (runs arc_slice-13 and arc_top-15) passed 24 of 24 items at each level. The mutant
 draws above use the sign-off's default seed only. No run of the top-level bench reaches the
 accumulator's bypass for two updates of one entry three cycles apart, which only four lanes
-can give; the slice's unit testbench with four lanes does (section 8). No run injects a skipped or repeated point
-index into the parked words, which the slice's assertions count rather than compare. A skip
-would show at the ports as a wrong word, since every word is compared. The accumulator unit
-test still reads parked words without blend reads between them. The top bench interleaves the
-two: a probe in a copy of the bench counted 906 of slice 0's 1,338 drain reads in the
-fabric_reset run in the cycle right after a blend read, and 462 of 967 in the core_reset run. Before the RTL landed, the reset rules were
-tried once against deliberately wrong behaviour (a cut packet not dropped, no cut word, the
-configuration cleared by a fabric reset, s_axis_tready late, the saturated flag set at 1,023
-hits), each of which the bench failed. That used a behavioural stand-in of arc_top outside
-the repository.
+can give; the slice's unit testbench with four lanes does (section 8). No run injects a
+skipped or repeated point index into the parked words, which the slice's assertions count
+rather than compare. A skip would show at the ports as a wrong word, since every word is
+compared. The accumulator unit test still reads parked words without blend reads between
+them. The top bench interleaves the two: a probe in a copy of the bench counted 906 of slice
+0's 1,338 drain reads in the fabric_reset run in the cycle right after a blend read, and 462
+of 967 in the core_reset run. Before the RTL landed, the reset rules were tried once against
+deliberately wrong behaviour (a cut packet not dropped, no cut word, the configuration
+cleared by a fabric reset, s_axis_tready late, the saturated flag set at 1,023 hits), each of
+which the bench failed. That used a behavioural stand-in of arc_top outside the repository.

@@ -69,7 +69,7 @@ LANES  Model   RTL
 
 With three lanes the slice takes 17,039 to 23,162 cycles a reference tile, so the
 specification's limit of 6,000 cycles is missed by a factor of about 3.3. With one lane it
-takes 34,105 cycles on average, against the requirements' figure of about 15,000.
+takes 34,105 cycles on average, against the specification's figure of about 15,000.
 
 Both searches are limited by the candidate stream, one range a cycle through the range
 merge. At cell shift 2 the reference tiles hold one reconstructed point a cell, so a backward
@@ -157,12 +157,12 @@ plane y, cell 8  13,805   13,309
 plane z, cell 8  13,805   13,313
 ===============  =======  ======
 
-With three lanes the slice still takes about 15,000 cycles against the specification's
-6,000, and with one lane about 25,000 against the requirements' figure of about 15,000. Even
-with every measured option the model gives 13,143 cycles. A backward batch streams about
-nine reconstructed points for three queries and about one in eight runs again over 27 cells,
-and a forward batch at the ring level streams about 93 original points for three queries.
-Both searches are therefore limited by the one candidate stream that every lane shares, and
+With three lanes the slice still takes about 15,000 cycles against the specification's 6,000,
+and with one lane about 25,000 against the specification's figure of about 15,000. Even with
+every measured option the model gives 13,143 cycles. A backward batch streams about nine
+reconstructed points for three queries and about one in eight runs again over 27 cells, and a
+forward batch at the ring level streams about 93 original points for three queries. Both
+searches are therefore limited by the one candidate stream that every lane shares, and
 meeting the limit needs lanes that do not share one stream or more candidates a cycle, which
 is a change of the micro-architecture for design review.
 
@@ -170,9 +170,12 @@ is a change of the micro-architecture for design review.
 ------------------------
 
 The slice was synthesized with the synthesis script of tools/ at the default LANES of 3,
-before and after this attempt, with ideal clocks. The search units are bucket_sched with its
-banks, cand_store, the lanes and arc_slice's own registers. The other units changed between
-the two runs, so only the search units' figures compare.
+before and after this attempt, with ideal clocks. The run before is arc_slice-2 (commit
+85794aa). The run after took the RTL of 7e29fc7 before this record landed at 8b090f3, and has
+no row in the run table. Run arc_slice-3 synthesized the same RTL at f1cba3d and gave 82,337
+cells, 17,158 registers and -447.3 ps. The search units are bucket_sched with its banks,
+cand_store, the lanes and arc_slice's own registers. The other units changed between the two
+runs, so only the search units' figures compare.
 
 ==========================  ========  =======
 Figure                      Before    After
@@ -301,7 +304,7 @@ lanes          4      1,283  2,261     3,473    7,017
 
 With three lanes, neither stream comes within 6,000 cycles even with no overhead at all, and
 the lane streams are held by the stores' eight points a cycle. The one-lane bound of 12,374
-cycles lies close to the requirements' figure of about 15,000. The limit therefore needs a
+cycles lies close to the specification's figure of about 15,000. The limit therefore needs a
 search that reads fewer candidates than the block and ring levels at the reference cell size,
 or more store bandwidth than the specification's memories give, and neither can be reached by
 tuning the slice as built. The load was not overlapped in this study, and the section 4.1
@@ -339,17 +342,20 @@ The busiest bank is given for a lookup a query and a lookup a cell. The forward 
 busiest bank takes 1,138 cycles in both schemes, since every cell holds about one
 reconstructed point, and it bounds the forward phase with three and four lanes. A backward
 query reads 5.1 cells in order, against 8 at the block level, and its candidates stream in
-1,336 cycles with three lanes, but its 10,500 lookups a tile take 4,969 cycles in the
-busiest bank. With a lookup a query the tile therefore needs at least 7,391 cycles, above the
-limit with no overhead at all. Only with the lookups shared among the originals of one cell
-does the bound fall to 4,792 cycles, which leaves 1,208 cycles, 25% of the bound, for every
-issue, pipeline, bound check and result cycle. The slice as built takes 2.16 times its own
-bound of section 6 (15,236 against 7,057 cycles). A fourth micro-architecture that could meet
-the limit would therefore need cell-ordered reads, lookups shared by the queries of a cell,
+1,336 cycles with three lanes, but its 10,500 lookups a tile take 4,969 cycles in the busiest
+bank. With a lookup a query the tile therefore needs at least 7,391 cycles, above the limit
+with no overhead at all. Only with the lookups shared among the originals of one cell does
+the bound fall to 4,792 cycles, which leaves 1,208 cycles, 25% of the bound, for every issue,
+pipeline, bound check and result cycle. The slice as built takes about twice the bound of
+section 6. The model gives it 14,758 cycles on average over the eight reference tiles
+(section 4.1), 2.09 times the lane streams' mean of 7,057, and the RTL took 15,236 cycles on
+the first reference tile alone (section 5.1). A fourth micro-architecture that could meet the
+limit would therefore need cell-ordered reads, lookups shared by the queries of a cell,
 enough queries in flight to hide each order step's round trip of about 30 cycles, and
 overheads several times smaller than the slice's. That is a new design of bucket_sched,
 cand_store and the lanes, for design review. Section 8 models a new design whose lanes run
-jobs of their own over the block and ring levels, with shared caches in place of ordered reads.
+jobs of their own over the block and ring levels, with shared caches in place of ordered
+reads.
 
 
 8 Fourth attempt, cell jobs
@@ -426,11 +432,12 @@ LANES  Load   Backward start  Backward end  Forward and  Total   Total range    
 =====  =====  ==============  ============  ===========  ======  =============  ============
 
 With three lanes every reference tile takes more than 6,000 cycles, by 0.5% to 8.2%. With one
-lane the model gives 14,028 cycles against the requirements' figure of about 15,000. The
-model's accumulator queue has no bound. It holds at most 16 updates on the reference tiles with
-three lanes, but 149 with four, so the four-lane figures would grow behind a queue of 24 with
-back-pressure. The plane tiles with three lanes take 3,641 to 3,917 cycles at a cell edge of 4
-and 6,852 to 7,253 at a cell edge of 8, where every forward block holds about 27 originals.
+lane the model gives 14,028 cycles against the specification's figure of about 15,000. The
+model's accumulator queue has no bound. It holds at most 16 updates on the reference tiles
+with three lanes, but 149 with four, so the four-lane figures would grow behind a queue of 24
+with back-pressure. The plane tiles with three lanes take 3,641 to 3,917 cycles at a cell
+edge of 4 and 6,852 to 7,253 at a cell edge of 8, where every forward block holds about 27
+originals.
 
 Each setting below was changed alone, with three lanes, on the eight reference tiles, as
 printed by python3 model/cell_jobs.py --study --lanes 3.
@@ -488,11 +495,11 @@ in an outline that was fixed at the RTL freeze, so the core would start above 90
 8.4 Outcome
 -----------
 
-The fourth micro-architecture cuts the slice's cycles to 6,241 in the model, against 14,724
-for the slice as built, but misses the limit on every reference tile with three lanes, and it
-reaches that figure only with caches and queues that fit neither the slice's scan chains nor
-its outline. It was therefore not built, and the limit stays missed after three built
-micro-architectures and this modelled one.
+The fourth micro-architecture cuts the slice's cycles to 6,241 in the model, against 14,758
+for the slice as built, both means over the eight reference tiles, but misses the limit on
+every reference tile with three lanes, and it reaches that figure only with caches and queues
+that fit neither the slice's scan chains nor its outline. It was therefore not built, and the
+limit stays missed after three built micro-architectures and this modelled one.
 
 Against the first estimate of the specification, section 5, the causes are the widening and
 the stream. The estimate gives a forward batch about 10.5 cycles, which matches the union of

@@ -224,16 +224,18 @@ of hold.
 7 Whole sign-off runs
 =====================
 
-The whole sign-off runs of both levels on these layouts are recorded in
-runs/arc_slice_signoff.txt, runs/arc_top_signoff.txt and runs/signoff.csv. The slice's run,
+The whole sign-off runs of both levels on these layouts were made with ``--record``. Their
+excerpts were committed at 4f0ccbb (slice) and b97ffd7 (top) and have since been replaced by
+those of the runs of bc4d772, and their figures in runs/signoff.csv by those of the runs with
+``--record`` at 14737fa and 56aaae6. The slice's run,
 ``signoff run signoff/arc_slice.toml -j 4 --record`` started at fcdb6e1, ended SIGNOFF OPEN
 with 26 checks passed and only mutants and goals open, at +19.4 ps of setup and +9.1 ps of
 hold, and 110.42 mW at full load. The top's configuration then took that power for each slice
 (commit 3cfa906), and the top's run, started there, ended SIGNOFF OPEN with 25 checks passed
 and mutants, ir (a tool row), levels and goals open, at +4.2 ps of setup, +5.1 ps of hold and
-520.2 mW. Its drop reads 5.01% on VDD and 4.57% on VSS with the slice's current at its straps'
-midpoints, and the own check with the load spread 1.82% and 1.31% (Static drop of the top with the slices' load spread,
-section 9).
+520.2 mW. Its drop reads 5.01% on VDD and 4.57% on VSS with the slice's current at its
+straps' midpoints, and the own check with the load spread 1.82% and 1.31% (Static drop of the
+top with the slices' load spread, section 9).
 
 8 The global-route estimate's crowding
 ======================================
@@ -241,7 +243,7 @@ section 9).
 The router's global-route estimate weights each layer's capacitance per um by factors for
 lone and crowded gcells, on top of the fitted values, which already hold the layout's
 density. Tools of the flow, section 5, gives the diagnosis and the estimates tried. Factors
-fitted to extraction (``make estimate-crowding-fit``) are read only with
+fitted to extraction (``make estimate-crowding-fit``) were read at fcdb6e1 only with
 ``ESTIMATE_CROWDING=1``. Run arc_slice-11 is arc_slice-10's flow with them, at 8 threads. Its
 placed and clock-tree databases equal arc_slice-10's, and the rest is compared below.
 
@@ -263,6 +265,9 @@ Correlation, mean and largest    +29.5, 109.4    +5.2, 61.6
 The factors bring the global-route slack within 15 ps of extraction on 438 of the 500 worst
 paths, and the pairs left apart mostly touch SRAM macros. The route stage then no longer
 repairs against a pessimistic estimate, so the slice ends with +1.6 ps of setup in the
-sign-off instead of +19.4 ps. The top built on arc_slice-11 with the same factors (arc_top-11)
-ended its detailed route with 5 router violations, which stops its flow. For these reasons the
-factors are not the default, and the correlation target stays missed on the default build.
+sign-off instead of +19.4 ps. The top built on arc_slice-11 with the same factors
+(arc_top-11) ended its detailed route with 5 router violations, which stops its flow. For
+these reasons the factors did not become the default at fcdb6e1, and the correlation target
+stayed missed on the default build. Commit 98460be later made them the slice's default, with
+every hold repair of the slice kept above its stage's setup margin, while the top's stages
+still do not read them ('Hold repair within the setup margin, crowding factors', section 4).

@@ -38,8 +38,10 @@ from, so the flow repeats exactly at 8 threads on this machine.
 ==========
 
 Both whole runs ended SIGNOFF OPEN, with every failing check on signoff/pending, and gave
-the figures of the earlier runs with --record (runs/arc_slice_signoff.txt and
-runs/arc_top_signoff.txt) to the last digit. The main figures are listed below.
+the figures of the earlier runs with --record, the slice's started at 14737fa and the top's
+at 56aaae6, to the last digit. The excerpts of those two runs were committed at 2d7da17 and
+491bbba and have since been replaced by those of the runs of bc4d772. The main figures are
+listed below.
 
 ===========  ===========  ==========  ==========  ========  ===============================
 Level        Setup (ps)   Hold (ps)   Power (mW)  Mutants   Open
@@ -49,10 +51,10 @@ arc_top      +14.0        +5.5        521.44      25 of 30  mutants, ir, levels,
 ===========  ===========  ==========  ==========  ========  ===============================
 
 The slice's run counts 27 passed where its --record run counted 26, because the record check
-passes here and was open there. The top's ir check, tried again, read 5.0217% on VDD and
-4.5773% on VSS against 2.5%, as in every run before, and stays a 'tool:' row. The top's
-mutant check proved one more mutant equivalent than the slice's, and both caught 25 of 30.
-Neither level is signed off.
+passes here and was not applicable there. The top's ir check, tried again, read 5.0217% on
+VDD and 4.5773% on VSS against 2.5%, as in every run before, and stays a 'tool:' row. The
+top's mutant check proved one more mutant equivalent than the slice's, and both caught 25 of
+30. Neither level is signed off.
 
 3 Measurements
 ==============
@@ -67,7 +69,7 @@ as before, 95 of 500 pairs more than 15 ps apart, up to 81.8 ps, which is listed
 signoff/pending.
 
 That miss stopped the measurements' make, so the top's own ir check (``make measure-ir``)
-did not run, and the script ended failed after 279 minutes. The script now runs the
+did not run, and the script ended failed after 287 minutes. The script now runs the
 measurements with ``make -k``, so that a listed miss no longer keeps the later checks from
 running. The own ir check's figures stay those of run top-ir-15.
 
@@ -113,5 +115,5 @@ it. It read 12.74 mV (1.819%) on VDD and 9.18 mV (1.311%) on VSS against the top
 with the worst slice terminals at 0.800% and 0.782%, the figures of run top-ir-15. SLVT was
 28.23% of 417,941 cells, utilization 61.92% and the channels 11.976 um, as in measure-6.
 
-The script ended failed after 283 minutes, on the slack correlation alone, which
+The script ended failed after 284 minutes, on the slack correlation alone, which
 signoff/pending lists. Every other step passed or ended with only listed misses.

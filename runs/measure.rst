@@ -12,9 +12,10 @@ an earlier pair of layouts, kept for the stage margins and for comparison. Secti
 give the figures of measure-2, with the scripts as they stand at commit d63b934. Run
 measure-3 (section 9) fits the layer RC to extraction, builds the slice with the fitted values
 in trial builds and measures the layer RC table, the slack correlation and the stage margins
-again on the slice alone. The flow as it stands reads the fitted values only when make is
-given ``LAYER_RC=fitted``, so the figures of sections 5 to 7 remain those of the default flow
-(section 9.9).
+again on the slice alone. At commit 391975b the flow read the fitted values only when make
+was given ``LAYER_RC=fitted``, so the figures of sections 5 to 7 were those of the default
+flow then (section 9.9). Commit fcdb6e1 made the fitted values the default, and runs
+measure-5 and measure-6 (sections 11 and 12) measure the default flow with them.
 
 ==========  ==========================================  ============
 Run         Input                                       sha256
@@ -246,24 +247,27 @@ clock-tree stage's clock wires on M5 take M5's fitted values. ``make measure-rc`
 the platform's script and the fitted file in that order, the last value set winning.
 
 The slice was built to GDS with ``make slice-final THREADS=4`` four times in one working
-tree, on the slice RTL of commit 34bf557, before the parked result words. At the commits of
-these builds the fitted file and the margins were read by every build, with no switch. Each
-build is listed below with the commit it ran at, and section 9.9 gives the commits under which
-the same files landed. Their stage figures are the rows
-arc_slice-7a to arc_slice-7c of runs.csv.
+tree, on the slice RTL of commit 34bf557, before the parked result words. The builds ran at
+commits of that working tree, which was not kept, and at those commits the fitted file and
+the margins were read by every build, with no switch. Each build is listed below with the
+commit it ran at and the landed commit that holds the same change (section 9.9). No landed
+commit holds the flow of measure-3a, whose fit of measure-2 alone was replaced before the
+fitted file landed, so its row gives the nearest one. Their stage figures are the rows
+arc_slice-7a to arc_slice-7c of the run table.
 
-==========  =======  ==========================================================
-Build       Commit   Flow
-==========  =======  ==========================================================
-measure-2   503cd13  platform RC, rebuilt as before
-measure-3a  4b9e0d7  RC fitted to the final slice of measure-2
-measure-3b  efecbd9  RC fitted to the final slices of measure-2 and measure-3a
-measure-3c  ac91a4d  as measure-3b, with the margins of section 9.4
-==========  =======  ==========================================================
+==========  =========  ===========  ==========================================================
+Build       Built at   Landed as    Flow
+==========  =========  ===========  ==========================================================
+measure-2   503cd13    5140f88      platform RC, rebuilt as before
+measure-3a  4b9e0d7    none         RC fitted to the final slice of measure-2, written by
+                       (e67c5c2)    ``make layer-rc-fit`` as landed at e67c5c2
+measure-3b  efecbd9    05fa762      RC fitted to the final slices of measure-2 and measure-3a
+measure-3c  ac91a4d    391975b      as measure-3b, with the margins of section 9.4
+==========  =========  ===========  ==========================================================
 
-At commit 503cd13 the detailed router's thread count follows THREADS (4 here) instead of
-being 8 always. The slice built there gave measure-2's final DEF (9089e3f1a6ec) and every one
-of its stage figures, so measure-2 stands as the run before.
+At commit 503cd13 (landed as 5140f88) the detailed router's thread count follows THREADS (4
+here) instead of being 8 always. The slice built there gave measure-2's final DEF
+(9089e3f1a6ec) and every one of its stage figures, so measure-2 stands as the run before.
 
 9.1 Layer RC table
 ------------------
@@ -272,9 +276,9 @@ The first fit, on measure-2's slice alone, brought every resistance within 0.1% 
 layout, but M5 capacitance read +5.4% and M4 +3.9% against measure-3a's extraction, whose
 slice has 4% less M5 wire. Capacitance per um follows each layout's wiring density, so
 measure-3b fits the two layouts together (``MEASURE_RC_FIT_ALSO``), 198,210 nets with R2 of
-0.971 for capacitance and 1.000 for resistance. The flow's values at efecbd9 are listed below
-against the extraction of the two slices built with them, and measure-2's platform values
-against its own (section 5).
+0.971 for capacitance and 1.000 for resistance. The flow's values at efecbd9 (landed as
+05fa762) are listed below against the extraction of the two slices built with them, and
+measure-2's platform values against its own (section 5).
 
 =====  ========  ========  ======  ======  ======  ======  ==========  ==========
 Layer  Flow R    Flow C    3b R    3b C    3c R    3c C    measure-2   measure-2
@@ -415,7 +419,8 @@ estimate's and not the layout's.
 The sign-off's slack and electrical checks were run on the final slices of measure-3b and
 measure-3c (``signoff run signoff/arc_slice.toml --only slack,electrical``, and on 3c the
 layout checks of ``make layout-slice`` as well). The results are listed below with the flow's
-own figures. Measure-2's layout is the one that the same flow signed off at afe522b.
+own figures. Measure-2's layout is the one on which the whole sign-off run at afe522b ended
+SIGNOFF OPEN.
 
 ============  ==================  =================  ================  ===============
 Build         Flow setup, hold    Sign-off setup     Sign-off hold     Other checks
@@ -497,9 +502,11 @@ into its chain's first flop 118 um away, with scan_in[5] at +16.3 ps and scan_in
 -----------
 
 The three targets of section 7 that this run measures are listed below with their figures.
-They are those of the trial builds. The flow as it stands does not read the fitted values by
-default, so rc_table, slack_correlation and stage_margins stay listed misses with measure-2's
-figures for the default flow.
+They are those of the trial builds. At commit 391975b the flow did not read the fitted values
+by default, so rc_table, slack_correlation and stage_margins stayed listed misses with
+measure-2's figures for the default flow. Since commit fcdb6e1 the fitted values are the
+default, and on run measure-6 (section 12) rc_table and stage_margins pass and only
+slack_correlation stays listed.
 
 ==========================  ==========================================  =======  ==================
 Target                      Figure (measure-3b, 3c)                     Verdict  Key
@@ -515,16 +522,17 @@ Stage margins cover losses  placement setup 83.9 ps against 0 ps and    miss    
 ----------------------
 
 - The top was built once with the fitted values, on the views of measure-3c's slice, with
-  ``make top-final THREADS=4`` on the flow of ac91a4d. Its route gate failed on 2 router
-  violations (end-of-line keep-out on M5 at 32.35, 159.79 um), with setup at +26.6 ps and FF hold at
-  +6.9 ps. A control build with the platform's values in the top's stages (rows arc_top-7 and
-  arc_top-7x of runs.csv) left the same 2 violations at the same place, so the fitted file is
-  not their cause. The top was not built on eight threads or on measure-2's slice views, so the
-  violations are not traced further. Flat timing, the SLVT share over all levels and idle power
-  stand as measured in measure-2, and the top's M7 keeps the platform's value.
-- ``make measure-bad`` needs the top's views and was not run whole. The writer's own bad
-  input, a layer without wire, was run by hand, again at 391975b, and failed on the expected
-  item (``FAIL  layer_rc  no values written: layers without a fit M7``).
+  ``make top-final THREADS=4`` on the flow of ac91a4d (landed as 391975b). Its route gate
+  failed on 2 router violations (end-of-line keep-out on M5 at 32.35, 159.79 um), with setup
+  at +26.6 ps and FF hold at +6.9 ps. A control build with the platform's values in the
+  top's stages (rows arc_top-7 and arc_top-7x of the run table) left the same 2 violations
+  at the same place, so the fitted file is not their cause. The top was not built on eight
+  threads or on measure-2's slice views, so the violations are not traced further. Flat
+  timing, the SLVT share over all levels and idle power stand as measured in measure-2, and
+  the top's M7 keeps the platform's value.
+- ``make measure-bad`` needs the top's views and was not run whole. The bad input of the
+  fit's writer, a layer without wire, was run on its own, again at 391975b, and failed on the
+  expected item (``FAIL  layer_rc  no values written: layers without a fit M7``).
 - The placed-stage measurements (``MEASURE_STAGE=placed``) were not run with the fitted
   values.
 - The margin of 15 ps of clock-tree hold that would cover measure-3c was not tried, and no
@@ -532,19 +540,22 @@ Stage margins cover losses  placement setup 83.9 ps against 0 ps and    miss    
 - The causes in sections 9.2 and 9.4 rest on one layout each (measure-3b) and on a diagnosis
   that is not a make target. So do the figures of section 9.6, which were read from
   measure-3c's reports and SPEFs.
-- With ``LAYER_RC=fitted`` the top was not built on today's RTL, and no whole sign-off run was
-  made on a fitted build.
+- At commit 391975b the top had not been built with ``LAYER_RC=fitted`` on the RTL with the
+  parked result words, and no whole sign-off run had been made on a fitted build. Runs
+  arc_top-10 and arc_slice-10 at fcdb6e1 did both (section 11).
 
 9.9 Landing behind LAYER_RC
 ---------------------------
 
-The fitted values landed behind a make variable. ``LAYER_RC=platform``, the default, builds
-exactly as before. ``LAYER_RC=fitted`` sources flow/common/layer_rc.tcl after the platform's
-RC script in every layout stage of both levels and in the measurement scripts, and gives the
-slice the margins of section 9.4 (80 ps of clock-tree setup, 10 ps of clock-tree and routing
-hold). Make passes the value to the stages as an environment variable and writes it into
-every layout stage's signature, with the fitted file while it is in force, so a change of it
-redoes those stages. The commits of the builds above landed as listed below.
+The fitted values landed behind a make variable. At commit 391975b ``LAYER_RC=platform`` was
+the default and built exactly as before, until commit fcdb6e1 made the fitted values the
+default (section 11). ``LAYER_RC=fitted`` sources flow/common/layer_rc.tcl after the
+platform's RC script in every layout stage of both levels and in the measurement scripts, and
+gives the slice the margins of section 9.4 (80 ps of clock-tree setup, 10 ps of clock-tree
+and routing hold). Make passes the value to the stages as an environment variable and writes
+it into every layout stage's signature, with the fitted file while it is in force, so a
+change of it redoes those stages. The commits of the builds above, made in a working tree
+that was not kept, landed as listed below. The fit of measure-3a alone never landed.
 
 ==========================================  ===========  ===========
 Change                                      Built at     Landed as
@@ -573,7 +584,7 @@ the parked result words. Its flow read +11.8 ps of setup and +10.2 ps of hold af
 round, and the sign-off's slack and electrical checks passed with setup +22.2 ps at SS and
 hold +8.9 ps at FF, against +13.6 and +7.7 ps on the default build. Its worst setup end is
 again a scan input, scan_in[5] into its chain's first flop. One passing build does not bound
-the gap of section 9.6, so the default stays with the platform's values.
+the gap of section 9.6, so the default stayed with the platform's values until fcdb6e1.
 
 10 Run measure-4: the build with parked result words
 =====================================================
@@ -623,8 +634,8 @@ SRAMs' typical-only views and are estimates in that respect, as in measure-2.
 ================================================
 
 Run measure-5 repeats the measurements on the layouts of runs arc_slice-10 and arc_top-10,
-which the flow of fcdb6e1 builds with the fitted layer RC and its margins by default
-(duboisia-arc scan chain ends and the fitted layer RC by default, section 6), by ``make -k
+which the flow of fcdb6e1 builds with the fitted layer RC and its margins by default (Scan
+chain ends and the fitted layer RC by default, section 6), by ``make -k
 measure measure-rc measure-correlation MEASURE_STAGE=routed`` at commit fcdb6e1 on 4
 threads. Its inputs are listed below.
 

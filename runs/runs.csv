@@ -38,6 +38,7 @@ arc_slice-5,2026-12-22,arc_slice,cts_hold,-180.5,,0.3,,,,,2125042,insertion dela
 arc_slice-6a,2026-12-22,arc_slice,route,,,,0,866,,,4d156f2+,floorplan of 4d156f2 with 0.54 um between macro backs; detailed route left 866 violations at the accumulator pin channels (10 um) and extraction refused 20 shorts
 arc_slice-6b,2026-12-22,arc_slice,route,,,,0,90,,,4d156f2+,accumulator pin channels 14 um; 90 violations left at the pin edge of u_acc.g_bank[3] with the nearest M5 track 0.024 um out
 arc_slice-6c,2026-12-22,arc_slice,signoff-slack,3.3,,7.9,0,0,,,61fffe2,first clean route; slack passes; electrical fails on 13 slews up to 2.7 ps over 320 ps at SS
+verify-1,2026-12-22,both,verify,,,,,,,,ac86240,"RTL of b499eac with the scripts of da006e0 and ac86240: equivalence proves the synthesized, routed and final slice and the synthesized and final top; scan shift passes the slice's 8 chains (1991 and 1992 flops) and fails at the top on its own 4 of 36 chains (152 clock gates with test enable tied low); xcheck passes"
 arc_slice-6d,2026-12-22,arc_slice,signoff-slack,-3.4,,7.7,0,0,,,5120e4f,slew repaired with a 10% margin; setup misses on scan_in[3] to a chain's first SI; two slews 77 ps over on the clock gates' test-enable net
 arc_slice-6e,2026-12-22,arc_slice,floorplan,,,,,,13053.0,,81dcc24,core 276.048 x 126.360 um at 61.9% starting utilization; macros moved by whole sites until an M5 track runs at most 0.006 um outside each pin edge
 arc_slice-6e,2026-12-22,arc_slice,place,14.1,0.0,20.3,,,13428.6,87649,81dcc24,SS with scan flops and clock gates and ideal clocks; SLVT 9.5% of cells
@@ -59,28 +60,43 @@ arc_top-6,2026-12-22,arc_top,cts,0.9,0.0,7.6,,,,,61928bd,H to the slices; top re
 arc_top-6,2026-12-22,arc_top,route,14.6,0.0,7.6,0,0,2846.8,17420,61928bd,extracted with the platform's rules; hold at FF; a second detailed route closed 2 M5 spacing violations; the ECO round repaired nothing; SLVT 11.3%
 arc_top-6,2026-12-22,arc_top,signoff,14.8,,6.7,,0,2846.8,,61928bd,signoff --only timing layout drc lvs crossings power ir: 17 of 17 pass; static drop 1.65% on VDD without the slices' power
 arc_slice-6,2026-12-22,arc_slice,signoff,15.8,,8.7,0,0,14528,,90f61cd,whole sign-off run: SIGNOFF FAIL with 26 checks passed; gatesim fails on the top dispatcher's assertion from random starts; record has no row; goals open; 93.9 mW
+measure-1,2026-12-22,both,measure,20.3,,8.7,,,,,d63b934,earlier pair of layouts built from a working tree with flow changes not yet committed (final DEFs a99e050824f3 and 3402250ee35b); scripts as at d63b934: flat timing +20.3 ps setup and +8.7 ps hold with boundary paths met; SLVT 19.08%; correlation 325 of 500 apart up to 222.2 ps; 4 of 5 judged margins short
+measure-2,2026-12-22,both,measure,23.4,,8.5,,,,405136,d63b934,"layouts built from a working tree with flow changes not yet committed (final DEFs 9089e3f1a6ec and f2cb9eaf8a87); scripts as at d63b934: flat +23.4 ps setup at SS and +8.5 ps hold at FF, 844 boundary endpoints met; SLVT 23.32%; utilization 61.91%; channels 11.976 um; idle 5.9% (estimate); layer RC misses (M2 R +55.5%); correlation 330 of 500 apart; 3 of 5 judged margins short"
 arc_top-6,2026-12-22,arc_top,signoff-ir,,,,,,,,ab2bee8,signoff --only power ir with each slice at its measured 93.9 mW: 453.7 mW; drop 4.22% on VDD and 3.53% on VSS at 50 um bumps; 3.22% and 2.65% at 30 um in a trial
-arc_slice-7a,2026-12-22,arc_slice,place,22.6,0.0,6.4,,,13371.7,87377,4b9e0d7,build measure-3a: layer RC fitted to the routed slice of measure-2; SS with ideal clocks; SLVT 10.40% of cells
-arc_slice-7a,2026-12-22,arc_slice,cts,4.6,0.0,5.5,,,,90947,4b9e0d7,tree of 1186 cells; -83.8 ps setup before repair; 2375 hold buffers; hold at FF; SLVT 12.80%
-arc_slice-7a,2026-12-22,arc_slice,groute,0.3,0.0,7.8,0,,,,4b9e0d7,-37.4 ps on global routes before repair
-arc_slice-7a,2026-12-22,arc_slice,eco,4.0,0.0,8.3,0,0,14248.5,96244,4b9e0d7,two routed repair rounds; SLVT 18.09%; 3 min 55 s from floorplan to GDS on four threads
-arc_slice-7b,2026-12-22,arc_slice,place,12.0,0.0,7.5,,,13347.8,87019,efecbd9,build measure-3b: layer RC fitted to the routed slices of measure-2 and measure-3a together; SLVT 9.01%
-arc_slice-7b,2026-12-22,arc_slice,cts,15.9,0.0,5.4,,,,91254,efecbd9,tree of 1128 cells; -71.9 ps setup before repair; 2829 hold buffers; hold at FF; SLVT 9.94%
-arc_slice-7b,2026-12-22,arc_slice,groute,0.0,0.0,8.5,0,,,,efecbd9,-60.3 ps on global routes before repair
-arc_slice-7b,2026-12-22,arc_slice,eco,3.0,0.0,10.2,0,0,14241.0,96922,efecbd9,two routed repair rounds; SLVT 14.43%; 4 min 11 s from floorplan to GDS on four threads
-arc_slice-7c,2026-12-22,arc_slice,cts,2.0,0.0,9.8,,,,92295,ac91a4d,build measure-3c: clock-tree margins of 80 ps setup and 10 ps hold; placement as arc_slice-7b; 3345 hold buffers; SLVT 16.89%
-arc_slice-7c,2026-12-22,arc_slice,groute,1.0,0.0,10.0,0,,,,ac91a4d,-49.6 ps on global routes before repair; routing hold margin 10 ps
-arc_slice-7c,2026-12-22,arc_slice,eco,2.2,0.0,9.4,0,0,14296.7,97804,ac91a4d,two routed repair rounds; SLVT 15.99%; 3 min 59 s from floorplan to GDS on four threads
-arc_top-7,2026-12-22,arc_top,route,26.6,0.0,6.9,0,2,,,ac91a4d,fitted layer RC on the views of the slice of measure-3c; four threads; route gate fails on 2 end-of-line keep-out violations on M5 at (32.35 159.79)
-arc_top-7x,2026-12-22,arc_top,route,34.5,0.0,7.3,0,2,,,ac91a4d+,control with the platform's layer RC in the top's stages only; the same 2 violations at the same place
-arc_slice-7b,2026-12-22,arc_slice,signoff-slack,-8.3,,8.6,,,,,efecbd9,signoff --only slack electrical: electrical passes; setup misses on scan_in[4] to a chain's first SI (2 ends) where the flow read +3.0 ps
-arc_slice-7c,2026-12-22,arc_slice,signoff-slack,-4.3,,8.4,0,0,14297,,ac91a4d,make layout-slice: placement macros grid routing electrical pass; setup misses on scan_in[3] to a chain's first SI (1 end) where the flow read +12.6 ps
+top-ir-1,2026-12-22,arc_top,signoff-ir,,,,,,,,86c7644,signoff --only power ir on the final DEF aa2e0143596f of the build of 86c7644 with each slice at 93.9 mW: 453.64 mW; 4.2631% VDD and 3.8826% VSS at the slices' strap midpoints; ir open
+top-ir-2,2026-12-22,arc_top,own-ir,,,,,,,,ebe8ef0,"own check with the slice's pins whole on the final DEF aa2e0143596f: 4.257% VDD and 3.943% VSS, within 0.06 points of the sign-off's 4.263% and 3.883%; macros at their configured figure alone"
+top-ir-3,2026-12-22,arc_top,own-ir,,,,,,,,ebe8ef0,own check with the load spread over 5.4 um segments: 1.021% VDD and 0.683% VSS (pass) at fill cells in the spine; worst slice terminals 0.675% and 0.663%
+top-ir-4,2026-12-22,arc_top,own-ir,,,,,,,,ebe8ef0,as top-ir-3 with 2.7 um segments: 1.021% VDD and 0.683% VSS (pass); worst slice terminals 0.675% and 0.652%
+top-ir-5,2026-12-22,arc_top,own-ir,,,,,,,,ebe8ef0,make measure-bad-ir: the check fails as it must without a power file and with one bump of each rail (113.023% VDD and 110.183% VSS)
+top-ir-6,2026-12-22,arc_top,own-ir,,,,,,,,34f616a,"own check with whole pins and each macro's own power added, on the power of top-ir-1: 4.271% VDD and 3.943% VSS (fail), within 0.06 points of the sign-off's 4.263% and 3.883%"
+top-ir-7,2026-12-22,arc_top,own-ir,,,,,,,,34f616a,"own check with the load spread and each macro's own power added, on the power of top-ir-1: 1.812% VDD and 1.300% VSS (pass) at the output and input FIFO register files; worst slice terminals 0.679% and 0.663%"
+arc_slice-7a,2026-12-22,arc_slice,place,22.6,0.0,6.4,,,13371.7,87377,e67c5c2+,"build measure-3a at 4b9e0d7 in a working tree that was not kept, which no landed commit holds (nearest e67c5c2, whose make layer-rc-fit writes such a fit; the stages read a fitted file from 05fa762 on): layer RC fitted to the routed slice of measure-2; SS with ideal clocks; SLVT 10.40% of cells"
+arc_slice-7a,2026-12-22,arc_slice,cts,4.6,0.0,5.5,,,,90947,e67c5c2+,tree of 1186 cells; -83.8 ps setup before repair; 2375 hold buffers; hold at FF; SLVT 12.80%
+arc_slice-7a,2026-12-22,arc_slice,groute,0.3,0.0,7.8,0,,,,e67c5c2+,-37.4 ps on global routes before repair
+arc_slice-7a,2026-12-22,arc_slice,eco,4.0,0.0,8.3,0,0,14248.5,96244,e67c5c2+,two routed repair rounds; SLVT 18.09%; 3 min 55 s from floorplan to GDS on four threads
+arc_slice-7b,2026-12-22,arc_slice,place,12.0,0.0,7.5,,,13347.8,87019,05fa762,"build measure-3b at efecbd9 in a working tree that was not kept, landed as 05fa762 behind LAYER_RC=fitted: layer RC fitted to the routed slices of measure-2 and measure-3a together; SLVT 9.01%"
+arc_slice-7b,2026-12-22,arc_slice,cts,15.9,0.0,5.4,,,,91254,05fa762,tree of 1128 cells; -71.9 ps setup before repair; 2829 hold buffers; hold at FF; SLVT 9.94%
+arc_slice-7b,2026-12-22,arc_slice,groute,0.0,0.0,8.5,0,,,,05fa762,-60.3 ps on global routes before repair
+arc_slice-7b,2026-12-22,arc_slice,eco,3.0,0.0,10.2,0,0,14241.0,96922,05fa762,two routed repair rounds; SLVT 14.43%; 4 min 11 s from floorplan to GDS on four threads
+arc_slice-7c,2026-12-22,arc_slice,cts,2.0,0.0,9.8,,,,92295,391975b,"build measure-3c at ac91a4d in a working tree that was not kept, landed as 391975b behind LAYER_RC=fitted: clock-tree margins of 80 ps setup and 10 ps hold; placement as arc_slice-7b; 3345 hold buffers; SLVT 16.89%"
+arc_slice-7c,2026-12-22,arc_slice,groute,1.0,0.0,10.0,0,,,,391975b,-49.6 ps on global routes before repair; routing hold margin 10 ps
+arc_slice-7c,2026-12-22,arc_slice,eco,2.2,0.0,9.4,0,0,14296.7,97804,391975b,two routed repair rounds; SLVT 15.99%; 3 min 59 s from floorplan to GDS on four threads
+arc_top-7,2026-12-22,arc_top,route,26.6,0.0,6.9,0,2,,,391975b,built at ac91a4d (landed as 391975b) with the fitted layer RC on the views of the slice of measure-3c; four threads; route gate fails on 2 end-of-line keep-out violations on M5 at (32.35 159.79)
+arc_top-7x,2026-12-22,arc_top,route,34.5,0.0,7.3,0,2,,,391975b+,control built at ac91a4d (landed as 391975b) with the platform's layer RC in the top's stages only; the same 2 violations at the same place
+arc_slice-7b,2026-12-22,arc_slice,signoff-slack,-8.3,,8.6,,,,,05fa762,signoff --only slack electrical: electrical passes; setup misses on scan_in[4] to a chain's first SI (2 ends) where the flow read +3.0 ps
+arc_slice-7c,2026-12-22,arc_slice,signoff-slack,-4.3,,8.4,0,0,14297,,391975b,make layout-slice: placement macros grid routing electrical pass; setup misses on scan_in[3] to a chain's first SI (1 end) where the flow read +12.6 ps
+measure-3,2026-12-22,arc_slice,measure,,,,,,,,391975b,"layer RC fitted to extraction on slices built from a working tree that was not kept at 4b9e0d7, efecbd9 and ac91a4d (3b and 3c landed as 05fa762 and 391975b; 3a's fit never landed, nearest e67c5c2): layer RC within 4.9% (3b) and 3.2% (3c); correlation 392, 274 and 329 of 500 apart up to 149.0 ps; placement setup 83.9 ps against 0 and clock-tree hold 14.5 against 10 ps short (3c)"
 arc_slice-8,2026-12-22,arc_slice,eco,2.3,0.0,8.5,0,0,14401.2,98891,391975b,LAYER_RC left at platform; both levels rebuilt from scratch at THREADS=8; final DEF 40754292ec64 identical to the build of 34f616a
 arc_top-8,2026-12-22,arc_top,route,32.9,0.0,8.3,0,0,,,391975b,LAYER_RC left at platform on the views of arc_slice-8; THREADS=8; final DEF aa2e0143596f identical to the build of 34f616a
 arc_slice-8f,2026-12-22,arc_slice,eco,11.8,0.0,10.2,0,0,14280.2,96259,391975b,LAYER_RC=fitted at THREADS=4 on the slice RTL with parked result words; one routed round; final DEF d4ac23601a29
 arc_slice-8f,2026-12-22,arc_slice,signoff-slack,22.2,,8.9,,,,,391975b,signoff --only slack electrical: both pass; worst setup on scan_in[5] to its chain's first SI
+top-ir-8,2026-12-22,arc_top,signoff-ir,,,,,,,,64e1256,signoff --only power ir on the final DEF aa2e0143596f with each slice at 109.9 mW: 4.986% VDD and 4.544% VSS at the slices' terminals; ir open
+top-ir-9,2026-12-22,arc_top,own-ir,,,,,,,,64e1256,own check with the load spread on the power of top-ir-8: 1.819% VDD and 1.309% VSS (pass) at the output and input FIFO register files; worst slice terminals 0.794% and 0.776%
+top-ir-10,2026-12-22,arc_top,own-ir,,,,,,,,64e1256,"own check with whole pins on the power of top-ir-8: 4.995% VDD and 4.615% VSS (fail), against the sign-off's 4.986% and 4.544%"
 arc_slice-8,2026-12-22,arc_slice,signoff,13.6,,7.7,0,0,14401,,6d06467,whole sign-off run on the same final DEF (40754292ec64) built from 86c7644: SIGNOFF OPEN with 26 checks passed; mutants 25 of 30 and goals open and listed; 109.9 mW; ir 0.40%
 arc_top-8,2026-12-22,arc_top,signoff,35.8,,8.0,,0,2805.6,,6d06467,"whole sign-off run on the same final DEF (aa2e0143596f) built from 86c7644: SIGNOFF OPEN with 25 checks passed; mutants, ir (tool row), levels and goals open and listed; 518.2 mW"
+measure-4,2026-12-22,both,measure,24.1,,7.4,,,,412944,ad2ab76,"on the final DEFs 40754292ec64 and aa2e0143596f (build of 86c7644): flat +24.1 ps setup and +7.4 ps FF hold, 844 boundary endpoints met; SLVT 17.13%; utilization 61.92%; idle 4.5% (estimate); layer RC misses (M2 R +55.5%, M5 C +10.9%, M6 C -9.6%); correlation 332 of 500 apart up to 121.3 ps; 4 of 5 margins short"
+top-ir-11,2026-12-22,arc_top,signoff-ir,,,,,,,,76f5cf0,sign-off ir check repeated on the final DEF aa2e0143596f (signoff 1.6d): 4.9861% VDD and 4.544% VSS as in top-ir-8; tool row kept
 arc_slice-9a,2026-12-22,arc_slice,eco,1.1,0.0,10.1,0,0,14231.2,96712,aba85cd,trial at THREADS=4 with LAYER_RC=platform and scan chains ending at the flops nearest their ports; final DEF 27a125e1fdc7; one slew violation at a delay cell
 arc_slice-9a,2026-12-22,arc_slice,signoff-slack,5.5,,9.7,,,,,aba85cd,signoff --only slack electrical: slack passes; electrical fails on one delay cell's slew in shift mode (0.373 ns against 0.32 ns)
 arc_slice-9b,2026-12-22,arc_slice,eco,15.6,0.0,9.7,0,0,14459.6,97624,aba85cd,trial at THREADS=4 with LAYER_RC=fitted (values of the earlier RTL) and scan chain ends at their ports; final DEF 8862f599ffa3
@@ -100,6 +116,9 @@ arc_slice-11,2026-12-22,arc_slice,eco,1.2,0.0,13.3,0,0,14582.9,100291,fcdb6e1,ar
 arc_slice-11,2026-12-22,arc_slice,signoff-slack,1.6,,10.5,,,,,fcdb6e1,signoff --only slack electrical: both pass
 arc_top-11,2026-12-22,arc_top,route,35.0,0.0,7.4,0,5,,,fcdb6e1,the top on arc_slice-11's views with the same crowding factors: 5 router violations after detailed route; the flow stops
 arc_top-10,2026-12-22,arc_top,signoff,4.2,,5.1,,0,2842.2,,3cfa906,"whole sign-off run on the final DEF 287918560607 with each slice at 110.4 mW: SIGNOFF OPEN with 25 checks passed; mutants, ir (tool row, 5.01% and 4.57%), levels and goals open and listed; 520.2 mW"
+measure-5,2026-12-23,both,measure,11.2,,7.6,,,,418618,fcdb6e1,"on the final DEFs cc6b09ff1195 and 287918560607 of arc_slice-10 and arc_top-10: flat +11.2 ps setup and +7.6 ps FF hold, 844 boundary endpoints met; SLVT 25.40%; idle 5.0% (estimate); layer RC within 1.7%; correlation 407 of 500 apart up to 109.4 ps; clock-tree hold 16.3 against 15 ps the only short margin"
+top-ir-12,2026-12-23,arc_top,own-ir,,,,,,,,3cfa906,own check on the final DEF 287918560607 with the power of the top's whole run (110.4 mW a slice): spread 1.819% VDD and 1.308% VSS (pass); worst slice terminals 0.798% and 0.779%
+top-ir-13,2026-12-23,arc_top,own-ir,,,,,,,,3cfa906,"own check with whole pins on the final DEF 287918560607: 5.017% VDD and 4.636% VSS (fail), within 0.08 points of the sign-off's 5.008% and 4.565%"
 top-ir-14,2026-12-23,arc_top,signoff-ir,,,,,,,,3b035de,sign-off ir check tried again on the final DEF 287918560607 (signoff 1.6d): 5.0081% VDD and 4.5649% VSS as in the whole run; tool row kept
 arc_slice-12a,2026-12-23,arc_slice,eco,10.1,0.0,13.0,0,0,14579.4,100234,7b4f0dd,trial at THREADS=4: hold repair of routing and routed repair kept above the setup margin; crowding factors read; clock-tree hold loss 16.9 against 15 ps; correlation 64 of 500 apart
 arc_slice-12b,2026-12-23,arc_slice,eco,14.2,0.0,11.6,0,0,14544.4,100174,7b4f0dd,trial at THREADS=4: as 12a without crowding factors; clock-tree hold loss 16.3 ps; correlation 374 of 500 apart
@@ -115,11 +134,12 @@ arc_top-14b,2026-12-23,arc_top,route,22.6,0.0,8.3,0,0,,,14737fa,trial at THREADS
 arc_top-14c,2026-12-23,arc_top,route,38.9,0.0,8.3,0,0,,,14737fa,trial at THREADS=4: placement setup margin 130 ps and clock-tree hold margin 10 ps at the top; every stage loss covered (clock-tree hold 6.1 ps); 971 hold buffers at the tree; not adopted
 arc_top-15,2026-12-23,arc_top,route,22.6,0.0,8.3,0,0,,,cc0767c,default top flow at THREADS=8 on the views of arc_slice-13; equal to 14b; final DEF 11a6d09880eb
 arc_slice-13,2026-12-23,arc_slice,signoff,17.2,,12.6,0,0,14534,,14737fa,whole sign-off run with --record on the rebuilt final DEF 5059ba67be11: SIGNOFF OPEN with 26 checks passed; mutants 25 of 30 and goals open and listed; 110.67 mW; figures written to runs/signoff.csv
-top-ir-15,2026-12-23,arc_top,signoff-ir,,,,,,,,2d7da17,"own check on the final DEF 11a6d09880eb with the power of the top's whole run: spread 1.819% VDD and 1.311% VSS (pass); whole pins 5.030% and 4.648%, within 0.08 points of the sign-off's 5.0217% and 4.5773%"
+top-ir-15,2026-12-23,arc_top,own-ir,,,,,,,,2d7da17,"own check on the final DEF 11a6d09880eb with the power of the top's whole run: spread 1.819% VDD and 1.311% VSS (pass); whole pins 5.030% and 4.648%, within 0.08 points of the sign-off's 5.0217% and 4.5773%"
 arc_top-15,2026-12-23,arc_top,signoff,14.0,,5.5,,0,2875.2,,56aaae6,"whole sign-off run with --record on the final DEF 11a6d09880eb with each slice at 110.7 mW: SIGNOFF OPEN with 25 checks passed; mutants 25 of 30, ir (tool row, 5.02% and 4.58%), levels and goals open and listed; 521.4 mW"
-make-signoff-1,2026-12-23,both,signoff,14.0,,5.5,,0,,,662a1cc,make signoff on a clean clone with an empty build folder at THREADS=8: final DEFs 5059ba67be11 and 11a6d09880eb rebuilt; slice SIGNOFF OPEN 27 passed (+17.2 ps / +12.6 ps); top SIGNOFF OPEN 26 passed (mutants; ir tool row 5.0217% and 4.5773%; levels; goals); equivalence; scan shift and xcheck pass; measurements as measure-6 until the slack correlation miss stopped make before the own ir check; 279 minutes
+measure-6,2026-12-23,both,measure,24.9,,7.6,,,,417941,56aaae6,"on the final DEFs 5059ba67be11 and 11a6d09880eb of arc_slice-13 and arc_top-15, rebuilt from the committed files on a new machine: flat +24.9 ps setup and +7.6 ps FF hold, 844 boundary endpoints met; SLVT 28.23%; idle 5.1% (estimate); layer RC within 2.5%; correlation 95 of 500 apart up to 81.8 ps; every judged margin covered at both levels"
+make-signoff-1,2026-12-23,both,signoff,14.0,,5.5,,0,,,662a1cc,make signoff on a clean clone with an empty build folder at THREADS=8: final DEFs 5059ba67be11 and 11a6d09880eb rebuilt; slice SIGNOFF OPEN 27 passed (+17.2 ps / +12.6 ps); top SIGNOFF OPEN 26 passed (mutants; ir tool row 5.0217% and 4.5773%; levels; goals); equivalence; scan shift and xcheck pass; measurements as measure-6 until the slack correlation miss stopped make before the own ir check; 287 minutes
 top-ir-16,2026-12-23,arc_top,signoff-ir,,,,,,,,7cc6d6f,sign-off power and ir checks tried again on the final DEF 11a6d09880eb (signoff 1.6d): 5.0217% VDD and 4.5773% VSS as in the whole run; tool row kept
-make-signoff-2,2026-12-23,both,signoff,14.0,,5.5,,0,,,7cc6d6f,"make signoff on a clean clone with an empty build folder at THREADS=8: final DEFs 5059ba67be11 and 11a6d09880eb rebuilt with the top views; slice SIGNOFF OPEN 26 passed and top 25 passed (lock not applicable without the lock folder beside the clone, passed alone afterwards); same figures as make-signoff-1; equivalence, scan shift and xcheck pass; measurements as measure-6 with the slack correlation miss; own ir check 1.819% and 1.311%; 283 minutes"
+make-signoff-2,2026-12-23,both,signoff,14.0,,5.5,,0,,,7cc6d6f,"make signoff on a clean clone with an empty build folder at THREADS=8: final DEFs 5059ba67be11 and 11a6d09880eb rebuilt with the top views; slice SIGNOFF OPEN 26 passed and top 25 passed (lock not applicable without the lock folder beside the clone, passed alone afterwards); same figures as make-signoff-1; equivalence, scan shift and xcheck pass; measurements as measure-6 with the slack correlation miss; own ir check 1.819% and 1.311%; 284 minutes"
 top-ir-17,2026-12-24,arc_top,signoff-ir,,,,,,,,85adbd6,sign-off power and ir checks tried again (signoff 1.6d) on a replaced machine after the build folder was rebuilt to the same final DEFs 5059ba67be11 and 11a6d09880eb: 5.0217% VDD and 4.5773% VSS; tool row kept
 arc_slice-13,2026-12-24,arc_slice,signoff,17.2,,12.6,0,0,14534,,bc4d772,"whole sign-off run on the final DEF 5059ba67be11 with the planted faults: SIGNOFF OPEN with 28 checks passed (faults 10 of 10, record 21 of 21); mutants 25 of 30 and goals open and listed; 110.67 mW; 72 minutes at -j 4"
 top-ir-18,2026-12-24,arc_top,signoff-ir,,,,,,,,bc4d772,"ir check of the top's whole sign-off run (signoff 1.6d) on the final DEF 11a6d09880eb: 5.0217% VDD and 4.5773% VSS, the same as top-ir-17; tool row kept"
@@ -127,3 +147,13 @@ arc_top-15,2026-12-24,arc_top,signoff,14.0,,5.5,,0,2875.2,,bc4d772,"whole sign-o
 top-ir-19,2026-12-24,arc_top,signoff-ir,,,,,,,,c3e27e3,"sign-off power and ir checks tried again (signoff 1.6d, 588 s) on the final DEF 11a6d09880eb: 5.0217% VDD and 4.5773% VSS; tool row kept"
 top-ir-20,2026-12-24,arc_top,signoff-ir,,,,,,,,6377178,"sign-off power and ir checks tried again (signoff 1.6d, 388 s) on the final DEF 11a6d09880eb: 5.0217% VDD and 4.5773% VSS; tool row kept"
 shared-1,2026-12-24,both,final,,,,,,,,b6b8b58,"rebuild from a clean clone with the shared scripts of flow/common, 9.2 minutes at THREADS=8: final DEFs 5059ba67be11 and 11a6d09880eb, netlists, SPEF and views unchanged; GDS without the slice's placement-blockage box; drc and lvs pass at both levels (50688 and 399945 stock markers as before)"
+slice-tb-1,2026-12-24,arc_slice,unit-bench,,,,,,,,6ed7f49,"slice unit testbench (tb/unit/run_slice.sh build, +case=workload +trace) on the RTL of 86c7644, first reference tile from the first load word to res_last: 26061 cycles with LANES 1, 18265 with 2, 15239 with 3, 13653 with 4; all four pass"
+slice-tb-2,2026-12-24,arc_slice,unit-bench,,,,,,,,6ed7f49,"LANES=4 sh tb/unit/run_slice.sh on the RTL of 86c7644: all eight runs pass (small twice, exact, saturation, sparse, workload 13787 cycles with gaps and stalls, two resets in mid-tile); the only runs that reach the accumulator bypass of updates three cycles apart"
+ci-1,2026-12-24,both,ci,,,,,,,,9bf58ad,"make ci on a clean clone with an empty HOME, 20 steps one after another: all passed in 39.0 minutes (recorded at b6de27a)"
+ci-2,2026-12-24,both,ci,,,,,,,,120c818,"make ci on a clean clone, bench, coverage and mutant steps on six threads beside the layout steps: all 20 passed in 21.6 minutes (recorded at b6de27a)"
+ci-3,2026-12-24,both,ci,,,,,,,,d84d9cb,"make ci on a clean clone with the planted faults: all 22 steps passed in 32.2 minutes on 15 cores; bench, coverage, mutant and fault steps 8.5, 4.9, 15.7 and 3.1 minutes one after another, layout steps 27.7 minutes beside them (recorded at fbae49d)"
+ci-4,2026-12-24,both,ci,,,,,,,,cc3f349,"make ci on a clean clone: all 22 steps passed in 27.8 minutes, bench group 27.8 and layout steps 22.2 minutes (recorded at c3e27e3)"
+ci-5,2026-12-24,both,ci,,,,,,,,78bc704,"make ci on a clean clone with the shared scripts of flow/common: all 22 steps passed in 25.2 minutes (recorded at 6377178)"
+ci-6,2026-12-24,both,ci,,,,,,,,6ed7f49,"make ci on a clean clone with an empty HOME, after the checks were made to fail on unread inputs: all 22 steps passed in 28.6 minutes; final DEFs 5059ba67be11 and 11a6d09880eb as before; the top's repaired route passed the route gate"
+verify-2,2026-12-24,arc_top,verify,,,,,,,,6ed7f49,"four-state reset simulation of CI run ci-6 on the RTL of 86c7644: 146732 edges watched, 0 with an unknown control output, 1391 words out; XCHECK PASS"
+measure-7,2026-12-24,both,measure,24.9,,7.6,,,,,5464976,"make -k measure-margins measure-flat measure-bad measure-correlation measure-ir MEASURE_STAGE=routed in the build of ci-6 (final DEFs 5059ba67be11 and 11a6d09880eb): margins pass, flat func SS +24.9 ps and FF hold +7.6 ps, eleven bad inputs fail as they must, slack correlation 95 of 500 (listed), own top drop 1.819% and 1.311%; the slack pairs ran again after the port fix of 5464976"

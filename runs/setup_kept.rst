@@ -48,11 +48,11 @@ Cell area, final (um2)     14,546.1        14,579.4        14,544.4        14,53
 =========================  ==============  ==============  ==============  ==============  ==============
 
 No final slice has a router, slew or capacitance violation. With the routing stage's hold
-repair kept above 10 ps of setup, the global routes after repair read +11.1 to +11.8 ps instead
-of +0.3 ps. Run 12a was first built with the routing stage changed alone, and its routed
-repair round then took setup from +8.1 to +1.4 ps, which led to the same change in the
-routed repair. Each round's setup repair still gives the slack above its own 15 ps margin back
-for area, so run 12b ends at +14.2 ps after reading +25.6 ps on its extracted routes.
+repair kept above 10 ps of setup, the global routes after repair read +10.1 to +11.8 ps
+instead of +0.3 ps. Run 12a was first built with the routing stage changed alone, and its
+routed repair round then took setup from +8.1 to +1.4 ps, which led to the same change in the
+routed repair. Each round's setup repair still gives the slack above its own 15 ps margin
+back for area, so run 12b ends at +14.2 ps after reading +25.6 ps on its extracted routes.
 
 The clock-tree stage's hold repair, kept above its 80 ps setup margin (12c and 12d), leaves
 the stage at +78.5 ps of setup, where it left +22.8 ps, and repairs hold to +10.7 ps at FF
@@ -132,8 +132,9 @@ SS and +8.4 ps at FF, with no router violation, where arc_top-10 read +6.3 and +
 
 The slice's whole sign-off run on arc_slice-13 (``signoff run signoff/arc_slice.toml -j 4``,
 started at 98460be, final DEF 5059ba67be11) ended SIGNOFF OPEN with 27 checks passed and only
-mutants and goals open, both listed in signoff/pending (runs/arc_slice_signoff.txt). Its
-figures are listed below against the run on arc_slice-10.
+mutants and goals open, both listed in signoff/pending. Its excerpt was committed at 902be02
+and has since been replaced by that of the run of bc4d772. Its figures are listed below
+against the run on arc_slice-10.
 
 ====================  ==============  ==============
 Figure                arc_slice-10    arc_slice-13
@@ -150,8 +151,9 @@ The sign-off reads setup 2.2 ps above the flow's +15.0 ps and hold 1.1 ps below 
 That run was made without ``--record``. On a new machine the slice was rebuilt from the
 committed files at 14737fa with the same final DEF, and its whole run with ``--record``
 (``--out build/signoff/arc_slice``) gave the same figures, SIGNOFF OPEN with 26 checks passed
-and record not applicable, and wrote them to runs/signoff.csv (runs/arc_slice_signoff.txt).
-The top's configuration takes the new power of each slice, 110.7 mW (commit 71b13e4).
+and record not applicable, and wrote them to runs/signoff.csv. Its excerpt was committed at
+2d7da17 and has since been replaced by that of the run of bc4d772. The top's configuration
+takes the new power of each slice, 110.7 mW (commit 71b13e4).
 
 6 The top's margins
 ===================
@@ -209,8 +211,9 @@ arc_top-15, has 14b's final DEF (11a6d09880eb). Its tree stage's hold repair, wh
 setup margin at the top, took the stage's setup from the +27.7 ps of 14c to +10.6 ps, so
 the top ends at +22.6 ps of setup where 14c ends at +38.9 ps.
 
-The top's whole sign-off run on arc_top-15 (``signoff run signoff/arc_top.toml -j 4 --record``,
-started at 56aaae6, each slice at 110.7 mW) ended SIGNOFF OPEN with 25 checks passed and
-mutants, ir (a tool row), levels and goals open, each listed in signoff/pending
-(runs/arc_top_signoff.txt). It read setup at +14.0 ps and hold at +5.5 ps, against +4.2 and
-+5.1 ps on arc_top-10 and the flow's +22.6 and +8.3 ps, and 521.4 mW.
+The top's whole sign-off run on arc_top-15
+(``signoff run signoff/arc_top.toml -j 4 --record``, started at 56aaae6, each slice at 110.7
+mW) ended SIGNOFF OPEN with 25 checks passed and mutants, ir (a tool row), levels and goals
+open, each listed in signoff/pending. Its excerpt was committed at 491bbba and has since been
+replaced by that of the run of bc4d772. It read setup at +14.0 ps and hold at +5.5 ps,
+against +4.2 and +5.1 ps on arc_top-10 and the flow's +22.6 and +8.3 ps, and 521.4 mW.

@@ -41,9 +41,9 @@ lines are given below.
     figures: power_mw=453.64
 
 The rebuilt slice measures 277.776 x 128.25 um, against 278.208 x 128.52 um in the layout of
-the earlier record (runs/arc_top_signoff_ir.txt), so the figures moved from 4.22% and 3.53%.
-Its supply pins are 24 M6 straps of each rail, 0.288 um wide at 5.4 um, from 1.08 to 276.696 um
-in x.
+run arc_top-6, whose ir run at ab2bee8 read 4.22% and 3.53% (arc_top clock trees, routing and
+GDS, section 5), so the figures moved from those. Its supply pins are 24 M6 straps of each
+rail, 0.288 um wide at 5.4 um, from 1.08 to 276.696 um in x.
 
 The check's current files (ir/VDD.current.csv, ir/VSS.current.csv) show where each slice's
 current enters. On each of the 96 straps of each rail, the largest M6 current runs in a

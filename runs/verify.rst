@@ -102,7 +102,10 @@ clocked only when their functional enable, which is unknown, is high. The slice'
 stage joins these pins to the root gate's test enable, and the top's does not. On a copy of
 the routed top netlist with these 152 pins joined to scan_en, all 36 chains pass, with the
 top's chains at 1,282, 1,283, 1,283 and 546 flops as the place stage reported. The copy only
-locates the fault, and the check stays failed until the top's flow joins the pins.
+locates the fault, and the check stayed failed in this record. Commit 45f9c8a then joined the
+pins to scan_en in the top's scan swap. The scan shift check was not run again for this
+record, but in ``make signoff`` on clean clones of 662a1cc and 7cc6d6f all 36 chains of the
+final netlists shifted ('make signoff from a clean checkout', sections 1 and 4).
 
 3 Four-state reset simulation
 =============================
@@ -117,6 +120,16 @@ The run passed:
 .. code-block:: text
 
    xcheck_tb: 164229 edges watched, 0 with an unknown control output, 1390 words out
+   XCHECK PASS
+
+Run verify-2 is the same step of the clean CI run ci-6 on commit 6ed7f49, whose RTL is that
+of 86c7644. It passed. It watched fewer edges than verify-1 on b499eac, and the cause of that
+difference was not traced.
+
+.. code-block:: text
+
+   xcheck_tb: 146732 edges watched, 0 with an unknown control output, 1391 words out
+   xcheck_tb: 35622 edges with unknown kind bits while m_axis_tvalid was low
    XCHECK PASS
 
 4 Bad inputs

@@ -55,17 +55,6 @@ set_load 3 [all_outputs]
 # ----------------------------------------------------------------------
 # The same split as in functional mode, because the boundary wires and
 # registers are the same. Shift is bound by hold, not by the period.
-#
-# Every boundary path runs from a register in the spine to a register in
-# the slice within 20 um of its pin, or back. The top clocks its boundary
-# registers late by the slice's insertion delay, so both ends sit at the
-# mean arrival of the slice's tree. Of the 669.655 ps left after setup
-# uncertainty, the top takes 400 ps: 90 ps derated clock to Q, up to
-# 150 ps of hold padding at FF, 60 ps of spine wire and a buffer, and
-# 100 ps of margin. The slice keeps about 270 ps for a port buffer, 20 um
-# of wire and 30 ps of derated setup, or for clock to Q and a buffer on an
-# output. The minimum of 0 ps leaves hold at the slice's registers to the
-# slice.
 
 set boundary_max 400
 set boundary_min 0

@@ -161,6 +161,55 @@ proc kept_macro_area {} {
     return [expr {$area / $dbu / $dbu}]
 }
 
+# Macro lookups and grid snapping
+
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [$inst getName]
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+proc macro_size {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+proc snap {value pitch} {
+    expr {round($value / $pitch) * $pitch}
+}
+
+proc snap_down {value pitch} {
+    expr {floor($value / $pitch + 1e-6) * $pitch}
+}
+
+# Moves a macro by whole sites, in the given direction, until an M5
+# track runs just outside its pin edge (the left edge at R0, the right
+# at MY). With the nearest track half a pitch out, the router stacked
+# the pins' vias on it and left spacing violations at the accumulator.
+proc pin_edge_x {x width orient step} {
+    global site
+    set tracks [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set grid [$tracks getGridX]
+    set offset [expr {double([lindex $grid 0]) / $dbu}]
+    set pitch [expr {double([lindex $grid 1] - [lindex $grid 0]) / $dbu}]
+    for {set moves 0} {$moves < 16} {incr moves} {
+        set edge [expr {$orient eq "MY" ? $x + $width : $x}]
+        set phase [expr {fmod($edge - $offset + 100 * $pitch, $pitch)}]
+        set outside [expr {$orient eq "MY" ? fmod($pitch - $phase, $pitch) : $phase}]
+        if {$outside < 0.0085 || $outside > $pitch - 1e-4} {
+            return $x
+        }
+        set x [expr {$x + $step * $site}]
+    }
+    error "floorplan: no M5 track at the pin edge of a macro"
+}
+
 foreach pass {whole union} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
@@ -207,53 +256,6 @@ foreach pass {whole union} {
     # Their pin channels are wider than the cluster's, because the
     # accumulators have more pins for their height and their update logic
     # is placed in the channels.
-
-    proc macros_of {master_name} {
-        set found {}
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {[[$inst getMaster] getName] eq $master_name} {
-                lappend found [$inst getName]
-            }
-        }
-        return [lsort -dictionary $found]
-    }
-
-    proc macro_size {master_name} {
-        set master [[ord::get_db] findMaster $master_name]
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
-    }
-
-    proc snap {value pitch} {
-        expr {round($value / $pitch) * $pitch}
-    }
-
-    proc snap_down {value pitch} {
-        expr {floor($value / $pitch + 1e-6) * $pitch}
-    }
-
-    # Moves a macro by whole sites, in the given direction, until an M5
-    # track runs just outside its pin edge (the left edge at R0, the right
-    # at MY). With the nearest track half a pitch out, the router stacked
-    # the pins' vias on it and left spacing violations at the accumulator.
-    proc pin_edge_x {x width orient step} {
-        global site
-        set tracks [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        set grid [$tracks getGridX]
-        set offset [expr {double([lindex $grid 0]) / $dbu}]
-        set pitch [expr {double([lindex $grid 1] - [lindex $grid 0]) / $dbu}]
-        for {set moves 0} {$moves < 16} {incr moves} {
-            set edge [expr {$orient eq "MY" ? $x + $width : $x}]
-            set phase [expr {fmod($edge - $offset + 100 * $pitch, $pitch)}]
-            set outside [expr {$orient eq "MY" ? fmod($pitch - $phase, $pitch) : $phase}]
-            if {$outside < 0.0085 || $outside > $pitch - 1e-4} {
-                return $x
-            }
-            set x [expr {$x + $step * $site}]
-        }
-        error "floorplan: no M5 track at the pin edge of a macro"
-    }
 
     set buckets [macros_of fakeram_256x64]
     set points  [macros_of fakeram_256x128]

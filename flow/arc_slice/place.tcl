@@ -257,5 +257,5 @@ save_stage [file join $build_dir placed]
 # A global route of the placed database shows whether the pin channels
 # and the port region can be wired. It is not saved with the placement.
 
-set_global_routing_layer_adjustment $tech(signal_min)-$tech(signal_max) 0.25
+set_global_routing_layer_adjustment $tech(signal_min)-$tech(signal_max) $route(layer_adjustment)
 global_route -allow_congestion -congestion_report_file [file join $reports congestion.rpt]

@@ -13,12 +13,28 @@ set results_dir $::env(RESULTS_DIR)
 # Global placement
 # ----------------------------------------------------------------------
 
-# The router's own settings for the long test nets come from the tool hook
+# Long nets: scan_en, test_mode and the scan ports run from the edge ports
+# across half the die to the slices' pins and the spine's registers. A
+# reset or test_mode reaches the stream handshake outputs on the east edge
+# through gates only, 580 um from its port on the west edge.
+set test_nets [get_nets -of_objects [get_ports {scan_en test_mode scan_in* scan_out*}]]
+set reset_nets {}
+foreach path [find_timing_paths -from [get_ports {core_rst_n fabric_rst_n test_mode}] -to [all_outputs] \
+                -group_path_count 50 -endpoint_path_count 5] {
+  foreach point [get_property $path points] {
+    set net [get_nets -quiet -of_objects [get_property $point pin]]
+    if {$net ne ""} {
+      lappend reset_nets [get_full_name $net]
+    }
+  }
+}
+set reset_nets [get_nets [lsort -unique $reset_nets]]
+
+# The router's own layer settings for the long nets come from the tool hook
 if {$::env(TOP_PLACE_HOOK) ne ""} {
   source $::env(TOP_PLACE_HOOK)
 }
 
-# The spine is sparse by design; a moderate target keeps related logic together
 global_placement -timing_driven -density $place(density) -pad_left $place(padding) -pad_right $place(padding)
 
 # ----------------------------------------------------------------------
@@ -32,7 +48,6 @@ global_placement -incremental -density $place(density) -pad_left $place(padding)
 # Port buffers
 # ----------------------------------------------------------------------
 
-# Every switching port gets a buffer of its own beside it, which repair leaves in place
 buffer_ports -inputs -outputs
 
 # ----------------------------------------------------------------------

@@ -64,15 +64,6 @@ proc scan_swap {} {
 # Stitch
 # ----------------------------------------------------------------------
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
-
 # Clock port that reaches a register, back through clock buffers and gates
 proc scan_clock_root {inst} {
   set iterm [$inst findITerm CLK]

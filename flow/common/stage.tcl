@@ -102,6 +102,16 @@ proc unannotated_drivers {report_file} {
     return $loaded
 }
 
+# The instance pin that drives a net, or NULL
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
 # A signal net with two or more pins and no wire is unrouted
 proc unrouted_net_count {} {
     set count 0

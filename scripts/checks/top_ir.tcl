@@ -395,8 +395,9 @@ set_layer_rc -layer M9 -resistance 0.01
 # ----------------------------------------------------------------------
 # Macros and slices draw their figures from the configuration on top of
 # what the sign-off's power step gave them, as the sign-off adds them.
-# Every other cell draws the full-load power that the power step gave it. Cells that the power step does not list must have no logic
-# pin, such as fill, decap and tap cells, and draw nothing.
+# Every other cell draws the full-load power that the power step gave
+# it. Cells that the power step does not list must have no logic pin,
+# such as fill, decap and tap cells, and draw nothing.
 
 set lines [read_lines $::env(POWER_FILE)]
 set header [split [lindex $lines 0] \t]

@@ -20,6 +20,7 @@ help:
 	@echo "make bench        lock, design, bench and mutants at both levels"
 	@echo "make faults       the planted faults of tests/cases/faults at both levels"
 	@echo "make signoff      both levels to GDS, whole sign-off runs, own checks and measurements"
+	@echo "make handoff      the hand-off views of both levels in build/handoff with their sha256"
 
 # ----------------------------------------------------------------------
 # Reference model and cases
@@ -75,6 +76,39 @@ ci:
 # Outside CI: rebuilds both levels and runs the whole sign-off and the own checks
 signoff:
 	bash scripts/signoff.sh
+
+# ----------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------
+# The views that chip integration takes, gathered in one folder with the
+# sha256 of each file. A missing view stops the target.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_TOP   := build/arc_top/final/arc_top.gds build/arc_top/final/arc_top.def \
+                 build/arc_top/final/arc_top.v build/arc_top/final/arc_top.spef \
+                 build/arc_top/views/arc_top.lef build/arc_top/views/arc_top_SS.lib \
+                 build/arc_top/views/arc_top_TT.lib build/arc_top/views/arc_top_FF.lib \
+                 constraints/arc_top.func.sdc constraints/arc_top.shift.sdc
+HANDOFF_SLICE := build/arc_slice/final/arc_slice.gds build/arc_slice/final/arc_slice.def \
+                 build/arc_slice/final/arc_slice.v build/arc_slice/final/arc_slice.spef \
+                 build/arc_slice/views/arc_slice.lef build/arc_slice/views/arc_slice_SS.lib \
+                 build/arc_slice/views/arc_slice_TT.lib build/arc_slice/views/arc_slice_FF.lib \
+                 constraints/arc_slice.func.sdc constraints/arc_slice.shift.sdc
+HANDOFF_FLOW  := flow/tech/tech_setup.tcl flow/common/layer_rc.tcl doc/margins.rst \
+                 $(foreach level,arc_slice arc_top,$(addprefix build/tech/$(level)/,tech.tcl dont_use.txt \
+                   synthesis_dont_use.txt cts_cells.txt hold_cells.txt slvt_cells.txt))
+
+.PHONY: handoff
+handoff: slice-final slice-views top-final top-views
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/arc_top $(HANDOFF)/arc_slice $(HANDOFF)/flow/arc_slice $(HANDOFF)/flow/arc_top
+	for file in $(HANDOFF_TOP) $(HANDOFF_SLICE) $(HANDOFF_FLOW); do \
+	  test -s $$file || { echo "handoff: no $$file"; exit 1; }; done
+	cp $(HANDOFF_TOP) $(HANDOFF)/arc_top/
+	cp $(HANDOFF_SLICE) $(HANDOFF)/arc_slice/
+	cp flow/tech/tech_setup.tcl flow/common/layer_rc.tcl doc/margins.rst $(HANDOFF)/flow/
+	for level in arc_slice arc_top; do cp build/tech/$$level/*.t* $(HANDOFF)/flow/$$level/; done
+	echo "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" > $(HANDOFF)/COMMIT
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
+	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST.sha256) files in $(HANDOFF), listed in MANIFEST.sha256"
 
 # ----------------------------------------------------------------------
 # Early sign-off on the placed databases

@@ -34,8 +34,12 @@ Slice layout, netlist, parasitics    build/arc_slice/final/          ``make slic
 Slice abstract and timing models     build/arc_slice/views/          ``make slice-views``
 ===================================  ==============================  =========================
 
-Each timing model is written in a session that holds only its own corner, from the routed
-top with the parasitics that the slow corner's session extracts. The kit has one set of
+``make handoff`` builds them all and gathers them in build/handoff, with the technology
+set-up script, its cell lists for each level, the fitted layer RC, the margin table, the
+commit and the sha256 of every file (MANIFEST.sha256).
+
+Each timing model is written in a run that holds only its own corner, from the routed top
+with the parasitics that the slow corner's run extracts. The kit has one set of
 extraction rules, which serves every corner. The models' constraints are the
 functional constraints without port drivers and without the test ports' case analysis, so
 the scan arcs stay in the model. The models leave out the one port-to-port exception, the

@@ -109,7 +109,19 @@ covers its whole outline. The kit's SRAM models give no rule for abutment, and t
 drc reads the macros as black boxes, so no check judges this. It is listed among the README's
 open items.
 
-4 Not run
+4 Style changes after ci-6
+==========================
+
+Commits 4b8cc98 and 2c11751 moved procedures and net selections without changing what the
+stages run: driver_of into flow/common/stage.tcl, the slice floorplan's helpers ahead of its
+outline passes, and the selection of the top's long nets from the tool hook into the top's
+place stage. Run ci-7 is ``make ci`` on a clean clone of 2c11751. All 22 steps passed in
+28.4 minutes, and the final DEFs and netlists came out as in ci-6 (DEFs 5059ba67be11 and
+11a6d09880eb, netlists cda0bdbb66b2 and 4a5402e639bd). ``make handoff``, added after it, was
+tried on the build of ci-7 and gathered 36 files whose manifest checks back with
+``sha256sum -c``.
+
+5 Not run
 =========
 
 The whole sign-off was not run again, because the final DEFs, netlists and views are

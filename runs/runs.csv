@@ -157,3 +157,4 @@ ci-5,2026-12-24,both,ci,,,,,,,,78bc704,"make ci on a clean clone with the shared
 ci-6,2026-12-24,both,ci,,,,,,,,6ed7f49,"make ci on a clean clone with an empty HOME, after the checks were made to fail on unread inputs: all 22 steps passed in 28.6 minutes; final DEFs 5059ba67be11 and 11a6d09880eb as before; the top's repaired route passed the route gate"
 verify-2,2026-12-24,arc_top,verify,,,,,,,,6ed7f49,"four-state reset simulation of CI run ci-6 on the RTL of 86c7644: 146732 edges watched, 0 with an unknown control output, 1391 words out; XCHECK PASS"
 measure-7,2026-12-24,both,measure,24.9,,7.6,,,,,5464976,"make -k measure-margins measure-flat measure-bad measure-correlation measure-ir MEASURE_STAGE=routed in the build of ci-6 (final DEFs 5059ba67be11 and 11a6d09880eb): margins pass, flat func SS +24.9 ps and FF hold +7.6 ps, eleven bad inputs fail as they must, slack correlation 95 of 500 (listed), own top drop 1.819% and 1.311%; the slack pairs ran again after the port fix of 5464976"
+ci-7,2026-12-24,both,ci,,,,,,,,2c11751,"make ci on a clean clone with an empty HOME after the flow style changes: all 22 steps passed in 28.4 minutes; final DEFs 5059ba67be11 and 11a6d09880eb and netlists cda0bdbb66b2 and 4a5402e639bd as in ci-6"

@@ -121,8 +121,22 @@ place stage. Run ci-7 is ``make ci`` on a clean clone of 2c11751. All 22 steps p
 tried on the build of ci-7 and gathered 36 files whose manifest checks back with
 ``sha256sum -c``.
 
-5 Not run
+5 Whole sign-off runs
+=====================
+
+The main build was rebuilt by the flow of 7d51ceb to the same final DEFs, and the whole
+sign-off ran on it at each level, one after the other, at -j 4. Both runs gave the verdicts,
+checks and figures of the runs of bc4d772 (runs/arc_slice_signoff.txt and
+runs/arc_top_signoff.txt hold their excerpts):
+
+.. code-block:: text
+
+   SIGNOFF OPEN arc_slice (not signed off): 28 passed; open: mutants, goals; not applicable:
+   frozen, antenna, rebuilt, levels
+   SIGNOFF OPEN arc_top (not signed off): 27 passed; open: mutants, ir, levels, goals; not
+   applicable: frozen, antenna, rebuilt
+
+6 Not run
 =========
 
-The whole sign-off was not run again, because the final DEFs, netlists and views are
-unchanged. ``make signoff`` was not run.
+``make signoff`` on a clean clone was not run.

@@ -160,3 +160,4 @@ measure-7,2026-12-24,both,measure,24.9,,7.6,,,,,5464976,"make -k measure-margins
 ci-7,2026-12-24,both,ci,,,,,,,,2c11751,"make ci on a clean clone with an empty HOME after the flow style changes: all 22 steps passed in 28.4 minutes; final DEFs 5059ba67be11 and 11a6d09880eb and netlists cda0bdbb66b2 and 4a5402e639bd as in ci-6"
 arc_slice-13,2026-12-24,arc_slice,signoff,17.2,,12.6,0,0,14534,,7d51ceb,"whole sign-off run on the final DEF 5059ba67be11 rebuilt by the flow of 7d51ceb, with the planted faults: SIGNOFF OPEN with 28 checks passed (faults 10 of 10, record 21 of 21); mutants 25 of 30 and goals open and listed; 110.67 mW; 66 minutes at -j 4; the same as the run of bc4d772"
 arc_top-15,2026-12-24,arc_top,signoff,14.0,,5.5,,0,2875.2,,7d51ceb,"whole sign-off run on the final DEF 11a6d09880eb rebuilt by the flow of 7d51ceb, with the planted faults, each slice at 110.7 mW: SIGNOFF OPEN with 27 checks passed (faults 5 of 5, record 22 of 22); mutants, ir (5.0217% and 4.5773%, as top-ir-20), levels and goals open; 521.44 mW; 79 minutes at -j 4; the same as the run of bc4d772"
+ci-8,2026-12-24,both,ci,,,,,,,,cf6c188,"make ci on a clean clone with an empty HOME, with make handoff added and the whole runs of 7d51ceb recorded: all 22 steps passed in 30.8 minutes"

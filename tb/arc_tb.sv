@@ -15,6 +15,7 @@ module arc_tb;
   localparam int          TILES           = 64;
   localparam int          RESET_CYCLES    = 24;
   localparam int          SEARCH_CYCLES   = 6000;
+  localparam longint      TILE_CEILING    = 21000;
   localparam int          REPORT_LIMIT    = 10;
   localparam logic [63:0] CUT_WORD        = 64'h3000_0000_0000_0001;
   localparam real         FABRIC_PERIOD   = 0.83333;
@@ -499,6 +500,7 @@ module arc_tb;
 
   task automatic run_workload();
     longint longest = 0;
+    longint bound;
     real    idle_start;
 
     // The watchdog leaves room for a slice far over its budget, so that the
@@ -516,10 +518,14 @@ module arc_tb;
       longint start = tile_last_cycle[i];
       if (i >= 4 && status_cycle[i - 4] > start)
         start = status_cycle[i - 4];
-      if (status_cycle[i] - start > longest)
-        longest = status_cycle[i] - start;
+      bound = status_cycle[i] - start;
+      $display("arc_tb: workload tile %0d: %0d core cycles", i, bound);
+      if (bound > TILE_CEILING)
+        fail($sformatf("workload: tile %0d took %0d core cycles, over the ceiling of %0d", i, bound, TILE_CEILING));
+      if (bound > longest)
+        longest = bound;
     end
-    if (tiles_in < 8 || statuses_out != tiles_in)
+    if (tiles_in < 10 || statuses_out != tiles_in)
       fail($sformatf("workload: %0d tiles in, %0d status words out", tiles_in, statuses_out));
 
     idle_start  = last_word_ns + 100.0;

@@ -12,6 +12,10 @@ module arc_slice_tb #(
   localparam int  MAX_TILES   = 64;
   localparam real PERIOD      = 0.689655;
 
+  // Ceiling on each tile of the reach case, in core cycles from its first
+  // load word to res_last, by LANES
+  localparam longint TILE_CEILING[1:4] = '{33000, 23000, 19000, 17000};
+
   // ----------------------------------------------------------------------
   // Vectors and options
   // ----------------------------------------------------------------------
@@ -29,6 +33,7 @@ module arc_slice_tb #(
   int           load_total;
   int           result_total;
   longint       watchdog_cycles;
+  logic         timed;
 
   initial begin
     if (!$value$plusargs("case=%s", case_name)) begin
@@ -55,6 +60,9 @@ module arc_slice_tb #(
     load_total   = sizes[0];
     result_total = sizes[1];
     void'($urandom(seed));
+
+    // Only the reach case sends full tiles without gaps or stalls
+    timed = (case_name == "reach");
 
     // First load word and first result word of each tile
     tile_load_start[0]   = 0;
@@ -182,7 +190,14 @@ module arc_slice_tb #(
         errors++;
       end
       if (res_last) begin
-        $display("tile %0d cycles %0d", tiles_done, cycle - tile_first_cycle[tiles_done]);
+        longint tile_cycles;
+        tile_cycles = cycle - tile_first_cycle[tiles_done];
+        $display("tile %0d cycles %0d", tiles_done, tile_cycles);
+        if (timed && tile_cycles > TILE_CEILING[LANES]) begin
+          $display("BENCH FAIL tile %0d took %0d cycles, over the ceiling of %0d with %0d lanes",
+                   tiles_done, tile_cycles, TILE_CEILING[LANES], LANES);
+          errors++;
+        end
         tiles_done++;
       end
       received++;

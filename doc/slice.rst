@@ -94,9 +94,9 @@ Bit    Row
 =====  ========
 
 A row's bits select key bits, key = {z[7:0], v[7:1], u[7:1]}, and the home bit is their
-parity. A cell lives in the first free slot at or after its home, within 16 slots. Flops
-mark the taken slots of each bank and keep one signature bit for each taken slot, the
-parity of the cell's x[0], y[1] and z[2]. The entry is laid out below.
+parity. A cell lives in the first free slot at or after its home, counting round the 256
+slots of its bank. Flops mark the taken slots of each bank and keep one signature bit for
+each taken slot, the parity of the cell's x[0], y[1] and z[2]. The entry is laid out below.
 
 =========  ==============  =====================================
 Bits       Field           Meaning
@@ -116,10 +116,20 @@ engine does this work from a work queue of seven entries, so the four banks buil
 parallel. An entry that takes a slot holds the next queue entry back for one cycle, so that
 the next entry's window sees the new slot.
 
+The engine sees the flops of 16 slots at a time, a window that starts at the cell's home.
+A run that finds no free slot in its window goes on to the next window, which takes the
+engine one cycle to load besides that window's own reads and write, and the queue entry
+behind it waits. Each bank keeps its reach, the greatest distance of a taken
+slot from the home of its cell. A lookup in the search goes on past a window only when that
+window has no free slot and the next window begins within the reach, because no cell lies
+farther from its home. In a bank that is nearly full a run may walk all 16 windows, so the
+build can then hold up the load.
+
 The table is unusable for the tile, and every batch of both searches is a full scan, when one
-of the following holds: a cell finds no free slot within 16 slots of its home, a run holds
-more than 511 reconstructed or 2,047 original points, or a list is not in Morton order. The
-last case also sets the unsorted flag of the status word.
+of the following holds: a cell finds every slot of its bank taken, a run holds more than 511
+reconstructed or 2,047 original points, or a list is not in Morton order. The last case also
+sets the unsorted flag of the status word. A sorted tile whose runs fit their fields
+therefore uses the table whenever no bank holds more than 256 of its cells.
 
 4 Search
 ========
@@ -164,6 +174,12 @@ rewinds the query pointer to itself, and every later forward batch in flight is 
 fetched again. An epoch bit in each batch tells the collector which batches a rewind has
 dropped.
 
+Each bank counts the cycles that its engine spends on the lookups of the current batch. When
+the count reaches the cycles of a scan of the candidate list, a quarter of the list's length
+rounded up, every further lookup of that batch in that bank takes one cycle and reads
+nothing, and the batch is marked short in a flag kept for its slot. The collector fails a
+short batch whatever its distances, and the batch runs again as a scan.
+
 4.4 Candidate path
 ------------------
 
@@ -174,7 +190,9 @@ range merge, stream group, point read, and alignment into the broadcast register
 queue holds tags only, and the home slot is hashed again from the tag as the head fills.
 Each bank engine reads only those taken slots between the cell's home and the first free
 slot whose signature bit equals the cell's, one a cycle, and passes a range for the slot
-whose tag matches. A lookup that matches no slot takes one cycle and reads nothing. A bank
+whose tag matches. A lookup that matches no slot in its window takes one cycle and reads
+nothing. Each further window that a lookup reads (section 3) adds one cycle besides its
+reads. A bank
 takes new work while its work queue holds at most three entries, and its engine runs while
 its range queue, head included, holds at most two ranges.
 

@@ -147,6 +147,7 @@ module arc_slice #(
   logic [1:0]  collect_level;
   logic        collect_epoch;
   logic        collect_forward;
+  logic        collect_short;
 
   logic        range_valid;
   logic        range_end;
@@ -303,6 +304,8 @@ module arc_slice #(
     .rewind_count       (rewind_count),
     .rewind_level       (rewind_level),
     .collect_idle       (collect_idle),
+    .collect_slot       (collect_slot),
+    .collect_short      (collect_short),
     .epoch              (epoch),
     .status_valid       (status_valid),
     .status_ready       (status_ready)
@@ -368,6 +371,7 @@ module arc_slice #(
     .collect_level   (collect_level),
     .collect_epoch   (collect_epoch),
     .collect_forward (collect_forward),
+    .collect_short   (collect_short),
     .lane_valid      (lane_valid[0]),
     .lane_key        (lane_key),
     .lane_color      (lane_color),

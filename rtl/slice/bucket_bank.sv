@@ -26,12 +26,16 @@ module bucket_bank (
   input  logic           range_pop,
 
   output logic           idle,
-  output logic           full
+  output logic           full,
+
+  // A batch whose lookups were cut short, by its slot
+  output logic           short_valid,
+  output logic [2:0]     short_slot
 );
 
   localparam int          QUEUE_DEPTH   = 7;
   localparam int          RANGE_DEPTH   = 3;
-  localparam int          NEIGHBOURHOOD = 16;
+  localparam int          WINDOW = 16;
 
   // Work kinds
   localparam logic [2:0]  KIND_CELL   = 3'd0;
@@ -198,20 +202,39 @@ module bucket_bank (
     end
   end
 
-  // Window of the head's neighbourhood. The head enters the engine only in a cycle without a
-  // mark, so the window never misses a slot that the engine is taking.
+  // The window's base is a register of its own. It follows the head's home slot, except in
+  // the one cycle after the engine decides to go on to the next window of its own cell, when
+  // it holds that window's first slot and the head waits.
+  logic [7:0]  window_base;
+  logic        window_bit;
+  logic        stage_more;
+  logic        stage_continue;
+  logic [7:0]  stage_base;
+
+  always_ff @(posedge clk) begin
+    if (stage_continue) begin
+      window_base <= stage_base + 8'(WINDOW);
+    end else if (head_fill) begin
+      window_base <= queue_home;
+    end else begin
+      window_base <= head_home;
+    end
+  end
+
+  // The head enters the engine only in a cycle without a mark, and the engine goes on to its
+  // next window only from a cycle without one, so the window never misses a slot being taken
   always_comb begin
-    for (int k = 0; k < NEIGHBOURHOOD; k++) begin
-      window_taken[k] = taken[8'(head_home + 8'(k))];
-      window_marks[k] = marks[8'(head_home + 8'(k))];
+    for (int k = 0; k < WINDOW; k++) begin
+      window_taken[k] = taken[8'(window_base + 8'(k))];
+      window_marks[k] = marks[8'(window_base + 8'(k))];
     end
   end
 
   // Slots at and after the first free one, and the taken slots before it whose bit matches
   always_comb begin
-    for (int k = 0; k < NEIGHBOURHOOD; k++) begin
+    for (int k = 0; k < WINDOW; k++) begin
       window_free[k]  = ((~window_taken) & 16'((17'd1 << (k + 1)) - 17'd1)) != 16'd0;
-      window_match[k] = !window_free[k] && (window_marks[k] == head_bit);
+      window_match[k] = !window_free[k] && (window_marks[k] == window_bit);
     end
   end
 
@@ -220,11 +243,12 @@ module bucket_bank (
   // ----------------------------------------------------------------------
 
   // The head moves into the engine's registers with its window, so that the engine's
-  // address comes from registers alone
+  // address comes from registers alone. A cell that finds no free slot in a window goes on
+  // to the next one, at most all sixteen windows of the bank.
   logic        stage_valid;
   logic [2:0]  stage_kind;
   logic [23:0] stage_tag;
-  logic [7:0]  stage_home;
+  logic [3:0]  stage_window;
   logic [10:0] stage_start;
   logic [10:0] stage_count;
   logic [15:0] stage_pending;
@@ -241,22 +265,40 @@ module bucket_bank (
   logic [3:0]  probe;
   logic [15:0] probe_rest;
   logic [7:0]  free_slot;
-  logic        neighbourhood_full;
+  logic        window_full;
+  logic        last_window;
+  logic        within_reach;
+  logic [7:0]  reach;
   logic        merge_wait;
   logic        merge_write;
+  logic        merge_found;
+  logic        merge_store;
+  logic        merge_more;
+  logic        insert_done;
   logic        insert_write;
+  logic        insert_more;
+  logic        cell_done;
+  logic        cell_more;
+  logic        cell_cut;
+  logic        lookup_work;
+  logic        batch_close;
+  logic [9:0]  batch_budget;
+  logic [9:0]  batch_work;
+  logic        over_budget;
+  logic [2:0]  batch_slot;
   logic        passing;
 
-  assign engine_go    = stage_valid && range_room && !merge_wait && !merge_write;
+  assign window_bit   = stage_more ? stage_bit : head_bit;
+  assign engine_go    = stage_valid && !stage_more && range_room && !merge_wait && !merge_write;
   assign probing      = (stage_kind == KIND_CELL) || (stage_kind == KIND_MERGE);
-  assign probe_read   = engine_go && probing && (stage_pending != 16'd0);
-  assign insert_write = engine_go && (stage_kind == KIND_INSERT) && !neighbourhood_full;
+  assign probe_read   = engine_go && probing && (stage_pending != 16'd0) && !cell_cut;
   assign passing      = engine_go && ((stage_kind == KIND_END) || (stage_kind == KIND_RANGE));
+  assign last_window  = (stage_window == 4'hF);
 
   // Lowest pending slot
   always_comb begin
     probe = '0;
-    for (int k = NEIGHBOURHOOD - 1; k >= 0; k--) begin
+    for (int k = WINDOW - 1; k >= 0; k--) begin
       if (stage_pending[k]) begin
         probe = 4'(k);
       end
@@ -265,18 +307,65 @@ module bucket_bank (
     last_probe = (probe_rest == 16'd0);
   end
 
-  // First free slot after the run, none when the neighbourhood is full
+  // First free slot after the run, none when the window is full
   always_comb begin
     free_slot = '0;
-    for (int k = NEIGHBOURHOOD - 1; k >= 0; k--) begin
+    for (int k = WINDOW - 1; k >= 0; k--) begin
       if (stage_free[k]) begin
         free_slot = 8'(k);
       end
     end
-    neighbourhood_full = (stage_free == 16'd0);
+    window_full = (stage_free == 16'd0);
   end
 
-  // A merge writes two cycles after its last read, once the compare has seen every slot
+  // An insert takes the window's first free slot, or goes on to the next window
+  assign insert_done  = engine_go && (stage_kind == KIND_INSERT);
+  assign insert_write = insert_done && !window_full;
+  assign insert_more  = insert_done && window_full && !last_window && !full;
+
+  // No cell lies farther from its home than the bank's reach, so a lookup goes on past a full
+  // window only while the next window starts within the reach
+  assign within_reach = (stage_window < reach[7:4]);
+  assign cell_cut     = engine_go && (stage_kind == KIND_CELL) && over_budget;
+  assign cell_done    = cell_cut
+                        || (engine_go && (stage_kind == KIND_CELL) && (last_probe || (stage_pending == 16'd0)));
+  assign cell_more    = cell_done && !cell_cut && window_full && within_reach;
+
+  // A batch's lookups in this bank may take as many cycles as a scan of the list. Once they
+  // have, the rest of them are cut and the batch is reported short, so that it runs again
+  // as a scan.
+  assign lookup_work = stage_valid && (stage_kind == KIND_CELL) && (engine_go || stage_more);
+  assign batch_close = passing && (stage_kind == KIND_END);
+
+  always_ff @(posedge clk) begin
+    batch_budget <= 10'((scan_count + 12'd3) >> 2);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear || batch_close) begin
+      batch_work  <= '0;
+      over_budget <= 1'b0;
+    end else if (lookup_work && !over_budget) begin
+      batch_work  <= batch_work + 10'd1;
+      over_budget <= (batch_work + 10'd1 >= batch_budget);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      batch_slot  <= '0;
+      short_valid <= 1'b0;
+    end else begin
+      short_valid <= cell_cut;
+      short_slot  <= batch_slot;
+      if (batch_close) begin
+        batch_slot <= batch_slot + 3'd1;
+      end
+    end
+  end
+
+  // A merge writes two cycles after its last read, once the compare has seen every slot. It
+  // completes the entry it found, takes the window's first free slot, or goes on.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       merge_wait  <= 1'b0;
@@ -287,20 +376,28 @@ module bucket_bank (
     end
   end
 
-  assign stage_release = merge_write
-                         || (engine_go && (stage_kind == KIND_CELL) && (last_probe || (stage_pending == 16'd0)))
-                         || (engine_go && (stage_kind == KIND_INSERT))
-                         || passing;
-  assign stage_load    = head_valid && (!stage_valid || stage_release) && !mark;
-  assign head_take     = stage_load;
+  assign merge_store = merge_write && (merge_found || !window_full);
+  assign merge_more  = merge_write && !merge_found && window_full && !last_window && !full;
+
+  assign stage_continue = insert_more || cell_more || merge_more;
+  assign stage_release  = (merge_write && !merge_more)
+                          || (cell_done && !cell_more)
+                          || (insert_done && !insert_more)
+                          || passing;
+  assign stage_load     = head_valid && (!stage_valid || stage_release) && !mark;
+  assign head_take      = stage_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       stage_valid <= 1'b0;
-    end else if (stage_load) begin
-      stage_valid <= 1'b1;
-    end else if (stage_release) begin
-      stage_valid <= 1'b0;
+      stage_more  <= 1'b0;
+    end else begin
+      stage_more <= stage_continue;
+      if (stage_load) begin
+        stage_valid <= 1'b1;
+      end else if (stage_release) begin
+        stage_valid <= 1'b0;
+      end
     end
   end
 
@@ -308,12 +405,19 @@ module bucket_bank (
     if (stage_load) begin
       stage_kind    <= head_kind;
       stage_tag     <= head_tag;
-      stage_home    <= head_home;
+      stage_base    <= head_home;
+      stage_window  <= '0;
       stage_start   <= head_start;
       stage_count   <= head_count;
       stage_bit     <= head_bit;
       stage_free    <= window_free;
       stage_pending <= ((head_kind == KIND_CELL) || (head_kind == KIND_MERGE)) ? window_match : 16'd0;
+    end else if (stage_continue) begin
+      stage_base    <= stage_base + 8'(WINDOW);
+      stage_window  <= stage_window + 4'd1;
+    end else if (stage_more) begin
+      stage_free    <= window_free;
+      stage_pending <= probing ? window_match : 16'd0;
     end else if (probe_read) begin
       stage_pending <= probe_rest;
     end
@@ -328,26 +432,25 @@ module bucket_bank (
   logic [7:0]  bank_address;
   logic [63:0] bank_wdata;
   logic [63:0] bank_rdata;
-  logic        merge_found;
   logic [7:0]  merge_slot;
   logic [17:0] merge_recon;
 
   // Entry: [23:0] tag, [32:24] and [41:33] reconstructed start and count,
   // [52:42] and [63:53] original start and count
   always_comb begin
-    write_address = stage_home + free_slot;
+    write_address = stage_base + free_slot;
     bank_wdata    = {11'd0, 11'd0, stage_count[8:0], stage_start[8:0], stage_tag};
     if (merge_write) begin
-      write_address = merge_found ? merge_slot : stage_home + free_slot;
+      write_address = merge_found ? merge_slot : stage_base + free_slot;
       bank_wdata    = {stage_count[10:0], stage_start, merge_found ? merge_recon : 18'd0, stage_tag};
     end
   end
 
-  assign mark         = insert_write || (merge_write && !merge_found && !neighbourhood_full);
+  assign mark         = insert_write || (merge_store && !merge_found);
   assign mark_bit     = stage_bit;
-  assign bank_ce      = probe_read || insert_write || mark || (merge_write && merge_found);
-  assign bank_we      = insert_write || merge_write;
-  assign bank_address = probe_read ? 8'(stage_home + 8'(probe)) : write_address;
+  assign bank_ce      = probe_read || insert_write || merge_store;
+  assign bank_we      = insert_write || merge_store;
+  assign bank_address = probe_read ? 8'(stage_base + 8'(probe)) : write_address;
 
   sram_sp_256x64 u_table (
     .clk   (clk),
@@ -358,12 +461,20 @@ module bucket_bank (
     .rdata (bank_rdata)
   );
 
-  // A full neighbourhood leaves the table unusable for the tile
+  // The reach is the greatest distance of a taken slot from its cell's home
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      reach <= '0;
+    end else if (mark && ({stage_window, free_slot[3:0]} > reach)) begin
+      reach <= {stage_window, free_slot[3:0]};
+    end
+  end
+
+  // A cell that finds every slot of the bank taken leaves the table unusable for the tile
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       full <= 1'b0;
-    end else if ((engine_go && (stage_kind == KIND_INSERT) && neighbourhood_full)
-                 || (merge_write && !merge_found && neighbourhood_full)) begin
+    end else if ((insert_done || (merge_write && !merge_found)) && window_full && last_window) begin
       full <= 1'b1;
     end
   end
@@ -393,7 +504,7 @@ module bucket_bank (
   always_ff @(posedge clk) begin
     compare_kind  <= stage_kind;
     compare_read  <= probe_read;
-    compare_slot  <= 8'(stage_home + 8'(probe));
+    compare_slot  <= 8'(stage_base + 8'(probe));
     compare_tag   <= stage_tag;
   end
 

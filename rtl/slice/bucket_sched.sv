@@ -64,6 +64,8 @@ module bucket_sched #(
   input  logic [2:0]     rewind_count,
   input  logic [1:0]     rewind_level,
   input  logic           collect_idle,
+  input  logic [2:0]     collect_slot,
+  output logic           collect_short,
   output logic           epoch,
   output logic           status_valid,
   input  logic           status_ready
@@ -116,6 +118,8 @@ module bucket_sched #(
   logic        build_idle;
   logic        bank_idle[4];
   logic        bank_full[4];
+  logic        bank_short[4];
+  logic [2:0]  bank_short_slot[4];
   logic        count_overflow;
   logic        again_valid[2];
   logic [10:0] again_base [2];
@@ -870,9 +874,31 @@ module bucket_sched #(
       .range_next_end (bank_range_next[b]),
       .range_pop      (bank_range_pop[b]),
       .idle           (bank_idle[b]),
-      .full           (bank_full[b])
+      .full           (bank_full[b]),
+      .short_valid    (bank_short[b]),
+      .short_slot     (bank_short_slot[b])
     );
   end
+
+  // Batches that a bank cut short, until their slot is fetched again
+  logic [SLOTS-1:0] slot_short;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || tile_start) begin
+      slot_short <= '0;
+    end else begin
+      if (fetch_start) begin
+        slot_short[fetch_slot] <= 1'b0;
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (bank_short[b]) begin
+          slot_short[bank_short_slot[b]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign collect_short = slot_short[collect_slot];
 
   assign run_room   = bank_room[0] && bank_room[1] && bank_room[2] && bank_room[3];
   assign build_idle = bank_idle[0] && bank_idle[1] && bank_idle[2] && bank_idle[3]

@@ -20,6 +20,7 @@ module result_collect #(
   input  logic [1:0]     collect_level,
   input  logic           collect_epoch,
   input  logic           collect_forward,
+  input  logic           collect_short,
 
   // Lane results
   input  logic           lane_valid,
@@ -297,7 +298,7 @@ module result_collect #(
   end
 
   always_ff @(posedge clk) begin
-    head_exact <= !(fail[0] || fail[1] || fail[2] || fail[3]);
+    head_exact <= !(fail[0] || fail[1] || fail[2] || fail[3] || collect_short);
   end
 
   // Age of the head batch, so that its test has run through all four steps
@@ -345,7 +346,7 @@ module result_collect #(
   assign retry        = head_again && !collect_forward && retry_room;
   assign rewind_base  = collect_base;
   assign rewind_count = collect_count;
-  assign rewind_level = head_lost ? collect_level : collect_level + 2'd1;
+  assign rewind_level = head_lost ? collect_level : (collect_short ? LEVEL_SCAN : collect_level + 2'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin

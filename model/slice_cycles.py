@@ -10,7 +10,9 @@ search with the blend. Each search runs in batches of LANES queries, and
 a batch costs the largest of its lookup issue, its bank reads, its
 candidate groups and its result words, because those units run as a
 pipeline. A batch that fails the exact bound runs again one ring wider,
-then as a full scan. Run from the repository root:
+then as a full scan. A batch whose lookups use up a bank's budget, the
+cycles of a scan of the list, is cut short there and runs again as a full
+scan. Run from the repository root:
 
     python3 model/slice_cycles.py
 
@@ -35,7 +37,8 @@ import workload  # noqa: E402
 # ----------------------------------------------------------------------
 BANKS            = 4
 BANK_ENTRIES     = 256
-NEIGHBOURHOOD    = 16
+WINDOW           = 16
+WINDOWS          = BANK_ENTRIES // WINDOW
 RECON_COUNT_MAX  = 511
 ORIG_COUNT_MAX   = 2047
 CANDIDATES       = 4
@@ -98,65 +101,146 @@ def cell_hash(cell):
 
 
 class BucketTable:
-    """Cells in four banks of 256 slots, each cell within sixteen slots of
-    its home, taken slots marked in flops."""
+    """Cells in four banks of 256 slots, taken slots marked in flops. A cell
+    takes the first free slot from its home, which the bank's engine looks
+    for one window of sixteen slots at a time, and the table fails only when
+    a cell finds every slot of its bank taken. Each bank keeps its reach, the
+    greatest distance of a taken slot from its cell's home."""
 
     def __init__(self, signature=0):
         self.taken = np.zeros((BANKS, BANK_ENTRIES), dtype=bool)
         self.marks = np.zeros((BANKS, BANK_ENTRIES), dtype=np.int64)
         self.signature = signature
         self.entries = {}
+        self.distances = {}
         self.failed = False
+        self.full = np.zeros(BANKS, dtype=bool)
+        self.reach = np.zeros(BANKS, dtype=np.int64)
         self.build_cycles = np.zeros(BANKS, dtype=np.int64)
-
-    def run_length(self, bank, home):
-        run = 0
-        while run < NEIGHBOURHOOD and self.taken[bank, (home + run) % BANK_ENTRIES]:
-            run += 1
-        return run
 
     def mark(self, cell):
         return cell_signature(cell) & ((1 << self.signature) - 1)
 
-    def insert(self, cell, kind, start, count):
-        """A reconstructed run takes a free slot; an original run joins its
-        cell's entry or takes a free slot."""
-        bank, home = cell_hash(cell)
-        run = self.run_length(bank, home)
-        entry = self.entries.get(cell)
-        # A slot that is taken holds the next entry back one cycle
-        if kind == 0:
-            self.build_cycles[bank] += 2
-        else:
-            self.build_cycles[bank] += self.probes(bank, home, cell) + 2 + int(entry is None)
-        if entry is None:
-            if run == NEIGHBOURHOOD:
-                self.failed = True
-                return
-            self.taken[bank, (home + run) % BANK_ENTRIES] = True
-            self.marks[bank, (home + run) % BANK_ENTRIES] = self.mark(cell)
-            entry = [(0, 0), (0, 0)]
-            self.entries[cell] = entry
-        entry[kind] = (start, count)
+    def window(self, bank, home, number, cell):
+        """Slot reads of one window, the taken slots before its first free
+        slot whose signature matches the cell's, as distances from home in
+        the order read, and the distance of that free slot, None when the
+        window is full."""
+        base = home + number * WINDOW
+        mark = self.mark(cell)
+        reads = []
+        for offset in range(WINDOW):
+            slot = (base + offset) % BANK_ENTRIES
+            if not self.taken[bank, slot]:
+                return reads, number * WINDOW + offset
+            if self.marks[bank, slot] == mark:
+                reads.append(number * WINDOW + offset)
+        return reads, None
 
-    def probes(self, bank, home, cell):
-        """Slots that a lookup reads: every taken slot of the run from the
-        home slot, or only those whose signature matches the cell's."""
-        run = self.run_length(bank, home)
-        if not self.signature:
-            return run
-        slots = [(home + k) % BANK_ENTRIES for k in range(run)]
-        return sum(1 for slot in slots if self.marks[bank, slot] == self.mark(cell))
+    def insert(self, cell, kind, start, count):
+        """A reconstructed run takes a free slot. An original run reads the
+        matching slots of each window, then completes its cell's entry or
+        takes a free slot."""
+        bank, home = cell_hash(cell)
+        entry = self.entries.get(cell) if kind == 1 else None
+        entry_window = None if entry is None else self.distances[cell] // WINDOW
+
+        # An insert decides in one cycle and a merge two cycles after its last
+        # read. Each further window adds the cycle that reloads the window.
+        cycles = 0
+        for number in range(WINDOWS):
+            reads, distance = self.window(bank, home, number, cell)
+            cycles += len(reads) + 2 if kind == 1 else 1
+            if number == entry_window or distance is not None:
+                break
+            if self.full[bank] or number == WINDOWS - 1:
+                break
+            cycles += 1
+
+        if entry is not None and number == entry_window:
+            self.build_cycles[bank] += cycles
+            entry[kind] = (start, count)
+            return
+
+        # A full bank drops every cell that finds its window full
+        if distance is None:
+            self.build_cycles[bank] += cycles
+            self.full[bank] = True
+            self.failed = True
+            return
+
+        # A slot that is taken holds the next entry back one cycle
+        self.build_cycles[bank] += cycles + 1
+        slot = (home + distance) % BANK_ENTRIES
+        self.taken[bank, slot] = True
+        self.marks[bank, slot] = self.mark(cell)
+        self.reach[bank] = max(self.reach[bank], distance)
+        entry = [(0, 0), (0, 0)]
+        entry[kind] = (start, count)
+        self.entries[cell] = entry
+        self.distances[cell] = distance
+
+    def lookup_steps(self, cell):
+        """Engine cycles of one lookup in order: a slot read with its
+        distance from home, or a window where it reads none, or a reload.
+        It goes on to the next window, after a reload cycle, while its
+        window is full and the next window starts within the bank's reach,
+        even when it has found its cell."""
+        bank, home = cell_hash(cell)
+        steps = []
+        for number in range(WINDOWS):
+            reads, distance = self.window(bank, home, number, cell)
+            steps += [("read", read) for read in reads] or [("none", None)]
+            if distance is not None or number >= self.reach[bank] // WINDOW:
+                break
+            steps.append(("reload", None))
+        return bank, steps
 
     def lookup_cycles(self, cell):
-        """A lookup takes one cycle a slot read, and one cycle when it reads
-        none."""
-        bank, home = cell_hash(cell)
-        return bank, max(1, self.probes(bank, home, cell))
+        bank, steps = self.lookup_steps(cell)
+        return bank, len(steps)
+
+    def budget_lookups(self, cells, budget):
+        """Lookups of one batch in one bank, in the order pushed, against
+        the batch's budget. Every engine cycle of a lookup counts, reloads
+        included. From the cycle after the count reaches the budget, a
+        lookup ends at its next engine cycle, cut, without a read. Gives
+        each lookup's cycles, whether it read its own cell's slot and
+        whether it was cut."""
+        work = 0
+        over = False
+        results = []
+        for cell in cells:
+            own = self.distances.get(cell)
+            if over:
+                results.append((1, False, True))
+                continue
+            _, steps = self.lookup_steps(cell)
+            if work + len(steps) <= budget:
+                work += len(steps)
+                over = work >= budget
+                results.append((len(steps), own is not None, False))
+                continue
+
+            # The count reaches the budget within this lookup
+            cycles = 0
+            found = False
+            cut = False
+            for step, distance in steps:
+                cycles += 1
+                if over and step != "reload":
+                    cut = True
+                    break
+                found |= step == "read" and distance == own
+                if not over:
+                    work += 1
+                    over = work >= budget
+            results.append((cycles, found, cut))
+        return results
 
 
 def cell_signature(cell):
-    """Two tag bits that cells sharing a neighbourhood seldom share."""
+    """Two tag bits that cells sharing a window seldom share."""
     cx, cy, cz = cell
     return ((cx ^ (cy >> 1) ^ (cz >> 2)) & 1) | (((cy ^ (cz >> 1) ^ (cx >> 2)) & 1) << 1)
 
@@ -224,6 +308,21 @@ def groups_of(low, high):
     return [int((h - l) // 2 + 1) for l, h in zip(low, high)]
 
 
+def issue_walk(low, high):
+    """Cells of a region in the order of issue: groups of 2 x 2 x 2 cells
+    from the low corner, x fastest, and the cells of a group with x, then
+    y, then z as the low bits of their number."""
+    low = [int(c) for c in low]
+    high = [int(c) for c in high]
+    for gz in range(low[2], high[2] + 1, 2):
+        for gy in range(low[1], high[1] + 1, 2):
+            for gx in range(low[0], high[0] + 1, 2):
+                for number in range(8):
+                    cell = (gx + (number & 1), gy + ((number >> 1) & 1), gz + (number >> 2))
+                    if all(cell[a] <= high[a] for a in range(3)):
+                        yield cell
+
+
 # ----------------------------------------------------------------------
 # Search phase
 # ----------------------------------------------------------------------
@@ -245,6 +344,7 @@ class SearchPhase:
         self.batches = 0
         self.widened = 0
         self.scans = 0
+        self.short = 0
         self.cycles = 0
 
     def stream_groups(self, start, count):
@@ -305,13 +405,14 @@ class SearchPhase:
         return groups
 
     def batch_cost(self, queries, level):
-        """Cycles of one batch at one level and whether every result is exact."""
+        """Cycles of one batch at one level, whether every result is exact
+        and whether a bank cut the batch short."""
         count = len(queries)
         serial = (self.options["check_steps"]
                   + count * (BLEND_INTERVAL if self.forward else 1))
         if level == LEVEL_SCAN:
             stream = self.stream_groups(0, len(self.candidates)) + 1
-            return max(stream, serial, 2), True
+            return max(stream, serial, 2), True, False
 
         blocks = [query_block(q, self.shift, level) for q in queries]
         low = np.min([b[0] for b in blocks], axis=0)
@@ -320,37 +421,43 @@ class SearchPhase:
         lane_groups = count * (8 if level == LEVEL_RING else 1)
         box = max(box_groups) <= 4 and np.prod(box_groups) <= lane_groups
 
+        # Cells are taken in the order of issue, because that order decides
+        # which lookups a bank's budget cuts and how the bank's ranges pack
         cells = []
         if box:
             issue = int(np.prod(box_groups))
-            for cz in range(low[2], high[2] + 1):
-                for cy in range(low[1], high[1] + 1):
-                    for cx in range(low[0], high[0] + 1):
-                        if any(inside((cx, cy, cz), b) for b in blocks):
-                            cells.append((cx, cy, cz))
+            for cell in issue_walk(low, high):
+                if any(inside(cell, b) for b in blocks):
+                    cells.append(cell)
         else:
             issue = 0
             for lane, block in enumerate(blocks):
                 issue += int(np.prod(groups_of(*block)))
-                for cz in range(block[0][2], block[1][2] + 1):
-                    for cy in range(block[0][1], block[1][1] + 1):
-                        for cx in range(block[0][0], block[1][0] + 1):
-                            cell = (cx, cy, cz)
-                            if not any(inside(cell, b) for b in blocks[:lane]):
-                                cells.append(cell)
+                for cell in issue_walk(*block):
+                    if not any(inside(cell, b) for b in blocks[:lane]):
+                        cells.append(cell)
+
+        # Each bank's lookups of the batch against the cycles of a scan
+        budget = (len(self.candidates) + CANDIDATES - 1) // CANDIDATES
+        bank_cells = [[] for _ in range(BANKS)]
+        for cell in cells:
+            bank_cells[cell_hash(cell)[0]].append(cell)
 
         end_reads = 0 if self.options["end_with_cell"] else 1
         reads = np.full(BANKS, end_reads, dtype=np.int64)
         queues = [[] for _ in range(BANKS)]
         found = []
-        for cell in cells:
-            bank, cycles = self.table.lookup_cycles(cell)
-            reads[bank] += cycles
-            entry = self.table.entries.get(cell)
-            if entry is not None and entry[self.kind][1]:
-                start, number = entry[self.kind]
-                queues[bank].append((start, number))
-                found.extend(range(start, start + number))
+        short = False
+        for bank in range(BANKS):
+            lookups = self.table.budget_lookups(bank_cells[bank], budget)
+            for cell, (cycles, read, cut) in zip(bank_cells[bank], lookups):
+                reads[bank] += cycles
+                short |= cut
+                entry = self.table.entries.get(cell)
+                if read and entry[self.kind][1]:
+                    start, number = entry[self.kind]
+                    queues[bank].append((start, number))
+                    found.extend(range(start, start + number))
 
         if self.options["pack"] == "backward" and self.forward:
             groups = sum(self.stream_groups(*r) for queue in queues for r in queue)
@@ -375,7 +482,7 @@ class SearchPhase:
                 break
 
         return max(issue + self.options["issue_steps"], int(reads.max()), stream,
-                   serial), exact
+                   serial), exact and not short, short
 
     def run(self):
         first = 0
@@ -384,7 +491,7 @@ class SearchPhase:
             queries = self.queries[first:last]
             level = self.first_level
             while True:
-                cost, exact = self.batch_cost(queries, level)
+                cost, exact, short = self.batch_cost(queries, level)
                 self.cycles += cost
                 self.batches += 1
                 if level == LEVEL_SCAN:
@@ -392,9 +499,10 @@ class SearchPhase:
                 if exact:
                     break
                 self.widened += 1
+                self.short += int(short)
                 if self.forward:
                     self.cycles += REWIND_CYCLES
-                level += 1
+                level = LEVEL_SCAN if short else level + 1
             first = last
         return self.cycles + SEARCH_LATENCY
 
@@ -430,9 +538,9 @@ class BoundPhase(SearchPhase):
         self.stream = stream
 
     def batch_cost(self, queries, level):
-        cost, exact = super().batch_cost(queries, level)
+        cost, exact, short = super().batch_cost(queries, level)
         if level == LEVEL_SCAN:
-            return cost, exact
+            return cost, exact, short
         blocks = [query_block(q, self.shift, level) for q in queries]
         if self.stream == "shared":
             cells = set()
@@ -443,11 +551,11 @@ class BoundPhase(SearchPhase):
                             cells.add((cx, cy, cz))
             union = sum(self.table.entries[c][self.kind][1]
                         for c in cells if c in self.table.entries)
-            return max(1, math.ceil(union / CANDIDATES)), exact
+            return max(1, math.ceil(union / CANDIDATES)), exact, short
         own = [block_points(self.table, self.kind, block) for block in blocks]
         lane = max(math.ceil(count / CANDIDATES) for count in own)
         store = math.ceil(sum(own) / STORE_POINTS)
-        return max(1, lane, store), exact
+        return max(1, lane, store), exact, short
 
 
 def bound_study(lanes):
@@ -607,7 +715,8 @@ def tile_cycles(reconstructed, originals, shift, lanes, options=None,
     if not (in_morton_order(reconstructed) and in_morton_order(originals)):
         table.failed = True
 
-    result = {"cells": len(table.entries), "failed": table.failed}
+    result = {"cells": len(table.entries), "failed": table.failed,
+              "reach": int(table.reach.max())}
     recon_words = 1 + (recon_count + 1) // 2 + int(recon_count > 0)
     orig_words = (orig_count + 1) // 2 + int(orig_count > 0)
     result["load"] = max(recon_words + orig_words, int(table.build_cycles.max()))
@@ -634,6 +743,7 @@ def tile_cycles(reconstructed, originals, shift, lanes, options=None,
         result[name + "_batches"] = phase.batches
         result[name + "_widened"] = phase.widened
         result[name + "_scans"] = phase.scans
+        result[name + "_short"] = phase.short
     return result
 
 

@@ -541,3 +541,43 @@ The figures first recorded at commit 0da8d28 were a mean of 5,952 cycles with th
 
 With three jobs a lane, which the review asked for to hide the query read, the corrections
 raised the mean from 5,952 to 6,241 cycles.
+
+9 Table over the whole bank
+===========================
+
+The model follows the bucket table as the slice builds it from commit d233e7c on
+(duboisia-arc slice micro-architecture, sections 3 and 4.3). A cell takes the first
+free slot of its bank, window by window, each bank keeps its reach, and a batch's lookups in
+a bank stop at the cycles of a scan of its list, after which the batch runs again as a scan.
+The model also looks cells up in the order in which the slice issues them, 2x2x2 groups from
+the low corner, where before it took them cell by cell. A bench of one bank against the
+model gave the same cycles on 5,256 work items, cut lookups among them.
+
+No reference or plane tile places a cell beyond its first window (the largest reach is 10
+slots), and no batch reaches its budget, so only the new lookup order moves the figures of
+section 4, by at most 19 cycles. The changed figures are listed below for LANES 1 to 4 (run
+model-1). Every other figure of this record is unchanged.
+
+=====================================  =================================  =================================
+Figure                                 Before                             After
+=====================================  =================================  =================================
+4.1 packed reconstructed ranges        33,261 / 23,347 / 19,455 / 17,142  33,261 / 23,345 / 19,453 / 17,141
+4.1 packed ranges, both searches       33,134 / 23,271 / 19,404 / 17,104  33,133 / 23,269 / 19,400 / 17,099
+4.1 built                              25,069 / 17,707 / 14,758 / 13,040  25,068 / 17,702 / 14,755 / 13,033
+4.1 built, collector without steps     25,069 / 17,494 / 14,584 / 12,916  25,068 / 17,490 / 14,579 / 12,908
+4.1 built, all of the above            21,581 / 15,583 / 13,143 / 11,668  21,578 / 15,574 / 13,126 / 11,649
+4.2 model, reference tile 0            24,970 / 17,832 / 14,724 / 13,126  24,971 / 17,822 / 14,719 / 13,108
+=====================================  =================================  =================================
+
+On 700 tiles of the workload's generator (seeds 1000 to 1299 and 5000 to 5399, cell shift 2,
+three lanes), the previous rule left the table of six tiles unusable (seeds 1026, 1054,
+1064, 1134, 1172 and 5279), each of which then took 177,209 cycles in the model. With the
+table as built no table fails, no batch is cut short, and a tile takes 12,801 to 19,667
+cycles, 14,872 at the median. Seeds 1026 and 1054 take 17,532 and 17,713 cycles, against
+17,877 and 18,150 in the slice's unit testbench (run slice-tb-3). The largest reach is 21
+slots, and six tiles have a reach of 16 or more in some bank.
+
+A tile without original points has a forward budget of zero, so nearly every forward batch
+is cut and runs again as a scan, which in the slice as built costs one lookup cycle and a
+rewind a batch. The first reference tile without its originals takes 9,722 forward cycles
+in the model against 4,068 before.

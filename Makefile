@@ -12,12 +12,13 @@ PYTHON      ?= python3
 -include flow/verify.mk
 -include flow/measure.mk
 
-.PHONY: help cases cases-check bench-slice bench-top bench faults-source faults-slice faults-top faults ci signoff
+.PHONY: help cases cases-check bench-slice bench-top bench bench-slice-unit faults-source faults-slice faults-top faults ci signoff
 
 help:
 	@echo "make ci           what CI runs on every landing"
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make bench        lock, design, bench and mutants at both levels"
+	@echo "make bench-slice-unit  the slice's unit testbench with three lanes"
 	@echo "make faults       the planted faults of tests/cases/faults at both levels"
 	@echo "make signoff      both levels to GDS, whole sign-off runs, own checks and measurements"
 	@echo "make handoff      the hand-off views of both levels in build/handoff with their sha256"
@@ -51,6 +52,10 @@ bench-top:
 	signoff run signoff/arc_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/arc_top.function
 
 bench: bench-slice bench-top
+
+# The slice's unit testbench with three lanes, whose reach case fails a tile over its ceiling
+bench-slice-unit:
+	sh tb/unit/run_slice.sh
 
 # Planted faults, each in a copy of the project that the check makes. The
 # check copies the build folder too, which the layout may be writing, so it

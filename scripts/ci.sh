@@ -38,7 +38,7 @@ run_group() {
 
 # Steps
 prepare_steps=(cases-check)
-bench_steps=(bench-slice faults-slice bench-top faults-top)
+bench_steps=(bench-slice faults-slice bench-top faults-top bench-slice-unit)
 flow_steps=(slice-place early-slice top-place early-top check-floorplan check-floorplan-bad
   slice-route slice-final slice-views top-route top-final top-views layout-slice layout-top
   equivalence-final scan-shift-final xcheck)

@@ -122,14 +122,15 @@ specification states the rules that settle DR-13 to DR-16, in sections 4.3, 7.2 
 =====  ==================================  ========  ==================================  ==========================
 ID     Failing case                        Severity  Fix                                 Covered by
 =====  ==================================  ========  ==================================  ==========================
-DR-12  A full hash table loses the points  high      The search reads the whole point    Testbench run limits, a
-       of cells without an entry. A                  store instead of the next ring      full table. Testbench run
-       sparse tile widens its rings over             when that ring would take longer    planes. Planted fault
-       the whole tile, 2,097,152 cells at            than a scan, and the whole tile is  full_table_ignored.
-       a cell edge of 8, or 524,288                  searched by scan when some cell
-       cycles at four cells a cycle.                 lacks a complete table entry. A
-                                                     batch then takes at most about 512
-                                                     cycles.
+DR-12  A full hash table loses the points  high      A batch that fails at the ring      Testbench run limits, a
+       of cells without an entry. A                  level, or whose lookups in a bank   full table. Testbench run
+       sparse tile widens its rings over             take as long as a scan, runs again  planes. Testbench run
+       the whole tile, 2,097,152 cells at            as a scan, and the whole tile is    search, crowded cells.
+       a cell edge of 8, or 524,288                  searched by scan when some cell     Planted fault
+       cycles at four cells a cycle.                 lacks a complete table entry. A     full_table_ignored.
+                                                     batch alone then takes at most
+                                                     1,381 cycles backward and 3,304
+                                                     forward with three lanes.
 
 DR-13  A reset of one domain was asserted  high      Each reset reaches its own domain   Testbench runs core_reset
        asynchronously into the other                 through a reset synchronizer and    and fabric_reset. Sign-off

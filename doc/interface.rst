@@ -356,17 +356,20 @@ while it can still take three more words. With this rule both sides may register
 handshake, and a word can be sent in every cycle while ready stays high.
 
 st_idle is high when the slice holds no tile, its ld_ready is high, and its result port
-holds nothing. The dispatcher sends a tile only to a slice whose st_idle it has seen high,
-and after its last word it treats that slice as busy until it sees st_idle fall and rise
-again.
+holds nothing. st_idle is low from the second cycle after a tile's first load word until its
+status word has left. The dispatcher sends a tile only to a slice whose st_idle it has seen
+high. From a tile's header word on, the dispatcher treats that slice as busy until it has
+seen st_idle low and then high.
 
 7.3 Slice reset
 ---------------
 
-rst_n is sampled on core_clk. While it is low, ld_ready, res_valid and st_idle are low, the
-slice takes no load word and its tile, if any, is dropped. The slice's clock runs while rst_n
-is low and for 16 cycles after it rises, so that every register takes the reset, and ld_ready
-rises only after that.
+rst_n is sampled on core_clk. ld_ready, res_valid and st_idle are low from the first rising
+edge of core_clk at which rst_n is sampled low. While rst_n is low the slice takes no load
+word, and its tile, if any, is dropped. A single cycle of rst_n low resets the slice. The
+slice's clock runs while rst_n is low and for 16 cycles after it rises, so that every
+register takes the reset. ld_ready and st_idle rise at the 17th rising edge of core_clk after
+the first one at which rst_n is sampled high.
 
 8 Resets
 ========
@@ -384,15 +387,18 @@ the first cycle in which s_axis_tready is high.
 
 While fabric_clk and the stream partners keep running, a low core_rst_n has these effects:
 
-- s_axis_tready falls within 4 cycles of fabric_clk and stays low until the core has left
-  reset. Beats accepted before it falls are lost with the rest of the core's state, and the
-  packet they belong to counts as open.
+- s_axis_tready falls within 4 cycles of fabric_clk. Beats accepted before it falls are lost
+  with the rest of the core's state, and the packet they belong to counts as open.
+  s_axis_tready stays low until the core has left reset, and rises within 64 cycles of
+  fabric_clk after the reset rises.
 - If an input packet was open (some beats accepted, no tlast yet), the rest of it, up to
   and including its tlast beat, is accepted and dropped after the reset without counting as
   an error, and the next packet is parsed normally.
-- The output side completes the word on offer, even if m_axis_tready stays low across the
-  reset. If that word or an earlier one had opened an output packet without closing it, a
-  cut word with tlast follows. No other word of the old output stream is sent.
+- Words of the old output stream may still be transferred normally up to and including the
+  fifth rising edge of fabric_clk after core_rst_n falls. After that edge only the word then
+  on offer completes, even if m_axis_tready stays low across the reset. If that word or an
+  earlier one had opened an output packet without closing it, a cut word with tlast follows.
+  No other word of the old output stream is sent.
 - The core domain is cleared, configuration, counters and sequence number included, and
   every tile in flight is lost. Nothing written by the core after the reset can be lost to
   the output side's clearing, however long m_axis_tready stays low.
@@ -403,10 +409,16 @@ While fabric_clk and the stream partners keep running, a low core_rst_n has thes
 While core_clk keeps running, a low fabric_rst_n has these effects:
 
 - s_axis_tready, m_axis_tvalid and m_axis_tlast fall at once, without completing a
-  transfer, so an output packet on offer is abandoned.
+  transfer, so an output packet on offer is abandoned. s_axis_tready rises within 64 cycles
+  of fabric_clk after the reset rises.
+- A fabric reset ends the output stream, so no cut word follows it, even when a core reset
+  overlaps it.
 - The stream path is flushed: both FIFOs, the parser, staging, the dispatcher, the slices
   and the reorder buffer. Counters and the sequence number are cleared.
-- The configuration registers keep their values.
+- The configuration registers keep their values. A configuration packet accepted before a
+  fabric reset takes effect only if the parser has taken it from the input FIFO by the time
+  the core sees the reset, and is flushed otherwise. A CONFIG read after the reset shows
+  which.
 
 9 Memories
 ==========
@@ -441,7 +453,9 @@ query lanes must finish a tile within 6,000 core cycles, from its first load wor
 result word. The testbench sees only the ports, so its workload run reports a bound from above
 instead, as FIGURE tile_cycles: for each tile, the core cycles from the later of its tlast
 acceptance and the departure of the status word of the tile four earlier, to the departure of
-its own status word, and the largest of these over the run.
+its own status word, and the largest of these over the run. The workload run fails when this
+bound exceeds 21,000 core cycles for any of its tiles, about 1.25 times the figure of the
+eight reference tiles alone.
 
 The four slices work at once. When four tiles have been accepted while every slice was idle
 and no output is held back, each of the four is served by its own slice. The last of their

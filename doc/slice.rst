@@ -180,6 +180,27 @@ rounded up, every further lookup of that batch in that bank takes one cycle and 
 nothing, and the batch is marked short in a flag kept for its slot. The collector fails a
 short batch whatever its distances, and the batch runs again as a scan.
 
+A batch alone in the slice takes at most the cycles below from the fetch of its first level
+to the retirement of its last, for LANES from 1 to 4 with full lists (R = 512, O = 2,048) and
+any reach. Each level adds its fetch, issue steps, lookups, candidate stream and result steps.
+The lookups of a bank stop at its budget, one cycle for each cell cut after it, and the four
+banks' lookups are summed, because the issue waits for the fullest work queue. For lists of at
+least 27 x LANES points the bound is 89 + 49L + 6 ceil(R/4) + floor(R/4) + floor((R + 162L)/4)
+cycles backward and 61 + 37L + 5 ceil(O/4) + floor((O + 81L)/4) forward, with L for LANES.
+
+=====  ========  =======
+LANES  Backward  Forward
+=====  ========  =======
+1      1,202     3,190
+2      1,292     3,247
+3      1,381     3,304
+4      1,471     3,362
+=====  ========  =======
+
+A backward batch that is cut at the block level runs as a scan next and takes at most 488
+cycles with three lanes. Directed tiles whose rings fill one bank after another came to at
+most 1,728 cycles for a forward batch with three lanes and 1,919 with four (run bound-1).
+
 4.4 Candidate path
 ------------------
 
@@ -310,7 +331,24 @@ LANES  Load    Backward  Forward  Total
 From commit 86c7644 on, the result words are parked in the accumulators. On that RTL the
 same runs (run slice-tb-1, at commit 6ed7f49) give totals of 26,061, 18,265, 15,239 and
 13,653 cycles for LANES 1 to 4. Each is three cycles longer, because the last word is read
-from its entry before it goes to result_port.
+from its entry before it goes to result_port. The same runs at commit d233e7c (run
+slice-tb-3) give the same four totals.
+
+In some tiles of the workload's generator a cell finds the 16 slots from its home taken and
+lies farther away (section 3). The tiles of seeds 1026 and 1054 are of this kind, with a
+reach of 16 and 21 slots in one bank. With LANES 1 to 4 they take the cycles listed below,
+from the unit testbench's reach case at commit d233e7c (run slice-tb-3), and the testbench
+fails a tile above the ceiling listed beside them, about 1.25 times the first reference
+tile's total.
+
+=====  ==========  ==========  =======
+LANES  Seed 1026   Seed 1054   Ceiling
+=====  ==========  ==========  =======
+1      30,255      31,036      33,000
+2      21,249      21,976      23,000
+3      17,877      18,150      19,000
+4      15,851      16,282      17,000
+=====  ==========  ==========  =======
 
 With three lanes a tile takes about 15,200 cycles against the specification's 6,000, so the
 throughput target is not met. A backward batch now costs about nine cycles, set in turn by

@@ -144,12 +144,20 @@ ring of cells. LANES consecutive queries form a batch over the union of their bl
 batch reads each of its cells once, and its candidates stream once to every lane, four a
 cycle.
 
-The search reads the whole point store instead of the next ring at the latest when that ring
-would take longer than a scan. The whole tile is searched by scan when some cell has no
-complete table entry because the table is full or a field of the entry overflowed. The slice
-micro-architecture gives the rule as built. A scan takes 512 cycles over the original points
-and 128 cycles over the reconstructed points, so a batch takes at most about 512 cycles
-however full the table or sparse the tile. Without this rule a full table would lose points,
+A batch that fails its bound at the ring level runs again as a scan of the whole candidate
+list. A scan takes 512 cycles over the original points and 128 cycles over the reconstructed
+points. Each table bank counts the cycles that the lookups of a batch take in it, and a batch
+whose lookups in one bank take as many cycles as a scan of its list has its remaining lookups
+cut and runs again as a scan. A cell takes the first free slot at or after its home slot
+anywhere in its bank. The whole tile is searched by scan when some cell has no complete table
+entry, because every slot of its bank is taken or a field of the entry overflowed. A sorted
+tile therefore uses the table whenever no bank holds more than 256 of its cells and no cell
+more points than a field counts. With three lanes and full lists, a batch alone in the slice
+takes at most 1,381 core cycles in the backward search and 3,304 in the forward search, from
+the fetch of its queries to their retirement over every level it runs, however full the
+table or sparse the tile. The slice micro-architecture, sections 3 and 4.3, gives the rules
+as built and the bound for other lane counts and list lengths. Without these rules a full
+table would lose points,
 and a sparse tile at a cell edge of 8 could widen over all 2,097,152 cells of the tile, which
 is 524,288 cycles at four cells a cycle. A list out of Morton order is also searched by scan,
 and its tile's status word carries the unsorted flag.
@@ -307,14 +315,14 @@ stream is launched by flops next to the east pins.
 A slice boundary path runs between a register in the spine and a register within 20 um of
 the slice pin. Its wire is short, so its budget goes mostly to the skew between the two
 levels' registers. The slice's registers sit behind the root clock gate and the slice's own
-tree, whose insertion delay is not known yet. It is measured at SS and FF from a clock-tree
-trial on the first netlist. The top's boundary registers are then clocked late by that delay,
+tree, whose insertion delay is measured at SS and FF from a clock-tree trial on the
+slice's netlist. The top's boundary registers are then clocked late by that delay,
 hold buffers in the spine cover what is left at FF, and the root gate's enable path is
 budgeted from the same measurement. The project's flat timing run checks every boundary path
-at SS and FF. For the slice's own timing each boundary port takes 60% of the core period
-(414 ps) as external delay. Inside the slice this leaves 228 ps for the wire from an input
-pin to its flop after the flop's setup, and 161 ps for the wire from a flop to its output pin
-after the flop's clock to QN.
+at SS and FF. For the slice's own timing each boundary port takes 400 ps as external delay,
+which leaves 242 ps for the wire from an input pin to its flop after the flop's setup, and
+175 ps for the wire from a flop to its output pin after the flop's clock to QN. Divided by
+1.05 for the derate, as in the table, these leave 231 ps and 167 ps of wire and buffer delay.
 
 Crossings between core_clk and fabric_clk are Gray-coded pointers and synchronized flags
 only. Each is bounded by a maximum delay of one core period without clock latency and has no
@@ -335,8 +343,8 @@ slice clock pins, at the middle of each slice's spine edge, over a symmetric H. 
 tree starts at its root clock gate, placed at the clock pin. slice_ctrl, on the free-running
 clock, enables the gate while the slice holds a tile or rst_n is low, and for 16 cycles after
 rst_n rises, so that idle slices stop and a reset reaches every register. ld_ready rises only
-once the gated clock runs. Synthesis also infers clock gates for register groups with an
-enable. fabric_clk serves the input FIFO's write side at the west end and the output FIFO's
+after those 16 cycles (interface specification, section 7.3). Synthesis also infers clock
+gates for register groups with an enable. fabric_clk serves the input FIFO's write side at the west end and the output FIFO's
 read side at the east end over a trunk along the spine.
 
 With both clocks running and no traffic the slices' trees stand still at their roots, and
@@ -360,8 +368,9 @@ On a core reset alone the core domain is cleared, configuration included. When t
 request arrives, a fabric_clk flop lowers s_axis_tready, within four fabric_clk cycles of the
 reset, and the input handshake holds it low until the core has left reset. The input side
 keeps its packet-boundary state in a fabric-domain flag that only a fabric reset clears, and
-drops the rest of a packet that the reset cut. The output side completes the word on offer,
-closes an open packet with a cut word, and clears its read pointer. The output FIFO's write
+drops the rest of a packet that the reset cut. The output side stops within five fabric_clk
+edges, completes the word then on offer, closes an open packet with a cut word, and clears
+its read pointer (interface specification, section 8.2). The output FIFO's write
 side stays in reset until the fabric side has acknowledged this over the output handshake. A
 core reset shorter than an output stall therefore loses no word written after it.
 

@@ -134,10 +134,10 @@ word of the previous tile is on its way, so the queue keeps the stream's order.
 
 The sender takes words from the head of the prefetch queue. For a header word it chooses the
 lowest-numbered free slice, and keeps that slice until the tile's last word. A slice is free
-when its registered st_idle is high and it is not marked busy. It is marked busy when it
-takes a header word, and the mark is cleared once st_idle has been seen low and then high
-again. The chosen slice's number is pushed into the record queue (4 entries), which tells
-order collection where each tile went.
+when its registered st_idle is high and the dispatcher does not treat it as busy. From a
+tile's header word on, the dispatcher treats that slice as busy until it has seen st_idle low
+and then high. The chosen slice's number is pushed into the record queue (4 entries), which
+tells order collection where each tile went.
 
 A word is sent only in a cycle in which the chosen slice's ld_ready, as registered in the
 spine, is high. That ld_ready was at the slice's pin one cycle earlier, and the word reaches
@@ -272,8 +272,9 @@ input side keeps packet_open, a flag that only a fabric reset clears. On enterin
 copies the flag into a discard flag, and after the handshake the rest of a cut packet is
 accepted and dropped up to its tlast.
 
-The output side stops reading the FIFO and drops the slots behind the word on offer. The word
-on offer stays until it is taken, however long m_axis_tready stays low. If the output packet
+The output side stops reading the FIFO and keeps only its first slot, the word on offer. If
+that word is taken at the edge at which the output side stops, the word behind it moves up
+first and becomes the word on offer. The word on offer stays until it is taken, however long m_axis_tready stays low. If the output packet
 is then open, the cut word is loaded into the m_axis register. The output acknowledgement
 rises only when that word has also been taken. Meanwhile the input handshake completes on
 its own, so s_axis_tready rises a few cycles after the core reset ends, and results wait in

@@ -129,7 +129,7 @@ DR-12  A full hash table loses the points  high      A batch that fails at the r
        a cell edge of 8, or 524,288                  searched by scan when some cell     Planted fault
        cycles at four cells a cycle.                 lacks a complete table entry. A     full_table_ignored.
                                                      batch alone then takes at most
-                                                     1,381 cycles backward and 3,304
+                                                     1,376 cycles backward and 1,764
                                                      forward with three lanes.
 
 DR-13  A reset of one domain was asserted  high      Each reset reaches its own domain   Testbench runs core_reset

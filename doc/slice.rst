@@ -119,11 +119,12 @@ the next entry's window sees the new slot.
 The engine sees the flops of 16 slots at a time, a window that starts at the cell's home.
 A run that finds no free slot in its window goes on to the next window, which takes the
 engine one cycle to load besides that window's own reads and write, and the queue entry
-behind it waits. Each bank keeps its reach, the greatest distance of a taken
-slot from the home of its cell. A lookup in the search goes on past a window only when that
-window has no free slot and the next window begins within the reach, because no cell lies
-farther from its home. In a bank that is nearly full a run may walk all 16 windows, so the
-build can then hold up the load.
+behind it waits. An AND of the bank's 256 taken flags tells the engine that no slot is free.
+A bank is marked spilled once some cell takes a slot beyond its own first window. Until then
+a lookup in the search ends with its first window, which holds its cell if the cell has an
+entry. In a spilled bank a lookup goes on while its window has no free slot, since its cell
+can lie anywhere before the first free slot from its home. In a bank that is
+nearly full a run may walk all 16 windows, so the build can then hold up the load.
 
 The table is unusable for the tile, and every batch of both searches is a full scan, when one
 of the following holds: a cell finds every slot of its bank taken, a run holds more than 511
@@ -175,31 +176,33 @@ fetched again. An epoch bit in each batch tells the collector which batches a re
 dropped.
 
 Each bank counts the cycles that its engine spends on the lookups of the current batch. When
-the count reaches the cycles of a scan of the candidate list, a quarter of the list's length
-rounded up, every further lookup of that batch in that bank takes one cycle and reads
-nothing, and the batch is marked short in a flag kept for its slot. The collector fails a
+the count reaches the budget, the cycles of a scan of the candidate list (a quarter of the
+list's length, rounded up) or 127 if fewer, every further lookup of that batch in that bank
+takes one cycle and reads nothing, and the batch is marked short in a flag kept for its
+slot. The collector fails a
 short batch whatever its distances, and the batch runs again as a scan.
 
 A batch alone in the slice takes at most the cycles below from the fetch of its first level
-to the retirement of its last, for LANES from 1 to 4 with full lists (R = 512, O = 2,048) and
-any reach. Each level adds its fetch, issue steps, lookups, candidate stream and result steps.
-The lookups of a bank stop at its budget, one cycle for each cell cut after it, and the four
-banks' lookups are summed, because the issue waits for the fullest work queue. For lists of at
-least 27 x LANES points the bound is 89 + 49L + 6 ceil(R/4) + floor(R/4) + floor((R + 162L)/4)
-cycles backward and 61 + 37L + 5 ceil(O/4) + floor((O + 81L)/4) forward, with L for LANES.
+to the retirement of its last, for LANES from 1 to 4 with full lists (R = 512, O = 2,048),
+however long the runs of taken slots. Each level adds its fetch, issue steps, lookups,
+candidate stream and result steps. The lookups of a bank stop at its budget B, one cycle for
+each cell cut after it, and the four banks' lookups are summed, because the issue waits for
+the fullest work queue. For lists of at least 27 x LANES points the bound is
+89 + 37L + ceil(R/4) + 5B + floor((R + 48L)/4) + floor((R + 162L)/4) cycles backward and
+61 + 37L + ceil(O/4) + 4B + floor((O + 81L)/4) forward, with L for LANES and B for each
+search's budget.
 
 =====  ========  =======
 LANES  Backward  Forward
 =====  ========  =======
-1      1,202     3,190
-2      1,292     3,247
-3      1,381     3,304
-4      1,471     3,362
+1      1,197     1,650
+2      1,287     1,707
+3      1,376     1,764
+4      1,466     1,822
 =====  ========  =======
 
-A backward batch that is cut at the block level runs as a scan next and takes at most 488
-cycles with three lanes. Directed tiles whose rings fill one bank after another came to at
-most 1,728 cycles for a forward batch with three lanes and 1,919 with four (run bound-1).
+A backward batch that is cut at the block level runs as a scan next and takes at most 487
+cycles with three lanes.
 
 4.4 Candidate path
 ------------------
@@ -335,8 +338,8 @@ from its entry before it goes to result_port. The same runs at commit d233e7c (r
 slice-tb-3) give the same four totals.
 
 In some tiles of the workload's generator a cell finds the 16 slots from its home taken and
-lies farther away (section 3). The tiles of seeds 1026 and 1054 are of this kind, with a
-reach of 16 and 21 slots in one bank. With LANES 1 to 4 they take the cycles listed below,
+lies farther away (section 3). The tiles of seeds 1026 and 1054 are of this kind, with cells
+up to 16 and 21 slots from their homes. With LANES 1 to 4 they take the cycles listed below,
 from the unit testbench's reach case at commit d233e7c (run slice-tb-3), and the testbench
 fails a tile above the ceiling listed beside them, about 1.25 times the first reference
 tile's total.

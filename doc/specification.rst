@@ -147,13 +147,13 @@ cycle.
 A batch that fails its bound at the ring level runs again as a scan of the whole candidate
 list. A scan takes 512 cycles over the original points and 128 cycles over the reconstructed
 points. Each table bank counts the cycles that the lookups of a batch take in it, and a batch
-whose lookups in one bank take as many cycles as a scan of its list has its remaining lookups
-cut and runs again as a scan. A cell takes the first free slot at or after its home slot
+whose lookups in one bank take as many cycles as a scan of its list, or 127 if fewer, has its
+remaining lookups cut and runs again as a scan. A cell takes the first free slot at or after its home slot
 anywhere in its bank. The whole tile is searched by scan when some cell has no complete table
 entry, because every slot of its bank is taken or a field of the entry overflowed. A sorted
 tile therefore uses the table whenever no bank holds more than 256 of its cells and no cell
 more points than a field counts. With three lanes and full lists, a batch alone in the slice
-takes at most 1,381 core cycles in the backward search and 3,304 in the forward search, from
+takes at most 1,376 core cycles in the backward search and 1,764 in the forward search, from
 the fetch of its queries to their retirement over every level it runs, however full the
 table or sparse the tile. The slice micro-architecture, sections 3 and 4.3, gives the rules
 as built and the bound for other lane counts and list lengths. Without these rules a full

@@ -11,8 +11,8 @@ a batch costs the largest of its lookup issue, its bank reads, its
 candidate groups and its result words, because those units run as a
 pipeline. A batch that fails the exact bound runs again one ring wider,
 then as a full scan. A batch whose lookups use up a bank's budget, the
-cycles of a scan of the list, is cut short there and runs again as a full
-scan. Run from the repository root:
+cycles of a scan of the list or 127 if fewer, is cut short there and runs
+again as a full scan. Run from the repository root:
 
     python3 model/slice_cycles.py
 
@@ -39,6 +39,7 @@ BANKS            = 4
 BANK_ENTRIES     = 256
 WINDOW           = 16
 WINDOWS          = BANK_ENTRIES // WINDOW
+LOOKUP_BUDGET    = 127
 RECON_COUNT_MAX  = 511
 ORIG_COUNT_MAX   = 2047
 CANDIDATES       = 4
@@ -104,8 +105,8 @@ class BucketTable:
     """Cells in four banks of 256 slots, taken slots marked in flops. A cell
     takes the first free slot from its home, which the bank's engine looks
     for one window of sixteen slots at a time, and the table fails only when
-    a cell finds every slot of its bank taken. Each bank keeps its reach, the
-    greatest distance of a taken slot from its cell's home."""
+    a cell finds every slot of its bank taken. A bank is spilled once some
+    cell lies beyond its own first window."""
 
     def __init__(self, signature=0):
         self.taken = np.zeros((BANKS, BANK_ENTRIES), dtype=bool)
@@ -115,7 +116,7 @@ class BucketTable:
         self.distances = {}
         self.failed = False
         self.full = np.zeros(BANKS, dtype=bool)
-        self.reach = np.zeros(BANKS, dtype=np.int64)
+        self.spilled = np.zeros(BANKS, dtype=bool)
         self.build_cycles = np.zeros(BANKS, dtype=np.int64)
 
     def mark(self, cell):
@@ -153,7 +154,7 @@ class BucketTable:
             cycles += len(reads) + 2 if kind == 1 else 1
             if number == entry_window or distance is not None:
                 break
-            if self.full[bank] or number == WINDOWS - 1:
+            if self.taken[bank].all():
                 break
             cycles += 1
 
@@ -174,7 +175,7 @@ class BucketTable:
         slot = (home + distance) % BANK_ENTRIES
         self.taken[bank, slot] = True
         self.marks[bank, slot] = self.mark(cell)
-        self.reach[bank] = max(self.reach[bank], distance)
+        self.spilled[bank] |= distance >= WINDOW
         entry = [(0, 0), (0, 0)]
         entry[kind] = (start, count)
         self.entries[cell] = entry
@@ -184,14 +185,14 @@ class BucketTable:
         """Engine cycles of one lookup in order: a slot read with its
         distance from home, or a window where it reads none, or a reload.
         It goes on to the next window, after a reload cycle, while its
-        window is full and the next window starts within the bank's reach,
-        even when it has found its cell."""
+        window is full, some slot of the bank is free and the bank is
+        spilled, even when it has found its cell."""
         bank, home = cell_hash(cell)
         steps = []
         for number in range(WINDOWS):
             reads, distance = self.window(bank, home, number, cell)
             steps += [("read", read) for read in reads] or [("none", None)]
-            if distance is not None or number >= self.reach[bank] // WINDOW:
+            if distance is not None or self.taken[bank].all() or not self.spilled[bank]:
                 break
             steps.append(("reload", None))
         return bank, steps
@@ -438,7 +439,7 @@ class SearchPhase:
                         cells.append(cell)
 
         # Each bank's lookups of the batch against the cycles of a scan
-        budget = (len(self.candidates) + CANDIDATES - 1) // CANDIDATES
+        budget = min((len(self.candidates) + CANDIDATES - 1) // CANDIDATES, LOOKUP_BUDGET)
         bank_cells = [[] for _ in range(BANKS)]
         for cell in cells:
             bank_cells[cell_hash(cell)[0]].append(cell)
@@ -716,7 +717,7 @@ def tile_cycles(reconstructed, originals, shift, lanes, options=None,
         table.failed = True
 
     result = {"cells": len(table.entries), "failed": table.failed,
-              "reach": int(table.reach.max())}
+              "distance": max(table.distances.values(), default=0)}
     recon_words = 1 + (recon_count + 1) // 2 + int(recon_count > 0)
     orig_words = (orig_count + 1) // 2 + int(orig_count > 0)
     result["load"] = max(recon_words + orig_words, int(table.build_cycles.max()))

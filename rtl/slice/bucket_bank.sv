@@ -7,6 +7,7 @@ module bucket_bank (
   input  logic           clear,
   input  logic           search_forward,
   input  logic [11:0]    scan_count,
+  input  logic [6:0]     lookup_budget,
 
   // Work, two pushes a cycle
   input  logic [1:0]     push_valid,
@@ -244,11 +245,10 @@ module bucket_bank (
 
   // The head moves into the engine's registers with its window, so that the engine's
   // address comes from registers alone. A cell that finds no free slot in a window goes on
-  // to the next one, at most all sixteen windows of the bank.
+  // to the next one, while some slot of the bank is free.
   logic        stage_valid;
   logic [2:0]  stage_kind;
   logic [23:0] stage_tag;
-  logic [3:0]  stage_window;
   logic [10:0] stage_start;
   logic [10:0] stage_count;
   logic [15:0] stage_pending;
@@ -266,9 +266,9 @@ module bucket_bank (
   logic [15:0] probe_rest;
   logic [7:0]  free_slot;
   logic        window_full;
-  logic        last_window;
-  logic        within_reach;
-  logic [7:0]  reach;
+  logic        all_taken;
+  logic        stage_moved;
+  logic        spilled;
   logic        merge_wait;
   logic        merge_write;
   logic        merge_found;
@@ -282,8 +282,7 @@ module bucket_bank (
   logic        cell_cut;
   logic        lookup_work;
   logic        batch_close;
-  logic [9:0]  batch_budget;
-  logic [9:0]  batch_work;
+  logic [6:0]  batch_work;
   logic        over_budget;
   logic [2:0]  batch_slot;
   logic        passing;
@@ -293,7 +292,7 @@ module bucket_bank (
   assign probing      = (stage_kind == KIND_CELL) || (stage_kind == KIND_MERGE);
   assign probe_read   = engine_go && probing && (stage_pending != 16'd0) && !cell_cut;
   assign passing      = engine_go && ((stage_kind == KIND_END) || (stage_kind == KIND_RANGE));
-  assign last_window  = (stage_window == 4'hF);
+  assign all_taken    = &taken;
 
   // Lowest pending slot
   always_comb begin
@@ -321,46 +320,38 @@ module bucket_bank (
   // An insert takes the window's first free slot, or goes on to the next window
   assign insert_done  = engine_go && (stage_kind == KIND_INSERT);
   assign insert_write = insert_done && !window_full;
-  assign insert_more  = insert_done && window_full && !last_window && !full;
+  assign insert_more  = insert_done && window_full && !all_taken;
 
-  // No cell lies farther from its home than the bank's reach, so a lookup goes on past a full
-  // window only while the next window starts within the reach
-  assign within_reach = (stage_window < reach[7:4]);
+  // A lookup reads its cell's run of taken slots up to the first free one, window by window,
+  // but stops at its first window while no cell of the bank lies beyond its own first window
   assign cell_cut     = engine_go && (stage_kind == KIND_CELL) && over_budget;
   assign cell_done    = cell_cut
                         || (engine_go && (stage_kind == KIND_CELL) && (last_probe || (stage_pending == 16'd0)));
-  assign cell_more    = cell_done && !cell_cut && window_full && within_reach;
+  assign cell_more    = cell_done && !cell_cut && window_full && !all_taken && spilled;
 
-  // A batch's lookups in this bank may take as many cycles as a scan of the list. Once they
-  // have, the rest of them are cut and the batch is reported short, so that it runs again
-  // as a scan.
+  // A batch's lookups in this bank may take the budget's cycles, those of a scan of the list
+  // or 127 if fewer. Once they have, the rest of them are cut and the batch is reported
+  // short by its slot, so that it runs again as a scan.
   assign lookup_work = stage_valid && (stage_kind == KIND_CELL) && (engine_go || stage_more);
   assign batch_close = passing && (stage_kind == KIND_END);
-
-  always_ff @(posedge clk) begin
-    batch_budget <= 10'((scan_count + 12'd3) >> 2);
-  end
+  assign short_valid = cell_cut;
+  assign short_slot  = batch_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear || batch_close) begin
       batch_work  <= '0;
       over_budget <= 1'b0;
     end else if (lookup_work && !over_budget) begin
-      batch_work  <= batch_work + 10'd1;
-      over_budget <= (batch_work + 10'd1 >= batch_budget);
+      batch_work  <= batch_work + 7'd1;
+      over_budget <= (batch_work + 7'd1 >= lookup_budget);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      batch_slot  <= '0;
-      short_valid <= 1'b0;
-    end else begin
-      short_valid <= cell_cut;
-      short_slot  <= batch_slot;
-      if (batch_close) begin
-        batch_slot <= batch_slot + 3'd1;
-      end
+      batch_slot <= '0;
+    end else if (batch_close) begin
+      batch_slot <= batch_slot + 3'd1;
     end
   end
 
@@ -377,7 +368,7 @@ module bucket_bank (
   end
 
   assign merge_store = merge_write && (merge_found || !window_full);
-  assign merge_more  = merge_write && !merge_found && window_full && !last_window && !full;
+  assign merge_more  = merge_write && !merge_found && window_full && !all_taken;
 
   assign stage_continue = insert_more || cell_more || merge_more;
   assign stage_release  = (merge_write && !merge_more)
@@ -406,7 +397,7 @@ module bucket_bank (
       stage_kind    <= head_kind;
       stage_tag     <= head_tag;
       stage_base    <= head_home;
-      stage_window  <= '0;
+      stage_moved   <= 1'b0;
       stage_start   <= head_start;
       stage_count   <= head_count;
       stage_bit     <= head_bit;
@@ -414,7 +405,7 @@ module bucket_bank (
       stage_pending <= ((head_kind == KIND_CELL) || (head_kind == KIND_MERGE)) ? window_match : 16'd0;
     end else if (stage_continue) begin
       stage_base    <= stage_base + 8'(WINDOW);
-      stage_window  <= stage_window + 4'd1;
+      stage_moved   <= 1'b1;
     end else if (stage_more) begin
       stage_free    <= window_free;
       stage_pending <= probing ? window_match : 16'd0;
@@ -461,12 +452,12 @@ module bucket_bank (
     .rdata (bank_rdata)
   );
 
-  // The reach is the greatest distance of a taken slot from its cell's home
+  // Some cell of the bank took a slot beyond its first window
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      reach <= '0;
-    end else if (mark && ({stage_window, free_slot[3:0]} > reach)) begin
-      reach <= {stage_window, free_slot[3:0]};
+      spilled <= 1'b0;
+    end else if (mark && stage_moved) begin
+      spilled <= 1'b1;
     end
   end
 
@@ -474,7 +465,7 @@ module bucket_bank (
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       full <= 1'b0;
-    end else if ((insert_done || (merge_write && !merge_found)) && window_full && last_window) begin
+    end else if ((insert_done || (merge_write && !merge_found)) && window_full && all_taken) begin
       full <= 1'b1;
     end
   end

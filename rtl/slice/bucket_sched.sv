@@ -791,6 +791,13 @@ module bucket_sched #(
 
   assign scan_count = forward ? tile_originals : 12'(tile_reconstructed);
 
+  // Lookup budget of a batch in each bank: the cycles of a scan of the list, at most 127
+  logic [6:0] lookup_budget;
+
+  always_ff @(posedge clk) begin
+    lookup_budget <= (scan_count > 12'd508) ? 7'd127 : 7'((scan_count + 12'd3) >> 2);
+  end
+
   // Two pushes a bank a cycle: build jobs, the cells of a group, or a scan range and the end marker
   logic second;
 
@@ -860,6 +867,7 @@ module bucket_sched #(
       .clear          (tile_start),
       .search_forward (forward),
       .scan_count     (scan_count),
+      .lookup_budget  (lookup_budget),
       .push_valid     (push_valid[b]),
       .push_kind      (push_kind[b]),
       .push_tag       (push_tag[b]),

@@ -17,6 +17,35 @@ set_routing_layers -signal $tech(signal_min)-$tech(signal_max) -clock $tech(cloc
 # Global route
 # ----------------------------------------------------------------------
 
+# The input FIFO's pins are squares of 24 nm on M4, 0.144 um apart along its east edge. M5
+# vias straight onto two neighbouring pins break M5's end-of-line rules, which the router
+# does not mend, so a strip of M5 along that edge is blocked and the pins are left on M4.
+set m5 [[ord::get_db_tech] findLayer M5]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  set pin_left  {}
+  set pin_right {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {$pin_left eq "" || [$box xMin] < $pin_left} {
+      set pin_left [$box xMin]
+    }
+    if {$pin_right eq "" || [$box xMax] > $pin_right} {
+      set pin_right [$box xMax]
+    }
+  }
+  set box [$inst getBBox]
+  odb::dbObstruction_create [ord::get_db_block] $m5 \
+    [expr {$pin_left - round($route(pin_strip_in) * $dbu)}] [$box yMin] \
+    [expr {$pin_right + round($route(pin_strip_out) * $dbu)}] [$box yMax]
+}
+
 global_route -congestion_report_file $reports_dir/5_1_congestion.rpt -verbose
 write_guides $results_dir/5_1_route.guide
 
@@ -73,61 +102,6 @@ if {[detailed_route_num_drvs] > 0} {
     -output_drc      $reports_dir/5_2_route_drc.rpt \
     -droute_end_iter $route(end_iteration) \
     -verbose         1
-}
-
-# Tie cells that the placer stacks in neighbouring rows beside a macro's pins can leave two
-# line ends on M5 closer than the router mends. For each violation left between nets, the
-# tie cell that drives the last of them moves ten sites along its row, the fill is placed
-# again, and the nets of the violations are routed once more.
-if {[detailed_route_num_drvs] > 0} {
-  set block [ord::get_db_block]
-  set handle [open $reports_dir/5_2_route_drc.rpt]
-  set drc_text [read $handle]
-  close $handle
-  set tie_masters [concat $tech(tie_high) $tech(tie_low)]
-  set moved_ties {}
-  set rerouted_nets {}
-  foreach {line names} [regexp -all -line -inline {^\s*srcs:(.*)$} $drc_text] {
-    set nets {}
-    foreach {token name} [regexp -all -inline {net:(\S+)} $names] {
-      lappend nets [$block findNet $name]
-    }
-    if {[llength $nets] == 0} {
-      continue
-    }
-    set driver [driver_of [lindex $nets end]]
-    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $tie_masters} {
-      if {[lsearch -exact $moved_ties [$driver getInst]] < 0} {
-        lappend moved_ties [$driver getInst]
-      }
-      lappend rerouted_nets {*}$nets
-    }
-  }
-  puts "route: moving [llength $moved_ties] tie cells of the violations left"
-  if {[llength $moved_ties] > 0} {
-    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-    global_route -start_incremental
-    remove_fillers
-    foreach inst $moved_ties {
-      lassign [$inst getLocation] x y
-      $inst setLocation [expr {$x + 10 * $site_width}] $y
-    }
-    detailed_placement
-    filler_placement $fill_cells
-    check_placement -verbose
-    global_connect
-    foreach net [lsort -unique $rerouted_nets] {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    global_route -end_incremental
-    detailed_route \
-      -output_drc      $reports_dir/5_2_route_drc.rpt \
-      -droute_end_iter $route(end_iteration) \
-      -verbose         1
-  }
 }
 
 save_stage $results_dir/5_2_route

@@ -67,6 +67,8 @@ set cts(hold_margin)           15.0
 set route(setup_margin)        0.0
 set route(hold_margin)         2.0
 set route(end_iteration)       64
+set route(pin_strip_in)        0.1
+set route(pin_strip_out)       0.5
 
 # ----------------------------------------------------------------------
 # ECO

@@ -119,11 +119,13 @@ the next entry's window sees the new slot.
 The engine sees the flops of 16 slots at a time, a window that starts at the cell's home.
 A run that finds no free slot in its window goes on to the next window, which takes the
 engine one cycle to load besides that window's own reads and write, and the queue entry
-behind it waits. An AND of the bank's 256 taken flags tells the engine that no slot is free.
-A bank is marked spilled once some cell takes a slot beyond its own first window. Until then
-a lookup in the search ends with its first window, which holds its cell if the cell has an
-entry. In a spilled bank a lookup goes on while its window has no free slot, since its cell
-can lie anywhere before the first free slot from its home. In a bank that is
+behind it waits. A reconstructed run stops at once when an AND of the bank's 256 taken
+flags shows no slot free. An original run goes on until it meets its cell's entry, a free
+slot or the end of its sixteenth window, whose last slot lies just before its home. A bank is
+marked spilled once some cell takes a slot beyond its own first window. Until then a lookup
+in the search ends with its first window, which holds its cell if the cell has an entry. In a
+spilled bank a lookup goes on while its window has no free slot, up to its sixteenth window,
+since its cell can lie anywhere before the first free slot from its home. In a bank that is
 nearly full a run may walk all 16 windows, so the build can then hold up the load.
 
 The table is unusable for the tile, and every batch of both searches is a full scan, when one

@@ -154,7 +154,7 @@ class BucketTable:
             cycles += len(reads) + 2 if kind == 1 else 1
             if number == entry_window or distance is not None:
                 break
-            if self.taken[bank].all():
+            if kind == 0 and self.taken[bank].all():
                 break
             cycles += 1
 
@@ -185,14 +185,14 @@ class BucketTable:
         """Engine cycles of one lookup in order: a slot read with its
         distance from home, or a window where it reads none, or a reload.
         It goes on to the next window, after a reload cycle, while its
-        window is full, some slot of the bank is free and the bank is
-        spilled, even when it has found its cell."""
+        window is full and the bank is spilled, up to its sixteenth window,
+        even when it has found its cell."""
         bank, home = cell_hash(cell)
         steps = []
         for number in range(WINDOWS):
             reads, distance = self.window(bank, home, number, cell)
             steps += [("read", read) for read in reads] or [("none", None)]
-            if distance is not None or self.taken[bank].all() or not self.spilled[bank]:
+            if distance is not None or not self.spilled[bank]:
                 break
             steps.append(("reload", None))
         return bank, steps

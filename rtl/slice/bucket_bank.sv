@@ -267,6 +267,8 @@ module bucket_bank (
   logic [7:0]  free_slot;
   logic        window_full;
   logic        all_taken;
+  logic        last_window;
+  logic [7:0]  stage_home;
   logic        stage_moved;
   logic        spilled;
   logic        merge_wait;
@@ -293,6 +295,19 @@ module bucket_bank (
   assign probe_read   = engine_go && probing && (stage_pending != 16'd0) && !cell_cut;
   assign passing      = engine_go && ((stage_kind == KIND_END) || (stage_kind == KIND_RANGE));
   assign all_taken    = &taken;
+
+  // The stage's home slot is hashed again from its tag, so that a walk round a bank whose
+  // every slot is taken ends at its sixteenth window
+  cell_hash u_stage_hash (
+    .cell_x (stage_tag[7:0]),
+    .cell_y (stage_tag[15:8]),
+    .cell_z (stage_tag[23:16]),
+    .bank   (),
+    .home   (stage_home),
+    .tag    ()
+  );
+
+  assign last_window  = (stage_base[7:4] + 4'd1 == stage_home[7:4]);
 
   // Lowest pending slot
   always_comb begin
@@ -327,7 +342,7 @@ module bucket_bank (
   assign cell_cut     = engine_go && (stage_kind == KIND_CELL) && over_budget;
   assign cell_done    = cell_cut
                         || (engine_go && (stage_kind == KIND_CELL) && (last_probe || (stage_pending == 16'd0)));
-  assign cell_more    = cell_done && !cell_cut && window_full && !all_taken && spilled;
+  assign cell_more    = cell_done && !cell_cut && window_full && !last_window && spilled;
 
   // A batch's lookups in this bank may take the budget's cycles, those of a scan of the list
   // or 127 if fewer. Once they have, the rest of them are cut and the batch is reported
@@ -368,7 +383,7 @@ module bucket_bank (
   end
 
   assign merge_store = merge_write && (merge_found || !window_full);
-  assign merge_more  = merge_write && !merge_found && window_full && !all_taken;
+  assign merge_more  = merge_write && !merge_found && window_full && !last_window;
 
   assign stage_continue = insert_more || cell_more || merge_more;
   assign stage_release  = (merge_write && !merge_more)
@@ -465,7 +480,8 @@ module bucket_bank (
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       full <= 1'b0;
-    end else if ((insert_done || (merge_write && !merge_found)) && window_full && all_taken) begin
+    end else if ((insert_done && window_full && all_taken)
+                 || (merge_write && !merge_found && window_full && last_window)) begin
       full <= 1'b1;
     end
   end

@@ -9,6 +9,7 @@ import sys
 import numpy as np
 
 import arc_model as am
+import slice_cycles
 import workload
 
 CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)),
@@ -371,6 +372,9 @@ def limits_case(rng):
     reconstructed = workload.morton_sort(reconstructed)
     originals, colors = workload.morton_sort(originals, colors)
     four_times(case, tile_from_arrays(rng, reconstructed, originals, colors))
+
+    # every slot of one bank taken, none found full
+    four_times(case, workload_tile(full_bank_tile()))
     case.add(am.read_packet(am.REGISTER_TILE_COUNT))
 
     # lists out of Morton order
@@ -616,6 +620,56 @@ def crowded_tile(rng, cell_count, home_band, reconstructed_count):
     reconstructed = workload.morton_sort(reconstructed)
     originals, colors = workload.morton_sort(originals, colors)
     return tile_from_arrays(rng, reconstructed, originals, colors)
+
+
+def full_bank_tile():
+    """A tile at cell edge 4 in which the cell next to the query's cell is
+    the 256th cell of its bank, behind 16 cells of its own home slot. It
+    takes the bank's last free slot, far from its home, and no cell finds
+    the bank full. Its reconstructed point lies 1 unit from the query and
+    the query cell's own point 2 units, so a lookup that ends at its first
+    window gives the wrong nearest point. More reconstructed points in
+    other banks make the list 511 long, so that the lookup budget is 127
+    cycles."""
+    near = (180, 181, 182)
+    far = (181, 181, 182)
+    bank, home = slice_cycles.cell_hash(far)
+
+    # 255 cells ahead in its bank
+    region = sorted(np.ndindex(32, 32, 32), key=lambda cell: am.morton_code(*cell))
+    same_home = [cell for cell in region if slice_cycles.cell_hash(cell) == (bank, home)][:16]
+    same_bank = [cell for cell in region
+                 if slice_cycles.cell_hash(cell)[0] == bank and cell not in same_home][:239]
+    other_banks = [cell for cell in region if slice_cycles.cell_hash(cell)[0] != bank]
+    reconstructed = [tuple(4 * value for value in cell) for cell in same_home + same_bank]
+    reconstructed.append((4 * far[0], 4 * far[1] + 1, 4 * far[2] + 1))
+    reconstructed.append((4 * near[0] + 1, 4 * near[1] + 1, 4 * near[2] + 1))
+    originals = [(4 * near[0] + 3, 4 * near[1] + 1, 4 * near[2] + 1)]
+
+    # five more originals, each 1 unit from a point of its own cell
+    for number in range(5):
+        cell = (near[0] + 4 * number - 10, near[1] + 6, near[2])
+        if slice_cycles.cell_hash(cell)[0] == bank:
+            cell = (cell[0], cell[1] + 1, cell[2])
+        originals.append(tuple(4 * value + 1 for value in cell))
+        reconstructed.append((4 * cell[0] + 2, 4 * cell[1] + 1, 4 * cell[2] + 1))
+    for number in range(511 - len(reconstructed)):
+        cell = other_banks[number // 3]
+        reconstructed.append(tuple(4 * value + number % 3 for value in cell))
+    colors = [(250, 10, 10)] + [(10, 10 + 40 * number, 250) for number in range(5)]
+
+    reconstructed = workload.morton_sort(points(reconstructed))
+    originals, colors = workload.morton_sort(points(originals), points(colors))
+
+    # table as the slice builds it
+    table = slice_cycles.BucketTable()
+    for kind, members in ((0, reconstructed), (1, originals)):
+        for cell, start, count in slice_cycles.cell_runs(members, 2):
+            table.insert(cell, kind, start, count)
+    if not table.taken[bank].all() or table.failed or table.distances[far] < slice_cycles.WINDOW:
+        raise SystemExit("full_bank_tile: bank %d has a free slot, a failed build or the far "
+                         "cell in its first window" % bank)
+    return reconstructed, originals, colors
 
 
 def search_case(rng):

@@ -176,10 +176,18 @@ def reach_case():
     return case
 
 
+def full_bank_case():
+    """One bank with every slot taken and a cell far from its home, which
+    the backward search must find."""
+    case = SliceCase("full_bank")
+    case.tile(*make_cases.full_bank_tile(), cell_shift=2)
+    return case
+
+
 def main():
     rng = np.random.default_rng(11)
     for case in (small_case(rng), exact_case(rng), saturation_case(rng), sparse_case(rng),
-                 workload_case(), reach_case()):
+                 workload_case(), reach_case(), full_bank_case()):
         case.write()
 
 

@@ -52,7 +52,7 @@ write_guides $results_dir/5_1_route.guide
 estimate_parasitics -global_routing
 set gr_setup [worst_slack -max -corner ss]
 set gr_hold  [worst_slack -min -corner ff]
-repair_design
+repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
 repair_timing -setup -setup_margin $route(setup_margin)
 
 # Delay cells serve hold repair alone

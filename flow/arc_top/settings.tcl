@@ -65,6 +65,11 @@ set cts(hold_margin)           15.0
 # ----------------------------------------------------------------------
 
 set route(setup_margin)        0.0
+
+# The sign-off's extraction read ten clock-gate SE pins of the scan-enable tree 1.7 ps over
+# the 320 ps slew limit after a repair without margin, so the route keeps the slice's margins
+set route(slew_margin)         10
+set route(cap_margin)          10
 set route(hold_margin)         2.0
 set route(end_iteration)       64
 set route(pin_strip_in)        0.1

@@ -336,13 +336,13 @@ LANES  Load    Backward  Forward  Total
 From commit 86c7644 on, the result words are parked in the accumulators. On that RTL the
 same runs (run slice-tb-1, at commit 6ed7f49) give totals of 26,061, 18,265, 15,239 and
 13,653 cycles for LANES 1 to 4. Each is three cycles longer, because the last word is read
-from its entry before it goes to result_port. The same runs at commit d233e7c (run
+from its entry before it goes to result_port. The same runs at commit e5c2e9f (run
 slice-tb-3) give the same four totals.
 
 In some tiles of the workload's generator a cell finds the 16 slots from its home taken and
 lies farther away (section 3). The tiles of seeds 1026 and 1054 are of this kind, with cells
 up to 16 and 21 slots from their homes. With LANES 1 to 4 they take the cycles listed below,
-from the unit testbench's reach case at commit d233e7c (run slice-tb-3), and the testbench
+from the unit testbench's reach case at commit e5c2e9f (run slice-tb-3), and the testbench
 fails a tile above the ceiling listed beside them, about 1.25 times the first reference
 tile's total.
 

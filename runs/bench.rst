@@ -536,3 +536,10 @@ of 967 in the core_reset run. Before the RTL landed, the reset rules were tried 
 deliberately wrong behaviour (a cut packet not dropped, no cut word, the configuration
 cleared by a fabric reset, s_axis_tready late, the saturated flag set at 1,023 hits), each of
 which the bench failed. That used a behavioural stand-in of arc_top outside the repository.
+
+The offer check of the core-reset runs expects exactly one word of the old output stream
+after the output side stops, and then the cut word. The interface specification, section
+8.2, also lets the word behind it go when the word on offer is taken at the edge at which the
+output side stops, which the RTL does. Every core-reset run holds the output stalled or idle
+across the reset, so no run takes a word at that edge, and the check would fail on a
+behaviour that the specification allows.

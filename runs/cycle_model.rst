@@ -545,16 +545,25 @@ raised the mean from 5,952 to 6,241 cycles.
 9 Table over the whole bank
 ===========================
 
-The model follows the bucket table as the slice builds it from commit d233e7c on
-(duboisia-arc slice micro-architecture, sections 3 and 4.3). A cell takes the first
-free slot of its bank, window by window, each bank keeps its reach, and a batch's lookups in
-a bank stop at the cycles of a scan of its list, after which the batch runs again as a scan.
+The model follows the bucket table as the slice builds it from commit e5c2e9f on
+(duboisia-arc slice micro-architecture, sections 3 and 4.3). A cell takes the first free
+slot of its bank, window by window. A lookup goes on past a full window only in a bank where
+some cell lies beyond its own first window, up to its sixteenth window, and a batch's
+lookups in a bank stop at the cycles of a scan of its list or 127 if fewer, after which the
+batch runs again as a scan.
 The model also looks cells up in the order in which the slice issues them, 2x2x2 groups from
-the low corner, where before it took them cell by cell. A bench of one bank against the
-model gave the same cycles on 5,256 work items, cut lookups among them.
+the low corner, where before it took them cell by cell. A Verilator bench of one bucket_bank
+of b6a9d4b against the model, outside the repository, made 54,614 checks of cycles a work
+item, cells found, short batches by slot and the full and spilled flags over 14 list lengths,
+with no mismatch (run model-1). With the spilled test taken out of a copy of the model it
+found 54 mismatches. That bank still ended a lookup or merge when no slot of the bank was
+free, which commit e5c2e9f replaced by the end of the sixteenth window, and the bench was not
+run again on the bank of e5c2e9f. Inserts placed up to three windows away, merges beyond the first window,
+lookups cut after a read, after a reload and before their own slot, and a full bank were all
+reached. A merge that takes the last free slot was not.
 
-No reference or plane tile places a cell beyond its first window (the largest reach is 10
-slots), and no batch reaches its budget, so only the new lookup order moves the figures of
+No reference or plane tile places a cell beyond its first window (the farthest lies 10 slots
+from its home), and no batch reaches its budget, so only the new lookup order moves the figures of
 section 4, by at most 19 cycles. The changed figures are listed below for LANES 1 to 4 (run
 model-1). Every other figure of this record is unchanged.
 
@@ -574,8 +583,8 @@ three lanes), the previous rule left the table of six tiles unusable (seeds 1026
 1064, 1134, 1172 and 5279), each of which then took 177,209 cycles in the model. With the
 table as built no table fails, no batch is cut short, and a tile takes 12,801 to 19,667
 cycles, 14,872 at the median. Seeds 1026 and 1054 take 17,532 and 17,713 cycles, against
-17,877 and 18,150 in the slice's unit testbench (run slice-tb-3). The largest reach is 21
-slots, and six tiles have a reach of 16 or more in some bank.
+17,877 and 18,150 in the slice's unit testbench (run slice-tb-3). The farthest cell lies 21
+slots from its home, and six tiles have a cell 16 or more slots from its home.
 
 A tile without original points has a forward budget of zero, so nearly every forward batch
 is cut and runs again as a scan, which in the slice as built costs one lookup cycle and a

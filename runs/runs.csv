@@ -161,3 +161,14 @@ ci-7,2026-12-24,both,ci,,,,,,,,2c11751,"make ci on a clean clone with an empty H
 arc_slice-13,2026-12-24,arc_slice,signoff,17.2,,12.6,0,0,14534,,7d51ceb,"whole sign-off run on the final DEF 5059ba67be11 rebuilt by the flow of 7d51ceb, with the planted faults: SIGNOFF OPEN with 28 checks passed (faults 10 of 10, record 21 of 21); mutants 25 of 30 and goals open and listed; 110.67 mW; 66 minutes at -j 4; the same as the run of bc4d772"
 arc_top-15,2026-12-24,arc_top,signoff,14.0,,5.5,,0,2875.2,,7d51ceb,"whole sign-off run on the final DEF 11a6d09880eb rebuilt by the flow of 7d51ceb, with the planted faults, each slice at 110.7 mW: SIGNOFF OPEN with 27 checks passed (faults 5 of 5, record 22 of 22); mutants, ir (5.0217% and 4.5773%, as top-ir-20), levels and goals open; 521.44 mW; 79 minutes at -j 4; the same as the run of bc4d772"
 ci-8,2026-12-24,both,ci,,,,,,,,cf6c188,"make ci on a clean clone with an empty HOME, with make handoff added and the whole runs of 7d51ceb recorded: all 22 steps passed in 30.8 minutes"
+slice-tb-3,2026-12-25,arc_slice,unit-bench,,,,,,,,e5c2e9f,"tb/unit/run_slice.sh with LANES 1 to 4 on the RTL of b6a9d4b and e5c2e9f (9 runs each) and on 0125b84 with the full_bank case (10 runs each), all passed: reach case (seeds 1026 and 1054) 30,255/31,036, 21,249/21,976, 17,877/18,150 and 15,851/16,282 cycles against ceilings of 33,000, 23,000, 19,000 and 17,000; first reference tile 26,061, 18,265, 15,239 and 13,653 as before; on the RTL of 8b95018 the reach case took 176,391 and 176,376 cycles (LANES 3) and failed on the ceiling, and on that of b6a9d4b the full_bank case failed on words 506 and 507"
+slice-tb-4,2026-12-25,arc_slice,unit-bench,,,,,,,,b6a9d4b,"the unit testbench with three lanes on 700 generator tiles (seeds 1000-1299, 5000-5399) and the eight reference tiles, three tiles back to back a build, by a script outside the repository, on the RTL of d233e7c and of b6a9d4b with the same cycles: every word exact, 13,525 to 19,658 cycles, 15,472 at the median; the six tiles that fell back to scans before took 17,171 to 18,398"
+model-1,2026-12-25,arc_slice,model,,,,,,,,e5c2e9f,"slice cycle model with the table over the whole bank, the spilled flag and the lookup budget: reference and plane figures as listed in section 9 of the record of the cycle model; 700 generator tiles 12,801 to 19,667 cycles, no table failed and no batch cut; a bench of one bucket_bank of b6a9d4b against the model made 54,614 checks with no mismatch, and 54 mismatches with the spilled test taken out of the model"
+bound-1,2026-12-25,arc_slice,model,,,,,,,,d233e7c,"batch bound derived from the RTL and held against directed tiles on the unit testbench in a scratch copy, on the RTL of d233e7c (budget of a quarter of the list, no cap): per-bank sum exceeded at the ring level (1,728 cycles forward with three lanes, 1,919 with four), below the summed bound; 32 runs exact"
+bound-2,2026-12-25,arc_slice,model,,,,,,,,b6a9d4b,"the directed runs of bound-1 on the RTL of b6a9d4b: largest lone batches 422 backward and 818 forward with three lanes, 875 forward with four, within 1,376 and 1,764; a tile with 256 cells in one bank gave two wrong result words at LANES 1 to 4"
+bound-3,2026-12-25,arc_slice,model,,,,,,,,e5c2e9f,"all 54 directed runs on the RTL of e5c2e9f: every one exact, no lone batch above its bound; 14 runs, among them every one with a bank whose slots are all taken, had no batch alone in the slice and were not held to the bound"
+arc_slice-14,2026-12-25,arc_slice,route,-0.4,-0.7,11.9,0,0,,,e5c2e9f,"slice on the RTL of e5c2e9f at THREADS=8: global route +24.1 ps, repaired +8.7 ps; 15,984 flops in 8 chains of 1,998"
+arc_slice-14,2026-12-25,arc_slice,eco,16.9,0.0,11.1,0,0,13984.4,94959,e5c2e9f,"one ECO round on the routed slice; final DEF 74c6a09e55c9, netlist c10333614231"
+arc_top-16,2026-12-25,arc_top,route,25.6,0.0,9.4,0,0,,,e5c2e9f,top on the views of arc_slice-14 with the M5 strip along the input FIFO's pin edge; 0 router violations; the ECO stage kept +25.6 ps and +9.4 ps; final DEF 9d9c3bdceb18; the whole sign-off run on it failed electrical (ten clock-gate SE pins at up to 0.3217 ns against 0.32 ns) and was stopped
+verify-3,2026-12-25,both,verify,,,,,,,,e5c2e9f,"on the final netlists of arc_slice-14 and arc_top-16: both levels EQUIVALENT to the RTL of e5c2e9f in functional mode, scan shift through 8 chains of 15,984 flops and 36 chains of 68,330, four-state reset run 147,240 edges watched with 0 unknown control outputs and 1,398 words out"
+arc_top-17,2026-12-25,arc_top,route,27.3,0.0,12.1,0,0,,,6ec4aba,"top on the views of arc_slice-14 with the route's repair at 10% slew and capacitance margins; 0 router violations; the ECO stage kept +27.3 ps and +12.1 ps; final DEF 8f6918d54d0e, netlist 44ba7d520bcc; the sign-off's electrical check passed alone (13 of 13)"

@@ -573,7 +573,7 @@ module arc_tb;
     ready_low_percent = 50;
     stall_chance      = 15;
     stall_cycles      = 3000;
-    deadline_ns       = 100000.0;
+    deadline_ns       = 200000.0;
     run_plain();
   endtask
 

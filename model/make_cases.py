@@ -137,6 +137,21 @@ def explicit_tile(reconstructed, originals, colors, sort=True):
                           workload.to_words(originals, colors))
 
 
+def with_far_points(reconstructed, originals, colors):
+    """The points of a small tile with 48 reconstructed and 144 original
+    points in the far corner of the tile, more than 800 units away. Both
+    lists are then long enough that a batch's lookups stay within their
+    budget, so that the searches near the tile's own points reach the bound
+    test rather than a scan."""
+    far_reconstructed = [(880 + 16 * i, 880 + 16 * j, 880 + 16 * k)
+                         for i in range(4) for j in range(4) for k in range(3)]
+    far_originals = [(872 + 12 * i, 872 + 12 * j, 874 + 12 * k)
+                     for i in range(6) for j in range(6) for k in range(4)]
+    far_colors = [((37 * n) % 256, (91 * n) % 256, (53 * n) % 256) for n in range(len(far_originals))]
+    return (list(reconstructed) + far_reconstructed, list(originals) + far_originals,
+            list(colors) + far_colors)
+
+
 def workload_tile(tile):
     reconstructed, originals, colors = tile
     return am.tile_packet(workload.to_words(reconstructed),
@@ -391,31 +406,32 @@ def limits_case(rng):
     # the backward search reads first. The forward search's first 3x3x3
     # cells hold every point of the first tile. In the backward tiles a
     # second original keeps the inside point busy, and the backward weight
-    # dominates, so that a wrong nearest point shows.
+    # dominates, so that a wrong nearest point shows. Each tile carries far
+    # points of its own (with_far_points).
     case.add(am.configuration_packet(3, 0, 64, 1))
-    four_times(case, explicit_tile([(11, 13, 98)],
+    four_times(case, explicit_tile(*with_far_points([(11, 13, 98)],
                                      [(11, 13, 99), (11, 13, 94), (17, 13, 99), (11, 18, 93)],
-                                     [(10, 10, 10), (20, 20, 20), (200, 30, 90), (90, 90, 250)]))
+                                     [(10, 10, 10), (20, 20, 20), (200, 30, 90), (90, 90, 250)])))
     case.add(am.configuration_packet(3, 0, 1, 64))
-    four_times(case, explicit_tile([(17, 13, 99), (11, 18, 93)], [(11, 13, 98), (11, 19, 91)],
-                                     [(123, 45, 67), (0, 200, 0)]))
+    four_times(case, explicit_tile(*with_far_points([(17, 13, 99), (11, 18, 93)], [(11, 13, 98), (11, 19, 91)],
+                                     [(123, 45, 67), (0, 200, 0)])))
 
     # A nearer original just outside the forward search's first 3x3x3 cells
     # (z = 87 lies in cell 10, the query's cells are 11 to 13), with the
     # three inside farther than that cell's bound of 11 units
     case.add(am.configuration_packet(3, 0, 64, 1))
-    four_times(case, explicit_tile([(11, 13, 98)],
+    four_times(case, explicit_tile(*with_far_points([(11, 13, 98)],
                                      [(11, 13, 87), (11, 13, 110), (11, 1, 99), (23, 13, 100)],
-                                     [(250, 20, 20), (20, 250, 20), (20, 20, 250), (130, 130, 0)]))
+                                     [(250, 20, 20), (20, 250, 20), (20, 20, 250), (130, 130, 0)])))
 
     # and at cell edge 16
     case.add(am.configuration_packet(4, 0, 64, 1))
-    four_times(case, explicit_tile([(37, 27, 196)],
+    four_times(case, explicit_tile(*with_far_points([(37, 27, 196)],
                                      [(37, 27, 198), (37, 27, 186), (48, 27, 196), (37, 16, 186)],
-                                     [(10, 10, 10), (20, 20, 20), (200, 30, 90), (90, 90, 250)]))
+                                     [(10, 10, 10), (20, 20, 20), (200, 30, 90), (90, 90, 250)])))
     case.add(am.configuration_packet(4, 0, 1, 64))
-    four_times(case, explicit_tile([(48, 27, 196), (37, 16, 186)], [(37, 27, 196), (37, 15, 184)],
-                                     [(123, 45, 67), (0, 200, 0)]))
+    four_times(case, explicit_tile(*with_far_points([(48, 27, 196), (37, 16, 186)], [(37, 27, 196), (37, 15, 184)],
+                                     [(123, 45, 67), (0, 200, 0)])))
     case.add(am.read_packet(am.REGISTER_TILE_COUNT))
     case.add(am.read_packet(am.REGISTER_ERROR_COUNT))
     return [case]

@@ -102,8 +102,9 @@ chains of at most 2,000 flops, each on one clock.
 The block takes its supply on M9 from a bump array of both rails at 50 um each, with 16 um
 pads. The bump positions that the block was analysed with are kept in the sign-off's bump
 map (signoff/arc_top.bumps.toml). Of the static drop limit of 3% per rail, the top's grid
-takes 2.5% and each slice 0.5%. The top's whole sign-off run gave 521.4 mW at full load,
-with each slice at 110.7 mW. The top's drop, measured with each slice's current spread along
-its supply pins, is 1.82% on VDD and 1.31% on VSS (run top-ir-15), while the sign-off's own
-check reads 5.02% and 4.58% because it draws each slice's current at single points, and stays
-open.
+takes 2.5% and each slice 0.5%. The top's sign-off power check gave 557.4 mW at full load,
+with each slice at 119.6 mW. The top's drop, measured with each slice's current spread along
+its supply pins, is 1.45% on VDD and 1.83% on VSS (run top-ir-22), while the sign-off's own
+check reads 4.65% and 4.71% because it draws each slice's current at single points, and stays
+open (run top-ir-21). The slice's own drop is 0.56% on VDD and 0.60% on VSS against its 0.5%,
+a listed miss.

@@ -132,7 +132,36 @@ ten SE pins of inferred clock gates on the scan-enable tree at up to 0.3217 ns a
 slice's 10% slew and capacitance margins. The top's final DEF 8f6918d54d0e closes at +27.3 ps
 setup and +12.1 ps hold after the ECO stage, and passes the electrical check.
 
-6 Weaknesses
+6 Sign-off and CI
+=================
+
+The first whole run of the slice on these layouts failed gatesim: with the sign-off's second
+seed, the bench's backpressure run was still going at its watchdog of 101 us, since its sparse
+tile now searches through the table (section 7). Commit 101ec2f gives that run 200 us, and the
+whole runs started again at 101ec2f (runs arc_slice-14 and arc_top-17, excerpts in
+runs/arc_slice_signoff.txt and runs/arc_top_signoff.txt). The slice's run failed ir at 0.564%
+on VDD and 0.600% on VSS against its 0.5%. Its outline, derived from the synthesized cell area,
+came out 2.6% smaller than that of arc_slice-13, which read 0.40%, with 23 supply pin shapes on
+M6 a net against 24. The miss is listed, and the grid was not changed in this run. The top's
+run failed levels because the slice's run said FAIL, and its other misses are listed. Setup
+slack is +10.1 ps at the slice and +39.6 ps at the top, hold +10.4 ps at both.
+
+CI run ci-9 on 101ec2f failed its faults step on the slice: the planted faults that skip the
+bound test no longer failed the limits run, whose tiles with a nearer point just outside the
+first cells held so few points that the lookup budget of one cycle sent every batch to a scan.
+Commit 1da016f adds 192 far points to each of those tiles, and the slice's faults check then
+caught all ten faults in the items it names. The bench, coverage, mutant and gate-level checks
+of both levels ran again on 1da016f with the changed case. They passed but mutants, which stand
+at 25 of 30 at the slice and 24 of 30 at the top against 26. CI run ci-10 on 1da016f passed all
+23 steps in 35.4 minutes and rebuilt the final DEFs 74c6a09e55c9 and 8f6918d54d0e.
+
+On these layouts the measurements of run measure-8 find two new misses besides the slack
+correlation, which improved to 44 of 500 pairs: the fitted M6 capacitance lies 5.4% above
+extraction, against 5%, and the top's routing setup margin of 0.0 ps does not cover a loss of
+2.8 ps. Both are listed. The layer RC was fitted to the slice of arc_slice-13 and was not
+fitted again.
+
+7 Weaknesses
 ============
 
 - A sparse tile whose table the 16-slot rule gave up on was searched by scan from the start.

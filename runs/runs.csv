@@ -172,3 +172,11 @@ arc_slice-14,2026-12-25,arc_slice,eco,16.9,0.0,11.1,0,0,13984.4,94959,e5c2e9f,"o
 arc_top-16,2026-12-25,arc_top,route,25.6,0.0,9.4,0,0,,,e5c2e9f,top on the views of arc_slice-14 with the M5 strip along the input FIFO's pin edge; 0 router violations; the ECO stage kept +25.6 ps and +9.4 ps; final DEF 9d9c3bdceb18; the whole sign-off run on it failed electrical (ten clock-gate SE pins at up to 0.3217 ns against 0.32 ns) and was stopped
 verify-3,2026-12-25,both,verify,,,,,,,,e5c2e9f,"on the final netlists of arc_slice-14 and arc_top-16: both levels EQUIVALENT to the RTL of e5c2e9f in functional mode, scan shift through 8 chains of 15,984 flops and 36 chains of 68,330, four-state reset run 147,240 edges watched with 0 unknown control outputs and 1,398 words out"
 arc_top-17,2026-12-25,arc_top,route,27.3,0.0,12.1,0,0,,,6ec4aba,"top on the views of arc_slice-14 with the route's repair at 10% slew and capacitance margins; 0 router violations; the ECO stage kept +27.3 ps and +12.1 ps; final DEF 8f6918d54d0e, netlist 44ba7d520bcc; the sign-off's electrical check passed alone (13 of 13)"
+arc_slice-14,2026-12-25,arc_slice,signoff,10.1,,10.4,0,0,13984,,101ec2f,"whole sign-off run with --record on the final DEF 74c6a09e55c9, with the planted faults: SIGNOFF FAIL on ir (0.564% VDD, 0.600% VSS against 0.5%, listed since as arc_slice:ir), 26 passed, faults 10 of 10; mutants 25 of 30 and goals (18,180) open; 119.62 mW; bench, coverage, mutants, gatesim, ir and goals ran again at 1da016f with the changed limits case: the same verdicts, 25 of 30 and 17 of 20, lines 99.8% and branches 99.6%"
+arc_top-17,2026-12-25,arc_top,signoff,39.6,,10.4,,0,2822.8,,101ec2f,"whole sign-off run with --record on the final DEF 8f6918d54d0e, with the planted faults: SIGNOFF FAIL on levels, the slice's run saying FAIL; 26 passed, faults 5 of 5; mutants, ir and goals open; bench, coverage, mutants, gatesim, ir and goals ran again at 1da016f: mutants 24 of 30 and 19 of 20, lines 99.9% and branches 99.7%; levels alone again: the slice's report says FAIL"
+top-ir-21,2026-12-25,arc_top,signoff-ir,,,,,,,,1da016f,"the sign-off's ir check alone with power on the build of arc_top-17, the supply points written again from its final DEF (616 a rail) and each slice at its sign-off power of 119.6 mW: 4.6456% VDD and 4.7086% VSS against 2.5%, 557.38 mW for the top; 4.30% and 4.36% with the slices at 110.7 mW; the 'tool:' row stays open"
+top-ir-22,2026-12-25,arc_top,own-ir,,,,,,,,1da016f,"make measure-ir on the build of arc_top-17 with the power of top-ir-21 (slices 478.40 mW in all): VDD 1.452%, VSS 1.832% against 2.5%; the worst slice pins 0.903% and 0.732%"
+measure-8,2026-12-25,both,measure,16.7,,10.8,,,,397162,6ec4aba,"make -k measure measure-rc measure-correlation MEASURE_STAGE=routed on the final DEFs 74c6a09e55c9 and 8f6918d54d0e: flat +16.7 ps setup and +10.8 ps FF hold, 844 boundary endpoints met in both modes; SLVT 18.75%; idle 5.6% (estimate); utilization 61.76%; channels 11.988 um; layer RC missed at M6 capacitance +5.4%; slack correlation 44 of 500 apart, up to 74.2 ps; the top's routing setup margin 0.0 ps against a loss of 2.8 ps, the other nine margins covered"
+verify-4,2026-12-25,both,verify,,,,,,,,6ec4aba,"on the final netlist of arc_top-17: EQUIVALENT to the RTL of e5c2e9f in functional mode, scan shift through 8 chains of 15,984 flops and 36 chains of 68,330, four-state reset run 147,240 edges watched with 0 unknown control outputs and 1,398 words out"
+ci-9,2026-12-25,both,ci,,,,,,,,101ec2f,"make ci on a clean clone with an empty HOME: 22 of 23 steps passed in 40.2 minutes; faults-slice failed, since the lookup budget kept the limits run's small tiles from the bound test and the planted faults forward_bound_skipped and backward_bound_skipped failed backpressure instead; final DEFs 74c6a09e55c9 and 8f6918d54d0e as built here"
+ci-10,2026-12-25,both,ci,,,,,,,,1da016f,"make ci on a clean clone with an empty HOME: all 23 steps passed in 35.4 minutes, the slice's unit testbench among them; final DEFs 74c6a09e55c9 and 8f6918d54d0e and netlists c10333614231 and 44ba7d520bcc as built here"

@@ -180,3 +180,4 @@ measure-8,2026-12-25,both,measure,16.7,,10.8,,,,397162,6ec4aba,"make -k measure 
 verify-4,2026-12-25,both,verify,,,,,,,,6ec4aba,"on the final netlist of arc_top-17: EQUIVALENT to the RTL of e5c2e9f in functional mode, scan shift through 8 chains of 15,984 flops and 36 chains of 68,330, four-state reset run 147,240 edges watched with 0 unknown control outputs and 1,398 words out"
 ci-9,2026-12-25,both,ci,,,,,,,,101ec2f,"make ci on a clean clone with an empty HOME: 22 of 23 steps passed in 40.2 minutes; faults-slice failed, since the lookup budget kept the limits run's small tiles from the bound test and the planted faults forward_bound_skipped and backward_bound_skipped failed backpressure instead; final DEFs 74c6a09e55c9 and 8f6918d54d0e as built here"
 ci-10,2026-12-25,both,ci,,,,,,,,1da016f,"make ci on a clean clone with an empty HOME: all 23 steps passed in 35.4 minutes, the slice's unit testbench among them; final DEFs 74c6a09e55c9 and 8f6918d54d0e and netlists c10333614231 and 44ba7d520bcc as built here"
+ci-11,2026-12-25,both,ci,,,,,,,,1dc53ac,"make ci on a clean clone with an empty HOME: 22 of 23 steps passed in 39.2 minutes, with the same final DEFs; cases-check failed, since tests/cases/measure/bumps_sparse.toml had not been written again from the new bump map, which 5af82d0 does (make cases-check then passed)"

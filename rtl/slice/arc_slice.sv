@@ -177,6 +177,8 @@ module arc_slice #(
   logic        rewind;
   logic        retry;
   logic        retry_room;
+  logic        escalate;
+  logic        settle;
   logic [2:0]  rewind_count;
   logic [10:0] rewind_base;
   logic [1:0]  rewind_level;
@@ -299,6 +301,8 @@ module arc_slice #(
     .retire             (retire),
     .rewind             (rewind),
     .retry              (retry),
+    .escalate           (escalate),
+    .settle             (settle),
     .retry_room         (retry_room),
     .rewind_base        (rewind_base),
     .rewind_count       (rewind_count),
@@ -389,6 +393,8 @@ module arc_slice #(
     .retire          (retire),
     .rewind          (rewind),
     .retry           (retry),
+    .escalate        (escalate),
+    .settle          (settle),
     .retry_room      (retry_room),
     .rewind_base     (rewind_base),
     .rewind_count    (rewind_count),

@@ -8,6 +8,7 @@ module bucket_bank (
   input  logic           search_forward,
   input  logic [11:0]    scan_count,
   input  logic [6:0]     lookup_budget,
+  input  logic           table_unusable,
 
   // Work, two pushes a cycle
   input  logic [1:0]     push_valid,
@@ -114,6 +115,7 @@ module bucket_bank (
   logic [10:0] head_count;
   logic        head_take;
   logic        head_fill;
+  logic        head_skip;
 
   assign head_fill = (queue_level != 4'd0) && (!head_valid || head_take);
   assign queue_pop = head_fill;
@@ -269,8 +271,11 @@ module bucket_bank (
   logic        all_taken;
   logic        last_window;
   logic [7:0]  stage_home;
-  logic        stage_moved;
+  logic [3:0]  stage_windows;
   logic        spilled;
+  logic        own_hit;
+  logic        found_own;
+  logic        compare_own;
   logic        merge_wait;
   logic        merge_write;
   logic        merge_found;
@@ -292,7 +297,8 @@ module bucket_bank (
   assign window_bit   = stage_more ? stage_bit : head_bit;
   assign engine_go    = stage_valid && !stage_more && range_room && !merge_wait && !merge_write;
   assign probing      = (stage_kind == KIND_CELL) || (stage_kind == KIND_MERGE);
-  assign probe_read   = engine_go && probing && (stage_pending != 16'd0) && !cell_cut;
+  assign probe_read   = engine_go && probing && (stage_pending != 16'd0) && !cell_cut
+                        && !(table_unusable && (stage_kind == KIND_MERGE));
   assign passing      = engine_go && ((stage_kind == KIND_END) || (stage_kind == KIND_RANGE));
   assign all_taken    = &taken;
 
@@ -307,7 +313,10 @@ module bucket_bank (
     .tag    ()
   );
 
-  assign last_window  = (stage_base[7:4] + 4'd1 == stage_home[7:4]);
+  assign last_window   = (stage_base[7:4] + 4'd1 == stage_home[7:4]);
+
+  // Windows that the stage has gone on from its home, since its base steps by whole windows
+  assign stage_windows = 4'(8'(stage_base - stage_home) >> 4);
 
   // Lowest pending slot
   always_comb begin
@@ -332,17 +341,21 @@ module bucket_bank (
     window_full = (stage_free == 16'd0);
   end
 
-  // An insert takes the window's first free slot, or goes on to the next window
+  // An insert takes the window's first free slot, or goes on to the next window. Once the
+  // table is unusable for the tile, in this bank or another, a run that finds its window full
+  // ends there, and a merge reads nothing, so that the rest of the load is not held up.
   assign insert_done  = engine_go && (stage_kind == KIND_INSERT);
   assign insert_write = insert_done && !window_full;
-  assign insert_more  = insert_done && window_full && !all_taken;
+  assign insert_more  = insert_done && window_full && !all_taken && !table_unusable;
 
-  // A lookup reads its cell's run of taken slots up to the first free one, window by window,
-  // but stops at its first window while no cell of the bank lies beyond its own first window
+  // A lookup reads its cell's run of taken slots up to the first free one. It goes on to its
+  // second window only in a bank where some cell lies there, since no cell of a usable table
+  // lies farther, and it stops at the window in which it found its cell.
   assign cell_cut     = engine_go && (stage_kind == KIND_CELL) && over_budget;
   assign cell_done    = cell_cut
                         || (engine_go && (stage_kind == KIND_CELL) && (last_probe || (stage_pending == 16'd0)));
-  assign cell_more    = cell_done && !cell_cut && window_full && !last_window && spilled;
+  assign cell_more    = cell_done && !cell_cut && window_full && !found_own && spilled
+                        && (stage_windows == 4'd0);
 
   // A batch's lookups in this bank may take the budget's cycles, those of a scan of the list
   // or 127 if fewer. Once they have, the rest of them are cut and the batch is reported
@@ -378,20 +391,27 @@ module bucket_bank (
       merge_write <= 1'b0;
     end else begin
       merge_wait  <= probe_read && (stage_kind == KIND_MERGE) && last_probe;
-      merge_write <= merge_wait || (engine_go && (stage_kind == KIND_MERGE) && (stage_pending == 16'd0));
+      merge_write <= merge_wait || (engine_go && (stage_kind == KIND_MERGE)
+                                    && ((stage_pending == 16'd0) || table_unusable));
     end
   end
 
   assign merge_store = merge_write && (merge_found || !window_full);
-  assign merge_more  = merge_write && !merge_found && window_full && !last_window;
+  assign merge_more  = merge_write && !merge_found && window_full && !last_window && !table_unusable;
 
   assign stage_continue = insert_more || cell_more || merge_more;
   assign stage_release  = (merge_write && !merge_more)
                           || (cell_done && !cell_more)
                           || (insert_done && !insert_more)
                           || passing;
-  assign stage_load     = head_valid && (!stage_valid || stage_release) && !mark;
-  assign head_take      = stage_load;
+  assign stage_load     = head_valid && (!stage_valid || stage_release) && !mark && !head_skip;
+  assign head_take      = stage_load || head_skip;
+
+  // A lookup at the head whose home window holds no matching taken slot before a free one,
+  // or whose bank holds every cell in its first window, reads nothing. It leaves the head at
+  // once, beside the engine's work, instead of taking an engine cycle.
+  assign head_skip      = head_valid && (head_kind == KIND_CELL) && !stage_more && !mark
+                          && (window_match == 16'd0) && (!(&window_taken) || !spilled);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -412,7 +432,6 @@ module bucket_bank (
       stage_kind    <= head_kind;
       stage_tag     <= head_tag;
       stage_base    <= head_home;
-      stage_moved   <= 1'b0;
       stage_start   <= head_start;
       stage_count   <= head_count;
       stage_bit     <= head_bit;
@@ -420,10 +439,14 @@ module bucket_bank (
       stage_pending <= ((head_kind == KIND_CELL) || (head_kind == KIND_MERGE)) ? window_match : 16'd0;
     end else if (stage_continue) begin
       stage_base    <= stage_base + 8'(WINDOW);
-      stage_moved   <= 1'b1;
     end else if (stage_more) begin
-      stage_free    <= window_free;
-      stage_pending <= probing ? window_match : 16'd0;
+      // A lookup that found its cell in the window before reads nothing of this one
+      stage_free    <= (own_hit || found_own) ? 16'd1 : window_free;
+      stage_pending <= (probing && !own_hit && !found_own) ? window_match : 16'd0;
+    end else if (own_hit || found_own) begin
+      // A lookup that found its cell reads no further slot, and a free slot ends its walk
+      stage_free    <= 16'd1;
+      stage_pending <= 16'd0;
     end else if (probe_read) begin
       stage_pending <= probe_rest;
     end
@@ -467,21 +490,23 @@ module bucket_bank (
     .rdata (bank_rdata)
   );
 
-  // Some cell of the bank took a slot beyond its first window
+  // Some cell of the bank took a slot in its second window
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       spilled <= 1'b0;
-    end else if (mark && stage_moved) begin
+    end else if (mark && (stage_windows != 4'd0)) begin
       spilled <= 1'b1;
     end
   end
 
-  // A cell that finds every slot of the bank taken leaves the table unusable for the tile
+  // A cell that finds every slot of the bank taken, or takes a slot beyond its second window,
+  // 32 or more slots from its home, leaves the table unusable for the tile
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       full <= 1'b0;
     end else if ((insert_done && window_full && all_taken)
-                 || (merge_write && !merge_found && window_full && last_window)) begin
+                 || (merge_write && !merge_found && window_full && last_window)
+                 || (mark && (stage_windows >= 4'd2))) begin
       full <= 1'b1;
     end
   end
@@ -500,11 +525,18 @@ module bucket_bank (
   logic [10:0] found_start;
   logic [11:0] found_count;
 
+  // A read belongs to the stage still in the engine when the stage did not end with it. A
+  // lookup's hit on its own cell clears its pending reads at once, but it is registered
+  // before it ends the lookup's walk, so that the table's read data reach no engine control.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       compare_valid <= 1'b0;
+      compare_own   <= 1'b0;
+      found_own     <= 1'b0;
     end else begin
       compare_valid <= probe_read || passing;
+      compare_own   <= probe_read && !stage_release;
+      found_own     <= own_hit && !stage_release;
     end
   end
 
@@ -516,6 +548,7 @@ module bucket_bank (
   end
 
   assign hit         = compare_read && (bank_rdata[23:0] == compare_tag);
+  assign own_hit     = hit && compare_own && (compare_kind == KIND_CELL);
   assign found_start = search_forward ? bank_rdata[52:42] : 11'(bank_rdata[32:24]);
   assign found_count = search_forward ? 12'(bank_rdata[63:53]) : 12'(bank_rdata[41:33]);
   assign found       = hit && (compare_kind == KIND_CELL) && (found_count != 12'd0);

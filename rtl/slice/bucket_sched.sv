@@ -59,6 +59,8 @@ module bucket_sched #(
   input  logic           retire,
   input  logic           rewind,
   input  logic           retry,
+  input  logic           escalate,
+  input  logic           settle,
   output logic           retry_room,
   input  logic [10:0]    rewind_base,
   input  logic [2:0]     rewind_count,
@@ -129,6 +131,12 @@ module bucket_sched #(
 
   assign searching = (phase == PHASE_BACKWARD) || (phase == PHASE_FORWARD);
   assign forward   = (phase == PHASE_FORWARD);
+
+  // Length of the candidate list of the search: originals forward, reconstructed points backward
+  logic [11:0] scan_count;
+
+  assign scan_count = forward ? tile_originals : 12'(tile_reconstructed);
+
   assign drained   = (outstanding == 4'd0) && collect_idle;
   assign issued    = (query_next >= query_total);
 
@@ -313,9 +321,32 @@ module bucket_sched #(
     end
   end
 
+  // A search runs every batch as a scan when the table is unusable, when its candidate list
+  // holds at most 128 points, so that a scan takes at most 32 cycles, or once the tile's
+  // batches have gone on to a scan three times more often than they ended exact at the block
+  // or ring level. The count starts with the tile, runs on from the backward search into the
+  // forward search, and stays at three once there.
+  logic [1:0]  scan_votes;
+  logic        scan_all;
+  logic        short_list;
+
+  assign scan_all   = (scan_votes == 2'd3);
+  assign short_list = (scan_count <= 12'd128);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || tile_start) begin
+      scan_votes <= '0;
+    end else if (escalate && !scan_all) begin
+      scan_votes <= scan_votes + 2'd1;
+    end else if (settle && !scan_all && (scan_votes != 2'd0)) begin
+      scan_votes <= scan_votes - 2'd1;
+    end
+  end
+
   // A failed batch runs again at the next ring, or as a scan once the ring has failed
   always_comb begin
-    fetch_level = table_failed ? LEVEL_SCAN : (forward ? LEVEL_RING : LEVEL_BLOCK);
+    fetch_level = (table_failed || short_list || scan_all) ? LEVEL_SCAN
+                  : (forward ? LEVEL_RING : LEVEL_BLOCK);
     if (retry_pending && (11'(query_next) == retry_base)) begin
       fetch_level = retry_level;
     end
@@ -787,10 +818,6 @@ module bucket_sched #(
   logic        bank_range_next [4];
   logic        bank_range_pop  [4];
 
-  logic [11:0] scan_count;
-
-  assign scan_count = forward ? tile_originals : 12'(tile_reconstructed);
-
   // Lookup budget of a batch in each bank: the cycles of a scan of the list, at most 127
   logic [6:0] lookup_budget;
 
@@ -868,6 +895,7 @@ module bucket_sched #(
       .search_forward (forward),
       .scan_count     (scan_count),
       .lookup_budget  (lookup_budget),
+      .table_unusable (table_failed),
       .push_valid     (push_valid[b]),
       .push_kind      (push_kind[b]),
       .push_tag       (push_tag[b]),
@@ -959,9 +987,16 @@ module bucket_sched #(
 
     all_done = bank_over[0] && bank_over[1] && bank_over[2] && bank_over[3];
 
-    // First active bank, one-hot
+    // First active bank whose work queue holds back the issue, else the first active bank,
+    // one-hot, so that the bank with the most work is not the last served
     pick       = '0;
     pick_valid = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      if (active[b] && !bank_room[b] && !pick_valid) begin
+        pick[b]    = 1'b1;
+        pick_valid = 1'b1;
+      end
+    end
     for (int b = 0; b < 4; b++) begin
       if (active[b] && !pick_valid) begin
         pick[b]    = 1'b1;

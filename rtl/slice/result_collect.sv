@@ -45,6 +45,8 @@ module result_collect #(
   output logic           retire,
   output logic           rewind,
   output logic           retry,
+  output logic           escalate,
+  output logic           settle,
   input  logic           retry_room,
   output logic [10:0]    rewind_base,
   output logic [2:0]     rewind_count,
@@ -347,6 +349,12 @@ module result_collect #(
   assign rewind_base  = collect_base;
   assign rewind_count = collect_count;
   assign rewind_level = head_lost ? collect_level : (collect_short ? LEVEL_SCAN : collect_level + 2'd1);
+
+  // A batch that goes on to a scan from the block or ring level, and one that ends exact at
+  // either, for the scheduler's choice of a scan for the rest of the search
+  assign escalate     = (rewind || retry) && !head_lost && (collect_level != LEVEL_SCAN)
+                        && (rewind_level == LEVEL_SCAN);
+  assign settle       = take && (3'(lane) == collect_count - 3'd1) && (collect_level != LEVEL_SCAN);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin

@@ -19,7 +19,7 @@ CASES_SEED = 7
 
 # Surface tiles of the workload generator in which some cell lies 16 or more
 # slots from its home slot in the bucket table
-REACH_SEEDS = (1026, 1054)
+REACH_SEEDS = (1026, 1054, 6537, 7655)
 
 
 # ----------------------------------------------------------------------

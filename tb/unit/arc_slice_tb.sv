@@ -16,6 +16,20 @@ module arc_slice_tb #(
   // load word to res_last, by LANES
   localparam longint TILE_CEILING[1:4] = '{33000, 23000, 19000, 17000};
 
+  // Ceilings on the two tiles of the spread case, by LANES: the cycles that
+  // each took while a cell beyond its first window still made the table
+  // unusable, so that the tile with originals was searched by scan alone
+  localparam longint SPREAD_CEILING[1:4][2] = '{'{103437, 8124}, '{52239, 7290}, '{35291, 6994},
+                                                '{26645, 6816}};
+
+  // Bound on one batch of the spread case, backward and forward, by LANES.
+  // These are the bounds of a lone batch with full lists. In a tile run a
+  // batch also waits behind up to seven batches ahead of it, which the bound
+  // leaves out, so it is held on the spread case alone, whose batches stay
+  // within it even when every batch is a scan.
+  localparam longint BATCH_BOUND[1:4][2] = '{'{1197, 1650}, '{1287, 1707}, '{1376, 1764},
+                                             '{1466, 1822}};
+
   // ----------------------------------------------------------------------
   // Vectors and options
   // ----------------------------------------------------------------------
@@ -34,6 +48,7 @@ module arc_slice_tb #(
   int           result_total;
   longint       watchdog_cycles;
   logic         timed;
+  logic         bounded;
 
   initial begin
     if (!$value$plusargs("case=%s", case_name)) begin
@@ -61,8 +76,9 @@ module arc_slice_tb #(
     result_total = sizes[1];
     void'($urandom(seed));
 
-    // Only the reach case sends full tiles without gaps or stalls
-    timed = (case_name == "reach");
+    // Only the reach and spread cases send full tiles without gaps or stalls
+    timed   = (case_name == "reach") || (case_name == "spread");
+    bounded = (case_name == "spread");
 
     // First load word and first result word of each tile
     tile_load_start[0]   = 0;
@@ -191,11 +207,14 @@ module arc_slice_tb #(
       end
       if (res_last) begin
         longint tile_cycles;
+        longint ceiling;
         tile_cycles = cycle - tile_first_cycle[tiles_done];
+        ceiling     = (case_name == "spread") ? SPREAD_CEILING[LANES][tiles_done % 2]
+                                              : TILE_CEILING[LANES];
         $display("tile %0d cycles %0d", tiles_done, tile_cycles);
-        if (timed && tile_cycles > TILE_CEILING[LANES]) begin
+        if (timed && tile_cycles > ceiling) begin
           $display("BENCH FAIL tile %0d took %0d cycles, over the ceiling of %0d with %0d lanes",
-                   tiles_done, tile_cycles, TILE_CEILING[LANES], LANES);
+                   tiles_done, tile_cycles, ceiling, LANES);
           errors++;
         end
         tiles_done++;
@@ -252,6 +271,104 @@ module arc_slice_tb #(
     end
     if (trace && dut.fwd_valid && dut.fwd_ready) begin
       $display("forward %0d %h %h", dut.fwd_index, dut.fwd_dist, dut.fwd_color);
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Batch monitor
+  // ----------------------------------------------------------------------
+
+  // A batch is known by its search and first query. It runs from the first
+  // fetch of its queries to its last retirement, over every level and every
+  // fetch that a rewind or a lost entry makes. Spans are judged once the
+  // tile's status word is out, when no fetch of the tile can follow.
+  localparam int QUERIES = 2048;
+
+  longint batch_first  [2][QUERIES];
+  longint batch_last   [2][QUERIES];
+  int     batch_fetches[2][QUERIES];
+  int     batch_retires[2][QUERIES];
+  int     monitor_tile = 0;
+
+  always @(negedge core_clk) begin
+    if (!rst_n) begin
+      for (int f = 0; f < 2; f++) begin
+        for (int b = 0; b < QUERIES; b++) begin
+          batch_fetches[f][b] = 0;
+          batch_retires[f][b] = 0;
+        end
+      end
+      monitor_tile = tiles_done;
+    end else begin
+      if (dut.cmd_fetch && !dut.cmd_step) begin
+        int f;
+        int b;
+        f = int'(dut.cmd_forward);
+        b = int'(dut.cmd_base);
+        if (batch_fetches[f][b] == 0) begin
+          batch_first[f][b] = cycle;
+        end
+        batch_fetches[f][b]++;
+      end
+      if (dut.retire) begin
+        int f;
+        int b;
+        f = int'(dut.u_collect.collect_forward);
+        b = int'(dut.u_collect.collect_base);
+        batch_last[f][b] = cycle;
+        batch_retires[f][b]++;
+      end
+
+      if (tiles_done != monitor_tile) begin
+        for (int f = 0; f < 2; f++) begin
+          string  search;
+          int     count;
+          int     unmatched;
+          int     over;
+          longint longest;
+          int     longest_base;
+          search       = (f != 0) ? "forward" : "backward";
+          count        = 0;
+          unmatched    = 0;
+          over         = 0;
+          longest      = 0;
+          longest_base = 0;
+          for (int b = 0; b < QUERIES; b++) begin
+            if (batch_fetches[f][b] != 0) begin
+              longint span;
+              span = batch_last[f][b] - batch_first[f][b];
+              count++;
+              if (batch_retires[f][b] != batch_fetches[f][b]) begin
+                unmatched++;
+                if (unmatched <= 3) begin
+                  $display("BENCH FAIL tile %0d %s batch at query %0d fetched %0d times, retired %0d times",
+                           monitor_tile, search, b, batch_fetches[f][b], batch_retires[f][b]);
+                  errors++;
+                end
+              end
+              if (span > longest) begin
+                longest      = span;
+                longest_base = b;
+              end
+              if (bounded && span > BATCH_BOUND[LANES][f]) begin
+                over++;
+                if (over <= 3) begin
+                  $display("BENCH FAIL tile %0d %s batch at query %0d took %0d cycles, over the bound of %0d with %0d lanes",
+                           monitor_tile, search, b, span, BATCH_BOUND[LANES][f], LANES);
+                  errors++;
+                end
+              end
+            end
+            batch_fetches[f][b] = 0;
+            batch_retires[f][b] = 0;
+          end
+          if (bounded || trace) begin
+            $display("tile %0d %s batches %0d longest %0d cycles at query %0d, %0d over the bound",
+                     monitor_tile, search, count, longest, longest_base, over);
+          end
+        end
+        monitor_tile = tiles_done;
+      end
     end
   end
 

@@ -37,6 +37,7 @@ run +case=sparse +seed=8 +stall=20
 run +case=workload +seed=5 +gap=10 +stall=10
 run +case=reach +seed=9
 run +case=full_bank +seed=10
+run +case=spread +seed=11
 run +case=small +seed=6 +reset_at=700
 run +case=small +seed=7 +reset_at=1500 +stall=50
 

@@ -12,8 +12,9 @@ into the lane, one a cycle. A forward job holds one reconstructed point and
 streams the originals of its block, up to four a cycle. Each lane walks and
 streams its own job. The lanes share a cache of bucket entries, a cache of
 reconstructed words, the bucket banks, the reconstructed store and the four
-original banks, which the model arbitrates cycle by cycle. Run from the
-repository root:
+original banks, which the model arbitrates cycle by cycle. The bucket table,
+its build and its lookups are those of the slice as built, from
+slice_cycles.BucketTable. Run from the repository root:
 
     python3 model/cell_jobs.py
 """
@@ -186,7 +187,9 @@ class Engine:
             self.build_queue[bank].append([cost, kind])
 
     def bank_step(self, now):
-        """Each bank serves its build work first, then lookups."""
+        """Each bank serves its build work first, then lookups. A lookup
+        takes the engine cycles of the slice's lookup, or one cycle at the
+        bank's head when it needs none."""
         for bank in range(BANKS):
             if self.build_queue[bank]:
                 work = self.build_queue[bank][0]
@@ -226,6 +229,7 @@ class Engine:
             self.figures["entry_merged"] += 1
             return self.entry_pending[cell]
         bank, reads = self.table.lookup_cycles(cell)
+        reads = max(1, reads)
         if len(self.lookup_queue[bank]) >= LOOKUP_QUEUE or bank in self.pushed:
             self.figures["miss_waits"] += 1
             return None
@@ -468,9 +472,12 @@ class Engine:
         self.figures["jobs"] += 1
 
     def table_usable(self, kind):
-        """As in the slice as built, a table that overflowed, a run over a
-        count field or a list out of Morton order makes every search of that
-        list a full scan."""
+        """As in the slice as built, a table that gave way (a bank full or a
+        cell 32 or more slots from its home), a run over a count field or a
+        list out of Morton order makes every search of that list a full
+        scan. The slice's other scans, of a list of at most 128 points and
+        after the tile's vote count reaches three, belong to its batches and
+        have no place in the cell jobs."""
         lists = (self.recon,) if kind == RECON_LIST else (self.recon, self.orig)
         limits = (RECON_COUNT_MAX, ORIG_COUNT_MAX)
         failed = self.recon_failed if kind == RECON_LIST else self.table.failed

@@ -388,7 +388,7 @@ def limits_case(rng):
     originals, colors = workload.morton_sort(originals, colors)
     four_times(case, tile_from_arrays(rng, reconstructed, originals, colors))
 
-    # every slot of one bank taken, none found full
+    # one bank filled until a cell lies 32 or more slots from its home, searched by scan
     four_times(case, workload_tile(full_bank_tile()))
     case.add(am.read_packet(am.REGISTER_TILE_COUNT))
 
@@ -639,14 +639,15 @@ def crowded_tile(rng, cell_count, home_band, reconstructed_count):
 
 
 def full_bank_tile():
-    """A tile at cell edge 4 in which the cell next to the query's cell is
-    the 256th cell of its bank, behind 16 cells of its own home slot. It
-    takes the bank's last free slot, far from its home, and no cell finds
-    the bank full. Its reconstructed point lies 1 unit from the query and
-    the query cell's own point 2 units, so a lookup that ends at its first
-    window gives the wrong nearest point. More reconstructed points in
-    other banks make the list 511 long, so that the lookup budget is 127
-    cycles."""
+    """A tile at cell edge 4 in which 16 cells of the far cell's home slot
+    and 239 more of its bank come ahead of it in the list. The last cells
+    of that home slot find its first 32 slots taken, and one of them lands
+    44 slots from home, so the table is given up before the far cell is
+    placed and both searches run as scans. The far cell's reconstructed
+    point lies 1 unit from the query and the query cell's own point 2
+    units, so the scan must still find the nearest point in a cell that the
+    table never held. More reconstructed points in other banks make the
+    list 511 long."""
     near = (180, 181, 182)
     far = (181, 181, 182)
     bank, home = slice_cycles.cell_hash(far)
@@ -677,15 +678,160 @@ def full_bank_tile():
     reconstructed = workload.morton_sort(points(reconstructed))
     originals, colors = workload.morton_sort(points(originals), points(colors))
 
-    # table as the slice builds it
+    # table as the slice builds it, given up by a cell beyond its second window
     table = slice_cycles.BucketTable()
     for kind, members in ((0, reconstructed), (1, originals)):
         for cell, start, count in slice_cycles.cell_runs(members, 2):
             table.insert(cell, kind, start, count)
-    if not table.taken[bank].all() or table.failed or table.distances[far] < slice_cycles.WINDOW:
-        raise SystemExit("full_bank_tile: bank %d has a free slot, a failed build or the far "
-                         "cell in its first window" % bank)
+    farthest = max(distance for cell, distance in table.distances.items()
+                   if slice_cycles.cell_hash(cell)[0] == bank)
+    if not table.failed or not table.full[bank] or farthest < 2 * slice_cycles.WINDOW \
+            or far in table.entries:
+        raise SystemExit("full_bank_tile: bank %d keeps the table, with no cell 32 or more "
+                         "slots from its home, or the far cell is placed" % bank)
     return reconstructed, originals, colors
+
+
+# Home slots that several cells of the usable full bank share, with their
+# cell counts. The first runs round the end of the bank, and the two of 32
+# cells reach the last slot of their second window.
+SHARED_HOMES = ((240, 32), (40, 32), (100, 24), (150, 20))
+USABLE_BANK_SEED = 23
+
+
+def usable_full_bank_tile():
+    """A tile at cell edge 4 with a cell in every slot of bank 0, each within
+    31 slots of its home, so that the table stays usable. The cells lie on
+    even cell coordinates over the whole tile. Every home slot outside the
+    runs of SHARED_HOMES has one cell of its own, and the later cells of
+    each shared home slot are placed in their second window.
+
+    A lookup goes on to its second window when its cell lies there, or when
+    it finds its cell too late in the first window to stop the walk. Each
+    such walking cell gets a query in the cell beside it on the high x
+    side, with a reconstructed point 2 units away and the walking cell's
+    own point 1 unit away, so that a lookup that misses the walking cell
+    gives the wrong nearest point with a result that still looks exact. The
+    walking cell also gets an original of its own, which merges into its
+    entry during the load. The two queries come one after the other in the
+    list, so that a batch of up to four lanes holds at most two blocks.
+    Each block also holds a cell of bank 0 on odd coordinates that no point
+    uses, whose lookup walks both windows and finds nothing. A second point
+    in other cells makes the reconstructed list 511 long, so that the
+    lookup budget is 127 cycles. The originals stay at most 128, so the
+    forward search runs as scans."""
+    bank = 0
+    rng = np.random.default_rng(USABLE_BANK_SEED)
+
+    # one cell per home slot, or a shared home slot's count
+    wanted = dict.fromkeys(range(slice_cycles.BANK_ENTRIES), 1)
+    for home, count in SHARED_HOMES:
+        for distance in range(count):
+            del wanted[(home + distance) % slice_cycles.BANK_ENTRIES]
+        wanted[home] = count
+    cells = []
+    while wanted:
+        cell = tuple(int(value) for value in 2 * rng.integers(1, 128, size=3))
+        home = slice_cycles.cell_hash(cell)[1]
+        if wanted.get(home) and cell not in cells:
+            cells.append(cell)
+            wanted[home] -= 1
+            if not wanted[home]:
+                del wanted[home]
+
+    # bank as the slice builds it from one point a cell
+    first = [(4 * x + 3, 4 * y + 1, 4 * z + 1) for x, y, z in cells]
+    table, _ = slice_cycles.build_table(workload.morton_sort(points(first)), points([]), 2)
+    walking = [cell for cell in cells if ("reload", None) in table.lookup_steps(cell)[1]]
+
+    # queries in and beside the walking cells
+    reconstructed = list(first)
+    originals = []
+    for x, y, z in walking:
+        reconstructed.append((4 * x + 6, 4 * y + 1, 4 * z + 1))
+        originals.append((4 * x + 4, 4 * y + 1, 4 * z + 1))
+        originals.append((4 * x + 2, 4 * y + 1, 4 * z))
+    others = [cell for cell in cells if cell not in walking]
+    for x, y, z in others[:511 - len(reconstructed)]:
+        reconstructed.append((4 * x + 1, 4 * y + 2, 4 * z + 2))
+    colors = [((37 * number) % 256, (91 * number) % 256, (53 * number) % 256)
+              for number in range(len(originals))]
+
+    reconstructed = workload.morton_sort(points(reconstructed))
+    originals, colors = workload.morton_sort(points(originals), points(colors))
+    check_usable_full_bank(bank, reconstructed, originals, walking)
+    return reconstructed, originals, colors
+
+
+def check_usable_full_bank(bank, reconstructed, originals, walking):
+    """Stops the generator unless the model's table and searches do with the
+    tile what usable_full_bank_tile says."""
+    def fail(reason):
+        raise SystemExit("usable_full_bank_tile: " + reason)
+
+    def cell_of(point):
+        return tuple(int(value) >> 2 for value in point)
+
+    # lists
+    if not walking:
+        fail("no lookup of bank %d goes on to its second window" % bank)
+    if len(reconstructed) != 511 or len(originals) > slice_cycles.SHORT_LIST \
+            or max(reconstructed.max(), originals.max()) > 1023 \
+            or not slice_cycles.in_morton_order(reconstructed) \
+            or not slice_cycles.in_morton_order(originals):
+        fail("a list is out of order, of the wrong length or out of range")
+
+    # table
+    table, _ = slice_cycles.build_table(reconstructed, originals, 2)
+    taken = int(table.taken[bank].sum())
+    farthest = max(table.distances.values())
+    if table.failed or taken != slice_cycles.BANK_ENTRIES or not table.spilled[bank] \
+            or farthest >= 2 * slice_cycles.WINDOW:
+        fail("bank %d has %d slots taken, spilled %d, farthest cell %d slots from home, "
+             "table failed %d" % (bank, taken, table.spilled[bank], farthest, table.failed))
+
+    # lookups that go on to the second window, and merges of the walking cells
+    second = [cell for cell in walking if table.distances[cell] >= slice_cycles.WINDOW]
+    for cell in walking:
+        steps = table.lookup_steps(cell)[1]
+        if ("reload", None) not in steps or ("read", table.distances[cell]) not in steps:
+            fail("lookup of %s does not go on to its second window and read its cell" % (cell,))
+    if not second or any(table.entries[cell][1][1] != 1 for cell in walking):
+        fail("no cell in a second window, or an original not merged into a walking cell")
+
+    # queries beside the walking cells
+    queries = [query for query in originals
+               if (cell_of(query)[0] - 1,) + cell_of(query)[1:] in walking]
+    if len(queries) != len(walking):
+        fail("%d queries for %d walking cells" % (len(queries), len(walking)))
+    for query in queries:
+        low, high = slice_cycles.query_block(query, 2, slice_cycles.LEVEL_BLOCK)
+
+        # an empty cell of the bank in the block, whose lookup walks both windows
+        block = [tuple(int(value) for value in low + offset)
+                 for offset in np.ndindex(*(high - low + 1))]
+        empty = [cell for cell in block
+                 if slice_cycles.cell_hash(cell)[0] == bank and cell not in table.entries]
+        if not empty or ("reload", None) not in table.lookup_steps(empty[0])[1]:
+            fail("query %s has no empty cell of bank %d that walks both windows" % (query, bank))
+
+        # nearest point in the walking cell, the next one in the block within the bound
+        difference = reconstructed - query
+        distances = (difference * difference).sum(axis=1)
+        order = np.argsort(distances, kind="stable")
+        inside = [index for index in order[1:]
+                  if slice_cycles.inside(cell_of(reconstructed[index]), (low, high))
+                  and cell_of(reconstructed[index]) != cell_of(reconstructed[order[0]])]
+        if cell_of(reconstructed[order[0]]) not in walking \
+                or distances[order[0]] == distances[order[1]] or not inside \
+                or distances[inside[0]] >= slice_cycles.bound(query, low, high, 2):
+            fail("query %s does not need its walking cell" % (query,))
+
+    # every backward batch at one to four lanes exact at the block level, none cut
+    for lanes in range(1, 5):
+        result = slice_cycles.tile_cycles(reconstructed, originals, 2, lanes)
+        if result["backward_widened"] or result["backward_short"] or result["backward_scans"]:
+            fail("a backward batch with %d lanes is widened or cut" % lanes)
 
 
 def search_case(rng):

@@ -7,21 +7,51 @@
 The model follows a tile through the slice's phases: the load, during
 which the bucket table is built, the backward search and the forward
 search with the blend. Each search runs in batches of LANES queries, and
-a batch costs the largest of its lookup issue, its bank reads, its
+a batch costs the largest of its lookup issue, its bank work, its
 candidate groups and its result words, because those units run as a
 pipeline. A batch that fails the exact bound runs again one ring wider,
 then as a full scan. A batch whose lookups use up a bank's budget, the
 cycles of a scan of the list or 127 if fewer, is cut short there and runs
-again as a full scan. Run from the repository root:
+again as a full scan.
+
+Every batch of a search runs as a scan when the table is unusable or the
+search's candidate list holds at most 128 points. The tile also keeps a
+vote count, which runs on from the backward search into the forward one.
+A batch that goes on to a scan from the block or ring level adds one, and
+a batch that ends exact at either takes one off. From a count of three,
+every later batch of the tile runs as a scan.
+
+The model does not follow the slice exactly in four points:
+
+- Batches follow one another in the model, but up to eight are in flight
+  in the slice. Batches fetched before the vote count reaches three still
+  run at their own level there.
+- A batch that finds both of the collector's result entries taken is lost
+  and runs again in the slice. The model does not count this, which
+  matters only where batches are much shorter than the collector's work,
+  as in the scans of a tile without originals.
+- The range merge serves first a bank whose work queue holds back the
+  issue. The model sees no queue levels, so it packs ranges from the
+  first bank that holds one and counts the issue, the banks and the merge
+  as if they overlapped fully.
+- The table gives way in list order, as BucketTable says.
+
+Run from the repository root:
 
     python3 model/slice_cycles.py
 
-which prints the table of Slice cycle model on the reference tiles.
+which prints the table of Slice cycle model on the reference tiles, or
+
+    python3 model/slice_cycles.py --distances 0 7999 --jobs 4
+
+which counts the generator's tiles of those seeds by the largest distance
+of a cell from its home slot.
 """
 
 import argparse
 import functools
 import math
+import multiprocessing
 import os
 import sys
 
@@ -40,6 +70,8 @@ BANK_ENTRIES     = 256
 WINDOW           = 16
 WINDOWS          = BANK_ENTRIES // WINDOW
 LOOKUP_BUDGET    = 127
+SHORT_LIST       = 128
+SCAN_VOTES       = 3
 RECON_COUNT_MAX  = 511
 ORIG_COUNT_MAX   = 2047
 CANDIDATES       = 4
@@ -71,6 +103,8 @@ BASELINE = {
     "issue_steps":   ISSUE_STEPS,
     "overlap_load":  False,
     "check_steps":   CHECK_STEPS,
+    "short_list":    0,
+    "scan_votes":    0,
 }
 
 BUILT = {
@@ -82,6 +116,8 @@ BUILT = {
     "issue_steps":   ISSUE_STEPS,  # issue cycles a batch beyond its groups
     "overlap_load":  False,        # backward search starts behind the original load
     "check_steps":   CHECK_STEPS,  # collector cycles a batch beyond its results
+    "short_list":    SHORT_LIST,   # a list of at most this many points is searched by scans
+    "scan_votes":    SCAN_VOTES,   # vote count at which the rest of the tile scans
 }
 
 
@@ -104,9 +140,14 @@ def cell_hash(cell):
 class BucketTable:
     """Cells in four banks of 256 slots, taken slots marked in flops. A cell
     takes the first free slot from its home, which the bank's engine looks
-    for one window of sixteen slots at a time, and the table fails only when
-    a cell finds every slot of its bank taken. A bank is spilled once some
-    cell lies beyond its own first window."""
+    for one window of sixteen slots at a time. A bank is spilled once some
+    cell lies in its second window. A cell that takes a slot 32 or more
+    slots from its home, or finds every slot of its bank taken, makes the
+    table unusable for the tile. From the next run on, a run that finds its
+    first window full ends there and a merge reads nothing, in every bank.
+    The banks work side by side in the slice, so a run of another bank may
+    already have walked on when the table gives way. The model takes the
+    runs in list order and applies the rule from the next one."""
 
     def __init__(self, signature=0):
         self.taken = np.zeros((BANKS, BANK_ENTRIES), dtype=bool)
@@ -145,29 +186,33 @@ class BucketTable:
         bank, home = cell_hash(cell)
         entry = self.entries.get(cell) if kind == 1 else None
         entry_window = None if entry is None else self.distances[cell] // WINDOW
+        unusable = self.failed
 
         # An insert decides in one cycle and a merge two cycles after its last
         # read. Each further window adds the cycle that reloads the window.
         cycles = 0
         for number in range(WINDOWS):
             reads, distance = self.window(bank, home, number, cell)
+            if unusable and kind == 1:
+                reads = []
             cycles += len(reads) + 2 if kind == 1 else 1
-            if number == entry_window or distance is not None:
+            if unusable or number == entry_window or distance is not None:
                 break
             if kind == 0 and self.taken[bank].all():
                 break
             cycles += 1
 
-        if entry is not None and number == entry_window:
+        if not unusable and entry is not None and number == entry_window:
             self.build_cycles[bank] += cycles
             entry[kind] = (start, count)
             return
 
-        # A full bank drops every cell that finds its window full
+        # A full window drops the cell, and a full bank gives up the table
         if distance is None:
             self.build_cycles[bank] += cycles
-            self.full[bank] = True
-            self.failed = True
+            if not unusable:
+                self.full[bank] = True
+                self.failed = True
             return
 
         # A slot that is taken holds the next entry back one cycle
@@ -176,6 +221,11 @@ class BucketTable:
         self.taken[bank, slot] = True
         self.marks[bank, slot] = self.mark(cell)
         self.spilled[bank] |= distance >= WINDOW
+        if distance >= 2 * WINDOW:
+            self.full[bank] = True
+            self.failed = True
+        if cell in self.entries:
+            return
         entry = [(0, 0), (0, 0)]
         entry[kind] = (start, count)
         self.entries[cell] = entry
@@ -183,18 +233,37 @@ class BucketTable:
 
     def lookup_steps(self, cell):
         """Engine cycles of one lookup in order: a slot read with its
-        distance from home, or a window where it reads none, or a reload.
-        It goes on to the next window, after a reload cycle, while its
-        window is full and the bank is spilled, up to its sixteenth window,
-        even when it has found its cell."""
+        distance from home, a window where it reads none, a reload, or the
+        cycle that ends it after a hit. None at all when its home window
+        holds no matching slot before a free one, or is full in a bank that
+        is not spilled, since the lookup then leaves the head without an
+        engine cycle. A full window of a spilled bank sends the lookup on
+        to its second window, never further.
+
+        The hit of a read is seen the cycle after it, so a lookup that
+        finds its cell makes one more read and ends in the cycle after
+        that, without a read, when it had more slots to read. A hit on the
+        last read or the one before comes too late to hold back the second
+        window, which then reads nothing."""
         bank, home = cell_hash(cell)
+        own = self.distances.get(cell)
         steps = []
-        for number in range(WINDOWS):
+        for number in range(2):
             reads, distance = self.window(bank, home, number, cell)
+            more = number == 0 and distance is None and self.spilled[bank]
+            if number == 0 and not reads and not more:
+                return bank, steps
+            if own in reads and reads.index(own) + 2 < len(reads):
+                steps += [("read", read) for read in reads[:reads.index(own) + 2]]
+                steps.append(("end", None))
+                return bank, steps
             steps += [("read", read) for read in reads] or [("none", None)]
-            if distance is not None or not self.spilled[bank]:
+            if not more:
                 break
             steps.append(("reload", None))
+            if own in reads:
+                steps.append(("none", None))
+                break
         return bank, steps
 
     def lookup_cycles(self, cell):
@@ -205,39 +274,67 @@ class BucketTable:
         """Lookups of one batch in one bank, in the order pushed, against
         the batch's budget. Every engine cycle of a lookup counts, reloads
         included. From the cycle after the count reaches the budget, a
-        lookup ends at its next engine cycle, cut, without a read. Gives
-        each lookup's cycles, whether it read its own cell's slot and
-        whether it was cut."""
+        lookup ends at its next engine cycle, cut, without a read. A lookup
+        that takes no engine cycle is never cut. Gives each lookup's engine
+        cycles as steps, whether it read its own cell's slot and whether it
+        was cut."""
         work = 0
         over = False
         results = []
         for cell in cells:
             own = self.distances.get(cell)
-            if over:
-                results.append((1, False, True))
-                continue
             _, steps = self.lookup_steps(cell)
+            if not steps:
+                results.append((steps, False, False))
+                continue
+            if over:
+                results.append(([("cut", None)], False, True))
+                continue
             if work + len(steps) <= budget:
                 work += len(steps)
                 over = work >= budget
-                results.append((len(steps), own is not None, False))
+                results.append((steps, own is not None, False))
                 continue
 
             # The count reaches the budget within this lookup
-            cycles = 0
+            taken = []
             found = False
             cut = False
             for step, distance in steps:
-                cycles += 1
                 if over and step != "reload":
+                    taken.append(("cut", None))
                     cut = True
                     break
+                taken.append((step, distance))
                 found |= step == "read" and distance == own
                 if not over:
                     work += 1
                     over = work >= budget
-            results.append((cycles, found, cut))
+            results.append((taken, found, cut))
         return results
+
+
+def bank_cycles(lookups, end=True):
+    """Cycles of one bank's batch from its first lookup at the head to its
+    end marker's engine cycle. The head takes a lookup a cycle. A lookup
+    without engine cycles leaves the head at once, beside the engine's
+    work, but not while the engine reloads a window. Any other lookup waits
+    at the head until the engine is free."""
+    head = 0
+    release = 0
+    reloads = set()
+    for steps in lookups:
+        if not steps:
+            while head in reloads:
+                head += 1
+            head += 1
+            continue
+        load = max(head, release)
+        reloads.update(load + 1 + number for number, (step, _) in enumerate(steps)
+                       if step == "reload")
+        release = load + len(steps)
+        head = load + 1
+    return max(head, release) + int(end)
 
 
 def cell_signature(cell):
@@ -259,8 +356,16 @@ def cell_runs(points, shift):
 
 
 def in_morton_order(points):
+    return first_unsorted(points) is None
+
+
+def first_unsorted(points):
+    """Index of the first point whose Morton code is below the one before."""
     codes = [arc_model.morton_code(*(int(c) for c in p)) for p in points]
-    return all(a <= b for a, b in zip(codes, codes[1:]))
+    for index in range(1, len(codes)):
+        if codes[index] < codes[index - 1]:
+            return index
+    return None
 
 
 # ----------------------------------------------------------------------
@@ -327,11 +432,34 @@ def issue_walk(low, high):
 # ----------------------------------------------------------------------
 # Search phase
 # ----------------------------------------------------------------------
+class ScanVotes:
+    """The tile's vote counter. A batch that goes on to a scan from the
+    block or ring level adds one, a batch that ends exact at either takes
+    one off. Once the count reaches its limit it stays there, and every
+    batch fetched after that in either search runs as a scan. A limit of
+    zero turns the counter off."""
+
+    def __init__(self, limit):
+        self.limit = limit
+        self.count = 0
+
+    def scan_all(self):
+        return self.limit > 0 and self.count >= self.limit
+
+    def escalate(self):
+        if self.limit > 0 and not self.scan_all():
+            self.count += 1
+
+    def settle(self):
+        if self.count > 0 and not self.scan_all():
+            self.count -= 1
+
+
 class SearchPhase:
     """Batches of one search: queries against one candidate list."""
 
     def __init__(self, kind, queries, candidates, table, shift, lanes,
-                 neighbours, first_level, options):
+                 neighbours, first_level, options, votes=None):
         self.kind = kind
         self.forward = kind == 1
         self.queries = queries
@@ -341,7 +469,10 @@ class SearchPhase:
         self.lanes = lanes
         self.neighbours = neighbours
         self.options = options
-        self.first_level = LEVEL_SCAN if table.failed else first_level
+        self.votes = ScanVotes(options["scan_votes"]) if votes is None else votes
+        self.first_level = first_level
+        if table.failed or len(candidates) <= options["short_list"]:
+            self.first_level = LEVEL_SCAN
         self.batches = 0
         self.widened = 0
         self.scans = 0
@@ -444,15 +575,15 @@ class SearchPhase:
         for cell in cells:
             bank_cells[cell_hash(cell)[0]].append(cell)
 
-        end_reads = 0 if self.options["end_with_cell"] else 1
-        reads = np.full(BANKS, end_reads, dtype=np.int64)
+        reads = np.zeros(BANKS, dtype=np.int64)
         queues = [[] for _ in range(BANKS)]
         found = []
         short = False
         for bank in range(BANKS):
             lookups = self.table.budget_lookups(bank_cells[bank], budget)
-            for cell, (cycles, read, cut) in zip(bank_cells[bank], lookups):
-                reads[bank] += cycles
+            reads[bank] = bank_cycles([steps for steps, _, _ in lookups],
+                                      not self.options["end_with_cell"])
+            for cell, (_, read, cut) in zip(bank_cells[bank], lookups):
                 short |= cut
                 entry = self.table.entries.get(cell)
                 if read and entry[self.kind][1]:
@@ -490,7 +621,7 @@ class SearchPhase:
         while first < len(self.queries):
             last = min(first + self.lanes, len(self.queries))
             queries = self.queries[first:last]
-            level = self.first_level
+            level = LEVEL_SCAN if self.votes.scan_all() else self.first_level
             while True:
                 cost, exact, short = self.batch_cost(queries, level)
                 self.cycles += cost
@@ -498,12 +629,16 @@ class SearchPhase:
                 if level == LEVEL_SCAN:
                     self.scans += 1
                 if exact:
+                    if level != LEVEL_SCAN:
+                        self.votes.settle()
                     break
                 self.widened += 1
                 self.short += int(short)
                 if self.forward:
                     self.cycles += REWIND_CYCLES
                 level = LEVEL_SCAN if short else level + 1
+                if level == LEVEL_SCAN:
+                    self.votes.escalate()
             first = last
         return self.cycles + SEARCH_LATENCY
 
@@ -534,8 +669,8 @@ class BoundPhase(SearchPhase):
     together take at most eight points a cycle from the store, which is the
     most that the four original banks or the reconstructed store can give."""
 
-    def __init__(self, *arguments, stream):
-        super().__init__(*arguments)
+    def __init__(self, *arguments, stream, **keywords):
+        super().__init__(*arguments, **keywords)
         self.stream = stream
 
     def batch_cost(self, queries, level):
@@ -697,6 +832,24 @@ STUDY = (
 # ----------------------------------------------------------------------
 # Tile
 # ----------------------------------------------------------------------
+def build_table(reconstructed, originals, shift, signature=BUILT["signature"]):
+    """The tile's bucket table after the load, and each bank's build cycles
+    of the reconstructed list. A run over its count field, or the first
+    point out of Morton order, makes the table unusable from that run on."""
+    table = BucketTable(signature)
+    recon_build = None
+    for kind, points, limit in ((0, reconstructed, RECON_COUNT_MAX),
+                                (1, originals, ORIG_COUNT_MAX)):
+        if kind == 1:
+            recon_build = table.build_cycles.copy()
+        unsorted = first_unsorted(points)
+        for cell, start, count in cell_runs(points, shift):
+            if count > limit or (unsorted is not None and start + count > unsorted):
+                table.failed = True
+            table.insert(cell, kind, start, count)
+    return table, recon_build
+
+
 def tile_cycles(reconstructed, originals, shift, lanes, options=None,
                 phase=None):
     """Cycles of each phase of one tile and the search figures."""
@@ -704,17 +857,7 @@ def tile_cycles(reconstructed, originals, shift, lanes, options=None,
     phase = SearchPhase if phase is None else phase
     recon_count = len(reconstructed)
     orig_count = len(originals)
-    table = BucketTable(options["signature"])
-    for kind, points, limit in ((0, reconstructed, RECON_COUNT_MAX),
-                                (1, originals, ORIG_COUNT_MAX)):
-        if kind == 1:
-            recon_build = table.build_cycles.copy()
-        for cell, start, count in cell_runs(points, shift):
-            if count > limit:
-                table.failed = True
-            table.insert(cell, kind, start, count)
-    if not (in_morton_order(reconstructed) and in_morton_order(originals)):
-        table.failed = True
+    table, recon_build = build_table(reconstructed, originals, shift, options["signature"])
 
     result = {"cells": len(table.entries), "failed": table.failed,
               "distance": max(table.distances.values(), default=0)}
@@ -722,8 +865,10 @@ def tile_cycles(reconstructed, originals, shift, lanes, options=None,
     orig_words = (orig_count + 1) // 2 + int(orig_count > 0)
     result["load"] = max(recon_words + orig_words, int(table.build_cycles.max()))
 
+    # One vote count runs through both searches
+    votes = ScanVotes(options["scan_votes"])
     backward = phase(0, originals, reconstructed, table, shift, lanes,
-                           1, LEVEL_BLOCK, options)
+                     1, LEVEL_BLOCK, options, votes=votes)
     result["backward"] = backward.run() if recon_count and orig_count else 0
 
     # Behind the load, the original list's table build shares the banks
@@ -735,7 +880,7 @@ def tile_cycles(reconstructed, originals, shift, lanes, options=None,
         result["load"] = overlapped
 
     forward = phase(1, reconstructed, originals, table, shift, lanes,
-                          min(3, orig_count), options["forward_first"], options)
+                    min(3, orig_count), options["forward_first"], options, votes=votes)
     result["forward"] = forward.run() if recon_count else 0
     result["drain"] = BLEND_LATENCY + OUTPUT_LATENCY
     result["total"] = (result["load"] + result["backward"] + result["forward"]
@@ -745,6 +890,7 @@ def tile_cycles(reconstructed, originals, shift, lanes, options=None,
         result[name + "_widened"] = phase.widened
         result[name + "_scans"] = phase.scans
         result[name + "_short"] = phase.short
+    result["votes"] = votes.count
     return result
 
 
@@ -773,6 +919,43 @@ def study(lanes):
         sys.stdout.flush()
 
 
+def tile_distances(seed):
+    """Largest distance of a cell from its home slot in the table of the
+    generator's tile of one seed, at cell shift 2, and whether the table
+    gave way."""
+    reconstructed, originals, _ = workload.surface_tile(np.random.default_rng(seed))
+    table, _ = build_table(reconstructed, originals, 2)
+    return seed, max(table.distances.values(), default=0), table.failed
+
+
+def distance_sweep(first, last, jobs):
+    """Tiles of the generator's seeds first to last by the largest distance
+    of a cell from its home slot. Placement is that of the slice, so a tile
+    whose table gave way at 32 slots shows the distance of the cell that
+    made it do so."""
+    seeds = range(first, last + 1)
+    if jobs > 1:
+        with multiprocessing.Pool(jobs) as pool:
+            tiles = pool.map(tile_distances, seeds, chunksize=50)
+    else:
+        tiles = [tile_distances(seed) for seed in seeds]
+
+    print("Seeds %d to %d, %d tiles, cell shift 2" % (first, last, len(tiles)))
+    print("%-8s %6s  %s" % ("largest", "tiles", "seeds"))
+    near = sum(1 for _, distance, _ in tiles if distance < WINDOW)
+    print("%-8s %6d" % ("0 to %d" % (WINDOW - 1), near))
+    largest = max(distance for _, distance, _ in tiles)
+    for distance in range(WINDOW, largest + 1):
+        found = [seed for seed, reach, _ in tiles if reach == distance]
+        listed = " ".join(map(str, found)) if len(found) <= 8 else ""
+        print(("%-8d %6d  %s" % (distance, len(found), listed)).rstrip())
+
+    given_up = [str(seed) for seed, _, failed in tiles if failed]
+    print("tiles with a cell %d or more slots from home: %d" % (WINDOW, len(tiles) - near))
+    print(" ".join(["tiles whose table gave way: %d" % len(given_up)] + given_up))
+    print("largest distance: %d" % largest)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--lanes", type=int, nargs="*", default=[1, 2, 3, 4])
@@ -784,7 +967,15 @@ def main():
                         help="mean phases of a search that reads cells in order of distance")
     parser.add_argument("--study", action="store_true",
                         help="mean totals of the reference tiles for each option")
+    parser.add_argument("--distances", type=int, nargs=2, metavar=("FIRST", "LAST"),
+                        help="largest distance from home of the generator's tiles of these seeds")
+    parser.add_argument("--jobs", type=int, default=1,
+                        help="processes for --distances")
     arguments = parser.parse_args()
+
+    if arguments.distances:
+        distance_sweep(*arguments.distances, arguments.jobs)
+        return
 
     if arguments.study:
         study(arguments.lanes)

@@ -178,10 +178,14 @@ def reach_case():
 
 
 def full_bank_case():
-    """One bank with every slot taken and a cell far from its home, which
-    the backward search must find."""
+    """Two tiles that fill one bank. In the first a cell lands 44 slots from
+    its home, so the table is given up and the scans must find a point in a
+    cell that the table never held. In the second every slot of the bank is
+    taken within 31 slots of home, and the backward search must find cells
+    in their second window."""
     case = SliceCase("full_bank")
     case.tile(*make_cases.full_bank_tile(), cell_shift=2)
+    case.tile(*make_cases.usable_full_bank_tile(), cell_shift=2)
     return case
 
 

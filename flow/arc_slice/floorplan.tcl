@@ -440,8 +440,16 @@ add_pdn_stripe -grid slice_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -fo
 add_pdn_stripe -grid slice_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice_grid -layer M5 -width $grid(m5_width) -spacing $grid(m5_spacing) \
     -pitch $grid(m5_pitch) -offset $grid(m5_offset)
+
+# The M6 pairs are centred on the core's height, so that neither edge row
+# lies more than half a pitch from a pair. With a fixed offset the top
+# rows of one outline lay 4.2 um from the last pair, where the sign-off
+# read the slice's worst static drop.
+set m6_pair   [expr {2 * $grid(m6_width) + $grid(m6_spacing)}]
+set m6_count  [expr {int(floor(($core_height - $m6_pair) / $grid(m6_pitch))) + 1}]
+set m6_offset [expr {floor(($core_height - ($m6_count - 1) * $grid(m6_pitch) - $m6_pair) / 2.0 / 0.001) * 0.001}]
 add_pdn_stripe -grid slice_grid -layer M6 -width $grid(m6_width) -spacing $grid(m6_spacing) \
-    -pitch $grid(m6_pitch) -offset $grid(m6_offset)
+    -pitch $grid(m6_pitch) -offset $m6_offset
 add_pdn_connect -grid slice_grid -layers {M1 M2}
 add_pdn_connect -grid slice_grid -layers {M2 M5}
 add_pdn_connect -grid slice_grid -layers {M5 M6}

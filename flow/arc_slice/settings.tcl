@@ -38,12 +38,14 @@ set pins(clock_port)          core_clk
 set grid(tap_distance)        25
 set grid(m5_width)            0.120
 set grid(m5_spacing)          0.072
-set grid(m5_pitch)            2.7
+# M5 pairs every 2.16 um, against 2.7 before: the sign-off read 0.570% of static drop at a
+# clock leaf buffer beside the accumulators with 2.7 (run arc_slice-15), and the grid with
+# 2.16 read 0.36% against 0.52% on the same layout in the router's own analysis
+set grid(m5_pitch)            2.16
 set grid(m5_offset)           0.300
 set grid(m6_width)            0.288
 set grid(m6_spacing)          0.096
 set grid(m6_pitch)            5.4
-set grid(m6_offset)           0.513
 
 # ----------------------------------------------------------------------
 # Placement

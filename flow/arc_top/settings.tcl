@@ -64,13 +64,19 @@ set cts(hold_margin)           15.0
 # Routing
 # ----------------------------------------------------------------------
 
-set route(setup_margin)        0.0
+# Repaired global routes lost 2.8 ps of SS setup to the extracted detailed routes (run
+# measure-8), which a margin of nothing left uncovered
+set route(setup_margin)        5.0
 
 # The sign-off's extraction read ten clock-gate SE pins of the scan-enable tree 1.7 ps over
 # the 320 ps slew limit after a repair without margin, so the route keeps the slice's margins
 set route(slew_margin)         10
 set route(cap_margin)          10
-set route(hold_margin)         2.0
+
+# The top's repaired global routes lost 2.2 ps of FF hold to the extracted detailed routes
+# (run arc_top-18), more than a margin of 2 ps covered
+set route(hold_margin)         5.0
+
 set route(end_iteration)       64
 set route(pin_strip_in)        0.1
 set route(pin_strip_out)       0.5

@@ -121,18 +121,27 @@ A run that finds no free slot in its window goes on to the next window, which ta
 engine one cycle to load besides that window's own reads and write, and the queue entry
 behind it waits. A reconstructed run stops at once when an AND of the bank's 256 taken
 flags shows no slot free. An original run goes on until it meets its cell's entry, a free
-slot or the end of its sixteenth window, whose last slot lies just before its home. A bank is
-marked spilled once some cell takes a slot beyond its own first window. Until then a lookup
-in the search ends with its first window, which holds its cell if the cell has an entry. In a
-spilled bank a lookup goes on while its window has no free slot, up to its sixteenth window,
-since its cell can lie anywhere before the first free slot from its home. In a bank that is
-nearly full a run may walk all 16 windows, so the build can then hold up the load.
+slot or the end of its sixteenth window, whose last slot lies just before its home. Once the
+table is unusable (below), in any bank, a run that finds its window full ends there and an
+original run reads no slot, so that the rest of the load is not held up.
+
+A bank is marked spilled once some cell takes a slot in its second window. A lookup reads
+the taken slots of its window whose signature bit matches, one a cycle, up to the first free
+slot. In a spilled bank a lookup whose first window has no free slot reads its second window
+too, and never a third, because a cell farther from its home makes the table unusable. A
+lookup that reads its own cell's entry reads no further slot and walks no further. The tag
+compare sees the entry the cycle after the read, so one more slot may be read. A lookup at
+the head of the work queue whose window shows no matching taken slot before a free slot, or
+a full window in a bank that is not spilled, reads nothing and leaves the head at once,
+beside the engine's work, without an engine cycle.
 
 The table is unusable for the tile, and every batch of both searches is a full scan, when one
-of the following holds: a cell finds every slot of its bank taken, a run holds more than 511
-reconstructed or 2,047 original points, or a list is not in Morton order. The last case also
-sets the unsorted flag of the status word. A sorted tile whose runs fit their fields
-therefore uses the table whenever no bank holds more than 256 of its cells.
+of the following holds: a cell finds every slot of its bank taken, a cell takes a slot 32 or
+more slots from its home, a run holds more than 511 reconstructed or 2,047 original points,
+or a list is not in Morton order. The last case also sets the unsorted flag of the status
+word. A sorted tile whose runs fit their fields therefore uses the table whenever no cell
+lies 32 or more slots from its home. In the generator's tiles of seeds 0 to 7,999 no cell
+lies more than 24 slots from its home, so every such tile uses the table (run model-2).
 
 4 Search
 ========
@@ -181,8 +190,21 @@ Each bank counts the cycles that its engine spends on the lookups of the current
 the count reaches the budget, the cycles of a scan of the candidate list (a quarter of the
 list's length, rounded up) or 127 if fewer, every further lookup of that batch in that bank
 takes one cycle and reads nothing, and the batch is marked short in a flag kept for its
-slot. The collector fails a
-short batch whatever its distances, and the batch runs again as a scan.
+slot. The collector fails a short batch whatever its distances, and the batch runs again as
+a scan.
+
+Some searches skip the table levels. Every batch is fetched as a scan when the table is
+unusable (section 3) and when the search's candidate list holds at most 128 points, whose
+scan takes at most 32 cycles, so that a tile without originals never meets a budget of zero.
+A two-bit count, cleared at the tile's start, rises when a batch goes on to a scan from the
+block or ring level and falls when a batch ends exact at either. Once it reaches three it
+stays there, and every later fetch of the tile, in both searches, is a scan. A sparse tile,
+whose batches fail at the ring level one after another, so turns to scans after its first
+few batches and takes about as long as a scan of the whole tile (section 8). In a reference
+tile the count never leaves zero.
+
+The range merge serves first an active bank whose work queue holds back the issue, and
+otherwise the first active bank, so that the bank with most lookups is not served last.
 
 A batch alone in the slice takes at most the cycles below from the fetch of its first level
 to the retirement of its last, for LANES from 1 to 4 with full lists (R = 512, O = 2,048),
@@ -192,7 +214,11 @@ each cell cut after it, and the four banks' lookups are summed, because the issu
 the fullest work queue. For lists of at least 27 x LANES points the bound is
 89 + 37L + ceil(R/4) + 5B + floor((R + 48L)/4) + floor((R + 162L)/4) cycles backward and
 61 + 37L + ceil(O/4) + 4B + floor((O + 81L)/4) forward, with L for LANES and B for each
-search's budget.
+search's budget. The bound was derived from the RTL and held against 54 directed runs
+(runs bound-1 to bound-3) before lookups stopped at their own cell. Lookups take no more
+engine cycles now, and the merge's order changes no term, so the bound holds, but it was not
+measured on the present RTL. With three lanes it is 3.4 scans of the original points forward
+and 10.8 scans of the reconstructed points backward.
 
 =====  ========  =======
 LANES  Backward  Forward
@@ -319,44 +345,66 @@ the layout.
 ============
 
 The cycles of one reference tile (the first of the reference workload, cell shift 2) are
-listed below for each value of LANES. They come from the slice's unit testbench at commit
-38d77ba, built by tb/unit/run_slice.sh and run with +case=workload +trace, from the first
-load word to res_last with no gaps or stalls. The record of the cycle model gives the model's figures for
-every workload tile and for each option that was measured.
+listed below for each value of LANES. They come from the slice's unit testbench on the RTL of
+8ec2281 (run slice-tb-5), built by tb/unit/run_slice.sh and run with +case=workload +trace,
+from the first load word to res_last with no gaps or stalls. The phases are counted from the
+trace's phase changes, and the total also holds the status word and the last result word's
+read from its entry. The record of the cycle model gives the model's figures for every
+workload tile and for each option that was measured.
 
 =====  ======  ========  =======  ======
 LANES  Load    Backward  Forward  Total
 =====  ======  ========  =======  ======
-1      1,297   14,533    10,199   26,058
-2      1,297   9,479     7,457    18,262
-3      1,297   7,823     6,087    15,236
-4      1,297   7,088     5,236    13,650
+1      1,297   13,914    9,754    24,997
+2      1,297   8,799     6,973    17,101
+3      1,297   7,190     5,604    14,123
+4      1,297   6,563     4,825    12,717
 =====  ======  ========  =======  ======
 
-From commit 86c7644 on, the result words are parked in the accumulators. On that RTL the
-same runs (run slice-tb-1, at commit 6ed7f49) give totals of 26,061, 18,265, 15,239 and
-13,653 cycles for LANES 1 to 4. Each is three cycles longer, because the last word is read
-from its entry before it goes to result_port. The same runs at commit e5c2e9f (run
-slice-tb-3) give the same four totals.
-
 In some tiles of the workload's generator a cell finds the 16 slots from its home taken and
-lies farther away (section 3). The tiles of seeds 1026 and 1054 are of this kind, with cells
-up to 16 and 21 slots from their homes. With LANES 1 to 4 they take the cycles listed below,
-from the unit testbench's reach case at commit e5c2e9f (run slice-tb-3), and the testbench
-fails a tile above the ceiling listed beside them, about 1.25 times the first reference
-tile's total.
+lies farther away (section 3), up to 24 slots in the seeds 0 to 7,999. The reach case of the
+unit testbench sends four of them, the tiles of seeds 1026, 1054, 6537 and 7655, and fails a
+tile above the ceiling listed beside them, about 1.25 times the first reference tile's total
+before the lookups stopped at their own cell. Their cycles from the same run are listed below.
 
-=====  ==========  ==========  =======
-LANES  Seed 1026   Seed 1054   Ceiling
-=====  ==========  ==========  =======
-1      30,255      31,036      33,000
-2      21,249      21,976      23,000
-3      17,877      18,150      19,000
-4      15,851      16,282      17,000
-=====  ==========  ==========  =======
+=====  ==========  ==========  ==========  ==========  =======
+LANES  Seed 1026   Seed 1054   Seed 6537   Seed 7655   Ceiling
+=====  ==========  ==========  ==========  ==========  =======
+1      26,303      26,660      30,922      28,242      33,000
+2      18,133      18,380      22,332      20,026      23,000
+3      15,203      15,156      18,824      17,098      19,000
+4      13,451      13,674      16,820      15,288      17,000
+=====  ==========  ==========  ==========  ==========  =======
 
-With three lanes a tile takes about 15,200 cycles against the specification's 6,000, so the
-throughput target is not met. A backward batch now costs about nine cycles, set in turn by
+Seed 6537 is the slowest of the 124 such tiles among seeds 0 to 7,999, which take 13,530 to
+18,824 cycles with three lanes and 12,194 to 16,820 with four, and seeds 0 to 199 take 13,052
+to 16,482 with three lanes, every result exact (run slice-tb-6, tb/unit/sweep_slice.py).
+
+The spread case sends 512 reconstructed points drawn evenly over the tile, with 400
+originals and without, a table of 912 and 512 cells. The first tile's table is unusable, so
+it is searched by scan throughout; the second uses the table for the backward search, which
+has no queries, and runs its forward search as scans of the empty list. The testbench fails a
+tile above the time that it took when a cell beyond its first window made the table
+unusable, and any batch above the bound of section 4.3. Their cycles (run slice-tb-5) are
+listed below.
+
+=====  ===============  ==============  ===================  ==================
+LANES  400 originals    Ceiling         Without originals    Ceiling
+=====  ===============  ==============  ===================  ==================
+1      103,275          103,437         9,572                8,124
+2      52,077           52,239          5,476                7,290
+3      35,129           35,291          4,128                6,994
+4      26,483           26,645          3,428                6,816
+=====  ===============  ==============  ===================  ==================
+
+With one lane the tile without originals misses its ceiling: its 512 batches of one query
+finish faster than the collector takes their results, so batches are lost and fetched again.
+CI runs the testbench with three lanes. The longest batch of these tiles took 1,038 cycles
+backward and 811 forward with three lanes, within the bound, because it waits behind at most
+seven scans.
+
+With three lanes a tile takes about 14,100 cycles against the specification's 6,000, so the
+throughput target is not met. A backward batch costs about ten cycles, set in turn by
 the stream, the bank reads and the collector's bound test of four steps a batch. A forward
 batch at the ring level streams about 93 original points for three queries, which takes at
 least 24 cycles at four candidates a cycle.

@@ -146,20 +146,26 @@ cycle.
 
 A batch that fails its bound at the ring level runs again as a scan of the whole candidate
 list. A scan takes 512 cycles over the original points and 128 cycles over the reconstructed
-points. Each table bank counts the cycles that the lookups of a batch take in it, and a batch
-whose lookups in one bank take as many cycles as a scan of its list, or 127 if fewer, has its
-remaining lookups cut and runs again as a scan. A cell takes the first free slot at or after its home slot
-anywhere in its bank. The whole tile is searched by scan when some cell has no complete table
-entry, because every slot of its bank is taken or a field of the entry overflowed. A sorted
-tile therefore uses the table whenever no bank holds more than 256 of its cells and no cell
-more points than a field counts. With three lanes and full lists, a batch alone in the slice
-takes at most 1,376 core cycles in the backward search and 1,764 in the forward search, from
-the fetch of its queries to their retirement over every level it runs, however full the
-table or sparse the tile. The slice micro-architecture, sections 3 and 4.3, gives the rules
-as built and the bound for other lane counts and list lengths. Without these rules a full
-table would lose points,
-and a sparse tile at a cell edge of 8 could widen over all 2,097,152 cells of the tile, which
-is 524,288 cycles at four cells a cycle. A list out of Morton order is also searched by scan,
+points. A cell takes the first free slot at or after its home slot in its bank, and a lookup
+reads taken slots from the home slot until it meets its cell or a free slot. The whole tile
+is searched by scan when some cell has no complete table entry, because every slot of its
+bank is taken or a field of the entry overflowed, and when some cell lies 32 or more slots
+from its home slot, so that no lookup reads farther than 32 slots. A search also runs every
+batch as a scan when its candidate list holds at most 128 points, and the rest of a tile
+does so once its batches have gone on to a scan three times more often than they ended exact
+at the block or ring level. Each table bank counts the cycles that the lookups of a batch
+take in it, and a batch whose lookups in one bank take as many cycles as a scan of its list,
+or 127 if fewer, has its remaining lookups cut and runs again as a scan. With three lanes and
+full lists, a batch alone in the slice takes at most 1,376 core cycles in the backward search
+and 1,764 in the forward search, from the fetch of its queries to their retirement over every
+level it runs, however full the table or sparse the tile. A tile searched wholly by scan
+takes, with full lists and three lanes, about 177,000 cycles, the longest time of a tile
+whose table is unusable. A sparse tile whose table holds turns to scans after a few batches,
+so it takes about as long as a scan of the whole tile. The slice micro-architecture, sections
+3, 4.3 and 8, gives the rules as built, the bound for other lane counts and list lengths, and
+the measured times. Without these rules a full table would lose points, and a sparse tile at
+a cell edge of 8 could widen over all 2,097,152 cells of the tile, which is 524,288 cycles at
+four cells a cycle. A list out of Morton order is also searched by scan,
 and its tile's status word carries the unsorted flag.
 
 The path from a hashed cell address through the bucket read and tag compare to the point read

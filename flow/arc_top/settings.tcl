@@ -55,7 +55,10 @@ set cts(root_cell)             BUFx24_ASAP7_75t_L
 set cts(branch_cell)           BUFx16f_ASAP7_75t_L
 set cts(wire_layer)            M5
 set cts(max_skew)              20
-set cts(setup_margin)          0.0
+# The tree stage's setup margin covers the step to global routes, which took 19.7 ps of SS
+# setup with no margin (run arc_top-20) and 26.6 ps with 25 ps (arc_top-21), and 3.9 ps
+# with 45 ps (arc_top-22)
+set cts(setup_margin)          45.0
 # The clock-tree stage's hold margin covers the step to global routes, which
 # took 7.7 ps of FF hold with a 5 ps margin (duboisia-arc stage margins, section 4)
 set cts(hold_margin)           15.0
@@ -73,9 +76,9 @@ set route(setup_margin)        5.0
 set route(slew_margin)         10
 set route(cap_margin)          10
 
-# The top's repaired global routes lost 2.2 ps of FF hold to the extracted detailed routes
-# (run arc_top-18), more than a margin of 2 ps covered
-set route(hold_margin)         5.0
+# The top's repaired global routes lost 2.1 to 6.1 ps of FF hold to the extracted detailed
+# routes over runs arc_top-18 to arc_top-22, so the route keeps the slice's 10 ps
+set route(hold_margin)         10.0
 
 set route(end_iteration)       64
 set route(pin_strip_in)        0.1

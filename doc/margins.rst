@@ -254,10 +254,29 @@ took the stage's setup from +27.7 to +10.6 ps, and arc_top-15 ends its routed st
 ended at +36.1 and +8.4 ps. The whole sign-off runs on arc_top-15, started at 56aaae6 and
 again at bc4d772, read +14.0 ps of setup and +5.5 ps of hold.
 
+On the slice of the crowded-table change (arc_slice-16) the top's losses moved, and three of
+its margins changed, as listed below. The tree stage's setup loss grew with its margin at
+first, since the repair that the margin asks for is partly undone on global routes, and
+fell to 3.9 ps at 45 ps. The routing stage's FF hold loss ranged from 2.1 to 6.1 ps over five
+builds, so it takes the slice's 10 ps.
+
+==========  =====  ===========  ============  =============  ================
+Stage       Check  Margin (ps)  Loss (ps)     Build          Verdict
+==========  =====  ===========  ============  =============  ================
+Routing     setup  0            2.8           arc_top-17     short
+Routing     hold   2            2.2           arc_top-18     short
+Clock tree  setup  0            19.7          arc_top-20     short
+Clock tree  setup  25           26.6          arc_top-21     short
+Routing     hold   5            6.1           arc_top-22     short
+Clock tree  setup  45           3.9           arc_top-23     covers
+Routing     setup  5            -27.7         arc_top-23     covers
+Routing     hold   10           3.6           arc_top-23     covers
+==========  =====  ===========  ============  =============  ================
+
 5 Open points
 =============
 
-With the flow's default margins every judged loss of arc_slice-13 and arc_top-15 is covered.
+With the flow's default margins every judged loss of arc_slice-16 and arc_top-23 is covered.
 The slice's clock-tree hold loss ranged from 4.4 to 18.5 ps over the builds before the hold
 repair kept its setup margin and measured 7.8 and 10.7 ps on the two builds after it (12c
 and 12d), so two builds are all that back its margin. The top's margins at placement setup

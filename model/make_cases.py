@@ -138,13 +138,14 @@ def explicit_tile(reconstructed, originals, colors, sort=True):
 
 
 def with_far_points(reconstructed, originals, colors):
-    """The points of a small tile with 48 reconstructed and 144 original
+    """The points of a small tile with 144 reconstructed and 144 original
     points in the far corner of the tile, more than 800 units away. Both
-    lists are then long enough that a batch's lookups stay within their
-    budget, so that the searches near the tile's own points reach the bound
-    test rather than a scan."""
+    lists then hold more than 128 points, so that neither search runs as
+    scans for a short list, and are long enough that a batch's lookups stay
+    within their budget, so that the searches near the tile's own points
+    reach the bound test rather than a scan."""
     far_reconstructed = [(880 + 16 * i, 880 + 16 * j, 880 + 16 * k)
-                         for i in range(4) for j in range(4) for k in range(3)]
+                         for i in range(4) for j in range(4) for k in range(9)]
     far_originals = [(872 + 12 * i, 872 + 12 * j, 874 + 12 * k)
                      for i in range(6) for j in range(6) for k in range(4)]
     far_colors = [((37 * n) % 256, (91 * n) % 256, (53 * n) % 256) for n in range(len(far_originals))]

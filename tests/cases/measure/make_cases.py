@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 """Usage: python3 tests/cases/measure/make_cases.py (from the repository's root)"""
 
+import math
 import os
 import random
 import re
@@ -184,9 +185,12 @@ def sparse_bumps():
                 points[net].append((match.group(1), float(match.group(2)), float(match.group(3))))
     lines = [f"# {STAMP} from signoff/arc_top.bumps.toml", "", "[power.sources]"]
     for net in ("VDD", "VSS"):
-        centre_x = sum(point[1] for point in points[net]) / len(points[net])
-        centre_y = sum(point[2] for point in points[net]) / len(points[net])
-        nearest = min(points[net], key=lambda point: (point[1] - centre_x) ** 2 + (point[2] - centre_y) ** 2)
+        # Correctly rounded sums and a tie broken by position, so that every Python gives the
+        # same bump: the grid is symmetric, and sum() rounds differently from Python 3.12 on
+        centre_x = math.fsum(point[1] for point in points[net]) / len(points[net])
+        centre_y = math.fsum(point[2] for point in points[net]) / len(points[net])
+        nearest = min(points[net], key=lambda point: ((point[1] - centre_x) ** 2 + (point[2] - centre_y) ** 2,
+                                                      point[1], point[2]))
         # The nearest point's bump: its run of points along the strap, 4 um apart
         strap = sorted(point for point in points[net] if point[1] == nearest[1])
         kept = [nearest]

@@ -200,8 +200,8 @@ A two-bit count, cleared at the tile's start, rises when a batch goes on to a sc
 block or ring level and falls when a batch ends exact at either. Once it reaches three it
 stays there, and every later fetch of the tile, in both searches, is a scan. A sparse tile,
 whose batches fail at the ring level one after another, so turns to scans after its first
-few batches and takes about as long as a scan of the whole tile (section 8). In a reference
-tile the count never leaves zero.
+few batches and takes about as long as a scan of the whole tile (section 8). In a probe of
+the first reference tile and five reach tiles the count stayed at zero.
 
 The range merge serves first an active bank whose work queue holds back the issue, and
 otherwise the first active bank, so that the bank with most lookups is not served last.

@@ -181,3 +181,20 @@ verify-4,2026-12-25,both,verify,,,,,,,,6ec4aba,"on the final netlist of arc_top-
 ci-9,2026-12-25,both,ci,,,,,,,,101ec2f,"make ci on a clean clone with an empty HOME: 22 of 23 steps passed in 40.2 minutes; faults-slice failed, since the lookup budget kept the limits run's small tiles from the bound test and the planted faults forward_bound_skipped and backward_bound_skipped failed backpressure instead; final DEFs 74c6a09e55c9 and 8f6918d54d0e as built here"
 ci-10,2026-12-25,both,ci,,,,,,,,1da016f,"make ci on a clean clone with an empty HOME: all 23 steps passed in 35.4 minutes, the slice's unit testbench among them; final DEFs 74c6a09e55c9 and 8f6918d54d0e and netlists c10333614231 and 44ba7d520bcc as built here"
 ci-11,2026-12-25,both,ci,,,,,,,,1dc53ac,"make ci on a clean clone with an empty HOME: 22 of 23 steps passed in 39.2 minutes, with the same final DEFs; cases-check failed, since tests/cases/measure/bumps_sparse.toml had not been written again from the new bump map, which 5af82d0 does (make cases-check then passed)"
+slice-tb-5,2026-12-25,arc_slice,unit-bench,,,,,,,,8ec2281,"the unit testbench of 2234f95 on the RTL of 8ec2281 at LANES 1 to 4, no gaps or stalls: first reference tile 24,997, 17,101, 14,123 and 12,717 cycles; reach tiles of seeds 1026, 1054, 6537 and 7655 15,203, 15,156, 18,824 and 17,098 with three lanes (6537: 30,922, 22,332 and 16,820 with one, two and four lanes), each within its ceiling; spread tiles 35,129 and 4,128 with three lanes, longest batches 1,038 backward and 811 forward; with one lane the spread tile without originals 9,572 against 8,124 (miss); on the RTL of 41edddb every new check fails (6537 24,854, spread 231,163 and 40,184); in a scratch copy a tile of 512 and 2,048 points drawn with default_rng(78), table unusable, 176,981 cycles and spread tiles with 100 and 200 originals 9,654 and 18,836 (8b95018: 73,802 and 17,820)"
+slice-tb-6,2026-12-25,arc_slice,unit-bench,,,,,,,,8ec2281,"tb/unit/sweep_slice.py on the RTL of 8ec2281: the 124 seeds of 0 to 7,999 with a cell 16 or more slots from home 13,530 to 18,824 cycles with three lanes (median 15,250), 12,194 to 16,820 with four, 24,510 to 30,922 with one, 16,388 to 22,332 with two, none over its ceiling; seeds 0 to 199 13,052 to 16,482 with three lanes; every result word exact"
+model-2,2026-12-25,arc_slice,model,,,,,,,,553e8d2,"slice cycle model following the RTL of 8ec2281: within -5.2% to +2.2% of the unit testbench on the first reference tile and the four reach tiles at LANES 1 to 4; python3 model/slice_cycles.py --distances 0 7999: 124 tiles with a cell 16 or more slots from home, the farthest 24 slots (seed 7763), no table given up"
+arc_slice-15,2026-12-25,arc_slice,eco,18.1,0.0,11.8,0,0,13838.8,93562,8ec2281,"slice on the RTL of 8ec2281 with the M6 pairs centred and the layer RC fitted to arc_slice-14, flow uncommitted: 15,990 flops in chains of 1,998 and 1,999; final DEF c559b9eb5e5b; the sign-off's ir check alone read 0.570% VDD at clkbuf_leaf_94 (253.64, 48.87) against 0.5%, VSS passed; layer RC M5 capacitance +6.7% against its extraction"
+arc_slice-16,2026-12-25,arc_slice,eco,13.4,0.0,12.9,0,0,13767.0,94077,a4cb924,slice with M5 pairs every 2.16 um and the layer RC fitted to arc_slice-15 (flow of e4ab2a3): one ECO round; final DEF b07632fa8e7c; every layer within 2.2% of the fitted values
+arc_top-18,2026-12-25,arc_top,eco,55.0,0.0,10.9,0,0,,,8ec2281,top on the views of arc_slice-15 with the route's setup margin at 5 ps: routing hold loss 2.2 ps against its margin of 2 ps
+arc_top-19,2026-12-25,arc_top,eco,54.5,0.0,11.0,0,0,,,8ec2281,"top on the views of arc_slice-15 with the route's hold margin at 5 ps: final DEF 4e4dc0a275d2, every stage margin covered"
+arc_top-20,2026-12-25,arc_top,eco,71.6,0.0,9.2,0,0,,,a4cb924,top on the views of arc_slice-16: final DEF 4bfb00370d65; the tree stage lost 19.7 ps of setup to global routes against no margin
+arc_top-21,2026-12-25,arc_top,eco,76.8,0.0,8.5,0,0,,,a4cb924,as arc_top-20 with a tree setup margin of 25 ps: final DEF 762ffd7cf71a; tree setup loss 26.6 ps
+arc_top-22,2026-12-25,arc_top,eco,75.3,0.0,6.7,0,0,,,a4cb924,"as arc_top-20 with a tree setup margin of 45 ps: final DEF d18f4a0853e7; tree setup loss 3.9 ps, routing hold loss 6.1 ps against 5 ps"
+arc_top-23,2026-12-25,arc_top,eco,77.3,0.0,9.2,0,0,,,5f54e01,"top on the views of arc_slice-16 with 45 ps of tree setup and 10 ps of routing hold margin: final DEF 4edef3bcb28d, 0 router violations, every stage margin covered"
+measure-9,2026-12-25,both,measure,22.1,,3.3,,,,394483,c13ab2a,"make -k measure measure-rc measure-correlation MEASURE_STAGE=routed on the final DEFs b07632fa8e7c and 4edef3bcb28d: flat +22.1 ps setup and +3.3 ps FF hold, 844 boundary endpoints met in both modes; SLVT 21.55%; idle 5.2% (estimate); utilization 61.87%; channels 11.952 um; layer RC within 2.2% on every layer; every judged stage margin covered; slack correlation 135 of 500 apart, up to 55.5 ps"
+ci-12,2026-12-25,both,ci,,,,,,,,c56545a,"make ci on a clean clone with an empty HOME: 21 of 23 steps passed in 33.4 minutes; cases-check failed, since the sparse bump case was written under Python 3.11 and CI's Python 3.13 breaks a tie between bumps the other way (mended in 827df6d); bench-top failed only on the top's mutant row, under which nothing failed any more (26 of 30 over all modules, 19 of 20 in control), which 619dac8 removes; final DEFs b07632fa8e7c and 4edef3bcb28d as built here"
+arc_slice-16,2026-12-25,arc_slice,signoff,17.7,,10.8,0,0,13767,,a4cb924,"whole sign-off run with --record on the final DEF b07632fa8e7c, with the planted faults: SIGNOFF FAIL on faults (9 of 10: backward_bound_skipped failed only the backpressure run, since the limits tiles of 49 or 50 reconstructed points ran as scans), 26 passed, ir among them; mutants 25 of 30 and 17 of 20 and goals (19,094) open; 107.99 mW"
+arc_slice-16,2026-12-25,arc_slice,signoff,17.7,,10.8,0,0,13767,,f714835,"whole sign-off run with --record on the final DEF b07632fa8e7c with the limits case of 4289c11: SIGNOFF OPEN with 27 checks passed (faults 10 of 10, ir 0.33% VDD and 0.40% VSS, lines 99.8% and branches 99.6%); mutants 25 of 30 and 17 of 20, a new control survivor the registered own hit of bank 0 stuck at 0; goals open (19,094); 107.99 mW"
+ci-13,2026-12-25,both,ci,,,,,,,,619dac8,"make ci on a clean clone with an empty HOME: all 23 steps passed in 33.1 minutes, the top's mutants 26 of 30 and 19 of 20 among them; final DEFs b07632fa8e7c and 4edef3bcb28d and netlists a165f509dd68 and cddad1ad4393 as built here"
+top-ir-23,2026-12-25,arc_top,measure-ir,,,,,,,,addb15d,"make measure-ir on the build of arc_top-23 with the power of the top's whole run at f714835 (slices at 108.0 mW): 1.298% VDD at core_clk_sram_5 and 1.456% VSS at the output FIFO's macro against 2.5%, each slice's own share 0.885% and 0.702%; the sign-off's check in that run read 4.2593% and 4.2689%"

@@ -184,19 +184,20 @@ DR-17  Four dense full tiles reach an      high      Each point's result word is
 4 Test verdicts
 ===============
 
-The testbench, the planted faults and the four-state reset simulation were last run on the
-RTL of commit e5c2e9f with the testbench and cases of commit 1da016f, and the unit testbenches
-of the top and of the accumulator and blend units on the RTL of commit 86c7644 with the
-testbench of commit ca6cdd3, in Verilator 5.046 with the core clock at 0.68966 ns.
-The verdicts are listed below, with the slice cycle model's figures as its record (Slice
-cycle model on the reference tiles, sections 4.2, 5.1 and 9) gives them.
+The testbench and the planted faults were last run on the RTL of commit a4cb924 with the
+testbench and cases of commit 4289c11, in the whole sign-off runs of both levels, and the
+four-state reset simulation on the RTL of commit e5c2e9f (run verify-4) and again in CI run
+ci-13, which passed it without giving the count of edges. The unit testbenches of the top
+and of the accumulator and blend units last ran on the RTL of commit 86c7644 with the
+testbench of commit ca6cdd3, in Verilator 5.046 with the core clock at 0.68966 ns. The
+verdicts are listed below.
 
 =======================================  ==================================================
 Test                                     Verdict
 =======================================  ==================================================
 Testbench, twelve runs                   passed, in the sign-off's bench check at both
-                                         levels. FIGURE tile_cycles 18,180 against at most
-                                         6,000, over ten workload tiles
+                                         levels. FIGURE tile_cycles 19,094 against at most
+                                         6,000, over twelve workload tiles
 Top unit testbench, seven runs           passed (traffic twice, full, core_reset twice,
                                          fabric_reset twice)
 Slice unit testbenches, six runs         passed (acc_update twice, blend_out four times)
@@ -205,9 +206,9 @@ Four-state reset simulation              passed, no control output unknown in 14
 Planted faults, fifteen                  each failed its named run, in the sign-off's
                                          faults check (5 of 5 at arc_top, 10 of 10 at
                                          arc_slice)
-Slice cycle model, three lanes           14,719 cycles on the first reference tile (run
-                                         model-1), against 15,239 in the slice's unit
-                                         testbench (run slice-tb-3)
+Slice cycle model, three lanes           14,015 cycles on the first reference tile (run
+                                         model-2), against 14,123 in the slice's unit
+                                         testbench (run slice-tb-5)
 =======================================  ==================================================
 
 DR-1 stays open. Its fix is built, and every result is exact, but a reference tile takes about

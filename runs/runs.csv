@@ -199,3 +199,4 @@ arc_slice-16,2026-12-25,arc_slice,signoff,17.7,,10.8,0,0,13767,,f714835,"whole s
 ci-13,2026-12-25,both,ci,,,,,,,,619dac8,"make ci on a clean clone with an empty HOME: all 23 steps passed in 33.1 minutes, the top's mutants 26 of 30 and 19 of 20 among them; final DEFs b07632fa8e7c and 4edef3bcb28d and netlists a165f509dd68 and cddad1ad4393 as built here"
 top-ir-23,2026-12-25,arc_top,measure-ir,,,,,,,,addb15d,"make measure-ir on the build of arc_top-23 with the power of the top's whole run at f714835 (slices at 108.0 mW): 1.298% VDD at core_clk_sram_5 and 1.456% VSS at the output FIFO's macro against 2.5%, each slice's own share 0.885% and 0.702%; the sign-off's check in that run read 4.2593% and 4.2689%"
 arc_top-23,2026-12-25,arc_top,signoff,66.7,,5.4,,0,2869.9,,619dac8,"whole sign-off run with --record on the final DEF 4edef3bcb28d, with the planted faults, each slice at 108.0 mW: SIGNOFF OPEN with 27 checks passed (faults 5 of 5, mutants 26 of 30 and 19 of 20, lines 99.9% and branches 99.7%); ir (4.2593% and 4.2689%, the 'tool:' row), levels (the slice's run OPEN) and goals (19,094) open; 510.98 mW"
+ci-14,2026-12-25,both,ci,,,,,,,,e23b7cd,make ci on a clean clone with an empty HOME: all 23 steps passed in 33.0 minutes; final DEFs b07632fa8e7c and 4edef3bcb28d as built here

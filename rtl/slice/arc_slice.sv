@@ -160,6 +160,9 @@ module arc_slice #(
   logic [2:0]  range_slot;
   logic        range_forward;
   logic        range_ready;
+  logic        entry_free;
+  logic [2:0]  merge_slot;
+  logic [1:0]  merge_level;
 
   logic [29:0] cast_coords[4];
   logic [29:0] cast_query [LANES];
@@ -244,6 +247,9 @@ module arc_slice #(
     .range_slot           (range_slot),
     .range_forward        (range_forward),
     .range_ready          (range_ready),
+    .merge_slot           (merge_slot),
+    .merge_level          (merge_level),
+    .entry_free           (entry_free),
     .cast_coords          (cast_coords),
     .cast_query           (cast_query),
     .late_valid           (late_valid),
@@ -296,6 +302,9 @@ module arc_slice #(
     .range_slot         (range_slot),
     .range_forward      (range_forward),
     .range_ready        (range_ready),
+    .merge_slot         (merge_slot),
+    .merge_level        (merge_level),
+    .entry_free         (entry_free),
     .clear_busy         (clear_busy),
     .upd_idle           (upd_idle),
     .retire             (retire),

@@ -7,7 +7,6 @@ module bucket_bank (
   input  logic           clear,
   input  logic           search_forward,
   input  logic [11:0]    scan_count,
-  input  logic [6:0]     lookup_budget,
   input  logic           table_unusable,
 
   // Work, two pushes a cycle
@@ -30,9 +29,14 @@ module bucket_bank (
   output logic           idle,
   output logic           full,
 
-  // A batch whose lookups were cut short, by its slot
-  output logic           short_valid,
-  output logic [2:0]     short_slot
+  // Cells written by the build
+  output logic           cell_inserted,
+  output logic           cell_joined,
+  output logic           cell_alone,
+
+  // Lookups of a batch that the merge cut, by its slot
+  input  logic           cut_valid,
+  input  logic [2:0]     cut_slot
 );
 
   localparam int          QUEUE_DEPTH   = 7;
@@ -287,9 +291,7 @@ module bucket_bank (
   logic        cell_done;
   logic        cell_more;
   logic        cell_cut;
-  logic        lookup_work;
   logic        batch_close;
-  logic [6:0]  batch_work;
   logic        over_budget;
   logic [2:0]  batch_slot;
   logic        passing;
@@ -357,21 +359,15 @@ module bucket_bank (
   assign cell_more    = cell_done && !cell_cut && window_full && !found_own && spilled
                         && (stage_windows == 4'd0);
 
-  // A batch's lookups in this bank may take the budget's cycles, those of a scan of the list
-  // or 127 if fewer. Once they have, the rest of them are cut and the batch is reported
-  // short by its slot, so that it runs again as a scan.
-  assign lookup_work = stage_valid && (stage_kind == KIND_CELL) && (engine_go || stage_more);
+  // Once the merge has cut a batch, its remaining lookups here take one cycle each and read
+  // nothing, up to the batch's end marker
   assign batch_close = passing && (stage_kind == KIND_END);
-  assign short_valid = cell_cut;
-  assign short_slot  = batch_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear || batch_close) begin
-      batch_work  <= '0;
       over_budget <= 1'b0;
-    end else if (lookup_work && !over_budget) begin
-      batch_work  <= batch_work + 7'd1;
-      over_budget <= (batch_work + 7'd1 >= lookup_budget);
+    end else if (cut_valid && (cut_slot == batch_slot)) begin
+      over_budget <= 1'b1;
     end
   end
 
@@ -397,6 +393,11 @@ module bucket_bank (
   end
 
   assign merge_store = merge_write && (merge_found || !window_full);
+
+  // Build counts for the scheduler's test of a sparse table
+  assign cell_inserted = insert_write;
+  assign cell_joined   = merge_store && merge_found;
+  assign cell_alone    = merge_store && !merge_found;
   assign merge_more  = merge_write && !merge_found && window_full && !last_window && !table_unusable;
 
   assign stage_continue = insert_more || cell_more || merge_more;

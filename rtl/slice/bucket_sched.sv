@@ -52,6 +52,9 @@ module bucket_sched #(
   output logic [2:0]     range_slot,
   output logic           range_forward,
   input  logic           range_ready,
+  output logic           entry_free,
+  output logic [2:0]     merge_slot,
+  input  logic [1:0]     merge_level,
 
   // Results
   input  logic           clear_busy,
@@ -120,8 +123,9 @@ module bucket_sched #(
   logic        build_idle;
   logic        bank_idle[4];
   logic        bank_full[4];
-  logic        bank_short[4];
-  logic [2:0]  bank_short_slot[4];
+  logic        bank_inserted[4];
+  logic        bank_joined[4];
+  logic        bank_alone[4];
   logic        count_overflow;
   logic        again_valid[2];
   logic [10:0] again_base [2];
@@ -245,6 +249,36 @@ module bucket_sched #(
   assign table_failed = count_overflow || tile_unsorted
                         || bank_full[0] || bank_full[1] || bank_full[2] || bank_full[3];
 
+  // A table is sparse when fewer than one in sixteen of the cells of either list also hold
+  // points of the other list, since a search then fails at the block and ring levels and
+  // widens to a scan. Each count is the list's cells less sixteen times the shared cells.
+  // It stops at minus the most cells a list can have, which cannot change the sign at the end.
+  logic signed [12:0] sparse_originals;
+  logic signed [10:0] sparse_reconstructed;
+  logic               sparse_table;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || tile_start) begin
+      sparse_originals     <= '0;
+      sparse_reconstructed <= '0;
+    end else begin
+      logic signed [14:0] originals_next;
+      logic signed [12:0] reconstructed_next;
+      originals_next     = 15'(sparse_originals);
+      reconstructed_next = 13'(sparse_reconstructed);
+      for (int b = 0; b < 4; b++) begin
+        originals_next     = originals_next + (bank_alone[b] ? 15'sd1 : 15'sd0)
+                             - (bank_joined[b] ? 15'sd15 : 15'sd0);
+        reconstructed_next = reconstructed_next + (bank_inserted[b] ? 13'sd1 : 13'sd0)
+                             - (bank_joined[b] ? 13'sd16 : 13'sd0);
+      end
+      sparse_originals     <= (originals_next < -15'sd2048) ? -13'sd2048 : 13'(originals_next);
+      sparse_reconstructed <= (reconstructed_next < -13'sd512) ? -11'sd512 : 11'(reconstructed_next);
+    end
+  end
+
+  assign sparse_table = (sparse_originals > 13'sd0) && (sparse_reconstructed > 11'sd0);
+
   logic [1:0]  job_bank[2];
   logic [23:0] job_tag [2];
 
@@ -321,8 +355,9 @@ module bucket_sched #(
     end
   end
 
-  // A search runs every batch as a scan when the table is unusable, when its candidate list
-  // holds at most 128 points, so that a scan takes at most 32 cycles, or once the tile's
+  // A search runs every batch as a scan when the table is unusable or sparse, when its
+  // candidate list holds at most 128 points, so that a scan takes at most 32 cycles, or once
+  // the tile's
   // batches have gone on to a scan three times more often than they ended exact at the block
   // or ring level. The count starts with the tile, runs on from the backward search into the
   // forward search, and stays at three once there.
@@ -345,7 +380,7 @@ module bucket_sched #(
 
   // A failed batch runs again at the next ring, or as a scan once the ring has failed
   always_comb begin
-    fetch_level = (table_failed || short_list || scan_all) ? LEVEL_SCAN
+    fetch_level = (table_failed || sparse_table || short_list || scan_all) ? LEVEL_SCAN
                   : (forward ? LEVEL_RING : LEVEL_BLOCK);
     if (retry_pending && (11'(query_next) == retry_base)) begin
       fetch_level = retry_level;
@@ -498,6 +533,7 @@ module bucket_sched #(
   logic [7:0] region_high [3];
   logic [1:0] region_last [3];
   logic       last_lane;
+  logic       merge_cut;
 
   assign banks_room = bank_room[0] && bank_room[1] && bank_room[2] && bank_room[3];
 
@@ -661,6 +697,12 @@ module bucket_sched #(
           end
         end
       endcase
+
+      // A batch that the merge cuts while its cells are still being issued ends at once
+      if (merge_cut && (issue_slot == merge_slot)
+          && ((issue_state == ISSUE_PLAN) || (issue_state == ISSUE_SIZE) || (issue_state == ISSUE_CELLS))) begin
+        issue_state <= ISSUE_DRAIN;
+      end
     end
   end
 
@@ -818,7 +860,7 @@ module bucket_sched #(
   logic        bank_range_next [4];
   logic        bank_range_pop  [4];
 
-  // Lookup budget of a batch in each bank: the cycles of a scan of the list, at most 127
+  // Budget of a batch at the block or ring level: the cycles of a scan of the list, at most 127
   logic [6:0] lookup_budget;
 
   always_ff @(posedge clk) begin
@@ -894,7 +936,6 @@ module bucket_sched #(
       .clear          (tile_start),
       .search_forward (forward),
       .scan_count     (scan_count),
-      .lookup_budget  (lookup_budget),
       .table_unusable (table_failed),
       .push_valid     (push_valid[b]),
       .push_kind      (push_kind[b]),
@@ -911,12 +952,15 @@ module bucket_sched #(
       .range_pop      (bank_range_pop[b]),
       .idle           (bank_idle[b]),
       .full           (bank_full[b]),
-      .short_valid    (bank_short[b]),
-      .short_slot     (bank_short_slot[b])
+      .cell_inserted  (bank_inserted[b]),
+      .cell_joined    (bank_joined[b]),
+      .cell_alone     (bank_alone[b]),
+      .cut_valid      (merge_cut),
+      .cut_slot       (merge_slot)
     );
   end
 
-  // Batches that a bank cut short, until their slot is fetched again
+  // Batches that the merge cut short, until their slot is fetched again
   logic [SLOTS-1:0] slot_short;
 
   always_ff @(posedge clk) begin
@@ -926,10 +970,8 @@ module bucket_sched #(
       if (fetch_start) begin
         slot_short[fetch_slot] <= 1'b0;
       end
-      for (int b = 0; b < 4; b++) begin
-        if (bank_short[b]) begin
-          slot_short[bank_short_slot[b]] <= 1'b1;
-        end
+      if (merge_cut) begin
+        slot_short[merge_slot] <= 1'b1;
       end
     end
   end
@@ -964,7 +1006,6 @@ module bucket_sched #(
   logic        all_done;
   logic        close_with;
   logic        out_free;
-  logic [2:0]  merge_slot;
   logic        pick_valid;
   logic [3:0]  pick;
   logic [1:0]  pick_bank;
@@ -973,6 +1014,56 @@ module bucket_sched #(
   logic [3:0]  pack_mask;
 
   assign out_free = !range_valid || range_ready;
+
+  // Batch budget at the block and ring levels. The merge counts the cycles from the issue of
+  // its batch's first group to the batch's close, and cuts a batch that uses up the budget or
+  // whose next range would stream for longer than the budget left: the batch closes at once,
+  // its queued lookups and ranges are dropped, and it runs again as a scan. The count waits
+  // while the ranges of an earlier cut are still being dropped and while no result entry is
+  // free for a scan, so that a batch pays only for its own work.
+  //
+  // A scan's last candidate group waits until one of the collector's RESULT_ENTRIES is free
+  // for it. Scans of a short list end faster than their results leave, and a lost scan
+  // would be fetched again with every later forward batch. A batch at the block or ring
+  // level goes on and may still be lost, because waiting there costs more than the rare loss.
+  localparam int RESULT_ENTRIES = 2;
+
+  logic [6:0]       budget_left;
+  logic [3:0]       results_held;
+  logic             credit;
+  logic             merge_begun;
+  logic             budget_run;
+  logic             range_long[4];
+  logic             cut_want;
+  logic             merge_close;
+  logic             batch_cast;
+
+  assign credit      = (results_held < 4'(RESULT_ENTRIES));
+  assign entry_free  = credit;
+  assign batch_cast  = range_valid && range_ready && (range_end || range_last);
+
+  // The merge's batch has begun its issue when the issue has gone past it or is on it. With
+  // eight batches issued ahead of the merge the two slots are equal again and the count
+  // waits, which only a loaded slice can meet.
+  assign merge_begun = (issue_slot != merge_slot) || (issue_state != ISSUE_IDLE);
+  assign budget_run  = merge_begun && (merge_level != LEVEL_SCAN) && (bank_skip == 4'd0)
+                       && !(range_valid && !range_ready && !credit);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || tile_start) begin
+      results_held <= '0;
+    end else begin
+      results_held <= results_held + 4'(batch_cast) - 4'(retire);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (merge_close || !merge_begun) begin
+      budget_left <= lookup_budget;
+    end else if (budget_run && (budget_left != 7'd0)) begin
+      budget_left <= budget_left - 7'd1;
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -1005,6 +1096,10 @@ module bucket_sched #(
     end
     pick_bank    = {pick[3] || pick[2], pick[3] || pick[1]};
     pick_compact = compact[pick_bank];
+
+    for (int b = 0; b < 4; b++) begin
+      range_long[b] = (bank_range_count[b] > {3'd0, budget_left, 2'd0});
+    end
 
     // Points and fit of the ranges of each set of banks, from the head registers alone, so
     // that the joins below only choose among ready answers. A small range holds one to four
@@ -1115,27 +1210,42 @@ module bucket_sched #(
       end
     end
 
+    // A spent budget cuts the batch unless it closes now, and a long range cuts it in any case
+    cut_want = budget_run
+               && ((pick_valid && range_long[pick_bank])
+                   || ((budget_left == 7'd0) && !close_with && !(all_done && !pick_valid)));
+
     for (int b = 0; b < 4; b++) begin
       bank_range_pop[b] = 1'b0;
       if (bank_range_valid[b] && bank_range_end[b] && (bank_skip[b] || !bank_done[b])) begin
         bank_range_pop[b] = 1'b1;
       end
-      if (out_free && take[b]) begin
+      if (bank_range_valid[b] && bank_skip[b]) begin
+        bank_range_pop[b] = 1'b1;
+      end
+      if (out_free && take[b] && !cut_want) begin
         bank_range_pop[b] = 1'b1;
       end
     end
   end
+
+  assign merge_cut   = out_free && cut_want;
+  assign merge_close = merge_cut || (out_free && !cut_want && ((all_done && !pick_valid) || close_with));
 
   always_ff @(posedge clk) begin
     if (!rst_n || tile_start) begin
       bank_done  <= '0;
       bank_skip  <= '0;
       merge_slot <= '0;
-    end else if (out_free && ((all_done && !pick_valid) || close_with)) begin
+    end else if (merge_close) begin
       bank_done  <= '0;
       merge_slot <= merge_slot + 3'd1;
       for (int b = 0; b < 4; b++) begin
-        bank_skip[b] <= take[b] || (bank_skip[b] && !(bank_range_valid[b] && bank_range_end[b]));
+        if (merge_cut) begin
+          bank_skip[b] <= !(bank_done[b] || (bank_range_valid[b] && bank_range_end[b]));
+        end else begin
+          bank_skip[b] <= take[b] || (bank_skip[b] && !(bank_range_valid[b] && bank_range_end[b]));
+        end
       end
     end else begin
       for (int b = 0; b < 4; b++) begin
@@ -1153,14 +1263,14 @@ module bucket_sched #(
     if (!rst_n || tile_start) begin
       range_valid <= 1'b0;
     end else if (out_free) begin
-      range_valid <= pick_valid || all_done;
+      range_valid <= merge_cut || pick_valid || all_done;
     end
   end
 
   always_ff @(posedge clk) begin
     if (out_free) begin
-      range_end     <= !pick_valid;
-      range_last    <= close_with;
+      range_end     <= merge_cut || !pick_valid;
+      range_last    <= close_with && !cut_want;
       range_packed  <= pick_compact;
       range_start   <= bank_range_start[pick_bank];
       range_count   <= bank_range_count[pick_bank];

@@ -49,6 +49,8 @@ module cand_store #(
   output logic [29:0]    issue_coords[4],
   output logic [2:0]     issue_count,
   output logic [1:0]     issue_level,
+  input  logic [2:0]     merge_slot,
+  output logic [1:0]     merge_level,
   input  logic [2:0]     collect_slot,
   output logic [29:0]    collect_coords[4],
   output logic [23:0]    collect_color [4],
@@ -70,6 +72,7 @@ module cand_store #(
   input  logic [2:0]     range_slot,
   input  logic           range_forward,
   output logic           range_ready,
+  input  logic           entry_free,
 
   // Broadcast to the lanes
   output logic [29:0]    cast_coords[4],
@@ -427,11 +430,17 @@ module cand_store #(
     end
   end
 
-  // A packed group or an end marker takes one cycle
-  assign stream_go   = range_valid;
+  // A packed group or an end marker takes one cycle. A scan's last group waits until a
+  // result entry is free for it, so that its results are never lost.
+  localparam logic [1:0] LEVEL_SCAN = 2'd2;
+
+  logic close_room;
+
+  assign close_room  = entry_free || (batch_level[range_slot] != LEVEL_SCAN);
   assign stream_done = range_end || range_packed
                        || ((stream_left <= 12'd4)
                            && (range_forward || (4'(stream_position[2:0]) + 4'(stream_left[2:0]) <= 4'd8)));
+  assign stream_go   = range_valid && (close_room || !(range_end || (range_last && stream_done)));
   assign range_ready = stream_go && stream_done;
 
   always_ff @(posedge clk) begin
@@ -642,6 +651,7 @@ module cand_store #(
 
   assign issue_count     = batch_count[issue_slot];
   assign issue_level     = batch_level[issue_slot];
+  assign merge_level     = batch_level[merge_slot];
   assign collect_base    = batch_base[collect_slot];
   assign collect_count   = batch_count[collect_slot];
   assign collect_level   = batch_level[collect_slot];

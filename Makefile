@@ -18,7 +18,7 @@ help:
 	@echo "make ci           what CI runs on every landing"
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make bench        lock, design, bench and mutants at both levels"
-	@echo "make bench-slice-unit  the slice's unit testbench with three lanes"
+	@echo "make bench-slice-unit  the slice's unit testbench, with one and four lanes for its sparse cases"
 	@echo "make faults       the planted faults of tests/cases/faults at both levels"
 	@echo "make signoff      both levels to GDS, whole sign-off runs, own checks and measurements"
 	@echo "make handoff      the hand-off views of both levels in build/handoff with their sha256"
@@ -53,9 +53,11 @@ bench-top:
 
 bench: bench-slice bench-top
 
-# The slice's unit testbench with three lanes, whose reach case fails a tile over its ceiling
+# The slice's unit testbench with three lanes, whose timed cases fail a tile over its
+# ceiling, then its sparse_twin and no_originals cases with one and four lanes
 bench-slice-unit:
 	sh tb/unit/run_slice.sh
+	sh tb/unit/run_slice.sh --sparse-lanes
 
 # Planted faults, each in a copy of the project that the check makes. The
 # check copies the build folder too, which the layout may be writing, so it

@@ -22,6 +22,15 @@ module arc_slice_tb #(
   localparam longint SPREAD_CEILING[1:4][2] = '{'{103437, 8124}, '{52239, 7290}, '{35291, 6994},
                                                 '{26645, 6816}};
 
+  // Margin of the sorted tile of the sparse_twin case over its unsorted twin,
+  // in percent of the twin's cycles
+  localparam longint TWIN_MARGIN_PERCENT = 2;
+
+  // Ceilings on the four tiles of the no_originals case, by LANES: the cycles
+  // that the same tiles took, sent in the same order, on the RTL of 8b95018
+  localparam longint EMPTY_CEILING[1:4][4] = '{'{8439, 1864, 2820, 4226}, '{7653, 1554, 2396, 3610},
+                                               '{7385, 1464, 2260, 3396}, '{7235, 1416, 2202, 3292}};
+
   // Bound on one batch of the spread case, backward and forward, by LANES.
   // These are the bounds of a lone batch with full lists. In a tile run a
   // batch also waits behind up to seven batches ahead of it, which the bound
@@ -76,8 +85,9 @@ module arc_slice_tb #(
     result_total = sizes[1];
     void'($urandom(seed));
 
-    // Only the reach and spread cases send full tiles without gaps or stalls
-    timed   = (case_name == "reach") || (case_name == "spread");
+    // Only the timed cases send full tiles without gaps or stalls
+    timed   = (case_name == "reach") || (case_name == "spread") || (case_name == "sparse_twin")
+              || (case_name == "no_originals");
     bounded = (case_name == "spread");
 
     // First load word and first result word of each tile
@@ -143,6 +153,7 @@ module arc_slice_tb #(
   logic   seen_busy = 1'b0;
   logic   in_tile = 1'b0;
   longint tile_first_cycle[MAX_TILES];
+  longint tile_cycles_done[MAX_TILES];
 
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
@@ -209,10 +220,38 @@ module arc_slice_tb #(
         longint tile_cycles;
         longint ceiling;
         tile_cycles = cycle - tile_first_cycle[tiles_done];
-        ceiling     = (case_name == "spread") ? SPREAD_CEILING[LANES][tiles_done % 2]
-                                              : TILE_CEILING[LANES];
+        tile_cycles_done[tiles_done] = tile_cycles;
         $display("tile %0d cycles %0d", tiles_done, tile_cycles);
-        if (timed && tile_cycles > ceiling) begin
+
+        // A timed tile must not start loading before the last word of the one ahead
+        if (timed && tiles_started > tiles_done + 1 && tile_first_cycle[tiles_done + 1] < cycle) begin
+          $display("BENCH FAIL tile %0d started at cycle %0d, before tile %0d ended at cycle %0d",
+                   tiles_done + 1, tile_first_cycle[tiles_done + 1], tiles_done, cycle);
+          errors++;
+        end
+
+        // Sorted tile against its twin
+        if (case_name == "sparse_twin" && tiles_done % 2 == 1) begin
+          longint twin_cycles;
+          twin_cycles = tile_cycles_done[tiles_done - 1];
+          $display("tile %0d sorted cycles %0d, unsorted twin cycles %0d, margin %0d percent",
+                   tiles_done, tile_cycles, twin_cycles, TWIN_MARGIN_PERCENT);
+          if (tile_cycles * 100 > twin_cycles * (100 + TWIN_MARGIN_PERCENT)) begin
+            $display("BENCH FAIL sorted tile %0d took %0d cycles, over its unsorted twin's %0d and %0d percent with %0d lanes",
+                     tiles_done, tile_cycles, twin_cycles, TWIN_MARGIN_PERCENT, LANES);
+            errors++;
+          end
+        end
+
+        // Ceiling by case
+        if (case_name == "spread") begin
+          ceiling = SPREAD_CEILING[LANES][tiles_done % 2];
+        end else if (case_name == "no_originals") begin
+          ceiling = EMPTY_CEILING[LANES][tiles_done % 4];
+        end else begin
+          ceiling = TILE_CEILING[LANES];
+        end
+        if (timed && case_name != "sparse_twin" && tile_cycles > ceiling) begin
           $display("BENCH FAIL tile %0d took %0d cycles, over the ceiling of %0d with %0d lanes",
                    tiles_done, tile_cycles, ceiling, LANES);
           errors++;

@@ -18,7 +18,9 @@ module arc_slice_tb #(
 
   // Ceilings on the two tiles of the spread case, by LANES: the cycles that
   // each took while a cell beyond its first window still made the table
-  // unusable, so that the tile with originals was searched by scan alone
+  // unusable, so that the tile with originals was searched by scan alone.
+  // The spread tiles' batches queue behind one another, so no batch of them
+  // is held to a bound.
   localparam longint SPREAD_CEILING[1:4][2] = '{'{103437, 8124}, '{52239, 7290}, '{35291, 6994},
                                                 '{26645, 6816}};
 
@@ -30,14 +32,6 @@ module arc_slice_tb #(
   // that the same tiles took, sent in the same order, on the RTL of 8b95018
   localparam longint EMPTY_CEILING[1:4][4] = '{'{8439, 1864, 2820, 4226}, '{7653, 1554, 2396, 3610},
                                                '{7385, 1464, 2260, 3396}, '{7235, 1416, 2202, 3292}};
-
-  // Bound on one batch of the spread case, backward and forward, by LANES.
-  // These are the bounds of a lone batch with full lists. In a tile run a
-  // batch also waits behind up to seven batches ahead of it, which the bound
-  // leaves out, so it is held on the spread case alone, whose batches stay
-  // within it even when every batch is a scan.
-  localparam longint BATCH_BOUND[1:4][2] = '{'{1197, 1650}, '{1287, 1707}, '{1376, 1764},
-                                             '{1466, 1822}};
 
   // ----------------------------------------------------------------------
   // Vectors and options
@@ -88,7 +82,7 @@ module arc_slice_tb #(
     // Only the timed cases send full tiles without gaps or stalls
     timed   = (case_name == "reach") || (case_name == "spread") || (case_name == "sparse_twin")
               || (case_name == "no_originals");
-    bounded = (case_name == "spread");
+    bounded = (case_name == "bound");
 
     // First load word and first result word of each tile
     tile_load_start[0]   = 0;
@@ -321,12 +315,27 @@ module arc_slice_tb #(
   // fetch of its queries to its last retirement, over every level and every
   // fetch that a rewind or a lost entry makes. Spans are judged once the
   // tile's status word is out, when no fetch of the tile can follow.
-  localparam int QUERIES = 2048;
+  //
+  // In the bound case a search with a single batch has it alone in the
+  // slice, because the forward search starts only once the backward search
+  // has drained. Such a batch is held to the bound of a lone batch at each
+  // level, from a fetch to the retirement that follows it, and over its
+  // whole span to the sum of the bounds of the levels it ran. With N the
+  // search's candidate list, a block or ring level takes at most
+  // min(ceil(N/4), 127) + 24 cycles and a scan ceil(N/4) + 32 + LANES.
+  localparam int QUERIES     = 2048;
+  localparam int LEVEL_SCAN  = 2;
+  localparam longint TABLE_STEPS = 24;
+  localparam longint SCAN_STEPS  = 32;
 
   longint batch_first  [2][QUERIES];
   longint batch_last   [2][QUERIES];
   int     batch_fetches[2][QUERIES];
   int     batch_retires[2][QUERIES];
+  int     batch_level  [2][QUERIES];
+  longint level_start  [2][QUERIES];
+  longint level_span   [2][QUERIES][3];
+  int     level_runs   [2][QUERIES][3];
   int     monitor_tile = 0;
 
   always @(negedge core_clk) begin
@@ -335,6 +344,9 @@ module arc_slice_tb #(
         for (int b = 0; b < QUERIES; b++) begin
           batch_fetches[f][b] = 0;
           batch_retires[f][b] = 0;
+          for (int level = 0; level < 3; level++) begin
+            level_runs[f][b][level] = 0;
+          end
         end
       end
       monitor_tile = tiles_done;
@@ -348,17 +360,31 @@ module arc_slice_tb #(
           batch_first[f][b] = cycle;
         end
         batch_fetches[f][b]++;
+        batch_level[f][b] = int'(dut.cmd_level);
+        level_start[f][b] = cycle;
       end
       if (dut.retire) begin
-        int f;
-        int b;
-        f = int'(dut.u_collect.collect_forward);
-        b = int'(dut.u_collect.collect_base);
+        int     f;
+        int     b;
+        int     level;
+        longint span;
+        f     = int'(dut.u_collect.collect_forward);
+        b     = int'(dut.u_collect.collect_base);
+        level = batch_level[f][b];
+        span  = cycle - level_start[f][b];
         batch_last[f][b] = cycle;
         batch_retires[f][b]++;
+        if (level_runs[f][b][level] == 0 || span > level_span[f][b][level]) begin
+          level_span[f][b][level] = span;
+        end
+        level_runs[f][b][level]++;
       end
 
       if (tiles_done != monitor_tile) begin
+        logic [127:0] header;
+        int           lone;
+        header = loads[tile_load_start[monitor_tile]][127:0];
+        lone   = 0;
         for (int f = 0; f < 2; f++) begin
           string  search;
           int     count;
@@ -366,7 +392,15 @@ module arc_slice_tb #(
           int     over;
           longint longest;
           int     longest_base;
+          longint list;
+          longint scan_bound;
+          longint table_bound;
+          longint whole_bound;
+          longint level_bound[3];
           search       = (f != 0) ? "forward" : "backward";
+          list         = (f != 0) ? longint'(header[21:10]) : longint'(header[9:0]);
+          scan_bound   = (list + 3) / 4 + SCAN_STEPS + longint'(LANES);
+          table_bound  = ((list + 3) / 4 > 127 ? 127 : (list + 3) / 4) + TABLE_STEPS;
           count        = 0;
           unmatched    = 0;
           over         = 0;
@@ -389,22 +423,56 @@ module arc_slice_tb #(
                 longest      = span;
                 longest_base = b;
               end
-              if (bounded && span > BATCH_BOUND[LANES][f]) begin
+            end
+          end
+
+          // The lone batch of a search, level by level and whole
+          if (bounded && count == 1) begin
+            lone++;
+            whole_bound = 0;
+            for (int level = 0; level < 3; level++) begin
+              level_bound[level] = (level == LEVEL_SCAN) ? scan_bound : table_bound;
+              whole_bound += level_runs[f][longest_base][level] * level_bound[level];
+              if (level_runs[f][longest_base][level] != 0
+                  && level_span[f][longest_base][level] > level_bound[level]) begin
+                $display("BENCH FAIL tile %0d %s batch took %0d cycles at level %0d, over the bound of %0d with %0d lanes",
+                         monitor_tile, search, level_span[f][longest_base][level], level, level_bound[level], LANES);
                 over++;
-                if (over <= 3) begin
-                  $display("BENCH FAIL tile %0d %s batch at query %0d took %0d cycles, over the bound of %0d with %0d lanes",
-                           monitor_tile, search, b, span, BATCH_BOUND[LANES][f], LANES);
-                  errors++;
-                end
+                errors++;
               end
             end
-            batch_fetches[f][b] = 0;
-            batch_retires[f][b] = 0;
+            $display("tile %0d %s batch alone, list %0d, block %0d ring %0d scan %0d cycles, bounds %0d and %0d",
+                     monitor_tile, search, list,
+                     level_runs[f][longest_base][0] != 0 ? level_span[f][longest_base][0] : -1,
+                     level_runs[f][longest_base][1] != 0 ? level_span[f][longest_base][1] : -1,
+                     level_runs[f][longest_base][2] != 0 ? level_span[f][longest_base][2] : -1,
+                     table_bound, scan_bound);
+            if (longest > whole_bound) begin
+              $display("BENCH FAIL tile %0d %s batch took %0d cycles, over the bound of %0d with %0d lanes",
+                       monitor_tile, search, longest, whole_bound, LANES);
+              over++;
+              errors++;
+            end
           end
           if (bounded || trace) begin
             $display("tile %0d %s batches %0d longest %0d cycles at query %0d, %0d over the bound",
                      monitor_tile, search, count, longest, longest_base, over);
           end
+
+          for (int b = 0; b < QUERIES; b++) begin
+            batch_fetches[f][b] = 0;
+            batch_retires[f][b] = 0;
+            for (int level = 0; level < 3; level++) begin
+              level_runs[f][b][level] = 0;
+            end
+          end
+        end
+
+        // Every tile of the bound case must have a search of one batch
+        if (bounded && lone == 0) begin
+          $display("BENCH FAIL tile %0d has no search of one batch, so no batch is held to the bound",
+                   monitor_tile);
+          errors++;
         end
         monitor_tile = tiles_done;
       end

@@ -3,8 +3,8 @@
 # run_slice.sh           Build and run the arc_slice unit testbench
 # ----------------------------------------------------------------------
 # Runs from the repository root. Build folders go to build/slice_throughput.
-# With --sparse-lanes it builds LANES 1 and 4 and runs only the sparse_twin
-# and no_originals cases.
+# With --sparse-lanes it builds LANES 1 and 4 and runs only the sparse_twin,
+# no_originals and bound cases.
 set -e
 
 out=build/slice_throughput
@@ -33,12 +33,13 @@ run() {
   grep -E "^(checked|tile|BENCH FAIL)" "$log" | head -n 12
 }
 
-# Sparse tiles at one and four lanes
+# Sparse and bound tiles at one and four lanes
 if [ "$1" = "--sparse-lanes" ]; then
   for lanes in 1 4; do
     build $lanes
     run +case=sparse_twin +seed=12
     run +case=no_originals +seed=13
+    run +case=bound +seed=14
   done
   exit $status
 fi
@@ -57,6 +58,7 @@ run +case=full_bank +seed=10
 run +case=spread +seed=11
 run +case=sparse_twin +seed=12
 run +case=no_originals +seed=13
+run +case=bound +seed=14
 run +case=small +seed=6 +reset_at=700
 run +case=small +seed=7 +reset_at=1500 +stall=50
 

@@ -66,9 +66,9 @@ module result_collect #(
 
   // Every batch in flight has a place in batch order, but only ENTRIES of them keep their
   // lane results. A batch that finds every entry taken is marked lost and, at the head,
-  // runs again at its own level like a batch that failed its bound. The stream leaves
-  // more than two results waiting only in rare bursts, so this costs little time, except
-  // in scans of a list of a few points, whose batches end faster than their results leave.
+  // runs again at its own level like a batch that failed its bound. Only batches at the
+  // block or ring level can be lost, in rare bursts, because a scan's last candidate group
+  // waits in cand_store until an entry is free for it.
   logic [2:0]            batch_write;
   logic [2:0]            batch_read;
   logic [3:0]            batch_level;

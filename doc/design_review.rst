@@ -123,14 +123,15 @@ specification states the rules that settle DR-13 to DR-16, in sections 4.3, 7.2 
 ID     Failing case                        Severity  Fix                                 Covered by
 =====  ==================================  ========  ==================================  ==========================
 DR-12  A full hash table loses the points  high      A batch that fails at the ring      Testbench run limits, a
-       of cells without an entry. A                  level, or whose lookups in a bank   full table. Testbench run
-       sparse tile widens its rings over             take as long as a scan, runs again  planes. Testbench run
-       the whole tile, 2,097,152 cells at            as a scan, and the whole tile is    search, crowded cells.
-       a cell edge of 8, or 524,288                  searched by scan when some cell     Planted fault
-       cycles at four cells a cycle.                 lacks a complete table entry. A     full_table_ignored.
-                                                     batch alone then takes at most
-                                                     1,376 cycles backward and 1,764
-                                                     forward with three lanes.
+       of cells without an entry. A                  level, or whose work at the block   full table. Testbench run
+       sparse tile widens its rings over             or ring level takes as long as a    planes. Testbench run
+       the whole tile, 2,097,152 cells at            scan, runs again as a scan, and     search, crowded cells.
+       a cell edge of 8, or 524,288                  the whole tile is searched by scan  Planted fault
+       cycles at four cells a cycle.                 when some cell lacks a complete     full_table_ignored. Slice
+                                                     table entry or the table is         unit testbench cases
+                                                     sparse. A batch alone then takes    bound and sparse_twin.
+                                                     at most 465 cycles backward and
+                                                     698 forward with three lanes.
 
 DR-13  A reset of one domain was asserted  high      Each reset reaches its own domain   Testbench runs core_reset
        asynchronously into the other                 through a reset synchronizer and    and fabric_reset. Sign-off

@@ -143,6 +143,18 @@ word. A sorted tile whose runs fit their fields therefore uses the table wheneve
 lies 32 or more slots from its home. In the generator's tiles of seeds 0 to 7,999 no cell
 lies more than 24 slots from its home, so every such tile uses the table (run model-2).
 
+While the table is built, each bank reports the cells that it writes: a reconstructed cell,
+an original cell that completes the entry of a reconstructed cell (a shared cell), and an
+original cell that takes a slot of its own. The scheduler keeps two signed counts, the cells
+of each list less sixteen times the shared cells, each held at or above minus the most cells
+that its list can have, which cannot change its sign at the end. The table is sparse when
+both counts end above zero, that is, when fewer than one in sixteen of the cells of either
+list hold points of the other list. Every batch of a sparse tile is then a scan, since its
+searches would fail at the block and ring levels. In the eight reference tiles at cell shift 2
+every original cell is shared, and in the generator's tiles of seeds 0 to 299 at least 9.8%
+of the original cells are shared even at cell shift 1. Two lists drawn uniformly over the
+tile share no cell.
+
 4 Search
 ========
 
@@ -186,51 +198,53 @@ rewinds the query pointer to itself, and every later forward batch in flight is 
 fetched again. An epoch bit in each batch tells the collector which batches a rewind has
 dropped.
 
-Each bank counts the cycles that its engine spends on the lookups of the current batch. When
-the count reaches the budget, the cycles of a scan of the candidate list (a quarter of the
-list's length, rounded up) or 127 if fewer, every further lookup of that batch in that bank
-takes one cycle and reads nothing, and the batch is marked short in a flag kept for its
-slot. The collector fails a short batch whatever its distances, and the batch runs again as
-a scan.
+A batch at the block or ring level has a budget B of the cycles of a scan of the candidate
+list (a quarter of the list's length, rounded up), or 127 if fewer. The range merge counts
+the cycles from the issue of the batch's first group to the batch's close. It cuts the
+batch when the count reaches B and the batch does not close in that cycle, and when the
+next range that it would pass holds more than four points for each cycle left. A cut closes
+the batch with an end marker and marks it short in a flag kept for its slot. The issue of
+the batch's cells ends at once, the batch's lookups still queued in the banks take one
+cycle each and read nothing, and its ranges still queued are dropped up to its end marker
+in each bank. The collector fails a short batch whatever its distances, and the batch runs
+again as a scan. The count waits while the ranges of an earlier cut are still being
+dropped, and while a scan's last group waits for a result entry (section 6). It also waits,
+in a slice with eight batches issued ahead of the merge, until the issue is on a later
+batch, which a lone batch never meets. In the first reference tile and the four reach
+tiles no batch used more than 60 cycles backward or 74 forward, so none was cut.
 
 Some searches skip the table levels. Every batch is fetched as a scan when the table is
-unusable (section 3) and when the search's candidate list holds at most 128 points, whose
-scan takes at most 32 cycles, so that a tile without originals never meets a budget of zero.
-A two-bit count, cleared at the tile's start, rises when a batch goes on to a scan from the
-block or ring level and falls when a batch ends exact at either. Once it reaches three it
-stays there, and every later fetch of the tile, in both searches, is a scan. A sparse tile,
-whose batches fail at the ring level one after another, so turns to scans after its first
-few batches and takes about as long as a scan of the whole tile (section 8). In a probe of
-the first reference tile and five reach tiles the count stayed at zero.
+unusable or sparse (section 3) and when the search's candidate list holds at most 128
+points, whose scan takes at most 32 cycles, so that a tile without originals never meets a
+budget of zero. A two-bit count, cleared at the tile's start, rises when a batch goes on to
+a scan from the block or ring level and falls when a batch ends exact at either. Once it
+reaches three it stays there, and every later fetch of the tile, in both searches, is a
+scan. In a probe of the first reference tile and five reach tiles the count stayed at zero.
 
 The range merge serves first an active bank whose work queue holds back the issue, and
 otherwise the first active bank, so that the bank with most lookups is not served last.
 
-A batch alone in the slice takes at most the cycles below from the fetch of its first level
-to the retirement of its last, for LANES from 1 to 4 with full lists (R = 512, O = 2,048),
-however long the runs of taken slots. Each level adds its fetch, issue steps, lookups,
-candidate stream and result steps. The lookups of a bank stop at its budget B, one cycle for
-each cell cut after it, and the four banks' lookups are summed, because the issue waits for
-the fullest work queue. For lists of at least 27 x LANES points the bound is
-89 + 37L + ceil(R/4) + 5B + floor((R + 48L)/4) + floor((R + 162L)/4) cycles backward and
-61 + 37L + ceil(O/4) + 4B + floor((O + 81L)/4) forward, with L for LANES and B for each
-search's budget. The bound was derived from the RTL and held against 54 directed runs
-(runs bound-1 to bound-3) before lookups stopped at their own cell. Lookups take no more
-engine cycles now, and the merge's order changes no term, so the bound holds, but it was not
-measured on the present RTL. With three lanes it is 3.4 scans of the original points forward
-and 10.8 scans of the reconstructed points backward.
+A batch alone in the slice takes at most B + 24 cycles at each block or ring level that it
+runs, from its fetch to its retirement, and ceil(N/4) + 32 + L cycles at its scan, with N
+for the length of the candidate list and L for LANES. A level's fixed cycles are the fetch
+and the queries' arrival in the batch queue (six), the close and the last candidate group
+(one), the lanes (nine), and the bound test and retirement (five for a failed batch, four
+and L for an exact one), and the scan adds six cycles of issue, bank and merge before its
+stream. A backward batch runs the block, ring and scan levels at most, and a forward batch
+the ring and scan levels. With full lists (R = 512, O = 2,048) the bound is listed below.
+The bound case of the unit testbench holds a lone forward and a lone backward batch, each cut
+at the ring level, to these figures at every level, and they take 683 and 395 cycles with
+three lanes (run slice-tb-9). The largest lone batch of 30 earlier directed tiles took 691
+cycles forward and 351 backward with three lanes (run bound-4).
 
 =====  ========  =======
 LANES  Backward  Forward
 =====  ========  =======
-1      1,197     1,650
-2      1,287     1,707
-3      1,376     1,764
-4      1,466     1,822
+1      463       696
+2      464       697
+3      465       698
+4      466       699
 =====  ========  =======
-
-A backward batch that is cut at the block level runs as a scan next and takes at most 487
-cycles with three lanes.
 
 4.4 Candidate path
 ------------------
@@ -294,10 +308,15 @@ stage before the lanes compare them.
 =========
 
 result_collect handles the batches in flight in batch order, but keeps the lane results of
-only two of them, in two entries. A batch whose results arrive while both entries are taken
-is marked lost. When it reaches the head it runs again at its own level, through the same
-retry and rewind as a batch that failed its bound, so the results are those of a collector
-with an entry for every batch and only the time differs. The bound test of the head batch
+only two of them, in two entries. The scheduler counts the batches from their last candidate
+group to their retirement, and a scan's last group waits in cand_store until fewer than two
+are counted, so a scan always finds an entry. Scans of a short list end faster than their
+results leave, and a lost scan would be fetched again with every later forward batch. A
+batch at the block or ring level does not wait, because waiting there cost more time in the
+reference tiles than the rare loss. A batch whose results arrive while both entries are
+taken is marked lost. When it reaches the head it runs again at its own level, through the
+same retry and rewind as a batch that failed its bound, so the results are those of a
+collector with an entry for every batch and only the time differs. The bound test of the head batch
 takes four registered steps: the margin of each axis, the least margin of each query, the
 K-th distance of each lane less part of the margin's square, and the compare with the rest
 of the square. An exact batch gives one result a cycle, lanes in order, driven from the head
@@ -382,26 +401,44 @@ to 16,482 with three lanes, every result exact (run slice-tb-6, tb/unit/sweep_sl
 
 The spread case sends 512 reconstructed points drawn evenly over the tile, with 400
 originals and without, a table of 912 and 512 cells. The first tile's table is unusable, so
-it is searched by scan throughout; the second uses the table for the backward search, which
-has no queries, and runs its forward search as scans of the empty list. The testbench fails a
-tile above the time that it took when a cell beyond its first window made the table
-unusable, and any batch above the bound of section 4.3. Their cycles (run slice-tb-5) are
-listed below.
+it is searched by scan throughout. The second has no backward queries and runs its forward
+search as scans of the empty list. The testbench fails a tile above the time that it took
+when a cell beyond its first window made the table unusable. Their cycles (run slice-tb-9,
+on the RTL of 22b5853) are listed below.
 
 =====  ===============  ==============  ===================  ==================
 LANES  400 originals    Ceiling         Without originals    Ceiling
 =====  ===============  ==============  ===================  ==================
-1      103,275          103,437         9,572                8,124
-2      52,077           52,239          5,476                7,290
-3      35,129           35,291          4,128                6,994
-4      26,483           26,645          3,428                6,816
+1      103,275          103,437         4,471                8,124
+2      52,077           52,239          2,681                7,290
+3      35,129           35,291          2,088                6,994
+4      26,483           26,645          1,915                6,816
 =====  ===============  ==============  ===================  ==================
 
-With one lane the tile without originals misses its ceiling: its 512 batches of one query
-finish faster than the collector takes their results, so batches are lost and fetched again.
-CI runs the testbench with three lanes. The longest batch of these tiles took 1,038 cycles
-backward and 811 forward with three lanes, within the bound, because it waits behind at most
-seven scans.
+The sparse_twin case sends a tile of 512 reconstructed and 50 original points, each drawn
+uniformly over the tile (numpy default_rng(11050)), and before it its twin, the same tile
+with two neighbouring reconstructed points swapped, whose list is out of Morton order and is
+searched wholly by scan. The testbench fails the sorted tile when it takes more than 2% over
+its twin. The no_originals case sends four tiles without originals, of 512, 129, 200 and 300
+reconstructed points, and fails a tile above the time that it took on 8b95018, before the
+table walked past its first window (run slice-tb-7). Their cycles in run slice-tb-9 are
+listed below.
+
+=====  ======  ======  ======  ======  ======  ======
+LANES  Twin    Sorted  R 512   R 129   R 200   R 300
+=====  ======  ======  ======  ======  ======  ======
+1      13,533  13,546  4,497   1,215   1,799   2,645
+2      7,007   7,021   2,707   767     1,101   1,597
+3      4,879   4,892   2,113   616     872     1,248
+4      3,811   3,824   1,941   575     803     1,149
+=====  ======  ======  ======  ======  ======  ======
+
+The sorted tile's table is sparse, so both its searches are scans from the first batch, and
+it takes 13 or 14 cycles more than its twin. On 8b95018 the
+tiles without originals took 8,439, 1,864, 2,820 and 4,226 cycles with one lane and 7,385,
+1,464, 2,260 and 3,396 with three. Their forward scans now wait for a result entry instead
+of being lost and fetched again. CI runs the testbench with three lanes and these two cases
+with one and four lanes as well.
 
 With three lanes a tile takes about 14,100 cycles against the specification's 6,000, so the
 throughput target is not met. A backward batch costs about ten cycles, set in turn by

@@ -150,23 +150,27 @@ points. A cell takes the first free slot at or after its home slot in its bank, 
 reads taken slots from the home slot until it meets its cell or a free slot. The whole tile
 is searched by scan when some cell has no complete table entry, because every slot of its
 bank is taken or a field of the entry overflowed, and when some cell lies 32 or more slots
-from its home slot, so that no lookup reads farther than 32 slots. A search also runs every
-batch as a scan when its candidate list holds at most 128 points, and the rest of a tile
-does so once its batches have gone on to a scan three times more often than they ended exact
-at the block or ring level. Each table bank counts the cycles that the lookups of a batch
-take in it, and a batch whose lookups in one bank take as many cycles as a scan of its list,
-or 127 if fewer, has its remaining lookups cut and runs again as a scan. With three lanes and
-full lists, a batch alone in the slice takes at most 1,376 core cycles in the backward search
-and 1,764 in the forward search, from the fetch of its queries to their retirement over every
-level it runs, however full the table or sparse the tile. A tile searched wholly by scan
-takes, with full lists and three lanes, about 177,000 cycles, the longest time of a tile
-whose table is unusable. A sparse tile whose table holds turns to scans after a few batches,
-so it takes about as long as a scan of the whole tile. The slice micro-architecture, sections
-3, 4.3 and 8, gives the rules as built, the bound for other lane counts and list lengths, and
-the measured times. Without these rules a full table would lose points, and a sparse tile at
-a cell edge of 8 could widen over all 2,097,152 cells of the tile, which is 524,288 cycles at
-four cells a cycle. A list out of Morton order is also searched by scan,
-and its tile's status word carries the unsorted flag.
+from its home slot, so that no lookup reads farther than 32 slots. It is also searched by
+scan from its first batch when the table is sparse, that is, when fewer than one in sixteen
+of the cells of either list also hold points of the other list, because the batches of such
+a tile fail at the block and ring levels. A search also runs every batch as a scan when its
+candidate list holds at most 128 points, and the rest of a tile does so once its batches
+have gone on to a scan three times more often than they ended exact at the block or ring
+level.
+
+A batch at the block or ring level has a budget of the cycles of a scan of its list, or 127
+if fewer, from the issue of its first cells to the close of its candidate ranges. A batch
+that uses up its budget, or whose next range would stream for longer than the budget left,
+is cut and runs again as a scan. A batch alone in the slice therefore takes at most its
+budget and 24 cycles at each block or ring level and the cycles of its scan and 32 + LANES
+at the scan, from the fetch of its queries to their retirement, however full the table or
+sparse the tile. With three lanes and full lists that is 465 cycles backward and 698
+forward, 0.9 and 1.4 times a scan of the original points. A tile searched wholly by scan
+takes, with full lists and three lanes, about 177,000 cycles. The slice micro-architecture, sections 3, 4.3 and 8, gives the rules as built, the bound for
+other lane counts and list lengths, and the measured times. Without these rules a full table
+would lose points, and a sparse tile at a cell edge of 8 could widen over all 2,097,152
+cells of the tile, which is 524,288 cycles at four cells a cycle. A list out of Morton order
+is also searched by scan, and its tile's status word carries the unsorted flag.
 
 The path from a hashed cell address through the bucket read and tag compare to the point read
 and the broadcast into every distance unit takes at most six cycles without bank conflicts.

@@ -719,7 +719,7 @@ def usable_full_bank_tile():
     Each block also holds a cell of bank 0 on odd coordinates that no point
     uses, whose lookup walks both windows and finds nothing. A second point
     in other cells makes the reconstructed list 511 long, so that the
-    lookup budget is 127 cycles. The originals stay at most 128, so the
+    batch budget is 127 cycles. The originals stay at most 128, so the
     forward search runs as scans."""
     bank = 0
     rng = np.random.default_rng(USABLE_BANK_SEED)

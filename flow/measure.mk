@@ -26,13 +26,15 @@ MEASURE_PYTHON      ?= python3
 comma               := ,
 
 ifeq ($(MEASURE_STAGE),routed)
-MEASURE_SLICE_DEF   ?= build/arc_slice/final/arc_slice.def
-MEASURE_TOP_DEF     ?= build/arc_top/final/arc_top.def
-MEASURE_CLOCKS      := propagated
+MEASURE_SLICE_DEF    ?= build/arc_slice/final/arc_slice.def
+MEASURE_SLICE_ECO    ?= build/arc_slice/eco/eco.odb
+MEASURE_SLICE_ROUTED ?= build/arc_slice/route/routed.def
+MEASURE_TOP_DEF      ?= build/arc_top/final/arc_top.def
+MEASURE_CLOCKS       := propagated
 else
-MEASURE_SLICE_DEF   ?= build/arc_slice/place/placed.def
-MEASURE_TOP_DEF     ?= build/arc_top/results/3_place.def
-MEASURE_CLOCKS      := ideal
+MEASURE_SLICE_DEF    ?= build/arc_slice/place/placed.def
+MEASURE_TOP_DEF      ?= build/arc_top/results/3_place.def
+MEASURE_CLOCKS       := ideal
 endif
 
 MEASURE_SLICE_NETLIST := $(MEASURE_DIR)/views/arc_slice.v
@@ -41,7 +43,7 @@ MEASURE_SLICE_SPEF    := $(MEASURE_DIR)/views/arc_slice.spef
 MEASURE_TOP_SPEF      := $(MEASURE_DIR)/views/arc_top.spef
 
 .PHONY: measure measure-inputs measure-slvt measure-floorplan measure-flat measure-power measure-rc
-.PHONY: measure-correlation measure-margins measure-bad measure-signature measure-ir measure-bad-ir
+.PHONY: measure-correlation measure-margins measure-bad measure-signature measure-ir measure-bad-ir measure-bad-slack
 .PHONY: layer-rc-fit
 
 measure: measure-inputs measure-slvt measure-floorplan measure-flat measure-power measure-margins
@@ -297,12 +299,28 @@ layer-rc-fit:
 	$(MAKE) --no-print-directory layer-rc-fit MEASURE_STAGE=routed
 endif
 
-measure-correlation: $(MEASURE_SLICE_SPEF)
+# The global-route estimate is read from the guides of the ECO stage's
+# last global route, which its database keeps. The final stage leaves
+# the netlist as it is, and the correlation checks that it is the same.
+MEASURE_SLICE_GUIDE  := $(MEASURE_DIR)/eco.guide
+MEASURE_SLICE_RECORD := $(MEASURE_DIR)/eco_netlist.txt
+
+ifeq ($(MEASURE_STAGE),routed)
+$(MEASURE_SLICE_GUIDE) $(MEASURE_SLICE_RECORD) &: $(MEASURE_SLICE_ECO) scripts/checks/eco_guides.tcl scripts/checks/netlist_record.tcl
+	@mkdir -p $(@D)
+	DB_FILE=$(MEASURE_SLICE_ECO) GUIDE_FILE=$(MEASURE_SLICE_GUIDE) RECORD_FILE=$(MEASURE_SLICE_RECORD) \
+	$(call layout,scripts/checks/eco_guides.tcl,$(MEASURE_DIR)/eco_guides.log)
+
+measure-correlation: $(MEASURE_SLICE_SPEF) $(MEASURE_SLICE_GUIDE) $(MEASURE_SLICE_RECORD)
 	TECH_TCL=$(MEASURE_SLICE_TECH) LEVEL_SETTINGS=flow/arc_slice/settings.tcl DEF_FILE=$(MEASURE_SLICE_DEF) \
-	SDC_FILE=constraints/arc_slice.func.sdc SPEF_FILE=$(MEASURE_SLICE_SPEF) PATH_COUNT=500 \
-	PAIRS_FILE=$(MEASURE_DIR)/slack_pairs.txt \
+	GUIDE_FILE=$(MEASURE_SLICE_GUIDE) RECORD_FILE=$(MEASURE_SLICE_RECORD) SDC_FILE=constraints/arc_slice.func.sdc \
+	SPEF_FILE=$(MEASURE_SLICE_SPEF) PATH_COUNT=500 PAIRS_FILE=$(MEASURE_DIR)/slack_pairs.txt \
 	$(call layout,scripts/checks/slack_pairs.tcl,$(MEASURE_DIR)/slack_pairs.log)
 	$(MEASURE_PYTHON) scripts/checks/slack_compare.py $(MEASURE_DIR)/slack_pairs.txt --count 500 --limit 15
+else
+measure-correlation:
+	$(MAKE) --no-print-directory measure-correlation MEASURE_STAGE=routed
+endif
 
 include tools/estimate.mk
 
@@ -359,7 +377,7 @@ define expect_failure
 	echo "$(1): failed on its bad input, as it must"
 endef
 
-measure-bad: $(MEASURE_SLICE_NETLIST) $(MEASURE_TOP_NETLIST) measure-bad-ir
+measure-bad: $(MEASURE_SLICE_NETLIST) $(MEASURE_TOP_NETLIST) measure-bad-ir measure-bad-slack
 	$(call expect_failure,slvt_share,$(MEASURE_PYTHON) scripts/checks/slvt_share.py case=$(MEASURE_CASES)/slvt_over.def,^FAIL  case .*share  40.00%)
 	$(call expect_failure,utilization,$(MEASURE_PYTHON) scripts/checks/floorplan_figures.py utilization \
 	  $(MEASURE_CASES)/utilization_low.def $(MEASURE_CASES)/measure_cells.lef,^FAIL  utilization  12.43%)
@@ -381,8 +399,25 @@ measure-bad: $(MEASURE_SLICE_NETLIST) $(MEASURE_TOP_NETLIST) measure-bad-ir
 	  --spef $(MEASURE_CASES)/layer_rc.spef --rc $(MEASURE_CASES)/layer_rc_match.tcl \
 	  --lef $$(sed -n 's/^set tech(tech_lef) *//p' $(MEASURE_SLICE_TECH)) --layers M2$(comma)M3$(comma)M4$(comma)M5$(comma)M6$(comma)M7 \
 	  --write-rc $(MEASURE_BAD)/layer_rc.tcl,^FAIL  layer_rc  no values written: layers without a fit M7)
-	$(call expect_failure,slack_correlation,$(MEASURE_PYTHON) scripts/checks/slack_compare.py $(MEASURE_CASES)/slack_pairs_apart.txt,^FAIL  slack_correlation  50 of 500)
 	$(call expect_failure,stage_margins,$(MEASURE_PYTHON) scripts/checks/stage_margins.py $(MEASURE_CASES)/margins_short.tsv,^FAIL  case +cts +setup)
+
+# The slack comparison on pairs set apart, and the pairs of the routed
+# slice without guides and with the guides onto the route stage's DEF,
+# whose netlist is the one before the ECO stage's repair
+slack_pairs_run = TECH_TCL=$(MEASURE_SLICE_TECH) LEVEL_SETTINGS=flow/arc_slice/settings.tcl \
+	  DEF_FILE=$(1) GUIDE_FILE=$(2) RECORD_FILE=$(MEASURE_SLICE_RECORD) SDC_FILE=constraints/arc_slice.func.sdc \
+	  SPEF_FILE=$(MEASURE_SLICE_SPEF) PATH_COUNT=500 PAIRS_FILE=$(MEASURE_BAD)/slack_pairs.txt \
+	  $(call layout,scripts/checks/slack_pairs.tcl,$(3)); status=$$?; cat $(3); exit $$status
+
+ifeq ($(MEASURE_STAGE),routed)
+measure-bad-slack: $(MEASURE_SLICE_GUIDE) $(MEASURE_SLICE_RECORD)
+	$(call expect_failure,slack_correlation,$(MEASURE_PYTHON) scripts/checks/slack_compare.py $(MEASURE_CASES)/slack_pairs_apart.txt,^FAIL  slack_correlation  50 of 500)
+	$(call expect_failure,slack_guides,$(call slack_pairs_run,$(MEASURE_SLICE_DEF),$(MEASURE_BAD)/none.guide,$(MEASURE_BAD)/slack_guides_run.log),^FAIL  slack_pairs  no guide file)
+	$(call expect_failure,slack_netlist,$(call slack_pairs_run,$(MEASURE_SLICE_ROUTED),$(MEASURE_SLICE_GUIDE),$(MEASURE_BAD)/slack_netlist_run.log),^FAIL  slack_pairs  netlist of the guides differs)
+else
+measure-bad-slack:
+	$(MAKE) --no-print-directory measure-bad-slack MEASURE_STAGE=routed
+endif
 
 # The top's drop check on the routed top, with no power file and with the
 # bump map cut down to one bump of each rail

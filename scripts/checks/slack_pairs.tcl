@@ -19,12 +19,13 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------
-# Global-route estimate, as the route stage makes it
+# Global-route estimate of the flow
 # ----------------------------------------------------------------------
-# The routed DEF keeps no guides, and the global router leaves nets that
-# have wires alone, so the signal wires are taken off in this run and
-# the same placement is routed globally again under the flow's layers and
-# adjustment.
+# The routed DEF keeps no guides, so those of the ECO stage's last global
+# route are written from its database and read here in place of the
+# wires. A fresh global route of the final placement detours nets that
+# the flow's own route does not, and so would not be the estimate that
+# the flow repaired on. The guides are only read onto the same netlist.
 
 source [file join [file dirname [file normalize [info script]]] .. .. flow common layer_rc_switch.tcl]
 source $tech(rc_script)
@@ -37,7 +38,69 @@ foreach net [[ord::get_db_block] getNets] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -allow_congestion
+if {![info exists ::env(GUIDE_FILE)] || ![file isfile $::env(GUIDE_FILE)]} {
+    puts "FAIL  slack_pairs  no guide file of the flow's global route"
+    exit 1
+}
+if {![info exists ::env(RECORD_FILE)] || ![file isfile $::env(RECORD_FILE)]} {
+    puts "FAIL  slack_pairs  no netlist record of the guides' database"
+    exit 1
+}
+source [file join [file dirname [file normalize [info script]]] netlist_record.tcl]
+set differences [netlist_record_differences [ord::get_db_block] $::env(RECORD_FILE)]
+foreach difference $differences {
+    lassign $difference key guides def
+    puts "slack_pairs: $key $guides with the guides, $def in the DEF"
+}
+if {[llength $differences] > 0} {
+    puts "FAIL  slack_pairs  netlist of the guides differs from the DEF's in [join [lmap difference $differences {lindex $difference 0}] {, }]"
+    exit 1
+}
+read_guides $::env(GUIDE_FILE)
+
+# Nets without guides, and nets with a pin outside every box of their
+# guides, came after the guides were written
+set unguided 0
+set moved 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set terms [concat [$net getITerms] [$net getBTerms]]
+    if {[llength $terms] < 2} {
+        continue
+    }
+    set boxes {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[llength $boxes] == 0} {
+        incr unguided
+        continue
+    }
+    foreach term $terms {
+        set shape [$term getBBox]
+        set inside 0
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            incr moved
+            break
+        }
+    }
+}
+puts "slack_pairs: $unguided nets without guides and $moved with a pin outside them"
+
+# The incremental session routes only the nets that changed and keeps
+# the guides of the others
+global_route -start_incremental
+global_route -end_incremental
 estimate_parasitics -global_routing
 
 set count $::env(PATH_COUNT)

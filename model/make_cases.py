@@ -141,9 +141,9 @@ def with_far_points(reconstructed, originals, colors):
     """The points of a small tile with 144 reconstructed and 144 original
     points in the far corner of the tile, more than 800 units away. Both
     lists then hold more than 128 points, so that neither search runs as
-    scans for a short list, and are long enough that a batch's lookups stay
-    within their budget, so that the searches near the tile's own points
-    reach the bound test rather than a scan."""
+    scans for a short list, and are long enough that a batch stays within
+    its budget at the range merge, so that the searches near the tile's own
+    points reach the bound test rather than a scan."""
     far_reconstructed = [(880 + 16 * i, 880 + 16 * j, 880 + 16 * k)
                          for i in range(4) for j in range(4) for k in range(9)]
     far_originals = [(872 + 12 * i, 872 + 12 * j, 874 + 12 * k)
@@ -719,8 +719,8 @@ def usable_full_bank_tile():
     Each block also holds a cell of bank 0 on odd coordinates that no point
     uses, whose lookup walks both windows and finds nothing. A second point
     in other cells makes the reconstructed list 511 long, so that the
-    batch budget is 127 cycles. The originals stay at most 128, so the
-    forward search runs as scans."""
+    batch budget at the range merge is 127 cycles. The originals stay at
+    most 128, so the forward search runs as scans."""
     bank = 0
     rng = np.random.default_rng(USABLE_BANK_SEED)
 

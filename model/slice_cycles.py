@@ -10,31 +10,46 @@ search with the blend. Each search runs in batches of LANES queries, and
 a batch costs the largest of its lookup issue, its bank work, its
 candidate groups and its result words, because those units run as a
 pipeline. A batch that fails the exact bound runs again one ring wider,
-then as a full scan. A batch whose lookups use up a bank's budget, the
-cycles of a scan of the list or 127 if fewer, is cut short there and runs
-again as a full scan.
+then as a full scan. A batch at the block or ring level has a budget at
+the range merge, the cycles of a scan of the list or 127 if fewer,
+counted from the issue of its first group to its close. A batch that uses
+it up, or whose next range holds more than four points for each cycle
+left, is cut there: its later lookups take a cycle each without a read,
+and it runs again as a full scan.
 
-Every batch of a search runs as a scan when the table is unusable or the
-search's candidate list holds at most 128 points. The tile also keeps a
-vote count, which runs on from the backward search into the forward one.
-A batch that goes on to a scan from the block or ring level adds one, and
-a batch that ends exact at either takes one off. From a count of three,
+Every batch of a search runs as a scan when the table is unusable or
+sparse, or the search's candidate list holds at most 128 points. The
+table is sparse when fewer than one in sixteen of either list's cells
+also hold points of the other list. The tile also keeps a vote count,
+which runs on from the backward search into the forward one. A batch
+that goes on to a scan from the block or ring level adds one, and a
+batch that ends exact at either takes one off. From a count of three,
 every later batch of the tile runs as a scan.
 
-The model does not follow the slice exactly in four points:
+The collector holds the results of two batches, each from its last
+candidate group to its retirement. A scan's last group waits for one of
+the two entries, so scans shorter than the collector's work follow one
+another at half the time that a batch holds its entry.
+
+The model does not follow the slice exactly in five points:
 
 - Batches follow one another in the model, but up to eight are in flight
   in the slice. Batches fetched before the vote count reaches three still
   run at their own level there.
-- A batch that finds both of the collector's result entries taken is lost
-  and runs again in the slice. The model does not count this, which
-  matters only where batches are much shorter than the collector's work,
-  as in the scans of a tile without originals.
+- A batch at the block or ring level that finds both of the collector's
+  result entries taken is lost and runs again in the slice. The model
+  does not count this, but it does count the entries that such batches
+  hold against later scans.
 - The range merge serves first a bank whose work queue holds back the
   issue. The model sees no queue levels, so it packs ranges from the
   first bank that holds one and counts the issue, the banks and the merge
   as if they overlapped fully.
-- The table gives way in list order, as BucketTable says.
+- The merge's budget is checked on a timeline of the batch alone, with
+  its lookups pushed a group a cycle and no range queue held full. The
+  count's pauses, behind the dropped ranges of an earlier cut and behind
+  a scan that waits for an entry, do not arise there.
+- The table gives way in list order, as BucketTable says, and the sparse
+  test counts the cells of that build.
 
 Run from the repository root:
 
@@ -69,9 +84,11 @@ BANKS            = 4
 BANK_ENTRIES     = 256
 WINDOW           = 16
 WINDOWS          = BANK_ENTRIES // WINDOW
-LOOKUP_BUDGET    = 127
+BATCH_BUDGET     = 127
 SHORT_LIST       = 128
 SCAN_VOTES       = 3
+SPARSE_SHARE     = 16
+RESULT_ENTRIES   = 2
 RECON_COUNT_MAX  = 511
 ORIG_COUNT_MAX   = 2047
 CANDIDATES       = 4
@@ -83,12 +100,15 @@ LEVEL_SCAN       = 2
 
 # Pipeline steps and latencies, in cycles, as in the RTL
 ISSUE_STEPS      = 4
+ISSUE_LEAD       = 3
+RANGE_STEPS      = 2
 CHECK_STEPS      = 4
 SEARCH_LATENCY   = 30
 REWIND_CYCLES    = 30
 BLEND_INTERVAL   = 2
 BLEND_LATENCY    = 33
 OUTPUT_LATENCY   = 3
+ENTRY_LATENCY    = 10
 
 HASH_ROWS = (0x038DD4, 0x1335EC, 0x123E89, 0x37E84C,
              0x3A686B, 0x005644, 0x1FFC81, 0x348F01)
@@ -105,6 +125,8 @@ BASELINE = {
     "check_steps":   CHECK_STEPS,
     "short_list":    0,
     "scan_votes":    0,
+    "sparse_test":   False,
+    "scan_entries":  0,
 }
 
 BUILT = {
@@ -118,6 +140,8 @@ BUILT = {
     "check_steps":   CHECK_STEPS,  # collector cycles a batch beyond its results
     "short_list":    SHORT_LIST,   # a list of at most this many points is searched by scans
     "scan_votes":    SCAN_VOTES,   # vote count at which the rest of the tile scans
+    "sparse_test":   True,         # a table with few shared cells is searched by scans
+    "scan_entries":  RESULT_ENTRIES,  # result entries a scan's last group waits for, 0 for none
 }
 
 
@@ -147,7 +171,10 @@ class BucketTable:
     first window full ends there and a merge reads nothing, in every bank.
     The banks work side by side in the slice, so a run of another bank may
     already have walked on when the table gives way. The model takes the
-    runs in list order and applies the rule from the next one."""
+    runs in list order and applies the rule from the next one. The build
+    counts the reconstructed cells that take a slot, the original runs that
+    complete a reconstructed cell's entry and those that take a slot of
+    their own, for the sparse test."""
 
     def __init__(self, signature=0):
         self.taken = np.zeros((BANKS, BANK_ENTRIES), dtype=bool)
@@ -159,6 +186,9 @@ class BucketTable:
         self.full = np.zeros(BANKS, dtype=bool)
         self.spilled = np.zeros(BANKS, dtype=bool)
         self.build_cycles = np.zeros(BANKS, dtype=np.int64)
+        self.inserted = 0
+        self.joined = 0
+        self.alone = 0
 
     def mark(self, cell):
         return cell_signature(cell) & ((1 << self.signature) - 1)
@@ -204,6 +234,7 @@ class BucketTable:
 
         if not unusable and entry is not None and number == entry_window:
             self.build_cycles[bank] += cycles
+            self.joined += 1
             entry[kind] = (start, count)
             return
 
@@ -220,6 +251,10 @@ class BucketTable:
         slot = (home + distance) % BANK_ENTRIES
         self.taken[bank, slot] = True
         self.marks[bank, slot] = self.mark(cell)
+        if kind == 0:
+            self.inserted += 1
+        else:
+            self.alone += 1
         self.spilled[bank] |= distance >= WINDOW
         if distance >= 2 * WINDOW:
             self.full[bank] = True
@@ -230,6 +265,13 @@ class BucketTable:
         entry[kind] = (start, count)
         self.entries[cell] = entry
         self.distances[cell] = distance
+
+    def sparse(self):
+        """Whether fewer than one in sixteen of either list's cells also
+        hold points of the other list. A cell is shared when an original
+        run completes the entry of a reconstructed cell."""
+        shared = SPARSE_SHARE * self.joined
+        return self.inserted > shared and self.alone + self.joined > shared
 
     def lookup_steps(self, cell):
         """Engine cycles of one lookup in order: a slot read with its
@@ -270,71 +312,39 @@ class BucketTable:
         bank, steps = self.lookup_steps(cell)
         return bank, len(steps)
 
-    def budget_lookups(self, cells, budget):
-        """Lookups of one batch in one bank, in the order pushed, against
-        the batch's budget. Every engine cycle of a lookup counts, reloads
-        included. From the cycle after the count reaches the budget, a
-        lookup ends at its next engine cycle, cut, without a read. A lookup
-        that takes no engine cycle is never cut. Gives each lookup's engine
-        cycles as steps, whether it read its own cell's slot and whether it
-        was cut."""
-        work = 0
-        over = False
-        results = []
-        for cell in cells:
-            own = self.distances.get(cell)
-            _, steps = self.lookup_steps(cell)
-            if not steps:
-                results.append((steps, False, False))
-                continue
-            if over:
-                results.append(([("cut", None)], False, True))
-                continue
-            if work + len(steps) <= budget:
-                work += len(steps)
-                over = work >= budget
-                results.append((steps, own is not None, False))
-                continue
 
-            # The count reaches the budget within this lookup
-            taken = []
-            found = False
-            cut = False
-            for step, distance in steps:
-                if over and step != "reload":
-                    taken.append(("cut", None))
-                    cut = True
-                    break
-                taken.append((step, distance))
-                found |= step == "read" and distance == own
-                if not over:
-                    work += 1
-                    over = work >= budget
-            results.append((taken, found, cut))
-        return results
+def bank_schedule(lookups, arrivals=None):
+    """Engine cycle at which each lookup of one bank's batch starts, and the
+    cycle after the bank's last work. The head takes a lookup a cycle, from
+    its arrival on. A lookup without engine cycles leaves the head at once,
+    beside the engine's work, but not while the engine reloads a window.
+    Any other lookup waits at the head until the engine is free."""
+    head = 0
+    release = 0
+    reloads = set()
+    loads = []
+    for number, steps in enumerate(lookups):
+        if arrivals is not None:
+            head = max(head, arrivals[number])
+        if not steps:
+            while head in reloads:
+                head += 1
+            loads.append(head)
+            head += 1
+            continue
+        load = max(head, release)
+        reloads.update(load + 1 + step for step, (kind, _) in enumerate(steps)
+                       if kind == "reload")
+        loads.append(load)
+        release = load + len(steps)
+        head = load + 1
+    return loads, max(head, release)
 
 
 def bank_cycles(lookups, end=True):
     """Cycles of one bank's batch from its first lookup at the head to its
-    end marker's engine cycle. The head takes a lookup a cycle. A lookup
-    without engine cycles leaves the head at once, beside the engine's
-    work, but not while the engine reloads a window. Any other lookup waits
-    at the head until the engine is free."""
-    head = 0
-    release = 0
-    reloads = set()
-    for steps in lookups:
-        if not steps:
-            while head in reloads:
-                head += 1
-            head += 1
-            continue
-        load = max(head, release)
-        reloads.update(load + 1 + number for number, (step, _) in enumerate(steps)
-                       if step == "reload")
-        release = load + len(steps)
-        head = load + 1
-    return max(head, release) + int(end)
+    end marker's engine cycle."""
+    return bank_schedule(lookups)[1] + int(end)
 
 
 def cell_signature(cell):
@@ -415,18 +425,21 @@ def groups_of(low, high):
 
 
 def issue_walk(low, high):
-    """Cells of a region in the order of issue: groups of 2 x 2 x 2 cells
-    from the low corner, x fastest, and the cells of a group with x, then
-    y, then z as the low bits of their number."""
+    """Cells of a region in the order of issue, each with the number of its
+    group: groups of 2 x 2 x 2 cells from the low corner, x fastest, and the
+    cells of a group with x, then y, then z as the low bits of their
+    number."""
     low = [int(c) for c in low]
     high = [int(c) for c in high]
+    group = 0
     for gz in range(low[2], high[2] + 1, 2):
         for gy in range(low[1], high[1] + 1, 2):
             for gx in range(low[0], high[0] + 1, 2):
                 for number in range(8):
                     cell = (gx + (number & 1), gy + ((number >> 1) & 1), gz + (number >> 2))
                     if all(cell[a] <= high[a] for a in range(3)):
-                        yield cell
+                        yield group, cell
+                group += 1
 
 
 # ----------------------------------------------------------------------
@@ -472,6 +485,8 @@ class SearchPhase:
         self.votes = ScanVotes(options["scan_votes"]) if votes is None else votes
         self.first_level = first_level
         if table.failed or len(candidates) <= options["short_list"]:
+            self.first_level = LEVEL_SCAN
+        if options["sparse_test"] and table.sparse():
             self.first_level = LEVEL_SCAN
         self.batches = 0
         self.widened = 0
@@ -536,12 +551,66 @@ class SearchPhase:
             groups += 1
         return groups
 
+    def packs(self):
+        return self.options["pack"] is True or (self.options["pack"] == "backward"
+                                                and not self.forward)
+
+    def merge_cut(self, bank_cells, steps, loads, issue, budget):
+        """Cycle, counted from the issue of the batch's first group, at which
+        the merge cuts the batch, or None when the batch closes within its
+        budget. A range reaches the merge RANGE_STEPS after its lookup's
+        last engine cycle, and the merge takes the ready range of the first
+        bank, with the small ranges that join it. The batch is cut once the
+        count is spent before its close, or when the next range holds more
+        points than four times the cycles left."""
+        ranges = [[] for _ in range(BANKS)]
+        close = 0
+        for bank in range(BANKS):
+            release = ISSUE_LEAD + issue + 1
+            for cell, lookup, load in zip(bank_cells[bank], steps[bank], loads[bank]):
+                release = max(release, load + len(lookup))
+                entry = self.table.entries.get(cell)
+                own = self.table.distances.get(cell)
+                if entry and entry[self.kind][1] and ("read", own) in lookup:
+                    start, count = entry[self.kind]
+                    ranges[bank].append((load + len(lookup) + RANGE_STEPS, start, count))
+            close = max(close, release + 1 + RANGE_STEPS)
+
+        time = 0
+        while any(ranges):
+            ready = [bank for bank in range(BANKS) if ranges[bank] and ranges[bank][0][0] <= time]
+            if not ready:
+                time = min(queue[0][0] for queue in ranges if queue)
+                if time >= budget:
+                    return budget
+                continue
+            _, start, count = ranges[ready[0]].pop(0)
+            if count > CANDIDATES * (budget - time):
+                return time
+            if not self.packs() or not self.small(start, count):
+                time += self.stream_groups(start, count)
+                continue
+            total = count
+            words = self.words(start, count)
+            for bank in ready[1:]:
+                _, start, count = ranges[bank][0]
+                if not self.small(start, count) or total + count > CANDIDATES:
+                    continue
+                more = self.words(start, count)
+                if any(words.get(b, a) != a for b, a in more.items()):
+                    continue
+                words.update(more)
+                total += count
+                ranges[bank].pop(0)
+            time += 1
+        close = max(time, close)
+        return budget if close > budget else None
+
     def batch_cost(self, queries, level):
         """Cycles of one batch at one level, whether every result is exact
-        and whether a bank cut the batch short."""
+        and whether the merge cut the batch short."""
         count = len(queries)
-        serial = (self.options["check_steps"]
-                  + count * (BLEND_INTERVAL if self.forward else 1))
+        serial = self.collect_steps(count)
         if level == LEVEL_SCAN:
             stream = self.stream_groups(0, len(self.candidates)) + 1
             return max(stream, serial, 2), True, False
@@ -554,42 +623,58 @@ class SearchPhase:
         box = max(box_groups) <= 4 and np.prod(box_groups) <= lane_groups
 
         # Cells are taken in the order of issue, because that order decides
-        # which lookups a bank's budget cuts and how the bank's ranges pack
+        # when the merge meets each range and how the bank's ranges pack
         cells = []
         if box:
             issue = int(np.prod(box_groups))
-            for cell in issue_walk(low, high):
+            for group, cell in issue_walk(low, high):
                 if any(inside(cell, b) for b in blocks):
-                    cells.append(cell)
+                    cells.append((group, cell))
         else:
             issue = 0
             for lane, block in enumerate(blocks):
-                issue += int(np.prod(groups_of(*block)))
-                for cell in issue_walk(*block):
+                for group, cell in issue_walk(*block):
                     if not any(inside(cell, b) for b in blocks[:lane]):
-                        cells.append(cell)
+                        cells.append((issue + group, cell))
+                issue += int(np.prod(groups_of(*block)))
 
-        # Each bank's lookups of the batch against the cycles of a scan
-        budget = min((len(self.candidates) + CANDIDATES - 1) // CANDIDATES, LOOKUP_BUDGET)
+        # Each bank's lookups, pushed a group a cycle behind the issue's steps
         bank_cells = [[] for _ in range(BANKS)]
-        for cell in cells:
-            bank_cells[cell_hash(cell)[0]].append(cell)
+        arrivals = [[] for _ in range(BANKS)]
+        for group, cell in cells:
+            bank = cell_hash(cell)[0]
+            bank_cells[bank].append(cell)
+            arrivals[bank].append(ISSUE_LEAD + group + 1)
+        steps = [[self.table.lookup_steps(cell)[1] for cell in bank_cells[bank]]
+                 for bank in range(BANKS)]
 
+        # Batch budget at the merge, the cycles of a scan of the list or 127 if fewer
+        budget = min((len(self.candidates) + CANDIDATES - 1) // CANDIDATES, BATCH_BUDGET)
+        loads = []
+        for bank in range(BANKS):
+            loads.append(bank_schedule(steps[bank], arrivals[bank])[0])
+        cut = self.merge_cut(bank_cells, steps, loads, issue, budget)
+
+        # A cut batch's later lookups take one cycle each and read nothing
         reads = np.zeros(BANKS, dtype=np.int64)
         queues = [[] for _ in range(BANKS)]
         found = []
-        short = False
         for bank in range(BANKS):
-            lookups = self.table.budget_lookups(bank_cells[bank], budget)
-            reads[bank] = bank_cycles([steps for steps, _, _ in lookups],
-                                      not self.options["end_with_cell"])
-            for cell, (_, read, cut) in zip(bank_cells[bank], lookups):
-                short |= cut
+            if cut is not None:
+                steps[bank] = [[("cut", None)] if lookup and load >= cut else lookup
+                               for lookup, load in zip(steps[bank], loads[bank])]
+            reads[bank] = bank_cycles(steps[bank], not self.options["end_with_cell"])
+            for cell, lookup in zip(bank_cells[bank], steps[bank]):
                 entry = self.table.entries.get(cell)
-                if read and entry[self.kind][1]:
+                own = self.table.distances.get(cell)
+                if entry and entry[self.kind][1] and ("read", own) in lookup:
                     start, number = entry[self.kind]
                     queues[bank].append((start, number))
                     found.extend(range(start, start + number))
+
+        if cut is not None:
+            return (max(min(issue, cut) + self.options["issue_steps"], int(reads.max()), cut + 1,
+                        serial), False, True)
 
         if self.options["pack"] == "backward" and self.forward:
             groups = sum(self.stream_groups(*r) for queue in queues for r in queue)
@@ -614,9 +699,14 @@ class SearchPhase:
                 break
 
         return max(issue + self.options["issue_steps"], int(reads.max()), stream,
-                   serial), exact and not short, short
+                   serial), exact, False
+
+    def collect_steps(self, count):
+        """Collector cycles of a batch of count queries."""
+        return self.options["check_steps"] + count * (BLEND_INTERVAL if self.forward else 1)
 
     def run(self):
+        retired = [0] * max(1, self.options["scan_entries"])
         first = 0
         while first < len(self.queries):
             last = min(first + self.lanes, len(self.queries))
@@ -625,6 +715,13 @@ class SearchPhase:
             while True:
                 cost, exact, short = self.batch_cost(queries, level)
                 self.cycles += cost
+
+                # A scan's last group waits for a result entry, which a batch
+                # holds from its last group until it retires
+                if level == LEVEL_SCAN and self.options["scan_entries"]:
+                    self.cycles = max(self.cycles, retired[0])
+                retired = retired[1:] + [max(self.cycles + ENTRY_LATENCY, retired[-1])
+                                         + self.collect_steps(len(queries))]
                 self.batches += 1
                 if level == LEVEL_SCAN:
                     self.scans += 1

@@ -860,11 +860,12 @@ module bucket_sched #(
   logic        bank_range_next [4];
   logic        bank_range_pop  [4];
 
-  // Budget of a batch at the block or ring level: the cycles of a scan of the list, at most 127
+  // Budget of a batch at the block or ring level, in steps of four cycles: the cycles of a
+  // scan of the list, at most 508
   logic [6:0] lookup_budget;
 
   always_ff @(posedge clk) begin
-    lookup_budget <= (scan_count > 12'd508) ? 7'd127 : 7'((scan_count + 12'd3) >> 2);
+    lookup_budget <= (scan_count > 12'd2032) ? 7'd127 : 7'((scan_count + 12'd15) >> 4);
   end
 
   // Two pushes a bank a cycle: build jobs, the cells of a group, or a scan range and the end marker
@@ -1029,6 +1030,7 @@ module bucket_sched #(
   localparam int RESULT_ENTRIES = 2;
 
   logic [6:0]       budget_left;
+  logic [1:0]       budget_step;
   logic [3:0]       results_held;
   logic             credit;
   logic             merge_begun;
@@ -1060,8 +1062,12 @@ module bucket_sched #(
   always_ff @(posedge clk) begin
     if (merge_close || !merge_begun) begin
       budget_left <= lookup_budget;
+      budget_step <= '0;
     end else if (budget_run && (budget_left != 7'd0)) begin
-      budget_left <= budget_left - 7'd1;
+      budget_step <= budget_step + 2'd1;
+      if (budget_step == 2'd3) begin
+        budget_left <= budget_left - 7'd1;
+      end
     end
   end
 
@@ -1098,7 +1104,7 @@ module bucket_sched #(
     pick_compact = compact[pick_bank];
 
     for (int b = 0; b < 4; b++) begin
-      range_long[b] = (bank_range_count[b] > {3'd0, budget_left, 2'd0});
+      range_long[b] = (bank_range_count[b] > {1'b0, budget_left, 4'd0});
     end
 
     // Points and fit of the ranges of each set of banks, from the head registers alone, so

@@ -322,7 +322,7 @@ module arc_slice_tb #(
   // level, from a fetch to the retirement that follows it, and over its
   // whole span to the sum of the bounds of the levels it ran. With N the
   // search's candidate list, a block or ring level takes at most
-  // min(ceil(N/4), 127) + 24 cycles and a scan ceil(N/4) + 32 + LANES.
+  // 4 min(ceil(N/16), 127) + 24 cycles and a scan ceil(N/4) + 32 + LANES.
   localparam int QUERIES     = 2048;
   localparam int LEVEL_SCAN  = 2;
   localparam longint TABLE_STEPS = 24;
@@ -400,7 +400,7 @@ module arc_slice_tb #(
           search       = (f != 0) ? "forward" : "backward";
           list         = (f != 0) ? longint'(header[21:10]) : longint'(header[9:0]);
           scan_bound   = (list + 3) / 4 + SCAN_STEPS + longint'(LANES);
-          table_bound  = ((list + 3) / 4 > 127 ? 127 : (list + 3) / 4) + TABLE_STEPS;
+          table_bound  = 4 * ((list + 15) / 16 > 127 ? 127 : (list + 15) / 16) + TABLE_STEPS;
           count        = 0;
           unmatched    = 0;
           over         = 0;

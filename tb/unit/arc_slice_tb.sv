@@ -323,7 +323,13 @@ module arc_slice_tb #(
   // whole span to the sum of the bounds of the levels it ran. With N the
   // search's candidate list, a block or ring level takes at most
   // 4 min(ceil(N/16), 127) + 24 cycles and a scan ceil(N/4) + 32 + LANES.
+  //
+  // The lone batch must also be cut at the ring level. A cut is not seen at
+  // the ports, and a ring level that fails its bound also goes on to a scan.
+  // The vectors place the query's nearest points inside its ring bound, so
+  // that an uncut ring level ends exact, and a scan after it shows the cut.
   localparam int QUERIES     = 2048;
+  localparam int LEVEL_RING  = 1;
   localparam int LEVEL_SCAN  = 2;
   localparam longint TABLE_STEPS = 24;
   localparam longint SCAN_STEPS  = 32;
@@ -451,6 +457,12 @@ module arc_slice_tb #(
               $display("BENCH FAIL tile %0d %s batch took %0d cycles, over the bound of %0d with %0d lanes",
                        monitor_tile, search, longest, whole_bound, LANES);
               over++;
+              errors++;
+            end
+            if (level_runs[f][longest_base][LEVEL_RING] == 0
+                || level_runs[f][longest_base][LEVEL_SCAN] == 0) begin
+              $display("BENCH FAIL tile %0d %s batch ran no scan after its ring level, so it was not cut",
+                       monitor_tile, search);
               errors++;
             end
           end

@@ -32,12 +32,15 @@ SPREAD_SEED = 77
 TWIN_SEED = 11050
 EMPTY_TILES = ((11000, 512), (13903, 129), (14400, 200), (15100, 300))
 
-# Query cells of the bound tiles, and the taken slots laid ahead of each
-# cell that a batch looks up. A run of 28 keeps every cell within 31 slots
-# of its home, so the table stays usable. The backward tile lays runs for
-# its block alone and keeps the rest of its 512 points for the ring.
-BOUND_CENTRES      = ((180, 225, 199), (154, 208, 166))
+# Query cells of the bound tiles and their cell shifts. The forward tile's
+# ring at edge 8 holds nearly all of its 2,048 originals, more than its
+# budget can stream. Runs of taken slots lie ahead of a few of its cells,
+# and ahead of every cell of the backward tile's block. A run of 28 keeps
+# every cell within 31 slots of its home, so the table stays usable.
+BOUND_CENTRES      = ((90, 112, 99), (154, 208, 166))
+BOUND_SHIFTS       = (3, 2)
 BOUND_RUN          = 28
+BOUND_RING_FILLERS = 112
 BOUND_FILLERS      = 250
 BOUND_BLOCK_POINTS = 4
 BOUND_SEED         = 29
@@ -154,52 +157,85 @@ def lay_runs(cells, present, taken, limit):
     return fillers
 
 
-def cell_points(cell, count, keep=lambda point: True):
-    """Up to count distinct points of a cell of edge 4 that keep accepts."""
-    inside = [tuple(4 * c + o for c, o in zip(cell, offset))
-              for offset in itertools.product(range(4), repeat=3)]
+def cell_points(cell, count, shift, keep=lambda point: True):
+    """Up to count distinct points of a cell that keep accepts."""
+    edge = 1 << shift
+    inside = [tuple((c << shift) + o for c, o in zip(cell, offset))
+              for offset in itertools.product(range(edge), repeat=3)]
     return [point for point in inside if keep(point)][:count]
 
 
-def check_bound_tile(name, reconstructed, originals):
-    """Stops the generator unless the table is usable and not sparse."""
-    table, _ = sc.build_table(reconstructed, originals, 2)
+def ring_exact(query, candidates, shift, neighbours):
+    """Whether the query's ring level ends exact when it is not cut."""
+    low, high = sc.query_block(query, shift, sc.LEVEL_RING)
+    limit = sc.bound(query, low, high, shift)
+    distances = sorted(sum((int(p) - int(q)) ** 2 for p, q in zip(point, query))
+                       for point in candidates
+                       if sc.inside([int(c) >> shift for c in point], (low, high)))
+    return limit is not None and len(distances) >= neighbours \
+        and distances[neighbours - 1] < limit
+
+
+def check_bound_tile(name, reconstructed, originals, shift):
+    """Stops the generator unless the table is usable and not sparse, and
+    the lone query's ring level would end exact if the merge let it close,
+    so that its scan shows the cut."""
+    table, _ = sc.build_table(reconstructed, originals, shift)
     farthest = max(table.distances.values())
-    recon_cells = {tuple(int(c) >> 2 for c in point) for point in reconstructed}
-    orig_cells = {tuple(int(c) >> 2 for c in point) for point in originals}
+    recon_cells = {tuple(int(c) >> shift for c in point) for point in reconstructed}
+    orig_cells = {tuple(int(c) >> shift for c in point) for point in originals}
     shared = len(recon_cells & orig_cells)
     if table.failed or farthest >= 2 * sc.WINDOW \
             or (len(recon_cells) > 16 * shared and len(orig_cells) > 16 * shared) \
             or not sc.in_morton_order(reconstructed) or not sc.in_morton_order(originals):
         raise SystemExit("%s: table unusable or sparse, farthest cell %d slots from home"
                          % (name, farthest))
+    if len(reconstructed) == 1:
+        exact = ring_exact(reconstructed[0], originals, shift, min(3, len(originals)))
+    else:
+        exact = ring_exact(originals[0], reconstructed, shift, 1)
+    if not exact:
+        raise SystemExit("%s: the ring level would not end exact" % name)
 
 
-def bound_forward_tile(centre, rng):
+def bound_forward_tile(centre, shift, rng):
     """One query in the middle of its cell and 2,048 originals. Runs of
-    taken slots lie ahead of every cell of the query's ring, which holds
-    the rest of the originals."""
-    query = tuple(4 * c + 2 for c in centre)
-    ring = sorted(ring_of(centre), key=lambda cell: am.morton_code(*cell))
+    taken slots lie ahead of the first cell that each bank looks up, so
+    that the stream starts late. The query's ring holds the rest of the
+    originals, mostly 4k + 1 to a cell, so that a cell's last group
+    carries a single point and the stream is as long as it can be."""
+    query = tuple((c << shift) + (1 << (shift - 1)) for c in centre)
+    low, high = sc.query_block(query, shift, sc.LEVEL_RING)
+    ring = [cell for _, cell in sc.issue_walk(low, high)]
+    heads = {}
+    for cell in ring:
+        heads.setdefault(sc.cell_hash(cell)[0], cell)
+    heads = sorted(heads.values(), key=lambda cell: am.morton_code(*cell))
     taken = {sc.cell_hash(centre)}
-    fillers = lay_runs(ring, set(ring), taken, am.MAX_ORIGINALS)
-    originals = [tuple(4 * c for c in cell) for cell in fillers]
-    share = 2048 - len(originals)
+    fillers = lay_runs(heads, set(ring), taken, BOUND_RING_FILLERS)
+    originals = [tuple(c << shift for c in cell) for cell in fillers]
+
+    share = am.MAX_ORIGINALS - len(originals)
+    base = (share - len(ring)) // (4 * len(ring)) * 4 + 1
+    larger = (share - base * len(ring)) // 4
     for number, cell in enumerate(ring):
-        originals += cell_points(cell, share // 27 + (number < share % 27))
+        count = base + 4 * (number < larger)
+        if number == len(ring) - 1:
+            count = share - (len(originals) - len(fillers))
+        originals += cell_points(cell, count, shift)
     originals = sorted_points(originals)
-    check_bound_tile("bound forward", np.array([query]), originals)
+    check_bound_tile("bound forward", np.array([query]), originals, shift)
     return np.array([query]), originals, random_colors(rng, len(originals))
 
 
-def bound_backward_tile(centre, rng):
+def bound_backward_tile(centre, shift, rng):
     """One original at the low corner of its cell and 512 reconstructed
     points. The cells of its block hold only points at or beyond the
     exact bound, so the block level fails, and runs of taken slots lie
     ahead of them. The rest of the ring holds the other points."""
-    query = tuple(4 * c for c in centre)
-    low, high = sc.query_block(query, 2, sc.LEVEL_BLOCK)
-    limit = sc.bound(query, low, high, 2)
+    query = tuple(c << shift for c in centre)
+    low, high = sc.query_block(query, shift, sc.LEVEL_BLOCK)
+    limit = sc.bound(query, low, high, shift)
     block = [cell for cell in ring_of(centre) if sc.inside(cell, (low, high))]
     rest = [cell for cell in ring_of(centre) if cell not in block]
     fillers = lay_runs(block, set(block), set(), BOUND_FILLERS)
@@ -207,14 +243,15 @@ def bound_backward_tile(centre, rng):
     def far(point):
         return sum((p - q) ** 2 for p, q in zip(point, query)) >= limit
 
-    reconstructed = [tuple(4 * c for c in cell) for cell in fillers]
+    reconstructed = [tuple(c << shift for c in cell) for cell in fillers]
     for cell in block:
-        reconstructed += cell_points(cell, BOUND_BLOCK_POINTS, far)
+        reconstructed += cell_points(cell, BOUND_BLOCK_POINTS, shift, far)
     share = 512 - len(reconstructed)
     for number, cell in enumerate(rest):
-        reconstructed += cell_points(cell, share // len(rest) + (number < share % len(rest)))
+        reconstructed += cell_points(cell, share // len(rest) + (number < share % len(rest)),
+                                     shift)
     reconstructed = sorted_points(reconstructed)
-    check_bound_tile("bound backward", reconstructed, np.array([query]))
+    check_bound_tile("bound backward", reconstructed, np.array([query]), shift)
     return reconstructed, np.array([query]), random_colors(rng, 1)
 
 
@@ -368,18 +405,20 @@ def no_originals_case():
 
 
 def bound_case():
-    """Two tiles at cell edge 4 with one query in one search, so that the
-    search has one batch, alone in the slice: a forward search of 2,048
-    originals, then a backward search of 512 reconstructed points. The
-    batch meets long runs of taken slots and many candidates, so that it
-    uses up its budget at the ring level and runs again as a scan. The
-    other search's list is short and searched by scans. The testbench
-    holds the lone batch to its bound."""
+    """Two tiles with one query in one search, so that the search has one
+    batch, alone in the slice: a forward search of 2,048 originals at cell
+    edge 8, then a backward search of 512 reconstructed points at cell
+    edge 4. The batch meets long runs of taken slots and many candidates,
+    so that it uses up its budget at the ring level and runs again as a
+    scan. The other search's list is short and searched by scans. The
+    testbench holds the lone batch to its bound and checks that it was cut."""
     case = SliceCase("bound")
     rng = np.random.default_rng(BOUND_SEED)
     forward_centre, backward_centre = BOUND_CENTRES
-    case.tile(*bound_forward_tile(forward_centre, rng), cell_shift=2)
-    case.tile(*bound_backward_tile(backward_centre, rng), cell_shift=2)
+    forward_shift, backward_shift = BOUND_SHIFTS
+    case.tile(*bound_forward_tile(forward_centre, forward_shift, rng), cell_shift=forward_shift)
+    case.tile(*bound_backward_tile(backward_centre, backward_shift, rng),
+              cell_shift=backward_shift)
     return case
 
 

@@ -11,10 +11,10 @@ a batch costs the largest of its lookup issue, its bank work, its
 candidate groups and its result words, because those units run as a
 pipeline. A batch that fails the exact bound runs again one ring wider,
 then as a full scan. A batch at the block or ring level has a budget at
-the range merge, the cycles of a scan of the list or 127 if fewer,
-counted from the issue of its first group to its close. A batch that uses
-it up, or whose next range holds more than four points for each cycle
-left, is cut there: its later lookups take a cycle each without a read,
+the range merge, the cycles of a scan of the list or 508 if fewer, in
+steps of four cycles, counted from the issue of its first group to its
+close. A batch that uses it up, or whose next range holds more than 16
+points for each step left, is cut there: its later lookups take a cycle each without a read,
 and it runs again as a full scan.
 
 Every batch of a search runs as a scan when the table is unusable or
@@ -85,6 +85,7 @@ BANK_ENTRIES     = 256
 WINDOW           = 16
 WINDOWS          = BANK_ENTRIES // WINDOW
 BATCH_BUDGET     = 127
+BUDGET_STEP      = 4
 SHORT_LIST       = 128
 SCAN_VOTES       = 3
 SPARSE_SHARE     = 16
@@ -562,7 +563,7 @@ class SearchPhase:
         last engine cycle, and the merge takes the ready range of the first
         bank, with the small ranges that join it. The batch is cut once the
         count is spent before its close, or when the next range holds more
-        points than four times the cycles left."""
+        points than 16 times the steps of four cycles left."""
         ranges = [[] for _ in range(BANKS)]
         close = 0
         for bank in range(BANKS):
@@ -585,7 +586,8 @@ class SearchPhase:
                     return budget
                 continue
             _, start, count = ranges[ready[0]].pop(0)
-            if count > CANDIDATES * (budget - time):
+            steps_left = -(-(budget - time) // BUDGET_STEP)
+            if count > CANDIDATES * BUDGET_STEP * steps_left:
                 return time
             if not self.packs() or not self.small(start, count):
                 time += self.stream_groups(start, count)
@@ -648,8 +650,10 @@ class SearchPhase:
         steps = [[self.table.lookup_steps(cell)[1] for cell in bank_cells[bank]]
                  for bank in range(BANKS)]
 
-        # Batch budget at the merge, the cycles of a scan of the list or 127 if fewer
-        budget = min((len(self.candidates) + CANDIDATES - 1) // CANDIDATES, BATCH_BUDGET)
+        # Batch budget at the merge, the cycles of a scan of the list or 508 if fewer,
+        # in steps of four cycles
+        budget = BUDGET_STEP * min((len(self.candidates) + 4 * BUDGET_STEP - 1)
+                                   // (4 * BUDGET_STEP), BATCH_BUDGET)
         loads = []
         for bank in range(BANKS):
             loads.append(bank_schedule(steps[bank], arrivals[bank])[0])

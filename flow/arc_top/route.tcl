@@ -52,7 +52,13 @@ write_guides $results_dir/5_1_route.guide
 estimate_parasitics -global_routing
 set gr_setup [worst_slack -max -corner ss]
 set gr_hold  [worst_slack -min -corner ff]
+
+# The mode's constants on the test ports hold their trees still, so the timer would leave
+# the trees' slew and capacitance alone, while the sign-off checks them in both modes. The
+# constants are lifted for the repair of limits and set again as the func SDC sets them.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $route(setup_margin)
 
 # Delay cells serve hold repair alone

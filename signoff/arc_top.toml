@@ -105,10 +105,10 @@ to     = ["u_stream_in_fifo.in_data_q", "u_stream_in_fifo.in_valid_q", "u_stream
           "u_fabric_reset_seen.stage1"]
 reason = "in functional mode these registers take the fabric reset from a reset synchronizer alone. The port reaches them only through the synchronizer's test-mode bypass, which synthesis merged into their input gates, and the checks equiv and rtl compare that logic with the RTL"
 
-# Each slice draws its own sign-off run's full-load power, 108.0 mW at TT on the workload,
+# Each slice draws its own sign-off run's full-load power, 109.8 mW at TT on the workload,
 # which its Liberty view does not carry
 [power.macro_mw]
-arc_slice = 108.0
+arc_slice = 109.8
 
 # ----------------------------------------------------------------------
 # Modes

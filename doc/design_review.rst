@@ -130,8 +130,8 @@ DR-12  A full hash table loses the points  high      A batch that fails at the r
        cycles at four cells a cycle.                 when some cell lacks a complete     full_table_ignored. Slice
                                                      table entry or the table is         unit testbench cases
                                                      sparse. A batch alone then takes    bound and sparse_twin.
-                                                     at most 465 cycles backward and
-                                                     698 forward with three lanes.
+                                                     at most 467 cycles backward and
+                                                     1,079 forward with three lanes.
 
 DR-13  A reset of one domain was asserted  high      Each reset reaches its own domain   Testbench runs core_reset
        asynchronously into the other                 through a reset synchronizer and    and fabric_reset. Sign-off

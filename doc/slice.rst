@@ -199,10 +199,11 @@ fetched again. An epoch bit in each batch tells the collector which batches a re
 dropped.
 
 A batch at the block or ring level has a budget B of the cycles of a scan of the candidate
-list (a quarter of the list's length, rounded up), or 127 if fewer. The range merge counts
-the cycles from the issue of the batch's first group to the batch's close. It cuts the
-batch when the count reaches B and the batch does not close in that cycle, and when the
-next range that it would pass holds more than four points for each cycle left. A cut closes
+list, kept in steps of four cycles: B = 4 min(ceil(N/16), 127) for a list of N points, 508
+cycles for 2,048 originals and 128 for 512 reconstructed points. The range merge counts the
+cycles from the issue of the batch's first group to the batch's close, a step every four.
+It cuts the batch when the count reaches B and the batch does not close in that cycle, and
+when the next range that it would pass holds more than 16 points for each step left. A cut closes
 the batch with an end marker and marks it short in a flag kept for its slot. The issue of
 the batch's cells ends at once, the batch's lookups still queued in the banks take one
 cycle each and read nothing, and its ranges still queued are dropped up to its end marker
@@ -211,7 +212,10 @@ again as a scan. The count waits while the ranges of an earlier cut are still be
 dropped, and while a scan's last group waits for a result entry (section 6). It also waits,
 in a slice with eight batches issued ahead of the merge, until the issue is on a later
 batch, which a lone batch never meets. In the first reference tile and the four reach
-tiles no batch used more than 60 cycles backward or 74 forward, so none was cut.
+tiles no batch used more than 60 cycles backward or 74 forward, and in two dense tiles of
+512 and 2,048 points in a box of 40 units at cell shift 3 no forward batch used more than
+211, so none was cut. A budget of 127 cycles cut these dense tiles' batches, and the cuts,
+counted as escalations, turned the rest of each tile to scans and made it 3.3 times slower.
 
 Some searches skip the table levels. Every batch is fetched as a scan when the table is
 unusable or sparse (section 3) and when the search's candidate list holds at most 128
@@ -231,19 +235,21 @@ and the queries' arrival in the batch queue (six), the close and the last candid
 (one), the lanes (nine), and the bound test and retirement (five for a failed batch, four
 and L for an exact one), and the scan adds six cycles of issue, bank and merge before its
 stream. A backward batch runs the block, ring and scan levels at most, and a forward batch
-the ring and scan levels. With full lists (R = 512, O = 2,048) the bound is listed below.
+the ring and scan levels. With full lists (R = 512, O = 2,048) the bound is listed below, 0.9 times a scan of the
+original points backward and 2.1 times forward.
 The bound case of the unit testbench holds a lone forward and a lone backward batch, each cut
-at the ring level, to these figures at every level, and they take 683 and 395 cycles with
-three lanes (run slice-tb-9). The largest lone batch of 30 earlier directed tiles took 691
-cycles forward and 351 backward with three lanes (run bound-4).
+at the ring level, to these figures at every level, and they take 1,066 and 400 cycles with
+three lanes (run slice-tb-10). On the RTL of 22b5853, whose budget was at most 127 cycles,
+the largest lone batch of 30 earlier directed tiles took 691 cycles forward and 351
+backward with three lanes (run bound-4).
 
 =====  ========  =======
 LANES  Backward  Forward
 =====  ========  =======
-1      463       696
-2      464       697
-3      465       698
-4      466       699
+1      465       1,077
+2      466       1,078
+3      467       1,079
+4      468       1,080
 =====  ========  =======
 
 4.4 Candidate path

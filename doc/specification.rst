@@ -158,14 +158,16 @@ candidate list holds at most 128 points, and the rest of a tile does so once its
 have gone on to a scan three times more often than they ended exact at the block or ring
 level.
 
-A batch at the block or ring level has a budget of the cycles of a scan of its list, or 127
+A batch at the block or ring level has a budget of the cycles of a scan of its list, or 508
 if fewer, from the issue of its first cells to the close of its candidate ranges. A batch
 that uses up its budget, or whose next range would stream for longer than the budget left,
 is cut and runs again as a scan. A batch alone in the slice therefore takes at most its
 budget and 24 cycles at each block or ring level and the cycles of its scan and 32 + LANES
 at the scan, from the fetch of its queries to their retirement, however full the table or
-sparse the tile. With three lanes and full lists that is 465 cycles backward and 698
-forward, 0.9 and 1.4 times a scan of the original points. A tile searched wholly by scan
+sparse the tile. With three lanes and full lists that is 467 cycles backward and 1,079
+forward, 0.9 and 2.1 times a scan of the original points. A smaller budget would cut the
+ring levels of dense tiles at large cell edges, which stream up to 211 cycles of
+candidates at a cell edge of 8. A tile searched wholly by scan
 takes, with full lists and three lanes, about 177,000 cycles. The slice micro-architecture, sections 3, 4.3 and 8, gives the rules as built, the bound for
 other lane counts and list lengths, and the measured times. Without these rules a full table
 would lose points, and a sparse tile at a cell edge of 8 could widen over all 2,097,152

@@ -102,9 +102,9 @@ chains of at most 2,000 flops, each on one clock.
 The block takes its supply on M9 from a bump array of both rails at 50 um each, with 16 um
 pads. The bump positions that the block was analysed with are kept in the sign-off's bump
 map (signoff/arc_top.bumps.toml). Of the static drop limit of 3% per rail, the top's grid
-takes 2.5% and each slice 0.5%. The top's sign-off power check gave 511.0 mW at full load,
-with each slice at 108.0 mW. The top's drop, measured with each slice's current spread along
-its supply pins, is 1.30% on VDD and 1.46% on VSS (run top-ir-23), while the sign-off's own
-check reads 4.26% and 4.27% because it draws each slice's current at single points, and stays
-open (whole run of arc_top-23). The slice's own drop is 0.33% on VDD and 0.40% on VSS (whole
-run of arc_slice-16).
+takes 2.5% and each slice 0.5%. The top's sign-off power check gave 518.0 mW at full load,
+with each slice at 109.8 mW. The top's drop, measured with each slice's current spread along
+its supply pins, is 1.58% on VDD and 1.40% on VSS (run top-ir-24), while the sign-off's own
+check reads 4.24% and 4.58% because it draws each slice's current at single points, and stays
+open (whole run of arc_top-26). The slice's own drop is 0.33% on VDD and on VSS (whole run of
+arc_slice-18).

@@ -276,7 +276,9 @@ Routing     hold   10           3.6           arc_top-23     covers
 5 Open points
 =============
 
-With the flow's default margins every judged loss of arc_slice-16 and arc_top-23 is covered.
+With the flow's default margins every judged loss of arc_slice-16 and arc_top-23 is covered,
+and so is every judged loss of arc_slice-18 and arc_top-26 (run measure-11), where the slice's
+tree setup loss is 40.2 ps against 80 ps and the top's tree hold loss 12.5 ps against 15 ps.
 The slice's clock-tree hold loss ranged from 4.4 to 18.5 ps over the builds before the hold
 repair kept its setup margin and measured 7.8 and 10.7 ps on the two builds after it (12c
 and 12d), so two builds are all that back its margin. The top's margins at placement setup
